@@ -1,0 +1,289 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, packets, registers and tables of Bilene-BSR
+.. ============================================================================
+
+=================================
+Bilene-BSR Interface Specification
+=================================
+
+Bilene-BSR is seen from outside through one AXI4-Stream slave (ingress), one
+AXI4-Stream master (egress), two clocks, two resets and the scan ports.
+Configuration and readback travel in band, on stream ID 15. This document gives
+everything that is visible at the ports, and is the reference for the testbench
+and the reference model.
+
+1 Ports
+=======
+
+The ports of ``bilene_bsr`` are listed below. Every ingress signal is sampled
+on the rising edge of ``clk_core`` and every egress signal on the rising edge of
+``clk_egress``.
+
+=================  =====  =====  ==========  ==============================================
+port               dir    width  clock       function
+=================  =====  =====  ==========  ==============================================
+clk_core           in     1                  core clock, 900 MHz
+clk_egress         in     1                  egress clock, 1.0 GHz, asynchronous to clk_core
+rst_core_n         in     1      async       core reset, active low
+rst_egress_n       in     1      async       egress (link) reset, active low
+s_axis_tdata       in     128    clk_core    ingress data, byte 0 in bits 7:0
+s_axis_tkeep       in     16     clk_core    ingress byte qualifiers
+s_axis_tlast       in     1      clk_core    last beat of a packet
+s_axis_tid         in     4      clk_core    stream ID
+s_axis_tvalid      in     1      clk_core    beat valid
+s_axis_tready      out    1      clk_core    beat accepted
+m_axis_tdata       out    128    clk_egress  egress data, byte 0 in bits 7:0
+m_axis_tkeep       out    16     clk_egress  egress byte qualifiers
+m_axis_tlast       out    1      clk_egress  last beat of a packet
+m_axis_tid         out    4      clk_egress  session (0 to 7) or readback (15)
+m_axis_tuser       out    1      clk_egress  aborted packet
+m_axis_tvalid      out    1      clk_egress  beat valid
+m_axis_tready      in     1      clk_egress  beat accepted
+scan_en            in     1      both        scan shift enable
+scan_in            in     16     both        scan chain inputs
+scan_out           out    16     both        scan chain outputs
+=================  =====  =====  ==========  ==============================================
+
+A beat is transferred in a cycle in which both tvalid and tready are 1.
+``s_axis_tready`` is 0 while the core reset is asserted, from the same cycle as
+``rst_core_n`` falls, and ``m_axis_tvalid`` is 0 while either reset is
+asserted, from the same cycle.
+
+2 Ingress packets
+=================
+
+Every packet carries exactly one NAL unit in NAL unit format (two header bytes,
+then the payload with its emulation-prevention bytes), without a start code,
+and ends with ``s_axis_tlast``. Packets are never interleaved beat by beat.
+The stream ID of the first beat applies to the whole packet.
+
+========  =========================================================
+TID       meaning
+========  =========================================================
+0 to 7    NAL unit of source stream 0 to 7
+8 to 14   not used: the packet is dropped and counted (counter 0)
+15        configuration packet (section 4)
+========  =========================================================
+
+Bytes whose ``s_axis_tkeep`` bit is 0 are null bytes and are removed, so a
+beat may carry from 0 to 16 bytes in any lanes. A NAL unit packet of fewer than
+2 bytes, or of more than 65,535 bytes after emulation-prevention removal, is
+dropped and counted (counter 11). The NAL unit types and their handling are in
+the specification's syntax chapter.
+
+3 Egress packets
+================
+
+Each egress packet is one NAL unit of one session's merged stream (TID 0 to 7)
+or one readback response (TID 15). Every beat but the last of a packet carries
+16 bytes. The last beat carries 1 to 16 bytes in the low lanes (``m_axis_tkeep``
+of the form 0...01...1). An aborted packet is ended by one beat with
+``m_axis_tkeep`` 0, ``m_axis_tlast`` 1 and ``m_axis_tuser`` 1, and this is the
+only beat with ``m_axis_tuser`` set.
+
+Packets of different TIDs may follow one another in any order, and never
+interleave beat by beat. Within one TID the order is fixed by the
+specification's sequencing rules, and the reference model gives it exactly.
+
+A NAL unit on egress consists of its two header bytes, then its rewritten
+header (if any) and its payload, with emulation prevention applied over all
+bytes after the NAL unit header: a 0x03 byte is inserted before every byte of
+value 0x00 to 0x03 that follows two 0x00 bytes, counted since the last inserted
+byte, and a final 0x03 is appended when the last payload byte is 0x00.
+
+4 Configuration packets
+=======================
+
+A configuration packet (TID 15) is a sequence of commands, one per beat, and
+may carry any number of beats. Every beat must have all 16 ``s_axis_tkeep``
+bits set; a beat that does not is malformed. The command word is laid out as
+follows.
+
+=========  =======  ===========================================================
+bits       field    meaning
+=========  =======  ===========================================================
+3:0        opcode   0 no-op, 1 register write, 2 register read, 3 map write,
+                    4 map read, 5 template write, 6 template read
+7:4        zero     must be 0
+15:8       tag      returned in the response
+31:16      address  register address, map index or template address
+63:32      zero     must be 0
+127:64     data     write data
+=========  =======  ===========================================================
+
+A command with another opcode, with a nonzero reserved field, with an address
+that names nothing, or in a malformed beat is ignored and counted (counter 1).
+A read of an address that names nothing returns a response with status 1.
+
+Commands take effect in packet order. A write to the map, the template store or
+a session or source register is held until every NAL unit accepted on ingress
+before it has been emitted or discarded, so that the change applies exactly
+from the next NAL unit in ingress order. Ingress accepts no beat while a
+command is held. Reads, writes of global registers and writes of counters are
+not held.
+
+4.1 Responses
+-------------
+
+Every read command (opcodes 2, 4 and 6) returns one egress packet of one beat
+on TID 15, with all 16 bytes valid, laid out as follows.
+
+=========  =======  =================================================
+bits       field    meaning
+=========  =======  =================================================
+3:0        opcode   the command's opcode
+7:4        status   0 done, 1 no such address
+15:8       tag      the command's tag
+31:16      address  the command's address
+63:32      zero     0
+127:64     data     read data (0 with status 1)
+=========  =======  =================================================
+
+Responses leave in command order. A response that is in the egress FIFO when
+the egress reset is asserted is lost, and the host recovers it by its tag.
+
+4.2 Map
+-------
+
+The subpicture map has 64 entries, one for each session (address bits 5:3)
+and slot (address bits 2:0). The slot is the position of a subpicture in the
+merged picture's decoding order, and slot 0's source supplies the picture
+header. An entry is 28 bits wide, in data bits 27:0.
+
+=======  ==================  ===============================================
+bits     field               meaning
+=======  ==================  ===============================================
+27       valid               the slot is in use
+26:24    source              source stream that fills the slot
+23:8     subpic_id           value written as sh_subpic_id
+7:4      slice_address       value written as sh_slice_address
+3:0      slice_address_bits  width of sh_slice_address, 0 when absent
+=======  ==================  ===============================================
+
+Writing a valid entry also makes its session and slot those of its source, and
+a source belongs to the session of the last valid entry written for it.
+Writing an entry with valid 0 removes its source from the session if the entry
+was the source's own. A source with no valid entry is idle, and its NAL units
+are dropped and counted (counter 3).
+
+4.3 Template store
+------------------
+
+Each session owns 8 lines of 32 bytes, which hold its merged VPS, SPS and PPS
+back to back as NAL units with their two header bytes and without emulation
+prevention. The template address is {session[2:0], line[2:0], quarter[1:0]}, and
+a quarter is 8 bytes, with the lowest-addressed byte in data bits 7:0. A line
+is written to the store when its quarter 3 is written, with quarters 0 to 2 as
+last written by any template write. A template read returns one quarter of the
+stored line.
+
+4.4 Registers
+-------------
+
+Registers are 64 bits wide. Unlisted bits read 0 and are ignored on write. The
+global registers are listed below.
+
+=======  ==============  ====  ==========  ============================================
+address  name            type  reset       meaning
+=======  ==============  ====  ==========  ============================================
+0x0000   ID              RO    see text    bits 31:0 0x42535201, bits 35:32 engine count
+0x0001   PASS_TYPES      RW    0           bit t set: NAL type t of the pass class is passed
+0x0002   WATCHDOG        RW    0x10000     bits 19:0: watchdog limit in core cycles
+=======  ==============  ====  ==========  ============================================
+
+Each source s (0 to 7) has the registers below.
+
+==============  ==========  ====  =====  ==================================================
+address         name        type  reset  meaning
+==============  ==========  ====  =====  ==================================================
+0x0100 + s      SRC_CFG     RW    0      bits 2:0 ALF APS ID base, bits 6:3 ALF APS ID count
+0x0180 + s      SRC_STATUS  RO    0      bit 0 in error, bits 6:4 session, bits 10:8 slot,
+                                         bit 12 has a slot, bits 19:16 picture count
+==============  ==========  ====  =====  ==================================================
+
+Each session e (0 to 7) has the registers below.
+
+==============  ============  ====  =====  ==================================================
+address         name          type  reset  meaning
+==============  ============  ====  =====  ==================================================
+0x0200 + 16e    SES_CFG       RW    0      bit 0 enable, bits 3:1 slot count minus 1,
+                                           bits 9:4 merged PPS ID, bits 13:10 subpicture
+                                           ID length minus 1
+0x0201 + 16e    SES_TEMPLATE  RW    0      bits 8:0 VPS bytes, bits 17:9 SPS bytes,
+                                           bits 26:18 PPS bytes (0 when absent; the sum at
+                                           most 256)
+0x0202 + 16e    SES_STATUS    RO    0      bits 3:0 picture count emitted, bits 6:4 slot
+                                           awaited, bit 8 waiting for an IRAP picture
+==============  ============  ====  =====  ==================================================
+
+The counters are 32 bits, saturate at 0xFFFFFFFF, and are cleared by a write of
+any value to their address. They are listed below.
+
+=======  =================================================================
+address  counts
+=======  =================================================================
+0x0300   packets on TID 8 to 14
+0x0301   malformed or ignored configuration commands
+0x0302   ingress beats discarded after a core reset
+0x0303   NAL units dropped because their source is idle or in error
+0x0304   picture headers that differ from slot 0's
+0x0305   items dropped as older than their session's picture
+0x0306   subpictures abandoned (missing or by the watchdog)
+0x0307   NAL units dropped by type (PASS_TYPES bit clear, VPS, or an APS
+         other than ALF)
+0x0308   parameter sets that broke a source-stream constraint
+0x0309   NAL units discarded while a session waits for an IRAP picture
+0x030A   headers over the engine's limits
+0x030B   NAL units under 2 or over 65,535 bytes
+0x030C   NAL units emitted on egress, templates included
+=======  =================================================================
+
+5 Resets
+========
+
+Each reset is asserted asynchronously and released synchronously inside the
+block. Both clocks must run while either reset is asserted, and each reset
+must stay asserted for at least 32 cycles of ``clk_core``.
+
+A core reset alone clears every core register, the configuration included, and
+empties the egress FIFO. After it, ingress discards beats up to and including
+the first beat with ``s_axis_tlast`` and counts them (counter 2), so that a
+packet cut by the reset is never taken as a new NAL unit; the host starts with
+a one-beat no-op configuration packet. If a packet was open on egress, the
+egress side ends it with one abort beat (section 3).
+
+An egress reset alone empties the egress FIFO and resets the egress side. It
+is the link reset and also resets the receiver, so no packet stays open across
+it and no abort beat is sent. On the core side, the NAL unit being moved is
+cut, and every session discards its items, counting them (counter 9), until
+its next slot 0 picture header of an IRAP or GDR picture, which it emits
+after its templates. Configuration and ingress keep running; ingress stalls
+only when the payload buffers fill.
+
+6 Conflicts and order
+=====================
+
+Where requests meet on one resource, the outcome is as follows.
+
+==========================================  ===================================================
+case                                        outcome
+==========================================  ===================================================
+mover read, header read and ingress write   mover read first, header read second, ingress
+in one payload buffer in one cycle          write last; the losers retry in the next cycle
+mover needs the line that ingress writes    the write is made and its data is forwarded to
+in this cycle                               the mover, and no read is made
+several engines request the header port     round robin among the engines
+engines and configuration on the map        engines round robin first, configuration last
+mover and configuration on the template     mover first, configuration last
+store
+configuration write against NAL units in    held until every NAL unit accepted before it has
+flight                                      been emitted or discarded (section 4)
+readback against NAL units of sessions      the readback slot takes its turn in the round
+                                            robin among sessions, at NAL unit boundaries
+egress FIFO full                            the mover stalls; nothing is lost; the watchdog
+                                            does not count
+egress FIFO empty                           m_axis_tvalid is 0
+core reset during a transfer                section 5
+egress reset during a transfer              section 5
+==========================================  ===================================================

@@ -1,0 +1,443 @@
+.. ============================================================================
+.. specification.rst
+.. Design specification of Bilene-BSR
+.. ============================================================================
+
+===============================
+Bilene-BSR Design Specification
+===============================
+
+Bilene-BSR merges VVC tile bitstreams into one conforming merged stream per
+viewport session. Source NAL units arrive on a 128-bit AXI4-Stream, lose their
+emulation-prevention bytes and wait in one payload buffer per source. Rewrite
+engines parse each header one syntax element per cycle and re-encode it with
+the session's subpicture ID, slice address and parameter-set IDs. The payload
+mover appends the slice data through a 16-byte rotator, puts emulation
+prevention back and writes 16-byte beats into a clock-crossing FIFO. The output
+sequencer chooses which NAL unit goes next, so that each session's stream keeps
+the order that its merged parameter sets require. The block is one flat level,
+``bilene_bsr``, on ASAP7, closed at 900 MHz on ``clk_core`` and 1.0 GHz on
+``clk_egress``.
+
+The ports, packets, registers and tables are in the interface specification.
+The supported VVC syntax and the source-stream constraints are in the syntax
+chapter (doc/syntax.rst). VVC is H.266 (Versatile Video Coding), cited by
+section.
+
+1 Units
+=======
+
+The block contains the units below, in data-flow order.
+
+====================  ====================  ======================================================
+unit                  module                function
+====================  ====================  ======================================================
+ingress               bsr_ingress           AXI4-Stream slave, TID decode, emulation-prevention
+                                            removal, byte compaction, line packing, descriptors,
+                                            picture counts
+payload buffers       bsr_payload_buffers   8 buffers of 2 banks, per-buffer arbiter and clock
+                                            gate, forwarding, payload and header read muxes
+dispatcher            bsr_dispatch          descriptor queue, oldest-first assignment of NAL
+                                            units to engines
+rewrite engine        bsr_engine            line fetch, bit-pointer loop, syntax sequencer,
+                                            substitution, bit packer, header output buffer
+source context        bsr_context           per-source fields captured from SPS, PPS and PH
+output sequencer      bsr_sequencer         per-session order, templates, readback slot,
+                                            watchdog, mover commands
+payload mover         bsr_mover             read issue, rotator, merge, emulation-prevention
+                                            insertion, output packer, buffer release
+configuration         bsr_config            command decode, registers, map, counters, responses
+egress FIFO           bsr_egress_fifo       three two-clock macros as one 64 x 192 FIFO
+egress                bsr_egress            AXI4-Stream master, abort terminator
+====================  ====================  ======================================================
+
+``NUM_ENGINES`` sets the engine count, from 2 to 6, and is 4.
+
+2 Memories
+==========
+
+The block holds 22 macros, listed below. The withdrawn 256x128 shape is
+rebanked as two ``fakeram_256x64`` per payload buffer (the rebank record, doc/rebank.rst).
+
+=====================  ==================  =====  =========================================  ==========
+memory                 macro               count  organization                               clock
+=====================  ==================  =====  =========================================  ==========
+payload buffer 0 to 7  fakeram_256x64      16     256 lines of 16 bytes, circular; bank 0    clk_core
+                                                  bytes 0 to 7, bank 1 bytes 8 to 15
+template store         fakeram7_64x256     1      8 lines of 32 bytes per session            clk_core
+subpicture map         fakeram7_64x28      1      one entry per session and slot             clk_core
+descriptor queue       fakeram_32x46       1      4 descriptors per source                   clk_core
+egress FIFO            fakeregfile_64x64   3      64 words of 192 bits, 150 used             clk_core in,
+                                                                                             clk_egress out
+=====================  ==================  =====  =========================================  ==========
+
+A payload buffer holds the RBSP of its source's NAL units (the payload after
+the two header bytes, emulation-prevention bytes removed). Every NAL unit starts
+on a new line. The two banks of a buffer always share address, enable and write
+enable.
+
+A descriptor is 46 bits wide and is laid out as follows.
+
+=======  ===========  =====================================================
+bits     field        meaning
+=======  ===========  =====================================================
+45:38    start_line   first buffer line of the RBSP
+37:22    length       RBSP bytes, valid when complete is 1
+21:6     nal_header   the two NAL unit header bytes, first byte in 15:8
+5:2      picture      picture count of the source at the NAL unit's start
+1        complete     the NAL unit has ended on ingress
+0        error        the packet was malformed; the NAL unit is discarded
+=======  ===========  =====================================================
+
+3 Data flow
+===========
+
+3.1 Ingress
+-----------
+
+Ingress registers ``s_axis_*`` at the west edge and drives
+``s_axis_tready`` from a register, ANDed with the reset synchronizer's output.
+Beats of TID 8 to 14 are dropped, beats of TID 15 go to the configuration unit
+one per cycle, and beats of TID 0 to 7 enter the NAL unit path. The first two
+kept bytes of a packet are the NAL unit header and go to the descriptor. The
+rest lose their emulation-prevention bytes (a 0x03 preceded by two 0x00 bytes
+of the same payload is removed) and their null bytes, and are packed into
+16-byte lines, written to the source's buffer at its write pointer. The last
+line of a NAL unit is written at the end of the packet with its unused bytes
+zero.
+
+A descriptor is written at the start of each NAL unit and again at its end.
+Ingress waits while the source's buffer is full, while its 4 descriptors are
+in use, or while a configuration command is held.
+
+The picture count of a source is a 4-bit count. When a PH NAL unit of the
+source in slot 0 of a session starts on ingress, the session's count is
+incremented and the source takes the new value. When a PH NAL unit of any
+other source starts, the source loads the session's current count. Every NAL
+unit is tagged with its source's count at its start. Counts are compared
+modulo 16 (a difference of 1 to 7 is newer, 9 to 15 is older).
+
+3.2 Payload buffers
+-------------------
+
+Each buffer grants one access per cycle: mover read first, header read
+second, ingress write last. When the mover requests the line that ingress is
+writing in the same cycle, the write is made and its data is forwarded to the
+mover's read register. A large NAL unit therefore streams through at 16 bytes
+per cycle once the mover has caught up with ingress. The banks of a buffer are
+clocked through their own clock gate, enabled in a cycle with an access and
+during reset.
+
+3.3 Dispatch
+------------
+
+The dispatcher reads the descriptor at each source's queue head and assigns
+the oldest NAL unit by arrival to a free engine. A source has at most one NAL
+unit in an engine. The last free engine is only given to a NAL unit that
+will not be held by the sequencer (section 4.3), so that the awaited item of
+some session can always be parsed.
+
+3.4 Rewrite engines
+-------------------
+
+An engine fetches its NAL unit's lines through the shared header read port and
+holds two lines. Each cycle it shifts a 32-bit window to the bit pointer,
+counts leading zeros, forms the element's length, advances the pointer and
+selects the next syntax element. The two possible successors of each element
+are looked up a cycle early, so that a condition costs only a select. Every
+element goes through the bit packer into the 64-byte header output buffer,
+substituted where the syntax chapter says so. The engine then reports its item
+to the sequencer and waits until the sequencer releases it. SPS and PPS update
+the source context and are dropped. A parameter set that breaks a
+source-stream constraint marks its source in error until a valid SPS and PPS
+have arrived.
+
+3.5 Payload mover
+-----------------
+
+The mover executes the sequencer's commands in order. For a NAL unit it emits
+the two header bytes, the engine's rewritten header and the payload from the
+RBSP byte where the source header ended, and applies emulation prevention. It
+reads each buffer line once, and releases buffer lines and the descriptor as
+it goes. Discarded NAL units are released without reading their data, in
+parallel with moves.
+
+The payload pipeline has six stages.
+
+=====  ==========================================================================
+stage  work
+=====  ==========================================================================
+P0     read address, enable and clock gate at the bank pins
+P1     bank output through the 8:1 payload mux into the read register
+P2     16-byte rotator over the previous and current line, merged with NAL header,
+       engine header or template bytes
+P3     emulation-prevention detection over 16 bytes with two bytes of history
+P4     insertion of up to 8 bytes of 0x03 per beat, and the final 0x03
+P5     output packer; its output register drives the FIFO macro pins
+=====  ==========================================================================
+
+The payload latency is counted from the clock edge at which the banks capture
+a line's read address to the edge at which the FIFO macros capture the write
+that carries the line's last byte, and is at most 8 core cycles without
+contention. A line whose bytes fill their beat takes 6 cycles. A rotated line
+waits one cycle for the next line, and a byte that spills past the packer's
+residue takes one more. Contention is a lost bank grant, a full FIFO, or a
+packer stall when more 0x03 bytes are inserted than the residue can absorb.
+
+4 Sequencing
+============
+
+4.1 Items
+---------
+
+Every NAL unit becomes an item when its engine has finished with it. An item
+carries its session, slot, picture count and kind. The kinds are: slot 0
+picture header (emitted), other picture header (compared with slot 0's and
+dropped), ALF APS and passed NAL units (emitted), slice (emitted), and dropped
+(parameter sets, VPS, dropped types, NAL units of idle or erroneous sources).
+
+4.2 Order of a session
+----------------------
+
+Each session emits access units. An access unit is the session's templates
+when its picture is IRAP or GDR (``ph_gdr_or_irap_pic_flag`` 1), the slot 0
+picture header, then the items of each slot in increasing slot order, each
+slot's items in the order of its source's NAL units. A source has exactly one
+slice per picture, so a slot ends with its slice.
+
+A session is in one of three states: waiting for an IRAP picture (after reset,
+enable or an egress reset), waiting for the slot 0 picture header of the next
+picture, or emitting slot k of picture p.
+
+An item of the session is handled as follows.
+
+==============================================  ==================================
+case                                            action
+==============================================  ==================================
+waiting for IRAP, slot 0 PH of an IRAP or GDR   templates, then PH; picture is its
+picture                                         count; slot 0 next
+waiting for IRAP, any other item                dropped, counter 9
+waiting for PH, slot 0 PH                       templates if IRAP or GDR, then PH;
+                                                picture is its count; slot 0 next
+waiting for PH, item of count at most p         dropped as older, counter 5
+slot k, item of slot k's source, count p        handled by its kind
+slot k, item of count older than p, or of       dropped as older, counter 5
+count p and a slot before k
+slot k, other PH of count p whose signature     counter 4; the slot's later items
+differs from slot 0's                           of count p are dropped (counter 5)
+any other item                                  held
+==============================================  ==================================
+
+Slot k of picture p is abandoned, and counted (counter 6), when the item of
+slot k's source that has finished parsing carries a newer count than p, or when
+the session's watchdog reaches its limit. The watchdog counts the core cycles
+in which the session emits slot k, no item of slot k's source has finished,
+and another item of the session is held. It is frozen while the egress FIFO is
+full or the egress side is in reset, and cleared when the slot advances.
+
+4.3 Items that are never held
+-----------------------------
+
+An item is not held if it is a dropped kind, if its count is older than its
+session's picture, or if it is the session's awaited item: of slot k's source
+with count p, or the slot 0 PH while the session waits for a PH or an IRAP
+picture. The dispatcher gives the last free engine only to a NAL unit that
+will be such an item.
+
+4.4 Round robin
+---------------
+
+Sessions take turns at NAL unit boundaries, and the readback slot takes a turn
+of its own. Templates of one session are emitted as one turn.
+
+5 Clocks, resets and modes
+==========================
+
+The block has two clocks, asynchronous to each other in functional mode.
+
+==========  ==========  =========  =======  =================================
+clock       port        frequency  period   domain
+==========  ==========  =========  =======  =================================
+clk_core    clk_core    900 MHz    1.111 ns everything but the FIFO read side
+                                            and egress
+clk_egress  clk_egress  1.0 GHz    1.000 ns FIFO read side, egress
+==========  ==========  =========  =======  =================================
+
+The only crossing is the egress FIFO: 7-bit Gray pointers through two-flop
+``bsr_sync`` stages, bounded by a maximum delay of 1.0 ns. FIFO words are
+qualified by the synchronized pointers. Each side of the FIFO is held in reset
+while its own reset or a synchronized copy of the other domain's reset is
+asserted.
+
+Each reset is asserted asynchronously and released synchronously by its
+domain's ``bsr_reset_sync``. Functional registers use synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. Every clock gate's
+enable includes its domain's reset, so that gated registers are clocked, and
+reset, while reset is asserted.
+
+The minimum reset length is 32 cycles of clk_core. It covers the two-stage
+release of each synchronizer, the two-stage copy of each reset into the other
+domain, two cycles of the slower clock to clear the FIFO pointers on both
+sides, and the six-stage payload pipeline, with margin.
+
+The modes are ``func`` and ``scan_shift``. In ``scan_shift`` scan_en is 1 and
+both clocks shift at 100 MHz in phase. Full scan uses 16 chains balanced within
+one flop. Clock gates (ICGx1 behind ``bsr_clock_gate``, with SE on scan_en)
+gate each engine when idle and each payload buffer's banks when not accessed.
+
+6 Unit interfaces
+=================
+
+The signals between units are listed here, so that each unit can be written and
+tested alone. All are in the clk_core domain unless noted. ``S`` is 8 (sources),
+``E`` is ``NUM_ENGINES``. A signal given "per source" or "per engine" is a
+packed vector with source or engine 0 in the lowest bits. Every unit has
+inputs ``clk`` and ``rst`` (synchronous, active high, from the core reset
+synchronizer).
+
+6.1 Ingress
+-----------
+
+======================  =====  ======  ==================================================
+signal                  dir    width   meaning
+======================  =====  ======  ==================================================
+cfg_cmd_valid           out    1       a TID 15 beat is offered
+cfg_cmd_data            out    128     the beat's data
+cfg_cmd_malformed       out    1       the beat had a tkeep bit at 0
+cfg_cmd_ready           in     1       configuration took the beat
+src_session             in     3/src   session of each source (from configuration)
+src_slot                in     3/src   slot of each source
+src_active              in     1/src   the source has a valid map entry and its session
+                                       is enabled
+wr_req                  out    1       buffer line write request
+wr_source               out    3
+wr_line                 out    8
+wr_data                 out    128
+wr_grant                in     1       the write is made in this cycle
+wr_pointer              out    9/src   lines written so far, modulo 512
+free_pointer            in     9/src   lines released by the mover, modulo 512
+nal_open                out    1/src   a NAL unit of the source is being received
+nal_open_entry          out    2/src   its descriptor entry
+queue_wr_req            out    1       descriptor write request
+queue_wr_addr           out    5       {source, entry}
+queue_wr_data           out    46
+queue_wr_grant          in     1
+queue_tail              out    3/src   descriptors allocated, modulo 8
+queue_retire            in     3/src   descriptors retired, modulo 8
+nal_accepted            out    16      NAL units started on ingress, modulo 65536
+hold                    in     1       configuration holds ingress
+event_*                 out    1       counter increments (counters 0, 2, 11)
+======================  =====  ======  ==================================================
+
+6.2 Payload buffers
+-------------------
+
+The mover's read port wins every conflict, so it has no grant. Header read
+data and payload read data appear in the cycle after the request.
+
+======================  =====  ======  ==================================================
+signal                  dir    width   meaning
+======================  =====  ======  ==================================================
+wr_*                    in             from ingress (6.1)
+move_rd_req             in     1       payload read of {move_rd_source, move_rd_line}
+move_rd_source          in     3
+move_rd_line            in     8
+move_rd_data            out    128     bank data or forwarded write data, the next cycle
+header_rd_req           in     1/eng   header read requests
+header_rd_source        in     3/eng
+header_rd_line          in     8/eng
+header_rd_grant         out    1/eng   the request is taken in this cycle
+header_rd_valid         out    1/eng   header_rd_data is for this engine, one cycle later
+header_rd_data          out    128
+======================  =====  ======  ==================================================
+
+6.3 Dispatcher and engines
+--------------------------
+
+The dispatcher owns the descriptor queue macro and its port arbitration
+(mover read first, dispatcher read second, ingress write last).
+
+======================  =====  ======  ==================================================
+signal                  dir    width   meaning
+======================  =====  ======  ==================================================
+assign_valid            out    1/eng   a NAL unit is given to the engine this cycle
+assign_source           out    3       shared by all engines
+assign_entry            out    2
+assign_descriptor       out    46
+engine_idle             in     1/eng   the engine can take a NAL unit
+engine_source_busy      in     1/src   the source has a NAL unit in an engine
+queue_rd_req            in     1       mover's descriptor read of queue_rd_addr
+queue_rd_addr           in     5
+queue_rd_data           out    46      the next cycle
+queue_retire            in     3/src   from the mover
+awaited_*               in             sequencer state per session (6.5), for 4.3
+======================  =====  ======  ==================================================
+
+6.4 Engine, context and sequencer
+---------------------------------
+
+An engine reports one item and holds it until ``release``. Its header output
+buffer stays readable until then.
+
+======================  =====  ======  ==================================================
+signal                  dir    width   meaning
+======================  =====  ======  ==================================================
+item_valid              out    1       the item is finished and held
+item_source             out    3
+item_entry              out    2
+item_session            out    3
+item_slot               out    3
+item_picture            out    4
+item_kind               out    3       0 dropped, 1 slot 0 PH, 2 other PH, 3 ALF APS,
+                                       4 slice, 5 passed
+item_irap               out    1       PH with ph_gdr_or_irap_pic_flag 1
+item_signature          out    32      PH signature
+item_descriptor         out    46      as assigned; complete and length as known
+item_header_bytes       out    7       bytes in the header output buffer, 0 to 64
+item_payload_offset     out    7       RBSP byte where the copied payload starts
+item_drop_reason        out    4       counter index for a dropped item
+header_line_select      in     2       line of the header output buffer to read
+header_line_data        out    128     that line, combinationally
+release                 in     1       the item is taken; the engine becomes idle
+======================  =====  ======  ==================================================
+
+6.5 Sequencer and mover
+-----------------------
+
+The sequencer exports, per session, ``awaited_state`` (2 bits: 0 waiting for
+IRAP, 1 waiting for PH, 2 emitting a slot), ``awaited_slot`` (3 bits) and
+``awaited_picture`` (4 bits), and issues commands to the mover.
+
+======================  =====  ======  ==================================================
+signal                  dir    width   meaning
+======================  =====  ======  ==================================================
+command_valid           out    1
+command_ready           in     1
+command_kind            out    2       0 NAL unit, 1 template, 2 readback, 3 discard
+command_tid             out    4       session, or 15 for readback
+command_engine          out    3       engine that holds the header
+command_source          out    3
+command_entry           out    2
+command_descriptor      out    46
+command_header_bytes    out    7
+command_payload_offset  out    7
+command_template        out    14      {session, byte offset 8 bits, length 9 bits}
+                                       reduced to what the mover needs
+command_readback        out    128     response beat
+header_done             in     1/eng   the mover has read the engine's header
+======================  =====  ======  ==================================================
+
+The mover drives ``free_pointer`` and ``queue_retire`` (per source),
+``header_line_select`` (per engine), the FIFO write port, ``nal_retired``
+(16 bits, modulo 65536) and its counter events. Configuration compares
+``nal_accepted`` with ``nal_retired`` to release a held command.
+
+6.6 Configuration
+-----------------
+
+Configuration owns the map macro and shares the template store with the mover
+through a write port (mover first). It drives every register field as a
+vector, ``src_session``, ``src_slot`` and ``src_active``, and takes
+``event_*`` pulses from every unit into its counters. The map's read port
+serves engines (round robin) first and configuration last, and returns data
+the cycle after the grant.
