@@ -441,3 +441,84 @@ vector, ``src_session``, ``src_slot`` and ``src_active``, and takes
 ``event_*`` pulses from every unit into its counters. The map's read port
 serves engines (round robin) first and configuration last, and returns data
 the cycle after the grant.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The die is a 3:2 rectangle at 56% starting utilization, macros counted. The
+macro area follows from the kit's abstracts, as below.
+
+==================  =====  ================  ==========
+macro               count  size (um)         area (um2)
+==================  =====  ================  ==========
+fakeram_256x64      16     16.72 x 42.00     11,235.8
+fakeram7_64x256     1      33.25 x 46.80     1,556.1
+fakeram7_64x28      1      14.63 x 6.00      87.8
+fakeram_32x46       1      6.08 x 11.20      68.1
+fakeregfile_64x64   3      8.36 x 28.00      702.2
+total               22                       13,650.0
+==================  =====  ================  ==========
+
+With the planning figure of 6,200 um2 for 50,000 cells, the core area is
+(13,650 + 6,200) / 0.56 = 35,446 um2, which gives a core of about 230.6 x
+153.7 um. The outline is recomputed from the frozen netlist's cell area at RTL
+freeze and then fixed as an explicit die and core area.
+
+7.2 Placement of the macros
+---------------------------
+
+The floorplan follows the data flow from west to east. Payload buffers 0 to 3
+form a row along the south edge and 4 to 7 a row along the north edge, both
+starting at the west edge. Each buffer is a mirrored pair of banks whose pin
+edges face a shared channel of about 12 um, so a buffer takes 2 x 16.72 + 12 =
+45.44 um and a row 181.8 um. The south row is flipped so that its read-data
+pins lie at the band side. The band between the rows is 153.7 - 2 x 42.0 =
+69.7 um high and holds the logic: ingress at the west end, with the map and
+the queue against the rows' inner edges next to ingress and the dispatcher,
+the engines and the context in the middle, two engines on each side of the
+mover, whose read muxes sit at the middle of the four channel mouths, and the
+sequencer at the east end. The template store stands in the band's east end
+with its pins facing west. The three FIFO macros form a row in the south-east
+corner beyond the south row, each with a pin channel on its west side (about
+37 um in all), and the egress logic lies north of them against the east pins.
+The south-east corner is 230.6 - 181.8 = 48.8 um wide at four engines.
+
+Every macro has all its pins on one M4 edge and blocks M1 to M4, so M5 to M7
+pass over it. Each macro needs 50 ps of hold on its inputs at every corner,
+which costs about five hold buffers per input pin, so the channels are sized
+for those buffers as well as for the pins.
+
+7.3 Pins
+--------
+
+The pins are placed as listed below.
+
+=============================================  =====  =====
+ports                                          count  edge
+=============================================  =====  =====
+s_axis_*                                       151    west
+m_axis_*                                       152    east
+clk_core, clk_egress, rst_core_n, rst_egress_n 4      south, near the middle
+scan_en, scan_in, scan_out                     33     south
+=============================================  =====  =====
+
+The ingress inputs enter a register at the west edge and s_axis_tready
+leaves one there, which leaves about 680 ps of the 1,111 ps period on each
+side of the 400 ps budget. The egress outputs leave registers at the east
+edge and m_axis_tready reaches only the output stage's enables, which leaves
+about 470 ps of the 1,000 ps period after the 500 ps budget.
+
+7.4 Routing and power
+---------------------
+
+Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps
+over cells and macros (the macros' M4 supply stripes drop to M5), M7 straps to
+join M6 to M8, and M8 and M9 for power alone. Static IR drop is at most 3% per
+rail, with 2.5 mW per single-port macro and 3 mW per two-clock macro, so the
+macros alone draw 19 x 2.5 + 3 x 3 = 56.5 mW. The block is flat, so the whole
+limit applies at this level. Power enters at the chip's bump grid, taken as
+VDD and VSS pads of 16 um, each rail on a 50 um pitch, and modelled as feed
+points on every M9 strap under each pad.

@@ -1,0 +1,58 @@
+.. ============================================================================
+.. integration.rst
+.. Integration notes for the chip team
+.. ============================================================================
+
+==============================
+Bilene-BSR Integration Notes
+==============================
+
+Bilene-BSR is delivered as a hard block for eight instances on the viewport
+server chip. Each instance takes tile bitstreams from the host DMA on its west
+edge and gives merged streams to the transport block on its east edge. These
+notes list what the chip must provide and what it can expect.
+
+1 Clocks and resets
+===================
+
+The block needs the two clocks below, both running whenever either reset is
+asserted.
+
+==========  =========  ==================================================
+clock       frequency  source
+==========  =========  ==================================================
+clk_core    900 MHz    chip core clock, shared with the DMA port
+clk_egress  1.0 GHz    transport clock, asynchronous to clk_core
+==========  =========  ==================================================
+
+rst_core_n and rst_egress_n are active low and may be asserted
+asynchronously. Each must stay asserted for at least 32 cycles of clk_core.
+The block synchronizes their release internally. rst_egress_n is the link
+reset and must also reset the transport block's receiver.
+
+2 Port budgets
+==============
+
+The block's timing assumes the budgets below, counted from the mean clock
+arrival at the port registers, with a BUFx2 driver on every input.
+
+===================  ====================  ======  ========
+ports                budget                clock   load
+===================  ====================  ======  ========
+s_axis_* inputs      400 ps input delay    core    driver
+s_axis_tready        400 ps output delay   core    4 fF
+m_axis_* outputs     500 ps output delay   egress  12 fF
+m_axis_tready        500 ps input delay    egress  driver
+every port in scan   3.0 ns in and out     10 ns   4 fF
+===================  ====================  ======  ========
+
+3 Power
+=======
+
+The block's power grid ends on M8 and M9 straps and expects the chip's bump
+grid above it: VDD and VSS pads of 16 um, each rail on a 50 um pitch, with
+the block's M9 straps passing under every pad. The specification's static IR drop
+limit of 3% per rail applies to the block's grid, from feed points on the M9
+straps under each pad, so the drop from the bumps to the pads comes on top
+and must be budgeted by the chip. Each single-port macro draws 2.5 mW and
+each two-clock macro 3 mW.
