@@ -1,0 +1,137 @@
+# ============================================================================
+# Makefile
+# Build, flow and checks of Bilene-BSR
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+NUM_CORES   ?= 8
+FLOW_HOME   ?= /opt/orfs/flow
+export NUM_CORES FLOW_HOME
+
+DESIGN      := bilene_bsr
+BUILD       := build
+PLATFORM    := $(abspath $(BUILD))/platform/asap7
+ORFS_WORK   := $(abspath $(BUILD))/orfs
+SYNTH_DIR   := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+STAGES      := $(abspath $(BUILD))/$(DESIGN)
+
+RTL         := $(sort $(wildcard rtl/*.v))
+FLOW_TCL    := flow/common.tcl
+SDC         := constraints/func.sdc constraints/scan_shift.sdc
+
+NETLIST     := $(SYNTH_DIR)/1_2_yosys.v
+FLOORPLAN   := $(STAGES)/2_floorplan.odb
+PDN         := $(STAGES)/3_pdn.odb
+PLACED      := $(STAGES)/4_place.odb
+
+# The platform sets DONT_USE_CELLS itself, so the whole list is given here.
+# DFFHQx4 has no scan twin.
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+OPENROAD     = openroad -no_init -exit -threads $(NUM_CORES)
+STAGE_ENV    = PLATFORM_DIR=$(PLATFORM) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
+               FUNC_SDC=$(abspath constraints/func.sdc)
+
+.PHONY: all platform synth floorplan pdn place check ci ci-flow clean \
+        check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad \
+        early bumps tb-unit tb-xcheck signoff-quick
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Platform copy
+# ----------------------------------------------------------------------------
+
+platform: $(PLATFORM)/config.mk
+
+$(PLATFORM)/config.mk: flow/make_platform.sh
+	flow/make_platform.sh $(PLATFORM)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(NETLIST): $(PLATFORM)/config.mk $(RTL) flow/config.mk constraints/func.sdc
+	mkdir -p $(STAGES)/logs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	    WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(abspath $(BUILD)) \
+	    DONT_USE_CELLS='$(DONT_USE)' synth 2>&1 | tee $(STAGES)/logs/1_synth.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Physical stages
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOORPLAN)
+pdn: $(PDN)
+place: $(PLACED)
+
+$(FLOORPLAN): $(NETLIST) flow/floorplan.tcl flow/tapcell.tcl $(FLOW_TCL) constraints/func.sdc
+	$(STAGE_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(STAGES)/logs/2_floorplan.log
+
+$(PDN): $(FLOORPLAN) flow/pdn.tcl $(FLOW_TCL)
+	$(STAGE_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(STAGES)/logs/3_pdn.log
+
+$(PLACED): $(PDN) flow/place.tcl $(FLOW_TCL) constraints/func.sdc
+	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/logs/4_place.log
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+check: check-withdrawn check-floorplan
+
+check-withdrawn: $(NETLIST) $(PLACED)
+	scripts/check_withdrawn.sh $(NETLIST) $(PLACED)
+
+check-withdrawn-bad:
+	scripts/expect_failure.sh "fakeram_256x128" \
+	    scripts/check_withdrawn.sh tests/cases/withdrawn_macro.v
+
+check-floorplan: $(PLACED)
+	$(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(STAGES)/logs/check_floorplan.log
+
+check-floorplan-bad: $(PLACED)
+	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_misplaced.tcl
+	scripts/expect_failure.sh "FAIL pins" \
+	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Sign-off entry points
+# ----------------------------------------------------------------------------
+
+early: $(PLACED)
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --early $(PLACED) \
+	    --out $(BUILD)/signoff/$(DESIGN).placed
+
+signoff-quick:
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench
+
+bumps: $(PDN)
+	$(STAGE_ENV) $(OPENROAD) scripts/bump_sources.tcl > signoff/$(DESIGN).bumps.toml
+
+# ----------------------------------------------------------------------------
+# Benches, written with the testbench
+# ----------------------------------------------------------------------------
+
+tb-unit:
+	scripts/run_unit_benches.sh
+
+tb-xcheck:
+	scripts/run_xcheck.sh
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci-flow: place check-withdrawn check-withdrawn-bad early check-floorplan check-floorplan-bad
+
+ci: signoff-quick tb-unit tb-xcheck ci-flow
+
+clean:
+	rm -rf $(BUILD)/platform $(BUILD)/orfs $(BUILD)/$(DESIGN) $(BUILD)/signoff/$(DESIGN).placed

@@ -1,0 +1,178 @@
+# ============================================================================
+# common.tcl
+# Views, corners and reports shared by the flow stages
+# ============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set stage_dir    $::env(STAGE_DIR)
+set design       bilene_bsr
+
+file mkdir $stage_dir/reports $stage_dir/images
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram7_64x28 fakeram_32x46 fakeregfile_64x64}
+set flavours      {LVT RVT SLVT}
+
+proc read_views {} {
+    global platform_dir macro_masters flavours
+
+    define_corners ss ff
+    foreach {corner tag} {ss SS ff FF} {
+        foreach flavour $flavours {
+            foreach group {AO INVBUF OA SIMPLE SEQ} {
+                foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_2*] {
+                    read_liberty -corner $corner $lib
+                }
+            }
+        }
+        foreach macro $macro_masters {
+            read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+        }
+    }
+
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach tag {R L SL} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $platform_dir/lef/$macro.lef
+    }
+}
+
+proc read_stage {name} {
+    global stage_dir
+    read_views
+    read_db $stage_dir/$name.odb
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The SDC is read with the log captured, because OpenSTA only warns when a
+# query matches nothing. Any such warning stops the stage.
+proc read_constraints {} {
+    global platform_dir
+    utl::teeStringBegin
+    set failed [catch {read_sdc $::env(FUNC_SDC)} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        utl::error FLW 1 "reading $::env(FUNC_SDC) failed: $message"
+    }
+    set misses [regexp -all -inline -line {^.*WARNING STA-\d+.*$} $log]
+    if {[llength $misses]} {
+        utl::error FLW 2 "constraints that match nothing or were refused:\n[join $misses \n]"
+    }
+    source $platform_dir/setRC.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Stage report
+# ----------------------------------------------------------------------------
+
+proc instance_counts {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set counts [dict create cells 0 slvt 0 taps 0 macros 0 cell_area 0.0 macro_area 0.0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            dict incr counts macros
+            dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
+        } elseif {[string match TAPCELL* [$master getName]]} {
+            dict incr counts taps
+        } elseif {![$master isFiller]} {
+            dict incr counts cells
+            dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
+            if {[string match *_SL [$master getName]]} {
+                dict incr counts slvt
+            }
+        }
+    }
+    return $counts
+}
+
+proc clock_slack {clock} {
+    set worst ""
+    set total 0.0
+    set ends [find_timing_paths -path_group $clock -corner ss -sort_by_slack \
+                  -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e9]
+    foreach end $ends {
+        set slack [$end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    if {$worst eq ""} {
+        return [list - -]
+    }
+    return [list [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+}
+
+proc write_stage_report {stage} {
+    global stage_dir
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set core   [$block getCoreArea]
+    set die    [$block getDieArea]
+    set core_w [expr {[$core dx] / double($dbu)}]
+    set core_h [expr {[$core dy] / double($dbu)}]
+    set counts [instance_counts]
+
+    set used [expr {[dict get $counts cell_area] + [dict get $counts macro_area]}]
+    set lines {}
+    lappend lines [format "%-22s %s" stage $stage]
+    lappend lines [format "%-22s %.3f x %.3f um" die [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+    lappend lines [format "%-22s %.3f x %.3f um" core $core_w $core_h]
+    lappend lines [format "%-22s %d" cells [dict get $counts cells]]
+    lappend lines [format "%-22s %d" taps [dict get $counts taps]]
+    lappend lines [format "%-22s %d" macros [dict get $counts macros]]
+    lappend lines [format "%-22s %.1f um2" cell_area [dict get $counts cell_area]]
+    lappend lines [format "%-22s %.1f um2" macro_area [dict get $counts macro_area]]
+    lappend lines [format "%-22s %.1f %%" utilization [expr {100.0 * $used / ($core_w * $core_h)}]]
+    lappend lines [format "%-22s %.1f %%" slvt_share \
+                       [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
+
+    if {[sta::network_is_linked]} {
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            lassign [clock_slack $name] wns tns
+            lappend lines [format "%-22s %s ps" "wns_ss $name" $wns]
+            lappend lines [format "%-22s %s ps" "tns_ss $name" $tns]
+        }
+        foreach group {asynchronous path_delay} {
+            lassign [clock_slack $group] wns tns
+            if {$wns ne "-"} {
+                lappend lines [format "%-22s %s ps" "wns_ss $group" $wns]
+            }
+        }
+    }
+
+    set text [join $lines \n]
+    puts $text
+    set file [open $stage_dir/reports/$stage.txt w]
+    puts $file $text
+    close $file
+}
+
+# Headless GUI picture of the stage
+proc write_stage_image {stage} {
+    global stage_dir
+    if {[info commands gui::save_image] eq "" || ![gui::enabled]} {
+        return
+    }
+    gui::save_display_controls
+    gui::set_display_controls "Misc/Instances/*" visible true
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Layers/M5" visible true
+    gui::set_display_controls "Layers/M6" visible true
+    gui::save_image $stage_dir/images/$stage.png
+    gui::restore_display_controls
+}

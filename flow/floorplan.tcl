@@ -1,0 +1,258 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, macro rows, pins and taps from the data flow
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+proc snap {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    if {![llength $found]} {
+        utl::error FLW 10 "no instance of $master_name in the netlist"
+    }
+    return $found
+}
+
+proc master_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Cell and macro area of the synthesized netlist set the core at the
+# specification's starting utilization, as a 3:2 rectangle.
+set counts     [instance_counts]
+set cell_area  [dict get $counts cell_area]
+set macro_area [dict get $counts macro_area]
+
+set utilization 0.56
+set aspect      1.5
+set site_width  0.054
+set row_height  0.270
+set margin      2.160
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
+set core_width  [snap [expr {$aspect * $core_height}] $site_width]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+puts "Outline arithmetic"
+puts [format "  cell area     %10.1f um2  (%d cells)" $cell_area [dict get $counts cells]]
+puts [format "  macro area    %10.1f um2  (%d macros)" $macro_area [dict get $counts macros]]
+puts [format "  core area     %10.1f um2  = (%.1f + %.1f) / %.2f" $core_area $cell_area $macro_area $utilization]
+puts [format "  core height   %10.3f um   = sqrt(%.1f / %.1f), to a row" $core_height $core_area $aspect]
+puts [format "  core width    %10.3f um   = %.1f x height, to a site" $core_width $aspect]
+puts [format "  die           %10.3f x %.3f um, margin %.3f um" $die_width $die_height $margin]
+puts [format "  utilization   %10.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Every macro has its pins on the west edge in R0, read data lowest.
+# MY turns the pins east, MX puts read data on top, R180 does both.
+proc place_at {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Payload buffers
+# ----------------------------------------------------------------------------
+
+# Buffers 0 to 3 form the south row and 4 to 7 the north row, from the west
+# edge. Each pair faces a shared pin channel, and both rows keep read data on
+# the band side.
+lassign [master_size fakeram_256x64] bank_width bank_height
+set payload_channel 12.096
+set buffer_pitch    [expr {2 * $bank_width + $payload_channel}]
+
+set channels {}
+foreach inst [instances_of fakeram_256x64] {
+    if {![regexp {g_buffer\\?\[(\d+)\\?\][./]u_bank([01])} [$inst getName] -> buffer bank]} {
+        utl::error FLW 11 "[$inst getName] is no payload bank"
+    }
+    set column [expr {$buffer % 4}]
+    set x [expr {$core_x0 + $column * $buffer_pitch + $bank * ($bank_width + $payload_channel)}]
+    if {$buffer < 4} {
+        set y $core_y0
+        set orient [expr {$bank == 0 ? "R180" : "MX"}]
+    } else {
+        set y [expr {$core_y1 - $bank_height}]
+        set orient [expr {$bank == 0 ? "MY" : "R0"}]
+    }
+    place_at $inst $x $y $orient
+    if {$bank == 0} {
+        set channel_x [expr {$x + $bank_width}]
+        lappend channels [list $channel_x $y [expr {$channel_x + $payload_channel}] [expr {$y + $bank_height}]]
+    }
+}
+if {[llength $channels] != 8} {
+    utl::error FLW 12 "expected 8 payload buffers of two banks, found [llength $channels] bank 0s"
+}
+set row_end   [expr {$core_x0 + 4 * $buffer_pitch}]
+set band_y0   [expr {$core_y0 + $bank_height}]
+set band_y1   [expr {$core_y1 - $bank_height}]
+
+# ----------------------------------------------------------------------------
+# Egress FIFO, south-east corner
+# ----------------------------------------------------------------------------
+
+# Three slices in a row against the east edge, each with a pin channel on
+# its west side
+lassign [master_size fakeregfile_64x64] slice_width slice_height
+set fifo_channel 4.104
+set slices [lsort -command {apply {{a b} {
+    regexp {g_slice\\?\[(\d+)} [$a getName] -> i
+    regexp {g_slice\\?\[(\d+)} [$b getName] -> j
+    expr {$i - $j}
+}}} [instances_of fakeregfile_64x64]]
+set fifo_x0 [expr {$core_x1 - [llength $slices] * ($slice_width + $fifo_channel)}]
+if {$fifo_x0 < $row_end} {
+    utl::error FLW 13 [format "the FIFO row needs %.1f um east of the south row, the core leaves %.1f" \
+                           [expr {$core_x1 - $fifo_x0}] [expr {$core_x1 - $row_end}]]
+}
+set index 0
+foreach inst $slices {
+    set x [expr {$fifo_x0 + $index * ($slice_width + $fifo_channel) + $fifo_channel}]
+    place_at $inst $x $core_y0 R0
+    incr index
+}
+set fifo_y1 [expr {$core_y0 + $slice_height}]
+
+# ----------------------------------------------------------------------------
+# Template store, band's east end
+# ----------------------------------------------------------------------------
+
+lassign [master_size fakeram7_64x256] template_width template_height
+set template [instances_of fakeram7_64x256]
+set template_x [expr {$core_x1 - $template_width}]
+set template_y [expr {$band_y1 - $template_height}]
+if {$template_y < $fifo_y1 || $template_x < $row_end} {
+    utl::error FLW 14 "the template store does not fit the band's east end"
+}
+place_at $template $template_x $template_y R0
+
+# ----------------------------------------------------------------------------
+# Subpicture map and descriptor queue, band's west end
+# ----------------------------------------------------------------------------
+
+lassign [master_size fakeram7_64x28] map_width map_height
+lassign [master_size fakeram_32x46] queue_width queue_height
+place_at [instances_of fakeram7_64x28] $core_x0 [expr {$band_y1 - $map_height}] MY
+place_at [instances_of fakeram_32x46] $core_x0 $band_y0 MY
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+
+# Soft blockages over each payload channel and its mouth keep global
+# placement out, so the read buses can escape. Buffers added by repair may
+# still be legalized there.
+set mouth_depth 5.4
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$y0 < $band_y0} {
+        set y1 [expr {$y1 + $mouth_depth}]
+    } else {
+        set y0 [expr {$y0 - $mouth_depth}]
+    }
+    set blockage [odb::dbBlockage_create $block \
+                      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc port_names {pattern} {
+    set names {}
+    foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+# Ingress between the map and the queue, egress between the FIFO and the
+# template store, where M4 is free of macros
+set west_y0 [expr {$band_y0 + $queue_height + 1.0}]
+set west_y1 [expr {$band_y1 - $map_height - 1.0}]
+set east_y0 [expr {$fifo_y1 + 1.0}]
+set east_y1 [expr {$template_y - 1.0}]
+
+# Clocks and resets come up through the payload channel nearest the middle
+# of the south edge. Scan takes the rest of that edge.
+set middle [expr {($core_x0 + $core_x1) / 2}]
+set nearest ""
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$y0 > $band_y0} {
+        continue
+    }
+    set distance [expr {abs(($x0 + $x1) / 2 - $middle)}]
+    if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set clock_x0 $x0
+        set clock_x1 $x1
+    }
+}
+
+set_io_pin_constraint -region [format "left:%.3f-%.3f" $west_y0 $west_y1] \
+    -pin_names [port_names s_axis_*]
+set_io_pin_constraint -region [format "right:%.3f-%.3f" $east_y0 $east_y1] \
+    -pin_names [port_names m_axis_*]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $clock_x0 $clock_x1] \
+    -pin_names [port_names {clk_core clk_egress rst_core_n rst_egress_n}]
+set_io_pin_constraint -region "bottom:*" \
+    -pin_names [port_names scan_*]
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.144
+
+# ============================================================================
+# Rows and taps
+# ============================================================================
+
+source [file dirname [info script]]/tapcell.tcl
+
+global_connect
+
+write_stage_report 2_floorplan
+write_db $stage_dir/2_floorplan.odb

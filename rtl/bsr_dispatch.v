@@ -1,0 +1,348 @@
+// ============================================================================
+// bsr_dispatch.v
+// Descriptor queue and oldest-first engine assignment
+// ============================================================================
+
+`default_nettype none
+
+module bsr_dispatch #(
+    parameter NUM_ENGINES = 4
+) (
+    input  wire                     clk,
+    input  wire                     rst,
+
+    input  wire                     queue_wr_req,
+    input  wire [4:0]               queue_wr_addr,
+    input  wire [45:0]              queue_wr_data,
+    output wire                     queue_wr_grant,
+    input  wire [23:0]              queue_tail,
+
+    input  wire                     queue_rd_req,
+    input  wire [4:0]               queue_rd_addr,
+    output wire [45:0]              queue_rd_data,
+
+    input  wire [NUM_ENGINES-1:0]   engine_idle,
+    output wire [NUM_ENGINES-1:0]   assign_valid,
+    output wire [2:0]               assign_source,
+    output wire [1:0]               assign_entry,
+    output wire [45:0]              assign_descriptor,
+
+    input  wire [23:0]              src_session,
+    input  wire [23:0]              src_slot,
+    input  wire [7:0]               src_active,
+    input  wire [15:0]              awaited_state,
+    input  wire [23:0]              awaited_slot,
+    input  wire [31:0]              awaited_picture
+);
+
+    localparam E = NUM_ENGINES;
+
+    localparam [1:0] ENGINE_FREE     = 2'd0;
+    localparam [1:0] ENGINE_RESERVED = 2'd1;
+    localparam [1:0] ENGINE_BUSY     = 2'd2;
+
+    localparam [1:0] AWAIT_IRAP      = 2'd0;
+    localparam [1:0] AWAIT_PH        = 2'd1;
+    localparam [1:0] AWAIT_SLOT      = 2'd2;
+
+    localparam [4:0] NUT_VPS         = 5'd14;
+    localparam [4:0] NUT_SPS         = 5'd15;
+    localparam [4:0] NUT_PPS         = 5'd16;
+    localparam [4:0] NUT_SUFFIX_APS  = 5'd18;
+    localparam [4:0] NUT_PH          = 5'd19;
+
+    integer i;
+    integer k;
+
+    // ------------------------------------------------------------------------
+    // Queue macro, mover read first, dispatcher read second, ingress write last
+    // ------------------------------------------------------------------------
+
+    wire        dispatch_req;
+    wire [4:0]  dispatch_addr;
+    wire        dispatch_grant = dispatch_req & ~queue_rd_req;
+
+    assign queue_wr_grant = queue_wr_req & ~queue_rd_req & ~dispatch_req;
+
+    wire        queue_ce   = queue_rd_req | dispatch_req | queue_wr_req;
+    wire [4:0]  queue_addr = queue_rd_req ? queue_rd_addr :
+                             dispatch_req ? dispatch_addr : queue_wr_addr;
+
+    bsr_sram_32x46 u_queue (
+        .clk   (clk),
+        .ce    (queue_ce),
+        .we    (queue_wr_grant),
+        .addr  (queue_addr),
+        .wdata (queue_wr_data),
+        .rdata (queue_rd_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Arrival stamps
+    // ------------------------------------------------------------------------
+
+    // Each published descriptor gets a 6-bit arrival stamp. At most 32 are
+    // outstanding, so two stamps never differ by more than 31 and a modular
+    // comparison orders them.
+    reg  [2:0]   seen_tail [0:7];
+    reg  [5:0]   stamp [0:31];
+    reg  [5:0]   arrival;
+    reg  [2:0]   head [0:7];
+
+    reg          publish_found;
+    reg  [2:0]   publish_source;
+
+    always @(*) begin
+        publish_found  = 1'b0;
+        publish_source = 3'd0;
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (seen_tail[i] != queue_tail[3*i +: 3]) begin
+                publish_found  = 1'b1;
+                publish_source = i[2:0];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            arrival <= 6'd0;
+            for (i = 0; i < 8; i = i + 1)
+                seen_tail[i] <= 3'd0;
+        end else if (publish_found) begin
+            arrival                    <= arrival + 6'd1;
+            seen_tail[publish_source]  <= seen_tail[publish_source] + 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (publish_found)
+            stamp[{publish_source, seen_tail[publish_source][1:0]}] <= arrival;
+    end
+
+    // ------------------------------------------------------------------------
+    // Head descriptor cache
+    // ------------------------------------------------------------------------
+
+    reg  [7:0]   cached;
+    reg  [4:0]   cached_type [0:7];
+    reg  [3:0]   cached_picture [0:7];
+    reg  [7:0]   cached_error;
+
+    reg          read_pending;
+    reg          read_assign;
+    reg  [2:0]   read_source;
+    reg  [2:0]   read_engine;
+
+    wire [7:0]   waiting;
+
+    genvar source;
+    generate
+        for (source = 0; source < 8; source = source + 1) begin : g_waiting
+            assign waiting[source] = (head[source] != seen_tail[source]);
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Engines
+    // ------------------------------------------------------------------------
+
+    reg  [1:0]   engine_state [0:E-1];
+    reg  [2:0]   engine_source [0:E-1];
+    reg  [E-1:0] engine_free;
+    reg  [7:0]   source_busy;
+    reg  [2:0]   free_count;
+    reg  [2:0]   free_engine;
+
+    always @(*) begin
+        source_busy = 8'd0;
+        free_count  = 3'd0;
+        free_engine = 3'd0;
+        for (i = E - 1; i >= 0; i = i - 1) begin
+            engine_free[i] = (engine_state[i] == ENGINE_FREE) & engine_idle[i];
+            if (engine_state[i] != ENGINE_FREE)
+                source_busy[engine_source[i]] = 1'b1;
+            if (engine_free[i])
+                free_engine = i[2:0];
+        end
+        for (i = 0; i < E; i = i + 1)
+            free_count = free_count + {2'd0, engine_free[i]};
+    end
+
+    // ------------------------------------------------------------------------
+    // Items that the sequencer will not hold
+    // ------------------------------------------------------------------------
+
+    reg  [7:0]   not_held;
+    reg  [2:0]   session;
+    reg  [1:0]   state;
+    reg  [2:0]   slot;
+    reg  [3:0]   picture;
+    reg  [3:0]   distance;
+    reg  [4:0]   nal_type;
+    reg          same;
+    reg          older;
+    reg          dropped;
+
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            session  = src_session[3*i +: 3];
+            state    = awaited_state[2*session +: 2];
+            slot     = awaited_slot[3*session +: 3];
+            picture  = awaited_picture[4*session +: 4];
+            nal_type = cached_type[i];
+            distance = cached_picture[i] - picture;
+            same     = (distance == 4'd0);
+            older    = (distance >= 4'd9);
+            dropped  = ~src_active[i] | cached_error[i] |
+                       (nal_type == NUT_VPS) | (nal_type == NUT_SPS) |
+                       (nal_type == NUT_PPS) | (nal_type == NUT_SUFFIX_APS);
+            not_held[i] = dropped | older | (state == AWAIT_IRAP) |
+                          ((state == AWAIT_PH) & (same | ((src_slot[3*i +: 3] == 3'd0) & (nal_type == NUT_PH)))) |
+                          ((state == AWAIT_SLOT) & same & (src_slot[3*i +: 3] <= slot));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Oldest eligible source
+    // ------------------------------------------------------------------------
+
+    wire [7:0]   eligible = waiting & cached & ~source_busy &
+                            ((free_count >= 3'd2) ? 8'hFF : ((free_count == 3'd1) ? not_held : 8'h00));
+
+    reg  [5:0]   head_stamp [0:7];
+    reg  [5:0]   round_stamp [0:7];
+    reg  [2:0]   round_index [0:7];
+    reg  [7:0]   round_valid;
+    reg  [5:0]   stamp_difference;
+    reg          take_left;
+    integer      width;
+
+    always @(*) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            head_stamp[i]  = stamp[{i[2:0], head[i][1:0]}];
+            round_stamp[i] = head_stamp[i];
+            round_index[i] = i[2:0];
+            round_valid[i] = eligible[i];
+        end
+        for (width = 4; width >= 1; width = width / 2) begin
+            for (k = 0; k < width; k = k + 1) begin
+                stamp_difference = round_stamp[2*k + 1] - round_stamp[2*k];
+                take_left        = round_valid[2*k] & (~round_valid[2*k + 1] | (stamp_difference < 6'd32));
+                round_stamp[k]   = take_left ? round_stamp[2*k] : round_stamp[2*k + 1];
+                round_index[k]   = take_left ? round_index[2*k] : round_index[2*k + 1];
+                round_valid[k]   = round_valid[2*k] | round_valid[2*k + 1];
+            end
+        end
+    end
+
+    wire         assign_candidate = round_valid[0];
+    wire [2:0]   assign_choice    = round_index[0];
+
+    // ------------------------------------------------------------------------
+    // Cache fill candidate
+    // ------------------------------------------------------------------------
+
+    reg          fill_candidate;
+    reg  [2:0]   fill_choice;
+
+    always @(*) begin
+        fill_candidate = 1'b0;
+        fill_choice    = 3'd0;
+        for (i = 7; i >= 0; i = i - 1) begin
+            if (waiting[i] && !cached[i] && !(read_pending && !read_assign && read_source == i[2:0])) begin
+                fill_candidate = 1'b1;
+                fill_choice    = i[2:0];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Dispatcher read
+    // ------------------------------------------------------------------------
+
+    wire [2:0]   request_source = assign_candidate ? assign_choice : fill_choice;
+
+    assign dispatch_req  = assign_candidate | fill_candidate;
+    assign dispatch_addr = {request_source, head[request_source][1:0]};
+
+    always @(posedge clk) begin
+        if (rst)
+            read_pending <= 1'b0;
+        else
+            read_pending <= dispatch_grant;
+    end
+
+    always @(posedge clk) begin
+        if (dispatch_grant) begin
+            read_assign <= assign_candidate;
+            read_source <= request_source;
+            read_engine <= free_engine;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Assignment
+    // ------------------------------------------------------------------------
+
+    wire         assign_now = read_pending & read_assign;
+
+    genvar engine;
+    generate
+        for (engine = 0; engine < E; engine = engine + 1) begin : g_assign
+            assign assign_valid[engine] = assign_now & (read_engine == engine);
+        end
+    endgenerate
+
+    assign assign_source     = read_source;
+    assign assign_entry      = head[read_source][1:0];
+    assign assign_descriptor = queue_rd_data;
+
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cached <= 8'd0;
+            for (i = 0; i < 8; i = i + 1)
+                head[i] <= 3'd0;
+            for (i = 0; i < E; i = i + 1)
+                engine_state[i] <= ENGINE_FREE;
+        end else begin
+            if (read_pending & ~read_assign)
+                cached[read_source] <= 1'b1;
+            if (assign_now) begin
+                cached[read_source] <= 1'b0;
+                head[read_source]   <= head[read_source] + 3'd1;
+            end
+
+            for (i = 0; i < E; i = i + 1) begin
+                case (engine_state[i])
+                    ENGINE_FREE:
+                        if (dispatch_grant && assign_candidate && free_engine == i[2:0])
+                            engine_state[i] <= ENGINE_RESERVED;
+                    ENGINE_RESERVED:
+                        engine_state[i] <= ENGINE_BUSY;
+                    default:
+                        if (engine_idle[i])
+                            engine_state[i] <= ENGINE_FREE;
+                endcase
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_pending & ~read_assign) begin
+            cached_type[read_source]    <= queue_rd_data[13:9];
+            cached_picture[read_source] <= queue_rd_data[5:2];
+            cached_error[read_source]   <= queue_rd_data[0];
+        end
+        for (i = 0; i < E; i = i + 1) begin
+            if (dispatch_grant && assign_candidate && free_engine == i[2:0])
+                engine_source[i] <= assign_choice;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,116 @@
+// ============================================================================
+// bsr_mover_insert.v
+// Mover stage P4, emulation-prevention byte insertion
+// ============================================================================
+
+module bsr_mover_insert (
+    input              clk,
+    input              rst,
+    input              hold,
+
+    input              mark_valid,
+    input      [127:0] mark_data,
+    input      [15:0]  mark_insert,
+    input      [4:0]   mark_count,
+    input              mark_final,
+    input              mark_last,
+    input      [3:0]   mark_tid,
+
+    output reg         lane_valid,
+    output reg [199:0] lane_data,
+    output reg [4:0]   lane_count,
+    output reg         lane_last,
+    output reg [3:0]   lane_tid
+);
+
+    // ------------------------------------------------------------------------
+    // Shift of each byte
+    // ------------------------------------------------------------------------
+
+    // Insertions are at least two bytes apart, so a byte moves by at most 8
+    reg [63:0] shift;
+    reg [3:0]  inserted;
+    integer    i;
+
+    always @(*) begin
+        inserted = 4'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+            inserted        = inserted + {3'd0, mark_insert[i]};
+            shift[4*i +: 4] = inserted;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Expansion network
+    // ------------------------------------------------------------------------
+
+    // Shifts grow by at most one per byte, so moving the largest step first
+    // keeps every byte on its own position at every stage.
+    reg [23:0]  occupied;
+    reg [191:0] bytes;
+    reg [95:0]  remaining;
+    reg [23:0]  occupied_next;
+    reg [191:0] bytes_next;
+    reg [95:0]  remaining_next;
+    reg [199:0] lane;
+    integer     stage;
+    integer     p;
+    integer     step;
+
+    always @(*) begin
+        occupied  = 24'd0;
+        bytes     = 192'd0;
+        remaining = 96'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+            occupied[i]         = (i < mark_count);
+            bytes[8*i +: 8]     = mark_data[8*i +: 8];
+            remaining[4*i +: 4] = shift[4*i +: 4];
+        end
+
+        for (stage = 3; stage >= 0; stage = stage - 1) begin
+            step = 1 << stage;
+            for (p = 0; p < 24; p = p + 1) begin
+                if (p >= step && occupied[p-step] && remaining[4*(p-step) + stage]) begin
+                    occupied_next[p]         = 1'b1;
+                    bytes_next[8*p +: 8]     = bytes[8*(p-step) +: 8];
+                    remaining_next[4*p +: 4] = remaining[4*(p-step) +: 4];
+                end else begin
+                    occupied_next[p]         = occupied[p] & !remaining[4*p + stage];
+                    bytes_next[8*p +: 8]     = bytes[8*p +: 8];
+                    remaining_next[4*p +: 4] = remaining[4*p +: 4];
+                end
+            end
+            occupied  = occupied_next;
+            bytes     = bytes_next;
+            remaining = remaining_next;
+        end
+
+        // Every gap below the new length is an inserted 0x03
+        for (p = 0; p < 24; p = p + 1) begin
+            lane[8*p +: 8] = occupied[p] ? bytes[8*p +: 8] : 8'h03;
+        end
+        lane[199:192] = 8'h03;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage registers
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lane_valid <= 1'b0;
+        end else if (!hold) begin
+            lane_valid <= mark_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!hold && mark_valid) begin
+            lane_data  <= lane;
+            lane_count <= mark_count + {1'b0, inserted} + {4'd0, mark_final};
+            lane_last  <= mark_last;
+            lane_tid   <= mark_tid;
+        end
+    end
+
+endmodule

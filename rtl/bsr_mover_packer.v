@@ -1,0 +1,163 @@
+// ============================================================================
+// bsr_mover_packer.v
+// Mover stage P5, output packer and FIFO write register
+// ============================================================================
+
+module bsr_mover_packer (
+    input              clk,
+    input              rst,
+
+    input              lane_valid,
+    input      [199:0] lane_data,
+    input      [4:0]   lane_count,
+    input              lane_last,
+    input      [3:0]   lane_tid,
+
+    output             hold,
+
+    output reg         fifo_wr_valid,
+    output     [149:0] fifo_wr_data,
+    input              fifo_full,
+
+    output reg         emitted
+);
+
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
+
+    reg [191:0] residue;
+    reg [4:0]   residue_count;
+    reg [3:0]   residue_tid;
+    reg         closing;
+
+    reg [127:0] word_data;
+    reg [15:0]  word_keep;
+    reg         word_last;
+    reg [3:0]   word_tid;
+
+    assign fifo_wr_data = {1'b0, word_tid, word_last, word_keep, word_data};
+
+    // The residue empties before new bytes are taken once it holds a full
+    // beat or the end of a NAL unit, which bounds it at 24 bytes.
+    wire write_stall = fifo_wr_valid & fifo_full;
+    wire drain       = (residue_count >= 5'd16) | closing;
+
+    assign hold = write_stall | drain;
+
+    // ------------------------------------------------------------------------
+    // Merge of residue and lane
+    // ------------------------------------------------------------------------
+
+    reg [319:0] shifted;
+    reg [319:0] merged;
+    integer     p;
+
+    always @(*) begin
+        shifted = {120'd0, lane_data} << {residue_count[3:0], 3'd0};
+        for (p = 0; p < 40; p = p + 1) begin
+            if (p < 24 && p < residue_count) begin
+                merged[8*p +: 8] = residue[8*p +: 8];
+            end else begin
+                merged[8*p +: 8] = shifted[8*p +: 8];
+            end
+        end
+    end
+
+    wire [5:0] total      = {1'b0, residue_count} + {1'b0, lane_count};
+    wire [4:0] total_over = total[4:0] - 5'd16;
+
+    // ------------------------------------------------------------------------
+    // Next word and residue
+    // ------------------------------------------------------------------------
+
+    reg         produce;
+    reg [127:0] next_data;
+    reg [4:0]   next_count;
+    reg         next_last;
+    reg [3:0]   next_tid;
+    reg [191:0] next_residue;
+    reg [4:0]   next_residue_count;
+    reg         next_closing;
+
+    always @(*) begin
+        produce            = 1'b0;
+        next_data          = merged[127:0];
+        next_count         = 5'd16;
+        next_last          = 1'b0;
+        next_tid           = lane_tid;
+        next_residue       = residue;
+        next_residue_count = residue_count;
+        next_closing       = closing;
+
+        if (drain) begin
+            produce            = 1'b1;
+            next_data          = residue[127:0];
+            next_tid           = residue_tid;
+            next_residue       = {128'd0, residue[191:128]};
+            if (residue_count > 5'd16) begin
+                next_residue_count = residue_count - 5'd16;
+            end else begin
+                next_count         = residue_count;
+                next_last          = closing;
+                next_residue_count = 5'd0;
+                next_closing       = 1'b0;
+            end
+        end else if (lane_valid) begin
+            if (total >= 6'd16) begin
+                produce            = 1'b1;
+                next_residue       = merged[319:128];
+                next_residue_count = total_over;
+                if (lane_last && total == 6'd16) begin
+                    next_last = 1'b1;
+                end else if (lane_last) begin
+                    next_closing = 1'b1;
+                end
+            end else if (lane_last) begin
+                produce            = 1'b1;
+                next_count         = total[4:0];
+                next_last          = 1'b1;
+                next_residue_count = 5'd0;
+            end else begin
+                next_residue       = merged[191:0];
+                next_residue_count = total[4:0];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Registers
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fifo_wr_valid <= 1'b0;
+            residue_count <= 5'd0;
+            closing       <= 1'b0;
+            emitted       <= 1'b0;
+        end else begin
+            emitted <= fifo_wr_valid & !fifo_full & word_last & (word_tid != 4'd15);
+            if (!write_stall) begin
+                fifo_wr_valid <= produce;
+                residue_count <= next_residue_count;
+                closing       <= next_closing;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!write_stall) begin
+            residue <= next_residue;
+            if (lane_valid && !drain) begin
+                residue_tid <= lane_tid;
+            end
+            if (produce) begin
+                word_data <= next_data;
+                word_keep <= ~(16'hFFFF << next_count);
+                word_last <= next_last;
+                word_tid  <= next_tid;
+            end
+        end
+    end
+
+endmodule

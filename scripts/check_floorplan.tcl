@@ -1,0 +1,254 @@
+# ============================================================================
+# check_floorplan.tcl
+# Placed design held to the floorplan targets
+# ============================================================================
+
+set stage_dir $::env(STAGE_DIR)
+set placed    [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "$stage_dir/4_place.odb"}]
+
+read_db $placed
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+set failures 0
+
+proc verdict {item ok detail} {
+    global failures
+    if {$ok} {
+        puts "PASS $item: $detail"
+    } else {
+        puts "FAIL $item: $detail"
+        incr failures
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+proc pin_edge {inst} {
+    # Which side of its macro the signal pins lie on, from their placed shapes
+    set box [$inst getBBox]
+    set x 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set shape [$iterm getBBox]
+        set x [expr {$x + ([$shape xMin] + [$shape xMax]) / 2.0}]
+        incr count
+    }
+    set x [expr {$x / $count}]
+    return [expr {$x < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
+}
+
+proc pin_y {inst name} {
+    set shape [[$inst findITerm $name] getBBox]
+    return [expr {([$shape yMin] + [$shape yMax]) / 2.0}]
+}
+
+# ============================================================================
+# Outline and utilization
+# ============================================================================
+
+# The starting utilization is the floorplan's, before placement adds cells
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $stage_dir/2_floorplan.odb
+set start_block [[$start_db getChip] getBlock]
+set used 0.0
+foreach inst [$start_block getInsts] {
+    set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set start_core [$start_block getCoreArea]
+set utilization [expr {100.0 * $used / ([$start_core dx] * double([$start_core dy]))}]
+verdict utilization [expr {abs($utilization - 56.0) <= 1.0}] [format "%.1f %% at the floorplan, target 56 %%" $utilization]
+
+set aspect [expr {double([$core dx]) / [$core dy]}]
+verdict outline [expr {abs($aspect - 1.5) <= 0.01}] \
+    [format "core %.3f x %.3f um, aspect %.3f, target 3:2" [um [$core dx]] [um [$core dy]] $aspect]
+
+set outline_same [expr {[$start_core dx] == [$core dx] && [$start_core dy] == [$core dy]}]
+verdict outline_kept $outline_same "placement keeps the floorplan's core"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set macros {}
+set banks  {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lappend macros $inst
+    if {$master eq "fakeram_256x64" &&
+        [regexp {g_buffer\\?\[(\d+)\\?\][./]u_bank([01])} [$inst getName] -> buffer bank]} {
+        dict set banks $buffer $bank $inst
+    }
+}
+verdict macro_count [expr {[llength $macros] == 22 && [dict size $banks] == 8}] \
+    "[llength $macros] macros, [dict size $banks] payload buffers"
+
+# Each pair faces its shared channel, and read data faces the band
+set bad {}
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0}]
+dict for {buffer pair} $banks {
+    if {[dict size $pair] != 2} {
+        lappend bad "buffer $buffer lacks a bank"
+        continue
+    }
+    set west [dict get $pair 0]
+    set east [dict get $pair 1]
+    if {[pin_edge $west] ne "east" || [pin_edge $east] ne "west"} {
+        lappend bad "buffer $buffer pins do not face its channel"
+    }
+    set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {$channel < 10.0 || $channel > 14.0} {
+        lappend bad [format "buffer %d channel %.2f um" $buffer $channel]
+    }
+    foreach inst [list $west $east] {
+        set box [$inst getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set south [expr {$centre < $core_middle}]
+        if {$south != ($buffer < 4)} {
+            lappend bad "buffer $buffer is in the wrong row"
+        }
+        set read [pin_y $inst {rd_out[0]}]
+        if {($south && $read < $centre) || (!$south && $read > $centre)} {
+            lappend bad "[$inst getName] read data faces away from the band"
+        }
+    }
+}
+foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    set expected [dict get {fakeram7_64x256 west fakeregfile_64x64 west fakeram7_64x28 east fakeram_32x46 east fakeram_256x64 -} $master]
+    if {$expected ne "-" && [pin_edge $inst] ne $expected} {
+        lappend bad "[$inst getName] pins face [pin_edge $inst], not $expected"
+    }
+}
+verdict orientation [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad "; "] : "pairs face their channels, read data faces the band"}]
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+
+# No standard cell within a micron of a macro, and soft blockages at the
+# eight channel mouths
+set keepout [expr {round(1.0 * $dbu)}]
+set boxes {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $keepout + 1}] [expr {[$box yMin] - $keepout + 1}] \
+                        [expr {[$box xMax] + $keepout - 1}] [expr {[$box yMax] + $keepout - 1}]]
+}
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach keep $boxes {
+        lassign $keep x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            lappend intruders [$inst getName]
+            break
+        }
+    }
+}
+verdict keepout [expr {![llength $intruders]}] \
+    "[llength $intruders] cells within 1 um of a macro[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
+
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        incr soft
+    }
+}
+verdict channel_mouths [expr {$soft >= 8}] "$soft soft blockages"
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc edge_of {bterm} {
+    global die
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+
+set bad {}
+set die_width [$die dx]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set edge [edge_of $bterm]
+    switch -glob -- $name {
+        s_axis_* { set expected west }
+        m_axis_* { set expected east }
+        default  { set expected south }
+    }
+    if {$edge ne $expected} {
+        lappend bad "$name on the $edge edge"
+    }
+    if {$name in {clk_core clk_egress}} {
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]}]
+        if {$x < $die_width / 3.0 || $x > 2.0 * $die_width / 3.0} {
+            lappend bad "$name outside the middle third of the south edge"
+        }
+    }
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    if {[$layer getRoutingLevel] > 7} {
+        lappend bad "$name on [$layer getName]"
+    }
+}
+verdict pins [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : "ingress west, egress east, clocks and scan south"}]
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+# Signals stop at M7, and M8 and M9 carry only the supplies
+set bad {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] && [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[[$wire getTechLayer] getRoutingLevel] > 7} {
+                lappend bad [$net getName]
+            }
+        }
+    }
+}
+set settings [read [open [file dirname [info script]]/../flow/place.tcl]]
+set layers_set [regexp {set_routing_layers -signal M\d-M7 -clock M\d-M7} $settings]
+verdict routing_layers [expr {![llength $bad] && $layers_set}] \
+    [expr {[llength $bad] ? "signal shapes above M7: [lrange [lsort -unique $bad] 0 4]" : ($layers_set ? "signals and clocks on M7 at most" : "the flow does not stop routing at M7")}]
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+puts "NOTE chains: scan is not stitched yet, so no chain is judged"
+if {$failures} {
+    puts "FLOORPLAN CHECK FAIL ($failures)"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"
