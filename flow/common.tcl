@@ -16,23 +16,37 @@ file mkdir $stage_dir/reports $stage_dir/images
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram7_64x28 fakeram_32x46 fakeregfile_64x64}
 set flavours      {LVT RVT SLVT}
 
-proc read_views {} {
-    global platform_dir macro_masters flavours
+# The releases that the platform itself names, so a later patch file of one
+# group is not read twice
+set cell_libraries {
+    AO     211120.lib.gz
+    INVBUF 220122.lib.gz
+    OA     211120.lib.gz
+    SIMPLE 211120.lib.gz
+    SEQ    220123.lib
+}
+
+proc read_liberty_views {} {
+    global platform_dir macro_masters flavours cell_libraries
 
     define_corners ss ff
     foreach {corner tag} {ss SS ff FF} {
         foreach flavour $flavours {
-            foreach group {AO INVBUF OA SIMPLE SEQ} {
-                foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_2*] {
-                    read_liberty -corner $corner $lib
-                }
+            dict for {group release} $cell_libraries {
+                read_liberty -corner $corner \
+                    $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_$release
             }
         }
         foreach macro $macro_masters {
             read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
         }
     }
+}
 
+proc read_views {} {
+    global platform_dir macro_masters
+
+    read_liberty_views
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach tag {R L SL} {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -42,9 +56,11 @@ proc read_views {} {
     }
 }
 
-proc read_stage {name} {
+proc read_stage {name {timing 1}} {
     global stage_dir
-    read_views
+    if {$timing} {
+        read_liberty_views
+    }
     read_db $stage_dir/$name.odb
 }
 
@@ -99,7 +115,7 @@ proc instance_counts {} {
 proc clock_slack {clock} {
     set worst ""
     set total 0.0
-    set ends [find_timing_paths -path_group $clock -corner ss -sort_by_slack \
+    set ends [find_timing_paths -path_group [list $clock] -corner ss -sort_by_slack \
                   -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e9]
     foreach end $ends {
         set slack [$end slack]
@@ -113,7 +129,7 @@ proc clock_slack {clock} {
     if {$worst eq ""} {
         return [list - -]
     }
-    return [list [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+    return [list [format %.1f [sta::time_sta_ui $worst]] [format %.1f [sta::time_sta_ui $total]]]
 }
 
 proc write_stage_report {stage} {
@@ -140,17 +156,17 @@ proc write_stage_report {stage} {
     lappend lines [format "%-22s %.1f %%" slvt_share \
                        [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
 
-    if {[sta::network_is_linked]} {
+    if {[sta::liberty_libraries_exist] && [llength [all_clocks]]} {
         foreach clock [all_clocks] {
             set name [get_name $clock]
             lassign [clock_slack $name] wns tns
             lappend lines [format "%-22s %s ps" "wns_ss $name" $wns]
             lappend lines [format "%-22s %s ps" "tns_ss $name" $tns]
         }
-        foreach group {asynchronous path_delay} {
+        foreach group {asynchronous {path delay}} {
             lassign [clock_slack $group] wns tns
             if {$wns ne "-"} {
-                lappend lines [format "%-22s %s ps" "wns_ss $group" $wns]
+                lappend lines [format "%-22s %s ps" "wns_ss [string map {{ } _} $group]" $wns]
             }
         }
     }

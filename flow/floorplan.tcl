@@ -252,6 +252,8 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.1
 
 source [file dirname [info script]]/tapcell.tcl
 
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
 write_stage_report 2_floorplan

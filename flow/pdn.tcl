@@ -5,14 +5,12 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_stage 2_floorplan
+read_stage 2_floorplan 0
 
 # ============================================================================
 # Supplies
 # ============================================================================
 
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS

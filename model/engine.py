@@ -468,7 +468,7 @@ class SliceConfig:
 def _alf_id(p, packer, config):
     value = p.u(3, write=False)
     check(value < config.count)
-    packer.u(3, config.base + value)
+    packer.u(3, (config.base + value) & 7)
 
 
 def _ref_pic_lists(p, ctx):
@@ -607,4 +607,4 @@ def parse_aps(rbsp, ctx, base, count):
     if aps_id >= count:
         ctx.fail()
         return HeaderResult(VIOLATION)
-    return HeaderResult(OK, bytes([(params_type << 5) | (base + aps_id)]), 1)
+    return HeaderResult(OK, bytes([(params_type << 5) | ((base + aps_id) & 0x1F)]), 1)

@@ -29,13 +29,15 @@ module bilene_bsr #(
     input  wire         m_axis_tready,
 
     input  wire         scan_en,
+    // scan_in has no load until the chains are stitched after placement
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [15:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [15:0]  scan_out
 );
 
     localparam E = NUM_ENGINES;
 
-    // Chains are stitched after placement
     assign scan_out = 16'd0;
 
     // ========================================================================
@@ -135,6 +137,11 @@ module bilene_bsr #(
     wire [6*E-1:0]   map_rd_addr;
     wire [E-1:0]     map_rd_grant;
     wire [27:0]      map_rd_data;
+    wire [129:0]     context_read_data;
+    wire [E-1:0]     context_write_req;
+    wire [3*E-1:0]   context_write_source;
+    wire [130*E-1:0] context_write_data;
+    wire [E-1:0]     context_write_grant;
 
     // Items and headers
     wire [E-1:0]     item_valid;
@@ -150,7 +157,7 @@ module bilene_bsr #(
     wire [7*E-1:0]   item_header_bytes;
     wire [7*E-1:0]   item_payload_offset;
     wire [4*E-1:0]   item_drop_reason;
-    wire [E-1:0]     release;
+    wire [E-1:0]     item_release;
     wire [E-1:0]     header_done;
     wire [2*E-1:0]   header_line_select;
     wire [128*E-1:0] header_line_data;
@@ -204,7 +211,6 @@ module bilene_bsr #(
     wire [12:0]  event_ingress = {1'b0, event_length_error, 8'd0, event_reset_discard, 1'b0, event_tid_drop};
     wire [12:0]  event_sequencer;
     wire [12:0]  event_mover;
-    wire [13*E-1:0] event_engine;
 
     // ========================================================================
     // Front units
@@ -346,8 +352,7 @@ module bilene_bsr #(
         .rb_ready          (rb_ready),
         .event_ingress     (event_ingress),
         .event_sequencer   (event_sequencer),
-        .event_mover       (event_mover),
-        .event_engine      (event_engine)
+        .event_mover       (event_mover)
     );
 
     // ========================================================================
@@ -358,52 +363,61 @@ module bilene_bsr #(
     generate
         for (engine = 0; engine < E; engine = engine + 1) begin : g_engine
             bsr_engine u_engine (
-                .clk                 (clk_core),
-                .rst                 (rst),
-                .scan_en             (scan_en),
-                .assign_valid        (assign_valid[engine]),
-                .assign_source       (assign_source),
-                .assign_entry        (assign_entry),
-                .assign_descriptor   (assign_descriptor),
-                .engine_idle         (engine_idle[engine]),
-                .header_rd_req       (header_rd_req[engine]),
-                .header_rd_source    (header_rd_source[3*engine +: 3]),
-                .header_rd_line      (header_rd_line[8*engine +: 8]),
-                .header_rd_grant     (header_rd_grant[engine]),
-                .header_rd_valid     (header_rd_valid[engine]),
-                .header_rd_data      (header_rd_data),
-                .wr_pointer          (wr_pointer),
-                .nal_open            (nal_open),
-                .nal_open_entry      (nal_open_entry),
-                .map_rd_req          (map_rd_req[engine]),
-                .map_rd_addr         (map_rd_addr[6*engine +: 6]),
-                .map_rd_grant        (map_rd_grant[engine]),
-                .map_rd_data         (map_rd_data),
-                .pass_types          (pass_types),
-                .src_alf_base        (src_alf_base),
-                .src_alf_count       (src_alf_count),
-                .src_session         (src_session),
-                .src_slot            (src_slot),
-                .src_active          (src_active),
-                .ses_pps_id          (ses_pps_id),
-                .ses_subpic_len_m1   (ses_subpic_len_m1),
-                .item_valid          (item_valid[engine]),
-                .item_source         (item_source[3*engine +: 3]),
-                .item_entry          (item_entry[2*engine +: 2]),
-                .item_session        (item_session[3*engine +: 3]),
-                .item_slot           (item_slot[3*engine +: 3]),
-                .item_picture        (item_picture[4*engine +: 4]),
-                .item_kind           (item_kind[3*engine +: 3]),
-                .item_irap           (item_irap[engine]),
-                .item_signature      (item_signature[32*engine +: 32]),
-                .item_descriptor     (item_descriptor[46*engine +: 46]),
-                .item_header_bytes   (item_header_bytes[7*engine +: 7]),
-                .item_payload_offset (item_payload_offset[7*engine +: 7]),
-                .item_drop_reason    (item_drop_reason[4*engine +: 4]),
-                .release             (release[engine]),
-                .header_line_select  (header_line_select[2*engine +: 2]),
-                .header_line_data    (header_line_data[128*engine +: 128]),
-                .event_engine        (event_engine[13*engine +: 13])
+                .clk                  (clk_core),
+                .rst                  (rst),
+                .scan_en              (scan_en),
+                .assign_valid         (assign_valid[engine]),
+                .assign_source        (assign_source),
+                .assign_entry         (assign_entry),
+                .assign_descriptor    (assign_descriptor),
+                .engine_idle          (engine_idle[engine]),
+                .wr_pointer           (wr_pointer),
+                .free_pointer         (free_pointer),
+                .nal_open             (nal_open),
+                .nal_open_entry       (nal_open_entry),
+                .queue_wr_req         (queue_wr_req),
+                .queue_wr_addr        (queue_wr_addr),
+                .queue_wr_data        (queue_wr_data),
+                .queue_wr_grant       (queue_wr_grant),
+                .header_rd_req        (header_rd_req[engine]),
+                .header_rd_source     (header_rd_source[3*engine +: 3]),
+                .header_rd_line       (header_rd_line[8*engine +: 8]),
+                .header_rd_grant      (header_rd_grant[engine]),
+                .header_rd_valid      (header_rd_valid[engine]),
+                .header_rd_data       (header_rd_data),
+                .map_rd_req           (map_rd_req[engine]),
+                .map_rd_addr          (map_rd_addr[6*engine +: 6]),
+                .map_rd_grant         (map_rd_grant[engine]),
+                .map_rd_data          (map_rd_data),
+                .pass_types           (pass_types),
+                .src_alf_base         (src_alf_base),
+                .src_alf_count        (src_alf_count),
+                .src_session          (src_session),
+                .src_slot             (src_slot),
+                .src_active           (src_active),
+                .ses_pps_id           (ses_pps_id),
+                .ses_subpic_len_m1    (ses_subpic_len_m1),
+                .context_read_data    (context_read_data),
+                .context_write_req    (context_write_req[engine]),
+                .context_write_source (context_write_source[3*engine +: 3]),
+                .context_write_data   (context_write_data[130*engine +: 130]),
+                .context_write_grant  (context_write_grant[engine]),
+                .item_valid           (item_valid[engine]),
+                .item_source          (item_source[3*engine +: 3]),
+                .item_entry           (item_entry[2*engine +: 2]),
+                .item_session         (item_session[3*engine +: 3]),
+                .item_slot            (item_slot[3*engine +: 3]),
+                .item_picture         (item_picture[4*engine +: 4]),
+                .item_kind            (item_kind[3*engine +: 3]),
+                .item_irap            (item_irap[engine]),
+                .item_signature       (item_signature[32*engine +: 32]),
+                .item_descriptor      (item_descriptor[46*engine +: 46]),
+                .item_header_bytes    (item_header_bytes[7*engine +: 7]),
+                .item_payload_offset  (item_payload_offset[7*engine +: 7]),
+                .item_drop_reason     (item_drop_reason[4*engine +: 4]),
+                .header_line_select   (header_line_select[2*engine +: 2]),
+                .header_line_data     (header_line_data[128*engine +: 128]),
+                .item_release         (item_release[engine])
             );
         end
     endgenerate
@@ -411,9 +425,15 @@ module bilene_bsr #(
     bsr_context #(
         .NUM_ENGINES (E)
     ) u_context (
-        .clk       (clk_core),
-        .rst       (rst),
-        .src_error (src_error)
+        .clk          (clk_core),
+        .rst          (rst),
+        .read_source  (assign_source),
+        .read_data    (context_read_data),
+        .write_req    (context_write_req),
+        .write_source (context_write_source),
+        .write_data   (context_write_data),
+        .write_grant  (context_write_grant),
+        .src_error    (src_error)
     );
 
     // ========================================================================
@@ -438,7 +458,7 @@ module bilene_bsr #(
         .item_header_bytes      (item_header_bytes),
         .item_payload_offset    (item_payload_offset),
         .item_drop_reason       (item_drop_reason),
-        .release                (release),
+        .item_release           (item_release),
         .ses_enable             (ses_enable),
         .ses_slot_count_m1      (ses_slot_count_m1),
         .ses_vps_bytes          (ses_vps_bytes),

@@ -60,12 +60,13 @@ module bsr_config #(
 
     input  wire [12:0]                event_ingress,
     input  wire [12:0]                event_sequencer,
-    input  wire [12:0]                event_mover,
-    input  wire [13*NUM_ENGINES-1:0]  event_engine
+    input  wire [12:0]                event_mover
 );
 
-    localparam       E            = NUM_ENGINES;
-    localparam [3:0] ENGINE_COUNT = NUM_ENGINES;
+    localparam        E            = NUM_ENGINES;
+    localparam [31:0] ENGINE_COUNT = NUM_ENGINES;
+    localparam [31:0] LAST_INDEX   = NUM_ENGINES - 1;
+    localparam [2:0]  LAST_ENGINE  = LAST_INDEX[2:0];
 
     localparam [3:0]  OP_NOOP      = 4'd0;
     localparam [3:0]  OP_REG_WRITE = 4'd1;
@@ -80,7 +81,6 @@ module bsr_config #(
     localparam        COUNTERS     = 13;
 
     integer i;
-    integer k;
 
     // ========================================================================
     // Command register
@@ -254,7 +254,7 @@ module bsr_config #(
         if (rst)
             map_turn <= 3'd0;
         else if (map_found)
-            map_turn <= (map_winner == E - 1) ? 3'd0 : map_winner + 3'd1;
+            map_turn <= (map_winner == LAST_ENGINE) ? 3'd0 : map_winner + 3'd1;
     end
 
     bsr_sram_64x28 u_map (
@@ -362,7 +362,7 @@ module bsr_config #(
     // ========================================================================
 
     reg  [31:0]  counter [0:COUNTERS-1];
-    reg  [3:0]   increment [0:COUNTERS-1];
+    reg  [1:0]   increment [0:COUNTERS-1];
     reg  [31:0]  counter_next [0:COUNTERS-1];
     reg  [32:0]  counter_sum;
 
@@ -370,20 +370,18 @@ module bsr_config #(
 
     always @(*) begin
         for (i = 0; i < COUNTERS; i = i + 1) begin
-            increment[i] = {3'd0, event_ingress[i]} + {3'd0, event_sequencer[i]} + {3'd0, event_mover[i]};
-            for (k = 0; k < E; k = k + 1)
-                increment[i] = increment[i] + {3'd0, event_engine[13*k + i]};
+            increment[i] = {1'b0, event_ingress[i]} + {1'b0, event_sequencer[i]} + {1'b0, event_mover[i]};
             if (i == 1)
-                increment[i] = increment[i] + {3'd0, own_event};
+                increment[i] = increment[i] + {1'b0, own_event};
         end
     end
 
     // An event in the cycle of the clearing write is kept
     always @(*) begin
         for (i = 0; i < COUNTERS; i = i + 1) begin
-            counter_sum = {1'b0, counter[i]} + {29'd0, increment[i]};
+            counter_sum = {1'b0, counter[i]} + {31'd0, increment[i]};
             if (counter_clear && command_address[3:0] == i[3:0])
-                counter_next[i] = {28'd0, increment[i]};
+                counter_next[i] = {30'd0, increment[i]};
             else if (counter_sum[32])
                 counter_next[i] = 32'hFFFFFFFF;
             else
@@ -409,7 +407,7 @@ module bsr_config #(
     always @(*) begin
         register_value = 64'd0;
         if (address_id)
-            register_value = {28'd0, ENGINE_COUNT, BLOCK_ID};
+            register_value = {28'd0, ENGINE_COUNT[3:0], BLOCK_ID};
         if (address_pass)
             register_value = {32'd0, pass_types};
         if (address_watchdog)

@@ -494,12 +494,16 @@ module bsr_ingress (
     reg  [127:0] merged;
     reg  [127:0] pack_line;
     reg  [127:0] flush_line;
-    reg  [3:0]   rotate_lane;
 
+    // Byte rotation by the residue count, one level per count bit
     always @(*) begin
+        rotated = s2_data;
+        for (j = 0; j < 4; j = j + 1) begin
+            if (residue_count[j])
+                rotated = (rotated << (8 << j)) | (rotated >> (128 - (8 << j)));
+        end
+
         for (i = 0; i < 16; i = i + 1) begin
-            rotate_lane       = i[3:0] - residue_count;
-            rotated[8*i +: 8] = s2_data[8*rotate_lane +: 8];
             merged[8*i +: 8]  = (i < residue_count) ? residue[8*i +: 8] : rotated[8*i +: 8];
             pack_line[8*i +: 8]  = (pack_full || i < pack_total) ? merged[8*i +: 8] : 8'h00;
             flush_line[8*i +: 8] = (i < residue_count) ? residue[8*i +: 8] : 8'h00;

@@ -37,7 +37,8 @@ module bsr_mover_align (
     reg         first_pending;
 
     wire [3:0]   base_count = in_first ? (in_prefix ? 4'd2 : 4'd0) : residue_count;
-    wire [127:0] base_bytes = in_first ? {112'd0, in_nal_header[7:0], in_nal_header[15:8]} : residue;
+    // A first slot keeps at most the two header bytes, so only they need a mux
+    wire [127:0] base_bytes = {residue[127:16], in_first ? {in_nal_header[7:0], in_nal_header[15:8]} : residue[15:0]};
 
     // ------------------------------------------------------------------------
     // Rotator

@@ -35,14 +35,16 @@ module bsr_mover_detect (
     reg [15:0] zero;
     reg [15:0] low_value;
     reg [16:0] breaker;
-    integer    i;
+    integer    index;
+    integer    position;
+    integer    lane;
 
     always @(*) begin
-        for (i = 0; i < 16; i = i + 1) begin
-            zero[i]    = (i < chunk_count) && !chunk_raw && !(chunk_first && i < 2) && (chunk_data[8*i +: 8] == 8'd0);
-            low_value[i]   = (i < chunk_count) && !chunk_raw && !(chunk_first && i < 2) && (chunk_data[8*i +: 8] != 8'd0)
-                         && (chunk_data[8*i +: 8] <= 8'd3);
-            breaker[i] = !zero[i];
+        for (index = 0; index < 16; index = index + 1) begin
+            zero[index]    = (index < chunk_count) && !chunk_raw && !(chunk_first && index < 2) && (chunk_data[8*index +: 8] == 8'd0);
+            low_value[index]   = (index < chunk_count) && !chunk_raw && !(chunk_first && index < 2) && (chunk_data[8*index +: 8] != 8'd0)
+                         && (chunk_data[8*index +: 8] <= 8'd3);
+            breaker[index] = !zero[index];
         end
         breaker[16] = 1'b1;
     end
@@ -51,7 +53,7 @@ module bsr_mover_detect (
     // Zero-run state before each position
     // ------------------------------------------------------------------------
 
-    // The state before byte i depends only on the zero run that ends there:
+    // The state before byte index depends only on the zero run that ends there:
     // its parity, and whether it reaches back into the previous chunk. Two
     // one-bit scans give both, so no three-state chain runs across the chunk.
     reg [16:0] seen;
@@ -64,19 +66,19 @@ module bsr_mover_detect (
         break_before = {breaker[15:0], 1'b0};
         seen[0]        = 1'b0;
         last_parity[0] = 1'b0;
-        for (i = 1; i <= 16; i = i + 1) begin
-            seen[i]        = seen[i-1] | breaker[i-1];
-            last_parity[i] = breaker[i-1] ? !i[0] : last_parity[i-1];
+        for (position = 1; position <= 16; position = position + 1) begin
+            seen[position]        = seen[position-1] | breaker[position-1];
+            last_parity[position] = breaker[position-1] ? !position[0] : last_parity[position-1];
         end
 
-        for (i = 0; i <= 16; i = i + 1) begin
-            run = {3'd0, history} + i[4:0];
-            if (!seen[i]) begin
-                state[2*i +: 2] = (run == 5'd0) ? 2'd0 : (run[0] ? 2'd1 : 2'd2);
-            end else if (break_before[i]) begin
-                state[2*i +: 2] = 2'd0;
+        for (position = 0; position <= 16; position = position + 1) begin
+            run = {3'd0, history} + position[4:0];
+            if (!seen[position]) begin
+                state[2*position +: 2] = (run == 5'd0) ? 2'd0 : (run[0] ? 2'd1 : 2'd2);
+            end else if (break_before[position]) begin
+                state[2*position +: 2] = 2'd0;
             end else begin
-                state[2*i +: 2] = (i[0] ^ last_parity[i]) ? 2'd2 : 2'd1;
+                state[2*position +: 2] = (position[0] ^ last_parity[position]) ? 2'd2 : 2'd1;
             end
         end
     end
@@ -90,8 +92,8 @@ module bsr_mover_detect (
     reg [1:0]  history_next;
 
     always @(*) begin
-        for (i = 0; i < 16; i = i + 1) begin
-            insert[i] = (zero[i] | low_value[i]) && (state[2*i +: 2] == 2'd2);
+        for (lane = 0; lane < 16; lane = lane + 1) begin
+            insert[lane] = (zero[lane] | low_value[lane]) && (state[2*lane +: 2] == 2'd2);
         end
         history_next = state[2*chunk_count +: 2];
         final_insert = chunk_last && (chunk_count != 5'd0) && zero[chunk_count[3:0] - 4'd1];

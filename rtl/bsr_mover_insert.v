@@ -30,13 +30,13 @@ module bsr_mover_insert (
     // Insertions are at least two bytes apart, so a byte moves by at most 8
     reg [63:0] shift;
     reg [3:0]  inserted;
-    integer    i;
+    integer    index;
 
     always @(*) begin
         inserted = 4'd0;
-        for (i = 0; i < 16; i = i + 1) begin
-            inserted        = inserted + {3'd0, mark_insert[i]};
-            shift[4*i +: 4] = inserted;
+        for (index = 0; index < 16; index = index + 1) begin
+            inserted        = inserted + {3'd0, mark_insert[index]};
+            shift[4*index +: 4] = inserted;
         end
     end
 
@@ -53,6 +53,7 @@ module bsr_mover_insert (
     reg [191:0] bytes_next;
     reg [95:0]  remaining_next;
     reg [199:0] lane;
+    integer     byte_index;
     integer     stage;
     integer     p;
     integer     step;
@@ -61,10 +62,10 @@ module bsr_mover_insert (
         occupied  = 24'd0;
         bytes     = 192'd0;
         remaining = 96'd0;
-        for (i = 0; i < 16; i = i + 1) begin
-            occupied[i]         = (i < mark_count);
-            bytes[8*i +: 8]     = mark_data[8*i +: 8];
-            remaining[4*i +: 4] = shift[4*i +: 4];
+        for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin
+            occupied[byte_index]         = (byte_index < mark_count);
+            bytes[8*byte_index +: 8]     = mark_data[8*byte_index +: 8];
+            remaining[4*byte_index +: 4] = shift[4*byte_index +: 4];
         end
 
         for (stage = 3; stage >= 0; stage = stage - 1) begin

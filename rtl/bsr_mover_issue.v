@@ -126,8 +126,9 @@ module bsr_mover_issue #(
     reg [16:0]  intake_template;
     reg [127:0] intake_readback;
 
-    // Discards only set a pending bit in the release unit, so they never wait
-    assign command_ready  = !intake_valid || (command_kind == KIND_DISCARD);
+    // Discards only set a pending bit in the release unit, so they are taken
+    // in any cycle. command_ready covers the other kinds.
+    assign command_ready  = !intake_valid;
     assign discard_valid  = command_valid && (command_kind == KIND_DISCARD);
     assign discard_source = command_source;
     assign discard_entry  = command_entry;

@@ -49,6 +49,11 @@ module bsr_mover_packer (
     // Merge of residue and lane
     // ------------------------------------------------------------------------
 
+    // A drain cycle is a merge with an empty lane, so one path serves both
+    wire       accept  = lane_valid & !drain;
+    wire [4:0] count   = accept ? lane_count : 5'd0;
+    wire       ending  = accept ? lane_last : closing;
+
     reg [319:0] shifted;
     reg [319:0] merged;
     integer     p;
@@ -64,66 +69,11 @@ module bsr_mover_packer (
         end
     end
 
-    wire [5:0] total      = {1'b0, residue_count} + {1'b0, lane_count};
+    wire [5:0] total      = {1'b0, residue_count} + {1'b0, count};
     wire [4:0] total_over = total[4:0] - 5'd16;
-
-    // ------------------------------------------------------------------------
-    // Next word and residue
-    // ------------------------------------------------------------------------
-
-    reg         produce;
-    reg [127:0] next_data;
-    reg [4:0]   next_count;
-    reg         next_last;
-    reg [3:0]   next_tid;
-    reg [191:0] next_residue;
-    reg [4:0]   next_residue_count;
-    reg         next_closing;
-
-    always @(*) begin
-        produce            = 1'b0;
-        next_data          = merged[127:0];
-        next_count         = 5'd16;
-        next_last          = 1'b0;
-        next_tid           = lane_tid;
-        next_residue       = residue;
-        next_residue_count = residue_count;
-        next_closing       = closing;
-
-        if (drain) begin
-            produce            = 1'b1;
-            next_data          = residue[127:0];
-            next_tid           = residue_tid;
-            next_residue       = {128'd0, residue[191:128]};
-            if (residue_count > 5'd16) begin
-                next_residue_count = residue_count - 5'd16;
-            end else begin
-                next_count         = residue_count;
-                next_last          = closing;
-                next_residue_count = 5'd0;
-                next_closing       = 1'b0;
-            end
-        end else if (lane_valid) begin
-            if (total >= 6'd16) begin
-                produce            = 1'b1;
-                next_residue       = merged[319:128];
-                next_residue_count = total_over;
-                if (lane_last && total == 6'd16) begin
-                    next_last = 1'b1;
-                end else if (lane_last) begin
-                    next_closing = 1'b1;
-                end
-            end else if (lane_last) begin
-                produce            = 1'b1;
-                next_count         = total[4:0];
-                next_last          = 1'b1;
-                next_residue_count = 5'd0;
-            end else begin
-                next_residue       = merged[191:0];
-                next_residue_count = total[4:0];
-            end
-        end
-    end
+    wire       over       = (total > 6'd16) || (total == 6'd16 && !ending);
+    wire       produce    = over || (ending && total != 6'd0);
+    wire       word_end   = !over && ending;
 
     // ------------------------------------------------------------------------
     // Registers
@@ -139,23 +89,29 @@ module bsr_mover_packer (
             emitted <= fifo_wr_valid & !fifo_full & word_last & (word_tid != 4'd15);
             if (!write_stall) begin
                 fifo_wr_valid <= produce;
-                residue_count <= next_residue_count;
-                closing       <= next_closing;
+                closing       <= over & ending;
+                if (over) begin
+                    residue_count <= total_over;
+                end else if (!ending) begin
+                    residue_count <= total[4:0];
+                end else begin
+                    residue_count <= 5'd0;
+                end
             end
         end
     end
 
     always @(posedge clk) begin
         if (!write_stall) begin
-            residue <= next_residue;
-            if (lane_valid && !drain) begin
+            residue <= produce ? merged[319:128] : merged[191:0];
+            if (accept) begin
                 residue_tid <= lane_tid;
             end
             if (produce) begin
-                word_data <= next_data;
-                word_keep <= ~(16'hFFFF << next_count);
-                word_last <= next_last;
-                word_tid  <= next_tid;
+                word_data <= merged[127:0];
+                word_keep <= over ? 16'hFFFF : ~(16'hFFFF << total[4:0]);
+                word_last <= word_end;
+                word_tid  <= accept ? lane_tid : residue_tid;
             end
         end
     end

@@ -48,12 +48,14 @@ module bsr_mover_release (
 
     reg [7:0] head_pending;
     reg [7:0] head_open;
-    integer   s;
+    integer   source;
+    integer   candidate_source;
+    integer   index;
 
     always @(*) begin
-        for (s = 0; s < 8; s = s + 1) begin
-            head_pending[s] = pending[s][retired[s][1:0]];
-            head_open[s]    = nal_open[s] && (nal_open_entry[2*s +: 2] == retired[s][1:0]);
+        for (source = 0; source < 8; source = source + 1) begin
+            head_pending[source] = pending[source][retired[source][1:0]];
+            head_open[source]    = nal_open[source] && (nal_open_entry[2*source +: 2] == retired[source][1:0]);
         end
     end
 
@@ -75,9 +77,9 @@ module bsr_mover_release (
     reg [2:0] pick;
     always @(*) begin
         pick = 3'd0;
-        for (s = 7; s >= 0; s = s - 1) begin
-            if (candidate[s]) begin
-                pick = s[2:0];
+        for (candidate_source = 7; candidate_source >= 0; candidate_source = candidate_source - 1) begin
+            if (candidate[candidate_source]) begin
+                pick = candidate_source[2:0];
             end
         end
     end
@@ -120,34 +122,34 @@ module bsr_mover_release (
     // either moved or discarded, so the writers below never meet on a source.
     always @(posedge clk) begin
         if (rst) begin
-            for (s = 0; s < 8; s = s + 1) begin
-                free_line[s]  <= 9'd0;
-                start_line[s] <= 9'd0;
-                retired[s]    <= 3'd0;
-                pending[s]    <= 4'd0;
+            for (index = 0; index < 8; index = index + 1) begin
+                free_line[index]  <= 9'd0;
+                start_line[index] <= 9'd0;
+                retired[index]    <= 3'd0;
+                pending[index]    <= 4'd0;
             end
             nal_retired <= 16'd0;
         end else begin
-            for (s = 0; s < 8; s = s + 1) begin
-                if (move_retire_valid && move_retire_source == s[2:0]) begin
-                    free_line[s]  <= move_retire_pointer;
-                    start_line[s] <= move_retire_pointer;
-                    retired[s]    <= retired[s] + 3'd1;
-                end else if (discard_retire_valid && busy_source == s[2:0]) begin
-                    free_line[s]  <= discard_retire_pointer;
-                    start_line[s] <= discard_retire_pointer;
-                    retired[s]    <= retired[s] + 3'd1;
-                end else if (move_release_valid && move_release_source == s[2:0]) begin
-                    free_line[s] <= move_release_pointer;
-                end else if (head_pending[s] && head_open[s]) begin
-                    free_line[s] <= wr_pointer[9*s +: 9];
+            for (index = 0; index < 8; index = index + 1) begin
+                if (move_retire_valid && move_retire_source == index[2:0]) begin
+                    free_line[index]  <= move_retire_pointer;
+                    start_line[index] <= move_retire_pointer;
+                    retired[index]    <= retired[index] + 3'd1;
+                end else if (discard_retire_valid && busy_source == index[2:0]) begin
+                    free_line[index]  <= discard_retire_pointer;
+                    start_line[index] <= discard_retire_pointer;
+                    retired[index]    <= retired[index] + 3'd1;
+                end else if (move_release_valid && move_release_source == index[2:0]) begin
+                    free_line[index] <= move_release_pointer;
+                end else if (head_pending[index] && head_open[index]) begin
+                    free_line[index] <= wr_pointer[9*index +: 9];
                 end
 
-                if (discard_valid && discard_source == s[2:0]) begin
-                    pending[s][discard_entry] <= 1'b1;
+                if (discard_valid && discard_source == index[2:0]) begin
+                    pending[index][discard_entry] <= 1'b1;
                 end
-                if (discard_retire_valid && busy_source == s[2:0]) begin
-                    pending[s][retired[s][1:0]] <= 1'b0;
+                if (discard_retire_valid && busy_source == index[2:0]) begin
+                    pending[index][retired[index][1:0]] <= 1'b0;
                 end
             end
             nal_retired <= nal_retired + {15'd0, move_retire_valid} + {15'd0, discard_retire_valid};

@@ -31,7 +31,9 @@ module bsr_payload_buffers #(
     output wire [127:0]               header_rd_data
 );
 
-    localparam E = NUM_ENGINES;
+    localparam        E           = NUM_ENGINES;
+    localparam [31:0] LAST_INDEX  = NUM_ENGINES - 1;
+    localparam [2:0]  LAST_ENGINE = LAST_INDEX[2:0];
 
     integer i;
 
@@ -90,7 +92,7 @@ module bsr_payload_buffers #(
             header_rd_valid <= {E{1'b0}};
         end else begin
             if (header_read)
-                header_turn <= (header_winner == E - 1) ? 3'd0 : header_winner + 3'd1;
+                header_turn <= (header_winner == LAST_ENGINE) ? 3'd0 : header_winner + 3'd1;
             header_rd_valid <= header_rd_grant;
         end
     end

@@ -59,6 +59,7 @@ module bsr_syntax_sequencer (
     localparam [2:0] C_LOOP_B        = 3'd3;
     localparam [2:0] C_IMM           = 3'd4;
     localparam [2:0] C_OVERRIDE      = 3'd5;
+    localparam [2:0] C_OVERRIDE1     = 3'd6;
 
     localparam [8:0] UNUSED          = 9'd0;
 
@@ -475,278 +476,278 @@ module bsr_syntax_sequencer (
 
     always @* begin
         case (address)
-            S_ID              : word = {K_U,     6'd4,     C_RUN,      UNUSED,     S_VPS,             CL_NONE,            CD_SPS_ID,      CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_VPS             : word = {K_U,     6'd4,     C_RUN,      UNUSED,     S_SUBLAYERS,       CL_T_VPS,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBLAYERS       : word = {K_U,     6'd3,     C_RUN,      UNUSED,     S_CHROMA,          CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CHROMA          : word = {K_U,     6'd2,     C_RUN,      UNUSED,     S_CTU,             CL_NONE,            CD_CHROMA,      CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CTU             : word = {K_U,     6'd2,     C_RUN,      UNUSED,     S_PTL,             CL_T_CTU,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_PTL             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     P_PROFILE,         CL_T_PTL,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_PROFILE         : word = {K_U,     6'd7,     C_RUN,      UNUSED,     P_TIER,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_TIER            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     P_LEVEL,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_LEVEL           : word = {K_U,     6'd8,     C_RUN,      UNUSED,     P_FRAME_ONLY,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_FRAME_ONLY      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     P_MULTILAYER,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_MULTILAYER      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     P_GCI,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_GCI             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     P_GCI_ALIGN,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            P_GCI_ALIGN       : word = {K_U,     6'd5,     C_RUN,      UNUSED,     P_NUM_SUB,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_NUM_SUB         : word = {K_U,     6'd8,     C_RUN,      UNUSED,     P_SUB_IDC,         CL_T_CNT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A};
-            P_SUB_IDC         : word = {K_U,     6'd32,    C_LOOP_A,   P_SUB_IDC,  S_GDR,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_A,     LD_NONE};
-            S_GDR             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_RPR,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_RPR             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_RES_CHANGE,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_RES_CHANGE      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_WIDTH,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_WIDTH           : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_HEIGHT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_HEIGHT          : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_CONF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CONF            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_CONF_LEFT,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CONF_LEFT       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_CONF_RIGHT,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CONF_RIGHT      : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_CONF_TOP,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CONF_TOP        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_CONF_BOTTOM,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CONF_BOTTOM     : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_SUBPIC,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBPIC          : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_NUM_SUBPICS,     CL_SUBPIC_PRESENT,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_NUM_SUBPICS     : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_SUBPIC_LEN,      CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBPIC_LEN      : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_SUBPIC_EXPLICIT, CL_NONE,            CD_SUBPIC_LEN,  CHK_LE15,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBPIC_EXPLICIT : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_SUBPIC_MAPPED,   CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBPIC_MAPPED   : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_SUBPIC_ID,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBPIC_ID       : word = {K_U,     W_SUBPIC, C_RUN,      UNUSED,     S_BITDEPTH,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BITDEPTH        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_WPP,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_WPP             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_ENTRY_POINTS,    CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_ENTRY_POINTS    : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_POC_LSB,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_POC_LSB         : word = {K_U,     6'd4,     C_RUN,      UNUSED,     S_POC_MSB,         CL_NONE,            CD_POC_LSB,     CHK_LE12,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_POC_MSB         : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_POC_MSB_LEN,     CL_POC_MSB_FLAG,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_POC_MSB_LEN     : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_EXTRA_PH,        CL_NONE,            CD_POC_MSB_LEN, CHK_POC_MSB,  SUB_NONE,   LL_NONE,      LD_NONE};
-            S_EXTRA_PH        : word = {K_U,     6'd2,     C_RUN,      UNUSED,     S_EXTRA_SH,        CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_EXTRA_SH        : word = {K_U,     6'd2,     C_RUN,      UNUSED,     D_DEC_BUFFERING,   CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            D_DEC_BUFFERING   : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     D_REORDER,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            D_REORDER         : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     D_LATENCY,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            D_LATENCY         : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_MIN_CB,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MIN_CB          : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_PART_OVERRIDE,   CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_PART_OVERRIDE   : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_QT_INTRA,        CL_PART_OVERRIDE,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_QT_INTRA        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_MTT_INTRA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MTT_INTRA       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_BT_INTRA,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BT_INTRA        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_TT_INTRA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TT_INTRA        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_DUAL_TREE,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_DUAL_TREE       : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_QT_CHROMA,       CL_DUAL_TREE,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_QT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_MTT_CHROMA,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MTT_CHROMA      : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_BT_CHROMA,       CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_TT_CHROMA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_QT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_QT_INTER        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_MTT_INTER,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MTT_INTER       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_BT_INTER,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BT_INTER        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_TT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TT_INTER        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_MAX_TB64,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MAX_TB64        : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_TS,              CL_T_TB64,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TS              : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_TS_MAX,          CL_TRANSFORM_SKIP,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TS_MAX          : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_BDPCM,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BDPCM           : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_MTS,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MTS             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_MTS_INTRA,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MTS_INTRA       : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_MTS_INTER,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MTS_INTER       : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_LFNST,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_LFNST           : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_JOINT_CBCR,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_JOINT_CBCR      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_SAME_QP,         CL_JOINT_CBCR,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SAME_QP         : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_QP_START,        CL_NONE,            CD_NONE,        CHK_EQ1,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_QP_START        : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     S_QP_POINTS,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_QP_POINTS       : word = {K_UE,    6'd0,     C_JUMP,     S_QP_IN,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A1};
-            S_SAO             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_ALF,             CL_SAO,             CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_ALF             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_CCALF,           CL_ALF,             CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CCALF           : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_LMCS,            CL_CCALF,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_LMCS            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_WP,              CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_WP              : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_WBP,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_WBP             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_LONG_TERM,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_LONG_TERM       : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_INTER_LAYER,     CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_INTER_LAYER     : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_IDR_RPL,         CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_IDR_RPL         : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_RPL1_SAME,       CL_IDR_RPL,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_RPL1_SAME       : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_RPL_COUNT0,      CL_T_SAME,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_RPL_COUNT0      : word = {K_UE,    6'd0,     C_IMM,      S_ENTRIES0, S_RPL_COUNT1,      CL_NONE,            CD_RPL_COUNT0,  CHK_LE8,      SUB_NONE,   LL_CLR_INDEX, LD_LOAD_A};
-            S_QP_IN           : word = {K_UE,    6'd0,     C_JUMP,     S_QP_DIFF,  UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_QP_DIFF         : word = {K_UE,    6'd0,     C_LOOP_A,   S_QP_IN,    S_SAO,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_A,     LD_NONE};
-            S_DELTA0          : word = {K_UE,    6'd0,     C_JUMP,     S_SIGN0,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SIGN0           : word = {K_U,     6'd1,     C_LOOP_B,   S_DELTA0,   S_ENTRIES0,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
-            S_DELTA1          : word = {K_UE,    6'd0,     C_JUMP,     S_SIGN1,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SIGN1           : word = {K_U,     6'd1,     C_LOOP_B,   S_DELTA1,   S_ENTRIES1,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
-            S_ENTRIES0        : word = {K_UE,    6'd0,     C_IMM,      S_DELTA0,   S_ENTRIES0,        CL_NONE,            CD_ENTRIES0,    CHK_LE15,     SUB_NONE,   LL_DEC_A,     LD_LOAD_B};
-            S_RPL_COUNT1      : word = {K_UE,    6'd0,     C_IMM,      S_ENTRIES1, S_WRAP,            CL_NONE,            CD_RPL_COUNT1,  CHK_LE8,      SUB_NONE,   LL_CLR_INDEX, LD_LOAD_A};
-            S_ENTRIES1        : word = {K_UE,    6'd0,     C_IMM,      S_DELTA1,   S_ENTRIES1,        CL_NONE,            CD_ENTRIES1,    CHK_LE15,     SUB_NONE,   LL_DEC_A,     LD_LOAD_B};
-            S_WRAP            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_TMVP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TMVP            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_SBTMVP,          CL_TEMPORAL_MVP,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SBTMVP          : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_AMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_AMVR            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_BDOF,            CL_T_AMVR,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BDOF            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_BDOF_IN_PH,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BDOF_IN_PH      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_SMVD,            CL_BDOF_IN_PH,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SMVD            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_DMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_DMVR            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_DMVR_IN_PH,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_DMVR_IN_PH      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_MMVD,            CL_DMVR_IN_PH,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MMVD            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_MMVD_FULLPEL,    CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MMVD_FULLPEL    : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_MERGE,           CL_MMVD_FULLPEL,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MERGE           : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_SBT,             CL_NONE,            CD_MERGE,       CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SBT             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_AFFINE,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_AFFINE          : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_SUBBLOCK,        CL_T_AFFINE,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBBLOCK        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_6PARAM,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_6PARAM          : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_AFFINE_AMVR,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_AFFINE_AMVR     : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_AFFINE_PROF,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_AFFINE_PROF     : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_PROF_IN_PH,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_PROF_IN_PH      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_BCW,             CL_PROF_IN_PH,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BCW             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_CIIP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CIIP            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_GPM,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_GPM             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_GPM_CAND,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_GPM_CAND        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_PAR_MERGE,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_PAR_MERGE       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_ISP,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_ISP             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_MRL,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MRL             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_MIP,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MIP             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_CCLM,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CCLM            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_CHROMA_HOR,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CHROMA_HOR      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_CHROMA_VER,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CHROMA_VER      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_PALETTE,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_PALETTE         : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_ACT,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_ACT             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_MIN_QP_TS,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MIN_QP_TS       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_IBC,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_IBC             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_IBC_CAND,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_IBC_CAND        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     S_LADF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_LADF            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_SCALING,         CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SCALING         : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_DEP_QUANT,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_DEP_QUANT       : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_SIGN_HIDING,     CL_DEP_QUANT,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SIGN_HIDING     : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_VIRTUAL,         CL_SIGN_HIDING,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_VIRTUAL         : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_TIMING_HRD,      CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TIMING_HRD      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     S_END,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_END             : word = {K_END,   6'd0,     C_RUN,      UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_ID              : word = {K_U,     6'd6,     C_RUN,      UNUSED,     Q_SPS_ID,          CL_NONE,            CD_PPS_ID,      CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SPS_ID          : word = {K_U,     6'd4,     C_RUN,      UNUSED,     Q_MIXED,           CL_NONE,            CD_NONE,        CHK_SPS_ID,   SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_MIXED           : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_WIDTH,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_WIDTH           : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     Q_HEIGHT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_HEIGHT          : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     Q_CONF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CONF            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_CONF_LEFT,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CONF_LEFT       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     Q_CONF_RIGHT,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CONF_RIGHT      : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     Q_CONF_TOP,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CONF_TOP        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     Q_CONF_BOTTOM,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CONF_BOTTOM     : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     Q_SCALING,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SCALING         : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_SCALING_LEFT,    CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SCALING_LEFT    : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_SCALING_RIGHT,   CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SCALING_RIGHT   : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_SCALING_TOP,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SCALING_TOP     : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_SCALING_BOTTOM,  CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SCALING_BOTTOM  : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_OUTPUT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_OUTPUT          : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_NO_PARTITION,    CL_OUTPUT_FLAG,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_NO_PARTITION    : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_SUBPIC_MAPPING,  CL_NONE,            CD_NONE,        CHK_EQ1,      SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SUBPIC_MAPPING  : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_CABAC_INIT,      CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CABAC_INIT      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_DEFAULT0,        CL_CABAC_INIT,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_DEFAULT0        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     Q_DEFAULT1,        CL_DEFAULT_GT1_0,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_DEFAULT1        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     Q_RPL1_IDX,        CL_DEFAULT_GT1_1,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_RPL1_IDX        : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_WP,              CL_RPL1_IDX,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_WP              : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_WBP,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_WBP             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_WRAP,            CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_WRAP            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_WRAP_OFFSET,     CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_WRAP_OFFSET     : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     Q_INIT_QP,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_INIT_QP         : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_CU_QP_DELTA,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CU_QP_DELTA     : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_CHROMA_TOOL,     CL_CU_QP_DELTA,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CHROMA_TOOL     : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_CB_OFFSET,       CL_CHROMA_OFFSETS,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CB_OFFSET       : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_CR_OFFSET,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CR_OFFSET       : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_JOINT,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_JOINT           : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_JOINT_VALUE,     CL_T_JOINT,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_JOINT_VALUE     : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_SLICE_CHROMA_QP, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SLICE_CHROMA_QP : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_CHROMA_QP_LIST,  CL_SLICE_CHROMA_QP, CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CHROMA_QP_LIST  : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_LIST_LEN,        CL_CHROMA_QP_LIST,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_LIST_LEN        : word = {K_UE,    6'd0,     C_JUMP,     Q_LIST_CB,  UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A1};
-            Q_LIST_JOINT      : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_LIST_CB,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_LIST_CB         : word = {K_SE,    6'd0,     C_JUMP,     Q_LIST_CR,  UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_A,     LD_NONE};
-            Q_DBF_CONTROL     : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_DBF_OVERRIDE,    CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_DBF_OVERRIDE    : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_DBF_DISABLED,    CL_DBF_OVERRIDE,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_DBF_DISABLED    : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_LUMA_BETA,       CL_DBF_DISABLED,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_LUMA_BETA       : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_LUMA_TC,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_LUMA_TC         : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_CB_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CB_BETA         : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_CB_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CB_TC           : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_CR_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CR_BETA         : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_CR_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CR_TC           : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_PH_EXTENSION,    CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_PH_EXTENSION    : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_SH_EXTENSION,    CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SH_EXTENSION    : word = {K_U,     6'd1,     C_RUN,      UNUSED,     Q_END,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_END             : word = {K_END,   6'd0,     C_RUN,      UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_LIST_CR         : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     Q_LIST_JOINT,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_IRAP            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_NON_REF,         CL_T_IRAP,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_NON_REF         : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_GDR,             CL_T_NON_REF,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_GDR             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_INTER,           CL_T_GDR,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_INTER           : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_INTRA,           CL_PH_INTER,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_INTRA           : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_PPS_ID,          CL_T_INTRA,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_PPS_ID          : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_POC_LSB,         CL_NONE,            CD_NONE,        CHK_PPS_ID,   SUB_PPS_ID, LL_NONE,      LD_NONE};
-            H_POC_LSB         : word = {K_U,     W_POC_LSB,C_RUN,      UNUSED,     H_RECOVERY,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            A_TYPE            : word = {K_U,     6'd3,     C_RUN,      UNUSED,     A_ID,              CL_NONE,            CD_NONE,        CHK_APS_TYPE, SUB_NONE,   LL_NONE,      LD_NONE};
-            A_ID              : word = {K_U,     6'd5,     C_RUN,      UNUSED,     A_END,             CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF5,   LL_NONE,      LD_NONE};
-            A_END             : word = {K_END,   6'd0,     C_RUN,      UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_RECOVERY        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_MSB_PRESENT,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_MSB_PRESENT     : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_MSB_VALUE,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_MSB_VALUE       : word = {K_U,     W_POC_MSB,C_RUN,      UNUSED,     H_OUTPUT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_OUTPUT          : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_PART_OVERRIDE,   CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_PART_OVERRIDE   : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_QT_INTRA,        CL_T_OVERRIDE,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_QT_INTRA        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_MTT_INTRA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_MTT_INTRA       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_BT_INTRA,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_BT_INTRA        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_TT_INTRA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_TT_INTRA        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_QT_CHROMA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_QT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_MTT_CHROMA,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_MTT_CHROMA      : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_BT_CHROMA,       CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_BT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_TT_CHROMA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_TT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_CU_QP_INTRA,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_CU_QP_INTRA     : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_CHROMA_QP_INTRA, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_CHROMA_QP_INTRA : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_QT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_QT_INTER        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_MTT_INTER,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_MTT_INTER       : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_BT_INTER,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_BT_INTER        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_TT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_TT_INTER        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_CU_QP_INTER,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_CU_QP_INTER     : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_CHROMA_QP_INTER, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_CHROMA_QP_INTER : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     H_TMVP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_TMVP            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_FULLPEL,         CL_PH_TMVP,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_FULLPEL         : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_MVD_L1_ZERO,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_MVD_L1_ZERO     : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_BDOF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_BDOF            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_DMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_DMVR            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_PROF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_PROF            : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_JOINT_SIGN,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_JOINT_SIGN      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     H_TRAILING,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_TRAILING        : word = {K_ALIGN, 6'd0,     C_RUN,      UNUSED,     H_END,             CL_NONE,            CD_NONE,        CHK_STOP,     SUB_ALIGN,  LL_NONE,      LD_NONE};
-            H_END             : word = {K_END,   6'd0,     C_RUN,      UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_PH_IN_SH        : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_SUBPIC_ID,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_INSERT, LL_NONE,      LD_NONE};
-            L_SUBPIC_ID       : word = {K_U,     W_SUBPIC, C_RUN,      UNUSED,     L_TYPE,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_DROP,   LL_NONE,      LD_NONE};
-            L_TYPE            : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     L_NO_OUTPUT,       CL_SLICE_TYPE,      CD_NONE,        CHK_LE2,      SUB_NONE,   LL_NONE,      LD_NONE};
-            L_NO_OUTPUT       : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_ALF,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_ALF             : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_LUMA_COUNT,      CL_T_ALF,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_LUMA_COUNT      : word = {K_U,     6'd3,     C_RUN,      UNUSED,     L_LUMA_ID,         CL_T_CNT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A};
-            L_LUMA_ID         : word = {K_U,     6'd3,     C_LOOP_A,   L_LUMA_ID,  L_CB,              CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_DEC_A,     LD_NONE};
-            L_CB              : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_CR,              CL_T_CB,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CR              : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_CHROMA_ID,       CL_T_CR,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CHROMA_ID       : word = {K_U,     6'd3,     C_RUN,      UNUSED,     L_CC_CB,           CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_NONE,      LD_NONE};
-            L_CC_CB           : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_CC_CB_ID,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CC_CB_ID        : word = {K_U,     6'd3,     C_RUN,      UNUSED,     L_CC_CR,           CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_NONE,      LD_NONE};
-            L_CC_CR           : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_CC_CR_ID,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CC_CR_ID        : word = {K_U,     6'd3,     C_RUN,      UNUSED,     L_RPL_SPS0,        CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_NONE,      LD_NONE};
-            L_RPL_SPS0        : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_RPL_IDX0,        CL_RPL_SPS0,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_RPL_IDX0        : word = {K_U,     W_RPL_IDX0,C_OVERRIDE, L_OVERRIDE, L_RPL_SPS1,        CL_RPL_IDX0,        CD_NONE,        CHK_RPL_IDX0, SUB_NONE,   LL_NONE,      LD_NONE};
-            L_ENTRIES0        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     L_DELTA0,          CL_ENTRIES0,        CD_NONE,        CHK_LE15,     SUB_NONE,   LL_NONE,      LD_LOAD_B};
-            L_DELTA0          : word = {K_UE,    6'd0,     C_JUMP,     L_SIGN0,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_RPL_SPS1        : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_RPL_IDX1,        CL_RPL_SPS1,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_RPL_IDX1        : word = {K_U,     W_RPL_IDX1,C_RUN,      UNUSED,     L_ENTRIES1,        CL_RPL_IDX1,        CD_NONE,        CHK_RPL_IDX1, SUB_NONE,   LL_NONE,      LD_NONE};
-            L_ENTRIES1        : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     L_DELTA1,          CL_ENTRIES1,        CD_NONE,        CHK_LE15,     SUB_NONE,   LL_NONE,      LD_LOAD_B};
-            L_DELTA1          : word = {K_UE,    6'd0,     C_JUMP,     L_SIGN1,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_OVERRIDE        : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_ACTIVE0,         CL_OVERRIDE,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_ACTIVE0         : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     L_ACTIVE1,         CL_ACTIVE0,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_ACTIVE1         : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     L_CABAC_INIT,      CL_ACTIVE1,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CABAC_INIT      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_COL_L0,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_COL_L0          : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_COL_IDX,         CL_COL_L0,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_COL_IDX         : word = {K_UE,    6'd0,     C_RUN,      UNUSED,     L_QP_DELTA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_QP_DELTA        : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     L_CB_QP,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_SIGN0           : word = {K_U,     6'd1,     C_LOOP_B,   L_DELTA0,   L_RPL_SPS1,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
-            L_SIGN1           : word = {K_U,     6'd1,     C_LOOP_B,   L_DELTA1,   L_OVERRIDE,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
-            L_CB_QP           : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     L_CR_QP,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CR_QP           : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     L_JOINT_QP,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_JOINT_QP        : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     L_CU_CHROMA_QP,    CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CU_CHROMA_QP    : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_SAO_LUMA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_SAO_LUMA        : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_SAO_CHROMA,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_SAO_CHROMA      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_DBF_PARAMS,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_DBF_PARAMS      : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_DBF_OFF,         CL_T_DBF_PARAMS,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_DBF_OFF         : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_LUMA_BETA,       CL_T_DBF_OFF,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_LUMA_BETA       : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     L_LUMA_TC,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_LUMA_TC         : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     L_CB_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CB_BETA         : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     L_CB_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CB_TC           : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     L_CR_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CR_BETA         : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     L_CR_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CR_TC           : word = {K_SE,    6'd0,     C_RUN,      UNUSED,     L_DEP_QUANT,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_DEP_QUANT       : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_SIGN_HIDING,     CL_T_DEP_QUANT,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_SIGN_HIDING     : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_TS_OFF,          CL_T_SIGN_HIDING,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_TS_OFF          : word = {K_U,     6'd1,     C_RUN,      UNUSED,     L_ALIGN,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_ALIGN           : word = {K_ALIGN, 6'd0,     C_RUN,      UNUSED,     L_END,             CL_NONE,            CD_NONE,        CHK_STOP,     SUB_ALIGN,  LL_NONE,      LD_NONE};
-            L_END             : word = {K_END,   6'd0,     C_RUN,      UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_ID              : word = {K_U,     6'd4,     C_RUN,       UNUSED,     S_VPS,             CL_NONE,            CD_SPS_ID,      CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_VPS             : word = {K_U,     6'd4,     C_RUN,       UNUSED,     S_SUBLAYERS,       CL_T_VPS,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SUBLAYERS       : word = {K_U,     6'd3,     C_RUN,       UNUSED,     S_CHROMA,          CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_CHROMA          : word = {K_U,     6'd2,     C_RUN,       UNUSED,     S_CTU,             CL_NONE,            CD_CHROMA,      CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_CTU             : word = {K_U,     6'd2,     C_RUN,       UNUSED,     S_PTL,             CL_T_CTU,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_PTL             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     P_PROFILE,         CL_T_PTL,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            P_PROFILE         : word = {K_U,     6'd7,     C_RUN,       UNUSED,     P_TIER,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            P_TIER            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     P_LEVEL,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            P_LEVEL           : word = {K_U,     6'd8,     C_RUN,       UNUSED,     P_FRAME_ONLY,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            P_FRAME_ONLY      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     P_MULTILAYER,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            P_MULTILAYER      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     P_GCI,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            P_GCI             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     P_GCI_ALIGN,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            P_GCI_ALIGN       : word = {K_U,     6'd5,     C_RUN,       UNUSED,     P_NUM_SUB,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            P_NUM_SUB         : word = {K_U,     6'd8,     C_RUN,       UNUSED,     P_SUB_IDC,         CL_T_CNT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A};
+            P_SUB_IDC         : word = {K_U,     6'd32,    C_LOOP_A,    P_SUB_IDC,  S_GDR,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_A,     LD_NONE};
+            S_GDR             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_RPR,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_RPR             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_RES_CHANGE,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_RES_CHANGE      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_WIDTH,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_WIDTH           : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_HEIGHT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_HEIGHT          : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_CONF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_CONF            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CONF_LEFT,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_CONF_LEFT       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_CONF_RIGHT,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_CONF_RIGHT      : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_CONF_TOP,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_CONF_TOP        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_CONF_BOTTOM,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_CONF_BOTTOM     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_SUBPIC,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SUBPIC          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_NUM_SUBPICS,     CL_SUBPIC_PRESENT,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_NUM_SUBPICS     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_SUBPIC_LEN,      CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SUBPIC_LEN      : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_SUBPIC_EXPLICIT, CL_NONE,            CD_SUBPIC_LEN,  CHK_LE15,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SUBPIC_EXPLICIT : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SUBPIC_MAPPED,   CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SUBPIC_MAPPED   : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SUBPIC_ID,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SUBPIC_ID       : word = {K_U,     W_SUBPIC, C_RUN,       UNUSED,     S_BITDEPTH,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_BITDEPTH        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_WPP,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_WPP             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_ENTRY_POINTS,    CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_ENTRY_POINTS    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_POC_LSB,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_POC_LSB         : word = {K_U,     6'd4,     C_RUN,       UNUSED,     S_POC_MSB,         CL_NONE,            CD_POC_LSB,     CHK_LE12,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_POC_MSB         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_POC_MSB_LEN,     CL_POC_MSB_FLAG,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_POC_MSB_LEN     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_EXTRA_PH,        CL_NONE,            CD_POC_MSB_LEN, CHK_POC_MSB,  SUB_NONE,   LL_NONE,      LD_NONE};
+            S_EXTRA_PH        : word = {K_U,     6'd2,     C_RUN,       UNUSED,     S_EXTRA_SH,        CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_EXTRA_SH        : word = {K_U,     6'd2,     C_RUN,       UNUSED,     D_DEC_BUFFERING,   CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            D_DEC_BUFFERING   : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     D_REORDER,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            D_REORDER         : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     D_LATENCY,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            D_LATENCY         : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MIN_CB,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MIN_CB          : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_PART_OVERRIDE,   CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_PART_OVERRIDE   : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_QT_INTRA,        CL_PART_OVERRIDE,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_QT_INTRA        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MTT_INTRA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MTT_INTRA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_BT_INTRA,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_BT_INTRA        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_TT_INTRA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_TT_INTRA        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_DUAL_TREE,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_DUAL_TREE       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_QT_CHROMA,       CL_DUAL_TREE,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_QT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MTT_CHROMA,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MTT_CHROMA      : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_BT_CHROMA,       CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_BT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_TT_CHROMA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_TT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_QT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_QT_INTER        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MTT_INTER,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MTT_INTER       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_BT_INTER,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_BT_INTER        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_TT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_TT_INTER        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MAX_TB64,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MAX_TB64        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_TS,              CL_T_TB64,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_TS              : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_TS_MAX,          CL_TRANSFORM_SKIP,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_TS_MAX          : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_BDPCM,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_BDPCM           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MTS,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MTS             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MTS_INTRA,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MTS_INTRA       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MTS_INTER,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MTS_INTER       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_LFNST,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_LFNST           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_JOINT_CBCR,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_JOINT_CBCR      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SAME_QP,         CL_JOINT_CBCR,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SAME_QP         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_QP_START,        CL_NONE,            CD_NONE,        CHK_EQ1,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_QP_START        : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     S_QP_POINTS,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_QP_POINTS       : word = {K_UE,    6'd0,     C_JUMP,      S_QP_IN,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A1};
+            S_SAO             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_ALF,             CL_SAO,             CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_ALF             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CCALF,           CL_ALF,             CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_CCALF           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_LMCS,            CL_CCALF,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_LMCS            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_WP,              CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_WP              : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_WBP,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_WBP             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_LONG_TERM,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_LONG_TERM       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_INTER_LAYER,     CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_INTER_LAYER     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_IDR_RPL,         CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_IDR_RPL         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_RPL1_SAME,       CL_IDR_RPL,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_RPL1_SAME       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_RPL_COUNT0,      CL_T_SAME,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_RPL_COUNT0      : word = {K_UE,    6'd0,     C_IMM,       S_ENTRIES0, S_RPL_COUNT1,      CL_NONE,            CD_RPL_COUNT0,  CHK_LE8,      SUB_NONE,   LL_CLR_INDEX, LD_LOAD_A};
+            S_QP_IN           : word = {K_UE,    6'd0,     C_JUMP,      S_QP_DIFF,  UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_QP_DIFF         : word = {K_UE,    6'd0,     C_LOOP_A,    S_QP_IN,    S_SAO,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_A,     LD_NONE};
+            S_DELTA0          : word = {K_UE,    6'd0,     C_JUMP,      S_SIGN0,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SIGN0           : word = {K_U,     6'd1,     C_LOOP_B,    S_DELTA0,   S_ENTRIES0,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
+            S_DELTA1          : word = {K_UE,    6'd0,     C_JUMP,      S_SIGN1,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SIGN1           : word = {K_U,     6'd1,     C_LOOP_B,    S_DELTA1,   S_ENTRIES1,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
+            S_ENTRIES0        : word = {K_UE,    6'd0,     C_IMM,       S_DELTA0,   S_ENTRIES0,        CL_NONE,            CD_ENTRIES0,    CHK_LE15,     SUB_NONE,   LL_DEC_A,     LD_LOAD_B};
+            S_RPL_COUNT1      : word = {K_UE,    6'd0,     C_IMM,       S_ENTRIES1, S_WRAP,            CL_NONE,            CD_RPL_COUNT1,  CHK_LE8,      SUB_NONE,   LL_CLR_INDEX, LD_LOAD_A};
+            S_ENTRIES1        : word = {K_UE,    6'd0,     C_IMM,       S_DELTA1,   S_ENTRIES1,        CL_NONE,            CD_ENTRIES1,    CHK_LE15,     SUB_NONE,   LL_DEC_A,     LD_LOAD_B};
+            S_WRAP            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_TMVP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_TMVP            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SBTMVP,          CL_TEMPORAL_MVP,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SBTMVP          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_AMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_AMVR            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_BDOF,            CL_T_AMVR,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_BDOF            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_BDOF_IN_PH,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_BDOF_IN_PH      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SMVD,            CL_BDOF_IN_PH,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SMVD            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_DMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_DMVR            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_DMVR_IN_PH,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_DMVR_IN_PH      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MMVD,            CL_DMVR_IN_PH,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MMVD            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MMVD_FULLPEL,    CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MMVD_FULLPEL    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MERGE,           CL_MMVD_FULLPEL,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MERGE           : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_SBT,             CL_NONE,            CD_MERGE,       CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SBT             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_AFFINE,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_AFFINE          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SUBBLOCK,        CL_T_AFFINE,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SUBBLOCK        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_6PARAM,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_6PARAM          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_AFFINE_AMVR,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_AFFINE_AMVR     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_AFFINE_PROF,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_AFFINE_PROF     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_PROF_IN_PH,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_PROF_IN_PH      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_BCW,             CL_PROF_IN_PH,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_BCW             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CIIP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_CIIP            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_GPM,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_GPM             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_GPM_CAND,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_GPM_CAND        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_PAR_MERGE,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_PAR_MERGE       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_ISP,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_ISP             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MRL,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MRL             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MIP,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MIP             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CCLM,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_CCLM            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CHROMA_HOR,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_CHROMA_HOR      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CHROMA_VER,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_CHROMA_VER      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_PALETTE,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_PALETTE         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_ACT,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_ACT             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MIN_QP_TS,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_MIN_QP_TS       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_IBC,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_IBC             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_IBC_CAND,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_IBC_CAND        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_LADF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_LADF            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SCALING,         CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SCALING         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_DEP_QUANT,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_DEP_QUANT       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SIGN_HIDING,     CL_DEP_QUANT,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_SIGN_HIDING     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_VIRTUAL,         CL_SIGN_HIDING,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            S_VIRTUAL         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_TIMING_HRD,      CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_TIMING_HRD      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_END,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            S_END             : word = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_ID              : word = {K_U,     6'd6,     C_RUN,       UNUSED,     Q_SPS_ID,          CL_NONE,            CD_PPS_ID,      CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_SPS_ID          : word = {K_U,     6'd4,     C_RUN,       UNUSED,     Q_MIXED,           CL_NONE,            CD_NONE,        CHK_SPS_ID,   SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_MIXED           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WIDTH,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_WIDTH           : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_HEIGHT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_HEIGHT          : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_CONF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CONF            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CONF_LEFT,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CONF_LEFT       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_CONF_RIGHT,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CONF_RIGHT      : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_CONF_TOP,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CONF_TOP        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_CONF_BOTTOM,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CONF_BOTTOM     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_SCALING,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_SCALING         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_SCALING_LEFT,    CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_SCALING_LEFT    : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_SCALING_RIGHT,   CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_SCALING_RIGHT   : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_SCALING_TOP,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_SCALING_TOP     : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_SCALING_BOTTOM,  CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_SCALING_BOTTOM  : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_OUTPUT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_OUTPUT          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_NO_PARTITION,    CL_OUTPUT_FLAG,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_NO_PARTITION    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_SUBPIC_MAPPING,  CL_NONE,            CD_NONE,        CHK_EQ1,      SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_SUBPIC_MAPPING  : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CABAC_INIT,      CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CABAC_INIT      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_DEFAULT0,        CL_CABAC_INIT,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_DEFAULT0        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_DEFAULT1,        CL_DEFAULT_GT1_0,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_DEFAULT1        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_RPL1_IDX,        CL_DEFAULT_GT1_1,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_RPL1_IDX        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WP,              CL_RPL1_IDX,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_WP              : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WBP,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_WBP             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WRAP,            CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_WRAP            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WRAP_OFFSET,     CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_WRAP_OFFSET     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_INIT_QP,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_INIT_QP         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CU_QP_DELTA,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CU_QP_DELTA     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CHROMA_TOOL,     CL_CU_QP_DELTA,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CHROMA_TOOL     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CB_OFFSET,       CL_CHROMA_OFFSETS,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CB_OFFSET       : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CR_OFFSET,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CR_OFFSET       : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_JOINT,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_JOINT           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_JOINT_VALUE,     CL_T_JOINT,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_JOINT_VALUE     : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_SLICE_CHROMA_QP, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_SLICE_CHROMA_QP : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CHROMA_QP_LIST,  CL_SLICE_CHROMA_QP, CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CHROMA_QP_LIST  : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_LIST_LEN,        CL_CHROMA_QP_LIST,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_LIST_LEN        : word = {K_UE,    6'd0,     C_JUMP,      Q_LIST_CB,  UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A1};
+            Q_LIST_JOINT      : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_LIST_CB,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_LIST_CB         : word = {K_SE,    6'd0,     C_JUMP,      Q_LIST_CR,  UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_A,     LD_NONE};
+            Q_DBF_CONTROL     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_DBF_OVERRIDE,    CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_DBF_OVERRIDE    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_DBF_DISABLED,    CL_DBF_OVERRIDE,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_DBF_DISABLED    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_LUMA_BETA,       CL_DBF_DISABLED,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_LUMA_BETA       : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_LUMA_TC,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_LUMA_TC         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CB_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CB_BETA         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CB_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CB_TC           : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CR_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CR_BETA         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CR_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_CR_TC           : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_PH_EXTENSION,    CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_PH_EXTENSION    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_SH_EXTENSION,    CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_SH_EXTENSION    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_END,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_END             : word = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            Q_LIST_CR         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_LIST_JOINT,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_IRAP            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_NON_REF,         CL_T_IRAP,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_NON_REF         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_GDR,             CL_T_NON_REF,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_GDR             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_INTER,           CL_T_GDR,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_INTER           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_INTRA,           CL_PH_INTER,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_INTRA           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_PPS_ID,          CL_T_INTRA,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_PPS_ID          : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_POC_LSB,         CL_NONE,            CD_NONE,        CHK_PPS_ID,   SUB_PPS_ID, LL_NONE,      LD_NONE};
+            H_POC_LSB         : word = {K_U,     W_POC_LSB,C_RUN,       UNUSED,     H_RECOVERY,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            A_TYPE            : word = {K_U,     6'd3,     C_RUN,       UNUSED,     A_ID,              CL_NONE,            CD_NONE,        CHK_APS_TYPE, SUB_NONE,   LL_NONE,      LD_NONE};
+            A_ID              : word = {K_U,     6'd5,     C_RUN,       UNUSED,     A_END,             CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF5,   LL_NONE,      LD_NONE};
+            A_END             : word = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_RECOVERY        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_MSB_PRESENT,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_MSB_PRESENT     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_MSB_VALUE,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_MSB_VALUE       : word = {K_U,     W_POC_MSB,C_RUN,       UNUSED,     H_OUTPUT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_OUTPUT          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_PART_OVERRIDE,   CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_PART_OVERRIDE   : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_QT_INTRA,        CL_T_OVERRIDE,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_QT_INTRA        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_MTT_INTRA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_MTT_INTRA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_BT_INTRA,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_BT_INTRA        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TT_INTRA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_TT_INTRA        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_QT_CHROMA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_QT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_MTT_CHROMA,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_MTT_CHROMA      : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_BT_CHROMA,       CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_BT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TT_CHROMA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_TT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CU_QP_INTRA,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_CU_QP_INTRA     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CHROMA_QP_INTRA, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_CHROMA_QP_INTRA : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_QT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_QT_INTER        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_MTT_INTER,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_MTT_INTER       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_BT_INTER,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_BT_INTER        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_TT_INTER        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CU_QP_INTER,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_CU_QP_INTER     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CHROMA_QP_INTER, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_CHROMA_QP_INTER : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TMVP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_TMVP            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_FULLPEL,         CL_PH_TMVP,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_FULLPEL         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_MVD_L1_ZERO,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_MVD_L1_ZERO     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_BDOF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_BDOF            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_DMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_DMVR            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_PROF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_PROF            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_JOINT_SIGN,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_JOINT_SIGN      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_TRAILING,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            H_TRAILING        : word = {K_ALIGN, 6'd0,     C_RUN,       UNUSED,     H_END,             CL_NONE,            CD_NONE,        CHK_STOP,     SUB_ALIGN,  LL_NONE,      LD_NONE};
+            H_END             : word = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_PH_IN_SH        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_SUBPIC_ID,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_INSERT, LL_NONE,      LD_NONE};
+            L_SUBPIC_ID       : word = {K_U,     W_SUBPIC, C_RUN,       UNUSED,     L_TYPE,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_DROP,   LL_NONE,      LD_NONE};
+            L_TYPE            : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_NO_OUTPUT,       CL_SLICE_TYPE,      CD_NONE,        CHK_LE2,      SUB_NONE,   LL_NONE,      LD_NONE};
+            L_NO_OUTPUT       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_ALF,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_ALF             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_LUMA_COUNT,      CL_T_ALF,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_LUMA_COUNT      : word = {K_U,     6'd3,     C_RUN,       UNUSED,     L_LUMA_ID,         CL_T_CNT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A};
+            L_LUMA_ID         : word = {K_U,     6'd3,     C_LOOP_A,    L_LUMA_ID,  L_CB,              CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_DEC_A,     LD_NONE};
+            L_CB              : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_CR,              CL_T_CB,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_CR              : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_CHROMA_ID,       CL_T_CR,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_CHROMA_ID       : word = {K_U,     6'd3,     C_RUN,       UNUSED,     L_CC_CB,           CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_NONE,      LD_NONE};
+            L_CC_CB           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_CC_CB_ID,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_CC_CB_ID        : word = {K_U,     6'd3,     C_RUN,       UNUSED,     L_CC_CR,           CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_NONE,      LD_NONE};
+            L_CC_CR           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_CC_CR_ID,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_CC_CR_ID        : word = {K_U,     6'd3,     C_RUN,       UNUSED,     L_RPL_SPS0,        CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_NONE,      LD_NONE};
+            L_RPL_SPS0        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_RPL_IDX0,        CL_RPL_SPS0,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_RPL_IDX0        : word = {K_U,     W_RPL_IDX0,C_OVERRIDE,  L_OVERRIDE, L_RPL_SPS1,        CL_RPL_IDX0,        CD_NONE,        CHK_RPL_IDX0, SUB_NONE,   LL_NONE,      LD_NONE};
+            L_ENTRIES0        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_DELTA0,          CL_ENTRIES0,        CD_NONE,        CHK_LE15,     SUB_NONE,   LL_NONE,      LD_LOAD_B};
+            L_DELTA0          : word = {K_UE,    6'd0,     C_JUMP,      L_SIGN0,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_RPL_SPS1        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_RPL_IDX1,        CL_RPL_SPS1,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_RPL_IDX1        : word = {K_U,     W_RPL_IDX1,C_OVERRIDE1, L_OVERRIDE, L_ENTRIES1,        CL_RPL_IDX1,        CD_NONE,        CHK_RPL_IDX1, SUB_NONE,   LL_NONE,      LD_NONE};
+            L_ENTRIES1        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_DELTA1,          CL_ENTRIES1,        CD_NONE,        CHK_LE15,     SUB_NONE,   LL_NONE,      LD_LOAD_B};
+            L_DELTA1          : word = {K_UE,    6'd0,     C_JUMP,      L_SIGN1,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_OVERRIDE        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_ACTIVE0,         CL_OVERRIDE,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_ACTIVE0         : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_ACTIVE1,         CL_ACTIVE0,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_ACTIVE1         : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_CABAC_INIT,      CL_ACTIVE1,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_CABAC_INIT      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_COL_L0,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_COL_L0          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_COL_IDX,         CL_COL_L0,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_COL_IDX         : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_QP_DELTA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_QP_DELTA        : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CB_QP,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_SIGN0           : word = {K_U,     6'd1,     C_LOOP_B,    L_DELTA0,   L_RPL_SPS1,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
+            L_SIGN1           : word = {K_U,     6'd1,     C_LOOP_B,    L_DELTA1,   L_OVERRIDE,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
+            L_CB_QP           : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CR_QP,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_CR_QP           : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_JOINT_QP,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_JOINT_QP        : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CU_CHROMA_QP,    CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_CU_CHROMA_QP    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_SAO_LUMA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_SAO_LUMA        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_SAO_CHROMA,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_SAO_CHROMA      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_DBF_PARAMS,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_DBF_PARAMS      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_DBF_OFF,         CL_T_DBF_PARAMS,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_DBF_OFF         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_LUMA_BETA,       CL_T_DBF_OFF,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_LUMA_BETA       : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_LUMA_TC,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_LUMA_TC         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CB_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_CB_BETA         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CB_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_CB_TC           : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CR_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_CR_BETA         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CR_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_CR_TC           : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_DEP_QUANT,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_DEP_QUANT       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_SIGN_HIDING,     CL_T_DEP_QUANT,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_SIGN_HIDING     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_TS_OFF,          CL_T_SIGN_HIDING,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_TS_OFF          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_ALIGN,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            L_ALIGN           : word = {K_ALIGN, 6'd0,     C_RUN,       UNUSED,     L_END,             CL_NONE,            CD_NONE,        CHK_STOP,     SUB_ALIGN,  LL_NONE,      LD_NONE};
+            L_END             : word = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
             default            : word = {K_END,   6'd0,     C_JUMP,     UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
         endcase
     end
@@ -772,52 +773,52 @@ module bsr_syntax_sequencer (
     reg          active;
     reg          failed;
 
-    reg  t_next;
-    reg  t_cnt;
-    reg  t_mtt;
-    reg  t_ptl;
-    reg  t_vps;
-    reg  t_ctu;
-    reg  t_tb64;
-    reg  t_same;
-    reg  t_amvr;
-    reg  t_affine;
-    reg  t_joint;
-    reg  t_irap;
-    reg  t_non_ref;
-    reg  t_gdr;
-    reg  t_intra;
-    reg  t_override;
-    reg  t_alf;
-    reg  t_cb;
-    reg  t_cr;
-    reg  t_dbf_params;
-    reg  t_dbf_off;
-    reg  t_dep_quant;
-    reg  t_sign_hiding;
-    reg  t_merge4;
-    reg  t_merge3;
+    reg        flag_next;
+    reg        flag_cnt;
+    reg        flag_mtt;
+    reg        flag_ptl;
+    reg        flag_vps;
+    reg        flag_ctu;
+    reg        flag_tb64;
+    reg        flag_same;
+    reg        flag_amvr;
+    reg        flag_affine;
+    reg        flag_joint;
+    reg        flag_irap;
+    reg        flag_non_ref;
+    reg        flag_gdr;
+    reg        flag_intra;
+    reg        flag_override;
+    reg        flag_alf;
+    reg        flag_cb;
+    reg        flag_cr;
+    reg        flag_dbf_params;
+    reg        flag_dbf_off;
+    reg        flag_dep_quant;
+    reg        flag_sign_hiding;
+    reg        flag_merge4;
+    reg        flag_merge3;
 
-    reg        s_b;
-    reg        s_i;
-    reg        s_rpl_sps0;
-    reg        s_rpl_sps1_read;
+    reg        slice_b;
+    reg        slice_i;
+    reg        rpl_sps0;
+    reg        rpl_sps1_read;
     reg  [2:0] s_idx0;
     reg  [2:0] s_idx1;
     reg        s_gt1e0;
     reg        s_gt1e1;
-    reg        s_override_present;
-    reg        s_override;
-    reg        s_m1nz0;
-    reg        s_m1nz1;
-    reg        s_col_l0;
+    reg        override_seen;
+    reg        override_flag;
+    reg        active_nz0;
+    reg        active_nz1;
+    reg        col_l0;
 
     reg  [7:0] count_a;
     reg  [7:0] count_b;
     reg  [2:0] index;
 
     assign context_data = cx;
-    assign irap         = t_irap;
+    assign irap         = flag_irap;
 
     // ------------------------------------------------------------------------
     // Element decode for the bit-pointer loop
@@ -849,136 +850,8 @@ module bsr_syntax_sequencer (
                            (width[1:0] == 2'd2) ? {1'b0, window_top[7:6]} : window_top[7:5];
     wire       fast_b    = window_top[7];
     wire       fast_i    = (window_top[7:5] == 3'b011);
-    wire       fast_gt1  = ~window_top[7] & (window_top[7:5] != 3'b010);
-
-    // ------------------------------------------------------------------------
-    // Conditions, with this cycle's capture forwarded
-    // ------------------------------------------------------------------------
-
-    // Flag fields of the context take the element's value in the cycle it is
-    // read. The capture code of a flag at bit b is 64 + b below bit 32 and b
-    // from bit 104 on, so both ranges decode without overlap.
-    wire [129:0] cf;
-    genvar bit_index;
-    generate
-        for (bit_index = 0; bit_index < 130; bit_index = bit_index + 1) begin : g_forward
-            if (bit_index >= 9 && bit_index < 32) begin : g_sps_flag
-                assign cf[bit_index] = (rom_capture == 7'd64 + bit_index) ? imm : cx[bit_index];
-            end else if (bit_index >= 104 && bit_index < 128) begin : g_flag
-                assign cf[bit_index] = (rom_capture == bit_index) ? imm : cx[bit_index];
-            end else if (bit_index == 128) begin : g_inter
-                assign cf[bit_index] = (rom_capture == CL_PH_INTER) ? imm : cx[bit_index];
-            end else if (bit_index == 129) begin : g_tmvp
-                assign cf[bit_index] = (rom_capture == CL_PH_TMVP) ? imm : cx[bit_index];
-            end else begin : g_field
-                assign cf[bit_index] = cx[bit_index];
-            end
-        end
-    endgenerate
-
-    wire c_chroma_nz        = |cx[CX_CHROMA+1:CX_CHROMA];
-    wire c_chroma_420       = (cx[CX_CHROMA+1:CX_CHROMA] == 2'd1);
-    wire c_chroma_444       = (cx[CX_CHROMA+1:CX_CHROMA] == 2'd3);
-    wire c_subpic_present   = cf[9];
-    wire c_poc_msb_flag     = cf[18];
-    wire c_part_override    = cf[24];
-    wire c_dual_tree        = cf[25];
-    wire c_transform_skip   = cf[26];
-    wire c_joint_cbcr       = cf[27];
-    wire c_sao              = cf[28];
-    wire c_alf              = cf[29];
-    wire c_ccalf            = cf[30];
-    wire c_temporal_mvp     = cf[104];
-    wire c_mmvd_fullpel     = cf[105];
-    wire c_bdof_in_ph       = cf[106];
-    wire c_dmvr_in_ph       = cf[107];
-    wire c_prof_in_ph       = cf[108];
-    wire c_dep_quant        = cf[109];
-    wire c_sign_hiding      = cf[110];
-    wire c_output_flag      = cf[117];
-    wire c_cabac_init       = cf[118];
-    wire c_default_gt1_0    = cf[119];
-    wire c_default_gt1_1    = cf[120];
-    wire c_rpl1_idx         = cf[121];
-    wire c_cu_qp_delta      = cf[122];
-    wire c_chroma_offsets   = cf[123];
-    wire c_slice_chroma_qp  = cf[124];
-    wire c_chroma_qp_list   = cf[125];
-    wire c_dbf_override     = cf[126];
-    wire c_dbf_disabled     = cf[127];
-    wire c_ph_inter         = cf[128];
-    wire c_ph_tmvp          = cf[129];
-    wire c_count0_nz        = |cx[CX_COUNT0+3:CX_COUNT0];
-    wire c_count0_gt1       = |cx[CX_COUNT0+3:CX_COUNT0+1];
-    wire c_count1_nz        = |cx[CX_COUNT1+3:CX_COUNT1];
-    wire c_count1_gt1       = |cx[CX_COUNT1+3:CX_COUNT1+1];
-
-    wire n_irap = nal_irap;
-    wire n_rpl  = ~nal_idr | cx[31];
-
-    wire t_next_f     = (rom_capture == CL_T_NEXT)        ? imm : t_next;
-    wire t_cnt_f      = (rom_capture == CL_T_CNT) ||
-                        (rom_capture == CL_ENTRIES0) ||
-                        (rom_capture == CL_ENTRIES1)      ? imm : t_cnt;
-    wire t_mtt_f      = (rom_capture == CL_T_MTT)         ? imm : t_mtt;
-    wire t_ptl_f      = (rom_capture == CL_T_PTL)         ? imm : t_ptl;
-    wire t_tb64_f     = (rom_capture == CL_T_TB64)        ? imm : t_tb64;
-    wire t_same_f     = (rom_capture == CL_T_SAME)        ? imm : t_same;
-    wire t_affine_f   = (rom_capture == CL_T_AFFINE)      ? imm : t_affine;
-    wire t_joint_f    = (rom_capture == CL_T_JOINT)       ? imm : t_joint;
-    wire t_irap_f     = (rom_capture == CL_T_IRAP)        ? imm : t_irap;
-    wire t_non_ref_f  = (rom_capture == CL_T_NON_REF)     ? imm : t_non_ref;
-    wire t_gdr_f      = (rom_capture == CL_T_GDR)         ? imm : t_gdr;
-    wire t_intra_f    = (rom_capture == CL_T_INTRA)       ? imm :
-                        (rom_capture == CL_PH_INTER)      ? ~imm : t_intra;
-    wire t_override_f = (rom_capture == CL_T_OVERRIDE)    ? imm : t_override;
-    wire t_alf_f      = (rom_capture == CL_T_ALF)         ? imm : t_alf;
-    wire t_cb_f       = (rom_capture == CL_T_CB)          ? imm : t_cb;
-    wire t_cr_f       = (rom_capture == CL_T_CR)          ? imm : t_cr;
-    wire t_dbf_params_f  = (rom_capture == CL_T_DBF_PARAMS)  ? imm : t_dbf_params;
-    wire t_dbf_off_f     = (rom_capture == CL_T_DBF_OFF)     ? imm : t_dbf_off;
-    wire t_dep_quant_f   = (rom_capture == CL_T_DEP_QUANT)   ? imm : t_dep_quant;
-    wire t_sign_hiding_f = (rom_capture == CL_T_SIGN_HIDING) ? imm : t_sign_hiding;
-
-    wire       s_b_f         = (rom_capture == CL_SLICE_TYPE) ? fast_b   : s_b;
-    wire       s_i_f         = (rom_capture == CL_SLICE_TYPE) ? fast_i   : s_i;
-    wire       s_rpl_sps0_f  = (rom_capture == CL_RPL_SPS0)   ? imm      : s_rpl_sps0;
-    wire       s_sps1_read_f = (rom_capture == CL_RPL_SPS1)   ? imm      : s_rpl_sps1_read;
-    wire [2:0] s_idx0_f      = (rom_capture == CL_RPL_IDX0)   ? fast_idx : s_idx0;
-    wire [2:0] s_idx1_f      = (rom_capture == CL_RPL_IDX1)   ? fast_idx : s_idx1;
-    wire       s_gt1e0_f     = (rom_capture == CL_ENTRIES0)   ? fast_gt1 : s_gt1e0;
-    wire       s_gt1e1_f     = (rom_capture == CL_ENTRIES1)   ? fast_gt1 : s_gt1e1;
-    wire       s_present_f   = (rom_capture == CL_OVERRIDE)   ? 1'b1     : s_override_present;
-    wire       s_override_f  = (rom_capture == CL_OVERRIDE)   ? imm      : s_override;
-    wire       s_m1nz0_f     = (rom_capture == CL_ACTIVE0)    ? imm      : s_m1nz0;
-    wire       s_m1nz1_f     = (rom_capture == CL_ACTIVE1)    ? imm      : s_m1nz1;
-    wire       s_col_l0_f    = (rom_capture == CL_COL_L0)     ? imm      : s_col_l0;
-
-    // Reference picture list entry counts above 1, by list and structure index
-    wire [7:0] table0;
-    wire [7:0] table1;
-    generate
-        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : g_table
-            assign table0[bit_index] = |cx[CX_ENTRIES0 + 4*bit_index + 3 : CX_ENTRIES0 + 4*bit_index + 1];
-            assign table1[bit_index] = |cx[CX_ENTRIES1 + 4*bit_index + 3 : CX_ENTRIES1 + 4*bit_index + 1];
-        end
-    endgenerate
-
-    // Inferred list 1 flag and index (the syntax chapter's ref_pic_lists rules)
-    wire       s_rpl_sps1    = c_rpl1_idx ? s_sps1_read_f : (c_count1_nz & s_rpl_sps0_f);
-    wire [2:0] idx1_in_use   = c_rpl1_idx ? s_idx1_f : s_idx0_f;
-    wire       list1_silent  = c_count1_nz & ~c_rpl1_idx;
-
-    wire gt1_0 = n_rpl & (s_rpl_sps0_f ? table0[s_idx0_f] : s_gt1e0_f);
-    wire gt1_1 = n_rpl & (s_rpl_sps1 ? table1[idx1_in_use] : s_gt1e1_f);
-
-    // The override flag directly after rpl_idx[0] with a silent list 1 is
-    // decided by the taken branch, because its presence needs the index
-    // being read in this cycle.
-    wire override_present = ((~s_i_f & gt1_0) | (s_b_f & gt1_1)) & (rom_capture != CL_RPL_IDX0);
-    wire active_gt1_0 = ~s_i_f & s_present_f & (s_override_f ? s_m1nz0_f : (gt1_0 & c_default_gt1_0));
-    wire active_gt1_1 = s_b_f & s_present_f & (s_override_f ? s_m1nz1_f : (gt1_1 & c_default_gt1_1));
-    wire imm_override = (~s_i_f & table0[fast_idx]) | (s_b_f & table1[fast_idx]);
+    wire       fast_gt1  = (rom_kind == K_U) ? |(window_top & {top_mask[6:0], 1'b0}) :
+                           (~window_top[7] & (window_top[7:5] != 3'b010));
 
     // ------------------------------------------------------------------------
     // Loop counters
@@ -989,343 +862,489 @@ module bsr_syntax_sequencer (
     reg  [3:0] d_check;
     reg  [1:0] d_load;
     reg  [2:0] d_index;
+    reg        count_gt1;
 
-    wire       d_live     = d_valid & ~failed;
-    wire [16:0] d_count   = (d_load == LD_LOAD_A1) ? {1'b0, d_value} + 17'd1 : {1'b0, d_value};
-    wire       count_over = d_live & (d_load != LD_NONE) & (d_count > 17'd255);
-    wire       load_a     = d_live & ((d_load == LD_LOAD_A) | (d_load == LD_LOAD_A1));
-    wire       load_b     = d_live & (d_load == LD_LOAD_B);
-    wire [7:0] count_a_in = load_a ? d_count[7:0] : count_a;
-    wire [7:0] count_b_in = load_b ? d_count[7:0] : count_b;
-    wire [7:0] count_a_next = count_a_in - {7'd0, (rom_loop == LL_DEC_A)};
-    wire [7:0] count_b_next = count_b_in - {7'd0, (rom_loop == LL_DEC_B)};
-    wire       a_more     = |count_a_next;
-    wire       b_more     = |count_b_next;
+    wire        d_live     = d_valid & ~failed;
+    wire [16:0] d_count    = (d_load == LD_LOAD_A1) ? {1'b0, d_value} + 17'd1 : {1'b0, d_value};
+    wire        count_over = d_live & (d_load != LD_NONE) & (d_count > 17'd255);
+    wire        load_a     = d_live & ((d_load == LD_LOAD_A) | (d_load == LD_LOAD_A1));
+    wire        load_b     = d_live & (d_load == LD_LOAD_B);
+    wire [7:0]  count_a_in = load_a ? d_count[7:0] : count_a;
+    wire [7:0]  count_b_in = load_b ? d_count[7:0] : count_b;
+    wire [7:0]  count_a_next = count_a_in - {7'd0, (rom_loop == LL_DEC_A)};
+    wire [7:0]  count_b_next = count_b_in - {7'd0, (rom_loop == LL_DEC_B)};
+
+    // While a count is still in stage D, the loop test of the first pass
+    // uses the count-above-1 flag taken from the code bits a cycle earlier,
+    // so that the decoded value stays off the successor path.
+    wire        a_more = load_a ? count_gt1 : |(count_a - {7'd0, (rom_loop == LL_DEC_A)});
+    wire        b_more = load_b ? count_gt1 : |(count_b - {7'd0, (rom_loop == LL_DEC_B)});
 
     // ------------------------------------------------------------------------
-    // Presence of every entry, and the run that follows the current one
+    // Conditions that do not depend on the element being read
     // ------------------------------------------------------------------------
 
-    reg [511:0] present;
+    wire c_chroma_nz   = |cx[CX_CHROMA+1:CX_CHROMA];
+    wire c_chroma_420  = (cx[CX_CHROMA+1:CX_CHROMA] == 2'd1);
+    wire c_chroma_444  = (cx[CX_CHROMA+1:CX_CHROMA] == 2'd3);
+    wire c_count0_nz   = |cx[CX_COUNT0+3:CX_COUNT0];
+    wire c_count0_gt1  = |cx[CX_COUNT0+3:CX_COUNT0+1];
+    wire c_count1_nz   = |cx[CX_COUNT1+3:CX_COUNT1];
+    wire c_count1_gt1  = |cx[CX_COUNT1+3:CX_COUNT1+1];
+    wire n_irap        = nal_irap;
+    wire n_rpl         = ~nal_idr | cx[31];
+    wire s_b           = slice_b;
+    wire s_i           = slice_i;
 
-    always @* begin
-        present = 512'd0;
-        present[S_ID             ] = 1'b1;
-        present[S_VPS            ] = 1'b1;
-        present[S_SUBLAYERS      ] = 1'b1;
-        present[S_CHROMA         ] = 1'b1;
-        present[S_CTU            ] = 1'b1;
-        present[S_PTL            ] = 1'b1;
-        present[P_PROFILE        ] = t_ptl;
-        present[P_TIER           ] = t_ptl;
-        present[P_LEVEL          ] = t_ptl;
-        present[P_FRAME_ONLY     ] = t_ptl;
-        present[P_MULTILAYER     ] = t_ptl;
-        present[P_GCI            ] = t_ptl;
-        present[P_GCI_ALIGN      ] = t_ptl;
-        present[P_NUM_SUB        ] = t_ptl;
-        present[P_SUB_IDC        ] = t_ptl & t_cnt;
-        present[S_GDR            ] = 1'b1;
-        present[S_RPR            ] = 1'b1;
-        present[S_RES_CHANGE     ] = t_next;
-        present[S_WIDTH          ] = 1'b1;
-        present[S_HEIGHT         ] = 1'b1;
-        present[S_CONF           ] = 1'b1;
-        present[S_CONF_LEFT      ] = t_next;
-        present[S_CONF_RIGHT     ] = t_next;
-        present[S_CONF_TOP       ] = t_next;
-        present[S_CONF_BOTTOM    ] = t_next;
-        present[S_SUBPIC         ] = 1'b1;
-        present[S_NUM_SUBPICS    ] = c_subpic_present;
-        present[S_SUBPIC_LEN     ] = c_subpic_present;
-        present[S_SUBPIC_EXPLICIT] = c_subpic_present;
-        present[S_SUBPIC_MAPPED  ] = c_subpic_present & t_next;
-        present[S_SUBPIC_ID      ] = c_subpic_present & t_next;
-        present[S_BITDEPTH       ] = 1'b1;
-        present[S_WPP            ] = 1'b1;
-        present[S_ENTRY_POINTS   ] = 1'b1;
-        present[S_POC_LSB        ] = 1'b1;
-        present[S_POC_MSB        ] = 1'b1;
-        present[S_POC_MSB_LEN    ] = c_poc_msb_flag;
-        present[S_EXTRA_PH       ] = 1'b1;
-        present[S_EXTRA_SH       ] = 1'b1;
-        present[D_DEC_BUFFERING  ] = t_ptl;
-        present[D_REORDER        ] = t_ptl;
-        present[D_LATENCY        ] = t_ptl;
-        present[S_MIN_CB         ] = 1'b1;
-        present[S_PART_OVERRIDE  ] = 1'b1;
-        present[S_QT_INTRA       ] = 1'b1;
-        present[S_MTT_INTRA      ] = 1'b1;
-        present[S_BT_INTRA       ] = t_mtt;
-        present[S_TT_INTRA       ] = t_mtt;
-        present[S_DUAL_TREE      ] = c_chroma_nz;
-        present[S_QT_CHROMA      ] = c_dual_tree;
-        present[S_MTT_CHROMA     ] = c_dual_tree;
-        present[S_BT_CHROMA      ] = c_dual_tree & t_mtt;
-        present[S_TT_CHROMA      ] = c_dual_tree & t_mtt;
-        present[S_QT_INTER       ] = 1'b1;
-        present[S_MTT_INTER      ] = 1'b1;
-        present[S_BT_INTER       ] = t_mtt;
-        present[S_TT_INTER       ] = t_mtt;
-        present[S_MAX_TB64       ] = t_ctu;
-        present[S_TS             ] = 1'b1;
-        present[S_TS_MAX         ] = c_transform_skip;
-        present[S_BDPCM          ] = c_transform_skip;
-        present[S_MTS            ] = 1'b1;
-        present[S_MTS_INTRA      ] = t_next;
-        present[S_MTS_INTER      ] = t_next;
-        present[S_LFNST          ] = 1'b1;
-        present[S_JOINT_CBCR     ] = c_chroma_nz;
-        present[S_SAME_QP        ] = c_chroma_nz;
-        present[S_QP_START       ] = c_chroma_nz;
-        present[S_QP_POINTS      ] = c_chroma_nz;
-        present[S_SAO            ] = 1'b1;
-        present[S_ALF            ] = 1'b1;
-        present[S_CCALF          ] = c_alf & c_chroma_nz;
-        present[S_LMCS           ] = 1'b1;
-        present[S_WP             ] = 1'b1;
-        present[S_WBP            ] = 1'b1;
-        present[S_LONG_TERM      ] = 1'b1;
-        present[S_INTER_LAYER    ] = t_vps;
-        present[S_IDR_RPL        ] = 1'b1;
-        present[S_RPL1_SAME      ] = 1'b1;
-        present[S_RPL_COUNT0     ] = 1'b1;
-        present[S_ENTRIES0       ] = a_more;
-        present[S_RPL_COUNT1     ] = ~t_same;
-        present[S_ENTRIES1       ] = a_more;
-        present[S_WRAP           ] = 1'b1;
-        present[S_TMVP           ] = 1'b1;
-        present[S_SBTMVP         ] = c_temporal_mvp;
-        present[S_AMVR           ] = 1'b1;
-        present[S_BDOF           ] = 1'b1;
-        present[S_BDOF_IN_PH     ] = t_next;
-        present[S_SMVD           ] = 1'b1;
-        present[S_DMVR           ] = 1'b1;
-        present[S_DMVR_IN_PH     ] = t_next;
-        present[S_MMVD           ] = 1'b1;
-        present[S_MMVD_FULLPEL   ] = t_next;
-        present[S_MERGE          ] = 1'b1;
-        present[S_SBT            ] = 1'b1;
-        present[S_AFFINE         ] = 1'b1;
-        present[S_SUBBLOCK       ] = t_affine;
-        present[S_6PARAM         ] = t_affine;
-        present[S_AFFINE_AMVR    ] = t_affine & t_amvr;
-        present[S_AFFINE_PROF    ] = t_affine;
-        present[S_PROF_IN_PH     ] = t_affine & t_next;
-        present[S_BCW            ] = 1'b1;
-        present[S_CIIP           ] = 1'b1;
-        present[S_GPM            ] = t_merge4;
-        present[S_GPM_CAND       ] = t_merge4 & t_merge3 & t_next;
-        present[S_PAR_MERGE      ] = 1'b1;
-        present[S_ISP            ] = 1'b1;
-        present[S_MRL            ] = 1'b1;
-        present[S_MIP            ] = 1'b1;
-        present[S_CCLM           ] = c_chroma_nz;
-        present[S_CHROMA_HOR     ] = c_chroma_420;
-        present[S_CHROMA_VER     ] = c_chroma_420;
-        present[S_PALETTE        ] = 1'b1;
-        present[S_ACT            ] = c_chroma_444 & ~t_tb64;
-        present[S_MIN_QP_TS      ] = c_transform_skip;
-        present[S_IBC            ] = 1'b1;
-        present[S_IBC_CAND       ] = t_next;
-        present[S_LADF           ] = 1'b1;
-        present[S_SCALING        ] = 1'b1;
-        present[S_DEP_QUANT      ] = 1'b1;
-        present[S_SIGN_HIDING    ] = 1'b1;
-        present[S_VIRTUAL        ] = 1'b1;
-        present[S_TIMING_HRD     ] = t_ptl;
-        present[S_END            ] = 1'b1;
-        present[Q_ID             ] = 1'b1;
-        present[Q_SPS_ID         ] = 1'b1;
-        present[Q_MIXED          ] = 1'b1;
-        present[Q_WIDTH          ] = 1'b1;
-        present[Q_HEIGHT         ] = 1'b1;
-        present[Q_CONF           ] = 1'b1;
-        present[Q_CONF_LEFT      ] = t_next;
-        present[Q_CONF_RIGHT     ] = t_next;
-        present[Q_CONF_TOP       ] = t_next;
-        present[Q_CONF_BOTTOM    ] = t_next;
-        present[Q_SCALING        ] = 1'b1;
-        present[Q_SCALING_LEFT   ] = t_next;
-        present[Q_SCALING_RIGHT  ] = t_next;
-        present[Q_SCALING_TOP    ] = t_next;
-        present[Q_SCALING_BOTTOM ] = t_next;
-        present[Q_OUTPUT         ] = 1'b1;
-        present[Q_NO_PARTITION   ] = 1'b1;
-        present[Q_SUBPIC_MAPPING ] = 1'b1;
-        present[Q_CABAC_INIT     ] = 1'b1;
-        present[Q_DEFAULT0       ] = 1'b1;
-        present[Q_DEFAULT1       ] = 1'b1;
-        present[Q_RPL1_IDX       ] = 1'b1;
-        present[Q_WP             ] = 1'b1;
-        present[Q_WBP            ] = 1'b1;
-        present[Q_WRAP           ] = 1'b1;
-        present[Q_WRAP_OFFSET    ] = t_next;
-        present[Q_INIT_QP        ] = 1'b1;
-        present[Q_CU_QP_DELTA    ] = 1'b1;
-        present[Q_CHROMA_TOOL    ] = 1'b1;
-        present[Q_CB_OFFSET      ] = c_chroma_offsets;
-        present[Q_CR_OFFSET      ] = c_chroma_offsets;
-        present[Q_JOINT          ] = c_chroma_offsets;
-        present[Q_JOINT_VALUE    ] = c_chroma_offsets & t_joint;
-        present[Q_SLICE_CHROMA_QP] = c_chroma_offsets;
-        present[Q_CHROMA_QP_LIST ] = c_chroma_offsets;
-        present[Q_LIST_LEN       ] = c_chroma_qp_list;
-        present[Q_LIST_JOINT     ] = c_chroma_qp_list & t_joint;
-        present[Q_LIST_CB        ] = a_more;
-        present[Q_DBF_CONTROL    ] = 1'b1;
-        present[Q_DBF_OVERRIDE   ] = t_next;
-        present[Q_DBF_DISABLED   ] = t_next;
-        present[Q_LUMA_BETA      ] = t_next & ~c_dbf_disabled;
-        present[Q_LUMA_TC        ] = t_next & ~c_dbf_disabled;
-        present[Q_CB_BETA        ] = t_next & ~c_dbf_disabled & c_chroma_offsets;
-        present[Q_CB_TC          ] = t_next & ~c_dbf_disabled & c_chroma_offsets;
-        present[Q_CR_BETA        ] = t_next & ~c_dbf_disabled & c_chroma_offsets;
-        present[Q_CR_TC          ] = t_next & ~c_dbf_disabled & c_chroma_offsets;
-        present[Q_PH_EXTENSION   ] = 1'b1;
-        present[Q_SH_EXTENSION   ] = 1'b1;
-        present[Q_END            ] = 1'b1;
-        present[H_IRAP           ] = 1'b1;
-        present[H_NON_REF        ] = 1'b1;
-        present[H_GDR            ] = t_irap;
-        present[H_INTER          ] = 1'b1;
-        present[H_INTRA          ] = c_ph_inter;
-        present[H_PPS_ID         ] = 1'b1;
-        present[H_POC_LSB        ] = 1'b1;
-        present[A_TYPE           ] = 1'b1;
-        present[A_ID             ] = 1'b1;
-        present[A_END            ] = 1'b1;
-        present[H_RECOVERY       ] = t_gdr;
-        present[H_MSB_PRESENT    ] = c_poc_msb_flag;
-        present[H_MSB_VALUE      ] = c_poc_msb_flag & t_next;
-        present[H_OUTPUT         ] = c_output_flag & ~t_non_ref;
-        present[H_PART_OVERRIDE  ] = c_part_override;
-        present[H_QT_INTRA       ] = t_intra & t_override;
-        present[H_MTT_INTRA      ] = t_intra & t_override;
-        present[H_BT_INTRA       ] = t_intra & t_override & t_mtt;
-        present[H_TT_INTRA       ] = t_intra & t_override & t_mtt;
-        present[H_QT_CHROMA      ] = t_intra & t_override & c_dual_tree;
-        present[H_MTT_CHROMA     ] = t_intra & t_override & c_dual_tree;
-        present[H_BT_CHROMA      ] = t_intra & t_override & c_dual_tree & t_mtt;
-        present[H_TT_CHROMA      ] = t_intra & t_override & c_dual_tree & t_mtt;
-        present[H_CU_QP_INTRA    ] = t_intra & c_cu_qp_delta;
-        present[H_CHROMA_QP_INTRA] = t_intra & c_chroma_qp_list;
-        present[H_QT_INTER       ] = c_ph_inter & t_override;
-        present[H_MTT_INTER      ] = c_ph_inter & t_override;
-        present[H_BT_INTER       ] = c_ph_inter & t_override & t_mtt;
-        present[H_TT_INTER       ] = c_ph_inter & t_override & t_mtt;
-        present[H_CU_QP_INTER    ] = c_ph_inter & c_cu_qp_delta;
-        present[H_CHROMA_QP_INTER] = c_ph_inter & c_chroma_qp_list;
-        present[H_TMVP           ] = c_ph_inter & c_temporal_mvp;
-        present[H_FULLPEL        ] = c_ph_inter & c_mmvd_fullpel;
-        present[H_MVD_L1_ZERO    ] = c_ph_inter;
-        present[H_BDOF           ] = c_ph_inter & c_bdof_in_ph;
-        present[H_DMVR           ] = c_ph_inter & c_dmvr_in_ph;
-        present[H_PROF           ] = c_ph_inter & c_prof_in_ph;
-        present[H_JOINT_SIGN     ] = c_joint_cbcr;
-        present[H_TRAILING       ] = 1'b1;
-        present[H_END            ] = 1'b1;
-        present[L_PH_IN_SH       ] = 1'b1;
-        present[L_SUBPIC_ID      ] = c_subpic_present;
-        present[L_TYPE           ] = c_ph_inter;
-        present[L_NO_OUTPUT      ] = n_irap;
-        present[L_ALF            ] = c_alf;
-        present[L_LUMA_COUNT     ] = t_alf;
-        present[L_LUMA_ID        ] = t_alf & t_cnt;
-        present[L_CB             ] = t_alf & c_chroma_nz;
-        present[L_CR             ] = t_alf & c_chroma_nz;
-        present[L_CHROMA_ID      ] = t_cb | t_cr;
-        present[L_CC_CB          ] = t_alf & c_ccalf;
-        present[L_CC_CB_ID       ] = t_alf & c_ccalf & t_next;
-        present[L_CC_CR          ] = t_alf & c_ccalf;
-        present[L_CC_CR_ID       ] = t_alf & c_ccalf & t_next;
-        present[L_RPL_SPS0       ] = n_rpl & c_count0_nz;
-        present[L_RPL_IDX0       ] = n_rpl & s_rpl_sps0 & c_count0_gt1;
-        present[L_ENTRIES0       ] = n_rpl & ~s_rpl_sps0;
-        present[L_DELTA0         ] = n_rpl & ~s_rpl_sps0 & t_cnt;
-        present[L_RPL_SPS1       ] = n_rpl & c_count1_nz & c_rpl1_idx;
-        present[L_RPL_IDX1       ] = n_rpl & s_rpl_sps1 & c_count1_gt1 & c_rpl1_idx;
-        present[L_ENTRIES1       ] = n_rpl & ~s_rpl_sps1;
-        present[L_DELTA1         ] = n_rpl & ~s_rpl_sps1 & t_cnt;
-        present[L_OVERRIDE       ] = override_present;
-        present[L_ACTIVE0        ] = s_override & gt1_0;
-        present[L_ACTIVE1        ] = s_override & s_b & gt1_1;
-        present[L_CABAC_INIT     ] = ~s_i & c_cabac_init;
-        present[L_COL_L0         ] = s_b & c_ph_tmvp;
-        present[L_COL_IDX        ] = ~s_i & c_ph_tmvp & (s_col_l0 ? active_gt1_0 : active_gt1_1);
-        present[L_QP_DELTA       ] = 1'b1;
-        present[L_CB_QP          ] = c_slice_chroma_qp;
-        present[L_CR_QP          ] = c_slice_chroma_qp;
-        present[L_JOINT_QP       ] = c_slice_chroma_qp & c_joint_cbcr;
-        present[L_CU_CHROMA_QP   ] = c_chroma_qp_list;
-        present[L_SAO_LUMA       ] = c_sao;
-        present[L_SAO_CHROMA     ] = c_sao & c_chroma_nz;
-        present[L_DBF_PARAMS     ] = c_dbf_override;
-        present[L_DBF_OFF        ] = t_dbf_params & ~c_dbf_disabled;
-        present[L_LUMA_BETA      ] = t_dbf_params & ~t_dbf_off;
-        present[L_LUMA_TC        ] = t_dbf_params & ~t_dbf_off;
-        present[L_CB_BETA        ] = t_dbf_params & ~t_dbf_off & c_chroma_offsets;
-        present[L_CB_TC          ] = t_dbf_params & ~t_dbf_off & c_chroma_offsets;
-        present[L_CR_BETA        ] = t_dbf_params & ~t_dbf_off & c_chroma_offsets;
-        present[L_CR_TC          ] = t_dbf_params & ~t_dbf_off & c_chroma_offsets;
-        present[L_DEP_QUANT      ] = c_dep_quant;
-        present[L_SIGN_HIDING    ] = c_sign_hiding & ~t_dep_quant;
-        present[L_TS_OFF         ] = c_transform_skip & ~t_dep_quant & ~t_sign_hiding;
-        present[L_ALIGN          ] = 1'b1;
-        present[L_END            ] = 1'b1;
-    end
+    // Reference picture list entry counts above 1, by list and structure index
+    wire [7:0] table0;
+    wire [7:0] table1;
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : g_table
+            assign table0[bit_index] = |cx[CX_ENTRIES0 + 4*bit_index + 3 : CX_ENTRIES0 + 4*bit_index + 1];
+            assign table1[bit_index] = |cx[CX_ENTRIES1 + 4*bit_index + 3 : CX_ENTRIES1 + 4*bit_index + 1];
+        end
+    endgenerate
 
-    wire [31:0] run_present = present[{rom_run[8:5], 5'd0} +: 32];
-    wire [31:0] run_mask    = run_present & (32'hFFFF_FFFF << rom_run[4:0]);
+    wire       list1_silent = c_count1_nz & ~cx[121];
+    wire [2:0] idx1_in_use  = cx[121] ? s_idx1 : s_idx0;
 
-    // Lowest set bit of the run, as a log-depth tree
-    reg  [4:0]  run_offset;
-    reg  [15:0] level1_any;
-    reg  [15:0] level1_index;
-    reg  [7:0]  level2_any;
-    reg  [15:0] level2_index;
-    reg  [3:0]  level3_any;
-    reg  [11:0] level3_index;
-    reg         level4_any;
-    reg  [7:0]  level4_index;
-    integer     node;
+    // An override flag right after an rpl_idx is decided by the taken branch,
+    // because its presence needs the index being read in this cycle.
+    wire held_gt1_0     = n_rpl & (rpl_sps0 ? table0[s_idx0] : s_gt1e0);
+    wire imm_override0  = (~s_i & table0[fast_idx]) | (s_b & table1[fast_idx]);
+    wire imm_override1  = (~s_i & held_gt1_0) | (s_b & table1[fast_idx]);
+    wire reading_index  = (rom_capture == CL_RPL_IDX0) | (rom_capture == CL_RPL_IDX1);
 
-    always @* begin
-        for (node = 0; node < 16; node = node + 1) begin
-            level1_any[node]   = run_mask[2*node] | run_mask[2*node+1];
-            level1_index[node] = ~run_mask[2*node];
+    // ------------------------------------------------------------------------
+    // Successor run, evaluated for both values of the element being read
+    // ------------------------------------------------------------------------
+
+    // A flag read in this cycle can decide the presence of the next entries.
+    // Both outcomes are resolved from registered state, and the element's
+    // value only picks one of them at the end of the cycle.
+    wire [9:0] run_choice;
+
+    genvar outcome;
+    generate
+        for (outcome = 0; outcome < 2; outcome = outcome + 1) begin : g_outcome
+            wire         imm_assumed = (outcome == 1);
+            wire [129:0] cf;
+
+            for (bit_index = 0; bit_index < 130; bit_index = bit_index + 1) begin : g_forward
+                if (bit_index >= 9 && bit_index < 32) begin : g_sps_flag
+                    assign cf[bit_index] = (rom_capture == 7'd64 + bit_index) ? imm_assumed : cx[bit_index];
+                end else if (bit_index >= 104 && bit_index < 128) begin : g_flag
+                    assign cf[bit_index] = (rom_capture == bit_index) ? imm_assumed : cx[bit_index];
+                end else if (bit_index == 128) begin : g_inter
+                    assign cf[bit_index] = (rom_capture == CL_PH_INTER) ? imm_assumed : cx[bit_index];
+                end else if (bit_index == 129) begin : g_tmvp
+                    assign cf[bit_index] = (rom_capture == CL_PH_TMVP) ? imm_assumed : cx[bit_index];
+                end else begin : g_field
+                    assign cf[bit_index] = cx[bit_index];
+                end
+            end
+
+            wire c_subpic_present  = cf[9];
+            wire c_poc_msb_flag    = cf[18];
+            wire c_part_override   = cf[24];
+            wire c_dual_tree       = cf[25];
+            wire c_transform_skip  = cf[26];
+            wire c_joint_cbcr      = cf[27];
+            wire c_sao             = cf[28];
+            wire c_alf             = cf[29];
+            wire c_ccalf           = cf[30];
+            wire c_temporal_mvp    = cf[104];
+            wire c_mmvd_fullpel    = cf[105];
+            wire c_bdof_in_ph      = cf[106];
+            wire c_dmvr_in_ph      = cf[107];
+            wire c_prof_in_ph      = cf[108];
+            wire c_dep_quant       = cf[109];
+            wire c_sign_hiding     = cf[110];
+            wire c_output_flag     = cf[117];
+            wire c_cabac_init      = cf[118];
+            wire c_default_gt1_0   = cf[119];
+            wire c_default_gt1_1   = cf[120];
+            wire c_rpl1_idx        = cf[121];
+            wire c_cu_qp_delta     = cf[122];
+            wire c_chroma_offsets  = cf[123];
+            wire c_slice_chroma_qp = cf[124];
+            wire c_chroma_qp_list  = cf[125];
+            wire c_dbf_override    = cf[126];
+            wire c_dbf_disabled    = cf[127];
+            wire c_ph_inter        = cf[128];
+            wire c_ph_tmvp         = cf[129];
+
+            wire t_next        = (rom_capture == CL_T_NEXT)        ? imm_assumed : flag_next;
+            wire t_cnt         = ((rom_capture == CL_T_CNT) || (rom_capture == CL_ENTRIES0) ||
+                                  (rom_capture == CL_ENTRIES1))    ? imm_assumed : flag_cnt;
+            wire t_mtt         = (rom_capture == CL_T_MTT)         ? imm_assumed : flag_mtt;
+            wire t_ptl         = (rom_capture == CL_T_PTL)         ? imm_assumed : flag_ptl;
+            wire t_vps         = flag_vps;
+            wire t_ctu         = flag_ctu;
+            wire t_tb64        = (rom_capture == CL_T_TB64)        ? imm_assumed : flag_tb64;
+            wire t_same        = flag_same;
+            wire t_amvr        = flag_amvr;
+            wire t_affine      = (rom_capture == CL_T_AFFINE)      ? imm_assumed : flag_affine;
+            wire t_joint       = (rom_capture == CL_T_JOINT)       ? imm_assumed : flag_joint;
+            wire t_irap        = (rom_capture == CL_T_IRAP)        ? imm_assumed : flag_irap;
+            wire t_non_ref     = (rom_capture == CL_T_NON_REF)     ? imm_assumed : flag_non_ref;
+            wire t_gdr         = (rom_capture == CL_T_GDR)         ? imm_assumed : flag_gdr;
+            wire t_intra       = (rom_capture == CL_T_INTRA)       ? imm_assumed :
+                                 (rom_capture == CL_PH_INTER)      ? ~imm_assumed : flag_intra;
+            wire t_override    = (rom_capture == CL_T_OVERRIDE)    ? imm_assumed : flag_override;
+            wire t_alf         = (rom_capture == CL_T_ALF)         ? imm_assumed : flag_alf;
+            wire t_cb          = (rom_capture == CL_T_CB)          ? imm_assumed : flag_cb;
+            wire t_cr          = (rom_capture == CL_T_CR)          ? imm_assumed : flag_cr;
+            wire t_dbf_params  = (rom_capture == CL_T_DBF_PARAMS)  ? imm_assumed : flag_dbf_params;
+            wire t_dbf_off     = (rom_capture == CL_T_DBF_OFF)     ? imm_assumed : flag_dbf_off;
+            wire t_dep_quant   = (rom_capture == CL_T_DEP_QUANT)   ? imm_assumed : flag_dep_quant;
+            wire t_sign_hiding = (rom_capture == CL_T_SIGN_HIDING) ? imm_assumed : flag_sign_hiding;
+            wire t_merge4      = flag_merge4;
+            wire t_merge3      = flag_merge3;
+
+            wire s_rpl_sps0    = (rom_capture == CL_RPL_SPS0)  ? imm_assumed : rpl_sps0;
+            wire s_sps1_read   = (rom_capture == CL_RPL_SPS1)  ? imm_assumed : rpl_sps1_read;
+            wire s_present     = (rom_capture == CL_OVERRIDE)  ? 1'b1        : override_seen;
+            wire s_override    = (rom_capture == CL_OVERRIDE)  ? imm_assumed : override_flag;
+            wire s_m1nz0       = (rom_capture == CL_ACTIVE0)   ? imm_assumed : active_nz0;
+            wire s_m1nz1       = (rom_capture == CL_ACTIVE1)   ? imm_assumed : active_nz1;
+            wire s_col_l0      = (rom_capture == CL_COL_L0)    ? imm_assumed : col_l0;
+
+            // Inferred list 1 flag (the ref_pic_lists rules of the syntax chapter)
+            wire s_rpl_sps1    = c_rpl1_idx ? s_sps1_read : (c_count1_nz & s_rpl_sps0);
+
+            wire gt1_0 = n_rpl & (s_rpl_sps0 ? table0[s_idx0] : s_gt1e0);
+            wire gt1_1 = n_rpl & (s_rpl_sps1 ? table1[idx1_in_use] : s_gt1e1);
+
+            wire override_present = ((~s_i & gt1_0) | (s_b & gt1_1)) & ~reading_index;
+            wire active_gt1_0     = ~s_i & s_present & (s_override ? s_m1nz0 : (gt1_0 & c_default_gt1_0));
+            wire active_gt1_1     = s_b & s_present & (s_override ? s_m1nz1 : (gt1_1 & c_default_gt1_1));
+
+            reg [511:0] present;
+
+            always @* begin
+                present = 512'd0;
+                present[S_ID             ] = 1'b1;
+                present[S_VPS            ] = 1'b1;
+                present[S_SUBLAYERS      ] = 1'b1;
+                present[S_CHROMA         ] = 1'b1;
+                present[S_CTU            ] = 1'b1;
+                present[S_PTL            ] = 1'b1;
+                present[P_PROFILE        ] = t_ptl;
+                present[P_TIER           ] = t_ptl;
+                present[P_LEVEL          ] = t_ptl;
+                present[P_FRAME_ONLY     ] = t_ptl;
+                present[P_MULTILAYER     ] = t_ptl;
+                present[P_GCI            ] = t_ptl;
+                present[P_GCI_ALIGN      ] = t_ptl;
+                present[P_NUM_SUB        ] = t_ptl;
+                present[P_SUB_IDC        ] = t_ptl & t_cnt;
+                present[S_GDR            ] = 1'b1;
+                present[S_RPR            ] = 1'b1;
+                present[S_RES_CHANGE     ] = t_next;
+                present[S_WIDTH          ] = 1'b1;
+                present[S_HEIGHT         ] = 1'b1;
+                present[S_CONF           ] = 1'b1;
+                present[S_CONF_LEFT      ] = t_next;
+                present[S_CONF_RIGHT     ] = t_next;
+                present[S_CONF_TOP       ] = t_next;
+                present[S_CONF_BOTTOM    ] = t_next;
+                present[S_SUBPIC         ] = 1'b1;
+                present[S_NUM_SUBPICS    ] = c_subpic_present;
+                present[S_SUBPIC_LEN     ] = c_subpic_present;
+                present[S_SUBPIC_EXPLICIT] = c_subpic_present;
+                present[S_SUBPIC_MAPPED  ] = c_subpic_present & t_next;
+                present[S_SUBPIC_ID      ] = c_subpic_present & t_next;
+                present[S_BITDEPTH       ] = 1'b1;
+                present[S_WPP            ] = 1'b1;
+                present[S_ENTRY_POINTS   ] = 1'b1;
+                present[S_POC_LSB        ] = 1'b1;
+                present[S_POC_MSB        ] = 1'b1;
+                present[S_POC_MSB_LEN    ] = c_poc_msb_flag;
+                present[S_EXTRA_PH       ] = 1'b1;
+                present[S_EXTRA_SH       ] = 1'b1;
+                present[D_DEC_BUFFERING  ] = t_ptl;
+                present[D_REORDER        ] = t_ptl;
+                present[D_LATENCY        ] = t_ptl;
+                present[S_MIN_CB         ] = 1'b1;
+                present[S_PART_OVERRIDE  ] = 1'b1;
+                present[S_QT_INTRA       ] = 1'b1;
+                present[S_MTT_INTRA      ] = 1'b1;
+                present[S_BT_INTRA       ] = t_mtt;
+                present[S_TT_INTRA       ] = t_mtt;
+                present[S_DUAL_TREE      ] = c_chroma_nz;
+                present[S_QT_CHROMA      ] = c_dual_tree;
+                present[S_MTT_CHROMA     ] = c_dual_tree;
+                present[S_BT_CHROMA      ] = c_dual_tree & t_mtt;
+                present[S_TT_CHROMA      ] = c_dual_tree & t_mtt;
+                present[S_QT_INTER       ] = 1'b1;
+                present[S_MTT_INTER      ] = 1'b1;
+                present[S_BT_INTER       ] = t_mtt;
+                present[S_TT_INTER       ] = t_mtt;
+                present[S_MAX_TB64       ] = t_ctu;
+                present[S_TS             ] = 1'b1;
+                present[S_TS_MAX         ] = c_transform_skip;
+                present[S_BDPCM          ] = c_transform_skip;
+                present[S_MTS            ] = 1'b1;
+                present[S_MTS_INTRA      ] = t_next;
+                present[S_MTS_INTER      ] = t_next;
+                present[S_LFNST          ] = 1'b1;
+                present[S_JOINT_CBCR     ] = c_chroma_nz;
+                present[S_SAME_QP        ] = c_chroma_nz;
+                present[S_QP_START       ] = c_chroma_nz;
+                present[S_QP_POINTS      ] = c_chroma_nz;
+                present[S_SAO            ] = 1'b1;
+                present[S_ALF            ] = 1'b1;
+                present[S_CCALF          ] = c_alf & c_chroma_nz;
+                present[S_LMCS           ] = 1'b1;
+                present[S_WP             ] = 1'b1;
+                present[S_WBP            ] = 1'b1;
+                present[S_LONG_TERM      ] = 1'b1;
+                present[S_INTER_LAYER    ] = t_vps;
+                present[S_IDR_RPL        ] = 1'b1;
+                present[S_RPL1_SAME      ] = 1'b1;
+                present[S_RPL_COUNT0     ] = 1'b1;
+                present[S_ENTRIES0       ] = a_more;
+                present[S_RPL_COUNT1     ] = ~t_same;
+                present[S_ENTRIES1       ] = a_more;
+                present[S_WRAP           ] = 1'b1;
+                present[S_TMVP           ] = 1'b1;
+                present[S_SBTMVP         ] = c_temporal_mvp;
+                present[S_AMVR           ] = 1'b1;
+                present[S_BDOF           ] = 1'b1;
+                present[S_BDOF_IN_PH     ] = t_next;
+                present[S_SMVD           ] = 1'b1;
+                present[S_DMVR           ] = 1'b1;
+                present[S_DMVR_IN_PH     ] = t_next;
+                present[S_MMVD           ] = 1'b1;
+                present[S_MMVD_FULLPEL   ] = t_next;
+                present[S_MERGE          ] = 1'b1;
+                present[S_SBT            ] = 1'b1;
+                present[S_AFFINE         ] = 1'b1;
+                present[S_SUBBLOCK       ] = t_affine;
+                present[S_6PARAM         ] = t_affine;
+                present[S_AFFINE_AMVR    ] = t_affine & t_amvr;
+                present[S_AFFINE_PROF    ] = t_affine;
+                present[S_PROF_IN_PH     ] = t_affine & t_next;
+                present[S_BCW            ] = 1'b1;
+                present[S_CIIP           ] = 1'b1;
+                present[S_GPM            ] = t_merge4;
+                present[S_GPM_CAND       ] = t_merge4 & t_merge3 & t_next;
+                present[S_PAR_MERGE      ] = 1'b1;
+                present[S_ISP            ] = 1'b1;
+                present[S_MRL            ] = 1'b1;
+                present[S_MIP            ] = 1'b1;
+                present[S_CCLM           ] = c_chroma_nz;
+                present[S_CHROMA_HOR     ] = c_chroma_420;
+                present[S_CHROMA_VER     ] = c_chroma_420;
+                present[S_PALETTE        ] = 1'b1;
+                present[S_ACT            ] = c_chroma_444 & ~t_tb64;
+                present[S_MIN_QP_TS      ] = c_transform_skip;
+                present[S_IBC            ] = 1'b1;
+                present[S_IBC_CAND       ] = t_next;
+                present[S_LADF           ] = 1'b1;
+                present[S_SCALING        ] = 1'b1;
+                present[S_DEP_QUANT      ] = 1'b1;
+                present[S_SIGN_HIDING    ] = 1'b1;
+                present[S_VIRTUAL        ] = 1'b1;
+                present[S_TIMING_HRD     ] = t_ptl;
+                present[S_END            ] = 1'b1;
+                present[Q_ID             ] = 1'b1;
+                present[Q_SPS_ID         ] = 1'b1;
+                present[Q_MIXED          ] = 1'b1;
+                present[Q_WIDTH          ] = 1'b1;
+                present[Q_HEIGHT         ] = 1'b1;
+                present[Q_CONF           ] = 1'b1;
+                present[Q_CONF_LEFT      ] = t_next;
+                present[Q_CONF_RIGHT     ] = t_next;
+                present[Q_CONF_TOP       ] = t_next;
+                present[Q_CONF_BOTTOM    ] = t_next;
+                present[Q_SCALING        ] = 1'b1;
+                present[Q_SCALING_LEFT   ] = t_next;
+                present[Q_SCALING_RIGHT  ] = t_next;
+                present[Q_SCALING_TOP    ] = t_next;
+                present[Q_SCALING_BOTTOM ] = t_next;
+                present[Q_OUTPUT         ] = 1'b1;
+                present[Q_NO_PARTITION   ] = 1'b1;
+                present[Q_SUBPIC_MAPPING ] = 1'b1;
+                present[Q_CABAC_INIT     ] = 1'b1;
+                present[Q_DEFAULT0       ] = 1'b1;
+                present[Q_DEFAULT1       ] = 1'b1;
+                present[Q_RPL1_IDX       ] = 1'b1;
+                present[Q_WP             ] = 1'b1;
+                present[Q_WBP            ] = 1'b1;
+                present[Q_WRAP           ] = 1'b1;
+                present[Q_WRAP_OFFSET    ] = t_next;
+                present[Q_INIT_QP        ] = 1'b1;
+                present[Q_CU_QP_DELTA    ] = 1'b1;
+                present[Q_CHROMA_TOOL    ] = 1'b1;
+                present[Q_CB_OFFSET      ] = c_chroma_offsets;
+                present[Q_CR_OFFSET      ] = c_chroma_offsets;
+                present[Q_JOINT          ] = c_chroma_offsets;
+                present[Q_JOINT_VALUE    ] = c_chroma_offsets & t_joint;
+                present[Q_SLICE_CHROMA_QP] = c_chroma_offsets;
+                present[Q_CHROMA_QP_LIST ] = c_chroma_offsets;
+                present[Q_LIST_LEN       ] = c_chroma_qp_list;
+                present[Q_LIST_JOINT     ] = c_chroma_qp_list & t_joint;
+                present[Q_LIST_CB        ] = a_more;
+                present[Q_DBF_CONTROL    ] = 1'b1;
+                present[Q_DBF_OVERRIDE   ] = t_next;
+                present[Q_DBF_DISABLED   ] = t_next;
+                present[Q_LUMA_BETA      ] = t_next & ~c_dbf_disabled;
+                present[Q_LUMA_TC        ] = t_next & ~c_dbf_disabled;
+                present[Q_CB_BETA        ] = t_next & ~c_dbf_disabled & c_chroma_offsets;
+                present[Q_CB_TC          ] = t_next & ~c_dbf_disabled & c_chroma_offsets;
+                present[Q_CR_BETA        ] = t_next & ~c_dbf_disabled & c_chroma_offsets;
+                present[Q_CR_TC          ] = t_next & ~c_dbf_disabled & c_chroma_offsets;
+                present[Q_PH_EXTENSION   ] = 1'b1;
+                present[Q_SH_EXTENSION   ] = 1'b1;
+                present[Q_END            ] = 1'b1;
+                present[H_IRAP           ] = 1'b1;
+                present[H_NON_REF        ] = 1'b1;
+                present[H_GDR            ] = t_irap;
+                present[H_INTER          ] = 1'b1;
+                present[H_INTRA          ] = c_ph_inter;
+                present[H_PPS_ID         ] = 1'b1;
+                present[H_POC_LSB        ] = 1'b1;
+                present[A_TYPE           ] = 1'b1;
+                present[A_ID             ] = 1'b1;
+                present[A_END            ] = 1'b1;
+                present[H_RECOVERY       ] = t_gdr;
+                present[H_MSB_PRESENT    ] = c_poc_msb_flag;
+                present[H_MSB_VALUE      ] = c_poc_msb_flag & t_next;
+                present[H_OUTPUT         ] = c_output_flag & ~t_non_ref;
+                present[H_PART_OVERRIDE  ] = c_part_override;
+                present[H_QT_INTRA       ] = t_intra & t_override;
+                present[H_MTT_INTRA      ] = t_intra & t_override;
+                present[H_BT_INTRA       ] = t_intra & t_override & t_mtt;
+                present[H_TT_INTRA       ] = t_intra & t_override & t_mtt;
+                present[H_QT_CHROMA      ] = t_intra & t_override & c_dual_tree;
+                present[H_MTT_CHROMA     ] = t_intra & t_override & c_dual_tree;
+                present[H_BT_CHROMA      ] = t_intra & t_override & c_dual_tree & t_mtt;
+                present[H_TT_CHROMA      ] = t_intra & t_override & c_dual_tree & t_mtt;
+                present[H_CU_QP_INTRA    ] = t_intra & c_cu_qp_delta;
+                present[H_CHROMA_QP_INTRA] = t_intra & c_chroma_qp_list;
+                present[H_QT_INTER       ] = c_ph_inter & t_override;
+                present[H_MTT_INTER      ] = c_ph_inter & t_override;
+                present[H_BT_INTER       ] = c_ph_inter & t_override & t_mtt;
+                present[H_TT_INTER       ] = c_ph_inter & t_override & t_mtt;
+                present[H_CU_QP_INTER    ] = c_ph_inter & c_cu_qp_delta;
+                present[H_CHROMA_QP_INTER] = c_ph_inter & c_chroma_qp_list;
+                present[H_TMVP           ] = c_ph_inter & c_temporal_mvp;
+                present[H_FULLPEL        ] = c_ph_inter & c_mmvd_fullpel;
+                present[H_MVD_L1_ZERO    ] = c_ph_inter;
+                present[H_BDOF           ] = c_ph_inter & c_bdof_in_ph;
+                present[H_DMVR           ] = c_ph_inter & c_dmvr_in_ph;
+                present[H_PROF           ] = c_ph_inter & c_prof_in_ph;
+                present[H_JOINT_SIGN     ] = c_joint_cbcr;
+                present[H_TRAILING       ] = 1'b1;
+                present[H_END            ] = 1'b1;
+                present[L_PH_IN_SH       ] = 1'b1;
+                present[L_SUBPIC_ID      ] = c_subpic_present;
+                present[L_TYPE           ] = c_ph_inter;
+                present[L_NO_OUTPUT      ] = n_irap;
+                present[L_ALF            ] = c_alf;
+                present[L_LUMA_COUNT     ] = t_alf;
+                present[L_LUMA_ID        ] = t_alf & t_cnt;
+                present[L_CB             ] = t_alf & c_chroma_nz;
+                present[L_CR             ] = t_alf & c_chroma_nz;
+                present[L_CHROMA_ID      ] = t_cb | t_cr;
+                present[L_CC_CB          ] = t_alf & c_ccalf;
+                present[L_CC_CB_ID       ] = t_alf & c_ccalf & t_next;
+                present[L_CC_CR          ] = t_alf & c_ccalf;
+                present[L_CC_CR_ID       ] = t_alf & c_ccalf & t_next;
+                present[L_RPL_SPS0       ] = n_rpl & c_count0_nz;
+                present[L_RPL_IDX0       ] = n_rpl & s_rpl_sps0 & c_count0_gt1;
+                present[L_ENTRIES0       ] = n_rpl & ~s_rpl_sps0;
+                present[L_DELTA0         ] = n_rpl & ~s_rpl_sps0 & t_cnt;
+                present[L_RPL_SPS1       ] = n_rpl & c_count1_nz & c_rpl1_idx;
+                present[L_RPL_IDX1       ] = n_rpl & s_rpl_sps1 & c_count1_gt1 & c_rpl1_idx;
+                present[L_ENTRIES1       ] = n_rpl & ~s_rpl_sps1;
+                present[L_DELTA1         ] = n_rpl & ~s_rpl_sps1 & t_cnt;
+                present[L_OVERRIDE       ] = override_present;
+                present[L_ACTIVE0        ] = s_override & gt1_0;
+                present[L_ACTIVE1        ] = s_override & s_b & gt1_1;
+                present[L_CABAC_INIT     ] = ~s_i & c_cabac_init;
+                present[L_COL_L0         ] = s_b & c_ph_tmvp;
+                present[L_COL_IDX        ] = ~s_i & c_ph_tmvp & (s_col_l0 ? active_gt1_0 : active_gt1_1);
+                present[L_QP_DELTA       ] = 1'b1;
+                present[L_CB_QP          ] = c_slice_chroma_qp;
+                present[L_CR_QP          ] = c_slice_chroma_qp;
+                present[L_JOINT_QP       ] = c_slice_chroma_qp & c_joint_cbcr;
+                present[L_CU_CHROMA_QP   ] = c_chroma_qp_list;
+                present[L_SAO_LUMA       ] = c_sao;
+                present[L_SAO_CHROMA     ] = c_sao & c_chroma_nz;
+                present[L_DBF_PARAMS     ] = c_dbf_override;
+                present[L_DBF_OFF        ] = t_dbf_params & ~c_dbf_disabled;
+                present[L_LUMA_BETA      ] = t_dbf_params & ~t_dbf_off;
+                present[L_LUMA_TC        ] = t_dbf_params & ~t_dbf_off;
+                present[L_CB_BETA        ] = t_dbf_params & ~t_dbf_off & c_chroma_offsets;
+                present[L_CB_TC          ] = t_dbf_params & ~t_dbf_off & c_chroma_offsets;
+                present[L_CR_BETA        ] = t_dbf_params & ~t_dbf_off & c_chroma_offsets;
+                present[L_CR_TC          ] = t_dbf_params & ~t_dbf_off & c_chroma_offsets;
+                present[L_DEP_QUANT      ] = c_dep_quant;
+                present[L_SIGN_HIDING    ] = c_sign_hiding & ~t_dep_quant;
+                present[L_TS_OFF         ] = c_transform_skip & ~t_dep_quant & ~t_sign_hiding;
+                present[L_ALIGN          ] = 1'b1;
+                present[L_END            ] = 1'b1;
+            end
+
+            wire [31:0] run_present = present[{rom_run[8:5], 5'd0} +: 32];
+            wire [31:0] run_mask    = run_present & (32'hFFFF_FFFF << rom_run[4:0]);
+
+            // Lowest set bit of the run, as a log-depth tree
+            reg  [15:0] level1_any;
+            reg  [15:0] level1_index;
+            reg  [7:0]  level2_any;
+            reg  [15:0] level2_index;
+            reg  [3:0]  level3_any;
+            reg  [11:0] level3_index;
+            reg  [7:0]  level4_index;
+            integer     node;
+
+            always @* begin
+                for (node = 0; node < 16; node = node + 1) begin
+                    level1_any[node]   = run_mask[2*node] | run_mask[2*node+1];
+                    level1_index[node] = ~run_mask[2*node];
+                end
+                for (node = 0; node < 8; node = node + 1) begin
+                    level2_any[node]          = level1_any[2*node] | level1_any[2*node+1];
+                    level2_index[2*node +: 2] = level1_any[2*node] ? {1'b0, level1_index[2*node]} :
+                                                                      {1'b1, level1_index[2*node+1]};
+                end
+                for (node = 0; node < 4; node = node + 1) begin
+                    level3_any[node]          = level2_any[2*node] | level2_any[2*node+1];
+                    level3_index[3*node +: 3] = level2_any[2*node] ? {1'b0, level2_index[4*node +: 2]} :
+                                                                      {1'b1, level2_index[4*node+2 +: 2]};
+                end
+                for (node = 0; node < 2; node = node + 1) begin
+                    level4_index[4*node +: 4] = level3_any[2*node] ? {1'b0, level3_index[6*node +: 3]} :
+                                                                      {1'b1, level3_index[6*node+3 +: 3]};
+                end
+            end
+
+            assign run_choice[5*outcome +: 5] = (level3_any[0] | level3_any[1]) ? {1'b0, level4_index[3:0]} :
+                                                                                  {1'b1, level4_index[7:4]};
         end
-        for (node = 0; node < 8; node = node + 1) begin
-            level2_any[node]         = level1_any[2*node] | level1_any[2*node+1];
-            level2_index[2*node +: 2] = level1_any[2*node] ? {1'b0, level1_index[2*node]} :
-                                                              {1'b1, level1_index[2*node+1]};
-        end
-        for (node = 0; node < 4; node = node + 1) begin
-            level3_any[node]          = level2_any[2*node] | level2_any[2*node+1];
-            level3_index[3*node +: 3] = level2_any[2*node] ? {1'b0, level2_index[4*node +: 2]} :
-                                                              {1'b1, level2_index[4*node+2 +: 2]};
-        end
-        for (node = 0; node < 2; node = node + 1) begin
-            level4_index[4*node +: 4] = level3_any[2*node] ? {1'b0, level3_index[6*node +: 3]} :
-                                                              {1'b1, level3_index[6*node+3 +: 3]};
-        end
-        level4_any = level3_any[0] | level3_any[1];
-        run_offset = level4_any ? {1'b0, level4_index[3:0]} : {1'b1, level4_index[7:4]};
-    end
+    endgenerate
 
     reg taken;
 
     always @* begin
         case (rom_cond)
-            C_JUMP     : taken = 1'b1;
-            C_LOOP_A   : taken = a_more;
-            C_LOOP_B   : taken = b_more;
-            C_IMM      : taken = imm;
-            C_OVERRIDE : taken = list1_silent & imm_override;
-            default    : taken = 1'b0;
+            C_JUMP      : taken = 1'b1;
+            C_LOOP_A    : taken = a_more;
+            C_LOOP_B    : taken = b_more;
+            C_IMM       : taken = imm;
+            C_OVERRIDE  : taken = list1_silent & imm_override0;
+            C_OVERRIDE1 : taken = imm_override1;
+            default     : taken = 1'b0;
         endcase
     end
 
+    wire [4:0] run_offset   = imm ? run_choice[9:5] : run_choice[4:0];
     wire [8:0] next_address = taken ? rom_taken : {rom_run[8:5], run_offset};
 
     // ------------------------------------------------------------------------
@@ -1455,86 +1474,104 @@ module bsr_syntax_sequencer (
     // Temporaries of the current NAL unit
     always @(posedge clk) begin
         if (start) begin
-            t_next             <= 1'b0;
-            t_cnt              <= 1'b0;
-            t_mtt              <= 1'b0;
-            t_ptl              <= 1'b0;
-            t_vps              <= 1'b0;
-            t_ctu              <= 1'b0;
-            t_tb64             <= 1'b0;
-            t_same             <= 1'b0;
-            t_amvr             <= 1'b0;
-            t_affine           <= 1'b0;
-            t_joint            <= 1'b0;
-            t_irap             <= 1'b0;
-            t_non_ref          <= 1'b0;
-            t_gdr              <= 1'b0;
-            t_intra            <= 1'b0;
-            t_override         <= 1'b0;
-            t_alf              <= 1'b0;
-            t_cb               <= 1'b0;
-            t_cr               <= 1'b0;
-            t_dbf_params       <= 1'b0;
-            t_dbf_off          <= 1'b0;
-            t_dep_quant        <= 1'b0;
-            t_sign_hiding      <= 1'b0;
-            t_merge4           <= 1'b0;
-            t_merge3           <= 1'b0;
-            s_b                <= 1'b0;
-            s_i                <= 1'b1;
-            s_rpl_sps0         <= 1'b0;
-            s_rpl_sps1_read    <= 1'b0;
-            s_idx0             <= 3'd0;
-            s_idx1             <= 3'd0;
-            s_gt1e0            <= 1'b0;
-            s_gt1e1            <= 1'b0;
-            s_override_present <= 1'b0;
-            s_override         <= 1'b0;
-            s_m1nz0            <= 1'b0;
-            s_m1nz1            <= 1'b0;
-            s_col_l0           <= 1'b1;
+            flag_next        <= 1'b0;
+            flag_cnt         <= 1'b0;
+            flag_mtt         <= 1'b0;
+            flag_ptl         <= 1'b0;
+            flag_vps         <= 1'b0;
+            flag_ctu         <= 1'b0;
+            flag_tb64        <= 1'b0;
+            flag_same        <= 1'b0;
+            flag_amvr        <= 1'b0;
+            flag_affine      <= 1'b0;
+            flag_joint       <= 1'b0;
+            flag_irap        <= 1'b0;
+            flag_non_ref     <= 1'b0;
+            flag_gdr         <= 1'b0;
+            flag_intra       <= 1'b0;
+            flag_override    <= 1'b0;
+            flag_alf         <= 1'b0;
+            flag_cb          <= 1'b0;
+            flag_cr          <= 1'b0;
+            flag_dbf_params  <= 1'b0;
+            flag_dbf_off     <= 1'b0;
+            flag_dep_quant   <= 1'b0;
+            flag_sign_hiding <= 1'b0;
+            flag_merge4      <= 1'b0;
+            flag_merge3      <= 1'b0;
+            slice_b          <= 1'b0;
+            slice_i          <= 1'b1;
+            rpl_sps0         <= 1'b0;
+            rpl_sps1_read    <= 1'b0;
+            s_idx0           <= 3'd0;
+            s_idx1           <= 3'd0;
+            s_gt1e0          <= 1'b0;
+            s_gt1e1          <= 1'b0;
+            override_seen    <= 1'b0;
+            override_flag    <= 1'b0;
+            active_nz0       <= 1'b0;
+            active_nz1       <= 1'b0;
+            col_l0         <= 1'b1;
+            count_gt1        <= 1'b0;
         end else begin
             if (capture_l) begin
-                t_next          <= t_next_f;
-                t_cnt           <= t_cnt_f;
-                t_mtt           <= t_mtt_f;
-                t_ptl           <= t_ptl_f;
-                t_vps           <= (rom_capture == CL_T_VPS) ? imm : t_vps;
-                t_ctu           <= (rom_capture == CL_T_CTU) ? imm : t_ctu;
-                t_tb64          <= t_tb64_f;
-                t_same          <= t_same_f;
-                t_amvr          <= (rom_capture == CL_T_AMVR) ? imm : t_amvr;
-                t_affine        <= t_affine_f;
-                t_joint         <= t_joint_f;
-                t_irap          <= t_irap_f;
-                t_non_ref       <= t_non_ref_f;
-                t_gdr           <= t_gdr_f;
-                t_intra         <= t_intra_f;
-                t_override      <= t_override_f;
-                t_alf           <= t_alf_f;
-                t_cb            <= t_cb_f;
-                t_cr            <= t_cr_f;
-                t_dbf_params    <= t_dbf_params_f;
-                t_dbf_off       <= t_dbf_off_f;
-                t_dep_quant     <= t_dep_quant_f;
-                t_sign_hiding   <= t_sign_hiding_f;
-                s_b             <= s_b_f;
-                s_i             <= s_i_f;
-                s_rpl_sps0      <= s_rpl_sps0_f;
-                s_rpl_sps1_read <= s_sps1_read_f;
-                s_idx0          <= s_idx0_f;
-                s_idx1          <= s_idx1_f;
-                s_gt1e0         <= s_gt1e0_f;
-                s_gt1e1         <= s_gt1e1_f;
-                s_override_present <= s_present_f;
-                s_override      <= s_override_f;
-                s_m1nz0         <= s_m1nz0_f;
-                s_m1nz1         <= s_m1nz1_f;
-                s_col_l0        <= s_col_l0_f;
+                case (rom_capture)
+                    CL_T_NEXT        : flag_next <= imm;
+                    CL_T_MTT         : flag_mtt <= imm;
+                    CL_T_PTL         : flag_ptl <= imm;
+                    CL_T_VPS         : flag_vps <= imm;
+                    CL_T_CTU         : flag_ctu <= imm;
+                    CL_T_TB64        : flag_tb64 <= imm;
+                    CL_T_SAME        : flag_same <= imm;
+                    CL_T_AMVR        : flag_amvr <= imm;
+                    CL_T_AFFINE      : flag_affine <= imm;
+                    CL_T_JOINT       : flag_joint <= imm;
+                    CL_T_IRAP        : flag_irap <= imm;
+                    CL_T_NON_REF     : flag_non_ref <= imm;
+                    CL_T_GDR         : flag_gdr <= imm;
+                    CL_T_OVERRIDE    : flag_override <= imm;
+                    CL_T_ALF         : flag_alf <= imm;
+                    CL_T_CB          : flag_cb <= imm;
+                    CL_T_CR          : flag_cr <= imm;
+                    CL_T_DBF_PARAMS  : flag_dbf_params <= imm;
+                    CL_T_DBF_OFF     : flag_dbf_off <= imm;
+                    CL_T_DEP_QUANT   : flag_dep_quant <= imm;
+                    CL_T_SIGN_HIDING : flag_sign_hiding <= imm;
+                    CL_T_CNT         : flag_cnt <= imm;
+                    CL_PH_INTER      : flag_intra <= ~imm;
+                    CL_T_INTRA       : flag_intra <= imm;
+                    CL_SLICE_TYPE    : begin
+                        slice_b <= fast_b;
+                        slice_i <= fast_i;
+                    end
+                    CL_RPL_SPS0      : rpl_sps0 <= imm;
+                    CL_RPL_SPS1      : rpl_sps1_read <= imm;
+                    CL_RPL_IDX0      : s_idx0 <= fast_idx;
+                    CL_RPL_IDX1      : s_idx1 <= fast_idx;
+                    CL_ENTRIES0      : begin
+                        s_gt1e0 <= fast_gt1;
+                        flag_cnt <= imm;
+                    end
+                    CL_ENTRIES1      : begin
+                        s_gt1e1 <= fast_gt1;
+                        flag_cnt <= imm;
+                    end
+                    CL_OVERRIDE      : begin
+                        override_seen <= 1'b1;
+                        override_flag <= imm;
+                    end
+                    CL_ACTIVE0       : active_nz0 <= imm;
+                    CL_ACTIVE1       : active_nz1 <= imm;
+                    CL_COL_L0        : col_l0 <= imm;
+                    default          : ;
+                endcase
+                if (rom_load != LD_NONE) begin
+                    count_gt1 <= fast_gt1;
+                end
             end
             if (d_live && d_capture_d == CD_MERGE) begin
-                t_merge4 <= high_zero & (value8 <= 8'd4);
-                t_merge3 <= high_zero & (value8 <= 8'd3);
+                flag_merge4 <= high_zero & (value8 <= 8'd4);
+                flag_merge3 <= high_zero & (value8 <= 8'd3);
             end
         end
     end
@@ -1553,7 +1590,7 @@ module bsr_syntax_sequencer (
             endcase
         end else begin
             if (capture_l) begin
-                cx <= cf;
+                cx <= imm ? g_outcome[1].cf : g_outcome[0].cf;
             end
             if (d_live) begin
                 case (d_capture_d)
@@ -1564,14 +1601,14 @@ module bsr_syntax_sequencer (
                     CD_POC_MSB_LEN : cx[CX_POC_MSB_LEN+4:CX_POC_MSB_LEN] <= d_value[4:0];
                     CD_RPL_COUNT0  : begin
                         cx[CX_COUNT0+3:CX_COUNT0] <= d_value[3:0];
-                        if (t_same) begin
+                        if (flag_same) begin
                             cx[CX_COUNT1+3:CX_COUNT1] <= d_value[3:0];
                         end
                     end
                     CD_RPL_COUNT1  : cx[CX_COUNT1+3:CX_COUNT1]           <= d_value[3:0];
                     CD_ENTRIES0    : begin
                         cx[CX_ENTRIES0 + 4*d_index +: 4] <= d_value[3:0];
-                        if (t_same) begin
+                        if (flag_same) begin
                             cx[CX_ENTRIES1 + 4*d_index +: 4] <= d_value[3:0];
                         end
                     end

@@ -21,12 +21,13 @@ module bilene_bsr_tb;
     localparam [7:0] CODE_END       = 8'hFF;
     localparam [7:0] CODE_BARRIER   = 8'hFE;
     localparam [7:0] CODE_RESET     = 8'hFD;
-    localparam [7:0] CODE_RESUME    = 8'hFC;
-    localparam [7:0] CODE_MEASURE   = 8'hFB;
-    localparam [7:0] CODE_PAUSE     = 8'hF0;
-    localparam [7:0] IDLE_LIMIT     = 8'hEF;
+    localparam [7:0] CODE_RESET_NOW = 8'hFC;
+    localparam [7:0] IDLE_LIMIT     = 8'hFB;
 
-    localparam [159:0] NOOP_WORD    = {8'h00, 3'b000, 1'b1, 4'hF, 16'hFFFF, 128'd0};
+    localparam integer MODE_CHECKED = 0;
+    localparam integer MODE_NOW     = 1;
+    localparam integer MODE_WINDOW  = 2;
+
     localparam [159:0] END_WORD     = {8'hFF, 152'd0};
 
     // ========================================================================
@@ -97,10 +98,15 @@ module bilene_bsr_tb;
     integer hang_cycles;
     integer max_cycles;
 
-    integer point_kind     [0:POINTS-1];
+    integer window_barrier;
+    reg     measure_present;
+
+    integer point_mode     [0:POINTS-1];
+    integer point_mask     [0:POINTS-1];
     integer point_ingress  [0:POINTS-1];
     integer point_egress   [0:POINTS-1];
     integer point_delay    [0:POINTS-1];
+    reg     point_given    [0:POINTS-1];
 
     // ========================================================================
     // Shared state
@@ -113,10 +119,8 @@ module bilene_bsr_tb;
     integer egress_end;
     integer barrier_total;
     integer point_total;
-    integer measure_present;
     integer barrier_position [0:BARRIERS-1];
     integer point_position   [0:POINTS-1];
-    integer resume_index     [0:POINTS-1];
 
     reg     setup_done;
     reg     checking;
@@ -129,7 +133,6 @@ module bilene_bsr_tb;
     integer quiet_cycles;
     integer last_ingress_total;
     integer last_egress_total;
-    reg     pausing;
     reg     resetting;
 
     // Reset sequencing, shared by the driver and the reset process
@@ -137,9 +140,9 @@ module bilene_bsr_tb;
     integer point_number;
     integer inflight_beats;
     integer egress_base;
-    integer core_strikes;
-    integer core_releases;
+    integer points_struck;
     integer points_released;
+    reg     power_on_done;
 
     // Scoreboard
     integer segment_begin;
@@ -279,7 +282,6 @@ module bilene_bsr_tb;
     task automatic read_options;
         string  text;
         string  name;
-        reg [7:0] kind;
         integer count;
         integer point;
         begin
@@ -310,16 +312,21 @@ module bilene_bsr_tb;
             sink_random  = next_random(next_random(sink_random));
             egress_phase = 0.05 + 0.001 * (sink_random % 900);
 
+            if (!$value$plusargs("window_barrier=%d", window_barrier))
+                window_barrier = 1;
+            measure_present = $test$plusargs("figure=") ? 1'b1 : 1'b0;
+
             for (point = 0; point < POINTS; point = point + 1) begin
-                point_kind[point] = 0;
-                name              = $sformatf("reset%0d=%%s", point);
+                point_ingress[point] = 0;
+                point_egress[point]  = 0;
+                point_delay[point]   = 0;
+                point_given[point]   = 1'b0;
+                name                 = $sformatf("reset%0d=%%s", point);
                 if ($value$plusargs(name, text)) begin
-                    count = $sscanf(text, "%c,%d,%d,%d", kind, point_ingress[point],
-                                    point_egress[point], point_delay[point]);
-                    if (count != 4 || !(kind == "c" || kind == "e" || kind == "b"))
-                        report_error($sformatf("+reset%0d=%s is not K,I,E,D with K one of c, e, b", point, text));
-                    else
-                        point_kind[point] = kind;
+                    point_given[point] = 1'b1;
+                    count = $sscanf(text, "%d,%d,%d", point_ingress[point], point_egress[point], point_delay[point]);
+                    if (count != 3)
+                        report_error($sformatf("+reset%0d=%s is not I,E,D", point, text));
                 end
             end
         end
@@ -333,6 +340,7 @@ module bilene_bsr_tb;
         integer in_window;
         integer points_seen;
         reg [7:0] code;
+        reg [7:0] mask;
         begin
             for (index = 0; index < WORDS; index = index + 1) begin
                 ingress_words[index] = END_WORD;
@@ -343,36 +351,34 @@ module bilene_bsr_tb;
             $readmemh({folder, "egress.hex"}, egress_words);
 
             // ingress words
-            ingress_end     = -1;
-            ingress_order   = "";
-            in_window       = 0;
-            points_seen     = 0;
-            measure_present = 0;
+            ingress_end   = -1;
+            ingress_order = "";
+            in_window     = 0;
+            points_seen   = 0;
             for (index = 0; index < WORDS && ingress_end < 0; index = index + 1) begin
                 code = ingress_words[index][159:152];
+                mask = ingress_words[index][7:0];
                 if (code == CODE_END) begin
                     ingress_end = index;
                 end else if (code == CODE_BARRIER) begin
                     ingress_order = {ingress_order, "B"};
-                    if (in_window != 0)
-                        report_error($sformatf("ingress word %0d: barrier between a reset and its resume word", index));
-                end else if (code == CODE_RESET) begin
+                    in_window     = 0;
+                end else if (code == CODE_RESET || code == CODE_RESET_NOW) begin
                     ingress_order = {ingress_order, "R"};
                     if (in_window != 0)
-                        report_error($sformatf("ingress word %0d: reset point before the previous resume word", index));
-                    in_window = 1;
-                end else if (code == CODE_RESUME) begin
-                    if (in_window == 0)
-                        report_error($sformatf("ingress word %0d: resume word without a reset point", index));
-                    else
-                        resume_index[points_seen] = index;
+                        report_error($sformatf("ingress word %0d: reset before the barrier that closes a window", index));
+                    if (mask[1:0] == 2'b00 || mask[7:3] != 5'd0)
+                        report_error($sformatf("ingress word %0d: reset mask %h names no reset", index, mask));
+                    if (code == CODE_RESET_NOW && (mask[1:0] != 2'b01 || mask[2]))
+                        report_error($sformatf("ingress word %0d: a reset inside a packet must be the core reset alone", index));
+                    if (points_seen < POINTS) begin
+                        point_mask[points_seen] = mask[1:0];
+                        point_mode[points_seen] = (code == CODE_RESET_NOW) ? MODE_NOW
+                                                : mask[2] ? MODE_WINDOW : MODE_CHECKED;
+                    end
+                    in_window   = mask[2];
                     points_seen = points_seen + 1;
-                    in_window   = 0;
-                end else if (code == CODE_MEASURE) begin
-                    measure_present = 1;
-                    if (in_window != 0)
-                        report_error($sformatf("ingress word %0d: measure word inside a reset window", index));
-                end else if (code != CODE_PAUSE && code > IDLE_LIMIT) begin
+                end else if (code > IDLE_LIMIT) begin
                     report_error($sformatf("ingress word %0d: unknown control word %h", index, code));
                 end
             end
@@ -380,6 +386,8 @@ module bilene_bsr_tb;
                 report_error($sformatf("tests/cases/%s/ingress.hex is missing, empty or has no end word", test_name));
             if (in_window != 0)
                 report_error("ingress ends inside a reset window");
+            if (points_seen > POINTS)
+                report_error($sformatf("more than %0d reset points", POINTS));
 
             // expected egress words
             egress_end    = -1;
@@ -408,12 +416,13 @@ module bilene_bsr_tb;
                 report_error($sformatf("barriers and reset points differ: ingress %s, egress %s",
                                        ingress_order, egress_order));
 
-            for (index = 0; index < point_total; index = index + 1)
-                if (point_kind[index] == 0)
-                    report_error($sformatf("reset point %0d has no +reset%0d=K,I,E,D", index, index));
+            if (points_seen != point_total)
+                report_error($sformatf("%0d reset words in ingress, %0d reset markers in egress", points_seen, point_total));
             for (index = point_total; index < POINTS; index = index + 1)
-                if (point_kind[index] != 0)
+                if (point_given[index])
                     report_error($sformatf("+reset%0d given, but the case has %0d reset points", index, point_total));
+            if (measure_present && window_barrier > barrier_total)
+                report_error($sformatf("+window_barrier=%0d, but the case has %0d barriers", window_barrier, barrier_total));
 
             if (error_count != 0)
                 finish_run();
@@ -445,13 +454,19 @@ module bilene_bsr_tb;
         end
     endfunction
 
-    function integer all_received(input integer dummy);
+    function integer segment_received(input integer dummy);
         integer tid;
         begin
-            all_received = (points_released == point_total && !abort_pending) ? 1 : 0;
+            segment_received = abort_pending ? 0 : 1;
             for (tid = 0; tid < 16; tid = tid + 1)
                 if (expected_next[tid] < segment_end)
-                    all_received = 0;
+                    segment_received = 0;
+        end
+    endfunction
+
+    function integer all_received(input integer dummy);
+        begin
+            all_received = (points_released == point_total) ? segment_received(0) : 0;
         end
     endfunction
 
@@ -498,7 +513,7 @@ module bilene_bsr_tb;
 
             if (ingress_total != last_ingress_total || egress_total != last_egress_total)
                 quiet_cycles = 0;
-            else if (!pausing && !resetting && stall_left == 0)
+            else if (!resetting && stall_left == 0)
                 quiet_cycles = quiet_cycles + 1;
             last_ingress_total = ingress_total;
             last_egress_total  = egress_total;
@@ -627,20 +642,21 @@ module bilene_bsr_tb;
     // Resets
     // ========================================================================
 
-    task automatic apply_reset(input integer kind, input integer point, input real fraction);
+    task automatic apply_reset(input integer mask, input integer point, input real fraction);
         real    offset;
         integer cycle;
         begin
-            offset    = clear_offset(fraction);
+            offset = clear_offset(fraction);
             #(offset);
-            enter_segment(point + 1);
+            if (point >= 0)
+                enter_segment(point + 1);
             resetting = 1'b1;
-            if (kind != "e")
+            if (mask[0])
                 rst_core_n = 1'b0;
-            if (kind != "c")
+            if (mask[1])
                 rst_egress_n = 1'b0;
 
-            if (kind == "c") begin
+            if (mask == 1) begin
                 if (packet_open) begin
                     abort_pending = 1'b1;
                     abort_tid     = open_tid;
@@ -648,9 +664,8 @@ module bilene_bsr_tb;
             end else begin
                 abort_pending = 1'b0;
             end
-            packet_open = 1'b0;
-            if (kind != "e")
-                core_strikes = core_strikes + 1;
+            packet_open   = 1'b0;
+            points_struck = points_struck + 1;
 
             for (cycle = 0; cycle < reset_cycles; cycle = cycle + 1)
                 @(posedge clk_core);
@@ -661,8 +676,6 @@ module bilene_bsr_tb;
             m_axis_tready = 1'b1;
             ready_force   = READY_HOLD;
             resetting     = 1'b0;
-            if (kind != "e")
-                core_releases = core_releases + 1;
         end
     endtask
 
@@ -675,33 +688,26 @@ module bilene_bsr_tb;
 
         // power-on
         #0.01;
-        rst_core_n   = 1'b0;
-        rst_egress_n = 1'b0;
-        checking     = 1'b1;
-        resetting    = 1'b1;
-        core_strikes = 1;
-        for (cycle = 0; cycle < reset_cycles; cycle = cycle + 1)
-            @(posedge clk_core);
-        #(clear_offset(0.3));
-        rst_core_n    = 1'b1;
-        rst_egress_n  = 1'b1;
-        m_axis_tready = 1'b1;
-        ready_force   = READY_HOLD;
-        resetting     = 1'b0;
-        core_releases = 1;
+        checking = 1'b1;
+        apply_reset(3, -1, 0.0);
+        points_struck = 0;
+        power_on_done = 1'b1;
 
         // reset points
         for (point = 0; point < point_total; point = point + 1) begin
             wait (point_armed && point_number == point);
-            wait (inflight_beats >= point_ingress[point] && egress_total - egress_base >= point_egress[point]);
+            if (point_mode[point] == MODE_WINDOW)
+                wait (inflight_beats >= point_ingress[point] && egress_total - egress_base >= point_egress[point]);
             if ($realtime != core_edge_time)
                 @(posedge clk_core);
             for (cycle = 0; cycle < point_delay[point]; cycle = cycle + 1)
                 @(posedge clk_core);
             random = next_random(random);
-            apply_reset(point_kind[point], point, 0.2 + 0.001 * (random % 450));
-            $display("BENCH INFO reset point %0d (%c) released at %0.3f ns, after %0d in-flight beats in and %0d out",
-                     point, point_kind[point], $realtime, inflight_beats, egress_total - egress_base);
+            apply_reset(point_mask[point], point, 0.2 + 0.001 * (random % 450));
+            $display("BENCH INFO reset point %0d (mask %0d, %s) released at %0.3f ns, after %0d beats in and %0d out",
+                     point, point_mask[point],
+                     point_mode[point] == MODE_WINDOW ? "window" : point_mode[point] == MODE_NOW ? "in a packet" : "checked",
+                     $realtime, inflight_beats, egress_total - egress_base);
             point_armed     = 1'b0;
             points_released = points_released + 1;
         end
@@ -742,72 +748,43 @@ module bilene_bsr_tb;
         end
     endtask
 
-    // Returns 0 when the beat is taken, 1 when a core reset cut it.
-    task automatic send_beat(input [159:0] word, output integer cut);
-        integer strikes;
+    task automatic send_beat(input [159:0] word);
         integer gap;
         integer taken;
         begin
-            strikes = core_strikes;
-            cut     = 0;
-            taken   = 0;
-            gap     = {24'd0, word[159:152]};
+            taken = 0;
+            gap   = {24'd0, word[159:152]};
             if (gap > 0) begin
                 drive_idle();
-                while (gap > 0 && cut == 0) begin
+                repeat (gap)
                     @(posedge clk_core);
-                    gap = gap - 1;
-                    if (core_strikes != strikes)
-                        cut = 1;
-                end
             end
-            if (cut == 0) begin
-                drive_word(word, 1'b1);
-                while (taken == 0 && cut == 0) begin
-                    @(posedge clk_core);
-                    if (core_strikes != strikes)
-                        cut = 1;
-                    else if (s_axis_tvalid && s_axis_tready)
-                        taken = 1;
-                end
-            end
-            if (taken != 0) begin
-                ingress_total = ingress_total + 1;
-                if (point_armed)
-                    inflight_beats = inflight_beats + 1;
-                if (measure_armed) begin
-                    measure_armed = 1'b0;
-                    measuring     = 1'b1;
-                    measure_start = core_edge_time;
-                    measure_end   = core_edge_time;
-                end
-                drive_idle();
-            end
-        end
-    endtask
-
-    // After a core reset the no-op is offered from the instant of release,
-    // so that the block sees an access in its first cycle out of reset.
-    task automatic recover_core;
-        integer cut;
-        begin
-            wait (core_releases == core_strikes);
-            send_beat(NOOP_WORD, cut);
-            if (cut != 0)
-                report_error("core reset while the no-op was offered");
-        end
-    endtask
-
-    task automatic pause_cycles(input integer cycles);
-        integer strikes;
-        integer count;
-        begin
-            strikes       = core_strikes;
-            pausing       = 1'b1;
-            drive_idle();
-            for (count = 0; count < cycles && core_strikes == strikes; count = count + 1)
+            drive_word(word, 1'b1);
+            while (taken == 0) begin
                 @(posedge clk_core);
-            pausing = 1'b0;
+                if (s_axis_tvalid && s_axis_tready)
+                    taken = 1;
+            end
+            drive_idle();
+
+            ingress_total = ingress_total + 1;
+            if (point_armed)
+                inflight_beats = inflight_beats + 1;
+            if (measure_armed) begin
+                measure_armed = 1'b0;
+                measuring     = 1'b1;
+                measure_start = core_edge_time;
+                measure_end   = core_edge_time;
+            end
+        end
+    endtask
+
+    task automatic arm_point(input integer point);
+        begin
+            inflight_beats = 0;
+            egress_base    = egress_total;
+            point_number   = point;
+            point_armed    = 1'b1;
         end
     endtask
 
@@ -815,8 +792,6 @@ module bilene_bsr_tb;
         integer   index;
         integer   barrier;
         integer   point;
-        integer   cut;
-        integer   strikes;
         reg [7:0] code;
 
         // setup
@@ -829,15 +804,14 @@ module bilene_bsr_tb;
         quiet_cycles       = 0;
         last_ingress_total = 0;
         last_egress_total  = 0;
-        pausing            = 1'b0;
         resetting          = 1'b0;
         point_armed        = 1'b0;
         point_number       = 0;
         inflight_beats     = 0;
         egress_base        = 0;
-        core_strikes       = 0;
-        core_releases      = 0;
+        points_struck      = 0;
         points_released    = 0;
+        power_on_done      = 1'b0;
         packet_open        = 1'b0;
         packet_counted     = 1'b0;
         open_tid           = 4'd0;
@@ -856,7 +830,7 @@ module bilene_bsr_tb;
         measure_bytes      = 0;
         rst_core_n         = 1'b1;
         rst_egress_n       = 1'b1;
-        ingress_beat       = NOOP_WORD;
+        ingress_beat       = END_WORD;
         ingress_valid      = 1'b0;
         s_axis_tvalid      = 1'b0;
         s_axis_tdata       = 128'd0;
@@ -877,10 +851,8 @@ module bilene_bsr_tb;
         enter_segment(0);
         setup_done = 1'b1;
 
-        // power-on reset, then the no-op
-        #0.005;
-        wait (checking);
-        recover_core();
+        // first word offered at the power-on release
+        wait (power_on_done);
 
         // replay
         index   = 0;
@@ -889,52 +861,33 @@ module bilene_bsr_tb;
         while (index < ingress_end) begin
             code = ingress_words[index][159:152];
             if (code == CODE_BARRIER) begin
-                while (barrier_clear(barrier) == 0)
+                while (barrier_clear(barrier) == 0 || point_armed)
                     @(posedge clk_core);
                 barrier = barrier + 1;
-                index   = index + 1;
-            end else if (code == CODE_MEASURE) begin
-                measure_armed = 1'b1;
-                index         = index + 1;
-            end else if (code == CODE_PAUSE) begin
-                strikes = core_strikes;
-                pause_cycles(ingress_words[index][31:0]);
-                index = index + 1;
-                if (core_strikes != strikes) begin
-                    recover_core();
-                    index = resume_index[point - 1] + 1;
-                end
-            end else if (code == CODE_RESET) begin
-                inflight_beats = 0;
-                egress_base    = egress_total;
-                point_number   = point;
-                point_armed    = 1'b1;
-                point          = point + 1;
-                index          = index + 1;
-            end else if (code == CODE_RESUME) begin
-                drive_idle();
-                wait (points_released == point);
-                if (point_kind[point - 1] != "e")
-                    recover_core();
-                index = index + 1;
+                if (measure_present && barrier == window_barrier)
+                    measure_armed = 1'b1;
+            end else if (code == CODE_RESET && point_mode[point] == MODE_WINDOW) begin
+                arm_point(point);
+                point = point + 1;
+            end else if (code == CODE_RESET || code == CODE_RESET_NOW) begin
+                if (code == CODE_RESET)
+                    while (segment_received(0) == 0)
+                        @(posedge clk_core);
+                arm_point(point);
+                point = point + 1;
+                wait (points_struck == point);
             end else begin
-                send_beat(ingress_words[index], cut);
-                if (cut != 0) begin
-                    recover_core();
-                    index = resume_index[point - 1] + 1;
-                end else begin
-                    index = index + 1;
-                end
+                send_beat(ingress_words[index]);
             end
+            index = index + 1;
         end
 
         // drain
-        drive_idle();
         while (all_received(0) == 0)
             @(posedge clk_core);
         repeat (DRAIN_CYCLES)
             @(posedge clk_egress);
-        if (measure_present != 0 && measure_bytes == 0)
+        if (measure_present && measure_bytes == 0)
             report_error("measured window holds no slice bytes");
         finish_run();
     end

@@ -350,11 +350,13 @@ module bsr_mover_tb;
         end
     end
 
+    // A discard is taken in any cycle, the other kinds when command_ready is 1
     task send_command;
+        input integer discard;
         begin
             command_valid <= 1'b1;
             @(posedge clk);
-            while (!command_ready) begin
+            while (!command_ready && !discard) begin
                 @(posedge clk);
             end
             command_valid <= 1'b0;
@@ -465,27 +467,27 @@ module bsr_mover_tb;
                 open_length  = length;
                 open_written = 0;
                 open_active  = 1;
-                nal_open[source] = 1'b1;
-                nal_open_entry[2*source +: 2] = entry;
+                nal_open[source] <= 1'b1;
+                nal_open_entry[2*source +: 2] <= entry;
                 while (open_written < (offset + 15) / 16 + 1 && open_written < lines) begin
                     @(posedge clk);
                 end
             end else begin
                 descriptor[{source[2:0], entry[1:0]}] = {start[7:0], length[15:0], nal_header, 4'd0, 1'b1, 1'b0};
-                wr_pointer[9*source +: 9] = start + lines;
+                wr_pointer[9*source +: 9] <= start + lines;
             end
 
             engine_busy[engine]    = 1;
             nal_count[source]      = nal_count[source] + 1;
-            command_kind           = 2'd0;
-            command_tid            = source;
-            command_engine         = engine;
-            command_source         = source;
-            command_entry          = entry;
-            command_descriptor     = descriptor[{source[2:0], entry[1:0]}];
-            command_header_bytes   = header_bytes;
-            command_payload_offset = offset;
-            send_command;
+            command_kind           <= 2'd0;
+            command_tid            <= source;
+            command_engine         <= engine;
+            command_source         <= source;
+            command_entry          <= entry;
+            command_descriptor     <= descriptor[{source[2:0], entry[1:0]}];
+            command_header_bytes   <= header_bytes;
+            command_payload_offset <= offset;
+            send_command(0);
         end
     endtask
 
@@ -499,10 +501,10 @@ module bsr_mover_tb;
                 stream[k] = template_byte[256*session + offset + k];
             end
             reference_nal(length, session, 0, expected_count);
-            command_kind     = 2'd1;
-            command_tid      = session;
-            command_template = {offset[7:0], length[8:0]};
-            send_command;
+            command_kind     <= 2'd1;
+            command_tid      <= session;
+            command_template <= {offset[7:0], length[8:0]};
+            send_command(0);
         end
     endtask
 
@@ -511,11 +513,11 @@ module bsr_mover_tb;
         begin
             for (k = 0; k < 16; k = k + 1) begin
                 stream[k] = $random(seed);
-                command_readback[8*k +: 8] = stream[k];
+                command_readback[8*k +: 8] <= stream[k];
             end
             reference_nal(16, 15, 1, expected_count);
-            command_kind = 2'd2;
-            send_command;
+            command_kind <= 2'd2;
+            send_command(0);
         end
     endtask
 
@@ -536,12 +538,12 @@ module bsr_mover_tb;
                 @(posedge clk);
             end
             descriptor[{source[2:0], entry[1:0]}] = {start[7:0], length[15:0], 16'h0201, 4'd0, 1'b1, 1'b0};
-            wr_pointer[9*source +: 9] = start + lines;
+            wr_pointer[9*source +: 9] <= start + lines;
             nal_count[source] = nal_count[source] + 1;
-            command_kind   = 2'd3;
-            command_source = source;
-            command_entry  = entry;
-            send_command;
+            command_kind   <= 2'd3;
+            command_source <= source;
+            command_entry  <= entry;
+            send_command(1);
         end
     endtask
 
@@ -563,6 +565,9 @@ module bsr_mover_tb;
     integer rotation_seen;
     integer rotations;
     integer residues;
+    integer stream_first;
+    integer stream_last;
+    integer stream_cycles;
     integer j;
 
     initial begin
@@ -581,7 +586,7 @@ module bsr_mover_tb;
             for (k = 0; k < 8; k = k + 1) begin
                 for (j = 0; j < 32; j = j + 1) begin
                     template_byte[256*session + 32*k + j] = (j % 5 == 1) ? 8'd0 : $random(seed);
-                    tpl_wr_data[8*j +: 8] = template_byte[256*session + 32*k + j];
+                    tpl_wr_data[8*j +: 8] <= template_byte[256*session + 32*k + j];
                 end
                 tpl_wr_addr <= {session[2:0], k[2:0]};
                 tpl_wr_req  <= 1'b1;
@@ -639,7 +644,9 @@ module bsr_mover_tb;
         open_rate = 40;
         move_nal(10, 10, 700, 1, 1);
         open_rate = 100;
+        stream_first = record_count;
         move_nal(3, 3, 12288, 0, 1);
+        stream_last = record_count - 1;
         move_nal(7, 40, 333, 1, 1);
         while (open_active) begin
             @(posedge clk);
@@ -698,6 +705,13 @@ module bsr_mover_tb;
         $display("lines measured %0d, rotations %0d of 16, packer residues %0d of 16 without contention",
                  read_count, rotations, residues);
         $display("contention: packer stall worst %0d cycles, full FIFO worst %0d cycles", worst_stall, worst_full);
+        // Ingress writes a line in every cycle, so forwarding keeps the rate
+        stream_cycles = read_cycle[stream_last] - read_cycle[stream_first];
+        $display("12 KB unit under ingress: %0d lines read in %0d cycles", stream_last - stream_first + 1, stream_cycles);
+        if (16 * (stream_last - stream_first + 1) < 15 * stream_cycles) begin
+            $display("ERROR streaming below 15 bytes per cycle");
+            errors = errors + 1;
+        end
         $display("FIGURE mover_max_latency_cycles %0d", worst);
         if (worst > 8 || rotations != 16) begin
             errors = errors + 1;

@@ -1,0 +1,94 @@
+{
+  "top": "bilene_bsr",
+  "files": [
+    "rtl/bilene_bsr.v",
+    "rtl/bsr_clock_gate.v",
+    "rtl/bsr_config.v",
+    "rtl/bsr_dispatch.v",
+    "rtl/bsr_engine.v",
+    "rtl/bsr_engine_packer.v",
+    "rtl/bsr_engine_parser.v",
+    "rtl/bsr_ingress.v",
+    "rtl/bsr_mover.v",
+    "rtl/bsr_mover_align.v",
+    "rtl/bsr_mover_detect.v",
+    "rtl/bsr_mover_insert.v",
+    "rtl/bsr_mover_issue.v",
+    "rtl/bsr_mover_packer.v",
+    "rtl/bsr_mover_release.v",
+    "rtl/bsr_payload_buffers.v",
+    "rtl/bsr_regfile_64x64.v",
+    "rtl/bsr_reset_sync.v",
+    "rtl/bsr_sram_256x64.v",
+    "rtl/bsr_sram_32x46.v",
+    "rtl/bsr_sram_64x256.v",
+    "rtl/bsr_sram_64x28.v",
+    "rtl/bsr_sync.v",
+    "rtl/bsr_syntax_sequencer.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_egress",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_egress_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bilene_bsr_tb",
+    "files": [
+      "tb/bilene_bsr_tb.v"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "fakeram_32x46",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/scan_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

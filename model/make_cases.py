@@ -1,0 +1,539 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py
+# Test-case generator for the Bilene-BSR testbench
+# ============================================================================
+"""Writes tests/cases/NAME/ingress.hex and egress.hex for every case.
+
+Usage: python3 model/make_cases.py [--out tests/cases] [--only NAME ...]
+
+ingress.hex holds one 160-bit word per line, 40 hex digits, most significant
+first: {idle[7:0], 3'b0, tlast, tid[3:0], tkeep[15:0], tdata[127:0]}. idle is
+the number of clk_core cycles with s_axis_tvalid low before the beat, 0 to
+251. tdata[7:0] is the first byte of the beat and tkeep[0] its keep bit. A
+word whose top byte is not a beat is a control word:
+
+  FF  end of file
+  FE  barrier: wait until every expected egress beat so far has arrived
+  FD  checked reset: a barrier, then assert the resets of tdata[1:0]
+      (bit 0 rst_core_n, bit 1 rst_egress_n) for the minimum length, release
+      them and go on
+  FC  reset now: assert the resets of tdata[1:0] (bit 0 always set) at once,
+      without waiting, for the minimum length, release them and go on
+
+egress.hex holds the expected beats, one word per line:
+{8'h00, 2'b0, tuser, tlast, tid[3:0], tkeep[15:0], tdata[127:0]}, in order
+within each TID. A word with top byte FE marks the point of a reset control
+word: beats of a TID before it may be cut short by an FC reset (a prefix, and
+for a core reset possibly ended by an abort beat), and checking is exact
+again from the first beat after it. A word with top byte FF ends the file.
+Lines starting with // are comments.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import case_io
+import sources
+import vvc_writer as vw
+from bsr_model import Model
+
+REG_PASS_TYPES = 0x0001
+REG_WATCHDOG = 0x0002
+COUNTER_BASE = 0x0300
+COUNTERS = 13
+
+
+def src_cfg_address(source):
+    return 0x0100 + source
+
+
+def src_status_address(source):
+    return 0x0180 + source
+
+
+def ses_address(session, offset):
+    return 0x0200 + 16 * session + offset
+
+
+class CaseBuilder:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.beats = []
+        self.tag = 0
+        self.pending = []
+
+    # Configuration packets
+
+    def command(self, opcode, address=0, data=0):
+        word = opcode | ((self.tag & 0xFF) << 8) | (address << 16) | (data << 64)
+        self.tag += 1
+        self.pending.append(word.to_bytes(16, "little"))
+
+    def flush(self, idle=0):
+        for index, data in enumerate(self.pending):
+            last = index == len(self.pending) - 1
+            self.beats.append(case_io.Beat(15, data, 0xFFFF, 1 if last else 0, idle if index == 0 else 0))
+        self.pending = []
+
+    def noop(self, idle=0):
+        self.command(0)
+        self.flush(idle)
+
+    def write(self, address, data):
+        self.command(1, address, data)
+
+    def read(self, address):
+        self.command(2, address)
+
+    def map_entry(self, session, slot, source, subpic_id, slice_address=0, address_bits=0, valid=1):
+        entry = (valid << 27) | (source << 24) | (subpic_id << 8) | (slice_address << 4) | address_bits
+        self.command(3, 8 * session + slot, entry)
+
+    def templates(self, session, units):
+        store = b"".join(units)
+        if len(store) > 256:
+            raise ValueError("templates of session %d take %d bytes" % (session, len(store)))
+        store += bytes((-len(store)) % 32)
+        for line in range(len(store) // 32):
+            for quarter in range(4):
+                chunk = store[32 * line + 8 * quarter:32 * line + 8 * quarter + 8]
+                self.command(5, (session << 5) | (line << 2) | quarter, int.from_bytes(chunk, "little"))
+        sizes = [0, 0, 0]
+        for unit in units:
+            sizes[{vw.NUT_VPS: 0, vw.NUT_SPS: 1, vw.NUT_PPS: 2}[unit[1] >> 3]] = len(unit)
+        self.write(ses_address(session, 1), sizes[0] | (sizes[1] << 9) | (sizes[2] << 18))
+
+    def read_status(self, sessions=range(8), sources=range(8)):
+        for index in range(COUNTERS):
+            self.read(COUNTER_BASE + index)
+        for session in sessions:
+            self.read(ses_address(session, 2))
+        for source in sources:
+            self.read(src_status_address(source))
+
+    # Traffic
+
+    def nal(self, source, unit, idle=0, gap=0):
+        self.beats.extend(case_io.packet_beats(source, unit, idle, gap))
+
+    def barrier(self):
+        self.beats.append(case_io.control_beat(case_io.BARRIER))
+
+    def settle_then_read(self, **kwargs):
+        self.barrier()
+        for _ in range(4):
+            self.noop(idle=case_io.MAX_IDLE)
+        self.read_status(**kwargs)
+        self.flush()
+
+    def reset(self, mask, checked=True):
+        self.beats.append(case_io.control_beat(case_io.RESET_CHECKED if checked else case_io.RESET_NOW, mask))
+
+    # Output
+
+    def write_files(self, out_dir, command):
+        model = Model()
+        model.run(self.beats)
+        path = os.path.join(out_dir, self.name)
+        os.makedirs(path, exist_ok=True)
+        header = "// Generated by %s; do not edit.\n" % command
+        with open(os.path.join(path, "ingress.hex"), "w") as handle:
+            handle.write(header)
+            handle.write("\n".join(case_io.format_ingress(self.beats)) + "\n")
+        records = model.egress_records()
+        with open(os.path.join(path, "egress.hex"), "w") as handle:
+            handle.write(header)
+            handle.write("\n".join(case_io.format_egress(records)) + "\n")
+        ingress_beats = sum(1 for beat in self.beats if beat.control is None)
+        egress_beats = sum(1 for kind, _ in records if kind == "beat")
+        return ingress_beats, egress_beats, model
+
+
+# ----------------------------------------------------------------------------
+# Sessions of sources
+# ----------------------------------------------------------------------------
+
+class SessionPlan:
+    """A merged session: sources in slot order, their templates and map."""
+
+    def __init__(self, case, session, source_ids, features=None, id_len=None, alf_counts=None,
+                 address_bits=0, vps=True):
+        rng = case.rng
+        self.case = case
+        self.session = session
+        self.source_ids = list(source_ids)
+        self.features = features or bounded_features(rng)
+        self.id_len = id_len or rng.choice((4, 6, 8, 16))
+        self.pps_id = rng.randrange(64)
+        self.address_bits = address_bits
+        self.poc = 0
+        self.alf_counts = alf_counts or [0] * len(self.source_ids)
+        self.bases = []
+        base = 0
+        for count in self.alf_counts:
+            self.bases.append(base)
+            base += count
+        if base > 8:
+            raise ValueError("ALF APS ranges exceed 8 IDs")
+        ids = rng.sample(range(1 << min(self.id_len, 12)), len(self.source_ids))
+        self.subpic_ids = ids
+        self.sources = []
+        for slot, source in enumerate(self.source_ids):
+            subpic_len = rng.choice((None, None, rng.randint(1, 16)))
+            self.sources.append(sources.Source(rng, self.features, sps_id=rng.randrange(16),
+                                               pps_id=rng.randrange(64), width=256, height=128,
+                                               subpic_len=subpic_len, alf_count=self.alf_counts[slot]))
+        self.vps = vps
+        self.make_templates()
+
+    def make_templates(self):
+        count = len(self.source_ids)
+        columns = 2 if count > 1 else 1
+        ctb = 1 << (self.features["log2_ctu_minus5"] + 5)
+        width_ctb = max(256 // ctb, 1)
+        height_ctb = max(128 // ctb, 1)
+        layout = [((slot % columns) * width_ctb, (slot // columns) * height_ctb, width_ctb, height_ctb)
+                  for slot in range(count)]
+        self.template_units = sources.merged_parameter_sets(self.features, self.pps_id, layout, self.id_len,
+                                                            self.subpic_ids, None, vps=self.vps)
+
+    def configure(self, enable=True):
+        case = self.case
+        for slot, source in enumerate(self.source_ids):
+            case.write(src_cfg_address(source), self.bases[slot] | (self.alf_counts[slot] << 3))
+            case.map_entry(self.session, slot, source, self.subpic_ids[slot],
+                           slot % (1 << self.address_bits) if self.address_bits else 0, self.address_bits)
+        case.templates(self.session, self.template_units)
+        value = (1 if enable else 0) | ((len(self.source_ids) - 1) << 1) | (self.pps_id << 4) | ((self.id_len - 1) << 10)
+        case.write(ses_address(self.session, 0), value)
+
+    def access_unit(self, irap=False, sizes=(40, 400), nal_type=None, aps_probability=0.3, zero_words=0,
+                    skip=()):
+        """NAL units of one access unit as (source, bytes), in merged order."""
+        rng = self.case.rng
+        if nal_type is None:
+            nal_type = rng.choice((vw.NUT_IDR_W_RADL, vw.NUT_IDR_N_LP, vw.NUT_CRA)) if irap else vw.NUT_TRAIL
+        if irap and nal_type in (vw.NUT_IDR_W_RADL, vw.NUT_IDR_N_LP):
+            self.poc = 0
+        ph = sources.random_ph(rng, self.features, irap, self.poc, nal_type)
+        self.poc += 1
+        units = []
+        if irap:
+            for slot, source in enumerate(self.sources):
+                for unit in source.parameter_sets():
+                    units.append((slot, "ps", unit))
+        for slot, source in enumerate(self.sources):
+            units.append((slot, "ph", source.picture_header(ph)))
+            if source.alf_count and rng.random() < aps_probability:
+                units.append((slot, "aps", source.alf_aps(rng.randrange(source.alf_count))))
+            sh = sources.random_slice(rng, self.features, ph, source.alf_count)
+            length = rng.randint(*sizes) if isinstance(sizes, tuple) else sizes(rng)
+            data = sources.slice_data(rng, length, zero_words)
+            units.append((slot, "slice", source.slice(sh, ph, nal_type, data)))
+        return [(self.source_ids[slot], unit) for slot, kind, unit in units if (slot, kind) not in skip]
+
+
+def bounded_features(rng):
+    """Random features whose merged templates fit the 256-byte store."""
+    while True:
+        features = sources.random_features(rng)
+        units = sources.merged_parameter_sets(features, 0, [(0, 0, 1, 1), (1, 0, 1, 1), (0, 1, 1, 1), (1, 1, 1, 1)],
+                                              16, [1, 2, 3, 4], None)
+        if sum(len(unit) for unit in units) <= 200:
+            return features
+
+
+def interleave(rng, streams, idle=lambda rng: 0):
+    """Merges per-session lists of (source, unit) at NAL boundaries."""
+    queues = [list(stream) for stream in streams if stream]
+    merged = []
+    while queues:
+        queue = rng.choice(queues)
+        merged.append(queue.pop(0))
+        if not queue:
+            queues.remove(queue)
+    return merged
+
+
+def send(case, units, idle=lambda rng: 0):
+    for source, unit in units:
+        case.nal(source, unit, idle(case.rng))
+
+
+def standard_setup(case, plans, watchdog=None, pass_types=0):
+    case.noop()
+    if watchdog is not None:
+        case.write(REG_WATCHDOG, watchdog)
+    if pass_types:
+        case.write(REG_PASS_TYPES, pass_types)
+    for plan in plans:
+        plan.configure()
+    case.flush()
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def workload_size(rng):
+    roll = rng.random()
+    if roll < 0.6:
+        return rng.randint(200, 1500)
+    if roll < 0.9:
+        return rng.randint(1500, 4000)
+    return rng.randint(5000, 10000)
+
+
+def case_workload(case):
+    plans = [SessionPlan(case, 0, [0, 1, 2, 3], alf_counts=[2, 2, 2, 2]),
+             SessionPlan(case, 1, [4, 5]),
+             SessionPlan(case, 2, [6, 7], alf_counts=[1, 1])]
+    standard_setup(case, plans)
+    for picture in range(12):
+        streams = [plan.access_unit(irap=picture % 6 == 0, sizes=workload_size) for plan in plans]
+        send(case, interleave(case.rng, streams))
+    case.settle_then_read()
+
+
+def case_interleave(case):
+    plans = [SessionPlan(case, 0, [0, 1, 2, 3]), SessionPlan(case, 1, [4, 5, 6, 7])]
+    standard_setup(case, plans)
+    for picture in range(24):
+        streams = [plan.access_unit(irap=picture % 12 == 0, sizes=(10, 120)) for plan in plans]
+        send(case, interleave(case.rng, streams))
+    case.settle_then_read()
+
+
+def case_layout_change(case):
+    plan = SessionPlan(case, 0, [0, 1, 2], alf_counts=[1, 1, 1])
+    other = SessionPlan(case, 1, [4, 5])
+    standard_setup(case, [plan, other])
+    for picture in range(4):
+        streams = [plan.access_unit(irap=picture == 0, sizes=(60, 600)),
+                   other.access_unit(irap=picture == 0, sizes=(60, 600))]
+        send(case, interleave(case.rng, streams))
+
+    # Viewport switch: new slot order and IDs, source 3 replaces source 2.
+    case.map_entry(0, 2, 2, 0, valid=0)
+    plan.source_ids = [1, 3, 0]
+    plan.sources = [plan.sources[1], sources.Source(case.rng, plan.features, sps_id=3, pps_id=9,
+                                                    alf_count=1), plan.sources[0]]
+    plan.alf_counts = [1, 1, 1]
+    plan.subpic_ids = [9, 10, 11]
+    plan.address_bits = 2
+    plan.pps_id = (plan.pps_id + 1) % 64
+    plan.make_templates()
+    plan.configure()
+    case.flush()
+    for picture in range(4):
+        streams = [plan.access_unit(irap=picture == 0, sizes=(60, 600)),
+                   other.access_unit(irap=False, sizes=(60, 600))]
+        send(case, interleave(case.rng, streams))
+    case.settle_then_read()
+
+
+def case_egress_stall(case):
+    plans = [SessionPlan(case, 0, [0, 1]), SessionPlan(case, 3, [2, 3, 4])]
+    standard_setup(case, plans)
+    for picture in range(10):
+        streams = [plan.access_unit(irap=picture == 0, sizes=(300, 2500)) for plan in plans]
+        send(case, interleave(case.rng, streams))
+    case.settle_then_read()
+
+
+def case_missing(case):
+    plan = SessionPlan(case, 0, [0, 1, 2, 3])
+    standard_setup(case, [plan], watchdog=3000)
+    send(case, plan.access_unit(irap=True))
+    send(case, plan.access_unit())
+
+    # A slice dropped by the host: slot 1 is abandoned by its next picture.
+    send(case, plan.access_unit(skip={(1, "slice")}))
+    send(case, plan.access_unit())
+
+    # Slot 0's PH lost: the whole picture is dropped as older.
+    send(case, plan.access_unit(skip={(0, "ph")}))
+    send(case, plan.access_unit())
+
+    # A subpicture that never arrives: slot 2's source stops; the watchdog
+    # abandons it once slot 3's slice is held.
+    send(case, plan.access_unit(skip={(2, "slice")}))
+    case.barrier()
+    for _ in range(2):
+        send(case, plan.access_unit(skip={(2, "ph"), (2, "slice")}))
+        case.barrier()
+    send(case, plan.access_unit(irap=True))
+    send(case, plan.access_unit())
+    case.settle_then_read(sessions=[0], sources=range(4))
+
+
+def case_alf_aps(case):
+    plan = SessionPlan(case, 0, [0, 1, 2], alf_counts=[2, 3, 3])
+    plan.features["alf"] = 1
+    plan.features["ccalf"] = 1 if plan.features["chroma_format"] else 0
+    for source in plan.sources:
+        source.sps.update(alf=1, ccalf=plan.features["ccalf"])
+    plan.make_templates()
+    standard_setup(case, [plan])
+    for picture in range(4):
+        send(case, plan.access_unit(irap=picture == 0, aps_probability=1.0))
+
+    # An SPS that enables LMCS puts source 1 in error until its next IRAP.
+    lmcs_sps = dict(plan.sources[1].sps, lmcs=1)
+    case.nal(1, vw.nal_unit(vw.NUT_SPS, vw.write_sps(lmcs_sps)))
+    case.nal(1, vw.nal_unit(vw.NUT_PREFIX_APS, vw.write_lmcs_aps(0)))
+    for picture in range(2):
+        send(case, plan.access_unit(aps_probability=1.0))
+
+    # A PH of slot 2 that differs from slot 0's.
+    units = plan.access_unit(aps_probability=1.0)
+    for index, (source, unit) in enumerate(units):
+        if source == plan.source_ids[2] and unit[1] >> 3 == vw.NUT_PH:
+            other = sources.random_ph(case.rng, plan.features, False, plan.poc + 7, vw.NUT_TRAIL)
+            units[index] = (source, plan.sources[2].picture_header(other))
+    send(case, units)
+
+    # An ALF APS ID at the count marks source 0 in error.
+    case.nal(0, plan.sources[0].alf_aps(2))
+    send(case, plan.access_unit(aps_probability=1.0))
+    send(case, plan.access_unit(irap=True, aps_probability=1.0))
+    send(case, plan.access_unit(aps_probability=1.0))
+    case.settle_then_read(sessions=[0], sources=range(3))
+
+
+def case_big_slices(case):
+    plans = [SessionPlan(case, 0, [0, 1]), SessionPlan(case, 1, [2])]
+    standard_setup(case, plans)
+    for picture in range(3):
+        streams = [plan.access_unit(irap=picture == 0, sizes=(11500, 12288), zero_words=picture)
+                   for plan in plans]
+        send(case, interleave(case.rng, streams))
+    send(case, plans[0].access_unit(sizes=(4090, 4100), zero_words=3))
+    case.settle_then_read(sessions=[0, 1], sources=range(3))
+
+
+def case_resets(case):
+    plans = [SessionPlan(case, 0, [0, 1]), SessionPlan(case, 1, [2, 3])]
+    standard_setup(case, plans)
+
+    def traffic(pictures):
+        for picture in range(pictures):
+            streams = [plan.access_unit(irap=picture == 0, sizes=(30, 700)) for plan in plans]
+            send(case, interleave(case.rng, streams))
+
+    def restart():
+        case.noop()
+        for plan in plans:
+            plan.configure()
+        for index in range(COUNTERS):
+            case.write(COUNTER_BASE + index, 0)
+        case.flush()
+
+    traffic(3)
+    case.reset(case_io.RESET_CORE)
+    restart()
+    traffic(3)
+    case.reset(case_io.RESET_EGRESS)
+    restart()
+    traffic(3)
+    case.reset(case_io.RESET_CORE | case_io.RESET_EGRESS)
+    restart()
+    traffic(2)
+    for _ in range(2):
+        case.noop(idle=case_io.MAX_IDLE)
+    case.reset(case_io.RESET_CORE, checked=False)
+    restart()
+    traffic(3)
+    case.settle_then_read(sessions=[0, 1], sources=range(4))
+
+
+def case_malformed(case):
+    plan = SessionPlan(case, 2, [5, 6])
+    standard_setup(case, [plan], pass_types=(1 << vw.NUT_PREFIX_SEI) | (1 << vw.NUT_EOS))
+    send(case, plan.access_unit(irap=True))
+
+    # Packets on unused TIDs
+    for tid in range(8, 15):
+        case.nal(tid, bytes(case.rng.randrange(256) for _ in range(case.rng.randint(1, 40))))
+
+    # Configuration errors: short beat, bad opcode, reserved bits, no address
+    case.beats.append(case_io.Beat(15, bytes(16), 0x7FFF, 1))
+    case.command(9)
+    case.command(1, 0x0001, 0)
+    case.pending[-1] = (int.from_bytes(case.pending[-1], "little") | (1 << 40)).to_bytes(16, "little")
+    case.write(0x7777, 5)
+    case.read(0x7777)
+    case.command(4, 70)
+    case.command(6, 300)
+    case.flush()
+
+    # NAL units: too short, truncated slice, VPS, suffix APS, passed and dropped types
+    case.nal(5, bytes([0x00]))
+    units = plan.access_unit()
+    send(case, [(source, unit[:6] if index == len(units) - 1 else unit) for index, (source, unit) in enumerate(units)])
+    case.nal(5, vw.nal_unit(vw.NUT_VPS, vw.write_vps({"vps_id": 2})))
+    case.nal(6, vw.nal_unit(vw.NUT_SUFFIX_APS, vw.write_alf_aps(0, 1, [1] * 12)))
+    units = plan.access_unit()
+    sei = vw.nal_unit(vw.NUT_PREFIX_SEI, bytes([5, 2, 0, 0, 0x80]))
+    aud = vw.nal_unit(vw.NUT_AUD, bytes([0x50]))
+    eos = vw.nal_header(vw.NUT_EOS)
+    units.insert(1, (plan.source_ids[0], sei))
+    units.insert(2, (plan.source_ids[0], aud))
+    units.append((plan.source_ids[1], eos))
+    send(case, units)
+
+    # Idle source and a PPS without its SPS
+    case.nal(0, plan.sources[0].parameter_sets()[0])
+    case.nal(7, plan.sources[1].parameter_sets()[1])
+    send(case, plan.access_unit())
+
+    # Readback of every register kind and table
+    case.barrier()
+    case.noop(idle=case_io.MAX_IDLE)
+    for address in (0x0000, 0x0001, 0x0002, src_cfg_address(5), ses_address(2, 0), ses_address(2, 1)):
+        case.read(address)
+    for index in (16, 17, 23):
+        case.command(4, index)
+    for quarter in range(8):
+        case.command(6, (2 << 5) | quarter)
+    case.flush()
+    case.settle_then_read(sessions=[2], sources=range(8))
+
+
+CASES = {
+    "workload": (case_workload, 11),
+    "interleave": (case_interleave, 12),
+    "layout_change": (case_layout_change, 13),
+    "egress_stall": (case_egress_stall, 14),
+    "missing": (case_missing, 15),
+    "alf_aps": (case_alf_aps, 16),
+    "big_slices": (case_big_slices, 17),
+    "resets": (case_resets, 18),
+    "malformed": (case_malformed, 19),
+}
+
+
+def main(argv=None):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args(argv)
+    names = args.only or list(CASES)
+    for name in names:
+        function, seed = CASES[name]
+        case = CaseBuilder(name, seed)
+        function(case)
+        ingress, egress, model = case.write_files(args.out, "python3 model/make_cases.py")
+        print("%-14s %6d ingress beats %6d egress beats" % (name, ingress, egress))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

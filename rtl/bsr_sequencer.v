@@ -1,0 +1,539 @@
+// ============================================================================
+// bsr_sequencer.v
+// Output sequencer, per-session order and mover commands
+// ============================================================================
+
+module bsr_sequencer #(
+    parameter NUM_ENGINES = 4
+) (
+    input                            clk,
+    input                            rst,
+
+    // Engine items
+    input      [NUM_ENGINES-1:0]     item_valid,
+    input      [3*NUM_ENGINES-1:0]   item_source,
+    input      [2*NUM_ENGINES-1:0]   item_entry,
+    input      [3*NUM_ENGINES-1:0]   item_session,
+    input      [3*NUM_ENGINES-1:0]   item_slot,
+    input      [4*NUM_ENGINES-1:0]   item_picture,
+    input      [3*NUM_ENGINES-1:0]   item_kind,
+    input      [NUM_ENGINES-1:0]     item_irap,
+    input      [32*NUM_ENGINES-1:0]  item_signature,
+    input      [46*NUM_ENGINES-1:0]  item_descriptor,
+    input      [7*NUM_ENGINES-1:0]   item_header_bytes,
+    input      [7*NUM_ENGINES-1:0]   item_payload_offset,
+    input      [4*NUM_ENGINES-1:0]   item_drop_reason,
+    output reg [NUM_ENGINES-1:0]     item_release,
+
+    // Configuration
+    input      [7:0]                 ses_enable,
+    input      [23:0]                ses_slot_count_m1,
+    input      [71:0]                ses_vps_bytes,
+    input      [71:0]                ses_sps_bytes,
+    input      [71:0]                ses_pps_bytes,
+    input      [19:0]                watchdog_limit,
+    input                            rb_valid,
+    input      [127:0]               rb_data,
+    output                           rb_ready,
+
+    // Session state
+    output     [15:0]                awaited_state,
+    output     [23:0]                awaited_slot,
+    output     [31:0]                awaited_picture,
+
+    // Mover
+    output reg                       command_valid,
+    input                            command_ready,
+    output reg [1:0]                 command_kind,
+    output reg [3:0]                 command_tid,
+    output reg [2:0]                 command_engine,
+    output reg [2:0]                 command_source,
+    output reg [1:0]                 command_entry,
+    output reg [45:0]                command_descriptor,
+    output reg [6:0]                 command_header_bytes,
+    output reg [6:0]                 command_payload_offset,
+    output reg [16:0]                command_template,
+    output     [127:0]               command_readback,
+    input      [NUM_ENGINES-1:0]     header_done,
+
+    // Egress FIFO
+    input                            fifo_full,
+    input                            egress_reset,
+
+    output reg [12:0]                event_sequencer
+);
+
+    localparam E = NUM_ENGINES;
+
+    // ------------------------------------------------------------------------
+    // Encodings
+    // ------------------------------------------------------------------------
+
+    localparam WAIT_IRAP = 2'd0;
+    localparam WAIT_PH   = 2'd1;
+    localparam EMITTING  = 2'd2;
+
+    localparam KIND_DROPPED  = 3'd0;
+    localparam KIND_SLOT0_PH = 3'd1;
+    localparam KIND_OTHER_PH = 3'd2;
+    localparam KIND_SLICE    = 3'd4;
+
+    localparam ACTION_HOLD    = 3'd0;
+    localparam ACTION_DROP    = 3'd1;
+    localparam ACTION_EMIT    = 3'd2;
+    localparam ACTION_EMIT_PH = 3'd3;
+    localparam ACTION_ABANDON = 3'd4;
+    localparam ACTION_SKIP    = 3'd5;
+
+    localparam COMMAND_NAL      = 2'd0;
+    localparam COMMAND_TEMPLATE = 2'd1;
+    localparam COMMAND_READBACK = 2'd2;
+    localparam COMMAND_DISCARD  = 2'd3;
+
+    localparam COUNT_MISMATCH  = 4'd4;
+    localparam COUNT_OLDER     = 4'd5;
+    localparam COUNT_ABANDONED = 4'd6;
+    localparam COUNT_NO_IRAP   = 4'd9;
+
+    // ------------------------------------------------------------------------
+    // Session state
+    // ------------------------------------------------------------------------
+
+    reg [1:0]  state      [0:7];
+    reg [2:0]  slot       [0:7];
+    reg [3:0]  picture    [0:7];
+    reg [31:0] signature  [0:7];
+    reg        mismatch   [0:7];
+    reg [19:0] watchdog   [0:7];
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_export
+            assign awaited_state[2*g +: 2]   = state[g];
+            assign awaited_slot[3*g +: 3]    = slot[g];
+            assign awaited_picture[4*g +: 4] = picture[g];
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Item classification, one per engine
+    // ------------------------------------------------------------------------
+
+    reg [E-1:0] committed;
+    reg [E-1:0] awaiting_header;
+
+    reg [3*E-1:0] action;
+    reg [4*E-1:0] reason;
+    reg [E-1:0]   advance;
+    reg [E-1:0]   compare;
+
+    integer engine;
+    integer view_engine;
+    integer view_session_index;
+    integer fire_session;
+    integer pick_index;
+    integer watch_session;
+    integer session;
+
+    reg [2:0] view_session;
+    reg [2:0] item_s;
+    reg [2:0] item_k;
+    reg [3:0] item_q;
+    reg [2:0] item_t;
+    reg [3:0] item_diff;
+    reg       item_equal;
+    reg       item_newer;
+
+    always @(*) begin
+        for (engine = 0; engine < E; engine = engine + 1) begin
+            item_s     = item_session[3*engine +: 3];
+            item_k     = item_slot[3*engine +: 3];
+            item_q     = item_picture[4*engine +: 4];
+            item_t     = item_kind[3*engine +: 3];
+            item_diff  = item_q - picture[item_s];
+            item_equal = (item_diff == 4'd0);
+            item_newer = (item_diff != 4'd0) && !item_diff[3];
+
+            action[3*engine +: 3] = ACTION_HOLD;
+            reason[4*engine +: 4] = 4'd0;
+            advance[engine]       = 1'b0;
+            compare[engine]       = 1'b0;
+
+            if (item_t == KIND_DROPPED) begin
+                action[3*engine +: 3] = ACTION_DROP;
+                reason[4*engine +: 4] = item_drop_reason[4*engine +: 4];
+            end else if (state[item_s] == WAIT_IRAP) begin
+                if (item_t == KIND_SLOT0_PH && item_irap[engine]) begin
+                    action[3*engine +: 3] = ACTION_EMIT_PH;
+                end else begin
+                    action[3*engine +: 3] = ACTION_DROP;
+                    reason[4*engine +: 4] = COUNT_NO_IRAP;
+                end
+            end else if (state[item_s] == WAIT_PH) begin
+                if (item_t == KIND_SLOT0_PH) begin
+                    action[3*engine +: 3] = ACTION_EMIT_PH;
+                end else if (!item_newer) begin
+                    action[3*engine +: 3] = ACTION_DROP;
+                    reason[4*engine +: 4] = COUNT_OLDER;
+                end else if (item_k == 3'd0) begin
+                    // Slot 0's source has gone on without a picture header,
+                    // which was lost in its engine, so the picture is skipped.
+                    action[3*engine +: 3] = ACTION_SKIP;
+                end
+            end else if (item_k == slot[item_s] && item_equal) begin
+                if (item_t == KIND_OTHER_PH) begin
+                    action[3*engine +: 3] = ACTION_DROP;
+                    compare[engine]       = 1'b1;
+                end else if (mismatch[item_s] || item_t == KIND_SLOT0_PH) begin
+                    action[3*engine +: 3] = ACTION_DROP;
+                    reason[4*engine +: 4] = COUNT_OLDER;
+                    advance[engine]       = (item_t == KIND_SLICE);
+                end else begin
+                    action[3*engine +: 3] = ACTION_EMIT;
+                    advance[engine]       = (item_t == KIND_SLICE);
+                end
+            end else if (item_k == slot[item_s] && item_newer) begin
+                action[3*engine +: 3] = ACTION_ABANDON;
+            end else if (!item_newer && !(item_equal && item_k >= slot[item_s])) begin
+                action[3*engine +: 3] = ACTION_DROP;
+                reason[4*engine +: 4] = COUNT_OLDER;
+            end
+
+            if (!item_valid[engine] || committed[engine]) begin
+                action[3*engine +: 3] = ACTION_HOLD;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Session views of the items
+    // ------------------------------------------------------------------------
+
+    reg [7:0] slot_present;
+    reg [7:0] held_present;
+    reg [7:0] emit_request;
+    reg [2:0] emit_engine [0:7];
+
+    always @(*) begin
+        for (view_session_index = 0; view_session_index < 8; view_session_index = view_session_index + 1) begin
+            slot_present[view_session_index] = 1'b0;
+            held_present[view_session_index] = 1'b0;
+            emit_request[view_session_index] = 1'b0;
+            emit_engine[view_session_index]  = 3'd0;
+        end
+        for (view_engine = E - 1; view_engine >= 0; view_engine = view_engine - 1) begin
+            view_session = item_session[3*view_engine +: 3];
+            if (item_valid[view_engine] && item_slot[3*view_engine +: 3] == slot[view_session]) begin
+                slot_present[view_session] = 1'b1;
+            end
+            if (item_valid[view_engine] && !committed[view_engine] && action[3*view_engine +: 3] == ACTION_HOLD) begin
+                held_present[view_session] = 1'b1;
+            end
+            if (action[3*view_engine +: 3] == ACTION_EMIT || action[3*view_engine +: 3] == ACTION_EMIT_PH) begin
+                emit_request[view_session] = !egress_reset;
+                emit_engine[view_session]  = view_engine[2:0];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Choice of this cycle's action
+    // ------------------------------------------------------------------------
+
+    // One action per cycle: a state change without a command, a discard, or
+    // one emit. Emits wait for a free mover intake and go round robin.
+    reg       turn_active;
+    reg [1:0] turn_step;
+    reg [2:0] turn_engine;
+    reg [2:0] turn_session;
+    reg [3:0] rotation;
+
+    reg [7:0] watchdog_fire;
+
+    always @(*) begin
+        for (fire_session = 0; fire_session < 8; fire_session = fire_session + 1) begin
+            watchdog_fire[fire_session] = (state[fire_session] == EMITTING) && (watchdog[fire_session] >= watchdog_limit);
+        end
+    end
+
+    reg       pick_valid;
+    reg [2:0] pick_engine;
+    reg [2:0] pick_action;
+
+    always @(*) begin
+        pick_valid  = 1'b0;
+        pick_engine = 3'd0;
+        pick_action = ACTION_HOLD;
+        for (pick_index = E - 1; pick_index >= 0; pick_index = pick_index - 1) begin
+            if (action[3*pick_index +: 3] == ACTION_DROP || action[3*pick_index +: 3] == ACTION_ABANDON
+                || action[3*pick_index +: 3] == ACTION_SKIP) begin
+                pick_valid  = 1'b1;
+                pick_engine = pick_index[2:0];
+                pick_action = action[3*pick_index +: 3];
+            end
+        end
+    end
+
+    reg       watchdog_valid;
+    reg [2:0] watchdog_session;
+
+    always @(*) begin
+        watchdog_valid   = 1'b0;
+        watchdog_session = 3'd0;
+        for (watch_session = 7; watch_session >= 0; watch_session = watch_session - 1) begin
+            if (watchdog_fire[watch_session]) begin
+                watchdog_valid   = 1'b1;
+                watchdog_session = watch_session[2:0];
+            end
+        end
+    end
+
+    wire       intake_free  = command_ready && !(command_valid && command_kind != COMMAND_DISCARD);
+    wire [8:0] turn_request = {rb_valid, emit_request};
+
+    reg       grant_valid;
+    reg [3:0] grant;
+    reg [3:0] candidate;
+    reg [4:0] sum;
+    integer   n;
+
+    always @(*) begin
+        grant_valid = 1'b0;
+        grant       = 4'd0;
+        for (n = 8; n >= 0; n = n - 1) begin
+            sum       = {1'b0, rotation} + n[4:0];
+            candidate = (sum >= 5'd9) ? sum[3:0] - 4'd9 : sum[3:0];
+            if (turn_request[candidate]) begin
+                grant_valid = 1'b1;
+                grant       = candidate;
+            end
+        end
+    end
+
+    wire do_watchdog = watchdog_valid;
+    wire do_pick     = !do_watchdog && pick_valid;
+    wire do_turn     = !do_watchdog && !do_pick && turn_active && intake_free;
+    wire do_grant    = !do_watchdog && !do_pick && !turn_active && intake_free && grant_valid;
+
+    // ------------------------------------------------------------------------
+    // Template lengths of the turn's session
+    // ------------------------------------------------------------------------
+
+    wire [8:0] vps_bytes = ses_vps_bytes[9*turn_session +: 9];
+    wire [8:0] sps_bytes = ses_sps_bytes[9*turn_session +: 9];
+    wire [8:0] pps_bytes = ses_pps_bytes[9*turn_session +: 9];
+
+    reg [7:0] step_offset;
+    reg [8:0] step_bytes;
+
+    always @(*) begin
+        case (turn_step)
+            2'd0: begin
+                step_offset = 8'd0;
+                step_bytes  = vps_bytes;
+            end
+            2'd1: begin
+                step_offset = vps_bytes[7:0];
+                step_bytes  = sps_bytes;
+            end
+            default: begin
+                step_offset = vps_bytes[7:0] + sps_bytes[7:0];
+                step_bytes  = pps_bytes;
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Readback
+    // ------------------------------------------------------------------------
+
+    assign command_readback = rb_data;
+    assign rb_ready         = command_valid && (command_kind == COMMAND_READBACK);
+
+    // ------------------------------------------------------------------------
+    // Registers
+    // ------------------------------------------------------------------------
+
+    reg        compare_valid;
+    reg [2:0]  compare_session;
+    reg [2:0]  compare_slot;
+    reg [31:0] compare_signature;
+
+    wire [2:0]  pick_session = item_session[3*pick_engine +: 3];
+    wire [3:0]  pick_reason  = reason[4*pick_engine +: 4];
+    wire [12:0] drop_event   = (pick_reason == 4'd0) ? 13'd0 : (13'd1 << pick_reason);
+    wire [2:0] pick_slot    = item_slot[3*pick_engine +: 3];
+    wire [2:0] turn_item    = do_grant ? emit_engine[grant[2:0]] : turn_engine;
+
+    // Engine numbers are three bits wide for up to six engines
+    /* verilator lint_off WIDTHTRUNC */
+    always @(posedge clk) begin
+        if (rst) begin
+            command_valid   <= 1'b0;
+            item_release         <= {E{1'b0}};
+            committed       <= {E{1'b0}};
+            awaiting_header <= {E{1'b0}};
+            turn_active     <= 1'b0;
+            rotation        <= 4'd0;
+            compare_valid   <= 1'b0;
+            event_sequencer <= 13'd0;
+            for (session = 0; session < 8; session = session + 1) begin
+                state[session]    <= WAIT_IRAP;
+                slot[session]     <= 3'd0;
+                picture[session]  <= 4'd0;
+                mismatch[session] <= 1'b0;
+                watchdog[session] <= 20'd0;
+            end
+        end else begin
+            command_valid   <= 1'b0;
+            item_release         <= awaiting_header & header_done;
+            awaiting_header <= awaiting_header & ~header_done;
+            committed       <= committed & item_valid;
+            event_sequencer <= 13'd0;
+            compare_valid   <= 1'b0;
+
+            // Watchdogs
+            for (session = 0; session < 8; session = session + 1) begin
+                if (state[session] == EMITTING && !slot_present[session] && held_present[session] && !fifo_full && !egress_reset
+                    && !watchdog_fire[session]) begin
+                    watchdog[session] <= watchdog[session] + 20'd1;
+                end
+            end
+
+            // Picture header comparison, one cycle after its discard
+            if (compare_valid && signature[compare_session] != compare_signature
+                && slot[compare_session] == compare_slot) begin
+                mismatch[compare_session]        <= 1'b1;
+                event_sequencer[COUNT_MISMATCH]  <= 1'b1;
+            end
+
+            if (do_watchdog) begin
+                event_sequencer[COUNT_ABANDONED] <= 1'b1;
+                mismatch[watchdog_session]       <= 1'b0;
+                watchdog[watchdog_session]       <= 20'd0;
+                if (slot[watchdog_session] == ses_slot_count_m1[3*watchdog_session +: 3]) begin
+                    state[watchdog_session] <= WAIT_PH;
+                end else begin
+                    slot[watchdog_session] <= slot[watchdog_session] + 3'd1;
+                end
+            end
+
+            if (do_pick) begin
+                case (pick_action)
+                    ACTION_ABANDON: begin
+                        event_sequencer[COUNT_ABANDONED] <= 1'b1;
+                        mismatch[pick_session]           <= 1'b0;
+                        watchdog[pick_session]           <= 20'd0;
+                        if (slot[pick_session] == ses_slot_count_m1[3*pick_session +: 3]) begin
+                            state[pick_session] <= WAIT_PH;
+                        end else begin
+                            slot[pick_session] <= slot[pick_session] + 3'd1;
+                        end
+                    end
+
+                    ACTION_SKIP: begin
+                        picture[pick_session] <= item_picture[4*pick_engine +: 4];
+                    end
+
+                    default: begin
+                        command_valid                         <= 1'b1;
+                        command_kind                          <= COMMAND_DISCARD;
+                        command_source                        <= item_source[3*pick_engine +: 3];
+                        command_entry                         <= item_entry[2*pick_engine +: 2];
+                        item_release[pick_engine]                  <= 1'b1;
+                        committed[pick_engine]                <= 1'b1;
+                        event_sequencer                       <= drop_event;
+                        compare_valid                         <= compare[pick_engine];
+                        compare_session                       <= pick_session;
+                        compare_slot                          <= pick_slot;
+                        compare_signature                     <= item_signature[32*pick_engine +: 32];
+                        if (advance[pick_engine]) begin
+                            mismatch[pick_session] <= 1'b0;
+                            watchdog[pick_session] <= 20'd0;
+                            if (slot[pick_session] == ses_slot_count_m1[3*pick_session +: 3]) begin
+                                state[pick_session] <= WAIT_PH;
+                            end else begin
+                                slot[pick_session] <= slot[pick_session] + 3'd1;
+                            end
+                        end
+                    end
+                endcase
+            end
+
+            // Readback slot of the round robin
+            if (do_grant && grant == 4'd8) begin
+                command_valid <= 1'b1;
+                command_kind  <= COMMAND_READBACK;
+                command_tid   <= 4'd15;
+                rotation      <= 4'd0;
+            end
+
+            // An emit, or the start of a template turn
+            if (do_grant && grant != 4'd8) begin
+                rotation                 <= (grant == 4'd7) ? 4'd8 : grant + 4'd1;
+                committed[turn_item]     <= 1'b1;
+                if (action[3*turn_item +: 3] == ACTION_EMIT_PH) begin
+                    turn_active  <= 1'b1;
+                    turn_engine  <= turn_item;
+                    turn_session <= grant[2:0];
+                    turn_step    <= item_irap[turn_item] ? 2'd0 : 2'd3;
+                    state[grant[2:0]]     <= EMITTING;
+                    slot[grant[2:0]]      <= 3'd0;
+                    picture[grant[2:0]]   <= item_picture[4*turn_item +: 4];
+                    signature[grant[2:0]] <= item_signature[32*turn_item +: 32];
+                    mismatch[grant[2:0]]  <= 1'b0;
+                    watchdog[grant[2:0]]  <= 20'd0;
+                end else begin
+                    awaiting_header[turn_item] <= 1'b1;
+                    command_valid              <= 1'b1;
+                    command_kind               <= COMMAND_NAL;
+                    command_tid                <= {1'b0, grant[2:0]};
+                    if (advance[turn_item]) begin
+                        mismatch[grant[2:0]] <= 1'b0;
+                        watchdog[grant[2:0]] <= 20'd0;
+                        if (slot[grant[2:0]] == ses_slot_count_m1[3*grant[2:0] +: 3]) begin
+                            state[grant[2:0]] <= WAIT_PH;
+                        end else begin
+                            slot[grant[2:0]] <= slot[grant[2:0]] + 3'd1;
+                        end
+                    end
+                end
+            end
+
+            // Template turn: VPS, SPS and PPS, then the picture header
+            if (do_turn) begin
+                if (turn_step == 2'd3) begin
+                    turn_active                  <= 1'b0;
+                    awaiting_header[turn_engine] <= 1'b1;
+                    command_valid                <= 1'b1;
+                    command_kind                 <= COMMAND_NAL;
+                    command_tid                  <= {1'b0, turn_session};
+                end else begin
+                    turn_step        <= turn_step + 2'd1;
+                    command_valid    <= (step_bytes != 9'd0);
+                    command_kind     <= COMMAND_TEMPLATE;
+                    command_tid      <= {1'b0, turn_session};
+                    command_template <= {step_offset, step_bytes};
+                end
+            end
+
+            if (do_grant || do_turn) begin
+                command_engine         <= turn_item;
+                command_source         <= item_source[3*turn_item +: 3];
+                command_entry          <= item_entry[2*turn_item +: 2];
+                command_descriptor     <= item_descriptor[46*turn_item +: 46];
+                command_header_bytes   <= item_header_bytes[7*turn_item +: 7];
+                command_payload_offset <= item_payload_offset[7*turn_item +: 7];
+            end
+
+            // Sessions that are disabled, or behind a link reset, wait for IRAP
+            for (session = 0; session < 8; session = session + 1) begin
+                if (!ses_enable[session] || egress_reset) begin
+                    state[session] <= WAIT_IRAP;
+                end
+            end
+        end
+    end
+    /* verilator lint_on WIDTHTRUNC */
+
+endmodule

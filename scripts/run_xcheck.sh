@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_xcheck.sh
+# Four-state Icarus check of control outputs after reset
+# ============================================================================
+#
+# Usage: scripts/run_xcheck.sh [--skip-reset]
+# --skip-reset never asserts the resets, so the run must end in XCHECK FAIL.
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+plusargs=()
+if [ "${1:-}" = "--skip-reset" ]; then
+    plusargs+=(+skip_reset)
+fi
+
+build=build/xcheck
+mkdir -p "$build"
+
+if ! iverilog -g2012 -s bilene_bsr_xcheck_tb -o "$build/xcheck.vvp" \
+        rtl/*.v sim/*.v tb/bilene_bsr_xcheck_tb.v; then
+    echo "XCHECK FAIL build"
+    exit 1
+fi
+
+vvp -n "$build/xcheck.vvp" "${plusargs[@]}" | tee "$build/xcheck.log" || true
+
+if [ "$(grep -c '^XCHECK PASS$' "$build/xcheck.log")" -eq 1 ] \
+        && ! grep -q '^XCHECK FAIL' "$build/xcheck.log"; then
+    exit 0
+fi
+grep -q '^XCHECK FAIL' "$build/xcheck.log" || echo "XCHECK FAIL no verdict"
+exit 1
