@@ -113,7 +113,7 @@ signoff-quick:
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench
 
 bumps: $(PDN)
-	$(STAGE_ENV) $(OPENROAD) scripts/bump_sources.tcl > signoff/$(DESIGN).bumps.toml
+	$(STAGE_ENV) BUMPS_FILE=signoff/$(DESIGN).bumps.toml $(OPENROAD) scripts/bump_sources.tcl
 
 # ----------------------------------------------------------------------------
 # Benches, written with the testbench

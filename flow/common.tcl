@@ -9,6 +9,13 @@ set design       bilene_bsr
 
 file mkdir $stage_dir/reports $stage_dir/images
 
+set stage_start [clock milliseconds]
+
+proc log_step {name} {
+    global stage_start
+    puts [format "STEP %-28s at %7.1f s" $name [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+}
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------

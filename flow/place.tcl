@@ -15,6 +15,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Entry checks
 # ============================================================================
 
+log_step "entry checks"
 set failures {}
 
 # ----------------------------------------------------------------------------
@@ -92,15 +93,19 @@ if {[llength $failures]} {
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+log_step "global placement"
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+log_step "design repair"
 estimate_parasitics -placement
 repair_design
 
+log_step "detailed placement"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+log_step "reports"
 estimate_parasitics -placement
 write_stage_report 4_place
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
@@ -109,3 +114,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $stage_dir/reports/4_place_electrical.txt
 
 write_db $stage_dir/4_place.odb
+log_step done

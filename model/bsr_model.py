@@ -91,6 +91,7 @@ class Model:
         self.map = [0] * 64
         self.templates = [bytearray(256) for _ in range(SESSIONS)]
         self.output = []
+        self.window = None
         self.reset_core()
 
     # ------------------------------------------------------------------------
@@ -173,20 +174,37 @@ class Model:
         self.settle()
 
     def control(self, beat):
+        """Barriers and reset points, with their markers for the egress file."""
         if beat.control == case_io.BARRIER:
             self.settle()
-        elif beat.control in (case_io.RESET_CHECKED, case_io.RESET_NOW):
-            self.settle()
-            if self.open_packet is not None and beat.control == case_io.RESET_CHECKED:
-                raise ModelError("checked reset inside a packet")
-            self.output.append(("resync", None, b"", 0))
-            mask = beat.data[0] & 3
-            if beat.control == case_io.RESET_NOW and not mask & case_io.RESET_CORE:
-                raise ModelError("mid-traffic reset without the core reset")
-            if mask & case_io.RESET_CORE:
-                self.reset_core()
-            elif mask & case_io.RESET_EGRESS:
-                self.reset_egress()
+            if self.window is not None:
+                self.output.append(("point", None, b"", 0))
+                self.apply_reset(self.window)
+                self.window = None
+            self.output.append(("barrier", None, b"", 0))
+            return
+        mask = beat.data[0] & 7
+        if self.window is not None:
+            raise ModelError("reset point inside a reset window")
+        if beat.control == case_io.RESET_NOW:
+            if mask != case_io.RESET_CORE:
+                raise ModelError("a reset now must be the core reset alone")
+        elif mask & case_io.RESET_WINDOW:
+            # The window's traffic belongs to the segment before the reset, and
+            # its state is reset at the barrier that closes the window.
+            self.window = mask & 3
+            return
+        elif self.open_packet is not None:
+            raise ModelError("checked reset inside a packet")
+        self.settle()
+        self.output.append(("point", None, b"", 0))
+        self.apply_reset(mask & 3)
+
+    def apply_reset(self, mask):
+        if mask & case_io.RESET_CORE:
+            self.reset_core()
+        elif mask & case_io.RESET_EGRESS:
+            self.reset_egress()
 
     def source_active(self, source):
         return self.src_has_slot[source] and self.ses_cfg[self.src_session[source]] & 1
@@ -513,8 +531,8 @@ class Model:
     def egress_records(self):
         records = []
         for kind, tid, data, user in self.output:
-            if kind == "resync":
-                records.append(("resync", None))
+            if kind != "packet":
+                records.append((kind, None))
                 continue
             for beat in case_io.packet_beats(tid, data):
                 beat.user = user

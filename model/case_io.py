@@ -89,11 +89,13 @@ def read_ingress(path):
 
 
 def format_egress(records):
-    """records: ("beat", Beat) or ("resync", None)."""
+    """records: ("beat", Beat), ("barrier", None) or ("point", None)."""
     lines = []
     for kind, beat in records:
-        if kind == "resync":
-            lines.append(_word(RESYNC, 0, 0, 0, bytes(16)))
+        if kind == "barrier":
+            lines.append(_word(BARRIER, 0, 0, 0, bytes(16)))
+        elif kind == "point":
+            lines.append(_word(RESET_CHECKED, 0, 0, 0, bytes(16)))
         else:
             flags = (beat.user << 1) | beat.last
             lines.append(_word(0, flags, beat.tid, beat.keep, beat.data))
@@ -110,8 +112,10 @@ def read_egress(path):
             top, flags, tid, keep, data = parse_word(line)
             if top == END:
                 break
-            if top == RESYNC:
-                records.append(("resync", None))
+            if top == BARRIER:
+                records.append(("barrier", None))
+            elif top == RESET_CHECKED:
+                records.append(("point", None))
             else:
                 records.append(("beat", Beat(tid, data, keep, flags & 1, user=(flags >> 1) & 1)))
     return records

@@ -11,23 +11,29 @@ ingress.hex holds one 160-bit word per line, 40 hex digits, most significant
 first: {idle[7:0], 3'b0, tlast, tid[3:0], tkeep[15:0], tdata[127:0]}. idle is
 the number of clk_core cycles with s_axis_tvalid low before the beat, 0 to
 251. tdata[7:0] is the first byte of the beat and tkeep[0] its keep bit. A
-word whose top byte is not a beat is a control word:
+word whose top byte is above 251 is a control word, with its argument in
+tdata[7:0]:
 
   FF  end of file
-  FE  barrier: wait until every expected egress beat so far has arrived
-  FD  checked reset: a barrier, then assert the resets of tdata[1:0]
-      (bit 0 rst_core_n, bit 1 rst_egress_n) for the minimum length, release
-      them and go on
-  FC  reset now: assert the resets of tdata[1:0] (bit 0 always set) at once,
-      without waiting, for the minimum length, release them and go on
+  FE  barrier: wait until every expected egress beat before the matching
+      barrier word of egress.hex has arrived
+  FD  reset point, resets in tdata[1:0] (bit 0 rst_core_n, bit 1 rst_egress_n).
+      With tdata[2] 0 (checked): wait until the segment's expected beats have
+      arrived, assert the resets for the minimum length, release, go on.
+      With tdata[2] 1 (window): go on feeding beats, and assert the resets at
+      a point chosen by the bench's plusargs before the next barrier, which
+      closes the window.
+  FC  reset now: assert the core reset at once, between the beats around the
+      word, which may lie inside a packet.
 
 egress.hex holds the expected beats, one word per line:
 {8'h00, 2'b0, tuser, tlast, tid[3:0], tkeep[15:0], tdata[127:0]}, in order
-within each TID. A word with top byte FE marks the point of a reset control
-word: beats of a TID before it may be cut short by an FC reset (a prefix, and
-for a core reset possibly ended by an abort beat), and checking is exact
-again from the first beat after it. A word with top byte FF ends the file.
-Lines starting with // are comments.
+within each TID, and the same barrier (FE) and reset point (FD) words as
+ingress.hex, in the same order. The reset point words split the file into
+segments. A reset ends its segment: expected beats that have not arrived are
+dropped, and a packet cut by a core reset is ended by one abort beat. The
+expected beats of a window's traffic belong to the segment before the reset.
+A word with top byte FF ends the file. Lines starting with // are comments.
 """
 
 import argparse
@@ -132,8 +138,8 @@ class CaseBuilder:
         self.read_status(**kwargs)
         self.flush()
 
-    def reset(self, mask, checked=True):
-        self.beats.append(case_io.control_beat(case_io.RESET_CHECKED if checked else case_io.RESET_NOW, mask))
+    def reset(self, mask, now=False):
+        self.beats.append(case_io.control_beat(case_io.RESET_NOW if now else case_io.RESET_CHECKED, mask))
 
     # Output
 
@@ -275,6 +281,7 @@ def standard_setup(case, plans, watchdog=None, pass_types=0):
     for plan in plans:
         plan.configure()
     case.flush()
+    case.barrier()
 
 
 # ----------------------------------------------------------------------------
@@ -422,9 +429,9 @@ def case_resets(case):
     plans = [SessionPlan(case, 0, [0, 1]), SessionPlan(case, 1, [2, 3])]
     standard_setup(case, plans)
 
-    def traffic(pictures):
+    def traffic(pictures, irap=True):
         for picture in range(pictures):
-            streams = [plan.access_unit(irap=picture == 0, sizes=(30, 700)) for plan in plans]
+            streams = [plan.access_unit(irap=irap and picture == 0, sizes=(30, 700)) for plan in plans]
             send(case, interleave(case.rng, streams))
 
     def restart():
@@ -434,20 +441,32 @@ def case_resets(case):
         for index in range(COUNTERS):
             case.write(COUNTER_BASE + index, 0)
         case.flush()
+        case.barrier()
 
+    # Checked resets: core, egress, both
     traffic(3)
-    case.reset(case_io.RESET_CORE)
-    restart()
-    traffic(3)
-    case.reset(case_io.RESET_EGRESS)
-    restart()
-    traffic(3)
-    case.reset(case_io.RESET_CORE | case_io.RESET_EGRESS)
-    restart()
-    traffic(2)
-    for _ in range(2):
-        case.noop(idle=case_io.MAX_IDLE)
-    case.reset(case_io.RESET_CORE, checked=False)
+    for mask in (case_io.RESET_CORE, case_io.RESET_EGRESS, case_io.RESET_CORE | case_io.RESET_EGRESS):
+        case.reset(mask)
+        restart()
+        traffic(3)
+
+    # Reset windows under traffic of non-IRAP pictures
+    for mask in (case_io.RESET_CORE, case_io.RESET_EGRESS):
+        case.barrier()
+        case.reset(mask | case_io.RESET_WINDOW)
+        traffic(2, irap=False)
+        case.barrier()
+        restart()
+        traffic(2)
+
+    # Core reset inside a slice packet
+    units = plans[0].access_unit(sizes=(300, 400))
+    for source, unit in units[:-1]:
+        case.nal(source, unit)
+        beats = case_io.packet_beats(units[-1][0], units[-1][1])
+    case.beats.extend(beats[:3])
+    case.reset(case_io.RESET_CORE, now=True)
+    case.beats.extend(beats[3:])
     restart()
     traffic(3)
     case.settle_then_read(sessions=[0, 1], sources=range(4))

@@ -471,286 +471,291 @@ module bsr_syntax_sequencer (
     localparam [8:0] L_ALIGN           = 9'd337;
     localparam [8:0] L_END             = 9'd338;
 
-    reg  [8:0]  address;
-    reg  [51:0] word;
+    function [51:0] rom_entry;
+        input [8:0] address;
+        begin
+            case (address)
+                S_ID              : rom_entry = {K_U,     6'd4,     C_RUN,       UNUSED,     S_VPS,             CL_NONE,            CD_SPS_ID,      CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_VPS             : rom_entry = {K_U,     6'd4,     C_RUN,       UNUSED,     S_SUBLAYERS,       CL_T_VPS,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SUBLAYERS       : rom_entry = {K_U,     6'd3,     C_RUN,       UNUSED,     S_CHROMA,          CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_CHROMA          : rom_entry = {K_U,     6'd2,     C_RUN,       UNUSED,     S_CTU,             CL_NONE,            CD_CHROMA,      CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_CTU             : rom_entry = {K_U,     6'd2,     C_RUN,       UNUSED,     S_PTL,             CL_T_CTU,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_PTL             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     P_PROFILE,         CL_T_PTL,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                P_PROFILE         : rom_entry = {K_U,     6'd7,     C_RUN,       UNUSED,     P_TIER,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                P_TIER            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     P_LEVEL,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                P_LEVEL           : rom_entry = {K_U,     6'd8,     C_RUN,       UNUSED,     P_FRAME_ONLY,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                P_FRAME_ONLY      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     P_MULTILAYER,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                P_MULTILAYER      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     P_GCI,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                P_GCI             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     P_GCI_ALIGN,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                P_GCI_ALIGN       : rom_entry = {K_U,     6'd5,     C_RUN,       UNUSED,     P_NUM_SUB,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                P_NUM_SUB         : rom_entry = {K_U,     6'd8,     C_RUN,       UNUSED,     P_SUB_IDC,         CL_T_CNT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A};
+                P_SUB_IDC         : rom_entry = {K_U,     6'd32,    C_LOOP_A,    P_SUB_IDC,  S_GDR,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_A,     LD_NONE};
+                S_GDR             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_RPR,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_RPR             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_RES_CHANGE,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_RES_CHANGE      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_WIDTH,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_WIDTH           : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_HEIGHT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_HEIGHT          : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_CONF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_CONF            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CONF_LEFT,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_CONF_LEFT       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_CONF_RIGHT,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_CONF_RIGHT      : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_CONF_TOP,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_CONF_TOP        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_CONF_BOTTOM,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_CONF_BOTTOM     : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_SUBPIC,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SUBPIC          : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_NUM_SUBPICS,     CL_SUBPIC_PRESENT,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_NUM_SUBPICS     : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_SUBPIC_LEN,      CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SUBPIC_LEN      : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_SUBPIC_EXPLICIT, CL_NONE,            CD_SUBPIC_LEN,  CHK_LE15,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SUBPIC_EXPLICIT : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SUBPIC_MAPPED,   CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SUBPIC_MAPPED   : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SUBPIC_ID,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SUBPIC_ID       : rom_entry = {K_U,     W_SUBPIC, C_RUN,       UNUSED,     S_BITDEPTH,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_BITDEPTH        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_WPP,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_WPP             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_ENTRY_POINTS,    CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_ENTRY_POINTS    : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_POC_LSB,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_POC_LSB         : rom_entry = {K_U,     6'd4,     C_RUN,       UNUSED,     S_POC_MSB,         CL_NONE,            CD_POC_LSB,     CHK_LE12,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_POC_MSB         : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_POC_MSB_LEN,     CL_POC_MSB_FLAG,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_POC_MSB_LEN     : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_EXTRA_PH,        CL_NONE,            CD_POC_MSB_LEN, CHK_POC_MSB,  SUB_NONE,   LL_NONE,      LD_NONE};
+                S_EXTRA_PH        : rom_entry = {K_U,     6'd2,     C_RUN,       UNUSED,     S_EXTRA_SH,        CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_EXTRA_SH        : rom_entry = {K_U,     6'd2,     C_RUN,       UNUSED,     D_DEC_BUFFERING,   CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                D_DEC_BUFFERING   : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     D_REORDER,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                D_REORDER         : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     D_LATENCY,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                D_LATENCY         : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MIN_CB,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MIN_CB          : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_PART_OVERRIDE,   CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_PART_OVERRIDE   : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_QT_INTRA,        CL_PART_OVERRIDE,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_QT_INTRA        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MTT_INTRA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MTT_INTRA       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_BT_INTRA,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_BT_INTRA        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_TT_INTRA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_TT_INTRA        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_DUAL_TREE,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_DUAL_TREE       : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_QT_CHROMA,       CL_DUAL_TREE,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_QT_CHROMA       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MTT_CHROMA,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MTT_CHROMA      : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_BT_CHROMA,       CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_BT_CHROMA       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_TT_CHROMA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_TT_CHROMA       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_QT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_QT_INTER        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MTT_INTER,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MTT_INTER       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_BT_INTER,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_BT_INTER        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_TT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_TT_INTER        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MAX_TB64,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MAX_TB64        : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_TS,              CL_T_TB64,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_TS              : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_TS_MAX,          CL_TRANSFORM_SKIP,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_TS_MAX          : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_BDPCM,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_BDPCM           : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MTS,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MTS             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MTS_INTRA,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MTS_INTRA       : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MTS_INTER,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MTS_INTER       : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_LFNST,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_LFNST           : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_JOINT_CBCR,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_JOINT_CBCR      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SAME_QP,         CL_JOINT_CBCR,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SAME_QP         : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_QP_START,        CL_NONE,            CD_NONE,        CHK_EQ1,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_QP_START        : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     S_QP_POINTS,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_QP_POINTS       : rom_entry = {K_UE,    6'd0,     C_JUMP,      S_QP_IN,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A1};
+                S_SAO             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_ALF,             CL_SAO,             CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_ALF             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CCALF,           CL_ALF,             CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_CCALF           : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_LMCS,            CL_CCALF,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_LMCS            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_WP,              CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_WP              : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_WBP,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_WBP             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_LONG_TERM,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_LONG_TERM       : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_INTER_LAYER,     CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_INTER_LAYER     : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_IDR_RPL,         CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_IDR_RPL         : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_RPL1_SAME,       CL_IDR_RPL,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_RPL1_SAME       : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_RPL_COUNT0,      CL_T_SAME,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_RPL_COUNT0      : rom_entry = {K_UE,    6'd0,     C_IMM,       S_ENTRIES0, S_RPL_COUNT1,      CL_NONE,            CD_RPL_COUNT0,  CHK_LE8,      SUB_NONE,   LL_CLR_INDEX, LD_LOAD_A};
+                S_QP_IN           : rom_entry = {K_UE,    6'd0,     C_JUMP,      S_QP_DIFF,  UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_QP_DIFF         : rom_entry = {K_UE,    6'd0,     C_LOOP_A,    S_QP_IN,    S_SAO,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_A,     LD_NONE};
+                S_DELTA0          : rom_entry = {K_UE,    6'd0,     C_JUMP,      S_SIGN0,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SIGN0           : rom_entry = {K_U,     6'd1,     C_LOOP_B,    S_DELTA0,   S_ENTRIES0,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
+                S_DELTA1          : rom_entry = {K_UE,    6'd0,     C_JUMP,      S_SIGN1,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SIGN1           : rom_entry = {K_U,     6'd1,     C_LOOP_B,    S_DELTA1,   S_ENTRIES1,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
+                S_ENTRIES0        : rom_entry = {K_UE,    6'd0,     C_IMM,       S_DELTA0,   S_ENTRIES0,        CL_NONE,            CD_ENTRIES0,    CHK_LE15,     SUB_NONE,   LL_DEC_A,     LD_LOAD_B};
+                S_RPL_COUNT1      : rom_entry = {K_UE,    6'd0,     C_IMM,       S_ENTRIES1, S_WRAP,            CL_NONE,            CD_RPL_COUNT1,  CHK_LE8,      SUB_NONE,   LL_CLR_INDEX, LD_LOAD_A};
+                S_ENTRIES1        : rom_entry = {K_UE,    6'd0,     C_IMM,       S_DELTA1,   S_ENTRIES1,        CL_NONE,            CD_ENTRIES1,    CHK_LE15,     SUB_NONE,   LL_DEC_A,     LD_LOAD_B};
+                S_WRAP            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_TMVP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_TMVP            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SBTMVP,          CL_TEMPORAL_MVP,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SBTMVP          : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_AMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_AMVR            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_BDOF,            CL_T_AMVR,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_BDOF            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_BDOF_IN_PH,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_BDOF_IN_PH      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SMVD,            CL_BDOF_IN_PH,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SMVD            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_DMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_DMVR            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_DMVR_IN_PH,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_DMVR_IN_PH      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MMVD,            CL_DMVR_IN_PH,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MMVD            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MMVD_FULLPEL,    CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MMVD_FULLPEL    : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MERGE,           CL_MMVD_FULLPEL,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MERGE           : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_SBT,             CL_NONE,            CD_MERGE,       CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SBT             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_AFFINE,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_AFFINE          : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SUBBLOCK,        CL_T_AFFINE,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SUBBLOCK        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_6PARAM,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_6PARAM          : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_AFFINE_AMVR,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_AFFINE_AMVR     : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_AFFINE_PROF,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_AFFINE_PROF     : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_PROF_IN_PH,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_PROF_IN_PH      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_BCW,             CL_PROF_IN_PH,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_BCW             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CIIP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_CIIP            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_GPM,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_GPM             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_GPM_CAND,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_GPM_CAND        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_PAR_MERGE,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_PAR_MERGE       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_ISP,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_ISP             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MRL,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MRL             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MIP,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MIP             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CCLM,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_CCLM            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CHROMA_HOR,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_CHROMA_HOR      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CHROMA_VER,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_CHROMA_VER      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_PALETTE,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_PALETTE         : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_ACT,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_ACT             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MIN_QP_TS,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_MIN_QP_TS       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_IBC,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_IBC             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_IBC_CAND,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_IBC_CAND        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_LADF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_LADF            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SCALING,         CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SCALING         : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_DEP_QUANT,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_DEP_QUANT       : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SIGN_HIDING,     CL_DEP_QUANT,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_SIGN_HIDING     : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_VIRTUAL,         CL_SIGN_HIDING,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                S_VIRTUAL         : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_TIMING_HRD,      CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_TIMING_HRD      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     S_END,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                S_END             : rom_entry = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_ID              : rom_entry = {K_U,     6'd6,     C_RUN,       UNUSED,     Q_SPS_ID,          CL_NONE,            CD_PPS_ID,      CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_SPS_ID          : rom_entry = {K_U,     6'd4,     C_RUN,       UNUSED,     Q_MIXED,           CL_NONE,            CD_NONE,        CHK_SPS_ID,   SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_MIXED           : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WIDTH,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_WIDTH           : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_HEIGHT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_HEIGHT          : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_CONF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CONF            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CONF_LEFT,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CONF_LEFT       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_CONF_RIGHT,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CONF_RIGHT      : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_CONF_TOP,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CONF_TOP        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_CONF_BOTTOM,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CONF_BOTTOM     : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_SCALING,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_SCALING         : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_SCALING_LEFT,    CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_SCALING_LEFT    : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_SCALING_RIGHT,   CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_SCALING_RIGHT   : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_SCALING_TOP,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_SCALING_TOP     : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_SCALING_BOTTOM,  CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_SCALING_BOTTOM  : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_OUTPUT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_OUTPUT          : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_NO_PARTITION,    CL_OUTPUT_FLAG,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_NO_PARTITION    : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_SUBPIC_MAPPING,  CL_NONE,            CD_NONE,        CHK_EQ1,      SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_SUBPIC_MAPPING  : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CABAC_INIT,      CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CABAC_INIT      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_DEFAULT0,        CL_CABAC_INIT,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_DEFAULT0        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_DEFAULT1,        CL_DEFAULT_GT1_0,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_DEFAULT1        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_RPL1_IDX,        CL_DEFAULT_GT1_1,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_RPL1_IDX        : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WP,              CL_RPL1_IDX,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_WP              : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WBP,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_WBP             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WRAP,            CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_WRAP            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WRAP_OFFSET,     CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_WRAP_OFFSET     : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_INIT_QP,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_INIT_QP         : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CU_QP_DELTA,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CU_QP_DELTA     : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CHROMA_TOOL,     CL_CU_QP_DELTA,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CHROMA_TOOL     : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CB_OFFSET,       CL_CHROMA_OFFSETS,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CB_OFFSET       : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CR_OFFSET,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CR_OFFSET       : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_JOINT,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_JOINT           : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_JOINT_VALUE,     CL_T_JOINT,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_JOINT_VALUE     : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_SLICE_CHROMA_QP, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_SLICE_CHROMA_QP : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CHROMA_QP_LIST,  CL_SLICE_CHROMA_QP, CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CHROMA_QP_LIST  : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_LIST_LEN,        CL_CHROMA_QP_LIST,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_LIST_LEN        : rom_entry = {K_UE,    6'd0,     C_JUMP,      Q_LIST_CB,  UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A1};
+                Q_LIST_JOINT      : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_LIST_CB,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_LIST_CB         : rom_entry = {K_SE,    6'd0,     C_JUMP,      Q_LIST_CR,  UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_A,     LD_NONE};
+                Q_DBF_CONTROL     : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_DBF_OVERRIDE,    CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_DBF_OVERRIDE    : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_DBF_DISABLED,    CL_DBF_OVERRIDE,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_DBF_DISABLED    : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_LUMA_BETA,       CL_DBF_DISABLED,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_LUMA_BETA       : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_LUMA_TC,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_LUMA_TC         : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CB_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CB_BETA         : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CB_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CB_TC           : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CR_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CR_BETA         : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CR_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_CR_TC           : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_PH_EXTENSION,    CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_PH_EXTENSION    : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_SH_EXTENSION,    CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_SH_EXTENSION    : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_END,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_END             : rom_entry = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                Q_LIST_CR         : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_LIST_JOINT,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_IRAP            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_NON_REF,         CL_T_IRAP,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_NON_REF         : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_GDR,             CL_T_NON_REF,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_GDR             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_INTER,           CL_T_GDR,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_INTER           : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_INTRA,           CL_PH_INTER,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_INTRA           : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_PPS_ID,          CL_T_INTRA,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_PPS_ID          : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_POC_LSB,         CL_NONE,            CD_NONE,        CHK_PPS_ID,   SUB_PPS_ID, LL_NONE,      LD_NONE};
+                H_POC_LSB         : rom_entry = {K_U,     W_POC_LSB,C_RUN,       UNUSED,     H_RECOVERY,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                A_TYPE            : rom_entry = {K_U,     6'd3,     C_RUN,       UNUSED,     A_ID,              CL_NONE,            CD_NONE,        CHK_APS_TYPE, SUB_NONE,   LL_NONE,      LD_NONE};
+                A_ID              : rom_entry = {K_U,     6'd5,     C_RUN,       UNUSED,     A_END,             CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF5,   LL_NONE,      LD_NONE};
+                A_END             : rom_entry = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_RECOVERY        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_MSB_PRESENT,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_MSB_PRESENT     : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_MSB_VALUE,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_MSB_VALUE       : rom_entry = {K_U,     W_POC_MSB,C_RUN,       UNUSED,     H_OUTPUT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_OUTPUT          : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_PART_OVERRIDE,   CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_PART_OVERRIDE   : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_QT_INTRA,        CL_T_OVERRIDE,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_QT_INTRA        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_MTT_INTRA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_MTT_INTRA       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_BT_INTRA,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_BT_INTRA        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TT_INTRA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_TT_INTRA        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_QT_CHROMA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_QT_CHROMA       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_MTT_CHROMA,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_MTT_CHROMA      : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_BT_CHROMA,       CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_BT_CHROMA       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TT_CHROMA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_TT_CHROMA       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CU_QP_INTRA,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_CU_QP_INTRA     : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CHROMA_QP_INTRA, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_CHROMA_QP_INTRA : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_QT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_QT_INTER        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_MTT_INTER,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_MTT_INTER       : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_BT_INTER,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_BT_INTER        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_TT_INTER        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CU_QP_INTER,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_CU_QP_INTER     : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CHROMA_QP_INTER, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_CHROMA_QP_INTER : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TMVP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_TMVP            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_FULLPEL,         CL_PH_TMVP,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_FULLPEL         : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_MVD_L1_ZERO,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_MVD_L1_ZERO     : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_BDOF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_BDOF            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_DMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_DMVR            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_PROF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_PROF            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_JOINT_SIGN,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_JOINT_SIGN      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_TRAILING,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_TRAILING        : rom_entry = {K_ALIGN, 6'd0,     C_RUN,       UNUSED,     H_END,             CL_NONE,            CD_NONE,        CHK_STOP,     SUB_ALIGN,  LL_NONE,      LD_NONE};
+                H_END             : rom_entry = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_PH_IN_SH        : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_SUBPIC_ID,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_INSERT, LL_NONE,      LD_NONE};
+                L_SUBPIC_ID       : rom_entry = {K_U,     W_SUBPIC, C_RUN,       UNUSED,     L_TYPE,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_DROP,   LL_NONE,      LD_NONE};
+                L_TYPE            : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_NO_OUTPUT,       CL_SLICE_TYPE,      CD_NONE,        CHK_LE2,      SUB_NONE,   LL_NONE,      LD_NONE};
+                L_NO_OUTPUT       : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_ALF,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_ALF             : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_LUMA_COUNT,      CL_T_ALF,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_LUMA_COUNT      : rom_entry = {K_U,     6'd3,     C_RUN,       UNUSED,     L_LUMA_ID,         CL_T_CNT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A};
+                L_LUMA_ID         : rom_entry = {K_U,     6'd3,     C_LOOP_A,    L_LUMA_ID,  L_CB,              CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_DEC_A,     LD_NONE};
+                L_CB              : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_CR,              CL_T_CB,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_CR              : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_CHROMA_ID,       CL_T_CR,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_CHROMA_ID       : rom_entry = {K_U,     6'd3,     C_RUN,       UNUSED,     L_CC_CB,           CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_NONE,      LD_NONE};
+                L_CC_CB           : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_CC_CB_ID,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_CC_CB_ID        : rom_entry = {K_U,     6'd3,     C_RUN,       UNUSED,     L_CC_CR,           CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_NONE,      LD_NONE};
+                L_CC_CR           : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_CC_CR_ID,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_CC_CR_ID        : rom_entry = {K_U,     6'd3,     C_RUN,       UNUSED,     L_RPL_SPS0,        CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_NONE,      LD_NONE};
+                L_RPL_SPS0        : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_RPL_IDX0,        CL_RPL_SPS0,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_RPL_IDX0        : rom_entry = {K_U,     W_RPL_IDX0,C_OVERRIDE,  L_OVERRIDE, L_RPL_SPS1,        CL_RPL_IDX0,        CD_NONE,        CHK_RPL_IDX0, SUB_NONE,   LL_NONE,      LD_NONE};
+                L_ENTRIES0        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_DELTA0,          CL_ENTRIES0,        CD_NONE,        CHK_LE15,     SUB_NONE,   LL_NONE,      LD_LOAD_B};
+                L_DELTA0          : rom_entry = {K_UE,    6'd0,     C_JUMP,      L_SIGN0,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_RPL_SPS1        : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_RPL_IDX1,        CL_RPL_SPS1,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_RPL_IDX1        : rom_entry = {K_U,     W_RPL_IDX1,C_OVERRIDE1, L_OVERRIDE, L_ENTRIES1,        CL_RPL_IDX1,        CD_NONE,        CHK_RPL_IDX1, SUB_NONE,   LL_NONE,      LD_NONE};
+                L_ENTRIES1        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_DELTA1,          CL_ENTRIES1,        CD_NONE,        CHK_LE15,     SUB_NONE,   LL_NONE,      LD_LOAD_B};
+                L_DELTA1          : rom_entry = {K_UE,    6'd0,     C_JUMP,      L_SIGN1,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_OVERRIDE        : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_ACTIVE0,         CL_OVERRIDE,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_ACTIVE0         : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_ACTIVE1,         CL_ACTIVE0,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_ACTIVE1         : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_CABAC_INIT,      CL_ACTIVE1,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_CABAC_INIT      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_COL_L0,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_COL_L0          : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_COL_IDX,         CL_COL_L0,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_COL_IDX         : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_QP_DELTA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_QP_DELTA        : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CB_QP,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_SIGN0           : rom_entry = {K_U,     6'd1,     C_LOOP_B,    L_DELTA0,   L_RPL_SPS1,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
+                L_SIGN1           : rom_entry = {K_U,     6'd1,     C_LOOP_B,    L_DELTA1,   L_OVERRIDE,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
+                L_CB_QP           : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CR_QP,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_CR_QP           : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_JOINT_QP,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_JOINT_QP        : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CU_CHROMA_QP,    CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_CU_CHROMA_QP    : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_SAO_LUMA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_SAO_LUMA        : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_SAO_CHROMA,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_SAO_CHROMA      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_DBF_PARAMS,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_DBF_PARAMS      : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_DBF_OFF,         CL_T_DBF_PARAMS,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_DBF_OFF         : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_LUMA_BETA,       CL_T_DBF_OFF,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_LUMA_BETA       : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_LUMA_TC,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_LUMA_TC         : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CB_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_CB_BETA         : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CB_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_CB_TC           : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CR_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_CR_BETA         : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CR_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_CR_TC           : rom_entry = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_DEP_QUANT,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_DEP_QUANT       : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_SIGN_HIDING,     CL_T_DEP_QUANT,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_SIGN_HIDING     : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_TS_OFF,          CL_T_SIGN_HIDING,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_TS_OFF          : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     L_ALIGN,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                L_ALIGN           : rom_entry = {K_ALIGN, 6'd0,     C_RUN,       UNUSED,     L_END,             CL_NONE,            CD_NONE,        CHK_STOP,     SUB_ALIGN,  LL_NONE,      LD_NONE};
+                L_END             : rom_entry = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                default            : rom_entry = {K_END,   6'd0,     C_JUMP,     UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+            endcase
+        end
+    endfunction
 
-    always @* begin
-        case (address)
-            S_ID              : word = {K_U,     6'd4,     C_RUN,       UNUSED,     S_VPS,             CL_NONE,            CD_SPS_ID,      CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_VPS             : word = {K_U,     6'd4,     C_RUN,       UNUSED,     S_SUBLAYERS,       CL_T_VPS,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBLAYERS       : word = {K_U,     6'd3,     C_RUN,       UNUSED,     S_CHROMA,          CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CHROMA          : word = {K_U,     6'd2,     C_RUN,       UNUSED,     S_CTU,             CL_NONE,            CD_CHROMA,      CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CTU             : word = {K_U,     6'd2,     C_RUN,       UNUSED,     S_PTL,             CL_T_CTU,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_PTL             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     P_PROFILE,         CL_T_PTL,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_PROFILE         : word = {K_U,     6'd7,     C_RUN,       UNUSED,     P_TIER,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_TIER            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     P_LEVEL,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_LEVEL           : word = {K_U,     6'd8,     C_RUN,       UNUSED,     P_FRAME_ONLY,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_FRAME_ONLY      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     P_MULTILAYER,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_MULTILAYER      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     P_GCI,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_GCI             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     P_GCI_ALIGN,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            P_GCI_ALIGN       : word = {K_U,     6'd5,     C_RUN,       UNUSED,     P_NUM_SUB,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            P_NUM_SUB         : word = {K_U,     6'd8,     C_RUN,       UNUSED,     P_SUB_IDC,         CL_T_CNT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A};
-            P_SUB_IDC         : word = {K_U,     6'd32,    C_LOOP_A,    P_SUB_IDC,  S_GDR,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_A,     LD_NONE};
-            S_GDR             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_RPR,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_RPR             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_RES_CHANGE,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_RES_CHANGE      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_WIDTH,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_WIDTH           : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_HEIGHT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_HEIGHT          : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_CONF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CONF            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CONF_LEFT,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CONF_LEFT       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_CONF_RIGHT,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CONF_RIGHT      : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_CONF_TOP,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CONF_TOP        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_CONF_BOTTOM,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CONF_BOTTOM     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_SUBPIC,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBPIC          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_NUM_SUBPICS,     CL_SUBPIC_PRESENT,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_NUM_SUBPICS     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_SUBPIC_LEN,      CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBPIC_LEN      : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_SUBPIC_EXPLICIT, CL_NONE,            CD_SUBPIC_LEN,  CHK_LE15,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBPIC_EXPLICIT : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SUBPIC_MAPPED,   CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBPIC_MAPPED   : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SUBPIC_ID,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBPIC_ID       : word = {K_U,     W_SUBPIC, C_RUN,       UNUSED,     S_BITDEPTH,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BITDEPTH        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_WPP,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_WPP             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_ENTRY_POINTS,    CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_ENTRY_POINTS    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_POC_LSB,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_POC_LSB         : word = {K_U,     6'd4,     C_RUN,       UNUSED,     S_POC_MSB,         CL_NONE,            CD_POC_LSB,     CHK_LE12,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_POC_MSB         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_POC_MSB_LEN,     CL_POC_MSB_FLAG,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_POC_MSB_LEN     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_EXTRA_PH,        CL_NONE,            CD_POC_MSB_LEN, CHK_POC_MSB,  SUB_NONE,   LL_NONE,      LD_NONE};
-            S_EXTRA_PH        : word = {K_U,     6'd2,     C_RUN,       UNUSED,     S_EXTRA_SH,        CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_EXTRA_SH        : word = {K_U,     6'd2,     C_RUN,       UNUSED,     D_DEC_BUFFERING,   CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            D_DEC_BUFFERING   : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     D_REORDER,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            D_REORDER         : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     D_LATENCY,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            D_LATENCY         : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MIN_CB,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MIN_CB          : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_PART_OVERRIDE,   CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_PART_OVERRIDE   : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_QT_INTRA,        CL_PART_OVERRIDE,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_QT_INTRA        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MTT_INTRA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MTT_INTRA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_BT_INTRA,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BT_INTRA        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_TT_INTRA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TT_INTRA        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_DUAL_TREE,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_DUAL_TREE       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_QT_CHROMA,       CL_DUAL_TREE,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_QT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MTT_CHROMA,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MTT_CHROMA      : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_BT_CHROMA,       CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_TT_CHROMA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_QT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_QT_INTER        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MTT_INTER,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MTT_INTER       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_BT_INTER,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BT_INTER        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_TT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TT_INTER        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_MAX_TB64,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MAX_TB64        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_TS,              CL_T_TB64,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TS              : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_TS_MAX,          CL_TRANSFORM_SKIP,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TS_MAX          : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_BDPCM,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BDPCM           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MTS,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MTS             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MTS_INTRA,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MTS_INTRA       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MTS_INTER,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MTS_INTER       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_LFNST,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_LFNST           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_JOINT_CBCR,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_JOINT_CBCR      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SAME_QP,         CL_JOINT_CBCR,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SAME_QP         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_QP_START,        CL_NONE,            CD_NONE,        CHK_EQ1,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_QP_START        : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     S_QP_POINTS,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_QP_POINTS       : word = {K_UE,    6'd0,     C_JUMP,      S_QP_IN,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A1};
-            S_SAO             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_ALF,             CL_SAO,             CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_ALF             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CCALF,           CL_ALF,             CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CCALF           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_LMCS,            CL_CCALF,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_LMCS            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_WP,              CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_WP              : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_WBP,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_WBP             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_LONG_TERM,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_LONG_TERM       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_INTER_LAYER,     CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_INTER_LAYER     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_IDR_RPL,         CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_IDR_RPL         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_RPL1_SAME,       CL_IDR_RPL,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_RPL1_SAME       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_RPL_COUNT0,      CL_T_SAME,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_RPL_COUNT0      : word = {K_UE,    6'd0,     C_IMM,       S_ENTRIES0, S_RPL_COUNT1,      CL_NONE,            CD_RPL_COUNT0,  CHK_LE8,      SUB_NONE,   LL_CLR_INDEX, LD_LOAD_A};
-            S_QP_IN           : word = {K_UE,    6'd0,     C_JUMP,      S_QP_DIFF,  UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_QP_DIFF         : word = {K_UE,    6'd0,     C_LOOP_A,    S_QP_IN,    S_SAO,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_A,     LD_NONE};
-            S_DELTA0          : word = {K_UE,    6'd0,     C_JUMP,      S_SIGN0,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SIGN0           : word = {K_U,     6'd1,     C_LOOP_B,    S_DELTA0,   S_ENTRIES0,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
-            S_DELTA1          : word = {K_UE,    6'd0,     C_JUMP,      S_SIGN1,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SIGN1           : word = {K_U,     6'd1,     C_LOOP_B,    S_DELTA1,   S_ENTRIES1,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
-            S_ENTRIES0        : word = {K_UE,    6'd0,     C_IMM,       S_DELTA0,   S_ENTRIES0,        CL_NONE,            CD_ENTRIES0,    CHK_LE15,     SUB_NONE,   LL_DEC_A,     LD_LOAD_B};
-            S_RPL_COUNT1      : word = {K_UE,    6'd0,     C_IMM,       S_ENTRIES1, S_WRAP,            CL_NONE,            CD_RPL_COUNT1,  CHK_LE8,      SUB_NONE,   LL_CLR_INDEX, LD_LOAD_A};
-            S_ENTRIES1        : word = {K_UE,    6'd0,     C_IMM,       S_DELTA1,   S_ENTRIES1,        CL_NONE,            CD_ENTRIES1,    CHK_LE15,     SUB_NONE,   LL_DEC_A,     LD_LOAD_B};
-            S_WRAP            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_TMVP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TMVP            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SBTMVP,          CL_TEMPORAL_MVP,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SBTMVP          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_AMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_AMVR            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_BDOF,            CL_T_AMVR,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BDOF            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_BDOF_IN_PH,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BDOF_IN_PH      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SMVD,            CL_BDOF_IN_PH,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SMVD            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_DMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_DMVR            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_DMVR_IN_PH,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_DMVR_IN_PH      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MMVD,            CL_DMVR_IN_PH,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MMVD            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MMVD_FULLPEL,    CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MMVD_FULLPEL    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MERGE,           CL_MMVD_FULLPEL,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MERGE           : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_SBT,             CL_NONE,            CD_MERGE,       CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SBT             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_AFFINE,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_AFFINE          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SUBBLOCK,        CL_T_AFFINE,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SUBBLOCK        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_6PARAM,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_6PARAM          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_AFFINE_AMVR,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_AFFINE_AMVR     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_AFFINE_PROF,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_AFFINE_PROF     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_PROF_IN_PH,      CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_PROF_IN_PH      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_BCW,             CL_PROF_IN_PH,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_BCW             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CIIP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CIIP            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_GPM,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_GPM             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_GPM_CAND,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_GPM_CAND        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_PAR_MERGE,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_PAR_MERGE       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_ISP,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_ISP             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MRL,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MRL             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MIP,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MIP             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CCLM,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CCLM            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CHROMA_HOR,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CHROMA_HOR      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_CHROMA_VER,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_CHROMA_VER      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_PALETTE,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_PALETTE         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_ACT,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_ACT             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_MIN_QP_TS,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_MIN_QP_TS       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_IBC,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_IBC             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_IBC_CAND,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_IBC_CAND        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     S_LADF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_LADF            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SCALING,         CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SCALING         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_DEP_QUANT,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_DEP_QUANT       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_SIGN_HIDING,     CL_DEP_QUANT,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_SIGN_HIDING     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_VIRTUAL,         CL_SIGN_HIDING,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            S_VIRTUAL         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_TIMING_HRD,      CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_TIMING_HRD      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     S_END,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            S_END             : word = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_ID              : word = {K_U,     6'd6,     C_RUN,       UNUSED,     Q_SPS_ID,          CL_NONE,            CD_PPS_ID,      CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SPS_ID          : word = {K_U,     6'd4,     C_RUN,       UNUSED,     Q_MIXED,           CL_NONE,            CD_NONE,        CHK_SPS_ID,   SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_MIXED           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WIDTH,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_WIDTH           : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_HEIGHT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_HEIGHT          : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_CONF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CONF            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CONF_LEFT,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CONF_LEFT       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_CONF_RIGHT,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CONF_RIGHT      : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_CONF_TOP,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CONF_TOP        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_CONF_BOTTOM,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CONF_BOTTOM     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_SCALING,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SCALING         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_SCALING_LEFT,    CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SCALING_LEFT    : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_SCALING_RIGHT,   CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SCALING_RIGHT   : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_SCALING_TOP,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SCALING_TOP     : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_SCALING_BOTTOM,  CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SCALING_BOTTOM  : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_OUTPUT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_OUTPUT          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_NO_PARTITION,    CL_OUTPUT_FLAG,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_NO_PARTITION    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_SUBPIC_MAPPING,  CL_NONE,            CD_NONE,        CHK_EQ1,      SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SUBPIC_MAPPING  : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CABAC_INIT,      CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CABAC_INIT      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_DEFAULT0,        CL_CABAC_INIT,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_DEFAULT0        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_DEFAULT1,        CL_DEFAULT_GT1_0,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_DEFAULT1        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_RPL1_IDX,        CL_DEFAULT_GT1_1,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_RPL1_IDX        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WP,              CL_RPL1_IDX,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_WP              : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WBP,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_WBP             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WRAP,            CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_WRAP            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_WRAP_OFFSET,     CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_WRAP_OFFSET     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     Q_INIT_QP,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_INIT_QP         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CU_QP_DELTA,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CU_QP_DELTA     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CHROMA_TOOL,     CL_CU_QP_DELTA,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CHROMA_TOOL     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CB_OFFSET,       CL_CHROMA_OFFSETS,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CB_OFFSET       : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CR_OFFSET,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CR_OFFSET       : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_JOINT,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_JOINT           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_JOINT_VALUE,     CL_T_JOINT,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_JOINT_VALUE     : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_SLICE_CHROMA_QP, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SLICE_CHROMA_QP : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_CHROMA_QP_LIST,  CL_SLICE_CHROMA_QP, CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CHROMA_QP_LIST  : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_LIST_LEN,        CL_CHROMA_QP_LIST,  CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_LIST_LEN        : word = {K_UE,    6'd0,     C_JUMP,      Q_LIST_CB,  UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A1};
-            Q_LIST_JOINT      : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_LIST_CB,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_LIST_CB         : word = {K_SE,    6'd0,     C_JUMP,      Q_LIST_CR,  UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_A,     LD_NONE};
-            Q_DBF_CONTROL     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_DBF_OVERRIDE,    CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_DBF_OVERRIDE    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_DBF_DISABLED,    CL_DBF_OVERRIDE,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_DBF_DISABLED    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_LUMA_BETA,       CL_DBF_DISABLED,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_LUMA_BETA       : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_LUMA_TC,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_LUMA_TC         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CB_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CB_BETA         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CB_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CB_TC           : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CR_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CR_BETA         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_CR_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_CR_TC           : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_PH_EXTENSION,    CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_PH_EXTENSION    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_SH_EXTENSION,    CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_SH_EXTENSION    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     Q_END,             CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_END             : word = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            Q_LIST_CR         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     Q_LIST_JOINT,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_IRAP            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_NON_REF,         CL_T_IRAP,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_NON_REF         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_GDR,             CL_T_NON_REF,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_GDR             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_INTER,           CL_T_GDR,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_INTER           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_INTRA,           CL_PH_INTER,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_INTRA           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_PPS_ID,          CL_T_INTRA,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_PPS_ID          : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_POC_LSB,         CL_NONE,            CD_NONE,        CHK_PPS_ID,   SUB_PPS_ID, LL_NONE,      LD_NONE};
-            H_POC_LSB         : word = {K_U,     W_POC_LSB,C_RUN,       UNUSED,     H_RECOVERY,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            A_TYPE            : word = {K_U,     6'd3,     C_RUN,       UNUSED,     A_ID,              CL_NONE,            CD_NONE,        CHK_APS_TYPE, SUB_NONE,   LL_NONE,      LD_NONE};
-            A_ID              : word = {K_U,     6'd5,     C_RUN,       UNUSED,     A_END,             CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF5,   LL_NONE,      LD_NONE};
-            A_END             : word = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_RECOVERY        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_MSB_PRESENT,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_MSB_PRESENT     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_MSB_VALUE,       CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_MSB_VALUE       : word = {K_U,     W_POC_MSB,C_RUN,       UNUSED,     H_OUTPUT,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_OUTPUT          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_PART_OVERRIDE,   CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_PART_OVERRIDE   : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_QT_INTRA,        CL_T_OVERRIDE,      CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_QT_INTRA        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_MTT_INTRA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_MTT_INTRA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_BT_INTRA,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_BT_INTRA        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TT_INTRA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_TT_INTRA        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_QT_CHROMA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_QT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_MTT_CHROMA,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_MTT_CHROMA      : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_BT_CHROMA,       CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_BT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TT_CHROMA,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_TT_CHROMA       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CU_QP_INTRA,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_CU_QP_INTRA     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CHROMA_QP_INTRA, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_CHROMA_QP_INTRA : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_QT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_QT_INTER        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_MTT_INTER,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_MTT_INTER       : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_BT_INTER,        CL_T_MTT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_BT_INTER        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TT_INTER,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_TT_INTER        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CU_QP_INTER,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_CU_QP_INTER     : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CHROMA_QP_INTER, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_CHROMA_QP_INTER : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TMVP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_TMVP            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_FULLPEL,         CL_PH_TMVP,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_FULLPEL         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_MVD_L1_ZERO,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_MVD_L1_ZERO     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_BDOF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_BDOF            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_DMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_DMVR            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_PROF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_PROF            : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_JOINT_SIGN,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_JOINT_SIGN      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     H_TRAILING,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            H_TRAILING        : word = {K_ALIGN, 6'd0,     C_RUN,       UNUSED,     H_END,             CL_NONE,            CD_NONE,        CHK_STOP,     SUB_ALIGN,  LL_NONE,      LD_NONE};
-            H_END             : word = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_PH_IN_SH        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_SUBPIC_ID,       CL_NONE,            CD_NONE,        CHK_EQ0,      SUB_INSERT, LL_NONE,      LD_NONE};
-            L_SUBPIC_ID       : word = {K_U,     W_SUBPIC, C_RUN,       UNUSED,     L_TYPE,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_DROP,   LL_NONE,      LD_NONE};
-            L_TYPE            : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_NO_OUTPUT,       CL_SLICE_TYPE,      CD_NONE,        CHK_LE2,      SUB_NONE,   LL_NONE,      LD_NONE};
-            L_NO_OUTPUT       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_ALF,             CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_ALF             : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_LUMA_COUNT,      CL_T_ALF,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_LUMA_COUNT      : word = {K_U,     6'd3,     C_RUN,       UNUSED,     L_LUMA_ID,         CL_T_CNT,           CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_LOAD_A};
-            L_LUMA_ID         : word = {K_U,     6'd3,     C_LOOP_A,    L_LUMA_ID,  L_CB,              CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_DEC_A,     LD_NONE};
-            L_CB              : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_CR,              CL_T_CB,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CR              : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_CHROMA_ID,       CL_T_CR,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CHROMA_ID       : word = {K_U,     6'd3,     C_RUN,       UNUSED,     L_CC_CB,           CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_NONE,      LD_NONE};
-            L_CC_CB           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_CC_CB_ID,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CC_CB_ID        : word = {K_U,     6'd3,     C_RUN,       UNUSED,     L_CC_CR,           CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_NONE,      LD_NONE};
-            L_CC_CR           : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_CC_CR_ID,        CL_T_NEXT,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CC_CR_ID        : word = {K_U,     6'd3,     C_RUN,       UNUSED,     L_RPL_SPS0,        CL_NONE,            CD_NONE,        CHK_ALF_ID,   SUB_ALF3,   LL_NONE,      LD_NONE};
-            L_RPL_SPS0        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_RPL_IDX0,        CL_RPL_SPS0,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_RPL_IDX0        : word = {K_U,     W_RPL_IDX0,C_OVERRIDE,  L_OVERRIDE, L_RPL_SPS1,        CL_RPL_IDX0,        CD_NONE,        CHK_RPL_IDX0, SUB_NONE,   LL_NONE,      LD_NONE};
-            L_ENTRIES0        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_DELTA0,          CL_ENTRIES0,        CD_NONE,        CHK_LE15,     SUB_NONE,   LL_NONE,      LD_LOAD_B};
-            L_DELTA0          : word = {K_UE,    6'd0,     C_JUMP,      L_SIGN0,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_RPL_SPS1        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_RPL_IDX1,        CL_RPL_SPS1,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_RPL_IDX1        : word = {K_U,     W_RPL_IDX1,C_OVERRIDE1, L_OVERRIDE, L_ENTRIES1,        CL_RPL_IDX1,        CD_NONE,        CHK_RPL_IDX1, SUB_NONE,   LL_NONE,      LD_NONE};
-            L_ENTRIES1        : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_DELTA1,          CL_ENTRIES1,        CD_NONE,        CHK_LE15,     SUB_NONE,   LL_NONE,      LD_LOAD_B};
-            L_DELTA1          : word = {K_UE,    6'd0,     C_JUMP,      L_SIGN1,    UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_OVERRIDE        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_ACTIVE0,         CL_OVERRIDE,        CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_ACTIVE0         : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_ACTIVE1,         CL_ACTIVE0,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_ACTIVE1         : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_CABAC_INIT,      CL_ACTIVE1,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CABAC_INIT      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_COL_L0,          CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_COL_L0          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_COL_IDX,         CL_COL_L0,          CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_COL_IDX         : word = {K_UE,    6'd0,     C_RUN,       UNUSED,     L_QP_DELTA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_QP_DELTA        : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CB_QP,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_SIGN0           : word = {K_U,     6'd1,     C_LOOP_B,    L_DELTA0,   L_RPL_SPS1,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
-            L_SIGN1           : word = {K_U,     6'd1,     C_LOOP_B,    L_DELTA1,   L_OVERRIDE,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_DEC_B,     LD_NONE};
-            L_CB_QP           : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CR_QP,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CR_QP           : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_JOINT_QP,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_JOINT_QP        : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CU_CHROMA_QP,    CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CU_CHROMA_QP    : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_SAO_LUMA,        CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_SAO_LUMA        : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_SAO_CHROMA,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_SAO_CHROMA      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_DBF_PARAMS,      CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_DBF_PARAMS      : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_DBF_OFF,         CL_T_DBF_PARAMS,    CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_DBF_OFF         : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_LUMA_BETA,       CL_T_DBF_OFF,       CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_LUMA_BETA       : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_LUMA_TC,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_LUMA_TC         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CB_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CB_BETA         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CB_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CB_TC           : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CR_BETA,         CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CR_BETA         : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_CR_TC,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_CR_TC           : word = {K_SE,    6'd0,     C_RUN,       UNUSED,     L_DEP_QUANT,       CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_DEP_QUANT       : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_SIGN_HIDING,     CL_T_DEP_QUANT,     CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_SIGN_HIDING     : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_TS_OFF,          CL_T_SIGN_HIDING,   CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_TS_OFF          : word = {K_U,     6'd1,     C_RUN,       UNUSED,     L_ALIGN,           CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            L_ALIGN           : word = {K_ALIGN, 6'd0,     C_RUN,       UNUSED,     L_END,             CL_NONE,            CD_NONE,        CHK_STOP,     SUB_ALIGN,  LL_NONE,      LD_NONE};
-            L_END             : word = {K_END,   6'd0,     C_RUN,       UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-            default            : word = {K_END,   6'd0,     C_JUMP,     UNUSED,     UNUSED,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-        endcase
-    end
+    // The entry of the element being read; its successors are read from the
+    // ROM during the element's cycle and chosen at the end of it.
+    reg  [51:0] word;
+    reg  [8:0]  address;
 
     wire [2:0]  rom_kind     = word[51:49];
     wire [5:0]  rom_width    = word[48:43];
@@ -1330,22 +1335,42 @@ module bsr_syntax_sequencer (
         end
     endgenerate
 
-    reg taken;
+    // Two candidate successors are looked up in the ROM from registered
+    // state, so that the element just read only selects one of them.
+    reg        early_taken;
+    reg        late_known;
 
     always @* begin
+        early_taken = 1'b0;
+        late_known  = 1'b0;
         case (rom_cond)
-            C_JUMP      : taken = 1'b1;
-            C_LOOP_A    : taken = a_more;
-            C_LOOP_B    : taken = b_more;
-            C_IMM       : taken = imm;
-            C_OVERRIDE  : taken = list1_silent & imm_override0;
-            C_OVERRIDE1 : taken = imm_override1;
-            default     : taken = 1'b0;
+            C_JUMP   : early_taken = 1'b1;
+            C_LOOP_A : early_taken = a_more;
+            C_LOOP_B : early_taken = b_more;
+            C_RUN    : late_known  = 1'b0;
+            default  : late_known  = 1'b1;
         endcase
     end
 
-    wire [4:0] run_offset   = imm ? run_choice[9:5] : run_choice[4:0];
-    wire [8:0] next_address = taken ? rom_taken : {rom_run[8:5], run_offset};
+    wire [8:0] run_address0 = {rom_run[8:5], run_choice[4:0]};
+    wire [8:0] run_address1 = {rom_run[8:5], run_choice[9:5]};
+    wire       early        = (rom_cond == C_JUMP) | (rom_cond == C_LOOP_A) | (rom_cond == C_LOOP_B);
+    wire [8:0] candidate0   = early ? (early_taken ? rom_taken : run_address0) : run_address0;
+    wire [8:0] candidate1   = early ? (early_taken ? rom_taken : run_address0) :
+                              late_known ? rom_taken : run_address1;
+
+    reg select_late;
+
+    always @* begin
+        case (rom_cond)
+            C_OVERRIDE  : select_late = list1_silent & imm_override0;
+            C_OVERRIDE1 : select_late = imm_override1;
+            default     : select_late = imm;
+        endcase
+    end
+
+    wire [51:0] entry0 = rom_entry(candidate0);
+    wire [51:0] entry1 = rom_entry(candidate1);
 
     // ------------------------------------------------------------------------
     // Stage D: checks and value captures, one cycle after the element
@@ -1388,6 +1413,19 @@ module bsr_syntax_sequencer (
     assign d_emit   = d_live & ~fail_now;
 
     wire capture_l  = advance & ~fail_now;
+
+    // ctx_ph_tmvp is written, as 0 when absent, once the parse has passed the
+    // intra part of a PH. A PH that fails earlier leaves the previous value.
+    reg  tmvp_row_done;
+    wire tmvp_row_reached = (structure_q == STRUCT_PH) & (address >= H_QT_INTER) & (address <= H_TRAILING);
+
+    always @(posedge clk) begin
+        if (start) begin
+            tmvp_row_done <= 1'b0;
+        end else if (capture_l && tmvp_row_reached) begin
+            tmvp_row_done <= 1'b1;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Registers
@@ -1436,10 +1474,12 @@ module bsr_syntax_sequencer (
 
     always @(posedge clk) begin
         if (start) begin
+            word        <= rom_entry(start_address);
             address     <= start_address;
             structure_q <= structure;
         end else if (advance) begin
-            address <= next_address;
+            word    <= select_late ? entry1 : entry0;
+            address <= select_late ? candidate1 : candidate0;
         end
     end
 
@@ -1585,12 +1625,14 @@ module bsr_syntax_sequencer (
             case (structure)
                 STRUCT_SPS : cx[110:3]   <= 108'd0;
                 STRUCT_PPS : cx[127:111] <= 17'd0;
-                STRUCT_PH  : cx[129:128] <= 2'd0;
                 default    : cx          <= cx;
             endcase
         end else begin
             if (capture_l) begin
                 cx <= imm ? g_outcome[1].cf : g_outcome[0].cf;
+                if (tmvp_row_reached && !tmvp_row_done) begin
+                    cx[129] <= (rom_capture == CL_PH_TMVP) & imm;
+                end
             end
             if (d_live) begin
                 case (d_capture_d)

@@ -34,12 +34,14 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set half   [expr {$pad_size / 2.0}]
 
-puts "# ============================================================================"
-puts "# bilene_bsr.bumps.toml"
-puts "# Supply feed points from the bump plan"
-puts "# ============================================================================"
-puts ""
-puts "\[power\]"
+set lines {
+    "# ============================================================================"
+    "# bilene_bsr.bumps.toml"
+    "# Supply feed points from the bump plan, written by bump_sources.tcl"
+    "# ============================================================================"
+    ""
+    "\[power\]"
+}
 
 dict for {net offset} $offsets {
     set points {}
@@ -59,5 +61,10 @@ dict for {net offset} $offsets {
     if {![llength $points]} {
         utl::error FLW 40 "no M9 strap of $net lies under a pad"
     }
-    puts "sources.$net = \[\n    [join $points ",\n    "],\n\]"
+    lappend lines "sources.$net = \[\n    [join $points ",\n    "],\n\]"
 }
+
+set file [open $::env(BUMPS_FILE) w]
+puts $file [join $lines \n]
+close $file
+puts "Feed points written to $::env(BUMPS_FILE)"

@@ -237,6 +237,11 @@ module bilene_bsr_tb;
                              tid, tid_beats[tid], tid_packets[tid], expected_next[tid], segment_end);
             $display("BENCH INFO %0d ingress beats, %0d egress beats, %0d aborts, %0d core cycles",
                      ingress_total, egress_total, aborts_seen, core_cycle);
+            // Slice bytes per core cycle: the kept bytes of every egress packet
+            // on TID 0 to 7 with a VCL NAL unit type (0 to 11) transferred in the
+            // window, over the time from the clk_core edge that takes the first
+            // ingress beat after the window barrier to the transfer of the last
+            // such beat, counted in clk_core periods.
             if (error_count == 0) begin
                 if (measure_present != 0) begin
                     $display("FIGURE window_start_ns %0.3f", measure_start);

@@ -1,0 +1,182 @@
+# ============================================================================
+# test_model.py
+# End-to-end tests of the block model
+# ============================================================================
+
+import os
+import random
+import tempfile
+import unittest
+
+import bsr_model
+import make_cases
+import sources
+import vvc_writer as vw
+from bits import ep_insert, ep_remove
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def packets(model, tid):
+    return [data for kind, session, data, _ in model.output if kind == "packet" and session == tid]
+
+
+class Session:
+    """Two sources merged into session 3 with known parameters."""
+
+    def __init__(self, seed=5):
+        self.case = make_cases.CaseBuilder("test", seed)
+        rng = self.case.rng
+        self.features = sources.minimal_features()
+        self.features.update(alf=1, ccalf=1, chroma_format=1)
+        self.plan = make_cases.SessionPlan(self.case, 3, [6, 2], features=self.features, id_len=9,
+                                           alf_counts=[2, 3], address_bits=1)
+        self.expected = []
+        self.expected.extend(self.templates())
+
+    def templates(self):
+        return [unit[:2] + ep_insert(unit[2:]) for unit in self.plan.template_units]
+
+    def picture(self, irap, skip=(), signature_break=False):
+        rng = self.case.rng
+        plan = self.plan
+        nal_type = vw.NUT_CRA if irap else vw.NUT_TRAIL
+        ph = sources.random_ph(rng, self.features, irap, plan.poc, nal_type)
+        plan.poc += 1
+        out = []
+        if irap and plan.poc > 1:
+            self.expected.extend(self.templates())
+        for slot, source in enumerate(plan.sources):
+            number = plan.source_ids[slot]
+            if irap:
+                for unit in source.parameter_sets():
+                    out.append((number, unit))
+            header = ph
+            if signature_break and slot == 1:
+                header = dict(ph, poc_lsb=(ph["poc_lsb"] + 1) % 256)
+            if (slot, "ph") not in skip:
+                out.append((number, source.picture_header(header)))
+            if slot == 0:
+                rbsp = vw.write_ph(dict(ph, pps_id=plan.pps_id), source.sps, source.pps)
+                self.expected.append(vw.nal_header(vw.NUT_PH) + ep_insert(rbsp))
+            aps_id = rng.randrange(source.alf_count)
+            aps = source.alf_aps(aps_id)
+            out.append((number, aps))
+            sh = sources.random_slice(rng, self.features, ph, source.alf_count)
+            data = sources.slice_data(rng, rng.randint(20, 300), rng.randint(0, 1))
+            if (slot, "slice") not in skip:
+                out.append((number, source.slice(sh, ph, nal_type, data)))
+            if signature_break and slot == 1:
+                continue
+            rbsp = ep_remove(aps[2:])
+            self.expected.append(aps[:2] + ep_insert(bytes([plan.bases[slot] + aps_id]) + rbsp[1:]))
+            if (slot, "slice") in skip:
+                continue
+            merged = vw.write_slice_header(dict(sources.remap_alf(sh, plan.bases[slot]), subpic_id=plan.subpic_ids[slot]),
+                                           source.sps, source.pps, ph, nal_type, subpic_len=9,
+                                           slice_address=(slot % 2, 1))
+            self.expected.append(vw.nal_header(nal_type) + ep_insert(merged + data))
+        return out
+
+    def run(self, units):
+        make_cases.standard_setup(self.case, [self.plan])
+        make_cases.send(self.case, units)
+        model = bsr_model.Model()
+        model.run(self.case.beats)
+        return model
+
+
+class SessionTest(unittest.TestCase):
+    def test_emitted_stream(self):
+        session = Session()
+        units = session.picture(True) + session.picture(False) + session.picture(False)
+        model = session.run(units)
+        self.assertEqual(packets(model, 3), session.expected)
+        self.assertEqual(model.counters[bsr_model.C_EMITTED], len(session.expected))
+        self.assertEqual(model.counters[bsr_model.C_RESET_DISCARD], 1)
+
+    def test_other_session_interleaved(self):
+        first = Session(8)
+        second = make_cases.SessionPlan(first.case, 5, [1, 4])
+        units = first.picture(True) + first.picture(False)
+        other = second.access_unit(irap=True) + second.access_unit()
+        make_cases.standard_setup(first.case, [first.plan, second])
+        make_cases.send(first.case, make_cases.interleave(first.case.rng, [units, other]))
+        model = bsr_model.Model()
+        model.run(first.case.beats)
+        self.assertEqual(packets(model, 3), first.expected)
+        self.assertEqual(len(packets(model, 5)), len(second.template_units) + 2 * 3)
+
+    def test_missing_slice_and_signature(self):
+        session = Session(9)
+        units = session.picture(True) + session.picture(False, skip={(1, "slice")})
+        units += session.picture(False, signature_break=True) + session.picture(False)
+        model = session.run(units)
+        self.assertEqual(packets(model, 3), session.expected)
+        self.assertEqual(model.counters[bsr_model.C_ABANDON], 1)
+        self.assertEqual(model.counters[bsr_model.C_PH_DIFF], 1)
+        self.assertEqual(model.counters[bsr_model.C_OLDER], 2)
+
+    def test_lost_slot0_header(self):
+        session = Session(10)
+        units = session.picture(True)
+        kept = list(session.expected)
+        units += session.picture(False, skip={(0, "ph")})
+        session.expected = kept
+        units += session.picture(False)
+        model = session.run(units)
+        self.assertEqual(packets(model, 3), session.expected)
+        self.assertEqual(model.counters[bsr_model.C_OLDER], 4)
+
+
+class ConfigurationTest(unittest.TestCase):
+    def test_responses(self):
+        case = make_cases.CaseBuilder("config", 1)
+        case.noop()
+        case.write(0x0001, 0x12345678)
+        case.map_entry(2, 1, 5, 0x0ABC, 3, 2)
+        case.read(0x0000)
+        case.read(0x0001)
+        case.read(0x0185)
+        case.command(4, 17)
+        case.read(0x0999)
+        case.flush()
+        model = bsr_model.Model()
+        model.run(case.beats)
+        words = [int.from_bytes(data, "little") for data in packets(model, 15)]
+        self.assertEqual(words[0] >> 64, 0x442535201)
+        self.assertEqual(words[1] >> 64, 0x12345678)
+        self.assertEqual(words[2] >> 64, (2 << 4) | (1 << 8) | (1 << 12))
+        self.assertEqual(words[3] >> 64, (1 << 27) | (5 << 24) | (0x0ABC << 8) | (3 << 4) | 2)
+        self.assertEqual((words[4] >> 4) & 0xF, 1)
+        self.assertEqual([(word >> 8) & 0xFF for word in words], [3, 4, 5, 6, 7])
+
+
+class CaseFileTest(unittest.TestCase):
+    def test_committed_cases_are_current(self):
+        with tempfile.TemporaryDirectory() as directory:
+            for name, (function, seed) in make_cases.CASES.items():
+                case = make_cases.CaseBuilder(name, seed)
+                function(case)
+                case.write_files(directory, "python3 model/make_cases.py")
+                for file_name in ("ingress.hex", "egress.hex"):
+                    committed = os.path.join(ROOT, "tests", "cases", name, file_name)
+                    with open(committed) as handle:
+                        old = handle.read()
+                    with open(os.path.join(directory, name, file_name)) as handle:
+                        self.assertEqual(handle.read(), old, "%s/%s is out of date" % (name, file_name))
+
+    def test_model_reads_its_files(self):
+        path = os.path.join(ROOT, "tests", "cases", "interleave")
+        with tempfile.TemporaryDirectory() as directory:
+            output = os.path.join(directory, "egress.hex")
+            bsr_model.main([os.path.join(path, "ingress.hex"), output])
+            words = []
+            for name in (output, os.path.join(path, "egress.hex")):
+                with open(name) as handle:
+                    words.append([line for line in handle if not line.startswith("//")])
+            self.assertEqual(words[0], words[1])
+
+
+if __name__ == "__main__":
+    unittest.main()

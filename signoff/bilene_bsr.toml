@@ -1,0 +1,99 @@
+# ==============================================================================
+# bilene_bsr.toml
+# Sign-off configuration of the Bilene-BSR block
+# ==============================================================================
+
+include = ["signoff/bilene_bsr.limits.toml", "signoff/bilene_bsr.bumps.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/orfs/results/asap7/bilene_bsr/base/1_2_yosys.v"
+odb   = "build/bilene_bsr/6_final.odb"
+gds   = "build/bilene_bsr/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/scan_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros, from the build's platform copy
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "build/platform/asap7/lef/fakeram_256x64.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+lef   = "build/platform/asap7/lef/fakeram7_64x256.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+lef   = "build/platform/asap7/lef/fakeram7_64x28.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeram7_64x28.lib" }
+model = ["sim/fakeram7_64x28.v"]
+
+[[macro]]
+name  = "fakeram_32x46"
+lef   = "build/platform/asap7/lef/fakeram_32x46.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeram_32x46.lib" }
+model = ["sim/fakeram_32x46.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "build/platform/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sim/fakeregfile_64x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement, and scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_egress_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each released by its own domain's bsr_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_egress_n"]
+modes  = ["scan_shift"]
+reason = "in shift mode the tester drives both resets in step with the shift clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress_fifo.write_gray", "u_egress_fifo.read_gray"]
+reason = "7-bit Gray pointers of the egress FIFO, each through a two-flop bsr_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.reset_out*", "u_egress_reset_sync.reset_out*"]
+reason = "each domain's reset, copied into the other domain through a two-flop bsr_sync for the FIFO's reset handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_egress_fifo.g_slice*"]
+reason = "FIFO words, read only below the synchronized write pointer and written only below the synchronized read pointer"
