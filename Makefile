@@ -12,14 +12,13 @@ export NUM_CORES FLOW_HOME
 
 DESIGN      := bilene_bsr
 BUILD       := build
-PLATFORM    := $(abspath $(BUILD))/platform/asap7
+KIT_COPY    := $(abspath $(BUILD))/platform/asap7
 ORFS_WORK   := $(abspath $(BUILD))/orfs
 SYNTH_DIR   := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 STAGES      := $(abspath $(BUILD))/$(DESIGN)
 
 RTL         := $(sort $(wildcard rtl/*.v))
-FLOW_TCL    := flow/common.tcl
-SDC         := constraints/func.sdc constraints/scan_shift.sdc
+FLOW_TCL    := flow/common.tcl flow/image.tcl
 
 NETLIST     := $(SYNTH_DIR)/1_2_yosys.v
 FLOORPLAN   := $(STAGES)/2_floorplan.odb
@@ -31,7 +30,7 @@ PLACED      := $(STAGES)/4_place.odb
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OPENROAD     = openroad -no_init -exit -threads $(NUM_CORES)
-STAGE_ENV    = PLATFORM_DIR=$(PLATFORM) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
+STAGE_ENV    = PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
                FUNC_SDC=$(abspath constraints/func.sdc)
 
 .PHONY: all platform synth floorplan pdn place check ci ci-flow clean \
@@ -44,10 +43,10 @@ all: place
 # Platform copy
 # ----------------------------------------------------------------------------
 
-platform: $(PLATFORM)/config.mk
+platform: $(KIT_COPY)/config.mk
 
-$(PLATFORM)/config.mk: flow/make_platform.sh
-	flow/make_platform.sh $(PLATFORM)
+$(KIT_COPY)/config.mk: flow/make_platform.sh
+	flow/make_platform.sh $(KIT_COPY)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -55,7 +54,7 @@ $(PLATFORM)/config.mk: flow/make_platform.sh
 
 synth: $(NETLIST)
 
-$(NETLIST): $(PLATFORM)/config.mk $(RTL) flow/config.mk constraints/func.sdc
+$(NETLIST): $(KIT_COPY)/config.mk $(RTL) flow/config.mk constraints/func.sdc
 	mkdir -p $(STAGES)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 	    WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(abspath $(BUILD)) \
@@ -70,14 +69,23 @@ floorplan: $(FLOORPLAN)
 pdn: $(PDN)
 place: $(PLACED)
 
+# Each stage reads the previous database, writes its own with a report under
+# reports/, and leaves a picture under images/
+define run_stage
+	mkdir -p $(STAGES)/logs
+	$(STAGE_ENV) $(OPENROAD) flow/$(2).tcl 2>&1 | tee $(STAGES)/logs/$(1).log
+	$(STAGE_ENV) IMAGE_STAGE=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
+	    > $(STAGES)/logs/$(1)_image.log 2>&1
+endef
+
 $(FLOORPLAN): $(NETLIST) flow/floorplan.tcl flow/tapcell.tcl $(FLOW_TCL) constraints/func.sdc
-	$(STAGE_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(STAGES)/logs/2_floorplan.log
+	$(call run_stage,2_floorplan,floorplan)
 
 $(PDN): $(FLOORPLAN) flow/pdn.tcl $(FLOW_TCL)
-	$(STAGE_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(STAGES)/logs/3_pdn.log
+	$(call run_stage,3_pdn,pdn)
 
 $(PLACED): $(PDN) flow/place.tcl $(FLOW_TCL) constraints/func.sdc
-	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/logs/4_place.log
+	$(call run_stage,4_place,place)
 
 # ----------------------------------------------------------------------------
 # Project checks
@@ -109,7 +117,7 @@ early: $(PLACED)
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --early $(PLACED) \
 	    --out $(BUILD)/signoff/$(DESIGN).placed
 
-signoff-quick:
+signoff-quick: platform
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench
 
 bumps: $(PDN)

@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/scan_shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -76,8 +76,12 @@ set_input_delay  {*}$egress_reference -min 0   [get_ports m_axis_tready]
 
 # rst_core_n and rst_egress_n have no clock. Each reaches its bsr_reset_sync
 # flops, and through their asynchronous clear the gated s_axis_tready and
-# m_axis_tvalid, so it is bounded by the faster period and keeps no hold check.
+# m_axis_tvalid and the synchronous resets behind them, so it is bounded by
+# the faster period and keeps no hold check. The unclocked input delay gives
+# the bound a start, and OpenSTA times the clear arc only when told to.
+set ::sta_preset_clear_arcs_enabled 1
 set reset_inputs [get_ports {rst_core_n rst_egress_n}]
+set_input_delay 0 $reset_inputs
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
@@ -87,8 +91,17 @@ set_false_path -hold -from $reset_inputs
 
 # The Gray pointers and each domain's reset copy enter the other clock only
 # at the first flop of a bsr_sync (register sync_meta). That capture is
-# asynchronous, so the path is bounded by the faster period, free of clock
-# latency, and keeps no hold check.
+# asynchronous, so each path from the other clock is bounded by the faster
+# period, free of clock latency, and keeps no hold check. The synchronizer's
+# own reset stays timed as usual.
 set synchronizer_inputs [get_pins *sync_meta*/D]
-set_max_delay 1000 -ignore_clock_latency -to $synchronizer_inputs
-set_false_path -hold -to $synchronizer_inputs
+foreach {launch capture} {clk_core clk_egress clk_egress clk_core} {
+    set captured {}
+    foreach pin [all_registers -clock $capture -data_pins] {
+        if {[lsearch -exact $synchronizer_inputs $pin] >= 0} {
+            lappend captured $pin
+        }
+    }
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to $captured
+    set_false_path -hold -from [get_clocks $launch] -to $captured
+}

@@ -44,6 +44,9 @@ set_load 4 [all_outputs]
 # Shift mode holds scan_en high
 set_case_analysis 1 [get_ports scan_en]
 
+# Time the resets through the synchronizers' asynchronous clear, as in func
+set ::sta_preset_clear_arcs_enabled 1
+
 # ----------------------------------------------------------------------------
 # Ports on clk_core: ingress, scan and core reset
 # ----------------------------------------------------------------------------

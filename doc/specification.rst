@@ -115,7 +115,7 @@ source in slot 0 of a session starts on ingress, the session's count is
 incremented and the source takes the new value. When a PH NAL unit of any
 other source starts, the source loads the session's current count. Every NAL
 unit is tagged with its source's count at its start. Counts are compared
-modulo 16 (a difference of 1 to 7 is newer, 9 to 15 is older).
+modulo 16 (a difference of 1 to 7 is newer, 8 to 15 is older).
 
 3.2 Payload buffers
 -------------------
@@ -207,7 +207,15 @@ slice per picture, so a slot ends with its slice.
 
 A session is in one of three states: waiting for an IRAP picture (after reset,
 enable or an egress reset), waiting for the slot 0 picture header of the next
-picture, or emitting slot k of picture p.
+picture, or emitting slot k of picture p. The session keeps its picture count
+p in the two waiting states too, as the count of the last slot 0 picture
+header that it has seen.
+
+A slot 0 picture header that its engine drops, because its source is idle, in
+error or breaks a limit, still reaches the sequencer, as a lost picture header
+(item kind 6). It makes its count the session's picture, so that the
+picture's other items are dropped as older and no slice goes out without a
+picture header.
 
 An item of the session is handled as follows.
 
@@ -216,9 +224,13 @@ case                                            action
 ==============================================  ==================================
 waiting for IRAP, slot 0 PH of an IRAP or GDR   templates, then PH; picture is its
 picture                                         count; slot 0 next
-waiting for IRAP, any other item                dropped, counter 9
-waiting for PH, slot 0 PH                       templates if IRAP or GDR, then PH;
+waiting for IRAP, other or lost slot 0 PH of a  picture is its count; dropped,
+newer count                                     counter 9
+waiting for IRAP, item of count at most p       dropped, counter 9
+waiting for PH, slot 0 PH of a newer count      templates if IRAP or GDR, then PH;
                                                 picture is its count; slot 0 next
+waiting for PH, lost slot 0 PH of a newer       picture is its count; dropped
+count
 waiting for PH, item of count at most p         dropped as older, counter 5
 slot k, item of slot k's source, count p        handled by its kind
 slot k, item of count older than p, or of       dropped as older, counter 5
@@ -227,6 +239,10 @@ slot k, other PH of count p whose signature     counter 4; the slot's later item
 differs from slot 0's                           of count p are dropped (counter 5)
 any other item                                  held
 ==============================================  ==================================
+
+Items of a newer count are held while a session waits, because the slot 0
+picture header of their picture has started on ingress before them and will
+reach the sequencer. A count that differs from p by 8 counts as older.
 
 Slot k of picture p is abandoned, and counted (counter 6), when the item of
 slot k's source that has finished parsing carries a newer count than p, or when
@@ -243,6 +259,12 @@ session's picture, or if it is the session's awaited item: of slot k's source
 with count p, or the slot 0 PH while the session waits for a PH or an IRAP
 picture. The dispatcher gives the last free engine only to a NAL unit that
 will be such an item.
+
+A NAL unit of slot k's source with a newer count than p is not in this set,
+although its parsing is what abandons slot k. The dispatcher can therefore
+refuse it the last free engine, and slot k is then abandoned only by the
+watchdog, which counts while another item of the session is held. This is a
+known weakness of the rule, and is listed in the review table.
 
 4.4 Round robin
 ---------------

@@ -62,9 +62,7 @@ range. Loop counts are at most 255.
 ================
 
 Each source NAL unit is handled by its ``nal_unit_type`` (H.266, Table 5) as
-below. The NAL unit header is never changed. A NAL unit of a handled type
-whose source is not ready (section 4.1) is dropped and counted (counter 3),
-except SPS and PPS, which are parsed whatever the state of their source.
+below. The NAL unit header is never changed.
 
 =====  ==============  ======================================================
 type   name            handling
@@ -100,6 +98,22 @@ A NAL unit of the pass class is emitted unchanged when bit ``nal_unit_type``
 of PASS_TYPES is set, and is dropped and counted (counter 7) when it is
 clear. Suffix APS are dropped because a subpicture's items end with its slice,
 so an ALF APS must be sent as a prefix APS.
+
+The engine takes its decisions for a NAL unit in the order below, and the
+first that applies ends them.
+
+=====  ====================================================  =====================
+order  condition                                             outcome
+=====  ====================================================  =====================
+1      SPS or PPS                                            parsed (section 5)
+2      the source is idle (no valid map entry, or its        dropped, counter 3
+       session is disabled)
+3      VPS or suffix APS                                     dropped, counter 7
+4      the source is not ready (section 4.1)                 dropped, counter 3
+5      pass class                                            passed, or dropped
+                                                             with counter 7
+6      PH, prefix APS or slice                               parsed (section 5)
+=====  ====================================================  =====================
 
 3 Source-stream constraints
 ===========================

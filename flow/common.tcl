@@ -184,18 +184,3 @@ proc write_stage_report {stage} {
     puts $file $text
     close $file
 }
-
-# Headless GUI picture of the stage
-proc write_stage_image {stage} {
-    global stage_dir
-    if {[info commands gui::save_image] eq "" || ![gui::enabled]} {
-        return
-    }
-    gui::save_display_controls
-    gui::set_display_controls "Misc/Instances/*" visible true
-    gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Layers/M5" visible true
-    gui::set_display_controls "Layers/M6" visible true
-    gui::save_image $stage_dir/images/$stage.png
-    gui::restore_display_controls
-}

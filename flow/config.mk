@@ -45,5 +45,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE   =
 export SYNTH_ARGS       = -noabc
 
+# The syntax sequencer's element tables are case ROMs of 512 x 51 bits.
+# They have no write port and map to logic, so the RAM guard is raised past them.
+export SYNTH_MEMORY_MAX_BITS = 32768
+
 
 export SKIP_REPORT_METRICS = 1

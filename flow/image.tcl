@@ -1,21 +1,27 @@
 # ============================================================================
 # image.tcl
-# Layout picture of a stage database
+# Layout picture of a stage database, drawn headless
 # ============================================================================
 
 set stage_dir $::env(STAGE_DIR)
 set stage     $::env(IMAGE_STAGE)
 
-read_db $stage_dir/$stage.odb
+# Run once to load the database, and again inside the hidden GUI to draw it
+if {![gui::enabled]} {
+    read_db $stage_dir/$stage.odb
+    gui::show "source [file normalize [info script]]" false
+    exit
+}
 
+# Routing layers would hide the cells, so only the grid's picture shows M9
 gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M5 M6 M9} {
-    gui::set_display_controls "Layers/$layer" visible true
+if {$stage eq "3_pdn"} {
+    gui::set_display_controls "Layers/M9" visible true
 }
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Blockages/*" visible true
 
 file mkdir $stage_dir/images
-gui::save_image $stage_dir/images/$stage.png 1200
-exit
+save_image -width 1200 $stage_dir/images/$stage.png

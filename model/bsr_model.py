@@ -314,11 +314,13 @@ class Model:
         session.mismatch = False
 
     def next_slot(self, index):
+        """The slot stays at the last one while the session waits for a PH."""
         session = self.sessions[index]
-        session.slot += 1
         session.mismatch = False
-        if session.slot >= self.slot_count(index):
+        if session.slot >= self.slot_count(index) - 1:
             session.state = WAIT_PH
+        else:
+            session.slot += 1
 
     def decide(self, index, item):
         """Returns True when the item has been taken from the held list."""
@@ -442,6 +444,8 @@ class Model:
 
     def respond(self, opcode, tag, address, value):
         status = 0 if value is not None else 1
+        if value is None:
+            self.count(C_CONFIG)
         word = opcode | (status << 4) | (tag << 8) | (address << 16) | ((value or 0) << 64)
         self.output.append(("packet", 15, word.to_bytes(16, "little"), 0))
 
@@ -472,9 +476,8 @@ class Model:
             self.src_cfg[index] = data & 0x7F
         elif kind == "ses_cfg":
             self.hold()
-            old = self.ses_cfg[index]
             self.ses_cfg[index] = data & 0x3FFF
-            if data & 1 and not old & 1:
+            if not data & 1:
                 self.sessions[index].state = WAIT_IRAP
         elif kind == "ses_template":
             self.hold()
@@ -499,8 +502,7 @@ class Model:
             return self.ses_template[index]
         if kind == "ses_status":
             session = self.sessions[index]
-            slot = session.slot if session.state == EMIT else 0
-            return session.picture | (slot << 4) | ((1 if session.state == WAIT_IRAP else 0) << 8)
+            return session.picture | (session.slot << 4) | ((1 if session.state == WAIT_IRAP else 0) << 8)
         return self.counters[index]
 
     def map_write(self, address, entry):

@@ -387,7 +387,10 @@ def case_alf_aps(case):
     for source in plan.sources:
         source.sps.update(alf=1, ccalf=plan.features["ccalf"])
     plan.make_templates()
-    standard_setup(case, [plan])
+
+    # Slot 1 stays unfilled while source 1 is in error, and the held items of
+    # the other sources fill their queues, so the watchdog must break the wait.
+    standard_setup(case, [plan], watchdog=3000)
     for picture in range(4):
         send(case, plan.access_unit(irap=picture == 0, aps_probability=1.0))
 
@@ -406,8 +409,8 @@ def case_alf_aps(case):
             units[index] = (source, plan.sources[2].picture_header(other))
     send(case, units)
 
-    # An ALF APS ID at the count marks source 0 in error.
-    case.nal(0, plan.sources[0].alf_aps(2))
+    # An ALF APS ID at the count marks source 2 in error.
+    case.nal(2, plan.sources[2].alf_aps(3))
     send(case, plan.access_unit(aps_probability=1.0))
     send(case, plan.access_unit(irap=True, aps_probability=1.0))
     send(case, plan.access_unit(aps_probability=1.0))

@@ -152,6 +152,42 @@ class ConfigurationTest(unittest.TestCase):
         self.assertEqual([(word >> 8) & 0xFF for word in words], [3, 4, 5, 6, 7])
 
 
+class ResetTest(unittest.TestCase):
+    def build(self, mask, now=False):
+        session = Session(12)
+        make_cases.standard_setup(session.case, [session.plan])
+        make_cases.send(session.case, session.picture(True))
+        if mask & 4:
+            session.case.reset(mask)
+            make_cases.send(session.case, session.picture(False))
+            session.case.barrier()
+        else:
+            session.case.reset(mask, now)
+        session.case.noop()
+        model = bsr_model.Model()
+        model.run(session.case.beats)
+        return model, session
+
+    def markers(self, model):
+        return [kind for kind, _, _, _ in model.output if kind != "packet"]
+
+    def test_window_core_reset(self):
+        model, session = self.build(1 | 4)
+        self.assertEqual(self.markers(model), ["barrier", "point", "barrier"])
+        self.assertEqual(packets(model, 3), session.expected)
+        self.assertEqual(model.ses_cfg[3], 0)
+        self.assertEqual(model.counters[bsr_model.C_RESET_DISCARD], 1)
+
+    def test_window_egress_reset(self):
+        model, session = self.build(2 | 4)
+        self.assertEqual(model.sessions[3].state, bsr_model.WAIT_IRAP)
+        self.assertEqual(model.ses_cfg[3] & 1, 1)
+
+    def test_reset_now_needs_core_alone(self):
+        with self.assertRaises(bsr_model.ModelError):
+            self.build(3, now=True)
+
+
 class CaseFileTest(unittest.TestCase):
     def test_committed_cases_are_current(self):
         with tempfile.TemporaryDirectory() as directory:

@@ -87,6 +87,15 @@ def write_rpl_struct(w, sps, list_index, rpls_index, entries):
             w.flag(negative)
 
 
+def write_partition(w, values):
+    min_qt, depth, bt, tt = values
+    w.ue(min_qt)
+    w.ue(depth)
+    if depth != 0:
+        w.ue(bt)
+        w.ue(tt)
+
+
 # ----------------------------------------------------------------------------
 # VPS (single layer)
 # ----------------------------------------------------------------------------
@@ -188,19 +197,12 @@ def write_sps(s):
     # Block partitioning
     w.ue(s.get("min_cb_minus2", 0))
     w.flag(s["partition_override"])
-    for key in ("intra_luma", "dual", "inter"):
-        if key == "dual":
-            if chroma != 0:
-                w.flag(s["dual_tree"])
-            if not (chroma != 0 and s["dual_tree"]):
-                continue
-            key = "intra_chroma"
-        min_qt, depth, bt, tt = s[key]
-        w.ue(min_qt)
-        w.ue(depth)
-        if depth != 0:
-            w.ue(bt)
-            w.ue(tt)
+    write_partition(w, s["intra_luma"])
+    if chroma != 0:
+        w.flag(s["dual_tree"])
+        if s["dual_tree"]:
+            write_partition(w, s["intra_chroma"])
+    write_partition(w, s["inter"])
     if s["log2_ctu_minus5"] > 0:
         w.flag(s.get("max_tb64", 1))
 
@@ -452,27 +454,16 @@ def write_ph(h, sps, pps):
         w.flag(override is not None)
     if intra:
         if override is not None:
-            for key in ("intra_luma", "intra_chroma"):
-                if key == "intra_chroma" and not (sps["chroma_format"] != 0 and sps["dual_tree"]):
-                    continue
-                min_qt, depth, bt, tt = override[key]
-                w.ue(min_qt)
-                w.ue(depth)
-                if depth != 0:
-                    w.ue(bt)
-                    w.ue(tt)
+            write_partition(w, override["intra_luma"])
+            if sps["chroma_format"] != 0 and sps["dual_tree"]:
+                write_partition(w, override["intra_chroma"])
         if pps["cu_qp_delta"]:
             w.ue(h.get("qp_subdiv_intra", 0))
         if pps.get("chroma_tools") and pps["chroma_tools"].get("list") is not None:
             w.ue(h.get("chroma_subdiv_intra", 0))
     if inter:
         if override is not None:
-            min_qt, depth, bt, tt = override["inter"]
-            w.ue(min_qt)
-            w.ue(depth)
-            if depth != 0:
-                w.ue(bt)
-                w.ue(tt)
+            write_partition(w, override["inter"])
         if pps["cu_qp_delta"]:
             w.ue(h.get("qp_subdiv_inter", 0))
         if pps.get("chroma_tools") and pps["chroma_tools"].get("list") is not None:

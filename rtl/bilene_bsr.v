@@ -427,6 +427,7 @@ module bilene_bsr #(
     ) u_context (
         .clk          (clk_core),
         .rst          (rst),
+        .scan_en      (scan_en),
         .read_source  (assign_source),
         .read_data    (context_read_data),
         .write_req    (context_write_req),

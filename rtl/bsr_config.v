@@ -80,8 +80,6 @@ module bsr_config #(
     localparam [19:0] WATCHDOG_RESET = 20'h10000;
     localparam        COUNTERS     = 13;
 
-    integer i;
-
     // ========================================================================
     // Command register
     // ========================================================================
@@ -223,7 +221,9 @@ module bsr_config #(
     reg          map_found;
     reg  [5:0]   map_engine_addr;
 
-    always @(*) begin
+    always @(*) begin : map_arbiter
+        integer i;
+
         map_found  = 1'b0;
         map_winner = 3'd0;
         for (i = E - 1; i >= 0; i = i - 1) begin
@@ -281,7 +281,9 @@ module bsr_config #(
     wire         map_entry_valid  = command_data[27];
     wire [2:0]   map_entry_source = command_data[26:24];
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : register_write
+        integer i;
+
         if (rst) begin
             pass_types     <= 32'd0;
             watchdog_limit <= WATCHDOG_RESET;
@@ -368,7 +370,9 @@ module bsr_config #(
 
     wire         counter_clear = reg_write & address_counter;
 
-    always @(*) begin
+    always @(*) begin : event_sum
+        integer i;
+
         for (i = 0; i < COUNTERS; i = i + 1) begin
             increment[i] = {1'b0, event_ingress[i]} + {1'b0, event_sequencer[i]} + {1'b0, event_mover[i]};
             if (i == 1)
@@ -377,7 +381,9 @@ module bsr_config #(
     end
 
     // An event in the cycle of the clearing write is kept
-    always @(*) begin
+    always @(*) begin : counter_next_value
+        integer i;
+
         for (i = 0; i < COUNTERS; i = i + 1) begin
             counter_sum = {1'b0, counter[i]} + {31'd0, increment[i]};
             if (counter_clear && command_address[3:0] == i[3:0])
@@ -389,7 +395,9 @@ module bsr_config #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : counter_update
+        integer i;
+
         for (i = 0; i < COUNTERS; i = i + 1) begin
             if (rst)
                 counter[i] <= 32'd0;

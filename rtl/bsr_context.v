@@ -53,6 +53,7 @@ module bsr_context #(
     // ------------------------------------------------------------------------
 
     wire [130*8-1:0] stored;
+    wire [129:0]     load_data = rst ? 130'd0 : selected_data;
 
     genvar source;
     generate
@@ -68,7 +69,7 @@ module bsr_context #(
             );
 
             always @(posedge source_clock) begin
-                fields <= rst ? 130'd0 : selected_data;
+                fields <= load_data;
             end
 
             assign stored[130*source +: 130] = fields;

@@ -51,9 +51,6 @@ module bsr_dispatch #(
     localparam [4:0] NUT_SUFFIX_APS  = 5'd18;
     localparam [4:0] NUT_PH          = 5'd19;
 
-    integer i;
-    integer k;
-
     // ------------------------------------------------------------------------
     // Queue macro, mover read first, dispatcher read second, ingress write last
     // ------------------------------------------------------------------------
@@ -92,7 +89,9 @@ module bsr_dispatch #(
     reg          publish_found;
     reg  [2:0]   publish_source;
 
-    always @(*) begin
+    always @(*) begin : publish_search
+        integer i;
+
         publish_found  = 1'b0;
         publish_source = 3'd0;
         for (i = 7; i >= 0; i = i - 1) begin
@@ -103,7 +102,9 @@ module bsr_dispatch #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : arrival_count
+        integer i;
+
         if (rst) begin
             arrival <= 6'd0;
             for (i = 0; i < 8; i = i + 1)
@@ -124,9 +125,9 @@ module bsr_dispatch #(
     // ------------------------------------------------------------------------
 
     reg  [7:0]   cached;
-    reg  [4:0]   cached_type [0:7];
+    reg  [7:0]   cached_dropped;
+    reg  [7:0]   cached_header;
     reg  [3:0]   cached_picture [0:7];
-    reg  [7:0]   cached_error;
 
     reg          read_pending;
     reg          read_assign;
@@ -153,7 +154,9 @@ module bsr_dispatch #(
     reg  [2:0]   free_count;
     reg  [2:0]   free_engine;
 
-    always @(*) begin
+    always @(*) begin : engine_status
+        integer i;
+
         source_busy = 8'd0;
         free_count  = 3'd0;
         free_engine = 3'd0;
@@ -178,26 +181,22 @@ module bsr_dispatch #(
     reg  [2:0]   slot;
     reg  [3:0]   picture;
     reg  [3:0]   distance;
-    reg  [4:0]   nal_type;
     reg          same;
     reg          older;
-    reg          dropped;
 
-    always @(*) begin
+    always @(*) begin : hold_prediction
+        integer i;
+
         for (i = 0; i < 8; i = i + 1) begin
             session  = src_session[3*i +: 3];
             state    = awaited_state[2*session +: 2];
             slot     = awaited_slot[3*session +: 3];
             picture  = awaited_picture[4*session +: 4];
-            nal_type = cached_type[i];
             distance = cached_picture[i] - picture;
             same     = (distance == 4'd0);
             older    = (distance >= 4'd9);
-            dropped  = ~src_active[i] | cached_error[i] |
-                       (nal_type == NUT_VPS) | (nal_type == NUT_SPS) |
-                       (nal_type == NUT_PPS) | (nal_type == NUT_SUFFIX_APS);
-            not_held[i] = dropped | older | (state == AWAIT_IRAP) |
-                          ((state == AWAIT_PH) & (same | ((src_slot[3*i +: 3] == 3'd0) & (nal_type == NUT_PH)))) |
+            not_held[i] = ~src_active[i] | cached_dropped[i] | older | (state == AWAIT_IRAP) |
+                          ((state == AWAIT_PH) & (same | ((src_slot[3*i +: 3] == 3'd0) & cached_header[i]))) |
                           ((state == AWAIT_SLOT) & same & (src_slot[3*i +: 3] <= slot));
         end
     end
@@ -215,9 +214,12 @@ module bsr_dispatch #(
     reg  [7:0]   round_valid;
     reg  [5:0]   stamp_difference;
     reg          take_left;
-    integer      width;
 
-    always @(*) begin
+    always @(*) begin : oldest_search
+        integer i;
+        integer k;
+        integer width;
+
         for (i = 0; i < 8; i = i + 1) begin
             head_stamp[i]  = stamp[{i[2:0], head[i][1:0]}];
             round_stamp[i] = head_stamp[i];
@@ -245,7 +247,9 @@ module bsr_dispatch #(
     reg          fill_candidate;
     reg  [2:0]   fill_choice;
 
-    always @(*) begin
+    always @(*) begin : fill_search
+        integer i;
+
         fill_candidate = 1'b0;
         fill_choice    = 3'd0;
         for (i = 7; i >= 0; i = i - 1) begin
@@ -286,6 +290,11 @@ module bsr_dispatch #(
 
     wire         assign_now = read_pending & read_assign;
 
+    // Types that the engine always reports as dropped, and descriptor errors
+    wire [4:0]   fill_type    = queue_rd_data[13:9];
+    wire         fill_dropped = queue_rd_data[0] | (fill_type == NUT_VPS) | (fill_type == NUT_SPS) |
+                                (fill_type == NUT_PPS) | (fill_type == NUT_SUFFIX_APS);
+
     genvar engine;
     generate
         for (engine = 0; engine < E; engine = engine + 1) begin : g_assign
@@ -301,7 +310,9 @@ module bsr_dispatch #(
     // State
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : queue_state
+        integer i;
+
         if (rst) begin
             cached <= 8'd0;
             for (i = 0; i < 8; i = i + 1)
@@ -331,11 +342,13 @@ module bsr_dispatch #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : cache_fill
+        integer i;
+
         if (read_pending & ~read_assign) begin
-            cached_type[read_source]    <= queue_rd_data[13:9];
+            cached_dropped[read_source] <= fill_dropped;
+            cached_header[read_source]  <= (fill_type == NUT_PH);
             cached_picture[read_source] <= queue_rd_data[5:2];
-            cached_error[read_source]   <= queue_rd_data[0];
         end
         for (i = 0; i < E; i = i + 1) begin
             if (dispatch_grant && assign_candidate && free_engine == i[2:0])

@@ -68,7 +68,7 @@ module bsr_engine (
     output wire [3:0]   item_picture,
     output reg  [2:0]   item_kind,
     output reg          item_irap,
-    output reg  [31:0]  item_signature,
+    output wire [31:0]  item_signature,
     output wire [45:0]  item_descriptor,
     output reg  [6:0]   item_header_bytes,
     output reg  [6:0]   item_payload_offset,
@@ -100,23 +100,31 @@ module bsr_engine (
     localparam [2:0] STRUCT_SLICE = 3'd3;
     localparam [2:0] STRUCT_APS   = 3'd4;
 
-    localparam [2:0] KIND_DROPPED = 3'd0;
+    localparam [1:0] ACT_REPORT   = 2'd0;
+    localparam [1:0] ACT_PARSE    = 2'd1;
+    localparam [1:0] ACT_MAP      = 2'd2;
+
+    localparam [2:0] KIND_DROPPED  = 3'd0;
     localparam [2:0] KIND_PH_SLOT0 = 3'd1;
     localparam [2:0] KIND_PH_OTHER = 3'd2;
-    localparam [2:0] KIND_ALF_APS = 3'd3;
-    localparam [2:0] KIND_SLICE   = 3'd4;
-    localparam [2:0] KIND_PASSED  = 3'd5;
+    localparam [2:0] KIND_ALF_APS  = 3'd3;
+    localparam [2:0] KIND_SLICE    = 3'd4;
+    localparam [2:0] KIND_PASSED   = 3'd5;
 
-    // Drop reasons are counter indices; 0 means the drop is not counted here
+    // A drop reason is the index of the counter that the sequencer bumps.
+    // Reason 0 is not counted (an accepted SPS or PPS, or a descriptor error
+    // that ingress has counted already).
     localparam [3:0] DROP_NONE      = 4'd0;
     localparam [3:0] DROP_NOT_READY = 4'd3;
     localparam [3:0] DROP_TYPE      = 4'd7;
     localparam [3:0] DROP_VIOLATION = 4'd8;
     localparam [3:0] DROP_HEADER    = 4'd10;
 
+    localparam [4:0] NUT_VPS        = 5'd14;
     localparam [4:0] NUT_SPS        = 5'd15;
     localparam [4:0] NUT_PPS        = 5'd16;
     localparam [4:0] NUT_PREFIX_APS = 5'd17;
+    localparam [4:0] NUT_SUFFIX_APS = 5'd18;
     localparam [4:0] NUT_PH         = 5'd19;
 
     // ------------------------------------------------------------------------
@@ -126,8 +134,11 @@ module bsr_engine (
     reg  [3:0] state;
     wire       engine_clock;
 
-    // The engine sleeps while idle and while its item waits to be released.
-    wire clock_enable = rst | assign_valid | item_release | ((state != ST_IDLE) & (state != ST_REPORT));
+    // The engine sleeps while idle and while its item waits to be released,
+    // except to take the end descriptor of its NAL unit.
+    wire snoop_end;
+    wire clock_enable = rst | assign_valid | item_release | snoop_end |
+                        ((state != ST_IDLE) & (state != ST_REPORT));
 
     bsr_clock_gate u_clock_gate (
         .clk         (clk),
@@ -176,7 +187,7 @@ module bsr_engine (
     wire [2:0]  snoop_source = (state == ST_IDLE) ? assign_source : source;
     wire [1:0]  snoop_entry  = (state == ST_IDLE) ? assign_entry : entry;
     wire [7:0]  snoop_start  = (state == ST_IDLE) ? assign_descriptor[45:38] : descriptor[45:38];
-    wire        snoop_end    = queue_wr_req & queue_wr_grant & queue_wr_data[1] &
+    assign      snoop_end    = queue_wr_req & queue_wr_grant & queue_wr_data[1] &
                                (queue_wr_addr == {snoop_source, snoop_entry}) &
                                (queue_wr_data[45:38] == snoop_start);
 
@@ -211,9 +222,7 @@ module bsr_engine (
 
     always @(posedge engine_clock) begin
         if (state == ST_SETUP) begin
-            start9 <= free_at_assign + {1'b0, start_offset};
-        end
-        if (state == ST_SETUP) begin
+            start9       <= free_at_assign + {1'b0, start_offset};
             written      <= 9'd0;
             closed_seen  <= 1'b0;
             closed_lines <= 5'd0;
@@ -232,7 +241,7 @@ module bsr_engine (
 
     reg  [2:0]  structure;
     wire [129:0] context_copy;
-    wire        ready = context_copy[2] & active;
+    wire        ready = context_copy[2];
     wire        is_vcl = (nal_type <= 5'd3) | ((nal_type >= 5'd7) & (nal_type <= 5'd10));
     wire        is_pass_class = ((nal_type >= 5'd4) & (nal_type <= 5'd6)) |
                                 ((nal_type >= 5'd11) & (nal_type <= 5'd13)) | (nal_type >= 5'd20);
@@ -241,10 +250,6 @@ module bsr_engine (
     reg  [2:0]  setup_structure;
     reg  [2:0]  setup_kind;
     reg  [3:0]  setup_reason;
-
-    localparam [1:0] ACT_REPORT = 2'd0;
-    localparam [1:0] ACT_PARSE  = 2'd1;
-    localparam [1:0] ACT_MAP    = 2'd2;
 
     always @* begin
         setup_action    = ACT_REPORT;
@@ -259,8 +264,15 @@ module bsr_engine (
         end else if (nal_type == NUT_PPS) begin
             setup_action    = ACT_PARSE;
             setup_structure = STRUCT_PPS;
+        end else if (!active) begin
+            setup_reason = DROP_NOT_READY;
+        end else if (nal_type == NUT_VPS || nal_type == NUT_SUFFIX_APS) begin
+            setup_reason = DROP_TYPE;
         end else if (!ready) begin
             setup_reason = DROP_NOT_READY;
+        end else if (is_pass_class) begin
+            setup_kind   = pass_bit ? KIND_PASSED : KIND_DROPPED;
+            setup_reason = pass_bit ? DROP_NONE : DROP_TYPE;
         end else if (nal_type == NUT_PH) begin
             setup_action    = ACT_PARSE;
             setup_structure = STRUCT_PH;
@@ -270,10 +282,6 @@ module bsr_engine (
         end else if (is_vcl) begin
             setup_action    = ACT_MAP;
             setup_structure = STRUCT_SLICE;
-        end else if (is_pass_class && pass_bit) begin
-            setup_kind = KIND_PASSED;
-        end else begin
-            setup_reason = DROP_TYPE;
         end
     end
 
@@ -346,6 +354,7 @@ module bsr_engine (
     reg  [1:0]   slot_valid;
     reg  [127:0] slot0_data;
     reg  [127:0] slot1_data;
+
     // The byte counts drop bits 2:0, which are 0 once the header is aligned.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [11:0]  pointer;
@@ -637,12 +646,10 @@ module bsr_engine (
             item_kind           <= setup_kind;
             item_drop_reason    <= setup_reason;
             item_irap           <= 1'b0;
-            item_signature      <= 32'd0;
             item_header_bytes   <= 7'd0;
             item_payload_offset <= 7'd0;
         end else if (state == ST_FLUSH) begin
             item_irap           <= irap;
-            item_signature      <= signature;
             item_header_bytes   <= header_fill[9:3];
             item_payload_offset <= pointer[9:3];
             item_drop_reason    <= DROP_NONE;
@@ -676,5 +683,6 @@ module bsr_engine (
     assign item_slot       = slot;
     assign item_picture    = descriptor[5:2];
     assign item_descriptor = descriptor;
+    assign item_signature  = signature;
 
 endmodule

@@ -64,10 +64,12 @@ module bsr_engine_parser (
     wire [255:0] ring       = {slot1_data, slot0_data};
     wire [511:0] ring_twice = {ring, ring};
     wire [39:0]  bytes_le   = ring_twice[{1'b0, pointer[7:3], 3'b000} +: 40];
+
     // The last bit of the fifth byte never falls inside a 32-bit window.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [39:0]  bytes_be   = {bytes_le[7:0], bytes_le[15:8], bytes_le[23:16], bytes_le[31:24], bytes_le[39:32]};
     /* verilator lint_on UNUSEDSIGNAL */
+
     reg  [31:0]  window;
 
     always @* begin

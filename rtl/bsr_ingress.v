@@ -66,9 +66,6 @@ module bsr_ingress (
     localparam [2:0] RUN_COUNT   = 3'b001;
     localparam [2:0] RUN_CLEAR   = 3'b100;
 
-    integer i;
-    integer j;
-
     // ------------------------------------------------------------------------
     // Functions
     // ------------------------------------------------------------------------
@@ -205,18 +202,34 @@ module bsr_ingress (
 
     // Header lanes
     wire [1:0]   header_before = offer_first ? 2'd0 : header_count;
-    reg  [33:0]  kept_below;
+    reg  [31:0]  kept_scan;
+    reg  [2:0]   kept_sum;
+    reg  [31:0]  kept_below;
     reg  [15:0]  header0_lane;
     reg  [15:0]  header1_lane;
 
-    // Kept lanes below each lane, saturated at 2
-    always @(*) begin
+    // Kept lanes below each lane, saturated at 2, Kogge-Stone
+    always @(*) begin : header_lanes
+        integer i;
+        integer j;
+
+        for (i = 0; i < 16; i = i + 1)
+            kept_scan[2*i +: 2] = {1'b0, offer_keep[i]};
+
+        for (j = 1; j < 16; j = j * 2) begin
+            for (i = 15; i >= 0; i = i - 1) begin
+                if (i >= j) begin
+                    kept_sum            = {1'b0, kept_scan[2*i +: 2]} + {1'b0, kept_scan[2*(i-j) +: 2]};
+                    kept_scan[2*i +: 2] = (kept_sum > 3'd2) ? 2'd2 : kept_sum[1:0];
+                end
+            end
+        end
+
         kept_below[1:0] = 2'd0;
+        for (i = 1; i < 16; i = i + 1)
+            kept_below[2*i +: 2] = kept_scan[2*(i-1) +: 2];
+
         for (i = 0; i < 16; i = i + 1) begin
-            if (offer_keep[i] && kept_below[2*i +: 2] != 2'd2)
-                kept_below[2*(i+1) +: 2] = kept_below[2*i +: 2] + 2'd1;
-            else
-                kept_below[2*(i+1) +: 2] = kept_below[2*i +: 2];
             header0_lane[i] = offer_keep[i] & (header_before == 2'd0) & (kept_below[2*i +: 2] == 2'd0);
             header1_lane[i] = offer_keep[i] & (((header_before == 2'd0) & (kept_below[2*i +: 2] == 2'd1)) |
                                                ((header_before == 2'd1) & (kept_below[2*i +: 2] == 2'd0)));
@@ -224,13 +237,15 @@ module bsr_ingress (
     end
 
     wire [15:0]  header_lane = header0_lane | header1_lane;
-    wire [2:0]   header_sum  = {1'b0, header_before} + {1'b0, kept_below[33:32]};
+    wire [2:0]   header_sum  = {1'b0, header_before} + {1'b0, kept_scan[31:30]};
     wire [1:0]   header_after = (header_sum > 3'd2) ? 2'd2 : header_sum[1:0];
 
     reg  [7:0]   header_byte0;
     reg  [7:0]   header_byte1;
 
-    always @(*) begin
+    always @(*) begin : header_bytes
+        integer i;
+
         header_byte0 = 8'd0;
         header_byte1 = 8'd0;
         for (i = 0; i < 16; i = i + 1) begin
@@ -246,7 +261,10 @@ module bsr_ingress (
 
     wire [1:0]   run_before = offer_first ? 2'd0 : zero_run;
 
-    always @(*) begin
+    always @(*) begin : zero_run_scan
+        integer i;
+        integer j;
+
         for (i = 0; i < 16; i = i + 1) begin
             if (!offer_keep[i])
                 run_fn[3*i +: 3] = RUN_KEEP;
@@ -336,7 +354,10 @@ module bsr_ingress (
     reg  [79:0]  removed_scan;
     reg  [63:0]  gap;
 
-    always @(*) begin
+    always @(*) begin : gap_scan
+        integer i;
+        integer j;
+
         for (i = 0; i < 16; i = i + 1)
             removed_scan[5*i +: 5] = {4'd0, ~s1_retained[i]};
 
@@ -363,9 +384,11 @@ module bsr_ingress (
     reg  [15:0]  level_valid;
     reg  [63:0]  level_gap;
     reg          from_above;
-    integer      level;
 
-    always @(*) begin
+    always @(*) begin : compaction
+        integer i;
+        integer level;
+
         compact_data  = s1_data;
         compact_valid = s1_retained;
         compact_gap   = gap;
@@ -440,6 +463,7 @@ module bsr_ingress (
     reg  [1:0]   nal_entry;
     reg  [7:0]   nal_start_line;
     reg  [15:0]  nal_length;
+    reg          nal_length_high;
     reg  [3:0]   nal_picture;
 
     reg  [8:0]   wr_line_full;
@@ -449,6 +473,8 @@ module bsr_ingress (
     reg  [1:0]   open_entry [0:7];
     reg  [3:0]   source_picture [0:7];
     reg  [3:0]   session_picture [0:7];
+
+    wire [23:0]  entries_used;
 
     reg          desc_valid;
     reg          desc_written;
@@ -465,8 +491,8 @@ module bsr_ingress (
     wire [8:0]   line_after_pending = wr_line_full + 9'd1;
     wire [8:0]   target_line  = (wr_req & (wr_source == target)) ? line_after_pending : line_written[target];
     wire [8:0]   target_free  = free_pointer[9*target +: 9];
-    wire [8:0]   target_used  = target_line - target_free;
-    wire         buffer_full  = (target_used == 9'h100);
+    wire [8:0]   target_lines = target_line - target_free;
+    wire         buffer_full  = (target_lines == 9'h100);
     wire         line_free    = ~wr_req | wr_grant;
 
     // Header assembly
@@ -477,12 +503,15 @@ module bsr_ingress (
     wire         end_event    = nal_beat & s2_last;
     wire         started      = ~s2_first & nal_started;
 
-    // Payload length, clamped so that a NAL unit never writes past 65,535 bytes
+    // Payload length, clamped so that a NAL unit never writes past 65,535
+    // bytes. The clamp is decided from a registered flag for the last 16
+    // bytes below the limit, which keeps the length adder off the stall path.
     wire [15:0]  length_base  = s2_first ? 16'd0 : nal_length;
-    wire [16:0]  length_sum   = {1'b0, length_base} + {12'd0, s2_count};
-    wire         length_clamp = length_sum[16];
-    wire [4:0]   payload_count = length_clamp ? {1'b0, ~length_base[3:0]} : s2_count;
-    wire [15:0]  length_now   = length_clamp ? 16'hFFFF : length_sum[15:0];
+    wire [15:0]  length_sum   = length_base + {11'd0, s2_count};
+    wire [4:0]   length_room  = {1'b0, ~nal_length[3:0]};
+    wire         length_clamp = ~s2_first & nal_length_high & (s2_count > length_room);
+    wire [4:0]   payload_count = length_clamp ? length_room : s2_count;
+    wire [15:0]  length_now   = length_clamp ? 16'hFFFF : length_sum;
     wire         length_error = end_event & (~(started | start_event) | (length_now >= 16'hFFFE));
 
     // Packer
@@ -496,7 +525,10 @@ module bsr_ingress (
     reg  [127:0] flush_line;
 
     // Byte rotation by the residue count, one level per count bit
-    always @(*) begin
+    always @(*) begin : packer
+        integer i;
+        integer j;
+
         rotated = s2_data;
         for (j = 0; j < 4; j = j + 1) begin
             if (residue_count[j])
@@ -520,10 +552,12 @@ module bsr_ingress (
     wire         desc_publish = desc_valid & (desc_written | queue_wr_grant) & (~desc_end | lines_done);
     wire         desc_free    = ~desc_valid | desc_publish;
 
-    wire [2:0]   tail_now     = tail[target] + {2'd0, desc_publish & desc_new & (desc_source == target)};
-    wire [2:0]   tail_used    = tail_now - queue_retire[3*target +: 3];
-    wire         entries_full = (tail_used == 3'd4);
-    wire [1:0]   entry_now    = started ? nal_entry : tail_now[1:0];
+    // Entries in use per source come straight from registers, so that only
+    // the publication of this cycle is added late.
+    wire         publish_same = desc_publish & desc_new & (desc_source == target);
+    wire [2:0]   target_used  = entries_used[3*target +: 3];
+    wire         entries_full = (target_used == 3'd4) | ((target_used == 3'd3) & publish_same);
+    wire [1:0]   entry_now    = started ? nal_entry : tail[target][1:0] + {1'b0, publish_same};
 
     // Picture count of the source at the start of its NAL unit
     wire [2:0]   target_session = src_session[3*target +: 3];
@@ -573,14 +607,15 @@ module bsr_ingress (
 
     always @(posedge clk) begin
         if (nal_accept) begin
-            residue        <= pack_full ? rotated : merged;
-            nal_source     <= target;
-            nal_header     <= header_now;
-            nal_length     <= length_now;
-            nal_picture    <= picture_now;
-            nal_start_line <= start_line_now;
+            residue         <= pack_full ? rotated : merged;
+            nal_source      <= target;
+            nal_header      <= header_now;
+            nal_length      <= length_now;
+            nal_length_high <= (length_now[15:4] == 12'hFFF);
+            nal_picture     <= picture_now;
+            nal_start_line  <= start_line_now;
             if (need_entry)
-                nal_entry  <= entry_now;
+                nal_entry   <= entry_now;
         end
     end
 
@@ -635,7 +670,9 @@ module bsr_ingress (
     assign queue_wr_addr = {desc_source, desc_entry};
 
     // Per-source pointers, queue state and picture counts
-    always @(posedge clk) begin
+    always @(posedge clk) begin : source_state
+        integer i;
+
         if (rst) begin
             for (i = 0; i < 8; i = i + 1) begin
                 line_written[i]    <= 9'd0;
@@ -686,6 +723,7 @@ module bsr_ingress (
             assign nal_open[source]              = open_flag[source];
             assign nal_open_entry[2*source +: 2] = open_entry[source];
             assign src_picture[4*source +: 4]    = source_picture[source];
+            assign entries_used[3*source +: 3]   = tail[source] - queue_retire[3*source +: 3];
         end
     endgenerate
 

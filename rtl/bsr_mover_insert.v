@@ -27,17 +27,31 @@ module bsr_mover_insert (
     // Shift of each byte
     // ------------------------------------------------------------------------
 
-    // Insertions are at least two bytes apart, so a byte moves by at most 8
+    // Insertions are at least two bytes apart, so a byte moves by at most 8.
+    // The running count is a four-level prefix tree, not a ripple of adders.
     reg [63:0] shift;
+    reg [63:0] level;
+    reg [63:0] level_next;
     reg [3:0]  inserted;
     integer    index;
+    integer    span;
 
     always @(*) begin
-        inserted = 4'd0;
         for (index = 0; index < 16; index = index + 1) begin
-            inserted        = inserted + {3'd0, mark_insert[index]};
-            shift[4*index +: 4] = inserted;
+            level[4*index +: 4] = {3'd0, mark_insert[index]};
         end
+        for (span = 1; span < 16; span = span * 2) begin
+            for (index = 0; index < 16; index = index + 1) begin
+                if (index >= span) begin
+                    level_next[4*index +: 4] = level[4*index +: 4] + level[4*(index-span) +: 4];
+                end else begin
+                    level_next[4*index +: 4] = level[4*index +: 4];
+                end
+            end
+            level = level_next;
+        end
+        shift    = level;
+        inserted = level[63:60];
     end
 
     // ------------------------------------------------------------------------

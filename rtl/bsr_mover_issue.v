@@ -148,12 +148,18 @@ module bsr_mover_issue #(
     reg [6:0]   work_header_bytes;
     reg [6:0]   work_offset;
     reg         work_known;
+    reg         known_pending;
     reg [15:0]  work_length;
+    reg [12:0]  work_lines;
+    reg         work_payload;
     reg         work_head;
     reg [8:0]   work_start;
 
     reg [1:0]   header_index;
     reg [12:0]  line_index;
+    reg [12:0]  lines_left;
+    reg         at_first;
+    reg         last_was_first;
     reg [8:0]   line_pointer;
     reg [3:0]   residue;
     reg [3:0]   residue_before;
@@ -181,8 +187,9 @@ module bsr_mover_issue #(
 
     wire [12:0] first_line     = {10'd0, work_offset[6:4]};
     wire [3:0]  first_start    = work_offset[3:0];
-    wire [12:0] line_total     = {1'b0, work_length[15:4]} + {12'd0, work_length[3:0] != 4'd0};
-    wire        payload_known  = (work_length > {9'd0, work_offset});
+    wire [12:0] intake_lines   = {1'b0, intake_length[15:4]} + {12'd0, intake_length[3:0] != 4'd0};
+    wire [12:0] queue_lines    = {1'b0, queue_rd_data[37:26]} + {12'd0, queue_rd_data[25:22] != 4'd0};
+    wire        payload_known  = work_payload;
     wire [8:0]  lines_written  = source_written - work_start;
     wire [8:0]  first_line_9   = {6'd0, work_offset[6:4]};
 
@@ -220,9 +227,11 @@ module bsr_mover_issue #(
                                     : 5'd16;
     wire        header_gate       = !header_is_last || work_known || payload_seen;
 
-    wire        line_more         = work_known ? (payload_known && line_index < line_total) : 1'b1;
-    wire        line_is_last      = (line_index == line_total - 13'd1);
-    wire [3:0]  line_start        = (line_index == first_line) ? first_start : 4'd0;
+    // Line counts are kept in registers so that no wide compare sits in
+    // front of the issue decision.
+    wire        line_more         = work_known ? (payload_known && lines_left != 13'd0) : 1'b1;
+    wire        line_is_last      = (lines_left == 13'd1);
+    wire [3:0]  line_start        = at_first ? first_start : 4'd0;
     wire [4:0]  line_count        = ((work_known && line_is_last) ? last_bytes : 5'd16) - {1'b0, line_start};
     wire        line_forward      = wr_req && (wr_source == work_source) && (wr_line == line_pointer[7:0]);
     wire        line_ready        = line_more
@@ -343,7 +352,7 @@ module bsr_mover_issue #(
     reg [1:0] select_line;
     assign header_line_select = {NUM_ENGINES{select_line}};
 
-    assign move_queue_req  = !work_known && !source_open && !descriptor_wait && work_head
+    assign move_queue_req  = !work_known && !known_pending && !source_open && !descriptor_wait && work_head
                              && (state == STATE_HEADER || state == STATE_PAYLOAD || state == STATE_DRAIN);
     assign move_queue_addr = {work_source, work_entry};
 
@@ -362,7 +371,7 @@ module bsr_mover_issue #(
                                 : follow_now ? source_written
                                 : release_pointer;
 
-    wire [8:0] end_pointer = work_start + line_total[8:0];
+    wire [8:0] end_pointer = work_start + work_lines[8:0];
 
     assign move_retire_valid   = ((state == STATE_FINISH) && last_sent)
                                  || ((state == STATE_DRAIN) && work_head && work_known);
@@ -378,8 +387,7 @@ module bsr_mover_issue #(
     reg        read_valid;
     reg        read_tentative;
 
-    wire [12:0] tentative_index = line_index - 13'd1;
-    wire [3:0]  tentative_start = (tentative_index == first_line) ? first_start : 4'd0;
+    wire [3:0]  tentative_start = last_was_first ? first_start : 4'd0;
     wire [4:0]  final_count     = last_bytes - {1'b0, tentative_start};
     wire [4:0]  final_total     = {1'b0, residue_before} + final_count;
     wire        final_spill     = (final_total > 5'd16);
@@ -399,6 +407,7 @@ module bsr_mover_issue #(
             state           <= STATE_IDLE;
             release_pending <= 1'b0;
             descriptor_wait <= 1'b0;
+            known_pending   <= 1'b0;
             done_fire       <= 1'b0;
             header_done     <= {NUM_ENGINES{1'b0}};
         end else begin
@@ -415,9 +424,15 @@ module bsr_mover_issue #(
             end else if (move_queue_return) begin
                 descriptor_wait <= 1'b0;
             end
+            known_pending <= descriptor_done;
             if (descriptor_done) begin
-                work_known  <= 1'b1;
                 work_length <= queue_rd_data[37:22];
+                work_lines  <= queue_lines;
+            end
+            if (known_pending) begin
+                work_known   <= 1'b1;
+                lines_left   <= work_lines - line_index;
+                work_payload <= (work_length > {9'd0, work_offset});
             end
 
             if (slot_issue) begin
@@ -445,6 +460,7 @@ module bsr_mover_issue #(
                         work_offset        <= intake_offset;
                         work_known         <= intake_complete;
                         work_length        <= intake_length;
+                        work_lines         <= intake_lines;
                         work_head          <= 1'b0;
                         done_sent          <= 1'b0;
                         first_pending      <= 1'b1;
@@ -470,6 +486,9 @@ module bsr_mover_issue #(
                         work_start   <= source_start;
                         line_pointer <= source_start + first_line_9;
                         line_index   <= first_line;
+                        lines_left   <= work_lines - first_line;
+                        work_payload <= (work_length > {9'd0, work_offset});
+                        at_first     <= 1'b1;
                         residue      <= 4'd2;
                         header_index <= 2'd0;
                         if (work_header_bytes == 7'd0) begin
@@ -504,6 +523,9 @@ module bsr_mover_issue #(
                     end else begin
                         if (line_issue) begin
                             line_index      <= line_index + 13'd1;
+                            lines_left      <= lines_left - 13'd1;
+                            at_first        <= 1'b0;
+                            last_was_first  <= at_first;
                             line_pointer    <= line_pointer + 9'd1;
                             release_pointer <= line_pointer + 9'd1;
                         end
@@ -604,21 +626,21 @@ module bsr_mover_issue #(
         end
     end
 
+    // The slot fields load in every cycle, so the late issue decision only
+    // reaches issue_valid and not the enables of the whole register.
     always @(posedge clk) begin
-        if (slot_issue) begin
-            issue_source     <= slot_source;
-            issue_engine     <= work_engine;
-            issue_half       <= slot_half;
-            issue_start      <= slot_start;
-            issue_count      <= slot_count;
-            issue_first      <= slot_first;
-            issue_prefix     <= slot_prefix;
-            issue_last       <= slot_last;
-            issue_raw        <= slot_raw;
-            issue_tentative  <= slot_tentative;
-            issue_tid        <= slot_tid;
-            issue_nal_header <= work_nal_header;
-        end
+        issue_source     <= slot_source;
+        issue_engine     <= work_engine;
+        issue_half       <= slot_half;
+        issue_start      <= slot_start;
+        issue_count      <= slot_count;
+        issue_first      <= slot_first;
+        issue_prefix     <= slot_prefix;
+        issue_last       <= slot_last;
+        issue_raw        <= slot_raw;
+        issue_tentative  <= slot_tentative;
+        issue_tid        <= slot_tid;
+        issue_nal_header <= work_nal_header;
     end
 
     // ------------------------------------------------------------------------

@@ -35,8 +35,6 @@ module bsr_payload_buffers #(
     localparam [31:0] LAST_INDEX  = NUM_ENGINES - 1;
     localparam [2:0]  LAST_ENGINE = LAST_INDEX[2:0];
 
-    integer i;
-
     // ------------------------------------------------------------------------
     // Mover read and forwarding
     // ------------------------------------------------------------------------
@@ -55,7 +53,9 @@ module bsr_payload_buffers #(
     reg  [2:0]   header_source;
     reg  [7:0]   header_line;
 
-    always @(*) begin
+    always @(*) begin : header_arbiter
+        integer i;
+
         for (i = 0; i < E; i = i + 1)
             header_eligible[i] = header_rd_req[i] & ~(move_rd_req & (header_rd_source[3*i +: 3] == move_rd_source));
 

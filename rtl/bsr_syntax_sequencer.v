@@ -752,9 +752,108 @@ module bsr_syntax_sequencer (
         end
     endfunction
 
+    // One-hot form of an entry's capture code, so that forwarding a flag
+    // read in this cycle costs no decode on the successor path.
+    function [127:0] rom_forward;
+        input [8:0] address;
+        begin
+            case (address)
+                S_VPS             : rom_forward = 128'd1 << CL_T_VPS;
+                S_CTU             : rom_forward = 128'd1 << CL_T_CTU;
+                S_PTL             : rom_forward = 128'd1 << CL_T_PTL;
+                P_NUM_SUB         : rom_forward = 128'd1 << CL_T_CNT;
+                S_RPR             : rom_forward = 128'd1 << CL_T_NEXT;
+                S_CONF            : rom_forward = 128'd1 << CL_T_NEXT;
+                S_SUBPIC          : rom_forward = 128'd1 << CL_SUBPIC_PRESENT;
+                S_SUBPIC_EXPLICIT : rom_forward = 128'd1 << CL_T_NEXT;
+                S_SUBPIC_MAPPED   : rom_forward = 128'd1 << CL_T_NEXT;
+                S_POC_MSB         : rom_forward = 128'd1 << CL_POC_MSB_FLAG;
+                S_PART_OVERRIDE   : rom_forward = 128'd1 << CL_PART_OVERRIDE;
+                S_MTT_INTRA       : rom_forward = 128'd1 << CL_T_MTT;
+                S_DUAL_TREE       : rom_forward = 128'd1 << CL_DUAL_TREE;
+                S_MTT_CHROMA      : rom_forward = 128'd1 << CL_T_MTT;
+                S_MTT_INTER       : rom_forward = 128'd1 << CL_T_MTT;
+                S_MAX_TB64        : rom_forward = 128'd1 << CL_T_TB64;
+                S_TS              : rom_forward = 128'd1 << CL_TRANSFORM_SKIP;
+                S_MTS             : rom_forward = 128'd1 << CL_T_NEXT;
+                S_JOINT_CBCR      : rom_forward = 128'd1 << CL_JOINT_CBCR;
+                S_SAO             : rom_forward = 128'd1 << CL_SAO;
+                S_ALF             : rom_forward = 128'd1 << CL_ALF;
+                S_CCALF           : rom_forward = 128'd1 << CL_CCALF;
+                S_IDR_RPL         : rom_forward = 128'd1 << CL_IDR_RPL;
+                S_RPL1_SAME       : rom_forward = 128'd1 << CL_T_SAME;
+                S_TMVP            : rom_forward = 128'd1 << CL_TEMPORAL_MVP;
+                S_AMVR            : rom_forward = 128'd1 << CL_T_AMVR;
+                S_BDOF            : rom_forward = 128'd1 << CL_T_NEXT;
+                S_BDOF_IN_PH      : rom_forward = 128'd1 << CL_BDOF_IN_PH;
+                S_DMVR            : rom_forward = 128'd1 << CL_T_NEXT;
+                S_DMVR_IN_PH      : rom_forward = 128'd1 << CL_DMVR_IN_PH;
+                S_MMVD            : rom_forward = 128'd1 << CL_T_NEXT;
+                S_MMVD_FULLPEL    : rom_forward = 128'd1 << CL_MMVD_FULLPEL;
+                S_AFFINE          : rom_forward = 128'd1 << CL_T_AFFINE;
+                S_AFFINE_PROF     : rom_forward = 128'd1 << CL_T_NEXT;
+                S_PROF_IN_PH      : rom_forward = 128'd1 << CL_PROF_IN_PH;
+                S_GPM             : rom_forward = 128'd1 << CL_T_NEXT;
+                S_IBC             : rom_forward = 128'd1 << CL_T_NEXT;
+                S_DEP_QUANT       : rom_forward = 128'd1 << CL_DEP_QUANT;
+                S_SIGN_HIDING     : rom_forward = 128'd1 << CL_SIGN_HIDING;
+                Q_CONF            : rom_forward = 128'd1 << CL_T_NEXT;
+                Q_SCALING         : rom_forward = 128'd1 << CL_T_NEXT;
+                Q_OUTPUT          : rom_forward = 128'd1 << CL_OUTPUT_FLAG;
+                Q_CABAC_INIT      : rom_forward = 128'd1 << CL_CABAC_INIT;
+                Q_DEFAULT0        : rom_forward = 128'd1 << CL_DEFAULT_GT1_0;
+                Q_DEFAULT1        : rom_forward = 128'd1 << CL_DEFAULT_GT1_1;
+                Q_RPL1_IDX        : rom_forward = 128'd1 << CL_RPL1_IDX;
+                Q_WRAP            : rom_forward = 128'd1 << CL_T_NEXT;
+                Q_CU_QP_DELTA     : rom_forward = 128'd1 << CL_CU_QP_DELTA;
+                Q_CHROMA_TOOL     : rom_forward = 128'd1 << CL_CHROMA_OFFSETS;
+                Q_JOINT           : rom_forward = 128'd1 << CL_T_JOINT;
+                Q_SLICE_CHROMA_QP : rom_forward = 128'd1 << CL_SLICE_CHROMA_QP;
+                Q_CHROMA_QP_LIST  : rom_forward = 128'd1 << CL_CHROMA_QP_LIST;
+                Q_DBF_CONTROL     : rom_forward = 128'd1 << CL_T_NEXT;
+                Q_DBF_OVERRIDE    : rom_forward = 128'd1 << CL_DBF_OVERRIDE;
+                Q_DBF_DISABLED    : rom_forward = 128'd1 << CL_DBF_DISABLED;
+                H_IRAP            : rom_forward = 128'd1 << CL_T_IRAP;
+                H_NON_REF         : rom_forward = 128'd1 << CL_T_NON_REF;
+                H_GDR             : rom_forward = 128'd1 << CL_T_GDR;
+                H_INTER           : rom_forward = 128'd1 << CL_PH_INTER;
+                H_INTRA           : rom_forward = 128'd1 << CL_T_INTRA;
+                H_MSB_PRESENT     : rom_forward = 128'd1 << CL_T_NEXT;
+                H_PART_OVERRIDE   : rom_forward = 128'd1 << CL_T_OVERRIDE;
+                H_MTT_INTRA       : rom_forward = 128'd1 << CL_T_MTT;
+                H_MTT_CHROMA      : rom_forward = 128'd1 << CL_T_MTT;
+                H_MTT_INTER       : rom_forward = 128'd1 << CL_T_MTT;
+                H_TMVP            : rom_forward = 128'd1 << CL_PH_TMVP;
+                L_TYPE            : rom_forward = 128'd1 << CL_SLICE_TYPE;
+                L_ALF             : rom_forward = 128'd1 << CL_T_ALF;
+                L_LUMA_COUNT      : rom_forward = 128'd1 << CL_T_CNT;
+                L_CB              : rom_forward = 128'd1 << CL_T_CB;
+                L_CR              : rom_forward = 128'd1 << CL_T_CR;
+                L_CC_CB           : rom_forward = 128'd1 << CL_T_NEXT;
+                L_CC_CR           : rom_forward = 128'd1 << CL_T_NEXT;
+                L_RPL_SPS0        : rom_forward = 128'd1 << CL_RPL_SPS0;
+                L_RPL_IDX0        : rom_forward = 128'd1 << CL_RPL_IDX0;
+                L_ENTRIES0        : rom_forward = 128'd1 << CL_ENTRIES0;
+                L_RPL_SPS1        : rom_forward = 128'd1 << CL_RPL_SPS1;
+                L_RPL_IDX1        : rom_forward = 128'd1 << CL_RPL_IDX1;
+                L_ENTRIES1        : rom_forward = 128'd1 << CL_ENTRIES1;
+                L_OVERRIDE        : rom_forward = 128'd1 << CL_OVERRIDE;
+                L_ACTIVE0         : rom_forward = 128'd1 << CL_ACTIVE0;
+                L_ACTIVE1         : rom_forward = 128'd1 << CL_ACTIVE1;
+                L_COL_L0          : rom_forward = 128'd1 << CL_COL_L0;
+                L_DBF_PARAMS      : rom_forward = 128'd1 << CL_T_DBF_PARAMS;
+                L_DBF_OFF         : rom_forward = 128'd1 << CL_T_DBF_OFF;
+                L_DEP_QUANT       : rom_forward = 128'd1 << CL_T_DEP_QUANT;
+                L_SIGN_HIDING     : rom_forward = 128'd1 << CL_T_SIGN_HIDING;
+                default            : rom_forward = 128'd0;
+            endcase
+        end
+    endfunction
+
     // The entry of the element being read; its successors are read from the
     // ROM during the element's cycle and chosen at the end of it.
     reg  [51:0] word;
+    reg  [127:0] forward;
     reg  [8:0]  address;
 
     wire [2:0]  rom_kind     = word[51:49];
@@ -939,13 +1038,13 @@ module bsr_syntax_sequencer (
 
             for (bit_index = 0; bit_index < 130; bit_index = bit_index + 1) begin : g_forward
                 if (bit_index >= 9 && bit_index < 32) begin : g_sps_flag
-                    assign cf[bit_index] = (rom_capture == 7'd64 + bit_index) ? imm_assumed : cx[bit_index];
+                    assign cf[bit_index] = forward[64 + bit_index] ? imm_assumed : cx[bit_index];
                 end else if (bit_index >= 104 && bit_index < 128) begin : g_flag
-                    assign cf[bit_index] = (rom_capture == bit_index) ? imm_assumed : cx[bit_index];
+                    assign cf[bit_index] = forward[bit_index] ? imm_assumed : cx[bit_index];
                 end else if (bit_index == 128) begin : g_inter
-                    assign cf[bit_index] = (rom_capture == CL_PH_INTER) ? imm_assumed : cx[bit_index];
+                    assign cf[bit_index] = forward[CL_PH_INTER] ? imm_assumed : cx[bit_index];
                 end else if (bit_index == 129) begin : g_tmvp
-                    assign cf[bit_index] = (rom_capture == CL_PH_TMVP) ? imm_assumed : cx[bit_index];
+                    assign cf[bit_index] = forward[CL_PH_TMVP] ? imm_assumed : cx[bit_index];
                 end else begin : g_field
                     assign cf[bit_index] = cx[bit_index];
                 end
@@ -981,41 +1080,41 @@ module bsr_syntax_sequencer (
             wire c_ph_inter        = cf[128];
             wire c_ph_tmvp         = cf[129];
 
-            wire t_next        = (rom_capture == CL_T_NEXT)        ? imm_assumed : flag_next;
-            wire t_cnt         = ((rom_capture == CL_T_CNT) || (rom_capture == CL_ENTRIES0) ||
-                                  (rom_capture == CL_ENTRIES1))    ? imm_assumed : flag_cnt;
-            wire t_mtt         = (rom_capture == CL_T_MTT)         ? imm_assumed : flag_mtt;
-            wire t_ptl         = (rom_capture == CL_T_PTL)         ? imm_assumed : flag_ptl;
+            wire t_next        = forward[CL_T_NEXT]        ? imm_assumed : flag_next;
+            wire t_cnt         = (forward[CL_T_CNT] || forward[CL_ENTRIES0] ||
+                                  forward[CL_ENTRIES1])    ? imm_assumed : flag_cnt;
+            wire t_mtt         = forward[CL_T_MTT]         ? imm_assumed : flag_mtt;
+            wire t_ptl         = forward[CL_T_PTL]         ? imm_assumed : flag_ptl;
             wire t_vps         = flag_vps;
             wire t_ctu         = flag_ctu;
-            wire t_tb64        = (rom_capture == CL_T_TB64)        ? imm_assumed : flag_tb64;
+            wire t_tb64        = forward[CL_T_TB64]        ? imm_assumed : flag_tb64;
             wire t_same        = flag_same;
             wire t_amvr        = flag_amvr;
-            wire t_affine      = (rom_capture == CL_T_AFFINE)      ? imm_assumed : flag_affine;
-            wire t_joint       = (rom_capture == CL_T_JOINT)       ? imm_assumed : flag_joint;
-            wire t_irap        = (rom_capture == CL_T_IRAP)        ? imm_assumed : flag_irap;
-            wire t_non_ref     = (rom_capture == CL_T_NON_REF)     ? imm_assumed : flag_non_ref;
-            wire t_gdr         = (rom_capture == CL_T_GDR)         ? imm_assumed : flag_gdr;
-            wire t_intra       = (rom_capture == CL_T_INTRA)       ? imm_assumed :
-                                 (rom_capture == CL_PH_INTER)      ? ~imm_assumed : flag_intra;
-            wire t_override    = (rom_capture == CL_T_OVERRIDE)    ? imm_assumed : flag_override;
-            wire t_alf         = (rom_capture == CL_T_ALF)         ? imm_assumed : flag_alf;
-            wire t_cb          = (rom_capture == CL_T_CB)          ? imm_assumed : flag_cb;
-            wire t_cr          = (rom_capture == CL_T_CR)          ? imm_assumed : flag_cr;
-            wire t_dbf_params  = (rom_capture == CL_T_DBF_PARAMS)  ? imm_assumed : flag_dbf_params;
-            wire t_dbf_off     = (rom_capture == CL_T_DBF_OFF)     ? imm_assumed : flag_dbf_off;
-            wire t_dep_quant   = (rom_capture == CL_T_DEP_QUANT)   ? imm_assumed : flag_dep_quant;
-            wire t_sign_hiding = (rom_capture == CL_T_SIGN_HIDING) ? imm_assumed : flag_sign_hiding;
+            wire t_affine      = forward[CL_T_AFFINE]      ? imm_assumed : flag_affine;
+            wire t_joint       = forward[CL_T_JOINT]       ? imm_assumed : flag_joint;
+            wire t_irap        = forward[CL_T_IRAP]        ? imm_assumed : flag_irap;
+            wire t_non_ref     = forward[CL_T_NON_REF]     ? imm_assumed : flag_non_ref;
+            wire t_gdr         = forward[CL_T_GDR]         ? imm_assumed : flag_gdr;
+            wire t_intra       = forward[CL_T_INTRA]       ? imm_assumed :
+                                 forward[CL_PH_INTER]      ? ~imm_assumed : flag_intra;
+            wire t_override    = forward[CL_T_OVERRIDE]    ? imm_assumed : flag_override;
+            wire t_alf         = forward[CL_T_ALF]         ? imm_assumed : flag_alf;
+            wire t_cb          = forward[CL_T_CB]          ? imm_assumed : flag_cb;
+            wire t_cr          = forward[CL_T_CR]          ? imm_assumed : flag_cr;
+            wire t_dbf_params  = forward[CL_T_DBF_PARAMS]  ? imm_assumed : flag_dbf_params;
+            wire t_dbf_off     = forward[CL_T_DBF_OFF]     ? imm_assumed : flag_dbf_off;
+            wire t_dep_quant   = forward[CL_T_DEP_QUANT]   ? imm_assumed : flag_dep_quant;
+            wire t_sign_hiding = forward[CL_T_SIGN_HIDING] ? imm_assumed : flag_sign_hiding;
             wire t_merge4      = flag_merge4;
             wire t_merge3      = flag_merge3;
 
-            wire s_rpl_sps0    = (rom_capture == CL_RPL_SPS0)  ? imm_assumed : rpl_sps0;
-            wire s_sps1_read   = (rom_capture == CL_RPL_SPS1)  ? imm_assumed : rpl_sps1_read;
-            wire s_present     = (rom_capture == CL_OVERRIDE)  ? 1'b1        : override_seen;
-            wire s_override    = (rom_capture == CL_OVERRIDE)  ? imm_assumed : override_flag;
-            wire s_m1nz0       = (rom_capture == CL_ACTIVE0)   ? imm_assumed : active_nz0;
-            wire s_m1nz1       = (rom_capture == CL_ACTIVE1)   ? imm_assumed : active_nz1;
-            wire s_col_l0      = (rom_capture == CL_COL_L0)    ? imm_assumed : col_l0;
+            wire s_rpl_sps0    = forward[CL_RPL_SPS0]  ? imm_assumed : rpl_sps0;
+            wire s_sps1_read   = forward[CL_RPL_SPS1]  ? imm_assumed : rpl_sps1_read;
+            wire s_present     = forward[CL_OVERRIDE]  ? 1'b1        : override_seen;
+            wire s_override    = forward[CL_OVERRIDE]  ? imm_assumed : override_flag;
+            wire s_m1nz0       = forward[CL_ACTIVE0]   ? imm_assumed : active_nz0;
+            wire s_m1nz1       = forward[CL_ACTIVE1]   ? imm_assumed : active_nz1;
+            wire s_col_l0      = forward[CL_COL_L0]    ? imm_assumed : col_l0;
 
             // Inferred list 1 flag (the ref_pic_lists rules of the syntax chapter)
             wire s_rpl_sps1    = c_rpl1_idx ? s_sps1_read : (c_count1_nz & s_rpl_sps0);
@@ -1369,8 +1468,10 @@ module bsr_syntax_sequencer (
         endcase
     end
 
-    wire [51:0] entry0 = rom_entry(candidate0);
-    wire [51:0] entry1 = rom_entry(candidate1);
+    wire [51:0]  entry0   = rom_entry(candidate0);
+    wire [51:0]  entry1   = rom_entry(candidate1);
+    wire [127:0] forward0 = rom_forward(candidate0);
+    wire [127:0] forward1 = rom_forward(candidate1);
 
     // ------------------------------------------------------------------------
     // Stage D: checks and value captures, one cycle after the element
@@ -1475,10 +1576,12 @@ module bsr_syntax_sequencer (
     always @(posedge clk) begin
         if (start) begin
             word        <= rom_entry(start_address);
+            forward     <= rom_forward(start_address);
             address     <= start_address;
             structure_q <= structure;
         end else if (advance) begin
             word    <= select_late ? entry1 : entry0;
+            forward <= select_late ? forward1 : forward0;
             address <= select_late ? candidate1 : candidate0;
         end
     end

@@ -22,21 +22,25 @@ fi
 # Build and run
 # ----------------------------------------------------------------------------
 
-# A bench that Verilator cannot build is tried once more with Icarus, because
-# some unit benches are written for either simulator.
+# Icarus runs first, with the kit's own cell model for the clock gate. Under
+# Verilator the engine bench fails with a latch model of the gate, and the kit
+# model leaves its gated clock dead, so Verilator is only the fallback for a
+# bench that Icarus cannot build.
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 for bench in "${benches[@]}"; do
     top=$(basename "$bench" .v)
     log="$build/$top.log"
     rm -rf "$build/$top"
 
-    if verilator --binary --timing -Wno-fatal -j 4 --top-module "$top" \
-            -Mdir "$build/$top" -o "$top" \
-            rtl/*.v sim/*.v "$bench" > "$build/$top.build.log" 2>&1; then
-        timeout 600 "$build/$top/$top" > "$log" 2>&1
-        status=$?
-    elif iverilog -g2012 -s "$top" -o "$build/$top.vvp" \
-            rtl/*.v sim/*.v "$bench" >> "$build/$top.build.log" 2>&1; then
+    if iverilog -g2012 -s "$top" -o "$build/$top.vvp" \
+            rtl/*.v sim/*.v "$bench" "$cells" > "$build/$top.build.log" 2>&1; then
         timeout 600 vvp -n "$build/$top.vvp" > "$log" 2>&1
+        status=$?
+    elif verilator --binary --timing -Wno-fatal -j 4 --top-module "$top" \
+            -Mdir "$build/$top" -o "$top" \
+            rtl/*.v sim/*.v "$bench" "$cells" >> "$build/$top.build.log" 2>&1; then
+        timeout 600 "$build/$top/$top" > "$log" 2>&1
         status=$?
     else
         echo "UNIT FAIL $top: does not build, see $build/$top.build.log"

@@ -18,8 +18,13 @@ fi
 build=build/xcheck
 mkdir -p "$build"
 
+# The clock gate cell comes from the kit's own model; its specify blocks
+# draw "sorry" notes from Icarus, which are kept in the build log.
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 if ! iverilog -g2012 -s bilene_bsr_xcheck_tb -o "$build/xcheck.vvp" \
-        rtl/*.v sim/*.v tb/bilene_bsr_xcheck_tb.v; then
+        rtl/*.v sim/*.v tb/bilene_bsr_xcheck_tb.v "$cells" > "$build/build.log" 2>&1; then
+    grep -v 'sorry' "$build/build.log"
     echo "XCHECK FAIL build"
     exit 1
 fi

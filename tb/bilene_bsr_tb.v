@@ -86,6 +86,7 @@ module bilene_bsr_tb;
     // ========================================================================
 
     string  test_name;
+    string  case_name;
     string  figure_name;
     integer seed;
     real    core_period;
@@ -107,6 +108,7 @@ module bilene_bsr_tb;
     integer point_egress   [0:POINTS-1];
     integer point_delay    [0:POINTS-1];
     reg     point_given    [0:POINTS-1];
+    integer point_override [0:POINTS-1];
 
     // ========================================================================
     // Shared state
@@ -169,6 +171,7 @@ module bilene_bsr_tb;
     // Ingress driver
     reg [159:0] ingress_beat;
     reg     ingress_valid;
+    integer driver_index;
 
     // Measured window
     reg     measure_armed;
@@ -176,6 +179,10 @@ module bilene_bsr_tb;
     real    measure_start;
     real    measure_end;
     integer measure_bytes;
+    integer window_waits;
+    integer window_gaps;
+    integer final_waits;
+    integer final_gaps;
 
     // ========================================================================
     // Helpers
@@ -231,7 +238,7 @@ module bilene_bsr_tb;
     task automatic finish_run;
         integer tid;
         begin
-            for (tid = 0; tid < 16; tid = tid + 1)
+            for (tid = 0; tid < 16 && setup_done; tid = tid + 1)
                 if (tid_beats[tid] != 0 || (expected_next[tid] < segment_end))
                     $display("BENCH INFO tid %0d: %0d beats in %0d packets received, next expected word %0d of %0d",
                              tid, tid_beats[tid], tid_packets[tid], expected_next[tid], segment_end);
@@ -242,14 +249,16 @@ module bilene_bsr_tb;
             // window, over the time from the clk_core edge that takes the first
             // ingress beat after the window barrier to the transfer of the last
             // such beat, counted in clk_core periods.
+            if (measure_present && measure_end > measure_start) begin
+                $display("BENCH INFO window of %0.1f core cycles, %0d of them with s_axis_tready low and %0d with s_axis_tvalid low",
+                         (measure_end - measure_start) / core_period, final_waits, final_gaps);
+                $display("FIGURE window_start_ns %0.3f", measure_start);
+                $display("FIGURE window_end_ns %0.3f", measure_end);
+                $display("FIGURE %s %0.3f", figure_name,
+                         measure_bytes / ((measure_end - measure_start) / core_period));
+            end
+            $display("FIGURE cycles %0d", core_cycle);
             if (error_count == 0) begin
-                if (measure_present != 0) begin
-                    $display("FIGURE window_start_ns %0.3f", measure_start);
-                    $display("FIGURE window_end_ns %0.3f", measure_end);
-                    $display("FIGURE %s %0.3f", figure_name,
-                             measure_bytes / ((measure_end - measure_start) / core_period));
-                end
-                $display("FIGURE cycles %0d", core_cycle);
                 $display("BENCH PASS");
             end else begin
                 $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
@@ -292,6 +301,8 @@ module bilene_bsr_tb;
         begin
             if (!$value$plusargs("test=%s", test_name))
                 test_name = "workload";
+            if (!$value$plusargs("case=%s", case_name))
+                case_name = test_name;
             if (!$value$plusargs("figure=%s", figure_name))
                 figure_name = "payload_bytes_per_cycle";
             if (!$value$plusargs("seed=%d", seed))
@@ -326,12 +337,17 @@ module bilene_bsr_tb;
                 point_egress[point]  = 0;
                 point_delay[point]   = 0;
                 point_given[point]   = 1'b0;
+                point_override[point] = 0;
                 name                 = $sformatf("reset%0d=%%s", point);
                 if ($value$plusargs(name, text)) begin
                     point_given[point] = 1'b1;
-                    count = $sscanf(text, "%d,%d,%d", point_ingress[point], point_egress[point], point_delay[point]);
-                    if (count != 3)
-                        report_error($sformatf("+reset%0d=%s is not I,E,D", point, text));
+                    // The appended field gives the mask 0 (as in the file) when the
+                    // plusarg has three fields, since a short input makes $sscanf
+                    // return -1 rather than the count.
+                    count = $sscanf({text, ",0"}, "%d,%d,%d,%d", point_ingress[point], point_egress[point],
+                                    point_delay[point], point_override[point]);
+                    if (count != 4 || point_override[point] < 0 || point_override[point] > 3)
+                        report_error($sformatf("+reset%0d=%s is not I,E,D or I,E,D,M with M 1 to 3", point, text));
                 end
             end
         end
@@ -351,7 +367,7 @@ module bilene_bsr_tb;
                 ingress_words[index] = END_WORD;
                 egress_words[index]  = END_WORD;
             end
-            folder = {"tests/cases/", test_name, "/"};
+            folder = {"tests/cases/", case_name, "/"};
             $readmemh({folder, "ingress.hex"}, ingress_words);
             $readmemh({folder, "egress.hex"}, egress_words);
 
@@ -377,7 +393,8 @@ module bilene_bsr_tb;
                     if (code == CODE_RESET_NOW && (mask[1:0] != 2'b01 || mask[2]))
                         report_error($sformatf("ingress word %0d: a reset inside a packet must be the core reset alone", index));
                     if (points_seen < POINTS) begin
-                        point_mask[points_seen] = mask[1:0];
+                        point_mask[points_seen] = (point_override[points_seen] != 0) ? point_override[points_seen]
+                                                                                     : {30'd0, mask[1:0]};
                         point_mode[points_seen] = (code == CODE_RESET_NOW) ? MODE_NOW
                                                 : mask[2] ? MODE_WINDOW : MODE_CHECKED;
                     end
@@ -388,7 +405,7 @@ module bilene_bsr_tb;
                 end
             end
             if (ingress_end <= 0)
-                report_error($sformatf("tests/cases/%s/ingress.hex is missing, empty or has no end word", test_name));
+                report_error($sformatf("tests/cases/%s/ingress.hex is missing, empty or has no end word", case_name));
             if (in_window != 0)
                 report_error("ingress ends inside a reset window");
             if (points_seen > POINTS)
@@ -416,7 +433,7 @@ module bilene_bsr_tb;
                 end
             end
             if (egress_end < 0)
-                report_error($sformatf("tests/cases/%s/egress.hex has no end word", test_name));
+                report_error($sformatf("tests/cases/%s/egress.hex has no end word", case_name));
             if (ingress_order != egress_order)
                 report_error($sformatf("barriers and reset points differ: ingress %s, egress %s",
                                        ingress_order, egress_order));
@@ -513,6 +530,10 @@ module bilene_bsr_tb;
     always @(posedge clk_core) begin
         if (checking) begin
             core_cycle = core_cycle + 1;
+            if (measuring && s_axis_tvalid && !s_axis_tready)
+                window_waits = window_waits + 1;
+            if (measuring && !s_axis_tvalid)
+                window_gaps = window_gaps + 1;
             if (!rst_core_n && s_axis_tready)
                 report_error("s_axis_tready is 1 while rst_core_n is asserted");
 
@@ -524,6 +545,8 @@ module bilene_bsr_tb;
             last_egress_total  = egress_total;
 
             if (quiet_cycles > hang_cycles) begin
+                $display("BENCH INFO driver at ingress word %0d (top byte %h), s_axis_tvalid %b s_axis_tready %b, m_axis_tvalid %b",
+                         driver_index, ingress_words[driver_index][159:152], s_axis_tvalid, s_axis_tready, m_axis_tvalid);
                 if (point_armed)
                     report_error($sformatf("no progress for %0d cycles, reset point %0d still waits for its trigger",
                                            hang_cycles, point_number));
@@ -594,6 +617,8 @@ module bilene_bsr_tb;
                 if (packet_counted) begin
                     measure_bytes = measure_bytes + count_keep(m_axis_tkeep);
                     measure_end   = $realtime;
+                    final_waits   = window_waits;
+                    final_gaps    = window_gaps;
                 end
 
                 tid_beats[tid] = tid_beats[tid] + 1;
@@ -833,10 +858,15 @@ module bilene_bsr_tb;
         measure_start      = 0.0;
         measure_end        = 0.0;
         measure_bytes      = 0;
+        window_waits       = 0;
+        window_gaps        = 0;
+        final_waits        = 0;
+        final_gaps         = 0;
         rst_core_n         = 1'b1;
         rst_egress_n       = 1'b1;
         ingress_beat       = END_WORD;
         ingress_valid      = 1'b0;
+        driver_index       = 0;
         s_axis_tvalid      = 1'b0;
         s_axis_tdata       = 128'd0;
         s_axis_tkeep       = 16'd0;
@@ -864,6 +894,7 @@ module bilene_bsr_tb;
         barrier = 0;
         point   = 0;
         while (index < ingress_end) begin
+            driver_index = index;
             code = ingress_words[index][159:152];
             if (code == CODE_BARRIER) begin
                 while (barrier_clear(barrier) == 0 || point_armed)
@@ -888,6 +919,7 @@ module bilene_bsr_tb;
         end
 
         // drain
+        driver_index = ingress_end;
         while (all_received(0) == 0)
             @(posedge clk_core);
         repeat (DRAIN_CYCLES)
