@@ -43,10 +43,14 @@ all: place
 # Platform copy
 # ----------------------------------------------------------------------------
 
-platform: $(KIT_COPY)/config.mk
+KIT_STAMP   := $(KIT_COPY).made
 
-$(KIT_COPY)/config.mk: flow/make_platform.sh
+platform: $(KIT_STAMP)
+
+# The copy keeps the kit's file times, so a stamp of its own marks it done
+$(KIT_STAMP): flow/make_platform.sh
 	flow/make_platform.sh $(KIT_COPY)
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -54,7 +58,7 @@ $(KIT_COPY)/config.mk: flow/make_platform.sh
 
 synth: $(NETLIST)
 
-$(NETLIST): $(KIT_COPY)/config.mk $(RTL) flow/config.mk constraints/func.sdc
+$(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk constraints/func.sdc
 	mkdir -p $(STAGES)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 	    WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(abspath $(BUILD)) \
@@ -142,4 +146,4 @@ ci-flow: place check-withdrawn check-withdrawn-bad early check-floorplan check-f
 ci: signoff-quick tb-unit tb-xcheck ci-flow
 
 clean:
-	rm -rf $(BUILD)/platform $(BUILD)/orfs $(BUILD)/$(DESIGN) $(BUILD)/signoff/$(DESIGN).placed
+	rm -rf $(BUILD)/platform $(KIT_STAMP) $(BUILD)/orfs $(BUILD)/$(DESIGN) $(BUILD)/signoff/$(DESIGN).placed

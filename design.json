@@ -4,7 +4,10 @@
     "rtl/bilene_bsr.v",
     "rtl/bsr_clock_gate.v",
     "rtl/bsr_config.v",
+    "rtl/bsr_context.v",
     "rtl/bsr_dispatch.v",
+    "rtl/bsr_egress.v",
+    "rtl/bsr_egress_fifo.v",
     "rtl/bsr_engine.v",
     "rtl/bsr_engine_packer.v",
     "rtl/bsr_engine_parser.v",
@@ -19,6 +22,7 @@
     "rtl/bsr_payload_buffers.v",
     "rtl/bsr_regfile_64x64.v",
     "rtl/bsr_reset_sync.v",
+    "rtl/bsr_sequencer.v",
     "rtl/bsr_sram_256x64.v",
     "rtl/bsr_sram_32x46.v",
     "rtl/bsr_sram_64x256.v",
@@ -63,7 +67,17 @@
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=interleave +ready_percent=70 +seed=3",
+      "+test=layout_change +ready_percent=85 +seed=4",
+      "+test=egress_stall +stall_after=500 +stall_cycles=80000 +stall_count=2 +ready_percent=70 +seed=5",
+      "+test=missing +ready_percent=90 +seed=6",
+      "+test=alf_aps +ready_percent=80 +seed=7",
+      "+test=big_slices +figure=big_slice_bytes_per_cycle",
+      "+test=core_reset +case=resets +reset3=5,0,0 +reset4=7,0,0,1 +seed=8",
+      "+test=egress_reset +case=resets +reset3=0,6,0,2 +reset4=0,9,1 +ready_percent=80 +seed=9",
+      "+test=both_resets +case=resets +reset3=0,4,0,3 +reset4=0,4,1,3 +seed=10",
+      "+test=malformed +ready_percent=60 +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -105,3 +105,21 @@ foreach {launch capture} {clk_core clk_egress clk_egress clk_core} {
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to $captured
     set_false_path -hold -from [get_clocks $launch] -to $captured
 }
+
+# ----------------------------------------------------------------------------
+# Core reset at the egress port
+# ----------------------------------------------------------------------------
+
+# The egress side drops m_axis_tvalid on the core's reset synchronizer output
+# as well as on its synchronized copy. The copy holds tvalid low until after
+# the release, so only the asynchronous assertion reaches the port, and that
+# is bounded from rst_core_n above. The clk_core edge that releases the
+# synchronizer is bounded the same way and keeps no hold check. The reset
+# synchronizers are found as the only flops with an asynchronous clear.
+foreach {launch capture} {clk_core clk_egress clk_egress clk_core} {
+    set released [get_cells -of_objects [all_registers -clock $launch -async_pins]]
+    if {[llength $released]} {
+        set_max_delay 1000 -ignore_clock_latency -from $released -to [get_clocks $capture]
+        set_false_path -hold -from $released -to [get_clocks $capture]
+    }
+}

@@ -114,14 +114,18 @@ bits       field    meaning
 
 A command with another opcode, with a nonzero reserved field, with an address
 that names nothing, or in a malformed beat is ignored and counted (counter 1).
-A read of an address that names nothing returns a response with status 1.
+A read of an address that names nothing returns a response with status 1 and
+is counted (counter 1). Configuration has one response slot, so a read waits
+until the response of the previous read has been taken by the sequencer.
 
 Commands take effect in packet order. A write to the map, the template store or
 a session or source register is held until every NAL unit accepted on ingress
 before it has been emitted or discarded, so that the change applies exactly
-from the next NAL unit in ingress order. Ingress accepts no beat while a
-command is held. Reads, writes of global registers and writes of counters are
-not held.
+from the next NAL unit in ingress order. No NAL unit starts on ingress while a
+command is held, and beats that have entered the ingress pipeline wait there,
+so s_axis_tready falls within a few cycles. Reads, writes of global registers
+and writes of counters are not held. A write to a read-only register is
+ignored and counted (counter 1).
 
 4.1 Responses
 -------------
@@ -214,7 +218,9 @@ address         name          type  reset  meaning
                                            bits 26:18 PPS bytes (0 when absent; the sum at
                                            most 256)
 0x0202 + 16e    SES_STATUS    RO    0      bits 3:0 picture count emitted, bits 6:4 slot
-                                           awaited, bit 8 waiting for an IRAP picture
+                                           awaited (the last slot while the session waits
+                                           for a PH), bit 8 waiting for an IRAP picture
+                                           (also while the session is disabled)
 ==============  ============  ====  =====  ==================================================
 
 The counters are 32 bits, saturate at 0xFFFFFFFF, and are cleared by a write of
@@ -232,7 +238,8 @@ address  counts
 0x0306   subpictures abandoned (missing or by the watchdog)
 0x0307   NAL units dropped by type (PASS_TYPES bit clear, VPS, or an APS
          other than ALF)
-0x0308   parameter sets that broke a source-stream constraint
+0x0308   parameter sets, picture headers, APS and slice headers that broke
+         a source-stream constraint
 0x0309   NAL units discarded while a session waits for an IRAP picture
 0x030A   headers over the engine's limits
 0x030B   NAL units under 2 or over 65,535 bytes
@@ -246,8 +253,10 @@ Each reset is asserted asynchronously and released synchronously inside the
 block. Both clocks must run while either reset is asserted, and each reset
 must stay asserted for at least 32 cycles of ``clk_core``.
 
-A core reset alone clears every core register, the configuration included, and
-empties the egress FIFO. After it, ingress discards beats up to and including
+A core reset alone clears every core register, the configuration registers
+included, and empties the egress FIFO. The contents of the map and the
+template store are kept, but every source is idle and every session disabled
+until the host writes them again. After it, ingress discards beats up to and including
 the first beat with ``s_axis_tlast`` and counts them (counter 2), so that a
 packet cut by the reset is never taken as a new NAL unit; the host starts with
 a one-beat no-op configuration packet. If a packet was open on egress, the

@@ -51,7 +51,10 @@ egress FIFO           bsr_egress_fifo       three two-clock macros as one 64 x 1
 egress                bsr_egress            AXI4-Stream master, abort terminator
 ====================  ====================  ======================================================
 
-``NUM_ENGINES`` sets the engine count, from 2 to 6, and is 4.
+``NUM_ENGINES`` sets the engine count, from 2 to 6, and is 2. The first
+synthesis at four engines gave 103,627 cells, against the plan's 50,000
+placed cells, so the count was set to the smallest legal value (run table in
+runs/).
 
 2 Memories
 ==========
@@ -398,7 +401,7 @@ awaited_*               in             sequencer state per session (6.5), for 4.
 6.4 Engine, context and sequencer
 ---------------------------------
 
-An engine reports one item and holds it until ``release``. Its header output
+An engine reports one item and holds it until ``item_release``. Its header output
 buffer stays readable until then.
 
 ======================  =====  ======  ==================================================
@@ -411,7 +414,7 @@ item_session            out    3
 item_slot               out    3
 item_picture            out    4
 item_kind               out    3       0 dropped, 1 slot 0 PH, 2 other PH, 3 ALF APS,
-                                       4 slice, 5 passed
+                                       4 slice, 5 passed, 6 lost slot 0 PH
 item_irap               out    1       PH with ph_gdr_or_irap_pic_flag 1
 item_signature          out    32      PH signature
 item_descriptor         out    46      as assigned; complete and length as known
@@ -420,7 +423,7 @@ item_payload_offset     out    7       RBSP byte where the copied payload starts
 item_drop_reason        out    4       counter index for a dropped item
 header_line_select      in     2       line of the header output buffer to read
 header_line_data        out    128     that line, combinationally
-release                 in     1       the item is taken; the engine becomes idle
+item_release            in     1       the item is taken; the engine becomes idle
 ======================  =====  ======  ==================================================
 
 6.5 Sequencer and mover
@@ -544,3 +547,48 @@ macros alone draw 19 x 2.5 + 3 x 3 = 56.5 mW. The block is flat, so the whole
 limit applies at this level. Power enters at the chip's bump grid, taken as
 VDD and VSS pads of 16 um, each rail on a 50 um pitch, and modelled as feed
 points on every M9 strap under each pad.
+
+8 Verification
+==============
+
+8.1 Testbench runs
+------------------
+
+The self-checking top-level testbench replays generated cases (tests/cases)
+and compares every egress beat of every TID, in order, with the reference
+model's. Its runs are named by their plusargs in design.json and in the review
+table.
+
+8.2 Sustained workload
+----------------------
+
+The workload has three sessions over eight sources (session 0 with sources 0
+to 3, session 1 with sources 4 and 5, session 2 with sources 6 and 7), an IRAP
+picture every sixth picture, and every source at full ingress rate. Its slice
+data sizes are drawn from the mix below, with picture headers, ALF APS and
+parameter sets between them.
+
+=====================  ==========
+slice data bytes       share
+=====================  ==========
+200 to 1,500           60 %
+1,500 to 4,000         30 %
+5,000 to 10,000        10 %
+=====================  ==========
+
+The figure ``payload_bytes_per_cycle`` is the number of kept bytes of every
+egress packet on TID 0 to 7 whose NAL unit type is a VCL type (0 to 11),
+divided by the clk_core cycles of the window. The window opens at the
+clk_core edge that takes the first ingress beat after the case's first barrier
+and closes at the transfer of the last such egress beat. The goal is at least
+15.0. At one ingress beat per cycle the case's own mix allows 15.74.
+
+8.3 Unit benches
+----------------
+
+The mover's bench measures each line's latency from the bank address capture
+to the FIFO write that carries its last byte, over every rotation and packer
+residue, and reports contention apart (``FIGURE mover_max_latency_cycles``, at
+most 8). The engine's bench counts parsed elements against the cycles in
+which the engine parses with its lines present (``FIGURE
+engine_elements_per_cycle``, 1.0).

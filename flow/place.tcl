@@ -93,12 +93,45 @@ if {[llength $failures]} {
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# ----------------------------------------------------------------------------
+# Ties and ports
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves one tie cell of each kind for the whole block
+foreach {pattern port} {TIEHI* H TIELO* L} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match $pattern $master] && $master ni $masters} {
+            lappend masters $master
+        }
+    }
+    foreach master $masters {
+        set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
+        repair_tie_fanout -separation 0 $library/$master/$port
+    }
+}
+
+# Synthesis buffers are taken out, so that the timing-driven placer buffers
+# from the placement itself. Left in, its rebuffering pass took three times
+# as long, for a worse slack.
+remove_buffers
+buffer_ports
+
+# ----------------------------------------------------------------------------
+# Global placement and repair
+# ----------------------------------------------------------------------------
+
 log_step "global placement"
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# repair_design leaves nets under case analysis alone, so scan_en, which
+# drives every clock gate's SE pin, is released while the design is repaired
 log_step "design repair"
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 log_step "detailed placement"
 detailed_placement

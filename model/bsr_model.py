@@ -14,7 +14,7 @@ from bits import ep_insert, ep_remove
 SOURCES = 8
 SESSIONS = 8
 SLOTS = 8
-ENGINES = 4
+ENGINES = 2
 ID_VALUE = 0x42535201
 
 # Counter indices (register 0x0300 + index)
@@ -39,6 +39,9 @@ KIND_PH = 2
 KIND_APS = 3
 KIND_SLICE = 4
 KIND_PASS = 5
+KIND_PH0_LOST = 6
+KIND_SLICE_LOST = 7
+LOST_KINDS = (KIND_PH0_LOST, KIND_SLICE_LOST)
 
 SLICE_TYPES = (0, 1, 2, 3, 7, 8, 9, 10)
 PASS_CLASS = (4, 5, 6, 11, 12, 13) + tuple(range(20, 32))
@@ -246,11 +249,11 @@ class Model:
         if nal_type in (14, 18):
             self.count(C_TYPE)
             return None
-        if not ctx.ready():
-            self.count(C_SOURCE)
-            return None
         session = self.src_session[source]
         slot = self.src_slot[source]
+        if not ctx.ready():
+            self.count(C_SOURCE)
+            return self.lost(source, session, slot, picture, nal_type, nal_header)
         if nal_type in PASS_CLASS:
             if not (self.pass_types >> nal_type) & 1:
                 self.count(C_TYPE)
@@ -278,14 +281,22 @@ class Model:
             return None
         if result.status == engine.VIOLATION:
             self.count(C_CONSTRAINT)
-            return None
+            return self.lost(source, session, slot, picture, nal_type, nal_header)
         if result.status == engine.HEADER_ERROR:
             self.count(C_HEADER)
-            return None
+            return self.lost(source, session, slot, picture, nal_type, nal_header)
         item = Item(source, session, slot, picture, kind, nal_header, result.header, rbsp[result.offset:])
         item.irap = result.irap
         item.signature = result.signature
         return item
+
+    def lost(self, source, session, slot, picture, nal_type, nal_header):
+        """A dropped slot 0 PH or slice still tells the sequencer its place."""
+        if nal_type == 19 and slot == 0:
+            return Item(source, session, slot, picture, KIND_PH0_LOST, nal_header)
+        if nal_type in SLICE_TYPES:
+            return Item(source, session, slot, picture, KIND_SLICE_LOST, nal_header)
+        return None
 
     # ------------------------------------------------------------------------
     # Sequencer
@@ -325,24 +336,36 @@ class Model:
     def decide(self, index, item):
         """Returns True when the item has been taken from the held list."""
         session = self.sessions[index]
+        lost = item.kind in LOST_KINDS
         if session.state == WAIT_IRAP:
-            if item.kind == KIND_PH0 and item.irap:
-                self.start_picture(index, item)
-            else:
+            if item.kind in (KIND_PH0, KIND_PH0_LOST) and newer(item.picture, session.picture):
+                if item.kind == KIND_PH0 and item.irap:
+                    self.start_picture(index, item)
+                    return True
+                session.picture = item.picture
+            elif newer(item.picture, session.picture):
+                return False
+            if not lost:
                 self.count(C_WAIT_IRAP)
             return True
         if session.state == WAIT_PH:
-            if item.kind == KIND_PH0:
-                self.start_picture(index, item)
+            if item.kind in (KIND_PH0, KIND_PH0_LOST) and newer(item.picture, session.picture):
+                if item.kind == KIND_PH0:
+                    self.start_picture(index, item)
+                else:
+                    session.picture = item.picture
                 return True
-            if not newer(item.picture, session.picture):
+            if newer(item.picture, session.picture):
+                return False
+            if not lost:
                 self.count(C_OLDER)
-                return True
-            return False
+            return True
         awaited = self.slot_source(index, session.slot)
         if item.source == awaited and item.slot == session.slot:
             if item.picture == session.picture:
-                if item.kind == KIND_PH:
+                if item.kind == KIND_SLICE_LOST:
+                    self.next_slot(index)
+                elif item.kind == KIND_PH:
                     if item.signature != session.signature:
                         self.count(C_PH_DIFF)
                         session.mismatch = True
@@ -359,10 +382,12 @@ class Model:
                 self.count(C_ABANDON)
                 self.next_slot(index)
                 return False
-            self.count(C_OLDER)
+            if not lost:
+                self.count(C_OLDER)
             return True
         if older(item.picture, session.picture) or (item.picture == session.picture and item.slot < session.slot):
-            self.count(C_OLDER)
+            if not lost:
+                self.count(C_OLDER)
             return True
         return False
 

@@ -144,7 +144,7 @@ class ConfigurationTest(unittest.TestCase):
         model = bsr_model.Model()
         model.run(case.beats)
         words = [int.from_bytes(data, "little") for data in packets(model, 15)]
-        self.assertEqual(words[0] >> 64, 0x442535201)
+        self.assertEqual(words[0] >> 64, (bsr_model.ENGINES << 32) | 0x42535201)
         self.assertEqual(words[1] >> 64, 0x12345678)
         self.assertEqual(words[2] >> 64, (2 << 4) | (1 << 8) | (1 << 12))
         self.assertEqual(words[3] >> 64, (1 << 27) | (5 << 24) | (0x0ABC << 8) | (3 << 4) | 2)

@@ -6,7 +6,7 @@
 `default_nettype none
 
 module bilene_bsr #(
-    parameter NUM_ENGINES = 4
+    parameter NUM_ENGINES = 2
 ) (
     input  wire         clk_core,
     input  wire         clk_egress,

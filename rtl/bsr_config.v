@@ -63,22 +63,22 @@ module bsr_config #(
     input  wire [12:0]                event_mover
 );
 
-    localparam        E            = NUM_ENGINES;
-    localparam [31:0] ENGINE_COUNT = NUM_ENGINES;
-    localparam [31:0] LAST_INDEX   = NUM_ENGINES - 1;
-    localparam [2:0]  LAST_ENGINE  = LAST_INDEX[2:0];
+    localparam        E              = NUM_ENGINES;
+    localparam [31:0] ENGINE_COUNT   = NUM_ENGINES;
+    localparam [31:0] LAST_INDEX     = NUM_ENGINES - 1;
+    localparam [2:0]  LAST_ENGINE    = LAST_INDEX[2:0];
 
-    localparam [3:0]  OP_NOOP      = 4'd0;
-    localparam [3:0]  OP_REG_WRITE = 4'd1;
-    localparam [3:0]  OP_REG_READ  = 4'd2;
-    localparam [3:0]  OP_MAP_WRITE = 4'd3;
-    localparam [3:0]  OP_MAP_READ  = 4'd4;
-    localparam [3:0]  OP_TPL_WRITE = 4'd5;
-    localparam [3:0]  OP_TPL_READ  = 4'd6;
+    localparam [3:0]  OP_NOOP        = 4'd0;
+    localparam [3:0]  OP_REG_WRITE   = 4'd1;
+    localparam [3:0]  OP_REG_READ    = 4'd2;
+    localparam [3:0]  OP_MAP_WRITE   = 4'd3;
+    localparam [3:0]  OP_MAP_READ    = 4'd4;
+    localparam [3:0]  OP_TPL_WRITE   = 4'd5;
+    localparam [3:0]  OP_TPL_READ    = 4'd6;
 
-    localparam [31:0] BLOCK_ID     = 32'h42535201;
+    localparam [31:0] BLOCK_ID       = 32'h42535201;
     localparam [19:0] WATCHDOG_RESET = 20'h10000;
-    localparam        COUNTERS     = 13;
+    localparam        COUNTERS       = 13;
 
     // ========================================================================
     // Command register
@@ -167,7 +167,18 @@ module bsr_config #(
     wire         command_held = ~command_ignored &
                                 ((op_reg_write & (address_src_cfg | address_ses_cfg | address_ses_tpl)) |
                                  op_map_write | op_tpl_write);
-    wire         traffic_drained = (nal_accepted == nal_retired);
+
+    // Registered, because both counts come from other units. Ingress starts
+    // no NAL unit while a command is held, so a drained state seen one cycle
+    // late is still drained.
+    reg          traffic_drained;
+
+    always @(posedge clk) begin
+        if (rst)
+            traffic_drained <= 1'b1;
+        else
+            traffic_drained <= (nal_accepted == nal_retired);
+    end
 
     assign hold = command_valid & command_held;
 
@@ -248,7 +259,8 @@ module bsr_config #(
     end
 
     wire         config_map_req = command_ready & map_command;
-    assign       config_map_grant = config_map_req & ~map_found;
+
+    assign config_map_grant = config_map_req & ~map_found;
 
     always @(posedge clk) begin
         if (rst)
@@ -260,7 +272,7 @@ module bsr_config #(
     bsr_sram_64x28 u_map (
         .clk   (clk),
         .ce    (map_found | config_map_grant),
-        .we    (~map_found & map_write),
+        .we    (map_write),
         .addr  (map_found ? map_engine_addr : command_address[5:0]),
         .wdata (command_data[27:0]),
         .rdata (map_rd_data)
@@ -364,7 +376,8 @@ module bsr_config #(
     // ========================================================================
 
     reg  [31:0]  counter [0:COUNTERS-1];
-    reg  [1:0]   increment [0:COUNTERS-1];
+    reg  [2:0]   increment [0:COUNTERS-1];
+    reg  [2:0]   increment_q [0:COUNTERS-1];
     reg  [31:0]  counter_next [0:COUNTERS-1];
     reg  [32:0]  counter_sum;
 
@@ -374,20 +387,33 @@ module bsr_config #(
         integer i;
 
         for (i = 0; i < COUNTERS; i = i + 1) begin
-            increment[i] = {1'b0, event_ingress[i]} + {1'b0, event_sequencer[i]} + {1'b0, event_mover[i]};
+            increment[i] = {2'd0, event_ingress[i]} + {2'd0, event_sequencer[i]} + {2'd0, event_mover[i]};
             if (i == 1)
-                increment[i] = increment[i] + {1'b0, own_event};
+                increment[i] = increment[i] + {2'd0, own_event};
         end
     end
 
-    // An event in the cycle of the clearing write is kept
+    // Events are counted one cycle late, from a register, so that the pulses
+    // of the other units do not reach the counters' carry chains.
+    always @(posedge clk) begin : event_register
+        integer i;
+
+        for (i = 0; i < COUNTERS; i = i + 1) begin
+            if (rst)
+                increment_q[i] <= 3'd0;
+            else
+                increment_q[i] <= increment[i];
+        end
+    end
+
+    // An event that is pending at the clearing write is kept
     always @(*) begin : counter_next_value
         integer i;
 
         for (i = 0; i < COUNTERS; i = i + 1) begin
-            counter_sum = {1'b0, counter[i]} + {31'd0, increment[i]};
+            counter_sum = {1'b0, counter[i]} + {30'd0, increment_q[i]};
             if (counter_clear && command_address[3:0] == i[3:0])
-                counter_next[i] = {30'd0, increment[i]};
+                counter_next[i] = {29'd0, increment_q[i]};
             else if (counter_sum[32])
                 counter_next[i] = 32'hFFFFFFFF;
             else

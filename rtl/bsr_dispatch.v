@@ -110,8 +110,8 @@ module bsr_dispatch #(
             for (i = 0; i < 8; i = i + 1)
                 seen_tail[i] <= 3'd0;
         end else if (publish_found) begin
-            arrival                    <= arrival + 6'd1;
-            seen_tail[publish_source]  <= seen_tail[publish_source] + 3'd1;
+            arrival                   <= arrival + 6'd1;
+            seen_tail[publish_source] <= seen_tail[publish_source] + 3'd1;
         end
     end
 
@@ -205,8 +205,20 @@ module bsr_dispatch #(
     // Oldest eligible source
     // ------------------------------------------------------------------------
 
+    // The prediction is registered, because the sequencer state comes from
+    // the far end of the band. A head filled in this cycle reads as held
+    // until its own prediction is ready.
+    reg  [7:0]   not_held_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            not_held_q <= 8'd0;
+        else
+            not_held_q <= not_held & cached;
+    end
+
     wire [7:0]   eligible = waiting & cached & ~source_busy &
-                            ((free_count >= 3'd2) ? 8'hFF : ((free_count == 3'd1) ? not_held : 8'h00));
+                            ((free_count >= 3'd2) ? 8'hFF : ((free_count == 3'd1) ? not_held_q : 8'h00));
 
     reg  [5:0]   head_stamp [0:7];
     reg  [5:0]   round_stamp [0:7];
@@ -240,6 +252,29 @@ module bsr_dispatch #(
     wire         assign_candidate = round_valid[0];
     wire [2:0]   assign_choice    = round_index[0];
 
+    // The choice is registered and read from the queue in the next cycle.
+    // Only this unit's own reads make a source busy or an engine taken, so
+    // the choice still holds when it is issued.
+    reg          pick_valid;
+    reg  [2:0]   pick_source;
+    reg  [2:0]   pick_engine;
+
+    always @(posedge clk) begin
+        if (rst)
+            pick_valid <= 1'b0;
+        else if (!pick_valid)
+            pick_valid <= assign_candidate;
+        else if (dispatch_grant)
+            pick_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (!pick_valid) begin
+            pick_source <= assign_choice;
+            pick_engine <= free_engine;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Cache fill candidate
     // ------------------------------------------------------------------------
@@ -264,9 +299,9 @@ module bsr_dispatch #(
     // Dispatcher read
     // ------------------------------------------------------------------------
 
-    wire [2:0]   request_source = assign_candidate ? assign_choice : fill_choice;
+    wire [2:0]   request_source = pick_valid ? pick_source : fill_choice;
 
-    assign dispatch_req  = assign_candidate | fill_candidate;
+    assign dispatch_req  = pick_valid | fill_candidate;
     assign dispatch_addr = {request_source, head[request_source][1:0]};
 
     always @(posedge clk) begin
@@ -278,9 +313,9 @@ module bsr_dispatch #(
 
     always @(posedge clk) begin
         if (dispatch_grant) begin
-            read_assign <= assign_candidate;
+            read_assign <= pick_valid;
             read_source <= request_source;
-            read_engine <= free_engine;
+            read_engine <= pick_engine;
         end
     end
 
@@ -330,7 +365,7 @@ module bsr_dispatch #(
             for (i = 0; i < E; i = i + 1) begin
                 case (engine_state[i])
                     ENGINE_FREE:
-                        if (dispatch_grant && assign_candidate && free_engine == i[2:0])
+                        if (dispatch_grant && pick_valid && pick_engine == i[2:0])
                             engine_state[i] <= ENGINE_RESERVED;
                     ENGINE_RESERVED:
                         engine_state[i] <= ENGINE_BUSY;
@@ -351,8 +386,8 @@ module bsr_dispatch #(
             cached_picture[read_source] <= queue_rd_data[5:2];
         end
         for (i = 0; i < E; i = i + 1) begin
-            if (dispatch_grant && assign_candidate && free_engine == i[2:0])
-                engine_source[i] <= assign_choice;
+            if (dispatch_grant && pick_valid && pick_engine == i[2:0])
+                engine_source[i] <= pick_source;
         end
     end
 

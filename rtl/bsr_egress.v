@@ -51,16 +51,28 @@ module bsr_egress (
         end
     end
 
+    // Data lanes
     always @(posedge clk) begin
         if (output_free && (abort_pending || rd_take)) begin
+            m_axis_tdata <= abort_pending ? 128'd0 : rd_data[127:0];
+        end
+    end
+
+    // Control fields are reset, so that no control output is unknown after
+    // reset, before the first beat
+    always @(posedge clk) begin
+        if (egress_rst) begin
+            m_axis_tkeep <= 16'd0;
+            m_axis_tlast <= 1'b0;
+            m_axis_tid   <= 4'd0;
+            m_axis_tuser <= 1'b0;
+        end else if (output_free && (abort_pending || rd_take)) begin
             if (abort_pending) begin
-                m_axis_tdata <= 128'd0;
                 m_axis_tkeep <= 16'd0;
                 m_axis_tlast <= 1'b1;
                 m_axis_tid   <= open_tid;
                 m_axis_tuser <= 1'b1;
             end else begin
-                m_axis_tdata <= rd_data[127:0];
                 m_axis_tkeep <= rd_data[143:128];
                 m_axis_tlast <= rd_data[144];
                 m_axis_tid   <= rd_data[148:145];

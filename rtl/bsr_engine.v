@@ -104,12 +104,14 @@ module bsr_engine (
     localparam [1:0] ACT_PARSE    = 2'd1;
     localparam [1:0] ACT_MAP      = 2'd2;
 
-    localparam [2:0] KIND_DROPPED  = 3'd0;
-    localparam [2:0] KIND_PH_SLOT0 = 3'd1;
-    localparam [2:0] KIND_PH_OTHER = 3'd2;
-    localparam [2:0] KIND_ALF_APS  = 3'd3;
-    localparam [2:0] KIND_SLICE    = 3'd4;
-    localparam [2:0] KIND_PASSED   = 3'd5;
+    localparam [2:0] KIND_DROPPED    = 3'd0;
+    localparam [2:0] KIND_PH_SLOT0   = 3'd1;
+    localparam [2:0] KIND_PH_OTHER   = 3'd2;
+    localparam [2:0] KIND_ALF_APS    = 3'd3;
+    localparam [2:0] KIND_SLICE      = 3'd4;
+    localparam [2:0] KIND_PASSED     = 3'd5;
+    localparam [2:0] KIND_PH_LOST    = 3'd6;
+    localparam [2:0] KIND_SLICE_LOST = 3'd7;
 
     // A drop reason is the index of the counter that the sequencer bumps.
     // Reason 0 is not counted (an accepted SPS or PPS, or a descriptor error
@@ -270,6 +272,11 @@ module bsr_engine (
             setup_reason = DROP_TYPE;
         end else if (!ready) begin
             setup_reason = DROP_NOT_READY;
+            if (nal_type == NUT_PH && slot == 3'd0) begin
+                setup_kind = KIND_PH_LOST;
+            end else if (is_vcl) begin
+                setup_kind = KIND_SLICE_LOST;
+            end
         end else if (is_pass_class) begin
             setup_kind   = pass_bit ? KIND_PASSED : KIND_DROPPED;
             setup_reason = pass_bit ? DROP_NONE : DROP_TYPE;
@@ -641,6 +648,12 @@ module bsr_engine (
     // Item
     // ------------------------------------------------------------------------
 
+    // A dropped slot 0 PH or slice still reports its place in the session's
+    // order, so the sequencer can skip the picture or the slot at once.
+    wire [2:0] lost_kind = (structure == STRUCT_PH && slot == 3'd0) ? KIND_PH_LOST
+                         : (structure == STRUCT_SLICE) ? KIND_SLICE_LOST
+                         : KIND_DROPPED;
+
     always @(posedge engine_clock) begin
         if (state == ST_SETUP) begin
             item_kind           <= setup_kind;
@@ -659,10 +672,10 @@ module bsr_engine (
                 item_kind        <= KIND_DROPPED;
                 item_drop_reason <= DROP_TYPE;
             end else if (violation) begin
-                item_kind        <= KIND_DROPPED;
+                item_kind        <= lost_kind;
                 item_drop_reason <= DROP_VIOLATION;
             end else if (header_failed) begin
-                item_kind        <= KIND_DROPPED;
+                item_kind        <= lost_kind;
                 item_drop_reason <= DROP_HEADER;
             end else begin
                 case (structure)

@@ -181,6 +181,20 @@ module bsr_mover_issue #(
     // ------------------------------------------------------------------------
 
     wire [8:0]  source_written = wr_pointer[9*work_source +: 9];
+
+    // Every buffer is compared with the next line and the own one picked
+    // after, which keeps the select off the compare.
+    reg  [7:0]  source_select;
+    reg  [7:0]  line_written_each;
+    integer     compare_source;
+
+    always @(*) begin
+        for (compare_source = 0; compare_source < 8; compare_source = compare_source + 1) begin
+            line_written_each[compare_source] = (wr_pointer[9*compare_source +: 9] != line_pointer);
+        end
+    end
+
+    wire        line_written   = |(line_written_each & source_select);
     wire [8:0]  source_start   = head_start[9*work_source +: 9];
     wire        source_open    = nal_open[work_source] && (nal_open_entry[2*work_source +: 2] == work_entry);
     wire        source_head    = (queue_retire[3*work_source +: 2] == work_entry);
@@ -235,7 +249,7 @@ module bsr_mover_issue #(
     wire [4:0]  line_count        = ((work_known && line_is_last) ? last_bytes : 5'd16) - {1'b0, line_start};
     wire        line_forward      = wr_req && (wr_source == work_source) && (wr_line == line_pointer[7:0]);
     wire        line_ready        = line_more
-                                    && ((source_written != line_pointer) || line_forward)
+                                    && (line_written || line_forward)
                                     && (work_known || source_open);
 
     wire [4:0]  template_room     = 5'd16 - {1'b0, template_start};
@@ -454,6 +468,7 @@ module bsr_mover_issue #(
                         work_tid           <= intake_tid;
                         work_engine        <= intake_engine;
                         work_source        <= intake_source;
+                        source_select      <= 8'd1 << intake_source;
                         work_entry         <= intake_entry;
                         work_nal_header    <= intake_nal_header;
                         work_header_bytes  <= intake_header_bytes;

@@ -43,48 +43,53 @@ module bsr_payload_buffers #(
     wire move_read    = move_rd_req & ~move_forward;
 
     // ------------------------------------------------------------------------
-    // Header port, round robin among engines whose buffer the mover leaves free
+    // Header port, round robin among the requesting engines
     // ------------------------------------------------------------------------
 
-    reg  [E-1:0] header_eligible;
+    // The winner is chosen without looking at the mover's request, which
+    // comes late in the cycle. A winner whose buffer the mover reads in the
+    // same cycle loses its turn and retries.
     reg  [2:0]   header_turn;
     reg  [2:0]   header_winner;
     reg          header_found;
     reg  [2:0]   header_source;
     reg  [7:0]   header_line;
+    reg  [E-1:0] header_candidate;
 
     always @(*) begin : header_arbiter
         integer i;
 
-        for (i = 0; i < E; i = i + 1)
-            header_eligible[i] = header_rd_req[i] & ~(move_rd_req & (header_rd_source[3*i +: 3] == move_rd_source));
-
         header_found  = 1'b0;
         header_winner = 3'd0;
         for (i = E - 1; i >= 0; i = i - 1) begin
-            if (header_eligible[i]) begin
+            if (header_rd_req[i]) begin
                 header_found  = 1'b1;
                 header_winner = i[2:0];
             end
         end
         for (i = E - 1; i >= 0; i = i - 1) begin
-            if (header_eligible[i] && i[2:0] >= header_turn)
+            if (header_rd_req[i] && i[2:0] >= header_turn)
                 header_winner = i[2:0];
         end
 
-        header_rd_grant = {E{1'b0}};
-        header_source   = 3'd0;
-        header_line     = 8'd0;
+        header_candidate = {E{1'b0}};
+        header_source    = 3'd0;
+        header_line      = 8'd0;
         for (i = 0; i < E; i = i + 1) begin
             if (header_found && header_winner == i[2:0]) begin
-                header_rd_grant[i] = 1'b1;
-                header_source      = header_rd_source[3*i +: 3];
-                header_line        = header_rd_line[8*i +: 8];
+                header_candidate[i] = 1'b1;
+                header_source       = header_rd_source[3*i +: 3];
+                header_line         = header_rd_line[8*i +: 8];
             end
         end
     end
 
-    wire header_read = header_found;
+    wire header_blocked = move_rd_req & (header_source == move_rd_source);
+    wire header_read    = header_found & ~header_blocked;
+
+    always @(*) begin
+        header_rd_grant = header_candidate & {E{~header_blocked}};
+    end
 
     always @(posedge clk) begin
         if (rst) begin

@@ -47,11 +47,11 @@ module bsr_sequencer #(
     output reg [1:0]                 command_kind,
     output reg [3:0]                 command_tid,
     output reg [2:0]                 command_engine,
-    output reg [2:0]                 command_source,
-    output reg [1:0]                 command_entry,
-    output reg [45:0]                command_descriptor,
-    output reg [6:0]                 command_header_bytes,
-    output reg [6:0]                 command_payload_offset,
+    output     [2:0]                 command_source,
+    output     [1:0]                 command_entry,
+    output     [45:0]                command_descriptor,
+    output     [6:0]                 command_header_bytes,
+    output     [6:0]                 command_payload_offset,
     output reg [16:0]                command_template,
     output     [127:0]               command_readback,
     input      [NUM_ENGINES-1:0]     header_done,
@@ -73,17 +73,18 @@ module bsr_sequencer #(
     localparam WAIT_PH   = 2'd1;
     localparam EMITTING  = 2'd2;
 
-    localparam KIND_DROPPED  = 3'd0;
-    localparam KIND_SLOT0_PH = 3'd1;
-    localparam KIND_OTHER_PH = 3'd2;
-    localparam KIND_SLICE    = 3'd4;
+    localparam KIND_DROPPED    = 3'd0;
+    localparam KIND_SLOT0_PH   = 3'd1;
+    localparam KIND_OTHER_PH   = 3'd2;
+    localparam KIND_SLICE      = 3'd4;
+    localparam KIND_PH_LOST    = 3'd6;
+    localparam KIND_SLICE_LOST = 3'd7;
 
     localparam ACTION_HOLD    = 3'd0;
     localparam ACTION_DROP    = 3'd1;
     localparam ACTION_EMIT    = 3'd2;
     localparam ACTION_EMIT_PH = 3'd3;
     localparam ACTION_ABANDON = 3'd4;
-    localparam ACTION_SKIP    = 3'd5;
 
     localparam COMMAND_NAL      = 2'd0;
     localparam COMMAND_TEMPLATE = 2'd1;
@@ -122,10 +123,11 @@ module bsr_sequencer #(
     reg [E-1:0] committed;
     reg [E-1:0] awaiting_header;
 
-    reg [3*E-1:0] action;
-    reg [4*E-1:0] reason;
-    reg [E-1:0]   advance;
-    reg [E-1:0]   compare;
+    reg [3*E-1:0] class_action;
+    reg [4*E-1:0] class_reason;
+    reg [E-1:0]   class_advance;
+    reg [E-1:0]   class_compare;
+    reg [E-1:0]   class_skip;
 
     integer engine;
     integer view_engine;
@@ -143,6 +145,9 @@ module bsr_sequencer #(
     reg [3:0] item_diff;
     reg       item_equal;
     reg       item_newer;
+    reg       item_lost;
+    reg       item_ph0;
+    reg [3:0] item_reason;
 
     always @(*) begin
         for (engine = 0; engine < E; engine = engine + 1) begin
@@ -154,54 +159,153 @@ module bsr_sequencer #(
             item_equal = (item_diff == 4'd0);
             item_newer = (item_diff != 4'd0) && !item_diff[3];
 
-            action[3*engine +: 3] = ACTION_HOLD;
-            reason[4*engine +: 4] = 4'd0;
-            advance[engine]       = 1'b0;
-            compare[engine]       = 1'b0;
+            item_lost   = (item_t == KIND_PH_LOST) || (item_t == KIND_SLICE_LOST);
+            item_ph0    = (item_t == KIND_SLOT0_PH) || (item_t == KIND_PH_LOST);
+            item_reason = item_drop_reason[4*engine +: 4];
 
+            class_action[3*engine +: 3] = ACTION_HOLD;
+            class_reason[4*engine +: 4] = 4'd0;
+            class_advance[engine]       = 1'b0;
+            class_compare[engine]       = 1'b0;
+            class_skip[engine]       = 1'b0;
+
+            // Lost items were counted by their engine, with its reason
             if (item_t == KIND_DROPPED) begin
-                action[3*engine +: 3] = ACTION_DROP;
-                reason[4*engine +: 4] = item_drop_reason[4*engine +: 4];
+                class_action[3*engine +: 3] = ACTION_DROP;
+                class_reason[4*engine +: 4] = item_reason;
             end else if (state[item_s] == WAIT_IRAP) begin
-                if (item_t == KIND_SLOT0_PH && item_irap[engine]) begin
-                    action[3*engine +: 3] = ACTION_EMIT_PH;
-                end else begin
-                    action[3*engine +: 3] = ACTION_DROP;
-                    reason[4*engine +: 4] = COUNT_NO_IRAP;
+                if (item_t == KIND_SLOT0_PH && item_irap[engine] && item_newer) begin
+                    class_action[3*engine +: 3] = ACTION_EMIT_PH;
+                end else if (!item_newer || item_ph0) begin
+                    class_action[3*engine +: 3] = ACTION_DROP;
+                    class_reason[4*engine +: 4] = item_lost ? item_reason : COUNT_NO_IRAP;
+                    class_skip[engine]       = item_ph0 && item_newer;
                 end
             end else if (state[item_s] == WAIT_PH) begin
-                if (item_t == KIND_SLOT0_PH) begin
-                    action[3*engine +: 3] = ACTION_EMIT_PH;
-                end else if (!item_newer) begin
-                    action[3*engine +: 3] = ACTION_DROP;
-                    reason[4*engine +: 4] = COUNT_OLDER;
-                end else if (item_k == 3'd0) begin
-                    // Slot 0's source has gone on without a picture header,
-                    // which was lost in its engine, so the picture is skipped.
-                    action[3*engine +: 3] = ACTION_SKIP;
+                if (item_t == KIND_SLOT0_PH && item_newer) begin
+                    class_action[3*engine +: 3] = ACTION_EMIT_PH;
+                end else if (!item_newer || item_ph0) begin
+                    class_action[3*engine +: 3] = ACTION_DROP;
+                    class_reason[4*engine +: 4] = item_lost ? item_reason : COUNT_OLDER;
+                    class_skip[engine]       = item_ph0 && item_newer;
                 end
             end else if (item_k == slot[item_s] && item_equal) begin
-                if (item_t == KIND_OTHER_PH) begin
-                    action[3*engine +: 3] = ACTION_DROP;
-                    compare[engine]       = 1'b1;
-                end else if (mismatch[item_s] || item_t == KIND_SLOT0_PH) begin
-                    action[3*engine +: 3] = ACTION_DROP;
-                    reason[4*engine +: 4] = COUNT_OLDER;
-                    advance[engine]       = (item_t == KIND_SLICE);
+                if (item_t == KIND_SLICE_LOST) begin
+                    class_action[3*engine +: 3] = ACTION_DROP;
+                    class_reason[4*engine +: 4] = item_reason;
+                    class_advance[engine]       = 1'b1;
+                end else if (item_t == KIND_OTHER_PH) begin
+                    class_action[3*engine +: 3] = ACTION_DROP;
+                    class_compare[engine]       = 1'b1;
+                end else if (mismatch[item_s] || item_ph0) begin
+                    class_action[3*engine +: 3] = ACTION_DROP;
+                    class_reason[4*engine +: 4] = item_lost ? item_reason : COUNT_OLDER;
+                    class_advance[engine]       = (item_t == KIND_SLICE);
                 end else begin
-                    action[3*engine +: 3] = ACTION_EMIT;
-                    advance[engine]       = (item_t == KIND_SLICE);
+                    class_action[3*engine +: 3] = ACTION_EMIT;
+                    class_advance[engine]       = (item_t == KIND_SLICE);
                 end
             end else if (item_k == slot[item_s] && item_newer) begin
-                action[3*engine +: 3] = ACTION_ABANDON;
+                class_action[3*engine +: 3] = ACTION_ABANDON;
             end else if (!item_newer && !(item_equal && item_k >= slot[item_s])) begin
-                action[3*engine +: 3] = ACTION_DROP;
-                reason[4*engine +: 4] = COUNT_OLDER;
+                class_action[3*engine +: 3] = ACTION_DROP;
+                class_reason[4*engine +: 4] = item_lost ? item_reason : COUNT_OLDER;
             end
 
-            if (!item_valid[engine] || committed[engine]) begin
-                action[3*engine +: 3] = ACTION_HOLD;
+            if (!item_valid[engine]) begin
+                class_action[3*engine +: 3] = ACTION_HOLD;
             end
+        end
+    end
+
+
+    // ------------------------------------------------------------------------
+    // Registered classification
+    // ------------------------------------------------------------------------
+
+    // Each item is classified one cycle before it is acted on. An action
+    // changes its session's state at the end of a cycle, so a class computed
+    // in that cycle for the same session is stale and waits one more cycle.
+    reg [3*E-1:0] action_q;
+    reg [4*E-1:0] reason_q;
+    reg [E-1:0]   advance_q;
+    reg [E-1:0]   compare_q;
+    reg [E-1:0]   skip_q;
+    reg [3*E-1:0] session_q;
+    reg [7:0]     touched;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            action_q <= {E{ACTION_HOLD}};
+        end else begin
+            action_q <= class_action;
+        end
+        reason_q  <= class_reason;
+        advance_q <= class_advance;
+        compare_q <= class_compare;
+        skip_q    <= class_skip;
+        session_q <= item_session;
+    end
+
+    reg [3*E-1:0] action;
+    integer       mask_engine;
+
+    always @(*) begin
+        action = action_q;
+        for (mask_engine = 0; mask_engine < E; mask_engine = mask_engine + 1) begin
+            if (committed[mask_engine] || touched[session_q[3*mask_engine +: 3]]) begin
+                action[3*mask_engine +: 3] = ACTION_HOLD;
+            end
+        end
+    end
+
+    // Engine numbers are three bits wide for up to six engines
+    /* verilator lint_off WIDTHTRUNC */
+
+    // ------------------------------------------------------------------------
+    // Emit candidates of each session
+    // ------------------------------------------------------------------------
+
+    // A session has at most one item that can be emitted at a time, so its
+    // candidate is kept per session and read without an engine mux.
+    reg [7:0] emit_next;
+    reg [7:0] emit_next_ph;
+    reg [7:0] emit_next_advance;
+    reg [2:0] emit_next_engine [0:7];
+    integer   candidate_engine;
+    integer   candidate_session;
+
+    always @(*) begin
+        for (candidate_session = 0; candidate_session < 8; candidate_session = candidate_session + 1) begin
+            emit_next[candidate_session]         = 1'b0;
+            emit_next_ph[candidate_session]      = 1'b0;
+            emit_next_advance[candidate_session] = 1'b0;
+            emit_next_engine[candidate_session]  = 3'd0;
+        end
+        for (candidate_engine = E - 1; candidate_engine >= 0; candidate_engine = candidate_engine - 1) begin
+            if (class_action[3*candidate_engine +: 3] == ACTION_EMIT
+                || class_action[3*candidate_engine +: 3] == ACTION_EMIT_PH) begin
+                emit_next[item_session[3*candidate_engine +: 3]]         = 1'b1;
+                emit_next_ph[item_session[3*candidate_engine +: 3]]      = (class_action[3*candidate_engine +: 3]
+                                                                            == ACTION_EMIT_PH);
+                emit_next_advance[item_session[3*candidate_engine +: 3]] = class_advance[candidate_engine];
+                emit_next_engine[item_session[3*candidate_engine +: 3]]  = candidate_engine[2:0];
+            end
+        end
+    end
+
+    reg [7:0] emit_q;
+    reg [7:0] emit_ph_q;
+    reg [7:0] emit_advance_q;
+    reg [2:0] emit_engine_q [0:7];
+    integer   emit_session;
+
+    always @(posedge clk) begin
+        emit_q         <= rst ? 8'd0 : emit_next;
+        emit_ph_q      <= emit_next_ph;
+        emit_advance_q <= emit_next_advance;
+        for (emit_session = 0; emit_session < 8; emit_session = emit_session + 1) begin
+            emit_engine_q[emit_session] <= emit_next_engine[emit_session];
         end
     end
 
@@ -212,26 +316,22 @@ module bsr_sequencer #(
     reg [7:0] slot_present;
     reg [7:0] held_present;
     reg [7:0] emit_request;
-    reg [2:0] emit_engine [0:7];
 
     always @(*) begin
         for (view_session_index = 0; view_session_index < 8; view_session_index = view_session_index + 1) begin
             slot_present[view_session_index] = 1'b0;
             held_present[view_session_index] = 1'b0;
-            emit_request[view_session_index] = 1'b0;
-            emit_engine[view_session_index]  = 3'd0;
+            emit_request[view_session_index] = emit_q[view_session_index] && !touched[view_session_index]
+                                               && !egress_reset
+                                               && !committed[emit_engine_q[view_session_index]];
         end
-        for (view_engine = E - 1; view_engine >= 0; view_engine = view_engine - 1) begin
+        for (view_engine = 0; view_engine < E; view_engine = view_engine + 1) begin
             view_session = item_session[3*view_engine +: 3];
             if (item_valid[view_engine] && item_slot[3*view_engine +: 3] == slot[view_session]) begin
                 slot_present[view_session] = 1'b1;
             end
             if (item_valid[view_engine] && !committed[view_engine] && action[3*view_engine +: 3] == ACTION_HOLD) begin
                 held_present[view_session] = 1'b1;
-            end
-            if (action[3*view_engine +: 3] == ACTION_EMIT || action[3*view_engine +: 3] == ACTION_EMIT_PH) begin
-                emit_request[view_session] = !egress_reset;
-                emit_engine[view_session]  = view_engine[2:0];
             end
         end
     end
@@ -243,16 +343,26 @@ module bsr_sequencer #(
     // One action per cycle: a state change without a command, a discard, or
     // one emit. Emits wait for a free mover intake and go round robin.
     reg       turn_active;
+    reg       turn_load;
     reg [1:0] turn_step;
     reg [2:0] turn_engine;
     reg [2:0] turn_session;
-    reg [3:0] rotation;
 
     reg [7:0] watchdog_fire;
+    reg [7:0] watchdog_over;
+    reg [7:0] watchdog_count;
+    integer   over_session;
+
+    always @(posedge clk) begin
+        for (over_session = 0; over_session < 8; over_session = over_session + 1) begin
+            watchdog_over[over_session] <= (watchdog[over_session] >= watchdog_limit);
+        end
+    end
 
     always @(*) begin
         for (fire_session = 0; fire_session < 8; fire_session = fire_session + 1) begin
-            watchdog_fire[fire_session] = (state[fire_session] == EMITTING) && (watchdog[fire_session] >= watchdog_limit);
+            watchdog_fire[fire_session] = (state[fire_session] == EMITTING) && watchdog_over[fire_session]
+                                          && !touched[fire_session];
         end
     end
 
@@ -265,8 +375,7 @@ module bsr_sequencer #(
         pick_engine = 3'd0;
         pick_action = ACTION_HOLD;
         for (pick_index = E - 1; pick_index >= 0; pick_index = pick_index - 1) begin
-            if (action[3*pick_index +: 3] == ACTION_DROP || action[3*pick_index +: 3] == ACTION_ABANDON
-                || action[3*pick_index +: 3] == ACTION_SKIP) begin
+            if (action[3*pick_index +: 3] == ACTION_DROP || action[3*pick_index +: 3] == ACTION_ABANDON) begin
                 pick_valid  = 1'b1;
                 pick_engine = pick_index[2:0];
                 pick_action = action[3*pick_index +: 3];
@@ -291,28 +400,17 @@ module bsr_sequencer #(
     wire       intake_free  = command_ready && !(command_valid && command_kind != COMMAND_DISCARD);
     wire [8:0] turn_request = {rb_valid, emit_request};
 
-    reg       grant_valid;
-    reg [3:0] grant;
-    reg [3:0] candidate;
-    reg [4:0] sum;
-    integer   n;
-
-    always @(*) begin
-        grant_valid = 1'b0;
-        grant       = 4'd0;
-        for (n = 8; n >= 0; n = n - 1) begin
-            sum       = {1'b0, rotation} + n[4:0];
-            candidate = (sum >= 5'd9) ? sum[3:0] - 4'd9 : sum[3:0];
-            if (turn_request[candidate]) begin
-                grant_valid = 1'b1;
-                grant       = candidate;
-            end
-        end
-    end
+    // The rotation is kept as a mask of the requesters at or after the
+    // pointer, so the grant is two lowest-bit searches and no modulo.
+    reg  [8:0] rotation_mask;
+    wire [8:0] masked_request = turn_request & rotation_mask;
+    wire [8:0] search         = (masked_request != 9'd0) ? masked_request : turn_request;
+    wire [8:0] grant_onehot   = search & (~search + 9'd1);
+    wire       grant_valid    = (turn_request != 9'd0);
 
     wire do_watchdog = watchdog_valid;
     wire do_pick     = !do_watchdog && pick_valid;
-    wire do_turn     = !do_watchdog && !do_pick && turn_active && intake_free;
+    wire do_turn     = !do_watchdog && !do_pick && turn_active && !turn_load && intake_free;
     wire do_grant    = !do_watchdog && !do_pick && !turn_active && intake_free && grant_valid;
 
     // ------------------------------------------------------------------------
@@ -344,11 +442,16 @@ module bsr_sequencer #(
     end
 
     // ------------------------------------------------------------------------
-    // Readback
+    // Readback and command fields
     // ------------------------------------------------------------------------
 
-    assign command_readback = rb_data;
-    assign rb_ready         = command_valid && (command_kind == COMMAND_READBACK);
+    assign command_readback       = rb_data;
+    assign rb_ready               = command_valid && (command_kind == COMMAND_READBACK);
+    assign command_source         = item_source[3*command_engine +: 3];
+    assign command_entry          = item_entry[2*command_engine +: 2];
+    assign command_descriptor     = item_descriptor[46*command_engine +: 46];
+    assign command_header_bytes   = item_header_bytes[7*command_engine +: 7];
+    assign command_payload_offset = item_payload_offset[7*command_engine +: 7];
 
     // ------------------------------------------------------------------------
     // Registers
@@ -359,24 +462,24 @@ module bsr_sequencer #(
     reg [2:0]  compare_slot;
     reg [31:0] compare_signature;
 
-    wire [2:0]  pick_session = item_session[3*pick_engine +: 3];
-    wire [3:0]  pick_reason  = reason[4*pick_engine +: 4];
+    wire [2:0]  pick_session = session_q[3*pick_engine +: 3];
+    wire [2:0]  pick_slot    = item_slot[3*pick_engine +: 3];
+    wire [3:0]  pick_reason  = reason_q[4*pick_engine +: 4];
     wire [12:0] drop_event   = (pick_reason == 4'd0) ? 13'd0 : (13'd1 << pick_reason);
-    wire [2:0] pick_slot    = item_slot[3*pick_engine +: 3];
-    wire [2:0] turn_item    = do_grant ? emit_engine[grant[2:0]] : turn_engine;
 
-    // Engine numbers are three bits wide for up to six engines
-    /* verilator lint_off WIDTHTRUNC */
     always @(posedge clk) begin
         if (rst) begin
             command_valid   <= 1'b0;
-            item_release         <= {E{1'b0}};
+            item_release    <= {E{1'b0}};
             committed       <= {E{1'b0}};
             awaiting_header <= {E{1'b0}};
             turn_active     <= 1'b0;
-            rotation        <= 4'd0;
+            turn_load       <= 1'b0;
+            rotation_mask   <= 9'h1FF;
             compare_valid   <= 1'b0;
             event_sequencer <= 13'd0;
+            touched         <= 8'hFF;
+            watchdog_count  <= 8'd0;
             for (session = 0; session < 8; session = session + 1) begin
                 state[session]    <= WAIT_IRAP;
                 slot[session]     <= 3'd0;
@@ -386,16 +489,19 @@ module bsr_sequencer #(
             end
         end else begin
             command_valid   <= 1'b0;
-            item_release         <= awaiting_header & header_done;
+            item_release    <= awaiting_header & header_done;
             awaiting_header <= awaiting_header & ~header_done;
             committed       <= committed & item_valid;
             event_sequencer <= 13'd0;
             compare_valid   <= 1'b0;
+            touched         <= 8'd0;
+            turn_load       <= 1'b0;
 
-            // Watchdogs
+            // Watchdogs, counting one cycle behind their condition
             for (session = 0; session < 8; session = session + 1) begin
-                if (state[session] == EMITTING && !slot_present[session] && held_present[session] && !fifo_full && !egress_reset
-                    && !watchdog_fire[session]) begin
+                watchdog_count[session] <= (state[session] == EMITTING) && !slot_present[session]
+                                           && held_present[session] && !fifo_full && !egress_reset;
+                if (watchdog_count[session] && !watchdog_fire[session]) begin
                     watchdog[session] <= watchdog[session] + 20'd1;
                 end
             end
@@ -403,12 +509,21 @@ module bsr_sequencer #(
             // Picture header comparison, one cycle after its discard
             if (compare_valid && signature[compare_session] != compare_signature
                 && slot[compare_session] == compare_slot) begin
-                mismatch[compare_session]        <= 1'b1;
-                event_sequencer[COUNT_MISMATCH]  <= 1'b1;
+                mismatch[compare_session]       <= 1'b1;
+                touched[compare_session]        <= 1'b1;
+                event_sequencer[COUNT_MISMATCH] <= 1'b1;
+            end
+
+            // Picture and signature of a picture header taken in the last cycle
+            if (turn_load) begin
+                picture[turn_session]   <= item_picture[4*turn_engine +: 4];
+                signature[turn_session] <= item_signature[32*turn_engine +: 32];
+                touched[turn_session]   <= 1'b1;
             end
 
             if (do_watchdog) begin
                 event_sequencer[COUNT_ABANDONED] <= 1'b1;
+                touched[watchdog_session]        <= 1'b1;
                 mismatch[watchdog_session]       <= 1'b0;
                 watchdog[watchdog_session]       <= 20'd0;
                 if (slot[watchdog_session] == ses_slot_count_m1[3*watchdog_session +: 3]) begin
@@ -419,82 +534,80 @@ module bsr_sequencer #(
             end
 
             if (do_pick) begin
-                case (pick_action)
-                    ACTION_ABANDON: begin
-                        event_sequencer[COUNT_ABANDONED] <= 1'b1;
-                        mismatch[pick_session]           <= 1'b0;
-                        watchdog[pick_session]           <= 20'd0;
+                touched[pick_session] <= 1'b1;
+                if (pick_action == ACTION_ABANDON) begin
+                    event_sequencer[COUNT_ABANDONED] <= 1'b1;
+                    mismatch[pick_session]           <= 1'b0;
+                    watchdog[pick_session]           <= 20'd0;
+                    if (slot[pick_session] == ses_slot_count_m1[3*pick_session +: 3]) begin
+                        state[pick_session] <= WAIT_PH;
+                    end else begin
+                        slot[pick_session] <= slot[pick_session] + 3'd1;
+                    end
+                end else begin
+                    command_valid             <= 1'b1;
+                    command_kind              <= COMMAND_DISCARD;
+                    command_engine            <= pick_engine;
+                    item_release[pick_engine] <= 1'b1;
+                    committed[pick_engine]    <= 1'b1;
+                    event_sequencer           <= drop_event;
+                    compare_valid             <= compare_q[pick_engine];
+                    compare_session           <= pick_session;
+                    compare_slot              <= pick_slot;
+                    compare_signature         <= item_signature[32*pick_engine +: 32];
+                    if (skip_q[pick_engine]) begin
+                        picture[pick_session] <= item_picture[4*pick_engine +: 4];
+                    end
+                    if (advance_q[pick_engine]) begin
+                        mismatch[pick_session] <= 1'b0;
+                        watchdog[pick_session] <= 20'd0;
                         if (slot[pick_session] == ses_slot_count_m1[3*pick_session +: 3]) begin
                             state[pick_session] <= WAIT_PH;
                         end else begin
                             slot[pick_session] <= slot[pick_session] + 3'd1;
                         end
                     end
-
-                    ACTION_SKIP: begin
-                        picture[pick_session] <= item_picture[4*pick_engine +: 4];
-                    end
-
-                    default: begin
-                        command_valid                         <= 1'b1;
-                        command_kind                          <= COMMAND_DISCARD;
-                        command_source                        <= item_source[3*pick_engine +: 3];
-                        command_entry                         <= item_entry[2*pick_engine +: 2];
-                        item_release[pick_engine]                  <= 1'b1;
-                        committed[pick_engine]                <= 1'b1;
-                        event_sequencer                       <= drop_event;
-                        compare_valid                         <= compare[pick_engine];
-                        compare_session                       <= pick_session;
-                        compare_slot                          <= pick_slot;
-                        compare_signature                     <= item_signature[32*pick_engine +: 32];
-                        if (advance[pick_engine]) begin
-                            mismatch[pick_session] <= 1'b0;
-                            watchdog[pick_session] <= 20'd0;
-                            if (slot[pick_session] == ses_slot_count_m1[3*pick_session +: 3]) begin
-                                state[pick_session] <= WAIT_PH;
-                            end else begin
-                                slot[pick_session] <= slot[pick_session] + 3'd1;
-                            end
-                        end
-                    end
-                endcase
+                end
             end
 
             // Readback slot of the round robin
-            if (do_grant && grant == 4'd8) begin
+            if (do_grant && grant_onehot[8]) begin
                 command_valid <= 1'b1;
                 command_kind  <= COMMAND_READBACK;
                 command_tid   <= 4'd15;
-                rotation      <= 4'd0;
+                rotation_mask <= 9'h1FF;
             end
 
             // An emit, or the start of a template turn
-            if (do_grant && grant != 4'd8) begin
-                rotation                 <= (grant == 4'd7) ? 4'd8 : grant + 4'd1;
-                committed[turn_item]     <= 1'b1;
-                if (action[3*turn_item +: 3] == ACTION_EMIT_PH) begin
-                    turn_active  <= 1'b1;
-                    turn_engine  <= turn_item;
-                    turn_session <= grant[2:0];
-                    turn_step    <= item_irap[turn_item] ? 2'd0 : 2'd3;
-                    state[grant[2:0]]     <= EMITTING;
-                    slot[grant[2:0]]      <= 3'd0;
-                    picture[grant[2:0]]   <= item_picture[4*turn_item +: 4];
-                    signature[grant[2:0]] <= item_signature[32*turn_item +: 32];
-                    mismatch[grant[2:0]]  <= 1'b0;
-                    watchdog[grant[2:0]]  <= 20'd0;
-                end else begin
-                    awaiting_header[turn_item] <= 1'b1;
-                    command_valid              <= 1'b1;
-                    command_kind               <= COMMAND_NAL;
-                    command_tid                <= {1'b0, grant[2:0]};
-                    if (advance[turn_item]) begin
-                        mismatch[grant[2:0]] <= 1'b0;
-                        watchdog[grant[2:0]] <= 20'd0;
-                        if (slot[grant[2:0]] == ses_slot_count_m1[3*grant[2:0] +: 3]) begin
-                            state[grant[2:0]] <= WAIT_PH;
-                        end else begin
-                            slot[grant[2:0]] <= slot[grant[2:0]] + 3'd1;
+            for (session = 0; session < 8; session = session + 1) begin
+                if (do_grant && grant_onehot[session]) begin
+                    rotation_mask                     <= ~((grant_onehot << 1) - 9'd1);
+                    touched[session]                  <= 1'b1;
+                    committed[emit_engine_q[session]] <= 1'b1;
+                    if (emit_ph_q[session]) begin
+                        turn_active       <= 1'b1;
+                        turn_load         <= 1'b1;
+                        turn_engine       <= emit_engine_q[session];
+                        turn_session      <= session[2:0];
+                        turn_step         <= item_irap[emit_engine_q[session]] ? 2'd0 : 2'd3;
+                        state[session]    <= EMITTING;
+                        slot[session]     <= 3'd0;
+                        mismatch[session] <= 1'b0;
+                        watchdog[session] <= 20'd0;
+                    end else begin
+                        awaiting_header[emit_engine_q[session]] <= 1'b1;
+                        command_valid  <= 1'b1;
+                        command_kind   <= COMMAND_NAL;
+                        command_tid    <= {1'b0, session[2:0]};
+                        command_engine <= emit_engine_q[session];
+                        if (emit_advance_q[session]) begin
+                            mismatch[session] <= 1'b0;
+                            watchdog[session] <= 20'd0;
+                            if (slot[session] == ses_slot_count_m1[3*session +: 3]) begin
+                                state[session] <= WAIT_PH;
+                            end else begin
+                                slot[session] <= slot[session] + 3'd1;
+                            end
                         end
                     end
                 end
@@ -502,34 +615,28 @@ module bsr_sequencer #(
 
             // Template turn: VPS, SPS and PPS, then the picture header
             if (do_turn) begin
+                command_engine <= turn_engine;
+                command_tid    <= {1'b0, turn_session};
                 if (turn_step == 2'd3) begin
                     turn_active                  <= 1'b0;
                     awaiting_header[turn_engine] <= 1'b1;
                     command_valid                <= 1'b1;
                     command_kind                 <= COMMAND_NAL;
-                    command_tid                  <= {1'b0, turn_session};
                 end else begin
                     turn_step        <= turn_step + 2'd1;
                     command_valid    <= (step_bytes != 9'd0);
                     command_kind     <= COMMAND_TEMPLATE;
-                    command_tid      <= {1'b0, turn_session};
                     command_template <= {step_offset, step_bytes};
                 end
-            end
-
-            if (do_grant || do_turn) begin
-                command_engine         <= turn_item;
-                command_source         <= item_source[3*turn_item +: 3];
-                command_entry          <= item_entry[2*turn_item +: 2];
-                command_descriptor     <= item_descriptor[46*turn_item +: 46];
-                command_header_bytes   <= item_header_bytes[7*turn_item +: 7];
-                command_payload_offset <= item_payload_offset[7*turn_item +: 7];
             end
 
             // Sessions that are disabled, or behind a link reset, wait for IRAP
             for (session = 0; session < 8; session = session + 1) begin
                 if (!ses_enable[session] || egress_reset) begin
                     state[session] <= WAIT_IRAP;
+                    if (state[session] != WAIT_IRAP) begin
+                        touched[session] <= 1'b1;
+                    end
                 end
             end
         end

@@ -198,6 +198,13 @@ module bsr_syntax_sequencer (
     // Microcode ROM
     // ------------------------------------------------------------------------
 
+    // Entries sit in blocks of 32 addresses. The successor of an element is
+    // its taken entry when its condition holds, and otherwise the first entry
+    // at or after its run address, inside that block, whose presence term
+    // holds. Absent elements are skipped that way without costing a cycle.
+    // Fields: kind, width, condition, taken, run, flag capture, value
+    // capture, check, substitution, loop step, loop load.
+
     localparam [8:0] S_ID              = 9'd0;
     localparam [8:0] S_VPS             = 9'd1;
     localparam [8:0] S_SUBLAYERS       = 9'd2;
@@ -1116,7 +1123,7 @@ module bsr_syntax_sequencer (
             wire s_m1nz1       = forward[CL_ACTIVE1]   ? imm_assumed : active_nz1;
             wire s_col_l0      = forward[CL_COL_L0]    ? imm_assumed : col_l0;
 
-            // Inferred list 1 flag (the ref_pic_lists rules of the syntax chapter)
+            // rpl_sps_flag[1] as read or inferred
             wire s_rpl_sps1    = c_rpl1_idx ? s_sps1_read : (c_count1_nz & s_rpl_sps0);
 
             wire gt1_0 = n_rpl & (s_rpl_sps0 ? table0[s_idx0] : s_gt1e0);

@@ -94,6 +94,12 @@ from   = ["u_core_reset_sync.reset_out*", "u_egress_reset_sync.reset_out*"]
 reason = "each domain's reset, copied into the other domain through a two-flop bsr_sync for the FIFO's reset handshake"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_core_reset_sync.rst_n_out*"]
+modes  = ["func"]
+reason = "the core reset also drops m_axis_tvalid in the egress domain; its synchronized copy holds tvalid low past the release, so only the asynchronous assertion reaches clk_egress logic"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_egress_fifo.g_slice*"]
 reason = "FIFO words, read only below the synchronized write pointer and written only below the synchronized read pointer"

@@ -330,7 +330,7 @@ module bilene_bsr_tb;
 
             if (!$value$plusargs("window_barrier=%d", window_barrier))
                 window_barrier = 1;
-            measure_present = $test$plusargs("figure=") ? 1'b1 : 1'b0;
+            measure_present = ($test$plusargs("figure=") || test_name == "workload") ? 1'b1 : 1'b0;
 
             for (point = 0; point < POINTS; point = point + 1) begin
                 point_ingress[point] = 0;

@@ -237,6 +237,13 @@ module bsr_egress_tb;
         end
     endtask
 
+    // A bench that stops making progress fails instead of hanging
+    initial begin
+        #100000000;
+        $display("FAIL bsr_egress_tb (timeout)");
+        $finish;
+    end
+
     initial begin
         repeat (40) @(posedge clk_core);
         rst_core_n   <= 1'b1;

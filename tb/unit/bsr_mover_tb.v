@@ -570,6 +570,13 @@ module bsr_mover_tb;
     integer stream_cycles;
     integer j;
 
+    // A bench that stops making progress fails instead of hanging
+    initial begin
+        #2000000;
+        $display("FAIL bsr_mover_tb (timeout)");
+        $finish;
+    end
+
     initial begin
         for (k = 0; k < 8; k = k + 1) begin
             nal_count[k] = 0;

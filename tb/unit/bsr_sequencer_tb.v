@@ -273,10 +273,17 @@ module bsr_sequencer_tb;
     // ------------------------------------------------------------------------
 
     // Session 0 has slots 0 and 1 (sources 0 and 1), session 1 one slot (source 4)
-    localparam DROPPED = 0, SLOT0_PH = 1, OTHER_PH = 2, APS = 3, SLICE = 4;
+    localparam DROPPED = 0, SLOT0_PH = 1, OTHER_PH = 2, APS = 3, SLICE = 4, PH_LOST = 6, SLICE_LOST = 7;
     localparam NAL = 0, TEMPLATE = 1, READBACK = 2, DISCARD = 3;
 
     integer k;
+
+    // A bench that stops making progress fails instead of hanging
+    initial begin
+        #200000;
+        $display("FAIL bsr_sequencer_tb (timeout)");
+        $finish;
+    end
 
     initial begin
         for (k = 0; k < 13; k = k + 1) begin
@@ -380,19 +387,23 @@ module bsr_sequencer_tb;
         check_count(5, 2);
         check_count(3, 1);
 
-        // Picture 8's PH lost in its engine: its slice makes the session skip it
+        // Picture 8's PH lost in its engine: the picture's items are older
         finish(1, 0, 0, 0, 7, SLICE, 0, 0, 0);
         settle;
         expect_command(NAL, 0, 0, 0, 0);
         finish(2, 1, 0, 1, 7, SLICE, 0, 0, 0);
         settle;
         expect_command(NAL, 0, 1, 0, 0);
+        finish(3, 0, 0, 0, 8, PH_LOST, 0, 0, 10);
+        settle;
         finish(0, 0, 0, 0, 8, SLICE, 0, 0, 0);
         finish(1, 1, 0, 1, 8, SLICE, 0, 0, 0);
         settle;
         expect_command(DISCARD, 0, 0, 0, 0);
+        expect_command(DISCARD, 0, 0, 0, 0);
         expect_command(DISCARD, 0, 1, 0, 0);
         check_count(5, 4);
+        check_count(10, 1);
         check_session(0, 1, 1, 8);
 
         // Link reset: every session waits for an IRAP picture again
@@ -407,6 +418,16 @@ module bsr_sequencer_tb;
         expect_command(TEMPLATE, 0, 0, 20, 33);
         expect_command(NAL, 0, 0, 0, 0);
         check_session(0, 2, 0, 9);
+
+        // A slice lost in its engine closes its slot at once
+        finish(1, 0, 0, 0, 9, SLICE_LOST, 0, 0, 8);
+        finish(2, 1, 0, 1, 9, SLICE, 0, 0, 0);
+        settle;
+        expect_command(DISCARD, 0, 0, 0, 0);
+        expect_command(NAL, 0, 1, 0, 0);
+        check_count(8, 1);
+        check_count(6, 2);
+        check_session(0, 1, 1, 9);
 
         // --------------------------------------------------------------------
         // Results

@@ -5,7 +5,7 @@
 # ============================================================================
 """Writes the vectors of tb/unit/bsr_engine_tb.v into this folder.
 
-Run from the repository root:  python3 tests/cases/engine/make_vectors.py
+Run from the repository root:  python3 tests/cases/engine/make_vectors.py [seed]
 
 The headers come from the project's H.266 writer (model/vvc_writer.py), and
 the expected outcome of every NAL unit from the reference engine model
@@ -41,6 +41,7 @@ from bits import BitWriter                # noqa: E402
 
 SOURCES = 8
 LINES = 256
+SEED = 20
 
 NUT_AUD = 20
 NUT_SEI = 23
@@ -208,7 +209,7 @@ def random_ph(rng, sps, pps, irap):
          "mvd_l1_zero": pick(rng, 0.5), "bdof_disabled": pick(rng, 0.5), "dmvr_disabled": pick(rng, 0.5),
          "prof_disabled": pick(rng, 0.5), "mmvd_fullpel": pick(rng, 0.5),
          "joint_cbcr_sign": pick(rng, 0.5), "output": pick(rng, 0.5)}
-    if irap and sps["gdr_enabled"] and pick(rng, 0.3):
+    if irap and sps["gdr_enabled"] and pick(rng, 0.5):
         h["gdr"] = 1
         h["recovery_poc"] = rng.randint(0, 30)
     if sps.get("poc_msb_len_minus1") is not None and pick(rng, 0.5):
@@ -235,11 +236,15 @@ def random_slice(rng, sps, pps, ph, nal_type, alf_count):
         if pick(rng, 0.5):
             sh["alf"]["cc_cr"] = rng.randrange(alf_count)
     choices = []
+    count1 = len(sps["rpl"][0 if sps["rpl1_same"] else 1])
+    silent1 = count1 > 0 and not pps["rpl1_idx"]
     for i in range(2):
         lists = sps["rpl"][0 if sps["rpl1_same"] else i]
         signalled = len(lists) > 0 and (i == 0 or pps["rpl1_idx"])
-        if signalled and pick(rng, 0.6):
-            choices.append(("sps", rng.randrange(len(lists))))
+        # With list 1 inferred from list 0, the index must exist in both.
+        usable = min(len(lists), count1) if (i == 0 and silent1) else len(lists)
+        if signalled and usable > 0 and pick(rng, 0.6):
+            choices.append(("sps", rng.randrange(usable)))
         elif not signalled and len(lists) > 0 and i == 1:
             if choices[0][0] == "sps":
                 choices.append(("sps", choices[0][1] if choices[0][1] < len(lists) else 0))
@@ -342,8 +347,10 @@ class Plan:
         if nal_type in (vw.NUT_VPS, vw.NUT_SUFFIX_APS):
             result["reason"] = 7
             return result
+        lost_kind = 6 if (nal_type == vw.NUT_PH and s.slot == 0) else 7 if vcl else 0
         if not ctx.ready():
             result["reason"] = 3
+            result["kind"] = lost_kind
             return result
         if not (vcl or nal_type in (vw.NUT_PH, vw.NUT_PREFIX_APS)):
             passed = (self.pass_types >> nal_type) & 1
@@ -370,6 +377,8 @@ class Plan:
                           elements=Counter.elements)
         else:
             result["reason"] = {model.VIOLATION: 8, model.HEADER_ERROR: 10, model.TYPE_DROP: 7}[outcome.status]
+            if outcome.status != model.TYPE_DROP:
+                result["kind"] = lost_kind
         return result
 
     # ---- a source's stream
@@ -399,9 +408,12 @@ class Plan:
         rng = self.rng
         # Ordinary streams on every source, one of them with a parameter set
         # that spans most of its 256-byte window.
-        # Source 5 always overrides the partitioning of a dual-tree picture.
+        # Source 5 always overrides the partitioning of a dual-tree picture,
+        # and source 7 codes 4:4:4 with 32x32 CTUs and GDR pictures.
+        forced = {5: {"chroma_format": 1, "dual_tree": 1, "partition_override": 1},
+                  7: {"chroma_format": 3, "log2_ctu_minus5": 0, "gdr_enabled": 1, "alf": 1, "ccalf": 1}}
         for source in range(SOURCES):
-            settings = {"chroma_format": 1, "dual_tree": 1, "partition_override": 1} if source == 5 else None
+            settings = forced.get(source)
             self.parameter_sets(source, big=(source == 6), settings=settings)
         for round_index in range(6):
             for source in range(SOURCES):
@@ -489,7 +501,8 @@ class Plan:
 
 
 def main():
-    plan = Plan(seed=20)
+    seed = int(sys.argv[1]) if len(sys.argv) > 1 else SEED
+    plan = Plan(seed)
     plan.build()
     plan.write(HERE)
     kinds = {}
