@@ -23,8 +23,8 @@ proc log_step {name} {
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram7_64x28 fakeram_32x46 fakeregfile_64x64}
 set flavours      {LVT RVT SLVT}
 
-# The releases that the platform itself names, so a later patch file of one
-# group is not read twice
+# Releases as the platform names them. The fast RVT SIMPLE file of that name
+# links to a newer one, which a pattern would read a second time.
 set cell_libraries {
     AO     211120.lib.gz
     INVBUF 220122.lib.gz

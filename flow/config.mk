@@ -16,7 +16,7 @@ export PLATFORM         = asap7
 export PLATFORM_DIR     = $(BUILD_DIR)/platform/asap7
 
 export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
-export SDC_FILE         = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE         = $(PROJECT_DIR)/flow/synth.sdc
 
 # ----------------------------------------------------------------------------
 # Macros, from the platform copy

@@ -58,8 +58,7 @@ module bsr_egress (
         end
     end
 
-    // Control fields are reset, so that no control output is unknown after
-    // reset, before the first beat
+    // Control fields are reset so that none is unknown before the first beat
     always @(posedge clk) begin
         if (egress_rst) begin
             m_axis_tkeep <= 16'd0;

@@ -67,10 +67,23 @@ module bsr_egress_fifo (
         .q   (read_gray_sync)
     );
 
-    assign full = (write_gray == {~read_gray_sync[6:5], read_gray_sync[4:0]});
-
-    wire       write_enable = wr_valid & !full & !write_reset;
+    // Full is registered from the pointer after this cycle's write, because
+    // it stalls the mover's read issue. The read pointer copy only moves
+    // towards free space, so a stale one can only hold full a cycle longer.
+    reg        full_flag;
+    wire       write_enable = wr_valid & !full_flag & !write_reset;
     wire [6:0] write_next   = write_binary + 7'd1;
+    wire [6:0] write_gray_next = write_enable ? (write_next ^ {1'b0, write_next[6:1]}) : write_gray;
+
+    assign full = full_flag;
+
+    always @(posedge clk_core) begin
+        if (write_reset) begin
+            full_flag <= 1'b0;
+        end else begin
+            full_flag <= (write_gray_next == {~read_gray_sync[6:5], read_gray_sync[4:0]});
+        end
+    end
 
     always @(posedge clk_core) begin
         if (write_reset) begin

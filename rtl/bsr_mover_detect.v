@@ -53,7 +53,7 @@ module bsr_mover_detect (
     // Zero-run state before each position
     // ------------------------------------------------------------------------
 
-    // The state before byte index depends only on the zero run that ends there:
+    // The state before a byte depends only on the zero run that ends there:
     // its parity, and whether it reaches back into the previous chunk. Two
     // one-bit scans give both, so no three-state chain runs across the chunk.
     reg [16:0] seen;

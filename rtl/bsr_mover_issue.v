@@ -182,8 +182,8 @@ module bsr_mover_issue #(
 
     wire [8:0]  source_written = wr_pointer[9*work_source +: 9];
 
-    // Every buffer is compared with the next line and the own one picked
-    // after, which keeps the select off the compare.
+    // Every write pointer is compared with the next line and the result of
+    // the moved source is picked after, which keeps the select off the compare.
     reg  [7:0]  source_select;
     reg  [7:0]  line_written_each;
     integer     compare_source;
@@ -688,6 +688,8 @@ module bsr_mover_issue #(
     // final descriptor settles its byte count.
     assign read_take = !hold && read_valid && !read_tentative;
 
+    // Bank data that arrives during a hold goes to the skid register, because
+    // the next access to that buffer changes the bank output.
     wire read_free    = !read_valid || read_take;
     wire load_skid    = issue_valid && (hold || !read_free);
     wire load_arrival = issue_valid && !hold && read_free && !skid_valid;

@@ -169,7 +169,7 @@ module bsr_sequencer #(
             class_compare[engine]       = 1'b0;
             class_skip[engine]       = 1'b0;
 
-            // Lost items were counted by their engine, with its reason
+            // A lost item counts under its engine reason, never as older
             if (item_t == KIND_DROPPED) begin
                 class_action[3*engine +: 3] = ACTION_DROP;
                 class_reason[4*engine +: 4] = item_reason;
