@@ -95,3 +95,25 @@ model.
       out without a picture header                  carry the previous picture's count and are
                                                     dropped as older
 ====  ==================================  ========  =============================================  ==================================  ===============================
+
+3 Weaknesses found in the work
+==============================
+
+The table below lists the weaknesses found while the design was built and
+tested, which stay open.
+
+====  ==================================  ========  =============================================  ==================================  ===============================
+#     failing case                        severity  fix                                            covering test or run                status
+====  ==================================  ========  =============================================  ==================================  ===============================
+20    At two engines a slice dropped in   serious   A dropped slot 0 PH or slice reaches the       ``+test=malformed`` at two          fixed
+      its engine left its slot waiting              sequencer as a lost item (specification 4.2)   engines
+      for the watchdog, and ingress
+      stalled behind the held items
+21    A NAL unit of slot k's source with  moderate  None yet; the watchdog still abandons the      none                                open
+      a newer count can be refused the              slot, while another item of the session is
+      last free engine, although its                held
+      parsing is what abandons slot k
+22    Ingress loses buffer writes while   moderate  None yet; the workload gives 11.79 bytes per   ``+test=workload``                  open
+      the mover catches up on the same              cycle against the goal of 15.0
+      buffer
+====  ==================================  ========  =============================================  ==================================  ===============================

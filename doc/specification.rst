@@ -218,7 +218,9 @@ A slot 0 picture header that its engine drops, because its source is idle, in
 error or breaks a limit, still reaches the sequencer, as a lost picture header
 (item kind 6). It makes its count the session's picture, so that the
 picture's other items are dropped as older and no slice goes out without a
-picture header.
+picture header. A slice that its engine drops in the same way reaches the
+sequencer as a lost slice (item kind 7), which closes its slot at once.
+Both are counted under the engine's drop reason.
 
 An item of the session is handled as follows.
 
@@ -414,7 +416,8 @@ item_session            out    3
 item_slot               out    3
 item_picture            out    4
 item_kind               out    3       0 dropped, 1 slot 0 PH, 2 other PH, 3 ALF APS,
-                                       4 slice, 5 passed, 6 lost slot 0 PH
+                                       4 slice, 5 passed, 6 lost slot 0 PH,
+                                       7 lost slice
 item_irap               out    1       PH with ph_gdr_or_irap_pic_flag 1
 item_signature          out    32      PH signature
 item_descriptor         out    46      as assigned; complete and length as known

@@ -36,17 +36,14 @@ sources.VSS = [
     ["M9", 155.360, 50.000],
     ["M9", 144.560, 50.000],
     ["M9", 198.560, 50.000],
-    ["M9", 252.560, 50.000],
     ["M9", 47.360, 100.000],
     ["M9", 101.360, 100.000],
     ["M9", 155.360, 100.000],
     ["M9", 144.560, 100.000],
     ["M9", 198.560, 100.000],
-    ["M9", 252.560, 100.000],
     ["M9", 47.360, 150.000],
     ["M9", 101.360, 150.000],
     ["M9", 155.360, 150.000],
     ["M9", 144.560, 150.000],
     ["M9", 198.560, 150.000],
-    ["M9", 252.560, 150.000],
 ]

@@ -1,0 +1,27 @@
+.. ============================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ============================================================================
+
+==================
+Bilene-BSR Runs
+==================
+
+Every run of the flow that decided something is listed below. Timing is at
+the SS corner with ideal clocks, 5% OCV and 30 ps of uncertainty, on the
+placed database. Hold, overflow and DRC are not measured before the clock
+tree and routing, which no run has reached yet.
+
+===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ========================
+run  commit   engines  stage  WNS core    TNS core     WNS     hold      GR   DRC            cells    record
+                              (ps)        (ps)         egress            ovf
+                                                       (ps)
+===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ========================
+1    43d4ed8  4        place  -275.6      -217,663     +72.6   not run   --   not run        106,788  trial_four_engines.rst
+2    e6fb940  2        place  -93.1       -3,484       +23.8   not run   --   not run        74,768   place_two_engines.rst
+3    b503eb7  2        place  +29.6       0            +56.7   not run   --   not run        74,349   place_two_engines.rst
+===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ========================
+
+The area of run 3 is 9,184.5 um2 of cells and 13,650.1 um2 of macros in a
+251.802 x 169.290 um die, at 55.9% utilization, with an SLVT share of 12.1%.
+Run 3 is the clean-clone CI run (.ci/run), which passed in 13 minutes.
