@@ -116,4 +116,10 @@ tested, which stay open.
 22    Ingress loses buffer writes while   moderate  None yet; the workload gives 11.79 bytes per   ``+test=workload``                  open
       the mover catches up on the same              cycle against the goal of 15.0
       buffer
+23    m_axis_tvalid is also gated by the  moderate  None yet; the path is bounded by a commented    none (crossings check needs a       open
+      raw core reset, a clk_core path               exception and an ``other`` crossing entry,     final netlist)
+      into egress state (packet_open,               which sign-off prints as not verified
+      open_tid) that a reset edge near a
+      clk_egress edge can leave
+      metastable
 ====  ==================================  ========  =============================================  ==================================  ===============================

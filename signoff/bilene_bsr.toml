@@ -90,12 +90,14 @@ reason = "7-bit Gray pointers of the egress FIFO, each through a two-flop bsr_sy
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset_sync.reset_out*", "u_egress_reset_sync.reset_out*"]
+from   = ["u_core_reset_sync.rst_n_out*", "u_egress_reset_sync.rst_n_out*"]
+to     = ["u_egress_fifo.u_core_reset_sync.*", "u_egress_fifo.u_egress_reset_sync.*"]
 reason = "each domain's reset, copied into the other domain through a two-flop bsr_sync for the FIFO's reset handshake"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_core_reset_sync.rst_n_out*"]
+to     = ["u_egress.*"]
 modes  = ["func"]
 reason = "the core reset also drops m_axis_tvalid in the egress domain; its synchronized copy holds tvalid low past the release, so only the asynchronous assertion reaches clk_egress logic"
 
