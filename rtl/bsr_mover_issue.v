@@ -415,6 +415,11 @@ module bsr_mover_issue #(
     reg       done_fire;
     reg [2:0] done_engine;
 
+    wire      command_end = ((state == STATE_FINISH) && last_sent)
+                            || ((state == STATE_TEMPLATE) && template_remaining == 9'd0 && last_sent);
+    wire      load_work   = intake_valid && (intake_kind != KIND_READBACK)
+                            && ((state == STATE_IDLE) || command_end);
+
     always @(posedge clk) begin
         if (rst) begin
             intake_valid    <= 1'b0;
@@ -462,33 +467,6 @@ module bsr_mover_issue #(
                     if (intake_valid && intake_kind == KIND_READBACK) begin
                         if (can_issue || egress_reset) begin
                             intake_valid <= 1'b0;
-                        end
-                    end else if (intake_valid) begin
-                        intake_valid       <= 1'b0;
-                        work_tid           <= intake_tid;
-                        work_engine        <= intake_engine;
-                        work_source        <= intake_source;
-                        source_select      <= 8'd1 << intake_source;
-                        work_entry         <= intake_entry;
-                        work_nal_header    <= intake_nal_header;
-                        work_header_bytes  <= intake_header_bytes;
-                        work_offset        <= intake_offset;
-                        work_known         <= intake_complete;
-                        work_length        <= intake_length;
-                        work_lines         <= intake_lines;
-                        work_head          <= 1'b0;
-                        done_sent          <= 1'b0;
-                        first_pending      <= 1'b1;
-                        last_sent          <= 1'b0;
-                        last_tentative     <= 1'b0;
-                        template_half      <= intake_template[16:13];
-                        template_start     <= intake_template[12:9];
-                        template_remaining <= intake_template[8:0];
-                        residue            <= 4'd0;
-                        if (intake_kind == KIND_NAL) begin
-                            state <= STATE_START;
-                        end else if (intake_kind == KIND_TEMPLATE && intake_template[8:0] != 9'd0 && !egress_reset) begin
-                            state <= STATE_TEMPLATE;
                         end
                     end
                 end
@@ -592,6 +570,36 @@ module bsr_mover_issue #(
                     state <= STATE_IDLE;
                 end
             endcase
+
+            // Next command, also straight from the end of the previous one
+            if (load_work) begin
+                intake_valid       <= 1'b0;
+                work_tid           <= intake_tid;
+                work_engine        <= intake_engine;
+                work_source        <= intake_source;
+                source_select      <= 8'd1 << intake_source;
+                work_entry         <= intake_entry;
+                work_nal_header    <= intake_nal_header;
+                work_header_bytes  <= intake_header_bytes;
+                work_offset        <= intake_offset;
+                work_known         <= intake_complete;
+                work_length        <= intake_length;
+                work_lines         <= intake_lines;
+                work_head          <= 1'b0;
+                done_sent          <= 1'b0;
+                first_pending      <= 1'b1;
+                last_sent          <= 1'b0;
+                last_tentative     <= 1'b0;
+                template_half      <= intake_template[16:13];
+                template_start     <= intake_template[12:9];
+                template_remaining <= intake_template[8:0];
+                residue            <= 4'd0;
+                if (intake_kind == KIND_NAL) begin
+                    state <= STATE_START;
+                end else if (intake_kind == KIND_TEMPLATE && intake_template[8:0] != 9'd0 && !egress_reset) begin
+                    state <= STATE_TEMPLATE;
+                end
+            end
         end
     end
 
