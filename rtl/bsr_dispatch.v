@@ -1,6 +1,6 @@
 // ============================================================================
 // bsr_dispatch.v
-// Descriptor queue and oldest-first engine assignment
+// Descriptor queue and engine assignment
 // ============================================================================
 
 `default_nettype none
@@ -176,6 +176,7 @@ module bsr_dispatch #(
     // ------------------------------------------------------------------------
 
     reg  [7:0]   not_held;
+    reg  [7:0]   awaited;
     reg  [2:0]   session;
     reg  [1:0]   state;
     reg  [2:0]   slot;
@@ -198,27 +199,38 @@ module bsr_dispatch #(
             not_held[i] = ~src_active[i] | cached_dropped[i] | older | (state == AWAIT_IRAP) |
                           ((state == AWAIT_PH) & (same | ((src_slot[3*i +: 3] == 3'd0) & cached_header[i]))) |
                           ((state == AWAIT_SLOT) & same & (src_slot[3*i +: 3] <= slot));
+            awaited[i]  = src_active[i] & (src_slot[3*i +: 3] == ((state == AWAIT_SLOT) ? slot : 3'd0));
         end
     end
 
     // ------------------------------------------------------------------------
-    // Oldest eligible source
+    // Oldest eligible source, awaited sources first
     // ------------------------------------------------------------------------
 
     // The prediction is registered, because the sequencer state comes from
     // the far end of the band. A head filled in this cycle reads as held
     // until its own prediction is ready.
     reg  [7:0]   not_held_q;
+    reg  [7:0]   awaited_q;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             not_held_q <= 8'd0;
-        else
+            awaited_q  <= 8'd0;
+        end else begin
             not_held_q <= not_held & cached;
+            awaited_q  <= awaited;
+        end
     end
 
-    wire [7:0]   eligible = waiting & cached & ~source_busy &
-                            ((free_count >= 3'd2) ? 8'hFF : ((free_count == 3'd1) ? not_held_q : 8'h00));
+    wire [7:0]   eligible  = waiting & cached & ~source_busy &
+                             ((free_count >= 3'd2) ? 8'hFF : ((free_count == 3'd1) ? not_held_q : 8'h00));
+
+    // A source that a session waits on goes first, so that the parameter
+    // sets and the picture header in front of its slice are parsed before
+    // the other sources' queues.
+    wire [7:0]   preferred = eligible & awaited_q;
+    wire [7:0]   candidate = (preferred != 8'd0) ? preferred : eligible;
 
     reg  [5:0]   head_stamp [0:7];
     reg  [5:0]   round_stamp [0:7];
@@ -236,7 +248,7 @@ module bsr_dispatch #(
             head_stamp[i]  = stamp[{i[2:0], head[i][1:0]}];
             round_stamp[i] = head_stamp[i];
             round_index[i] = i[2:0];
-            round_valid[i] = eligible[i];
+            round_valid[i] = candidate[i];
         end
         for (width = 4; width >= 1; width = width / 2) begin
             for (k = 0; k < width; k = k + 1) begin
