@@ -136,6 +136,12 @@ module bsr_dispatch #(
 
     wire [7:0]   waiting;
 
+    // A descriptor written to the head entry of a source with an empty cache
+    // fills the cache from the write data, which saves the fill read.
+    wire [2:0]   snoop_source = queue_wr_addr[4:2];
+    wire         snoop        = queue_wr_grant & ~cached[snoop_source] &
+                                (queue_wr_addr[1:0] == head[snoop_source][1:0]);
+
     genvar source;
     generate
         for (source = 0; source < 8; source = source + 1) begin : g_waiting
@@ -367,6 +373,8 @@ module bsr_dispatch #(
             for (i = 0; i < E; i = i + 1)
                 engine_state[i] <= ENGINE_FREE;
         end else begin
+            if (snoop)
+                cached[snoop_source] <= 1'b1;
             if (read_pending & ~read_assign)
                 cached[read_source] <= 1'b1;
             if (assign_now) begin
@@ -389,9 +397,18 @@ module bsr_dispatch #(
         end
     end
 
+    wire [4:0]   snoop_type    = queue_wr_data[13:9];
+    wire         snoop_dropped = queue_wr_data[0] | (snoop_type == NUT_VPS) | (snoop_type == NUT_SPS) |
+                                 (snoop_type == NUT_PPS) | (snoop_type == NUT_SUFFIX_APS);
+
     always @(posedge clk) begin : cache_fill
         integer i;
 
+        if (snoop) begin
+            cached_dropped[snoop_source] <= snoop_dropped;
+            cached_header[snoop_source]  <= (snoop_type == NUT_PH);
+            cached_picture[snoop_source] <= queue_wr_data[5:2];
+        end
         if (read_pending & ~read_assign) begin
             cached_dropped[read_source] <= fill_dropped;
             cached_header[read_source]  <= (fill_type == NUT_PH);
