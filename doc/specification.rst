@@ -37,8 +37,8 @@ ingress               bsr_ingress           AXI4-Stream slave, TID decode, emula
                                             picture counts
 payload buffers       bsr_payload_buffers   8 buffers of 2 banks, per-buffer arbiter and clock
                                             gate, forwarding, payload and header read muxes
-dispatcher            bsr_dispatch          descriptor queue, oldest-first assignment of NAL
-                                            units to engines
+dispatcher            bsr_dispatch          descriptor queue, assignment of NAL units to
+                                            engines, awaited sources first
 rewrite engine        bsr_engine            line fetch, bit-pointer loop, syntax sequencer,
                                             substitution, bit packer, header output buffer
 source context        bsr_context           per-source fields captured from SPS, PPS and PH
@@ -134,11 +134,20 @@ during reset.
 3.3 Dispatch
 ------------
 
-The dispatcher reads the descriptor at each source's queue head and assigns
-the oldest NAL unit by arrival to a free engine. A source has at most one NAL
-unit in an engine. The last free engine is only given to a NAL unit that
-will not be held by the sequencer (section 4.3), so that the awaited item of
-some session can always be parsed.
+The dispatcher keeps the descriptor at each source's queue head and assigns
+a NAL unit to a free engine. A source has at most one NAL unit in an engine.
+The last free engine is only given to a NAL unit that will not be held by
+the sequencer (section 4.3), so that the awaited item of some session can
+always be parsed.
+
+Among the eligible heads, those of awaited sources go first, and the oldest
+by arrival is taken within each group. A source is awaited when it fills
+slot k of a session that emits slot k, or slot 0 of a session that waits for
+a picture header or an IRAP picture. The parameter sets and picture header in
+front of a session's next slice are therefore parsed ahead of other sources'
+NAL units. A descriptor that ingress writes to the head entry of a source
+whose head is not yet known is taken from the write data, so the NAL unit
+needs no queue read before it is assigned.
 
 3.4 Rewrite engines
 -------------------
@@ -158,7 +167,9 @@ have arrived.
 3.5 Payload mover
 -----------------
 
-The mover executes the sequencer's commands in order. For a NAL unit it emits
+The mover executes the sequencer's commands in order, and takes the next
+command in the cycle in which the last slot of the previous one is issued.
+For a NAL unit it emits
 the two header bytes, the engine's rewritten header and the payload from the
 RBSP byte where the source header ended, and applies emulation prevention. It
 reads each buffer line once, and releases buffer lines and the descriptor as
