@@ -134,7 +134,7 @@ during reset.
 3.3 Dispatch
 ------------
 
-The dispatcher keeps the descriptor at each source's queue head and assigns
+The dispatcher reads the descriptor at each source's queue head and assigns
 a NAL unit to a free engine. A source has at most one NAL unit in an engine.
 The last free engine is only given to a NAL unit that will not be held by
 the sequencer (section 4.3), so that the awaited item of some session can
@@ -168,7 +168,7 @@ have arrived.
 -----------------
 
 The mover executes the sequencer's commands in order, and takes the next
-command in the cycle in which the last slot of the previous one is issued.
+command in the cycle after the last slot of the previous one is issued.
 For a NAL unit it emits
 the two header bytes, the engine's rewritten header and the payload from the
 RBSP byte where the source header ended, and applies emulation prevention. It
