@@ -1727,7 +1727,12 @@ module bsr_syntax_sequencer (
     end
 
     // Context copy: loaded at assignment, cleared per structure at the start
-    // of its parse, then written by the captures
+    // of its parse, then written by the captures. The entry counts are
+    // written through constant selects, because Yosys reads a variable-base
+    // part-select on the left as a shift with a negative offset, and the
+    // Verilog that it writes from that is simulated with the offset lost.
+    integer entry;
+
     always @(posedge clk) begin
         if (context_load) begin
             cx <= context_load_data;
@@ -1759,12 +1764,22 @@ module bsr_syntax_sequencer (
                     end
                     CD_RPL_COUNT1  : cx[CX_COUNT1+3:CX_COUNT1]           <= d_value[3:0];
                     CD_ENTRIES0    : begin
-                        cx[CX_ENTRIES0 + 4*d_index +: 4] <= d_value[3:0];
-                        if (flag_same) begin
-                            cx[CX_ENTRIES1 + 4*d_index +: 4] <= d_value[3:0];
+                        for (entry = 0; entry < 8; entry = entry + 1) begin
+                            if (d_index == entry) begin
+                                cx[CX_ENTRIES0 + 4*entry +: 4] <= d_value[3:0];
+                                if (flag_same) begin
+                                    cx[CX_ENTRIES1 + 4*entry +: 4] <= d_value[3:0];
+                                end
+                            end
                         end
                     end
-                    CD_ENTRIES1    : cx[CX_ENTRIES1 + 4*d_index +: 4]    <= d_value[3:0];
+                    CD_ENTRIES1    : begin
+                        for (entry = 0; entry < 8; entry = entry + 1) begin
+                            if (d_index == entry) begin
+                                cx[CX_ENTRIES1 + 4*entry +: 4] <= d_value[3:0];
+                            end
+                        end
+                    end
                     CD_PPS_ID      : cx[CX_PPS_ID+5:CX_PPS_ID]           <= d_value[5:0];
                     default        : ;
                 endcase
