@@ -137,9 +137,13 @@ module bsr_engine (
     wire       engine_clock;
 
     // The engine sleeps while idle and while its item waits to be released,
-    // except to take the end descriptor of its NAL unit.
+    // except to take the end descriptor of its NAL unit. The gate wakes on
+    // any end write to the engine's own queue entry while it reports, which
+    // covers every snoop_end that changes a register, because the full
+    // match runs through the queue's read data and missed the gate's setup.
     wire snoop_end;
-    wire clock_enable = rst | assign_valid | item_release | snoop_end |
+    wire snoop_wake;
+    wire clock_enable = rst | assign_valid | item_release | snoop_wake |
                         ((state != ST_IDLE) & (state != ST_REPORT));
 
     bsr_clock_gate u_clock_gate (
@@ -192,6 +196,8 @@ module bsr_engine (
     assign      snoop_end    = queue_wr_req & queue_wr_grant & queue_wr_data[1] &
                                (queue_wr_addr == {snoop_source, snoop_entry}) &
                                (queue_wr_data[45:38] == snoop_start);
+    assign      snoop_wake   = queue_wr_req & queue_wr_data[1] & (state == ST_REPORT) &
+                               (queue_wr_addr == {source, entry});
 
     always @(posedge engine_clock) begin
         if (state == ST_IDLE && assign_valid) begin
