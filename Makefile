@@ -24,6 +24,14 @@ NETLIST     := $(SYNTH_DIR)/1_2_yosys.v
 FLOORPLAN   := $(STAGES)/2_floorplan.odb
 PDN         := $(STAGES)/3_pdn.odb
 PLACED      := $(STAGES)/4_place.odb
+CTS         := $(STAGES)/5_1_cts.odb
+REPAIRED    := $(STAGES)/5_2_repair.odb
+SCAN_HOLD   := $(STAGES)/5_3_scan_hold.odb
+GLOBAL      := $(STAGES)/6_1_grt.odb
+ROUTED      := $(STAGES)/6_2_route.odb
+ECO         := $(STAGES)/6_3_eco.odb
+FINAL       := $(STAGES)/6_final.odb
+GDS         := $(STAGES)/6_final.gds
 
 # The platform sets DONT_USE_CELLS itself, so the whole list is given here.
 # DFFHQx4 has no scan twin.
@@ -31,13 +39,14 @@ DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OPENROAD     = openroad -no_init -exit -threads $(NUM_CORES)
 STAGE_ENV    = PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
-               FUNC_SDC=$(abspath constraints/func.sdc)
+               FUNC_SDC=$(abspath constraints/func.sdc) SCAN_SDC=$(abspath constraints/scan_shift.sdc)
 
-.PHONY: all platform synth floorplan pdn place check ci ci-flow clean \
+.PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco final gds \
+        check ci ci-flow clean \
         check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad \
         early bumps tb-unit tb-xcheck signoff-quick
 
-all: place
+all: gds
 
 # ----------------------------------------------------------------------------
 # Platform copy
@@ -82,14 +91,47 @@ define run_stage
 	    > $(STAGES)/logs/$(1)_image.log 2>&1
 endef
 
-$(FLOORPLAN): $(NETLIST) flow/floorplan.tcl flow/tapcell.tcl $(FLOW_TCL) constraints/func.sdc
+$(FLOORPLAN): $(NETLIST) flow/floorplan.tcl flow/scan.tcl flow/tapcell.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,2_floorplan,floorplan)
 
 $(PDN): $(FLOORPLAN) flow/pdn.tcl $(FLOW_TCL)
 	$(call run_stage,3_pdn,pdn)
 
-$(PLACED): $(PDN) flow/place.tcl $(FLOW_TCL) constraints/func.sdc
+$(PLACED): $(PDN) flow/place.tcl flow/scan.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,4_place,place)
+
+cts: $(CTS)
+repair: $(REPAIRED)
+scan-hold: $(SCAN_HOLD)
+grt: $(GLOBAL)
+route: $(ROUTED)
+eco: $(ECO)
+final: $(FINAL)
+gds: $(GDS)
+
+$(CTS): $(PLACED) flow/cts.tcl $(FLOW_TCL) constraints/func.sdc
+	$(call run_stage,5_1_cts,cts)
+
+$(REPAIRED): $(CTS) flow/repair.tcl $(FLOW_TCL) constraints/func.sdc
+	$(call run_stage,5_2_repair,repair)
+
+$(SCAN_HOLD): $(REPAIRED) flow/scan_hold.tcl $(FLOW_TCL) constraints/scan_shift.sdc
+	$(call run_stage,5_3_scan_hold,scan_hold)
+
+$(GLOBAL): $(SCAN_HOLD) flow/global_route.tcl $(FLOW_TCL) constraints/func.sdc
+	$(call run_stage,6_1_grt,global_route)
+
+$(ROUTED): $(GLOBAL) flow/detail_route.tcl $(FLOW_TCL) constraints/func.sdc
+	$(call run_stage,6_2_route,detail_route)
+
+$(ECO): $(ROUTED) flow/eco.tcl $(FLOW_TCL) constraints/func.sdc
+	$(call run_stage,6_3_eco,eco)
+
+$(FINAL): $(ECO) flow/final.tcl $(FLOW_TCL)
+	$(call run_stage,6_final,final)
+
+$(GDS): $(FINAL) flow/stream_gds.sh
+	flow/stream_gds.sh $(KIT_COPY) $(STAGES) 2>&1 | tee $(STAGES)/logs/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Project checks

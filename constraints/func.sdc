@@ -123,3 +123,18 @@ foreach {launch capture} {clk_core clk_egress clk_egress clk_core} {
         set_false_path -hold -from $released -to [get_clocks $capture]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Scan ports and lockup latches
+# ----------------------------------------------------------------------------
+
+# scan_en is held low in this mode, so every scan flop takes D and ignores
+# SI. Paths from scan_in, into scan_out and out of the lockup latches (which
+# launch on clk_core into clk_egress flops) therefore carry no functional
+# data. The lockup latches exist only once the chains are stitched.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to   [get_ports scan_out*]
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+    set_false_path -from $lockup_latches
+}

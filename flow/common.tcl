@@ -36,8 +36,10 @@ set cell_libraries {
 proc read_liberty_views {} {
     global platform_dir macro_masters flavours cell_libraries
 
-    define_corners ss ff
-    foreach {corner tag} {ss SS ff FF} {
+    set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss ff"}]
+    define_corners {*}$corners
+    foreach corner $corners {
+        set tag [string toupper $corner]
         foreach flavour $flavours {
             dict for {group release} $cell_libraries {
                 read_liberty -corner $corner \
@@ -77,19 +79,23 @@ proc read_stage {name {timing 1}} {
 
 # The SDC is read with the log captured, because OpenSTA only warns when a
 # query matches nothing. Any such warning stops the stage.
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
     global platform_dir
+    if {$sdc eq ""} {
+        set sdc $::env(FUNC_SDC)
+    }
     utl::teeStringBegin
-    set failed [catch {read_sdc $::env(FUNC_SDC)} message]
+    set failed [catch {read_sdc $sdc} message]
     set log [utl::teeStringEnd]
     if {$failed} {
-        utl::error FLW 1 "reading $::env(FUNC_SDC) failed: $message"
+        utl::error FLW 1 "reading $sdc failed: $message"
     }
     set misses [regexp -all -inline -line {^.*WARNING STA-\d+.*$} $log]
     if {[llength $misses]} {
         utl::error FLW 2 "constraints that match nothing or were refused:\n[join $misses \n]"
     }
     source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
 }
 
 # ----------------------------------------------------------------------------
@@ -119,10 +125,10 @@ proc instance_counts {} {
     return $counts
 }
 
-proc clock_slack {clock} {
+proc clock_slack {clock {delay max} {corner ss}} {
     set worst ""
     set total 0.0
-    set ends [find_timing_paths -path_group [list $clock] -corner ss -sort_by_slack \
+    set ends [find_timing_paths -path_group [list $clock] -path_delay $delay -corner $corner -sort_by_slack \
                   -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e9]
     foreach end $ends {
         set slack [$end slack]
@@ -169,6 +175,8 @@ proc write_stage_report {stage} {
             lassign [clock_slack $name] wns tns
             lappend lines [format "%-22s %s ps" "wns_ss $name" $wns]
             lappend lines [format "%-22s %s ps" "tns_ss $name" $tns]
+            lassign [clock_slack $name min ff] whs ths
+            lappend lines [format "%-22s %s ps" "hold_ff $name" $whs]
         }
         foreach group {asynchronous {path delay}} {
             lassign [clock_slack $group] wns tns

@@ -8,6 +8,12 @@ source [file dirname [info script]]/common.tcl
 read_views
 read_verilog $::env(NETLIST)
 link_design $design
+
+# The outline is sized on the synthesized netlist, before the scan swap
+set counts [instance_counts]
+
+source [file dirname [info script]]/scan.tcl
+scan_swap
 read_constraints
 
 set block [ord::get_db_block]
@@ -46,7 +52,6 @@ proc master_size {master_name} {
 
 # Cell and macro area of the synthesized netlist set the core at the
 # specification's starting utilization, as a 3:2 rectangle.
-set counts     [instance_counts]
 set cell_area  [dict get $counts cell_area]
 set macro_area [dict get $counts macro_area]
 
@@ -240,9 +245,22 @@ set_io_pin_constraint -region [format "left:%.3f-%.3f" $west_y0 $west_y1] \
 set_io_pin_constraint -region [format "right:%.3f-%.3f" $east_y0 $east_y1] \
     -pin_names [port_names m_axis_*]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $clock_x0 $clock_x1] \
-    -pin_names [port_names {clk_core clk_egress rst_core_n rst_egress_n}]
-set_io_pin_constraint -region "bottom:*" \
-    -pin_names [port_names scan_*]
+    -pin_names [port_names {clk_core clk_egress rst_core_n rst_egress_n scan_en}]
+
+# Each chain is stitched up and down one sixteenth of the core, so its
+# scan_in and scan_out pins sit together under the middle of that strip
+set scan_slot [expr {$core_width / 16}]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set middle_x [expr {$core_x0 + ($chain + 0.5) * $scan_slot}]
+    if {$middle_x > $clock_x0 - 3.0 && $middle_x < $clock_x1 + 3.0} {
+        set middle_x [expr {$middle_x < ($clock_x0 + $clock_x1) / 2 ? $clock_x0 - 3.0 : $clock_x1 + 3.0}]
+    }
+    foreach {port offset} {scan_in -1.5 scan_out 1.5} {
+        set track_x [expr {0.012 + 0.048 * round(($middle_x + $offset - 0.012) / 0.048)}]
+        place_pin -pin_name "$port\[$chain\]" -layer M5 -location [list $track_x 0.042] \
+            -pin_size {0.024 0.084}
+    }
+}
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.144
 

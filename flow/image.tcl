@@ -25,3 +25,10 @@ gui::set_display_controls "Blockages/*" visible true
 
 file mkdir $stage_dir/images
 save_image -width 1200 $stage_dir/images/$stage.png
+
+# Congestion map of the global route
+if {$stage eq "6_1_grt"} {
+    gui::set_display_controls "Instances/*" visible false
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    save_image -width 1200 $stage_dir/images/${stage}_congestion.png
+}

@@ -125,6 +125,15 @@ buffer_ports
 log_step "global placement"
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# Chains follow the global placement, and legalization takes in the
+# lockup latches
+log_step "scan stitch"
+source [file dirname [info script]]/scan.tcl
+set chain_report [scan_stitch]
+set file [open $stage_dir/reports/4_place_scan.txt w]
+puts $file [join $chain_report \n]
+close $file
+
 # repair_design leaves nets under case analysis alone, so scan_en, which
 # drives every clock gate's SE pin, is released while the design is repaired
 log_step "design repair"
@@ -147,4 +156,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $stage_dir/reports/4_place_electrical.txt
 
 write_db $stage_dir/4_place.odb
+write_verilog $stage_dir/4_place.v
 log_step done

@@ -55,7 +55,8 @@ proc pin_y {inst name} {
 # Outline and utilization
 # ============================================================================
 
-# The starting utilization is the floorplan's, before placement adds cells
+# The starting utilization is the synthesized netlist's, so each scan flop
+# of the floorplan counts at the area of the plain flop that it replaced
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $stage_dir/2_floorplan.odb
 set start_block [[$start_db getChip] getBlock]
@@ -64,6 +65,9 @@ foreach inst [$start_block getInsts] {
     set master [$inst getMaster]
     if {[string match TAPCELL* [$master getName]]} {
         continue
+    }
+    if {[regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size flavour]} {
+        set master [$start_db findMaster DFFHQNx${size}_ASAP7_75t_$flavour]
     }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
@@ -237,8 +241,24 @@ foreach net [$block getNets] {
         }
     }
 }
-set settings [read [open [file dirname [info script]]/../flow/place.tcl]]
-set layers_set [regexp {set_routing_layers -signal M\d-M7 -clock M\d-M7} $settings]
+set layers_set 1
+foreach stage {place cts repair scan_hold global_route detail_route eco} {
+    set settings [read [open [file dirname [info script]]/../flow/$stage.tcl]]
+    if {![regexp {set_routing_layers -signal M\d-M7 -clock M\d-M7} $settings]} {
+        set layers_set 0
+    }
+}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > 7} {
+            lappend bad [$net getName]
+        }
+    }
+}
 verdict routing_layers [expr {![llength $bad] && $layers_set}] \
     [expr {[llength $bad] ? "signal shapes above M7: [lrange [lsort -unique $bad] 0 4]" : ($layers_set ? "signals and clocks on M7 at most" : "the flow does not stop routing at M7")}]
 
@@ -246,7 +266,151 @@ verdict routing_layers [expr {![llength $bad] && $layers_set}] \
 # Verdict
 # ============================================================================
 
-puts "NOTE chains: scan is not stitched yet, so no chain is judged"
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Each chain is traced from its scan_in port through buffers, inverters and
+# lockup latches to the SI pins and on to its scan_out port
+proc chain_next {net} {
+    set found {}
+    set ports {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [$net getName] in $seen} {
+            continue
+        }
+        lappend seen [$net getName]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend found $inst
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return [list $found $ports]
+}
+
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                foreach pin {A CLK} {
+                    set input [[$iterm getInst] findITerm $pin]
+                    if {$input ne "NULL"} {
+                        set next [$input getNet]
+                        break
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set lengths {}
+set bad {}
+set on_chain 0
+set lockups 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        lappend bad "scan_in\[$chain\] is not connected"
+        lappend lengths 0
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set last ""
+    set last_root ""
+    set ended ""
+    for {set step 0} {$step <= $scan_flops + 32} {incr step} {
+        lassign [chain_next $net] found ports
+        if {[llength $found] + [llength $ports] != 1} {
+            lappend bad "chain $chain forks or breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+            break
+        }
+        if {[llength $ports]} {
+            set ended [lindex $ports 0]
+            break
+        }
+        set inst [lindex $found 0]
+        if {[string match DLL* [[$inst getMaster] getName]]} {
+            incr lockups
+            set latch_root [clock_root $inst]
+            if {$latch_root ne $last_root} {
+                lappend bad "lockup [$inst getName] on $latch_root after a $last_root flop"
+            }
+            set net [[$inst findITerm Q] getNet]
+            set last_root "lockup:$last_root"
+            continue
+        }
+        set root [clock_root $inst]
+        if {$last_root ne "" && ![string match lockup:* $last_root] && $root ne $last_root} {
+            lappend bad "chain $chain passes from $last_root to $root at [$inst getName] without a lockup latch"
+        }
+        incr length
+        incr on_chain
+        set last $inst
+        set last_root $root
+        set net [[$inst findITerm QN] getNet]
+    }
+    if {$ended ne "scan_out\[$chain\]"} {
+        lappend bad "chain $chain ends at '$ended'"
+    }
+    if {$last ne "" && [string match *sync_meta* [$last getName]]} {
+        lappend bad "chain $chain ends on synchronizer stage [$last getName]"
+    }
+    lappend lengths $length
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 1} {
+    lappend bad "chain lengths $shortest to $longest"
+}
+if {$on_chain != $scan_flops} {
+    lappend bad "$on_chain of $scan_flops scan flops are on the chains"
+}
+foreach inst [$block getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]] &&
+        ![string match *reset_sync.* [$inst getName]]} {
+        lappend bad "[$inst getName] is a flop without scan"
+    }
+}
+verdict chains [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : \
+    "16 chains of $shortest to $longest flops, every scan flop on one, $lockups lockup latches"}]
+
 if {$failures} {
     puts "FLOORPLAN CHECK FAIL ($failures)"
     exit 1

@@ -65,7 +65,12 @@ model = ["sim/fakeregfile_64x64.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement, and scan_out is tied low in the RTL"
+reason = "every functional flop is swapped for its scan twin and stitched into 16 chains by location after global placement; scan_out is tied low in the RTL"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from the clk_core tree to the clk_egress tree; transparent on the low phase of the launching clock"
 
 # ------------------------------------------------------------------------------
 # Crossings

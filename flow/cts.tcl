@@ -1,0 +1,171 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, with the SRAMs hung on the register tree
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_stage 4_place
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ============================================================================
+# SRAM clock pins off the root nets
+# ============================================================================
+
+# The tree builder balances SRAMs on a macro tree of their own, which clocks
+# them well apart from their flops. SRAMs on a root clock net are taken off
+# here and joined to the nearest register leaf after the tree. The payload
+# banks sit behind their buffers' clock gates, which are register sinks.
+set detached {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+            continue
+        }
+        if {[$net getName] in {clk_core clk_egress}} {
+            lappend detached [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "SRAM clock pins detached: [llength $detached]"
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+log_step "clock tree synthesis"
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# ============================================================================
+# SRAM clock pins onto the register leaves
+# ============================================================================
+
+# A leaf net is one that a tree buffer drives and that reaches flop clock
+# pins. Each detached pin joins the leaf of its own clock whose driver is
+# nearest the pin.
+proc net_root {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set input [[$iterm getInst] findITerm A]
+                if {$input eq "NULL"} {
+                    set input [[$iterm getInst] findITerm CLK]
+                }
+                if {$input ne "NULL"} {
+                    set next [$input getNet]
+                }
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            return ""
+        }
+        set net $next
+    }
+    return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
+        continue
+    }
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            if {[string match BUF* [$master getName]]} {
+                set driver $iterm
+            }
+        } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr flops
+        }
+    }
+    if {$driver ne "" && $flops > 0} {
+        lappend leaves [list $net $driver [net_root $net]]
+    }
+}
+puts "Register leaf nets: [llength $leaves]"
+
+# Each detached pin gets a buffer of its own beside the nearest leaf buffer
+# of its clock, fed from the same net, so that it sees the leaf's arrival
+# without loading the leaf
+set hung {}
+foreach entry $detached {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net driver leaf_root
+        if {$leaf_root ne $root} {
+            continue
+        }
+        set box [[$driver getInst] getBBox]
+        set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 50 "no $root leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set leaf_buffer [$best getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set name macro_clock_[llength $hung]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    [$buffer findITerm A] connect $feed
+    set macro_net [odb::dbNet_create $block ${name}_net]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm Y] connect $macro_net
+    $iterm connect $macro_net
+    $buffer setLocation {*}[$leaf_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend hung [format "%-48s %-6s %-10s beside %-32s %6.1f um" [[$iterm getInst] getName] \
+                      [[$iterm getMTerm] getName] $root [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
+}
+set file [open $stage_dir/reports/5_1_cts_macro_clocks.txt w]
+puts $file [join $hung \n]
+close $file
+puts [join $hung \n]
+
+# ============================================================================
+# Legalization and reports
+# ============================================================================
+
+log_step "detailed placement"
+detailed_placement
+check_placement -verbose
+
+log_step "reports"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup -corner ss > $stage_dir/reports/5_1_cts_skew.txt
+report_clock_skew -hold  -corner ff >> $stage_dir/reports/5_1_cts_skew.txt
+write_stage_report 5_1_cts
+
+write_db $stage_dir/5_1_cts.odb
+log_step done

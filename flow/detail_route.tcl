@@ -1,0 +1,42 @@
+# ============================================================================
+# detail_route.tcl
+# Detailed routing and antenna repair
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_stage 6_1_grt
+set ::clock_tree_built 1
+read_constraints
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+if {![grt::have_routes]} {
+    utl::error FLW 60 "the database holds no global routes"
+}
+
+# ============================================================================
+# Route
+# ============================================================================
+
+set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -or_seed 7 \
+                    -output_drc $stage_dir/reports/6_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+
+log_step "detailed route"
+detailed_route {*}$route_args
+
+log_step "antennas"
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 10
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $stage_dir/reports/6_2_route_antennas.txt
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+log_step "reports"
+estimate_parasitics -placement
+write_stage_report 6_2_route
+write_db $stage_dir/6_2_route.odb
+log_step done

@@ -1,0 +1,126 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed database
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_stage 6_2_route
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+# The kit has one set of extraction rules, so both corners read one SPEF
+proc extract_routed {name} {
+    global platform_dir stage_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $stage_dir/$name.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $stage_dir/$name.spef
+    }
+}
+
+log_step "extraction"
+extract_routed 6_3_eco_before
+write_stage_report 6_3_eco_before
+
+proc worst {delay corner} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+set setup_before [worst max ss]
+set hold_before  [worst min ff]
+puts [format "ECO entry: setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+if {$setup_before < 0 || $hold_before < 0} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+
+    log_step "repair"
+    global_route -start_incremental
+    if {$setup_before < 0} {
+        repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
+    }
+    repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
+
+    # Only new and resized cells move in legalization
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] ||
+            [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Nets whose pins changed or moved lose their wires
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && $net ni $touched} {
+                lappend touched $net
+            }
+        }
+    }
+    foreach net $touched {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: [llength $touched] nets rerouted"
+    global_route -end_incremental
+
+    log_step "detailed route"
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed 7 \
+        -output_drc $stage_dir/reports/6_3_eco_drc.rpt -verbose 1
+    check_antennas -report_file $stage_dir/reports/6_3_eco_antennas.txt
+
+    log_step "extraction after"
+    extract_routed 6_3_eco
+} else {
+    puts "ECO: no violation, nothing changed"
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+log_step "reports"
+write_stage_report 6_3_eco
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+    > $stage_dir/reports/6_3_eco_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
+    >> $stage_dir/reports/6_3_eco_paths.txt
+write_db $stage_dir/6_3_eco.odb
+log_step done

@@ -1,0 +1,76 @@
+# ============================================================================
+# global_route.tcl
+# Global routing, repair on routed parasitics, antennas
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_stage 5_3_scan_hold
+set ::clock_tree_built 1
+read_constraints
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ============================================================================
+# Route
+# ============================================================================
+
+log_step "pin access"
+pin_access
+
+log_step "global route"
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $stage_dir/reports/6_1_grt_congestion.rpt
+
+# ============================================================================
+# Repair on routed parasitics
+# ============================================================================
+
+log_step "design repair"
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+log_step "timing repair"
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file $stage_dir/reports/6_1_grt_congestion_repaired.rpt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+log_step "antennas"
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $stage_dir/reports/6_1_grt_antennas.txt
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+log_step "reports"
+estimate_parasitics -global_routing
+write_stage_report 6_1_grt
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+    > $stage_dir/reports/6_1_grt_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
+    >> $stage_dir/reports/6_1_grt_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $stage_dir/reports/6_1_grt_electrical.txt
+
+write_guides $stage_dir/6_1_grt.guide
+write_db $stage_dir/6_1_grt.odb
+log_step done

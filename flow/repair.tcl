@@ -1,0 +1,56 @@
+# ============================================================================
+# repair.tcl
+# Setup and hold repair on the built trees
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_stage 5_1_cts
+
+# Port budgets count from the tree's mean arrival once it is built
+set ::clock_tree_built 1
+read_constraints
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+estimate_parasitics -placement
+
+# ============================================================================
+# Design repair
+# ============================================================================
+
+log_step "design repair"
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Timing repair, SS and FF together
+# ============================================================================
+
+log_step "setup repair"
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+
+log_step "hold repair"
+repair_timing -hold -hold_margin 15 -allow_setup_violations -verbose
+
+log_step "detailed placement"
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+log_step "reports"
+estimate_parasitics -placement
+write_stage_report 5_2_repair
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+    > $stage_dir/reports/5_2_repair_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
+    >> $stage_dir/reports/5_2_repair_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $stage_dir/reports/5_2_repair_electrical.txt
+
+write_db $stage_dir/5_2_repair.odb
+log_step done
