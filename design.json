@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=interleave +ready_percent=70 +seed=3",
       "+test=layout_change +ready_percent=85 +seed=4",
-      "+test=egress_stall +stall_after=500 +stall_cycles=80000 +stall_count=2 +ready_percent=70 +seed=5",
+      "+test=egress_stall +stall_first=0 +stall_after=500 +stall_cycles=80000 +stall_count=2 +ready_percent=70 +seed=5",
       "+test=missing +ready_percent=90 +seed=6",
       "+test=alf_aps +ready_percent=80 +seed=7",
       "+test=big_slices +figure=big_slice_bytes_per_cycle",

@@ -66,6 +66,32 @@ def ses_address(session, offset):
     return 0x0200 + 16 * session + offset
 
 
+def sparse_beats(rng, tid, payload, idle=0):
+    """Beats with null bytes in random lanes, some of them empty."""
+    beats = []
+    start = 0
+    while True:
+        roll = rng.random()
+        if roll < 0.1:
+            keep = 0
+        elif roll < 0.3:
+            keep = 0xFFFF
+        elif roll < 0.5:
+            keep = rng.choice((0xFF00, 0xF000, 0x8000, 0xFF80, 0xF0F0, 0x0FF0))
+        else:
+            keep = rng.randrange(1, 0x10000)
+        lanes = [lane for lane in range(16) if (keep >> lane) & 1][:len(payload) - start]
+        keep = sum(1 << lane for lane in lanes)
+        data = bytearray(rng.randrange(256) for _ in range(16))
+        for lane, byte in zip(lanes, payload[start:start + len(lanes)]):
+            data[lane] = byte
+        start += len(lanes)
+        last = start >= len(payload)
+        beats.append(case_io.Beat(tid, data, keep, 1 if last else 0, idle if not beats else 0))
+        if last:
+            return beats
+
+
 class CaseBuilder:
     def __init__(self, name, seed):
         self.name = name
@@ -73,6 +99,7 @@ class CaseBuilder:
         self.beats = []
         self.tag = 0
         self.pending = []
+        self.sparse_sources = set()
 
     # Configuration packets
 
@@ -126,7 +153,10 @@ class CaseBuilder:
     # Traffic
 
     def nal(self, source, unit, idle=0, gap=0):
-        self.beats.extend(case_io.packet_beats(source, unit, idle, gap))
+        if source in self.sparse_sources:
+            self.beats.extend(sparse_beats(self.rng, source, unit, idle))
+        else:
+            self.beats.extend(case_io.packet_beats(source, unit, idle, gap))
 
     def barrier(self):
         self.beats.append(case_io.control_beat(case_io.BARRIER))
@@ -169,9 +199,10 @@ class SessionPlan:
     """A merged session: sources in slot order, their templates and map."""
 
     def __init__(self, case, session, source_ids, features=None, id_len=None, alf_counts=None,
-                 address_bits=0, vps=True):
+                 address_bits=0, vps=True, long_lists=False):
         rng = case.rng
         self.case = case
+        self.long_lists = long_lists
         self.session = session
         self.source_ids = list(source_ids)
         self.features = features or bounded_features(rng)
@@ -238,7 +269,7 @@ class SessionPlan:
             units.append((slot, "ph", source.picture_header(ph)))
             if source.alf_count and rng.random() < aps_probability:
                 units.append((slot, "aps", source.alf_aps(rng.randrange(source.alf_count))))
-            sh = sources.random_slice(rng, self.features, ph, source.alf_count)
+            sh = sources.random_slice(rng, self.features, ph, source.alf_count, self.long_lists)
             length = rng.randint(*sizes) if isinstance(sizes, tuple) else sizes(rng)
             data = sources.slice_data(rng, length, zero_words)
             units.append((slot, "slice", source.slice(sh, ph, nal_type, data)))
@@ -309,7 +340,11 @@ def case_workload(case):
 
 
 def case_interleave(case):
-    plans = [SessionPlan(case, 0, [0, 1, 2, 3]), SessionPlan(case, 1, [4, 5, 6, 7])]
+    # Session 1 carries explicit reference picture lists in every slice
+    # header, long enough to fill most of the engine's header buffer, and
+    # sources 2, 3, 6 and 7 send null bytes in random lanes.
+    plans = [SessionPlan(case, 0, [0, 1, 2, 3]), SessionPlan(case, 1, [4, 5, 6, 7], long_lists=True)]
+    case.sparse_sources = {2, 3, 6, 7}
     standard_setup(case, plans)
     for picture in range(24):
         streams = [plan.access_unit(irap=picture % 12 == 0, sizes=(10, 120)) for plan in plans]
@@ -429,16 +464,34 @@ def case_big_slices(case):
 
 
 def case_resets(case):
-    plans = [SessionPlan(case, 0, [0, 1]), SessionPlan(case, 1, [2, 3])]
+    plans = [SessionPlan(case, 0, [0, 1], alf_counts=[1, 2]), SessionPlan(case, 1, [2, 3], alf_counts=[2, 1])]
     standard_setup(case, plans)
+
+    # Every source and session register holds a nonzero value before the
+    # first reset, so that the readback after it shows what was cleared.
+    for source in range(4, 8):
+        case.write(src_cfg_address(source), (source - 4) | (1 << 3))
+    for session in range(2, 8):
+        case.write(ses_address(session, 1), 16 | (32 << 9) | (24 << 18))
+    case.flush()
 
     def traffic(pictures, irap=True):
         for picture in range(pictures):
             streams = [plan.access_unit(irap=irap and picture == 0, sizes=(30, 700)) for plan in plans]
             send(case, interleave(case.rng, streams))
 
-    def restart():
+    def restart(readback=False):
         case.noop()
+        if readback:
+            for address in (REG_PASS_TYPES, REG_WATCHDOG):
+                case.read(address)
+            for source in range(8):
+                case.read(src_cfg_address(source))
+            for session in range(8):
+                case.read(ses_address(session, 0))
+                case.read(ses_address(session, 1))
+            case.read_status()
+            case.flush()
         for plan in plans:
             plan.configure()
         for index in range(COUNTERS):
@@ -446,11 +499,15 @@ def case_resets(case):
         case.flush()
         case.barrier()
 
-    # Checked resets: core, egress, both
+    # Checked resets: core, egress, both. After a core reset the registers
+    # are read back before they are written again, so these points must keep
+    # their resets. Ingress runs on during an egress reset alone, and the
+    # responses of reads taken then are lost with the FIFO, so none is read
+    # after it.
     traffic(3)
     for mask in (case_io.RESET_CORE, case_io.RESET_EGRESS, case_io.RESET_CORE | case_io.RESET_EGRESS):
         case.reset(mask)
-        restart()
+        restart(readback=bool(mask & case_io.RESET_CORE))
         traffic(3)
 
     # Reset windows under traffic of non-IRAP pictures
@@ -470,7 +527,7 @@ def case_resets(case):
     case.beats.extend(beats[:3])
     case.reset(case_io.RESET_CORE, now=True)
     case.beats.extend(beats[3:])
-    restart()
+    restart(readback=True)
     traffic(3)
     case.settle_then_read(sessions=[0, 1], sources=range(4))
 
@@ -489,6 +546,9 @@ def case_malformed(case):
     case.command(9)
     case.command(1, 0x0001, 0)
     case.pending[-1] = (int.from_bytes(case.pending[-1], "little") | (1 << 40)).to_bytes(16, "little")
+    for bit in list(range(4, 8)) + list(range(32, 64)):
+        case.command(0)
+        case.pending[-1] = (int.from_bytes(case.pending[-1], "little") | (1 << bit)).to_bytes(16, "little")
     case.write(0x7777, 5)
     case.read(0x7777)
     case.command(4, 70)
@@ -506,7 +566,9 @@ def case_malformed(case):
     aud = vw.nal_unit(vw.NUT_AUD, bytes([0x50]))
     eos = vw.nal_header(vw.NUT_EOS)
     units.insert(1, (plan.source_ids[0], sei))
-    units.insert(2, (plan.source_ids[0], aud))
+    units.insert(2, (plan.source_ids[0], vw.nal_header(vw.NUT_PREFIX_SEI, 0x15, 1) + sei[2:]))
+    units.insert(3, (plan.source_ids[0], vw.nal_header(vw.NUT_PREFIX_SEI, 0x2A, 5) + sei[2:]))
+    units.insert(4, (plan.source_ids[0], aud))
     units.append((plan.source_ids[1], eos))
     send(case, units)
 

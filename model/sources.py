@@ -169,25 +169,27 @@ def random_ph(rng, f, irap, poc_lsb, nal_type):
     return h
 
 
-def random_slice(rng, f, ph, alf_count):
+def random_slice(rng, f, ph, alf_count, long_lists=False):
     if ph["inter"]:
         slice_type = rng.choice((0, 1)) if not ph.get("intra") else rng.choice((0, 1, 2))
     else:
         slice_type = 2
     def explicit():
+        if long_lists:
+            return ("explicit", [(rng.randint(256, 4000), _pick(rng, 0.5)) for _ in range(rng.randint(3, 11))])
         return ("explicit", [(rng.randint(1, 9), _pick(rng, 0.5)) for _ in range(rng.randint(0, 4))])
 
     counts = [len(f["rpl"][0]), len(f["rpl"][1])]
     follows = counts[1] > 0 and not f["rpl1_idx"]
     rpl = []
     limit = min(counts) if follows else counts[0]
-    if limit and rng.random() < 0.6:
+    if limit and not long_lists and rng.random() < 0.6:
         rpl.append(("sps", rng.randrange(limit)))
     else:
         rpl.append(explicit())
     if follows:
         rpl.append(rpl[0] if rpl[0][0] == "sps" else explicit())
-    elif counts[1] and rng.random() < 0.6:
+    elif counts[1] and not long_lists and rng.random() < 0.6:
         rpl.append(("sps", rng.randrange(counts[1])))
     else:
         rpl.append(explicit())

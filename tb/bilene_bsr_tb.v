@@ -17,6 +17,7 @@ module bilene_bsr_tb;
     localparam integer ERROR_LIMIT  = 10;
     localparam integer DRAIN_CYCLES = 256;
     localparam integer READY_HOLD   = 8;
+    localparam integer VALID_WAIT   = 1000;
 
     localparam [7:0] CODE_END       = 8'hFF;
     localparam [7:0] CODE_BARRIER   = 8'hFE;
@@ -93,6 +94,7 @@ module bilene_bsr_tb;
     real    egress_phase;
     integer ready_percent;
     integer stall_after;
+    integer stall_first;
     integer stall_cycles;
     integer stall_count;
     integer reset_cycles;
@@ -124,7 +126,7 @@ module bilene_bsr_tb;
     integer barrier_position [0:BARRIERS-1];
     integer point_position   [0:POINTS-1];
 
-    reg     setup_done;
+    reg     setup_done = 1'b0;
     reg     checking;
     integer error_count;
     real    core_edge_time;
@@ -313,6 +315,8 @@ module bilene_bsr_tb;
                 ready_percent = 100;
             if (!$value$plusargs("stall_after=%d", stall_after))
                 stall_after = 0;
+            if (!$value$plusargs("stall_first=%d", stall_first))
+                stall_first = stall_after;
             if (!$value$plusargs("stall_cycles=%d", stall_cycles))
                 stall_cycles = 0;
             if (!$value$plusargs("stall_count=%d", stall_count))
@@ -660,6 +664,13 @@ module bilene_bsr_tb;
         if (stall_left > 0) begin
             stall_left    = stall_left - 1;
             m_axis_tready <= 1'b0;
+
+            // A source must not wait for tready before it asserts tvalid, and
+            // a long stall leaves the egress FIFO with beats to offer.
+            if (stall_left == 0 && stall_cycles >= VALID_WAIT && checking && !resetting
+                    && !m_axis_tvalid && segment_received(0) == 0)
+                report_error($sformatf("m_axis_tvalid is 0 after %0d cycles of m_axis_tready low with beats still expected",
+                                       stall_cycles));
         end else if (ready_force > 0) begin
             ready_force   = ready_force - 1;
             m_axis_tready <= 1'b1;
@@ -882,7 +893,7 @@ module bilene_bsr_tb;
 
         read_options();
         load_case();
-        next_stall_at = stall_after;
+        next_stall_at = stall_first;
         enter_segment(0);
         setup_done = 1'b1;
 
