@@ -32,6 +32,7 @@ ROUTED      := $(STAGES)/6_2_route.odb
 ECO         := $(STAGES)/6_3_eco.odb
 FINAL       := $(STAGES)/6_final.odb
 GDS         := $(STAGES)/6_final.gds
+SCAN_NETLIST ?= $(STAGES)/4_place.v
 
 # The platform sets DONT_USE_CELLS itself, so the whole list is given here.
 # DFFHQx4 has no scan twin.
@@ -43,8 +44,8 @@ STAGE_ENV    = PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
 
 .PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco final gds \
         check ci ci-flow clean \
-        check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad \
-        early bumps tb-unit tb-xcheck signoff-quick
+        check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-scan check-scan-bad \
+        early bumps tb-unit tb-xcheck tb-bad-egress signoff signoff-quick signoff-mutants signoff-coverage
 
 all: gds
 
@@ -124,8 +125,11 @@ $(GLOBAL): $(SCAN_HOLD) flow/global_route.tcl $(FLOW_TCL) constraints/func.sdc
 $(ROUTED): $(GLOBAL) flow/detail_route.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,6_2_route,detail_route)
 
-$(ECO): $(ROUTED) flow/eco.tcl $(FLOW_TCL) constraints/func.sdc
+# Extraction runs in sessions of its own, before and after the ECO
+$(ECO): $(ROUTED) flow/eco.tcl flow/extract.tcl $(FLOW_TCL) constraints/func.sdc
+	$(STAGE_ENV) EXTRACT_STAGE=6_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_2_extract.log
 	$(call run_stage,6_3_eco,eco)
+	$(STAGE_ENV) EXTRACT_STAGE=6_3_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_3_extract.log
 
 $(FINAL): $(ECO) flow/final.tcl $(FLOW_TCL)
 	$(call run_stage,6_final,final)
@@ -146,6 +150,22 @@ check-withdrawn-bad:
 	scripts/expect_failure.sh "fakeram_256x128" \
 	    scripts/check_withdrawn.sh tests/cases/withdrawn_macro.v
 
+check-scan: $(PLACED)
+	scripts/scan_shift.sh $(SCAN_NETLIST)
+
+check-scan-bad:
+	scripts/scan_shift.sh tests/cases/scan/scan_stitched.v
+	scripts/expect_failure.sh "TRACE FAIL chain 5 cut at" scripts/scan_shift.sh tests/cases/scan/chain_cut.v
+	scripts/expect_failure.sh "TRACE FAIL 15 complete chains, 16 expected" scripts/scan_shift.sh tests/cases/scan/chain_cut.v
+	scripts/expect_failure.sh "TRACE FAIL chain 6 starts at scan_in[7]" scripts/scan_shift.sh tests/cases/scan/outputs_swapped.v
+	scripts/expect_failure.sh "SHIFT FAIL chain 9:" scripts/scan_shift.sh tests/cases/scan/se_tied_low.v
+	scripts/expect_failure.sh "SHIFT FAIL chain 0:" scripts/scan_shift.sh tests/cases/scan/clock_inverted.v
+	scripts/expect_failure.sh "ends on a synchronizer first stage" scripts/scan_shift.sh tests/cases/scan/sync_on_chain.v
+	scripts/expect_failure.sh "holds a reset synchronizer flop" scripts/scan_shift.sh tests/cases/scan/reset_sync_on_chain.v
+	scripts/expect_failure.sh "TRACE FAIL chains differ by 2 flops" scripts/scan_shift.sh tests/cases/scan/unbalanced.v
+	scripts/expect_failure.sh "has no flop" scripts/scan_shift.sh tests/cases/scan/empty_chain.v
+	scripts/expect_failure.sh "without a lockup latch" scripts/scan_shift.sh tests/cases/scan/lockup_missing.v
+
 check-floorplan: $(PLACED)
 	$(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(STAGES)/logs/check_floorplan.log
 
@@ -163,8 +183,28 @@ early: $(PLACED)
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --early $(PLACED) \
 	    --out $(BUILD)/signoff/$(DESIGN).placed
 
+# The full run and every project script on the final layout, one corner a
+# session for the clock figures
+signoff: $(GDS)
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) 2>&1 | tee $(STAGES)/logs/signoff.log
+	scripts/scan_shift.sh $(STAGES)/6_final.v
+	scripts/run_xcheck.sh
+	scripts/check_withdrawn.sh $(STAGES)/6_final.v $(FINAL)
+	$(STAGE_ENV) CHECK_DATABASE=$(FINAL) $(OPENROAD) scripts/check_floorplan.tcl
+	for corner in ss tt ff; do \
+	    $(STAGE_ENV) CORNERS=$$corner CHECK_DATABASE=$(FINAL) SPEF=$(STAGES)/6_3_eco.spef \
+	        $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
+	scripts/run_unit_benches.sh
+
 signoff-quick: platform
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench
+
+signoff-mutants: platform
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only mutants --out $(BUILD)/signoff/$(DESIGN).mutants
+
+signoff-coverage: platform
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only coverage --out $(BUILD)/signoff/$(DESIGN).coverage
 
 bumps: $(PDN)
 	$(STAGE_ENV) BUMPS_FILE=signoff/$(DESIGN).bumps.toml $(OPENROAD) scripts/bump_sources.tcl
@@ -176,6 +216,18 @@ bumps: $(PDN)
 tb-unit:
 	scripts/run_unit_benches.sh
 
+# The egress stage with its m_axis_tready fault built in must fail the
+# long-stall run
+tb-bad-egress:
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
+	    --Mdir $(BUILD)/bad_egress --top-module bilene_bsr_tb -o bench -Itb -Irtl -I. \
+	    sim/*.v $(filter-out rtl/bsr_egress.v,$(wildcard rtl/*.v)) \
+	    tests/cases/egress_waits_for_ready.v tb/bilene_bsr_tb.v \
+	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	scripts/expect_failure.sh "m_axis_tvalid is 0 after" sh -c \
+	    '$(BUILD)/bad_egress/bench +test=egress_stall +stall_first=0 +stall_after=500 +stall_cycles=80000 +stall_count=2 +ready_percent=70 +seed=5 +period_ns=1.111 | tee /dev/stderr | grep -q "^BENCH PASS$$"'
+
 tb-xcheck:
 	scripts/run_xcheck.sh
 
@@ -183,9 +235,10 @@ tb-xcheck:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci-flow: place check-withdrawn check-withdrawn-bad early check-floorplan check-floorplan-bad
+ci-flow: place check-withdrawn check-withdrawn-bad early check-floorplan check-floorplan-bad \
+         check-scan check-scan-bad
 
-ci: signoff-quick tb-unit tb-xcheck ci-flow
+ci: signoff-quick signoff-mutants signoff-coverage tb-unit tb-xcheck tb-bad-egress ci-flow
 
 clean:
 	rm -rf $(BUILD)/platform $(KIT_STAMP) $(BUILD)/orfs $(BUILD)/$(DESIGN) $(BUILD)/signoff/$(DESIGN).placed

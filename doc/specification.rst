@@ -562,6 +562,36 @@ limit applies at this level. Power enters at the chip's bump grid, taken as
 VDD and VSS pads of 16 um, each rail on a 50 um pitch, and modelled as feed
 points on every M9 strap under each pad.
 
+7.5 Scan and clock trees
+------------------------
+
+Every functional flop (DFFHQNx1 from synthesis) is swapped for SDFHx1 at the
+floorplan, before placement, with SE on scan_en. The four asynchronous-clear
+flops of the two ``bsr_reset_sync`` instances have no scan twin and stay off
+the chains. The 10,102 scan flops are stitched after global placement into 16
+chains of 631 or 632 flops, one per sixteenth of the core width, up the west
+half of the strip and down the east half, so that scan_in and scan_out of a
+chain sit together on the south edge under the middle of its strip. Because
+SDFHx1 has only QN, the shift data inverts at each flop.
+
+Within a chain the clk_core flops come first and the clk_egress flops last,
+so a chain changes trees at most once. A DLLx1 lockup latch, clocked by
+clk_core and transparent on its low phase, sits at each change (six chains).
+A synchronizer's first stage (``sync_meta``) is followed on its chain by its
+own second stage, so that it feeds no other flop and no chain ends on it.
+After the clock tree is built, each chain is reordered leaf by leaf, so that
+neighbours on a chain mostly share a clock buffer and the shift paths need
+little hold repair.
+
+Both trees are built after placement with BUFx12 at the root and BUFx4 and
+BUFx8 below, on M4 to M7, estimated with M5's resistance. The clock gates are
+sinks of the register tree. SRAMs on a root clock (map, queue, template store
+and both clock pins of the FIFO slices) are taken off the tree before it is
+built and then each gets a buffer of its own beside the nearest register leaf
+buffer of its clock, fed from that buffer's input, so that it is clocked with
+its flops. The payload banks stay behind their buffers' clock gates. Port
+budgets count from the mean arrival at the registers once the tree is built.
+
 8 Verification
 ==============
 

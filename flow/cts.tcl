@@ -53,6 +53,16 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # ============================================================================
+# Scan reorder
+# ============================================================================
+
+source [file dirname [info script]]/scan.tcl
+set chain_report [scan_reorder]
+set file [open $stage_dir/reports/5_1_cts_scan.txt w]
+puts $file [join $chain_report \n]
+close $file
+
+# ============================================================================
 # SRAM clock pins onto the register leaves
 # ============================================================================
 

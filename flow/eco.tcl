@@ -14,23 +14,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ============================================================================
-# Extraction
+# Parasitics of the routed database
 # ============================================================================
 
-# The kit has one set of extraction rules, so both corners read one SPEF
-proc extract_routed {name} {
-    global platform_dir stage_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $stage_dir/$name.spef
-    foreach corner {ss ff} {
-        read_spef -corner $corner $stage_dir/$name.spef
-    }
+foreach corner {ss ff} {
+    read_spef -corner $corner $stage_dir/6_2_route.spef
 }
-
-log_step "extraction"
-extract_routed 6_3_eco_before
-write_stage_report 6_3_eco_before
 
 proc worst {delay corner} {
     set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1]
@@ -106,21 +95,9 @@ if {$setup_before < 0 || $hold_before < 0} {
         -output_drc $stage_dir/reports/6_3_eco_drc.rpt -verbose 1
     check_antennas -report_file $stage_dir/reports/6_3_eco_antennas.txt
 
-    log_step "extraction after"
-    extract_routed 6_3_eco
 } else {
     puts "ECO: no violation, nothing changed"
 }
 
-# ============================================================================
-# Reports
-# ============================================================================
-
-log_step "reports"
-write_stage_report 6_3_eco
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
-    > $stage_dir/reports/6_3_eco_paths.txt
-report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded \
-    >> $stage_dir/reports/6_3_eco_paths.txt
 write_db $stage_dir/6_3_eco.odb
 log_step done

@@ -402,3 +402,184 @@ proc scan_stitch {} {
     puts [join $report \n]
     return $report
 }
+
+# ============================================================================
+# Reorder after the clock tree
+# ============================================================================
+
+# Elements of a chain in shift order, from its scan_in net, through any
+# buffers that repair left on the way to each SI
+proc scan_chain_elements {chain} {
+    set net [scan_port_net scan_in\[$chain\]]
+    set elements {}
+    for {set step 0} {$step < 100000} {incr step} {
+        set found {}
+        set nets [list $net]
+        set seen {}
+        while {[llength $nets]} {
+            set current [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$current eq "NULL" || [$current getId] in $seen} {
+                continue
+            }
+            lappend seen [$current getId]
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getName] eq "scan_out\[$chain\]"} {
+                    return $elements
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin    [[$iterm getMTerm] getName]
+                if {([string match SDFH* $master] && $pin eq "SI") ||
+                    ([string match DLL* $master] && $pin eq "D")} {
+                    lappend found $inst
+                } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        if {[llength $found] != 1} {
+            utl::error FLW 51 "chain $chain does not trace from element [llength $elements]"
+        }
+        set inst [lindex $found 0]
+        lappend elements $inst
+        set net [[$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "QN"}]] getNet]
+    }
+    utl::error FLW 52 "chain $chain does not end"
+}
+
+# Within each chain and domain, flops are taken leaf by leaf, nearest leaf
+# first, so that neighbours on a chain share a clock buffer and the shift
+# paths need little hold repair
+proc scan_reorder {} {
+    global scan_chain_count
+    set block [ord::get_db_block]
+    set report {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set elements [scan_chain_elements $chain]
+
+        # Units: single flops, synchronizer pairs, and the lockup latch
+        set segments [list {}]
+        set latch ""
+        for {set i 0} {$i < [llength $elements]} {incr i} {
+            set inst [lindex $elements $i]
+            if {[string match DLL* [[$inst getMaster] getName]]} {
+                set latch $inst
+                lappend segments {}
+                continue
+            }
+            set unit [list $inst]
+            if {[string match *sync_meta* [lindex [split [$inst getName] \$] 0]]} {
+                incr i
+                lappend unit [lindex $elements $i]
+            }
+            set segment [lindex $segments end]
+            lappend segment $unit
+            lset segments end $segment
+        }
+
+        set position [[[$block findBTerm scan_in\[$chain\]] getBBox] xMin]
+        set position [list $position [[$block getCoreArea] yMin]]
+        set order {}
+        set first 1
+        foreach segment $segments {
+            if {!$first} {
+                lappend order $latch
+            }
+            set first 0
+
+            # Leaves, each with its units and centroid
+            set leaves [dict create]
+            foreach unit $segment {
+                set leaf [[[[lindex $unit 0] findITerm CLK] getNet] getName]
+                dict lappend leaves $leaf $unit
+            }
+            while {[dict size $leaves]} {
+                set best ""
+                set best_distance 0
+                dict for {leaf units} $leaves {
+                    foreach unit $units {
+                        lassign [scan_center [lindex $unit 0]] x y
+                        set distance [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
+                        if {$best eq "" || $distance < $best_distance} {
+                            set best $leaf
+                            set best_distance $distance
+                        }
+                    }
+                }
+                set units [dict get $leaves $best]
+                dict unset leaves $best
+                while {[llength $units]} {
+                    set pick 0
+                    set pick_distance -1
+                    for {set i 0} {$i < [llength $units]} {incr i} {
+                        lassign [scan_center [lindex $units $i 0]] x y
+                        set distance [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
+                        if {$pick_distance < 0 || $distance < $pick_distance} {
+                            set pick $i
+                            set pick_distance $distance
+                        }
+                    }
+                    set unit [lindex $units $pick]
+                    set units [lreplace $units $pick $pick]
+                    lappend order {*}$unit
+                    set position [scan_center [lindex $unit end]]
+                }
+            }
+        }
+        if {[llength $order] != [llength $elements]} {
+            utl::error FLW 53 "chain $chain reorder lost elements"
+        }
+
+        # Rewire the shift path, leaving the functional nets as they are
+        set output_term [scan_output_term scan_out\[$chain\]]
+        set source [scan_input_net scan_in\[$chain\]]
+        set leaves_crossed 0
+        set previous_leaf ""
+        foreach inst $order {
+            set is_latch [string match DLL* [[$inst getMaster] getName]]
+            set input [$inst findITerm [expr {$is_latch ? "D" : "SI"}]]
+            $input disconnect
+            $input connect $source
+            if {$is_latch} {
+                lassign [$previous getLocation] x y
+                $inst setLocation $x $y
+                set source [[$inst findITerm Q] getNet]
+            } else {
+                set source [[$inst findITerm QN] getNet]
+                set leaf [[[$inst findITerm CLK] getNet] getName]
+                if {$leaf ne $previous_leaf} {
+                    incr leaves_crossed
+                    set previous_leaf $leaf
+                }
+            }
+            set previous $inst
+        }
+        $output_term disconnect
+        $output_term connect $source
+        lappend report [format "chain %2d  %4d elements  %4d leaf runs" $chain [llength $order] $leaves_crossed]
+    }
+
+    # Buffers that only served the old shift path
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] <= 1} {
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+        }
+    }
+    puts "Scan reorder: [join $report "\n"]\nbuffers removed: $removed"
+    return $report
+}

@@ -83,6 +83,36 @@ set outline_same [expr {[$start_core dx] == [$core dx] && [$start_core dy] == [$
 verdict outline_kept $outline_same "placement keeps the floorplan's core"
 
 # ============================================================================
+# Threshold voltage mix and final utilization
+# ============================================================================
+
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[$master isFiller] || [string match TAPCELL* [$master getName]] ||
+        [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set slvt_share [expr {100.0 * $slvt / max(1, $cells)}]
+verdict slvt_share [expr {$slvt_share <= 32.0}] [format "%.1f %% of %d cells are SLVT, at most 32 %%" $slvt_share $cells]
+puts [format "NOTE utilization: %.1f %% of the core with %d cells and the macros" \
+          [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}] $cells]
+
+# ============================================================================
 # Macros
 # ============================================================================
 
