@@ -128,13 +128,24 @@ foreach {launch capture} {clk_core clk_egress clk_egress clk_core} {
 # Scan ports and lockup latches
 # ----------------------------------------------------------------------------
 
-# scan_en is held low in this mode, so every scan flop takes D and ignores
-# SI. Paths from scan_in, into scan_out and out of the lockup latches (which
-# launch on clk_core into clk_egress flops) therefore carry no functional
-# data. The lockup latches exist only once the chains are stitched.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to   [get_ports scan_out*]
+# scan_en is held low in this mode, so every scan flop takes D and its SI
+# is a don't-care. The scan ports still get the ingress budget against
+# clk_core, so that nothing is left unconstrained.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay  {*}$core_reference -max 400 $scan_inputs
+set_input_delay  {*}$core_reference -min 0   $scan_inputs
+set_output_delay {*}$core_reference -max 400 $scan_outputs
+set_output_delay {*}$core_reference -min 0   $scan_outputs
+
+# Chains that end on the egress side and the lockup latches (clk_core,
+# feeding a clk_egress flop's SI) cross between the clocks. Those paths are
+# bounded like the other crossings and keep no hold check. The lockup
+# latches exist only once the chains are stitched.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_egress] -to $scan_outputs
+set_false_path -hold -from [get_clocks clk_egress] -to $scan_outputs
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-    set_false_path -from $lockup_latches
+    set_max_delay 1000 -ignore_clock_latency -from $lockup_latches -to [get_clocks clk_egress]
+    set_false_path -hold -from $lockup_latches -to [get_clocks clk_egress]
 }

@@ -24,6 +24,23 @@ name = "scan_shift"
 sdc  = ["constraints/scan_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Scan ports in functional mode
+# ------------------------------------------------------------------------------
+
+# The specification budgets the scan ports in shift mode only. In func they
+# carry no data, and get the ingress budget and the shift mode's load.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.4]
+load_ff   = 4
+
+# ------------------------------------------------------------------------------
 # Macros, from the build's platform copy
 # ------------------------------------------------------------------------------
 
