@@ -165,6 +165,11 @@ bits     field               meaning
 3:0      slice_address_bits  width of sh_slice_address, 0 when absent
 =======  ==================  ===============================================
 
+Neither the map nor the template store is cleared, by a reset or at power-up,
+so a read of an entry or line that has not been written since power-up
+returns an undefined value. No traffic depends on such an entry, because
+every source is idle until a valid entry is written for it.
+
 Writing a valid entry also makes its session and slot those of its source, and
 a source belongs to the session of the last valid entry written for it.
 Writing an entry with valid 0 removes its source from the session if the entry

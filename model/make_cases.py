@@ -582,7 +582,8 @@ def case_malformed(case):
     case.noop(idle=case_io.MAX_IDLE)
     for address in (0x0000, 0x0001, 0x0002, src_cfg_address(5), ses_address(2, 0), ses_address(2, 1)):
         case.read(address)
-    for index in (16, 17, 23):
+    # Only written entries are read, since the map is not cleared at power-up
+    for index in (16, 17):
         case.command(4, index)
     for quarter in range(8):
         case.command(6, (2 << 5) | quarter)
