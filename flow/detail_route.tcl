@@ -18,7 +18,7 @@ if {![grt::have_routes]} {
 # Route
 # ============================================================================
 
-set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -or_seed 7 \
+set route_args [list -or_seed 7 \
                     -output_drc $stage_dir/reports/6_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 
 log_step "detailed route"

@@ -91,7 +91,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     global_route -end_incremental
 
     log_step "detailed route"
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed 7 \
+    detailed_route -or_seed 7 \
         -output_drc $stage_dir/reports/6_3_eco_drc.rpt -verbose 1
     check_antennas -report_file $stage_dir/reports/6_3_eco_antennas.txt
 

@@ -92,8 +92,54 @@ set core_y1 [expr {$margin + $core_height}]
 
 # Every macro has its pins on the west edge in R0, read data lowest.
 # MY turns the pins east, MX puts read data on top, R180 does both.
+# The pins are short M4 stubs, which the router reaches only on an M4 track
+# (0.012 um plus a multiple of 0.048 um). Each macro moves off the nearer
+# core edge by less than a pitch to put them on track, and by whole pitches
+# more if it then overlaps a macro placed before it.
+proc macro_overlaps {inst} {
+    set box [$inst getBBox]
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst || ![[$other getMaster] isBlock] || ![$other isPlaced]} {
+            continue
+        }
+        set that [$other getBBox]
+        if {[$box xMin] < [$that xMax] && [$that xMin] < [$box xMax] &&
+            [$box yMin] < [$that yMax] && [$that yMin] < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc place_at {inst x y orient} {
+    global dbu
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus PLACED
+    set pin_y ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            set box [$iterm getBBox]
+            set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            break
+        }
+    }
+    set pitch  [expr {round(0.048 * $dbu)}]
+    set offset [expr {($pin_y - round(0.012 * $dbu)) % $pitch}]
+    set core   [[ord::get_db_block] getCoreArea]
+    set box    [$inst getBBox]
+    if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
+        set shift [expr {($pitch - $offset) % $pitch}]
+        set step  $pitch
+    } else {
+        set shift [expr {-$offset}]
+        set step  [expr {-$pitch}]
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setLocation $origin_x [expr {$origin_y + $shift}]
+    while {[macro_overlaps $inst]} {
+        lassign [$inst getLocation] origin_x origin_y
+        $inst setLocation $origin_x [expr {$origin_y + $step}]
+    }
     $inst setPlacementStatus FIRM
 }
 
@@ -132,8 +178,17 @@ if {[llength $channels] != 8} {
     utl::error FLW 12 "expected 8 payload buffers of two banks, found [llength $channels] bank 0s"
 }
 set row_end   [expr {$core_x0 + 4 * $buffer_pitch}]
-set band_y0   [expr {$core_y0 + $bank_height}]
-set band_y1   [expr {$core_y1 - $bank_height}]
+# The band lies between the rows as placed, after the snap to track
+set band_y0 $core_y0
+set band_y1 $core_y1
+foreach inst [instances_of fakeram_256x64] {
+    set box [$inst getBBox]
+    if {[$box yMin] < ($core_y0 + $core_y1) / 2 * $dbu} {
+        set band_y0 [expr {max($band_y0, [um [$box yMax]])}]
+    } else {
+        set band_y1 [expr {min($band_y1, [um [$box yMin]])}]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Egress FIFO, south-east corner
