@@ -22,37 +22,37 @@ that covers it.
 ====  ==================================  ========  =============================================  ==================================  ===============================
 #     failing case                        severity  fix                                            covering test or run                status
 ====  ==================================  ========  =============================================  ==================================  ===============================
-1     Round-robin dispatch by source      serious   Oldest-first dispatch by arrival; the last     ``+test=interleave`` (two          open: the run with 2 engines
-      fills every engine with items                 free engine only goes to an item that will     sessions, all engines busy)        needs a second configuration
+1     Round-robin dispatch by source      serious   Oldest-first dispatch by arrival; the last     ``+test=interleave`` (two           open: the run with 2 engines
+      fills every engine with items                 free engine only goes to an item that will     sessions, all engines busy)         needs a second configuration
       that are not next, so the awaited             not be held (specification 3.3, 4.3)
       items of two sessions never get
       an engine
-2     A table write applied at dispatch   serious   A write to a table or session register is     ``+test=layout_change``            open
+2     A table write applied at dispatch   serious   A write to a table or session register is      ``+test=layout_change``             open
       gives an old slice the new                    held at ingress until every earlier NAL unit
       subpicture ID                                 has been emitted or discarded (interface 4)
-3     A clock gate closed during reset    serious   Every clock gate's enable includes its         scripts/run_xcheck.sh; gate-level  open
+3     A clock gate closed during reset    serious   Every clock gate's enable includes its         scripts/run_xcheck.sh; gate-level   open
       leaves gated flops unreset                    domain's reset                                 runs from random and all-ones
-4     The watchdog fires under a long     serious   The watchdog counts only while the awaited     ``+test=egress_stall``,            open
+4     The watchdog fires under a long     serious   The watchdog counts only while the awaited     ``+test=egress_stall``,             open
       egress stall and misses real                  item is absent and a later item is held, and   ``+test=missing``
       hangs                                         is frozen while the FIFO is full or egress
                                                     is in reset (specification 4.2)
-5     A core reset mid-packet lets the    serious   s_axis_tready is gated by the asynchronously   ``+test=core_reset``               open
+5     A core reset mid-packet lets the    serious   s_axis_tready is gated by the asynchronously   ``+test=core_reset``                open
       packet's tail be taken as a new               asserted reset; ingress discards through the
       NAL unit                                      first TLAST after reset (interface 5)
-6     An egress reset loses complete      serious   The egress reset is the link reset; each       ``+test=egress_reset``,            open
+6     An egress reset loses complete      serious   The egress reset is the link reset; each       ``+test=egress_reset``,             open
       NAL units without the core                    session restarts at its next IRAP picture      ``+test=both_resets``
       knowing                                       with templates; responses carry tags
-7     A lost slice shifts every later     serious   NAL units carry picture counts; an older      ``+test=missing``                  open
+7     A lost slice shifts every later     serious   NAL units carry picture counts; an older       ``+test=missing``                   open
       slice of its source by one                    item is dropped and a newer one abandons the
       picture                                       awaited slot (specification 3.1, 4.2)
-8     ALF APS IDs collide between         serious   ALF APS and slice-header APS IDs are           ``+test=alf_aps``                  open
+8     ALF APS IDs collide between         serious   ALF APS and slice-header APS IDs are           ``+test=alf_aps``                   open
       sources; picture-header tools                 remapped per source; tool information must
       survive only from slot 0                      be in slice headers; LMCS and scaling lists
                                                     mark the source in error
-9     A slice larger than its buffer      serious   Mover read first, header read second,          ``+test=big_slices``,              open
+9     A slice larger than its buffer      serious   Mover read first, header read second,          ``+test=big_slices``,               open
       moves at half rate                            ingress write last, with forwarding of the     ``+test=workload``
                                                     line being written
-10    Seven payload stages miss the       serious   Six stages, the packer's register drives the   scripts/run_unit_benches.sh        open
+10    Seven payload stages miss the       serious   Six stages, the packer's register drives the   scripts/run_unit_benches.sh         open
       8-cycle bound                                 FIFO pins; contention is reported apart        (``FIGURE
                                                                                                    mover_max_latency_cycles``)
 11    The template store does not fit     serious   Template store in the band's east end, FIFO    floorplan check in CI               open
@@ -60,7 +60,7 @@ that covers it.
                                                     queue at the band's west end
 12    Placed cells omit hold buffers      moderate  NUM_ENGINES is set from synthesis plus the     runs/ table (cells at synthesis,    open
                                                     buffers measured at placement                  placement, routing)
-13    IR drop depends on an unstated      moderate  Bumps stated as 16 um pads per rail on a      ``signoff`` ir with the bump       open
+13    IR drop depends on an unstated      moderate  Bumps stated as 16 um pads per rail on a       ``signoff`` ir with the bump        open
       bump model                                    50 um pitch; M7 straps join M6 to M8           sources
 ====  ==================================  ========  =============================================  ==================================  ===============================
 
@@ -113,13 +113,22 @@ tested, which stay open.
       a newer count can be refused the              slot, while another item of the session is
       last free engine, although its                held
       parsing is what abandons slot k
-22    Ingress loses buffer writes while   moderate  None yet; the workload gives 11.79 bytes per   ``+test=workload``                  open
-      the mover catches up on the same              cycle against the goal of 15.0
-      buffer
-23    m_axis_tvalid is also gated by the  moderate  None yet; the path is bounded by a commented    none (crossings check needs a       open
+22    Ingress loses buffer writes while   moderate  The mover takes its next command at the end    ``+test=workload``                  open
+      the mover catches up on the same              of the last one and the dispatcher serves
+      buffer, and the payload rate                  awaited sources first (12.21 bytes per
+      misses its goal                               cycle). Six buffer arbitration orders and
+                                                    four engine latency cuts gained nothing or
+                                                    under 0.1. The mover's insertion holds and
+                                                    parameter-set parsing at each IRAP bound the
+                                                    rate against the goal of 15.0
+23    m_axis_tvalid is also gated by the  moderate  None yet; the path is bounded by a commented   none (crossings check needs a        open
       raw core reset, a clk_core path               exception and an ``other`` crossing entry,     final netlist)
       into egress state (packet_open,               which sign-off prints as not verified
       open_tid) that a reset edge near a
       clk_egress edge can leave
       metastable
+24    The map and the template store are  moderate  The interface states that both are undefined   ``+test=malformed``, gate-level     fixed
+      not cleared, so a readback of an              until written and that no traffic depends on   runs from random starts
+      unwritten map entry returned                  an unwritten entry; the case reads back only
+      random data from a random start               written entries
 ====  ==================================  ========  =============================================  ==================================  ===============================

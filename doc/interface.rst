@@ -3,9 +3,9 @@
 .. Ports, packets, registers and tables of Bilene-BSR
 .. ============================================================================
 
-=================================
+==================================
 Bilene-BSR Interface Specification
-=================================
+==================================
 
 Bilene-BSR is seen from outside through one AXI4-Stream slave (ingress), one
 AXI4-Stream master (egress), two clocks, two resets and the scan ports.

@@ -293,13 +293,13 @@ of its own. Templates of one session are emitted as one turn.
 
 The block has two clocks, asynchronous to each other in functional mode.
 
-==========  ==========  =========  =======  =================================
-clock       port        frequency  period   domain
-==========  ==========  =========  =======  =================================
-clk_core    clk_core    900 MHz    1.111 ns everything but the FIFO read side
-                                            and egress
-clk_egress  clk_egress  1.0 GHz    1.000 ns FIFO read side, egress
-==========  ==========  =========  =======  =================================
+==========  ==========  =========  ========  =================================
+clock       port        frequency  period    domain
+==========  ==========  =========  ========  =================================
+clk_core    clk_core    900 MHz    1.111 ns  everything but the FIFO read side
+                                             and egress
+clk_egress  clk_egress  1.0 GHz    1.000 ns  FIFO read side, egress
+==========  ==========  =========  ========  =================================
 
 The only crossing is the egress FIFO: 7-bit Gray pointers through two-flop
 ``bsr_sync`` stages, bounded by a maximum delay of 1.0 ns. FIFO words are
@@ -501,10 +501,19 @@ fakeregfile_64x64   3      8.36 x 28.00      702.2
 total               22                       13,650.0
 ==================  =====  ================  ==========
 
-With the planning figure of 6,200 um2 for 50,000 cells, the core area is
-(13,650 + 6,200) / 0.56 = 35,446 um2, which gives a core of about 230.6 x
-153.7 um. The outline is recomputed from the frozen netlist's cell area at RTL
-freeze and then fixed as an explicit die and core area.
+The outline is fixed from the frozen netlist (section 9), whose 75,640 cells
+have 9,170.3 um2 of area before the scan swap. The core area is
+(9,170.3 + 13,650.1) / 0.56 = 40,750.6 um2. A 3:2 core of that area is
+sqrt(40,750.6 / 1.5) = 164.83 um high, which is raised to a whole number of
+0.270 um rows (611 rows, 164.970 um), and 1.5 x 164.970 = 247.455 um wide,
+raised to a whole number of 0.054 um sites (4,583 sites, 247.482 um). The
+netlist then fills 55.9% of the 40,827.1 um2 core. A margin of 2.160 um (eight
+rows) on every side gives a die of 251.802 x 169.290 um. The flow sets these
+figures explicitly.
+
+With the planning figure of 6,200 um2 for 50,000 cells the core would have
+been (13,650 + 6,200) / 0.56 = 35,446 um2. The cells are about twice their
+planning figure (section 9).
 
 7.2 Placement of the macros
 ---------------------------
@@ -535,14 +544,14 @@ for those buffers as well as for the pins.
 
 The pins are placed as listed below.
 
-=============================================  =====  =====
-ports                                          count  edge
-=============================================  =====  =====
-s_axis_*                                       151    west
-m_axis_*                                       152    east
-clk_core, clk_egress, rst_core_n, rst_egress_n 4      south, near the middle
-scan_en, scan_in, scan_out                     33     south
-=============================================  =====  =====
+==============================================  =====  ======================
+ports                                           count  edge
+==============================================  =====  ======================
+s_axis_*                                        151    west
+m_axis_*                                        152    east
+clk_core, clk_egress, rst_core_n, rst_egress_n  4      south, near the middle
+scan_en, scan_in, scan_out                      33     south
+==============================================  =====  ======================
 
 The ingress inputs enter a register at the west edge and s_axis_tready
 leaves one there, which leaves about 680 ps of the 1,111 ps period on each

@@ -24,10 +24,6 @@ proc um {value} {
     return [expr {$value / double($dbu)}]
 }
 
-proc snap {value step} {
-    return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-
 proc instances_of {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -50,31 +46,22 @@ proc master_size {master_name} {
 # Outline
 # ============================================================================
 
-# Cell and macro area of the synthesized netlist set the core at the
-# specification's starting utilization, as a 3:2 rectangle.
+# The outline is fixed at RTL freeze, from the frozen netlist's 9,170.3 um2
+# of cells and 13,650.1 um2 of macros at 56% in a 3:2 core. The netlist's
+# utilization in it is printed, so that a later netlist that strays shows.
 set cell_area  [dict get $counts cell_area]
 set macro_area [dict get $counts macro_area]
 
-set utilization 0.56
-set aspect      1.5
-set site_width  0.054
-set row_height  0.270
+set core_width  247.482
+set core_height 164.970
 set margin      2.160
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width  [snap [expr {$aspect * $core_height}] $site_width]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
-puts "Outline arithmetic"
-puts [format "  cell area     %10.1f um2  (%d cells)" $cell_area [dict get $counts cells]]
-puts [format "  macro area    %10.1f um2  (%d macros)" $macro_area [dict get $counts macros]]
-puts [format "  core area     %10.1f um2  = (%.1f + %.1f) / %.2f" $core_area $cell_area $macro_area $utilization]
-puts [format "  core height   %10.3f um   = sqrt(%.1f / %.1f), to a row" $core_height $core_area $aspect]
-puts [format "  core width    %10.3f um   = %.1f x height, to a site" $core_width $aspect]
-puts [format "  die           %10.3f x %.3f um, margin %.3f um" $die_width $die_height $margin]
-puts [format "  utilization   %10.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Outline %.3f x %.3f um core, %.3f x %.3f um die, %.1f %% of the core with %d cells and %d macros" \
+          $core_width $core_height $die_width $die_height \
+          [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+          [dict get $counts cells] [dict get $counts macros]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \

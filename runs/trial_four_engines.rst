@@ -3,9 +3,9 @@
 .. Trial synthesis and placement at four engines
 .. ============================================================================
 
-=====================================
+======================================
 Run 1: Trial Placement at Four Engines
-=====================================
+======================================
 
 The first full-size synthesis and placement were made with ``NUM_ENGINES``
 at 4, the plan's figure, on the designed floorplan (3:2 outline at 56%

@@ -5,6 +5,7 @@
 
 include = ["signoff/bilene_bsr.limits.toml", "signoff/bilene_bsr.bumps.toml"]
 design  = "design.json"
+patience = 4                                # 85,000 placed cells, flat
 
 [files]
 synth = "build/orfs/results/asap7/bilene_bsr/base/1_2_yosys.v"
