@@ -79,6 +79,10 @@ proc net_root {net} {
         set next ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
+                # A gated leaf is no place for an SRAM on a free clock
+                if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                    return ""
+                }
                 set input [[$iterm getInst] findITerm A]
                 if {$input eq "NULL"} {
                     set input [[$iterm getInst] findITerm CLK]

@@ -45,6 +45,12 @@ if {$setup_before < 0 || $hold_before < 0} {
         }
     }
 
+    # The stored guides predate the last legalization of the route stage,
+    # which the repairer's estimates stop at, so they are made afresh
+    log_step "global route"
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+
     log_step "repair"
     global_route -start_incremental
     if {$setup_before < 0} {

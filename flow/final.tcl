@@ -8,8 +8,15 @@ source [file dirname [info script]]/common.tcl
 read_stage 6_3_eco 0
 
 log_step "fill"
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Each threshold voltage has its own fill, so that every gap takes the
+# flavour of its neighbours
+set fill_masters {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_masters ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
