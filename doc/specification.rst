@@ -596,9 +596,9 @@ Both trees are built after placement with BUFx12 at the root and BUFx4 and
 BUFx8 below, on M4 to M7, estimated with M5's resistance. The clock gates are
 sinks of the register tree. SRAMs on a root clock (map, queue, template store
 and both clock pins of the FIFO slices) are taken off the tree before it is
-built and then each gets a buffer of its own beside the nearest register leaf
-buffer of its clock, fed from that buffer's input, so that it is clocked with
-its flops. The payload banks stay behind their buffers' clock gates. Port
+built and then each gets a buffer of its own beside the nearest ungated
+register leaf buffer of its clock, fed from that buffer's input, so that it
+is clocked with its flops. The payload banks stay behind their buffers' clock gates. Port
 budgets count from the mean arrival at the registers once the tree is built.
 
 8 Verification
@@ -645,3 +645,16 @@ residue, and reports contention apart (``FIGURE mover_max_latency_cycles``, at
 most 8). The engine's bench counts parsed elements against the cycles in
 which the engine parses with its lines present (``FIGURE
 engine_elements_per_cycle``, 1.0).
+
+9 RTL freeze
+============
+
+The RTL is frozen as of commit 55616ef, the last change to rtl/. From then
+on an RTL change needs a reason from a report, a review or a failing test,
+and coverage runs in CI.
+
+The frozen netlist has 75,640 synthesized cells at two engines, and the
+first routed pass holds about 85,000 placed cells, of which about 6,100 are
+hold buffers (Bilene-BSR Runs). That is well above the planned 50,000, but two
+engines is the smallest count of the allowed range of 2 to 6, so
+``NUM_ENGINES`` stays at 2. Every unit is about twice its planning figure.

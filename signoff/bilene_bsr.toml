@@ -108,8 +108,8 @@ reason = "in shift mode the tester drives both resets in step with the shift clo
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_egress_fifo.write_gray", "u_egress_fifo.read_gray"]
-reason = "7-bit Gray pointers of the egress FIFO, each through a two-flop bsr_sync"
+from   = ["u_egress_fifo.write_gray", "u_egress_fifo.read_gray", "u_egress_fifo.read_binary[6]"]
+reason = "7-bit Gray pointers of the egress FIFO, each through a two-flop bsr_sync; synthesis merges the read pointer's Gray MSB with the equal binary MSB"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -120,11 +120,17 @@ reason = "each domain's reset, copied into the other domain through a two-flop b
 [[crossing]]
 scheme = "other"
 from   = ["u_core_reset_sync.rst_n_out*"]
-to     = ["u_egress.*"]
+to     = ["u_egress.*", "m_axis_tvalid"]
 modes  = ["func"]
 reason = "the core reset also drops m_axis_tvalid in the egress domain; its synchronized copy holds tvalid low past the release, so only the asynchronous assertion reaches clk_egress logic"
 
 [[crossing]]
-scheme = "qualified"
-from   = ["u_egress_fifo.g_slice*"]
-reason = "FIFO words, read only below the synchronized write pointer and written only below the synchronized read pointer"
+scheme = "other"
+from   = ["u_egress.m_axis_tdata*", "u_egress_fifo.fetch_binary*", "u_egress_fifo.fetched_binary", "u_egress_fifo.u_write_pointer_sync.q"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "chains that end on clk_egress flops; scan_en is held low in func, so scan_out carries no data, and the paths are bounded by set_max_delay"
+
+# The FIFO words cross inside the fakeregfile slices, which sign-off does not
+# search, so they have no entry here. Their qualification by the synchronized
+# pointers is tested by the bench.
