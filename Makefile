@@ -184,18 +184,22 @@ early: $(PLACED)
 	    --out $(BUILD)/signoff/$(DESIGN).placed
 
 # The full run and every project script on the final layout, one corner a
-# session for the clock figures
+# session for the clock figures. Every step runs, and the target fails at the
+# end if any of them failed.
 signoff: $(GDS)
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) 2>&1 | tee $(STAGES)/logs/signoff.log
-	scripts/scan_shift.sh $(STAGES)/6_final.v
-	scripts/run_xcheck.sh
-	scripts/check_withdrawn.sh $(STAGES)/6_final.v $(FINAL)
-	$(STAGE_ENV) CHECK_DATABASE=$(FINAL) $(OPENROAD) scripts/check_floorplan.tcl
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) 2>&1 | tee $(STAGES)/logs/signoff.log || status=1; \
+	scripts/scan_shift.sh $(STAGES)/6_final.v || status=1; \
+	scripts/run_xcheck.sh || status=1; \
+	scripts/check_withdrawn.sh $(STAGES)/6_final.v $(FINAL) || status=1; \
+	$(STAGE_ENV) CHECK_DATABASE=$(FINAL) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	for corner in ss tt ff; do \
 	    $(STAGE_ENV) CORNERS=$$corner CHECK_DATABASE=$(FINAL) SPEF=$(STAGES)/6_3_eco.spef \
-	        $(OPENROAD) scripts/clock_report.tcl || exit 1; \
-	done
-	scripts/run_unit_benches.sh
+	        $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; \
+	scripts/run_unit_benches.sh || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: at least one step failed"; fi; \
+	exit $$status
 
 signoff-quick: platform
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench

@@ -74,3 +74,28 @@ set_input_delay  {*}$egress_reference -max 3000 $egress_inputs
 set_input_delay  {*}$egress_reference -min 0    $egress_inputs
 set_output_delay {*}$egress_reference -max 3000 $egress_outputs
 set_output_delay {*}$egress_reference -min 0    $egress_outputs
+
+# ----------------------------------------------------------------------------
+# Clock crossing, egress FIFO
+# ----------------------------------------------------------------------------
+
+# The Gray pointers and each domain's reset copy enter the other clock only at
+# the D pin of a bsr_sync first stage (register sync_meta). Its capture is
+# asynchronous in every mode, and while scan_en is high the flop takes SI, not
+# D, so no path from the other clock keeps a hold check there. The paths from
+# the other clock's registers are bounded as in func; the reset port's path
+# through the reset synchronizer's clear keeps the shift period as its bound,
+# since the tester drives the reset 3 ns after the shift edge. The shift path
+# into the same flop (SI) stays timed.
+set synchronizer_inputs [get_pins *sync_meta*/D]
+foreach {launch capture} {clk_core clk_egress clk_egress clk_core} {
+    set captured {}
+    foreach pin [all_registers -clock $capture -data_pins] {
+        if {[lsearch -exact $synchronizer_inputs $pin] >= 0} {
+            lappend captured $pin
+        }
+    }
+    set launching [all_registers -clock $launch]
+    set_max_delay 1000 -ignore_clock_latency -from $launching -to $captured
+    set_false_path -hold -from [get_clocks $launch] -to $captured
+}

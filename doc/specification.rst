@@ -319,8 +319,12 @@ domain, two cycles of the slower clock to clear the FIFO pointers on both
 sides, and the six-stage payload pipeline, with margin.
 
 The modes are ``func`` and ``scan_shift``. In ``scan_shift`` scan_en is 1 and
-both clocks shift at 100 MHz in phase. Full scan uses 16 chains balanced within
-one flop. Clock gates (ICGx1 behind ``bsr_clock_gate``, with SE on scan_en)
+both clocks shift at 100 MHz in phase, so the paths between them are timed
+there, with two exceptions: a ``bsr_sync`` first stage captures its D pin
+asynchronously in either mode (and takes SI, not D, while shifting), so the
+paths from the other clock into that pin keep no hold check, and those from
+the other clock's registers keep the 1.0 ns bound of ``func``. Full scan uses
+16 chains balanced within one flop. Clock gates (ICGx1 behind ``bsr_clock_gate``, with SE on scan_en)
 gate each engine when idle and each payload buffer's banks when not accessed.
 
 6 Unit interfaces
@@ -586,6 +590,9 @@ SDFHx1 has only QN, the shift data inverts at each flop.
 Within a chain the clk_core flops come first and the clk_egress flops last,
 so a chain changes trees at most once. A DLLx1 lockup latch, clocked by
 clk_core and transparent on its low phase, sits at each change (six chains).
+When the chains are reordered after the tree, each latch moves beside the
+chain's last clk_core flop and joins that flop's clock leaf, so that it opens
+with its launching flop and its clock wire stays short.
 A synchronizer's first stage (``sync_meta``) is followed on its chain by its
 own second stage, so that it feeds no other flop and no chain ends on it.
 After the clock tree is built, each chain is reordered leaf by leaf, so that

@@ -28,21 +28,50 @@ proc worst {delay corner} {
     }
     return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
+
+# Pins over their slew or capacitance limit at SS, from the checker's own list
+proc electrical_misses {file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set count 0
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {\(VIOLATED\)} $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
 set setup_before [worst max ss]
 set hold_before  [worst min ff]
-puts [format "ECO entry: setup %.1f ps at SS, hold %.1f ps at FF" $setup_before $hold_before]
+set electrical_before [electrical_misses $stage_dir/reports/6_3_eco_electrical_entry.txt]
+puts [format "ECO entry: setup %.1f ps at SS, hold %.1f ps at FF, %d slew or capacitance misses" \
+          $setup_before $hold_before $electrical_before]
 
 # ============================================================================
 # Repair
 # ============================================================================
 
-if {$setup_before < 0 || $hold_before < 0} {
+if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
+    }
+    # Every net's pins as they stand, to find the nets that the repair changes
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins_before [$net getName] [lsort $pins]
     }
 
     # The stored guides predate the last legalization of the route stage,
@@ -53,16 +82,23 @@ if {$setup_before < 0 || $hold_before < 0} {
 
     log_step "repair"
     global_route -start_incremental
+    if {$electrical_before > 0} {
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin 20 -cap_margin 10
+        set_case_analysis 0 [get_ports scan_en]
+    }
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
     }
     repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
 
     # Only new and resized cells move in legalization
+    set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $before $name] ||
             [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            incr changed
             if {[$inst getPlacementStatus] eq "LOCKED"} {
                 $inst setPlacementStatus PLACED
             }
@@ -75,8 +111,9 @@ if {$setup_before < 0 || $hold_before < 0} {
         }
     }
 
-    # Nets whose pins changed or moved lose their wires
-    set touched {}
+    # A net is rerouted when an instance on it changed master or place, or
+    # when its pins changed. Its old wire, where one is left, is destroyed.
+    set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq
@@ -85,15 +122,36 @@ if {$setup_before < 0 || $hold_before < 0} {
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && $net ni $touched} {
-                lappend touched $net
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
             }
         }
     }
-    foreach net $touched {
-        odb::dbWire_destroy [$net getWire]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
+            dict set touched $name $net
+        }
     }
-    puts "ECO: [llength $touched] nets rerouted"
+    set destroyed 0
+    set unwired 0
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        } else {
+            incr unwired
+        }
+    }
+    puts "ECO: $changed cells new or resized, [dict size $touched] nets touched,\
+          $destroyed wires destroyed, $unwired without a wire"
     global_route -end_incremental
 
     log_step "detailed route"

@@ -31,7 +31,10 @@ global_route -congestion_iterations 100 -verbose \
 log_step "design repair"
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design
+# Routed wires come out longer than the estimates: run 5's extracted slew
+# passed 0.32 ns on 15 repeater inputs that these stages had left just under
+# the limit, so the repair aims 20% under it
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
@@ -39,6 +42,17 @@ detailed_placement
 global_route -end_incremental
 
 log_step "timing repair"
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# The incremental route detours some repaired nets (run 5 read +5.8 ps in the
+# repair and -30.0 ps after it), so the repair runs once more on the new
+# routes, with the same margins
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose

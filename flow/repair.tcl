@@ -21,7 +21,10 @@ estimate_parasitics -placement
 
 log_step "design repair"
 unset_case_analysis [get_ports scan_en]
-repair_design
+# Routed wires come out longer than the estimates: run 5's extracted slew
+# passed 0.32 ns on 15 repeater inputs that these stages had left just under
+# the limit, so the repair aims 20% under it
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================

@@ -547,8 +547,17 @@ proc scan_reorder {} {
             $input disconnect
             $input connect $source
             if {$is_latch} {
+                # The latch sits beside the last flop of its launching tree
+                # and shares that flop's clock net, so that it opens with
+                # the launch and its clock wire stays short
                 lassign [$previous getLocation] x y
                 $inst setLocation $x $y
+                set latch_clock [$inst findITerm CLK]
+                set launch_clock [[$previous findITerm CLK] getNet]
+                if {[$latch_clock getNet] ne $launch_clock} {
+                    $latch_clock disconnect
+                    $latch_clock connect $launch_clock
+                }
                 set source [[$inst findITerm Q] getNet]
             } else {
                 set source [[$inst findITerm QN] getNet]
