@@ -185,10 +185,11 @@ early: $(PLACED)
 
 # The full run and every project script on the final layout, one corner a
 # session for the clock figures. Every step runs, and the target fails at the
-# end if any of them failed.
+# end if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(GDS)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) 2>&1 | tee $(STAGES)/logs/signoff.log || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(STAGES)/logs/signoff.log || status=1; \
 	scripts/scan_shift.sh $(STAGES)/6_final.v || status=1; \
 	scripts/run_xcheck.sh || status=1; \
 	scripts/check_withdrawn.sh $(STAGES)/6_final.v $(FINAL) || status=1; \

@@ -10,8 +10,15 @@ set ::clock_tree_built 1
 read_constraints
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# The router's state is made afresh before any cell changes: a swap or a
+# resize reports to it, and the stored guides predate the last legalization
+# of the route stage
+log_step "global route"
+global_route -congestion_iterations 100
 
 # ============================================================================
 # Parasitics of the routed database
@@ -50,10 +57,80 @@ puts [format "ECO entry: setup %.1f ps at SS, hold %.1f ps at FF, %d slew or cap
           $setup_before $hold_before $electrical_before]
 
 # ============================================================================
+# Setup: threshold-voltage swap
+# ============================================================================
+
+# The three flavours of a cell share their pins and obstructions and differ
+# only in the implant layers, so a swap to SLVT needs no new wire. Each round
+# swaps every combinational cell on the data path of each endpoint at SS that
+# has less than the margin, read on the extracted parasitics, and stops once
+# every endpoint has the margin or no cell is left to swap. The margin covers
+# the difference between this stage's extraction and sign-off's. The repairer is not used for this: on the routed database
+# it builds parasitics of the nets that it touches from global routes, and
+# stopped on one of them (RSZ-0074, run 6).
+set swap_margin 3
+
+proc swap_candidates {db margin} {
+    set candidates [dict create]
+    set ends [find_timing_paths -path_delay max -corner ss -sort_by_slack \
+                  -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+    foreach end $ends {
+        set first 1
+        foreach pin [[$end path] pins] {
+            # The path runs from the endpoint back to the launching clock
+            set cells [get_cells -quiet -of_objects $pin]
+            if {![llength $cells]} {
+                break
+            }
+            set inst [sta::sta_to_db_inst $cells]
+            set master [$inst getMaster]
+            if {$first} {
+                set first 0
+                continue
+            }
+            if {[$master isSequential] || [$master isBlock]} {
+                break
+            }
+            set name [$master getName]
+            if {[regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
+                dict set candidates [$inst getName] [list $inst $twin]
+            }
+        }
+    }
+    return [list [llength $ends] $candidates]
+}
+
+set swaps {}
+if {$setup_before < $swap_margin} {
+    log_step "threshold-voltage swap"
+    for {set round 1} {$round <= 10} {incr round} {
+        lassign [swap_candidates $db $swap_margin] failing candidates
+        if {$failing == 0 || [dict size $candidates] == 0} {
+            break
+        }
+        dict for {name entry} $candidates {
+            lassign $entry inst twin
+            lappend swaps [format "%-64s %-28s -> %s" $name [[$inst getMaster] getName] $twin]
+            $inst swapMaster [$db findMaster $twin]
+        }
+        puts [format "ECO swap round %d: %d endpoints under the margin, %d cells to SLVT, setup now %.1f ps" \
+                  $round $failing [dict size $candidates] [worst max ss]]
+    }
+}
+set file [open $stage_dir/reports/6_3_eco_swaps.txt w]
+puts $file [join $swaps \n]
+close $file
+
+set setup_swapped [worst max ss]
+set hold_swapped  [worst min ff]
+puts [format "ECO after swaps: setup %.1f ps at SS, hold %.1f ps at FF, %d cells swapped" \
+          $setup_swapped $hold_swapped [llength $swaps]]
+
+# ============================================================================
 # Repair
 # ============================================================================
 
-if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
+if {$setup_swapped < 0 || $hold_swapped < 0 || $electrical_before > 0} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -74,10 +151,6 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
         dict set pins_before [$net getName] [lsort $pins]
     }
 
-    # The stored guides predate the last legalization of the route stage,
-    # which the repairer's estimates stop at, so they are made afresh
-    log_step "global route"
-    global_route -congestion_iterations 100
     estimate_parasitics -global_routing
 
     log_step "repair"
@@ -87,7 +160,7 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
         repair_design -slew_margin 20 -cap_margin 10
         set_case_analysis 0 [get_ports scan_en]
     }
-    if {$setup_before < 0} {
+    if {$setup_swapped < 0} {
         repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
     }
     repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
@@ -160,7 +233,7 @@ if {$setup_before < 0 || $hold_before < 0 || $electrical_before > 0} {
     check_antennas -report_file $stage_dir/reports/6_3_eco_antennas.txt
 
 } else {
-    puts "ECO: no violation, nothing changed"
+    puts "ECO: no violation left for the repairer; no wire changed"
 }
 
 write_db $stage_dir/6_3_eco.odb
