@@ -174,6 +174,10 @@ check-floorplan-bad: $(PLACED)
 	scripts/expect_failure.sh "FAIL pins" \
 	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
+	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_wire_m8.tcl
+	scripts/expect_failure.sh "FAIL routing_layers: signal shapes above M7: s_axis_tvalid" \
+	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_wire_m8.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Sign-off entry points

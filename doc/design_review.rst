@@ -22,45 +22,45 @@ that covers it.
 ====  ==================================  ========  =============================================  ==================================  ===============================
 #     failing case                        severity  fix                                            covering test or run                status
 ====  ==================================  ========  =============================================  ==================================  ===============================
-1     Round-robin dispatch by source      serious   Oldest-first dispatch by arrival; the last     ``+test=interleave`` (two           open: the run with 2 engines
-      fills every engine with items                 free engine only goes to an item that will     sessions, all engines busy)         needs a second configuration
+1     Round-robin dispatch by source      serious   Oldest-first dispatch by arrival; the last     ``+test=interleave`` (two           covered at 2 engines: passes in run 6; no other engine count is run
+      fills every engine with items                 free engine only goes to an item that will     sessions, all engines busy)
       that are not next, so the awaited             not be held (specification 3.3, 4.3)
       items of two sessions never get
       an engine
-2     A table write applied at dispatch   serious   A write to a table or session register is      ``+test=layout_change``             open
+2     A table write applied at dispatch   serious   A write to a table or session register is      ``+test=layout_change``             covered: passes in run 6
       gives an old slice the new                    held at ingress until every earlier NAL unit
       subpicture ID                                 has been emitted or discarded (interface 4)
-3     A clock gate closed during reset    serious   Every clock gate's enable includes its         scripts/run_xcheck.sh; gate-level   open
+3     A clock gate closed during reset    serious   Every clock gate's enable includes its         scripts/run_xcheck.sh; gate-level   covered: passes (run 6, four-state and gate-level runs)
       leaves gated flops unreset                    domain's reset                                 runs from random and all-ones
-4     The watchdog fires under a long     serious   The watchdog counts only while the awaited     ``+test=egress_stall``,             open
+4     The watchdog fires under a long     serious   The watchdog counts only while the awaited     ``+test=egress_stall``,             covered: passes in run 6
       egress stall and misses real                  item is absent and a later item is held, and   ``+test=missing``
       hangs                                         is frozen while the FIFO is full or egress
                                                     is in reset (specification 4.2)
-5     A core reset mid-packet lets the    serious   s_axis_tready is gated by the asynchronously   ``+test=core_reset``                open
+5     A core reset mid-packet lets the    serious   s_axis_tready is gated by the asynchronously   ``+test=core_reset``                covered: passes in run 6
       packet's tail be taken as a new               asserted reset; ingress discards through the
       NAL unit                                      first TLAST after reset (interface 5)
-6     An egress reset loses complete      serious   The egress reset is the link reset; each       ``+test=egress_reset``,             open
+6     An egress reset loses complete      serious   The egress reset is the link reset; each       ``+test=egress_reset``,             covered: passes in run 6
       NAL units without the core                    session restarts at its next IRAP picture      ``+test=both_resets``
       knowing                                       with templates; responses carry tags
-7     A lost slice shifts every later     serious   NAL units carry picture counts; an older       ``+test=missing``                   open
+7     A lost slice shifts every later     serious   NAL units carry picture counts; an older       ``+test=missing``                   covered: passes in run 6
       slice of its source by one                    item is dropped and a newer one abandons the
       picture                                       awaited slot (specification 3.1, 4.2)
-8     ALF APS IDs collide between         serious   ALF APS and slice-header APS IDs are           ``+test=alf_aps``                   open
+8     ALF APS IDs collide between         serious   ALF APS and slice-header APS IDs are           ``+test=alf_aps``                   covered: passes in run 6
       sources; picture-header tools                 remapped per source; tool information must
       survive only from slot 0                      be in slice headers; LMCS and scaling lists
                                                     mark the source in error
-9     A slice larger than its buffer      serious   Mover read first, header read second,          ``+test=big_slices``,               open
+9     A slice larger than its buffer      serious   Mover read first, header read second,          ``+test=big_slices``,               covered: passes in run 6
       moves at half rate                            ingress write last, with forwarding of the     ``+test=workload``
                                                     line being written
-10    Seven payload stages miss the       serious   Six stages, the packer's register drives the   scripts/run_unit_benches.sh         open
+10    Seven payload stages miss the       serious   Six stages, the packer's register drives the   scripts/run_unit_benches.sh         covered: 8 cycles (unit bench, run 6)
       8-cycle bound                                 FIFO pins; contention is reported apart        (``FIGURE
                                                                                                    mover_max_latency_cycles``)
-11    The template store does not fit     serious   Template store in the band's east end, FIFO    floorplan check in CI               open
+11    The template store does not fit     serious   Template store in the band's east end, FIFO    floorplan check in CI               covered: passes (CI and run 6)
       the north row                                 macros in the south-east corner, map and
                                                     queue at the band's west end
-12    Placed cells omit hold buffers      moderate  NUM_ENGINES is set from synthesis plus the     runs/ table (cells at synthesis,    open
+12    Placed cells omit hold buffers      moderate  NUM_ENGINES is set from synthesis plus the     runs/ table (cells at synthesis,    covered: runs table
                                                     buffers measured at placement                  placement, routing)
-13    IR drop depends on an unstated      moderate  Bumps stated as 16 um pads per rail on a       ``signoff`` ir with the bump        open
+13    IR drop depends on an unstated      moderate  Bumps stated as 16 um pads per rail on a       ``signoff`` ir with the bump        run 6: fails, 13.65% on VSS; open
       bump model                                    50 um pitch; M7 straps join M6 to M8           sources
 ====  ==================================  ========  =============================================  ==================================  ===============================
 
@@ -74,24 +74,24 @@ model.
 ====  ==================================  ========  =============================================  ==================================  ===============================
 #     failing case                        severity  fix                                            covering test or run                status
 ====  ==================================  ========  =============================================  ==================================  ===============================
-14    A slice that has arrived is         serious   Only the item of the awaited slot's own        ``+test=missing``                   open
+14    A slice that has arrived is         serious   Only the item of the awaited slot's own        ``+test=missing``                   covered: passes in run 6
       abandoned when another source's               source can abandon the slot, when it carries
       slice of the next picture                     a newer picture count (specification 4.2)
       finishes parsing first
-15    Per-source APS ID offsets leave     serious   A configured APS ID base and count per         ``+test=alf_aps``                   open
+15    Per-source APS ID offsets leave     serious   A configured APS ID base and count per         ``+test=alf_aps``                   covered: passes in run 6
       the 0 to 7 range of ALF APS IDs               source, disjoint within 0 to 7; an ID at or
                                                     beyond the count is a source error
-16    After one lost picture every later  serious   A source's picture count is loaded from the    ``+test=missing``                   open
+16    After one lost picture every later  serious   A source's picture count is loaded from the    ``+test=missing``                   covered: passes in run 6
       slice of its source looks old                 session's latest slot 0 PH in ingress order
                                                     (specification 3.1)
-17    Picture headers that differ in      serious   Every PH element but the PPS ID is folded      ``+test=alf_aps``                   open
+17    Picture headers that differ in      serious   Every PH element but the PPS ID is folded      ``+test=alf_aps``                   covered: passes in run 6
       fields other than POC and picture             into a signature that is compared with slot
       type are merged undetected                    0's; on a mismatch the source's items of the
                                                     picture are dropped
-18    An RBSP that ends in 0x00 loses     serious   A final 0x03 is appended; the insertion lane   ``+test=big_slices``;               open
+18    An RBSP that ends in 0x00 loses     serious   A final 0x03 is appended; the insertion lane   ``+test=big_slices``;               covered: passes in run 6
       its final 0x03, and the insertion             takes 9 insertions per beat                    mover unit bench
       lane is one byte short
-19    After a lost slot 0 PH, slices go   serious   Items of a picture whose slot 0 PH was lost    ``+test=missing``                   open
+19    After a lost slot 0 PH, slices go   serious   Items of a picture whose slot 0 PH was lost    ``+test=missing``                   covered: passes in run 6
       out without a picture header                  carry the previous picture's count and are
                                                     dropped as older
 ====  ==================================  ========  =============================================  ==================================  ===============================
@@ -121,7 +121,7 @@ tested, which stay open.
                                                     under 0.1. The mover's insertion holds and
                                                     parameter-set parsing at each IRAP bound the
                                                     rate against the goal of 15.0
-23    m_axis_tvalid is also gated by the  moderate  None yet; the path is bounded by a commented   none (crossings check needs a        open
+23    m_axis_tvalid is also gated by the  moderate  None yet; the path is bounded by a commented   none (crossings check needs a        open: run 6 crossings prints it as not verified
       raw core reset, a clk_core path               exception and an ``other`` crossing entry,     final netlist)
       into egress state (packet_open,               which sign-off prints as not verified
       open_tid) that a reset edge near a

@@ -21,7 +21,7 @@ the order that its merged parameter sets require. The block is one flat level,
 
 The ports, packets, registers and tables are in the interface specification.
 The supported VVC syntax and the source-stream constraints are in the syntax
-chapter (doc/syntax.rst). VVC is H.266 (Versatile Video Coding), cited by
+chapter (Bilene-BSR Syntax Subset). VVC is H.266 (Versatile Video Coding), cited by
 section.
 
 1 Units
@@ -60,7 +60,7 @@ runs/).
 ==========
 
 The block holds 22 macros, listed below. The withdrawn 256x128 shape is
-rebanked as two ``fakeram_256x64`` per payload buffer (the rebank record, doc/rebank.rst).
+rebanked as two ``fakeram_256x64`` per payload buffer (Bilene-BSR Payload Buffer Rebank).
 
 =====================  ==================  =====  =========================================  ==========
 memory                 macro               count  organization                               clock
@@ -589,7 +589,8 @@ SDFHx1 has only QN, the shift data inverts at each flop.
 
 Within a chain the clk_core flops come first and the clk_egress flops last,
 so a chain changes trees at most once. A DLLx1 lockup latch, clocked by
-clk_core and transparent on its low phase, sits at each change (six chains).
+clk_core and transparent on its low phase, sits at each change (seven
+chains in run 6).
 When the chains are reordered after the tree, each latch moves beside the
 chain's last clk_core flop and joins that flop's clock leaf, so that it opens
 with its launching flop and its clock wire stays short.

@@ -50,6 +50,22 @@ proc electrical_misses {file} {
     return $count
 }
 
+# Each signal net's pins, sorted, by net name
+proc net_pins {block} {
+    set nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+}
+
 set setup_before [worst max ss]
 set hold_before  [worst min ff]
 set electrical_before [electrical_misses $stage_dir/reports/6_3_eco_electrical_entry.txt]
@@ -139,17 +155,7 @@ if {$setup_swapped < 0 || $hold_swapped < 0 || $electrical_before > 0} {
         }
     }
     # Every net's pins as they stand, to find the nets that the repair changes
-    set pins_before [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        dict set pins_before [$net getName] [lsort $pins]
-    }
+    set pins_before [net_pins $block]
 
     estimate_parasitics -global_routing
 
@@ -200,17 +206,9 @@ if {$setup_swapped < 0 || $hold_swapped < 0 || $electrical_before > 0} {
             }
         }
     }
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        set name [$net getName]
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
-            dict set touched $name $net
+    dict for {name pins} [net_pins $block] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set touched $name [$block findNet $name]
         }
     }
     set destroyed 0

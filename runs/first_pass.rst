@@ -145,7 +145,10 @@ beside a gated leaf. Its clock stops with that gate, so the first template
 bytes of every session come out wrong on the final netlist, and the power
 and rtl checks fail with it. The search now stops at a clock gate (checked
 with a tree build on run 5's placement, where the template store moved to
-an ungated leaf), and the layout must be rebuilt from the tree on. The
+an ungated leaf), and the layout must be rebuilt from the tree on. Run 6
+rebuilt it: the gate-level runs, equivalence and power then passed, but the
+rtl check gave the same figures, so its failure has another cause (Second
+Pass to GDS, section 8). The
 crossings check first listed the scan outputs in functional mode, the core
 reset into m_axis_tvalid and the merged Gray and binary MSB of the read
 pointer, and matched the FIFO words to nothing, since they cross inside the

@@ -11,19 +11,22 @@ Every run of the flow that decided something is listed below. Setup is at
 the SS corner and hold at FF, with 5% OCV and 30 ps of setup uncertainty.
 Runs 1 to 3 end at placement with ideal clocks. Run 4 stopped in detailed
 routing, and its figures are those of its global route. Run 5 gives the
-extracted figures of the routed database before and after the ECO stage.
+extracted figures of the routed database, which its ECO stage did not mend.
+Run 6 gives the extracted figures after its ECO stage, which sign-off
+confirmed (setup +5.06 ps, hold +2.40 ps).
 
-===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ========================
+===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ===============================
 run  commit   engines  stage  WNS core    TNS core     WNS     hold      GR   DRC            cells    record
                               (ps)        (ps)         egress            ovf
                                                        (ps)
-===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ========================
-1    43d4ed8  4        place  -275.6      -217,663     +72.6   not run   --   not run        106,788  trial_four_engines.rst
-2    e6fb940  2        place  -93.1       -3,484       +23.8   not run   --   not run        74,768   place_two_engines.rst
-3    b503eb7  2        place  +29.6       0            +56.7   not run   --   not run        74,349   place_two_engines.rst
-4    1f815d8  2        grt    -16.1       -25          +15.9   +10.0     0    stopped        84,389   first_pass.rst
-5    c41782f  2        route  -19.6       -540         +7.7    -2.2      0    0 (router)     84,364   first_pass.rst
-===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ========================
+===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ===============================
+1    43d4ed8  4        place  -275.6      -217,663     +72.6   not run   --   not run        106,788  Trial Placement at Four Engines
+2    e6fb940  2        place  -93.1       -3,484       +23.8   not run   --   not run        74,768   Placement at Two Engines
+3    b503eb7  2        place  +29.6       0            +56.7   not run   --   not run        74,349   Placement at Two Engines
+4    1f815d8  2        grt    -16.1       -25          +15.9   +10.0     0    stopped        84,389   First Pass to GDS
+5    c41782f  2        route  -19.6       -540         +7.7    -2.2      0    0 (router)     84,364   First Pass to GDS
+6    3efde28  2        ECO    +5.1        0            +9.9    +2.4      0    pass (deck)    84,241   Second Pass to GDS
+===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ===============================
 
 The area of run 3 is 9,184.5 um2 of cells and 13,650.1 um2 of macros in a
 251.802 x 169.290 um die, at 55.9% utilization, with an SLVT share of 12.1%.

@@ -278,13 +278,18 @@ foreach stage {place cts repair scan_hold global_route detail_route eco} {
         set layers_set 0
     }
 }
+# Each routed signal wire is decoded path by path; a via's layer is the
+# lower or upper layer of the cut, and every one must be M7 or below
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > 7} {
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
             lappend bad [$net getName]
         }
     }
