@@ -149,7 +149,7 @@ jobs. Its lines::
 
 The seven failures were the pending rows of run 5, whose items all passed;
 the rows are removed, and a second whole run judges the configuration with
-the new list (end of this section). Worst paths of the run, per mode and corner:
+the new list (below). Worst paths of the run, per mode and corner:
 
 ===========  ======  ==========  =========================================================================================
 mode         corner  slack (ns)  path
@@ -162,6 +162,15 @@ scan_shift   SS      +0.78135    setup: u_egress_reset_sync.rst_n_out to u_egres
 scan_shift   FF      +0.002401   hold: g_engine[0].u_engine.u_sequencer.context_data[7] to u_context.g_source[5].fields[7]/D
 scan_shift   FF      +0.012374   output hold: u_egress_fifo.fetched_binary[3] to scan_out[14]
 ===========  ======  ==========  =========================================================================================
+
+The second whole run (``signoff run signoff/bilene_bsr.toml`` on 8 jobs,
+after the pending list was renewed) gave::
+
+   PASS  lock, placement, size, structure, grid, design, equiv, parasitics, electrical, slack
+   PASS  corners, crossings, bench, coverage, lvs, power, constrained, exceptions, clocks, sdc
+   PASS  routing, gatesim, macros, drc, mutants, record
+   OPEN  ir, rtl, goals (as above)
+   SIGNOFF OPEN bilene_bsr (not signed off): 26 passed; open: rtl, ir, goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Other figures of the run: clock pin slew 27 ps at TT (at most 60); port
 register skew 37.8 ps for clk_core and 8.3 ps for clk_egress at SS; worst
@@ -187,8 +196,21 @@ rtl
 ir
    The drop is worst in the south-east corner, at the egress FIFO slices,
    and high in the south-west corner; the nearest VSS pads sit 50 um north
-   of the south edge. Which layers of the grid carry the drop is not yet
-   isolated. A change to the grid needs a new layout from the floorplan.
+   of the south edge. Diagnostic runs of the VSS drop analysis on the final
+   database (not sign-off), each with some layers' resistance set near zero,
+   place the drop in the straps and vias from M5 up:
+
+   ================================  ==========
+   layers made ideal                 VSS drop
+   ================================  ==========
+   none (sign-off)                   13.65%
+   M1 to M4, V1 to V4                9.22%
+   M5, M6, V5, V6                    2.32%
+   M7 to M9, V7 to V9                2.63%
+   ================================  ==========
+
+   The grid is to be strengthened there at the floorplan, which needs a new
+   layout.
 
 goals
    The payload rate stays at 12.21 against 15.0 (RTL frozen).

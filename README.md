@@ -13,10 +13,10 @@ SRAM macros, under the memory release that withdraws the 256x128 shape.
 
 The block is **not signed off**. The second pass (run 6) was routed with no
 router marker, mended by a scripted ECO and streamed to GDS, and one whole
-`signoff run` judged it: timing in both modes at SS, TT and FF, clocks,
-electrical rules, gate-level runs on both netlists, equivalence with the
-synthesized netlist, power, DRC, LVS and the rest pass. Three checks stay
-open, each in `signoff/pending` with its figure: static IR drop (13.65% on
+`signoff run` judged it (SIGNOFF OPEN, 26 checks passed): timing in both
+modes at SS, TT and FF, clocks, electrical rules, gate-level runs on both
+netlists, equivalence with the synthesized netlist, power, DRC, LVS and the
+rest pass. Three checks stay open, each in `signoff/pending` with its figure: static IR drop (13.65% on
 VSS against 3%), the comparison of the final netlist with the RTL (3,445
 registers differ, while equivalence with the synthesized netlist is proved),
 and the payload goal (12.21 against 15.0). The RTL is frozen as of commit
