@@ -209,8 +209,16 @@ ir
    M7 to M9, V7 to V9                2.63%
    ================================  ==========
 
-   The grid is to be strengthened there at the floorplan, which needs a new
-   layout.
+   A coarser model of the same analysis on the floorplan database (the
+   cells' 51.2 mW spread evenly over the taps, the macros' 56.5 mW over the
+   macros, VSS fed at every M9 strap under a pad) read 7.89% for run 6's
+   grid, 6.09% with M5 at 0.216 um, M6 at 0.576 um and M7 at a 5.4 um
+   pitch, 3.84% with M8 and M9 at a 5.4 um pitch, 2.47% with both and M8
+   and M9 at 2.0 um (the layers' maximum), and 2.22% with M7 at 1.056 um as
+   well. Sign-off read 13.65% where this model read 7.89%, so the strongest
+   of these grids may still miss 3% there; M7 carries 0.7% of the signal
+   routing and has room. The grid is to be strengthened at the floorplan,
+   which needs a new layout.
 
 goals
    The payload rate stays at 12.21 against 15.0 (RTL frozen).
