@@ -41,7 +41,7 @@ up to 0.372 ns against 0.32            estimates                                
 The placement of the frozen outline stitches the 10,102 scan flops into 16
 chains of 631 or 632 flops, as before, but seven chains now pass from the
 clk_core tree to the clk_egress tree, so there are seven DLLx1 lockup latches
-(six in run 5, whose outline was not yet fixed). The shift simulation of the
+(six in run 5, which was placed at commit c41782f). The shift simulation of the
 final netlist passes every chain::
 
    TRACE PASS
@@ -95,9 +95,9 @@ ECO             84,241   60.5      +5.1        0           +9.9        +2.4
 
 Repair inserted 5,741 hold buffers in functional mode, the scan hold stage
 110 for the shift paths, and global route 14 more. The SLVT share went from
-8.4% to 8.6% in the ECO. The place row is that of the placement shared with
-run 5; its egress figure is the lockup latches' path, whose bound the
-placement session does not see.
+8.4% to 8.6% in the ECO. The place row is that of the placement at commit 670c965,
+which run 6 started from; its egress figure is the lockup latches' path,
+whose bound the placement session does not see.
 
 5 Routing
 =========
