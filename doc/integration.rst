@@ -51,7 +51,12 @@ every port in scan   3.0 ns in and out     10 ns   4 fF
 
 The block's power grid ends on M8 and M9 straps and expects the chip's bump
 grid above it: VDD and VSS pads of 16 um, each rail on a 50 um pitch, with
-the block's M9 straps passing under every pad. The specification's static IR drop
+the block's M9 straps passing under every pad. The rails' pads form a
+checkerboard, and the block is placed on it so that VDD pads lie on a 50 um
+grid from (43.8, 34.6) um and VSS pads from (18.8, 9.6) um in the block's
+coordinates: a pad of each rail then lies beside the egress FIFO macros in
+the south-east corner, the block's densest load. The chip must place the
+block so; another offset needs the drop judged again. The specification's static IR drop
 limit of 3% per rail applies to the block's grid, from feed points on the M9
 straps under each pad, so the drop from the bumps to the pads comes on top
 and must be budgeted by the chip. Each single-port macro draws 2.5 mW and

@@ -575,6 +575,40 @@ limit applies at this level. Power enters at the chip's bump grid, taken as
 VDD and VSS pads of 16 um, each rail on a 50 um pitch, and modelled as feed
 points on every M9 strap under each pad.
 
+The two rails' pads form a checkerboard, each rail's pads 25 um off the
+other's in x and in y. The block sits on that grid so that the south-east
+corner, where the three egress FIFO macros draw 9 mW on about 35 x 28 um,
+has a pad of each rail beside it: VDD pads on a 50 um grid from (43.8, 34.6)
+um, whose east column lies 8 um inside the east edge, and VSS pads from
+(18.8, 9.6) um, whose four rows are centred in the die's height. A pad
+counts only where it lies wholly on the die.
+
+The grid's straps, from run 7 on:
+
+=====  ==========  ==========  =========================================
+layer  width (um)  pitch (um)  role
+=====  ==========  ==========  =========================================
+M1/M2  0.018       0.54        rails over the rows
+M5     0.120       5.4         vertical straps, core
+M6     0.576       5.4         horizontal straps, core
+M7     0.544       5.4         vertical straps, core
+M8     1.900       6.0         horizontal, power only
+M9     1.900       6.0         vertical, power only; the block's pins
+M5     0.120       0.96        over each macro and 1 um around it
+M7     0.544       2.176       over each macro and 1 um around it
+=====  ==========  ==========  =========================================
+
+Run 6 had M6 at 0.288 um, M7 at a 10.8 um pitch, M8 and M9 at 1.6 um on a
+10.8 um pitch, no macro straps, and VDD pads from (25, 25) um and VSS pads
+from (50, 50) um. Its layout read 8.39% (VDD) and 13.65% (VSS), worst at the
+egress FIFO macros, 60 um from the nearest VSS pad. The drop lay in the
+current's sideways flow through M6, M8 and M9 from distant pads, and in the
+few straps over each macro (the second-pass record gives the trial grids).
+The deck bounds the straps: M5 at most 0.48 um wide, M6 and M7 at most 0.64 um,
+M8 and M9 at most 2.0 um with 1.0 um between long straps. M7 carried 0.7%
+of run 6's signal demand, so it takes the densest straps of the signal
+layers.
+
 7.5 Scan and clock trees
 ------------------------
 

@@ -3,9 +3,19 @@
 # Supply feed points under the bump pads, as TOML
 # ============================================================================
 
-# VDD pads sit on a 50 um grid from (25, 25) um and VSS pads on the same
-# grid shifted by (25, 25) um, both 16 um square. Each pad feeds every M9
-# strap of its net that passes under it, at the pad's centre height.
+# The chip's bump grid gives each rail 16 um pads on a 50 um pitch, the two
+# rails in a checkerboard (each rail's pads 25 um off the other's in x and
+# in y). The block sits on that grid so that its hottest corner, the south
+# east, where the egress FIFO macros draw 9 mW on 35 x 28 um, has a pad of
+# each rail beside it: a VDD pad column 8 um inside the east edge
+# (x = 243.8 um) and a VSS pad row 9.6 um above the south edge, which also
+# centres the four VSS rows in the die's height. Hence VDD pads from
+# (43.8, 34.6) um and VSS pads from (18.8, 9.6) um, each on a 50 um grid.
+# Run 6's plan had VDD from (25, 25) and VSS from (50, 50), which left the
+# south-east corner 60 um from the nearest VSS pad.
+#
+# Each pad feeds every M9 strap of its net that passes under it, at the
+# pad's centre height. A pad counts only if it lies wholly on the die.
 
 read_db $::env(STAGE_DIR)/3_pdn.odb
 set block [ord::get_db_block]
@@ -14,7 +24,7 @@ set die   [$block getDieArea]
 
 set pitch    50.0
 set pad_size 16.0
-set offsets  {VDD 25.0 VSS 50.0}
+set offsets  {VDD {43.8 34.6} VSS {18.8 9.6}}
 
 proc straps {net_name} {
     global block
@@ -44,10 +54,11 @@ set lines {
 }
 
 dict for {net offset} $offsets {
+    lassign $offset pad_x0 pad_y0
     set points {}
     set wires [straps $net]
-    for {set y $offset} {$y + $half <= $die_y1} {set y [expr {$y + $pitch}]} {
-        for {set x $offset} {$x + $half <= $die_x1} {set x [expr {$x + $pitch}]} {
+    for {set y $pad_y0} {$y + $half <= $die_y1} {set y [expr {$y + $pitch}]} {
+        for {set x $pad_x0} {$x + $half <= $die_x1} {set x [expr {$x + $pitch}]} {
             foreach wire $wires {
                 lassign $wire x0 y0 x1 y1
                 set centre [expr {($x0 + $x1) / 2.0 / $dbu}]

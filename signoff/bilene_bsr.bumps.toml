@@ -5,45 +5,97 @@
 
 [power]
 sources.VDD = [
-    ["M9", 28.960, 25.000],
-    ["M9", 18.160, 25.000],
-    ["M9", 82.960, 25.000],
-    ["M9", 72.160, 25.000],
-    ["M9", 126.160, 25.000],
-    ["M9", 180.160, 25.000],
-    ["M9", 169.360, 25.000],
-    ["M9", 223.360, 25.000],
-    ["M9", 28.960, 75.000],
-    ["M9", 18.160, 75.000],
-    ["M9", 82.960, 75.000],
-    ["M9", 72.160, 75.000],
-    ["M9", 126.160, 75.000],
-    ["M9", 180.160, 75.000],
-    ["M9", 169.360, 75.000],
-    ["M9", 223.360, 75.000],
-    ["M9", 28.960, 125.000],
-    ["M9", 18.160, 125.000],
-    ["M9", 82.960, 125.000],
-    ["M9", 72.160, 125.000],
-    ["M9", 126.160, 125.000],
-    ["M9", 180.160, 125.000],
-    ["M9", 169.360, 125.000],
-    ["M9", 223.360, 125.000],
+    ["M9", 49.160, 34.600],
+    ["M9", 43.160, 34.600],
+    ["M9", 37.160, 34.600],
+    ["M9", 97.160, 34.600],
+    ["M9", 91.160, 34.600],
+    ["M9", 151.160, 34.600],
+    ["M9", 145.160, 34.600],
+    ["M9", 139.160, 34.600],
+    ["M9", 199.160, 34.600],
+    ["M9", 193.160, 34.600],
+    ["M9", 187.160, 34.600],
+    ["M9", 247.160, 34.600],
+    ["M9", 241.160, 34.600],
+    ["M9", 49.160, 84.600],
+    ["M9", 43.160, 84.600],
+    ["M9", 37.160, 84.600],
+    ["M9", 97.160, 84.600],
+    ["M9", 91.160, 84.600],
+    ["M9", 151.160, 84.600],
+    ["M9", 145.160, 84.600],
+    ["M9", 139.160, 84.600],
+    ["M9", 199.160, 84.600],
+    ["M9", 193.160, 84.600],
+    ["M9", 187.160, 84.600],
+    ["M9", 247.160, 84.600],
+    ["M9", 241.160, 84.600],
+    ["M9", 49.160, 134.600],
+    ["M9", 43.160, 134.600],
+    ["M9", 37.160, 134.600],
+    ["M9", 97.160, 134.600],
+    ["M9", 91.160, 134.600],
+    ["M9", 151.160, 134.600],
+    ["M9", 145.160, 134.600],
+    ["M9", 139.160, 134.600],
+    ["M9", 199.160, 134.600],
+    ["M9", 193.160, 134.600],
+    ["M9", 187.160, 134.600],
+    ["M9", 247.160, 134.600],
+    ["M9", 241.160, 134.600],
 ]
 sources.VSS = [
-    ["M9", 47.360, 50.000],
-    ["M9", 101.360, 50.000],
-    ["M9", 155.360, 50.000],
-    ["M9", 144.560, 50.000],
-    ["M9", 198.560, 50.000],
-    ["M9", 47.360, 100.000],
-    ["M9", 101.360, 100.000],
-    ["M9", 155.360, 100.000],
-    ["M9", 144.560, 100.000],
-    ["M9", 198.560, 100.000],
-    ["M9", 47.360, 150.000],
-    ["M9", 101.360, 150.000],
-    ["M9", 155.360, 150.000],
-    ["M9", 144.560, 150.000],
-    ["M9", 198.560, 150.000],
+    ["M9", 22.160, 9.600],
+    ["M9", 16.160, 9.600],
+    ["M9", 76.160, 9.600],
+    ["M9", 70.160, 9.600],
+    ["M9", 64.160, 9.600],
+    ["M9", 124.160, 9.600],
+    ["M9", 118.160, 9.600],
+    ["M9", 112.160, 9.600],
+    ["M9", 172.160, 9.600],
+    ["M9", 166.160, 9.600],
+    ["M9", 226.160, 9.600],
+    ["M9", 220.160, 9.600],
+    ["M9", 214.160, 9.600],
+    ["M9", 22.160, 59.600],
+    ["M9", 16.160, 59.600],
+    ["M9", 76.160, 59.600],
+    ["M9", 70.160, 59.600],
+    ["M9", 64.160, 59.600],
+    ["M9", 124.160, 59.600],
+    ["M9", 118.160, 59.600],
+    ["M9", 112.160, 59.600],
+    ["M9", 172.160, 59.600],
+    ["M9", 166.160, 59.600],
+    ["M9", 226.160, 59.600],
+    ["M9", 220.160, 59.600],
+    ["M9", 214.160, 59.600],
+    ["M9", 22.160, 109.600],
+    ["M9", 16.160, 109.600],
+    ["M9", 76.160, 109.600],
+    ["M9", 70.160, 109.600],
+    ["M9", 64.160, 109.600],
+    ["M9", 124.160, 109.600],
+    ["M9", 118.160, 109.600],
+    ["M9", 112.160, 109.600],
+    ["M9", 172.160, 109.600],
+    ["M9", 166.160, 109.600],
+    ["M9", 226.160, 109.600],
+    ["M9", 220.160, 109.600],
+    ["M9", 214.160, 109.600],
+    ["M9", 22.160, 159.600],
+    ["M9", 16.160, 159.600],
+    ["M9", 76.160, 159.600],
+    ["M9", 70.160, 159.600],
+    ["M9", 64.160, 159.600],
+    ["M9", 124.160, 159.600],
+    ["M9", 118.160, 159.600],
+    ["M9", 112.160, 159.600],
+    ["M9", 172.160, 159.600],
+    ["M9", 166.160, 159.600],
+    ["M9", 226.160, 159.600],
+    ["M9", 220.160, 159.600],
+    ["M9", 214.160, 159.600],
 ]
