@@ -60,8 +60,8 @@ that covers it.
                                                     queue at the band's west end
 12    Placed cells omit hold buffers      moderate  NUM_ENGINES is set from synthesis plus the     runs/ table (cells at synthesis,    covered: runs table
                                                     buffers measured at placement                  placement, routing)
-13    IR drop depends on an unstated      moderate  Bumps stated as 16 um pads per rail on a       ``signoff`` ir with the bump        run 6: fails, 13.65% on VSS; open
-      bump model                                    50 um pitch; M7 straps join M6 to M8           sources
+13    IR drop depends on an unstated      moderate  Bumps stated as 16 um pads per rail on a       ``signoff`` ir with the bump        run 7: passes, 2.15% VDD, 1.80%
+      bump model                                    50 um pitch; M7 straps join M6 to M8           sources                             VSS
 ====  ==================================  ========  =============================================  ==================================  ===============================
 
 2 Findings of the second review

@@ -9,52 +9,57 @@ two rewrite engines, and emits one merged stream per viewport session on a
 block, `bilene_bsr`, on ASAP7 at 900 MHz (core) and 1.0 GHz (egress), with 22
 SRAM macros, under the memory release that withdraws the 256x128 shape.
 
-![Final layout, run 6](runs/second_pass_route.png)
+![Final layout, run 7](runs/third_pass_route.png)
 
-The block is **not signed off**. The second pass (run 6) was routed with no
-router marker, mended by a scripted ECO and streamed to GDS, and one whole
-`signoff run` judged it (SIGNOFF OPEN, 26 checks passed): timing in both
-modes at SS, TT and FF, clocks, electrical rules, gate-level runs on both
-netlists, equivalence with the synthesized netlist, power, DRC, LVS and the
-rest pass. Three checks stay open, each in `signoff/pending` with its figure: static IR drop (13.65% on
-VSS against 3%), the comparison of the final netlist with the RTL (3,445
-registers differ, while equivalence with the synthesized netlist is proved),
-and the payload goal (12.21 against 15.0). The RTL is frozen as of commit
+The block is **not signed off**. The third pass (run 7) rebuilt the second
+pass from the power grid on, with a stronger grid and a bump plan placed
+beside the densest macros, and one whole `signoff run` judged it (SIGNOFF
+FAIL, 25 checks passed): static IR drop now passes (2.15% on VDD, 1.80% on
+VSS against 3%; run 6 read 13.65%), as do timing in both modes at SS, TT and
+FF, clocks, electrical rules, gate-level runs on both netlists, equivalence
+with the synthesized netlist, power, LVS and the rest. The DRC deck failed
+on 35 V7 markers where macro straps meet the core's M8 by less than a cut;
+the ECO stage now removes those vias (25 on run 7's database, grid still
+whole), but no layout with it has been judged yet. Two checks stay open in
+`signoff/pending`: the comparison of the final netlist with the RTL (3,460
+registers differ, while equivalence with the synthesized netlist is
+proved) and the payload goal (12.21 against 15.0). The RTL is frozen as of commit
 55616ef, and the outline is fixed at a 247.482 x 164.970 um core in a
 251.802 x 169.290 um die.
 
 ## Targets
 
 Each target is listed with its measured figure, the run that gave it and the
-commit of that run. Runs 4 and 5 are recorded in `runs/first_pass.rst` and
-run 6 in `runs/second_pass.rst`. Sign-off figures are those of
-`signoff run` on run 6.
+commit of that run. Runs 4 and 5 are recorded in `runs/first_pass.rst`, run
+6 in `runs/second_pass.rst` and run 7 in `runs/third_pass.rst`. Sign-off
+figures are those of `signoff run` on run 7 (stages at 4f55250).
 
 | target | required | measured | run, commit | status |
 |---|---|---|---|---|
-| clk_core setup at SS | 900 MHz (1.111 ns) | +5.1 ps, routed, extracted, after the ECO | run 6, 3efde28 | met |
-| clk_egress setup at SS | 1.0 GHz | +9.9 ps, routed and extracted | run 6, 3efde28 | met |
-| hold at FF | no violation | +2.4 ps in func and in scan_shift | run 6, 3efde28 | met |
-| clock pin slew at TT | at most 60 ps | 27 ps | run 6, 3efde28 | met |
-| signal slew at SS | at most 0.32 ns | 0.2695 ns | run 6, 3efde28 | met |
-| placed cells | about 50,000 | 84,241, 5,865 of them hold buffers | run 6, 3efde28 | missed: units are about twice their plan |
+| clk_core setup at SS | 900 MHz (1.111 ns) | +4.6 ps, routed, extracted, after the ECO | run 7, 4f55250 | met |
+| clk_egress setup at SS | 1.0 GHz | +37.1 ps, routed, extracted, after the ECO | run 7, 4f55250 | met |
+| hold at FF | no violation | +2.4 ps in func and in scan_shift | run 7, 4f55250 | met |
+| clock pin slew at TT | at most 60 ps | 27 ps (clocks passes in run 7) | run 6, 3efde28 | met |
+| signal slew at SS and FF | at most 0.32 ns | 0.2933 ns at SS, 0.2968 ns at FF | run 7, 4f55250 | met |
+| placed cells | about 50,000 | 84,250 (run 6: 84,241, 5,865 of them hold buffers) | run 7, 4f55250 | missed: units are about twice their plan |
 | engine count | 2 to 6, nearest 50,000 cells | 2, the smallest allowed | runs 1 and 6 | set |
 | utilization at the floorplan | 56%, 3:2 outline | 55.9% of the frozen netlist | run 6, 3efde28 | met |
-| SLVT share | at most 32% of cells | 8.6% | run 6, 3efde28 | met |
-| no fakeram_256x128 | none anywhere | none in the netlists or the placed and final layouts | run 6, 3efde28 | met |
+| SLVT share | at most 32% of cells | 8.5% | run 7, 4f55250 | met |
+| no fakeram_256x128 | none anywhere | none in the netlists or the placed and final layouts | run 7, 4f55250 | met |
 | payload bytes per cycle | at least 15.0 | 12.21 | bench `+test=workload`, 55616ef | missed after three attempts |
 | payload beat latency | at most 8 core cycles | 8 | mover unit bench | met |
 | header rate | one element per cycle per engine | 1.000 | engine unit bench | met |
-| scan | 16 chains balanced within one flop, lockups between trees | 16 chains of 631 or 632, 7 lockup latches, shift passes on the final netlist | run 6, 3efde28 | met |
-| routing layers | signals on M1 to M7 | M2 to M7, no overflow, no router marker | run 6, 3efde28 | met |
+| scan | 16 chains balanced within one flop, lockups between trees | 16 chains of 631 or 632, 7 lockup latches, shift passes on the final netlist | run 7, 4f55250 | met |
+| routing layers | signals on M1 to M7 | M2 to M7, no overflow, no router marker | run 7, 4f55250 | met |
 | coverage | 90% of lines and branches | 98.5% and 97.2% | CI, 7a55f84 | met |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | CI, 7a55f84; passes in run 6's sign-off | met |
-| gate-level runs | every run on both netlists | all 11 runs from 4 starts on both | run 6, 3efde28 | met |
-| equivalence | final netlist equal to the synthesized one | every point proved | run 6, 3efde28 | met |
-| final netlist against the RTL | equal | 3,445 of 10,050 registers differ | run 6, 3efde28 | open: cause between RTL and synthesis not found |
-| static IR drop | 3% per rail | 8.39% VDD, 13.65% VSS at 107.7 mW | run 6, 3efde28 | open: grid to be strengthened |
-| DRC, LVS, routing, grid, placement | pass | pass (DRC on 89 of 442 windows) | run 6, 3efde28 | met |
-| sign-off | SIGNOFF PASS | open: ir, rtl, goals in signoff/pending | run 6, 3efde28 | open |
+| gate-level runs | every run on both netlists | all runs from 4 starts on both | run 7, 4f55250 | met |
+| equivalence | final netlist equal to the synthesized one | every point proved | run 7, 4f55250 | met |
+| final netlist against the RTL | equal | 3,460 of 10,061 registers differ | run 7, 4f55250 | open: cause between RTL and synthesis not found |
+| static IR drop | 3% per rail | 2.15% VDD, 1.80% VSS at 107.8 mW | run 7, 4f55250 | met |
+| DRC | pass | 35 V7.AUX.1 markers on 89 of 442 windows; the ECO stage now removes the 25 vias behind them, not yet judged | run 7, 4f55250 | open |
+| LVS, routing, grid, placement | pass | pass | run 7, 4f55250 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc failed; rtl and goals open in signoff/pending | run 7, 4f55250 | open |
 
 The level is flat, so there is no hierarchy to time flat.
 
@@ -71,7 +76,8 @@ installed sign-off command `signoff`, which is the project's sign-off.
   chain reorder, repair, shift-mode hold repair, global route, detailed
   route, the ECO stage on the routed database (SLVT swaps on the paths
   under 3 ps of setup slack at SS, on extracted parasitics; the repairer and
-  a reroute for hold and slew misses), fill and GDS. Each stage saves its
+  a reroute for hold and slew misses; removal of supply vias that stand
+  outside a strap), fill and GDS. Each stage saves its
   database under `build/bilene_bsr/`.
 - `make ci` is the test command. It runs `signoff run
   signoff/bilene_bsr.toml --only lock,design,bench`, the mutants and coverage
