@@ -16,7 +16,8 @@ Run 6 gives the extracted figures after its ECO stage, which sign-off
 confirmed (setup +5.06 ps, hold +2.40 ps). Run 7 rebuilt run 6 from the
 power grid on with a new grid and bump plan (static drop 2.15% and 1.80%);
 sign-off confirmed setup +4.59 ps and hold +2.44 ps, and its DRC deck found
-35 V7 markers, which the ECO stage at a later commit removes.
+35 V7 markers, which the ECO stage removes since 1de8e04; sign-off on that
+layout passed DRC.
 
 ===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ===============================
 run  commit   engines  stage  WNS core    TNS core     WNS     hold      GR   DRC            cells    record
@@ -29,7 +30,7 @@ run  commit   engines  stage  WNS core    TNS core     WNS     hold      GR   DR
 4    1f815d8  2        grt    -16.1       -25          +15.9   +10.0     0    stopped        84,389   First Pass to GDS
 5    c41782f  2        route  -19.6       -540         +7.7    -2.2      0    0 (router)     84,364   First Pass to GDS
 6    3efde28  2        ECO    +5.1        0            +9.9    +2.4      0    pass (deck)    84,241   Second Pass to GDS
-7    4f55250  2        ECO    +4.6        0            +37.1   +2.4      0    35 (deck)      84,250   Third Pass, Power Grid and Bumps
+7    4f55250  2        ECO    +4.6        0            +37.1   +2.4      0    pass (deck)    84,250   Third Pass, Power Grid and Bumps
 ===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ===============================
 
 The area of run 3 is 9,184.5 um2 of cells and 13,650.1 um2 of macros in a

@@ -163,16 +163,30 @@ configuration map macro (y = 119.1 um). The deck ran on 89 of the die's 442
 windows. The ECO stage now removes every supply via from M5 up whose
 outline is not inside a strap of its net on both its layers, and checks the
 grid after: on run 7's final database it removed 25 V7 arrays, all at those
-two edges, and both nets stayed in one piece. A layout with that stage and
-its sign-off run are not part of this record.
+two edges, and both nets stayed in one piece.
+
+``make gds`` then reran the ECO stage (commit 1de8e04), fill and GDS on
+run 7's routed database (the same swaps, and ``ECO grid: 25 supply vias
+removed that stood outside a strap``), and a second ``make signoff
+SIGNOFF_ARGS=--record`` judged that layout::
+
+   PASS  26 checks, drc among them (258 rules on 89 of 442 windows)
+   OPEN  rtl    registers: 3460 of 10061 registers' next states differ from the RTL
+                macros: 167 of 1988 macro inputs differ from the RTL
+   OPEN  goals  bench_payload_bytes_per_cycle: 12.21 (at least 15)
+   SIGNOFF OPEN bilene_bsr (not signed off): 26 passed; open: rtl, goals
+
+Its other figures equal the first run's: drop 2.15% and 1.80%, setup
++4.59 ps, hold +2.44 ps, power 107.8 mW. Every project script of that ``make signoff``
+passed again, and the target ended with no failed step.
 
 4 Open items
 ============
 
 drc
-   V7.AUX.1 on run 7's final database, mended by the ECO stage's via
-   removal, which has not yet been judged by sign-off. The grid stage itself
-   still draws the vias; it is to remove them there too.
+   Passes after the ECO stage's via removal, on the sampled 89 of 442
+   windows. The grid stage itself still draws the vias; it is to remove
+   them there too.
 
 rtl
    The same synthesized netlist as run 6, and the same finding: 3,460 of

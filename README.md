@@ -13,14 +13,14 @@ SRAM macros, under the memory release that withdraws the 256x128 shape.
 
 The block is **not signed off**. The third pass (run 7) rebuilt the second
 pass from the power grid on, with a stronger grid and a bump plan placed
-beside the densest macros, and one whole `signoff run` judged it (SIGNOFF
-FAIL, 25 checks passed): static IR drop now passes (2.15% on VDD, 1.80% on
+beside the densest macros, and whole `signoff run`s judged it: static IR drop now passes (2.15% on VDD, 1.80% on
 VSS against 3%; run 6 read 13.65%), as do timing in both modes at SS, TT and
 FF, clocks, electrical rules, gate-level runs on both netlists, equivalence
-with the synthesized netlist, power, LVS and the rest. The DRC deck failed
-on 35 V7 markers where macro straps meet the core's M8 by less than a cut;
-the ECO stage now removes those vias (25 on run 7's database, grid still
-whole), but no layout with it has been judged yet. Two checks stay open in
+with the synthesized netlist, power, LVS and the rest. The DRC deck first
+failed on 35 V7 markers where macro straps meet the core's M8 by less than a
+cut; the ECO stage now removes those vias (25, grid still whole), and the
+second run on that layout ended SIGNOFF OPEN with 26 checks passed, DRC
+among them. Two checks stay open in
 `signoff/pending`: the comparison of the final netlist with the RTL (3,460
 registers differ, while equivalence with the synthesized netlist is
 proved) and the payload goal (12.21 against 15.0). The RTL is frozen as of commit
@@ -57,9 +57,9 @@ figures are those of `signoff run` on run 7 (stages at 4f55250).
 | equivalence | final netlist equal to the synthesized one | every point proved | run 7, 4f55250 | met |
 | final netlist against the RTL | equal | 3,460 of 10,061 registers differ | run 7, 4f55250 | open: cause between RTL and synthesis not found |
 | static IR drop | 3% per rail | 2.15% VDD, 1.80% VSS at 107.8 mW | run 7, 4f55250 | met |
-| DRC | pass | 35 V7.AUX.1 markers on 89 of 442 windows; the ECO stage now removes the 25 vias behind them, not yet judged | run 7, 4f55250 | open |
+| DRC | pass | pass on 89 of 442 windows, after the ECO stage removed 25 V7 arrays (35 markers before) | run 7, ECO at 1de8e04 | met |
 | LVS, routing, grid, placement | pass | pass | run 7, 4f55250 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: drc failed; rtl and goals open in signoff/pending | run 7, 4f55250 | open |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: rtl and goals open in signoff/pending | run 7, ECO at 1de8e04 | open |
 
 The level is flat, so there is no hierarchy to time flat.
 
