@@ -68,7 +68,7 @@ $(KIT_STAMP): flow/make_platform.sh
 
 synth: $(NETLIST)
 
-$(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk flow/synth.sdc
+$(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk flow/synth.sdc flow/synth.tcl flow/synth_keep.tcl
 	mkdir -p $(STAGES)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 	    WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(abspath $(BUILD)) \

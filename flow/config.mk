@@ -44,6 +44,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # The stock adder map and the coarse ABC pass gave slow adders at this size.
 export ADDER_MAP_FILE   =
 export SYNTH_ARGS       = -noabc
+export SYNTH_SCRIPT     = $(PROJECT_DIR)/flow/synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_keep.tcl
 
 # The syntax sequencer's element tables are case ROMs of 512 x 51 bits.
 # They have no write port and map to logic, so the RAM guard is raised past them.

@@ -241,70 +241,10 @@ if {$setup_swapped < 0 || $hold_swapped < 0 || $electrical_before > 0} {
 # Where a macro grid's M7 stripe starts at the macro's edge, it can overlap
 # the core's last M8 strap by less than a cut, and pdngen still puts a V7
 # array there, which the deck flags (V7.AUX.1, run 7: 35 markers at the
-# south edges of the north macro row and the configuration map macro). Such
-# vias join nothing that other vias don't, so they are removed here; the
-# grid is checked whole afterwards.
-
-# Removes supply vias from M5 up whose outline is not inside one strap of
-# the same net on each of its two metal layers
-proc remove_unenclosed_grid_vias {block {tile 10000}} {
-    set removed {}
-    foreach net_name {VDD VSS} {
-        set net [$block findNet $net_name]
-        set rects [dict create]
-        set vias {}
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia]} {
-                    lappend vias $box
-                    continue
-                }
-                set layer [[$box getTechLayer] getName]
-                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                for {set tx [expr {[$box xMin] / $tile}]} {$tx <= [$box xMax] / $tile} {incr tx} {
-                    for {set ty [expr {[$box yMin] / $tile}]} {$ty <= [$box yMax] / $tile} {incr ty} {
-                        dict lappend rects $layer,$tx,$ty $rect
-                    }
-                }
-            }
-        }
-        foreach box $vias {
-            set via [$box getBlockVia]
-            if {$via eq "NULL"} {
-                set via [$box getTechVia]
-            }
-            set bottom [[$via getBottomLayer] getName]
-            set top    [[$via getTopLayer] getName]
-            if {$bottom in {M1 M2 M3 M4}} {
-                continue
-            }
-            set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-            set key ",[expr {$x0 / $tile}],[expr {$y0 / $tile}]"
-            set enclosed 1
-            foreach layer [list $bottom $top] {
-                set inside 0
-                if {[dict exists $rects $layer$key]} {
-                    foreach rect [dict get $rects $layer$key] {
-                        lassign $rect rx0 ry0 rx1 ry1
-                        if {$x0 >= $rx0 && $y0 >= $ry0 && $x1 <= $rx1 && $y1 <= $ry1} {
-                            set inside 1
-                            break
-                        }
-                    }
-                }
-                if {!$inside} {
-                    set enclosed 0
-                    break
-                }
-            }
-            if {!$enclosed} {
-                lappend removed [list $net_name $bottom $top [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]]
-                odb::dbSBox_destroy $box
-            }
-        }
-    }
-    return $removed
-}
+# south edges of the north macro row and the configuration map macro). The
+# grid stage removes them (remove_unenclosed_grid_vias, flow/common.tcl);
+# this stage repeats the removal on the routed grid and reports what it
+# finds (none is expected), then checks the grid whole.
 
 log_step "supply vias"
 set removed_vias [remove_unenclosed_grid_vias $block]

@@ -76,6 +76,17 @@ add_pdn_connect -grid macro -layers {M7 M8}
 
 pdngen
 
+# pdngen puts V7 arrays where a macro stripe overlaps a core M8 strap by
+# less than a cut. They join nothing that other vias don't and break the
+# deck's enclosure rule, so they are removed before the grid is checked.
+set removed_vias [remove_unenclosed_grid_vias [ord::get_db_block]]
+set report [open $stage_dir/reports/3_pdn_supply_vias.txt w]
+foreach via $removed_vias {
+    puts $report $via
+}
+close $report
+puts "PDN: [llength $removed_vias] supply vias removed that stood outside a strap"
+
 # ============================================================================
 # Checks
 # ============================================================================
