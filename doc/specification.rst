@@ -700,3 +700,40 @@ first routed pass holds about 85,000 placed cells, of which about 6,100 are
 hold buffers (Bilene-BSR Runs). That is well above the planned 50,000, but two
 engines is the smallest count of the allowed range of 2 to 6, so
 ``NUM_ENGINES`` stays at 2. Every unit is about twice its planning figure.
+
+9.1 Synthesis
+-------------
+
+Synthesis keeps every RTL register under its own name, so that sign-off
+compares the final netlist with the RTL register by register. Yosys recodes
+seven state registers to one-hot (each engine's ``structure`` and
+``item_kind``, the ingress ``packet_kind``, and the mover issue unit's
+``state`` and ``issue_source``) and gives each new register the name of the
+binary one in the RTL, although its bits mean something else. Each recoded
+register is therefore renamed with the suffix ``_onehot`` once the state
+machines are mapped (flow/synth.tcl). Every register also carries a keep
+attribute from the start of synthesis (flow/synth_keep.tcl), because
+synthesis otherwise removes the registers that it proves constant, such as
+every fourth bit of a source's context fields from bit 40 to bit 100, and
+the comparison then finds their RTL partners missing.
+
+The comparison with the RTL found the following on the database of each
+trial synthesis before placement.
+
+==================================================  ============================
+synthesis                                           registers that differ
+==================================================  ============================
+stock (runs 6 and 7, final netlist)                 3,460 of 10,061
+no state machine recoding                           3,118 of 10,107
+no recoding, registers kept                         2,902 of 10,283
+recoded registers renamed                           3,832 of 10,039
+recoded registers renamed, registers kept           none (passes)
+==================================================  ============================
+
+The last row is the flow's synthesis from run 8 on. It has a cost in
+timing: the worst placement path (the mover's issue path to the payload
+banks) is -143.5 ps in run 8 against -43.2 ps in run 7, and turning the
+recoding off instead made it -169.5 ps. The repair after the trees recovers
+the difference (run 8: +10.9 ps). The netlist has 76,175 cells at the
+floorplan, 535 more than run 7's, and the outline of section 7.1 stays as it
+is.

@@ -99,6 +99,26 @@ proc read_constraints {{sdc ""}} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair target of the egress ready path
+# ----------------------------------------------------------------------------
+
+# m_axis_tready reaches the enables of the 150 output-stage registers over one
+# buffer tree. Run 8 read that path 64 ps worse after routing and extraction
+# (-26.0 ps) than the repair after the trees had left it (+37.7 ps), and 37 ps
+# worse than the repair at global route (+11.3 ps), the largest loss of any
+# path. The repairs of both stages therefore aim at an input budget longer
+# than the specification's 500 ps by extra_ps, and reset_ready_repair_target
+# returns to the specification's budget before any report.
+proc set_ready_repair_target {extra_ps} {
+    set_input_delay {*}[at_mean_arrival clk_egress] -max [expr {500 + $extra_ps}] \
+        [get_ports m_axis_tready]
+}
+
+proc reset_ready_repair_target {} {
+    set_ready_repair_target 0
+}
+
+# ----------------------------------------------------------------------------
 # Stage report
 # ----------------------------------------------------------------------------
 

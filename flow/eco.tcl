@@ -143,33 +143,179 @@ puts [format "ECO after swaps: setup %.1f ps at SS, hold %.1f ps at FF, %d cells
           $setup_swapped $hold_swapped [llength $swaps]]
 
 # ============================================================================
-# Repair
+# Setup: drive-strength steps on the extracted parasitics
 # ============================================================================
 
-if {$setup_swapped < 0 || $hold_swapped < 0 || $electrical_before > 0} {
-    set before [dict create]
+# The repairer cannot serve here (RSZ-0074 on run 8's routed database, where
+# it rebuilt the parasitics of a 24-pin net from a global route that reached
+# one pin), so the remaining setup misses are mended by drive strength alone,
+# judged on the extracted parasitics: each cell on the data path of a missing
+# endpoint takes the next stronger SLVT cell of its function, and keeps it
+# only if the worst slack and the total negative slack at SS both improve.
+# A stronger cell is wider, so it is legalized and its nets rerouted below.
+
+# Combinational SLVT masters by function, weakest first. The kit's x1p and xp
+# sizes are not used (the flow's dont-use list).
+proc drive_ladders {db} {
+    set ladders [dict create]
+    foreach lib [$db getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[$master isSequential] || [$master isBlock] ||
+                ![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_SL$} $name -> function size fast] ||
+                [regexp {x1p|xp} $name] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TAPCELL|FILLER|DECAP)} $name]} {
+                continue
+            }
+            dict lappend ladders $function [list [expr {$size + ($fast eq "f" ? 0.5 : 0)}] $name]
+        }
+    }
+    dict for {function steps} $ladders {
+        set names {}
+        foreach step [lsort -real -index 0 $steps] {
+            lappend names [lindex $step 1]
+        }
+        dict set ladders $function $names
+    }
+    return $ladders
+}
+
+proc stronger_master {ladders name} {
+    if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_SL$} $name -> function]} {
+        return ""
+    }
+    if {![dict exists $ladders $function]} {
+        return ""
+    }
+    set names [dict get $ladders $function]
+    set index [lsearch -exact $names $name]
+    if {$index < 0 || $index + 1 >= [llength $names]} {
+        return ""
+    }
+    return [lindex $names [expr {$index + 1}]]
+}
+
+# Worst slack and total negative slack of setup at SS, in ps
+proc setup_state {} {
+    set ends [find_timing_paths -path_delay max -corner ss -sort_by_slack \
+                  -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set worst 0.0
+    set total 0.0
+    foreach end $ends {
+        set slack [sta::time_sta_ui [$end slack]]
+        set total [expr {$total + $slack}]
+        if {$slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [list $worst $total [llength $ends]]
+}
+
+# Cells that drive a pin on the path of each missing endpoint at SS, worst
+# endpoint first
+proc upsize_candidates {} {
+    set candidates {}
+    set seen [dict create]
+    set ends [find_timing_paths -path_delay max -corner ss -sort_by_slack \
+                  -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set cells [get_cells -quiet -of_objects $pin]
+            if {![llength $cells]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst $cells]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                continue
+            }
+            if {![dict exists $seen [$inst getName]]} {
+                dict set seen [$inst getName] 1
+                lappend candidates $inst
+            }
+        }
+    }
+    return $candidates
+}
+
+set upsizes {}
+set upsize_tried 0
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# Every net's pins as they stand, to find the nets that the repair changes
+set pins_before [net_pins $block]
+
+# Every cell change from here on is reported to the router
+global_route -start_incremental
+
+if {$setup_swapped < 0} {
+    log_step "drive-strength steps"
+    set ladders [drive_ladders $db]
+    lassign [setup_state] worst total failing
+    for {set round 1} {$round <= 4 && $worst < 0} {incr round} {
+        set accepted 0
+        # The worst endpoints' cells come first; 400 trials bound a round
+        foreach inst [lrange [upsize_candidates] 0 399] {
+            set from [[$inst getMaster] getName]
+            set to [stronger_master $ladders $from]
+            if {$to eq ""} {
+                continue
+            }
+            incr upsize_tried
+            $inst swapMaster [$db findMaster $to]
+            lassign [setup_state] new_worst new_total new_failing
+            if {$new_worst >= $worst && $new_total > $total + 0.1} {
+                lappend upsizes [format "%-64s %-28s -> %s" [$inst getName] $from $to]
+                set worst $new_worst
+                set total $new_total
+                set failing $new_failing
+                incr accepted
+            } else {
+                $inst swapMaster [$db findMaster $from]
+            }
+        }
+        puts [format "ECO drive round %d: %d stronger cells kept, setup %.1f ps, TNS %.1f ps, %d endpoints missing" \
+                  $round $accepted $worst $total $failing]
+        if {$accepted == 0} {
+            break
+        }
+    }
+}
+set file [open $stage_dir/reports/6_3_eco_upsizes.txt w]
+puts $file [join $upsizes \n]
+close $file
+set setup_upsized [worst max ss]
+puts [format "ECO after drive steps: setup %.1f ps at SS, %d of %d stronger cells kept" \
+          $setup_upsized [llength $upsizes] $upsize_tried]
+
+# ============================================================================
+# Hold and electrical repair
+# ============================================================================
+
+set hold_upsized [worst min ff]
+if {[llength $upsizes] || $hold_upsized < 0 || $electrical_before > 0} {
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     }
-    # Every net's pins as they stand, to find the nets that the repair changes
-    set pins_before [net_pins $block]
 
-    estimate_parasitics -global_routing
-
-    log_step "repair"
-    global_route -start_incremental
-    if {$electrical_before > 0} {
-        unset_case_analysis [get_ports scan_en]
-        repair_design -slew_margin 20 -cap_margin 10
-        set_case_analysis 0 [get_ports scan_en]
+    if {$hold_upsized < 0 || $electrical_before > 0} {
+        estimate_parasitics -global_routing
+        log_step "repair"
+        if {$electrical_before > 0} {
+            unset_case_analysis [get_ports scan_en]
+            repair_design -slew_margin 20 -cap_margin 10
+            set_case_analysis 0 [get_ports scan_en]
+        }
+        if {$hold_upsized < 0} {
+            repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
+        }
     }
-    if {$setup_swapped < 0} {
-        repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -verbose
-    }
-    repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
 
     # Only new and resized cells move in legalization
     set changed 0
@@ -231,7 +377,8 @@ if {$setup_swapped < 0 || $hold_swapped < 0 || $electrical_before > 0} {
     check_antennas -report_file $stage_dir/reports/6_3_eco_antennas.txt
 
 } else {
-    puts "ECO: no violation left for the repairer; no wire changed"
+    global_route -end_incremental
+    puts "ECO: no stronger cell kept and no hold or electrical miss; no wire changed"
 }
 
 # ============================================================================

@@ -41,9 +41,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Run 8 lost 15 ps of core slack from this stage's repair to the extracted
+# route (+5.3 ps here, -9.5 ps routed), so the setup margin is 15 ps, and the
+# egress ready path gets its own longer target (set_ready_repair_target,
+# flow/common.tcl)
 log_step "timing repair"
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+set_ready_repair_target 40
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
 
 global_route -start_incremental
@@ -54,8 +59,9 @@ global_route -end_incremental
 # repair and -30.0 ps after it), so the repair runs once more on the new
 # routes, with the same margins
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
+reset_ready_repair_target
 
 global_route -start_incremental
 detailed_placement

@@ -32,7 +32,11 @@ set_case_analysis 0 [get_ports scan_en]
 # ============================================================================
 
 log_step "setup repair"
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# Run 8 lost 20 ps of core slack from this stage to the extracted route
+# (+10.9 ps here, -9.5 ps routed), so the margin is 20 ps
+set_ready_repair_target 40
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+reset_ready_repair_target
 
 log_step "hold repair"
 repair_timing -hold -hold_margin 15 -allow_setup_violations -verbose
