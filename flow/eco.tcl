@@ -151,7 +151,8 @@ puts [format "ECO after swaps: setup %.1f ps at SS, hold %.1f ps at FF, %d cells
 # one pin), so the remaining setup misses are mended by drive strength alone,
 # judged on the extracted parasitics: each cell on the data path of a missing
 # endpoint takes the next stronger SLVT cell of its function, and keeps it
-# only if the worst slack and the total negative slack at SS both improve.
+# only if the worst slack and the total negative slack at SS both improve
+# and no hold miss opens at FF.
 # A stronger cell is wider, so it is legalized and its nets rerouted below.
 
 # Combinational SLVT masters by function, weakest first. The kit's x1p and xp
@@ -268,7 +269,9 @@ if {$setup_swapped < 0} {
             incr upsize_tried
             $inst swapMaster [$db findMaster $to]
             lassign [setup_state] new_worst new_total new_failing
-            if {$new_worst >= $worst && $new_total > $total + 0.1} {
+            # A faster cell must not open a hold miss at FF either
+            if {$new_worst >= $worst && $new_total > $total + 0.1 &&
+                [worst min ff] >= min(0.0, $hold_swapped)} {
                 lappend upsizes [format "%-64s %-28s -> %s" [$inst getName] $from $to]
                 set worst $new_worst
                 set total $new_total
