@@ -296,28 +296,94 @@ puts [format "ECO after drive steps: setup %.1f ps at SS, %d of %d stronger cell
           $setup_upsized [llength $upsizes] $upsize_tried]
 
 # ============================================================================
-# Hold and electrical repair
+# Hold: delay cells on the extracted parasitics
 # ============================================================================
 
+# The repairer reads hold from global-route estimates here: on run 9's routed
+# database it found no hold miss (RSZ-0033) where the extracted parasitics
+# gave -3.9 ps at FF, at payload-bank data inputs, which need 50 ps of hold.
+# Each endpoint under hold_margin at FF on the extracted parasitics
+# therefore gets a buffer in front of it, at the pin, as long as its setup slack at SS
+# is at least hold_setup_floor. The buffer's output net has no extracted
+# parasitics until the stage's own extraction, which judges the result.
+set hold_cell        BUFx2_ASAP7_75t_R
+set hold_setup_floor 20
+# The estimate with unextracted buffer nets read +0.8 ps where the extracted
+# route read -3.2 ps on the kit's small example block, so the cells aim at
+# 5 ps of hold
+set hold_margin      5
+set hold_inserts     {}
+
+proc pin_slack {pin delay corner} {
+    set paths [find_timing_paths -path_delay $delay -corner $corner -to $pin -group_path_count 1]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
 set hold_upsized [worst min ff]
-if {[llength $upsizes] || $hold_upsized < 0 || $electrical_before > 0} {
+if {$hold_upsized < $hold_margin} {
+    log_step "hold delay cells"
+    set dbu [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= 4} {incr round} {
+        set ends [find_timing_paths -path_delay min -corner ff -sort_by_slack \
+                      -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
+        # Each insertion changes the timing graph, which the path ends
+        # refer to, so the endpoints are read out first
+        set misses {}
+        foreach end $ends {
+            # The path runs from the endpoint back to the launching clock
+            lappend misses [list [get_full_name [lindex [[$end path] pins] 0]] \
+                                [sta::time_sta_ui [$end slack]]]
+        }
+        set inserted 0
+        foreach miss $misses {
+            lassign $miss pin_name hold
+            set pin [get_pins $pin_name]
+            set setup [pin_slack $pin max ss]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq "" || $setup < $hold_setup_floor} {
+                puts [format "ECO hold: %s left at %.1f ps, setup %.1f ps" $pin_name $hold $setup]
+                continue
+            }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set index [llength $hold_inserts]
+            insert_buffer -buffer_cell $hold_cell -load_pins [list $pin_name] -location [list $x $y] \
+                -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+            lappend hold_inserts [format "%-64s hold %+.1f ps, setup %+.1f ps before" $pin_name $hold $setup]
+            incr inserted
+        }
+        puts [format "ECO hold round %d: %d delay cells, hold %.1f ps at FF, setup %.1f ps at SS" \
+                  $round $inserted [worst min ff] [worst max ss]]
+        if {$inserted == 0} {
+            break
+        }
+    }
+}
+set file [open $stage_dir/reports/6_3_eco_hold.txt w]
+puts $file [join $hold_inserts \n]
+close $file
+
+# ============================================================================
+# Electrical repair
+# ============================================================================
+
+if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     }
 
-    if {$hold_upsized < 0 || $electrical_before > 0} {
+    if {$electrical_before > 0} {
         estimate_parasitics -global_routing
         log_step "repair"
-        if {$electrical_before > 0} {
-            unset_case_analysis [get_ports scan_en]
-            repair_design -slew_margin 20 -cap_margin 10
-            set_case_analysis 0 [get_ports scan_en]
-        }
-        if {$hold_upsized < 0} {
-            repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
-        }
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin 20 -cap_margin 10
+        set_case_analysis 0 [get_ports scan_en]
     }
 
     # Only new and resized cells move in legalization
@@ -332,11 +398,19 @@ if {[llength $upsizes] || $hold_upsized < 0 || $electrical_before > 0} {
             }
         }
     }
-    detailed_placement
+    # Where a new cell finds no room among locked ones (DPL-0036 on the kit's
+    # small example block, which is denser than this one), every cell is
+    # freed and legalized again; the nets of any cell that moves are then
+    # rerouted as well
+    set locked_legal [expr {![catch {detailed_placement} message]}]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
+    }
+    if {!$locked_legal} {
+        puts "ECO: legalization among locked cells failed ($message); legalizing with every cell free"
+        detailed_placement
     }
 
     # A net is rerouted when an instance on it changed master or place, or
@@ -381,7 +455,7 @@ if {[llength $upsizes] || $hold_upsized < 0 || $electrical_before > 0} {
 
 } else {
     global_route -end_incremental
-    puts "ECO: no stronger cell kept and no hold or electrical miss; no wire changed"
+    puts "ECO: no stronger cell, delay cell or electrical miss; no wire changed"
 }
 
 # ============================================================================
