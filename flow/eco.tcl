@@ -322,8 +322,85 @@ proc pin_slack {pin delay corner} {
     return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
+# Hold misses are first mended by threshold voltage: a swap to the RVT twin
+# slows a cell and needs no new wire. Each cell on the data path of an
+# endpoint under hold_margin at FF, the launching register included, takes
+# its RVT twin, and keeps it only if the sum of hold shortfalls under the
+# margin at FF shrinks, the worst hold does not fall, and setup at SS stays
+# at least min(0, its value before). Delay cells follow only where a miss
+# is left, since each costs a reroute (on run 9's database the detailed
+# router's first pass over the die took 38 minutes for 8 new cells).
+proc hold_state {margin} {
+    set ends [find_timing_paths -path_delay min -corner ff -sort_by_slack \
+                  -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
+    set worst 1e9
+    set shortfall 0.0
+    set cells {}
+    foreach end $ends {
+        set slack [sta::time_sta_ui [$end slack]]
+        set shortfall [expr {$shortfall + $margin - $slack}]
+        if {$slack < $worst} {
+            set worst $slack
+        }
+        # The path runs from the endpoint back to the launching clock
+        foreach pin [[$end path] pins] {
+            set found [get_cells -quiet -of_objects $pin]
+            if {![llength $found]} {
+                break
+            }
+            set inst [sta::sta_to_db_inst $found]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                break
+            }
+            lappend cells [$inst getName]
+            if {[$master isSequential]} {
+                break
+            }
+        }
+    }
+    return [list $worst $shortfall [lsort -unique $cells]]
+}
+
+set hold_swaps {}
 set hold_upsized [worst min ff]
 if {$hold_upsized < $hold_margin} {
+    log_step "hold threshold-voltage swaps"
+    set setup_floor [expr {min(0.0, [worst max ss])}]
+    for {set round 1} {$round <= 3} {incr round} {
+        lassign [hold_state $hold_margin] hold_worst shortfall names
+        set kept 0
+        foreach name $names {
+            set inst [$block findInst $name]
+            set from [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_(L|SL)$} $from {_ASAP7_75t_R} to] || [$db findMaster $to] eq "NULL"} {
+                continue
+            }
+            $inst swapMaster [$db findMaster $to]
+            lassign [hold_state $hold_margin] new_worst new_shortfall
+            if {$new_shortfall < $shortfall - 0.1 && $new_worst >= $hold_worst &&
+                [worst max ss] >= $setup_floor} {
+                lappend hold_swaps [format "%-64s %-28s -> %s" $name $from $to]
+                set hold_worst $new_worst
+                set shortfall $new_shortfall
+                incr kept
+            } else {
+                $inst swapMaster [$db findMaster $from]
+            }
+        }
+        puts [format "ECO hold swap round %d: %d cells to RVT, hold %.1f ps at FF, setup %.1f ps at SS" \
+                  $round $kept [worst min ff] [worst max ss]]
+        if {$kept == 0} {
+            break
+        }
+    }
+}
+set file [open $stage_dir/reports/6_3_eco_hold_swaps.txt w]
+puts $file [join $hold_swaps \n]
+close $file
+
+set hold_upsized [worst min ff]
+if {$hold_upsized < 0} {
     log_step "hold delay cells"
     set dbu [$block getDbUnitsPerMicron]
     for {set round 1} {$round <= 4} {incr round} {
