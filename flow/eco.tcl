@@ -342,8 +342,9 @@ proc hold_state {margin} {
         if {$slack < $worst} {
             set worst $slack
         }
-        # The path runs from the endpoint back to the launching clock
-        foreach pin [[$end path] pins] {
+        # The path runs from the endpoint back to the launching clock; the
+        # endpoint's own cell (a register or a macro) is not a candidate
+        foreach pin [lrange [[$end path] pins] 1 end] {
             set found [get_cells -quiet -of_objects $pin]
             if {![llength $found]} {
                 break
