@@ -241,60 +241,6 @@ proc upsize_candidates {} {
     return $candidates
 }
 
-set upsizes {}
-set upsize_tried 0
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-# Every net's pins as they stand, to find the nets that the repair changes
-set pins_before [net_pins $block]
-
-# Every cell change from here on is reported to the router
-global_route -start_incremental
-
-if {$setup_swapped < 0} {
-    log_step "drive-strength steps"
-    set ladders [drive_ladders $db]
-    lassign [setup_state] worst total failing
-    for {set round 1} {$round <= 4 && $worst < 0} {incr round} {
-        set accepted 0
-        # The worst endpoints' cells come first; 400 trials bound a round
-        foreach inst [lrange [upsize_candidates] 0 399] {
-            set from [[$inst getMaster] getName]
-            set to [stronger_master $ladders $from]
-            if {$to eq ""} {
-                continue
-            }
-            incr upsize_tried
-            $inst swapMaster [$db findMaster $to]
-            lassign [setup_state] new_worst new_total new_failing
-            # A faster cell must not open a hold miss at FF either
-            if {$new_worst >= $worst && $new_total > $total + 0.1 &&
-                [worst min ff] >= min(0.0, $hold_swapped)} {
-                lappend upsizes [format "%-64s %-28s -> %s" [$inst getName] $from $to]
-                set worst $new_worst
-                set total $new_total
-                set failing $new_failing
-                incr accepted
-            } else {
-                $inst swapMaster [$db findMaster $from]
-            }
-        }
-        puts [format "ECO drive round %d: %d stronger cells kept, setup %.1f ps, TNS %.1f ps, %d endpoints missing" \
-                  $round $accepted $worst $total $failing]
-        if {$accepted == 0} {
-            break
-        }
-    }
-}
-set file [open $stage_dir/reports/6_3_eco_upsizes.txt w]
-puts $file [join $upsizes \n]
-close $file
-set setup_upsized [worst max ss]
-puts [format "ECO after drive steps: setup %.1f ps at SS, %d of %d stronger cells kept" \
-          $setup_upsized [llength $upsizes] $upsize_tried]
-
 # ============================================================================
 # Hold: delay cells on the extracted parasitics
 # ============================================================================
@@ -399,6 +345,65 @@ if {$hold_upsized < $hold_margin} {
 set file [open $stage_dir/reports/6_3_eco_hold_swaps.txt w]
 puts $file [join $hold_swaps \n]
 close $file
+
+set upsizes {}
+set upsize_tried 0
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+# Every net's pins as they stand, to find the nets that the repair changes
+set pins_before [net_pins $block]
+
+# Every cell change from here on is reported to the router, whose
+# incremental end destroys the wire of each net on a changed cell: the
+# threshold-voltage swaps above, which need no new wire, come before it, and
+# every change below is rerouted
+global_route -start_incremental
+
+if {$setup_swapped < 0} {
+    log_step "drive-strength steps"
+    set ladders [drive_ladders $db]
+    set hold_floor [expr {min(0.0, [worst min ff])}]
+    lassign [setup_state] worst total failing
+    for {set round 1} {$round <= 4 && $worst < 0} {incr round} {
+        set accepted 0
+        # The worst endpoints' cells come first; 400 trials bound a round
+        foreach inst [lrange [upsize_candidates] 0 399] {
+            set from [[$inst getMaster] getName]
+            set to [stronger_master $ladders $from]
+            if {$to eq ""} {
+                continue
+            }
+            incr upsize_tried
+            $inst swapMaster [$db findMaster $to]
+            lassign [setup_state] new_worst new_total new_failing
+            # A faster cell must not open a hold miss at FF either
+            if {$new_worst >= $worst && $new_total > $total + 0.1 &&
+                [worst min ff] >= $hold_floor} {
+                lappend upsizes [format "%-64s %-28s -> %s" [$inst getName] $from $to]
+                set worst $new_worst
+                set total $new_total
+                set failing $new_failing
+                incr accepted
+            } else {
+                $inst swapMaster [$db findMaster $from]
+            }
+        }
+        puts [format "ECO drive round %d: %d stronger cells kept, setup %.1f ps, TNS %.1f ps, %d endpoints missing" \
+                  $round $accepted $worst $total $failing]
+        if {$accepted == 0} {
+            break
+        }
+    }
+}
+set file [open $stage_dir/reports/6_3_eco_upsizes.txt w]
+puts $file [join $upsizes \n]
+close $file
+set setup_upsized [worst max ss]
+puts [format "ECO after drive steps: setup %.1f ps at SS, %d of %d stronger cells kept" \
+          $setup_upsized [llength $upsizes] $upsize_tried]
+
 
 set hold_upsized [worst min ff]
 if {$hold_upsized < 0} {
