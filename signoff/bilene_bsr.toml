@@ -107,9 +107,16 @@ modes  = ["scan_shift"]
 reason = "in shift mode the tester drives both resets in step with the shift clocks"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_egress.*", "u_egress_fifo.*"]
+to     = ["scan_out*"]
+modes  = ["func"]
+reason = "chains that end on clk_egress flops (the last flop of each chain follows the placement); scan_en is held low in func, so scan_out carries no data, and the paths are bounded by set_max_delay"
+
+[[crossing]]
 scheme = "synchroniser"
-from   = ["u_egress_fifo.write_gray", "u_egress_fifo.read_gray", "u_egress_fifo.read_binary[6]"]
-reason = "7-bit Gray pointers of the egress FIFO, each through a two-flop bsr_sync; synthesis merges the read pointer's Gray MSB with the equal binary MSB"
+from   = ["u_egress_fifo.write_gray", "u_egress_fifo.read_gray"]
+reason = "7-bit Gray pointers of the egress FIFO, each through a two-flop bsr_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,12 +131,6 @@ to     = ["u_egress.*", "m_axis_tvalid"]
 modes  = ["func"]
 reason = "the core reset also drops m_axis_tvalid in the egress domain; its synchronized copy holds tvalid low past the release, so only the asynchronous assertion reaches clk_egress logic"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_egress.m_axis_tdata*", "u_egress_fifo.fetch_binary*", "u_egress_fifo.fetched_binary", "u_egress_fifo.u_write_pointer_sync.q"]
-to     = ["scan_out*"]
-modes  = ["func"]
-reason = "chains that end on clk_egress flops; scan_en is held low in func, so scan_out carries no data, and the paths are bounded by set_max_delay"
 
 # The FIFO words cross inside the fakeregfile slices, which sign-off does not
 # search, so they have no entry here. Their qualification by the synchronized
