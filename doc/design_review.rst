@@ -131,7 +131,7 @@ tested, which stay open.
       not cleared, so a readback of an              until written and that no traffic depends on   runs from random starts
       unwritten map entry returned                  an unwritten entry; the case reads back only
       random data from a random start               written entries
-25    The final netlist did not match     moderate  Synthesis renames each state register that it  ``signoff`` rtl                     fixed: passes in run 8
+25    The final netlist did not match     moderate  Synthesis renames each state register that it  ``signoff`` rtl                     fixed: passes in run 9
       the RTL: 3,460 registers differed,            recodes to one-hot (suffix _onehot) and keeps
       because one-hot state registers               every register (specification, section 9.1)
       kept the binary RTL registers'

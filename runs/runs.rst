@@ -17,7 +17,11 @@ confirmed (setup +5.06 ps, hold +2.40 ps). Run 7 rebuilt run 6 from the
 power grid on with a new grid and bump plan (static drop 2.15% and 1.80%);
 sign-off confirmed setup +4.59 ps and hold +2.44 ps, and its DRC deck found
 35 V7 markers, which the ECO stage removes since 1de8e04; sign-off on that
-layout passed DRC.
+layout passed DRC. Run 8 rebuilt the block from a synthesis that keeps the
+RTL's register names, and ended at the ECO stage with the extracted route's
+figures above. Run 9 rebuilt it from synthesis with repair margins taken
+from run 8's losses (stages to global route at 8f17c4e) and a new ECO stage
+(7f6a3fa), which closed setup by 18 SLVT swaps and hold by 4 RVT swaps.
 
 ===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ===============================
 run  commit   engines  stage  WNS core    TNS core     WNS     hold      GR   DRC            cells    record
@@ -31,6 +35,8 @@ run  commit   engines  stage  WNS core    TNS core     WNS     hold      GR   DR
 5    c41782f  2        route  -19.6       -540         +7.7    -2.2      0    0 (router)     84,364   First Pass to GDS
 6    3efde28  2        ECO    +5.1        0            +9.9    +2.4      0    pass (deck)    84,241   Second Pass to GDS
 7    4f55250  2        ECO    +4.6        0            +37.1   +2.4      0    pass (deck)    84,250   Third Pass, Power Grid and Bumps
+8    e3f6bce  2        route  -9.5        -55          -26.0   +3.9      0    0 (router)     84,111   Runs 8 and 9, Fourth Pass
+9    7f6a3fa  2        ECO    +3.4        0            +36.6   +6.9      0    pass (deck)    84,154   Runs 8 and 9, Fourth Pass
 ===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ===============================
 
 The area of run 3 is 9,184.5 um2 of cells and 13,650.1 um2 of macros in a
