@@ -221,7 +221,11 @@ Setup +3.42 ps and hold +4.62 ps (the worst of both modes and all three
 corners), static drop 2.16% on VDD (15.1 mV) and 1.81% on VSS (12.6 mV),
 both at the egress FIFO slice 2, at 107.8 mW; 11,109.6 um2 of cells and
 717,264 um of wire. The project scripts of ``make signoff`` then traced and
-shifted the 16 chains (642 or 643 flops, 5 lockup latches).
+shifted the 16 chains (642 or 643 flops, 5 lockup latches), and the
+four-state run, the withdrawn-macro check, the floorplan and scan check
+(SLVT 12.2% of 84,154 cells), the clock reports at SS, TT and FF and the
+unit benches passed; the target ended failed only because the sign-off run
+had.
 
 6 Other draws of the DRC deck
 =============================
