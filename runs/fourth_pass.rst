@@ -214,8 +214,9 @@ that this netlist does not have as crossing sources (the read pointer's
 binary MSB, which synthesis no longer merges with the Gray MSB, and the
 data lanes). The scan-out entry now covers every clk_egress flop of the
 egress unit and FIFO and comes before the pointer synchronisers, and
-``signoff run --only crossings`` on the same layout passed (8 of 8 items).
-A full sign-off run with the corrected rows was not made.
+``signoff run --only rtl,crossings`` on the same layout, with the corrected
+rows, passed both (rtl 6 of 6 items, crossings 8 of 8). A full sign-off run
+with the corrected rows was not made.
 
 Setup +3.42 ps and hold +4.62 ps (the worst of both modes and all three
 corners), static drop 2.16% on VDD (15.1 mV) and 1.81% on VSS (12.6 mV),

@@ -20,8 +20,8 @@ drop (2.16% VDD, 1.81% VSS), DRC, LVS, clocks, electrical rules, gate-level
 runs, equivalence and the rest pass, and the comparison of the final
 netlist with the RTL now passes too; that run failed only on two
 configuration rows that predate the new netlist (a pending row for the RTL
-comparison and two crossing entries), which are corrected, and the crossing
-check passes with them. The payload goal stays open in `signoff/pending`
+comparison and two crossing entries), which are corrected, and both checks pass
+with them in a run of those two alone. The payload goal stays open in `signoff/pending`
 (12.21 against 15.0), with the placed cell count and the ECO stage's
 untried reroute on the full die. The RTL is frozen as of commit 55616ef,
 and the outline is fixed at a 247.482 x 164.970 um core in a 251.802 x
@@ -51,13 +51,13 @@ and at 7f6a3fa from the ECO stage on; sign-off figures are those of
 | payload beat latency | at most 8 core cycles | 8 | mover unit bench | met |
 | header rate | one element per cycle per engine | 1.000 | engine unit bench | met |
 | scan | 16 chains balanced within one flop, lockups between trees | shift passes on the final netlist | run 9, 7f6a3fa | met |
-| crossings | every crossing listed | pass on run 9's final layout with the entries of 6f2eb8e (`signoff run --only crossings`); the full run, on the entries before, failed | run 9, 6f2eb8e | met |
+| crossings | every crossing listed | pass on run 9's final layout with the entries of 6f2eb8e (`signoff run --only rtl,crossings`); the full run, on the entries before, failed | run 9, 6f2eb8e | met |
 | routing layers | signals on M1 to M7 | M2 to M7, no overflow, no router marker | run 9, 8f17c4e | met |
 | coverage | 90% of lines and branches | pass (coverage check) | run 9 sign-off | met |
 | mutants | 26 of 30 and 14 of 20 | pass (mutants check) | run 9 sign-off | met |
 | gate-level runs | every run on both netlists | pass (22 items) | run 9, 7f6a3fa | met |
 | equivalence | final netlist equal to the synthesized one | pass | run 9, 7f6a3fa | met |
-| final netlist against the RTL | equal | every register and macro input matches (6 of 7 items; the seventh failed only on the pending row, since removed) | run 9, 7f6a3fa | met |
+| final netlist against the RTL | equal | pass (6 of 6 items with the pending row removed, `signoff run --only rtl,crossings`) | run 9, 7f6a3fa | met |
 | static IR drop | 3% per rail | 2.16% VDD, 1.81% VSS at 107.8 mW | run 9, 7f6a3fa | met |
 | DRC | pass | pass on the deck's sampled windows | run 9, 7f6a3fa | met |
 | LVS, routing, grid, placement | pass | pass | run 9, 7f6a3fa | met |
