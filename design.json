@@ -73,11 +73,12 @@
       "+test=egress_stall +stall_first=0 +stall_after=500 +stall_cycles=80000 +stall_count=2 +ready_percent=70 +seed=5",
       "+test=missing +ready_percent=90 +seed=6",
       "+test=alf_aps +ready_percent=80 +seed=7",
-      "+test=big_slices +figure=big_slice_bytes_per_cycle",
+      "+test=big_slices +figure=big_slice_bytes_per_cycle +figure_floor=12.0",
       "+test=core_reset +case=resets +reset3=5,0,0 +reset4=7,0,0,1 +seed=8",
       "+test=egress_reset +case=resets +reset3=0,6,0,2 +reset4=0,9,1 +ready_percent=80 +seed=9",
       "+test=both_resets +case=resets +reset3=0,4,0,3 +reset4=0,4,1,3 +seed=10",
-      "+test=malformed +ready_percent=60 +seed=11"
+      "+test=malformed +ready_percent=60 +seed=11",
+      "+test=awaited +window_barrier=2 +window_limit=450"
     ]
   },
   "spec": "doc/specification.rst",

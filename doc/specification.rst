@@ -688,6 +688,43 @@ most 8). The engine's bench counts parsed elements against the cycles in
 which the engine parses with its lines present (``FIGURE
 engine_elements_per_cycle``, 1.0).
 
+8.4 Bench limits
+----------------
+
+Two runs of the top-level testbench hold a figure to a limit, because the
+rules behind them change only timing and no egress byte.
+
+The big-slice run must reach 12.0 bytes per cycle (``+figure_floor``). Its
+slices of 11.5 to 12 KB span about 750 lines of a 256-line buffer. With the
+write forwarded to the mover (section 3.2) they stream at one line per cycle
+once the mover has caught up, and the frozen RTL gives 13.83. Without the
+forwarding every line past the first 256 takes a write and a read of the
+same port, so a 768-line slice needs at least 256 + 2 x 512 = 1,280 cycles,
+which is 9.6 bytes per cycle.
+
+The awaited run must close its window within 450 core cycles
+(``+window_limit``). Its session waits for the picture header of source 6,
+while both engines parse an idle source's SPS and two more idle SPS queue
+ahead of the header. Taken first at the first free engine (section 3.3),
+the header gives a window of 377 cycles. One SPS parse ahead of it adds
+about 178.
+
+8.5 Mutant survivors
+--------------------
+
+Each survivor of the sign-off mutant check's draw on the frozen RTL is
+answered by a test or a proof, as listed below.
+
+=================================================  ==============================================
+mutant                                             answer
+=================================================  ==============================================
+``awaited_q[6]`` of the dispatcher stuck at 0      awaited run, window 555 cycles against 450
+``wr_req`` stuck at 0 in the mover's line          big-slice run, 9.01 bytes per cycle against
+forwarding                                         12.0
+egress reset stuck at 1 in the condition of        malformed run, the slice after the late EOS
+``work_payload`` at the command start              loses its payload
+=================================================  ==============================================
+
 9 RTL freeze
 ============
 

@@ -577,6 +577,16 @@ def case_malformed(case):
     case.nal(7, plan.sources[1].parameter_sets()[1])
     send(case, plan.access_unit())
 
+    # A passed EOS between slot 0's PH and slice, whose packet closes with an
+    # empty beat long after its header bytes. The mover takes it before its
+    # length is known, and then the slice, which has arrived whole.
+    units = plan.access_unit(sizes=(40, 200))
+    source = plan.source_ids[0]
+    send(case, units[:1])
+    case.beats.append(case_io.Beat(source, eos + bytes(14), 0x0003, 0))
+    case.beats.append(case_io.Beat(source, bytes(16), 0, 1, case_io.MAX_IDLE))
+    send(case, units[1:])
+
     # Readback of every register kind and table
     case.barrier()
     case.noop(idle=case_io.MAX_IDLE)
@@ -591,6 +601,23 @@ def case_malformed(case):
     case.settle_then_read(sessions=[2], sources=range(8))
 
 
+def case_awaited(case):
+    plan = SessionPlan(case, 0, [6, 7])
+    standard_setup(case, [plan])
+    send(case, plan.access_unit(irap=True))
+    send(case, plan.access_unit())
+    case.barrier()
+
+    # Both engines parse an idle source's SPS while two more idle SPS and
+    # then the awaited PH of source 6 queue. The PH must take the first
+    # engine that frees, ahead of the older SPS.
+    idle = [sources.Source(case.rng, plan.features, sps_id=source) for source in range(4)]
+    for source in range(4):
+        case.nal(source, idle[source].parameter_sets()[0])
+    send(case, plan.access_unit())
+    case.settle_then_read(sessions=[0], sources=range(8))
+
+
 CASES = {
     "workload": (case_workload, 11),
     "interleave": (case_interleave, 12),
@@ -601,6 +628,7 @@ CASES = {
     "big_slices": (case_big_slices, 17),
     "resets": (case_resets, 18),
     "malformed": (case_malformed, 19),
+    "awaited": (case_awaited, 20),
 }
 
 

@@ -89,6 +89,7 @@ module bilene_bsr_tb;
     string  test_name;
     string  case_name;
     string  figure_name;
+    real    figure_floor;
     integer seed;
     real    core_period;
     real    egress_phase;
@@ -103,6 +104,8 @@ module bilene_bsr_tb;
 
     integer window_barrier;
     reg     measure_present;
+    reg     figure_present;
+    real    window_limit;
 
     integer point_mode     [0:POINTS-1];
     integer point_mask     [0:POINTS-1];
@@ -239,6 +242,8 @@ module bilene_bsr_tb;
 
     task automatic finish_run;
         integer tid;
+        real    window;
+        real    figure;
         begin
             for (tid = 0; tid < 16 && setup_done; tid = tid + 1)
                 if (tid_beats[tid] != 0 || (expected_next[tid] < segment_end))
@@ -252,12 +257,23 @@ module bilene_bsr_tb;
             // ingress beat after the window barrier to the transfer of the last
             // such beat, counted in clk_core periods.
             if (measure_present && measure_end > measure_start) begin
+                window = (measure_end - measure_start) / core_period;
                 $display("BENCH INFO window of %0.1f core cycles, %0d of them with s_axis_tready low and %0d with s_axis_tvalid low",
-                         (measure_end - measure_start) / core_period, final_waits, final_gaps);
-                $display("FIGURE window_start_ns %0.3f", measure_start);
-                $display("FIGURE window_end_ns %0.3f", measure_end);
-                $display("FIGURE %s %0.3f", figure_name,
-                         measure_bytes / ((measure_end - measure_start) / core_period));
+                         window, final_waits, final_gaps);
+                if (figure_present) begin
+                    figure = measure_bytes / window;
+                    $display("FIGURE window_start_ns %0.3f", measure_start);
+                    $display("FIGURE window_end_ns %0.3f", measure_end);
+                    $display("FIGURE %s %0.3f", figure_name, figure);
+                    if (figure < figure_floor) begin
+                        error_count = error_count + 1;
+                        $display("BENCH FAIL %s %0.3f is below +figure_floor=%0.3f", figure_name, figure, figure_floor);
+                    end
+                end
+                if (window_limit > 0.0 && window > window_limit) begin
+                    error_count = error_count + 1;
+                    $display("BENCH FAIL window of %0.1f core cycles exceeds +window_limit=%0.1f", window, window_limit);
+                end
             end
             $display("FIGURE cycles %0d", core_cycle);
             if (error_count == 0) begin
@@ -307,6 +323,8 @@ module bilene_bsr_tb;
                 case_name = test_name;
             if (!$value$plusargs("figure=%s", figure_name))
                 figure_name = "payload_bytes_per_cycle";
+            if (!$value$plusargs("figure_floor=%f", figure_floor))
+                figure_floor = 0.0;
             if (!$value$plusargs("seed=%d", seed))
                 seed = 1;
             if (!$value$plusargs("period_ns=%f", core_period))
@@ -334,7 +352,10 @@ module bilene_bsr_tb;
 
             if (!$value$plusargs("window_barrier=%d", window_barrier))
                 window_barrier = 1;
-            measure_present = ($test$plusargs("figure=") || test_name == "workload") ? 1'b1 : 1'b0;
+            if (!$value$plusargs("window_limit=%f", window_limit))
+                window_limit = 0.0;
+            figure_present  = ($test$plusargs("figure=") || test_name == "workload") ? 1'b1 : 1'b0;
+            measure_present = (figure_present || window_limit > 0.0) ? 1'b1 : 1'b0;
 
             for (point = 0; point < POINTS; point = point + 1) begin
                 point_ingress[point] = 0;
