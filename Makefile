@@ -45,7 +45,8 @@ STAGE_ENV    = PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
 .PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco final gds views \
         check ci ci-flow clean \
         check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-scan check-scan-bad \
-        check-wires check-wires-bad early bumps tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad \
+        check-wires check-wires-bad formal-fifo formal-fifo-bad \
+        early bumps tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad \
         signoff signoff-quick signoff-mutants signoff-coverage
 
 all: gds views
@@ -206,6 +207,17 @@ check-floorplan-bad: $(PLACED)
 	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_wire_m8.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
+# The egress FIFO with slice 1's macro read enable tied high must match the
+# RTL at every output in every cycle. Tied low, the check must fail.
+formal-fifo:
+	mkdir -p $(BUILD)/formal
+	formal/fifo_read_enable.sh good $(BUILD)/formal
+
+formal-fifo-bad:
+	mkdir -p $(BUILD)/formal
+	scripts/expect_failure.sh "FORMAL FAIL read enable tied low: 64 unproven" \
+	    formal/fifo_read_enable.sh bad $(BUILD)/formal
+
 # ----------------------------------------------------------------------------
 # Sign-off entry points
 # ----------------------------------------------------------------------------
@@ -284,7 +296,7 @@ ci-flow: place check-withdrawn check-withdrawn-bad early check-floorplan check-f
          check-scan check-scan-bad
 
 ci: signoff-quick signoff-mutants signoff-coverage tb-unit tb-xcheck tb-bad-egress \
-    workload-probe workload-probe-bad ci-flow
+    workload-probe workload-probe-bad formal-fifo formal-fifo-bad ci-flow
 
 clean:
 	rm -rf $(BUILD)/platform $(KIT_STAMP) $(BUILD)/orfs $(BUILD)/$(DESIGN) $(BUILD)/signoff/$(DESIGN).placed

@@ -723,7 +723,17 @@ mutant                                             answer
 forwarding                                         12.0
 egress reset stuck at 1 in the condition of        malformed run, the slice after the late EOS
 ``work_payload`` at the command start              loses its payload
+read enable of FIFO slice 1 stuck at 1             equivalent: ``make formal-fifo`` proves every
+                                                   output of the FIFO and the output stage equal
 =================================================  ==============================================
+
+The proof compares the FIFO and the egress output stage, wired as at the
+top, with both clocks free, against a copy whose slice 1 macro is read in
+every cycle. Only slice 1's read data may differ, and a lemma holds it
+equal whenever the fetch flag is set, since the output stage takes read
+data only in the cycle after a read enable. Both copies start in one
+state. With the read enable tied low instead, the proof fails
+(``make formal-fifo-bad``).
 
 9 RTL freeze
 ============
