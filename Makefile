@@ -45,7 +45,7 @@ STAGE_ENV    = PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
 .PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco final gds views \
         check ci ci-flow clean \
         check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-scan check-scan-bad \
-        check-wires check-wires-bad formal-fifo formal-fifo-bad \
+        check-wires check-wires-bad check-views check-views-bad formal-fifo formal-fifo-bad \
         early bumps tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad \
         signoff signoff-quick signoff-mutants signoff-coverage
 
@@ -207,6 +207,20 @@ check-floorplan-bad: $(PLACED)
 	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_wire_m8.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
+# Port slacks through each timing model against the layout's, and the FF
+# model timed against the SS layout as the bad case. Both read the views
+# that make views wrote last.
+check-views:
+	status=0; \
+	for corner in ss tt ff; do \
+	    $(STAGE_ENV) scripts/check_views.py --corner $$corner || status=1; \
+	done; \
+	exit $$status
+
+check-views-bad:
+	scripts/expect_failure.sh "VIEWS FAIL" \
+	    env $(STAGE_ENV) scripts/check_views.py --corner ss --model $(VIEWS)/$(DESIGN)_ff.lib
+
 # The egress FIFO with slice 1's macro read enable tied high must match the
 # RTL at every output in every cycle. Tied low, the check must fail.
 formal-fifo:
@@ -238,6 +252,9 @@ signoff: $(GDS)
 	scripts/check_withdrawn.sh $(STAGES)/6_final.v $(FINAL) || status=1; \
 	$(STAGE_ENV) CHECK_DATABASE=$(FINAL) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory check-wires check-wires-bad || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-views-bad || status=1; \
 	for corner in ss tt ff; do \
 	    $(STAGE_ENV) CORNERS=$$corner CHECK_DATABASE=$(FINAL) SPEF=$(STAGES)/6_3_eco.spef \
 	        $(OPENROAD) scripts/clock_report.tcl || status=1; \

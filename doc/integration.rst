@@ -84,5 +84,38 @@ func.sdc, scan_shift.sdc   constraints of both modes
 Each timing model is written in a session with its corner alone, so that
 the fast model carries the fast clock-to-output. The inputs are ideal
 when the models are written, and the chip's own drivers must be added at
-the top. The models cover the func mode only, and no check holds them
-against the layout.
+the top. The models cover the func mode only.
+
+4.1 Accuracy of the timing models
+---------------------------------
+
+``make check-views`` times the AXI4-Stream ports of the final layout and of
+each model, at the model's corner, with the same clocks (propagated), loads
+and port budgets counted from the clock ports, and compares the worst
+setup and hold slack of every port. The table below gives the slack read
+through the model minus the slack of the layout, over each port group, in
+ps (Bilene-BSR Runs, views check).
+
+=======================  ============  ============  ============
+ports, check             SS            TT            FF
+=======================  ============  ============  ============
+s_axis inputs, setup     +92 to +100   +55 to +61    +36 to +40
+s_axis inputs, hold      -37 to -24    -14 to -7     -4 to +2
+s_axis_tready, setup     -35           -11           +1
+s_axis_tready, hold      +317          +231          +186
+m_axis outputs, setup    -41 to -26    -19 to -5     -10 to +5
+m_axis outputs, hold     +77 to +144   +45 to +88    +29 to +59
+m_axis_tready, setup     +43           +28           +21
+m_axis_tready, hold      -3            +2            +5
+=======================  ============  ============  ============
+
+The check allows 25 ps and fails at every corner. Three causes are seen in
+the figures. write_timing_model sets the block's derates aside, so its
+arcs carry no OCV. Through the models, the port registers are clocked
+later than in the layout, so the inputs read better setup and worse hold,
+and the outputs the reverse. The cause of that shift was not traced. Every clock-to-output arc
+holds one delay, the latest, so hold at the outputs reads far better than
+it is (s_axis_tready by 317 ps at SS). The models must therefore not be
+used to sign off the block's ports. The top must time them flat, from the
+final netlist and parasitics above with the block's own derates, and may
+use the models only for planning.

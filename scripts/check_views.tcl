@@ -1,0 +1,97 @@
+# ============================================================================
+# check_views.tcl
+# Port slacks of the layout or of a timing model
+# ============================================================================
+
+set corner $::env(CORNERS)
+set output $::env(PORT_SLACKS)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# The layout is read with its extracted parasitics and the block's derates,
+# and the model is instanced alone in a wrapper. Both take the func mode's
+# clocks, propagated, its loads and case analysis, and ideal inputs, as the
+# model was written (flow/views.tcl).
+if {$::env(VIEW_ROLE) eq "layout"} {
+    source $::env(FLOW_DIR)/common.tcl
+    read_stage 6_final
+    read_spef $stage_dir/6_3_eco.spef
+} else {
+    read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+    read_lef $::env(STAGE_DIR)/views/bilene_bsr.lef
+    read_liberty $::env(MODEL)
+    read_verilog $::env(WRAPPER)
+    link_design view_top
+}
+
+create_clock -name clk_core   -period 1111 [get_ports clk_core]
+create_clock -name clk_egress -period 1000 [get_ports clk_egress]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+set_load 4  [get_ports s_axis_tready]
+set_load 12 [get_ports m_axis_* -filter "direction == output"]
+set_case_analysis 0 [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+if {$::env(VIEW_ROLE) eq "layout"} {
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late  1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late  1.05 -net_delay
+    set typical_only_macros [get_lib_cells {*/fakeram* */fakeregfile*}]
+    set_timing_derate -early 0.90 -cell_delay $typical_only_macros
+    set_timing_derate -late  1.10 -cell_delay $typical_only_macros
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets from the clock ports
+# ----------------------------------------------------------------------------
+
+# Both sessions count the budgets from the clock ports, so that a port's
+# slack differs between them only by the model's own error.
+set ingress_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tid* s_axis_tvalid}]
+set_input_delay  -clock clk_core -max 400 $ingress_inputs
+set_input_delay  -clock clk_core -min 0   $ingress_inputs
+set_output_delay -clock clk_core -max 400 [get_ports s_axis_tready]
+set_output_delay -clock clk_core -min 0   [get_ports s_axis_tready]
+
+set egress_outputs [get_ports m_axis_* -filter "direction == output"]
+set_output_delay -clock clk_egress -max 500 $egress_outputs
+set_output_delay -clock clk_egress -min 0   $egress_outputs
+set_input_delay  -clock clk_egress -max 500 [get_ports m_axis_tready]
+set_input_delay  -clock clk_egress -min 0   [get_ports m_axis_tready]
+
+# Paths between the clocks are bounded by the block's own constraints
+set_clock_groups -asynchronous -group clk_core -group clk_egress
+
+# ----------------------------------------------------------------------------
+# Worst slack of each AXI4-Stream port
+# ----------------------------------------------------------------------------
+
+set ports [get_ports {s_axis_* m_axis_*}]
+set file [open $output w]
+foreach port $ports {
+    set name [get_full_name $port]
+    foreach delay {max min} {
+        if {[get_property $port direction] eq "input"} {
+            set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 100]
+        } else {
+            set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 100]
+        }
+        set worst ""
+        foreach end $ends {
+            set slack [get_property $end slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst eq ""} {
+            set worst none
+        }
+        puts $file "$name $delay $worst"
+    }
+}
+close $file
+puts "wrote [llength $ports] ports to $output"

@@ -17,14 +17,19 @@ the payload goal open in `signoff/pending` (12.21 bytes per cycle against
 15.0). Timing in both modes at SS, TT and FF (setup +3.4 ps, hold +4.6 ps),
 static drop (2.16% VDD, 1.81% VSS), DRC, LVS, clocks, crossings, the
 comparison of the final netlist with the RTL, gate-level runs and
-equivalence pass, as does every project script. The goal cannot be met
+equivalence pass, as does every project script but the views check
+(below). The goal cannot be met
 within the plan: the workload probe (`make workload-probe`) shows ingress
 waiting while the mover catches up on a single-port payload buffer after
 each slice header, and modified copies of the RTL reached only 14.13 with
 every buffer access granted at two engines, and 14.93 at six. The placed
 cell count (84,154 against about 50,000) also stays open, and a reroute by
 the ECO stage, which completed on the full die in a trial, needs 85
-minutes of detailed routing and 40.5 GB. The RTL is frozen as of commit 55616ef, and
+minutes of detailed routing and 40.5 GB. The hand-off timing models miss
+their own accuracy check (`make check-views`): through them the ingress
+inputs read up to 100 ps more setup slack than the layout at SS, and
+s_axis_tready 317 ps more hold slack, so the chip must time the block's
+ports flat. The RTL is frozen as of commit 55616ef, and
 the outline is fixed at a 247.482 x 164.970 um core in a 251.802 x 169.290
 um die.
 
@@ -36,7 +41,8 @@ commit of that run. Runs 4 and 5 are recorded in `runs/first_pass.rst`, run
 9 in `runs/fourth_pass.rst`. Run 9's stages ran at 8f17c4e up to the route
 and at 7f6a3fa from the ECO stage on; the ECO stage's rerun at 775ba2e,
 with its wire check, made the same layout. Sign-off figures are those of
-`make signoff` at b81ad99 on that layout.
+`make signoff` at 5e731be on that layout, with the bench runs of
+`runs/handoff_checks.rst`.
 
 | target | required | measured | run, commit | status |
 |---|---|---|---|---|
@@ -56,14 +62,15 @@ with its wire check, made the same layout. Sign-off figures are those of
 | crossings | every crossing listed | pass (8 of 8 items) | run 9, b81ad99 | met |
 | routing layers | signals on M1 to M7 | M2 to M7, no overflow, no router marker | run 9, 8f17c4e | met |
 | coverage | 90% of lines and branches | pass (coverage check) | run 9 sign-off | met |
-| mutants | 26 of 30 and 14 of 20 | pass (mutants check) | run 9 sign-off | met |
-| gate-level runs | every run on both netlists | pass (22 items) | run 9, 7f6a3fa | met |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the one survivor is proved equivalent by `make formal-fifo` | run 9 sign-off, 5e731be | met |
+| gate-level runs | every run on both netlists | pass (24 items, 12 runs on both netlists) | run 9, 5e731be | met |
 | equivalence | final netlist equal to the synthesized one | pass | run 9, 7f6a3fa | met |
 | final netlist against the RTL | equal | pass (6 of 6 items) | run 9, b81ad99 | met |
 | static IR drop | 3% per rail | 2.16% VDD, 1.81% VSS at 107.8 mW | run 9, 7f6a3fa | met |
-| DRC | pass | pass on the deck's sampled windows, and on two more draws (`--seed 2`, `--seed 3`) | run 9, 7f6a3fa | met |
+| DRC | pass | pass on five draws of 89 of the 442 windows (the sign-off's and `--seed 2` to `--seed 5`) | run 9, 7f6a3fa | met, sampled |
 | LVS, routing, grid, placement | pass | pass | run 9, 7f6a3fa | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; goals open | run 9, b81ad99 | open |
+| timing views | port slacks as the layout's | through the models, up to +100 ps setup (inputs) and +317 ps hold (s_axis_tready) at SS against a 25 ps limit | run 9, `make check-views` | missed: time the ports flat |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; goals open | run 9, 5e731be | open |
 
 The level is flat, so there is no hierarchy to time flat.
 
@@ -89,22 +96,27 @@ installed sign-off command `signoff`, which is the project's sign-off.
 - `make views` (also part of `make`) writes the hand-off views: Liberty
   timing models at SS, TT and FF, an abstract LEF, and copies of the GDS,
   final netlist, parasitics and SDC (Bilene-BSR Integration Notes,
-  section 4).
+  section 4). `make check-views` (part of `make signoff`) times the
+  AXI4-Stream ports through each model and on the layout and compares their
+  slacks, with a bad case that times the FF model against the SS layout.
 - `make ci` is the test command. It runs `signoff run
   signoff/bilene_bsr.toml --only lock,design,bench`, the mutants and coverage
   checks, the unit benches, the four-state Icarus check, the workload probe
   (below) and its bad case, the flow through placement, the
   withdrawn-macro check on the netlist and the placed design,
   `signoff run --early` on the placed database, the floorplan and scan target
-  check, and the scan shift simulation of the placed netlist, each of the
-  project's checks also on a bad input that must fail. `.ci/run` calls it.
+  check, the scan shift simulation of the placed netlist, and the
+  equivalence proof of the egress FIFO's read enable (`make formal-fifo`),
+  each of the project's checks also on a bad input that must fail. `.ci/run`
+  calls it.
 - `make signoff` builds to GDS and runs the whole sign-off and every project
   script on the final layout: scan shift, four-state run, withdrawn-macro
   check, floorplan and scan check with the SLVT share and utilization, the
   check that every signal net has a wire (with its bad case), skew
-  and insertion delay at SS, TT and FF, and the unit benches (mover latency
-  and engine element rate). Every step runs, and the target fails at the end
-  if any failed; `make signoff SIGNOFF_ARGS=--record` renews
+  and insertion delay at SS, TT and FF, the unit benches (mover latency
+  and engine element rate) and the views check with its bad case. Every
+  step runs, and the target fails at the end if any failed, which the views
+  check makes it do at present; `make signoff SIGNOFF_ARGS=--record` renews
   `runs/signoff.csv`.
 - `make workload-probe` runs the workload with a probe that attributes
   every clk_core cycle of the measured window: at ingress (beat taken,
