@@ -94,7 +94,7 @@ each model, at the model's corner, with the same clocks (propagated), loads
 and port budgets counted from the clock ports, and compares the worst
 setup and hold slack of every port. The table below gives the slack read
 through the model minus the slack of the layout, over each port group, in
-ps (Bilene-BSR Runs, views check).
+ps (Bench Survivors, Sign-off and Views on Run 9, section 4).
 
 =======================  ============  ============  ============
 ports, check             SS            TT            FF

@@ -7,7 +7,7 @@
 Cycle Attribution of the Sustained Workload
 ===========================================
 
-The sustained workload (Bilene-BSR Specification, section 8.2) moves 12.21
+The sustained workload (Bilene-BSR Design Specification, section 8.2) moves 12.21
 bytes of slice data per clk_core cycle on the frozen RTL (55616ef), against
 a goal of 15.0. Its case allows 15.74 at one ingress beat per cycle, so the
 figure is set by the cycles in which ingress takes no beat. The probe of
@@ -68,7 +68,7 @@ The insertion drain writes a beat in each of its cycles, so insertion of
 emulation prevention costs no rate. The loss is the catch-up. While a
 slice's header is parsed, ingress writes its payload lines into the buffer,
 and the mover then reads them back. A buffer has one port, and the mover's
-read is granted first (Bilene-BSR Specification, section 3.2), so every
+read is granted first (Bilene-BSR Design Specification, section 3.2), so every
 line of the backlog costs ingress a cycle. With the mover reading exactly
 the line being written, forwarding keeps both at one line per cycle, but a
 backlog can only be worked off by taking turns.
