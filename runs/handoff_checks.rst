@@ -82,11 +82,11 @@ is close to its time limit when the machine is loaded.
 3 Other draws of the DRC deck
 =============================
 
-``signoff run --only drc --seed 4`` and ``--seed 5`` on run 9's final layout
-passed, each on 89 windows of the die's 442, with 165,890 and 160,388
-markers in the rules that stock blocks break and none elsewhere. With the
-draws of section 2 and of the fourth pass, the deck has passed on five
-draws of 89 windows. The windows of different draws can overlap, so part
+``signoff run --only drc`` with ``--seed 4`` to ``--seed 7`` on run 9's final
+layout passed, each on 89 windows of the die's 442, with 165,890, 160,388,
+165,758 and 162,778 markers in the rules that stock blocks break and none
+elsewhere. With the draws of section 2 and of the fourth pass, the deck has
+passed on seven draws of 89 windows. The windows of different draws can overlap, so part
 of the die may still be unchecked.
 
 4 Views against the layout

@@ -67,7 +67,7 @@ with its wire check, made the same layout. Sign-off figures are those of
 | equivalence | final netlist equal to the synthesized one | pass | run 9, 7f6a3fa | met |
 | final netlist against the RTL | equal | pass (6 of 6 items) | run 9, b81ad99 | met |
 | static IR drop | 3% per rail | 2.16% VDD, 1.81% VSS at 107.8 mW | run 9, 7f6a3fa | met |
-| DRC | pass | pass on five draws of 89 of the 442 windows (the sign-off's and `--seed 2` to `--seed 5`) | run 9, 7f6a3fa | met, sampled |
+| DRC | pass | pass on seven draws of 89 of the 442 windows (the sign-off's and `--seed 2` to `--seed 7`) | run 9, 7f6a3fa | met, sampled |
 | LVS, routing, grid, placement | pass | pass | run 9, 7f6a3fa | met |
 | timing views | port slacks as the layout's | through the models, up to +100 ps setup (inputs) and +317 ps hold (s_axis_tready) at SS against a 25 ps limit | run 9, `make check-views` | missed: time the ports flat |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; goals open | run 9, 5e731be | open |
