@@ -75,10 +75,11 @@ set_input_delay  {*}$egress_reference -min 0   [get_ports m_axis_tready]
 # ----------------------------------------------------------------------------
 
 # rst_core_n and rst_egress_n have no clock. Each reaches its bsr_reset_sync
-# flops, and through their asynchronous clear the gated s_axis_tready and
-# m_axis_tvalid and the synchronous resets behind them, so it is bounded by
-# the faster period and keeps no hold check. The unclocked input delay gives
-# the bound a start, and OpenSTA times the clear arc only when told to.
+# flops, and through their asynchronous clear the gated s_axis_tready (core)
+# or m_axis_tvalid (egress) and the synchronous resets behind them, so it
+# is bounded by the faster period and keeps no hold check. The unclocked
+# input delay gives the bound a start, and OpenSTA times the clear arc only
+# when told to.
 set ::sta_preset_clear_arcs_enabled 1
 set reset_inputs [get_ports {rst_core_n rst_egress_n}]
 set_input_delay 0 $reset_inputs
@@ -104,24 +105,6 @@ foreach {launch capture} {clk_core clk_egress clk_egress clk_core} {
     }
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks $launch] -to $captured
     set_false_path -hold -from [get_clocks $launch] -to $captured
-}
-
-# ----------------------------------------------------------------------------
-# Core reset at the egress port
-# ----------------------------------------------------------------------------
-
-# The egress side drops m_axis_tvalid on the core's reset synchronizer output
-# as well as on its synchronized copy. The copy holds tvalid low until after
-# the release, so only the asynchronous assertion reaches the port, and that
-# is bounded from rst_core_n above. The clk_core edge that releases the
-# synchronizer is bounded the same way and keeps no hold check. The reset
-# synchronizers are found as the only flops with an asynchronous clear.
-foreach {launch capture} {clk_core clk_egress clk_egress clk_core} {
-    set released [get_cells -of_objects [all_registers -clock $launch -async_pins]]
-    if {[llength $released]} {
-        set_max_delay 1000 -ignore_clock_latency -from $released -to [get_clocks $capture]
-        set_false_path -hold -from $released -to [get_clocks $capture]
-    }
 }
 
 # ----------------------------------------------------------------------------

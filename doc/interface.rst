@@ -47,8 +47,11 @@ scan_out           out    16     both        scan chain outputs
 
 A beat is transferred in a cycle in which both tvalid and tready are 1.
 ``s_axis_tready`` is 0 while the core reset is asserted, from the same cycle as
-``rst_core_n`` falls, and ``m_axis_tvalid`` is 0 while either reset is
-asserted, from the same cycle.
+``rst_core_n`` falls, and ``m_axis_tvalid`` is 0 while the egress reset is
+asserted, from the same cycle as ``rst_egress_n`` falls. The egress side sees
+the core reset only through a two-flop copy in its own domain, so
+``m_axis_tvalid`` follows a core reset two or three ``clk_egress`` cycles
+late (section 5).
 
 2 Ingress packets
 =================
@@ -266,6 +269,28 @@ the first beat with ``s_axis_tlast`` and counts them (counter 2), so that a
 packet cut by the reset is never taken as a new NAL unit; the host starts with
 a one-beat no-op configuration packet. If a packet was open on egress, the
 egress side ends it with one abort beat (section 3).
+
+The egress port follows a core reset cycle by cycle as shown below. Edge 1 is
+the first rising edge of ``clk_egress`` after ``rst_core_n`` falls, and edge R
+is the edge at which the block's copy of the core reset releases, two or three
+``clk_egress`` edges after the core side itself leaves reset.
+
+=======================  =====================================================
+cycles of clk_egress     m_axis
+=======================  =====================================================
+up to edge 2 or 3        as before the reset: a beat already offered stays
+                         offered and can be transferred, and beats that the
+                         core wrote before the reset can still be offered
+from edge 2 or 3 to R    ``m_axis_tvalid`` is 0; the beat held in the output
+                         stage and every beat left in the FIFO are dropped
+edge R + 1 on            if a packet was open when ``m_axis_tvalid`` fell (its
+                         first beat transferred, its last not), the abort beat
+                         of its TID is offered, and ``m_axis_tready`` may be 1
+                         in the first cycle; no other beat comes before it
+=======================  =====================================================
+
+A packet is open as far as the receiver is concerned, so a last beat that is
+transferred at edge 1 or 2 closes its packet and no abort beat follows.
 
 An egress reset alone empties the egress FIFO and resets the egress side. It
 is the link reset and also resets the receiver, so no packet stays open across

@@ -308,7 +308,16 @@ while its own reset or a synchronized copy of the other domain's reset is
 asserted.
 
 Each reset is asserted asynchronously and released synchronously by its
-domain's ``bsr_reset_sync``. Functional registers use synchronous reset,
+domain's ``bsr_reset_sync``. A reset reaches the other domain only through
+the two-flop ``bsr_sync`` copy of the FIFO's reset handshake, and no
+register of one domain takes anything else derived from the other domain's
+reset. The egress side therefore follows a core reset two or three
+``clk_egress`` cycles late, as the interface description gives cycle by
+cycle (Bilene-BSR Interface, section 5). The FIFO's write side resets its
+pointer at once, but the read side cannot use the jump before it is in
+reset itself: the pointer copy passes the same two flops one core cycle
+after the reset copy at the earliest, and a word read then is still two
+cycles from the output stage. Functional registers use synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. Every clock gate's
 enable includes its domain's reset, so that gated registers are clocked, and
 reset, while reset is asserted.
@@ -738,9 +747,9 @@ state. With the read enable tied low instead, the proof fails
 9 RTL freeze
 ============
 
-The RTL is frozen as of commit 55616ef, the last change to rtl/. From then
-on an RTL change needs a reason from a report, a review or a failing test,
-and coverage runs in CI.
+The RTL was frozen at commit 55616ef. From then on an RTL change needs a
+reason from a report, a review or a failing test (section 9.2), and coverage
+runs in CI.
 
 The frozen netlist has 75,640 synthesized cells at two engines, and the
 first routed pass holds about 85,000 placed cells, of which about 6,100 are
@@ -784,3 +793,17 @@ recoding off instead made it -169.5 ps. The repair after the trees recovers
 the difference (run 8: +10.9 ps). The netlist has 76,175 cells at the
 floorplan, 535 more than run 7's, and the outline of section 7.1 stays as it
 is.
+
+9.2 Changes after the freeze
+----------------------------
+
+Each change to rtl/ after the freeze is listed below with its reason.
+
+==============================================  ==============================================
+change                                          reason
+==============================================  ==============================================
+``m_axis_tvalid`` and the packet state behind   review row 23: the raw core reset reached
+it follow only the two-flop copy of the core    ``packet_open`` and ``open_tid`` in the
+reset (``bsr_egress`` loses ``core_rst``)       egress domain, and a reset edge near a
+                                                ``clk_egress`` edge could leave them metastable
+==============================================  ==============================================

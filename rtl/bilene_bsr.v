@@ -559,7 +559,6 @@ module bilene_bsr #(
     bsr_egress u_egress (
         .clk           (clk_egress),
         .egress_rst    (egress_rst),
-        .core_rst      (rst),
         .core_reset    (core_reset),
         .rd_valid      (fifo_rd_valid),
         .rd_data       (fifo_rd_data),

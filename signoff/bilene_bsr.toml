@@ -124,13 +124,6 @@ from   = ["u_core_reset_sync.rst_n_out*", "u_egress_reset_sync.rst_n_out*"]
 to     = ["u_egress_fifo.u_core_reset_sync.*", "u_egress_fifo.u_egress_reset_sync.*"]
 reason = "each domain's reset, copied into the other domain through a two-flop bsr_sync for the FIFO's reset handshake"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_core_reset_sync.rst_n_out*"]
-to     = ["u_egress.*", "m_axis_tvalid"]
-modes  = ["func"]
-reason = "the core reset also drops m_axis_tvalid in the egress domain; its synchronized copy holds tvalid low past the release, so only the asynchronous assertion reaches clk_egress logic"
-
 
 # The FIFO words cross inside the fakeregfile slices, which sign-off does not
 # search, so they have no entry here. Their qualification by the synchronized
