@@ -226,7 +226,8 @@ proc scan_stitch {} {
     }
 
     # The second stage is found through the first stage's output, which
-    # passes one gate (an inverter, or the synchronous reset's NOR)
+    # passes one gate (an inverter, or the synchronous reset's NOR), and
+    # any buffers or inverters that placement repair put behind it
     set second_stage [dict create]
     foreach inst $flops {
         set name [$inst getName]
@@ -235,15 +236,17 @@ proc scan_stitch {} {
         }
         set nets [list [[$inst findITerm QN] getNet]]
         set found {}
-        for {set level 0} {$level < 2 && ![llength $found]} {incr level} {
+        for {set level 0} {$level < 5 && ![llength $found] && [llength $nets]} {incr level} {
             set next {}
             foreach net $nets {
                 foreach iterm [$net getITerms] {
-                    set load [$iterm getInst]
-                    set pin  [[$iterm getMTerm] getName]
-                    if {[string match SDFH* [[$load getMaster] getName]] && $pin eq "D"} {
+                    set load   [$iterm getInst]
+                    set master [[$load getMaster] getName]
+                    set pin    [[$iterm getMTerm] getName]
+                    if {[string match SDFH* $master] && $pin eq "D"} {
                         lappend found $load
-                    } elseif {![$iterm isOutputSignal] && [$load findITerm Y] ne "NULL"} {
+                    } elseif {![$iterm isOutputSignal] && [$load findITerm Y] ne "NULL" &&
+                              ($level == 0 || [regexp {^(BUF|INV|HB)} $master])} {
                         lappend next [[$load findITerm Y] getNet]
                     }
                 }
