@@ -22,7 +22,11 @@ tdata[7:0]:
       arrived, assert the resets for the minimum length, release, go on.
       With tdata[2] 1 (window): go on feeding beats, and assert the resets at
       a point chosen by the bench's plusargs before the next barrier, which
-      closes the window.
+      closes the window. With tdata[3] 1 as well (sweep): hold m_axis_tready
+      low until the window's burst waits in the egress FIFO, send its first
+      beat alone, then assert the resets one clk_egress cycle later at each
+      successive sweep point, from three cycles before the edge of the
+      burst's second beat to the cycle after its last.
   FC  reset now: assert the core reset at once, between the beats around the
       word, which may lie inside a packet.
 
@@ -52,6 +56,8 @@ REG_PASS_TYPES = 0x0001
 REG_WATCHDOG = 0x0002
 COUNTER_BASE = 0x0300
 COUNTERS = 13
+
+RESET_SWEEP = 8
 
 
 def src_cfg_address(source):
@@ -529,7 +535,42 @@ def case_resets(case):
     case.beats.extend(beats[3:])
     restart(readback=True)
     traffic(3)
+
+    # Core reset sweep: the same IRAP picture and burst at every point, so
+    # that successive points cut the burst one beat later
+    def sweep_point():
+        case.noop()
+        plans[0].configure()
+        for index in range(COUNTERS):
+            case.write(COUNTER_BASE + index, 0)
+        case.flush()
+        send(case, irap)
+        case.barrier()
+        case.reset(case_io.RESET_CORE | case_io.RESET_WINDOW | RESET_SWEEP)
+        send(case, burst)
+        case.barrier()
+
+    irap = plans[0].access_unit(irap=True, nal_type=vw.NUT_IDR_N_LP, sizes=(30, 60))
+    burst = plans[0].access_unit(sizes=(60, 60))
+    sweep_point()
+
+    # One point for every cycle from three before the edge of the burst's
+    # beat 1 to the one after its last beat
+    for _ in range(burst_beats(case.beats) + 2):
+        sweep_point()
+    restart()
+    traffic(2)
     case.settle_then_read(sessions=[0, 1], sources=range(4))
+
+
+def burst_beats(beats):
+    """Expected egress beats of the reset window that the beats end with."""
+    model = Model()
+    model.run(beats)
+    kinds = [kind for kind, _ in model.egress_records()]
+    end = len(kinds) - 1 - kinds[::-1].index("point")
+    start = end - 1 - kinds[end - 1::-1].index("barrier")
+    return end - start - 1
 
 
 def case_malformed(case):

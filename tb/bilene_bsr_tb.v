@@ -18,6 +18,11 @@ module bilene_bsr_tb;
     localparam integer DRAIN_CYCLES = 256;
     localparam integer READY_HOLD   = 8;
     localparam integer VALID_WAIT   = 1000;
+    localparam integer TAIL_EDGES   = 3;
+    localparam integer SWEEP_BEFORE = 3;
+    localparam integer SWEEP_PULSE  = 3;
+    localparam integer SWEEP_LEAD   = 5;
+    localparam integer SWEEP_SETTLE = 400;
 
     localparam [7:0] CODE_END       = 8'hFF;
     localparam [7:0] CODE_BARRIER   = 8'hFE;
@@ -28,6 +33,7 @@ module bilene_bsr_tb;
     localparam integer MODE_CHECKED = 0;
     localparam integer MODE_NOW     = 1;
     localparam integer MODE_WINDOW  = 2;
+    localparam integer MODE_SWEEP   = 3;
 
     localparam [159:0] END_WORD     = {8'hFF, 152'd0};
 
@@ -114,6 +120,7 @@ module bilene_bsr_tb;
     integer point_delay    [0:POINTS-1];
     reg     point_given    [0:POINTS-1];
     integer point_override [0:POINTS-1];
+    integer point_sweep    [0:POINTS-1];
 
     // ========================================================================
     // Shared state
@@ -128,11 +135,14 @@ module bilene_bsr_tb;
     integer point_total;
     integer barrier_position [0:BARRIERS-1];
     integer point_position   [0:POINTS-1];
+    integer sweep_total;
+    integer sweep_burst;
 
     reg     setup_done = 1'b0;
     reg     checking;
     integer error_count;
     real    core_edge_time;
+    real    egress_edge_time;
 
     integer core_cycle;
     integer ingress_total;
@@ -150,6 +160,26 @@ module bilene_bsr_tb;
     integer points_struck;
     integer points_released;
     reg     power_on_done;
+    reg     window_sent;
+
+    // Core reset at egress: the edges up to TAIL_EDGES still transfer, and
+    // m_axis_tvalid stays 0 from then until the block's copy releases
+    reg     tail_active;
+    integer tail_edges;
+    integer tail_point;
+    integer tail_beats;
+    reg     egress_quiet;
+    reg     copy_release_known;
+    real    copy_release_time;
+    integer copy_release_edges;
+
+    // Sweep of core reset points across one egress burst
+    reg     sweep_hold;
+    integer sweep_edge;
+    integer sweep_start;
+    integer sweep_struck;
+    integer sweep_cut;
+    reg     sweep_covered [0:POINTS-1];
 
     // Scoreboard
     integer segment_begin;
@@ -363,6 +393,7 @@ module bilene_bsr_tb;
                 point_delay[point]   = 0;
                 point_given[point]   = 1'b0;
                 point_override[point] = 0;
+                point_sweep[point]    = -1;
                 name                 = $sformatf("reset%0d=%%s", point);
                 if ($value$plusargs(name, text)) begin
                     point_given[point] = 1'b1;
@@ -385,6 +416,8 @@ module bilene_bsr_tb;
         integer index;
         integer in_window;
         integer points_seen;
+        integer barrier;
+        integer burst;
         reg [7:0] code;
         reg [7:0] mask;
         begin
@@ -413,14 +446,17 @@ module bilene_bsr_tb;
                     ingress_order = {ingress_order, "R"};
                     if (in_window != 0)
                         report_error($sformatf("ingress word %0d: reset before the barrier that closes a window", index));
-                    if (mask[1:0] == 2'b00 || mask[7:3] != 5'd0)
+                    if (mask[1:0] == 2'b00 || mask[7:4] != 4'd0)
                         report_error($sformatf("ingress word %0d: reset mask %h names no reset", index, mask));
-                    if (code == CODE_RESET_NOW && (mask[1:0] != 2'b01 || mask[2]))
+                    if (code == CODE_RESET_NOW && (mask[1:0] != 2'b01 || mask[3:2] != 2'b00))
                         report_error($sformatf("ingress word %0d: a reset inside a packet must be the core reset alone", index));
+                    if (mask[3] && !mask[2])
+                        report_error($sformatf("ingress word %0d: a sweep point must be a reset window", index));
                     if (points_seen < POINTS) begin
                         point_mask[points_seen] = (point_override[points_seen] != 0) ? point_override[points_seen]
                                                                                      : {30'd0, mask[1:0]};
                         point_mode[points_seen] = (code == CODE_RESET_NOW) ? MODE_NOW
+                                                : mask[3] ? MODE_SWEEP
                                                 : mask[2] ? MODE_WINDOW : MODE_CHECKED;
                     end
                     in_window   = mask[2];
@@ -470,6 +506,28 @@ module bilene_bsr_tb;
                     report_error($sformatf("+reset%0d given, but the case has %0d reset points", index, point_total));
             if (measure_present && window_barrier > barrier_total)
                 report_error($sformatf("+window_barrier=%0d, but the case has %0d barriers", window_barrier, barrier_total));
+
+            // sweep points and their burst, the beats between the barrier
+            // that opens each window and its reset marker
+            sweep_total = 0;
+            sweep_burst = 0;
+            for (index = 0; index < point_total && index < POINTS; index = index + 1) begin
+                if (point_mode[index] == MODE_SWEEP) begin
+                    burst = point_position[index];
+                    for (barrier = 0; barrier < barrier_total; barrier = barrier + 1)
+                        if (barrier_position[barrier] < point_position[index])
+                            burst = point_position[index] - barrier_position[barrier] - 1;
+                    if (sweep_total == 0)
+                        sweep_burst = burst;
+                    else if (burst != sweep_burst)
+                        report_error($sformatf("sweep point at reset point %0d has a burst of %0d beats, the first one %0d",
+                                               index, burst, sweep_burst));
+                    point_sweep[index] = sweep_total;
+                    sweep_total        = sweep_total + 1;
+                end
+            end
+            if (sweep_total > 0 && (sweep_burst < 2 || sweep_burst >= POINTS))
+                report_error($sformatf("sweep burst of %0d beats", sweep_burst));
 
             if (error_count != 0)
                 finish_run();
@@ -541,7 +599,8 @@ module bilene_bsr_tb;
         wait (setup_done);
         #(egress_phase);
         forever begin
-            clk_egress = 1'b1;
+            egress_edge_time = $realtime;
+            clk_egress       = 1'b1;
             #0.5;
             clk_egress = 1'b0;
             #0.5;
@@ -655,48 +714,112 @@ module bilene_bsr_tb;
         end
     endtask
 
+    // The packet state when m_axis_tvalid fell decides the abort beat, and
+    // beats after it belong to the next segment
+    task automatic close_tail;
+        begin
+            tail_active = 1'b0;
+            if (packet_open) begin
+                abort_pending = 1'b1;
+                abort_tid     = open_tid;
+            end
+            packet_open  = 1'b0;
+            egress_quiet = 1'b1;
+            if (tail_point >= 0)
+                enter_segment(tail_point + 1);
+            if (sweep_edge >= 0)
+                sweep_cut = egress_total - egress_base;
+        end
+    endtask
+
     always @(posedge clk_egress) begin
         if (checking) begin
-            if ((!rst_core_n || !rst_egress_n) && m_axis_tvalid)
-                report_error(!rst_egress_n ? "m_axis_tvalid is 1 while rst_egress_n is asserted"
-                                           : "m_axis_tvalid is 1 while rst_core_n is asserted");
+            if (!rst_core_n)
+                tail_edges = tail_edges + 1;
+            if (sweep_edge >= 0)
+                sweep_edge = sweep_edge + 1;
 
-            if (rst_core_n && rst_egress_n) begin
-                if (hold_valid && !m_axis_tvalid)
-                    report_error("m_axis_tvalid fell before m_axis_tready");
-                else if (hold_valid && hold_word != {m_axis_tuser, m_axis_tlast, m_axis_tid, m_axis_tkeep, m_axis_tdata})
+            // Beat 0 leaves in a one-cycle pulse of m_axis_tready. While the
+            // output stage waits, the FIFO offers the next word in every
+            // other cycle only, so beat 1 is taken an odd number of edges
+            // after it is loaded, to avoid a gap after it.
+            if (sweep_edge == SWEEP_PULSE + 2)
+                sweep_start = (m_axis_tvalid ? SWEEP_PULSE + 1 : SWEEP_PULSE + 2) + SWEEP_LEAD;
+
+            // m_axis_tvalid through resets
+            if (!rst_egress_n && m_axis_tvalid)
+                report_error("m_axis_tvalid is 1 while rst_egress_n is asserted");
+            else if (egress_quiet && m_axis_tvalid)
+                report_error(!rst_core_n ? $sformatf("m_axis_tvalid is 1 at clk_egress edge %0d after rst_core_n fell", tail_edges)
+                                         : "m_axis_tvalid is 1 before the block's copy of the core reset can release");
+
+            if (rst_egress_n && !egress_quiet && (rst_core_n || tail_active)) begin
+                if (hold_valid && !m_axis_tvalid) begin
+                    if (!tail_active || tail_edges < TAIL_EDGES)
+                        report_error("m_axis_tvalid fell before m_axis_tready");
+                end else if (hold_valid && hold_word != {m_axis_tuser, m_axis_tlast, m_axis_tid, m_axis_tkeep, m_axis_tdata}) begin
                     report_error("egress beat changed while waiting for m_axis_tready");
-                if (m_axis_tvalid && m_axis_tready)
+                end
+
+                // With the burst waiting in the FIFO, a gap would leave a
+                // cycle of the sweep untested.
+                if (sweep_start > 0 && sweep_edge >= sweep_start && sweep_edge - sweep_start + 1 < sweep_burst
+                        && egress_total - egress_base == sweep_edge - sweep_start + 1
+                        && (!tail_active || tail_edges < TAIL_EDGES) && !m_axis_tvalid)
+                    report_error($sformatf("sweep point %0d: beat %0d of the burst is not offered at its edge",
+                                           point_sweep[point_number], sweep_edge - sweep_start + 1));
+
+                if (m_axis_tvalid && m_axis_tready) begin
                     take_beat();
+                    if (tail_active)
+                        tail_beats = tail_beats + 1;
+                end
                 hold_valid <= m_axis_tvalid && !m_axis_tready;
                 hold_word  <= {m_axis_tuser, m_axis_tlast, m_axis_tid, m_axis_tkeep, m_axis_tdata};
             end else begin
                 hold_valid <= 1'b0;
             end
+
+            if (tail_active && tail_edges == TAIL_EDGES)
+                close_tail();
+
+            // The copy releases at the second clk_egress edge after the core
+            // side leaves reset, and tvalid can rise one edge later.
+            if (egress_quiet && copy_release_known && $realtime > copy_release_time - 0.0005) begin
+                copy_release_edges = copy_release_edges + 1;
+                if (copy_release_edges == 3) begin
+                    egress_quiet       = 1'b0;
+                    copy_release_known = 1'b0;
+                end
+            end
         end
 
         // back-pressure
         sink_random = next_random(sink_random);
-        if (stall_left == 0 && stall_cycles > 0 && stalls_done < stall_count && egress_total >= next_stall_at) begin
-            stall_left    = stall_cycles;
-            stalls_done   = stalls_done + 1;
-            next_stall_at = next_stall_at + stall_after;
-        end
-        if (stall_left > 0) begin
-            stall_left    = stall_left - 1;
-            m_axis_tready <= 1'b0;
-
-            // A source must not wait for tready before it asserts tvalid, and
-            // a long stall leaves the egress FIFO with beats to offer.
-            if (stall_left == 0 && stall_cycles >= VALID_WAIT && checking && !resetting
-                    && !m_axis_tvalid && segment_received(0) == 0)
-                report_error($sformatf("m_axis_tvalid is 0 after %0d cycles of m_axis_tready low with beats still expected",
-                                       stall_cycles));
-        end else if (ready_force > 0) begin
-            ready_force   = ready_force - 1;
-            m_axis_tready <= 1'b1;
+        if (sweep_hold) begin
+            m_axis_tready <= sweep_edge == SWEEP_PULSE || (sweep_start > 0 && sweep_edge >= sweep_start - 1);
         end else begin
-            m_axis_tready <= (sink_random % 100) < ready_percent;
+            if (stall_left == 0 && stall_cycles > 0 && stalls_done < stall_count && egress_total >= next_stall_at) begin
+                stall_left    = stall_cycles;
+                stalls_done   = stalls_done + 1;
+                next_stall_at = next_stall_at + stall_after;
+            end
+            if (stall_left > 0) begin
+                stall_left    = stall_left - 1;
+                m_axis_tready <= 1'b0;
+
+                // A source must not wait for tready before it asserts tvalid, and
+                // a long stall leaves the egress FIFO with beats to offer.
+                if (stall_left == 0 && stall_cycles >= VALID_WAIT && checking && !resetting
+                        && !m_axis_tvalid && segment_received(0) == 0)
+                    report_error($sformatf("m_axis_tvalid is 0 after %0d cycles of m_axis_tready low with beats still expected",
+                                           stall_cycles));
+            end else if (ready_force > 0) begin
+                ready_force   = ready_force - 1;
+                m_axis_tready <= 1'b1;
+            end else begin
+                m_axis_tready <= (sink_random % 100) < ready_percent;
+            end
         end
     end
 
@@ -704,40 +827,123 @@ module bilene_bsr_tb;
     // Resets
     // ========================================================================
 
-    task automatic apply_reset(input integer mask, input integer point, input real fraction);
-        real    offset;
-        integer cycle;
+    task automatic strike_reset(input integer mask, input integer point);
         begin
-            offset = clear_offset(fraction);
-            #(offset);
-            if (point >= 0)
-                enter_segment(point + 1);
             resetting = 1'b1;
             if (mask[0])
                 rst_core_n = 1'b0;
             if (mask[1])
                 rst_egress_n = 1'b0;
+            copy_release_known = 1'b0;
+            copy_release_edges = 0;
+            tail_edges         = 0;
 
             if (mask == 1) begin
-                if (packet_open) begin
-                    abort_pending = 1'b1;
-                    abort_tid     = open_tid;
-                end
+                tail_active = 1'b1;
+                tail_point  = point;
+                tail_beats  = 0;
             end else begin
+                if (point >= 0)
+                    enter_segment(point + 1);
                 abort_pending = 1'b0;
+                packet_open   = 1'b0;
+                egress_quiet  = mask[0];
+                if (sweep_edge >= 0)
+                    sweep_cut = egress_total - egress_base;
             end
-            packet_open   = 1'b0;
+            sweep_struck  = egress_total - egress_base;
             points_struck = points_struck + 1;
+        end
+    endtask
 
+    task automatic release_reset(input real fraction);
+        integer cycle;
+        begin
             for (cycle = 0; cycle < reset_cycles; cycle = cycle + 1)
                 @(posedge clk_core);
-            #(clear_offset(offset / core_period));
+            #(clear_offset(fraction));
 
+            // The core side leaves reset at the second clk_core edge after
+            // the release at the earliest.
+            if (!rst_core_n) begin
+                copy_release_time  = core_edge_time + 2.0 * core_period;
+                copy_release_known = 1'b1;
+            end
             rst_core_n    = 1'b1;
             rst_egress_n  = 1'b1;
             m_axis_tready = 1'b1;
             ready_force   = READY_HOLD;
+            sweep_hold    = 1'b0;
+            sweep_edge    = -1;
+            sweep_start   = 0;
             resetting     = 1'b0;
+        end
+    endtask
+
+    task automatic apply_reset(input integer mask, input integer point, input real fraction);
+        real offset;
+        begin
+            offset = clear_offset(fraction);
+            #(offset);
+            strike_reset(mask, point);
+            release_reset(offset / core_period);
+        end
+    endtask
+
+    // Place the reset in the current clk_egress cycle, clear of its edges
+    // and at a clk_core phase from which release_reset finds a clear release.
+    function real sweep_offset(input integer dummy);
+        real    candidate;
+        real    phase;
+        integer step;
+        begin
+            sweep_offset = 0.5;
+            for (step = 0; step < 70; step = step + 1) begin
+                candidate = egress_edge_time + 0.15 + 0.01 * step;
+                phase     = candidate - core_edge_time;
+                phase     = phase - core_period * $floor(phase / core_period);
+                if (candidate > $realtime && phase > 0.06 && phase < 0.75 * core_period) begin
+                    sweep_offset = candidate - $realtime;
+                    step         = 70;
+                end
+            end
+        end
+    endfunction
+
+    // Hold m_axis_tready low until the window's burst waits in the egress
+    // FIFO and send its beat 0 alone. Step 0 asserts the reset in the cycle
+    // that ends at beat 1's edge, and each step moves it one cycle.
+    task automatic sweep_reset(input integer point);
+        integer step;
+        integer expected;
+        begin
+            wait (window_sent);
+            repeat (SWEEP_SETTLE)
+                @(posedge clk_core);
+            @(posedge clk_egress);
+            #0.05;
+            if (!m_axis_tvalid)
+                report_error($sformatf("sweep point %0d: no beat offered %0d clk_core cycles after the window's last ingress beat",
+                                       point_sweep[point], SWEEP_SETTLE));
+            step       = point_sweep[point] - SWEEP_BEFORE;
+            sweep_edge = 0;
+            while (sweep_start == 0 || sweep_edge < sweep_start + step - 1) begin
+                @(posedge clk_egress);
+                #0.05;
+            end
+            #(sweep_offset(0));
+            strike_reset(point_mask[point], point);
+            release_reset(($realtime - core_edge_time) / core_period);
+
+            expected = (step < 0) ? 1 : (step + 1 < sweep_burst) ? step + 1 : sweep_burst;
+            if (sweep_struck != expected)
+                report_error($sformatf("sweep point %0d: %0d beats out when the reset was asserted, planned %0d",
+                                       point_sweep[point], sweep_struck, expected));
+            sweep_covered[sweep_cut] = 1'b1;
+            $display("BENCH INFO sweep point %0d of %0d (reset point %0d, mask %0d): step %0d, %0d of %0d beats out, %0d of them after the reset, %s",
+                     point_sweep[point], sweep_total, point, point_mask[point], step, sweep_cut, sweep_burst,
+                     sweep_cut - sweep_struck,
+                     abort_pending ? $sformatf("abort beat of tid %0d expected", abort_tid) : "no abort beat");
         end
     endtask
 
@@ -758,22 +964,36 @@ module bilene_bsr_tb;
         // reset points
         for (point = 0; point < point_total; point = point + 1) begin
             wait (point_armed && point_number == point);
-            if (point_mode[point] == MODE_WINDOW)
-                wait (inflight_beats >= point_ingress[point] && egress_total - egress_base >= point_egress[point]);
-            if ($realtime != core_edge_time)
-                @(posedge clk_core);
-            for (cycle = 0; cycle < point_delay[point]; cycle = cycle + 1)
-                @(posedge clk_core);
-            random = next_random(random);
-            apply_reset(point_mask[point], point, 0.2 + 0.001 * (random % 450));
+            if (point_mode[point] == MODE_SWEEP) begin
+                sweep_reset(point);
+            end else begin
+                if (point_mode[point] == MODE_WINDOW)
+                    wait (inflight_beats >= point_ingress[point] && egress_total - egress_base >= point_egress[point]);
+                if ($realtime != core_edge_time)
+                    @(posedge clk_core);
+                for (cycle = 0; cycle < point_delay[point]; cycle = cycle + 1)
+                    @(posedge clk_core);
+                random = next_random(random);
+                apply_reset(point_mask[point], point, 0.2 + 0.001 * (random % 450));
+            end
             $display("BENCH INFO reset point %0d (mask %0d, %s) released at %0.3f ns, after %0d beats in and %0d out",
                      point, point_mask[point],
-                     point_mode[point] == MODE_WINDOW ? "window" : point_mode[point] == MODE_NOW ? "in a packet" : "checked",
+                     point_mode[point] == MODE_SWEEP ? "sweep" : point_mode[point] == MODE_WINDOW ? "window"
+                         : point_mode[point] == MODE_NOW ? "in a packet" : "checked",
                      $realtime, inflight_beats, egress_total - egress_base);
             point_armed     = 1'b0;
             points_released = points_released + 1;
         end
     end
+
+    task automatic check_sweep;
+        integer beat;
+        begin
+            for (beat = 1; beat <= sweep_burst && sweep_total > 0; beat = beat + 1)
+                if (!sweep_covered[beat])
+                    report_error($sformatf("no sweep point cut the burst after %0d of its %0d beats", beat, sweep_burst));
+        end
+    endtask
 
     // ========================================================================
     // Ingress driver
@@ -845,6 +1065,8 @@ module bilene_bsr_tb;
         begin
             inflight_beats = 0;
             egress_base    = egress_total;
+            window_sent    = 1'b0;
+            sweep_hold     = (point_mode[point] == MODE_SWEEP);
             point_number   = point;
             point_armed    = 1'b1;
         end
@@ -874,6 +1096,23 @@ module bilene_bsr_tb;
         points_struck      = 0;
         points_released    = 0;
         power_on_done      = 1'b0;
+        window_sent        = 1'b0;
+        tail_active        = 1'b0;
+        tail_edges         = 0;
+        tail_point         = -1;
+        tail_beats         = 0;
+        egress_quiet       = 1'b0;
+        copy_release_known = 1'b0;
+        copy_release_time  = 0.0;
+        copy_release_edges = 0;
+        sweep_hold         = 1'b0;
+        sweep_edge         = -1;
+        sweep_start        = 0;
+        sweep_struck       = 0;
+        sweep_cut          = 0;
+        sweep_total        = 0;
+        sweep_burst        = 0;
+        egress_edge_time   = 0.0;
         packet_open        = 1'b0;
         packet_counted     = 1'b0;
         open_tid           = 4'd0;
@@ -911,6 +1150,8 @@ module bilene_bsr_tb;
             tid_beats[index]   = 0;
             tid_packets[index] = 0;
         end
+        for (index = 0; index < POINTS; index = index + 1)
+            sweep_covered[index] = 1'b0;
 
         read_options();
         load_case();
@@ -929,12 +1170,13 @@ module bilene_bsr_tb;
             driver_index = index;
             code = ingress_words[index][159:152];
             if (code == CODE_BARRIER) begin
+                window_sent = 1'b1;
                 while (barrier_clear(barrier) == 0 || point_armed)
                     @(posedge clk_core);
                 barrier = barrier + 1;
                 if (measure_present && barrier == window_barrier)
                     measure_armed = 1'b1;
-            end else if (code == CODE_RESET && point_mode[point] == MODE_WINDOW) begin
+            end else if (code == CODE_RESET && (point_mode[point] == MODE_WINDOW || point_mode[point] == MODE_SWEEP)) begin
                 arm_point(point);
                 point = point + 1;
             end else if (code == CODE_RESET || code == CODE_RESET_NOW) begin
@@ -958,6 +1200,7 @@ module bilene_bsr_tb;
             @(posedge clk_egress);
         if (measure_present && measure_bytes == 0)
             report_error("measured window holds no slice bytes");
+        check_sweep();
         finish_run();
     end
 

@@ -6,7 +6,6 @@
 module bsr_egress (
     input              clk,
     input              egress_rst,
-    input              core_rst,
     input              core_reset,
 
     input              rd_valid,
@@ -33,10 +32,10 @@ module bsr_egress (
 
     wire read_reset = egress_rst | core_reset;
 
-    // The raw core reset drops tvalid in the cycle that it asserts. Its
-    // synchronized copy holds tvalid low until release, so tvalid only ever
-    // rises on a clk_egress edge.
-    assign m_axis_tvalid = output_valid & !egress_rst & !core_rst & !core_reset;
+    // The core reset reaches this domain only through its two-flop copy, so
+    // a beat already offered can still go out in the two or three cycles
+    // before the copy asserts.
+    assign m_axis_tvalid = output_valid & !egress_rst & !core_reset;
 
     wire output_free = m_axis_tready;
     wire transfer    = m_axis_tvalid & m_axis_tready;
