@@ -109,10 +109,20 @@ tested, which stay open.
       its engine left its slot waiting              sequencer as a lost item (specification 4.2)   engines
       for the watchdog, and ingress
       stalled behind the held items
-21    A NAL unit of slot k's source with  moderate  None yet; the watchdog still abandons the      none                                open
-      a newer count can be refused the              slot, while another item of the session is
-      last free engine, although its                held
-      parsing is what abandons slot k
+21    A NAL unit of slot k's source with  moderate  No change, since no complete item is lost. In  ``+test=missing`` (a slice dropped  open: slower recovery only, no
+      a newer count can be refused the              error-free traffic the case cannot arise. A    by the host, abandoned by its       item lost
+      last free engine, although its                source has one NAL unit in an engine at a      source's next picture)
+      parsing is what abandons slot k               time, and a held item keeps its engine until
+                                                    the sequencer releases it, so a NAL unit of
+                                                    count p + 1 reaches the source's queue head
+                                                    only after the source's slice of count p has
+                                                    been handled, and that slice ends slot k. The
+                                                    case needs a slice that never arrived or was
+                                                    cut. Slot k then waits for the watchdog, or
+                                                    for the NAL unit to take an engine that is
+                                                    not the last free one, and that NAL unit is
+                                                    handled by its count afterwards
+
 22    Ingress loses buffer writes while   moderate  The mover takes its next command at the end    ``+test=workload``,                 open: 12.21 against 15.0
       the mover catches up on the same              of the last one and awaited sources are        ``make workload-probe``
       buffer, and the payload rate                  dispatched first (12.21 bytes per cycle).
@@ -127,12 +137,13 @@ tested, which stay open.
                                                     every buffer access granted 14.13 at two
                                                     engines and 14.93 at six, so the goal needs a
                                                     new memory plan and more engines together
-23    m_axis_tvalid is also gated by the  moderate  None yet; the path is bounded by a commented   none (crossings check needs a        open: run 6 crossings prints it as not verified
-      raw core reset, a clk_core path               exception and an ``other`` crossing entry,     final netlist)
-      into egress state (packet_open,               which sign-off prints as not verified
-      open_tid) that a reset edge near a
-      clk_egress edge can leave
-      metastable
+23    m_axis_tvalid is also gated by the  moderate  The egress side takes the core reset only      ``+test=core_reset`` and            fixed after the freeze
+      raw core reset, a clk_core path               through the two-flop copy of the FIFO's reset  ``+test=both_resets`` (a core
+      into egress state (packet_open,               handshake, so ``m_axis_tvalid`` falls two or   reset at every cycle of an open
+      open_tid) that a reset edge near a            three ``clk_egress`` cycles after              egress packet), ``signoff``
+      clk_egress edge can leave                     ``rst_core_n`` (specification 5 and 9.2,       crossings
+      metastable                                    interface 5)
+
 24    The map and the template store are  moderate  The interface states that both are undefined   ``+test=malformed``, gate-level     fixed
       not cleared, so a readback of an              until written and that no traffic depends on   runs from random starts
       unwritten map entry returned                  an unwritten entry; the case reads back only

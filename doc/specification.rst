@@ -663,6 +663,27 @@ and compares every egress beat of every TID, in order, with the reference
 model's. Its runs are named by their plusargs in design.json and in the review
 table.
 
+Every reset lasts the minimum length, and ``m_axis_tready`` is 1 from the
+release. At a checked reset and at the reset inside a packet an ingress beat
+is offered from the release as well. The egress port is
+checked against the cycle-by-cycle description of the interface
+(Bilene-BSR Interface, section 5). A reset that includes the egress reset
+must drop ``m_axis_tvalid`` in the cycle in which it is asserted and is
+followed by no abort beat. After ``rst_core_n`` falls alone, beats may still
+be transferred at the first three ``clk_egress`` edges. They are scored
+against the beats expected before the reset, and the abort beat is expected
+first after the release if a packet is open after them. From the fourth edge
+``m_axis_tvalid`` must stay 0 up to the edge after the earliest release of
+the block's copy, which is the second ``clk_egress`` edge after the second
+``clk_core`` edge that follows the rise of ``rst_core_n``.
+
+The resets case ends with a sweep of 14 core resets across one 11-beat
+burst, one ``clk_egress`` cycle apart, so that the reset meets every cycle of
+an open packet (Bilene-BSR Test Cases, section 4). A run fails if some count
+of transferred beats from 1 to 11 is met by no sweep point. Each reset check
+was seen to fail on a modified egress stage (Bilene-BSR Test Cases,
+section 5).
+
 8.2 Sustained workload
 ----------------------
 
@@ -751,11 +772,66 @@ The RTL was frozen at commit 55616ef. From then on an RTL change needs a
 reason from a report, a review or a failing test (section 9.2), and coverage
 runs in CI.
 
-The frozen netlist has 75,640 synthesized cells at two engines, and the
-first routed pass holds about 85,000 placed cells, of which about 6,100 are
-hold buffers (Bilene-BSR Runs). That is well above the planned 50,000, but two
-engines is the smallest count of the allowed range of 2 to 6, so
-``NUM_ENGINES`` stays at 2. Every unit is about twice its planning figure.
+The planned size of the block is its measured size at two engines, which
+is 84,154 placed cells in run 9 (Bilene-BSR Runs). The first estimate was
+about 50,000 placed cells with four engines. Two engines is the smallest
+count of the allowed range of 2 to 6, so ``NUM_ENGINES`` stays at 2.
+
+Synthesis gives 76,175 cells in run 9 (section 9.1), and the physical stages
+change the count as listed below, from run 9's stage reports. The 5,712 well
+taps are placed as well, but they are not counted as cells. Utilization,
+macros included, rises from 58.0% at the floorplan to 60.6%.
+
+==============  =======  =======  ===============================================
+stage           cells    change   cells added or removed
+==============  =======  =======  ===============================================
+floorplan       76,175   --       synthesized netlist
+placement       75,959   -216     6,796 synthesis buffers removed, ties, buffers
+                                  and 5 lockup latches inserted
+clock trees     78,050   +2,091   clock buffers, 1,619 of them reported by the
+                                  tree builder
+repair          84,023   +5,973   5,842 hold buffers and 131 setup and slew repairs
+scan hold       84,094   +71      hold buffers on the shift paths
+global route    84,154   +60      6 hold buffers and 54 setup and slew repairs
+==============  =======  =======  ===============================================
+
+Each unit was also synthesized as a module of its own, with everything below
+it flattened and the flow's libraries, dont-use list and ABC settings
+otherwise (``make unit-sizes``, flow/unit_sizes.tcl). The table below compares
+its cells with the planning estimates, whose total is given for two engines
+(48,200 cells with the four engines first planned). Macros are not counted,
+and the top level holds the reset synchronizers, tie cells and port buffers.
+
+================  ========  ===========  ==========  =====
+unit              planned   synthesized  cell area   ratio
+                  cells     cells        (um2)
+================  ========  ===========  ==========  =====
+ingress           4,000     11,025       1,327.0     2.76
+payload buffers   3,500     4,536        434.0       1.30
+dispatcher        800       3,688        420.8       4.61
+rewrite engine 0  6,500     14,198       1,660.0     2.18
+rewrite engine 1  6,500     14,330       1,679.8     2.20
+source context    1,500     3,368        505.6       2.25
+output sequencer  2,500     5,649        662.1       2.26
+payload mover     6,000     16,451       1,943.6     2.74
+configuration     2,500     8,994        1,075.2     3.60
+egress FIFO       800       384          52.1        0.48
+egress            600       694          92.3        1.16
+top level         --        24           2.9         --
+total             35,200    83,341       9,855.4     2.37
+================  ========  ===========  ==========  =====
+
+The units come to 83,341 cells and 9,855.4 um2, which is 7,166 cells (9.4%)
+and 576.6 um2 (6.2%) more than the flow's flat synthesis of run 9 (76,175
+cells and 9,278.8 um2 by the same Liberty areas). With the units flattened as
+well (``UNIT_SIZES_FLAT=1``), the script gives 75,928 cells, within 0.3% of
+the flow, so the excess comes from the unit boundaries. ABC maps each unit
+alone, and no logic is shared or restructured across the 3,889 bits that
+leave the units. Inverters make up 2,594 of the extra cells, and 42 are
+flops, most of them in the mover and the configuration unit. The units are
+therefore about 9% larger here than in the flat netlist, and the ratios
+include that excess. The estimates were low for every unit except the egress
+FIFO, whose storage is in its macros.
 
 9.1 Synthesis
 -------------

@@ -28,21 +28,27 @@ bench's answers to the mutant survivors, and the check of the hand-off
 timing models against run 9's layout, are recorded in Bench Survivors,
 Sign-off and Views on Run 9.
 
-===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ===============================
-run  commit   engines  stage  WNS core    TNS core     WNS     hold      GR   DRC            cells    record
-                              (ps)        (ps)         egress            ovf
+The cell area counts the standard cells without taps, fillers or macros.
+Utilization is that of the cells and the 13,650.1 um2 of macros in the core.
+The cell area of runs 1, 2 and 4 to 8 was not recorded, nor was the
+utilization of runs 4, 7 and 8, and these are marked "--". Run 9's figures
+are those of its final stage report.
+
+===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  =========  ====  ===============================
+run  commit   engines  stage  WNS core    TNS core     WNS     hold      GR   DRC            cells    cell area  util  record
+                              (ps)        (ps)         egress            ovf                          (um2)      (%)
                                                        (ps)
-===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ===============================
-1    43d4ed8  4        place  -275.6      -217,663     +72.6   not run   --   not run        106,788  Trial Placement at Four Engines
-2    e6fb940  2        place  -93.1       -3,484       +23.8   not run   --   not run        74,768   Placement at Two Engines
-3    b503eb7  2        place  +29.6       0            +56.7   not run   --   not run        74,349   Placement at Two Engines
-4    1f815d8  2        grt    -16.1       -25          +15.9   +10.0     0    stopped        84,389   First Pass to GDS
-5    c41782f  2        route  -19.6       -540         +7.7    -2.2      0    0 (router)     84,364   First Pass to GDS
-6    3efde28  2        ECO    +5.1        0            +9.9    +2.4      0    pass (deck)    84,241   Second Pass to GDS
-7    4f55250  2        ECO    +4.6        0            +37.1   +2.4      0    pass (deck)    84,250   Third Pass, Power Grid and Bumps
-8    e3f6bce  2        route  -9.5        -55          -26.0   +3.9      0    0 (router)     84,111   Runs 8 and 9, Fourth Pass
-9    7f6a3fa  2        ECO    +3.4        0            +36.6   +6.9      0    pass (deck)    84,154   Runs 8 and 9, Fourth Pass
-===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  ===============================
+===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  =========  ====  ===============================
+1    43d4ed8  4        place  -275.6      -217,663     +72.6   not run   --   not run        106,788  --         57.0  Trial Placement at Four Engines
+2    e6fb940  2        place  -93.1       -3,484       +23.8   not run   --   not run        74,768   --         56.0  Placement at Two Engines
+3    b503eb7  2        place  +29.6       0            +56.7   not run   --   not run        74,349   9,184.5    55.9  Placement at Two Engines
+4    1f815d8  2        grt    -16.1       -25          +15.9   +10.0     0    stopped        84,389   --         --    First Pass to GDS
+5    c41782f  2        route  -19.6       -540         +7.7    -2.2      0    0 (router)     84,364   --         60.5  First Pass to GDS
+6    3efde28  2        ECO    +5.1        0            +9.9    +2.4      0    pass (deck)    84,241   --         60.5  Second Pass to GDS
+7    4f55250  2        ECO    +4.6        0            +37.1   +2.4      0    pass (deck)    84,250   --         --    Third Pass, Power Grid and Bumps
+8    e3f6bce  2        route  -9.5        -55          -26.0   +3.9      0    0 (router)     84,111   --         --    Runs 8 and 9, Fourth Pass
+9    7f6a3fa  2        ECO    +3.4        0            +36.6   +6.9      0    pass (deck)    84,154   11,109.6   60.6  Runs 8 and 9, Fourth Pass
+===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  =========  ====  ===============================
 
 The area of run 3 is 9,184.5 um2 of cells and 13,650.1 um2 of macros in a
 251.802 x 169.290 um die, at 55.9% utilization, with an SLVT share of 12.1%.
