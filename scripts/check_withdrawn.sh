@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # check_withdrawn.sh
-# Netlists and databases free of the withdrawn macro
+# Netlists, databases and layouts free of the withdrawn macro
 # ============================================================================
 
 set -euo pipefail
@@ -37,8 +37,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "HITS \$hits"
 TCL
-        hits=$(openroad -no_init -exit "$script" 2>&1 | awk '/^HITS/ {print $2}')
+        hits=$(openroad -no_init -exit "$script" 2>&1 | awk '/^HITS/ {print $2}' || true)
         rm -f "$script"
+        ;;
+    *.gds)
+        # Cell names of the whole library, referenced or not. A name that is
+        # only referenced reads as a ghost cell, so it is counted as well.
+        hits=$("${PYTHON_EXE:-python3}" - "$file" "$withdrawn" 2>&1 <<'PY' | awk '/^HITS/ {print $2}'
+import re
+import sys
+
+import klayout.db as db
+
+path, withdrawn = sys.argv[1], sys.argv[2]
+layout = db.Layout()
+layout.read(path)
+pattern = re.compile(r"\b" + re.escape(withdrawn) + r"\b")
+names = [cell.name for cell in layout.each_cell()]
+if not names:
+    sys.exit("no cells in " + path)
+print("HITS", sum(1 for name in names if pattern.search(name)))
+PY
+) || true
         ;;
     *)
         echo "FAIL $file: unknown kind"

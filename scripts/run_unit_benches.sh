@@ -87,6 +87,25 @@ elif awk -v value="$rate" 'BEGIN { exit !(value < 1.0) }'; then
     failed=1
 fi
 
+# Rebanked payload buffers, as read by the mover
+read=$(awk '$2 == "buffer_read_latency_cycles" { print $3 }' "$build/figures.txt" | sort -g | tail -1)
+if [ -z "$read" ]; then
+    echo "UNIT FAIL no FIGURE buffer_read_latency_cycles"
+    failed=1
+elif [ "$read" != 1 ]; then
+    echo "UNIT FAIL buffer_read_latency_cycles $read, 1 expected"
+    failed=1
+fi
+
+lines=$(awk '$2 == "buffer_capacity_lines" { print $3 }' "$build/figures.txt" | sort -g | head -1)
+if [ -z "$lines" ]; then
+    echo "UNIT FAIL no FIGURE buffer_capacity_lines"
+    failed=1
+elif [ "$lines" != 2048 ]; then
+    echo "UNIT FAIL buffer_capacity_lines $lines, 2048 expected"
+    failed=1
+fi
+
 if [ "$failed" -ne 0 ]; then
     echo "UNIT FAIL"
     exit 1

@@ -75,7 +75,6 @@ module bsr_egress_tb;
     bsr_egress u_egress (
         .clk           (clk_egress),
         .egress_rst    (egress_rst),
-        .core_rst      (rst),
         .core_reset    (core_reset),
         .rd_valid      (rd_valid),
         .rd_data       (rd_data),
@@ -182,11 +181,11 @@ module bsr_egress_tb;
         m_axis_tready <= ($unsigned($random(seed)) % 100) < ready_percent;
     end
 
-    // tvalid must fall in the same cycle as either reset
-    always @(negedge rst_core_n or negedge rst_egress_n) begin
+    // tvalid must fall in the same cycle as the egress reset
+    always @(negedge rst_egress_n) begin
         #1;
         if (m_axis_tvalid) begin
-            $display("ERROR tvalid still 1 after a reset assertion at %0t", $time);
+            $display("ERROR tvalid still 1 after an egress reset assertion at %0t", $time);
             errors = errors + 1;
         end
     end
@@ -212,6 +211,18 @@ module bsr_egress_tb;
             end
             #1;
             writing = 0;
+
+            // A core reset alone reaches the egress side through a two-flop
+            // copy, so beats already in the FIFO may still go out at the
+            // first three clk_egress edges
+            if (core && !egress) begin
+                repeat (3) @(posedge clk_egress);
+                #1;
+                if (m_axis_tvalid) begin
+                    $display("ERROR tvalid still 1 three clk_egress edges after rst_core_n fell at %0t", $time);
+                    errors = errors + 1;
+                end
+            end
             expected_head = expected_tail;
             expect_abort  = core && !egress && open;
             aborts_expected = aborts_expected + expect_abort;
@@ -270,9 +281,22 @@ module bsr_egress_tb;
         repeat (2000) @(posedge clk_core);
 
         // Core reset with a packet open, then an egress reset, then both
+        // The first two core resets hold tready low through the reset, so
+        // that their packets cannot close in the egress side's late cycles
         for (k = 0; k < 4; k = k + 1) begin
             wait_open_packet;
+            if (k < 2) begin
+                ready_percent = 0;
+                repeat (2) @(posedge clk_egress);
+                while (!open) begin
+                    ready_percent = 80;
+                    wait_open_packet;
+                    ready_percent = 0;
+                    repeat (2) @(posedge clk_egress);
+                end
+            end
             reset_pulse(1, 0);
+            ready_percent = 80;
             repeat (500) @(posedge clk_core);
         end
         for (k = 0; k < 3; k = k + 1) begin

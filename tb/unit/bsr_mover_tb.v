@@ -5,7 +5,13 @@
 
 `timescale 1ns / 1ps
 
+// BSR_MOVER_BANKS builds the bench around the rebanked payload buffers and
+// their macro models in place of the one-cycle buffer model.
+`ifdef BSR_MOVER_BANKS
+module bsr_mover_banks_tb;
+`else
 module bsr_mover_tb;
+`endif
 
     localparam NE        = 4;
     localparam MAX_WORDS = 16384;
@@ -50,7 +56,7 @@ module bsr_mover_tb;
     wire         move_rd_req;
     wire [2:0]   move_rd_source;
     wire [7:0]   move_rd_line;
-    reg  [127:0] move_rd_data;
+    wire [127:0] move_rd_data;
 
     reg          wr_req = 1'b0;
     reg  [2:0]   wr_source;
@@ -152,14 +158,16 @@ module bsr_mover_tb;
     end
 
     // The write is made unless the mover reads another line of that buffer
-    wire write_made = wr_req && !(move_rd_req && move_rd_source == wr_source && move_rd_line != wr_line);
+    wire        model_write_made = wr_req && !(move_rd_req && move_rd_source == wr_source && move_rd_line != wr_line);
+    wire        write_made;
+    reg [127:0] model_rd_data;
 
     always @(posedge clk) begin
         if (move_rd_req) begin
             if (wr_req && move_rd_source == wr_source && move_rd_line == wr_line) begin
-                move_rd_data <= wr_data;
+                model_rd_data <= wr_data;
             end else begin
-                move_rd_data <= buffer_line[{move_rd_source, move_rd_line}];
+                model_rd_data <= buffer_line[{move_rd_source, move_rd_line}];
             end
         end
         if (write_made) begin
@@ -170,6 +178,11 @@ module bsr_mover_tb;
             queue_rd_data <= 46'bx;
         end
     end
+
+`ifndef BSR_MOVER_BANKS
+    assign write_made   = model_write_made;
+    assign move_rd_data = model_rd_data;
+`endif
 
     // ------------------------------------------------------------------------
     // Reference
@@ -331,6 +344,203 @@ module bsr_mover_tb;
         end
     end
 
+`ifdef BSR_MOVER_BANKS
+    // ========================================================================
+    // Rebanked payload buffers
+    // ========================================================================
+
+    // Lines of a complete NAL unit are written through the buffers' write
+    // port before its command. The mover is not shown these writes, because
+    // in the block a write always moves the write pointer, which the bench
+    // sets only at the command.
+    reg          fill_req = 1'b0;
+    reg  [2:0]   fill_source;
+    reg  [7:0]   fill_line;
+    reg  [127:0] fill_data;
+    wire         bank_wr_req    = wr_req | fill_req;
+    wire [2:0]   bank_wr_source = fill_req ? fill_source : wr_source;
+    wire [7:0]   bank_wr_line   = fill_req ? fill_line   : wr_line;
+    wire [127:0] bank_wr_data   = fill_req ? fill_data   : wr_data;
+    wire         bank_wr_grant;
+
+    bsr_payload_buffers #(
+        .NUM_ENGINES (NE)
+    ) u_buffers (
+        .clk              (clk),
+        .rst              (rst),
+        .scan_en          (1'b0),
+        .wr_req           (bank_wr_req),
+        .wr_source        (bank_wr_source),
+        .wr_line          (bank_wr_line),
+        .wr_data          (bank_wr_data),
+        .wr_grant         (bank_wr_grant),
+        .move_rd_req      (move_rd_req),
+        .move_rd_source   (move_rd_source),
+        .move_rd_line     (move_rd_line),
+        .move_rd_data     (move_rd_data),
+        .header_rd_req    ({NE{1'b0}}),
+        .header_rd_source ({3*NE{1'b0}}),
+        .header_rd_line   ({8*NE{1'b0}}),
+        .header_rd_grant  (),
+        .header_rd_valid  (),
+        .header_rd_data   ()
+    );
+
+    assign write_made = wr_req && bank_wr_grant;
+
+    task fill_lines;
+        input integer source;
+        input integer first;
+        input integer count;
+        integer line;
+        begin
+            for (line = 0; line < count; line = line + 1) begin
+                fill_req    <= 1'b1;
+                fill_source <= source;
+                fill_line   <= first + line;
+                fill_data   <= buffer_line[{source[2:0], first[7:0] + line[7:0]}];
+                @(posedge clk);
+                while (!bank_wr_grant) begin
+                    @(posedge clk);
+                end
+            end
+            fill_req <= 1'b0;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Read latency and lines held
+    // ------------------------------------------------------------------------
+
+    // Every read is checked against the one-cycle model. Its latency is the
+    // first cycle after the request at which the banks give the model's data,
+    // and a read not answered within 3 cycles has wrong data.
+    integer     bank_reads = 0;
+    integer     bank_read_cycle    [0:MAX_LINES-1];
+    reg [10:0]  bank_read_line     [0:MAX_LINES-1];
+    reg [127:0] bank_read_expected [0:MAX_LINES-1];
+    integer     bank_read_latency  [0:MAX_LINES-1];
+    integer     worst_read = 0;
+    integer     late_reads = 0;
+    integer     wrong_reads = 0;
+    integer     capacity_pass = 0;
+    integer     reuse_lines = 0;
+    reg         line_filled [0:2047];
+    reg [1:0]   line_held   [0:2047];
+    integer     buffer_held [0:7];
+    integer     probe;
+    integer     elapsed;
+
+    initial begin
+        for (probe = 0; probe < 2048; probe = probe + 1) begin
+            line_filled[probe] = 1'b0;
+            line_held[probe]   = 2'b00;
+        end
+    end
+
+    task buffer_figures;
+        integer held_lines;
+        integer held_bank0;
+        integer held_bank1;
+        integer line;
+        begin
+            held_lines = 0;
+            held_bank0 = 0;
+            held_bank1 = 0;
+            for (line = 0; line < 8; line = line + 1) begin
+                buffer_held[line] = 0;
+            end
+            for (line = 0; line < 2048; line = line + 1) begin
+                held_bank0 = held_bank0 + line_held[line][0];
+                held_bank1 = held_bank1 + line_held[line][1];
+                if (&line_held[line]) begin
+                    held_lines = held_lines + 1;
+                    buffer_held[line / 256] = buffer_held[line / 256] + 1;
+                end
+            end
+            $display("buffer reads %0d, %0d answered late, %0d with wrong data", bank_reads, late_reads, wrong_reads);
+            $display("lines held %0d (bank 0 %0d, bank 1 %0d), per buffer %0d %0d %0d %0d %0d %0d %0d %0d, %0d bytes",
+                     held_lines, held_bank0, held_bank1, buffer_held[0], buffer_held[1], buffer_held[2],
+                     buffer_held[3], buffer_held[4], buffer_held[5], buffer_held[6], buffer_held[7], 16 * held_lines);
+            $display("FIGURE buffer_read_latency_cycles %0d", worst_read);
+            $display("FIGURE buffer_capacity_lines %0d", held_lines);
+            if (bank_reads != read_count) begin
+                $display("ERROR %0d buffer reads, %0d mover reads", bank_reads, read_count);
+                errors = errors + 1;
+            end
+            if (worst_read != 1) begin
+                $display("ERROR buffer read latency %0d cycles, 1 expected", worst_read);
+                errors = errors + 1;
+            end
+            if (held_lines != 2048) begin
+                $display("ERROR %0d lines held, 2048 expected", held_lines);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            if (wr_req && fill_req) begin
+                $display("ERROR ingress write and fill in the same cycle");
+                errors = errors + 1;
+            end
+            if (wr_req && bank_wr_grant !== model_write_made) begin
+                $display("ERROR write grant %b, model %b", bank_wr_grant, model_write_made);
+                errors = errors + 1;
+            end
+            if (capacity_pass && fill_req && bank_wr_grant) begin
+                line_filled[{fill_source, fill_line}] = 1'b1;
+            end
+
+            if (bank_reads > 0 && bank_read_cycle[bank_reads-1] == cycle - 1) begin
+                bank_read_expected[bank_reads-1] = model_rd_data;
+            end
+            for (probe = bank_reads - 4; probe < bank_reads; probe = probe + 1) begin
+                if (probe >= 0 && bank_read_latency[probe] == 0 && bank_read_cycle[probe] < cycle) begin
+                    elapsed = cycle - bank_read_cycle[probe];
+                    if (move_rd_data === bank_read_expected[probe]) begin
+                        bank_read_latency[probe] = elapsed;
+                        worst_read = (elapsed > worst_read) ? elapsed : worst_read;
+                    end else if (elapsed >= 3) begin
+                        bank_read_latency[probe] = -1;
+                    end
+                    if (bank_read_latency[probe] > 1 || bank_read_latency[probe] < 0) begin
+                        if (late_reads + wrong_reads < 5 && bank_read_latency[probe] > 1) begin
+                            $display("ERROR read of source %0d line %0d at cycle %0d: data after %0d cycles",
+                                     bank_read_line[probe][10:8], bank_read_line[probe][7:0], bank_read_cycle[probe],
+                                     bank_read_latency[probe]);
+                        end else if (late_reads + wrong_reads < 5) begin
+                            $display("ERROR read of source %0d line %0d at cycle %0d: wrong data",
+                                     bank_read_line[probe][10:8], bank_read_line[probe][7:0], bank_read_cycle[probe]);
+                        end
+                        late_reads  = late_reads + (bank_read_latency[probe] > 1);
+                        wrong_reads = wrong_reads + (bank_read_latency[probe] < 0);
+                        errors = errors + 1;
+                    end
+
+                    // Lines held, per bank, in the pass that fills every line
+                    if (bank_read_latency[probe] == 1 && capacity_pass && line_filled[bank_read_line[probe]]) begin
+                        if (^bank_read_expected[probe][63:0] !== 1'bx) begin
+                            line_held[bank_read_line[probe]][0] = 1'b1;
+                        end
+                        if (^bank_read_expected[probe][127:64] !== 1'bx) begin
+                            line_held[bank_read_line[probe]][1] = 1'b1;
+                        end
+                    end
+                end
+            end
+
+            if (move_rd_req) begin
+                bank_read_cycle[bank_reads]   = cycle;
+                bank_read_line[bank_reads]    = {move_rd_source, move_rd_line};
+                bank_read_latency[bank_reads] = 0;
+                bank_reads = bank_reads + 1;
+            end
+        end
+    end
+`endif
+
     // ------------------------------------------------------------------------
     // Command tasks
     // ------------------------------------------------------------------------
@@ -429,6 +639,11 @@ module bsr_mover_tb;
             // Payload bytes, into the buffer or the ingress model
             for (k = 0; k < 16 * lines; k = k + 1) begin
                 value = (k < length) ? payload_value(pattern) : 8'd0;
+`ifdef BSR_MOVER_BANKS
+                if (reuse_lines) begin
+                    value = buffer_line[{source[2:0], start[7:0] + k[11:4]}][8*(k%16) +: 8];
+                end
+`endif
                 if (open_mode) begin
                     open_byte[k] = value;
                 end else begin
@@ -473,6 +688,11 @@ module bsr_mover_tb;
                     @(posedge clk);
                 end
             end else begin
+`ifdef BSR_MOVER_BANKS
+                if (!reuse_lines) begin
+                    fill_lines(source, start, lines);
+                end
+`endif
                 descriptor[{source[2:0], entry[1:0]}] = {start[7:0], length[15:0], nal_header, 4'd0, 1'b1, 1'b0};
                 wr_pointer[9*source +: 9] <= start + lines;
             end
@@ -569,11 +789,17 @@ module bsr_mover_tb;
     integer stream_last;
     integer stream_cycles;
     integer j;
+`ifdef BSR_MOVER_BANKS
+    reg [7:0] fill_first;
+`endif
 
     // A bench that stops making progress fails instead of hanging
     initial begin
         #2000000;
-        $display("FAIL bsr_mover_tb (timeout)");
+`ifdef BSR_MOVER_BANKS
+        buffer_figures;
+`endif
+        $display("FAIL %m (timeout)");
         $finish;
     end
 
@@ -658,6 +884,29 @@ module bsr_mover_tb;
         while (open_active) begin
             @(posedge clk);
         end
+`ifdef BSR_MOVER_BANKS
+
+        // Every line of every buffer filled, then all moved out
+        capacity_pass = 1;
+        for (j = 0; j < 8; j = j + 1) begin
+            while (pointer_of(free_pointer, j) != pointer_of(wr_pointer, j)) begin
+                @(posedge clk);
+            end
+            fill_first = pointer_of(wr_pointer, j);
+            for (k = 0; k < 256; k = k + 1) begin
+                buffer_line[{j[2:0], fill_first + k[7:0]}] = {$random(seed), $random(seed), $random(seed), $random(seed)};
+            end
+            fill_lines(j, fill_first, 256);
+        end
+        reuse_lines = 1;
+        for (j = 0; j < 8; j = j + 1) begin
+            move_nal(0, 0, 4096, 0, 0);
+        end
+        reuse_lines = 0;
+        for (k = 0; k < 20000 && written < expected_count; k = k + 1) begin
+            @(posedge clk);
+        end
+`endif
         repeat (300) @(posedge clk);
 
         // --------------------------------------------------------------------
@@ -723,10 +972,13 @@ module bsr_mover_tb;
         if (worst > 8 || rotations != 16) begin
             errors = errors + 1;
         end
+`ifdef BSR_MOVER_BANKS
+        buffer_figures;
+`endif
         if (errors == 0) begin
-            $display("PASS bsr_mover_tb");
+            $display("PASS %m");
         end else begin
-            $display("FAIL bsr_mover_tb (%0d errors)", errors);
+            $display("FAIL %m (%0d errors)", errors);
         end
         $finish;
     end
