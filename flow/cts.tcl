@@ -45,10 +45,26 @@ puts "SRAM clock pins detached: [llength $detached]"
 # ============================================================================
 
 log_step "clock tree synthesis"
+
+# Every sink is padded with delay buffers to the latest path, which passes an
+# engine gate and then a packer or slot gate. The engine gate, an ICGx1 RVT
+# cell from the RTL, was its slowest stage (run 9, 64 ps at SS), so every gate
+# becomes ICGx2 SLVT. With BUFx16f as the leaf buffer the register tree is a
+# level shallower.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "Clock gates on ICGx2_ASAP7_75t_SL: $gates"
+
 repair_clock_inverters
 clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_enable \
     -repair_clock_nets
 
