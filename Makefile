@@ -128,7 +128,7 @@ $(ROUTED): $(GLOBAL) flow/detail_route.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,6_2_route,detail_route)
 
 # Extraction runs in sessions of its own, before and after the ECO
-$(ECO): $(ROUTED) flow/eco.tcl flow/extract.tcl $(FLOW_TCL) constraints/func.sdc
+$(ECO): $(ROUTED) flow/eco.tcl flow/eco_reroute.tcl flow/extract.tcl $(FLOW_TCL) constraints/func.sdc
 	$(STAGE_ENV) EXTRACT_STAGE=6_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_2_extract.log
 	$(call run_stage,6_3_eco,eco)
 	$(STAGE_ENV) EXTRACT_STAGE=6_3_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_3_extract.log

@@ -643,9 +643,13 @@ After the clock tree is built, each chain is reordered leaf by leaf, so that
 neighbours on a chain mostly share a clock buffer and the shift paths need
 little hold repair.
 
-Both trees are built after placement with BUFx12 at the root and BUFx4 and
-BUFx8 below, on M4 to M7, estimated with M5's resistance. The clock gates are
-sinks of the register tree. SRAMs on a root clock (map, queue, template store
+Both trees are built after placement with BUFx12 at the root and BUFx4 to
+BUFx16f below, all SLVT, on M4 to M7, estimated with M5's resistance. The
+clock gates are sinks of the register tree. The tree builder pads every sink
+to the latest one, behind an engine gate and a packer or slot gate in
+series, so each gate is swapped for the faster ICGx2 SLVT cell of the same
+function before the trees are built (Clock Tree of clk_core: Insertion
+Delay). SRAMs on a root clock (map, queue, template store
 and both clock pins of the FIFO slices) are taken off the tree before it is
 built and then each gets a buffer of its own beside the nearest ungated
 register leaf buffer of its clock, fed from that buffer's input, so that it

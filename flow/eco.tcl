@@ -321,9 +321,12 @@ proc trial_swap {inst to judge} {
     return 0
 }
 
+# Trials that must insert delay cells turn these swaps off (ECO_HOLD_SWAPS=0)
+set hold_swaps_on [expr {![info exists ::env(ECO_HOLD_SWAPS)] || $::env(ECO_HOLD_SWAPS)}]
+
 set hold_swaps {}
 set hold_upsized [worst min ff]
-if {$hold_upsized < $hold_margin} {
+if {$hold_swaps_on && $hold_upsized < $hold_margin} {
     log_step "hold threshold-voltage swaps"
     set setup_floor [expr {min(0.0, [worst max ss])}]
     for {set round 1} {$round <= 3} {incr round} {
@@ -463,6 +466,167 @@ puts $file [join $hold_inserts \n]
 close $file
 
 # ============================================================================
+# Reroute of the changed nets
+# ============================================================================
+
+# A detailed_route on the whole block reads every existing wire as its own
+# and works every clip of the die in its first pass, however few nets
+# changed. The changed nets are therefore routed in a session of their own
+# (flow/eco_reroute.tcl), which holds every other routed net as fixed special
+# wiring, and their wires are copied back here. Nets with a shape on M1 to
+# M3 within reroute_halo of a new, resized or moved cell are rerouted too.
+set reroute_halo   0.2
+set reroute_script [file join [file dirname [info script]] eco_reroute.tcl]
+
+proc reroute_changed_nets {block names before} {
+    global stage_dir reroute_halo reroute_script
+    set prefix $stage_dir/6_3_eco_reroute
+    set dbu  [$block getDbUnitsPerMicron]
+    set halo [expr {round($reroute_halo * $dbu)}]
+
+    set file [open $prefix.nets w]
+    puts $file [join $names \n]
+    close $file
+
+    set file [open $prefix.boxes w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        puts $file [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    close $file
+
+    write_def $prefix.in.def
+    write_guides $prefix.guide
+
+    log_step "detailed route"
+    set log $stage_dir/logs/6_3_eco_reroute.log
+    set failed [catch {exec openroad -no_init -exit -threads [thread_count] $reroute_script >& $log}]
+    set channel [open $log]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^ECO reroute|Number of violations|DRT-0267.*elapsed|ERROR|^Error} $line]} {
+            puts $line
+        }
+    }
+    close $channel
+
+    # Should the session fail, the whole block is routed as before, which
+    # takes about 85 minutes and 40 GB on 8 threads
+    if {$failed} {
+        puts "ECO reroute: the reroute session failed (logs/6_3_eco_reroute.log); routing the whole block"
+        detailed_route -or_seed 7 \
+            -output_drc $stage_dir/reports/6_3_eco_drc.rpt -verbose 1
+        return
+    }
+
+    log_step "wires back"
+    set count [copy_wires $block $prefix.wires.def]
+    puts "ECO reroute: $count nets rerouted"
+    foreach suffix {in.def held.def out.def guide} {
+        file delete $prefix.$suffix
+    }
+}
+
+proc find_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+    }
+    return $net
+}
+
+# Vias that the reroute made are created from their shapes in the DEF
+proc copy_via {block tech line} {
+    regexp {^\s*-\s+(\S+)\s+(.*?)\s*;?\s*$} $line -> name rest
+    if {[$block findVia $name] ne "NULL" || [$tech findVia $name] ne "NULL"} {
+        return
+    }
+    set rects [regexp -all -inline {\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $rest]
+    if {![llength $rects]} {
+        error "ECO reroute: via $name is not given by its shapes"
+    }
+    set via [odb::dbVia_create $block $name]
+    foreach {- layer x0 y0 x1 y1} $rects {
+        odb::dbBox_create $via [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+}
+
+# Encodes the DEF wiring of each net in the file as that net's new wire.
+# Non-default rules are not carried over, since this block's rules keep the
+# default widths and only widen the spacing.
+proc copy_wires {block file} {
+    set tech [[$block getDataBase] getTech]
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+
+    set vias [regexp -inline {VIAS[^\n]*\n(.*?)END VIAS} $text]
+    foreach line [split [regsub -all {;\s*\n} [lindex $vias 1] ";\n"] \n] {
+        if {[regexp {^\s*-} $line]} {
+            copy_via $block $tech [string map {\n { }} $line]
+        }
+    }
+
+    set count 0
+    set encoder [odb::new_dbWireEncoder]
+    foreach entry [regexp -all -inline {NET\n[^;]*;} $text] {
+        regexp {^NET\n\s*-\s+(\S+)} $entry -> name
+        set net [find_net $block $name]
+        if {$net eq "NULL"} {
+            error "ECO reroute: net $name of the reroute is not in the block"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set wire [odb::dbWire_create $net]
+        $encoder begin $wire
+        set wiring [string range $entry [string first "+ ROUTED" $entry] end]
+        foreach element [regexp -all -inline {(?:\+ ROUTED|NEW)\s+[^\n;]*} $wiring] {
+            regsub {^(\+ ROUTED|NEW)\s+} $element {} element
+            regsub {^(\S+)\s+TAPER\s+} $element {\1 } element
+            set tokens [regexp -all -inline {\([^)]*\)|\S+} $element]
+            $encoder newPath [$tech findLayer [lindex $tokens 0]] ROUTED
+            set x ""
+            set y ""
+            for {set index 1} {$index < [llength $tokens]} {incr index} {
+                set token [lindex $tokens $index]
+                if {[string index $token 0] eq "("} {
+                    lassign [string trim $token "( )"] px py ext
+                    if {$px ne "*"} {
+                        set x $px
+                    }
+                    if {$py ne "*"} {
+                        set y $py
+                    }
+                    if {$ext eq ""} {
+                        $encoder addPoint $x $y
+                    } else {
+                        $encoder addPoint $x $y $ext
+                    }
+                } elseif {$token eq "RECT"} {
+                    incr index
+                    $encoder addRect {*}[string trim [lindex $tokens $index] "( )"]
+                } elseif {[$tech findVia $token] ne "NULL"} {
+                    $encoder addTechVia [$tech findVia $token]
+                } elseif {[$block findVia $token] ne "NULL"} {
+                    $encoder addVia [$block findVia $token]
+                } else {
+                    error "ECO reroute: $name has wiring that is not handled: $element"
+                }
+            }
+        }
+        $encoder end
+        incr count
+    }
+    return $count
+}
+
+# ============================================================================
 # Electrical repair
 # ============================================================================
 
@@ -543,9 +707,7 @@ if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
           $destroyed wires destroyed, $unwired without a wire"
     global_route -end_incremental
 
-    log_step "detailed route"
-    detailed_route -or_seed 7 \
-        -output_drc $stage_dir/reports/6_3_eco_drc.rpt -verbose 1
+    reroute_changed_nets $block [dict keys $touched] $before
     check_antennas -report_file $stage_dir/reports/6_3_eco_antennas.txt
 
 } else {
