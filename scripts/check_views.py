@@ -3,11 +3,12 @@
 # check_views.py
 # Timing models held against the final layout
 # ============================================================================
-"""Times the AXI4-Stream ports of the final layout and of one timing model
-at one corner, with the same clocks and port budgets, and compares the
-worst slack of every port.
+"""Times the ports of the final layout and of one timing model at one corner
+and mode, with the same clocks and port budgets, and compares the worst
+slack of every port.
 
-Usage: check_views.py --corner ss [--model FILE] [--layout-corner ss]
+Usage: check_views.py --corner ss [--mode func|scan] [--model FILE]
+                      [--hold-model FILE] [--layout-corner ss]
 """
 
 import argparse
@@ -25,7 +26,7 @@ LIMIT_PS = 25.0
 
 GROUPS = ("s_axis_tdata", "s_axis_tkeep", "s_axis_tid", "s_axis_tlast", "s_axis_tvalid", "s_axis_tready",
           "m_axis_tdata", "m_axis_tkeep", "m_axis_tid", "m_axis_tlast", "m_axis_tuser", "m_axis_tvalid",
-          "m_axis_tready")
+          "m_axis_tready", "scan_in", "scan_out", "rst_core_n", "rst_egress_n")
 
 # ----------------------------------------------------------------------------
 # Wrapper netlist
@@ -59,10 +60,10 @@ def write_wrapper(netlist, path):
 # ----------------------------------------------------------------------------
 
 
-def run_session(role, corner, work, extra):
+def run_session(role, corner, mode, work, extra):
     output = os.path.join(work, "%s_%s.txt" % (role, corner))
     log = os.path.join(work, "%s_%s.log" % (role, corner))
-    env = dict(os.environ, VIEW_ROLE=role, CORNERS=corner, PORT_SLACKS=output,
+    env = dict(os.environ, VIEW_ROLE=role, CORNERS=corner, VIEW_MODE=mode, PORT_SLACKS=output,
                FLOW_DIR=os.path.join(ROOT, "flow"), **extra)
     if os.path.exists(output):
         os.remove(output)
@@ -90,25 +91,31 @@ def run_session(role, corner, work, extra):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--corner", required=True, choices=("ss", "tt", "ff"))
+    parser.add_argument("--mode", default="func", choices=("func", "scan"))
     parser.add_argument("--model")
+    parser.add_argument("--hold-model")
     parser.add_argument("--layout-corner")
     args = parser.parse_args()
 
     stages = os.environ["STAGE_DIR"]
-    model = args.model or os.path.join(stages, "views", "bilene_bsr_%s.lib" % args.corner)
+    views = os.environ.get("VIEWS_DIR", os.path.join(stages, "views"))
+    model = args.model or os.path.join(views, "bilene_bsr_%s_%s.lib" % (args.mode, args.corner))
+    hold_model = args.hold_model or model.replace(".lib", "_hold.lib")
     layout_corner = args.layout_corner or args.corner
-    work = os.path.join(stages, "views_check", "%s_%s" % (layout_corner, os.path.basename(model).replace(".lib", "")))
+    work = os.path.join(views, "check", "%s_%s_%s" % (args.mode, layout_corner,
+                                                      os.path.basename(model).replace(".lib", "")))
     os.makedirs(work, exist_ok=True)
     wrapper = os.path.join(work, "view_top.v")
-    for path in (model, os.path.join(stages, "6_final.v"), os.path.join(stages, "6_final.odb"),
-                 os.path.join(stages, "6_3_eco.spef")):
+    for path in (model, hold_model, os.path.join(views, "bilene_bsr.lef"), os.path.join(stages, "6_final.v"),
+                 os.path.join(stages, "6_final.odb"), os.path.join(stages, "6_3_eco.spef")):
         if not os.path.exists(path):
             sys.exit("VIEWS FAIL %s is missing" % path)
     write_wrapper(os.path.join(stages, "6_final.v"), wrapper)
 
     with concurrent.futures.ThreadPoolExecutor(2) as pool:
-        layout_job = pool.submit(run_session, "layout", layout_corner, work, {})
-        model_job = pool.submit(run_session, "model", args.corner, work, {"MODEL": model, "WRAPPER": wrapper})
+        layout_job = pool.submit(run_session, "layout", layout_corner, args.mode, work, {"VIEWS_DIR": views})
+        model_job = pool.submit(run_session, "model", args.corner, args.mode, work,
+                                {"MODEL": model, "HOLD_MODEL": hold_model, "WRAPPER": wrapper, "VIEWS_DIR": views})
         layout, timed = layout_job.result(), model_job.result()
 
     failures = []
@@ -131,17 +138,18 @@ def main():
             failures.append("%s %s slack %.1f ps in the model, %.1f ps in the layout"
                             % (port, "setup" if delay == "max" else "hold", timed[key], layout[key]))
 
-    print("model %s against the layout at %s: slack in the model minus slack in the layout, ps"
-          % (os.path.basename(model), layout_corner))
+    print("model %s and %s against the layout at %s, %s mode: slack in the model minus slack in the layout, ps"
+          % (os.path.basename(model), os.path.basename(hold_model), layout_corner, args.mode))
     print("  %-14s %6s %8s %8s" % ("ports", "check", "least", "most"))
     for (group, delay), values in sorted(errors.items()):
         print("  %-14s %6s %+8.1f %+8.1f" % (group, "setup" if delay == "max" else "hold", min(values), max(values)))
     for failure in failures[:10]:
         print("VIEWS FAIL " + failure)
     if failures:
-        print("VIEWS FAIL %d port checks differ by more than %.0f ps" % (len(failures), LIMIT_PS))
+        print("VIEWS FAIL %s %s: %d port checks differ by more than %.0f ps"
+              % (args.mode, layout_corner, len(failures), LIMIT_PS))
         return 1
-    print("VIEWS PASS every port's setup and hold slack within %.0f ps" % LIMIT_PS)
+    print("VIEWS PASS %s %s: every port's setup and hold slack within %.0f ps" % (args.mode, layout_corner, LIMIT_PS))
     return 0
 
 
