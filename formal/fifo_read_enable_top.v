@@ -50,7 +50,6 @@ module fifo_read_enable_top (
     bsr_egress u_egress (
         .clk           (clk_egress),
         .egress_rst    (egress_rst),
-        .core_rst      (rst),
         .core_reset    (core_reset),
         .rd_valid      (fifo_rd_valid),
         .rd_data       (fifo_rd_data),
