@@ -43,7 +43,7 @@ STAGE_ENV    = PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
                FUNC_SDC=$(abspath constraints/func.sdc) SCAN_SDC=$(abspath constraints/scan_shift.sdc)
 
 .PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco final gds views \
-        check ci ci-flow clean \
+        check ci ci-flow ci-sim clean \
         check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-scan check-scan-bad \
         check-wires check-wires-bad check-views check-views-bad formal-fifo formal-fifo-bad \
         early bumps tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad \
@@ -143,17 +143,30 @@ $(GDS): $(FINAL) flow/stream_gds.sh
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Timing models one corner a session, the abstract with the slow one, and
-# copies of the layout, netlist, parasitics and constraints
-VIEWS := $(STAGES)/views
+# A setup and a hold model for each corner and mode, one session each with
+# the two modes side by side, the abstract with the slow func session, and
+# copies of the layout, netlist, parasitics and constraints. VIEWS may be
+# pointed elsewhere, and every view check follows it.
+VIEWS ?= $(STAGES)/views
+VIEW_ENV = $(STAGE_ENV) VIEWS_DIR=$(abspath $(VIEWS))
 views: $(GDS) flow/views.tcl
 	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs
 	for corner in ss tt ff; do \
-	    $(STAGE_ENV) CORNERS=$$corner $(OPENROAD) flow/views.tcl > $(STAGES)/logs/views_$$corner.log 2>&1 || \
-	        { tail -n 20 $(STAGES)/logs/views_$$corner.log; exit 1; }; \
-	    test -s $(VIEWS)/$(DESIGN)_$$corner.lib || exit 1; \
+	    for mode in func scan; do \
+	        $(VIEW_ENV) CORNERS=$$corner VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl \
+	            > $(VIEWS)/logs/views_$${mode}_$$corner.log 2>&1 & \
+	    done; \
+	    wait; \
+	    for mode in func scan; do \
+	        grep -q "^STEP done" $(VIEWS)/logs/views_$${mode}_$$corner.log || \
+	            { tail -n 20 $(VIEWS)/logs/views_$${mode}_$$corner.log; exit 1; }; \
+	        test -s $(VIEWS)/$(DESIGN)_$${mode}_$$corner.lib || exit 1; \
+	        test -s $(VIEWS)/$(DESIGN)_$${mode}_$${corner}_hold.lib || exit 1; \
+	    done; \
 	done
 	test -s $(VIEWS)/$(DESIGN).lef
+	rm -rf $(VIEWS)/work
 	cp $(GDS) $(STAGES)/6_final.v $(STAGES)/6_3_eco.spef constraints/func.sdc constraints/scan_shift.sdc $(VIEWS)/
 
 # ----------------------------------------------------------------------------
@@ -168,6 +181,26 @@ check-withdrawn: $(NETLIST) $(PLACED)
 check-withdrawn-bad:
 	scripts/expect_failure.sh "fakeram_256x128" \
 	    scripts/check_withdrawn.sh tests/cases/withdrawn_macro.v
+
+# The layout and database cases are written at test time. A truncated copy
+# of the layout must fail as unreadable.
+WITHDRAWN_CASES := $(BUILD)/withdrawn_cases
+.PHONY: check-withdrawn-gds-bad
+check-withdrawn-gds-bad:
+	mkdir -p $(WITHDRAWN_CASES)
+	$(or $(PYTHON_EXE),python3) tests/cases/withdrawn_macro_gds.py $(WITHDRAWN_CASES)/withdrawn_macro.gds
+	scripts/expect_failure.sh "1 references to fakeram_256x128" \
+	    scripts/check_withdrawn.sh $(WITHDRAWN_CASES)/withdrawn_macro.gds
+	head -c 100 $(WITHDRAWN_CASES)/withdrawn_macro.gds > $(WITHDRAWN_CASES)/truncated.gds
+	scripts/expect_failure.sh "could not be read" \
+	    scripts/check_withdrawn.sh $(WITHDRAWN_CASES)/truncated.gds
+
+.PHONY: check-withdrawn-odb-bad
+check-withdrawn-odb-bad:
+	mkdir -p $(WITHDRAWN_CASES)
+	WITHDRAWN_ODB=$(abspath $(WITHDRAWN_CASES))/withdrawn_macro.odb $(OPENROAD) tests/cases/withdrawn_macro_odb.tcl
+	scripts/expect_failure.sh "2 references to fakeram_256x128" \
+	    scripts/check_withdrawn.sh $(WITHDRAWN_CASES)/withdrawn_macro.odb
 
 check-scan: $(PLACED)
 	scripts/scan_shift.sh $(SCAN_NETLIST)
@@ -207,19 +240,34 @@ check-floorplan-bad: $(PLACED)
 	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_wire_m8.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
-# Port slacks through each timing model against the layout's, and the FF
-# model timed against the SS layout as the bad case. Both read the views
-# that make views wrote last.
+# Port slacks through each corner's and mode's models against the layout's,
+# and the FF models timed against the SS layout as the bad case. Both read
+# the views that make views wrote last.
 check-views:
 	status=0; \
 	for corner in ss tt ff; do \
-	    $(STAGE_ENV) scripts/check_views.py --corner $$corner || status=1; \
+	    for mode in func scan; do \
+	        $(VIEW_ENV) scripts/check_views.py --corner $$corner --mode $$mode || status=1; \
+	    done; \
 	done; \
 	exit $$status
 
 check-views-bad:
-	scripts/expect_failure.sh "VIEWS FAIL" \
-	    env $(STAGE_ENV) scripts/check_views.py --corner ss --model $(VIEWS)/$(DESIGN)_ff.lib
+	scripts/expect_failure.sh "VIEWS FAIL func ss" \
+	    env $(VIEW_ENV) scripts/check_views.py --corner ss --model $(VIEWS)/$(DESIGN)_func_ff.lib
+
+# The abstract against the final layout and the bump plan, and an abstract
+# with one pin moved as the bad case
+.PHONY: check-lef check-lef-bad
+check-lef:
+	$(VIEW_ENV) BUMPS_FILE=signoff/$(DESIGN).bumps.toml $(OPENROAD) scripts/check_lef.tcl
+
+check-lef-bad:
+	mkdir -p $(VIEWS)/bad
+	tests/cases/lef_moved_pin.py $(VIEWS)/$(DESIGN).lef $(VIEWS)/bad/$(DESIGN)_moved_pin.lef
+	scripts/expect_failure.sh "FAIL pins: s_axis_tvalid at" \
+	    env $(VIEW_ENV) BUMPS_FILE=signoff/$(DESIGN).bumps.toml CHECK_LEF=$(abspath $(VIEWS))/bad/$(DESIGN)_moved_pin.lef \
+	    $(OPENROAD) scripts/check_lef.tcl
 
 # The egress FIFO with slice 1's macro read enable tied high must match the
 # RTL at every output in every cycle. Tied low, the check must fail.
@@ -231,6 +279,58 @@ formal-fifo-bad:
 	mkdir -p $(BUILD)/formal
 	scripts/expect_failure.sh "FORMAL FAIL read enable tied low: 64 unproven" \
 	    formal/fifo_read_enable.sh bad $(BUILD)/formal
+
+# The ingress end event taken from s2_last alone must match the RTL at every
+# register and output. Taken from nal_beat alone, the check must fail.
+.PHONY: formal-ingress formal-ingress-bad
+formal-ingress:
+	mkdir -p $(BUILD)/formal
+	formal/ingress_end_event.sh good $(BUILD)/formal
+
+formal-ingress-bad:
+	mkdir -p $(BUILD)/formal
+	scripts/expect_failure.sh "FORMAL FAIL end_event from nal_beat alone: 62 unproven" \
+	    formal/ingress_end_event.sh bad $(BUILD)/formal
+
+# Ingress that also writes its session count while rst is asserted must match
+# the RTL at every output, behind the reset synchronizer. With rst taken
+# straight from the port, the check must fail.
+.PHONY: formal-ingress-reset formal-ingress-reset-bad
+formal-ingress-reset:
+	mkdir -p $(BUILD)/formal
+	formal/ingress_reset_write.sh good $(BUILD)/formal
+
+formal-ingress-reset-bad:
+	mkdir -p $(BUILD)/formal
+	scripts/expect_failure.sh "FORMAL FAIL session count written in reset, no synchronizer: an output differs in frame 11" \
+	    formal/ingress_reset_write.sh bad $(BUILD)/formal
+
+# Cells and cell area of each unit, with the unit modules kept and all below
+# them flattened. The total is above the flow's flat synthesis, because no
+# logic is shared or moved across a unit's ports.
+UNIT_SIZES ?= $(BUILD)/unit_sizes
+
+.PHONY: unit-sizes
+unit-sizes: platform
+	mkdir -p $(UNIT_SIZES)
+	PLATFORM_DIR=$(KIT_COPY) UNIT_SIZES_DIR=$(abspath $(UNIT_SIZES)) DONT_USE_CELLS='$(DONT_USE)' \
+	    yosys -q -c flow/unit_sizes.tcl -l $(UNIT_SIZES)/unit_sizes.log
+
+# Tables of the integration notes: every signal pin of the final layout, and
+# the current through each bump pad from the sign-off's drop analysis. A feed
+# point that draws nothing is not in the analysis, which the bad case shows.
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+
+.PHONY: pin-table pad-currents pad-currents-bad
+pin-table: $(FINAL)
+	$(STAGE_ENV) CHECK_DATABASE=$(FINAL) PIN_TABLE=doc/pins.rst $(OPENROAD) scripts/pin_table.tcl
+
+pad-currents:
+	scripts/pad_currents.py signoff/$(DESIGN).bumps.toml $(SIGNOFF_OUT)/ir
+
+pad-currents-bad:
+	scripts/expect_failure.sh "PADS FAIL a pad draws no current" \
+	    scripts/pad_currents.py tests/cases/bumps_off_strap.toml $(SIGNOFF_OUT)/ir
 
 # ----------------------------------------------------------------------------
 # Sign-off entry points
@@ -249,12 +349,15 @@ signoff: $(GDS)
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(STAGES)/logs/signoff.log || status=1; \
 	scripts/scan_shift.sh $(STAGES)/6_final.v || status=1; \
 	scripts/run_xcheck.sh || status=1; \
-	scripts/check_withdrawn.sh $(STAGES)/6_final.v $(FINAL) || status=1; \
+	scripts/check_withdrawn.sh $(NETLIST) $(STAGES)/6_final.v $(PLACED) $(FINAL) $(GDS) || status=1; \
 	$(STAGE_ENV) CHECK_DATABASE=$(FINAL) $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory check-wires check-wires-bad || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory check-views-bad || status=1; \
+	$(MAKE) --no-print-directory check-lef check-lef-bad || status=1; \
+	$(MAKE) --no-print-directory pad-currents pad-currents-bad || status=1; \
+	$(MAKE) --no-print-directory formal-fifo formal-ingress formal-ingress-reset || status=1; \
 	for corner in ss tt ff; do \
 	    $(STAGE_ENV) CORNERS=$$corner CHECK_DATABASE=$(FINAL) SPEF=$(STAGES)/6_3_eco.spef \
 	        $(OPENROAD) scripts/clock_report.tcl || status=1; \
@@ -297,23 +400,67 @@ tb-bad-egress:
 tb-xcheck:
 	scripts/run_xcheck.sh
 
-# Cycle attribution of the workload window, and its check on a dropped row
-workload-probe: platform
-	scripts/workload_probe.sh $(BUILD)/probe
+# The mover bench on the rebanked buffers must fail with a mover read that
+# takes two cycles and with banks that hold 128 lines
+MOVER_BANKS_BAD := $(BUILD)/mover_banks_bad
+UNIT_CELLS      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+.PHONY: tb-mover-banks-bad
+tb-mover-banks-bad:
+	mkdir -p $(MOVER_BANKS_BAD)
+	iverilog -g2012 -s bsr_mover_banks_tb -o $(MOVER_BANKS_BAD)/two_cycle_read.vvp \
+	    $(filter-out rtl/bsr_payload_buffers.v,$(RTL)) tests/cases/buffers_two_cycle_read.v \
+	    sim/*.v tb/unit/bsr_mover_banks_tb.v $(UNIT_CELLS) > $(MOVER_BANKS_BAD)/two_cycle_read.log 2>&1
+	scripts/expect_failure.sh "ERROR buffer read latency 2 cycles, 1 expected" sh -c \
+	    'vvp -n $(MOVER_BANKS_BAD)/two_cycle_read.vvp | tee /dev/stderr | grep -q "^PASS"'
+	iverilog -g2012 -s bsr_mover_banks_tb -o $(MOVER_BANKS_BAD)/half_banks.vvp \
+	    $(filter-out rtl/bsr_sram_256x64.v,$(RTL)) tests/cases/sram_256x64_half.v \
+	    sim/*.v tb/unit/bsr_mover_banks_tb.v $(UNIT_CELLS) > $(MOVER_BANKS_BAD)/half_banks.log 2>&1
+	scripts/expect_failure.sh "ERROR 1024 lines held, 2048 expected" sh -c \
+	    'vvp -n $(MOVER_BANKS_BAD)/half_banks.vvp | tee /dev/stderr | grep -q "^PASS"'
 
-workload-probe-bad: platform
+# Cycle attribution of the workload window, and its check on a dropped row.
+# Both runs use one build of the bench.
+PROBE       := $(BUILD)/probe
+PROBE_BENCH := $(PROBE)/bench
+
+$(PROBE_BENCH): $(KIT_STAMP) $(RTL) $(wildcard sim/*.v) tb/bilene_bsr_tb.v tb/bsr_workload_probe.v \
+                scripts/workload_probe.sh
+	scripts/workload_probe.sh --build $(PROBE)
+	touch $@
+
+workload-probe: $(PROBE_BENCH)
+	scripts/workload_probe.sh --run $(PROBE)
+
+workload-probe-bad: $(PROBE_BENCH)
 	scripts/expect_failure.sh "WORKLOAD FAIL ingress rows add up to" \
-	    scripts/workload_probe.sh $(BUILD)/probe +probe_omit=catch_up
+	    scripts/workload_probe.sh --run $(PROBE) +probe_omit=catch_up
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# Both groups are safe under make -j. The flow group holds the longest
+# chain, so it is listed first and its stages start ahead of the benches.
+# CI_SIM_CORES caps the threads of each bench session.
+CI_SIM_CORES ?= $(NUM_CORES)
+
+ci: ci-flow ci-sim
+
 ci-flow: place check-withdrawn check-withdrawn-bad early check-floorplan check-floorplan-bad \
          check-scan check-scan-bad
+ci-flow: check-withdrawn-gds-bad check-withdrawn-odb-bad
 
-ci: signoff-quick signoff-mutants signoff-coverage tb-unit tb-xcheck tb-bad-egress \
-    workload-probe workload-probe-bad formal-fifo formal-fifo-bad ci-flow
+# The benches run at a lower priority than the flow, because the flow sets
+# the wall time and synthesis holds a single thread for most of its run.
+ci-sim: override NUM_CORES := $(CI_SIM_CORES)
+ci-sim: SHELL := nice -n 5 /bin/bash
+ci-sim: signoff-mutants formal-fifo formal-fifo-bad signoff-quick signoff-coverage \
+        tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad
+ci-sim: tb-mover-banks-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
+
+# The scan script takes its cell models from the platform copy when that
+# exists, so the bad cases wait for the copy to be complete.
+check-scan-bad: $(KIT_STAMP)
 
 clean:
 	rm -rf $(BUILD)/platform $(KIT_STAMP) $(BUILD)/orfs $(BUILD)/$(DESIGN) $(BUILD)/signoff/$(DESIGN).placed

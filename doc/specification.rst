@@ -746,8 +746,24 @@ about 178.
 8.5 Mutant survivors
 --------------------
 
-Each survivor of the sign-off mutant check's draw on the frozen RTL is
-answered by a test or a proof, as listed below.
+Every survivor of a draw of the sign-off mutant check is answered by a test
+or a proof, or is listed below as left, with its reason. Three draws are
+kept: the default draw and those of ``--seed 2`` and ``--seed 3``. Their
+counts of caught mutants, over all modules and in control logic, are given
+below before and after the answers of this section. The bars are 26 of 30
+and 14 of 20.
+
+=======  ==========  ==========  =============  =============
+draw     all,        all,        control,       control,
+         before      after       before         after
+=======  ==========  ==========  =============  =============
+default  29 of 30    29 of 30    20 of 20       20 of 20
+seed 2   25 of 30    26 of 30    18 of 20       20 of 20
+seed 3   27 of 30    29 of 30    15 of 20       17 of 20
+=======  ==========  ==========  =============  =============
+
+The survivors of the default draw on the frozen RTL are answered as listed
+below.
 
 =================================================  ==============================================
 mutant                                             answer
@@ -768,6 +784,101 @@ equal whenever the fetch flag is set, since the output stage takes read
 data only in the cycle after a read enable. Both copies start in one
 state. With the read enable tied low instead, the proof fails
 (``make formal-fifo-bad``).
+
+The malformed case ends, ahead of its final readback, with traffic that
+catches seven survivors of the two other draws. Each was run on its mutant
+(``+signoff_mutant=N`` with the draw's seed) and fails with the line given
+below.
+
+================================  ================================  ==========================================
+mutant (draw and number)          traffic                           first failing line
+================================  ================================  ==========================================
+seed 2, 14: bit 3 of the entry    source 6 takes an SPS whose       ``no progress for 20000 cycles``
+count of list 1 structure 1 in    list 1 structure 1 has 8
+source 6's context stuck at 0     entries, then a B slice that
+                                  uses it
+seed 2, 102: ``still_open`` of    an access unit with 40 idle       ``tid 2 beat 408`` (case word 430), a
+engine 0 stuck at 0               cycles before every beat after    last beat with tkeep 07ff where a full
+                                  the first of each packet          beat was expected
+seed 2, 105: the reset of         source 0 is placed in session 2   ``tid 15 beat 33``, the readback of
+``source_session[0]`` acts        beyond its slot count             SRC_STATUS of source 0 shows session 0
+outside reset                                                       instead of 2
+seed 3, 1: session 7 is marked    a PH of source 1, placed in       ``no progress for 20000 cycles``
+changed in every cycle while it   slot 0 of session 7, which is
+is disabled                       disabled
+seed 3, 11: bit 4 of lane 23 of   slice data with zero runs of 17   ``tid 2 beat 230`` (case word 252), byte
+the mover's insertion stage       to 49 bytes, each ended by a      F0 arrives as E0
+stuck at 0                        byte with bit 4 set, so that
+                                  one beat takes eight 0x03
+seed 3, 96: a PPS that breaks a   a PPS of source 6 cut to its      ``tid 15 beat 27``, counter 8 reads 1
+limit in engine 0 counts as a     first 4 RBSP bytes, sent with     instead of 3
+header error                      both engines free
+seed 3, 109: engine 0 takes the   a PPS of source 5 cut 7 bytes     ``tid 15 beat 27``, counter 8 reads 2
+end and error bits of every       early, with a 3,000-byte SEI of   instead of 3
+other descriptor written          idle source 7 at once behind it
+================================  ================================  ==========================================
+
+Survivor 101 of the ``--seed 3`` draw takes ingress's ``end_event`` from
+``s2_last`` alone, without ``nal_beat``. It is equivalent, because every
+use of ``end_event`` that reaches a register is qualified by ``nal_accept``,
+which includes ``nal_beat``. ``make formal-ingress`` proves it in Yosys on
+ingress alone, with every input free and from any common state. The two
+copies are matched at every register and output, and only five
+combinational wires that see ``end_event`` (``end_event``, ``need_desc``,
+``need_entry``, ``nal_ok`` and ``length_error``) are left unmatched, so
+that all 4,523 equivalence points are proven. With ``end_event`` taken from
+``nal_beat`` alone, 62 points stay unproven (``make formal-ingress-bad``).
+
+Survivor 3 of the ``--seed 2`` draw also writes ingress's
+``session_picture`` while ``rst`` is asserted. It is equivalent, because
+the reset synchronizer asserts ``rst`` at two edges at least, and the second
+clears every entry again while stage 2 is already empty.
+``make formal-ingress-reset`` proves it on ingress behind the core reset
+synchronizer, wired as at the top. Both copies start from zeros, signal
+correspondence in ABC merges the registers that match, and PDR then proves
+that no output differs in any cycle. With ``rst`` taken straight from the
+port, a reset of one edge keeps the write, and the difference is found in
+frame 11 (``make formal-ingress-reset-bad``).
+
+The survivors below are left. None of them changes the output of any run,
+and the cycle count that each run prints is unchanged where the table says
+so.
+
+================================  ==================================================================
+mutant (draw and number)          reason
+================================  ==================================================================
+seed 2, 16: the clock of header   The word takes the same data on the falling edge, half a cycle
+buffer word 4 of engine 0 is      early. The mover reads the header lines only after the engine has
+inverted                          reported its item and before it is released, when no word is
+                                  written. Cycle counts are unchanged.
+seed 2, 17: engine 1's request    Engine 1 then loses the header port to engine 0 whenever both ask
+is ignored in the first search    with the turn at engine 1, which changes timing only. Cycle counts
+of the header port's round robin  are unchanged.
+seed 2, 28: bit 0 of the          The command differs only for a template of 1 byte, which is not a
+template length is inverted in    NAL unit (Bilene-BSR Interface, section 4.3), and for an absent
+the sequencer's command valid     template, for which the mover drops a command of 0 bytes. Every
+                                  case has all three templates, so neither length occurs in the
+                                  runs. Cycle counts are unchanged.
+seed 3, 29: ``payload_seen``      The last header line can then leave before the NAL unit's length
+stuck at 1 in the mover's         is known. The output changes only for a NAL unit with no payload
+header gate                       whose length is still open when its last header line leaves. A
+                                  slice with no slice data, a header ending on a line boundary and
+                                  an empty last beat 251 cycles late was tried, and the engine
+                                  reported it only after its packet had ended. The workload run
+                                  takes 2 cycles fewer.
+seed 3, 105: ``still_open`` of    The closed-line limit then waits until no NAL unit of the source is
+engine 0 ignores the entry        open. That limit is used only while the engine has not seen the
+                                  end descriptor of a closed NAL unit. The queue has one port, and a
+                                  write is granted only in a cycle without a read, so the engine sees
+                                  the end descriptor in the read that assigns the NAL unit or on the
+                                  write port afterwards, and ingress clears the open flag no earlier
+                                  than that write. Cycle counts are unchanged.
+seed 3, 107: the dispatcher       The engine takes its descriptor from the queue read at the
+marks the head descriptor of      assignment, so only the choice and order of dispatch use the
+the source on the queue write     stale cache. Six runs change their cycle count, and none its
+port as cached without a write    output. A stale entry could give the last free engine to a NAL
+                                  unit that is then held, which no run showed.
+================================  ==================================================================
 
 9 RTL freeze
 ============

@@ -639,7 +639,79 @@ def case_malformed(case):
     for quarter in range(8):
         case.command(6, (2 << 5) | quarter)
     case.flush()
+
+    # Zero runs of 17 to 49 bytes, each ended by a byte with bit 4 set, so
+    # that some beat takes eight 0x03 and keeps a data byte in its last lane
+    case.barrier()
+    send(case, picture_with(plan, zero_runs))
+
+    # Packets with 40 idle cycles before every beat after the first, so
+    # that the engines parse each header while its NAL unit is still open
+    for source, unit in plan.access_unit(sizes=(40, 200)):
+        case.nal(source, unit, gap=40)
+
+    # A PH of a source placed in slot 0 of session 7, which is disabled
+    case.map_entry(7, 0, 1, 3)
+    case.flush()
+    other = sources.random_ph(case.rng, plan.features, False, 3, vw.NUT_TRAIL)
+    case.nal(1, plan.sources[0].picture_header(other))
+
+    # Source 6 takes an SPS whose second list 1 structure has 8 entries, and
+    # a B slice that uses it, so the override flag rests on that count alone.
+    long_lists = plan.sources[1]
+    long_lists.sps["rpl1_same"] = 0
+    long_lists.sps["rpl"] = [[[(1, 0)], [(2, 0)]], [[(1, 0)], [(delta, 0) for delta in range(1, 9)]]]
+    send(case, plan.access_unit(irap=True, nal_type=vw.NUT_CRA))
+
+    def b_slice(slot, header):
+        if slot == 1:
+            header.update(slice_type=0, rpl=[("sps", 1), ("sps", 1)], override=[0, 5])
+
+    send(case, picture_with(plan, short_data, b_slice))
+
+    # A PPS cut to its first 4 RBSP bytes, parsed by engine 0 with both
+    # engines free, and source 0 placed in session 2 beyond its slot count
+    case.barrier()
+    case.nal(6, long_lists.parameter_sets()[-1][:6])
+    case.map_entry(2, 5, 0, 7)
+    case.flush()
+
+    # A PPS that ends 7 bytes early, inside its parsed part, and a long SEI
+    # of an idle source at once behind it. The engine must judge the PPS by
+    # its exact length while the latest descriptor written is the SEI's start.
+    case.barrier()
+    case.nal(5, plan.sources[0].parameter_sets()[-1][:-7])
+    sei = bytes([5, 255]) + bytes(case.rng.randrange(1, 256) for _ in range(3000))
+    case.nal(7, vw.nal_unit(vw.NUT_PREFIX_SEI, sei))
+    case.barrier()
     case.settle_then_read(sessions=[2], sources=range(8))
+
+
+def picture_with(plan, fill, edit=None):
+    """A non-IRAP access unit whose slice data comes from fill."""
+    rng = plan.case.rng
+    ph = sources.random_ph(rng, plan.features, False, plan.poc, vw.NUT_TRAIL)
+    plan.poc += 1
+    units = []
+    for slot, source in enumerate(plan.sources):
+        units.append((plan.source_ids[slot], source.picture_header(ph)))
+        header = sources.random_slice(rng, plan.features, ph, source.alf_count, plan.long_lists)
+        if edit:
+            edit(slot, header)
+        units.append((plan.source_ids[slot], source.slice(header, ph, vw.NUT_TRAIL, fill(rng))))
+    return units
+
+
+def zero_runs(rng):
+    data = bytearray()
+    for length in range(17, 50):
+        data += bytes(length) + bytes([0xF0, rng.randint(0x10, 0xFF)])
+    data.append(0x80)
+    return bytes(data)
+
+
+def short_data(rng):
+    return sources.slice_data(rng, rng.randint(4, 8))
 
 
 def case_awaited(case):

@@ -3,6 +3,11 @@
 # workload_probe.sh
 # Cycle attribution of the workload run, with its checks
 # ============================================================================
+#
+# Usage: scripts/workload_probe.sh [--build | --run] [folder] [plusargs ...]
+# --build stops after the build, and --run runs the bench that the folder
+# already holds. Each run logs to a file named after its plusargs, so runs
+# of one build can go side by side.
 
 set -uo pipefail
 
@@ -10,6 +15,12 @@ fail() {
     echo "WORKLOAD FAIL $*"
     exit 1
 }
+
+steps=all
+case "${1:-}" in
+    --build) steps=build; shift ;;
+    --run)   steps=run;   shift ;;
+esac
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${1:-$root/build/probe}
@@ -33,7 +44,7 @@ cells=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 command -v verilator > /dev/null || fail "verilator not found"
 
 # The probe binds itself into bilene_bsr_tb, so the bench stays the top
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if [ "$steps" != run ] && ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
         --Mdir "$build" --top-module bilene_bsr_tb -o bench -Itb -Irtl -I. \
         sim/*.v rtl/*.v tb/bilene_bsr_tb.v tb/bsr_workload_probe.v "$cells" \
@@ -41,6 +52,8 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     tail -n 30 "$build/build.log"
     fail "build, see $build/build.log"
 fi
+[ "$steps" != build ] || exit 0
+[ -x "$build/bench" ] || fail "no bench in $build"
 
 # ----------------------------------------------------------------------------
 # Run
@@ -48,7 +61,8 @@ fi
 
 # Further arguments go to the bench. +probe_omit=ROW leaves one row out of
 # the probe's report, which the checks below must catch.
-log=$build/workload.log
+tag=$(IFS=,; echo "${*#+}")
+log=$build/workload${tag:+.${tag//\//_}}.log
 timeout 600 "$build/bench" +test=workload "$@" > "$log" 2>&1
 status=$?
 
