@@ -387,15 +387,33 @@ tb-unit:
 
 # The egress stage with its m_axis_tready fault built in must fail the
 # long-stall run
+# Bad cases are patches of one RTL file each, applied to a copy at test time
+BENCH_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+              -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
+              --top-module bilene_bsr_tb -o bench -Itb -Irtl -I. sim/*.v tb/bilene_bsr_tb.v \
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 tb-bad-egress:
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
-	    --Mdir $(BUILD)/bad_egress --top-module bilene_bsr_tb -o bench -Itb -Irtl -I. \
-	    sim/*.v $(filter-out rtl/bsr_egress.v,$(wildcard rtl/*.v)) \
-	    tests/cases/egress_waits_for_ready.v tb/bilene_bsr_tb.v \
-	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	copy=$$(scripts/patched_rtl.sh tests/cases/egress_waits_for_ready.patch $(BUILD)/bad_egress) && \
+	    $(BENCH_BUILD) --Mdir $(BUILD)/bad_egress $(filter-out rtl/bsr_egress.v,$(RTL)) $$copy
 	scripts/expect_failure.sh "m_axis_tvalid is 0 after" sh -c \
 	    '$(BUILD)/bad_egress/bench +test=egress_stall +stall_first=0 +stall_after=500 +stall_cycles=80000 +stall_count=2 +ready_percent=70 +seed=5 +period_ns=1.111 | tee /dev/stderr | grep -q "^BENCH PASS$$"'
+
+# Each check of the egress port through a core reset fails on its own bad
+# egress stage in the core reset run, with the first failing line that
+# tests/cases/resets/bad_cases.txt gives
+RESETS_BAD := $(BUILD)/resets_bad
+RESETS_RUN := +test=core_reset +case=resets +reset3=5,0,0 +reset4=7,0,0,1 +seed=8 +period_ns=1.111
+
+.PHONY: tb-resets-bad
+tb-resets-bad:
+	while IFS=: read -r name line; do \
+	    copy=$$(scripts/patched_rtl.sh tests/cases/resets/$$name.patch $(RESETS_BAD)) || exit 1; \
+	    $(BENCH_BUILD) --Mdir $(RESETS_BAD)/$$name/obj $(filter-out rtl/bsr_egress.v,$(RTL)) $$copy \
+	        > $(RESETS_BAD)/$$name/build.log 2>&1 || { echo "build of $$name failed"; exit 1; }; \
+	    scripts/expect_failure.sh "$$line" sh -c \
+	        "$(RESETS_BAD)/$$name/obj/bench $(RESETS_RUN) | tee /dev/stderr | grep -q '^BENCH PASS$$'" || exit 1; \
+	done < tests/cases/resets/bad_cases.txt
 
 tb-xcheck:
 	scripts/run_xcheck.sh
@@ -408,12 +426,14 @@ UNIT_CELLS      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 tb-mover-banks-bad:
 	mkdir -p $(MOVER_BANKS_BAD)
 	iverilog -g2012 -s bsr_mover_banks_tb -o $(MOVER_BANKS_BAD)/two_cycle_read.vvp \
-	    $(filter-out rtl/bsr_payload_buffers.v,$(RTL)) tests/cases/buffers_two_cycle_read.v \
+	    $(filter-out rtl/bsr_payload_buffers.v,$(RTL)) \
+	    $$(scripts/patched_rtl.sh tests/cases/buffers_two_cycle_read.patch $(MOVER_BANKS_BAD)) \
 	    sim/*.v tb/unit/bsr_mover_banks_tb.v $(UNIT_CELLS) > $(MOVER_BANKS_BAD)/two_cycle_read.log 2>&1
 	scripts/expect_failure.sh "ERROR buffer read latency 2 cycles, 1 expected" sh -c \
 	    'vvp -n $(MOVER_BANKS_BAD)/two_cycle_read.vvp | tee /dev/stderr | grep -q "^PASS"'
 	iverilog -g2012 -s bsr_mover_banks_tb -o $(MOVER_BANKS_BAD)/half_banks.vvp \
-	    $(filter-out rtl/bsr_sram_256x64.v,$(RTL)) tests/cases/sram_256x64_half.v \
+	    $(filter-out rtl/bsr_sram_256x64.v,$(RTL)) \
+	    $$(scripts/patched_rtl.sh tests/cases/sram_256x64_half.patch $(MOVER_BANKS_BAD)) \
 	    sim/*.v tb/unit/bsr_mover_banks_tb.v $(UNIT_CELLS) > $(MOVER_BANKS_BAD)/half_banks.log 2>&1
 	scripts/expect_failure.sh "ERROR 1024 lines held, 2048 expected" sh -c \
 	    'vvp -n $(MOVER_BANKS_BAD)/half_banks.vvp | tee /dev/stderr | grep -q "^PASS"'
@@ -456,7 +476,7 @@ ci-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-sim: SHELL := nice -n 5 /bin/bash
 ci-sim: signoff-mutants formal-fifo formal-fifo-bad signoff-quick signoff-coverage \
         tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad
-ci-sim: tb-mover-banks-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
+ci-sim: tb-mover-banks-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
 
 # The scan script takes its cell models from the platform copy when that
 # exists, so the bad cases wait for the copy to be complete.

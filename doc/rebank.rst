@@ -195,17 +195,17 @@ therefore ended in ``UNIT FAIL``, while both mover benches passed.
 4.3 Bad inputs
 --------------
 
-``make tb-mover-banks-bad`` builds the rebanked bench twice with a modified
-copy in place of one RTL file, and expects each run to fail. The copies and
-their failing lines are listed below.
+``make tb-mover-banks-bad`` builds the rebanked bench twice, each time with
+one RTL file patched in a copy, and expects each run to fail. The patches
+and their failing lines are listed below.
 
 ===================================  ======================================  =============================================
-copy under tests/cases/              change                                  failing line
+patch under tests/cases/             change                                  failing line
 ===================================  ======================================  =============================================
-``buffers_two_cycle_read.v``         mover read data registered once more    ``ERROR buffer read latency 2 cycles, 1
+``buffers_two_cycle_read.patch``     mover read data registered once more    ``ERROR buffer read latency 2 cycles, 1
                                      (in place of                            expected``
                                      ``bsr_payload_buffers.v``)
-``sram_256x64_half.v``               address bit 7 of each bank tied low     ``ERROR 1024 lines held, 2048 expected``
+``sram_256x64_half.patch``           address bit 7 of each bank tied low     ``ERROR 1024 lines held, 2048 expected``
                                      (in place of ``bsr_sram_256x64.v``)
 ===================================  ======================================  =============================================
 
