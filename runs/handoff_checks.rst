@@ -7,10 +7,11 @@
 Bench Survivors, Sign-off and Views on Run 9
 ============================================
 
-The layout is run 9's final layout (Bilene-BSR Runs, fourth pass). Nothing
-in the flow or the RTL changed. The bench gained three checks for the
-mutants that had survived the sign-off draw, and the hand-off views were
-timed against the layout for the first time.
+The layout is run 9's final layout (Bilene-BSR Runs, fourth pass), which
+no section here changes. The bench gained three checks for the mutants that
+had survived the sign-off draw, and the hand-off views were timed against
+the layout, first as written by the fourth pass's flow and then as written
+by the views flow of commit defa206 (section 4).
 
 1 Mutant survivors
 ==================
