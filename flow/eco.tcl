@@ -626,18 +626,124 @@ proc copy_wires {block file} {
     return $count
 }
 
+# Combinational masters by function and threshold voltage, weakest first
+proc same_vt_ladders {db} {
+    set ladders [dict create]
+    foreach lib [$db getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[$master isSequential] || [$master isBlock] ||
+                ![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> function size fast vt] ||
+                [regexp {x1p|xp} $name] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TAPCELL|FILLER|DECAP)} $name]} {
+                continue
+            }
+            dict lappend ladders $function/$vt [list [expr {$size + ($fast eq "f" ? 0.5 : 0)}] $name]
+        }
+    }
+    dict for {key steps} $ladders {
+        set names {}
+        foreach step [lsort -real -index 0 $steps] {
+            lappend names [lindex $step 1]
+        }
+        dict set ladders $key $names
+    }
+    return $ladders
+}
+
+proc stronger_same_vt {ladders name} {
+    if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> function size fast vt] ||
+        ![dict exists $ladders $function/$vt]} {
+        return ""
+    }
+    set names [dict get $ladders $function/$vt]
+    set index [lsearch -exact $names $name]
+    if {$index < 0 || $index + 1 >= [llength $names]} {
+        return ""
+    }
+    return [lindex $names [expr {$index + 1}]]
+}
+
+# The driving cell of every pin over its slew or capacitance limit at SS
+proc electrical_drivers {file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set drivers [dict create]
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cells [get_cells -quiet -of_objects $driver]
+            if {[llength $cells]} {
+                set inst [sta::sta_to_db_inst $cells]
+                if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                    dict set drivers [$inst getName] $inst
+                }
+            }
+        }
+    }
+    close $channel
+    return [dict values $drivers]
+}
+
 # ============================================================================
 # Electrical repair
 # ============================================================================
 
 if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
+    # Slew and capacitance misses are read on the extracted parasitics, which
+    # the repairer does not use on a routed database (it found none of run
+    # 10's 22 misses on its own estimates). Each miss's driver first takes the
+    # next stronger cell of its function and threshold voltage, kept only if
+    # the misses fall and neither setup at SS nor hold at FF gets worse than
+    # its floor.
+    set electrical_resizes {}
+    if {$electrical_before > 0} {
+        log_step "electrical drive steps"
+        set ladders [same_vt_ladders $db]
+        set setup_floor [expr {min(0.0, [worst max ss])}]
+        set hold_floor  [expr {min(0.0, [worst min ff])}]
+        set misses $electrical_before
+        for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
+            set kept 0
+            foreach inst [electrical_drivers $stage_dir/reports/6_3_eco_electrical_round.txt] {
+                set from [[$inst getMaster] getName]
+                set to [stronger_same_vt $ladders $from]
+                if {$to eq ""} {
+                    continue
+                }
+                set judge {
+                    set now [electrical_misses $stage_dir/reports/6_3_eco_electrical_round.txt]
+                    expr {$now < $misses && [worst max ss] >= $setup_floor && [worst min ff] >= $hold_floor}
+                }
+                if {[trial_swap $inst $to $judge]} {
+                    lappend electrical_resizes [format "%-64s %-28s -> %s" [$inst getName] $from $to]
+                    set misses $now
+                    incr kept
+                }
+            }
+            puts [format "ECO electrical round %d: %d drivers stronger, %d slew or capacitance misses left" \
+                      $round $kept $misses]
+            if {$kept == 0} {
+                break
+            }
+        }
+    }
+    set file [open $stage_dir/reports/6_3_eco_electrical_resizes.txt w]
+    puts $file [join $electrical_resizes \n]
+    close $file
+
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     }
 
-    if {$electrical_before > 0} {
+    if {$electrical_before > 0 && [electrical_misses $stage_dir/reports/6_3_eco_electrical_left.txt] > 0} {
         estimate_parasitics -global_routing
         log_step "repair"
         unset_case_analysis [get_ports scan_en]
@@ -707,8 +813,12 @@ if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
           $destroyed wires destroyed, $unwired without a wire"
     global_route -end_incremental
 
-    reroute_changed_nets $block [dict keys $touched] $before
-    check_antennas -report_file $stage_dir/reports/6_3_eco_antennas.txt
+    if {[dict size $touched]} {
+        reroute_changed_nets $block [dict keys $touched] $before
+        check_antennas -report_file $stage_dir/reports/6_3_eco_antennas.txt
+    } else {
+        puts "ECO: no net changed; no wire changed"
+    }
 
 } else {
     global_route -end_incremental
