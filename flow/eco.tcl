@@ -737,6 +737,48 @@ if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
     puts $file [join $electrical_resizes \n]
     close $file
 
+    # Where a stronger driver is not enough, the wire itself is too long:
+    # the loads over the slew limit on each net are split off behind a buffer
+    # placed at their centre
+    set slew_buffers {}
+    if {$electrical_before > 0} {
+        set loads [dict create]
+        report_check_types -max_slew -violators > $stage_dir/reports/6_3_eco_electrical_split.txt
+        set channel [open $stage_dir/reports/6_3_eco_electrical_split.txt]
+        foreach line [split [read $channel] \n] {
+            if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] && [get_property $pin direction] eq "input"} {
+                dict lappend loads [get_name [get_nets -of_objects $pin]] $name
+            }
+        }
+        close $channel
+        set index 0
+        dict for {net pins} $loads {
+            set x 0.0
+            set y 0.0
+            foreach name $pins {
+                set iterm [$block findITerm $name]
+                lassign [$iterm getAvgXY] found pin_x pin_y
+                set x [expr {$x + $pin_x}]
+                set y [expr {$y + $pin_y}]
+            }
+            set dbu [$block getDbUnitsPerMicron]
+            set x [expr {$x / [llength $pins] / $dbu}]
+            set y [expr {$y / [llength $pins] / $dbu}]
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+                -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+            lappend slew_buffers [format "%-40s %3d loads at (%.2f, %.2f)" $net [llength $pins] $x $y]
+            incr index
+        }
+        puts "ECO electrical: [llength $slew_buffers] nets split behind a buffer"
+    }
+    set file [open $stage_dir/reports/6_3_eco_slew_buffers.txt w]
+    puts $file [join $slew_buffers \n]
+    close $file
+
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
