@@ -475,7 +475,10 @@ close $file
 # (flow/eco_reroute.tcl), which holds every other routed net as fixed special
 # wiring, and their wires are copied back here. Nets with a shape on M1 to
 # M3 within reroute_halo of a new, resized or moved cell are rerouted too.
-set reroute_halo   0.2
+# At 0.2 um, five M2 markers (end-of-line keep-out, spacing, a short) beside
+# run 10's slew buffer outlived eleven router passes against the held wires,
+# so the halo takes in the neighbouring tracks.
+set reroute_halo   1.0
 set reroute_script [file join [file dirname [info script]] eco_reroute.tcl]
 
 proc reroute_changed_nets {block names before} {

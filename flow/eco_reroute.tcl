@@ -296,7 +296,9 @@ read_guides $prefix.selected.guide
 
 log_step "detailed route"
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -or_seed 7 \
+# Markers that the held wires pin in place would otherwise keep the router
+# going through all 64 passes; what is left after 24 stays in the report
+detailed_route -or_seed 7 -droute_end_iter 24 \
     -output_drc $stage_dir/reports/6_3_eco_drc.rpt -verbose 1
 
 # ============================================================================
