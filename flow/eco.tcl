@@ -700,10 +700,10 @@ proc electrical_drivers {file} {
 if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
     # Slew and capacitance misses are read on the extracted parasitics, which
     # the repairer does not use on a routed database (it found none of run
-    # 10's 22 misses on its own estimates). Each miss's driver first takes the
-    # next stronger cell of its function and threshold voltage, kept only if
-    # the misses fall and neither setup at SS nor hold at FF gets worse than
-    # its floor.
+    # 10's 22 misses on its own estimates). Each miss's driver first takes its
+    # SLVT twin, which needs no new wire, and then the next stronger cell of
+    # its function and threshold voltage, each kept only if the misses fall
+    # and neither setup at SS nor hold at FF gets worse than its floor.
     set electrical_resizes {}
     if {$electrical_before > 0} {
         log_step "electrical drive steps"
@@ -715,7 +715,12 @@ if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
             set kept 0
             foreach inst [electrical_drivers $stage_dir/reports/6_3_eco_electrical_round.txt] {
                 set from [[$inst getMaster] getName]
-                set to [stronger_same_vt $ladders $from]
+                set to ""
+                if {[regsub {_ASAP7_75t_(R|L)$} $from {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
+                    set to $twin
+                } else {
+                    set to [stronger_same_vt $ladders $from]
+                }
                 if {$to eq ""} {
                     continue
                 }
