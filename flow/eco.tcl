@@ -704,6 +704,11 @@ if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
     # SLVT twin, which needs no new wire, and then the next stronger cell of
     # its function and threshold voltage, each kept only if the misses fall
     # and neither setup at SS nor hold at FF gets worse than its floor.
+    # Larger cells and slew buffers are off: in run 10 each of them moved
+    # cells and left 9 to 14 M2 markers that the reroute against the held
+    # wiring did not clear in 24 passes, so only the twins, which keep
+    # every wire, are used
+    set electrical_cell_steps 0
     set electrical_resizes {}
     if {$electrical_before > 0} {
         log_step "electrical drive steps"
@@ -718,7 +723,7 @@ if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
                 set to ""
                 if {[regsub {_ASAP7_75t_(R|L)$} $from {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
                     set to $twin
-                } else {
+                } elseif {$electrical_cell_steps} {
                     set to [stronger_same_vt $ladders $from]
                 }
                 if {$to eq ""} {
@@ -731,6 +736,11 @@ if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
                 if {[trial_swap $inst $to $judge]} {
                     lappend electrical_resizes [format "%-64s %-28s -> %s" [$inst getName] $from $to]
                     set misses $now
+                    # A twin keeps every wire, so its nets are not rerouted
+                    if {[string map {_ASAP7_75t_SL "" _ASAP7_75t_L "" _ASAP7_75t_R ""} $from] eq
+                        [string map {_ASAP7_75t_SL "" _ASAP7_75t_L "" _ASAP7_75t_R ""} $to]} {
+                        dict set before [$inst getName] [list $to [$inst getLocation]]
+                    }
                     incr kept
                 }
             }
@@ -749,7 +759,7 @@ if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
     # the loads over the slew limit on each net are split off behind a buffer
     # placed at their centre
     set slew_buffers {}
-    if {$electrical_before > 0} {
+    if {$electrical_before > 0 && $electrical_cell_steps} {
         set loads [dict create]
         report_check_types -max_slew -violators > $stage_dir/reports/6_3_eco_electrical_split.txt
         set channel [open $stage_dir/reports/6_3_eco_electrical_split.txt]
