@@ -361,6 +361,80 @@ set file [open $stage_dir/reports/6_3_eco_hold_swaps.txt w]
 puts $file [join $hold_swaps \n]
 close $file
 
+# ============================================================================
+# Slew and capacitance: driver twins on the extracted parasitics
+# ============================================================================
+
+# The misses are read on the extracted parasitics, which the repairer does
+# not use on a routed database (it found none of run 10's 22 misses on its
+# own estimates). Each miss's driver takes its SLVT twin, kept only if the
+# misses fall and neither setup at SS nor hold at FF gets worse than its
+# floor. A twin keeps every wire, so this comes before the router is told
+# of any change. Larger cells and slew buffers are not used: in run 10 each
+# of them moved cells, and the reroute against the held wiring left 9 to 14
+# M2 markers after 24 passes.
+
+# The driving cell of every pin over its slew or capacitance limit at SS
+proc electrical_drivers {file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set drivers [dict create]
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cells [get_cells -quiet -of_objects $driver]
+            if {[llength $cells]} {
+                set inst [sta::sta_to_db_inst $cells]
+                if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                    dict set drivers [$inst getName] $inst
+                }
+            }
+        }
+    }
+    close $channel
+    return [dict values $drivers]
+}
+
+set electrical_resizes {}
+if {$electrical_before > 0} {
+    log_step "electrical twins"
+    set setup_floor [expr {min(0.0, [worst max ss])}]
+    set hold_floor  [expr {min(0.0, [worst min ff])}]
+    set misses $electrical_before
+    for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
+        set kept 0
+        foreach inst [electrical_drivers $stage_dir/reports/6_3_eco_electrical_round.txt] {
+            set from [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_(R|L)$} $from {_ASAP7_75t_SL} to] || [$db findMaster $to] eq "NULL"} {
+                continue
+            }
+            set judge {
+                set now [electrical_misses $stage_dir/reports/6_3_eco_electrical_round.txt]
+                expr {$now < $misses && [worst max ss] >= $setup_floor && [worst min ff] >= $hold_floor}
+            }
+            if {[trial_swap $inst $to $judge]} {
+                lappend electrical_resizes [format "%-64s %-28s -> %s" [$inst getName] $from $to]
+                set misses $now
+                incr kept
+            }
+        }
+        puts [format "ECO electrical round %d: %d drivers to SLVT, %d slew or capacitance misses left" \
+                  $round $kept $misses]
+        if {$kept == 0} {
+            break
+        }
+    }
+}
+set file [open $stage_dir/reports/6_3_eco_electrical_resizes.txt w]
+puts $file [join $electrical_resizes \n]
+close $file
+
 set upsizes {}
 set upsize_tried 0
 set before [dict create]
@@ -629,174 +703,12 @@ proc copy_wires {block file} {
     return $count
 }
 
-# Combinational masters by function and threshold voltage, weakest first
-proc same_vt_ladders {db} {
-    set ladders [dict create]
-    foreach lib [$db getLibs] {
-        foreach master [$lib getMasters] {
-            set name [$master getName]
-            if {[$master isSequential] || [$master isBlock] ||
-                ![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> function size fast vt] ||
-                [regexp {x1p|xp} $name] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TAPCELL|FILLER|DECAP)} $name]} {
-                continue
-            }
-            dict lappend ladders $function/$vt [list [expr {$size + ($fast eq "f" ? 0.5 : 0)}] $name]
-        }
-    }
-    dict for {key steps} $ladders {
-        set names {}
-        foreach step [lsort -real -index 0 $steps] {
-            lappend names [lindex $step 1]
-        }
-        dict set ladders $key $names
-    }
-    return $ladders
-}
-
-proc stronger_same_vt {ladders name} {
-    if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> function size fast vt] ||
-        ![dict exists $ladders $function/$vt]} {
-        return ""
-    }
-    set names [dict get $ladders $function/$vt]
-    set index [lsearch -exact $names $name]
-    if {$index < 0 || $index + 1 >= [llength $names]} {
-        return ""
-    }
-    return [lindex $names [expr {$index + 1}]]
-}
-
-# The driving cell of every pin over its slew or capacitance limit at SS
-proc electrical_drivers {file} {
-    report_check_types -max_slew -max_capacitance -violators > $file
-    set drivers [dict create]
-    set channel [open $file]
-    foreach line [split [read $channel] \n] {
-        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-            continue
-        }
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            continue
-        }
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            set cells [get_cells -quiet -of_objects $driver]
-            if {[llength $cells]} {
-                set inst [sta::sta_to_db_inst $cells]
-                if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-                    dict set drivers [$inst getName] $inst
-                }
-            }
-        }
-    }
-    close $channel
-    return [dict values $drivers]
-}
 
 # ============================================================================
 # Electrical repair
 # ============================================================================
 
 if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
-    # Slew and capacitance misses are read on the extracted parasitics, which
-    # the repairer does not use on a routed database (it found none of run
-    # 10's 22 misses on its own estimates). Each miss's driver first takes its
-    # SLVT twin, which needs no new wire, and then the next stronger cell of
-    # its function and threshold voltage, each kept only if the misses fall
-    # and neither setup at SS nor hold at FF gets worse than its floor.
-    # Larger cells and slew buffers are off: in run 10 each of them moved
-    # cells and left 9 to 14 M2 markers that the reroute against the held
-    # wiring did not clear in 24 passes, so only the twins, which keep
-    # every wire, are used
-    set electrical_cell_steps 0
-    set electrical_resizes {}
-    if {$electrical_before > 0} {
-        log_step "electrical drive steps"
-        set ladders [same_vt_ladders $db]
-        set setup_floor [expr {min(0.0, [worst max ss])}]
-        set hold_floor  [expr {min(0.0, [worst min ff])}]
-        set misses $electrical_before
-        for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
-            set kept 0
-            foreach inst [electrical_drivers $stage_dir/reports/6_3_eco_electrical_round.txt] {
-                set from [[$inst getMaster] getName]
-                set to ""
-                if {[regsub {_ASAP7_75t_(R|L)$} $from {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
-                    set to $twin
-                } elseif {$electrical_cell_steps} {
-                    set to [stronger_same_vt $ladders $from]
-                }
-                if {$to eq ""} {
-                    continue
-                }
-                set judge {
-                    set now [electrical_misses $stage_dir/reports/6_3_eco_electrical_round.txt]
-                    expr {$now < $misses && [worst max ss] >= $setup_floor && [worst min ff] >= $hold_floor}
-                }
-                if {[trial_swap $inst $to $judge]} {
-                    lappend electrical_resizes [format "%-64s %-28s -> %s" [$inst getName] $from $to]
-                    set misses $now
-                    # A twin keeps every wire, so its nets are not rerouted
-                    if {[string map {_ASAP7_75t_SL "" _ASAP7_75t_L "" _ASAP7_75t_R ""} $from] eq
-                        [string map {_ASAP7_75t_SL "" _ASAP7_75t_L "" _ASAP7_75t_R ""} $to]} {
-                        dict set before [$inst getName] [list $to [$inst getLocation]]
-                    }
-                    incr kept
-                }
-            }
-            puts [format "ECO electrical round %d: %d drivers stronger, %d slew or capacitance misses left" \
-                      $round $kept $misses]
-            if {$kept == 0} {
-                break
-            }
-        }
-    }
-    set file [open $stage_dir/reports/6_3_eco_electrical_resizes.txt w]
-    puts $file [join $electrical_resizes \n]
-    close $file
-
-    # Where a stronger driver is not enough, the wire itself is too long:
-    # the loads over the slew limit on each net are split off behind a buffer
-    # placed at their centre
-    set slew_buffers {}
-    if {$electrical_before > 0 && $electrical_cell_steps} {
-        set loads [dict create]
-        report_check_types -max_slew -violators > $stage_dir/reports/6_3_eco_electrical_split.txt
-        set channel [open $stage_dir/reports/6_3_eco_electrical_split.txt]
-        foreach line [split [read $channel] \n] {
-            if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-                continue
-            }
-            set pin [get_pins -quiet $name]
-            if {[llength $pin] && [get_property $pin direction] eq "input"} {
-                dict lappend loads [get_name [get_nets -of_objects $pin]] $name
-            }
-        }
-        close $channel
-        set index 0
-        dict for {net pins} $loads {
-            set x 0.0
-            set y 0.0
-            foreach name $pins {
-                set iterm [$block findITerm $name]
-                lassign [$iterm getAvgXY] found pin_x pin_y
-                set x [expr {$x + $pin_x}]
-                set y [expr {$y + $pin_y}]
-            }
-            set dbu [$block getDbUnitsPerMicron]
-            set x [expr {$x / [llength $pins] / $dbu}]
-            set y [expr {$y / [llength $pins] / $dbu}]
-            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-                -buffer_name eco_slew_$index -net_name eco_slew_net_$index
-            lappend slew_buffers [format "%-40s %3d loads at (%.2f, %.2f)" $net [llength $pins] $x $y]
-            incr index
-        }
-        puts "ECO electrical: [llength $slew_buffers] nets split behind a buffer"
-    }
-    set file [open $stage_dir/reports/6_3_eco_slew_buffers.txt w]
-    puts $file [join $slew_buffers \n]
-    close $file
-
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
