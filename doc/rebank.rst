@@ -130,6 +130,22 @@ An ``.odb`` file that OpenROAD cannot read also fails with ``could not be
 read``. Before this branch was guarded, such a file stopped the script with a
 nonzero status and no output line.
 
+
+3.4 Results on run 10
+---------------------
+
+``make signoff`` ran the same check on run 10's files, the closure run
+(Bilene-BSR Runs, closure run), and it passed on all five::
+
+   PASS .../base/1_2_yosys.v: no fakeram_256x128
+   PASS .../bilene_bsr/6_final.v: no fakeram_256x128
+   PASS .../bilene_bsr/4_place.odb: no fakeram_256x128
+   PASS .../bilene_bsr/6_final.odb: no fakeram_256x128
+   PASS .../bilene_bsr/6_final.gds: no fakeram_256x128
+
+The sixteen fakeram_256x64 banks and the other six macros are placed as in
+run 9, since the floorplan is the same.
+
 4 Capacity and read latency
 ===========================
 
@@ -222,8 +238,8 @@ also fails, with ``UNIT FAIL buffer_read_latency_cycles 2, 1 expected`` and
 5 Limits
 ========
 
-The check results are those of run 9's layout and must be taken again on the
-layout that is handed off. The bench measures the mover's port only. The
+The check results of section 3.4 are those of the layout that is handed
+off (run 10). The bench measures the mover's port only. The
 header port reads the same banks through a multiplexer of its own, and its
 latency through the rebanked buffers is not measured here. The rebanked bench
 was built and run under Icarus Verilog only. The GDS check reads cell names,

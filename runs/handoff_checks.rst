@@ -124,7 +124,7 @@ about 70 ps later through the models. The data inputs' own BUFx2 (7 ps into
 2 fF) took back about 13 ps of it. The views are now written from a copy of
 the mode's constraints without set_driving_cell, and the integration notes
 state that the top adds its own drivers (Bilene-BSR Integration Notes,
-section 4.1).
+section 10.1).
 
 The first models written so, in a trial at SS (``scripts/check_views.py
 --corner ss``), read the m_axis outputs about 30 ps late (setup 31 to 33 ps
