@@ -10,10 +10,33 @@ Bilene-BSR Integration Notes
 Bilene-BSR is delivered as a hard block for eight instances on the viewport
 server chip. Each instance takes tile bitstreams from the host DMA on its west
 edge and gives merged streams to the transport block on its east edge. These
-notes list what the chip must provide and what it can expect.
+notes list what the chip must provide and what it can expect. Figures are
+those of the closure run (run 10, Run 10: Closure Run) unless a section
+names another run.
 
-1 Clocks and resets
-===================
+1 Pins
+======
+
+The die is 251.802 x 169.290 um. The signal pins are grouped as below, and
+every pin is listed with its layer and place in the pin table below, which
+``make pin-table`` writes from the final layout.
+
+===============================================  =====  =====  ================
+pins                                             side   layer  span (um)
+===============================================  =====  =====  ================
+s_axis_tdata, tkeep, tlast, tid, tvalid, tready  west   M4     y 67.5 to 89.1
+m_axis_tdata, tkeep, tlast, tid, tuser, tvalid,  east   M4     y 55.5 to 77.2
+tready
+clk_core, clk_egress, rst_core_n, rst_egress_n,  south  M5     x 8.4 to 243.4
+scan_en, scan_in, scan_out
+VDD, VSS                                         top    M8,    every strap
+                                                        M9     (section 6)
+===============================================  =====  =====  ================
+
+.. include:: pins.rst
+
+2 Clocks
+========
 
 The block needs the two clocks below, both running whenever either reset is
 asserted.
@@ -25,45 +48,252 @@ clk_core    900 MHz    chip core clock, shared with the DMA port
 clk_egress  1.0 GHz    transport clock, asynchronous to clk_core
 ==========  =========  ==================================================
 
-rst_core_n and rst_egress_n are active low and may be asserted
-asynchronously. Each must stay asserted for at least 32 cycles of clk_core.
-The block synchronizes their release internally. rst_egress_n is the link
-reset and must also reset the transport block's receiver.
+Each clock has its own tree inside the block, from its pin on the south
+edge. The table below gives the insertion delay from the clock pin to the
+port registers (the flops that launch or capture a port's data) and their
+skew, on the final layout with extracted parasitics, one corner at a time
+(the project's clock report in ``make signoff``). The chip balances its own
+tree to these figures, and the port budgets of section 4 count from the mean.
 
-2 Port budgets
-==============
+==========  ======  =====  ==========  ==========  ==========  =========
+clock       corner  sinks  min (ps)    mean (ps)   max (ps)    skew (ps)
+==========  ======  =====  ==========  ==========  ==========  =========
+clk_core    SS      151    409.0       421.1       427.2       18.2
+clk_core    TT      151    310.4       323.1       329.3       18.9
+clk_core    FF      151    257.7       271.1       277.7       20.0
+clk_egress  SS      179    165.5       171.4       181.2       15.7
+clk_egress  TT      179    121.4       127.2       135.8       14.4
+clk_egress  FF      179    99.4        105.3       113.3       13.9
+==========  ======  =====  ==========  ==========  ==========  =========
+
+3 Resets
+========
+
+rst_core_n and rst_egress_n are active low and may be asserted
+asynchronously. Each must stay asserted for at least 32 cycles of clk_core,
+with both clocks running. The block synchronizes their release internally,
+and each domain sees the other's reset only through a two-flop copy. The
+table below gives what a reset of one domain does at the ports.
+
+=====================  ==========================================================
+reset                  ports
+=====================  ==========================================================
+rst_core_n alone       s_axis_tready is 0 from the cycle in which rst_core_n
+                       falls until after the release, and ingress then drops
+                       beats up to the first s_axis_tlast. m_axis goes on for
+                       two or three clk_egress cycles with beats that the core
+                       wrote before the reset, then m_axis_tvalid is 0 until
+                       the release reaches clk_egress. A packet left open is
+                       ended by one abort beat (tkeep 0, tlast 1, tuser 1)
+                       first after the release.
+rst_egress_n alone     m_axis_tvalid is 0 from the cycle in which rst_egress_n
+                       falls, the egress FIFO is emptied, and no abort beat is
+                       sent, because the receiver is reset by the same signal.
+                       s_axis_tready stays 1 and ingress goes on until the
+                       payload buffers fill.
+both                   both of the above, with no abort beat
+=====================  ==========================================================
+
+The interface description gives the cycle-by-cycle behaviour (Bilene-BSR
+Interface, section 5). rst_egress_n is the link reset and must also reset
+the transport block's receiver.
+
+4 Port budgets and drivers
+==========================
 
 The block's timing assumes the budgets below, counted from the mean clock
-arrival at the port registers, with a BUFx2 driver on every input.
+arrival at the port registers, with a BUFx2_ASAP7_75t_R driver on every
+input and the loads given on the outputs.
 
 ===================  ====================  ======  ========
 ports                budget                clock   load
 ===================  ====================  ======  ========
-s_axis_* inputs      400 ps input delay    core    driver
+s_axis_* inputs      400 ps input delay    core    BUFx2
 s_axis_tready        400 ps output delay   core    4 fF
 m_axis_* outputs     500 ps output delay   egress  12 fF
-m_axis_tready        500 ps input delay    egress  driver
+m_axis_tready        500 ps input delay    egress  BUFx2
 every port in scan   3.0 ns in and out     10 ns   4 fF
 ===================  ====================  ======  ========
 
-3 Power
+The scan ports carry the ingress budget against clk_core in func, where
+scan_en is 0 and they carry no data. The resets have no clock, and their
+paths through the synchronizers' clear are bounded to 1.0 ns.
+
+5 Hold margin
+=============
+
+The table below gives the block's worst hold slack at FF, with the
+extracted parasitics and 5% OCV. The ECO stage aims every endpoint at 5 ps
+or more, so in func flat timing at the top keeps at least 9.0 ps on the
+block's own paths before it reaches a miss, and must find its own margin
+for the difference between its extraction and clock arrival and the
+block's.
+
+==================  =========  ================================================
+paths               FF hold    worst path (run 10)
+==================  =========  ================================================
+func                +9.0 ps    ingress ``wr_data[91]`` to payload buffer 4,
+                               bank 1
+scan_shift          -11.8 ps   removal of rst_core_n at the core reset
+                               synchronizer (open item, section 11)
+==================  =========  ================================================
+
+6 Power
 =======
 
-The block's power grid ends on M8 and M9 straps and expects the chip's bump
-grid above it: VDD and VSS pads of 16 um, each rail on a 50 um pitch, with
-the block's M9 straps passing under every pad. The rails' pads form a
+The block's grid ends on M8 and M9 straps and expects the chip's bump grid
+above it: VDD and VSS pads of 16 um, each rail on a 50 um pitch, with the
+block's M9 straps passing under every pad. The rails' pads form a
 checkerboard, and the block is placed on it so that VDD pads lie on a 50 um
 grid from (43.8, 34.6) um and VSS pads from (18.8, 9.6) um in the block's
-coordinates: a pad of each rail then lies beside the egress FIFO macros in
+coordinates. A pad of each rail then lies beside the egress FIFO macros in
 the south-east corner, the block's densest load. The chip must place the
-block so; another offset needs the drop judged again. The specification's static IR drop
-limit of 3% per rail applies to the block's grid, from feed points on the M9
-straps under each pad, so the drop from the bumps to the pads comes on top
-and must be budgeted by the chip. Each single-port macro draws 2.5 mW and
-each two-clock macro 3 mW.
+block so, and another offset needs the drop judged again.
 
-4 Views
-=======
+The table below gives each pad's current in the workload's static drop
+analysis (``make pad-currents`` on the sign-off's analysis), with the
+position of the straps that it feeds.
+
+=====  ================  ======  ============
+rail   pad centre (um)   straps  current (mA)
+=====  ================  ======  ============
+VDD    ( 43.8,  34.6)    3       15.35
+VDD    ( 93.8,  34.6)    2       8.14
+VDD    (143.8,  34.6)    3       10.44
+VDD    (193.8,  34.6)    3       15.10
+VDD    (243.8,  34.6)    2       20.19
+VDD    ( 43.8,  84.6)    3       12.91
+VDD    ( 93.8,  84.6)    2       5.14
+VDD    (143.8,  84.6)    3       5.08
+VDD    (193.8,  84.6)    3       7.42
+VDD    (243.8,  84.6)    2       8.05
+VDD    ( 43.8, 134.6)    3       19.15
+VDD    ( 93.8, 134.6)    2       9.37
+VDD    (143.8, 134.6)    3       9.98
+VDD    (193.8, 134.6)    3       5.76
+VDD    (243.8, 134.6)    2       3.90
+VSS    ( 18.8,   9.6)    2       7.86
+VSS    ( 68.8,   9.6)    3       7.77
+VSS    (118.8,   9.6)    3       7.36
+VSS    (168.8,   9.6)    2       6.94
+VSS    (218.8,   9.6)    3       30.56
+VSS    ( 18.8,  59.6)    2       9.52
+VSS    ( 68.8,  59.6)    3       6.07
+VSS    (118.8,  59.6)    3       4.71
+VSS    (168.8,  59.6)    2       4.44
+VSS    (218.8,  59.6)    3       12.19
+VSS    ( 18.8, 109.6)    2       6.19
+VSS    ( 68.8, 109.6)    3       4.67
+VSS    (118.8, 109.6)    3       3.38
+VSS    (168.8, 109.6)    2       2.77
+VSS    (218.8, 109.6)    3       6.00
+VSS    ( 18.8, 159.6)    2       9.20
+VSS    ( 68.8, 159.6)    3       8.73
+VSS    (118.8, 159.6)    3       7.82
+VSS    (168.8, 159.6)    2       5.94
+VSS    (218.8, 159.6)    3       3.84
+=====  ================  ======  ============
+
+The workload's power is 109.2 mW at TT (156 mA on each rail), and the
+static drop on the block's grid is 2.16% on VDD (15.1 mV) and 1.81% on VSS
+(12.6 mV), both worst at egress FIFO slice 2 in the south-east corner. The specification's limit of 3% per rail applies
+to the block's grid, from feed points on the M9 straps under each pad, and
+the drop from the bumps to the pads comes on top of it. That limit is
+shared with the chip's own grid: the chip must budget its bumps, pads and
+package so that the sum stays within its own supply limit. Each
+single-port macro draws 2.5 mW and each two-clock macro 3 mW in that
+analysis.
+
+7 Scan
+======
+
+The block has 16 scan chains of SDFHx1 flops, 10,278 in all, balanced
+within one flop. The table below lists them as stitched, with scan_in[k] and scan_out[k] the
+ports of chain k.
+
+=====  =====  ========  ==========  ======
+chain  flops  clk_core  clk_egress  lockup
+=====  =====  ========  ==========  ======
+0      643    643       0           --
+1      643    643       0           --
+2      643    643       0           --
+3      643    643       0           --
+4      643    643       0           --
+5      643    643       0           --
+6      642    640       2           DLLx1
+7      642    642       0           --
+8      642    642       0           --
+9      642    642       0           --
+10     642    630       12          DLLx1
+11     642    634       8           DLLx1
+12     642    628       14          DLLx1
+13     642    633       9           DLLx1
+14     642    642       0           --
+15     642    485       157         DLLx1
+=====  =====  ========  ==========  ======
+
+SDFHx1 has only an inverting output, so the shift data inverts at each
+flop. A chain holds its clk_core flops first and its clk_egress flops last.
+Where a chain changes from one tree to the other, a DLLx1 lockup latch
+clocked by clk_core and transparent on its low phase sits between the two
+(6 chains). The four flops of the two reset synchronizers are on
+no chain.
+
+Shift proceeds as follows:
+
+1. Both clocks run at 100 MHz in phase (the scan_shift constraints,
+   constraints/scan_shift.sdc in the views).
+2. Both resets are pulsed and released, as for a functional reset.
+3. scan_en is set to 1, a quarter period after a clock edge.
+4. scan_in is driven and scan_out sampled a quarter period after each
+   falling edge; each chain shifts one flop per rising edge.
+
+The project's shift simulation of the final netlist follows this procedure
+through every chain (``make signoff``).
+
+8 Crossings
+===========
+
+The block's only clock crossings are listed below. Each is checked by the
+sign-off's crossings check on the final netlist.
+
+=================================  ============================================
+crossing                           scheme
+=================================  ============================================
+egress FIFO write and read         7-bit Gray pointers through two-flop
+pointers                           ``bsr_sync`` stages, bounded to 1.0 ns
+core reset into clk_egress,        two-flop ``bsr_sync`` copy for the FIFO's
+egress reset into clk_core         reset handshake, bounded to 1.0 ns
+rst_core_n, rst_egress_n           asserted asynchronously, released by each
+                                   domain's ``bsr_reset_sync``
+FIFO words                         inside the two-clock fakeregfile slices,
+                                   qualified by the synchronized pointers
+=================================  ============================================
+
+The chip needs no constraint of its own inside the block. It must keep
+clk_core and clk_egress asynchronous in its own constraints.
+
+9 Placement
+===========
+
+The eight instances are placed in orientation R0, all alike, because the
+bump plan of section 6 is given in the block's own coordinates and the
+clock and scan pins sit on the south edge. A mirrored instance needs the
+pad grid mirrored with it and the drop judged again.
+
+A halo of 5 um on the west, east and south edges keeps room for the top's
+pin access and buffers at the AXI4-Stream and clock pins (on M4 and M5,
+at a 0.144 um pitch along the west and east edges). The north edge has
+no pin and may abut.
+
+The block uses M1 to M7 for signals and M8 and M9 for its supply straps.
+The abstract blocks M1 to M7 over the whole die, so the chip routes over
+the block only on M8 and M9, between the straps, which the abstract gives
+as supply pins. The chip must cut no strap off from its pads, because the
+drop analysis assumes that every strap reaches them.
+
+10 Views
+========
 
 ``make views`` writes the block's hand-off views into
 ``build/bilene_bsr/views/`` (or the folder named by ``VIEWS``), as listed
@@ -82,8 +312,8 @@ bilene_bsr.lef                        abstract
 func.sdc, scan_shift.sdc              constraints of both modes
 ====================================  ==============================================
 
-4.1 Timing models
------------------
+10.1 Timing models
+------------------
 
 Each model is written in a session of its own corner and mode from the
 final layout and parasitics. The mode's constraints are read without their
@@ -106,8 +336,8 @@ The resets' arcs to s_axis_tready and m_axis_tvalid through the
 synchronizers' asynchronous clear keep the latest delay in the func hold
 models, since the func constraints leave the resets without a hold check.
 
-4.2 Accuracy of the timing models
----------------------------------
+10.2 Accuracy of the timing models
+----------------------------------
 
 ``make check-views`` times the ports of the final layout and of each pair of
 models at the models' corner, with the same clocks (propagated), loads and
@@ -165,8 +395,11 @@ to 15 ps worse, because the asynchronous clear arc of the reset
 synchronizers comes back from the derated delays short (15.2 ps on these
 paths at SS).
 
-4.3 Abstract
-------------
+On run 10's layout, ``make signoff`` ran the same check, and it passed in
+both modes at SS, TT and FF, with its bad case failing as before.
+
+10.3 Abstract
+-------------
 
 The abstract has the signal pins as placed (ingress on the west edge and
 egress on the east edge on M4, the clocks, resets and scan ports on the
@@ -188,3 +421,26 @@ supply pins    VDD 27 straps on M8 and 41 on M9, VSS 28 on M8 and 41 on M9
 feed points    every feed point of the bump plan on a pin of its net (39 of
                VDD, 52 of VSS)
 =============  ================================================================
+
+11 Open items
+=============
+
+The items below stay open at hand-off.
+
+=================================  ==========================================================
+item                               figure and cause
+=================================  ==========================================================
+payload goal                       12.21 bytes per cycle against 15.0: ingress waits while
+                                   the mover catches up on a single-port payload buffer
+removal in scan shift              -11.8 ps at FF, -5.7 ps at TT on rst_core_n at the core
+                                   reset synchronizer; the tester must release rst_core_n
+                                   at least 12 ps after the shift clock's edge at the block
+slew at FF                         13 pins at up to 0.322 ns against 0.32, at the far end of
+                                   one long select net
+clock slew at TT                   one synchronizer flop at 63.7 ps against 60
+view accuracy                      within 25 ps, but m_axis_tvalid up to 11.2 ps and the
+                                   scan-mode resets up to 19.2 ps off (section 10.2)
+=================================  ==========================================================
+
+The block is not signed off. Bilene-BSR Runs, closure run, gives each item
+with its cause, and the README lists them with the sign-off's verdict.

@@ -189,3 +189,72 @@ payload bytes per cycle     12.21              12.21
 The run table's area column now includes run 10. runs/signoff.csv is
 renewed from this run.
 
+5 Sign-off with the new pending rows
+====================================
+
+The three new misses went into signoff/pending with their figures and
+causes, and ``signoff run signoff/bilene_bsr.toml -j 8`` judged the same
+layout again, into a folder of its own::
+
+   OPEN  electrical   11 of 13 items passed
+   OPEN  slack        43 of 45 items passed
+   OPEN  clocks       14 of 16 items passed
+   OPEN  goals        1 of 2 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF OPEN bilene_bsr (not signed off): 24 passed; open: slack, clocks, electrical, goals
+
+The expected result was SIGNOFF OPEN with only the payload goal open. The
+three other open checks are the misses of section 4, which were worked at
+their causes only as far as section 3 describes: the removal and slew misses
+need delay or buffer cells that the ECO stage cannot yet reroute against the
+held wiring, and the clock slew needs a new placement.
+
+6 Project scripts
+=================
+
+Every project script of ``make signoff`` passed on run 10's layout:
+
+- scan shift of the final netlist: ``TRACE PASS``, 10,278 flops on 16
+  complete chains of 642 or 643 flops, 6 lockup latches, ``SHIFT PASS``
+- four-state run: ``XCHECK PASS``
+- withdrawn macro: none in both netlists, both databases and the GDS
+- floorplan and scan check: ``FLOORPLAN CHECK PASS`` (56.2% at the
+  floorplan, SLVT 12.6% of 82,449 cells)
+- wires: every one of 83,727 signal nets has a wire, and the bad case fails
+- views: ``VIEWS PASS`` in func and scan at SS, TT and FF; the bad case
+  fails (378 port checks over 25 ps)
+- abstract: ``LEF PASS``, and the moved-pin bad case fails
+- pad currents: 156.0 mA on each rail, every pad drawing current; the bad
+  plan fails
+- formal proofs: ``FORMAL PASS`` for the FIFO read enable (12,908 points),
+  the ingress end event (4,523 points) and the ingress reset write
+- unit benches: ``UNIT PASS`` for all seven, mover latency 8 cycles, buffer
+  read 1 cycle on the rebanked banks, engine rate 1.000
+
+The clock report at SS gives the port registers of clk_core 421.1 ps of
+insertion with 18.2 ps of skew (run 9: 579.2 ps, extracted), and those of
+clk_egress 171.4 ps with 15.7 ps.
+
+7 Release run
+=============
+
+``signoff run signoff/bilene_bsr.toml --release -j 4`` on the same layout,
+in a folder of its own, took 62 minutes and ended::
+
+   FAIL  electrical   11 of 13 items passed
+   FAIL  slack        43 of 45 items passed
+   FAIL  clocks       14 of 16 items passed
+   FAIL  goals        1 of 2 items passed
+   SIGNOFF FAIL bilene_bsr (not signed off): 24 passed; failed: slack, clocks, electrical, goals
+
+The release bars allow nothing open, so every pending row fails there.
+
+8 Not checked
+=============
+
+The ECO stage's proportional reroute moved no net in this run, so its only
+demonstration remains the trial on run 9's database. The stages were built
+in one clone advanced between stages rather than in one uninterrupted
+``make signoff``; section 1 gives the evidence that the result is the same.
+The DRC deck judges its sampled windows only, as in earlier runs. The three
+new misses were not mended in this session.

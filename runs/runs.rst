@@ -48,7 +48,16 @@ run  commit   engines  stage  WNS core    TNS core     WNS     hold      GR   DR
 7    4f55250  2        ECO    +4.6        0            +37.1   +2.4      0    pass (deck)    84,250   --         --    Third Pass, Power Grid and Bumps
 8    e3f6bce  2        route  -9.5        -55          -26.0   +3.9      0    0 (router)     84,111   --         --    Runs 8 and 9, Fourth Pass
 9    7f6a3fa  2        ECO    +3.4        0            +36.6   +6.9      0    pass (deck)    84,154   11,109.6   60.6  Runs 8 and 9, Fourth Pass
+10   36aa3c8  2        ECO    +4.0        0            +100.3  +9.0      0    pass (deck)    82,449   11,026.1   60.4  Run 10: Closure Run
 ===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  =========  ====  ===============================
+
+Run 10 is the closure run: the whole flow from a clean checkout, with the
+RTL change of review row 23, SLVT clock gates and tree buffers, and an ECO
+stage whose slew step swaps drivers to their SLVT twins. Sign-off confirmed
+setup +3.99 ps and func hold +9.0 ps; three new misses (scan-shift removal
+-11.8 ps, slew at FF 0.322 ns on 13 pins, one clock pin's slew of 63.7 ps)
+are in the pending list with the payload goal. Its detailed route took
+1 h 57 min at 12 threads (peak 38.3 GB).
 
 The area of run 3 is 9,184.5 um2 of cells and 13,650.1 um2 of macros in a
 251.802 x 169.290 um die, at 55.9% utilization, with an SLVT share of 12.1%.
