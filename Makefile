@@ -100,7 +100,7 @@ $(FLOORPLAN): $(NETLIST) flow/floorplan.tcl flow/scan.tcl flow/tapcell.tcl $(FLO
 $(PDN): $(FLOORPLAN) flow/pdn.tcl $(FLOW_TCL)
 	$(call run_stage,3_pdn,pdn)
 
-$(PLACED): $(PDN) flow/place.tcl flow/scan.tcl $(FLOW_TCL) constraints/func.sdc
+$(PLACED): $(PDN) flow/place.tcl flow/repair_limits.tcl flow/scan.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,4_place,place)
 
 cts: $(CTS)
@@ -115,13 +115,13 @@ gds: $(GDS)
 $(CTS): $(PLACED) flow/cts.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,5_1_cts,cts)
 
-$(REPAIRED): $(CTS) flow/repair.tcl $(FLOW_TCL) constraints/func.sdc
+$(REPAIRED): $(CTS) flow/repair.tcl flow/repair_limits.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,5_2_repair,repair)
 
 $(SCAN_HOLD): $(REPAIRED) flow/scan_hold.tcl $(FLOW_TCL) constraints/scan_shift.sdc
 	$(call run_stage,5_3_scan_hold,scan_hold)
 
-$(GLOBAL): $(SCAN_HOLD) flow/global_route.tcl $(FLOW_TCL) constraints/func.sdc
+$(GLOBAL): $(SCAN_HOLD) flow/global_route.tcl flow/repair_limits.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,6_1_grt,global_route)
 
 $(ROUTED): $(GLOBAL) flow/detail_route.tcl $(FLOW_TCL) constraints/func.sdc

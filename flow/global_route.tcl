@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/repair_limits.tcl
 
 read_stage 5_3_scan_hold
 set ::clock_tree_built 1
@@ -34,6 +35,7 @@ unset_case_analysis [get_ports scan_en]
 # Routed wires come out longer than the estimates: run 5's extracted slew
 # passed 0.32 ns on 15 repeater inputs that these stages had left just under
 # the limit, so the repair aims 20% under it
+set_repair_fanout_limit
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/repair_limits.tcl
 
 read_stage 3_pdn
 read_constraints
@@ -125,6 +126,59 @@ buffer_ports
 log_step "global placement"
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# ----------------------------------------------------------------------------
+# Synchronizer pairs
+# ----------------------------------------------------------------------------
+
+# A bsr_sync's first stage (sync_meta) takes the other clock's signal and
+# drives only its second stage (q). The placer pulls the first stage towards
+# the signal's source in the other domain: in run 10 the egress copy of the
+# core reset stood 90.9 um from its second stage, on a clk_egress leaf 88 um
+# away, and its clock pin broke the 60 ps clock slew limit at TT. Each first
+# stage therefore goes beside its second stage, in the capturing domain, so
+# that the pair shares a leaf and the wire between the stages, which the
+# metastable state must cross, is short. Legalization below places both.
+proc synchronizer_pairs {block} {
+    set seconds {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(.*_sync)\.q(.*)\$_} [$inst getName] -> base bits]} {
+            dict set seconds $base,$bits $inst
+        }
+    }
+    set pairs {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(.*_sync)\.sync_meta(.*)\$_} [$inst getName] -> base bits]} {
+            continue
+        }
+        if {![dict exists $seconds $base,$bits]} {
+            utl::error FLW 21 "synchronizer first stage [$inst getName] has no second stage $base.q$bits"
+        }
+        lappend pairs [list $inst [dict get $seconds $base,$bits]]
+    }
+    if {![llength $pairs]} {
+        utl::error FLW 22 "no synchronizer first stage found"
+    }
+    return $pairs
+}
+
+proc pair_distance {pair dbu} {
+    lassign $pair first second
+    set a [$first getBBox]
+    set b [$second getBBox]
+    return [expr {(abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])) / double($dbu)}]
+}
+
+log_step "synchronizer pairs"
+set sync_pairs [synchronizer_pairs $block]
+set sync_report {}
+foreach pair $sync_pairs {
+    lassign $pair first second
+    set before [pair_distance $pair $dbu]
+    lassign [$second getLocation] x y
+    $first setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
+    lappend sync_report [list [$first getName] [$second getName] $before]
+}
+
 # Chains follow the global placement, and legalization takes in the
 # lockup latches
 log_step "scan stitch"
@@ -139,6 +193,7 @@ close $file
 log_step "design repair"
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+set_repair_fanout_limit
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
@@ -148,6 +203,13 @@ optimize_mirroring
 check_placement -verbose
 
 log_step "reports"
+set file [open $stage_dir/reports/4_place_synchronizers.txt w]
+puts $file [format "%-58s %-52s %12s %12s" "first stage" "second stage" "global (um)" "legal (um)"]
+foreach entry $sync_report pair $sync_pairs {
+    lassign $entry first second before
+    puts $file [format "%-58s %-52s %12.1f %12.1f" $first $second $before [pair_distance $pair $dbu]]
+}
+close $file
 estimate_parasitics -placement
 write_stage_report 4_place
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
