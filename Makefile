@@ -239,6 +239,10 @@ check-floorplan-bad: $(PLACED)
 	scripts/expect_failure.sh "FAIL routing_layers: signal shapes above M7: s_axis_tvalid" \
 	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_wire_m8.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
+	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_sync_apart.tcl
+	scripts/expect_failure.sh "FAIL synchronizers: u_egress_fifo.u_core_reset_sync.sync_meta" \
+	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_sync_apart.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl
 
 # Port slacks through each corner's and mode's models against the layout's,
 # and the FF models timed against the SS layout as the bad case. Both read

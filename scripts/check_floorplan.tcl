@@ -446,6 +446,46 @@ foreach inst [$block getInsts] {
 verdict chains [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : \
     "16 chains of $shortest to $longest flops, every scan flop on one, $lockups lockup latches"}]
 
+# ============================================================================
+# Synchronizer pairs
+# ============================================================================
+
+# Each bsr_sync first stage (sync_meta) stands beside its second stage (q),
+# in the capturing domain, so that the pair shares a clock leaf and the wire
+# that the metastable state crosses is short. Two flops abutting in one row
+# or in the next stand under 5 um apart.
+set seconds {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*_sync)\.q(.*)\$_} [$inst getName] -> base bits]} {
+        dict set seconds $base,$bits $inst
+    }
+}
+set bad {}
+set pairs 0
+set widest 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*_sync)\.sync_meta(.*)\$_} [$inst getName] -> base bits]} {
+        continue
+    }
+    if {![dict exists $seconds $base,$bits]} {
+        lappend bad "[$inst getName] has no second stage"
+        continue
+    }
+    set a [$inst getBBox]
+    set b [[dict get $seconds $base,$bits] getBBox]
+    set apart [um [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]]
+    set widest [expr {max($widest, $apart)}]
+    if {$apart > 5.0} {
+        lappend bad [format "%s %.1f um from its second stage" [$inst getName] $apart]
+    }
+    incr pairs
+}
+if {$pairs == 0} {
+    lappend bad "no synchronizer first stage found"
+}
+verdict synchronizers [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : \
+    [format "%d pairs, each first stage at most %.1f um from its second" $pairs $widest]}]
+
 if {$failures} {
     puts "FLOORPLAN CHECK FAIL ($failures)"
     exit 1
