@@ -643,6 +643,16 @@ After the clock tree is built, each chain is reordered leaf by leaf, so that
 neighbours on a chain mostly share a clock buffer and the shift paths need
 little hold repair.
 
+After global placement, and before the chains are stitched, each ``bsr_sync``
+first stage is moved beside its second stage, in the capturing domain, and
+legalization then places both. Left to the placer, a first stage follows
+its D input into the other domain: in run 10 the egress copy of the core
+reset stood 90.9 um from its second stage, on a clk_egress leaf 88 um away,
+and its clock pin read 63.7 ps of slew at TT against 60. The 16 pairs then
+share a clock leaf, and the wire that a metastable state must cross stays
+short; the floorplan check fails any first stage more than 5 um from its
+second (run 11: at most 2.2 um).
+
 Both trees are built after placement with BUFx12 at the root and BUFx4 to
 BUFx16f below, all SLVT, on M4 to M7, estimated with M5's resistance. The
 clock gates are sinks of the register tree. The tree builder pads every sink
