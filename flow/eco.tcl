@@ -107,6 +107,9 @@ proc swap_candidates {db margin} {
             if {[$master isSequential] || [$master isBlock]} {
                 break
             }
+            if {[$inst isDoNotTouch]} {
+                continue
+            }
             set name [$master getName]
             if {[regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
                 dict set candidates [$inst getName] [list $inst $twin]
@@ -229,7 +232,7 @@ proc upsize_candidates {} {
             }
             set inst [sta::sta_to_db_inst $cells]
             set master [$inst getMaster]
-            if {[$master isSequential] || [$master isBlock]} {
+            if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
                 continue
             }
             if {![dict exists $seen [$inst getName]]} {
@@ -312,6 +315,11 @@ proc hold_state {margin} {
 # A cell takes another master and keeps it only if the judging script,
 # evaluated in the caller after the swap, returns true
 proc trial_swap {inst to judge} {
+    # The buffers between the reset ports and their synchronizers are held
+    # since the shift-mode hold stage, and keep their masters
+    if {[$inst isDoNotTouch]} {
+        return 0
+    }
     set from [$inst getMaster]
     $inst swapMaster [[ord::get_db] findMaster $to]
     if {[uplevel 1 $judge]} {
