@@ -11,8 +11,8 @@ Bilene-BSR is delivered as a hard block for eight instances on the viewport
 server chip. Each instance takes tile bitstreams from the host DMA on its west
 edge and gives merged streams to the transport block on its east edge. These
 notes list what the chip must provide and what it can expect. Figures are
-those of the closure run (run 10, Run 10: Closure Run) unless a section
-names another run.
+those of the closure run (run 11, Run 11: Closure Run with the Misses
+Mended) unless a section names another run.
 
 1 Pins
 ======
@@ -58,12 +58,12 @@ tree to these figures, and the port budgets of section 4 count from the mean.
 ==========  ======  =====  ==========  ==========  ==========  =========
 clock       corner  sinks  min (ps)    mean (ps)   max (ps)    skew (ps)
 ==========  ======  =====  ==========  ==========  ==========  =========
-clk_core    SS      151    409.0       421.1       427.2       18.2
-clk_core    TT      151    310.4       323.1       329.3       18.9
-clk_core    FF      151    257.7       271.1       277.7       20.0
-clk_egress  SS      179    165.5       171.4       181.2       15.7
-clk_egress  TT      179    121.4       127.2       135.8       14.4
-clk_egress  FF      179    99.4        105.3       113.3       13.9
+clk_core    SS      151    409.4       421.8       427.5       18.1
+clk_core    TT      151    312.9       323.4       329.3       16.4
+clk_core    FF      151    260.2       271.3       277.6       17.4
+clk_egress  SS      179    164.3       172.2       186.6       22.3
+clk_egress  TT      179    120.5       128.1       140.5       19.9
+clk_egress  FF      179    99.0        106.5       117.9       18.9
 ==========  ======  =====  ==========  ==========  ==========  =========
 
 3 Resets
@@ -124,19 +124,26 @@ paths through the synchronizers' clear are bounded to 1.0 ns.
 
 The table below gives the block's worst hold slack at FF, with the
 extracted parasitics and 5% OCV. The ECO stage aims every endpoint at 5 ps
-or more, so in func flat timing at the top keeps at least 9.0 ps on the
+or more, so in func flat timing at the top keeps at least 6.6 ps on the
 block's own paths before it reaches a miss, and must find its own margin
 for the difference between its extraction and clock arrival and the
 block's.
 
 ==================  =========  ================================================
-paths               FF hold    worst path (run 10)
+paths               FF hold    worst path (run 11)
 ==================  =========  ================================================
-func                +9.0 ps    ingress ``wr_data[91]`` to payload buffer 4,
-                               bank 1
-scan_shift          -11.8 ps   removal of rst_core_n at the core reset
-                               synchronizer (open item, section 11)
+func                +6.6 ps    engine 0 ``insert_code[11]`` to configuration
+                               ``counter[0][25]``
+scan_shift          +3.5 ps    egress copy of the core reset (second stage) to
+                               ``scan_out[11]``
+scan_shift,         +39.9 ps   removal of rst_core_n at the core reset
+removal                        synchronizer
 ==================  =========  ================================================
+
+The shift budget lets rst_core_n change from 0 ps after the shift clock's
+edge at the mean arrival of the port registers (the scan_shift
+constraints), and the removal check at the core reset synchronizer keeps
+39.9 ps at FF beyond that.
 
 6 Power
 =======
@@ -159,39 +166,39 @@ rail   pad centre (um)   straps  current (mA)
 =====  ================  ======  ============
 VDD    ( 43.8,  34.6)    3       15.35
 VDD    ( 93.8,  34.6)    2       8.14
-VDD    (143.8,  34.6)    3       10.44
-VDD    (193.8,  34.6)    3       15.10
-VDD    (243.8,  34.6)    2       20.19
-VDD    ( 43.8,  84.6)    3       12.91
+VDD    (143.8,  34.6)    3       10.43
+VDD    (193.8,  34.6)    3       15.11
+VDD    (243.8,  34.6)    2       20.17
+VDD    ( 43.8,  84.6)    3       12.93
 VDD    ( 93.8,  84.6)    2       5.14
-VDD    (143.8,  84.6)    3       5.08
-VDD    (193.8,  84.6)    3       7.42
-VDD    (243.8,  84.6)    2       8.05
-VDD    ( 43.8, 134.6)    3       19.15
+VDD    (143.8,  84.6)    3       5.07
+VDD    (193.8,  84.6)    3       7.40
+VDD    (243.8,  84.6)    2       8.06
+VDD    ( 43.8, 134.6)    3       19.17
 VDD    ( 93.8, 134.6)    2       9.37
-VDD    (143.8, 134.6)    3       9.98
-VDD    (193.8, 134.6)    3       5.76
-VDD    (243.8, 134.6)    2       3.90
+VDD    (143.8, 134.6)    3       9.97
+VDD    (193.8, 134.6)    3       5.78
+VDD    (243.8, 134.6)    2       3.94
 VSS    ( 18.8,   9.6)    2       7.86
 VSS    ( 68.8,   9.6)    3       7.77
 VSS    (118.8,   9.6)    3       7.36
-VSS    (168.8,   9.6)    2       6.94
-VSS    (218.8,   9.6)    3       30.56
-VSS    ( 18.8,  59.6)    2       9.52
-VSS    ( 68.8,  59.6)    3       6.07
-VSS    (118.8,  59.6)    3       4.71
-VSS    (168.8,  59.6)    2       4.44
-VSS    (218.8,  59.6)    3       12.19
-VSS    ( 18.8, 109.6)    2       6.19
-VSS    ( 68.8, 109.6)    3       4.67
+VSS    (168.8,   9.6)    2       6.95
+VSS    (218.8,   9.6)    3       30.57
+VSS    ( 18.8,  59.6)    2       9.53
+VSS    ( 68.8,  59.6)    3       6.08
+VSS    (118.8,  59.6)    3       4.70
+VSS    (168.8,  59.6)    2       4.43
+VSS    (218.8,  59.6)    3       12.18
+VSS    ( 18.8, 109.6)    2       6.20
+VSS    ( 68.8, 109.6)    3       4.68
 VSS    (118.8, 109.6)    3       3.38
 VSS    (168.8, 109.6)    2       2.77
-VSS    (218.8, 109.6)    3       6.00
-VSS    ( 18.8, 159.6)    2       9.20
-VSS    ( 68.8, 159.6)    3       8.73
+VSS    (218.8, 109.6)    3       6.02
+VSS    ( 18.8, 159.6)    2       9.21
+VSS    ( 68.8, 159.6)    3       8.74
 VSS    (118.8, 159.6)    3       7.82
-VSS    (168.8, 159.6)    2       5.94
-VSS    (218.8, 159.6)    3       3.84
+VSS    (168.8, 159.6)    2       5.95
+VSS    (218.8, 159.6)    3       3.87
 =====  ================  ======  ============
 
 The workload's power is 109.2 mW at TT (156 mA on each rail), and the
@@ -220,13 +227,13 @@ chain  flops  clk_core  clk_egress  lockup
 3      643    643       0           --
 4      643    643       0           --
 5      643    643       0           --
-6      642    640       2           DLLx1
+6      642    642       0           --
 7      642    642       0           --
 8      642    642       0           --
 9      642    642       0           --
 10     642    630       12          DLLx1
-11     642    634       8           DLLx1
-12     642    628       14          DLLx1
+11     642    638       4           DLLx1
+12     642    622       20          DLLx1
 13     642    633       9           DLLx1
 14     642    642       0           --
 15     642    485       157         DLLx1
@@ -236,7 +243,7 @@ SDFHx1 has only an inverting output, so the shift data inverts at each
 flop. A chain holds its clk_core flops first and its clk_egress flops last.
 Where a chain changes from one tree to the other, a DLLx1 lockup latch
 clocked by clk_core and transparent on its low phase sits between the two
-(6 chains). The four flops of the two reset synchronizers are on
+(5 chains). The four flops of the two reset synchronizers are on
 no chain.
 
 Shift proceeds as follows:
@@ -329,7 +336,7 @@ port. The hold model is the same library with every clock-to-output arc at
 the earliest arrival, and the same setup and hold checks on the inputs.
 Both must be read for the same corner, the setup model with ``-max`` and
 the hold model with ``-min``. A top that reads the setup model alone reads
-hold at the outputs from the latest arrival, which is 287 ps late at SS on
+hold at the outputs from the latest arrival, which on run 9's layout was 287 ps late at SS on
 s_axis_tready.
 
 The resets' arcs to s_axis_tready and m_axis_tvalid through the
@@ -395,8 +402,10 @@ to 15 ps worse, because the asynchronous clear arc of the reset
 synchronizers comes back from the derated delays short (15.2 ps on these
 paths at SS).
 
-On run 10's layout, ``make signoff`` ran the same check, and it passed in
-both modes at SS, TT and FF, with its bad case failing as before.
+On run 11's layout, ``make signoff`` ran the same check, and it passed in
+both modes at SS, TT and FF: the models were within 4.9 ps of the layout in
+func and within 16.6 ps in scan (m_axis_tvalid's setup at SS), and the bad
+case failed as before.
 
 10.3 Abstract
 -------------
@@ -432,14 +441,8 @@ item                               figure and cause
 =================================  ==========================================================
 payload goal                       12.21 bytes per cycle against 15.0: ingress waits while
                                    the mover catches up on a single-port payload buffer
-removal in scan shift              -11.8 ps at FF, -5.7 ps at TT on rst_core_n at the core
-                                   reset synchronizer; the tester must release rst_core_n
-                                   at least 12 ps after the shift clock's edge at the block
-slew at FF                         13 pins at up to 0.322 ns against 0.32, at the far end of
-                                   one long select net
-clock slew at TT                   one synchronizer flop at 63.7 ps against 60
-view accuracy                      within 25 ps, but m_axis_tvalid up to 11.2 ps and the
-                                   scan-mode resets up to 19.2 ps off (section 10.2)
+view accuracy                      within 25 ps, but m_axis_tvalid's setup in scan up to
+                                   16.6 ps off (section 10.2)
 =================================  ==========================================================
 
 The block is not signed off. Bilene-BSR Runs, closure run, gives each item

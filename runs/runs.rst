@@ -49,6 +49,7 @@ run  commit   engines  stage  WNS core    TNS core     WNS     hold      GR   DR
 8    e3f6bce  2        route  -9.5        -55          -26.0   +3.9      0    0 (router)     84,111   --         --    Runs 8 and 9, Fourth Pass
 9    7f6a3fa  2        ECO    +3.4        0            +36.6   +6.9      0    pass (deck)    84,154   11,109.6   60.6  Runs 8 and 9, Fourth Pass
 10   36aa3c8  2        ECO    +4.0        0            +100.3  +9.0      0    pass (deck)    82,449   11,026.1   60.4  Run 10: Closure Run
+11   7d6c616  2        ECO    +7.7        0            +101.2  +6.6      0    pass (deck)    82,834   11,016.2   60.4  Run 11: Closure Run with the Misses Mended
 ===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  =========  ====  ===============================
 
 Run 10 is the closure run: the whole flow from a clean checkout, with the
@@ -58,6 +59,17 @@ setup +3.99 ps and func hold +9.0 ps; three new misses (scan-shift removal
 -11.8 ps, slew at FF 0.322 ns on 13 pins, one clock pin's slew of 63.7 ps)
 are in the pending list with the payload goal. Its detailed route took
 1 h 57 min at 12 threads (peak 38.3 GB).
+
+Run 11 mends those three misses at their causes and rebuilds the block
+from placement with run 10's synthesis, floorplan and grid, whose inputs
+had not changed: each synchronizer's first stage is placed beside its
+second, the repairs split nets of more than 64 loads, and the shift-mode
+hold repair counts the reset ports 25 ps early and holds their buffers.
+``make signoff`` at 7d6c616 ended SIGNOFF OPEN with only the payload goal
+open (26 passed): setup +7.73 ps, hold +3.50 ps (scan shift; func +6.6 ps
+at FF), removal in scan shift +39.9 ps at FF, worst clock slew 41.7 ps and
+no slew or capacitance miss. Its detailed route took 1 h 45 min at 12
+threads (peak 39.3 GB).
 
 The area of run 3 is 9,184.5 um2 of cells and 13,650.1 um2 of macros in a
 251.802 x 169.290 um die, at 55.9% utilization, with an SLVT share of 12.1%.
