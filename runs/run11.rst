@@ -220,7 +220,19 @@ The clock report at SS gives the port registers of clk_core 421.8 ps of
 insertion with 18.1 ps of skew (run 10: 421.1 and 18.2), and those of
 clk_egress 172.2 ps with 22.3 ps (run 10: 171.4 and 15.7).
 
-6 Not checked
+6 Release run
+=============
+
+``signoff run signoff/bilene_bsr.toml --release -j 12`` on the same layout,
+in a folder of its own, took 24 minutes and ended::
+
+   FAIL  goals        1 of 2 items passed
+   SIGNOFF FAIL bilene_bsr (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars allow nothing open, so the payload goal fails there; every
+other check passes.
+
+7 Not checked
 =============
 
 The DRC deck judged 89 of the die's 442 windows, as the sign-off samples

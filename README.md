@@ -9,50 +9,49 @@ two rewrite engines, and emits one merged stream per viewport session on a
 block, `bilene_bsr`, on ASAP7 at 900 MHz (core) and 1.0 GHz (egress), with 22
 SRAM macros, under the memory release that withdraws the 256x128 shape.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout and views of run 10, the closure run, whose
-`make signoff SIGNOFF_ARGS=--record` ran at commit 36aa3c8 and gave every
-figure below. Its stages were built in one clean clone advanced between
-stages, each pull changing no input of a stage already built (Run 10:
-Closure Run, section 1). The commits after 36aa3c8 add records and
-documents only. The hand-off views are written from that layout.
+Release 1.1 is the layout and views of run 11, the closure run with run
+10's three misses mended, whose `make signoff SIGNOFF_ARGS=--record` ran at
+commit 7d6c616 and gave every figure below. Its synthesis, floorplan and
+power grid are run 10's, whose inputs had not changed; its later stages
+were built in one clean clone advanced between stages, each pull changing
+no input of a stage already built (Run 11: Closure Run with the Misses
+Mended, section 2). The hand-off views are written from that layout.
 
-![Final layout, run 10](runs/closure_small.png)
+![Final layout, run 11](runs/run11_small.png)
 
-The block is **not signed off**. `make signoff` at 36aa3c8 ended SIGNOFF
-FAIL: 23 checks passed, and three failed on misses that the pending list did
-not yet hold (removal of rst_core_n in scan shift, slew at FF on one long
-net, one clock pin's slew at TT). With those misses listed in
-`signoff/pending`, a second `signoff run` of the same layout ended
-SIGNOFF OPEN (24 passed; open: slack, clocks, electrical, goals). The payload goal is missed: the sustained workload moves 12.21
-bytes per cycle against 15.0, because ingress waits while the mover catches up on a
-single-port payload buffer after each slice header (`make workload-probe`).
-Modified copies of the RTL reached only 14.13 with every buffer access
-granted at two engines, and 14.93 at six, so the goal needs a new memory
-plan and more engines together. `signoff run --release` on the same layout
-ended SIGNOFF FAIL, with the same four checks failing, since the release bars
-allow nothing open.
+The block is **not signed off**. `make signoff` at 7d6c616 ended SIGNOFF
+OPEN: 26 checks passed, and only the goals are open, on the payload goal.
+Setup, hold, removal, slew, capacitance, clock slew, drop, DRC and LVS all
+pass. The payload goal is missed: the sustained workload moves 12.21 bytes
+per cycle against 15.0, because ingress waits while the mover catches up on
+a single-port payload buffer after each slice header (`make
+workload-probe`). Modified copies of the RTL reached only 14.13 with every
+buffer access granted at two engines, and 14.93 at six, so the goal needs a
+new memory plan and more engines together. The release bars allow nothing
+open, so `signoff run --release` on run 11's layout ended SIGNOFF FAIL, on
+the payload goal alone (27 passed; failed: goals).
 
 ## Targets
 
-Each target is listed with its measured figure from run 10, at 36aa3c8
-(Run 10: Closure Run, in runs/). Sign-off figures are those of runs/signoff.csv.
+Each target is listed with its measured figure from run 11, at 7d6c616
+(Run 11: Closure Run with the Misses Mended, in runs/). Sign-off figures are those of runs/signoff.csv.
 
 | target | required | measured | status |
 |---|---|---|---|
-| clk_core setup at SS | 900 MHz (1.111 ns) | +3.99 ps, routed, extracted, after the ECO stage | met |
-| clock insertion at SS | -- | clk_core port registers 421.1 ps, skew 18.2 ps (run 9: 579.2 ps) | improved |
-| clk_egress setup at SS | 1.0 GHz | +100.3 ps (flow's extraction) | met |
-| hold at FF, func | no violation | +9.0 ps | met |
-| removal in scan shift | no violation | -11.8 ps at FF, -5.7 ps at TT (rst_core_n at the core reset synchronizer) | missed, pending |
-| slew and capacitance | within the Liberty limits | 13 pins at FF up to 0.322 ns against 0.32 | missed, pending |
-| clock slew | at most 60 ps | one pin at 63.7 ps at TT | missed, pending |
-| placed cells | planned 50,000; corrected plan: the measured size at two engines | 82,449 (run 9: 84,154) | set |
+| clk_core setup at SS | 900 MHz (1.111 ns) | +7.73 ps, routed, extracted, after the ECO stage | met |
+| clock insertion at SS | -- | clk_core port registers 421.8 ps, skew 18.1 ps (run 9: 579.2 ps) | improved |
+| clk_egress setup at SS | 1.0 GHz | +101.2 ps (flow's extraction) | met |
+| hold at FF, func | no violation | +6.6 ps (scan shift +3.5 ps) | met |
+| removal in scan shift | no violation | +39.9 ps at FF (run 10: -11.8 ps) | met |
+| slew and capacitance | within the Liberty limits | no pin over at SS, TT or FF (run 10: 13 pins at FF) | met |
+| clock slew | at most 60 ps | 41.7 ps worst (run 10: 63.7 ps) | met |
+| placed cells | planned 50,000; corrected plan: the measured size at two engines | 82,834 (run 10: 82,449; run 9: 84,154) | set |
 | engine count | 2 to 6 | 2, the smallest allowed | set |
 | die area | at most 42,628 um2 | 42,627.6 um2 (251.802 x 169.290 um) | met |
 | utilization at the floorplan | 56%, 3:2 outline | 56.2% (floorplan check), 60.4% placed | met |
-| SLVT share | at most 32% of cells | 12.6% | met |
+| SLVT share | at most 32% of cells | 12.7% | met |
 | no fakeram_256x128 | none anywhere | none in both netlists, both databases and the GDS | met |
 | payload bytes per cycle | at least 15.0 | 12.21 | missed: needs a new memory plan |
 | payload beat latency | at most 8 core cycles | 8 (mover bench), buffer read 1 cycle on the rebanked banks | met |
@@ -65,18 +64,27 @@ Each target is listed with its measured figure from run 10, at 36aa3c8
 | equivalence, RTL comparison | pass | pass | met |
 | static IR drop | 3% per rail | 2.16% VDD, 1.81% VSS at 109.2 mW | met |
 | DRC, LVS | pass | pass | met |
-| timing views | port slacks as the layout's | within 25 ps at SS, TT and FF in both modes | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN after the new misses were listed: 24 passed; slack, clocks, electrical and goals open | open |
+| timing views | port slacks as the layout's | within 4.9 ps in func and 16.6 ps in scan at SS, TT and FF | met |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; only the goals open (payload) | open |
 
 ## Closed and open
+
+Closed in release 1.1:
+
+- The three misses of run 10, each at its cause: each synchronizer's first
+  stage is placed beside its second (worst clock slew 41.7 ps, against
+  63.7), the repairs split every net of more than 64 loads (no slew or
+  capacitance miss, against 13 pins at FF), and the shift-mode hold repair
+  counts the reset ports 25 ps early and holds their buffers (removal
+  +39.9 ps at FF, against -11.8).
+- The floorplan check fails any synchronizer pair more than 5 um apart,
+  and the final stage fails on any supply pin left on no net.
 
 Closed in release 1.0:
 
 - The egress side takes the core reset only through its two-flop copy
   (review row 23), with the bench's sweep of a core reset across every
   cycle of an open egress packet.
-- One closure run from a clean checkout, synthesis to GDS with the ECO
-  stage, at the commits given in Run 10: Closure Run.
 - The clk_core tree: port registers at about 440 ps of insertion at SS on
   run 9's placement, against 618 ps before (Clock Tree of clk_core).
 - The ECO stage reroutes only what changed (6 min 39 s and 5.8 GB in its
@@ -89,20 +97,13 @@ Closed in release 1.0:
 Open:
 
 - **Payload goal**: 12.21 bytes per cycle against 15.0 (cause above).
-- **Removal in scan shift**: -11.8 ps at FF and -5.7 ps at TT on the core
-  reset synchronizer, whose clock leaf the SLVT tree moved; func keeps no
-  hold check on the resets.
-- **Slew at FF**: 13 select inputs at the end of one long net, up to 0.322
-  ns against 0.32. Only threshold-voltage twins could be used, because a
-  larger driver or a slew buffer moved cells whose reroute left router
-  markers.
-- **Clock slew at TT**: one synchronizer flop 88 um from its clk_egress
-  leaf buffer, 63.7 ps against 60.
 - The ECO stage's proportional reroute is shown only by its trial on run 9;
   in run 10 the cells it would have moved left markers, and those steps are
-  off.
-- DRC is judged by the sign-off's deck on its sampled windows.
-- CI takes 32 minutes against an aim of 20.
+  off. Runs 10 and 11 needed no reroute.
+- DRC is judged by the sign-off's deck on its sampled windows (89 of 442 in
+  run 11).
+- CI took 20.5 minutes on a clean clone at 62fc56e, against an aim of 20;
+  the placement's fanout repair added about 3 minutes to the flow chain since.
 
 ## Building and testing
 
@@ -114,9 +115,10 @@ installed sign-off command `signoff`, which is the project's sign-off.
 - `make` copies the ASAP7 platform into `build/`, deletes the withdrawn
   `fakeram_256x128` views from the copy, synthesizes in
   OpenROAD-flow-scripts and runs the project's stages: floorplan with the
-  scan swap, power grid, placement with the scan stitch, clock trees with
-  SLVT gates and buffers and the chain reorder, repair, shift-mode hold
-  repair, global route, detailed route, the ECO stage on the routed
+  scan swap, power grid, placement with each synchronizer pair placed
+  together and the scan stitch, clock trees with SLVT gates and buffers and
+  the chain reorder, repair (with a fanout limit of 64 in every repair),
+  shift-mode hold repair with the reset ports' buffers held, global route, detailed route, the ECO stage on the routed
   database, fill and GDS. The ECO stage works on extracted parasitics: SLVT
   swaps on the paths under 3 ps of setup slack at SS and RVT swaps on the
   paths under 5 ps of hold at FF, then, only where a miss is left, stronger
@@ -137,8 +139,9 @@ installed sign-off command `signoff`, which is the project's sign-off.
   placement, the withdrawn-macro check, `signoff run --early` on the placed
   database, the floorplan and scan target check and the scan shift
   simulation of the placed netlist, each of the project's checks also on a
-  bad input that must fail. On a clean clone it took 32.4 minutes, against
-  an aim of 20; the flow chain (synthesis, placement, scan) sets that time.
+  bad input that must fail. On a clean clone at 62fc56e it took 20.5
+  minutes, against an aim of 20; the flow chain (synthesis, placement, scan)
+  sets that time.
 - `make signoff` builds to GDS and runs the whole sign-off and every project
   script on the final layout: scan shift, four-state run, withdrawn-macro
   check on both netlists, both databases and the GDS, floorplan and scan
