@@ -102,8 +102,9 @@ Open:
   off. Runs 10 and 11 needed no reroute.
 - DRC is judged by the sign-off's deck on its sampled windows (89 of 442 in
   run 11).
-- CI took 20.5 minutes on a clean clone at 62fc56e, against an aim of 20;
-  the placement's fanout repair added about 3 minutes to the flow chain since.
+- CI took 27.7 minutes on a clean clone at 5c36b40, against an aim of 20
+  (20.5 at 62fc56e); the placement's design repair, which now splits nets of
+  more than 64 loads, took 4.4 minutes in run 11 against 1.3 in run 10.
 
 ## Building and testing
 
@@ -139,7 +140,7 @@ installed sign-off command `signoff`, which is the project's sign-off.
   placement, the withdrawn-macro check, `signoff run --early` on the placed
   database, the floorplan and scan target check and the scan shift
   simulation of the placed netlist, each of the project's checks also on a
-  bad input that must fail. On a clean clone at 62fc56e it took 20.5
+  bad input that must fail. On a clean clone at 5c36b40 it took 27.7
   minutes, against an aim of 20; the flow chain (synthesis, placement, scan)
   sets that time.
 - `make signoff` builds to GDS and runs the whole sign-off and every project
