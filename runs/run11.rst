@@ -19,25 +19,25 @@ SIGNOFF_ARGS=--record NUM_CORES=12``. Every stage ran at 12 threads.
 
 Each miss was traced on run 10's databases before any change.
 
-=====================  ==================================================  ==================================================
-miss (run 10)          cause                                               fix
-=====================  ==================================================  ==================================================
-clock slew at TT,      the first stage of the egress copy of the core      after global placement, each ``bsr_sync`` first
-63.7 ps at             reset (``sync_meta``) followed its D input, the     stage goes beside its second stage, and
-``u_egress_fifo.``     core reset, into the core's logic: 90.9 um from     legalization places both; the floorplan check
-``u_core_reset_sync.`` its second stage, on a clk_egress leaf whose        fails any pair more than 5 um apart (92f7b68,
-``sync_meta``          buffer stood 88 um away                             cf80742)
-slew at FF, 0.322 ns   the placement repair left one BUFx10 driving 118    the repairs at placement, after the trees and
-on 13 select inputs    select inputs (73.6 fF); its far pins read 147 ps   at global route split every net of more than 64
-                       on placement estimates and 322 ps extracted at FF   loads (flow/repair_limits.tcl, 92f7b68); run 10's
-                                                                           layout had 72 such nets
-removal in scan        the budget counts from the register nearest the     the shift-mode hold repair counts the reset ports
-shift, -11.8 ps at FF  mean arrival, which fell 23 ps against the          25 ps earlier than the SDC, and the buffers
-                       synchronizer's leaf from placement estimates to     between each reset port and its synchronizer are
-                       extraction; and the func repair at global route,    held (dont_touch) from then on (92f7b68); the ECO
-                       which keeps no hold check on the resets, removed    stage passes over held cells (e93e73b), and the
-                       one of the four hold buffers on rst_core_n          final stage connects their supply pins (5630a5f)
-=====================  ==================================================  ==================================================
+========================  ==================================================  ==================================================
+miss (run 10)             cause                                               fix
+========================  ==================================================  ==================================================
+clock slew at TT,         the first stage of the egress copy of the core      after global placement, each ``bsr_sync`` first
+63.7 ps at                reset (``sync_meta``) followed its D input, the     stage goes beside its second stage, and
+``u_egress_fifo.``        core reset, into the core's logic: 90.9 um from     legalization places both; the floorplan check
+``u_core_reset_sync.``     its second stage, on a clk_egress leaf whose        fails any pair more than 5 um apart (92f7b68,
+``sync_meta``             buffer stood 88 um away                             cf80742)
+slew at FF, 0.322 ns      the placement repair left one BUFx10 driving 118    the repairs at placement, after the trees and
+on 13 select inputs       select inputs (73.6 fF); its far pins read 147 ps   at global route split every net of more than 64
+                          on placement estimates and 322 ps extracted at FF   loads (flow/repair_limits.tcl, 92f7b68); run 10's
+                                                                              layout had 72 such nets
+removal in scan           the budget counts from the register nearest the     the shift-mode hold repair counts the reset ports
+shift, -11.8 ps at FF     mean arrival, which fell 23 ps against the          25 ps earlier than the SDC, and the buffers
+                          synchronizer's leaf from placement estimates to     between each reset port and its synchronizer are
+                          extraction; and the func repair at global route,    held (dont_touch) from then on (92f7b68); the ECO
+                          which keeps no hold check on the resets, removed    stage passes over held cells (e93e73b), and the
+                          one of the four hold buffers on rst_core_n          final stage connects their supply pins (5630a5f)
+========================  ==================================================  ==================================================
 
 2 Commits of the stages
 =======================
