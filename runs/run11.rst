@@ -232,7 +232,19 @@ in a folder of its own, took 24 minutes and ended::
 The release bars allow nothing open, so the payload goal fails there; every
 other check passes.
 
-7 Not checked
+7 Stage guards on bad inputs
+============================
+
+The stops that the fixes added to the flow were each run once on a bad
+input, in scratch sessions on run 11's databases: FLW-21 (a synchronizer
+first stage without its second) stops on the grid database with the egress
+copy's second stage renamed; FLW-60 (no reset buffer to hold) stops on the
+grid database, which has no buffer on either reset port yet; FLW-80 (a
+supply pin on no net) stops on the ECO database connected by a plain
+global_connect, naming the 26 pins of section 2. FLW-22 (no synchronizer
+first stage at all) was not run on a bad input.
+
+8 Not checked
 =============
 
 The DRC deck judged 89 of the die's 442 windows, as the sign-off samples
