@@ -5,8 +5,13 @@
 
 `default_nettype none
 
+// BSR_V2 selects the payload-rate derivative, bilene_bsr_v2
 module bilene_bsr #(
+`ifdef BSR_V2
+    parameter NUM_ENGINES = 4
+`else
     parameter NUM_ENGINES = 2
+`endif
 ) (
     input  wire         clk_core,
     input  wire         clk_egress,
@@ -37,6 +42,17 @@ module bilene_bsr #(
 );
 
     localparam E = NUM_ENGINES;
+
+    // Derivative features
+`ifdef BSR_V2
+    localparam POOLED_BANKS       = 1;
+    localparam SHARED_DESCRIPTORS = 1;
+    localparam COMMAND_QUEUE      = 1;
+`else
+    localparam POOLED_BANKS       = 0;
+    localparam SHARED_DESCRIPTORS = 0;
+    localparam COMMAND_QUEUE      = 0;
+`endif
 
     assign scan_out = 16'd0;
 
