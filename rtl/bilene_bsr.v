@@ -135,6 +135,8 @@ module bilene_bsr #(
     wire         move_rd_req;
     wire [2:0]   move_rd_source;
     wire [7:0]   move_rd_line;
+    wire [2:0]   move_rd_pair;
+    wire         move_rd_grant;
     wire [127:0] move_rd_data;
 
     // Engines
@@ -271,28 +273,60 @@ module bilene_bsr #(
         .event_length_error  (event_length_error)
     );
 
-    bsr_payload_buffers #(
-        .NUM_ENGINES (E)
-    ) u_buffers (
-        .clk              (clk_core),
-        .rst              (rst),
-        .scan_en          (scan_en),
-        .wr_req           (wr_req),
-        .wr_source        (wr_source),
-        .wr_line          (wr_line),
-        .wr_data          (wr_data),
-        .wr_grant         (wr_grant),
-        .move_rd_req      (move_rd_req),
-        .move_rd_source   (move_rd_source),
-        .move_rd_line     (move_rd_line),
-        .move_rd_data     (move_rd_data),
-        .header_rd_req    (header_rd_req),
-        .header_rd_source (header_rd_source),
-        .header_rd_line   (header_rd_line),
-        .header_rd_grant  (header_rd_grant),
-        .header_rd_valid  (header_rd_valid),
-        .header_rd_data   (header_rd_data)
-    );
+    generate
+        if (POOLED_BANKS) begin : g_banks
+            bsr_payload_banks #(
+                .NUM_ENGINES (E)
+            ) u_banks (
+                .clk              (clk_core),
+                .rst              (rst),
+                .scan_en          (scan_en),
+                .wr_req           (wr_req),
+                .wr_source        (wr_source),
+                .wr_line          (wr_line),
+                .wr_data          (wr_data),
+                .wr_grant         (wr_grant),
+                .move_rd_req      (move_rd_req),
+                .move_rd_source   (move_rd_source),
+                .move_rd_line     (move_rd_line),
+                .move_rd_pair     (move_rd_pair),
+                .move_rd_grant    (move_rd_grant),
+                .move_rd_data     (move_rd_data),
+                .header_rd_req    (header_rd_req),
+                .header_rd_source (header_rd_source),
+                .header_rd_line   (header_rd_line),
+                .header_rd_grant  (header_rd_grant),
+                .header_rd_valid  (header_rd_valid),
+                .header_rd_data   (header_rd_data)
+            );
+        end else begin : g_buffers
+            bsr_payload_buffers #(
+                .NUM_ENGINES (E)
+            ) u_buffers (
+                .clk              (clk_core),
+                .rst              (rst),
+                .scan_en          (scan_en),
+                .wr_req           (wr_req),
+                .wr_source        (wr_source),
+                .wr_line          (wr_line),
+                .wr_data          (wr_data),
+                .wr_grant         (wr_grant),
+                .move_rd_req      (move_rd_req),
+                .move_rd_source   (move_rd_source),
+                .move_rd_line     (move_rd_line),
+                .move_rd_data     (move_rd_data),
+                .header_rd_req    (header_rd_req),
+                .header_rd_source (header_rd_source),
+                .header_rd_line   (header_rd_line),
+                .header_rd_grant  (header_rd_grant),
+                .header_rd_valid  (header_rd_valid),
+                .header_rd_data   (header_rd_data)
+            );
+
+            // The mover reads a buffer of its own source first, so it never loses
+            assign move_rd_grant = 1'b1;
+        end
+    endgenerate
 
     bsr_dispatch #(
         .NUM_ENGINES (E)
@@ -507,7 +541,8 @@ module bilene_bsr #(
     );
 
     bsr_mover #(
-        .NUM_ENGINES (E)
+        .NUM_ENGINES  (E),
+        .POOLED_BANKS (POOLED_BANKS)
     ) u_mover (
         .clk                    (clk_core),
         .rst                    (rst),
@@ -529,6 +564,8 @@ module bilene_bsr #(
         .move_rd_req            (move_rd_req),
         .move_rd_source         (move_rd_source),
         .move_rd_line           (move_rd_line),
+        .move_rd_pair           (move_rd_pair),
+        .move_rd_grant          (move_rd_grant),
         .move_rd_data           (move_rd_data),
         .wr_req                 (wr_req),
         .wr_source              (wr_source),

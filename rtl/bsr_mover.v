@@ -4,7 +4,8 @@
 // ============================================================================
 
 module bsr_mover #(
-    parameter NUM_ENGINES = 4
+    parameter NUM_ENGINES  = 4,
+    parameter POOLED_BANKS = 0
 ) (
     input                            clk,
     input                            rst,
@@ -33,6 +34,8 @@ module bsr_mover #(
     output                           move_rd_req,
     output     [2:0]                 move_rd_source,
     output     [7:0]                 move_rd_line,
+    output     [2:0]                 move_rd_pair,
+    input                            move_rd_grant,
     input      [127:0]               move_rd_data,
 
     // Ingress progress
@@ -210,7 +213,8 @@ module bsr_mover #(
     // ------------------------------------------------------------------------
 
     bsr_mover_issue #(
-        .NUM_ENGINES (NUM_ENGINES)
+        .NUM_ENGINES  (NUM_ENGINES),
+        .POOLED_BANKS (POOLED_BANKS)
     ) u_issue (
         .clk                    (clk),
         .rst                    (rst),
@@ -237,6 +241,8 @@ module bsr_mover #(
         .move_rd_req            (move_rd_req),
         .move_rd_source         (move_rd_source),
         .move_rd_line           (move_rd_line),
+        .move_rd_pair           (move_rd_pair),
+        .move_rd_grant          (move_rd_grant),
         .move_rd_data           (move_rd_data),
         .wr_req                 (wr_req),
         .wr_source              (wr_source),

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module bsr_mover_issue #(
-    parameter NUM_ENGINES = 4
+    parameter NUM_ENGINES  = 4,
+    parameter POOLED_BANKS = 0
 ) (
     input                          clk,
     input                          rst,
@@ -42,6 +43,8 @@ module bsr_mover_issue #(
     output                         move_rd_req,
     output     [2:0]               move_rd_source,
     output     [7:0]               move_rd_line,
+    output     [2:0]               move_rd_pair,
+    input                          move_rd_grant,
     input      [127:0]             move_rd_data,
     input                          wr_req,
     input      [2:0]               wr_source,
@@ -309,7 +312,7 @@ module bsr_mover_issue #(
                 slot_count     = line_count;
                 slot_last      = work_known && line_is_last && (line_total_bytes <= 5'd16);
                 slot_tentative = !work_known;
-                if (can_issue && line_ready) begin
+                if (can_issue && line_ready && move_rd_grant) begin
                     slot_issue = 1'b1;
                     line_issue = 1'b1;
                 end
@@ -386,6 +389,31 @@ module bsr_mover_issue #(
                                 : release_pointer;
 
     wire [8:0] end_pointer = work_start + work_lines[8:0];
+
+    // ------------------------------------------------------------------------
+    // Bank pair of the next line
+    // ------------------------------------------------------------------------
+
+    // Line L of source s lies in pair (L + s) mod 8 of the pooled banks. The
+    // pair follows line_pointer in a register of its own, so that the banks'
+    // arbiter never waits for an adder.
+    generate
+        if (POOLED_BANKS) begin : g_pair
+            reg [2:0] line_pair;
+
+            always @(posedge clk) begin
+                if (start_now) begin
+                    line_pair <= source_start[2:0] + first_line_9[2:0] + work_source;
+                end else if (line_issue) begin
+                    line_pair <= line_pair + 3'd1;
+                end
+            end
+
+            assign move_rd_pair = line_pair;
+        end else begin : g_no_pair
+            assign move_rd_pair = 3'd0;
+        end
+    endgenerate
 
     assign move_retire_valid   = ((state == STATE_FINISH) && last_sent)
                                  || ((state == STATE_DRAIN) && work_head && work_known);

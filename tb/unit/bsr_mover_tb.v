@@ -109,6 +109,8 @@ module bsr_mover_tb;
         .move_rd_req            (move_rd_req),
         .move_rd_source         (move_rd_source),
         .move_rd_line           (move_rd_line),
+        .move_rd_pair           (),
+        .move_rd_grant          (1'b1),
         .move_rd_data           (move_rd_data),
         .wr_req                 (wr_req),
         .wr_source              (wr_source),
