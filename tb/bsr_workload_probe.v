@@ -24,37 +24,46 @@ module bsr_workload_probe;
     localparam integer CONFIG_HOLD        = 9;
     localparam integer CONFIG_WAIT        = 10;
     localparam integer UNATTRIBUTED       = 11;
+    localparam integer QUEUE_BEHIND_WRITE = 12;
+    localparam integer QUEUE_BEHIND_MOVER = 13;
+    localparam integer QUEUE_BEHIND_HEADER = 14;
 
     // mover at the egress FIFO
-    localparam integer FIFO_FULL          = 12;
-    localparam integer FULL_BEAT          = 13;
-    localparam integer PARTIAL_BEAT       = 14;
-    localparam integer NO_WRITE           = 15;
+    localparam integer FIFO_FULL          = 15;
+    localparam integer FULL_BEAT          = 16;
+    localparam integer PARTIAL_BEAT       = 17;
+    localparam integer NO_WRITE           = 18;
 
     // mover read issue
-    localparam integer PAYLOAD_LINE       = 16;
-    localparam integer HEADER_LINE        = 17;
-    localparam integer TEMPLATE_LINE      = 18;
-    localparam integer READBACK_SLOT      = 19;
-    localparam integer END_SLOT           = 20;
-    localparam integer WRITE_STALL        = 21;
-    localparam integer END_SPILL          = 22;
-    localparam integer INSERTION_DRAIN    = 23;
-    localparam integer SEQUENCER          = 24;
-    localparam integer ENGINE_PARSING     = 25;
-    localparam integer NOTHING_DISPATCHED = 26;
-    localparam integer ENGINES_REPORTING  = 27;
-    localparam integer COMMAND_LOAD       = 28;
-    localparam integer START              = 29;
-    localparam integer HEADER_GATE        = 30;
-    localparam integer PAYLOAD_END        = 31;
-    localparam integer LENGTH_UNKNOWN     = 32;
-    localparam integer BUFFER_EMPTY       = 33;
-    localparam integer FINISH             = 34;
-    localparam integer TEMPLATE_END       = 35;
-    localparam integer OTHER              = 36;
+    localparam integer PAYLOAD_LINE       = 19;
+    localparam integer HEADER_LINE        = 20;
+    localparam integer TEMPLATE_LINE      = 21;
+    localparam integer READBACK_SLOT      = 22;
+    localparam integer END_SLOT           = 23;
+    localparam integer WRITE_STALL        = 24;
+    localparam integer END_SPILL          = 25;
+    localparam integer INSERTION_DRAIN    = 26;
+    localparam integer SEQUENCER          = 27;
+    localparam integer ENGINE_PARSING     = 28;
+    localparam integer NOTHING_DISPATCHED = 29;
+    localparam integer ENGINES_REPORTING  = 30;
+    localparam integer COMMAND_LOAD       = 31;
+    localparam integer START              = 32;
+    localparam integer HEADER_GATE        = 33;
+    localparam integer PAYLOAD_END        = 34;
+    localparam integer LENGTH_UNKNOWN     = 35;
+    localparam integer BUFFER_EMPTY       = 36;
+    localparam integer FINISH             = 37;
+    localparam integer TEMPLATE_END       = 38;
+    localparam integer LOST_GRANT         = 39;
+    localparam integer OTHER              = 40;
 
-    localparam integer ROWS               = 37;
+    // pooled banks, events that need not add up to the window
+    localparam integer QUEUE_PEAK         = 41;
+    localparam integer QUEUE_READS        = 42;
+    localparam integer HEADER_LOST_TURN   = 43;
+
+    localparam integer ROWS               = 44;
     localparam integer NO_STALL           = -1;
 
     // mover issue states
@@ -91,10 +100,51 @@ module bsr_workload_probe;
     wire [15:0]  nal_open_entry = bilene_bsr_tb.dut.u_ingress.nal_open_entry;
 
     // payload buffer ports
-    wire         move_read      = bilene_bsr_tb.dut.u_buffers.move_read;
-    wire [2:0]   move_rd_source = bilene_bsr_tb.dut.u_buffers.move_rd_source;
-    wire         header_read    = bilene_bsr_tb.dut.u_buffers.header_read;
-    wire [2:0]   header_source  = bilene_bsr_tb.dut.u_buffers.header_source;
+`ifdef BSR_V2
+    localparam   POOLED         = 1;
+    wire         move_read      = 1'b0;
+    wire [2:0]   move_rd_source = 3'd0;
+    wire         header_read    = 1'b0;
+    wire [2:0]   header_source  = 3'd0;
+
+    // pooled banks
+    wire         wr_req         = bilene_bsr_tb.dut.g_banks.u_banks.wr_req;
+    wire         wr_grant       = bilene_bsr_tb.dut.g_banks.u_banks.wr_grant;
+    wire         head_valid     = bilene_bsr_tb.dut.g_banks.u_banks.queue_valid[0];
+    wire [2:0]   head_pair      = bilene_bsr_tb.dut.g_banks.u_banks.head_pair;
+    wire         move_rd_req    = bilene_bsr_tb.dut.g_banks.u_banks.move_rd_req;
+    wire         move_bypass    = bilene_bsr_tb.dut.g_banks.u_banks.move_bypass;
+    wire         header_asking  = bilene_bsr_tb.dut.g_banks.u_banks.header_asking;
+    wire         header_granted = bilene_bsr_tb.dut.g_banks.u_banks.header_read;
+    wire         header_queued  = bilene_bsr_tb.dut.g_banks.u_banks.header_queued;
+    wire         move_rd_grant  = bilene_bsr_tb.dut.u_mover.u_issue.move_rd_grant;
+    wire         line_ready     = bilene_bsr_tb.dut.u_mover.u_issue.line_ready;
+    wire         can_issue      = bilene_bsr_tb.dut.u_mover.u_issue.can_issue;
+    integer      queue_count;
+
+    // Bank accesses of each pair, as the macros see them
+    wire [7:0]   pair_write;
+    wire [7:0]   pair_mover;
+    wire [7:0]   pair_header;
+
+    genvar pair;
+    generate
+        for (pair = 0; pair < 8; pair = pair + 1) begin : g_pair
+            assign pair_write[pair]  = bilene_bsr_tb.dut.g_banks.u_banks.g_pair[pair].write_access;
+            assign pair_mover[pair]  = bilene_bsr_tb.dut.g_banks.u_banks.g_pair[pair].mover_access;
+            assign pair_header[pair] = bilene_bsr_tb.dut.g_banks.u_banks.g_pair[pair].header_target
+                                       & ~bilene_bsr_tb.dut.g_banks.u_banks.g_pair[pair].mover_access;
+        end
+    endgenerate
+
+    wire         head_refused   = head_valid && !pair_write[head_pair];
+`else
+    localparam   POOLED         = 0;
+    wire         move_read      = bilene_bsr_tb.dut.g_buffers.u_buffers.move_read;
+    wire [2:0]   move_rd_source = bilene_bsr_tb.dut.g_buffers.u_buffers.move_rd_source;
+    wire         header_read    = bilene_bsr_tb.dut.g_buffers.u_buffers.header_read;
+    wire [2:0]   header_source  = bilene_bsr_tb.dut.g_buffers.u_buffers.header_source;
+`endif
 
     // mover issue
     wire [2:0]   mover_state    = bilene_bsr_tb.dut.u_mover.u_issue.state;
@@ -141,10 +191,20 @@ module bsr_workload_probe;
                 stage3_cause = CONFIG_HOLD;
             else if (s2_config)
                 stage3_cause = CONFIG_WAIT;
+`ifdef BSR_V2
+            // A line is refused only while the write queue is full. The
+            // cause is the access that kept the head from its pair, or the
+            // queue's depth when the head was written.
+            else if (line_needed && !line_free)
+                stage3_cause = !head_refused              ? QUEUE_BEHIND_WRITE
+                             : pair_mover[head_pair]      ? QUEUE_BEHIND_MOVER
+                             : pair_header[head_pair]     ? QUEUE_BEHIND_HEADER : UNATTRIBUTED;
+`else
             else if (line_needed && !line_free && mover_blocks)
                 stage3_cause = same_nal_unit ? CATCH_UP : OLDER_NAL_UNIT;
             else if (line_needed && !line_free && header_blocks)
                 stage3_cause = HEADER_READ;
+`endif
             else if (line_needed && buffer_full)
                 stage3_cause = BUFFER_FULL;
             else if (need_desc && !desc_free)
@@ -194,6 +254,10 @@ module bsr_workload_probe;
                 issue_row = START;
             else if (mover_state == MOVER_HEADER)
                 issue_row = HEADER_GATE;
+`ifdef BSR_V2
+            else if (mover_state == MOVER_PAYLOAD && line_ready && can_issue && !move_rd_grant)
+                issue_row = LOST_GRANT;
+`endif
             else if (mover_state == MOVER_PAYLOAD)
                 issue_row = !line_more                  ? PAYLOAD_END
                           : !(work_known || source_open) ? LENGTH_UNKNOWN : BUFFER_EMPTY;
@@ -212,6 +276,7 @@ module bsr_workload_probe;
 
     string  row_name  [0:ROWS-1];
     string  row_table [0:ROWS-1];
+    reg     row_used  [0:ROWS-1];
     integer count     [0:ROWS-1];
     integer closed    [0:ROWS-1];
     integer cycles;
@@ -261,12 +326,27 @@ module bsr_workload_probe;
             row = issue_row();
             count[row] = count[row] + 1;
 
+`ifdef BSR_V2
+            if (queue_count > count[QUEUE_PEAK])
+                count[QUEUE_PEAK] = queue_count;
+            if ((move_rd_req && move_bypass) || (header_granted && header_queued))
+                count[QUEUE_READS] = count[QUEUE_READS] + 1;
+            if (header_asking && !header_granted)
+                count[HEADER_LOST_TURN] = count[HEADER_LOST_TURN] + 1;
+`endif
+
             if (bilene_bsr_tb.measure_end == bilene_bsr_tb.core_edge_time)
                 close_window();
         end
 
         last_cause = stage3_cause();
     end
+
+`ifdef BSR_V2
+    always @(*) begin
+        queue_count = $countones(bilene_bsr_tb.dut.g_banks.u_banks.queue_valid);
+    end
+`endif
 
     // ========================================================================
     // Report
@@ -284,9 +364,10 @@ module bsr_workload_probe;
         integer index;
         begin
             for (index = 0; index < ROWS; index = index + 1)
-                if (row_table[index] == section && row_name[index] != omitted)
+                if (row_table[index] == section && row_used[index] && row_name[index] != omitted)
                     print_row(section, row_name[index], closed[index]);
-            print_row(section, "total", closed_cycles);
+            if (section != "banks")
+                print_row(section, "total", closed_cycles);
         end
     endtask
 
@@ -318,6 +399,9 @@ module bsr_workload_probe;
         row_name[CONFIG_HOLD]        = "config_hold";
         row_name[CONFIG_WAIT]        = "config_wait";
         row_name[UNATTRIBUTED]       = "unattributed";
+        row_name[QUEUE_BEHIND_WRITE] = "queue_behind_write";
+        row_name[QUEUE_BEHIND_MOVER] = "queue_behind_mover";
+        row_name[QUEUE_BEHIND_HEADER] = "queue_behind_header";
         row_name[FIFO_FULL]          = "fifo_full";
         row_name[FULL_BEAT]          = "full_beat";
         row_name[PARTIAL_BEAT]       = "partial_beat";
@@ -342,11 +426,30 @@ module bsr_workload_probe;
         row_name[BUFFER_EMPTY]       = "buffer_empty";
         row_name[FINISH]             = "finish";
         row_name[TEMPLATE_END]       = "template_end";
+        row_name[LOST_GRANT]         = "lost_grant";
         row_name[OTHER]              = "other";
+        row_name[QUEUE_PEAK]         = "queue_peak";
+        row_name[QUEUE_READS]        = "queue_reads";
+        row_name[HEADER_LOST_TURN]   = "header_lost_turn";
 
-        for (index = 0; index < ROWS; index = index + 1)
+        for (index = 0; index < ROWS; index = index + 1) begin
             row_table[index] = (index < FIFO_FULL)    ? "ingress"
-                             : (index < PAYLOAD_LINE) ? "mover_fifo" : "mover_issue";
+                             : (index < PAYLOAD_LINE) ? "mover_fifo"
+                             : (index < QUEUE_PEAK)   ? "mover_issue" : "banks";
+            row_used[index]  = 1'b1;
+        end
+
+        // Each build prints the rows of its own payload store
+        row_used[CATCH_UP]            = !POOLED;
+        row_used[OLDER_NAL_UNIT]      = !POOLED;
+        row_used[HEADER_READ]         = !POOLED;
+        row_used[QUEUE_BEHIND_WRITE]  = POOLED;
+        row_used[QUEUE_BEHIND_MOVER]  = POOLED;
+        row_used[QUEUE_BEHIND_HEADER] = POOLED;
+        row_used[LOST_GRANT]          = POOLED;
+        row_used[QUEUE_PEAK]          = POOLED;
+        row_used[QUEUE_READS]         = POOLED;
+        row_used[HEADER_LOST_TURN]    = POOLED;
     end
 
     final begin
@@ -355,6 +458,8 @@ module bsr_workload_probe;
             print_table("ingress");
             print_table("mover_fifo");
             print_table("mover_issue");
+            if (POOLED)
+                print_table("banks");
         end else begin
             $display("PROBE FAIL no measurement window");
         end
