@@ -442,6 +442,26 @@ tb-mover-banks-bad:
 	scripts/expect_failure.sh "ERROR 1024 lines held, 2048 expected" sh -c \
 	    'vvp -n $(MOVER_BANKS_BAD)/half_banks.vvp | tee /dev/stderr | grep -q "^PASS"'
 
+# The pooled bank bench must fail when the mover's read skips the write
+# queue, and when the mover's read comes before the ingress write on a pair
+BANKS_BAD := $(BUILD)/banks_bad
+
+.PHONY: tb-banks-bad
+tb-banks-bad:
+	mkdir -p $(BANKS_BAD)
+	iverilog -g2012 -s bsr_payload_banks_tb -o $(BANKS_BAD)/queue_unsearched.vvp \
+	    $(filter-out rtl/bsr_payload_banks.v,$(RTL)) \
+	    $$(scripts/patched_rtl.sh tests/cases/banks_queue_unsearched.patch $(BANKS_BAD)) \
+	    sim/*.v tb/unit/bsr_payload_banks_tb.v $(UNIT_CELLS) > $(BANKS_BAD)/queue_unsearched.log 2>&1
+	scripts/expect_failure.sh "queued line of source 0: mover grant 0" sh -c \
+	    'vvp -n $(BANKS_BAD)/queue_unsearched.vvp | tee /dev/stderr | grep -q "^PASS"'
+	iverilog -g2012 -s bsr_payload_banks_tb -o $(BANKS_BAD)/mover_first.vvp \
+	    $(filter-out rtl/bsr_payload_banks.v,$(RTL)) \
+	    $$(scripts/patched_rtl.sh tests/cases/banks_mover_first.patch $(BANKS_BAD)) \
+	    sim/*.v tb/unit/bsr_payload_banks_tb.v $(UNIT_CELLS) > $(BANKS_BAD)/mover_first.log 2>&1
+	scripts/expect_failure.sh "two sources at full rate: ingress held" sh -c \
+	    'vvp -n $(BANKS_BAD)/mover_first.vvp | tee /dev/stderr | grep -q "^PASS"'
+
 # Cycle attribution of the workload window, and its check on a dropped row.
 # Both runs use one build of the bench.
 PROBE       := $(BUILD)/probe
