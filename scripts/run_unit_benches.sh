@@ -106,6 +106,25 @@ elif [ "$lines" != 2048 ]; then
     failed=1
 fi
 
+# Pooled payload banks of the derivative
+bank_read=$(awk '$2 == "bank_read_latency_cycles" { print $3 }' "$build/figures.txt" | sort -g | tail -1)
+if [ -z "$bank_read" ]; then
+    echo "UNIT FAIL no FIGURE bank_read_latency_cycles"
+    failed=1
+elif [ "$bank_read" != 1 ]; then
+    echo "UNIT FAIL bank_read_latency_cycles $bank_read, 1 expected"
+    failed=1
+fi
+
+bank_lines=$(awk '$2 == "bank_capacity_lines" { print $3 }' "$build/figures.txt" | sort -g | head -1)
+if [ -z "$bank_lines" ]; then
+    echo "UNIT FAIL no FIGURE bank_capacity_lines"
+    failed=1
+elif [ "$bank_lines" != 2048 ]; then
+    echo "UNIT FAIL bank_capacity_lines $bank_lines, 2048 expected"
+    failed=1
+fi
+
 if [ "$failed" -ne 0 ]; then
     echo "UNIT FAIL"
     exit 1
