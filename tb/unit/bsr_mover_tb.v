@@ -6,8 +6,11 @@
 `timescale 1ns / 1ps
 
 // BSR_MOVER_BANKS builds the bench around the rebanked payload buffers and
-// their macro models in place of the one-cycle buffer model.
-`ifdef BSR_MOVER_BANKS
+// their macro models in place of the one-cycle buffer model. BSR_MOVER_POOLED
+// builds it around the pooled banks of the derivative.
+`ifdef BSR_MOVER_POOLED
+module bsr_mover_pooled_tb;
+`elsif BSR_MOVER_BANKS
 module bsr_mover_banks_tb;
 `else
 module bsr_mover_tb;
@@ -85,8 +88,18 @@ module bsr_mover_tb;
     reg          fifo_full = 1'b0;
     wire [12:0]  event_mover;
 
+`ifdef BSR_MOVER_POOLED
+    localparam POOLED = 1;
+`else
+    localparam POOLED = 0;
+`endif
+
+    wire [2:0]   move_rd_pair;
+    wire         move_rd_grant;
+
     bsr_mover #(
-        .NUM_ENGINES (NE)
+        .NUM_ENGINES  (NE),
+        .POOLED_BANKS (POOLED)
     ) dut (
         .clk                    (clk),
         .rst                    (rst),
@@ -109,8 +122,8 @@ module bsr_mover_tb;
         .move_rd_req            (move_rd_req),
         .move_rd_source         (move_rd_source),
         .move_rd_line           (move_rd_line),
-        .move_rd_pair           (),
-        .move_rd_grant          (1'b1),
+        .move_rd_pair           (move_rd_pair),
+        .move_rd_grant          (move_rd_grant),
         .move_rd_data           (move_rd_data),
         .wr_req                 (wr_req),
         .wr_source              (wr_source),
@@ -159,8 +172,13 @@ module bsr_mover_tb;
         end
     end
 
+`ifdef BSR_MOVER_POOLED
+    // The write comes first on its bank pair
+    wire        model_write_made = wr_req;
+`else
     // The write is made unless the mover reads another line of that buffer
     wire        model_write_made = wr_req && !(move_rd_req && move_rd_source == wr_source && move_rd_line != wr_line);
+`endif
     wire        write_made;
     reg [127:0] model_rd_data;
 
@@ -182,8 +200,9 @@ module bsr_mover_tb;
     end
 
 `ifndef BSR_MOVER_BANKS
-    assign write_made   = model_write_made;
-    assign move_rd_data = model_rd_data;
+    assign write_made    = model_write_made;
+    assign move_rd_data  = model_rd_data;
+    assign move_rd_grant = 1'b1;
 `endif
 
     // ------------------------------------------------------------------------
@@ -365,6 +384,27 @@ module bsr_mover_tb;
     wire [127:0] bank_wr_data   = fill_req ? fill_data   : wr_data;
     wire         bank_wr_grant;
 
+`ifdef BSR_MOVER_POOLED
+    bsr_payload_banks #(
+        .NUM_ENGINES (NE)
+    ) u_buffers (
+        .clk              (clk),
+        .rst              (rst),
+        .scan_en          (1'b0),
+        .wr_req           (bank_wr_req),
+        .wr_source        (bank_wr_source),
+        .wr_line          (bank_wr_line),
+        .wr_data          (bank_wr_data),
+        .wr_grant         (bank_wr_grant),
+        .move_rd_req      (move_rd_req),
+        .move_rd_source   (move_rd_source),
+        .move_rd_line     (move_rd_line),
+        .move_rd_pair     (move_rd_pair),
+        .move_rd_grant    (move_rd_grant),
+        .move_rd_data     (move_rd_data),
+`else
+    assign move_rd_grant = 1'b1;
+
     bsr_payload_buffers #(
         .NUM_ENGINES (NE)
     ) u_buffers (
@@ -380,6 +420,7 @@ module bsr_mover_tb;
         .move_rd_source   (move_rd_source),
         .move_rd_line     (move_rd_line),
         .move_rd_data     (move_rd_data),
+`endif
         .header_rd_req    ({NE{1'b0}}),
         .header_rd_source ({3*NE{1'b0}}),
         .header_rd_line   ({8*NE{1'b0}}),
