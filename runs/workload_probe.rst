@@ -105,3 +105,47 @@ The median slice-header latency of about 75 cycles from a slice's first
 descriptor to the mover's command load was read from a scratch trace, and
 the probe does not report it. The variants of section 3 were not
 synthesized.
+
+5 Derivative with pooled banks
+==============================
+
+The derivative build (``BSR_V2``, four engines) with only the pooled banks
+of Bilene-BSR Pooled Payload Banks gives 14.774 bytes per cycle on the same
+case, against 12.430 for four engines on the release 1.1 buffers. The probe
+is built for it with ``make workload-probe-v2``. In that build the ingress
+rows of the buffers' port (``catch_up``, ``older_nal_unit`` and
+``header_read``) give way to three rows that charge a refused line to the
+write queue, by the access that kept the queue head from its pair. The
+mover's issue table gains ``lost_grant``, a line ready whose pair the queue
+head takes, and a ``banks`` table counts events outside the window sum. The
+rows that changed are listed below.
+
+=====================  =============  ===========  ===========================================
+row                    four engines,  pooled       cause
+                       buffers        banks
+=====================  =============  ===========  ===========================================
+window cycles          20,341         17,113
+tvalid_low             --             365          the host waits at a case barrier
+buffer_full            --             513          a source holds 256 unreleased lines
+descriptors_full       --             125          the source has four descriptors in use
+queue_behind_write     --             0            the queue is full while its head is written
+queue_behind_mover     --             0            the queue head loses its pair to the mover
+queue_behind_header    --             0            the queue head loses its pair to a header read
+lost_grant             --             123          the mover's pair is taken by the queue head
+engine_parsing         --             443          the next item's header is still being parsed
+buffer_empty           --             0            ingress has not written the next line
+queue_peak             --             1            most lines in the write queue
+header_lost_turn       --             77           header winners that lost their turn
+=====================  =============  ===========  ===========================================
+
+The four-engine column gives only the window, from section 3. Ingress is
+never held by the banks. The mover now sets the rate: it issues a payload
+line or an insertion drain beat in 15,800 of the 17,113 cycles and never
+waits for ingress, so ingress fills the 256 lines of a source and the host
+waits at the case barriers. The 123 lost mover grants come from the meetings
+that each pause of the mover's issue brings about. The rest of the gap to
+16,855 cycles is left to the shared descriptors and the command queue.
+
+``make workload-probe-v2-bad`` leaves ``lost_grant`` out of the report, and
+the check fails with ``WORKLOAD FAIL mover_issue rows add up to 16990,
+total 17113``.
