@@ -124,27 +124,31 @@ rows that changed are listed below.
 row                    four engines,  pooled       cause
                        buffers        banks
 =====================  =============  ===========  ===========================================
-window cycles          20,341         17,113
-tvalid_low             --             365          the host waits at a case barrier
-buffer_full            --             513          a source holds 256 unreleased lines
-descriptors_full       --             125          the source has four descriptors in use
+window cycles          20,340         17,113
+tvalid_low             83             365          the host has no beat
+catch_up               3,855          --           the write loses its buffer to the mover
+older_nal_unit         20             --           the same, for an older NAL unit
+header_read            158            --           the write loses its buffer to a header read
 queue_behind_write     --             0            the queue is full while its head is written
 queue_behind_mover     --             0            the queue head loses its pair to the mover
 queue_behind_header    --             0            the queue head loses its pair to a header read
+buffer_full            0              513          a source holds 256 unreleased lines
+descriptors_full       33             125          the source has four descriptors in use
+engine_parsing         2,712          443          the next item's header is still being parsed
+buffer_empty           330            0            ingress has not written the next line
 lost_grant             --             123          the mover's pair is taken by the queue head
-engine_parsing         --             443          the next item's header is still being parsed
-buffer_empty           --             0            ingress has not written the next line
 queue_peak             --             1            most lines in the write queue
 header_lost_turn       --             77           header winners that lost their turn
 =====================  =============  ===========  ===========================================
 
-The four-engine column gives only the window, from section 3. Ingress is
-never held by the banks. The mover now sets the rate: it issues a payload
-line or an insertion drain beat in 15,800 of the 17,113 cycles and never
-waits for ingress, so ingress fills the 256 lines of a source and the host
-waits at the case barriers. The 123 lost mover grants come from the meetings
-that each pause of the mover's issue brings about. The rest of the gap to
-16,855 cycles is left to the shared descriptors and the command queue.
+The four-engine column comes from a copy of the release 1.1 RTL with
+``NUM_ENGINES`` at 4, which is not kept. Ingress is never held by the banks.
+The mover now sets the rate. It issues a payload line or an insertion drain
+beat in 15,800 of the 17,113 cycles and never waits for ingress, so ingress
+fills the 256 lines of a source. The host's idle cycles rise to 365, which
+the probe does not break down. The 123 lost mover grants are meetings of the
+mover and the queue head on one pair. The rest of the gap to 16,855 cycles
+is left to the shared descriptors and the command queue.
 
 ``make workload-probe-v2-bad`` leaves ``lost_grant`` out of the report, and
 the check fails with ``WORKLOAD FAIL mover_issue rows add up to 16990,
