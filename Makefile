@@ -517,7 +517,7 @@ ci-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-sim: SHELL := nice -n 5 /bin/bash
 ci-sim: signoff-mutants formal-fifo formal-fifo-bad signoff-quick signoff-coverage \
         tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad
-ci-sim: tb-mover-banks-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
+ci-sim: tb-mover-banks-bad tb-banks-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
 
 # The scan script takes its cell models from the platform copy when that
 # exists, so the bad cases wait for the copy to be complete.
