@@ -176,8 +176,9 @@ patch under tests/cases/              change                                 fai
 
 With the queue left out of the search, the mover's read of a queued line
 meets the head on its pair and is refused, so the data stays correct and
-only the grant shows the fault. With the mover first, the meetings of row 14
-of the review return and ingress is held.
+only the grant shows the fault. With the mover first, each pause of the
+mover's issue puts ingress one pair behind the mover again, and ingress is
+held.
 
 7 Limits
 ========
