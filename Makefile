@@ -442,6 +442,26 @@ tb-mover-banks-bad:
 	scripts/expect_failure.sh "ERROR 1024 lines held, 2048 expected" sh -c \
 	    'vvp -n $(MOVER_BANKS_BAD)/half_banks.vvp | tee /dev/stderr | grep -q "^PASS"'
 
+# The pooled bank bench must fail when the mover's read skips the write
+# queue, and when the mover's read comes before the ingress write on a pair
+BANKS_BAD := $(BUILD)/banks_bad
+
+.PHONY: tb-banks-bad
+tb-banks-bad:
+	mkdir -p $(BANKS_BAD)
+	iverilog -g2012 -s bsr_payload_banks_tb -o $(BANKS_BAD)/queue_unsearched.vvp \
+	    $(filter-out rtl/bsr_payload_banks.v,$(RTL)) \
+	    $$(scripts/patched_rtl.sh tests/cases/banks_queue_unsearched.patch $(BANKS_BAD)) \
+	    sim/*.v tb/unit/bsr_payload_banks_tb.v $(UNIT_CELLS) > $(BANKS_BAD)/queue_unsearched.log 2>&1
+	scripts/expect_failure.sh "queued line of source 0: mover grant 0" sh -c \
+	    'vvp -n $(BANKS_BAD)/queue_unsearched.vvp | tee /dev/stderr | grep -q "^PASS"'
+	iverilog -g2012 -s bsr_payload_banks_tb -o $(BANKS_BAD)/mover_first.vvp \
+	    $(filter-out rtl/bsr_payload_banks.v,$(RTL)) \
+	    $$(scripts/patched_rtl.sh tests/cases/banks_mover_first.patch $(BANKS_BAD)) \
+	    sim/*.v tb/unit/bsr_payload_banks_tb.v $(UNIT_CELLS) > $(BANKS_BAD)/mover_first.log 2>&1
+	scripts/expect_failure.sh "two sources at full rate: ingress held" sh -c \
+	    'vvp -n $(BANKS_BAD)/mover_first.vvp | tee /dev/stderr | grep -q "^PASS"'
+
 # Cycle attribution of the workload window, and its check on a dropped row.
 # Both runs use one build of the bench.
 PROBE       := $(BUILD)/probe
@@ -458,6 +478,23 @@ workload-probe: $(PROBE_BENCH)
 workload-probe-bad: $(PROBE_BENCH)
 	scripts/expect_failure.sh "WORKLOAD FAIL ingress rows add up to" \
 	    scripts/workload_probe.sh --run $(PROBE) +probe_omit=catch_up
+
+# The same on the derivative, whose pooled banks add the lost grant rows
+PROBE_V2       := $(BUILD)/probe_v2
+PROBE_V2_BENCH := $(PROBE_V2)/bench
+
+$(PROBE_V2_BENCH): $(KIT_STAMP) $(RTL) $(wildcard sim/*.v) tb/bilene_bsr_tb.v tb/bsr_workload_probe.v \
+                   scripts/workload_probe.sh
+	PROBE_DEFINES=-DBSR_V2 scripts/workload_probe.sh --build $(PROBE_V2)
+	touch $@
+
+.PHONY: workload-probe-v2 workload-probe-v2-bad
+workload-probe-v2: $(PROBE_V2_BENCH)
+	scripts/workload_probe.sh --run $(PROBE_V2)
+
+workload-probe-v2-bad: $(PROBE_V2_BENCH)
+	scripts/expect_failure.sh "WORKLOAD FAIL mover_issue rows add up to" \
+	    scripts/workload_probe.sh --run $(PROBE_V2) +probe_omit=lost_grant
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -480,7 +517,7 @@ ci-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-sim: SHELL := nice -n 5 /bin/bash
 ci-sim: signoff-mutants formal-fifo formal-fifo-bad signoff-quick signoff-coverage \
         tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad
-ci-sim: tb-mover-banks-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
+ci-sim: tb-mover-banks-bad tb-banks-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
 
 # The scan script takes its cell models from the platform copy when that
 # exists, so the bad cases wait for the copy to be complete.
