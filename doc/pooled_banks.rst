@@ -184,8 +184,6 @@ held.
 ========
 
 The banks were simulated only. They were not synthesized, and no timing
-report backs section 3. The top's generate block renames the release
-instance to ``g_buffers.u_buffers``, so any script that matches release 1.1
-registers by hierarchical name sees new names, although the logic is
-unchanged. A queue depth above 1 is never filled under this grant order, and
+report backs section 3. The banks keep the instance name ``u_buffers`` of
+the release's buffers, which the top selects by the define. A queue depth above 1 is never filled under this grant order, and
 its multi-entry paths are not exercised by any bench.

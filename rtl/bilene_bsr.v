@@ -273,60 +273,59 @@ module bilene_bsr #(
         .event_length_error  (event_length_error)
     );
 
-    generate
-        if (POOLED_BANKS) begin : g_banks
-            bsr_payload_banks #(
-                .NUM_ENGINES (E)
-            ) u_banks (
-                .clk              (clk_core),
-                .rst              (rst),
-                .scan_en          (scan_en),
-                .wr_req           (wr_req),
-                .wr_source        (wr_source),
-                .wr_line          (wr_line),
-                .wr_data          (wr_data),
-                .wr_grant         (wr_grant),
-                .move_rd_req      (move_rd_req),
-                .move_rd_source   (move_rd_source),
-                .move_rd_line     (move_rd_line),
-                .move_rd_pair     (move_rd_pair),
-                .move_rd_grant    (move_rd_grant),
-                .move_rd_data     (move_rd_data),
-                .header_rd_req    (header_rd_req),
-                .header_rd_source (header_rd_source),
-                .header_rd_line   (header_rd_line),
-                .header_rd_grant  (header_rd_grant),
-                .header_rd_valid  (header_rd_valid),
-                .header_rd_data   (header_rd_data)
-            );
-        end else begin : g_buffers
-            bsr_payload_buffers #(
-                .NUM_ENGINES (E)
-            ) u_buffers (
-                .clk              (clk_core),
-                .rst              (rst),
-                .scan_en          (scan_en),
-                .wr_req           (wr_req),
-                .wr_source        (wr_source),
-                .wr_line          (wr_line),
-                .wr_data          (wr_data),
-                .wr_grant         (wr_grant),
-                .move_rd_req      (move_rd_req),
-                .move_rd_source   (move_rd_source),
-                .move_rd_line     (move_rd_line),
-                .move_rd_data     (move_rd_data),
-                .header_rd_req    (header_rd_req),
-                .header_rd_source (header_rd_source),
-                .header_rd_line   (header_rd_line),
-                .header_rd_grant  (header_rd_grant),
-                .header_rd_valid  (header_rd_valid),
-                .header_rd_data   (header_rd_data)
-            );
+    // The instance keeps its name in both levels, so that the flow and the
+    // release netlist find the buffers where they were
+`ifdef BSR_V2
+    bsr_payload_banks #(
+        .NUM_ENGINES (E)
+    ) u_buffers (
+        .clk              (clk_core),
+        .rst              (rst),
+        .scan_en          (scan_en),
+        .wr_req           (wr_req),
+        .wr_source        (wr_source),
+        .wr_line          (wr_line),
+        .wr_data          (wr_data),
+        .wr_grant         (wr_grant),
+        .move_rd_req      (move_rd_req),
+        .move_rd_source   (move_rd_source),
+        .move_rd_line     (move_rd_line),
+        .move_rd_pair     (move_rd_pair),
+        .move_rd_grant    (move_rd_grant),
+        .move_rd_data     (move_rd_data),
+        .header_rd_req    (header_rd_req),
+        .header_rd_source (header_rd_source),
+        .header_rd_line   (header_rd_line),
+        .header_rd_grant  (header_rd_grant),
+        .header_rd_valid  (header_rd_valid),
+        .header_rd_data   (header_rd_data)
+    );
+`else
+    bsr_payload_buffers #(
+        .NUM_ENGINES (E)
+    ) u_buffers (
+        .clk              (clk_core),
+        .rst              (rst),
+        .scan_en          (scan_en),
+        .wr_req           (wr_req),
+        .wr_source        (wr_source),
+        .wr_line          (wr_line),
+        .wr_data          (wr_data),
+        .wr_grant         (wr_grant),
+        .move_rd_req      (move_rd_req),
+        .move_rd_source   (move_rd_source),
+        .move_rd_line     (move_rd_line),
+        .move_rd_data     (move_rd_data),
+        .header_rd_req    (header_rd_req),
+        .header_rd_source (header_rd_source),
+        .header_rd_line   (header_rd_line),
+        .header_rd_grant  (header_rd_grant),
+        .header_rd_valid  (header_rd_valid),
+        .header_rd_data   (header_rd_data)
+    );
 
-            // The mover reads a buffer of its own source first, so it never loses
-            assign move_rd_grant = 1'b1;
-        end
-    endgenerate
+    assign move_rd_grant = 1'b1;
+`endif
 
     bsr_dispatch #(
         .NUM_ENGINES (E)

@@ -108,15 +108,15 @@ module bsr_workload_probe;
     wire [2:0]   header_source  = 3'd0;
 
     // pooled banks
-    wire         wr_req         = bilene_bsr_tb.dut.g_banks.u_banks.wr_req;
-    wire         wr_grant       = bilene_bsr_tb.dut.g_banks.u_banks.wr_grant;
-    wire         head_valid     = bilene_bsr_tb.dut.g_banks.u_banks.queue_valid[0];
-    wire [2:0]   head_pair      = bilene_bsr_tb.dut.g_banks.u_banks.head_pair;
-    wire         move_rd_req    = bilene_bsr_tb.dut.g_banks.u_banks.move_rd_req;
-    wire         move_bypass    = bilene_bsr_tb.dut.g_banks.u_banks.move_bypass;
-    wire         header_asking  = bilene_bsr_tb.dut.g_banks.u_banks.header_asking;
-    wire         header_granted = bilene_bsr_tb.dut.g_banks.u_banks.header_read;
-    wire         header_queued  = bilene_bsr_tb.dut.g_banks.u_banks.header_queued;
+    wire         wr_req         = bilene_bsr_tb.dut.u_buffers.wr_req;
+    wire         wr_grant       = bilene_bsr_tb.dut.u_buffers.wr_grant;
+    wire         head_valid     = bilene_bsr_tb.dut.u_buffers.queue_valid[0];
+    wire [2:0]   head_pair      = bilene_bsr_tb.dut.u_buffers.head_pair;
+    wire         move_rd_req    = bilene_bsr_tb.dut.u_buffers.move_rd_req;
+    wire         move_bypass    = bilene_bsr_tb.dut.u_buffers.move_bypass;
+    wire         header_asking  = bilene_bsr_tb.dut.u_buffers.header_asking;
+    wire         header_granted = bilene_bsr_tb.dut.u_buffers.header_read;
+    wire         header_queued  = bilene_bsr_tb.dut.u_buffers.header_queued;
     wire         move_rd_grant  = bilene_bsr_tb.dut.u_mover.u_issue.move_rd_grant;
     wire         line_ready     = bilene_bsr_tb.dut.u_mover.u_issue.line_ready;
     wire         can_issue      = bilene_bsr_tb.dut.u_mover.u_issue.can_issue;
@@ -130,20 +130,20 @@ module bsr_workload_probe;
     genvar pair;
     generate
         for (pair = 0; pair < 8; pair = pair + 1) begin : g_pair
-            assign pair_write[pair]  = bilene_bsr_tb.dut.g_banks.u_banks.g_pair[pair].write_access;
-            assign pair_mover[pair]  = bilene_bsr_tb.dut.g_banks.u_banks.g_pair[pair].mover_access;
-            assign pair_header[pair] = bilene_bsr_tb.dut.g_banks.u_banks.g_pair[pair].header_target
-                                       & ~bilene_bsr_tb.dut.g_banks.u_banks.g_pair[pair].mover_access;
+            assign pair_write[pair]  = bilene_bsr_tb.dut.u_buffers.g_pair[pair].write_access;
+            assign pair_mover[pair]  = bilene_bsr_tb.dut.u_buffers.g_pair[pair].mover_access;
+            assign pair_header[pair] = bilene_bsr_tb.dut.u_buffers.g_pair[pair].header_target
+                                       & ~bilene_bsr_tb.dut.u_buffers.g_pair[pair].mover_access;
         end
     endgenerate
 
     wire         head_refused   = head_valid && !pair_write[head_pair];
 `else
     localparam   POOLED         = 0;
-    wire         move_read      = bilene_bsr_tb.dut.g_buffers.u_buffers.move_read;
-    wire [2:0]   move_rd_source = bilene_bsr_tb.dut.g_buffers.u_buffers.move_rd_source;
-    wire         header_read    = bilene_bsr_tb.dut.g_buffers.u_buffers.header_read;
-    wire [2:0]   header_source  = bilene_bsr_tb.dut.g_buffers.u_buffers.header_source;
+    wire         move_read      = bilene_bsr_tb.dut.u_buffers.move_read;
+    wire [2:0]   move_rd_source = bilene_bsr_tb.dut.u_buffers.move_rd_source;
+    wire         header_read    = bilene_bsr_tb.dut.u_buffers.header_read;
+    wire [2:0]   header_source  = bilene_bsr_tb.dut.u_buffers.header_source;
 `endif
 
     // mover issue
@@ -344,7 +344,7 @@ module bsr_workload_probe;
 
 `ifdef BSR_V2
     always @(*) begin
-        queue_count = $countones(bilene_bsr_tb.dut.g_banks.u_banks.queue_valid);
+        queue_count = $countones(bilene_bsr_tb.dut.u_buffers.queue_valid);
     end
 `endif
 
