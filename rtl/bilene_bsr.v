@@ -458,7 +458,8 @@ module bilene_bsr #(
     // ========================================================================
 
     bsr_sequencer #(
-        .NUM_ENGINES (E)
+        .NUM_ENGINES   (E),
+        .COMMAND_QUEUE (COMMAND_QUEUE)
     ) u_sequencer (
         .clk                    (clk_core),
         .rst                    (rst),
@@ -507,7 +508,8 @@ module bilene_bsr #(
     );
 
     bsr_mover #(
-        .NUM_ENGINES (E)
+        .NUM_ENGINES   (E),
+        .COMMAND_QUEUE (COMMAND_QUEUE)
     ) u_mover (
         .clk                    (clk_core),
         .rst                    (rst),

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module bsr_mover #(
-    parameter NUM_ENGINES = 4
+    parameter NUM_ENGINES   = 4,
+    parameter COMMAND_QUEUE = 0
 ) (
     input                            clk,
     input                            rst,
@@ -210,7 +211,8 @@ module bsr_mover #(
     // ------------------------------------------------------------------------
 
     bsr_mover_issue #(
-        .NUM_ENGINES (NUM_ENGINES)
+        .NUM_ENGINES   (NUM_ENGINES),
+        .COMMAND_QUEUE (COMMAND_QUEUE)
     ) u_issue (
         .clk                    (clk),
         .rst                    (rst),

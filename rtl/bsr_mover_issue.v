@@ -4,7 +4,8 @@
 // ============================================================================
 
 module bsr_mover_issue #(
-    parameter NUM_ENGINES = 4
+    parameter NUM_ENGINES   = 4,
+    parameter COMMAND_QUEUE = 0
 ) (
     input                          clk,
     input                          rst,
@@ -126,14 +127,35 @@ module bsr_mover_issue #(
     reg [16:0]  intake_template;
     reg [127:0] intake_readback;
 
+    // Second queue entry, behind the intake registers
+    wire        queued_valid;
+    reg [1:0]   queued_kind;
+    reg [3:0]   queued_tid;
+    reg [2:0]   queued_engine;
+    reg [2:0]   queued_source;
+    reg [1:0]   queued_entry;
+    reg [15:0]  queued_length;
+    reg         queued_complete;
+    reg [15:0]  queued_nal_header;
+    reg [6:0]   queued_header_bytes;
+    reg [6:0]   queued_offset;
+    reg [16:0]  queued_template;
+    reg [127:0] queued_readback;
+
     // Discards only set a pending bit in the release unit, so they are taken
     // in any cycle. command_ready covers the other kinds.
-    assign command_ready  = !intake_valid;
+    wire command_other = command_valid && (command_kind != KIND_DISCARD);
+    wire queue_busy    = intake_valid || queued_valid;
+    wire queue_full    = intake_valid && queued_valid;
+
+    // With the queue, command_ready looks one command ahead: the sequencer
+    // issues again in the cycle after a command without waiting for its intake.
+    assign command_ready  = (COMMAND_QUEUE != 0) ? !queue_full && !(queue_busy && command_other) : !intake_valid;
     assign discard_valid  = command_valid && (command_kind == KIND_DISCARD);
     assign discard_source = command_source;
     assign discard_entry  = command_entry;
 
-    wire command_take = command_valid && !intake_valid && (command_kind != KIND_DISCARD);
+    wire command_take = command_valid && !((COMMAND_QUEUE != 0) ? queue_full : intake_valid) && (command_kind != KIND_DISCARD);
 
     // ------------------------------------------------------------------------
     // Working state
@@ -281,7 +303,7 @@ module bsr_mover_issue #(
 
         case (state)
             STATE_IDLE: begin
-                if (intake_valid && intake_kind == KIND_READBACK && can_issue) begin
+                if (intake_valid && intake_kind == KIND_READBACK && can_issue && !head_cut) begin
                     slot_issue  = 1'b1;
                     slot_source = SOURCE_READBACK;
                     slot_count  = 5'd16;
@@ -376,21 +398,31 @@ module bsr_mover_issue #(
     // Releases
     // ------------------------------------------------------------------------
 
+    // A command that starts straight from the queue releases its skipped
+    // lines, and the command before it retires, one cycle after the load.
+    wire       start_release;
+    wire       retire_pending;
+    reg [2:0]  retire_source;
+    reg [1:0]  retire_entry;
+    reg [8:0]  retire_pointer;
+
     wire start_now  = (state == STATE_START) && source_head && !egress_reset;
     wire follow_now = (state == STATE_DRAIN) && work_head && !work_known && source_open;
 
-    assign move_release_valid   = start_now || follow_now || release_pending;
+    assign move_release_valid   = start_now || follow_now || release_pending || start_release;
     assign move_release_source  = work_source;
     assign move_release_pointer = start_now ? source_start + first_line_9
                                 : follow_now ? source_written
+                                : start_release ? line_pointer
                                 : release_pointer;
 
     wire [8:0] end_pointer = work_start + work_lines[8:0];
 
     assign move_retire_valid   = ((state == STATE_FINISH) && last_sent)
-                                 || ((state == STATE_DRAIN) && work_head && work_known);
-    assign move_retire_source  = work_source;
-    assign move_retire_pointer = end_pointer;
+                                 || ((state == STATE_DRAIN) && work_head && work_known)
+                                 || retire_pending;
+    assign move_retire_source  = retire_pending ? retire_source : work_source;
+    assign move_retire_pointer = retire_pending ? retire_pointer : end_pointer;
 
     // ------------------------------------------------------------------------
     // Finishing a line of unknown length
@@ -409,6 +441,42 @@ module bsr_mover_issue #(
                                   && !issue_valid && !skid_valid;
 
     // ------------------------------------------------------------------------
+    // Hand-over from the queue
+    // ------------------------------------------------------------------------
+
+    wire       intake_cut;
+    wire       queued_cut;
+    wire       done_deferred;
+
+    // Commands queued or taken during an egress reset are cut like the one
+    // being moved: NAL units are drained, templates and readbacks dropped.
+    wire       head_cut   = (COMMAND_QUEUE != 0) && (intake_cut || egress_reset);
+
+    // The source's head is predicted across a retire that the release unit
+    // has not counted yet, which is the moved NAL unit's at its last slot
+    // and in the cycle after.
+    wire       work_nal   = (state == STATE_HEADER) || (state == STATE_PAYLOAD) || (state == STATE_FINISH);
+    wire       after_work = work_nal && (intake_source == work_source) && (intake_entry == work_entry + 2'd1);
+    wire       after_retire = retire_pending && (intake_source == retire_source)
+                              && (intake_entry == retire_entry + 2'd1);
+    wire       next_head  = after_work || after_retire
+                            || (queue_retire[3*intake_source +: 2] == intake_entry);
+    wire [8:0] next_start = after_work ? end_pointer
+                          : after_retire ? retire_pointer
+                          : head_start[9*intake_source +: 9];
+    wire [8:0] next_first = {6'd0, intake_offset[6:4]};
+
+    wire       start_direct = (COMMAND_QUEUE != 0) && (intake_kind == KIND_NAL) && !head_cut && next_head;
+    wire       drain_direct = (COMMAND_QUEUE != 0) && (intake_kind == KIND_NAL) && head_cut;
+
+    // The next command loads with the last slot of the current one, so its
+    // first slot can issue in the following cycle.
+    wire       end_slot   = slot_issue && slot_last && (state != STATE_IDLE);
+    wire       load_fast  = (COMMAND_QUEUE != 0) && end_slot && intake_valid && !head_cut
+                            && ((intake_kind == KIND_NAL)
+                                || (intake_kind == KIND_TEMPLATE && intake_template[8:0] != 9'd0));
+
+    // ------------------------------------------------------------------------
     // Command state machine
     // ------------------------------------------------------------------------
 
@@ -417,8 +485,18 @@ module bsr_mover_issue #(
 
     wire      command_end = ((state == STATE_FINISH) && last_sent)
                             || ((state == STATE_TEMPLATE) && template_remaining == 9'd0 && last_sent);
-    wire      load_work   = intake_valid && (intake_kind != KIND_READBACK)
-                            && ((state == STATE_IDLE) || command_end);
+    wire      load_work   = (intake_valid && (intake_kind != KIND_READBACK)
+                             && ((state == STATE_IDLE) || command_end))
+                            || load_fast;
+
+    // Queue moves
+    wire      readback_pop = (state == STATE_IDLE) && intake_valid && (intake_kind == KIND_READBACK)
+                             && (can_issue || egress_reset || head_cut);
+    wire      head_free    = !intake_valid || load_work || readback_pop;
+    wire      intake_shift = (COMMAND_QUEUE != 0) && queued_valid && head_free && !readback_pop;
+    wire      intake_fill  = command_take
+                             && ((COMMAND_QUEUE == 0) || (head_free && !queued_valid && !readback_pop));
+    wire      queued_fill  = (COMMAND_QUEUE != 0) && command_take && !intake_fill;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -432,10 +510,11 @@ module bsr_mover_issue #(
         end else begin
             header_done     <= {{(NUM_ENGINES-1){1'b0}}, done_fire} << done_engine;
             done_fire       <= 1'b0;
-            release_pending <= line_issue;
+            release_pending <= line_issue && !load_fast;
 
-            if (command_take) begin
-                intake_valid <= 1'b1;
+            if (done_deferred) begin
+                done_fire   <= 1'b1;
+                done_engine <= work_engine;
             end
 
             if (move_queue_req) begin
@@ -464,10 +543,8 @@ module bsr_mover_issue #(
 
             case (state)
                 STATE_IDLE: begin
-                    if (intake_valid && intake_kind == KIND_READBACK) begin
-                        if (can_issue || egress_reset) begin
-                            intake_valid <= 1'b0;
-                        end
+                    if (readback_pop) begin
+                        intake_valid <= 1'b0;
                     end
                 end
 
@@ -596,9 +673,36 @@ module bsr_mover_issue #(
                 residue            <= 4'd0;
                 if (intake_kind == KIND_NAL) begin
                     state <= STATE_START;
-                end else if (intake_kind == KIND_TEMPLATE && intake_template[8:0] != 9'd0 && !egress_reset) begin
+                end else if (intake_kind == KIND_TEMPLATE && intake_template[8:0] != 9'd0 && !egress_reset
+                             && !head_cut) begin
                     state <= STATE_TEMPLATE;
                 end
+
+                // Start without the START cycle when the NAL unit heads its source
+                if (start_direct) begin
+                    work_head    <= 1'b1;
+                    work_start   <= next_start;
+                    line_pointer <= next_start + next_first;
+                    line_index   <= {4'd0, next_first};
+                    lines_left   <= intake_lines - {4'd0, next_first};
+                    work_payload <= (intake_length > {9'd0, intake_offset});
+                    at_first     <= 1'b1;
+                    residue      <= 4'd2;
+                    header_index <= 2'd0;
+                    if (intake_header_bytes == 7'd0) begin
+                        state     <= STATE_PAYLOAD;
+                        done_sent <= 1'b1;
+                    end else begin
+                        state <= STATE_HEADER;
+                    end
+                end
+                if (drain_direct) begin
+                    state <= STATE_DRAIN;
+                end
+            end
+
+            if (intake_fill || intake_shift) begin
+                intake_valid <= 1'b1;
             end
         end
     end
@@ -608,7 +712,20 @@ module bsr_mover_issue #(
     // ------------------------------------------------------------------------
 
     always @(posedge clk) begin
-        if (command_take) begin
+        if (intake_shift) begin
+            intake_kind         <= queued_kind;
+            intake_tid          <= queued_tid;
+            intake_engine       <= queued_engine;
+            intake_source       <= queued_source;
+            intake_entry        <= queued_entry;
+            intake_length       <= queued_length;
+            intake_complete     <= queued_complete;
+            intake_nal_header   <= queued_nal_header;
+            intake_header_bytes <= queued_header_bytes;
+            intake_offset       <= queued_offset;
+            intake_template     <= queued_template;
+            intake_readback     <= queued_readback;
+        end else if (intake_fill) begin
             intake_kind         <= command_kind;
             intake_tid          <= command_tid;
             intake_engine       <= command_engine;
@@ -623,6 +740,76 @@ module bsr_mover_issue #(
             intake_readback     <= command_readback;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Queue entry and hand-over registers
+    // ------------------------------------------------------------------------
+
+    generate
+        if (COMMAND_QUEUE != 0) begin : g_queue
+            reg queued_valid_q;
+            reg intake_cut_q;
+            reg queued_cut_q;
+            reg retire_pending_q;
+            reg start_release_q;
+            reg done_deferred_q;
+
+            assign queued_valid   = queued_valid_q;
+            assign intake_cut     = intake_cut_q;
+            assign queued_cut     = queued_cut_q;
+            assign retire_pending = retire_pending_q;
+            assign start_release  = start_release_q;
+            assign done_deferred  = done_deferred_q;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    queued_valid_q   <= 1'b0;
+                    intake_cut_q     <= 1'b0;
+                    queued_cut_q     <= 1'b0;
+                    retire_pending_q <= 1'b0;
+                    start_release_q  <= 1'b0;
+                    done_deferred_q  <= 1'b0;
+                end else begin
+                    queued_valid_q   <= queued_fill || (queued_valid && !intake_shift);
+                    intake_cut_q     <= egress_reset || (intake_shift ? queued_cut : (intake_cut && !intake_fill));
+                    queued_cut_q     <= egress_reset || (queued_cut && !queued_fill);
+                    retire_pending_q <= load_fast && work_nal;
+                    start_release_q  <= load_work && start_direct;
+                    done_deferred_q  <= load_work && start_direct && (intake_header_bytes == 7'd0);
+                end
+            end
+
+            always @(posedge clk) begin
+                if (load_fast) begin
+                    retire_source  <= work_source;
+                    retire_entry   <= work_entry;
+                    retire_pointer <= end_pointer;
+                end
+
+                if (queued_fill) begin
+                    queued_kind         <= command_kind;
+                    queued_tid          <= command_tid;
+                    queued_engine       <= command_engine;
+                    queued_source       <= command_source;
+                    queued_entry        <= command_entry;
+                    queued_length       <= command_descriptor[37:22];
+                    queued_complete     <= command_descriptor[1];
+                    queued_nal_header   <= command_descriptor[21:6];
+                    queued_header_bytes <= command_header_bytes;
+                    queued_offset       <= command_payload_offset;
+                    queued_template     <= command_template;
+                    queued_readback     <= command_readback;
+                end
+            end
+        end else begin : g_no_queue
+            assign queued_valid   = 1'b0;
+            assign intake_cut     = 1'b0;
+            assign queued_cut     = 1'b0;
+            assign retire_pending = 1'b0;
+            assign start_release  = 1'b0;
+            assign done_deferred  = 1'b0;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Issue register (bank access cycle)

@@ -4,7 +4,8 @@
 // ============================================================================
 
 module bsr_sequencer #(
-    parameter NUM_ENGINES = 4
+    parameter NUM_ENGINES   = 4,
+    parameter COMMAND_QUEUE = 0
 ) (
     input                            clk,
     input                            rst,
@@ -397,8 +398,13 @@ module bsr_sequencer #(
         end
     end
 
-    wire       intake_free  = command_ready && !(command_valid && command_kind != COMMAND_DISCARD);
-    wire [8:0] turn_request = {rb_valid, emit_request};
+    // The mover's queue counts this cycle's command in command_ready itself
+    wire       intake_free  = command_ready
+                              && ((COMMAND_QUEUE != 0) || !(command_valid && command_kind != COMMAND_DISCARD));
+    // A readback issued in this cycle still shows rb_valid, and with the
+    // queue the next grant can come in this cycle, so the request is masked.
+    wire       rb_request   = rb_valid && !((COMMAND_QUEUE != 0) && rb_ready);
+    wire [8:0] turn_request = {rb_request, emit_request};
 
     // The rotation is kept as a mask of the requesters at or after the
     // pointer, so the grant is two lowest-bit searches and no modulo.

@@ -44,7 +44,7 @@ cells=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 command -v verilator > /dev/null || fail "verilator not found"
 
 # The probe binds itself into bilene_bsr_tb, so the bench stays the top
-if [ "$steps" != run ] && ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if [ "$steps" != run ] && ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style ${PROBE_DEFINES:-} \
         -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
         --Mdir "$build" --top-module bilene_bsr_tb -o bench -Itb -Irtl -I. \
         sim/*.v rtl/*.v tb/bilene_bsr_tb.v tb/bsr_workload_probe.v "$cells" \
