@@ -103,6 +103,8 @@ module bsr_workload_probe;
     wire         source_open    = bilene_bsr_tb.dut.u_mover.u_issue.source_open;
     wire         line_more      = bilene_bsr_tb.dut.u_mover.u_issue.line_more;
     wire         intake_valid   = bilene_bsr_tb.dut.u_mover.u_issue.intake_valid;
+    wire         queued_valid   = bilene_bsr_tb.dut.u_mover.u_issue.queued_valid;
+    wire         last_sent      = bilene_bsr_tb.dut.u_mover.u_issue.last_sent;
     wire         slot_issue     = bilene_bsr_tb.dut.u_mover.u_issue.slot_issue;
     wire         line_issue     = bilene_bsr_tb.dut.u_mover.u_issue.line_issue;
     wire         header_issue   = bilene_bsr_tb.dut.u_mover.u_issue.header_issue;
@@ -173,6 +175,14 @@ module bsr_workload_probe;
         end
     endfunction
 
+    // With the command queue, a command that has sent its last slot waits in
+    // FINISH only for lack of a next command, so that cycle takes the cause
+    // of an idle mover. The release mover spends it there in every command.
+    wire         queue_present  = bilene_bsr_tb.dut.u_mover.u_issue.COMMAND_QUEUE != 0;
+    wire         queue_held     = intake_valid || queued_valid;
+    wire         waiting        = mover_state == MOVER_IDLE
+                                  || (queue_present && mover_state == MOVER_FINISH && last_sent && !queue_held);
+
     function automatic integer issue_row();
         begin
             if (slot_issue)
@@ -184,9 +194,9 @@ module bsr_workload_probe;
                 issue_row = WRITE_STALL;
             else if (drain)
                 issue_row = closing ? END_SPILL : INSERTION_DRAIN;
-            else if (mover_state == MOVER_IDLE && intake_valid)
+            else if (mover_state == MOVER_IDLE && queue_held)
                 issue_row = COMMAND_LOAD;
-            else if (mover_state == MOVER_IDLE)
+            else if (waiting)
                 issue_row = (command_valid || emit_q != 8'd0 || turn_active) ? SEQUENCER
                           : engine_busy ? ENGINE_PARSING
                           : engine_free ? NOTHING_DISPATCHED : ENGINES_REPORTING;
