@@ -157,6 +157,12 @@ module bsr_mover_issue #(
 
     wire command_take = command_valid && !((COMMAND_QUEUE != 0) ? queue_full : intake_valid) && (command_kind != KIND_DISCARD);
 
+    // Commands queued or taken during an egress reset are cut like the one
+    // being moved: NAL units are drained, templates and readbacks dropped.
+    wire intake_cut;
+    wire queued_cut;
+    wire head_cut = (COMMAND_QUEUE != 0) && (intake_cut || egress_reset);
+
     // ------------------------------------------------------------------------
     // Working state
     // ------------------------------------------------------------------------
@@ -444,13 +450,7 @@ module bsr_mover_issue #(
     // Hand-over from the queue
     // ------------------------------------------------------------------------
 
-    wire       intake_cut;
-    wire       queued_cut;
     wire       done_deferred;
-
-    // Commands queued or taken during an egress reset are cut like the one
-    // being moved: NAL units are drained, templates and readbacks dropped.
-    wire       head_cut   = (COMMAND_QUEUE != 0) && (intake_cut || egress_reset);
 
     // The source's head is predicted across a retire that the release unit
     // has not counted yet, which is the moved NAL unit's at its last slot
