@@ -442,6 +442,21 @@ tb-mover-banks-bad:
 	scripts/expect_failure.sh "ERROR 1024 lines held, 2048 expected" sh -c \
 	    'vvp -n $(MOVER_BANKS_BAD)/half_banks.vvp | tee /dev/stderr | grep -q "^PASS"'
 
+# The command queue bench must fail with a hand-over that waits for the
+# command's end and with queued commands that survive an egress reset
+COMMAND_QUEUE_BAD := $(BUILD)/command_queue_bad
+.PHONY: tb-command-queue-bad
+tb-command-queue-bad:
+	mkdir -p $(COMMAND_QUEUE_BAD)
+	while IFS=: read -r name line; do \
+	    copy=$$(scripts/patched_rtl.sh tests/cases/command_queue_$$name.patch $(COMMAND_QUEUE_BAD)) || exit 1; \
+	    iverilog -g2012 -s bsr_mover_queue_tb -o $(COMMAND_QUEUE_BAD)/$$name.vvp \
+	        $(filter-out rtl/bsr_mover_issue.v,$(RTL)) $$copy sim/*.v tb/unit/bsr_mover_queue_tb.v $(UNIT_CELLS) \
+	        > $(COMMAND_QUEUE_BAD)/$$name.log 2>&1 || { echo "build of $$name failed"; exit 1; }; \
+	    scripts/expect_failure.sh "$$line" sh -c \
+	        "vvp -n $(COMMAND_QUEUE_BAD)/$$name.vvp | tee /dev/stderr | grep -q '^PASS'" || exit 1; \
+	done < tests/cases/command_queue_bad_cases.txt
+
 # Cycle attribution of the workload window, and its check on a dropped row.
 # Both runs use one build of the bench.
 PROBE       := $(BUILD)/probe
@@ -480,7 +495,7 @@ ci-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-sim: SHELL := nice -n 5 /bin/bash
 ci-sim: signoff-mutants formal-fifo formal-fifo-bad signoff-quick signoff-coverage \
         tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad
-ci-sim: tb-mover-banks-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
+ci-sim: tb-mover-banks-bad tb-command-queue-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
 
 # The scan script takes its cell models from the platform copy when that
 # exists, so the bad cases wait for the copy to be complete.
