@@ -198,6 +198,61 @@ waits one cycle for the next line, and a byte that spills past the packer's
 residue takes one more. Contention is a lost bank grant, a full FIFO, or a
 packer stall when more 0x03 bytes are inserted than the residue can absorb.
 
+3.6 Command queue
+-----------------
+
+The derivative level ``bilene_bsr_v2`` (define ``BSR_V2``) sets the
+parameter ``COMMAND_QUEUE`` to 1 at the top, which passes it to the
+sequencer and the mover. Without it both units work as section 3.5 and
+section 6.5 describe.
+
+With the queue the mover holds up to two commands behind the one that it
+moves. The intake register is the head of the queue, and a second entry
+takes a command that arrives while the head is full. The head is loaded in
+the cycle in which the last slot of the current command issues, so the first
+slot of the next NAL unit issues in the following cycle. A NAL unit that
+already heads its source's descriptor queue skips the start cycle. The
+release unit counts a retire one cycle after the load, so the next NAL unit
+of the same source, in the entry after the one retiring, is taken as its
+source's head with the retiring unit's end as its start line. Any other NAL
+unit whose source head is not yet reached waits in the start cycle as
+before.
+
+The cycles around a hand-over from NAL unit A to NAL unit B, whose header
+takes two lines, are listed below.
+
+=====  =================================  ==================================
+cycle  without the queue                  with the queue
+=====  =================================  ==================================
+t      last slot of A                     last slot of A, B loaded
+t+1    A ends and retires, B loaded       header line 0 of B, A retires
+t+2    start of B                         header line 1 of B
+t+3    header line 0 of B                 first payload line of B
+=====  =================================  ==================================
+
+A last line sent while the NAL unit's length was still open ends its command
+in the cycle that settles its byte count, and the next command is loaded in
+that cycle. The length that ends such a NAL unit moves it to the finish state
+in the cycle in which it arrives, one cycle earlier than without the queue.
+
+A command that is in the queue, or that arrives, while the egress reset is
+asserted is cut like the NAL unit being moved. A NAL unit is drained, which
+releases its lines and retires its descriptor without a read, and its
+engine's ``header_done`` is given once. A template or readback is dropped.
+Without the queue the one command in the intake register is cut only if the
+reset is still asserted when it starts. With two commands held behind a NAL
+unit that is still arriving, the queued ones would otherwise go out after the
+reset, while every session waits for an IRAP picture.
+
+A NAL unit that starts straight from the queue releases the lines ahead of
+its first payload line one cycle after its load. When the unit that retires
+in that cycle is of the same source, the retire takes the release port and
+the lines are released with the first payload line instead. The payload
+latency bound of section 3.5 is unchanged. A line of the next NAL unit can
+wait for the packer's spill beat at the end of the previous one, which the
+unit benches count as a packer stall, and it waits for that beat without the
+queue too.
+
 4 Sequencing
 ============
 
@@ -484,6 +539,16 @@ The mover drives ``free_pointer`` and ``queue_retire`` (per source),
 (16 bits, modulo 65536) and its counter events. Configuration compares
 ``nal_accepted`` with ``nal_retired`` to release a held command.
 
+The sequencer issues a command in the cycle after one in which
+``command_ready`` is 1, and the mover takes every command so issued. A
+discard is taken in any cycle. Without the command queue ``command_ready``
+is 1 while the intake register is empty, and the sequencer also waits while
+a command is on the port. With the queue (section 3.6) ``command_ready`` is
+1 when at most one entry is held once the command on the port, if any, is
+taken, so the sequencer can issue in consecutive cycles. It then masks the
+readback slot's request in the cycle in which a readback command is on the
+port, because ``rb_valid`` falls only at the end of that cycle.
+
 6.6 Configuration
 -----------------
 
@@ -731,6 +796,32 @@ residue, and reports contention apart (``FIGURE mover_max_latency_cycles``, at
 most 8). The engine's bench counts parsed elements against the cycles in
 which the engine parses with its lines present (``FIGURE
 engine_elements_per_cycle``, 1.0).
+
+The command queue bench (tb/unit/bsr_mover_queue_tb.v) runs the mover with
+four engines and ``COMMAND_QUEUE`` 1 against a sequencer model that issues in
+the cycle after ``command_ready``. Its checks are listed below.
+
+==================================  ==========================================================
+case                                check
+==================================  ==========================================================
+24 complete NAL units in a row,     the first line of each unit is read exactly its header
+pairs of one source, each ending    lines plus one cycle after the previous unit's last line,
+on a full beat                      so no issue cycle is idle
+one long unit and three more        two commands are taken while the long unit is moved, the
+                                    third only after its last line, and the hand-overs are
+                                    checked as above
+templates, units still arriving,    every FIFO word, with emulation prevention
+emulation prevention
+egress reset with two commands      no read and no FIFO write after the reset, all three units
+queued behind a unit still          retired with their lines released and ``header_done``
+arriving                            given, and the next units go out whole
+every line of a complete unit       latency at most 8 cycles without packer stall or full
+                                    FIFO, and for the first line of a unit right behind the
+                                    previous one (``FIGURE mover_handover_latency_cycles``)
+==================================  ==========================================================
+
+``make tb-command-queue-bad`` runs the bench on two bad copies of the issue
+unit, which must fail (Bilene-BSR Test Cases, section 6).
 
 8.4 Bench limits
 ----------------

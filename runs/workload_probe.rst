@@ -105,3 +105,61 @@ The median slice-header latency of about 75 cycles from a slice's first
 descriptor to the mover's command load was read from a scratch trace, and
 the probe does not report it. The variants of section 3 were not
 synthesized.
+
+5 Command queue
+===============
+
+The derivative's command queue (Bilene-BSR Design Specification, section
+3.6) loads the next command with the last slot of the current one, so that
+the start and finish cycles between NAL units go. It was measured on the
+derivative level with four engines and the release's payload buffers and
+descriptor queue, as below. The probe is built for the derivative with
+``make workload-probe PROBE=build/probe_v2 PROBE_DEFINES=-DBSR_V2``.
+
+====================  =========  =========  ============  ==============
+run                   commit     figure     window        idle issue
+                                            cycles        cycles
+====================  =========  =========  ============  ==============
+four engines          9958137    12.430     20,340        4,280
+with the queue        ca9b183    12.534     20,171        4,111
+====================  =========  =========  ============  ==============
+
+The issue rows that carry a slot or a drain are the same in both runs
+(16,060 cycles). The idle rows are compared below. With the queue, a finish
+cycle in which no command is queued is charged like an idle mover, to the
+sequencer, engine or dispatch row, because the next NAL unit could not have
+started in it. The release mover spends that cycle in every command, and the
+probe keeps charging it to ``finish`` there, so the table of section 2 is
+unchanged.
+
+====================  ======  ======
+row                   before  after
+====================  ======  ======
+sequencer                276     300
+engine_parsing         2,712   2,835
+nothing_dispatched       247     261
+command_load             105      92
+start                    143       0
+header_gate               21      27
+payload_end               70      29
+length_unknown           175     182
+buffer_empty             330     341
+finish                   183      44
+template_end              18       0
+====================  ======  ======
+
+The rows of the command's own start and end (``command_load``, ``start``,
+``payload_end``, ``finish`` and ``template_end``) fall from 519 to 165
+cycles, but the window shrinks by only 169 cycles. The queue rarely holds a
+command when a NAL unit ends, because the next item is still parsed, so the
+saved cycles mostly turn into waiting for the engines. The remaining idle
+time is 4,111 cycles against the goal's budget of about 900, and 3,396 of it
+lies in the engine, sequencer and dispatch rows. The 182 cycles of
+``length_unknown`` and 92 of ``command_load`` are the mover's own: the end
+descriptor's read after a streamed NAL unit closes, and the intake cycle of
+a command that reaches an idle mover.
+
+The twelve runs of the top-level testbench pass on both levels, the release
+level with the workload figure 12.210. At four engines the malformed run
+fails only on the ID register readback, which expects an engine count of 2.
+Synthesis and timing of the queue were not run.

@@ -7,7 +7,8 @@
 # Usage: scripts/workload_probe.sh [--build | --run] [folder] [plusargs ...]
 # --build stops after the build, and --run runs the bench that the folder
 # already holds. Each run logs to a file named after its plusargs, so runs
-# of one build can go side by side.
+# of one build can go side by side. PROBE_DEFINES adds Verilog defines to
+# the build, such as -DBSR_V2 for the derivative level.
 
 set -uo pipefail
 
@@ -44,8 +45,8 @@ cells=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 command -v verilator > /dev/null || fail "verilator not found"
 
 # The probe binds itself into bilene_bsr_tb, so the bench stays the top
-if [ "$steps" != run ] && ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style ${PROBE_DEFINES:-} \
-        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
+if [ "$steps" != run ] && ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 ${PROBE_DEFINES:-} \
         --Mdir "$build" --top-module bilene_bsr_tb -o bench -Itb -Irtl -I. \
         sim/*.v rtl/*.v tb/bilene_bsr_tb.v tb/bsr_workload_probe.v "$cells" \
         > "$build/build.log" 2>&1; then
