@@ -469,14 +469,14 @@ module bsr_mover_issue #(
     wire       start_direct = (COMMAND_QUEUE != 0) && (intake_kind == KIND_NAL) && !head_cut && next_head;
     wire       drain_direct = (COMMAND_QUEUE != 0) && (intake_kind == KIND_NAL) && head_cut;
 
-    // The next command loads with the last slot of the current one, so its
-    // first slot can issue in the following cycle. A last line sent before
-    // the length was known ends the command when its count is settled.
     // With the queue, a length that arrives after the last line was sent
     // ends the payload in the same cycle instead of the next.
     wire       lines_done = (COMMAND_QUEUE != 0) && known_pending
                             && ((work_lines == line_index) || !(work_length > {9'd0, work_offset}));
 
+    // The next command loads with the last slot of the current one, so its
+    // first slot can issue in the following cycle. A last line sent before
+    // the length was known ends the command when its count is settled.
     wire       end_slot   = slot_issue && slot_last && (state != STATE_IDLE);
     wire       end_final  = finalize && !final_spill;
     wire       load_fast  = (COMMAND_QUEUE != 0) && (end_slot || end_final) && intake_valid && !head_cut
