@@ -127,7 +127,9 @@ module bsr_mover_issue #(
     reg [16:0]  intake_template;
     reg [127:0] intake_readback;
 
-    // Second queue entry, behind the intake registers
+    // Second queue entry, behind the intake registers. Without the queue its
+    // registers are neither driven nor read.
+    /* verilator lint_off UNDRIVEN */
     wire        queued_valid;
     reg [1:0]   queued_kind;
     reg [3:0]   queued_tid;
@@ -141,6 +143,7 @@ module bsr_mover_issue #(
     reg [6:0]   queued_offset;
     reg [16:0]  queued_template;
     reg [127:0] queued_readback;
+    /* verilator lint_on UNDRIVEN */
 
     // Discards only set a pending bit in the release unit, so they are taken
     // in any cycle. command_ready covers the other kinds.
@@ -160,7 +163,9 @@ module bsr_mover_issue #(
     // Commands queued or taken during an egress reset are cut like the one
     // being moved: NAL units are drained, templates and readbacks dropped.
     wire intake_cut;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire queued_cut;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire head_cut = (COMMAND_QUEUE != 0) && (intake_cut || egress_reset);
 
     // ------------------------------------------------------------------------
@@ -408,9 +413,11 @@ module bsr_mover_issue #(
     // lines, and the command before it retires, one cycle after the load.
     wire       start_release;
     wire       retire_pending;
+    /* verilator lint_off UNDRIVEN */
     reg [2:0]  retire_source;
     reg [1:0]  retire_entry;
     reg [8:0]  retire_pointer;
+    /* verilator lint_on UNDRIVEN */
 
     wire start_now  = (state == STATE_START) && source_head && !egress_reset;
     wire follow_now = (state == STATE_DRAIN) && work_head && !work_known && source_open;
@@ -503,7 +510,9 @@ module bsr_mover_issue #(
     wire      intake_shift = (COMMAND_QUEUE != 0) && queued_valid && head_free && !readback_pop;
     wire      intake_fill  = command_take
                              && ((COMMAND_QUEUE == 0) || (head_free && !queued_valid && !readback_pop));
+    /* verilator lint_off UNUSEDSIGNAL */
     wire      queued_fill  = (COMMAND_QUEUE != 0) && command_take && !intake_fill;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
         if (rst) begin
