@@ -491,7 +491,8 @@ module bilene_bsr #(
     // ========================================================================
 
     bsr_sequencer #(
-        .NUM_ENGINES (E)
+        .NUM_ENGINES   (E),
+        .COMMAND_QUEUE (COMMAND_QUEUE)
     ) u_sequencer (
         .clk                    (clk_core),
         .rst                    (rst),
@@ -540,8 +541,9 @@ module bilene_bsr #(
     );
 
     bsr_mover #(
-        .NUM_ENGINES  (E),
-        .POOLED_BANKS (POOLED_BANKS)
+        .NUM_ENGINES   (E),
+        .POOLED_BANKS  (POOLED_BANKS),
+        .COMMAND_QUEUE (COMMAND_QUEUE)
     ) u_mover (
         .clk                    (clk_core),
         .rst                    (rst),

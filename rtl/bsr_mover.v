@@ -4,8 +4,9 @@
 // ============================================================================
 
 module bsr_mover #(
-    parameter NUM_ENGINES  = 4,
-    parameter POOLED_BANKS = 0
+    parameter NUM_ENGINES   = 4,
+    parameter POOLED_BANKS  = 0,
+    parameter COMMAND_QUEUE = 0
 ) (
     input                            clk,
     input                            rst,
@@ -213,8 +214,9 @@ module bsr_mover #(
     // ------------------------------------------------------------------------
 
     bsr_mover_issue #(
-        .NUM_ENGINES  (NUM_ENGINES),
-        .POOLED_BANKS (POOLED_BANKS)
+        .NUM_ENGINES   (NUM_ENGINES),
+        .POOLED_BANKS  (POOLED_BANKS),
+        .COMMAND_QUEUE (COMMAND_QUEUE)
     ) u_issue (
         .clk                    (clk),
         .rst                    (rst),

@@ -7,7 +7,8 @@
 # Usage: scripts/workload_probe.sh [--build | --run] [folder] [plusargs ...]
 # --build stops after the build, and --run runs the bench that the folder
 # already holds. Each run logs to a file named after its plusargs, so runs
-# of one build can go side by side.
+# of one build can go side by side. PROBE_DEFINES adds Verilog defines to
+# the build, such as -DBSR_V2 for the derivative level.
 
 set -uo pipefail
 
