@@ -434,31 +434,6 @@ module bsr_mover_issue #(
 
     wire [8:0] end_pointer = work_start + work_lines[8:0];
 
-    // ------------------------------------------------------------------------
-    // Bank pair of the next line
-    // ------------------------------------------------------------------------
-
-    // Line L of source s lies in pair (L + s) mod 8 of the pooled banks. The
-    // pair follows line_pointer in a register of its own, so that the banks'
-    // arbiter never waits for an adder.
-    generate
-        if (POOLED_BANKS) begin : g_pair
-            reg [2:0] line_pair;
-
-            always @(posedge clk) begin
-                if (start_now) begin
-                    line_pair <= source_start[2:0] + first_line_9[2:0] + work_source;
-                end else if (line_issue) begin
-                    line_pair <= line_pair + 3'd1;
-                end
-            end
-
-            assign move_rd_pair = line_pair;
-        end else begin : g_no_pair
-            assign move_rd_pair = 3'd0;
-        end
-    endgenerate
-
     assign move_retire_valid   = ((state == STATE_FINISH) && last_sent)
                                  || ((state == STATE_DRAIN) && work_head && work_known)
                                  || retire_pending;
@@ -502,6 +477,7 @@ module bsr_mover_issue #(
     wire [8:0] next_first = {6'd0, intake_offset[6:4]};
 
     wire       start_direct = (COMMAND_QUEUE != 0) && (intake_kind == KIND_NAL) && !head_cut && next_head;
+
     wire       drain_direct = (COMMAND_QUEUE != 0) && (intake_kind == KIND_NAL) && head_cut;
 
     // With the queue, a length that arrives after the last line was sent
@@ -530,6 +506,33 @@ module bsr_mover_issue #(
     wire      load_work   = (intake_valid && (intake_kind != KIND_READBACK)
                              && ((state == STATE_IDLE) || command_end))
                             || load_fast;
+
+    // ------------------------------------------------------------------------
+    // Bank pair of the next line
+    // ------------------------------------------------------------------------
+
+    // Line L of source s lies in pair (L + s) mod 8 of the pooled banks. The
+    // pair follows line_pointer in a register of its own, so that the banks'
+    // arbiter never waits for an adder.
+    generate
+        if (POOLED_BANKS) begin : g_pair
+            reg [2:0] line_pair;
+
+            always @(posedge clk) begin
+                if (load_work && start_direct) begin
+                    line_pair <= next_start[2:0] + next_first[2:0] + intake_source;
+                end else if (start_now) begin
+                    line_pair <= source_start[2:0] + first_line_9[2:0] + work_source;
+                end else if (line_issue) begin
+                    line_pair <= line_pair + 3'd1;
+                end
+            end
+
+            assign move_rd_pair = line_pair;
+        end else begin : g_no_pair
+            assign move_rd_pair = 3'd0;
+        end
+    endgenerate
 
     // Queue moves
     wire      readback_pop = (state == STATE_IDLE) && intake_valid && (intake_kind == KIND_READBACK)
