@@ -54,6 +54,10 @@ module bilene_bsr #(
     localparam COMMAND_QUEUE      = 0;
 `endif
 
+    // Descriptor entry index, and queue keys of {source, entry}
+    localparam N = SHARED_DESCRIPTORS ? 5 : 2;
+    localparam K = N + 3;
+
     assign scan_out = 16'd0;
 
     // ========================================================================
@@ -117,19 +121,26 @@ module bilene_bsr #(
     wire [71:0]  free_pointer;
 
     // Descriptors
-    wire [7:0]   nal_open;
-    wire [15:0]  nal_open_entry;
-    wire         queue_wr_req;
-    wire [4:0]   queue_wr_addr;
-    wire [45:0]  queue_wr_data;
-    wire         queue_wr_grant;
-    wire [23:0]  queue_tail;
-    wire [23:0]  queue_retire;
-    wire         queue_rd_req;
-    wire [4:0]   queue_rd_addr;
-    wire [45:0]  queue_rd_data;
-    wire [15:0]  nal_accepted;
-    wire [15:0]  nal_retired;
+    wire [7:0]     nal_open;
+    wire [8*N-1:0] nal_open_entry;
+    wire           queue_wr_req;
+    wire [K-1:0]   queue_wr_addr;
+    wire [45:0]    queue_wr_data;
+    wire           queue_wr_grant;
+    wire [8*N+7:0] queue_tail;
+    wire [23:0]    queue_retire;
+    wire           queue_rd_req;
+    wire [K-1:0]   queue_rd_addr;
+    wire [45:0]    queue_rd_data;
+    wire           pool_valid;
+    wire [N-1:0]   pool_entry;
+    wire           pool_take;
+    wire [2:0]     pool_source;
+    wire [8*N-1:0] queue_next;
+    wire [7:0]     queue_next_valid;
+    wire [8*N+7:0] queue_head;
+    wire [15:0]    nal_accepted;
+    wire [15:0]    nal_retired;
 
     // Payload reads
     wire         move_rd_req;
@@ -141,7 +152,7 @@ module bilene_bsr #(
     wire [E-1:0]     engine_idle;
     wire [E-1:0]     assign_valid;
     wire [2:0]       assign_source;
-    wire [1:0]       assign_entry;
+    wire [N-1:0]     assign_entry;
     wire [45:0]      assign_descriptor;
     wire [E-1:0]     header_rd_req;
     wire [3*E-1:0]   header_rd_source;
@@ -162,7 +173,7 @@ module bilene_bsr #(
     // Items and headers
     wire [E-1:0]     item_valid;
     wire [3*E-1:0]   item_source;
-    wire [2*E-1:0]   item_entry;
+    wire [N*E-1:0]   item_entry;
     wire [3*E-1:0]   item_session;
     wire [3*E-1:0]   item_slot;
     wire [4*E-1:0]   item_picture;
@@ -190,7 +201,7 @@ module bilene_bsr #(
     wire [3:0]   command_tid;
     wire [2:0]   command_engine;
     wire [2:0]   command_source;
-    wire [1:0]   command_entry;
+    wire [N-1:0] command_entry;
     wire [45:0]  command_descriptor;
     wire [6:0]   command_header_bytes;
     wire [6:0]   command_payload_offset;
@@ -232,7 +243,10 @@ module bilene_bsr #(
     // Front units
     // ========================================================================
 
-    bsr_ingress u_ingress (
+    bsr_ingress #(
+        .ENTRY_BITS         (N),
+        .SHARED_DESCRIPTORS (SHARED_DESCRIPTORS)
+    ) u_ingress (
         .clk                 (clk_core),
         .rst                 (rst),
         .s_axis_tdata        (s_axis_tdata),
@@ -265,6 +279,10 @@ module bilene_bsr #(
         .queue_wr_grant      (queue_wr_grant),
         .queue_tail          (queue_tail),
         .queue_retire        (queue_retire),
+        .pool_valid          (pool_valid),
+        .pool_entry          (pool_entry),
+        .pool_take           (pool_take),
+        .pool_source         (pool_source),
         .nal_accepted        (nal_accepted),
         .event_tid_drop      (event_tid_drop),
         .event_reset_discard (event_reset_discard),
@@ -295,7 +313,9 @@ module bilene_bsr #(
     );
 
     bsr_dispatch #(
-        .NUM_ENGINES (E)
+        .NUM_ENGINES        (E),
+        .ENTRY_BITS         (N),
+        .SHARED_DESCRIPTORS (SHARED_DESCRIPTORS)
     ) u_dispatch (
         .clk               (clk_core),
         .rst               (rst),
@@ -307,6 +327,10 @@ module bilene_bsr #(
         .queue_rd_req      (queue_rd_req),
         .queue_rd_addr     (queue_rd_addr),
         .queue_rd_data     (queue_rd_data),
+        .pool_take         (pool_take),
+        .pool_entry        (pool_entry),
+        .queue_next        (queue_next),
+        .queue_next_valid  (queue_next_valid),
         .engine_idle       (engine_idle),
         .assign_valid      (assign_valid),
         .assign_source     (assign_source),
@@ -319,6 +343,32 @@ module bilene_bsr #(
         .awaited_slot      (awaited_slot),
         .awaited_picture   (awaited_picture)
     );
+
+    // Shared descriptor entries
+    generate
+        if (SHARED_DESCRIPTORS) begin : g_descriptors
+            bsr_descriptors u_descriptors (
+                .clk              (clk_core),
+                .rst              (rst),
+                .pool_valid       (pool_valid),
+                .pool_entry       (pool_entry),
+                .pool_take        (pool_take),
+                .pool_source      (pool_source),
+                .advance          (|assign_valid),
+                .advance_source   (assign_source),
+                .queue_next       (queue_next),
+                .queue_next_valid (queue_next_valid),
+                .queue_retire     (queue_retire),
+                .queue_head       (queue_head)
+            );
+        end else begin : g_no_descriptors
+            assign pool_valid       = 1'b0;
+            assign pool_entry       = {N{1'b0}};
+            assign queue_next       = {8*N{1'b0}};
+            assign queue_next_valid = 8'd0;
+            assign queue_head       = {8*N+8{1'b0}};
+        end
+    endgenerate
 
     bsr_config #(
         .NUM_ENGINES (E)
@@ -378,7 +428,9 @@ module bilene_bsr #(
     genvar engine;
     generate
         for (engine = 0; engine < E; engine = engine + 1) begin : g_engine
-            bsr_engine u_engine (
+            bsr_engine #(
+                .ENTRY_BITS (N)
+            ) u_engine (
                 .clk                  (clk_core),
                 .rst                  (rst),
                 .scan_en              (scan_en),
@@ -420,7 +472,7 @@ module bilene_bsr #(
                 .context_write_grant  (context_write_grant[engine]),
                 .item_valid           (item_valid[engine]),
                 .item_source          (item_source[3*engine +: 3]),
-                .item_entry           (item_entry[2*engine +: 2]),
+                .item_entry           (item_entry[N*engine +: N]),
                 .item_session         (item_session[3*engine +: 3]),
                 .item_slot            (item_slot[3*engine +: 3]),
                 .item_picture         (item_picture[4*engine +: 4]),
@@ -458,7 +510,8 @@ module bilene_bsr #(
     // ========================================================================
 
     bsr_sequencer #(
-        .NUM_ENGINES (E)
+        .NUM_ENGINES (E),
+        .ENTRY_BITS  (N)
     ) u_sequencer (
         .clk                    (clk_core),
         .rst                    (rst),
@@ -507,7 +560,9 @@ module bilene_bsr #(
     );
 
     bsr_mover #(
-        .NUM_ENGINES (E)
+        .NUM_ENGINES        (E),
+        .ENTRY_BITS         (N),
+        .SHARED_DESCRIPTORS (SHARED_DESCRIPTORS)
     ) u_mover (
         .clk                    (clk_core),
         .rst                    (rst),
@@ -539,6 +594,7 @@ module bilene_bsr #(
         .queue_rd_req           (queue_rd_req),
         .queue_rd_addr          (queue_rd_addr),
         .queue_rd_data          (queue_rd_data),
+        .queue_head             (queue_head),
         .free_pointer           (free_pointer),
         .queue_retire           (queue_retire),
         .nal_retired            (nal_retired),

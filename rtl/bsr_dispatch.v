@@ -6,25 +6,32 @@
 `default_nettype none
 
 module bsr_dispatch #(
-    parameter NUM_ENGINES = 4
+    parameter NUM_ENGINES        = 4,
+    parameter ENTRY_BITS         = 2,
+    parameter SHARED_DESCRIPTORS = 0
 ) (
     input  wire                     clk,
     input  wire                     rst,
 
     input  wire                     queue_wr_req,
-    input  wire [4:0]               queue_wr_addr,
+    input  wire [ENTRY_BITS+2:0]    queue_wr_addr,
     input  wire [45:0]              queue_wr_data,
     output wire                     queue_wr_grant,
-    input  wire [23:0]              queue_tail,
+    input  wire [8*ENTRY_BITS+7:0]  queue_tail,
 
     input  wire                     queue_rd_req,
-    input  wire [4:0]               queue_rd_addr,
+    input  wire [ENTRY_BITS+2:0]    queue_rd_addr,
     output wire [45:0]              queue_rd_data,
+
+    input  wire                     pool_take,
+    input  wire [ENTRY_BITS-1:0]    pool_entry,
+    input  wire [8*ENTRY_BITS-1:0]  queue_next,
+    input  wire [7:0]               queue_next_valid,
 
     input  wire [NUM_ENGINES-1:0]   engine_idle,
     output wire [NUM_ENGINES-1:0]   assign_valid,
     output wire [2:0]               assign_source,
-    output wire [1:0]               assign_entry,
+    output wire [ENTRY_BITS-1:0]    assign_entry,
     output wire [45:0]              assign_descriptor,
 
     input  wire [23:0]              src_session,
@@ -36,6 +43,7 @@ module bsr_dispatch #(
 );
 
     localparam E = NUM_ENGINES;
+    localparam C = ENTRY_BITS + 1;
 
     localparam [1:0] ENGINE_FREE     = 2'd0;
     localparam [1:0] ENGINE_RESERVED = 2'd1;
@@ -55,21 +63,22 @@ module bsr_dispatch #(
     // Queue macro, mover read first, dispatcher read second, ingress write last
     // ------------------------------------------------------------------------
 
-    wire        dispatch_req;
-    wire [4:0]  dispatch_addr;
-    wire        dispatch_grant = dispatch_req & ~queue_rd_req;
+    // Queue keys are {source, entry}, and the macro takes the low five bits
+    wire                  dispatch_req;
+    wire [ENTRY_BITS+2:0] dispatch_addr;
+    wire                  dispatch_grant = dispatch_req & ~queue_rd_req;
 
     assign queue_wr_grant = queue_wr_req & ~queue_rd_req & ~dispatch_req;
 
-    wire        queue_ce   = queue_rd_req | dispatch_req | queue_wr_req;
-    wire [4:0]  queue_addr = queue_rd_req ? queue_rd_addr :
-                             dispatch_req ? dispatch_addr : queue_wr_addr;
+    wire                  queue_ce  = queue_rd_req | dispatch_req | queue_wr_req;
+    wire [ENTRY_BITS+2:0] queue_key = queue_rd_req ? queue_rd_addr :
+                                      dispatch_req ? dispatch_addr : queue_wr_addr;
 
     bsr_sram_32x46 u_queue (
         .clk   (clk),
         .ce    (queue_ce),
         .we    (queue_wr_grant),
-        .addr  (queue_addr),
+        .addr  (queue_key[4:0]),
         .wdata (queue_wr_data),
         .rdata (queue_rd_data)
     );
@@ -78,13 +87,13 @@ module bsr_dispatch #(
     // Arrival stamps
     // ------------------------------------------------------------------------
 
-    // Each published descriptor gets a 6-bit arrival stamp. At most 32 are
+    // Each descriptor gets a 6-bit arrival stamp. At most 32 are
     // outstanding, so two stamps never differ by more than 31 and a modular
     // comparison orders them.
-    reg  [2:0]   seen_tail [0:7];
+    reg  [C-1:0] seen_tail [0:7];
     reg  [5:0]   stamp [0:31];
     reg  [5:0]   arrival;
-    reg  [2:0]   head [0:7];
+    reg  [C-1:0] head [0:7];
 
     reg          publish_found;
     reg  [2:0]   publish_source;
@@ -95,12 +104,27 @@ module bsr_dispatch #(
         publish_found  = 1'b0;
         publish_source = 3'd0;
         for (i = 7; i >= 0; i = i - 1) begin
-            if (seen_tail[i] != queue_tail[3*i +: 3]) begin
+            if (seen_tail[i] != queue_tail[C*i +: C]) begin
                 publish_found  = 1'b1;
                 publish_source = i[2:0];
             end
         end
     end
+
+    // Shared entries are stamped when ingress takes them, which is the
+    // order of publication as well.
+    wire         stamp_event;
+    wire [4:0]   stamp_index;
+
+    generate
+        if (SHARED_DESCRIPTORS) begin : g_shared_stamp
+            assign stamp_event = pool_take;
+            assign stamp_index = pool_entry;
+        end else begin : g_fixed_stamp
+            assign stamp_event = publish_found;
+            assign stamp_index = {publish_source, seen_tail[publish_source][1:0]};
+        end
+    endgenerate
 
     always @(posedge clk) begin : arrival_count
         integer i;
@@ -108,17 +132,52 @@ module bsr_dispatch #(
         if (rst) begin
             arrival <= 6'd0;
             for (i = 0; i < 8; i = i + 1)
-                seen_tail[i] <= 3'd0;
-        end else if (publish_found) begin
-            arrival                   <= arrival + 6'd1;
-            seen_tail[publish_source] <= seen_tail[publish_source] + 3'd1;
+                seen_tail[i] <= {C{1'b0}};
+        end else begin
+            if (stamp_event)
+                arrival <= arrival + 6'd1;
+            if (publish_found)
+                seen_tail[publish_source] <= seen_tail[publish_source] + {{ENTRY_BITS{1'b0}}, 1'b1};
         end
     end
 
     always @(posedge clk) begin
-        if (publish_found)
-            stamp[{publish_source, seen_tail[publish_source][1:0]}] <= arrival;
+        if (stamp_event)
+            stamp[stamp_index] <= arrival;
     end
+
+    // ------------------------------------------------------------------------
+    // Head entries
+    // ------------------------------------------------------------------------
+
+    // Release 1.1 keeps four entries per source in order, so the head entry
+    // is the low bits of the dispatched count. Shared entries follow the
+    // source lists of the pool, and a head stamp is registered per source.
+    // It lags the list by a cycle, which is never seen, because a head that
+    // moves needs a queue read or a publication before it is eligible.
+    wire [8*ENTRY_BITS-1:0] head_entries;
+    wire [7:0]              head_known;
+    wire [47:0]             head_stamps;
+
+    genvar list;
+    generate
+        for (list = 0; list < 8; list = list + 1) begin : g_head
+            if (SHARED_DESCRIPTORS) begin : g_shared
+                reg [5:0] next_stamp;
+
+                always @(posedge clk)
+                    next_stamp <= stamp[queue_next[ENTRY_BITS*list +: ENTRY_BITS]];
+
+                assign head_entries[ENTRY_BITS*list +: ENTRY_BITS] = queue_next[ENTRY_BITS*list +: ENTRY_BITS];
+                assign head_known[list]                            = queue_next_valid[list];
+                assign head_stamps[6*list +: 6]                    = next_stamp;
+            end else begin : g_fixed
+                assign head_entries[ENTRY_BITS*list +: ENTRY_BITS] = head[list][1:0];
+                assign head_known[list]                            = 1'b1;
+                assign head_stamps[6*list +: 6]                    = stamp[4*list + head[list][1:0]];
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Head descriptor cache
@@ -138,9 +197,9 @@ module bsr_dispatch #(
 
     // A descriptor written to the head entry of a source with an empty cache
     // fills the cache from the write data, which saves the fill read.
-    wire [2:0]   snoop_source = queue_wr_addr[4:2];
-    wire         snoop        = queue_wr_grant & ~cached[snoop_source] &
-                                (queue_wr_addr[1:0] == head[snoop_source][1:0]);
+    wire [2:0]   snoop_source = queue_wr_addr[ENTRY_BITS +: 3];
+    wire         snoop        = queue_wr_grant & ~cached[snoop_source] & head_known[snoop_source] &
+                                (queue_wr_addr[ENTRY_BITS-1:0] == head_entries[ENTRY_BITS*snoop_source +: ENTRY_BITS]);
 
     genvar source;
     generate
@@ -251,7 +310,7 @@ module bsr_dispatch #(
         integer width;
 
         for (i = 0; i < 8; i = i + 1) begin
-            head_stamp[i]  = stamp[{i[2:0], head[i][1:0]}];
+            head_stamp[i]  = head_stamps[6*i +: 6];
             round_stamp[i] = head_stamp[i];
             round_index[i] = i[2:0];
             round_valid[i] = candidate[i];
@@ -320,7 +379,7 @@ module bsr_dispatch #(
     wire [2:0]   request_source = pick_valid ? pick_source : fill_choice;
 
     assign dispatch_req  = pick_valid | fill_candidate;
-    assign dispatch_addr = {request_source, head[request_source][1:0]};
+    assign dispatch_addr = {request_source, head_entries[ENTRY_BITS*request_source +: ENTRY_BITS]};
 
     always @(posedge clk) begin
         if (rst)
@@ -356,7 +415,7 @@ module bsr_dispatch #(
     endgenerate
 
     assign assign_source     = read_source;
-    assign assign_entry      = head[read_source][1:0];
+    assign assign_entry      = head_entries[ENTRY_BITS*read_source +: ENTRY_BITS];
     assign assign_descriptor = queue_rd_data;
 
     // ------------------------------------------------------------------------
@@ -369,7 +428,7 @@ module bsr_dispatch #(
         if (rst) begin
             cached <= 8'd0;
             for (i = 0; i < 8; i = i + 1)
-                head[i] <= 3'd0;
+                head[i] <= {C{1'b0}};
             for (i = 0; i < E; i = i + 1)
                 engine_state[i] <= ENGINE_FREE;
         end else begin
@@ -379,7 +438,7 @@ module bsr_dispatch #(
                 cached[read_source] <= 1'b1;
             if (assign_now) begin
                 cached[read_source] <= 1'b0;
-                head[read_source]   <= head[read_source] + 3'd1;
+                head[read_source]   <= head[read_source] + {{ENTRY_BITS{1'b0}}, 1'b1};
             end
 
             for (i = 0; i < E; i = i + 1) begin

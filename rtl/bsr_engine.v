@@ -3,79 +3,81 @@
 // Rewrite engine: fetch, parse control and item report
 // ============================================================================
 
-module bsr_engine (
-    input  wire         clk,
-    input  wire         rst,
-    input  wire         scan_en,
+module bsr_engine #(
+    parameter ENTRY_BITS = 2
+) (
+    input  wire                    clk,
+    input  wire                    rst,
+    input  wire                    scan_en,
 
     // Dispatcher
-    input  wire         assign_valid,
-    input  wire [2:0]   assign_source,
-    input  wire [1:0]   assign_entry,
-    input  wire [45:0]  assign_descriptor,
-    output wire         engine_idle,
+    input  wire                    assign_valid,
+    input  wire [2:0]              assign_source,
+    input  wire [ENTRY_BITS-1:0]   assign_entry,
+    input  wire [45:0]             assign_descriptor,
+    output wire                    engine_idle,
 
     // Ingress progress
-    input  wire [71:0]  wr_pointer,
-    input  wire [71:0]  free_pointer,
-    input  wire [7:0]   nal_open,
-    input  wire [15:0]  nal_open_entry,
-    input  wire         queue_wr_req,
-    input  wire [4:0]   queue_wr_addr,
-    input  wire [45:0]  queue_wr_data,
-    input  wire         queue_wr_grant,
+    input  wire [71:0]             wr_pointer,
+    input  wire [71:0]             free_pointer,
+    input  wire [7:0]              nal_open,
+    input  wire [8*ENTRY_BITS-1:0] nal_open_entry,
+    input  wire                    queue_wr_req,
+    input  wire [ENTRY_BITS+2:0]   queue_wr_addr,
+    input  wire [45:0]             queue_wr_data,
+    input  wire                    queue_wr_grant,
 
     // Header read port
-    output reg          header_rd_req,
-    output reg  [2:0]   header_rd_source,
-    output wire [7:0]   header_rd_line,
-    input  wire         header_rd_grant,
-    input  wire         header_rd_valid,
-    input  wire [127:0] header_rd_data,
+    output reg                     header_rd_req,
+    output reg  [2:0]              header_rd_source,
+    output wire [7:0]              header_rd_line,
+    input  wire                    header_rd_grant,
+    input  wire                    header_rd_valid,
+    input  wire [127:0]            header_rd_data,
 
     // Map read port
-    output reg          map_rd_req,
-    output wire [5:0]   map_rd_addr,
-    input  wire         map_rd_grant,
+    output reg                     map_rd_req,
+    output wire [5:0]              map_rd_addr,
+    input  wire                    map_rd_grant,
     // Entry bits 27:24 (valid, source) are implied by src_active.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [27:0]  map_rd_data,
+    input  wire [27:0]             map_rd_data,
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Configuration
-    input  wire [31:0]  pass_types,
-    input  wire [23:0]  src_alf_base,
-    input  wire [31:0]  src_alf_count,
-    input  wire [23:0]  src_session,
-    input  wire [23:0]  src_slot,
-    input  wire [7:0]   src_active,
-    input  wire [47:0]  ses_pps_id,
-    input  wire [31:0]  ses_subpic_len_m1,
+    input  wire [31:0]             pass_types,
+    input  wire [23:0]             src_alf_base,
+    input  wire [31:0]             src_alf_count,
+    input  wire [23:0]             src_session,
+    input  wire [23:0]             src_slot,
+    input  wire [7:0]              src_active,
+    input  wire [47:0]             ses_pps_id,
+    input  wire [31:0]             ses_subpic_len_m1,
 
     // Source context
-    input  wire [129:0] context_read_data,
-    output reg          context_write_req,
-    output wire [2:0]   context_write_source,
-    output wire [129:0] context_write_data,
-    input  wire         context_write_grant,
+    input  wire [129:0]            context_read_data,
+    output reg                     context_write_req,
+    output wire [2:0]              context_write_source,
+    output wire [129:0]            context_write_data,
+    input  wire                    context_write_grant,
 
     // Item
-    output wire         item_valid,
-    output wire [2:0]   item_source,
-    output wire [1:0]   item_entry,
-    output wire [2:0]   item_session,
-    output wire [2:0]   item_slot,
-    output wire [3:0]   item_picture,
-    output reg  [2:0]   item_kind,
-    output reg          item_irap,
-    output wire [31:0]  item_signature,
-    output wire [45:0]  item_descriptor,
-    output reg  [6:0]   item_header_bytes,
-    output reg  [6:0]   item_payload_offset,
-    output reg  [3:0]   item_drop_reason,
-    input  wire [1:0]   header_line_select,
-    output wire [127:0] header_line_data,
-    input  wire         item_release
+    output wire                    item_valid,
+    output wire [2:0]              item_source,
+    output wire [ENTRY_BITS-1:0]   item_entry,
+    output wire [2:0]              item_session,
+    output wire [2:0]              item_slot,
+    output wire [3:0]              item_picture,
+    output reg  [2:0]              item_kind,
+    output reg                     item_irap,
+    output wire [31:0]             item_signature,
+    output wire [45:0]             item_descriptor,
+    output reg  [6:0]              item_header_bytes,
+    output reg  [6:0]              item_payload_offset,
+    output reg  [3:0]              item_drop_reason,
+    input  wire [1:0]              header_line_select,
+    output wire [127:0]            header_line_data,
+    input  wire                    item_release
 );
 
     // ------------------------------------------------------------------------
@@ -158,7 +160,7 @@ module bsr_engine (
     // ------------------------------------------------------------------------
 
     reg  [2:0]  source;
-    reg  [1:0]  entry;
+    reg  [ENTRY_BITS-1:0] entry;
     reg  [45:0] descriptor;
     reg  [2:0]  session;
     reg  [2:0]  slot;
@@ -191,7 +193,7 @@ module bsr_engine (
     // The descriptor is completed by the ingress end write, seen here on the
     // queue write port from the assignment cycle on.
     wire [2:0]  snoop_source = (state == ST_IDLE) ? assign_source : source;
-    wire [1:0]  snoop_entry  = (state == ST_IDLE) ? assign_entry : entry;
+    wire [ENTRY_BITS-1:0] snoop_entry = (state == ST_IDLE) ? assign_entry : entry;
     wire [7:0]  snoop_start  = (state == ST_IDLE) ? assign_descriptor[45:38] : descriptor[45:38];
     assign      snoop_end    = queue_wr_req & queue_wr_grant & queue_wr_data[1] &
                                (queue_wr_addr == {snoop_source, snoop_entry}) &
@@ -226,7 +228,7 @@ module bsr_engine (
 
     wire [7:0] start_offset = descriptor[45:38] - free_at_assign[7:0];
     wire [8:0] written_now  = wr_pointer[9*source +: 9] - start9;
-    wire       still_open   = nal_open[source] & (nal_open_entry[2*source +: 2] == entry);
+    wire       still_open   = nal_open[source] & (nal_open_entry[ENTRY_BITS*source +: ENTRY_BITS] == entry);
 
     always @(posedge engine_clock) begin
         if (state == ST_SETUP) begin

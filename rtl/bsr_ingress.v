@@ -5,49 +5,56 @@
 
 `default_nettype none
 
-module bsr_ingress (
-    input  wire         clk,
-    input  wire         rst,
+module bsr_ingress #(
+    parameter ENTRY_BITS         = 2,
+    parameter SHARED_DESCRIPTORS = 0
+) (
+    input  wire                    clk,
+    input  wire                    rst,
 
-    input  wire [127:0] s_axis_tdata,
-    input  wire [15:0]  s_axis_tkeep,
-    input  wire         s_axis_tlast,
-    input  wire [3:0]   s_axis_tid,
-    input  wire         s_axis_tvalid,
-    output wire         s_axis_tready,
+    input  wire [127:0]            s_axis_tdata,
+    input  wire [15:0]             s_axis_tkeep,
+    input  wire                    s_axis_tlast,
+    input  wire [3:0]              s_axis_tid,
+    input  wire                    s_axis_tvalid,
+    output wire                    s_axis_tready,
 
-    output wire         cfg_cmd_valid,
-    output wire [127:0] cfg_cmd_data,
-    output wire         cfg_cmd_malformed,
-    input  wire         cfg_cmd_ready,
-    input  wire         hold,
+    output wire                    cfg_cmd_valid,
+    output wire [127:0]            cfg_cmd_data,
+    output wire                    cfg_cmd_malformed,
+    input  wire                    cfg_cmd_ready,
+    input  wire                    hold,
 
-    input  wire [23:0]  src_session,
-    input  wire [23:0]  src_slot,
-    input  wire [7:0]   src_active,
-    output wire [31:0]  src_picture,
+    input  wire [23:0]             src_session,
+    input  wire [23:0]             src_slot,
+    input  wire [7:0]              src_active,
+    output wire [31:0]             src_picture,
 
-    output reg          wr_req,
-    output reg  [2:0]   wr_source,
-    output wire [7:0]   wr_line,
-    output reg  [127:0] wr_data,
-    input  wire         wr_grant,
-    output wire [71:0]  wr_pointer,
-    input  wire [71:0]  free_pointer,
+    output reg                     wr_req,
+    output reg  [2:0]              wr_source,
+    output wire [7:0]              wr_line,
+    output reg  [127:0]            wr_data,
+    input  wire                    wr_grant,
+    output wire [71:0]             wr_pointer,
+    input  wire [71:0]             free_pointer,
 
-    output wire [7:0]   nal_open,
-    output wire [15:0]  nal_open_entry,
-    output wire         queue_wr_req,
-    output wire [4:0]   queue_wr_addr,
-    output reg  [45:0]  queue_wr_data,
-    input  wire         queue_wr_grant,
-    output wire [23:0]  queue_tail,
-    input  wire [23:0]  queue_retire,
-    output reg  [15:0]  nal_accepted,
+    output wire [7:0]              nal_open,
+    output wire [8*ENTRY_BITS-1:0] nal_open_entry,
+    output wire                    queue_wr_req,
+    output wire [ENTRY_BITS+2:0]   queue_wr_addr,
+    output reg  [45:0]             queue_wr_data,
+    input  wire                    queue_wr_grant,
+    output wire [8*ENTRY_BITS+7:0] queue_tail,
+    input  wire [23:0]             queue_retire,
+    input  wire                    pool_valid,
+    input  wire [ENTRY_BITS-1:0]   pool_entry,
+    output wire                    pool_take,
+    output wire [2:0]              pool_source,
+    output reg  [15:0]             nal_accepted,
 
-    output wire         event_tid_drop,
-    output wire         event_reset_discard,
-    output wire         event_length_error
+    output wire                    event_tid_drop,
+    output wire                    event_reset_discard,
+    output wire                    event_length_error
 );
 
     // ------------------------------------------------------------------------
@@ -460,7 +467,7 @@ module bsr_ingress (
     reg  [2:0]   nal_source;
     reg  [15:0]  nal_header;
     reg          nal_started;
-    reg  [1:0]   nal_entry;
+    reg  [ENTRY_BITS-1:0] nal_entry;
     reg  [7:0]   nal_start_line;
     reg  [15:0]  nal_length;
     reg          nal_length_high;
@@ -468,20 +475,18 @@ module bsr_ingress (
 
     reg  [8:0]   wr_line_full;
     reg  [8:0]   line_written [0:7];
-    reg  [2:0]   tail [0:7];
+    reg  [ENTRY_BITS:0]   tail [0:7];
     reg  [7:0]   open_flag;
-    reg  [1:0]   open_entry [0:7];
+    reg  [ENTRY_BITS-1:0] open_entry [0:7];
     reg  [3:0]   source_picture [0:7];
     reg  [3:0]   session_picture [0:7];
-
-    wire [23:0]  entries_used;
 
     reg          desc_valid;
     reg          desc_written;
     reg          desc_new;
     reg          desc_end;
     reg  [2:0]   desc_source;
-    reg  [1:0]   desc_entry;
+    reg  [ENTRY_BITS-1:0] desc_entry;
 
     // Source of the beat or flush
     wire         nal_beat     = s2_valid & ~s2_config;
@@ -552,12 +557,24 @@ module bsr_ingress (
     wire         desc_publish = desc_valid & (desc_written | queue_wr_grant) & (~desc_end | lines_done);
     wire         desc_free    = ~desc_valid | desc_publish;
 
-    // Entries in use per source come straight from registers, so that only
-    // the publication of this cycle is added late.
-    wire         publish_same = desc_publish & desc_new & (desc_source == target);
-    wire [2:0]   target_used  = entries_used[3*target +: 3];
-    wire         entries_full = (target_used == 3'd4) | ((target_used == 3'd3) & publish_same);
-    wire [1:0]   entry_now    = started ? nal_entry : tail[target][1:0] + {1'b0, publish_same};
+    wire                  entries_full;
+    wire [ENTRY_BITS-1:0] entry_fresh;
+    wire [ENTRY_BITS-1:0] entry_now = started ? nal_entry : entry_fresh;
+
+    generate
+        if (SHARED_DESCRIPTORS) begin : g_shared
+            // Any source takes the entry that the pool offers
+            assign entries_full = ~pool_valid;
+            assign entry_fresh  = pool_entry;
+        end else begin : g_fixed
+            // Entries in use per source come straight from registers, so that
+            // only the publication of this cycle is added late.
+            wire       publish_same = desc_publish & desc_new & (desc_source == target);
+            wire [2:0] target_used  = tail[target] - queue_retire[3*target +: 3];
+            assign entries_full = (target_used == 3'd4) | ((target_used == 3'd3) & publish_same);
+            assign entry_fresh  = tail[target][1:0] + {1'b0, publish_same};
+        end
+    endgenerate
 
     // Picture count of the source at the start of its NAL unit
     wire [2:0]   target_session = src_session[3*target +: 3];
@@ -669,6 +686,9 @@ module bsr_ingress (
     assign queue_wr_req  = desc_valid & ~desc_written;
     assign queue_wr_addr = {desc_source, desc_entry};
 
+    assign pool_take     = nal_accept & need_entry;
+    assign pool_source   = target;
+
     // Per-source pointers, queue state and picture counts
     always @(posedge clk) begin : source_state
         integer i;
@@ -676,9 +696,9 @@ module bsr_ingress (
         if (rst) begin
             for (i = 0; i < 8; i = i + 1) begin
                 line_written[i]    <= 9'd0;
-                tail[i]            <= 3'd0;
+                tail[i]            <= {(ENTRY_BITS+1){1'b0}};
                 open_flag[i]       <= 1'b0;
-                open_entry[i]      <= 2'd0;
+                open_entry[i]      <= {ENTRY_BITS{1'b0}};
                 source_picture[i]  <= 4'd0;
                 session_picture[i] <= 4'd0;
             end
@@ -689,7 +709,7 @@ module bsr_ingress (
 
             if (desc_publish) begin
                 if (desc_new)
-                    tail[desc_source] <= tail[desc_source] + 3'd1;
+                    tail[desc_source] <= tail[desc_source] + {{ENTRY_BITS{1'b0}}, 1'b1};
                 if (!desc_end) begin
                     open_flag[desc_source]  <= 1'b1;
                     open_entry[desc_source] <= desc_entry;
@@ -719,11 +739,10 @@ module bsr_ingress (
     generate
         for (source = 0; source < 8; source = source + 1) begin : g_source
             assign wr_pointer[9*source +: 9]     = line_written[source];
-            assign queue_tail[3*source +: 3]     = tail[source];
+            assign queue_tail[(ENTRY_BITS+1)*source +: ENTRY_BITS+1] = tail[source];
             assign nal_open[source]              = open_flag[source];
-            assign nal_open_entry[2*source +: 2] = open_entry[source];
+            assign nal_open_entry[ENTRY_BITS*source +: ENTRY_BITS] = open_entry[source];
             assign src_picture[4*source +: 4]    = source_picture[source];
-            assign entries_used[3*source +: 3]   = tail[source] - queue_retire[3*source +: 3];
         end
     endgenerate
 

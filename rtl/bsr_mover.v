@@ -4,7 +4,9 @@
 // ============================================================================
 
 module bsr_mover #(
-    parameter NUM_ENGINES = 4
+    parameter NUM_ENGINES        = 4,
+    parameter ENTRY_BITS         = 2,
+    parameter SHARED_DESCRIPTORS = 0
 ) (
     input                            clk,
     input                            rst,
@@ -17,7 +19,7 @@ module bsr_mover #(
     input      [3:0]                 command_tid,
     input      [2:0]                 command_engine,
     input      [2:0]                 command_source,
-    input      [1:0]                 command_entry,
+    input      [ENTRY_BITS-1:0]      command_entry,
     input      [45:0]                command_descriptor,
     input      [6:0]                 command_header_bytes,
     input      [6:0]                 command_payload_offset,
@@ -41,12 +43,13 @@ module bsr_mover #(
     input      [7:0]                 wr_line,
     input      [71:0]                wr_pointer,
     input      [7:0]                 nal_open,
-    input      [15:0]                nal_open_entry,
+    input      [8*ENTRY_BITS-1:0]    nal_open_entry,
 
     // Descriptor queue
     output reg                       queue_rd_req,
-    output reg [4:0]                 queue_rd_addr,
+    output reg [ENTRY_BITS+2:0]      queue_rd_addr,
     input      [45:0]                queue_rd_data,
+    input      [8*ENTRY_BITS+7:0]    queue_head,
 
     // Releases
     output     [71:0]                free_pointer,
@@ -80,7 +83,7 @@ module bsr_mover #(
 
     wire         discard_valid;
     wire [2:0]   discard_source;
-    wire [1:0]   discard_entry;
+    wire [ENTRY_BITS-1:0] discard_entry;
     wire [71:0]  head_start;
     wire         move_release_valid;
     wire [2:0]   move_release_source;
@@ -89,9 +92,9 @@ module bsr_mover #(
     wire [2:0]   move_retire_source;
     wire [8:0]   move_retire_pointer;
     wire         move_queue_req;
-    wire [4:0]   move_queue_addr;
+    wire [ENTRY_BITS+2:0] move_queue_addr;
     wire         discard_queue_req;
-    wire [4:0]   discard_queue_addr;
+    wire [ENTRY_BITS+2:0] discard_queue_addr;
 
     wire         template_read;
     wire [5:0]   template_addr;
@@ -179,7 +182,10 @@ module bsr_mover #(
     // Releases and discards
     // ------------------------------------------------------------------------
 
-    bsr_mover_release u_release (
+    bsr_mover_release #(
+        .ENTRY_BITS         (ENTRY_BITS),
+        .SHARED_DESCRIPTORS (SHARED_DESCRIPTORS)
+    ) u_release (
         .clk                  (clk),
         .rst                  (rst),
         .wr_pointer           (wr_pointer),
@@ -199,6 +205,7 @@ module bsr_mover #(
         .discard_queue_grant  (!move_queue_req),
         .discard_queue_return (queue_return & queue_return_tag),
         .queue_rd_data        (queue_rd_data),
+        .queue_head           (queue_head),
         .free_pointer         (free_pointer),
         .head_start           (head_start),
         .queue_retire         (queue_retire),
@@ -210,7 +217,9 @@ module bsr_mover #(
     // ------------------------------------------------------------------------
 
     bsr_mover_issue #(
-        .NUM_ENGINES (NUM_ENGINES)
+        .NUM_ENGINES        (NUM_ENGINES),
+        .ENTRY_BITS         (ENTRY_BITS),
+        .SHARED_DESCRIPTORS (SHARED_DESCRIPTORS)
     ) u_issue (
         .clk                    (clk),
         .rst                    (rst),
@@ -246,6 +255,7 @@ module bsr_mover #(
         .nal_open_entry         (nal_open_entry),
         .head_start             (head_start),
         .queue_retire           (queue_retire),
+        .queue_head             (queue_head),
         .move_release_valid     (move_release_valid),
         .move_release_source    (move_release_source),
         .move_release_pointer   (move_release_pointer),

@@ -4,7 +4,9 @@
 // ============================================================================
 
 module bsr_mover_issue #(
-    parameter NUM_ENGINES = 4
+    parameter NUM_ENGINES        = 4,
+    parameter ENTRY_BITS         = 2,
+    parameter SHARED_DESCRIPTORS = 0
 ) (
     input                          clk,
     input                          rst,
@@ -18,7 +20,7 @@ module bsr_mover_issue #(
     input      [3:0]               command_tid,
     input      [2:0]               command_engine,
     input      [2:0]               command_source,
-    input      [1:0]               command_entry,
+    input      [ENTRY_BITS-1:0]    command_entry,
     /* verilator lint_off UNUSEDSIGNAL */
     // Start line and picture of a descriptor are not needed: the release
     // unit keeps the 9-bit start of every source's head NAL unit.
@@ -31,7 +33,7 @@ module bsr_mover_issue #(
 
     output                         discard_valid,
     output     [2:0]               discard_source,
-    output     [1:0]               discard_entry,
+    output     [ENTRY_BITS-1:0]    discard_entry,
 
     // Engine header buffers
     output reg [NUM_ENGINES-1:0]   header_done,
@@ -48,11 +50,12 @@ module bsr_mover_issue #(
     input      [7:0]               wr_line,
     input      [71:0]              wr_pointer,
     input      [7:0]               nal_open,
-    input      [15:0]              nal_open_entry,
+    input      [8*ENTRY_BITS-1:0]  nal_open_entry,
 
     // Release unit
     input      [71:0]              head_start,
     input      [23:0]              queue_retire,
+    input      [8*ENTRY_BITS+7:0]  queue_head,
     output                         move_release_valid,
     output     [2:0]               move_release_source,
     output     [8:0]               move_release_pointer,
@@ -62,7 +65,7 @@ module bsr_mover_issue #(
 
     // Descriptor queue
     output                         move_queue_req,
-    output     [4:0]               move_queue_addr,
+    output     [ENTRY_BITS+2:0]    move_queue_addr,
     input                          move_queue_return,
     /* verilator lint_off UNUSEDSIGNAL */
     input      [45:0]              queue_rd_data,
@@ -117,7 +120,7 @@ module bsr_mover_issue #(
     reg [3:0]   intake_tid;
     reg [2:0]   intake_engine;
     reg [2:0]   intake_source;
-    reg [1:0]   intake_entry;
+    reg [ENTRY_BITS-1:0] intake_entry;
     reg [15:0]  intake_length;
     reg         intake_complete;
     reg [15:0]  intake_nal_header;
@@ -143,7 +146,7 @@ module bsr_mover_issue #(
     reg [3:0]   work_tid;
     reg [2:0]   work_engine;
     reg [2:0]   work_source;
-    reg [1:0]   work_entry;
+    reg [ENTRY_BITS-1:0] work_entry;
     reg [15:0]  work_nal_header;
     reg [6:0]   work_header_bytes;
     reg [6:0]   work_offset;
@@ -196,8 +199,17 @@ module bsr_mover_issue #(
 
     wire        line_written   = |(line_written_each & source_select);
     wire [8:0]  source_start   = head_start[9*work_source +: 9];
-    wire        source_open    = nal_open[work_source] && (nal_open_entry[2*work_source +: 2] == work_entry);
-    wire        source_head    = (queue_retire[3*work_source +: 2] == work_entry);
+    wire        source_open    = nal_open[work_source] && (nal_open_entry[ENTRY_BITS*work_source +: ENTRY_BITS] == work_entry);
+    wire        source_head;
+
+    // Shared entries: the pool gives each source's oldest entry and its held bit
+    generate
+        if (SHARED_DESCRIPTORS) begin : g_shared_head
+            assign source_head = (queue_head[(ENTRY_BITS+1)*work_source +: ENTRY_BITS+1] == {1'b1, work_entry});
+        end else begin : g_fixed_head
+            assign source_head = (queue_retire[3*work_source +: 2] == work_entry);
+        end
+    endgenerate
 
     wire [12:0] first_line     = {10'd0, work_offset[6:4]};
     wire [3:0]  first_start    = work_offset[3:0];

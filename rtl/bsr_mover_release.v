@@ -3,38 +3,42 @@
 // Buffer line release, descriptor retire and discards
 // ============================================================================
 
-module bsr_mover_release (
-    input             clk,
-    input             rst,
+module bsr_mover_release #(
+    parameter ENTRY_BITS         = 2,
+    parameter SHARED_DESCRIPTORS = 0
+) (
+    input                         clk,
+    input                         rst,
 
-    input      [71:0] wr_pointer,
-    input      [7:0]  nal_open,
-    input      [15:0] nal_open_entry,
+    input      [71:0]             wr_pointer,
+    input      [7:0]              nal_open,
+    input      [8*ENTRY_BITS-1:0] nal_open_entry,
 
-    input             discard_valid,
-    input      [2:0]  discard_source,
-    input      [1:0]  discard_entry,
+    input                         discard_valid,
+    input      [2:0]              discard_source,
+    input      [ENTRY_BITS-1:0]   discard_entry,
 
-    input             move_release_valid,
-    input      [2:0]  move_release_source,
-    input      [8:0]  move_release_pointer,
-    input             move_retire_valid,
-    input      [2:0]  move_retire_source,
-    input      [8:0]  move_retire_pointer,
+    input                         move_release_valid,
+    input      [2:0]              move_release_source,
+    input      [8:0]              move_release_pointer,
+    input                         move_retire_valid,
+    input      [2:0]              move_retire_source,
+    input      [8:0]              move_retire_pointer,
 
-    output            discard_queue_req,
-    output     [4:0]  discard_queue_addr,
-    input             discard_queue_grant,
-    input             discard_queue_return,
+    output                        discard_queue_req,
+    output     [ENTRY_BITS+2:0]   discard_queue_addr,
+    input                         discard_queue_grant,
+    input                         discard_queue_return,
     /* verilator lint_off UNUSEDSIGNAL */
     // Only the length and complete fields of a descriptor are needed here
-    input      [45:0] queue_rd_data,
+    input      [45:0]             queue_rd_data,
     /* verilator lint_on UNUSEDSIGNAL */
+    input      [8*ENTRY_BITS+7:0] queue_head,
 
-    output     [71:0] free_pointer,
-    output     [71:0] head_start,
-    output     [23:0] queue_retire,
-    output reg [15:0] nal_retired
+    output     [71:0]             free_pointer,
+    output     [71:0]             head_start,
+    output     [23:0]             queue_retire,
+    output reg [15:0]             nal_retired
 );
 
     // ------------------------------------------------------------------------
@@ -52,10 +56,37 @@ module bsr_mover_release (
     integer   candidate_source;
     integer   index;
 
+    // Head entry of each source. Release 1.1 counts four entries per source,
+    // and shared entries take the head from the pool.
+    wire [8*ENTRY_BITS-1:0] head_entry;
+    wire [7:0]              head_held;
+    wire [39:0]             head_key;
+
+    genvar h;
+    generate
+        for (h = 0; h < 8; h = h + 1) begin : g_head
+            wire [2:0]            number = h;
+            wire [ENTRY_BITS+2:0] key    = {number, head_entry[ENTRY_BITS*h +: ENTRY_BITS]};
+
+            if (SHARED_DESCRIPTORS) begin : g_shared
+                assign head_entry[ENTRY_BITS*h +: ENTRY_BITS] = queue_head[(ENTRY_BITS+1)*h +: ENTRY_BITS];
+                assign head_held[h]                           = queue_head[(ENTRY_BITS+1)*h + ENTRY_BITS];
+            end else begin : g_fixed
+                assign head_entry[ENTRY_BITS*h +: ENTRY_BITS] = retired[h][1:0];
+                assign head_held[h]                           = 1'b1;
+            end
+            assign head_key[5*h +: 5] = key[4:0];
+        end
+    endgenerate
+
+    // Discard marks are kept per queue address, {source, entry} of release
+    // 1.1 and the entry alone when entries are shared.
     always @(*) begin
         for (source = 0; source < 8; source = source + 1) begin
-            head_pending[source] = pending[source][retired[source][1:0]];
-            head_open[source]    = nal_open[source] && (nal_open_entry[2*source +: 2] == retired[source][1:0]);
+            head_pending[source] = head_held[source] &&
+                                   pending[head_key[5*source + 2 +: 3]][head_key[5*source +: 2]];
+            head_open[source]    = nal_open[source] &&
+                                   (nal_open_entry[ENTRY_BITS*source +: ENTRY_BITS] == head_entry[ENTRY_BITS*source +: ENTRY_BITS]);
         end
     end
 
@@ -88,7 +119,7 @@ module bsr_mover_release (
     reg [2:0] busy_source;
 
     assign discard_queue_req  = !busy && (candidate != 8'd0);
-    assign discard_queue_addr = {pick, retired[pick][1:0]};
+    assign discard_queue_addr = {pick, head_entry[ENTRY_BITS*pick +: ENTRY_BITS]};
 
     // Lines are counted modulo 512 like the pointers, so only nine bits matter
     wire [12:0] final_length = queue_rd_data[34:22];
@@ -97,6 +128,10 @@ module bsr_mover_release (
 
     wire        discard_retire_valid   = busy && final_ready;
     wire [8:0]  discard_retire_pointer = start_line[busy_source] + final_lines;
+
+    wire [ENTRY_BITS+2:0] discard_full_key = {discard_source, discard_entry};
+    wire [4:0]            discard_key      = discard_full_key[4:0];
+    wire [4:0]            busy_key         = head_key[5*busy_source +: 5];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -145,11 +180,11 @@ module bsr_mover_release (
                     free_line[index] <= wr_pointer[9*index +: 9];
                 end
 
-                if (discard_valid && discard_source == index[2:0]) begin
-                    pending[index][discard_entry] <= 1'b1;
+                if (discard_valid && discard_key[4:2] == index[2:0]) begin
+                    pending[index][discard_key[1:0]] <= 1'b1;
                 end
-                if (discard_retire_valid && busy_source == index[2:0]) begin
-                    pending[index][retired[index][1:0]] <= 1'b0;
+                if (discard_retire_valid && busy_key[4:2] == index[2:0]) begin
+                    pending[index][busy_key[1:0]] <= 1'b0;
                 end
             end
             nal_retired <= nal_retired + {15'd0, move_retire_valid} + {15'd0, discard_retire_valid};

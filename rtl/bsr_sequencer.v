@@ -4,63 +4,64 @@
 // ============================================================================
 
 module bsr_sequencer #(
-    parameter NUM_ENGINES = 4
+    parameter NUM_ENGINES = 4,
+    parameter ENTRY_BITS  = 2
 ) (
-    input                            clk,
-    input                            rst,
+    input                                   clk,
+    input                                   rst,
 
     // Engine items
-    input      [NUM_ENGINES-1:0]     item_valid,
-    input      [3*NUM_ENGINES-1:0]   item_source,
-    input      [2*NUM_ENGINES-1:0]   item_entry,
-    input      [3*NUM_ENGINES-1:0]   item_session,
-    input      [3*NUM_ENGINES-1:0]   item_slot,
-    input      [4*NUM_ENGINES-1:0]   item_picture,
-    input      [3*NUM_ENGINES-1:0]   item_kind,
-    input      [NUM_ENGINES-1:0]     item_irap,
-    input      [32*NUM_ENGINES-1:0]  item_signature,
-    input      [46*NUM_ENGINES-1:0]  item_descriptor,
-    input      [7*NUM_ENGINES-1:0]   item_header_bytes,
-    input      [7*NUM_ENGINES-1:0]   item_payload_offset,
-    input      [4*NUM_ENGINES-1:0]   item_drop_reason,
-    output reg [NUM_ENGINES-1:0]     item_release,
+    input      [NUM_ENGINES-1:0]            item_valid,
+    input      [3*NUM_ENGINES-1:0]          item_source,
+    input      [ENTRY_BITS*NUM_ENGINES-1:0] item_entry,
+    input      [3*NUM_ENGINES-1:0]          item_session,
+    input      [3*NUM_ENGINES-1:0]          item_slot,
+    input      [4*NUM_ENGINES-1:0]          item_picture,
+    input      [3*NUM_ENGINES-1:0]          item_kind,
+    input      [NUM_ENGINES-1:0]            item_irap,
+    input      [32*NUM_ENGINES-1:0]         item_signature,
+    input      [46*NUM_ENGINES-1:0]         item_descriptor,
+    input      [7*NUM_ENGINES-1:0]          item_header_bytes,
+    input      [7*NUM_ENGINES-1:0]          item_payload_offset,
+    input      [4*NUM_ENGINES-1:0]          item_drop_reason,
+    output reg [NUM_ENGINES-1:0]            item_release,
 
     // Configuration
-    input      [7:0]                 ses_enable,
-    input      [23:0]                ses_slot_count_m1,
-    input      [71:0]                ses_vps_bytes,
-    input      [71:0]                ses_sps_bytes,
-    input      [71:0]                ses_pps_bytes,
-    input      [19:0]                watchdog_limit,
-    input                            rb_valid,
-    input      [127:0]               rb_data,
-    output                           rb_ready,
+    input      [7:0]                        ses_enable,
+    input      [23:0]                       ses_slot_count_m1,
+    input      [71:0]                       ses_vps_bytes,
+    input      [71:0]                       ses_sps_bytes,
+    input      [71:0]                       ses_pps_bytes,
+    input      [19:0]                       watchdog_limit,
+    input                                   rb_valid,
+    input      [127:0]                      rb_data,
+    output                                  rb_ready,
 
     // Session state
-    output     [15:0]                awaited_state,
-    output     [23:0]                awaited_slot,
-    output     [31:0]                awaited_picture,
+    output     [15:0]                       awaited_state,
+    output     [23:0]                       awaited_slot,
+    output     [31:0]                       awaited_picture,
 
     // Mover
-    output reg                       command_valid,
-    input                            command_ready,
-    output reg [1:0]                 command_kind,
-    output reg [3:0]                 command_tid,
-    output reg [2:0]                 command_engine,
-    output     [2:0]                 command_source,
-    output     [1:0]                 command_entry,
-    output     [45:0]                command_descriptor,
-    output     [6:0]                 command_header_bytes,
-    output     [6:0]                 command_payload_offset,
-    output reg [16:0]                command_template,
-    output     [127:0]               command_readback,
-    input      [NUM_ENGINES-1:0]     header_done,
+    output reg                              command_valid,
+    input                                   command_ready,
+    output reg [1:0]                        command_kind,
+    output reg [3:0]                        command_tid,
+    output reg [2:0]                        command_engine,
+    output     [2:0]                        command_source,
+    output     [ENTRY_BITS-1:0]             command_entry,
+    output     [45:0]                       command_descriptor,
+    output     [6:0]                        command_header_bytes,
+    output     [6:0]                        command_payload_offset,
+    output reg [16:0]                       command_template,
+    output     [127:0]                      command_readback,
+    input      [NUM_ENGINES-1:0]            header_done,
 
     // Egress FIFO
-    input                            fifo_full,
-    input                            egress_reset,
+    input                                   fifo_full,
+    input                                   egress_reset,
 
-    output reg [12:0]                event_sequencer
+    output reg [12:0]                       event_sequencer
 );
 
     localparam E = NUM_ENGINES;
@@ -448,7 +449,7 @@ module bsr_sequencer #(
     assign command_readback       = rb_data;
     assign rb_ready               = command_valid && (command_kind == COMMAND_READBACK);
     assign command_source         = item_source[3*command_engine +: 3];
-    assign command_entry          = item_entry[2*command_engine +: 2];
+    assign command_entry          = item_entry[ENTRY_BITS*command_engine +: ENTRY_BITS];
     assign command_descriptor     = item_descriptor[46*command_engine +: 46];
     assign command_header_bytes   = item_header_bytes[7*command_engine +: 7];
     assign command_payload_offset = item_payload_offset[7*command_engine +: 7];
