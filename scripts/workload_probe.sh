@@ -43,9 +43,11 @@ cells=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 [ -f "$cells" ] || fail "no cell model at $cells"
 command -v verilator > /dev/null || fail "verilator not found"
 
-# The probe binds itself into bilene_bsr_tb, so the bench stays the top
+# The probe binds itself into bilene_bsr_tb, so the bench stays the top.
+# PROBE_DEFINES selects a level (-DBSR_V2 for the derivative).
+# shellcheck disable=SC2086
 if [ "$steps" != run ] && ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 \
+        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 ${PROBE_DEFINES:-} \
         --Mdir "$build" --top-module bilene_bsr_tb -o bench -Itb -Irtl -I. \
         sim/*.v rtl/*.v tb/bilene_bsr_tb.v tb/bsr_workload_probe.v "$cells" \
         > "$build/build.log" 2>&1; then

@@ -54,8 +54,21 @@ module bsr_workload_probe;
     localparam integer TEMPLATE_END       = 35;
     localparam integer OTHER              = 36;
 
-    localparam integer ROWS               = 37;
+    // ingress, shared entries, by the state of the oldest entry in use
+    localparam integer POOL_DISPATCH      = 37;
+    localparam integer POOL_PARSING       = 38;
+    localparam integer POOL_ITEM          = 39;
+    localparam integer POOL_MOVER         = 40;
+
+    localparam integer ROWS               = 41;
     localparam integer NO_STALL           = -1;
+
+    // entry states
+    localparam integer ENTRY_FREE         = 0;
+    localparam integer ENTRY_WAITING      = 1;
+    localparam integer ENTRY_ENGINE       = 2;
+    localparam integer ENTRY_ITEM         = 3;
+    localparam integer ENTRY_MOVER        = 4;
 
     // mover issue states
     localparam [2:0] MOVER_IDLE     = 3'd0;
@@ -88,7 +101,7 @@ module bsr_workload_probe;
     wire         entries_full   = bilene_bsr_tb.dut.u_ingress.entries_full;
     wire [2:0]   wr_source      = bilene_bsr_tb.dut.u_ingress.wr_source;
     wire [7:0]   nal_open       = bilene_bsr_tb.dut.u_ingress.nal_open;
-    wire [15:0]  nal_open_entry = bilene_bsr_tb.dut.u_ingress.nal_open_entry;
+    wire [39:0]  nal_open_entry = bilene_bsr_tb.dut.u_ingress.nal_open_entry;
 
     // payload buffer ports
     wire         move_read      = bilene_bsr_tb.dut.u_buffers.move_read;
@@ -98,7 +111,7 @@ module bsr_workload_probe;
 
     // mover issue
     wire [2:0]   mover_state    = bilene_bsr_tb.dut.u_mover.u_issue.state;
-    wire [1:0]   work_entry     = bilene_bsr_tb.dut.u_mover.u_issue.work_entry;
+    wire [4:0]   work_entry     = bilene_bsr_tb.dut.u_mover.u_issue.work_entry;
     wire         work_known     = bilene_bsr_tb.dut.u_mover.u_issue.work_known;
     wire         source_open    = bilene_bsr_tb.dut.u_mover.u_issue.source_open;
     wire         line_more      = bilene_bsr_tb.dut.u_mover.u_issue.line_more;
@@ -123,13 +136,99 @@ module bsr_workload_probe;
     wire         engine_busy    = |(~bilene_bsr_tb.dut.engine_idle & ~bilene_bsr_tb.dut.item_valid);
     wire         engine_free    = |bilene_bsr_tb.dut.engine_idle;
 
+    // descriptor entries; the pool's nets are tied off in release 1.1
+    localparam integer ENGINES    = 6;
+
+    wire integer            entry_bits     = bilene_bsr_tb.dut.N;
+    wire integer            engine_count   = bilene_bsr_tb.dut.E;
+    wire                    shared         = (entry_bits == 5);
+
+    wire                    pool_take      = bilene_bsr_tb.dut.pool_take;
+    wire [2:0]              pool_source    = bilene_bsr_tb.dut.pool_source;
+    wire [4:0]              pool_entry     = bilene_bsr_tb.dut.pool_entry;
+    wire                    assign_any     = |bilene_bsr_tb.dut.assign_valid;
+    wire [4:0]              assign_entry   = bilene_bsr_tb.dut.assign_entry;
+    wire [ENGINES-1:0]      item_valid     = bilene_bsr_tb.dut.item_valid;
+    wire [ENGINES-1:0]      item_release   = bilene_bsr_tb.dut.item_release;
+    wire [5*ENGINES-1:0]    item_entry     = bilene_bsr_tb.dut.item_entry;
+    wire [23:0]             queue_retire   = bilene_bsr_tb.dut.queue_retire;
+
+    // ========================================================================
+    // Shared entries
+    // ========================================================================
+
+    // Each entry is followed from its allocation to its retire. A source
+    // retires in the order of allocation, so a retire count that moves frees
+    // the source's oldest entry in use.
+    integer entry_state  [0:31];
+    integer entry_source [0:31];
+    integer entry_order  [0:31];
+    integer allocated;
+    reg [2:0] retire_seen [0:7];
+
+    function automatic integer oldest_of(input integer source);
+        integer index;
+        begin
+            oldest_of = -1;
+            for (index = 0; index < 32; index = index + 1)
+                if (entry_state[index] != ENTRY_FREE && (source < 0 || entry_source[index] == source) &&
+                    (oldest_of < 0 || entry_order[index] < entry_order[oldest_of]))
+                    oldest_of = index;
+        end
+    endfunction
+
+    function automatic integer pool_cause();
+        integer oldest;
+        begin
+            oldest = oldest_of(-1);
+            case (oldest < 0 ? ENTRY_FREE : entry_state[oldest])
+                ENTRY_WAITING: pool_cause = POOL_DISPATCH;
+                ENTRY_ENGINE:  pool_cause = POOL_PARSING;
+                ENTRY_ITEM:    pool_cause = POOL_ITEM;
+                ENTRY_MOVER:   pool_cause = POOL_MOVER;
+                default:       pool_cause = UNATTRIBUTED;
+            endcase
+        end
+    endfunction
+
+    task automatic follow_entries;
+        integer source;
+        integer engine;
+        integer oldest;
+        begin
+            for (source = 0; source < 8; source = source + 1) begin
+                if (queue_retire[3*source +: 3] != retire_seen[source]) begin
+                    oldest = oldest_of(source);
+                    if (oldest >= 0)
+                        entry_state[oldest] = ENTRY_FREE;
+                    retire_seen[source] = queue_retire[3*source +: 3];
+                end
+            end
+            for (engine = 0; engine < engine_count; engine = engine + 1) begin
+                if (item_release[engine])
+                    entry_state[item_entry[5*engine +: 5]] = ENTRY_MOVER;
+                else if (item_valid[engine] && entry_state[item_entry[5*engine +: 5]] == ENTRY_ENGINE)
+                    entry_state[item_entry[5*engine +: 5]] = ENTRY_ITEM;
+            end
+            if (assign_any)
+                entry_state[assign_entry] = ENTRY_ENGINE;
+            if (pool_take) begin
+                entry_state[pool_entry]  = ENTRY_WAITING;
+                entry_source[pool_entry] = pool_source;
+                entry_order[pool_entry]  = allocated;
+                allocated = allocated + 1;
+            end
+        end
+    endtask
+
     // ========================================================================
     // Ingress stage 3 stall cause
     // ========================================================================
 
     wire         mover_blocks   = move_read && move_rd_source == wr_source;
     wire         header_blocks  = header_read && header_source == wr_source;
-    wire         same_nal_unit  = nal_open[wr_source] && nal_open_entry[2*wr_source +: 2] == work_entry;
+    wire [4:0]   open_entry     = (nal_open_entry >> (entry_bits*wr_source)) & ((1 << entry_bits) - 1);
+    wire         same_nal_unit  = nal_open[wr_source] && open_entry == work_entry;
 
     function automatic integer stage3_cause();
         begin
@@ -150,7 +249,7 @@ module bsr_workload_probe;
             else if (need_desc && !desc_free)
                 stage3_cause = END_DESCRIPTOR;
             else if (need_entry && entries_full)
-                stage3_cause = DESCRIPTORS_FULL;
+                stage3_cause = shared ? pool_cause() : DESCRIPTORS_FULL;
             else
                 stage3_cause = UNATTRIBUTED;
         end
@@ -266,6 +365,8 @@ module bsr_workload_probe;
         end
 
         last_cause = stage3_cause();
+        if (shared)
+            follow_entries();
     end
 
     // ========================================================================
@@ -280,11 +381,23 @@ module bsr_workload_probe;
         $display("PROBE %-12s %-20s %s", section, name, $sformatf("%8d", value));
     endtask
 
+    // Shared entries replace the per-source limit with the pool rows
+    function automatic bit row_shown(input integer index);
+        begin
+            if (index == DESCRIPTORS_FULL)
+                row_shown = !shared;
+            else if (index >= POOL_DISPATCH)
+                row_shown = shared;
+            else
+                row_shown = 1'b1;
+        end
+    endfunction
+
     task automatic print_table(input string section);
         integer index;
         begin
             for (index = 0; index < ROWS; index = index + 1)
-                if (row_table[index] == section && row_name[index] != omitted)
+                if (row_table[index] == section && row_name[index] != omitted && row_shown(index))
                     print_row(section, row_name[index], closed[index]);
             print_row(section, "total", closed_cycles);
         end
@@ -343,10 +456,24 @@ module bsr_workload_probe;
         row_name[FINISH]             = "finish";
         row_name[TEMPLATE_END]       = "template_end";
         row_name[OTHER]              = "other";
+        row_name[POOL_DISPATCH]      = "pool_dispatch";
+        row_name[POOL_PARSING]       = "pool_parsing";
+        row_name[POOL_ITEM]          = "pool_item";
+        row_name[POOL_MOVER]         = "pool_mover";
 
-        for (index = 0; index < ROWS; index = index + 1)
-            row_table[index] = (index < FIFO_FULL)    ? "ingress"
+        for (index = 0; index < ROWS; index = index + 1) begin
+            row_table[index] = (index < FIFO_FULL || index >= POOL_DISPATCH) ? "ingress"
                              : (index < PAYLOAD_LINE) ? "mover_fifo" : "mover_issue";
+        end
+
+        for (index = 0; index < 32; index = index + 1) begin
+            entry_state[index]  = ENTRY_FREE;
+            entry_source[index] = 0;
+            entry_order[index]  = 0;
+        end
+        for (index = 0; index < 8; index = index + 1)
+            retire_seen[index] = 3'd0;
+        allocated = 0;
     end
 
     final begin
