@@ -459,6 +459,23 @@ workload-probe-bad: $(PROBE_BENCH)
 	scripts/expect_failure.sh "WORKLOAD FAIL ingress rows add up to" \
 	    scripts/workload_probe.sh --run $(PROBE) +probe_omit=catch_up
 
+# The same on the derivative, whose ingress table has the pool rows
+PROBE_V2       := $(BUILD)/probe_v2
+PROBE_V2_BENCH := $(PROBE_V2)/bench
+
+$(PROBE_V2_BENCH): $(KIT_STAMP) $(RTL) $(wildcard sim/*.v) tb/bilene_bsr_tb.v tb/bsr_workload_probe.v \
+                   scripts/workload_probe.sh
+	PROBE_DEFINES=-DBSR_V2 scripts/workload_probe.sh --build $(PROBE_V2)
+	touch $@
+
+.PHONY: workload-probe-v2 workload-probe-v2-bad
+workload-probe-v2: $(PROBE_V2_BENCH)
+	scripts/workload_probe.sh --run $(PROBE_V2)
+
+workload-probe-v2-bad: $(PROBE_V2_BENCH)
+	scripts/expect_failure.sh "WORKLOAD FAIL ingress rows add up to" \
+	    scripts/workload_probe.sh --run $(PROBE_V2) +probe_omit=catch_up
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
