@@ -442,6 +442,19 @@ tb-mover-banks-bad:
 	scripts/expect_failure.sh "ERROR 1024 lines held, 2048 expected" sh -c \
 	    'vvp -n $(MOVER_BANKS_BAD)/half_banks.vvp | tee /dev/stderr | grep -q "^PASS"'
 
+# The descriptor bench must fail when a retire frees the wrong entry of its
+# source
+DESCRIPTORS_BAD := $(BUILD)/descriptors_bad
+.PHONY: tb-descriptors-bad
+tb-descriptors-bad:
+	mkdir -p $(DESCRIPTORS_BAD)
+	iverilog -g2012 -s bsr_descriptors_tb -o $(DESCRIPTORS_BAD)/free_tail.vvp \
+	    $(filter-out rtl/bsr_descriptors.v,$(RTL)) \
+	    $$(scripts/patched_rtl.sh tests/cases/descriptors_free_tail.patch $(DESCRIPTORS_BAD)) \
+	    sim/*.v tb/unit/bsr_descriptors_tb.v $(UNIT_CELLS) > $(DESCRIPTORS_BAD)/free_tail.log 2>&1
+	scripts/expect_failure.sh "ERROR entry" sh -c \
+	    'vvp -n $(DESCRIPTORS_BAD)/free_tail.vvp | tee /dev/stderr | grep -q "^PASS"'
+
 # Cycle attribution of the workload window, and its check on a dropped row.
 # Both runs use one build of the bench.
 PROBE       := $(BUILD)/probe
@@ -497,7 +510,7 @@ ci-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-sim: SHELL := nice -n 5 /bin/bash
 ci-sim: signoff-mutants formal-fifo formal-fifo-bad signoff-quick signoff-coverage \
         tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad
-ci-sim: tb-mover-banks-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
+ci-sim: tb-mover-banks-bad tb-descriptors-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
 
 # The scan script takes its cell models from the platform copy when that
 # exists, so the bad cases wait for the copy to be complete.
