@@ -39,6 +39,8 @@ payload buffers       bsr_payload_buffers   8 buffers of 2 banks, per-buffer arb
                                             gate, forwarding, payload and header read muxes
 dispatcher            bsr_dispatch          descriptor queue, assignment of NAL units to
                                             engines, awaited sources first
+descriptor pool       bsr_descriptors       derivative only: free descriptor entries and the
+                                            list of each source's entries
 rewrite engine        bsr_engine            line fetch, bit-pointer loop, syntax sequencer,
                                             substitution, bit packer, header output buffer
 source context        bsr_context           per-source fields captured from SPS, PPS and PH
@@ -69,7 +71,8 @@ payload buffer 0 to 7  fakeram_256x64      16     256 lines of 16 bytes, circula
                                                   bytes 0 to 7, bank 1 bytes 8 to 15
 template store         fakeram7_64x256     1      8 lines of 32 bytes per session            clk_core
 subpicture map         fakeram7_64x28      1      one entry per session and slot             clk_core
-descriptor queue       fakeram_32x46       1      4 descriptors per source                   clk_core
+descriptor queue       fakeram_32x46       1      4 descriptors per source, or 32 shared     clk_core
+                                                  in the derivative (section 2.1)
 egress FIFO            fakeregfile_64x64   3      64 words of 192 bits, 150 used             clk_core in,
                                                                                              clk_egress out
 =====================  ==================  =====  =========================================  ==========
@@ -92,6 +95,45 @@ bits     field        meaning
 0        error        the packet was malformed; the NAL unit is discarded
 =======  ===========  =====================================================
 
+2.1 Shared descriptor entries
+-----------------------------
+
+The payload-rate derivative, ``bilene_bsr_v2`` (``BSR_V2``), shares the 32
+queue entries among all sources instead of giving each source four. An entry
+is free, offered to ingress, or in the list of exactly one source, and its
+5-bit index is the queue address. The descriptor word has no spare bit, so
+the lists are kept in flops beside the macro, in ``bsr_descriptors``, as
+listed below.
+
+============  ======  ==========================================================
+register      bits    meaning
+============  ======  ==========================================================
+free          32      the entry is free and not offered
+pool_entry    5       the entry that ingress takes next, valid with pool_valid
+link          32 x 5  the next entry of the same source
+head          8 x 5   the oldest entry of the source that is not retired
+next          8 x 5   the oldest entry of the source that is not dispatched
+tail          8 x 5   the newest entry of the source
+held          8       the source has an entry in use
+undispatched  8       next is valid
+============  ======  ==========================================================
+
+A source's list runs from head through next to tail, in the order of its NAL
+units. Ingress takes the offered entry at the start of a NAL unit and appends
+it to its source's list, and the pool offers the lowest free entry in the
+next cycle. Each assignment moves next one step along the list. Each retire
+of the mover, a move or a discard, frees head and moves it one step. The pool
+sees a retire as a step of the source's retire count, one cycle after the
+mover, so a freed entry is offered again two cycles after the retire at the
+earliest. The search for a free entry reads registers only, and the take
+only enables the load of the offer.
+
+The entry index travels with its source through the engine, the item and the
+mover command, so the source of an entry is never looked up. Without
+``BSR_V2`` the pool is not built, each source keeps four entries, and the
+queue address is {source, entry}. A reset frees every entry and empties
+every list.
+
 3 Data flow
 ===========
 
@@ -111,7 +153,8 @@ zero.
 
 A descriptor is written at the start of each NAL unit and again at its end.
 Ingress waits while the source's buffer is full, while its 4 descriptors are
-in use, or while a configuration command is held.
+in use (in the derivative, while the pool offers no entry), or while a
+configuration command is held.
 
 The picture count of a source is a 4-bit count. When a PH NAL unit of the
 source in slot 0 of a session starts on ingress, the session's count is
@@ -148,6 +191,12 @@ front of a session's next slice are therefore parsed ahead of other sources'
 NAL units. A descriptor that ingress writes to the head entry of a source
 whose head is not yet known is taken from the write data, so the NAL unit
 needs no queue read before it is assigned.
+
+In the derivative a source's queue head is the entry at next in its list
+(section 2.1). Each descriptor is stamped when ingress takes its entry,
+which is also the order of publication, and the stamp of each head is
+registered, one cycle after next moves. A head that moves needs a queue read
+or a publication before it is eligible, so the late stamp is never used.
 
 3.4 Rewrite engines
 -------------------
@@ -494,6 +543,44 @@ vector, ``src_session``, ``src_slot`` and ``src_active``, and takes
 serves engines (round robin) first and configuration last, and returns data
 the cycle after the grant.
 
+6.7 Descriptor entries of the derivative
+----------------------------------------
+
+The tables above give the widths of ``bilene_bsr``. The derivative widens the
+entry index from 2 to 5 bits, set by the parameter ``ENTRY_BITS`` of each
+unit, and its signals take the widths below. A queue address is always
+{source, entry}, and the macro takes its low five bits.
+
+==========================================  ===========  ===========
+signal                                      bilene_bsr   derivative
+==========================================  ===========  ===========
+nal_open_entry                              2/src        5/src
+assign_entry, item_entry, command_entry     2            5
+queue_wr_addr, queue_rd_addr                5            8
+queue_tail (descriptors published, modulo   3/src        6/src
+64 in the derivative)
+==========================================  ===========  ===========
+
+The pool (``bsr_descriptors``) connects to the other units as follows. Without
+the define, ingress, the dispatcher and the mover keep these ports, which the
+top ties off, and ignore them.
+
+======================  =====  ======  ==================================================
+signal                  dir    width   meaning
+======================  =====  ======  ==================================================
+pool_valid              out    1       an entry is offered (to ingress)
+pool_entry              out    5       the offered entry (to ingress and dispatcher)
+pool_take               in     1       ingress takes the offered entry in this cycle
+pool_source             in     3       source of the NAL unit that takes it
+advance                 in     1       the dispatcher assigns a NAL unit (any
+                                       assign_valid)
+advance_source          in     3       assign_source
+queue_next              out    5/src   oldest entry not dispatched (to the dispatcher)
+queue_next_valid        out    1/src   the source has such an entry
+queue_retire            in     3/src   the mover's retire counts
+queue_head              out    6/src   {held, oldest entry not retired} (to the mover)
+======================  =====  ======  ==================================================
+
 7 Floorplan
 ===========
 
@@ -731,6 +818,22 @@ residue, and reports contention apart (``FIGURE mover_max_latency_cycles``, at
 most 8). The engine's bench counts parsed elements against the cycles in
 which the engine parses with its lines present (``FIGURE
 engine_elements_per_cycle``, 1.0).
+
+The descriptor bench runs the pool, the dispatcher and the mover's release
+unit with the derivative's parameters, against a model of each source's NAL
+units in order of arrival and models of ingress, four engines, the
+sequencer's discards and the mover's retires. It checks that an offered
+entry is never in use, that each assignment is the oldest published NAL unit
+of its source with its own descriptor, that ``queue_head`` gives each
+source's oldest entry not retired, that a retire follows a move, or a
+discard of a NAL unit that has ended, and that a freed entry is offered
+again within three cycles. Its scenarios are the start of an IRAP picture
+(source 0 sends 26 small NAL units while the other sources hold 14 entries,
+until the pool runs empty), arrival order across interleaved sources, the
+discard of an open NAL unit, 400 random NAL units, and a reset in a cycle
+with a take and a retire. After each scenario exactly 32 entries are taken
+before the pool runs empty. With a pool that frees a source's newest entry
+instead of its oldest, the bench fails (``make tb-descriptors-bad``).
 
 8.4 Bench limits
 ----------------
