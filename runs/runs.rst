@@ -23,7 +23,8 @@ figures above. Run 9 rebuilt it from synthesis with repair margins taken
 from run 8's losses (stages to global route at 8f17c4e) and a new ECO stage
 (7f6a3fa), which closed setup by 18 SLVT swaps and hold by 4 RVT swaps.
 The workload's payload rate, which no layout run changes, is analysed in
-Cycle Attribution of the Sustained Workload. The sign-off of run 9 with the
+Cycle Attribution of the Sustained Workload, and the derivative's shared
+descriptor entries in Shared Descriptor Entries on the Workload. The sign-off of run 9 with the
 bench's answers to the mutant survivors, and the check of the hand-off
 timing models against run 9's layout, are recorded in Bench Survivors,
 Sign-off and Views on Run 9.
