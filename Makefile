@@ -293,7 +293,7 @@ formal-ingress:
 
 formal-ingress-bad:
 	mkdir -p $(BUILD)/formal
-	scripts/expect_failure.sh "FORMAL FAIL end_event from nal_beat alone: 62 unproven" \
+	scripts/expect_failure.sh "FORMAL FAIL end_event from nal_beat alone: 63 unproven" \
 	    formal/ingress_end_event.sh bad $(BUILD)/formal
 
 # Ingress that also writes its session count while rst is asserted must match

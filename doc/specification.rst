@@ -939,8 +939,10 @@ ingress alone, with every input free and from any common state. The two
 copies are matched at every register and output, and only five
 combinational wires that see ``end_event`` (``end_event``, ``need_desc``,
 ``need_entry``, ``nal_ok`` and ``length_error``) are left unmatched, so
-that all 4,523 equivalence points are proven. With ``end_event`` taken from
-``nal_beat`` alone, 62 points stay unproven (``make formal-ingress-bad``).
+that all 4,505 equivalence points are proven. With ``end_event`` taken from
+``nal_beat`` alone, 63 points stay unproven (``make formal-ingress-bad``).
+The pool ports of ingress (section 6.7) changed both counts, from 4,523 and
+62, and ``pool_take`` is the new unproven point.
 
 Survivor 3 of the ``--seed 2`` draw also writes ingress's
 ``session_picture`` while ``rst`` is asserted. It is equivalent, because

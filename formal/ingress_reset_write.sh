@@ -51,9 +51,9 @@ anchor = """            if (nal_accept & need_entry)
 write = """        if (nal_accept & start_event & picture_header & picture_slot0)
             session_picture[target_session] <= session_count_next;
 """
-if text.count(anchor) != 1 or text.count("module bsr_ingress (") != 1:
+if text.count(anchor) != 1 or text.count("module bsr_ingress #(") != 1:
     sys.exit("rtl/bsr_ingress.v no longer has the anchor of the gate copy")
-text = text.replace("module bsr_ingress (", "module bsr_ingress_gate (").replace(anchor, anchor + write)
+text = text.replace("module bsr_ingress #(", "module bsr_ingress_gate #(").replace(anchor, anchor + write)
 open(sys.argv[1], "w").write(text)
 PY
 if [ $? -ne 0 ]; then
