@@ -293,7 +293,7 @@ formal-ingress:
 
 formal-ingress-bad:
 	mkdir -p $(BUILD)/formal
-	scripts/expect_failure.sh "FORMAL FAIL end_event from nal_beat alone: 62 unproven" \
+	scripts/expect_failure.sh "FORMAL FAIL end_event from nal_beat alone: 63 unproven" \
 	    formal/ingress_end_event.sh bad $(BUILD)/formal
 
 # Ingress that also writes its session count while rst is asserted must match
@@ -477,6 +477,19 @@ tb-command-queue-bad:
 	        "vvp -n $(COMMAND_QUEUE_BAD)/$$name.vvp | tee /dev/stderr | grep -q '^PASS'" || exit 1; \
 	done < tests/cases/command_queue_bad_cases.txt
 
+# The descriptor bench must fail when a retire frees the wrong entry of its
+# source
+DESCRIPTORS_BAD := $(BUILD)/descriptors_bad
+.PHONY: tb-descriptors-bad
+tb-descriptors-bad:
+	mkdir -p $(DESCRIPTORS_BAD)
+	iverilog -g2012 -s bsr_descriptors_tb -o $(DESCRIPTORS_BAD)/free_tail.vvp \
+	    $(filter-out rtl/bsr_descriptors.v,$(RTL)) \
+	    $$(scripts/patched_rtl.sh tests/cases/descriptors_free_tail.patch $(DESCRIPTORS_BAD)) \
+	    sim/*.v tb/unit/bsr_descriptors_tb.v $(UNIT_CELLS) > $(DESCRIPTORS_BAD)/free_tail.log 2>&1
+	scripts/expect_failure.sh "ERROR entry" sh -c \
+	    'vvp -n $(DESCRIPTORS_BAD)/free_tail.vvp | tee /dev/stderr | grep -q "^PASS"'
+
 # Cycle attribution of the workload window, and its check on a dropped row.
 # Both runs use one build of the bench.
 PROBE       := $(BUILD)/probe
@@ -494,7 +507,7 @@ workload-probe-bad: $(PROBE_BENCH)
 	scripts/expect_failure.sh "WORKLOAD FAIL ingress rows add up to" \
 	    scripts/workload_probe.sh --run $(PROBE) +probe_omit=catch_up
 
-# The same on the derivative, whose pooled banks add the lost grant rows
+# The same on the derivative, whose pooled banks and shared entries add rows
 PROBE_V2       := $(BUILD)/probe_v2
 PROBE_V2_BENCH := $(PROBE_V2)/bench
 
@@ -510,6 +523,8 @@ workload-probe-v2: $(PROBE_V2_BENCH)
 workload-probe-v2-bad: $(PROBE_V2_BENCH)
 	scripts/expect_failure.sh "WORKLOAD FAIL mover_issue rows add up to" \
 	    scripts/workload_probe.sh --run $(PROBE_V2) +probe_omit=lost_grant
+	scripts/expect_failure.sh "WORKLOAD FAIL ingress rows add up to" \
+	    scripts/workload_probe.sh --run $(PROBE_V2) +probe_omit=buffer_full
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -532,7 +547,7 @@ ci-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-sim: SHELL := nice -n 5 /bin/bash
 ci-sim: signoff-mutants formal-fifo formal-fifo-bad signoff-quick signoff-coverage \
         tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad
-ci-sim: tb-mover-banks-bad tb-banks-bad tb-command-queue-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
+ci-sim: tb-mover-banks-bad tb-banks-bad tb-command-queue-bad tb-descriptors-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
 
 # The scan script takes its cell models from the platform copy when that
 # exists, so the bad cases wait for the copy to be complete.

@@ -54,6 +54,10 @@ module bilene_bsr #(
     localparam COMMAND_QUEUE      = 0;
 `endif
 
+    // Descriptor entry index, and queue keys of {source, entry}
+    localparam N = SHARED_DESCRIPTORS ? 5 : 2;
+    localparam K = N + 3;
+
     assign scan_out = 16'd0;
 
     // ========================================================================
@@ -117,19 +121,27 @@ module bilene_bsr #(
     wire [71:0]  free_pointer;
 
     // Descriptors
-    wire [7:0]   nal_open;
-    wire [15:0]  nal_open_entry;
-    wire         queue_wr_req;
-    wire [4:0]   queue_wr_addr;
-    wire [45:0]  queue_wr_data;
-    wire         queue_wr_grant;
-    wire [23:0]  queue_tail;
-    wire [23:0]  queue_retire;
-    wire         queue_rd_req;
-    wire [4:0]   queue_rd_addr;
-    wire [45:0]  queue_rd_data;
-    wire [15:0]  nal_accepted;
-    wire [15:0]  nal_retired;
+    wire [7:0]     nal_open;
+    wire [8*N-1:0] nal_open_entry;
+    wire           queue_wr_req;
+    wire [K-1:0]   queue_wr_addr;
+    wire [45:0]    queue_wr_data;
+    wire           queue_wr_grant;
+    wire [8*N+7:0] queue_tail;
+    wire [23:0]    queue_retire;
+    wire           queue_rd_req;
+    wire [K-1:0]   queue_rd_addr;
+    wire [45:0]    queue_rd_data;
+    wire           pool_valid;
+    wire [N-1:0]   pool_entry;
+    wire           pool_take;
+    wire [2:0]     pool_source;
+    wire [8*N-1:0] queue_next;
+    wire [7:0]     queue_next_valid;
+    wire [8*N+7:0] queue_head;
+    wire [32*N-1:0] queue_link;
+    wire [15:0]    nal_accepted;
+    wire [15:0]    nal_retired;
 
     // Payload reads
     wire         move_rd_req;
@@ -143,7 +155,7 @@ module bilene_bsr #(
     wire [E-1:0]     engine_idle;
     wire [E-1:0]     assign_valid;
     wire [2:0]       assign_source;
-    wire [1:0]       assign_entry;
+    wire [N-1:0]     assign_entry;
     wire [45:0]      assign_descriptor;
     wire [E-1:0]     header_rd_req;
     wire [3*E-1:0]   header_rd_source;
@@ -164,7 +176,7 @@ module bilene_bsr #(
     // Items and headers
     wire [E-1:0]     item_valid;
     wire [3*E-1:0]   item_source;
-    wire [2*E-1:0]   item_entry;
+    wire [N*E-1:0]   item_entry;
     wire [3*E-1:0]   item_session;
     wire [3*E-1:0]   item_slot;
     wire [4*E-1:0]   item_picture;
@@ -192,7 +204,7 @@ module bilene_bsr #(
     wire [3:0]   command_tid;
     wire [2:0]   command_engine;
     wire [2:0]   command_source;
-    wire [1:0]   command_entry;
+    wire [N-1:0] command_entry;
     wire [45:0]  command_descriptor;
     wire [6:0]   command_header_bytes;
     wire [6:0]   command_payload_offset;
@@ -234,7 +246,10 @@ module bilene_bsr #(
     // Front units
     // ========================================================================
 
-    bsr_ingress u_ingress (
+    bsr_ingress #(
+        .ENTRY_BITS         (N),
+        .SHARED_DESCRIPTORS (SHARED_DESCRIPTORS)
+    ) u_ingress (
         .clk                 (clk_core),
         .rst                 (rst),
         .s_axis_tdata        (s_axis_tdata),
@@ -267,6 +282,10 @@ module bilene_bsr #(
         .queue_wr_grant      (queue_wr_grant),
         .queue_tail          (queue_tail),
         .queue_retire        (queue_retire),
+        .pool_valid          (pool_valid),
+        .pool_entry          (pool_entry),
+        .pool_take           (pool_take),
+        .pool_source         (pool_source),
         .nal_accepted        (nal_accepted),
         .event_tid_drop      (event_tid_drop),
         .event_reset_discard (event_reset_discard),
@@ -328,7 +347,9 @@ module bilene_bsr #(
 `endif
 
     bsr_dispatch #(
-        .NUM_ENGINES (E)
+        .NUM_ENGINES        (E),
+        .ENTRY_BITS         (N),
+        .SHARED_DESCRIPTORS (SHARED_DESCRIPTORS)
     ) u_dispatch (
         .clk               (clk_core),
         .rst               (rst),
@@ -340,6 +361,10 @@ module bilene_bsr #(
         .queue_rd_req      (queue_rd_req),
         .queue_rd_addr     (queue_rd_addr),
         .queue_rd_data     (queue_rd_data),
+        .pool_take         (pool_take),
+        .pool_entry        (pool_entry),
+        .queue_next        (queue_next),
+        .queue_next_valid  (queue_next_valid),
         .engine_idle       (engine_idle),
         .assign_valid      (assign_valid),
         .assign_source     (assign_source),
@@ -352,6 +377,34 @@ module bilene_bsr #(
         .awaited_slot      (awaited_slot),
         .awaited_picture   (awaited_picture)
     );
+
+    // Shared descriptor entries
+    generate
+        if (SHARED_DESCRIPTORS) begin : g_descriptors
+            bsr_descriptors u_descriptors (
+                .clk              (clk_core),
+                .rst              (rst),
+                .pool_valid       (pool_valid),
+                .pool_entry       (pool_entry),
+                .pool_take        (pool_take),
+                .pool_source      (pool_source),
+                .advance          (|assign_valid),
+                .advance_source   (assign_source),
+                .queue_next       (queue_next),
+                .queue_next_valid (queue_next_valid),
+                .queue_retire     (queue_retire),
+                .queue_head       (queue_head),
+                .queue_link       (queue_link)
+            );
+        end else begin : g_no_descriptors
+            assign pool_valid       = 1'b0;
+            assign pool_entry       = {N{1'b0}};
+            assign queue_next       = {8*N{1'b0}};
+            assign queue_next_valid = 8'd0;
+            assign queue_head       = {8*N+8{1'b0}};
+            assign queue_link       = {32*N{1'b0}};
+        end
+    endgenerate
 
     bsr_config #(
         .NUM_ENGINES (E)
@@ -411,7 +464,9 @@ module bilene_bsr #(
     genvar engine;
     generate
         for (engine = 0; engine < E; engine = engine + 1) begin : g_engine
-            bsr_engine u_engine (
+            bsr_engine #(
+                .ENTRY_BITS (N)
+            ) u_engine (
                 .clk                  (clk_core),
                 .rst                  (rst),
                 .scan_en              (scan_en),
@@ -453,7 +508,7 @@ module bilene_bsr #(
                 .context_write_grant  (context_write_grant[engine]),
                 .item_valid           (item_valid[engine]),
                 .item_source          (item_source[3*engine +: 3]),
-                .item_entry           (item_entry[2*engine +: 2]),
+                .item_entry           (item_entry[N*engine +: N]),
                 .item_session         (item_session[3*engine +: 3]),
                 .item_slot            (item_slot[3*engine +: 3]),
                 .item_picture         (item_picture[4*engine +: 4]),
@@ -492,7 +547,8 @@ module bilene_bsr #(
 
     bsr_sequencer #(
         .NUM_ENGINES   (E),
-        .COMMAND_QUEUE (COMMAND_QUEUE)
+        .COMMAND_QUEUE (COMMAND_QUEUE),
+        .ENTRY_BITS    (N)
     ) u_sequencer (
         .clk                    (clk_core),
         .rst                    (rst),
@@ -541,9 +597,11 @@ module bilene_bsr #(
     );
 
     bsr_mover #(
-        .NUM_ENGINES   (E),
-        .POOLED_BANKS  (POOLED_BANKS),
-        .COMMAND_QUEUE (COMMAND_QUEUE)
+        .NUM_ENGINES        (E),
+        .POOLED_BANKS       (POOLED_BANKS),
+        .COMMAND_QUEUE      (COMMAND_QUEUE),
+        .ENTRY_BITS         (N),
+        .SHARED_DESCRIPTORS (SHARED_DESCRIPTORS)
     ) u_mover (
         .clk                    (clk_core),
         .rst                    (rst),
@@ -577,6 +635,8 @@ module bilene_bsr #(
         .queue_rd_req           (queue_rd_req),
         .queue_rd_addr          (queue_rd_addr),
         .queue_rd_data          (queue_rd_data),
+        .queue_head             (queue_head),
+        .queue_link             (queue_link),
         .free_pointer           (free_pointer),
         .queue_retire           (queue_retire),
         .nal_retired            (nal_retired),

@@ -45,7 +45,8 @@ cells=$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 command -v verilator > /dev/null || fail "verilator not found"
 
 # The probe binds itself into bilene_bsr_tb, so the bench stays the top.
-# PROBE_DEFINES selects a derivative (-DBSR_V2).
+# PROBE_DEFINES selects a level (-DBSR_V2 for the derivative).
+# shellcheck disable=SC2086
 if [ "$steps" != run ] && ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 ${PROBE_DEFINES:-} \
         --Mdir "$build" --top-module bilene_bsr_tb -o bench -Itb -Irtl -I. \
