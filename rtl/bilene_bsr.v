@@ -191,6 +191,7 @@ module bilene_bsr #(
     wire [E-1:0]     header_done;
     wire [2*E-1:0]   header_line_select;
     wire [128*E-1:0] header_line_data;
+    wire [512*E-1:0] header_buffer_data;
 
     // Sequencer state
     wire [15:0]  awaited_state;
@@ -521,6 +522,7 @@ module bilene_bsr #(
                 .item_drop_reason     (item_drop_reason[4*engine +: 4]),
                 .header_line_select   (header_line_select[2*engine +: 2]),
                 .header_line_data     (header_line_data[128*engine +: 128]),
+                .header_buffer_data   (header_buffer_data[512*engine +: 512]),
                 .item_release         (item_release[engine])
             );
         end
@@ -620,6 +622,7 @@ module bilene_bsr #(
         .header_done            (header_done),
         .header_line_select     (header_line_select),
         .header_line_data       (header_line_data),
+        .header_buffer_data     (header_buffer_data),
         .move_rd_req            (move_rd_req),
         .move_rd_source         (move_rd_source),
         .move_rd_line           (move_rd_line),

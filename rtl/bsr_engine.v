@@ -77,6 +77,7 @@ module bsr_engine #(
     output reg  [3:0]              item_drop_reason,
     input  wire [1:0]              header_line_select,
     output wire [127:0]            header_line_data,
+    output wire [511:0]            header_buffer_data,
     input  wire                    item_release
 );
 
@@ -556,7 +557,8 @@ module bsr_engine #(
         .overflow           (overflow),
         .signature          (signature),
         .header_line_select (header_line_select),
-        .header_line_data   (header_line_data)
+        .header_line_data   (header_line_data),
+        .header_buffer_data (header_buffer_data)
     );
 
     // ------------------------------------------------------------------------

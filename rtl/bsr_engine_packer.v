@@ -31,7 +31,8 @@ module bsr_engine_packer (
     output reg  [31:0]  signature,
 
     input  wire [1:0]   header_line_select,
-    output wire [127:0] header_line_data
+    output wire [127:0] header_line_data,
+    output wire [511:0] header_buffer_data
 );
 
     localparam [2:0] SUB_PPS_ID = 3'd1;
@@ -196,14 +197,17 @@ module bsr_engine_packer (
         end
     endgenerate
 
-    // Line bytes in stream order, first byte in bits 7:0
-    wire [127:0] line_words = buffer[128*header_line_select +: 128];
+    // Bytes in stream order, first byte in bits 7:0
+    wire [511:0] buffer_bytes;
 
     genvar lane;
     generate
-        for (lane = 0; lane < 16; lane = lane + 1) begin : g_lane
-            assign header_line_data[8*lane +: 8] = line_words[32*(lane/4) + 31 - 8*(lane%4) -: 8];
+        for (lane = 0; lane < 64; lane = lane + 1) begin : g_lane
+            assign buffer_bytes[8*lane +: 8] = buffer[32*(lane/4) + 31 - 8*(lane%4) -: 8];
         end
     endgenerate
+
+    assign header_line_data   = buffer_bytes[128*header_line_select +: 128];
+    assign header_buffer_data = buffer_bytes;
 
 endmodule

@@ -32,6 +32,7 @@ module bsr_mover #(
     // Engine header buffers
     output     [2*NUM_ENGINES-1:0]   header_line_select,
     input      [128*NUM_ENGINES-1:0] header_line_data,
+    input      [512*NUM_ENGINES-1:0] header_buffer_data,
 
     // Payload buffers
     output                           move_rd_req,
@@ -250,6 +251,7 @@ module bsr_mover #(
         .header_done            (header_done),
         .header_line_select     (header_line_select),
         .header_line_data       (header_line_data),
+        .header_buffer_data     (header_buffer_data),
         .move_rd_req            (move_rd_req),
         .move_rd_source         (move_rd_source),
         .move_rd_line           (move_rd_line),

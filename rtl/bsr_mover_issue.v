@@ -41,6 +41,9 @@ module bsr_mover_issue #(
     output reg [NUM_ENGINES-1:0]   header_done,
     output     [2*NUM_ENGINES-1:0] header_line_select,
     input      [128*NUM_ENGINES-1:0] header_line_data,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input      [512*NUM_ENGINES-1:0] header_buffer_data,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Payload buffers and ingress progress
     output                         move_rd_req,
@@ -532,6 +535,10 @@ module bsr_mover_issue #(
     reg       done_fire;
     reg [2:0] done_engine;
 
+    // With the queue, header_done follows the copy of the header buffer
+    wire [NUM_ENGINES-1:0] copy_done;
+    wire [127:0]           copy_line;
+
     wire      command_end = ((state == STATE_FINISH) && last_sent)
                             || ((state == STATE_TEMPLATE) && template_remaining == 9'd0 && last_sent);
     wire      load_work   = (intake_valid && (intake_kind != KIND_READBACK)
@@ -586,7 +593,8 @@ module bsr_mover_issue #(
             done_fire       <= 1'b0;
             header_done     <= {NUM_ENGINES{1'b0}};
         end else begin
-            header_done     <= {{(NUM_ENGINES-1){1'b0}}, done_fire} << done_engine;
+            header_done     <= (COMMAND_QUEUE != 0) ? copy_done
+                                                    : {{(NUM_ENGINES-1){1'b0}}, done_fire} << done_engine;
             done_fire       <= 1'b0;
             release_pending <= line_issue && !load_fast;
 
@@ -826,6 +834,8 @@ module bsr_mover_issue #(
     // Queue entry and hand-over registers
     // ------------------------------------------------------------------------
 
+    genvar copy_index;
+
     generate
         if (COMMAND_QUEUE != 0) begin : g_queue
             reg queued_valid_q;
@@ -882,7 +892,70 @@ module bsr_mover_issue #(
                     queued_readback     <= command_readback;
                 end
             end
+
+            // Header copies
+            // A NAL command's header buffer is copied in the cycle after it is
+            // taken, and its engine gets header_done with the copy. The three
+            // copies are used in the order of the takes, because no more than
+            // three NAL commands are held: the queued one, the head and the
+            // one being moved.
+            reg [511:0] header_copy [0:2];
+            reg [1:0]   copy_write;
+            reg         copy_valid;
+            reg [2:0]   copy_engine;
+            reg [1:0]   copy_slot;
+            reg [1:0]   queued_slot;
+            reg [1:0]   intake_slot;
+            reg [1:0]   work_slot;
+            reg [1:0]   issue_slot;
+
+            wire        copy_take = command_take && (command_kind == KIND_NAL);
+            wire [1:0]  copy_next = (copy_write == 2'd2) ? 2'd0 : copy_write + 2'd1;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    copy_write <= 2'd0;
+                    copy_valid <= 1'b0;
+                end else begin
+                    copy_valid <= copy_take;
+                    if (copy_take) begin
+                        copy_write <= copy_next;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                copy_engine <= command_engine;
+                copy_slot   <= copy_write;
+                issue_slot  <= work_slot;
+                if (queued_fill) begin
+                    queued_slot <= copy_write;
+                end
+                if (intake_shift) begin
+                    intake_slot <= queued_slot;
+                end else if (intake_fill) begin
+                    intake_slot <= copy_write;
+                end
+                if (load_work) begin
+                    work_slot <= intake_slot;
+                end
+            end
+
+            for (copy_index = 0; copy_index < 3; copy_index = copy_index + 1) begin : g_copy
+                always @(posedge clk) begin
+                    if (copy_valid && copy_slot == copy_index) begin
+                        header_copy[copy_index] <= header_buffer_data[512*copy_engine +: 512];
+                    end
+                end
+            end
+
+            wire [511:0] issue_copy = header_copy[issue_slot];
+
+            assign copy_done = {{(NUM_ENGINES-1){1'b0}}, copy_valid} << copy_engine;
+            assign copy_line = issue_copy[128*select_line +: 128];
         end else begin : g_no_queue
+            assign copy_done      = {NUM_ENGINES{1'b0}};
+            assign copy_line      = 128'd0;
             assign queued_valid   = 1'b0;
             assign intake_cut     = 1'b0;
             assign queued_cut     = 1'b0;
@@ -943,7 +1016,8 @@ module bsr_mover_issue #(
     always @(*) begin
         case (issue_source)
             SOURCE_PAYLOAD:  arriving_data = move_rd_data;
-            SOURCE_HEADER:   arriving_data = header_line_data[128*issue_engine +: 128];
+            SOURCE_HEADER:   arriving_data = (COMMAND_QUEUE != 0) ? copy_line
+                                                                  : header_line_data[128*issue_engine +: 128];
             SOURCE_TEMPLATE: arriving_data = issue_half ? template_data[255:128] : template_data[127:0];
             default:         arriving_data = intake_readback;
         endcase
