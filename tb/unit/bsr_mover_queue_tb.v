@@ -48,6 +48,7 @@ module bsr_mover_queue_tb;
     wire [NE-1:0]     header_done;
     wire [2*NE-1:0]   header_line_select;
     reg  [128*NE-1:0] header_line_data;
+    reg  [512*NE-1:0] header_buffer_data;
 
     wire         move_rd_req;
     wire [2:0]   move_rd_source;
@@ -103,9 +104,12 @@ module bsr_mover_queue_tb;
         .header_done            (header_done),
         .header_line_select     (header_line_select),
         .header_line_data       (header_line_data),
+        .header_buffer_data     (header_buffer_data),
         .move_rd_req            (move_rd_req),
         .move_rd_source         (move_rd_source),
         .move_rd_line           (move_rd_line),
+        .move_rd_pair           (),
+        .move_rd_grant          (1'b1),
         .move_rd_data           (move_rd_data),
         .wr_req                 (wr_req),
         .wr_source              (wr_source),
@@ -116,6 +120,8 @@ module bsr_mover_queue_tb;
         .queue_rd_req           (queue_rd_req),
         .queue_rd_addr          (queue_rd_addr),
         .queue_rd_data          (queue_rd_data),
+        .queue_head             (16'd0),
+        .queue_link             (64'd0),
         .free_pointer           (free_pointer),
         .queue_retire           (queue_retire),
         .nal_retired            (nal_retired),
@@ -150,6 +156,9 @@ module bsr_mover_queue_tb;
             for (mux_byte = 0; mux_byte < 16; mux_byte = mux_byte + 1) begin
                 header_line_data[128*mux_engine + 8*mux_byte +: 8] =
                     header_byte[64*mux_engine + 16*header_line_select[2*mux_engine +: 2] + mux_byte];
+            end
+            for (mux_byte = 0; mux_byte < 64; mux_byte = mux_byte + 1) begin
+                header_buffer_data[512*mux_engine + 8*mux_byte +: 8] = header_byte[64*mux_engine + mux_byte];
             end
         end
     end
