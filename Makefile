@@ -463,7 +463,9 @@ tb-banks-bad:
 	    'vvp -n $(BANKS_BAD)/mover_first.vvp | tee /dev/stderr | grep -q "^PASS"'
 
 # The command queue bench must fail with a hand-over that waits for the
-# command's end and with queued commands that survive an egress reset
+# command's end, with queued commands that survive an egress reset, with an
+# engine freed before its header copy loads, and with header lines read from
+# the engine instead of the copy
 COMMAND_QUEUE_BAD := $(BUILD)/command_queue_bad
 .PHONY: tb-command-queue-bad
 tb-command-queue-bad:

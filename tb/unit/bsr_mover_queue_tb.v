@@ -399,21 +399,46 @@ module bsr_mover_queue_tb;
         end
     end
 
-    // Engines stay busy from their command to header_done
+    // Engines stay busy from their command to header_done, which must come
+    // in the second cycle after the command
     integer engine_busy [0:NE-1];
+    integer engine_unit [0:NE-1];
     integer done_count  [0:NE-1];
+    integer done_cycle  [0:MAX_UNITS-1];
     integer nal_count   [0:7];
     integer done_engine;
+    integer done_unit;
 
     always @(posedge clk) begin
         for (done_engine = 0; done_engine < NE; done_engine = done_engine + 1) begin
             if (header_done[done_engine]) begin
+                done_unit = engine_unit[done_engine];
                 if (!engine_busy[done_engine]) begin
                     $display("ERROR header_done of idle engine %0d", done_engine);
                     errors = errors + 1;
+                end else if (done_unit >= sent_count || cycle != unit_sent[done_unit] + 2) begin
+                    $display("ERROR unit %0d: header_done %0d cycles after its command, 2 expected", done_unit,
+                             cycle - unit_sent[done_unit]);
+                    errors = errors + 1;
                 end
+                done_cycle[done_unit]   = cycle;
                 engine_busy[done_engine] = 0;
                 done_count[done_engine]  = done_count[done_engine] + 1;
+            end
+        end
+    end
+
+    // A freed engine starts its next NAL unit at once, so its header buffer
+    // changes from the cycle of header_done on
+    integer scribble_engine;
+    integer scribble_byte;
+
+    always @(negedge clk) begin
+        for (scribble_engine = 0; scribble_engine < NE; scribble_engine = scribble_engine + 1) begin
+            if (header_done[scribble_engine]) begin
+                for (scribble_byte = 0; scribble_byte < 64; scribble_byte = scribble_byte + 1) begin
+                    header_byte[64*scribble_engine + scribble_byte] = $random(seed);
+                end
             end
         end
     end
@@ -423,6 +448,7 @@ module bsr_mover_queue_tb;
     // ------------------------------------------------------------------------
 
     integer next_engine = 0;
+    integer fixed_engine = -1;
 
     function [7:0] payload_value;
         input integer zeros;
@@ -454,6 +480,9 @@ module bsr_mover_queue_tb;
         reg [15:0] nal_header;
         reg [7:0]  value;
         begin
+            if (fixed_engine >= 0) begin
+                next_engine = fixed_engine;
+            end
             while (engine_busy[next_engine]) begin
                 @(posedge clk);
             end
@@ -525,6 +554,8 @@ module bsr_mover_queue_tb;
             end
 
             engine_busy[engine] = 1;
+            engine_unit[engine] = unit;
+            done_cycle[unit]    = -1;
             nal_count[source]   = nal_count[source] + 1;
             plan_kind[unit]     = 2'd0;
             plan_tid[unit]      = source;
@@ -636,6 +667,7 @@ module bsr_mover_queue_tb;
         end
         for (k = 0; k < NE; k = k + 1) begin
             engine_busy[k] = 0;
+            engine_unit[k] = 0;
             done_count[k]  = 0;
         end
         handovers        = 0;
@@ -721,6 +753,32 @@ module bsr_mover_queue_tb;
         wait_idle(30000);
 
         // --------------------------------------------------------------------
+        // Header copies of one engine
+        // --------------------------------------------------------------------
+
+        // Every unit goes through engine 2, which is given its next unit as
+        // soon as header_done frees it. The two units queued behind the long
+        // one must free the engine while the long one is still moved, and
+        // their header bytes must come from the copies.
+        fixed_engine = 2;
+        first_unit   = plan_count;
+        queue_nal(5, 33, 33, 33 + 1800, 0, 0);
+        queue_nal(6, 50, 50, 50 + 130, 0, 1);
+        queue_nal(7, 64, 64, 64 + 96, 0, 0);
+        queue_nal(6, 17, 0, 222, 0, 1);
+        queue_nal(0, 1, 1, 1 + 60, 0, 0);
+        fixed_engine = -1;
+        wait_idle(20000);
+        for (u = first_unit + 1; u <= first_unit + 2; u = u + 1) begin
+            if (done_cycle[u] < 0 || done_cycle[u] >= unit_last_read[first_unit]) begin
+                $display("ERROR unit %0d: engine freed at cycle %0d, not before the unit ahead ends at %0d", u,
+                         done_cycle[u], unit_last_read[first_unit]);
+                errors = errors + 1;
+            end
+        end
+        check_back_to_back(first_unit, first_unit + 2);
+
+        // --------------------------------------------------------------------
         // Egress reset with two commands queued
         // --------------------------------------------------------------------
 
@@ -743,6 +801,12 @@ module bsr_mover_queue_tb;
         if (sent_count != first_unit + 3) begin
             $display("ERROR %0d commands queued at the egress reset, 2 expected", sent_count - first_unit - 1);
             errors = errors + 1;
+        end
+        for (u = first_unit; u <= first_unit + 2; u = u + 1) begin
+            if (done_cycle[u] < 0) begin
+                $display("ERROR unit %0d: queued at the egress reset without header_done", u);
+                errors = errors + 1;
+            end
         end
         egress_reset <= 1'b1;
         @(posedge clk);
