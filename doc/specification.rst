@@ -284,10 +284,38 @@ in the cycle that settles its byte count, and the next command is loaded in
 that cycle. The length that ends such a NAL unit moves it to the finish state
 in the cycle in which it arrives, one cycle earlier than without the queue.
 
+The mover keeps its own copy of each NAL command's header. When a NAL
+command is taken, its engine is registered, and in the next cycle the
+engine's whole header output buffer (``header_buffer_data``) is loaded into
+one of three copy registers. ``header_done`` is asserted in the cycle after
+that load, which is the second cycle after the command's cycle on the port,
+so the sequencer releases the engine while the command still waits in the
+queue. The dispatcher can then give the source's next NAL unit to an engine,
+and the header lines are issued from the copy. No more than three NAL
+commands are held (the queued one, the head and the one being moved), so the
+copy registers are used in turn, in the order of the takes. Without the
+queue the engine is read and released as section 3.5 describes.
+
+The registers of the copy are listed below. They add 1,552 flops to the
+derivative and none to ``bilene_bsr``.
+
+==============================================  =======  ==============================================
+register                                        bits     contents
+==============================================  =======  ==============================================
+header_copy                                     3 x 512  header buffers of the held NAL commands
+copy_valid                                      1        a copy loads in this cycle
+copy_engine                                     3        engine of that copy
+copy_slot                                       2        copy register being loaded
+copy_write                                      2        copy register of the next NAL command taken
+queued_slot, intake_slot, work_slot,            4 x 2    copy register of each queue position and of
+issue_slot                                               the issue register
+==============================================  =======  ==============================================
+
 A command that is in the queue, or that arrives, while the egress reset is
 asserted is cut like the NAL unit being moved. A NAL unit is drained, which
-releases its lines and retires its descriptor without a read, and its
-engine's ``header_done`` is given once. A template or readback is dropped.
+releases its lines and retires its descriptor without a read. Its engine's
+``header_done`` was given with the copy and is not given again. A template
+or readback is dropped.
 Without the queue the one command in the intake register is cut only if the
 reset is still asserted when it starts. With two commands held behind a NAL
 unit that is still arriving, the queued ones would otherwise go out after the
@@ -554,6 +582,7 @@ item_payload_offset     out    7       RBSP byte where the copied payload starts
 item_drop_reason        out    4       counter index for a dropped item
 header_line_select      in     2       line of the header output buffer to read
 header_line_data        out    128     that line, combinationally
+header_buffer_data      out    512     the whole buffer, first byte in bits 7:0
 item_release            in     1       the item is taken; the engine becomes idle
 ======================  =====  ======  ==================================================
 
@@ -580,7 +609,8 @@ command_payload_offset  out    7
 command_template        out    14      {session, byte offset 8 bits, length 9 bits}
                                        reduced to what the mover needs
 command_readback        out    128     response beat
-header_done             in     1/eng   the mover has read the engine's header
+header_done             in     1/eng   the mover has read the engine's header, or with
+                                       the command queue has copied it
 ======================  =====  ======  ==================================================
 
 The mover drives ``free_pointer`` and ``queue_retire`` (per source),
@@ -888,7 +918,7 @@ The command queue bench (tb/unit/bsr_mover_queue_tb.v) runs the mover with
 four engines and ``COMMAND_QUEUE`` 1 against a sequencer model that issues in
 the cycle after ``command_ready``. Its checks are listed below.
 
-==================================  ===================================================
+==================================  ==========================================================
 case                                check
 ==================================  ==========================================================
 24 complete NAL units in a row,     the first line of each unit is read exactly its header
@@ -899,15 +929,21 @@ one long unit and three more        two commands are taken while the long unit i
                                     checked as above
 templates, units still arriving,    every FIFO word, with emulation prevention
 emulation prevention
+five units through one engine,      the two units behind the long one free the engine before
+each given to it at its             its last line, and their header bytes are right although
+``header_done``, the first long     the engine's buffer changes from the cycle of
+                                    ``header_done`` on
+every NAL unit                      ``header_done`` in the second cycle after its command
 egress reset with two commands      no read and no FIFO write after the reset, all three units
 queued behind a unit still          retired with their lines released and ``header_done``
-arriving                            given, and the next units go out whole
+arriving                            given before the reset and once, and the next units go out
+                                    whole
 every line of a complete unit       latency at most 8 cycles without packer stall or full
                                     FIFO, and for the first line of a unit right behind the
                                     previous one (``FIGURE mover_handover_latency_cycles``)
 ==================================  ==========================================================
 
-``make tb-command-queue-bad`` runs the bench on two bad copies of the issue
+``make tb-command-queue-bad`` runs the bench on four bad copies of the issue
 unit, which must fail (Bilene-BSR Test Cases, section 6).
 =======
 The descriptor bench runs the pool, the dispatcher and the mover's release
