@@ -107,7 +107,7 @@ the probe does not report it. The variants of section 3 were not
 synthesized.
 
 5 Derivative with pooled banks
-=======================
+==============================
 
 The derivative build (``BSR_V2``, four engines) with only the pooled banks
 of Bilene-BSR Pooled Payload Banks gives 14.774 bytes per cycle on the same
@@ -153,7 +153,7 @@ is left to the shared descriptors and the command queue.
 ``make workload-probe-v2-bad`` leaves ``lost_grant`` out of the report, and
 the check fails with ``WORKLOAD FAIL mover_issue rows add up to 16990,
 total 17113``.
-=======
+
 6 Command queue
 ===============
 
@@ -211,3 +211,77 @@ The twelve runs of the top-level testbench pass on both levels, the release
 level with the workload figure 12.210. At four engines the malformed run
 fails only on the ID register readback, which expects an engine count of 2.
 Synthesis and timing of the queue were not run.
+
+7 Header copies in the command queue
+====================================
+
+With pooled banks, shared entries and the command queue, the derivative gave
+14.901 bytes per cycle over a window of 16,967 cycles, and 15.0 needs at most
+16,855. The probe charged 524 cycles to ``engine_parsing``, 43 to
+``nothing_dispatched`` and 79 to ``sequencer``. An engine stayed busy until
+the mover issued its header lines, and the dispatcher keeps one NAL unit of
+a source in flight, so the next NAL unit of a source waited for the mover to
+reach the previous one. On session 2, for example, the engine of source 7's
+ALF APS was freed only at cycle 4030, when the mover reached the APS. The
+slice behind it was then parsed for about 40 cycles with every engine idle,
+while source 7's 256 lines, full of the slice's payload, held ingress.
+
+The mover now copies a NAL command's header buffer in the cycle after it
+takes the command and gives ``header_done`` with the copy (Bilene-BSR Design
+Specification, section 3.6), so the next NAL unit of the source is parsed
+while the command waits in the queue. The copies cost 1,552 flops. The runs
+of the top-level testbench are listed below.
+
+=========================  ==========  ===========  ==============
+build                      workload    window       other runs
+                           figure      cycles
+=========================  ==========  ===========  ==============
+bilene_bsr                 12.210      20,707       11 pass
+derivative, before         14.901      16,967       see below
+derivative, header copies  15.241      16,589       see below
+=========================  ==========  ===========  ==============
+
+On both derivative builds the malformed run fails only on the ID register
+readback, which expects an engine count of 2 and reads 4, and the other ten
+runs pass. The big-slice figure of the derivative is 15.196.
+
+The rows of ``make workload-probe-v2`` that changed are compared below. No
+new idle cause appeared, and the ingress, FIFO and issue tables each add up
+to the window.
+
+======================  ======  ======
+row                     before  after
+======================  ======  ======
+window cycles           16,967  16,589
+tvalid_low                 361     334
+end_descriptor              24      22
+buffer_full                496     147
+no_write                 1,032     654
+sequencer                   79      25
+engine_parsing             524     257
+nothing_dispatched          43      22
+command_load                22       7
+start                        0       1
+header_gate                 43      67
+payload_end                 14       9
+length_unknown              58      55
+template_end                 0       1
+lost_grant                 118      79
+header_lost_turn            96      79
+======================  ======  ======
+
+The idle issue rows fall from 907 to 529 cycles, which is the 378 cycles by
+which the window shrinks. Ingress is held by a full source on 147 cycles
+instead of 496. Most of the remaining 257 cycles of ``engine_parsing`` are
+the parse of the first SPS, PPS and PH at the start of the window, which an
+earlier trace put at 232 cycles. ``header_gate`` rises by 24 cycles,
+because the mover now reaches a NAL unit whose length is still open sooner.
+Together with ``length_unknown`` these 122 cycles are the mover's wait for
+an end descriptor, which a prefetch of the queued command's descriptor could
+shorten. That prefetch was not built.
+
+The 232 cycles of the start-up parse were not measured again, and the copy
+path was neither synthesized nor timed. The copy loads 512 bits from a
+4:1 engine mux whose select and load enable come from registers. The
+engines' 512-bit buffer ports replace their 128-bit line ports in the
+derivative, which adds about 1,536 nets between the engines and the mover.
