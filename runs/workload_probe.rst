@@ -280,8 +280,13 @@ Together with ``length_unknown`` these 122 cycles are the mover's wait for
 an end descriptor, which a prefetch of the queued command's descriptor could
 shorten. That prefetch was not built.
 
+A generic Yosys synthesis of the issue unit alone, with the derivative's
+parameters, gives 1,534 more flops and about 6,100 more generic cells than
+before the copies. It is 18 flops short of the RTL count, because the old
+``header_done`` path and ``issue_engine`` have no load with the queue.
+
 The 232 cycles of the start-up parse were not measured again, and the copy
-path was neither synthesized nor timed. The copy loads 512 bits from a
+path was neither mapped to ASAP7 nor timed. The copy loads 512 bits from a
 4:1 engine mux whose select and load enable come from registers. The
 engines' 512-bit buffer ports replace their 128-bit line ports in the
 derivative, which adds about 1,536 nets between the engines and the mover.
