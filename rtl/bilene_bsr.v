@@ -8,7 +8,7 @@
 // BSR_V2 selects the payload-rate derivative, bilene_bsr_v2
 module bilene_bsr #(
 `ifdef BSR_V2
-    parameter NUM_ENGINES = 4
+    parameter NUM_ENGINES = 3
 `else
     parameter NUM_ENGINES = 2
 `endif
