@@ -91,6 +91,7 @@ grep '^PROBE ' "$log" | awk -v bench="$bench_window" '
 
     NF != 4 || $3 !~ /^[a-z_]+$/ || $4 !~ /^[0-9]+$/ { fail("unparsed line: " $0) }
     $2 == "window" && $3 == "cycles" { window = $4; next }
+    $2 == "budget" { budget[$3] = $4; next }
     $3 == "total" { total[$2] = $4; next }
     {
         if (($2, $3) in seen) fail("row " $2 " " $3 " given twice")
@@ -115,6 +116,9 @@ grep '^PROBE ' "$log" | awk -v bench="$bench_window" '
         }
         if (idle != value[3]) fail("ingress tvalid_low " idle ", bench gives " value[3])
         if (waits != value[2]) fail("ingress stall rows add up to " waits ", bench gives " value[2] " with tready low")
+        if (budget["held"] != waits) fail("budget held " budget["held"] ", ingress stall rows " waits)
+        if (budget["drain"] + budget["host_idle"] != idle) fail("budget drain and host_idle add up to " budget["drain"] + budget["host_idle"] ", tvalid_low " idle)
+        if (budget["spent"] != budget["held"] + budget["drain"]) fail("budget spent " budget["spent"] " is not held and drain")
     }
 ' || exit 1
 

@@ -391,6 +391,8 @@ module bsr_workload_probe;
     integer cycles;
     integer closed_cycles;
     integer last_cause;
+    integer idle_since_beat;
+    integer closed_drain;
     integer row;
     real    noted_end;
 
@@ -400,6 +402,7 @@ module bsr_workload_probe;
             for (index = 0; index < ROWS; index = index + 1)
                 closed[index] = count[index];
             closed_cycles = cycles;
+            closed_drain  = idle_since_beat;
         end
     endtask
 
@@ -428,6 +431,12 @@ module bsr_workload_probe;
             else
                 row = last_cause;
             count[row] = count[row] + 1;
+
+            // Idle host cycles after the last beat are the window's drain
+            if (row == BEAT_TAKEN)
+                idle_since_beat = 0;
+            else if (row == TVALID_LOW)
+                idle_since_beat = idle_since_beat + 1;
 
             row = fifo_row();
             count[row] = count[row] + 1;
@@ -483,6 +492,27 @@ module bsr_workload_probe;
         end
     endfunction
 
+    // The window budget of the payload goal: every held ingress cycle and the
+    // drain after the last beat, against the 740 cycles that 15.0 leaves
+    // beside the beats and the host's own idle cycles
+    task automatic print_budget;
+        integer index;
+        integer held;
+        begin
+            held = 0;
+            for (index = 0; index < FIFO_FULL; index = index + 1)
+                if (index != BEAT_TAKEN && index != TVALID_LOW)
+                    held = held + closed[index];
+            for (index = POOL_DISPATCH; index <= POOL_MOVER; index = index + 1)
+                held = held + closed[index];
+            print_row("budget", "held", held);
+            print_row("budget", "drain", closed_drain);
+            print_row("budget", "host_idle", closed[TVALID_LOW] - closed_drain);
+            print_row("budget", "spent", held + closed_drain);
+            print_row("budget", "allowed", 740);
+        end
+    endtask
+
     task automatic print_table(input string section);
         integer index;
         begin
@@ -503,6 +533,8 @@ module bsr_workload_probe;
         end
         cycles        = 0;
         closed_cycles = 0;
+        idle_since_beat = 0;
+        closed_drain    = 0;
         last_cause    = NO_STALL;
         noted_end     = 0.0;
 
@@ -594,6 +626,7 @@ module bsr_workload_probe;
             print_table("ingress");
             print_table("mover_fifo");
             print_table("mover_issue");
+            print_budget();
             if (POOLED)
                 print_table("banks");
         end else begin
