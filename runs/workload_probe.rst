@@ -290,3 +290,50 @@ path was neither mapped to ASAP7 nor timed. The copy loads 512 bits from a
 4:1 engine mux whose select and load enable come from registers. The
 engines' 512-bit buffer ports replace their 128-bit line ports in the
 derivative, which adds about 1,536 nets between the engines and the mover.
+
+8 Engine count and window budget
+================================
+
+The engine count of the derivative is the smallest from two to six at which
+the workload meets the goal. With pooled banks, shared entries, the command
+queue and its header copies, the locked workload run gives the figures
+below, at 1c0241a for three engines and at its parent for two and four.
+
+=======  ========  ========  =================================================
+engines  figure    window    other runs
+                   cycles
+=======  ========  ========  =================================================
+2        14.811    17,070    all eleven pass, malformed included
+3        15.203    16,630    ten pass, malformed fails on the ID readback
+4        15.241    16,589    ten pass, malformed fails on the ID readback
+=======  ========  ========  =================================================
+
+Two engines miss the goal by 215 cycles of window, almost all of them in
+``engine_parsing`` (672 cycles against 279 at three engines), so the
+derivative runs three engines. The malformed run reads the ID register,
+whose bits 35:32 hold the engine count, and its locked case expects the
+release's 2. That run fails at every other engine count, on that word
+alone, and stands in the pending list.
+
+The probe sets the window against the plan's budget of 740 cycles for held
+ingress cycles and the drain after the last beat. At three engines the
+figures are as follows.
+
+==============  ======  ======================================================
+budget row      cycles  meaning
+==============  ======  ======================================================
+held               268  ingress stall rows: 184 buffer_full, 53 spill_line,
+                        27 end_descriptor, 4 config_hold
+drain              333  tvalid low after the last beat, while the mover
+                        works off its backlog
+host_idle            0  tvalid low before the last beat
+spent              601  held and drain, against 740
+==============  ======  ======================================================
+
+The host never idles inside the window. The 84 cycles that the plan took as
+host idle in release 1.1 are that build's drain. The mover sets the rate:
+it issues a slot or drains re-inserted bytes in 16,060 of the 16,630
+cycles, and its largest idle rows are ``engine_parsing`` (279, mostly the
+start-up parse of the first SPS, PPS and PH), ``lost_grant`` (93) and the
+wait for end descriptors (``header_gate`` 74 and ``length_unknown`` 50).
+The margin to the goal is 225 cycles of window, about 1.4%.
