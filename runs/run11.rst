@@ -59,8 +59,68 @@ final, GDS, sign-off                   5630a5f, pending list of 7d6c616
 No input of a stage changed after it ran (``git diff`` from 92f7b68 to
 7d6c616 is empty for the placement, tree, repair, scan-hold, global-route
 and detailed-route scripts and both SDCs, and from e93e73b for the ECO and
-extraction scripts), so every stage equals the one that a single checkout
-of 7d6c616 builds.
+extraction scripts). Equal inputs did not give an equal layout, however. A
+later ``make signoff NUM_CORES=12`` from one clean checkout of 1e6d394,
+whose stage inputs equal those of 7d6c616, ended SIGNOFF OPEN like run 11
+with close figures, but they differ from run 11's from global route on,
+the first stage for which a figure of it is known. Its logs and databases
+were not kept. The table below gives its figures against run 11's, with
+those of a second clean checkout of 1e6d394 that was built one stage at a
+time as far as global route.
+
+==========================  ============  ============  ============
+figure                      run 11        checkout by   ``make
+                                          stage         signoff``
+==========================  ============  ============  ============
+clk_core WNS, global route  +16.0 ps      +16.0 ps      +16.4 ps
+first detailed-route pass   31,504        not built     31,963
+ECO stage swaps             48 SLVT,      not built     none
+                            2 RVT
+setup, worst of all         +7.73 ps      not built     +7.13 ps
+hold, worst of all          +3.50 ps      not built     +5.38 ps
+placed cells                82,834        82,834 at     82,831
+                                          global route
+power (workload, TT)        109.2 mW      not built     109.24 mW
+die area                    42,627.6 um2  42,627.6 um2  42,627.6 um2
+==========================  ============  ============  ============
+
+The stage-by-stage checkout ran each stage with ``NUM_CORES=12`` on four
+CPUs, and each database was compared with run 11's before the next stage
+started. Every database up to global route is the same file as run 11's,
+whose floorplan and grid are run 10's::
+
+   1be0ff346879b2939d08803ea19e7e21  2_floorplan.odb
+   b8464f261c79729575c2e71dfeb11e7b  3_pdn.odb
+   926d0264e50bef09bc0a93faa437e7da  4_place.odb
+   c5f4f9db4f2b5c6f92a57ff61d28034b  5_1_cts.odb
+   4999f519fe2d350d7f36cac63c6faa8d  5_2_repair.odb
+   cdf768ee8f4cbbd762b8642099b8811d  5_3_scan_hold.odb
+   fb9f22eb1dd8a740da88b112923a531f  6_1_grt.odb
+
+The synthesized netlist has the same cells and nets as run 10's. It
+differs only in its ``src`` attributes, which hold the path of the clone,
+and the synthesis database is the same file. The global-route report of
+the checkout reads ``wns_ss clk_core 16.0 ps`` and ``cells 82834``, as run
+11's does.
+
+In these runs no stage up to global route changed with the run or with the
+thread count. The tree, repair, scan-hold and global-route stages gave run
+11's databases again when run on run 11's own inputs, the repair and global
+route gave them at 8 threads as well, and the CI clone at 5c36b40 placed
+the block at 8 threads into the same file as run 11. The global-route
+stage was thus run four times on the same input (run 11, twice more at 12
+threads and once at 8) with one result.
+
+The cause of the difference was not found. The rebuild's stage inputs and
+thread count were those of run 11, so either one of its stages up to global
+route gave another result from the same input, or its run differed in
+something that was not recorded (the machine, its load or the tools). A
+result that varies between runs of a multithreaded stage on a loaded
+machine is the likely explanation, but the repeats above did not show it.
+A single checkout built stage by stage equals run 11 up to global route.
+Detailed route and the stages after it were not rebuilt that way, and the
+``make signoff`` rebuild shows that a single checkout need not reproduce
+run 11's route, ECO and final databases exactly.
 
 The final stage ran twice. Its first database left the 26 supply pins of
 the 13 held buffers on no net, since global_connect passes over held cells,
@@ -251,4 +311,7 @@ The DRC deck judged 89 of the die's 442 windows, as the sign-off samples
 them; the other windows were not judged. The ECO stage changed no wire, so
 its reroute was not exercised in this run either. The stages were built in
 one clone advanced between stages rather than in one uninterrupted ``make
-signoff``; section 2 gives the evidence that the result is the same.
+signoff``. Section 2 shows that a single checkout gives the same databases
+up to global route, and that one such ``make signoff`` differed from there
+on for a reason that was not found. The detailed route and later stages of
+a single checkout were not rebuilt one at a time.
