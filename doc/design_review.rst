@@ -155,3 +155,32 @@ tested, which stay open.
       names and synthesis dropped
       constant registers
 ====  ==================================  ========  =============================================  ==================================  ===============================
+
+4 Findings of the derivative's review
+=====================================
+
+The plan of the payload-rate derivative, ``bilene_bsr_v2``, was reviewed in
+the same way against the requirements, the released specification and the
+workload probe. Its three faults and their answers are listed below.
+
+====  ==================================  ========  =============================================  ==================================  ===============================
+#     failing case                        severity  fix                                            covering test or run                status
+====  ==================================  ========  =============================================  ==================================  ===============================
+26    With the mover first on a bank      serious   The ingress write goes first on each pair,     tb/unit/bsr_payload_banks_tb.v      covered: no ingress hold beyond
+      pair, every one-cycle pause of its            the mover read second and the header read      (two sources at full rate, a mover  the queue in the bench; the
+      read issue puts ingress one pair              last, and a lost mover grant counts as         that pauses one read in seven),     mover-first patch holds ingress
+      behind again, the write queue                 contention (Bilene-BSR Pooled Payload Banks)   make tb-banks-bad, make workload-   82 cycles and fails; the queue
+      fills and s_axis_tready falls with                                                           probe-v2                            rows of the probe are 0 at
+      no buffer full                                                                                                                   1c0241a
+27    A header winner chosen after the    serious   The pair indices of the mover's next read and  Trial placement of bilene_bsr_v2    covered: the worst path into a
+      mover's and the queue head's pairs            of the queue head are registered a cycle       at SS (Trial Placement of the       bank address pin, from the
+      are known puts the arbitration in             ahead, and the header winner is chosen a       Derivative at Three Engines)        mover's source register, has
+      front of the bank address pins in             cycle ahead from the engine requests alone                                         +75.7 ps at placement
+      P0, where release 1.1's four-
+      engine trial missed by 275.6 ps
+28    The measures of the plan stop       serious   Shared descriptor entries, a two-entry         +test=workload on bilene_bsr_v2,    covered: 15.203 at three
+      short of 15.0: every buffer access            command queue whose entries hold a copy of     make workload-probe-v2 (Cycle       engines, held and drain 601
+      granted gave 14.82 at four engines            the header buffer so that the engine is freed  Attribution of the Sustained        cycles against 740; 14.811 at
+      and 14.93 at six, and the command             when its command is queued, and the window     Workload, sections 5 to 8)          two engines
+      overlap was already in release 1.1            budget in the workload probe
+====  ==================================  ========  =============================================  ==================================  ===============================
