@@ -19,7 +19,6 @@
     "rtl/bsr_mover_issue.v",
     "rtl/bsr_mover_packer.v",
     "rtl/bsr_mover_release.v",
-    "rtl/bsr_payload_banks.v",
     "rtl/bsr_payload_buffers.v",
     "rtl/bsr_regfile_64x64.v",
     "rtl/bsr_reset_sync.v",

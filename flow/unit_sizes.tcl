@@ -17,9 +17,19 @@ proc read_text {path} {
     return $text
 }
 
+# A level other than the release gives its design description and defines
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set defines     [expr {[info exists ::env(UNIT_DEFINES)] ? $::env(UNIT_DEFINES) : ""}]
+
 set units {
     bsr_ingress bsr_payload_buffers bsr_dispatch bsr_engine bsr_context
     bsr_sequencer bsr_mover bsr_config bsr_egress_fifo bsr_egress
+}
+
+# The derivative has pooled banks in place of the buffers, and the shared
+# descriptor entries as a unit of their own
+if {"BSR_V2" in $defines} {
+    set units [lreplace $units 1 1 bsr_payload_banks bsr_descriptors]
 }
 
 # ----------------------------------------------------------------------------
@@ -65,13 +75,13 @@ read_liberty -overwrite -setattr liberty_cell -lib {*}$libraries
 read_liberty -overwrite -setattr liberty_cell -unit_delay -wb -ignore_miss_func -ignore_buses {*}$libraries
 
 # ----------------------------------------------------------------------------
-# RTL as design.json lists it
+# RTL as the design description lists it
 # ----------------------------------------------------------------------------
 
 # The first files array is the design's, the bench's comes later
-set manifest [read_text $project/design.json]
+set manifest [read_text $project/$design_json]
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $manifest -> file_list]} {
-    error "unit_sizes: no files list in design.json"
+    error "unit_sizes: no files list in $design_json"
 }
 set sources {}
 foreach {-> name} [regexp -all -inline {"([^"]+)"} $file_list] {
@@ -79,6 +89,9 @@ foreach {-> name} [regexp -all -inline {"([^"]+)"} $file_list] {
 }
 
 set slang_args [list -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top $top]
+foreach define $defines {
+    lappend slang_args -D $define
+}
 lappend slang_args {*}$sources $platform/yoSys/cells_clkgate_L.v
 foreach cell [tee -q -s result.string select -list-mod =A:liberty_cell] {
     lappend slang_args --blackboxed-module $cell
