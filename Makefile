@@ -10,12 +10,38 @@ NUM_CORES   ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 export NUM_CORES FLOW_HOME
 
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+# bilene_bsr is release 1.1 and bilene_bsr_v2 the payload-rate derivative,
+# both with the top module bilene_bsr. The release keeps its own paths, and
+# every other level builds, reports and signs off under build/LEVEL/.
+LEVELS      := bilene_bsr bilene_bsr_v2
+LEVEL       ?= bilene_bsr
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+
 DESIGN      := bilene_bsr
 BUILD       := build
 KIT_COPY    := $(abspath $(BUILD))/platform/asap7
+STAGES      := $(abspath $(BUILD))/$(LEVEL)
+
+ifeq ($(LEVEL),bilene_bsr)
+SYNTH_CONFIG := flow/config.mk
 ORFS_WORK   := $(abspath $(BUILD))/orfs
+SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)
+QUICK_ARGS  :=
+else
+SYNTH_CONFIG := flow/levels/$(LEVEL).mk
+ORFS_WORK   := $(STAGES)/orfs
+SIGNOFF_OUT := $(BUILD)/$(LEVEL)/signoff/$(LEVEL)
+QUICK_ARGS  := --out $(SIGNOFF_OUT).quick
+endif
 SYNTH_DIR   := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
-STAGES      := $(abspath $(BUILD))/$(DESIGN)
+SIGNOFF_TOML := signoff/$(LEVEL).toml
+BUMPS_TOML  := signoff/$(LEVEL).bumps.toml
 
 RTL         := $(sort $(wildcard rtl/*.v))
 FLOW_TCL    := flow/common.tcl flow/image.tcl
@@ -39,7 +65,7 @@ SCAN_NETLIST ?= $(STAGES)/4_place.v
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OPENROAD     = openroad -no_init -exit -threads $(NUM_CORES)
-STAGE_ENV    = PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
+STAGE_ENV    = LEVEL=$(LEVEL) PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
                FUNC_SDC=$(abspath constraints/func.sdc) SCAN_SDC=$(abspath constraints/scan_shift.sdc)
 
 .PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco final gds views \
@@ -70,9 +96,9 @@ $(KIT_STAMP): flow/make_platform.sh
 
 synth: $(NETLIST)
 
-$(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk flow/synth.sdc flow/synth.tcl flow/synth_keep.tcl
+$(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk $(SYNTH_CONFIG) flow/synth.sdc flow/synth.tcl flow/synth_keep.tcl
 	mkdir -p $(STAGES)/logs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SYNTH_CONFIG)) \
 	    WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(abspath $(BUILD)) \
 	    DONT_USE_CELLS='$(DONT_USE)' synth 2>&1 | tee $(STAGES)/logs/1_synth.log
 	touch $@
@@ -264,13 +290,13 @@ check-views-bad:
 # with one pin moved as the bad case
 .PHONY: check-lef check-lef-bad
 check-lef:
-	$(VIEW_ENV) BUMPS_FILE=signoff/$(DESIGN).bumps.toml $(OPENROAD) scripts/check_lef.tcl
+	$(VIEW_ENV) BUMPS_FILE=$(BUMPS_TOML) $(OPENROAD) scripts/check_lef.tcl
 
 check-lef-bad:
 	mkdir -p $(VIEWS)/bad
 	tests/cases/lef_moved_pin.py $(VIEWS)/$(DESIGN).lef $(VIEWS)/bad/$(DESIGN)_moved_pin.lef
 	scripts/expect_failure.sh "FAIL pins: s_axis_tvalid at" \
-	    env $(VIEW_ENV) BUMPS_FILE=signoff/$(DESIGN).bumps.toml CHECK_LEF=$(abspath $(VIEWS))/bad/$(DESIGN)_moved_pin.lef \
+	    env $(VIEW_ENV) BUMPS_FILE=$(BUMPS_TOML) CHECK_LEF=$(abspath $(VIEWS))/bad/$(DESIGN)_moved_pin.lef \
 	    $(OPENROAD) scripts/check_lef.tcl
 
 # The egress FIFO with slice 1's macro read enable tied high must match the
@@ -323,14 +349,12 @@ unit-sizes: platform
 # Tables of the integration notes: every signal pin of the final layout, and
 # the current through each bump pad from the sign-off's drop analysis. A feed
 # point that draws nothing is not in the analysis, which the bad case shows.
-SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
-
 .PHONY: pin-table pad-currents pad-currents-bad
 pin-table: $(FINAL)
 	$(STAGE_ENV) CHECK_DATABASE=$(FINAL) PIN_TABLE=doc/pins.rst $(OPENROAD) scripts/pin_table.tcl
 
 pad-currents:
-	scripts/pad_currents.py signoff/$(DESIGN).bumps.toml $(SIGNOFF_OUT)/ir
+	scripts/pad_currents.py $(BUMPS_TOML) $(SIGNOFF_OUT)/ir
 
 pad-currents-bad:
 	scripts/expect_failure.sh "PADS FAIL a pad draws no current" \
@@ -341,8 +365,8 @@ pad-currents-bad:
 # ----------------------------------------------------------------------------
 
 early: $(PLACED)
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --early $(PLACED) \
-	    --out $(BUILD)/signoff/$(DESIGN).placed
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --early $(PLACED) \
+	    --out $(SIGNOFF_OUT).placed
 
 # The full run and every project script on the final layout, one corner a
 # session for the clock figures. Every step runs, and the target fails at the
@@ -350,7 +374,7 @@ early: $(PLACED)
 SIGNOFF_ARGS ?=
 signoff: $(GDS)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(STAGES)/logs/signoff.log || status=1; \
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(STAGES)/logs/signoff.log || status=1; \
 	scripts/scan_shift.sh $(STAGES)/6_final.v || status=1; \
 	scripts/run_xcheck.sh || status=1; \
 	scripts/check_withdrawn.sh $(NETLIST) $(STAGES)/6_final.v $(PLACED) $(FINAL) $(GDS) || status=1; \
@@ -371,16 +395,16 @@ signoff: $(GDS)
 	exit $$status
 
 signoff-quick: platform
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --only lock,design,bench $(QUICK_ARGS)
 
 signoff-mutants: platform
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only mutants --out $(BUILD)/signoff/$(DESIGN).mutants
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --only mutants --out $(SIGNOFF_OUT).mutants
 
 signoff-coverage: platform
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only coverage --out $(BUILD)/signoff/$(DESIGN).coverage
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --only coverage --out $(SIGNOFF_OUT).coverage
 
 bumps: $(PDN)
-	$(STAGE_ENV) BUMPS_FILE=signoff/$(DESIGN).bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+	$(STAGE_ENV) BUMPS_FILE=$(BUMPS_TOML) $(OPENROAD) scripts/bump_sources.tcl
 
 # ----------------------------------------------------------------------------
 # Benches, written with the testbench
@@ -487,4 +511,4 @@ ci-sim: tb-mover-banks-bad tb-resets-bad formal-ingress formal-ingress-bad forma
 check-scan-bad: $(KIT_STAMP)
 
 clean:
-	rm -rf $(BUILD)/platform $(KIT_STAMP) $(BUILD)/orfs $(BUILD)/$(DESIGN) $(BUILD)/signoff/$(DESIGN).placed
+	rm -rf $(BUILD)/platform $(KIT_STAMP) $(ORFS_WORK) $(STAGES) $(SIGNOFF_OUT).placed
