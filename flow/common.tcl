@@ -6,6 +6,9 @@
 set platform_dir $::env(PLATFORM_DIR)
 set stage_dir    $::env(STAGE_DIR)
 set design       bilene_bsr
+set level        [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
+
+source [file dirname [info script]]/levels/$level.tcl
 
 file mkdir $stage_dir/reports $stage_dir/images
 

@@ -46,15 +46,12 @@ proc master_size {master_name} {
 # Outline
 # ============================================================================
 
-# The outline is fixed at RTL freeze, from the frozen netlist's 9,170.3 um2
-# of cells and 13,650.1 um2 of macros at 56% in a 3:2 core. The netlist's
-# utilization in it is printed, so that a later netlist that strays shows.
+# The level's settings fix the outline. The netlist's utilization in it is
+# printed, so that a later netlist that strays shows.
 set cell_area  [dict get $counts cell_area]
 set macro_area [dict get $counts macro_area]
 
-set core_width  247.482
-set core_height 164.970
-set margin      2.160
+set margin      $core_margin
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
@@ -138,7 +135,6 @@ proc place_at {inst x y orient} {
 # edge. Each pair faces a shared pin channel, and both rows keep read data on
 # the band side.
 lassign [master_size fakeram_256x64] bank_width bank_height
-set payload_channel 12.096
 set buffer_pitch    [expr {2 * $bank_width + $payload_channel}]
 
 set channels {}
@@ -184,7 +180,6 @@ foreach inst [instances_of fakeram_256x64] {
 # Three slices in a row against the east edge, each with a pin channel on
 # its west side
 lassign [master_size fakeregfile_64x64] slice_width slice_height
-set fifo_channel 4.104
 set slices [lsort -command {apply {{a b} {
     regexp {g_slice\\?\[(\d+)} [$a getName] -> i
     regexp {g_slice\\?\[(\d+)} [$b getName] -> j
@@ -232,7 +227,6 @@ place_at [instances_of fakeram_32x46] $core_x0 $band_y0 MY
 # Soft blockages over each payload channel and its mouth keep global
 # placement out, so the read buses can escape. Buffers added by repair may
 # still be legalized there.
-set mouth_depth 5.4
 foreach channel $channels {
     lassign $channel x0 y0 x1 y1
     if {$y0 < $band_y0} {
@@ -315,6 +309,142 @@ source [file dirname [info script]]/tapcell.tcl
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+
+# ============================================================================
+# Engine guides
+# ============================================================================
+
+# Every bank pair is reached by ingress, the header fetch and the mover, so
+# the engines are spread along the band between the first and the last
+# channel mouth, engine 0 at the west. Synthesis is flat and names only the
+# registers, so an engine's own logic is taken as the gates in the fan-in of
+# its registers and of nothing else. Each engine's registers and own logic
+# form a group whose region, sized for them at engine_density, is centred in
+# the engine's slot and leaves a strip along each macro row to the bank
+# muxes. The placement stage starts each group in its region and then
+# removes the regions.
+proc is_register {master} {
+    return [expr {[$master isBlock] || [regexp {^(SDFH|DFF|DHL|DLL|ICG)} [$master getName]]}]
+}
+
+proc engine_members {block engine_count} {
+    set rest $engine_count
+    set starts [dict create]
+    set registers [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_register [$inst getMaster]]} {
+            continue
+        }
+        set owner $rest
+        if {[regexp {^g_engine\\?\[(\d+)\\?\]\.} [$inst getName] -> engine]} {
+            set owner $engine
+            dict lappend registers $engine $inst
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                dict lappend starts $owner [$iterm getNet]
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            dict lappend starts $rest [$bterm getNet]
+        }
+    }
+
+    # Owners of each gate, as a bit mask, from a walk back from each owner's
+    # register inputs to the registers, macros and ports before them
+    array set owners {}
+    array set gates {}
+    dict for {owner nets} $starts {
+        set bit [expr {1 << $owner}]
+        array unset seen
+        for {set i 0} {$i < [llength $nets]} {incr i} {
+            set net [lindex $nets $i]
+            if {$net eq "NULL" || [info exists seen($net)]} {
+                continue
+            }
+            set seen($net) 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set driver [$iterm getInst]
+                if {[is_register [$driver getMaster]]} {
+                    continue
+                }
+                set id [$driver getId]
+                if {[info exists owners($id)]} {
+                    if {$owners($id) & $bit} {
+                        continue
+                    }
+                    set owners($id) [expr {$owners($id) | $bit}]
+                } else {
+                    set owners($id) $bit
+                    set gates($id) $driver
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend nets [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+
+    set members $registers
+    foreach id [array names owners] {
+        for {set engine 0} {$engine < $engine_count} {incr engine} {
+            if {$owners($id) == (1 << $engine)} {
+                dict lappend members $engine $gates($id)
+            }
+        }
+    }
+    return [list $registers $members]
+}
+
+if {$engine_guides} {
+    set mouths {}
+    foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        lappend mouths [format %.3f [expr {($x0 + $x1) / 2}]]
+    }
+    set mouths [lsort -real -unique $mouths]
+    set span_x0 [lindex $mouths 0]
+    set slot [expr {([lindex $mouths end] - $span_x0) / $engine_count}]
+    set guide_y0 [expr {$band_y0 + $engine_inset}]
+    set guide_y1 [expr {$band_y1 - $engine_inset}]
+
+    lassign [engine_members $block $engine_count] registers members
+    if {[dict size $registers] != $engine_count} {
+        utl::error FLW 15 "expected registers of $engine_count engines, found [dict size $registers]"
+    }
+
+    for {set engine 0} {$engine < $engine_count} {incr engine} {
+        set area 0.0
+        foreach inst [dict get $members $engine] {
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+        set width [expr {min($slot, $area / $engine_density / ($guide_y1 - $guide_y0))}]
+        set middle [expr {$span_x0 + ($engine + 0.5) * $slot}]
+        set x0 [expr {$middle - $width / 2}]
+        set x1 [expr {$middle + $width / 2}]
+
+        set region [odb::dbRegion_create $block engine_$engine]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($guide_y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($guide_y1 * $dbu)}]
+        set group [odb::dbGroup_create $region engine_$engine]
+        foreach inst [dict get $members $engine] {
+            $group addInst $inst
+        }
+        puts [format "Engine %d: %d registers and %d gates, %.1f um2, in %.1f to %.1f um by %.1f to %.1f um" \
+                  $engine [llength [dict get $registers $engine]] \
+                  [expr {[llength [dict get $members $engine]] - [llength [dict get $registers $engine]]}] \
+                  $area $x0 $x1 $guide_y0 $guide_y1]
+    }
+}
 
 write_stage_report 2_floorplan
 write_db $stage_dir/2_floorplan.odb

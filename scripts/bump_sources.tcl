@@ -8,14 +8,18 @@
 # in y). The block sits on that grid so that its hottest corner, the south
 # east, where the egress FIFO macros draw 9 mW on 35 x 28 um, has a pad of
 # each rail beside it: a VDD pad column 8 um inside the east edge
-# (x = 243.8 um) and a VSS pad row 9.6 um above the south edge, which also
-# centres the four VSS rows in the die's height. Hence VDD pads from
-# (43.8, 34.6) um and VSS pads from (18.8, 9.6) um, each on a 50 um grid.
+# (x = 243.8 um on the release's die) and a VSS pad row 9.6 um above the
+# south edge, which also centres the four VSS rows in the die's height.
+# Hence VDD pads from (43.8, 34.6) um and VSS pads from (18.8, 9.6) um,
+# each on a 50 um grid. Each level's settings give its own offsets.
 # Run 6's plan had VDD from (25, 25) and VSS from (50, 50), which left the
 # south-east corner 60 um from the nearest VSS pad.
 #
 # Each pad feeds every M9 strap of its net that passes under it, at the
 # pad's centre height. A pad counts only if it lies wholly on the die.
+
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "bilene_bsr"}]
+source [file dirname [info script]]/../flow/levels/$level.tcl
 
 read_db $::env(STAGE_DIR)/3_pdn.odb
 set block [ord::get_db_block]
@@ -24,7 +28,7 @@ set die   [$block getDieArea]
 
 set pitch    50.0
 set pad_size 16.0
-set offsets  {VDD {43.8 34.6} VSS {18.8 9.6}}
+set offsets  $bump_offsets
 
 proc straps {net_name} {
     global block
@@ -46,7 +50,7 @@ set half   [expr {$pad_size / 2.0}]
 
 set lines {
     "# ============================================================================"
-    "# bilene_bsr.bumps.toml"
+    "# [file tail $::env(BUMPS_FILE)]"
     "# Supply feed points from the bump plan, written by bump_sources.tcl"
     "# ============================================================================"
     ""

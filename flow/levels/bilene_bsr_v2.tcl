@@ -1,0 +1,44 @@
+# ============================================================================
+# bilene_bsr_v2.tcl
+# Floorplan settings of the payload-rate derivative
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Provisional until the derivative's RTL freeze. The four-engine stand-in
+# netlist has 12,628.1 um2 of cells and 13,650.1 um2 of macros, which at 56%
+# in a 3:2 core give 656 rows by 4,920 sites.
+set core_width      265.680
+set core_height     177.120
+set core_margin     2.160
+
+# ----------------------------------------------------------------------------
+# Macro rows and band
+# ----------------------------------------------------------------------------
+
+set payload_channel 12.096
+set fifo_channel    4.104
+set mouth_depth     5.4
+
+# ----------------------------------------------------------------------------
+# Engines
+# ----------------------------------------------------------------------------
+
+# Each engine's own logic is held to a region of the band for global
+# placement, sized for that logic at engine_density and centred in the
+# engine's slot between the channel mouths. engine_inset keeps a strip along
+# each macro row for the bank muxes.
+set engine_count    4
+set engine_guides   1
+set engine_density  0.55
+set engine_inset    8.1
+
+# ----------------------------------------------------------------------------
+# Bump plan
+# ----------------------------------------------------------------------------
+
+# The release's plan on the 270.000 x 181.440 um die: a VDD pad column 8 um
+# inside the east edge, and the four VSS rows centred in the die's height
+set bump_offsets    {VDD {12.0 40.7} VSS {37.0 15.7}}
