@@ -44,7 +44,8 @@ SIGNOFF_TOML := signoff/$(LEVEL).toml
 BUMPS_TOML  := signoff/$(LEVEL).bumps.toml
 
 RTL         := $(sort $(wildcard rtl/*.v))
-FLOW_TCL    := flow/common.tcl flow/image.tcl
+LEVEL_TCL   := flow/levels/$(LEVEL).tcl
+FLOW_TCL    := flow/common.tcl flow/image.tcl $(LEVEL_TCL)
 
 NETLIST     := $(SYNTH_DIR)/1_2_yosys.v
 FLOORPLAN   := $(STAGES)/2_floorplan.odb
@@ -269,6 +270,19 @@ check-floorplan-bad: $(PLACED)
 	scripts/expect_failure.sh "FAIL synchronizers: u_egress_fifo.u_core_reset_sync.sync_meta" \
 	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_sync_apart.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
+
+# A level that spreads its engines along the band also fails with engine
+# 0's registers moved into engine 3's slot
+.PHONY: check-floorplan-engines-bad
+check-floorplan-engines-bad: $(PLACED)
+	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_engine_moved.tcl
+	scripts/expect_failure.sh "FAIL engines: engine 0 registers centred at" \
+	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_engine_moved.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+ifneq ($(LEVEL),bilene_bsr)
+check-floorplan-bad: check-floorplan-engines-bad
+endif
 
 # Port slacks through each corner's and mode's models against the layout's,
 # and the FF models timed against the SS layout as the bad case. Both read
