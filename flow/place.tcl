@@ -123,8 +123,72 @@ buffer_ports
 # Global placement and repair
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Engine guides
+# ----------------------------------------------------------------------------
+
+# Global placement diverges with the floorplan's engine regions as fences
+# (GPL-0305), and the regions' overflow never falls. They are read and
+# removed instead, and each engine's registers and own logic start the
+# placement in their region: the initial placement of the whole block is
+# taken, each engine's middle 90% is scaled into its region, and the
+# placement goes on from there without constraints.
+set guides {}
+foreach region [$block getRegions] {
+    if {![string match engine_* [$region getName]]} {
+        continue
+    }
+    set members {}
+    foreach group [$region getGroups] {
+        lappend members {*}[$group getInsts]
+        odb::dbGroup_destroy $group
+    }
+    set box [lindex [$region getBoundaries] 0]
+    lappend guides [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
+    odb::dbRegion_destroy $region
+}
+
+proc percentile {values fraction} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+proc seed_guide {guide} {
+    lassign $guide name box members
+    lassign $box bx0 by0 bx1 by1
+    set xs {}
+    set ys {}
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x0 [percentile $xs 0.05]
+    set x1 [expr {max($x0 + 1, [percentile $xs 0.95])}]
+    set y0 [percentile $ys 0.05]
+    set y1 [expr {max($y0 + 1, [percentile $ys 0.95])}]
+    foreach inst $members x $xs y $ys {
+        set u [expr {min(1.0, max(0.0, double($x - $x0) / ($x1 - $x0)))}]
+        set v [expr {min(1.0, max(0.0, double($y - $y0) / ($y1 - $y0)))}]
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        $inst setLocation [expr {round($bx0 + $u * ($bx1 - $bx0 - $width))}] \
+                          [expr {round($by0 + $v * ($by1 - $by0 - $height))}]
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "Guide %s: %d cells seeded" $name [llength $members]]
+}
+
 log_step "global placement"
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+if {[llength $guides]} {
+    global_placement -skip_nesterov_place -density 0.60 -pad_left 1 -pad_right 1
+    foreach guide $guides {
+        seed_guide $guide
+    }
+    global_placement -skip_initial_place -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+} else {
+    global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+}
 
 # ----------------------------------------------------------------------------
 # Synchronizer pairs
