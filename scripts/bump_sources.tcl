@@ -48,14 +48,10 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set half   [expr {$pad_size / 2.0}]
 
-set lines {
-    "# ============================================================================"
-    "# [file tail $::env(BUMPS_FILE)]"
-    "# Supply feed points from the bump plan, written by bump_sources.tcl"
-    "# ============================================================================"
-    ""
-    "\[power\]"
-}
+set rule "# [string repeat = 76]"
+set lines [list $rule "# [file tail $::env(BUMPS_FILE)]" \
+               "# Supply feed points from the bump plan, written by bump_sources.tcl" \
+               $rule "" {[power]}]
 
 dict for {net offset} $offsets {
     lassign $offset pad_x0 pad_y0

@@ -3,7 +3,7 @@
 # Sign-off configuration of the payload-rate derivative
 # ==============================================================================
 
-include = ["signoff/bilene_bsr_v2.limits.toml"]
+include = ["signoff/bilene_bsr_v2.limits.toml", "signoff/bilene_bsr_v2.bumps.toml"]
 design  = "designs/bilene_bsr_v2.json"
 patience = 6                                # 115,000 placed cells, flat
 
