@@ -321,8 +321,8 @@ global_connect
 # its registers and of nothing else. Each engine's registers and own logic
 # form a group whose region, sized for them at engine_density, is centred in
 # the engine's slot and leaves a strip along each macro row to the bank
-# muxes. The placement stage starts each group in its region and then
-# removes the regions.
+# muxes. The placement stage holds each group in its region through global
+# placement and then removes the regions.
 proc is_register {master} {
     return [expr {[$master isBlock] || [regexp {^(SDFH|DFF|DHL|DLL|ICG)} [$master getName]]}]
 }

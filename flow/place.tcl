@@ -128,11 +128,13 @@ buffer_ports
 # ----------------------------------------------------------------------------
 
 # Global placement diverges with the floorplan's engine regions as fences
-# (GPL-0305), and the regions' overflow never falls. They are read and
-# removed instead, and each engine's registers and own logic start the
-# placement in their region: the initial placement of the whole block is
-# taken, each engine's middle 90% is scaled into its region, and the
-# placement goes on from there without constraints.
+# (GPL-0305), and the regions' overflow never falls. Started from them
+# without constraints (run v2-1), the engines drifted out of their regions
+# and into each other, each spread over 140 to 200 um of the band. The
+# regions are therefore read and removed, each engine's registers and own
+# logic are spread over their region in the order of the initial placement
+# (by rank in x and in y), and they stay fixed while global placement places
+# the rest around them. Legalization then settles them.
 set guides {}
 foreach region [$block getRegions] {
     if {![string match engine_* [$region getName]]} {
@@ -148,9 +150,15 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-proc percentile {values fraction} {
-    set sorted [lsort -integer $values]
-    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+proc ranks {values} {
+    set order [lsort -integer -indices $values]
+    set result [lrepeat [llength $values] 0]
+    set rank 0
+    foreach index $order {
+        lset result $index $rank
+        incr rank
+    }
+    return $result
 }
 
 proc seed_guide {guide} {
@@ -163,20 +171,15 @@ proc seed_guide {guide} {
         lappend xs $x
         lappend ys $y
     }
-    set x0 [percentile $xs 0.05]
-    set x1 [expr {max($x0 + 1, [percentile $xs 0.95])}]
-    set y0 [percentile $ys 0.05]
-    set y1 [expr {max($y0 + 1, [percentile $ys 0.95])}]
-    foreach inst $members x $xs y $ys {
-        set u [expr {min(1.0, max(0.0, double($x - $x0) / ($x1 - $x0)))}]
-        set v [expr {min(1.0, max(0.0, double($y - $y0) / ($y1 - $y0)))}]
-        set width [[$inst getMaster] getWidth]
+    set count [llength $members]
+    foreach inst $members u [ranks $xs] v [ranks $ys] {
+        set width  [[$inst getMaster] getWidth]
         set height [[$inst getMaster] getHeight]
-        $inst setLocation [expr {round($bx0 + $u * ($bx1 - $bx0 - $width))}] \
-                          [expr {round($by0 + $v * ($by1 - $by0 - $height))}]
-        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {round($bx0 + ($u + 0.5) / $count * ($bx1 - $bx0 - $width))}] \
+                          [expr {round($by0 + ($v + 0.5) / $count * ($by1 - $by0 - $height))}]
+        $inst setPlacementStatus FIRM
     }
-    puts [format "Guide %s: %d cells seeded" $name [llength $members]]
+    puts [format "Guide %s: %d cells fixed in their region" $name $count]
 }
 
 log_step "global placement"
@@ -186,6 +189,11 @@ if {[llength $guides]} {
         seed_guide $guide
     }
     global_placement -skip_initial_place -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+    foreach guide $guides {
+        foreach inst [lindex $guide 2] {
+            $inst setPlacementStatus PLACED
+        }
+    }
 } else {
     global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 }
