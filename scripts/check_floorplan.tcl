@@ -5,6 +5,9 @@
 
 set stage_dir $::env(STAGE_DIR)
 set placed    [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "$stage_dir/4_place.odb"}]
+set level     [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "bilene_bsr"}]
+
+source [file dirname [info script]]/../flow/levels/$level.tcl
 
 read_db $placed
 set block [ord::get_db_block]
@@ -81,6 +84,12 @@ verdict outline [expr {abs($aspect - 1.5) <= 0.01}] \
 
 set outline_same [expr {[$start_core dx] == [$core dx] && [$start_core dy] == [$core dy]}]
 verdict outline_kept $outline_same "placement keeps the floorplan's core"
+
+set outline_set [expr {[$core dx] == round($core_width * $dbu) && [$core dy] == round($core_height * $dbu) &&
+                       [$core xMin] - [$die xMin] == round($core_margin * $dbu) &&
+                       [$core yMin] - [$die yMin] == round($core_margin * $dbu)}]
+verdict outline_level $outline_set [format "core %.3f x %.3f um with a %.3f um margin, %s sets %.3f x %.3f um and %.3f um" \
+    [um [$core dx]] [um [$core dy]] [um [expr {[$core xMin] - [$die xMin]}]] $level $core_width $core_height $core_margin]
 
 # ============================================================================
 # Threshold voltage mix and final utilization
@@ -298,8 +307,67 @@ verdict routing_layers [expr {![llength $bad] && $layers_set}] \
     [expr {[llength $bad] ? "signal shapes above M7: [lrange [lsort -unique $bad] 0 4]" : ($layers_set ? "signals and clocks on M7 at most" : "the flow does not stop routing at M7")}]
 
 # ============================================================================
-# Verdict
+# Engines
 # ============================================================================
+
+# Where the level spreads its engines, each engine's registers lie on
+# average within its slot of the band between the first and the last
+# channel mouth, engine 0 at the west, and inside the band
+if {$engine_guides} {
+    set mouths {}
+    dict for {buffer pair} $banks {
+        if {[dict size $pair] == 2} {
+            set west [[dict get $pair 0] getBBox]
+            set east [[dict get $pair 1] getBBox]
+            lappend mouths [format %.3f [um [expr {([$west xMax] + [$east xMin]) / 2.0}]]]
+        }
+    }
+    set mouths [lsort -real -unique $mouths]
+    set band_y0 [um [$core yMin]]
+    set band_y1 [um [$core yMax]]
+    dict for {buffer pair} $banks {
+        dict for {bank inst} $pair {
+            set box [$inst getBBox]
+            if {$buffer < 4} {
+                set band_y0 [expr {max($band_y0, [um [$box yMax]])}]
+            } else {
+                set band_y1 [expr {min($band_y1, [um [$box yMin]])}]
+            }
+        }
+    }
+    set sums {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^g_engine\\?\[(\d+)\\?\]\.} [$inst getName] -> engine] &&
+            [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            lassign [expr {[dict exists $sums $engine] ? [dict get $sums $engine] : {0 0.0 0.0}}] count sum_x sum_y
+            dict set sums $engine [list [incr count] [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}] \
+                                       [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+    }
+    set bad {}
+    set places {}
+    if {[llength $mouths] != 4 || [dict size $sums] != $engine_count} {
+        lappend bad "[dict size $sums] engines and [llength $mouths] channel mouths, $engine_count and 4 expected"
+    } else {
+        set span_x0 [lindex $mouths 0]
+        set slot [expr {([lindex $mouths end] - $span_x0) / $engine_count}]
+        for {set engine 0} {$engine < $engine_count} {incr engine} {
+            lassign [dict get $sums $engine] count sum_x sum_y
+            set x [um [expr {$sum_x / $count}]]
+            set y [um [expr {$sum_y / $count}]]
+            set x0 [expr {$span_x0 + $engine * $slot}]
+            set x1 [expr {$x0 + $slot}]
+            lappend places [format "%d at (%.1f, %.1f)" $engine $x $y]
+            if {$x < $x0 || $x > $x1 || $y < $band_y0 || $y > $band_y1} {
+                lappend bad [format "engine %d registers centred at (%.1f, %.1f) um, outside its slot %.1f to %.1f um of the band %.1f to %.1f um" \
+                                 $engine $x $y $x0 $x1 $band_y0 $band_y1]
+            }
+        }
+    }
+    verdict engines [expr {![llength $bad]}] [expr {[llength $bad] ? [join $bad "; "] : \
+        "each engine's registers centred in its slot between the channel mouths: [join $places {, }]"}]
+}
 
 # ============================================================================
 # Scan chains
