@@ -130,6 +130,17 @@ $(PDN): $(FLOORPLAN) flow/pdn.tcl $(FLOW_TCL)
 $(PLACED): $(PDN) flow/place.tcl flow/repair_limits.tcl flow/scan.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,4_place,place)
 
+# Congestion map of the placement, from a global route that is not kept
+.PHONY: place-congestion
+place-congestion: $(PLACED)
+	$(STAGE_ENV) IMAGE_STAGE=4_place IMAGE_CONGESTION=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
+	    > $(STAGES)/logs/4_place_congestion.log 2>&1
+
+# Setup misses by unit and the payload bank paths
+.PHONY: path-report
+path-report: $(PLACED)
+	$(STAGE_ENV) $(OPENROAD) scripts/path_report.tcl > $(STAGES)/logs/4_place_path_report.log 2>&1
+
 cts: $(CTS)
 repair: $(REPAIRED)
 scan-hold: $(SCAN_HOLD)
