@@ -130,11 +130,12 @@ buffer_ports
 # Global placement diverges with the floorplan's engine regions as fences
 # (GPL-0305), and the regions' overflow never falls. Started from them
 # without constraints (run v2-1), the engines drifted out of their regions
-# and into each other, each spread over 140 to 200 um of the band. The
-# regions are therefore read and removed, each engine's registers and own
-# logic are spread over their region in the order of the initial placement
-# (by rank in x and in y), and they stay fixed while global placement places
-# the rest around them. Legalization then settles them.
+# and into each other, each spread over 140 to 200 um of the band. Held
+# fixed where they overlapped, they made global placement diverge too (run
+# v2-2). The regions are therefore read and removed, each engine's
+# registers and own logic are spread over their region in the order of the
+# initial placement (by rank in x and in y) and legalized there alone, and
+# they stay fixed while global placement places the rest around them.
 set guides {}
 foreach region [$block getRegions] {
     if {![string match engine_* [$region getName]]} {
@@ -177,17 +178,39 @@ proc seed_guide {guide} {
         set height [[$inst getMaster] getHeight]
         $inst setLocation [expr {round($bx0 + ($u + 0.5) / $count * ($bx1 - $bx0 - $width))}] \
                           [expr {round($by0 + ($v + 0.5) / $count * ($by1 - $by0 - $height))}]
-        $inst setPlacementStatus FIRM
+        $inst setPlacementStatus PLACED
     }
-    puts [format "Guide %s: %d cells fixed in their region" $name $count]
+    puts [format "Guide %s: %d cells spread over their region" $name $count]
 }
 
 log_step "global placement"
 if {[llength $guides]} {
     global_placement -skip_nesterov_place -density 0.60 -pad_left 1 -pad_right 1
+
+    # Legalization takes only placed cells, so the rest wait unplaced
+    set waiting {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend waiting $inst [$inst getLocation]
+            $inst setPlacementStatus NONE
+        }
+    }
     foreach guide $guides {
         seed_guide $guide
     }
+    detailed_placement
+    foreach guide $guides {
+        foreach inst [lindex $guide 2] {
+            $inst setPlacementStatus FIRM
+        }
+    }
+    foreach {inst location} $waiting {
+        if {[$inst getPlacementStatus] eq "NONE"} {
+            $inst setLocation {*}$location
+            $inst setPlacementStatus PLACED
+        }
+    }
+
     global_placement -skip_initial_place -timing_driven -density 0.60 -pad_left 1 -pad_right 1
     foreach guide $guides {
         foreach inst [lindex $guide 2] {
