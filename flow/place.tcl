@@ -132,10 +132,12 @@ buffer_ports
 # without constraints (run v2-1), the engines drifted out of their regions
 # and into each other, each spread over 140 to 200 um of the band. Held
 # fixed where they overlapped, they made global placement diverge too (run
-# v2-2). The regions are therefore read and removed, each engine's
-# registers and own logic are spread over their region in the order of the
-# initial placement (by rank in x and in y) and legalized there alone, and
-# they stay fixed while global placement places the rest around them.
+# v2-2), and spread by rank in x and in y they piled up so that
+# legalization had not ended after 10 minutes (run v2-3). The regions are
+# therefore read and removed, each engine's registers and own logic are
+# laid out over their region in the order of the initial placement and
+# legalized there alone, and they stay fixed while global placement places
+# the rest around them.
 set guides {}
 foreach region [$block getRegions] {
     if {![string match engine_* [$region getName]]} {
@@ -151,36 +153,47 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-proc ranks {values} {
-    set order [lsort -integer -indices $values]
-    set result [lrepeat [llength $values] 0]
-    set rank 0
-    foreach index $order {
-        lset result $index $rank
-        incr rank
-    }
-    return $result
-}
-
-proc seed_guide {guide} {
+# The group is cut into strips of equal cell count by initial x, and each
+# strip is filled row by row in order of initial y at the group's own
+# density, so the cells start nearly legal and in their initial order
+proc seed_guide {guide row_height} {
     lassign $guide name box members
     lassign $box bx0 by0 bx1 by1
-    set xs {}
-    set ys {}
+    set rows [expr {int(($by1 - $by0) / $row_height)}]
+    set strips [expr {max(1, int(($bx1 - $bx0) / 2000))}]
+    set strip_width [expr {($bx1 - $bx0) / $strips}]
+
+    set cells {}
+    set total 0
     foreach inst $members {
         lassign [$inst getLocation] x y
-        lappend xs $x
-        lappend ys $y
+        set width [[$inst getMaster] getWidth]
+        lappend cells [list $inst $x $y $width]
+        incr total $width
     }
-    set count [llength $members]
-    foreach inst $members u [ranks $xs] v [ranks $ys] {
-        set width  [[$inst getMaster] getWidth]
-        set height [[$inst getMaster] getHeight]
-        $inst setLocation [expr {round($bx0 + ($u + 0.5) / $count * ($bx1 - $bx0 - $width))}] \
-                          [expr {round($by0 + ($v + 0.5) / $count * ($by1 - $by0 - $height))}]
-        $inst setPlacementStatus PLACED
+    set stretch [expr {0.98 * $strips * $rows * $strip_width / $total}]
+
+    set cells [lsort -integer -index 1 $cells]
+    set count [llength $cells]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set first [expr {$strip * $count / $strips}]
+        set last  [expr {($strip + 1) * $count / $strips - 1}]
+        set x0 [expr {$bx0 + $strip * $strip_width}]
+        set row 0
+        set used 0.0
+        foreach cell [lsort -integer -index 2 [lrange $cells $first $last]] {
+            lassign $cell inst x y width
+            set step [expr {$width * $stretch}]
+            if {$used + $width > $strip_width && $row < $rows - 1} {
+                incr row
+                set used 0.0
+            }
+            $inst setLocation [expr {round($x0 + $used)}] [expr {round($by0 + $row * $row_height)}]
+            $inst setPlacementStatus PLACED
+            set used [expr {$used + $step}]
+        }
     }
-    puts [format "Guide %s: %d cells spread over their region" $name $count]
+    puts [format "Guide %s: %d cells in %d strips of %d rows" $name $count $strips $rows]
 }
 
 log_step "global placement"
@@ -195,8 +208,10 @@ if {[llength $guides]} {
             $inst setPlacementStatus NONE
         }
     }
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
     foreach guide $guides {
-        seed_guide $guide
+        seed_guide $guide $row_height
     }
     detailed_placement
     foreach guide $guides {
