@@ -128,16 +128,15 @@ buffer_ports
 # ----------------------------------------------------------------------------
 
 # Global placement diverges with the floorplan's engine regions as fences
-# (GPL-0305), and the regions' overflow never falls. Started from them
-# without constraints (run v2-1), the engines drifted out of their regions
-# and into each other, each spread over 140 to 200 um of the band. Held
-# fixed where they overlapped, they made global placement diverge too (run
-# v2-2), and spread by rank in x and in y they piled up so that
-# legalization had not ended after 10 minutes (run v2-3). The regions are
-# therefore read and removed, each engine's registers and own logic are
-# laid out over their region in the order of the initial placement and
-# legalized there alone, and they stay fixed while global placement places
-# the rest around them.
+# (GPL-0305), and the regions' overflow never falls. They are read and
+# removed instead, and each engine's registers and own logic start the
+# placement in their region: the initial placement of the whole block is
+# taken, each engine's middle 90% is scaled into its region, and the
+# placement goes on from there without constraints. This start does not
+# hold the engines (run v2-1), and no way tried so far does: engines held
+# fixed where they overlap make global placement diverge (run v2-2), and
+# laid out over their regions they are not legalized in 10 minutes (runs
+# v2-3 and v2-4).
 set guides {}
 foreach region [$block getRegions] {
     if {![string match engine_* [$region getName]]} {
@@ -153,85 +152,44 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# The group is cut into strips of equal cell count by initial x, and each
-# strip is filled row by row in order of initial y at the group's own
-# density, so the cells start nearly legal and in their initial order
-proc seed_guide {guide row_height} {
+proc percentile {values fraction} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+proc seed_guide {guide} {
     lassign $guide name box members
     lassign $box bx0 by0 bx1 by1
-    set rows [expr {int(($by1 - $by0) / $row_height)}]
-    set strips [expr {max(1, int(($bx1 - $bx0) / 2000))}]
-    set strip_width [expr {($bx1 - $bx0) / $strips}]
-
-    set cells {}
-    set total 0
+    set xs {}
+    set ys {}
     foreach inst $members {
         lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x0 [percentile $xs 0.05]
+    set x1 [expr {max($x0 + 1, [percentile $xs 0.95])}]
+    set y0 [percentile $ys 0.05]
+    set y1 [expr {max($y0 + 1, [percentile $ys 0.95])}]
+    foreach inst $members x $xs y $ys {
+        set u [expr {min(1.0, max(0.0, double($x - $x0) / ($x1 - $x0)))}]
+        set v [expr {min(1.0, max(0.0, double($y - $y0) / ($y1 - $y0)))}]
         set width [[$inst getMaster] getWidth]
-        lappend cells [list $inst $x $y $width]
-        incr total $width
+        set height [[$inst getMaster] getHeight]
+        $inst setLocation [expr {round($bx0 + $u * ($bx1 - $bx0 - $width))}] \
+                          [expr {round($by0 + $v * ($by1 - $by0 - $height))}]
+        $inst setPlacementStatus PLACED
     }
-    set stretch [expr {0.98 * $strips * $rows * $strip_width / $total}]
-
-    set cells [lsort -integer -index 1 $cells]
-    set count [llength $cells]
-    for {set strip 0} {$strip < $strips} {incr strip} {
-        set first [expr {$strip * $count / $strips}]
-        set last  [expr {($strip + 1) * $count / $strips - 1}]
-        set x0 [expr {$bx0 + $strip * $strip_width}]
-        set row 0
-        set used 0.0
-        foreach cell [lsort -integer -index 2 [lrange $cells $first $last]] {
-            lassign $cell inst x y width
-            set step [expr {$width * $stretch}]
-            if {$used + $width > $strip_width && $row < $rows - 1} {
-                incr row
-                set used 0.0
-            }
-            $inst setLocation [expr {round($x0 + $used)}] [expr {round($by0 + $row * $row_height)}]
-            $inst setPlacementStatus PLACED
-            set used [expr {$used + $step}]
-        }
-    }
-    puts [format "Guide %s: %d cells in %d strips of %d rows" $name $count $strips $rows]
+    puts [format "Guide %s: %d cells seeded" $name [llength $members]]
 }
 
 log_step "global placement"
 if {[llength $guides]} {
     global_placement -skip_nesterov_place -density 0.60 -pad_left 1 -pad_right 1
-
-    # Legalization takes only placed cells, so the rest wait unplaced
-    set waiting {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend waiting $inst [$inst getLocation]
-            $inst setPlacementStatus NONE
-        }
-    }
-    set row_height [[lindex [$block getRows] 0] getSite]
-    set row_height [$row_height getHeight]
     foreach guide $guides {
-        seed_guide $guide $row_height
+        seed_guide $guide
     }
-    detailed_placement
-    foreach guide $guides {
-        foreach inst [lindex $guide 2] {
-            $inst setPlacementStatus FIRM
-        }
-    }
-    foreach {inst location} $waiting {
-        if {[$inst getPlacementStatus] eq "NONE"} {
-            $inst setLocation {*}$location
-            $inst setPlacementStatus PLACED
-        }
-    }
-
     global_placement -skip_initial_place -timing_driven -density 0.60 -pad_left 1 -pad_right 1
-    foreach guide $guides {
-        foreach inst [lindex $guide 2] {
-            $inst setPlacementStatus PLACED
-        }
-    }
 } else {
     global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 }
