@@ -74,3 +74,20 @@ threads (peak 39.3 GB).
 The area of run 3 is 9,184.5 um2 of cells and 13,650.1 um2 of macros in a
 251.802 x 169.290 um die, at 55.9% utilization, with an SLVT share of 12.1%.
 Run 3 is the clean-clone CI run (.ci/run), which passed in 13 minutes.
+
+The derivative ``bilene_bsr_v2`` has runs of its own, listed below. Each
+ends at placement with ideal clocks, on the four-engine netlist that stands
+in for the derivative's RTL, in a 270.000 x 181.440 um die.
+
+====  =======  =====  ========  ==========  =======  ===============================
+run   commit   stage  WNS core  TNS core    cells    result
+                      (ps)      (ps)
+====  =======  =====  ========  ==========  =======  ===============================
+v2-1  32705e6  place  -282.3    -104,636    104,601  engines drift out of their slots
+v2-2  58551f4  --     --        --          --       global placement diverged
+v2-3  c87ac29  --     --        --          --       legalization stalled
+v2-4  a8011ec  --     --        --          --       legalization stalled
+v2-5  de4a555  place  -282.3    -104,636    104,601  the same as run v2-1
+====  =======  =====  ========  ==========  =======  ===============================
+
+Trial Placement of bilene_bsr_v2 records them.

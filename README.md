@@ -156,6 +156,34 @@ installed sign-off command `signoff`, which is the project's sign-off.
 - `make -f model/model.mk model` runs the reference model's own tests, and
   `python3 model/make_cases.py` regenerates the cases in `tests/cases/`.
 
+## Levels
+
+The Makefile builds one level at a time, chosen by `LEVEL`. Both levels
+have the top module `bilene_bsr` with the same ports.
+
+| level | what it is | build folder | sign-off configuration |
+|---|---|---|---|
+| `bilene_bsr` (default) | release 1.1, two engines | `build/orfs/`, `build/bilene_bsr/`, `build/signoff/` | `signoff/bilene_bsr.toml` |
+| `bilene_bsr_v2` | payload-rate derivative, `BSR_V2` defined (four engines) | `build/bilene_bsr_v2/` | `signoff/bilene_bsr_v2.toml` |
+
+Every target takes the level, for example `make LEVEL=bilene_bsr_v2
+place`, `early`, `check-floorplan`, `check-withdrawn`, `signoff-quick`,
+`signoff-mutants`, `signoff-coverage` or `signoff`, and without `LEVEL`
+each behaves as before. The derivative synthesizes from
+`flow/levels/bilene_bsr_v2.mk` (the release's settings and the define),
+and its sign-off reads `designs/bilene_bsr_v2.json`. The outline, band and
+engine placement and the bump offsets of each level are in
+`flow/levels/LEVEL.tcl`. `make place-congestion` maps the placement's
+congestion from a global route that is not kept, and `make path-report`
+lists the setup misses by unit and the payload bank paths.
+
+The derivative's trial with the four-engine stand-in netlist placed
+104,601 cells and 6,278 taps in a 270.000 x 181.440 um die, with clk_core
+at -282.3 ps at SS before any timing repair and the paths into the bank
+address pins at +29.6 ps. Its engines are not yet held in their slots of
+the band, so its floorplan check fails on them (Trial Placement of
+bilene_bsr_v2, in runs/).
+
 ## Documents
 
 - `doc/specification.rst`: the design, with floorplan, clocking, scan, the
