@@ -10,15 +10,42 @@ NUM_CORES   ?= 8
 FLOW_HOME   ?= /opt/orfs/flow
 export NUM_CORES FLOW_HOME
 
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+# bilene_bsr is release 1.1 and bilene_bsr_v2 the payload-rate derivative,
+# both with the top module bilene_bsr. The release keeps its own paths, and
+# every other level builds, reports and signs off under build/LEVEL/.
+LEVELS      := bilene_bsr bilene_bsr_v2
+LEVEL       ?= bilene_bsr
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+
 DESIGN      := bilene_bsr
 BUILD       := build
 KIT_COPY    := $(abspath $(BUILD))/platform/asap7
+STAGES      := $(abspath $(BUILD))/$(LEVEL)
+
+ifeq ($(LEVEL),bilene_bsr)
+SYNTH_CONFIG := flow/config.mk
 ORFS_WORK   := $(abspath $(BUILD))/orfs
+SIGNOFF_OUT := $(BUILD)/signoff/$(LEVEL)
+QUICK_ARGS  :=
+else
+SYNTH_CONFIG := flow/levels/$(LEVEL).mk
+ORFS_WORK   := $(STAGES)/orfs
+SIGNOFF_OUT := $(BUILD)/$(LEVEL)/signoff/$(LEVEL)
+QUICK_ARGS  := --out $(SIGNOFF_OUT).quick
+endif
 SYNTH_DIR   := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
-STAGES      := $(abspath $(BUILD))/$(DESIGN)
+SIGNOFF_TOML := signoff/$(LEVEL).toml
+BUMPS_TOML  := signoff/$(LEVEL).bumps.toml
 
 RTL         := $(sort $(wildcard rtl/*.v))
-FLOW_TCL    := flow/common.tcl flow/image.tcl
+LEVEL_TCL   := flow/levels/$(LEVEL).tcl
+FLOW_TCL    := flow/common.tcl flow/image.tcl $(LEVEL_TCL)
 
 NETLIST     := $(SYNTH_DIR)/1_2_yosys.v
 FLOORPLAN   := $(STAGES)/2_floorplan.odb
@@ -39,7 +66,7 @@ SCAN_NETLIST ?= $(STAGES)/4_place.v
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OPENROAD     = openroad -no_init -exit -threads $(NUM_CORES)
-STAGE_ENV    = PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
+STAGE_ENV    = LEVEL=$(LEVEL) PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
                FUNC_SDC=$(abspath constraints/func.sdc) SCAN_SDC=$(abspath constraints/scan_shift.sdc)
 
 .PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco final gds views \
@@ -70,9 +97,9 @@ $(KIT_STAMP): flow/make_platform.sh
 
 synth: $(NETLIST)
 
-$(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk flow/synth.sdc flow/synth.tcl flow/synth_keep.tcl
+$(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk $(SYNTH_CONFIG) flow/synth.sdc flow/synth.tcl flow/synth_keep.tcl
 	mkdir -p $(STAGES)/logs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SYNTH_CONFIG)) \
 	    WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(abspath $(BUILD)) \
 	    DONT_USE_CELLS='$(DONT_USE)' synth 2>&1 | tee $(STAGES)/logs/1_synth.log
 	touch $@
@@ -102,6 +129,17 @@ $(PDN): $(FLOORPLAN) flow/pdn.tcl $(FLOW_TCL)
 
 $(PLACED): $(PDN) flow/place.tcl flow/repair_limits.tcl flow/scan.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,4_place,place)
+
+# Congestion map of the placement, from a global route that is not kept
+.PHONY: place-congestion
+place-congestion: $(PLACED)
+	$(STAGE_ENV) IMAGE_STAGE=4_place IMAGE_CONGESTION=1 QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
+	    > $(STAGES)/logs/4_place_congestion.log 2>&1
+
+# Setup misses by unit and the payload bank paths
+.PHONY: path-report
+path-report: $(PLACED)
+	$(STAGE_ENV) $(OPENROAD) scripts/path_report.tcl > $(STAGES)/logs/4_place_path_report.log 2>&1
 
 cts: $(CTS)
 repair: $(REPAIRED)
@@ -244,6 +282,19 @@ check-floorplan-bad: $(PLACED)
 	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_sync_apart.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
+# A level that spreads its engines along the band also fails with engine
+# 0's registers moved into engine 3's slot
+.PHONY: check-floorplan-engines-bad
+check-floorplan-engines-bad: $(PLACED)
+	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_engine_moved.tcl
+	scripts/expect_failure.sh "FAIL engines: engine 0 registers centred at" \
+	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_engine_moved.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+ifneq ($(LEVEL),bilene_bsr)
+check-floorplan-bad: check-floorplan-engines-bad
+endif
+
 # Port slacks through each corner's and mode's models against the layout's,
 # and the FF models timed against the SS layout as the bad case. Both read
 # the views that make views wrote last.
@@ -264,13 +315,13 @@ check-views-bad:
 # with one pin moved as the bad case
 .PHONY: check-lef check-lef-bad
 check-lef:
-	$(VIEW_ENV) BUMPS_FILE=signoff/$(DESIGN).bumps.toml $(OPENROAD) scripts/check_lef.tcl
+	$(VIEW_ENV) BUMPS_FILE=$(BUMPS_TOML) $(OPENROAD) scripts/check_lef.tcl
 
 check-lef-bad:
 	mkdir -p $(VIEWS)/bad
 	tests/cases/lef_moved_pin.py $(VIEWS)/$(DESIGN).lef $(VIEWS)/bad/$(DESIGN)_moved_pin.lef
 	scripts/expect_failure.sh "FAIL pins: s_axis_tvalid at" \
-	    env $(VIEW_ENV) BUMPS_FILE=signoff/$(DESIGN).bumps.toml CHECK_LEF=$(abspath $(VIEWS))/bad/$(DESIGN)_moved_pin.lef \
+	    env $(VIEW_ENV) BUMPS_FILE=$(BUMPS_TOML) CHECK_LEF=$(abspath $(VIEWS))/bad/$(DESIGN)_moved_pin.lef \
 	    $(OPENROAD) scripts/check_lef.tcl
 
 # The egress FIFO with slice 1's macro read enable tied high must match the
@@ -323,14 +374,12 @@ unit-sizes: platform
 # Tables of the integration notes: every signal pin of the final layout, and
 # the current through each bump pad from the sign-off's drop analysis. A feed
 # point that draws nothing is not in the analysis, which the bad case shows.
-SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
-
 .PHONY: pin-table pad-currents pad-currents-bad
 pin-table: $(FINAL)
 	$(STAGE_ENV) CHECK_DATABASE=$(FINAL) PIN_TABLE=doc/pins.rst $(OPENROAD) scripts/pin_table.tcl
 
 pad-currents:
-	scripts/pad_currents.py signoff/$(DESIGN).bumps.toml $(SIGNOFF_OUT)/ir
+	scripts/pad_currents.py $(BUMPS_TOML) $(SIGNOFF_OUT)/ir
 
 pad-currents-bad:
 	scripts/expect_failure.sh "PADS FAIL a pad draws no current" \
@@ -341,8 +390,8 @@ pad-currents-bad:
 # ----------------------------------------------------------------------------
 
 early: $(PLACED)
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --early $(PLACED) \
-	    --out $(BUILD)/signoff/$(DESIGN).placed
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --early $(PLACED) \
+	    --out $(SIGNOFF_OUT).placed
 
 # The full run and every project script on the final layout, one corner a
 # session for the clock figures. Every step runs, and the target fails at the
@@ -350,7 +399,7 @@ early: $(PLACED)
 SIGNOFF_ARGS ?=
 signoff: $(GDS)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(STAGES)/logs/signoff.log || status=1; \
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(STAGES)/logs/signoff.log || status=1; \
 	scripts/scan_shift.sh $(STAGES)/6_final.v || status=1; \
 	scripts/run_xcheck.sh || status=1; \
 	scripts/check_withdrawn.sh $(NETLIST) $(STAGES)/6_final.v $(PLACED) $(FINAL) $(GDS) || status=1; \
@@ -371,16 +420,16 @@ signoff: $(GDS)
 	exit $$status
 
 signoff-quick: platform
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only lock,design,bench
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --only lock,design,bench $(QUICK_ARGS)
 
 signoff-mutants: platform
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only mutants --out $(BUILD)/signoff/$(DESIGN).mutants
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --only mutants --out $(SIGNOFF_OUT).mutants
 
 signoff-coverage: platform
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only coverage --out $(BUILD)/signoff/$(DESIGN).coverage
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --only coverage --out $(SIGNOFF_OUT).coverage
 
 bumps: $(PDN)
-	$(STAGE_ENV) BUMPS_FILE=signoff/$(DESIGN).bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+	$(STAGE_ENV) BUMPS_FILE=$(BUMPS_TOML) $(OPENROAD) scripts/bump_sources.tcl
 
 # ----------------------------------------------------------------------------
 # Benches, written with the testbench
@@ -556,4 +605,4 @@ ci-sim: tb-mover-banks-bad tb-banks-bad tb-command-queue-bad tb-descriptors-bad 
 check-scan-bad: $(KIT_STAMP)
 
 clean:
-	rm -rf $(BUILD)/platform $(KIT_STAMP) $(BUILD)/orfs $(BUILD)/$(DESIGN) $(BUILD)/signoff/$(DESIGN).placed
+	rm -rf $(BUILD)/platform $(KIT_STAMP) $(ORFS_WORK) $(STAGES) $(SIGNOFF_OUT).placed
