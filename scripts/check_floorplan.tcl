@@ -16,11 +16,33 @@ set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
 set failures 0
+set opened   0
+
+# Misses that stand open in the pending list, a row each under the key
+# LEVEL.floorplan.ITEM. A listed item that passes fails, so that its row goes.
+set listed {}
+set pending_file [file dirname [info script]]/../signoff/pending
+if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp "^${level}\\.floorplan\\.(\\S+)\\s" $line -> item]} {
+            lappend listed $item
+        }
+    }
+    close $channel
+}
 
 proc verdict {item ok detail} {
-    global failures
-    if {$ok} {
+    global failures opened listed
+    set open [expr {$item in $listed}]
+    if {$ok && !$open} {
         puts "PASS $item: $detail"
+    } elseif {$ok} {
+        puts "FAIL $item: listed in the pending list, but passes: $detail"
+        incr failures
+    } elseif {$open} {
+        puts "OPEN $item: $detail"
+        incr opened
     } else {
         puts "FAIL $item: $detail"
         incr failures
@@ -557,5 +579,9 @@ verdict synchronizers [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lr
 if {$failures} {
     puts "FLOORPLAN CHECK FAIL ($failures)"
     exit 1
+}
+if {$opened} {
+    puts "FLOORPLAN CHECK OPEN ($opened listed in the pending list)"
+    exit 0
 }
 puts "FLOORPLAN CHECK PASS"

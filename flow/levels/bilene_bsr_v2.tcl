@@ -7,11 +7,11 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# Provisional until the derivative's RTL freeze. The four-engine stand-in
-# netlist has 12,628.1 um2 of cells and 13,650.1 um2 of macros, which at 56%
-# in a 3:2 core give 656 rows by 4,920 sites.
-set core_width      265.680
-set core_height     177.120
+# Provisional until the derivative's RTL freeze. The three-engine netlist of
+# 1c0241a fills 27,152 um2 with its cells and the 13,650.1 um2 of macros,
+# which at 56% in a 3:2 core give 666 rows by 4,995 sites.
+set core_width      269.730
+set core_height     179.820
 set core_margin     2.160
 
 # ----------------------------------------------------------------------------
