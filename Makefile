@@ -586,7 +586,7 @@ workload-probe-v2-bad: $(PROBE_V2_BENCH)
 # CI_SIM_CORES caps the threads of each bench session.
 CI_SIM_CORES ?= $(NUM_CORES)
 
-ci: ci-flow ci-sim
+ci: ci-flow ci-sim ci-v2
 
 ci-flow: place check-withdrawn check-withdrawn-bad early check-floorplan check-floorplan-bad \
          check-scan check-scan-bad
@@ -599,6 +599,21 @@ ci-sim: SHELL := nice -n 5 /bin/bash
 ci-sim: signoff-mutants formal-fifo formal-fifo-bad signoff-quick signoff-coverage \
         tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad
 ci-sim: tb-mover-banks-bad tb-banks-bad tb-command-queue-bad tb-descriptors-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
+
+# The derivative runs in a make of its own level, beside the release's
+# groups: its flow through placement with the early sign-off and the
+# floorplan, scan and withdrawn-macro checks, and its bench, mutants,
+# coverage and workload probe. The bad cases of the checks and the unit
+# benches are shared with the release's groups.
+.PHONY: ci-v2 ci-v2-flow ci-v2-sim
+ci-v2:
+	$(MAKE) --no-print-directory LEVEL=bilene_bsr_v2 ci-v2-flow ci-v2-sim
+
+ci-v2-flow: place check-withdrawn early check-floorplan check-scan
+
+ci-v2-sim: override NUM_CORES := $(CI_SIM_CORES)
+ci-v2-sim: SHELL := nice -n 5 /bin/bash
+ci-v2-sim: signoff-quick signoff-mutants signoff-coverage workload-probe-v2 workload-probe-v2-bad
 
 # The scan script takes its cell models from the platform copy when that
 # exists, so the bad cases wait for the copy to be complete.
