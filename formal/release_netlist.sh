@@ -1,0 +1,138 @@
+#!/usr/bin/env bash
+# ============================================================================
+# release_netlist.sh
+# Equivalence of two synthesized netlists of the block
+# ============================================================================
+#
+# Usage: formal/release_netlist.sh GOLD.v GATE.v OUT_DIR [JOBS]
+# Proves GATE equal to GOLD at every register and output, with registers
+# and ports matched by name. The proof is split by unit into shards that
+# run side by side, and every shard must end proven.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+[ $# -ge 3 ] || { echo "Usage: formal/release_netlist.sh GOLD.v GATE.v OUT_DIR [JOBS]"; exit 2; }
+gold=$(readlink -f "$1")
+gate=$(readlink -f "$2")
+out=$3
+jobs=${4:-8}
+limit=${FORMAL_LIMIT:-7200}
+platform=${PLATFORM_DIR:-build/platform/asap7}
+mkdir -p "$out"
+
+fail() {
+    echo "FORMAL FAIL netlists: $*"
+    exit 1
+}
+
+command -v yosys > /dev/null || fail "yosys not found"
+[ -s "$gold" ] || fail "no gold netlist $1"
+[ -s "$gate" ] || fail "no gate netlist $2"
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Cells by their Liberty functions at the slow corner, macros as black boxes
+libraries=""
+for macro in fakeram_256x64 fakeram7_64x256 fakeram7_64x28 fakeram_32x46 fakeregfile_64x64; do
+    [ -s "$platform/lib/NLDM/$macro.lib" ] || fail "no Liberty view of $macro in $platform"
+    libraries+="read_liberty -lib $platform/lib/NLDM/$macro.lib"$'\n'
+done
+for vt in LVT RVT SLVT; do
+    for group in AO INVBUF OA SIMPLE SEQ; do
+        found=$(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib* 2> /dev/null)
+        [ "$(wc -w <<< "$found")" -eq 1 ] || fail "expected one $group $vt SS library in $platform"
+        libraries+="read_liberty -ignore_miss_dir -ignore_miss_func $found"$'\n'
+    done
+done
+
+# ----------------------------------------------------------------------------
+# Shards
+# ----------------------------------------------------------------------------
+
+# Each shard proves the equivalence points of its units and takes every
+# other point as a cut. Together the shards cover every point once.
+units=(g_engine?0?.* g_engine?1?.* u_mover.* u_ingress.* u_config.* u_sequencer.*
+       u_dispatch.* u_context.* u_buffers.* u_egress*)
+shards=()
+rest="t:\$equiv"
+for unit in "${units[@]}"; do
+    shards+=("t:\$equiv c:$unit %i")
+    rest+=" c:$unit %d"
+done
+shards+=("$rest")
+
+run_shard() {
+    local index=$1 selection=$2
+    local script=$out/shard_$index.ys log=$out/shard_$index.log
+    cat > "$script" << YOSYS
+$libraries
+read_verilog -overwrite formal/icg_clock_gate.v
+read_verilog $gold
+rename bilene_bsr gold
+read_verilog $gate
+rename bilene_bsr gate
+setattr -mod -unset top gold gate
+hierarchy -check
+flatten gold gate
+delete t:\$scopeinfo
+opt_clean
+async2sync
+rename -hide gold/w:_* gate/w:_*
+equiv_make gold gate equiv
+hierarchy -top equiv
+opt_merge
+opt_clean
+select -set shard $selection
+select -assert-min 1 @shard
+equiv_simple @shard
+equiv_induct @shard
+equiv_status -assert @shard
+YOSYS
+    timeout "$limit" yosys -q -l "$log" -s "$script" > /dev/null 2>&1
+    echo $? > "$out/shard_$index.status"
+}
+
+start=$SECONDS
+running=0
+for index in "${!shards[@]}"; do
+    run_shard "$index" "${shards[$index]}" &
+    running=$((running + 1))
+    if [ $running -ge "$jobs" ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+done
+wait
+elapsed=$((SECONDS - start))
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+total=0
+failed=0
+for index in "${!shards[@]}"; do
+    log=$out/shard_$index.log
+    status=$(cat "$out/shard_$index.status" 2> /dev/null || echo missing)
+    from=$(grep -n 'Executing EQUIV_STATUS pass' "$log" 2> /dev/null | tail -n 1 | cut -d: -f1)
+    proven=$(tail -n +"${from:-1}" "$log" 2> /dev/null \
+             | sed -n 's/^ *Of those cells \([0-9]*\) are proven and 0 are unproven\.$/\1/p')
+    if [ "$status" = 0 ] && [ -n "$proven" ] && [ -n "$from" ]; then
+        echo "shard $index (${shards[$index]}): $proven proven"
+        total=$((total + proven))
+    elif [ "$status" = 124 ]; then
+        echo "shard $index (${shards[$index]}): no verdict within $limit s, see $log"
+        failed=1
+    else
+        unproven=$(tail -n +"${from:-1}" "$log" 2> /dev/null \
+                   | sed -n 's/^ *Of those cells [0-9]* are proven and \([0-9]*\) are unproven\.$/\1/p')
+        echo "shard $index (${shards[$index]}): ${unproven:-an unknown number of} points unproven, status $status, see $log"
+        failed=1
+    fi
+done
+
+[ $failed -eq 0 ] || fail "at least one shard unproven"
+echo "FORMAL PASS netlists: $total equivalence points proven in $elapsed s"
