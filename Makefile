@@ -368,6 +368,35 @@ formal-ingress-reset-bad:
 	scripts/expect_failure.sh "FORMAL FAIL session count written in reset, no synchronizer: an output differs in frame 11" \
 	    formal/ingress_reset_write.sh bad $(BUILD)/formal
 
+# Release 1.1's synthesized netlist, rebuilt from the release commit with its
+# own RTL and synthesis settings, and the proof that the netlist of today's
+# RTL without the derivative's define equals it. The bad case inverts the
+# driver of m_axis_tvalid and runs the shard that holds the ports.
+RELEASE_COMMIT  := 1e6d394
+RELEASE_BUILD   := $(abspath $(BUILD))/release_1_1
+RELEASE_NETLIST := $(RELEASE_BUILD)/orfs/results/asap7/$(DESIGN)/base/1_2_yosys.v
+
+$(RELEASE_NETLIST): $(KIT_STAMP)
+	rm -rf $(RELEASE_BUILD)/source
+	mkdir -p $(RELEASE_BUILD)/source
+	git archive $(RELEASE_COMMIT) rtl flow | tar -x -C $(RELEASE_BUILD)/source
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(RELEASE_BUILD)/source/flow/config.mk \
+	    WORK_HOME=$(RELEASE_BUILD)/orfs BUILD_DIR=$(abspath $(BUILD)) \
+	    DONT_USE_CELLS='$(DONT_USE)' synth > $(RELEASE_BUILD)/synth.log 2>&1
+	touch $@
+
+.PHONY: formal-release formal-release-bad
+formal-release: $(RELEASE_NETLIST) $(NETLIST)
+	PLATFORM_DIR=$(KIT_COPY) formal/release_netlist.sh $(RELEASE_NETLIST) $(NETLIST) \
+	    $(BUILD)/formal/release $(NUM_CORES)
+
+formal-release-bad: $(RELEASE_NETLIST) $(NETLIST)
+	mkdir -p $(BUILD)/formal/release_bad
+	tests/cases/netlist_tvalid_inverted.py $(NETLIST) $(BUILD)/formal/release_bad/tvalid_inverted.v
+	scripts/expect_failure.sh "FORMAL FAIL netlists: at least one shard unproven" \
+	    env PLATFORM_DIR=$(KIT_COPY) formal/release_netlist.sh $(RELEASE_NETLIST) \
+	    $(BUILD)/formal/release_bad/tvalid_inverted.v $(BUILD)/formal/release_bad 1 last
+
 # Cells and cell area of each unit, with the unit modules kept and all below
 # them flattened. The total is above the flow's flat synthesis, because no
 # logic is shared or moved across a unit's ports.

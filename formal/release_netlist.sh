@@ -4,10 +4,11 @@
 # Equivalence of two synthesized netlists of the block
 # ============================================================================
 #
-# Usage: formal/release_netlist.sh GOLD.v GATE.v OUT_DIR [JOBS]
+# Usage: formal/release_netlist.sh GOLD.v GATE.v OUT_DIR [JOBS [SHARD]]
 # Proves GATE equal to GOLD at every register and output, with registers
 # and ports matched by name. The proof is split by unit into shards that
-# run side by side, and every shard must end proven.
+# run side by side, and every shard must end proven. SHARD runs one shard
+# alone (the last holds the ports and the top level).
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -17,6 +18,7 @@ gold=$(readlink -f "$1")
 gate=$(readlink -f "$2")
 out=$3
 jobs=${4:-8}
+only=${5:-}
 limit=${FORMAL_LIMIT:-7200}
 platform=${PLATFORM_DIR:-build/platform/asap7}
 mkdir -p "$out"
@@ -63,9 +65,11 @@ for unit in "${units[@]}"; do
     rest+=" c:$unit %d"
 done
 shards+=("$rest")
+[ "$only" != last ] || only=$((${#shards[@]} - 1))
 
 run_shard() {
     local index=$1 selection=$2
+    rm -f "$out/shard_$index.status" "$out/shard_$index.log"
     local script=$out/shard_$index.ys log=$out/shard_$index.log
     cat > "$script" << YOSYS
 $libraries
@@ -98,6 +102,7 @@ YOSYS
 start=$SECONDS
 running=0
 for index in "${!shards[@]}"; do
+    [ -z "$only" ] || [ "$index" = "$only" ] || continue
     run_shard "$index" "${shards[$index]}" &
     running=$((running + 1))
     if [ $running -ge "$jobs" ]; then
@@ -115,6 +120,7 @@ elapsed=$((SECONDS - start))
 total=0
 failed=0
 for index in "${!shards[@]}"; do
+    [ -z "$only" ] || [ "$index" = "$only" ] || continue
     log=$out/shard_$index.log
     status=$(cat "$out/shard_$index.status" 2> /dev/null || echo missing)
     from=$(grep -n 'Executing EQUIV_STATUS pass' "$log" 2> /dev/null | tail -n 1 | cut -d: -f1)
