@@ -61,17 +61,16 @@ units=(g_engine?0?.* g_engine?1?.* u_mover.* u_ingress.* u_config.* u_sequencer.
 shards=()
 rest="t:\$equiv"
 for unit in "${units[@]}"; do
-    shards+=("t:\$equiv c:$unit %i")
-    rest+=" c:$unit %d"
+    shards+=("w:$unit %ci1 t:\$equiv %i")
+    rest+=" w:$unit %ci1 %d"
 done
 shards+=("$rest")
 [ "$only" != last ] || only=$((${#shards[@]} - 1))
 
-run_shard() {
-    local index=$1 selection=$2
-    rm -f "$out/shard_$index.status" "$out/shard_$index.log"
-    local script=$out/shard_$index.ys log=$out/shard_$index.log
-    cat > "$script" << YOSYS
+# The two netlists are read, flattened and paired once. Each shard then
+# reads the paired design and proves its own points.
+prepared=$out/paired.il
+cat > "$out/pair.ys" << YOSYS
 $libraries
 read_verilog -overwrite formal/icg_clock_gate.v
 read_verilog $gold
@@ -89,6 +88,18 @@ equiv_make gold gate equiv
 hierarchy -top equiv
 opt_merge
 opt_clean
+write_rtlil $prepared
+YOSYS
+rm -f "$prepared"
+timeout "$limit" yosys -q -l "$out/pair.log" -s "$out/pair.ys" > /dev/null 2>&1
+[ -s "$prepared" ] || fail "the netlists could not be paired, see $out/pair.log"
+
+run_shard() {
+    local index=$1 selection=$2
+    local script=$out/shard_$index.ys log=$out/shard_$index.log
+    rm -f "$out/shard_$index.status" "$log"
+    cat > "$script" << YOSYS
+read_rtlil $prepared
 select -set shard $selection
 select -assert-min 1 @shard
 equiv_simple @shard

@@ -9,6 +9,15 @@ two rewrite engines, and emits one merged stream per viewport session on a
 block, `bilene_bsr`, on ASAP7 at 900 MHz (core) and 1.0 GHz (egress), with 22
 SRAM macros, under the memory release that withdraws the 256x128 shape.
 
+The repository holds two levels of the block, both with the top module
+`bilene_bsr` and the same ports. One make command builds and signs off
+each of them.
+
+| level | what it is | build and sign-off |
+|---|---|---|
+| `bilene_bsr` | release 1.1, two engines, below | `make signoff` |
+| `bilene_bsr_v2` | payload-rate derivative, `BSR_V2` defined: pooled payload banks, shared descriptor entries, a mover command queue with header copies, three engines | `make LEVEL=bilene_bsr_v2 signoff` |
+
 ## Release 1.1
 
 Release 1.1 is the layout and views of run 11, the closure run with run
@@ -140,9 +149,12 @@ installed sign-off command `signoff`, which is the project's sign-off.
   placement, the withdrawn-macro check, `signoff run --early` on the placed
   database, the floorplan and scan target check and the scan shift
   simulation of the placed netlist, each of the project's checks also on a
-  bad input that must fail. On a clean clone at 5c36b40 it took 27.7
-  minutes, against an aim of 20; the flow chain (synthesis, placement, scan)
-  sets that time.
+  bad input that must fail. It runs the same for the derivative in a make
+  of its own level (`ci-v2`): its quick sign-off, mutants and coverage,
+  its workload probe and bad case, and its flow through placement with
+  `--early`, the floorplan, scan and withdrawn-macro checks. The unit
+  benches of the pooled banks, the descriptor pool and the command queue,
+  and their bad cases, run with the release's. CI_TIME
 - `make signoff` builds to GDS and runs the whole sign-off and every project
   script on the final layout: scan shift, four-state run, withdrawn-macro
   check on both netlists, both databases and the GDS, floorplan and scan
@@ -156,33 +168,45 @@ installed sign-off command `signoff`, which is the project's sign-off.
 - `make -f model/model.mk model` runs the reference model's own tests, and
   `python3 model/make_cases.py` regenerates the cases in `tests/cases/`.
 
-## Levels
+## Derivative bilene_bsr_v2
 
-The Makefile builds one level at a time, chosen by `LEVEL`. Both levels
-have the top module `bilene_bsr` with the same ports.
+The derivative meets the payload goal on RTL: the locked workload run
+prints 15.203 bytes per cycle at three engines, against 15.0
+(`make LEVEL=bilene_bsr_v2 signoff-quick`). Two engines give 14.811, so
+three is the smallest count that meets it (Cycle Attribution of the
+Sustained Workload, section 8). It has not been routed, and its RTL is not
+frozen. Its figures so far are listed below.
 
-| level | what it is | build folder | sign-off configuration |
+| target | required | measured | status |
 |---|---|---|---|
-| `bilene_bsr` (default) | release 1.1, two engines | `build/orfs/`, `build/bilene_bsr/`, `build/signoff/` | `signoff/bilene_bsr.toml` |
-| `bilene_bsr_v2` | payload-rate derivative, `BSR_V2` defined (four engines) | `build/bilene_bsr_v2/` | `signoff/bilene_bsr_v2.toml` |
+| payload bytes per cycle | at least 15.0 | 15.203 (window 16,630 cycles; held ingress and drain 601 cycles against a budget of 740) | met on RTL |
+| locked bench runs | every run passes | 11 of 12; malformed fails on the ID register's engine count alone, which the locked case fixes at 2 | open (pending) |
+| coverage | 90% of lines and branches | 98.2% and 97.2%, on the variant whose malformed run reads the project's case for three engines | met on the variant |
+| clk_core setup at SS | 900 MHz | -309.3 ps placed, +1.6 ps after the tree and its repair (estimated parasitics, run v2-6) | trial |
+| bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
+| placed cells | planned about 115,000 at four engines | 111,002 placed, 118,987 after the tree and repair (three engines) | trial |
+| global route | no overflow | 0 overflow, 30.9% of resources (run v2-6) | trial |
+| engines in their slots of the band | engines spread between the channel mouths | engines drift east of their slots | open (pending) |
+| no fakeram_256x128 | none anywhere | none in the netlist and the placed database | met so far |
+| release 1.1 unchanged | define-off netlist equals release 1.1's | FORMAL_RESULT | FORMAL_STATUS |
 
-Every target takes the level, for example `make LEVEL=bilene_bsr_v2
-place`, `early`, `check-floorplan`, `check-withdrawn`, `signoff-quick`,
-`signoff-mutants`, `signoff-coverage` or `signoff`, and without `LEVEL`
-each behaves as before. The derivative synthesizes from
-`flow/levels/bilene_bsr_v2.mk` (the release's settings and the define),
-and its sign-off reads `designs/bilene_bsr_v2.json`. The outline, band and
-engine placement and the bump offsets of each level are in
+The Makefile builds one level at a time, chosen by `LEVEL` (default
+`bilene_bsr`, with the release's paths); every other level builds, reports
+and signs off under `build/LEVEL/`. Every target takes the level, for
+example `make LEVEL=bilene_bsr_v2 place`, `early`, `check-floorplan`,
+`check-withdrawn`, `signoff-quick`, `signoff-mutants`, `signoff-coverage`
+or `signoff`. The derivative synthesizes from
+`flow/levels/bilene_bsr_v2.mk` (the release's settings and the define), and
+its sign-off reads `designs/bilene_bsr_v2.json`. Its coverage and mutants
+run on the sign-off variant `three_engine_cases`
+(`designs/bilene_bsr_v2_three_engine_cases.json`). The outline, band,
+engine placement and bump offsets of each level are in
 `flow/levels/LEVEL.tcl`. `make place-congestion` maps the placement's
-congestion from a global route that is not kept, and `make path-report`
-lists the setup misses by unit and the payload bank paths.
-
-The derivative's trial with the four-engine stand-in netlist placed
-104,601 cells and 6,278 taps in a 270.000 x 181.440 um die, with clk_core
-at -282.3 ps at SS before any timing repair and the paths into the bank
-address pins at +29.6 ps. Its engines are not yet held in their slots of
-the band, so its floorplan check fails on them (Trial Placement of
-bilene_bsr_v2, in runs/).
+congestion from a global route that is not kept, `make path-report` lists
+the setup misses by unit and the payload bank paths, `make
+workload-probe-v2` gives the derivative's cycle attribution, and `make
+formal-release` proves the netlist of today's RTL without the define equal
+to release 1.1's netlist, rebuilt from its commit.
 
 ## Documents
 
