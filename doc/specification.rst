@@ -1269,3 +1269,38 @@ it follow only the two-flop copy of the core    ``packet_open`` and ``open_tid``
 reset (``bsr_egress`` loses ``core_rst``)       egress domain, and a reset edge near a
                                                 ``clk_egress`` edge could leave them metastable
 ==============================================  ==============================================
+
+The derivative's changes (section 10) sit behind parameters that the
+``BSR_V2`` define sets. Without the define every unit keeps its release
+function, and ``make formal-release`` proves the synthesized netlist equal
+to release 1.1's.
+
+10 Payload-rate derivative
+==========================
+
+The level ``bilene_bsr_v2`` is the same top module with ``BSR_V2``
+defined. It moves the sustained workload at 15.203 bytes per cycle, against
+release 1.1's 12.21 and a goal of 15.0. The define sets the parameters
+below, and every other unit, memory, port, clock and mode is release 1.1's.
+
+======================  =======  ==========  ==================================================
+parameter               release  derivative  what it selects
+======================  =======  ==========  ==================================================
+``NUM_ENGINES``         2        3           rewrite engines
+``POOLED_BANKS``        0        1           the 16 ``fakeram_256x64`` as eight bank pairs,
+                                             each source striped over all pairs, with a write
+                                             queue (Bilene-BSR Pooled Payload Banks)
+``SHARED_DESCRIPTORS``  0        1           the 32 descriptor entries shared among the sources
+                                             (section 2.1)
+``COMMAND_QUEUE``       0        1           the mover's two-entry command queue with copies of
+                                             the header buffers (section 3.6)
+======================  =======  ==========  ==================================================
+
+Three engines are the smallest count that meets the goal: two give 14.811
+bytes per cycle and four 15.241. The ID register reports the count in bits
+35:32, so the derivative reads 3 there (Bilene-BSR Interface Specification, section 4.4).
+
+The derivative's RTL is not frozen. Its trial placement met timing at SS
+after the clock tree's repair (Trial Placement of the Derivative at Three
+Engines), its outline is provisional (section 7.6), and its first routed
+pass has not been run.
