@@ -67,6 +67,12 @@ done
 shards+=("$rest")
 [ "$only" != last ] || only=$((${#shards[@]} - 1))
 
+# Registers are matched by name, so both netlists get the same naming first
+python3 formal/normalize_netlist.py "$gold" "$out/gold.v" > "$out/normalize.log" || fail "gold netlist not normalized"
+python3 formal/normalize_netlist.py "$gate" "$out/gate.v" >> "$out/normalize.log" || fail "gate netlist not normalized"
+gold=$(readlink -f "$out/gold.v")
+gate=$(readlink -f "$out/gate.v")
+
 # The two netlists are read, flattened and paired once. Each shard then
 # reads the paired design and proves its own points.
 prepared=$out/paired.il

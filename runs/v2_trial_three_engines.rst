@@ -19,7 +19,7 @@ that meets the payload goal (15.203 bytes per cycle). Two runs were made.
   stages at 6 threads. Its global route was stopped in the shift-mode hold
   repair that ends the stage, to free the machine.
 - Run v2-7 placed the same netlist at 8 threads with the flow of main at
-  RUN7_COMMIT, whose outline is re-derived from this netlist.
+  e29326d, whose outline is re-derived from this netlist.
 
 Timing is at SS in func with 5% OCV and 30 ps of setup uncertainty. At
 placement the clocks are ideal and no timing repair has run.
@@ -34,15 +34,15 @@ them.
 figure                      run v2-6     run v2-7     run 11
 ==========================  ===========  ===========  ===========
 cells at synthesis          112,717      112,717      --
-placed cells                111,002      RUN7_CELLS   --
+placed cells                111,002      111,222   --
 after the tree and repair   118,987      not run      --
 final                       --           --           82,834
-cell area placed (um2)      14,730.3     RUN7_AREA    --
+cell area placed (um2)      14,730.3     14,739.6    --
 core (um)                   265.680 x    269.730 x    247.482 x
                             177.120      179.820      164.970
 utilization at floorplan    57.7%        56.0%        56.2%
-utilization placed          60.3%        RUN7_UTIL    60.4%
-SLVT share placed           10.4%        RUN7_SLVT    12.7%
+utilization placed          60.3%        58.5%    60.4%
+SLVT share placed           10.4%        10.4%    12.7%
 ==========================  ===========  ===========  ===========
 
 The plan estimated about 115,000 placed cells at four engines. Three
@@ -83,12 +83,17 @@ listed below, with the same report of run v2-7 at placement.
 ===========================  ==============  ==============  =============
 group                        v2-6 placed     v2-6 repaired   v2-7 placed
 ===========================  ==============  ==============  =============
-clk_core WNS (ps)            -309.3          +1.6            RUN7_WNS
-clk_core TNS (ps)            -102,680.4      0.0             RUN7_TNS
-clk_egress WNS (ps)          -176.4          +64.9           RUN7_EWNS
-reset bound (ps)             -167.5          +47.4           RUN7_PD
-hold at FF, clk_core (ps)    -10.8           +14.4           RUN7_HOLD
+clk_core WNS (ps)            -309.3          +1.6            -116.1
+clk_core TNS (ps)            -102,680.4      0.0             -35,301.1
+clk_egress WNS (ps)          -176.4          +64.9           -138.9
+reset bound (ps)             -167.5          +47.4           -247.8
+hold at FF, clk_core (ps)    -10.8           +14.4           -11.3
 ===========================  ==============  ==============  =============
+
+Run v2-7's larger core, at 56.0% at the floorplan, gives -116.1 ps at
+placement against run v2-6's -309.3 ps. Its worst reset path into the
+mover's release unit (-247.8 ps against the 1.0 ns bound) is a fanout tree
+of the same kind, which the tree stage's repair met in run v2-6.
 
 At placement the misses are those of high-fanout nets that design repair
 splits at 64 loads with weak buffers. The worst is each engine's
@@ -149,9 +154,15 @@ south-east corner.
 4 Checks
 ========
 
-The withdrawn-macro check passes on run v2-6's netlist and placed database.
-On run v2-7, ``make LEVEL=bilene_bsr_v2 early`` gave RUN7_EARLY, and the
-floorplan check RUN7_FLOORPLAN.
+The withdrawn-macro check passes on the netlist and on the placed databases
+of runs v2-6 and v2-7. On run v2-7, ``make LEVEL=bilene_bsr_v2 early`` ended
+SIGNOFF PARTIAL with the five checks that it runs passing (lock, placement,
+exceptions, constrained, sdc). The floorplan check ended FLOORPLAN CHECK
+OPEN: every item passes (utilization 56.0% at the floorplan, 16 chains of
+904 or 905 flops, 16 synchronizer pairs within 1.9 um) but the engines,
+which stand in the pending list. The scan shift simulation of the placed
+netlist traced 16 complete chains of 14,479 flops and shifted them (SCAN
+PASS, 327 s).
 
 5 Not run or unmet
 ==================
