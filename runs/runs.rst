@@ -76,19 +76,32 @@ The area of run 3 is 9,184.5 um2 of cells and 13,650.1 um2 of macros in a
 251.802 x 169.290 um die, at 55.9% utilization, with an SLVT share of 12.1%.
 Run 3 is the clean-clone CI run (.ci/run), which passed in 13 minutes.
 
-The derivative ``bilene_bsr_v2`` has runs of its own, listed below. Each
-ends at placement with ideal clocks, on the four-engine netlist that stands
-in for the derivative's RTL, in a 270.000 x 181.440 um die.
+The derivative ``bilene_bsr_v2`` has runs of its own, listed below. Runs
+v2-1 to v2-5 placed the four-engine netlist that stood in for the
+derivative's RTL, in a 270.000 x 181.440 um die (Trial Placement of
+bilene_bsr_v2). Runs v2-6 and v2-7 placed the derivative's RTL at three
+engines (Trial Placement of the Derivative at Three Engines). Run v2-6 went
+on through the tree, its repair and global route, whose shift-mode hold
+repair was stopped, and its "repair" figures are those after the tree's
+repair with estimated parasitics. Placement figures have ideal clocks and
+no timing repair.
 
-====  =======  =====  ========  ==========  =======  ===============================
-run   commit   stage  WNS core  TNS core    cells    result
-                      (ps)      (ps)
-====  =======  =====  ========  ==========  =======  ===============================
-v2-1  32705e6  place  -282.3    -104,636    104,601  engines drift out of their slots
-v2-2  58551f4  --     --        --          --       global placement diverged
-v2-3  c87ac29  --     --        --          --       legalization stalled
-v2-4  a8011ec  --     --        --          --       legalization stalled
-v2-5  de4a555  place  -282.3    -104,636    104,601  the same as run v2-1
-====  =======  =====  ========  ==========  =======  ===============================
+====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
+run   commit   engines  stage   WNS core  TNS core    WNS     hold    GR    cells    cell area  util  result
+                                (ps)      (ps)        egress  (ps)    ovf            (um2)      (%)
+                                                      (ps)
+====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
+v2-1  32705e6  4        place   -282.3    -104,636    -131.7  -11.0   --    104,601  13,893.0   58.5  engines drift out of their slots
+v2-2  58551f4  4        --      --        --          --      --      --    --       --         --    global placement diverged
+v2-3  c87ac29  4        --      --        --          --      --      --    --       --         --    legalization stalled
+v2-4  a8011ec  4        --      --        --          --      --      --    --       --         --    legalization stalled
+v2-5  de4a555  4        place   -282.3    -104,636    -131.7  -11.0   --    104,601  13,893.0   58.5  the same as run v2-1
+v2-6  1fd0f55  3        place   -309.3    -102,680    -176.4  -10.8   --    111,002  14,730.3   60.3  first placement of the RTL
+v2-6  1fd0f55  3        repair  +1.6      0           +64.9   +14.4   0     118,987  15,716.2   62.4  global route without overflow
+v2-7  e29326d  3        place   -116.1    -35,301     -138.9  -11.3   --    111,222  14,739.6   58.5  outline of the three-engine RTL
+====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
 
-Trial Placement of bilene_bsr_v2 records them.
+Run v2-6 ran the RTL of 1c0241a with the flow of 1fd0f55, the engine count
+set to 3 and the bank pairs found by name. Its global route used 30.9% of
+the routing resources with no overflow. No derivative run has been routed
+in detail.
