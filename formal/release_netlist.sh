@@ -68,8 +68,8 @@ shards+=("$rest")
 [ "$only" != last ] || only=$((${#shards[@]} - 1))
 
 # Registers are matched by name, so both netlists get the same naming first
-python3 formal/normalize_netlist.py "$gold" "$out/gold.v" > "$out/normalize.log" || fail "gold netlist not normalized"
-python3 formal/normalize_netlist.py "$gate" "$out/gate.v" >> "$out/normalize.log" || fail "gate netlist not normalized"
+python3 formal/normalize_netlist.py "$gold" "$gate" "$out/gold.v" "$out/gate.v" > "$out/normalize.log" \
+    || fail "netlists not normalized, see $out/normalize.log"
 gold=$(readlink -f "$out/gold.v")
 gate=$(readlink -f "$out/gate.v")
 
