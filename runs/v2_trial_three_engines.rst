@@ -144,12 +144,18 @@ The write enables meet by 506.6 ps and the data pins by 563.2 ps.
 =========================
 
 Run v2-6's global route had no overflow: 1,658,231 of 5,366,648 resources
-used (30.9%), with 1,185,455 um of wire and 119,162 cells. The placement of
-run v2-7 is shown below. The bank pairs stand in the two macro rows, the
-template store on the east side of the band and the egress FIFO in the
-south-east corner.
+used (30.9%), with 1,185,455 um of wire and 119,162 cells. Run v2-7's
+placement, routed globally for its map alone (``make LEVEL=bilene_bsr_v2
+place-congestion``), used 28.3% with no overflow and 1,126,069 um of wire.
+Its placement and congestion map are shown below. The bank pairs stand in
+the two macro rows, the template store on the east side of the band and the
+egress FIFO in the south-east corner. The band is most crowded in the west
+half of its middle, where the engines' logic lies between the channel
+mouths.
 
 .. image:: v2_trial_three_engines_place.png
+
+.. image:: v2_trial_three_engines_congestion.png
 
 4 Checks
 ========
