@@ -149,9 +149,8 @@ placement, routed globally for its map alone (``make LEVEL=bilene_bsr_v2
 place-congestion``), used 28.3% with no overflow and 1,126,069 um of wire.
 Its placement and congestion map are shown below. The bank pairs stand in
 the two macro rows, the template store on the east side of the band and the
-egress FIFO in the south-east corner. The band is most crowded in the west
-half of its middle, where the engines' logic lies between the channel
-mouths.
+egress FIFO in the south-east corner. The band is most crowded around its
+middle, where the engines' registers gather (section 5).
 
 .. image:: v2_trial_three_engines_place.png
 
