@@ -851,27 +851,29 @@ budgets count from the mean arrival at the registers once the tree is built.
 7.6 Derivative floorplan
 ------------------------
 
-The derivative ``bilene_bsr_v2`` (``BSR_V2`` defined, four engines) keeps
+The derivative ``bilene_bsr_v2`` (``BSR_V2`` defined, three engines) keeps
 the macro rows, channels, FIFO corner, template store, map, queue and pin
 edges of sections 7.2 and 7.3, the grid of section 7.4 and the scan of
-section 7.5. Its outline is provisional until its RTL freeze. The
-four-engine netlist that stands in for its RTL has 104,704 cells with
-12,628.1 um2 of area before the scan swap, so the core area is
-(12,628.1 + 13,650.1) / 0.56 = 46,925.4 um2. A 3:2 core of that area is
-sqrt(46,925.4 / 1.5) = 176.87 um high, raised to 656 rows (177.120 um),
-and 1.5 x 177.120 = 265.680 um wide (4,920 sites). The netlist fills 55.8%
-of it, and the margin of 2.160 um gives a die of 270.000 x 181.440 um.
+section 7.5. Its outline is provisional until its RTL freeze. The three-
+engine netlist of 1c0241a fills 27,152 um2 at the floorplan with its cells
+and the 13,650.1 um2 of macros, so the core area is 27,152 / 0.56 = 48,486
+um2. A 3:2 core of that area is sqrt(48,486 / 1.5) = 179.79 um high, raised
+to 666 rows (179.820 um), and 1.5 x 179.820 = 269.730 um wide (4,995 sites).
+The netlist fills 56.0% of it, and the margin of 2.160 um gives a die of
+274.050 x 184.140 um. The four-engine netlist that stood in for the RTL
+before it landed had set a core of 265.680 x 177.120 um.
 
-The first and last channel mouths stand 136.6 um apart, at 22.8 and 159.4 um
-from the core's west edge, and the band between the rows is 93.1 um high.
-The stretch between the mouths is cut into one slot per engine, 34.2 um
-wide, engine 0 at the west. Each engine's registers and the gates in their
+In run v2-7 the first and last channel mouths stand 136.8 um apart, at
+24.9 and 161.7 um from the die's west edge, and the band between the rows
+runs from 44.2 to 140.0 um. The stretch between the mouths is cut into one
+slot per engine, 45.6 um wide, engine 0 at the west. Each engine's registers and the gates in their
 fan-in alone (about 11,900 cells and 1,590 um2 an engine) start global
 placement in a region of their slot that leaves 8.1 um along each macro row
 to the bank muxes and is sized for the engine at 55% (capped at the slot's
-width, which all four reach). The region does not constrain the placement
-afterwards, and the floorplan check requires each engine's registers to be
-centred in their own slot of the band.
+width). The region does not constrain the placement afterwards, and the
+engines drift east out of their slots. The floorplan check requires each
+engine's registers to be centred in their own slot of the band, and that
+item stands open in the pending list.
 
 The bump plan is the release's, moved with the die: a VDD pad column 8 um
 inside the east edge (pads from (12.0, 40.7) um) and four VSS rows centred
