@@ -105,7 +105,13 @@ Closed in release 1.0:
 
 Open:
 
-- **Payload goal**: 12.21 bytes per cycle against 15.0 (cause above).
+- **Payload goal**: 12.21 bytes per cycle against 15.0 (cause above). The
+  derivative `bilene_bsr_v2` meets it on RTL (15.203) and is not yet
+  routed (below).
+- A single clean checkout of release 1.1 builds run 11's databases exactly
+  as far as global route; a later clean rebuild read +16.4 ps at global
+  route against +16.0 ps, and its cause was not found (Run 11: Closure Run
+  with the Misses Mended, section 2).
 - The ECO stage's proportional reroute is shown only by its trial on run 9;
   in run 10 the cells it would have moved left markers, and those steps are
   off. Runs 10 and 11 needed no reroute.
