@@ -1307,3 +1307,20 @@ The derivative's RTL is not frozen. Its trial placement met timing at SS
 after the clock tree's repair (Trial Placement of the Derivative at Three
 Engines), its outline is provisional (section 7.6), and its first routed
 pass has not been run.
+
+The derivative's coverage and mutants are measured on its sign-off variant
+``three_engine_cases``, whose malformed run reads the project's copy of the
+malformed case with the engine count of three (Bilene-BSR Test Cases,
+section 3). Coverage reaches 98.2% of lines and 97.2% of branches, and the
+benches catch 27 of 30 drawn mutants and 18 of 20 in control logic. The five
+survivors below have no better test yet.
+
+=====================================================  ==============================================
+survivor                                               mutant
+=====================================================  ==============================================
+``bsr_descriptors``, first free entry search           ``free[0]`` stuck at 0 in the search
+``bsr_config``, map arbiter                            ``map_turn[2]`` stuck at 1 in the turn compare
+``bsr_egress_fifo``, slice 0 read enable               ``re`` stuck at 1 at slice 1's macro pin
+``bsr_engine`` 2, open check                           ``source[2]`` stuck at 0 in ``nal_open[source]``
+``bsr_engine`` 2 packer, start                         ``start`` stuck at 1 in the structure register
+=====================================================  ==============================================
