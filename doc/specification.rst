@@ -1312,8 +1312,10 @@ The derivative's coverage and mutants are measured on its sign-off variant
 ``three_engine_cases``, whose malformed run reads the project's copy of the
 malformed case with the engine count of three (Bilene-BSR Test Cases,
 section 3). Coverage reaches 98.2% of lines and 97.2% of branches, and the
-benches catch 27 of 30 drawn mutants and 18 of 20 in control logic. The five
-survivors below have no better test yet.
+benches catch 27 of 30 drawn mutants and 18 of 20 in control logic. Of the
+five survivors below, the FIFO read enable is the one that ``make
+formal-fifo`` proves to change no output (section 8.5). The other four have
+no better test yet.
 
 =====================================================  ==============================================
 survivor                                               mutant
