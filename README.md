@@ -194,7 +194,7 @@ frozen. Its figures so far are listed below.
 | global route | no overflow | 0 overflow, 30.9% of resources (run v2-6) | trial |
 | engines in their slots of the band | engines spread between the channel mouths | engines drift east of their slots | open (pending) |
 | no fakeram_256x128 | none anywhere | none in the netlist and the placed database | met so far |
-| release 1.1 unchanged | define-off netlist equals release 1.1's | release 1.1's flows and checks run unchanged in CI; `make formal-release` leaves points unproven in five of its shards, where synthesis named registers differently in the two netlists | open (pending) |
+| release 1.1 unchanged | define-off netlist equals release 1.1's | release 1.1's flows and checks run unchanged in CI; `make formal-release` proves 18,292 of 18,819 points; the other 527 lie where synthesis named registers differently in the two netlists | open (pending) |
 
 The Makefile builds one level at a time, chosen by `LEVEL` (default
 `bilene_bsr`, with the release's paths); every other level builds, reports
