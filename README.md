@@ -160,7 +160,11 @@ installed sign-off command `signoff`, which is the project's sign-off.
   its workload probe and bad case, and its flow through placement with
   `--early`, the floorplan, scan and withdrawn-macro checks. The unit
   benches of the pooled banks, the descriptor pool and the command queue,
-  and their bad cases, run with the release's. CI_TIME
+  and their bad cases, run with the release's. On a clean clone at 000614d
+  with an empty HOME, `.ci/run` passed in 51.5 minutes on this machine,
+  against an aim of 20 (27.7 at 5c36b40 with the release alone). The
+  derivative's synthesis, placement and scan shift simulation of its
+  120,000-cell placement set that time, beside the release's flow.
 - `make signoff` builds to GDS and runs the whole sign-off and every project
   script on the final layout: scan shift, four-state run, withdrawn-macro
   check on both netlists, both databases and the GDS, floorplan and scan
