@@ -117,9 +117,10 @@ Open:
   off. Runs 10 and 11 needed no reroute.
 - DRC is judged by the sign-off's deck on its sampled windows (89 of 442 in
   run 11).
-- CI took 27.7 minutes on a clean clone at 5c36b40, against an aim of 20
-  (20.5 at 62fc56e); the placement's design repair, which now splits nets of
-  more than 64 loads, took 4.4 minutes in run 11 against 1.3 in run 10.
+- CI took 51.5 minutes on a clean clone at 000614d with both levels, and
+  27.7 at 5c36b40 with the release alone, against an aim of 20; the
+  placement's design repair, which splits nets of more than 64 loads, took
+  4.4 minutes in run 11 against 1.3 in run 10.
 
 ## Building and testing
 
