@@ -5,10 +5,11 @@
 # ============================================================================
 #
 # Usage: formal/release_netlist.sh GOLD.v GATE.v OUT_DIR [JOBS [SHARD]]
-# Proves GATE equal to GOLD at every register and output, with registers
-# and ports matched by name. The proof is split by unit into shards that
-# run side by side, and every shard must end proven. SHARD runs one shard
-# alone (the last holds the ports and the top level).
+# Proves GATE equal to GOLD at every register and output. Ports are matched
+# by name and registers are paired by simulation, then proven by induction.
+# The proof is split by unit into shards that run side by side, and every
+# shard must end proven. SHARD runs one shard alone (the last holds the
+# ports and the top level).
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -38,15 +39,18 @@ command -v yosys > /dev/null || fail "yosys not found"
 
 # Cells by their Liberty functions at the slow corner, macros as black boxes
 libraries=""
+liberty_files=()
 for macro in fakeram_256x64 fakeram7_64x256 fakeram7_64x28 fakeram_32x46 fakeregfile_64x64; do
     [ -s "$platform/lib/NLDM/$macro.lib" ] || fail "no Liberty view of $macro in $platform"
     libraries+="read_liberty -lib $platform/lib/NLDM/$macro.lib"$'\n'
+    liberty_files+=("$platform/lib/NLDM/$macro.lib")
 done
 for vt in LVT RVT SLVT; do
     for group in AO INVBUF OA SIMPLE SEQ; do
         found=$(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib* 2> /dev/null)
         [ "$(wc -w <<< "$found")" -eq 1 ] || fail "expected one $group $vt SS library in $platform"
         libraries+="read_liberty -ignore_miss_dir -ignore_miss_func $found"$'\n'
+        liberty_files+=("$found")
     done
 done
 
@@ -67,9 +71,14 @@ done
 shards+=("$rest")
 [ "$only" != last ] || only=$((${#shards[@]} - 1))
 
-# Registers are matched by name, so both netlists get the same naming first
-python3 formal/normalize_netlist.py "$gold" "$gate" "$out/gold.v" "$out/gate.v" > "$out/normalize.log" \
-    || fail "netlists not normalized, see $out/normalize.log"
+# Registers are matched by name, so the gate netlist takes the gold names of
+# the registers that simulate alike. Every register must find a partner.
+python3 formal/normalize_netlist.py "$gold" "$gate" "$out/gold.v" "$out/gate.v" "${liberty_files[@]}" \
+    > "$out/normalize.log" || fail "registers not paired, see $out/normalize.log"
+registers=$(sed -n 's/^normalize_netlist: 0 of \([0-9]*\) gold registers and 0 of [0-9]* gate registers unpaired$/\1/p' \
+            "$out/normalize.log")
+[ -n "$registers" ] || fail "no pairing summary in $out/normalize.log"
+grep 'registers paired by' "$out/normalize.log"
 gold=$(readlink -f "$out/gold.v")
 gate=$(readlink -f "$out/gate.v")
 
@@ -116,7 +125,6 @@ YOSYS
     echo $? > "$out/shard_$index.status"
 }
 
-start=$SECONDS
 running=0
 for index in "${!shards[@]}"; do
     [ -z "$only" ] || [ "$index" = "$only" ] || continue
@@ -128,7 +136,7 @@ for index in "${!shards[@]}"; do
     fi
 done
 wait
-elapsed=$((SECONDS - start))
+elapsed=$SECONDS
 
 # ----------------------------------------------------------------------------
 # Verdict
@@ -158,4 +166,4 @@ for index in "${!shards[@]}"; do
 done
 
 [ $failed -eq 0 ] || fail "at least one shard unproven"
-echo "FORMAL PASS netlists: $total equivalence points proven in $elapsed s"
+echo "FORMAL PASS netlists: $total equivalence points proven, $registers registers paired, in $elapsed s"
