@@ -1274,9 +1274,9 @@ reset (``bsr_egress`` loses ``core_rst``)       egress domain, and a reset edge 
 
 The derivative's changes (section 10) sit behind parameters that the
 ``BSR_V2`` define sets. Without the define every unit keeps its release
-function. ``make formal-release`` compares the synthesized netlist with
-release 1.1's, register by register, and does not yet prove every point
-(the pending list gives its figures).
+function. ``make formal-release`` proves the synthesized netlist equal to
+release 1.1's at every register and output, 18,797 points in all (Netlist
+Proof of Release 1.1).
 
 10 Payload-rate derivative
 ==========================

@@ -27,7 +27,9 @@ Cycle Attribution of the Sustained Workload, and the derivative's shared
 descriptor entries in Shared Descriptor Entries on the Workload. The sign-off of run 9 with the
 bench's answers to the mutant survivors, and the check of the hand-off
 timing models against run 9's layout, are recorded in Bench Survivors,
-Sign-off and Views on Run 9.
+Sign-off and Views on Run 9. The proof that the netlist of today's RTL
+without the derivative's define equals release 1.1's is recorded in
+Netlist Proof of Release 1.1.
 
 The cell area counts the standard cells without taps, fillers or macros.
 Utilization is that of the cells and the 13,650.1 um2 of macros in the core.

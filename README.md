@@ -200,7 +200,7 @@ frozen. Its figures so far are listed below.
 | global route | no overflow | 0 overflow, 30.9% of resources (run v2-6) | trial |
 | engines in their slots of the band | engines spread between the channel mouths | engines drift east of their slots | open (pending) |
 | no fakeram_256x128 | none anywhere | none in the netlist and the placed database | met so far |
-| release 1.1 unchanged | define-off netlist equals release 1.1's | release 1.1's flows and checks run unchanged in CI; `make formal-release` proves 18,292 of 18,819 points; the other 527 lie where synthesis named registers differently in the two netlists | open (pending) |
+| release 1.1 unchanged | define-off netlist equals release 1.1's | release 1.1's flows and checks run unchanged in CI; `make formal-release` at 564f066 proves all 18,797 points, with each of the 10,282 registers paired (Netlist Proof of Release 1.1) | met |
 
 The Makefile builds one level at a time, chosen by `LEVEL` (default
 `bilene_bsr`, with the release's paths); every other level builds, reports
@@ -217,8 +217,8 @@ engine placement and bump offsets of each level are in
 congestion from a global route that is not kept, `make path-report` lists
 the setup misses by unit and the payload bank paths, `make
 workload-probe-v2` gives the derivative's cycle attribution, and `make
-formal-release` compares the netlist of today's RTL without the define with
-release 1.1's netlist, rebuilt from its commit (not yet proven in full).
+formal-release` proves the netlist of today's RTL without the define equal
+to release 1.1's netlist, rebuilt from its commit.
 
 ## Documents
 
