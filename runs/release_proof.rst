@@ -104,9 +104,9 @@ shard       unit          before            after         time (s)
 total                     18,292 of 18,819  18,797
 ==========  ============  ================  ============  ========
 
-The top-level shard holds 22 points fewer than before. It takes the
-points of the registers without an RTL name, and the paired design is
-built from the new pairing. At 8 jobs the first eight shards start
+The top-level shard holds 22 points fewer than before. Its points are the
+nets that carry the same name in both paired netlists, and that set
+changed with the new pairing. Which 22 nets dropped out was not traced. At 8 jobs the first eight shards start
 together, so a run should take the pairing, the join and the ingress
 shard, about 14 minutes if the shards do not slow each other.
 
