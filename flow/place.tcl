@@ -127,69 +127,157 @@ buffer_ports
 # Engine guides
 # ----------------------------------------------------------------------------
 
-# Global placement diverges with the floorplan's engine regions as fences
-# (GPL-0305), and the regions' overflow never falls. They are read and
-# removed instead, and each engine's registers and own logic start the
-# placement in their region: the initial placement of the whole block is
-# taken, each engine's middle 90% is scaled into its region, and the
-# placement goes on from there without constraints. This start does not
-# hold the engines (run v2-1), and no way tried so far does: engines held
-# fixed where they overlap make global placement diverge (run v2-2), and
-# laid out over their regions they are not legalized in 10 minutes (runs
-# v2-3 and v2-4).
-set guides {}
-foreach region [$block getRegions] {
-    if {![string match engine_* [$region getName]]} {
-        continue
+# Each of the floorplan's engine regions fences its engine's group through a
+# first global placement. The placer charges every placement blockage of the
+# core to every region, wherever the blockage lies, so the eight channel
+# mouths (4,619 um2) left each region (2,924 um2) with no free area and a
+# negative target density, and its overflow could not fall. The mouths are
+# therefore lifted for the fenced pass. The engines are then held where it
+# left them, the regions go, the mouths come back, and the timing-driven
+# pass places the rest around the engines.
+proc engine_guides {block} {
+    set guides {}
+    foreach region [$block getRegions] {
+        if {![string match engine_* [$region getName]]} {
+            continue
+        }
+        set names {}
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                lappend names [$inst getName]
+            }
+        }
+        lappend guides [list [$region getName] [lindex [$region getBoundaries] 0] $names]
     }
-    set members {}
-    foreach group [$region getGroups] {
-        lappend members {*}[$group getInsts]
-        odb::dbGroup_destroy $group
-    }
-    set box [lindex [$region getBoundaries] 0]
-    lappend guides [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
-    odb::dbRegion_destroy $region
+    return $guides
 }
 
-proc percentile {values fraction} {
-    set sorted [lsort -integer $values]
-    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+proc guide_report {block guides dbu} {
+    foreach guide $guides {
+        lassign $guide name box names
+        set count 0
+        set sum_x 0.0
+        set sum_y 0.0
+        set inside 0
+        foreach inst_name $names {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set cell [$inst getBBox]
+            set x [expr {([$cell xMin] + [$cell xMax]) / 2.0}]
+            set y [expr {([$cell yMin] + [$cell yMax]) / 2.0}]
+            incr count
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                incr inside
+            }
+        }
+        puts [format "Guide %s: %d cells centred at (%.1f, %.1f) um, %.1f %% inside %.1f to %.1f um" \
+                  $name $count [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}] \
+                  [expr {100.0 * $inside / $count}] [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
 }
 
-proc seed_guide {guide} {
-    lassign $guide name box members
-    lassign $box bx0 by0 bx1 by1
-    set xs {}
-    set ys {}
-    foreach inst $members {
-        lassign [$inst getLocation] x y
-        lappend xs $x
-        lappend ys $y
+# The placer counts a fixed cell over every row and site that it touches, so
+# an engine cell held off the row grid counts at about twice its area and
+# the overflow of the second pass cannot fall below 0.137. Each held cell is
+# therefore moved to the nearest row and site first.
+proc hold_guides {block guides} {
+    set core   [$block getCoreArea]
+    set site   [[lindex [$block getRows] 0] getSite]
+    set width  [$site getWidth]
+    set height [$site getHeight]
+    foreach guide $guides {
+        foreach inst_name [lindex $guide 2] {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set master [$inst getMaster]
+            lassign [$inst getLocation] x y
+            set x [expr {[$core xMin] + $width * round(double($x - [$core xMin]) / $width)}]
+            set y [expr {[$core yMin] + $height * round(double($y - [$core yMin]) / $height)}]
+            set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+        }
     }
-    set x0 [percentile $xs 0.05]
-    set x1 [expr {max($x0 + 1, [percentile $xs 0.95])}]
-    set y0 [percentile $ys 0.05]
-    set y1 [expr {max($y0 + 1, [percentile $ys 0.95])}]
-    foreach inst $members x $xs y $ys {
-        set u [expr {min(1.0, max(0.0, double($x - $x0) / ($x1 - $x0)))}]
-        set v [expr {min(1.0, max(0.0, double($y - $y0) / ($y1 - $y0)))}]
-        set width [[$inst getMaster] getWidth]
-        set height [[$inst getMaster] getHeight]
-        $inst setLocation [expr {round($bx0 + $u * ($bx1 - $bx0 - $width))}] \
-                          [expr {round($by0 + $v * ($by1 - $by0 - $height))}]
-        $inst setPlacementStatus PLACED
+}
+
+proc release_guides {block guides} {
+    foreach guide $guides {
+        foreach inst_name [lindex $guide 2] {
+            set inst [$block findInst $inst_name]
+            if {$inst ne "NULL"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
     }
-    puts [format "Guide %s: %d cells seeded" $name [llength $members]]
 }
 
 log_step "global placement"
+set guides {}
+if {$engine_guides} {
+    set guides [engine_guides $block]
+}
 if {[llength $guides]} {
-    global_placement -skip_nesterov_place -density 0.60 -pad_left 1 -pad_right 1
-    foreach guide $guides {
-        seed_guide $guide
+    set mouths {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend mouths [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
+        odb::dbBlockage_destroy $blockage
     }
+    global_placement -density 0.60 -pad_left 1 -pad_right 1
+    guide_report $block $guides $dbu
+
+    hold_guides $block $guides
+    foreach region [$block getRegions] {
+        if {[string match engine_* [$region getName]]} {
+            foreach group [$region getGroups] {
+                odb::dbGroup_destroy $group
+            }
+            odb::dbRegion_destroy $region
+        }
+    }
+    foreach mouth $mouths {
+        lassign $mouth x0 y0 x1 y1 soft density
+        set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+        if {$soft} {
+            $blockage setSoft
+        }
+        $blockage setMaxDensity $density
+    }
+
+    # A cell that the fenced pass left inside a channel would be walled in by
+    # the mouth's blockage and the banks on either side, where the density
+    # field has no slope to push it out, so it goes to the mouth's band edge
+    set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach mouth $mouths {
+            lassign $mouth x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                if {$y0 < $core_middle} {
+                    $inst setLocation $x $y1
+                } else {
+                    $inst setLocation $x [expr {$y0 - [[$inst getMaster] getHeight]}]
+                }
+                incr moved
+                break
+            }
+        }
+    }
+    puts "Channel mouths: $moved cells moved to the band"
+
     global_placement -skip_initial_place -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+    release_guides $block $guides
 } else {
     global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 }
@@ -269,6 +357,9 @@ log_step "detailed placement"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {[llength $guides]} {
+    guide_report $block $guides $dbu
+}
 
 log_step "reports"
 set file [open $stage_dir/reports/4_place_synchronizers.txt w]
