@@ -147,7 +147,8 @@ proc engine_guides {block} {
                 lappend names [$inst getName]
             }
         }
-        lappend guides [list [$region getName] [lindex [$region getBoundaries] 0] $names]
+        set box [lindex [$region getBoundaries] 0]
+        lappend guides [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $names]
     }
     return $guides
 }
@@ -155,6 +156,7 @@ proc engine_guides {block} {
 proc guide_report {block guides dbu} {
     foreach guide $guides {
         lassign $guide name box names
+        lassign $box x0 y0 x1 y1
         set count 0
         set sum_x 0.0
         set sum_y 0.0
@@ -170,20 +172,20 @@ proc guide_report {block guides dbu} {
             incr count
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
-            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
                 incr inside
             }
         }
         puts [format "Guide %s: %d cells centred at (%.1f, %.1f) um, %.1f %% inside %.1f to %.1f um" \
                   $name $count [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}] \
-                  [expr {100.0 * $inside / $count}] [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+                  [expr {100.0 * $inside / $count}] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
     }
 }
 
 # The placer counts a fixed cell over every row and site that it touches, so
-# an engine cell held off the row grid counts at about twice its area and
-# the overflow of the second pass cannot fall below 0.137. Each held cell is
-# therefore moved to the nearest row and site first.
+# an engine cell held off the row grid counts at about twice its area, and
+# the second pass's overflow stalled at 0.137. Each held cell is therefore
+# moved to the nearest row and site first.
 proc hold_guides {block guides} {
     set core   [$block getCoreArea]
     set site   [[lindex [$block getRows] 0] getSite]
@@ -251,9 +253,9 @@ if {[llength $guides]} {
         $blockage setMaxDensity $density
     }
 
-    # A cell that the fenced pass left inside a channel would be walled in by
-    # the mouth's blockage and the banks on either side, where the density
-    # field has no slope to push it out, so it goes to the mouth's band edge
+    # The fenced pass leaves about 8,900 cells in the channels, between the
+    # banks and under the restored blockages. Each goes to its mouth's band
+    # edge, so that the second pass starts with the channels clear.
     set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
     set moved 0
     foreach inst [$block getInsts] {
