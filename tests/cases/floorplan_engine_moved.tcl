@@ -15,7 +15,7 @@ set mouths {}
 set band_y0 0
 set band_y1 1e12
 foreach inst [$block getInsts] {
-    if {![regexp {g_buffer\\?\[(\d+)\\?\][./]u_bank0} [$inst getName] -> buffer]} {
+    if {![regexp {g_(?:buffer|pair)\\?\[(\d+)\\?\][./]u_bank0} [$inst getName] -> buffer]} {
         continue
     }
     set box [$inst getBBox]
