@@ -866,14 +866,18 @@ before it landed had set a core of 265.680 x 177.120 um.
 In run v2-7 the first and last channel mouths stand 136.8 um apart, at
 24.9 and 161.7 um from the die's west edge, and the band between the rows
 runs from 44.2 to 140.0 um. The stretch between the mouths is cut into one
-slot per engine, 45.6 um wide, engine 0 at the west. Each engine's registers and the gates in their
-fan-in alone (about 11,900 cells and 1,590 um2 an engine) start global
-placement in a region of their slot that leaves 8.1 um along each macro row
-to the bank muxes and is sized for the engine at 55% (capped at the slot's
-width). The region does not constrain the placement afterwards, and the
-engines drift east out of their slots. The floorplan check requires each
-engine's registers to be centred in their own slot of the band, and that
-item stands open in the pending list.
+slot per engine, 45.6 um wide, engine 0 at the west. Each engine's
+registers and the gates in their fan-in alone (about 11,900 cells and 1,590
+um2 an engine) form a group with a region of their slot that leaves 8.1 um
+along each macro row to the bank muxes and is sized for the engine at 55%
+(capped at the slot's width). The regions fence the groups through a first
+global placement, with the channel-mouth blockages lifted because the
+placer charges every blockage to every region. The engines are then held on
+the row grid while the rest is placed timing-driven, and are released for
+legalization. The floorplan check requires each engine's registers to be
+centred in their own slot of the band. In run v2-8 they are centred at
+52.9, 92.0 and 136.2 um (Run v2-8: Engine Fences of the Derivative at
+Placement).
 
 The bump plan is the release's, moved with the die: a VDD pad column 8 um
 inside the east edge (pads from (12.0, 40.7) um) and four VSS rows centred

@@ -176,7 +176,9 @@ PASS, 327 s).
   but global placement diverged with the regions as fences and the
   legalizer stalled when they were legalized in place first, so they drift
   east (engine 0's registers centred at 160.5 um against a slot of 24.9 to
-  70.5 um in run v2-6). The floorplan check lists this item as open.
+  70.5 um in run v2-6). The floorplan check lists this item as open. Run
+  v2-8 holds them (Run v2-8: Engine Fences of the Derivative at
+  Placement).
 - Run v2-6's global route did not finish its shift-mode hold repair, so
   its timing after global route is not known.
 - Run v2-7 stopped at placement. Detailed route, the first full pass and

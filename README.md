@@ -198,7 +198,7 @@ frozen. Its figures so far are listed below.
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
 | placed cells | planned about 115,000 at four engines | 111,002 placed, 118,987 after the tree and repair (three engines) | trial |
 | global route | no overflow | 0 overflow, 30.9% of resources (run v2-6) | trial |
-| engines in their slots of the band | engines spread between the channel mouths | engines drift east of their slots | open (pending) |
+| engines in their slots of the band | engines spread between the channel mouths | registers centred at 52.9, 92.0 and 136.2 um, each in its slot (run v2-8) | met at placement |
 | no fakeram_256x128 | none anywhere | none in the netlist and the placed database | met so far |
 | release 1.1 unchanged | define-off netlist equals release 1.1's | release 1.1's flows and checks run unchanged in CI; `make formal-release` proves 18,292 of 18,819 points; the other 527 lie where synthesis named registers differently in the two netlists | open (pending) |
 
