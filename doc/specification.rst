@@ -863,6 +863,15 @@ The netlist fills 56.0% of it, and the margin of 2.160 um gives a die of
 274.050 x 184.140 um. The four-engine netlist that stood in for the RTL
 before it landed had set a core of 265.680 x 177.120 um.
 
+The rule of section 7.1 counts the synthesized cells before the scan swap.
+By that rule the 112,717 cells of 1c0241a have 13,521.5 um2 of area, so
+the core area is (13,521.5 + 13,650.1) / 0.56 = 48,520.7 um2. A 3:2 core of
+that area is 179.85 um high, raised to 667 rows (180.090 um), and 1.5 x
+180.090 = 270.135 um wide, raised to 5,003 sites (270.162 um). The netlist
+fills 55.8% of the 48,653.5 um2 core, and the margin of 2.160 um gives a
+die of 274.482 x 184.410 um, 50,617.2 um2. This outline becomes the
+derivative's at its RTL freeze if the RTL does not change before then.
+
 In run v2-7 the first and last channel mouths stand 136.8 um apart, at
 24.9 and 161.7 um from the die's west edge, and the band between the rows
 runs from 44.2 to 140.0 um. The stretch between the mouths is cut into one
@@ -1307,10 +1316,10 @@ Three engines are the smallest count that meets the goal: two give 14.811
 bytes per cycle and four 15.241. The ID register reports the count in bits
 35:32, so the derivative reads 3 there (Bilene-BSR Interface Specification, section 4.4).
 
-The derivative's RTL is not frozen. Its trial placement met timing at SS
-after the clock tree's repair (Trial Placement of the Derivative at Three
-Engines), its outline is provisional (section 7.6), and its first routed
-pass has not been run.
+The derivative's RTL is not frozen. Its first full pass met timing at SS
+and FF at global route and went into detailed route, which was stopped
+before it ended (First Full Pass of the Derivative). The freeze waits for
+that pass's sign-off run, and its outline is provisional (section 7.6).
 
 The derivative's coverage and mutants are measured on its sign-off variant
 ``three_engine_cases``, whose malformed run reads the project's copy of the

@@ -185,8 +185,10 @@ The derivative meets the payload goal on RTL: the locked workload run
 prints 15.203 bytes per cycle at three engines, against 15.0
 (`make LEVEL=bilene_bsr_v2 signoff-quick`). Two engines give 14.811, so
 three is the smallest count that meets it (Cycle Attribution of the
-Sustained Workload, section 8). It has not been routed, and its RTL is not
-frozen. Its figures so far are listed below.
+Sustained Workload, section 8). Its first full pass reached global route
+with timing met and went into detailed route, which did not end within the
+session (First Full Pass of the Derivative), so the pass has no sign-off
+run yet and the RTL is not frozen. Its figures so far are listed below.
 
 | target | required | measured | status |
 |---|---|---|---|
@@ -194,10 +196,11 @@ frozen. Its figures so far are listed below.
 | locked bench runs | every run passes | 11 of 12; malformed fails on the ID register's engine count alone, which the locked case fixes at 2 | open (pending) |
 | coverage | 90% of lines and branches | 98.2% and 97.2%, on the variant whose malformed run reads the project's case for three engines | met on the variant |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 on the same variant; four survivors without a better test (Bilene-BSR Design Specification, section 10) | met on the variant |
-| clk_core setup at SS | 900 MHz | -309.3 ps placed, +1.6 ps after the tree and its repair (estimated parasitics, run v2-6) | trial |
+| clk_core setup at SS | 900 MHz | +15.1 ps at global route, clk_egress +60.8 ps, hold at FF +10.0 ps (run v2-7) | met at global route |
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
-| placed cells | planned about 115,000 at four engines | 111,002 placed, 118,987 after the tree and repair (three engines) | trial |
-| global route | no overflow | 0 overflow, 30.9% of resources (run v2-6) | trial |
+| placed cells | planned about 115,000 at four engines | 111,222 placed, 119,677 at global route (three engines, run v2-7) | below the limit of 230,000 |
+| global route | no overflow | 0 overflow, 30.3% of resources (run v2-7) | met |
+| detailed route | no violation | 47,220 violations after the first iteration at 12 threads, 44.5 GB (run v2-7); not finished | open |
 | engines in their slots of the band | engines spread between the channel mouths | registers centred at 52.9, 92.0 and 136.2 um, each in its slot (run v2-8) | met at placement |
 | no fakeram_256x128 | none anywhere | none in the netlist and the placed database | met so far |
 | release 1.1 unchanged | define-off netlist equals release 1.1's | release 1.1's flows and checks run unchanged in CI; `make formal-release` at 564f066 proves all 18,797 points, with each of the 10,282 registers paired (Netlist Proof of Release 1.1) | met |
