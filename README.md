@@ -186,9 +186,9 @@ prints 15.203 bytes per cycle at three engines, against 15.0
 (`make LEVEL=bilene_bsr_v2 signoff-quick`). Two engines give 14.811, so
 three is the smallest count that meets it (Cycle Attribution of the
 Sustained Workload, section 8). Its first full pass reached global route
-with timing met and went into detailed route, which did not end within the
-session (First Full Pass of the Derivative), so the pass has no sign-off
-run yet and the RTL is not frozen. Its figures so far are listed below.
+with timing met and went into detailed route, which was stopped before it
+ended (First Full Pass of the Derivative), so the pass has no sign-off run
+yet and the RTL is not frozen. Its figures so far are listed below.
 
 | target | required | measured | status |
 |---|---|---|---|
