@@ -1317,9 +1317,9 @@ bytes per cycle and four 15.241. The ID register reports the count in bits
 35:32, so the derivative reads 3 there (Bilene-BSR Interface Specification, section 4.4).
 
 The derivative's RTL is not frozen. Its first full pass met timing at SS
-and FF at global route and went into detailed route, which was stopped
-before it ended (First Full Pass of the Derivative). The freeze waits for
-that pass's sign-off run, and its outline is provisional (section 7.6).
+and FF at global route and is routed without violations (First Full Pass
+of the Derivative). The freeze waits for that pass's sign-off run, and its
+outline is provisional (section 7.6).
 
 The derivative's coverage and mutants are measured on its sign-off variant
 ``three_engine_cases``, whose malformed run reads the project's copy of the

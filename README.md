@@ -185,10 +185,9 @@ The derivative meets the payload goal on RTL: the locked workload run
 prints 15.203 bytes per cycle at three engines, against 15.0
 (`make LEVEL=bilene_bsr_v2 signoff-quick`). Two engines give 14.811, so
 three is the smallest count that meets it (Cycle Attribution of the
-Sustained Workload, section 8). Its first full pass reached global route
-with timing met and went into detailed route, which was stopped before it
-ended (First Full Pass of the Derivative), so the pass has no sign-off run
-yet and the RTL is not frozen. Its figures so far are listed below.
+Sustained Workload, section 8). Its first full pass is routed without
+violations (First Full Pass of the Derivative), but its ECO, final and GDS
+stages and its sign-off run have not been made, so the RTL is not frozen. Its figures so far are listed below.
 
 | target | required | measured | status |
 |---|---|---|---|
@@ -200,7 +199,7 @@ yet and the RTL is not frozen. Its figures so far are listed below.
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
 | placed cells | planned about 115,000 at four engines | 111,222 placed, 119,677 at global route (three engines, run v2-7) | below the limit of 230,000 |
 | global route | no overflow | 0 overflow, 30.3% of resources (run v2-7) | met |
-| detailed route | no violation | 47,220 violations after the first iteration at 12 threads, 44.5 GB (run v2-7); not finished | open |
+| detailed route | no violation | 0 violations and 0 antenna violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7) | met |
 | engines in their slots of the band | engines spread between the channel mouths | registers centred at 52.9, 92.0 and 136.2 um, each in its slot (run v2-8) | met at placement |
 | no fakeram_256x128 | none anywhere | none in the netlist and the placed database | met so far |
 | release 1.1 unchanged | define-off netlist equals release 1.1's | release 1.1's flows and checks run unchanged in CI; `make formal-release` at 564f066 proves all 18,797 points, with each of the 10,282 registers paired (Netlist Proof of Release 1.1) | met |
