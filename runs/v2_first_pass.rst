@@ -127,8 +127,8 @@ The tool's lines for the first four iterations were::
    [INFO DRT-0267] cpu time = 04:55:33, elapsed time = 00:35:32, memory = 40657.37 (MB), peak = 47460.92 (MB)
 
 The router's resident memory rose to 47.9 GB in the second iteration, on a
-machine of 48 GB. A swap file of 16 GB was added while it ran, and about
-0.8 GB of it was in use. Per cell the pass took 1.5 times run 11's CPU
+machine of 48 GB. A swap file of 16 GB was added while it ran, and up to
+2.0 GB of it was in use. Per cell the pass took 1.5 times run 11's CPU
 time in the first iteration and 3.1 times in pin access. Whether the
 arena limit adds to that was not measured.
 
@@ -156,8 +156,9 @@ checked on its layout.
   parasitics.
 - The withdrawn-macro check ran on the netlist and the placed database (CI),
   not on the later databases.
-- The floorplan check fails on this layout. Its placement is run v2-7's, in
-  which the engines drift east of their slots. The flow now holds them
+- The floorplan check was not run on this layout. Its placement is run
+  v2-7's, in which the engines drift east of their slots, so its engines
+  item would fail. The flow now holds them
   (Run v2-8: Engine Fences of the Derivative at Placement), but run v2-8
   stopped at placement.
 
