@@ -397,14 +397,11 @@ formal-release-bad: $(RELEASE_NETLIST) $(NETLIST)
 	    env PLATFORM_DIR=$(KIT_COPY) formal/release_netlist.sh $(RELEASE_NETLIST) \
 	    $(BUILD)/formal/release_bad/tvalid_inverted.v $(BUILD)/formal/release_bad 1 last
 
-# The malformed case with the derivative's engine count, for the sign-off
-# variant that measures its coverage and mutants
+# The malformed case with the derivative's engine count and traffic of its
+# own, for the sign-off variant that measures its coverage and mutants
 .PHONY: cases-three-engines
 cases-three-engines:
-	mkdir -p tests/cases/malformed_three_engines
-	cp tests/cases/malformed/ingress.hex tests/cases/malformed_three_engines/ingress.hex
-	python3 model/bsr_model.py tests/cases/malformed_three_engines/ingress.hex \
-	    tests/cases/malformed_three_engines/egress.hex --engines 3
+	python3 model/make_cases.py --only malformed_three_engines
 
 # Cells and cell area of each unit, with the unit modules kept and all below
 # them flattened. The total is above the flow's flat synthesis, because no

@@ -99,8 +99,9 @@ def sparse_beats(rng, tid, payload, idle=0):
 
 
 class CaseBuilder:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, engines=2):
         self.name = name
+        self.engines = engines
         self.rng = random.Random(seed)
         self.beats = []
         self.tag = 0
@@ -180,7 +181,7 @@ class CaseBuilder:
     # Output
 
     def write_files(self, out_dir, command):
-        model = Model()
+        model = Model(self.engines)
         model.run(self.beats)
         path = os.path.join(out_dir, self.name)
         os.makedirs(path, exist_ok=True)
@@ -573,7 +574,7 @@ def burst_beats(beats):
     return end - start - 1
 
 
-def case_malformed(case):
+def case_malformed(case, more_traffic=None):
     plan = SessionPlan(case, 2, [5, 6])
     standard_setup(case, [plan], pass_types=(1 << vw.NUT_PREFIX_SEI) | (1 << vw.NUT_EOS))
     send(case, plan.access_unit(irap=True))
@@ -684,7 +685,40 @@ def case_malformed(case):
     sei = bytes([5, 255]) + bytes(case.rng.randrange(1, 256) for _ in range(3000))
     case.nal(7, vw.nal_unit(vw.NUT_PREFIX_SEI, sei))
     case.barrier()
+    if more_traffic:
+        more_traffic(case, plan)
     case.settle_then_read(sessions=[2], sources=range(8))
+
+
+def case_malformed_three_engines(case):
+    case_malformed(case, three_engine_traffic)
+
+
+def three_engine_traffic(case, plan):
+    # Idle sources 3 and 4 hold engines 0 and 1 with an SPS parse each, so
+    # engine 2 takes source 5's SPS while its beats still arrive 40 cycles
+    # apart, and source 1, which shares the low source bits, has nothing open
+    case.barrier()
+    for source in (3, 4):
+        idle = sources.Source(case.rng, plan.features, sps_id=source)
+        case.nal(source, idle.parameter_sets()[0])
+    units = plan.access_unit(irap=True)
+    case.nal(units[0][0], units[0][1], gap=40)
+    send(case, units[1:])
+
+    # Both pictures take every one of the 32 descriptor entries, with the PH,
+    # 29 SEI and slice of source 6 ahead of slot 0's slice. The SEI of idle
+    # source 3 behind the first picture waits for an entry, so the pool is
+    # empty again when the first of the source 6 entries is freed.
+    sei = vw.nal_unit(vw.NUT_PREFIX_SEI, bytes([5, 2, 0, 0, 0x80]))
+    for behind in ([(3, sei)], []):
+        units = plan.access_unit(sizes=(40, 200))
+        case.barrier()
+        send(case, units[:1])
+        case.barrier()
+        ahead = [units[2]] + [(plan.source_ids[1], sei)] * 29 + [units[3]]
+        send(case, ahead + [units[1]] + behind)
+    case.barrier()
 
 
 def picture_with(plan, fill, edit=None):
@@ -742,7 +776,11 @@ CASES = {
     "resets": (case_resets, 18),
     "malformed": (case_malformed, 19),
     "awaited": (case_awaited, 20),
+    "malformed_three_engines": (case_malformed_three_engines, 19),
 }
+
+# Cases written for the derivative, with its engine count in the ID register
+ENGINES = {"malformed_three_engines": 3}
 
 
 def main(argv=None):
@@ -754,7 +792,7 @@ def main(argv=None):
     names = args.only or list(CASES)
     for name in names:
         function, seed = CASES[name]
-        case = CaseBuilder(name, seed)
+        case = CaseBuilder(name, seed, ENGINES.get(name, 2))
         function(case)
         ingress, egress, model = case.write_files(args.out, "python3 model/make_cases.py")
         print("%-14s %6d ingress beats %6d egress beats" % (name, ingress, egress))

@@ -192,7 +192,7 @@ class CaseFileTest(unittest.TestCase):
     def test_committed_cases_are_current(self):
         with tempfile.TemporaryDirectory() as directory:
             for name, (function, seed) in make_cases.CASES.items():
-                case = make_cases.CaseBuilder(name, seed)
+                case = make_cases.CaseBuilder(name, seed, make_cases.ENGINES.get(name, 2))
                 function(case)
                 case.write_files(directory, "python3 model/make_cases.py")
                 for file_name in ("ingress.hex", "egress.hex"):
