@@ -1322,20 +1322,86 @@ of the Derivative). The freeze waits for that pass's sign-off run, and its
 outline is provisional (section 7.6).
 
 The derivative's coverage and mutants are measured on its sign-off variant
-``three_engine_cases``, whose malformed run reads the project's copy of the
-malformed case with the engine count of three (Bilene-BSR Test Cases,
-section 3). Coverage reaches 98.2% of lines and 97.2% of branches, and the
-benches catch 27 of 30 drawn mutants and 18 of 20 in control logic. Of the
-five survivors below, the FIFO read enable is the one that ``make
-formal-fifo`` proves to change no output (section 8.5). The other four have
-no better test yet.
+``three_engine_cases``, whose malformed run reads the project's case for
+three engines (Bilene-BSR Test Cases, section 3). That case is the malformed
+case's traffic with the derivative's expected output, and adds traffic for
+the third engine and the shared descriptor entries ahead of its final
+readback. Coverage reaches 98.2% of lines and 97.2% of branches, which the
+added traffic leaves unchanged. The counts of caught mutants in the default
+draw, before and after the added traffic, are given below.
 
-=====================================================  ==============================================
-survivor                                               mutant
-=====================================================  ==============================================
-``bsr_descriptors``, first free entry search           ``free[0]`` stuck at 0 in the search
-``bsr_config``, map arbiter                            ``map_turn[2]`` stuck at 1 in the turn compare
-``bsr_egress_fifo``, slice 0 read enable               ``re`` stuck at 1 at slice 1's macro pin
-``bsr_engine`` 2, open check                           ``source[2]`` stuck at 0 in ``nal_open[source]``
-``bsr_engine`` 2 packer, start                         ``start`` stuck at 1 in the structure register
-=====================================================  ==============================================
+=======  ==========  ==========  =============  =============
+draw     all,        all,        control,       control,
+         before      after       before         after
+=======  ==========  ==========  =============  =============
+default  27 of 30    28 of 30    18 of 20       19 of 20
+=======  ==========  ==========  =============  =============
+
+The survivors of the default draw are listed below with their answers.
+
+=================================================  ==============================================
+mutant (number)                                    answer
+=================================================  ==============================================
+1: ``free[0]`` stuck at 0 in the free entry        malformed run, all 32 descriptor entries in
+search of ``bsr_descriptors``, in the found flag   use
+only
+102: ``source[2]`` stuck at 0 in                   malformed run, an open SPS on engine 2
+``nal_open[source]`` of engine 2
+21: read enable of FIFO slice 1 stuck at 1         equivalent: ``make formal-fifo`` (section 8.5)
+7: ``map_turn[2]`` stuck at 1 in the turn compare  left
+of the map arbiter in ``bsr_config``
+106: ``start`` stuck at 1 in the load of           left
+``structure_q`` in the syntax sequencer of engine
+2
+=================================================  ==============================================
+
+Mutant 1 makes the pool report no entry when entry 0 is the only free one.
+The entry is then dropped from the free set without being offered, so the
+pool keeps 31 entries from the first time that entry 0 is freed alone while
+the pool is empty. Mutant 102 gives engine 2 the open flag of source 1 for
+source 5. With nothing of source 1 open, the engine takes the SPS of source
+5 as closed after the lines written so far, none at the time, and the SPS
+breaks that limit as a violation. Source 5 is then in error, and nothing of the IRAP
+access unit of session 2 leaves. Each answered mutant was run on its own
+(``+signoff_mutant=N``) and fails with the line given below.
+
+================================  ================================  ==========================================
+mutant (number)                   traffic                           first failing line
+================================  ================================  ==========================================
+1: ``free[0]`` stuck at 0 in the  two pictures of session 2 that    ``no progress for 20000 cycles``, with
+found flag                        each take all 32 entries, with a  ingress held at word 966 inside the second
+                                  SEI of idle source 3 waiting      picture's slice of slot 0
+                                  behind the first
+102: ``source[2]`` stuck at 0 in  SPS of idle sources 3 and 4 on    ``no progress for 20000 cycles``, at the
+engine 2's open check             engines 0 and 1, then an SPS of   barrier of ingress word 853
+                                  source 5 with 40 idle cycles
+                                  before every beat after the
+                                  first
+================================  ================================  ==========================================
+
+The survivors below are left. Neither changes the output of any run, and the
+cycle count that each run prints is unchanged.
+
+================================  ==================================================================
+mutant (number)                   reason
+================================  ==================================================================
+7: ``map_turn[2]`` stuck at 1 in  An engine asks for the map in the cycle after its setup cycle, and
+the turn compare                  goes on asking only while it loses. The dispatcher assigns one
+                                  engine at a time and at most every second cycle, and the
+                                  configuration unit takes the map only in a cycle without an
+                                  engine's request. Two engines therefore never ask in the same
+                                  cycle, and with one request the winner and the next turn are those
+                                  of the RTL.
+106: ``start`` stuck at 1 in the  ``structure_q`` then takes the engine's ``structure`` in every
+load of ``structure_q``           cycle instead of at the start of a parse. It is read only while a
+                                  parse is active (the limit class, the signature flag and the TMVP
+                                  row of a PH). The engine writes ``structure`` only in its setup
+                                  cycle, which is the parse start itself or, for a slice, comes
+                                  before the map states that lead to the start, so both registers
+                                  hold the same value through every parse.
+================================  ==================================================================
+
+A copy of the testbench with monitors, which is not kept, found no cycle with
+two map requests and no cycle of an active parse of engine 2 in which
+``structure_q`` and ``structure`` differ, in any of the twelve runs. Neither
+mutant is proven equivalent.

@@ -10,8 +10,9 @@ patience = 6                                # 120,000 placed cells, flat
 
 # The locked malformed case expects release 1.1's engine count in the ID
 # register and fails on that word alone. The variant "three_engine_cases"
-# runs the same traffic against the project's copy of the case with the
-# count of three, so that coverage and mutants can be measured.
+# runs the project's case for three engines instead, which is the same
+# traffic with traffic of the derivative's own added, so that coverage and
+# mutants can be measured.
 [vars]
 cases  = "locked"
 design = "bilene_bsr_v2"

@@ -194,7 +194,7 @@ stages and its sign-off run have not been made, so the RTL is not frozen. Its fi
 | payload bytes per cycle | at least 15.0 | 15.203 (window 16,630 cycles; held ingress and drain 601 cycles against a budget of 740) | met on RTL |
 | locked bench runs | every run passes | 11 of 12; malformed fails on the ID register's engine count alone, which the locked case fixes at 2 | open (pending) |
 | coverage | 90% of lines and branches | 98.2% and 97.2%, on the variant whose malformed run reads the project's case for three engines | met on the variant |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 on the same variant; four survivors without a better test (Bilene-BSR Design Specification, section 10) | met on the variant |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 on the same variant; of the survivors, one is proven equivalent and two are left with their reasons (Bilene-BSR Design Specification, section 10) | met on the variant |
 | clk_core setup at SS | 900 MHz | +15.1 ps at global route, clk_egress +60.8 ps, hold at FF +10.0 ps (run v2-7) | met at global route |
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
 | placed cells | planned about 115,000 at four engines | 111,222 placed, 119,677 at global route (three engines, run v2-7) | below the limit of 230,000 |
