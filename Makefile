@@ -65,6 +65,8 @@ SCAN_HOLD   := $(STAGES)/5_3_scan_hold.odb
 GLOBAL      := $(STAGES)/6_1_grt.odb
 ROUTED      := $(STAGES)/6_2_route.odb
 ECO         := $(STAGES)/6_3_eco.odb
+MARKERS     := $(STAGES)/6_4_eco_markers.odb
+ROUTED_SPEF := $(STAGES)/6_4_eco_markers.spef
 FINAL       := $(STAGES)/6_final.odb
 GDS         := $(STAGES)/6_final.gds
 SCAN_NETLIST ?= $(STAGES)/4_place.v
@@ -77,7 +79,7 @@ OPENROAD     = openroad -no_init -exit -threads $(NUM_CORES)
 STAGE_ENV    = LEVEL=$(LEVEL) PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
                FUNC_SDC=$(abspath constraints/func.sdc) SCAN_SDC=$(abspath constraints/scan_shift.sdc)
 
-.PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco final gds views \
+.PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco markers final gds views \
         check ci ci-flow ci-sim clean \
         check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-scan check-scan-bad \
         check-wires check-wires-bad check-views check-views-bad formal-fifo formal-fifo-bad \
@@ -155,6 +157,7 @@ scan-hold: $(SCAN_HOLD)
 grt: $(GLOBAL)
 route: $(ROUTED)
 eco: $(ECO)
+markers: $(MARKERS)
 final: $(FINAL)
 gds: $(GDS)
 
@@ -174,12 +177,16 @@ $(ROUTED): $(GLOBAL) flow/detail_route.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,6_2_route,detail_route)
 
 # Extraction runs in sessions of its own, before and after the ECO
-$(ECO): $(ROUTED) flow/eco.tcl flow/eco_reroute.tcl flow/extract.tcl $(FLOW_TCL) constraints/func.sdc
+$(ECO): $(ROUTED) flow/eco.tcl flow/eco_wires.tcl flow/eco_reroute.tcl flow/extract.tcl $(FLOW_TCL) constraints/func.sdc
 	$(STAGE_ENV) EXTRACT_STAGE=6_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_2_extract.log
 	$(call run_stage,6_3_eco,eco)
 	$(STAGE_ENV) EXTRACT_STAGE=6_3_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_3_extract.log
 
-$(FINAL): $(ECO) flow/final.tcl $(FLOW_TCL)
+$(MARKERS): $(ECO) flow/eco_markers.tcl flow/eco_wires.tcl flow/eco_reroute.tcl flow/extract.tcl $(FLOW_TCL) constraints/func.sdc
+	$(call run_stage,6_4_eco_markers,eco_markers)
+	$(STAGE_ENV) EXTRACT_STAGE=6_4_eco_markers $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_4_extract.log
+
+$(FINAL): $(MARKERS) flow/final.tcl $(FLOW_TCL)
 	$(call run_stage,6_final,final)
 
 $(GDS): $(FINAL) flow/stream_gds.sh
@@ -213,7 +220,7 @@ views: $(GDS) flow/views.tcl
 	done
 	test -s $(VIEWS)/$(DESIGN).lef
 	rm -rf $(VIEWS)/work
-	cp $(GDS) $(STAGES)/6_final.v $(STAGES)/6_3_eco.spef constraints/func.sdc constraints/scan_shift.sdc $(VIEWS)/
+	cp $(GDS) $(STAGES)/6_final.v $(ROUTED_SPEF) constraints/func.sdc constraints/scan_shift.sdc $(VIEWS)/
 
 # ----------------------------------------------------------------------------
 # Project checks
@@ -455,7 +462,7 @@ signoff: $(GDS)
 	$(MAKE) --no-print-directory pad-currents pad-currents-bad || status=1; \
 	$(MAKE) --no-print-directory formal-fifo formal-ingress formal-ingress-reset || status=1; \
 	for corner in ss tt ff; do \
-	    $(STAGE_ENV) CORNERS=$$corner CHECK_DATABASE=$(FINAL) SPEF=$(STAGES)/6_3_eco.spef \
+	    $(STAGE_ENV) CORNERS=$$corner CHECK_DATABASE=$(FINAL) SPEF=$(ROUTED_SPEF) \
 	        $(OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; \
 	scripts/run_unit_benches.sh || status=1; \

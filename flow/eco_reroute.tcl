@@ -32,8 +32,9 @@ proc entry_name {line} {
     return [plain $name]
 }
 
-# Inputs from the ECO stage
-set prefix $stage_dir/6_3_eco_reroute
+# Inputs from the calling stage
+set stage  [expr {[info exists ::env(REROUTE_STAGE)] ? $::env(REROUTE_STAGE) : "6_3_eco"}]
+set prefix $stage_dir/${stage}_reroute
 set reroute [dict create]
 foreach name [read_lines $prefix.nets] {
     dict set reroute [plain $name] 1
@@ -299,7 +300,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Markers that the held wires pin in place would otherwise keep the router
 # going through all 64 passes; what is left after 24 stays in the report
 detailed_route -or_seed 7 -droute_end_iter 24 \
-    -output_drc $stage_dir/reports/6_3_eco_drc.rpt -verbose 1
+    -output_drc $stage_dir/reports/${stage}_drc.rpt -verbose 1
 
 # ============================================================================
 # Wires for the ECO stage

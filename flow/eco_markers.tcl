@@ -1,0 +1,126 @@
+# ============================================================================
+# eco_markers.tcl
+# Reroute of the markers that the ECO left
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_stage 6_3_eco 0
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+source [file dirname [info script]]/eco_wires.tcl
+
+# The router's markers, each as its regular nets and its outline in
+# database units
+proc read_markers {block file} {
+    set dbu [$block getDbUnitsPerMicron]
+    set channel [open $file]
+    set markers {}
+    set nets {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^violation type:} $line]} {
+            set nets {}
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [regexp -all -inline {\S+} $sources] {
+                if {![regexp {^net:(.+)$} $source -> name]} {
+                    continue
+                }
+                set net [find_net $block $name]
+                if {$net eq "NULL"} {
+                    error "ECO markers: net $name of a marker is not in the block"
+                }
+                if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                    lappend nets [$net getName]
+                }
+            }
+        } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            set box {}
+            foreach value [list $x0 $y0 $x1 $y1] {
+                lappend box [expr {round($value * $dbu)}]
+            }
+            lappend markers [list $nets $box]
+        } elseif {[string trim $line] ne "" && ![regexp {^\s*(srcs|bbox|violation)} $line]} {
+            error "ECO markers: unparsed line in $file: $line"
+        }
+    }
+    close $channel
+    return $markers
+}
+
+# ============================================================================
+# Markers of the ECO's reroute
+# ============================================================================
+
+# The ECO's reroute holds every other net as fixed wiring, so a marker
+# between a rerouted net and a held one cannot be cleared there (run v2-7:
+# four M2 markers beside a held net, 2 um outside the halo, through 24
+# passes). Each round here reroutes the nets of every marker, and every net
+# with a shape on M1 to M3 near a marker, in another reroute session.
+set channel [open $stage_dir/logs/6_3_eco.log]
+set eco_log [read $channel]
+close $channel
+set rerouted [regexp {ECO reroute: ([0-9]+ nets rerouted|the reroute session failed)} $eco_log]
+set unchanged [regexp {no wire changed} $eco_log]
+if {$rerouted == $unchanged} {
+    error "ECO markers: the ECO log gives neither a reroute nor an unchanged routing"
+}
+
+set report $stage_dir/reports/6_3_eco_drc.rpt
+if {$unchanged} {
+    set markers {}
+    puts "ECO markers: the ECO changed no wire"
+} else {
+    set markers [read_markers $block $report]
+    puts "ECO markers: [llength $markers] left by the ECO's reroute"
+}
+
+# Guides for the session come from a global route of the routed block
+if {[llength $markers]} {
+    log_step "global route"
+    global_route -congestion_iterations 100
+}
+
+set max_rounds 3
+for {set round 1} {[llength $markers] && $round <= $max_rounds} {incr round} {
+    set names [dict create]
+    set boxes {}
+    foreach marker $markers {
+        lassign $marker nets box
+        foreach name $nets {
+            dict set names $name 1
+        }
+        lappend boxes $box
+    }
+
+    # The session routes the named nets from their guides, so their old
+    # wires go first
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+
+    puts "ECO markers round $round: [llength $markers] markers, [dict size $names] nets: [dict keys $names]"
+    reroute_nets $block [dict keys $names] $boxes 6_4_eco_markers
+    set report $stage_dir/reports/6_4_eco_markers_drc.rpt
+    set markers [read_markers $block $report]
+    puts "ECO markers round $round: [llength $markers] markers left"
+}
+if {[llength $markers]} {
+    puts "ECO markers: [llength $markers] markers left after $max_rounds rounds ($report)"
+}
+
+# ============================================================================
+# Checks and database
+# ============================================================================
+
+lassign [unwired_nets $block] checked unwired
+if {[llength $unwired]} {
+    error "ECO markers: [llength $unwired] of $checked signal nets without a wire: [lrange [lsort $unwired] 0 9]"
+}
+puts "ECO markers: every one of $checked signal nets has a wire"
+
+write_db $stage_dir/6_4_eco_markers.odb
+log_step done
