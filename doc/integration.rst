@@ -315,7 +315,7 @@ bilene_bsr_<mode>_<corner>_hold.lib   hold model, read with ``read_liberty -min`
 bilene_bsr.lef                        abstract
 6_final.gds                           layout, cells kept as instances
 6_final.v                             final netlist
-6_3_eco.spef                          extracted parasitics of the final routing
+6_4_eco_markers.spef                  extracted parasitics of the final routing
 func.sdc, scan_shift.sdc              constraints of both modes
 ====================================  ==============================================
 

@@ -854,14 +854,15 @@ budgets count from the mean arrival at the registers once the tree is built.
 The derivative ``bilene_bsr_v2`` (``BSR_V2`` defined, three engines) keeps
 the macro rows, channels, FIFO corner, template store, map, queue and pin
 edges of sections 7.2 and 7.3, the grid of section 7.4 and the scan of
-section 7.5. Its outline is provisional until its RTL freeze. The three-
-engine netlist of 1c0241a fills 27,152 um2 at the floorplan with its cells
+section 7.5. Its outline follows from its RTL, which is frozen at 1c0241a
+(section 10). The three-engine netlist of 1c0241a fills 27,152 um2 at the floorplan with its cells
 and the 13,650.1 um2 of macros, so the core area is 27,152 / 0.56 = 48,486
 um2. A 3:2 core of that area is sqrt(48,486 / 1.5) = 179.79 um high, raised
 to 666 rows (179.820 um), and 1.5 x 179.820 = 269.730 um wide (4,995 sites).
 The netlist fills 56.0% of it, and the margin of 2.160 um gives a die of
 274.050 x 184.140 um. The four-engine netlist that stood in for the RTL
-before it landed had set a core of 265.680 x 177.120 um.
+before it landed had set a core of 265.680 x 177.120 um. The first full
+pass ran on this provisional outline.
 
 The rule of section 7.1 counts the synthesized cells before the scan swap.
 By that rule the 112,717 cells of 1c0241a have 13,521.5 um2 of area, so
@@ -869,8 +870,8 @@ the core area is (13,521.5 + 13,650.1) / 0.56 = 48,520.7 um2. A 3:2 core of
 that area is 179.85 um high, raised to 667 rows (180.090 um), and 1.5 x
 180.090 = 270.135 um wide, raised to 5,003 sites (270.162 um). The netlist
 fills 55.8% of the 48,653.5 um2 core, and the margin of 2.160 um gives a
-die of 274.482 x 184.410 um, 50,617.2 um2. This outline becomes the
-derivative's at its RTL freeze if the RTL does not change before then.
+die of 274.482 x 184.410 um, 50,617.2 um2. This is the derivative's
+outline from its RTL freeze on, and the flow builds it.
 
 In run v2-7 the first and last channel mouths stand 136.8 um apart, at
 24.9 and 161.7 um from the die's west edge, and the band between the rows
@@ -1316,10 +1317,19 @@ Three engines are the smallest count that meets the goal: two give 14.811
 bytes per cycle and four 15.241. The ID register reports the count in bits
 35:32, so the derivative reads 3 there (Bilene-BSR Interface Specification, section 4.4).
 
-The derivative's RTL is not frozen. Its first full pass met timing at SS
-and FF at global route and is routed without violations (First Full Pass
-of the Derivative). The freeze waits for that pass's sign-off run, and its
-outline is provisional (section 7.6).
+The derivative's RTL is frozen at commit 1c0241a. Its first full pass
+(First Full Pass of the Derivative) met setup and hold at every corner in
+both modes at sign-off. Its failures are the clock slew at TT on the
+packer gates' leaves, the corner spacing beside the ECO's rerouted nets,
+the RTL comparison and the locked malformed run's engine count. The first
+two are physical. The RTL comparison fails on register names that
+synthesis changed: the array ``retired`` left synthesis as two merged
+words of 12 bits in place of eight of 3, and the other registers without a
+partner were not traced. None of these was found to call for an RTL
+change. From the freeze on, an RTL change of the derivative needs a reason
+from a report, a review or a failing test, and is listed in section 9.2 as
+for the release. Its outline
+is a die of 274.482 x 184.410 um, 50,617.2 um2 (section 7.6).
 
 The derivative's coverage and mutants are measured on its sign-off variant
 ``three_engine_cases``, whose malformed run reads the project's case for

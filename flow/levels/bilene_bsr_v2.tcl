@@ -7,11 +7,12 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# Provisional until the derivative's RTL freeze. The three-engine netlist of
-# 1c0241a fills 27,152 um2 with its cells and the 13,650.1 um2 of macros,
-# which at 56% in a 3:2 core give 666 rows by 4,995 sites.
-set core_width      269.730
-set core_height     179.820
+# Outline of the frozen RTL of 1c0241a: its synthesized cells before the
+# scan swap (13,521.5 um2) and the macros (13,650.1 um2) at 56% in a 3:2
+# core, raised to 667 rows by 5,003 sites. The first full pass ran on the
+# provisional core of 269.730 x 179.820 um.
+set core_width      270.162
+set core_height     180.090
 set core_margin     2.160
 
 # ----------------------------------------------------------------------------
