@@ -85,8 +85,9 @@ bilene_bsr_v2). Runs v2-6 and v2-7 placed the derivative's RTL at three
 engines (Trial Placement of the Derivative at Three Engines), and run v2-8
 holds its engines in their slots (Run v2-8: Engine Fences of the Derivative
 at Placement). Run v2-7 went on from its placement through detailed
-route (First Full Pass of the Derivative), whose row has placement
-parasitics. Run v2-6 went on
+route (First Full Pass of the Derivative), whose route row has placement
+parasitics, and then through the ECO, marker, final and GDS stages to its
+sign-off run, whose figures the final row gives. Run v2-6 went on
 through the tree, its repair and global
 route, whose shift-mode hold repair was stopped, and its "repair" figures
 are those after the tree's repair with estimated parasitics. Placement
@@ -108,6 +109,7 @@ v2-7  e29326d  3        place   -116.1    -35,301     -138.9  -11.3   --    111,
 v2-7  1d86183  3        repair  +18.8     0           +60.1   -0.8    --    118,850  15,698.9   60.5  trees and their repair
 v2-7  1d86183  3        grt     +15.1     0           +60.8   +10.0   0     119,677  15,780.4   60.7  global route without overflow
 v2-7  1d86183  3        route   +14.3     0           +73.3   +9.5    0     119,677  15,780.4   60.7  0 violations after 5 h 8 min
+v2-7  b8f582b  3        final   +4.8      0           +65.7   +5.8    0     119,682  15,781.7   60.7  sign-off fails on clock slew, corner spacing and RTL names
 v2-8  c88213d  3        place   -108.5    -21,575     -161.4  -11.4   0     110,152  14,638.5   58.3  engines held in their slots
 ====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
 

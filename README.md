@@ -112,15 +112,18 @@ Open:
   as far as global route; a later clean rebuild read +16.4 ps at global
   route against +16.0 ps, and its cause was not found (Run 11: Closure Run
   with the Misses Mended, section 2).
-- The ECO stage's proportional reroute is shown only by its trial on run 9;
-  in run 10 the cells it would have moved left markers, and those steps are
-  off. Runs 10 and 11 needed no reroute.
+- The ECO stage's reroute, which holds every other net as special wiring,
+  breaks the corner spacing of M2 to M4 beside the nets that it reroutes:
+  on the derivative's run v2-7 every one of 153 such markers names a
+  rerouted net, while the router reported none. Runs 10 and 11 of release
+  1.1 needed no reroute.
 - DRC is judged by the sign-off's deck on its sampled windows (89 of 442 in
   run 11).
-- CI took 51.5 minutes on a clean clone at 000614d with both levels, and
-  27.7 at 5c36b40 with the release alone, against an aim of 20; the
-  placement's design repair, which splits nets of more than 64 loads, took
-  4.4 minutes in run 11 against 1.3 in run 10.
+- CI took 46.3 minutes on a clean clone at b8f582b with both levels
+  (beside an 8-thread layout run), and 27.7 at 5c36b40 with the release
+  alone, against an aim of 20. The derivative's placement sets the time:
+  global placement 12.1 minutes and the design repair, which splits nets
+  of more than 64 loads, 12.6 minutes.
 
 ## Building and testing
 
@@ -140,8 +143,10 @@ installed sign-off command `signoff`, which is the project's sign-off.
   swaps on the paths under 3 ps of setup slack at SS and RVT swaps on the
   paths under 5 ps of hold at FF, then, only where a miss is left, stronger
   cells and hold delay cells, whose nets and their neighbours alone are
-  rerouted in a second session with every other net held. Each stage saves
-  its database under `build/bilene_bsr/`.
+  rerouted in a second session with every other net held. A marker stage
+  then reroutes the nets of any marker left beside the held wiring, with
+  their neighbours, in up to three more sessions. Each stage saves its
+  database under `build/bilene_bsr/`.
 - `make views` (also part of `make`) writes the hand-off views: a setup and
   a hold Liberty model for each corner (SS, TT, FF) and mode (func,
   scan_shift), with the block's derates folded in, the abstract LEF with
@@ -161,9 +166,10 @@ installed sign-off command `signoff`, which is the project's sign-off.
   its workload probe and bad case, and its flow through placement with
   `--early`, the floorplan, scan and withdrawn-macro checks. The unit
   benches of the pooled banks, the descriptor pool and the command queue,
-  and their bad cases, run with the release's. On a clean clone at 000614d
-  with an empty HOME, `.ci/run` passed in 51.5 minutes on this machine,
-  against an aim of 20 (27.7 at 5c36b40 with the release alone). The
+  and their bad cases, run with the release's. On a clean clone at b8f582b
+  with an empty HOME, `.ci/run` passed in 46.3 minutes on this machine,
+  beside an 8-thread layout run, against an aim of 20 (27.7 at 5c36b40
+  with the release alone). The
   derivative's synthesis, placement and scan shift simulation of its
   120,000-cell placement set that time, beside the release's flow.
 - `make signoff` builds to GDS and runs the whole sign-off and every project
@@ -185,9 +191,14 @@ The derivative meets the payload goal on RTL: the locked workload run
 prints 15.203 bytes per cycle at three engines, against 15.0
 (`make LEVEL=bilene_bsr_v2 signoff-quick`). Two engines give 14.811, so
 three is the smallest count that meets it (Cycle Attribution of the
-Sustained Workload, section 8). Its first full pass is routed without
-violations (First Full Pass of the Derivative), but its ECO, final and GDS
-stages and its sign-off run have not been made, so the RTL is not frozen. Its figures so far are listed below.
+Sustained Workload, section 8). Its first full pass (run v2-7, First Full
+Pass of the Derivative) is routed and signed off in both modes: setup and
+hold are met at every corner, and sign-off fails on clock slew at TT,
+corner spacing beside the ECO's rerouted nets, the RTL comparison and the
+locked malformed run's engine count. None of these calls for an RTL
+change, so the derivative's RTL is frozen at 1c0241a, and its outline is a
+die of 274.482 x 184.410 um, 50,617.2 um2 (Bilene-BSR Design
+Specification, sections 7.6 and 10). Its figures are listed below.
 
 | target | required | measured | status |
 |---|---|---|---|
@@ -195,13 +206,17 @@ stages and its sign-off run have not been made, so the RTL is not frozen. Its fi
 | locked bench runs | every run passes | 11 of 12; malformed fails on the ID register's engine count alone, which the locked case fixes at 2 | open (pending) |
 | coverage | 90% of lines and branches | 98.2% and 97.2%, on the variant whose malformed run reads the project's case for three engines | met on the variant |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 on the same variant; of the survivors, one is proven equivalent and two are left with their reasons (Bilene-BSR Design Specification, section 10) | met on the variant |
-| clk_core setup at SS | 900 MHz | +15.1 ps at global route, clk_egress +60.8 ps, hold at FF +10.0 ps (run v2-7) | met at global route |
+| clk_core setup at SS | 900 MHz | +4.8 ps at sign-off, clk_egress +65.7 ps, reset bound +6.4 ps; hold +5.8 ps at FF in both modes (run v2-7) | met |
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
-| placed cells | planned about 115,000 at four engines | 111,222 placed, 119,677 at global route (three engines, run v2-7) | below the limit of 230,000 |
+| placed cells | planned about 115,000 at four engines | 111,222 placed, 119,682 final (three engines, run v2-7) | below the limit of 230,000 |
 | global route | no overflow | 0 overflow, 30.3% of resources (run v2-7) | met |
-| detailed route | no violation | 0 violations and 0 antenna violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7) | met |
+| detailed route | no violation | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7) | met |
+| clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7) | open |
+| routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7) | open |
+| final netlist against RTL | every register proved | 375 RTL registers without a partner, mostly arrays whose words synthesis merged (run v2-7) | open |
+| power and drop | drop at most 3% | 120.1 mW on the workload at TT; static drop 2.23% on VDD and 2.10% on VSS (run v2-7) | met |
 | engines in their slots of the band | engines spread between the channel mouths | registers centred at 52.9, 92.0 and 136.2 um, each in its slot (run v2-8) | met at placement |
-| no fakeram_256x128 | none anywhere | none in the netlist and the placed database | met so far |
+| no fakeram_256x128 | none anywhere | none in the synthesized and final netlists, the placed and final databases and the GDS (run v2-7) | met |
 | release 1.1 unchanged | define-off netlist equals release 1.1's | release 1.1's flows and checks run unchanged in CI; `make formal-release` at 564f066 proves all 18,797 points, with each of the 10,282 registers paired (Netlist Proof of Release 1.1) | met |
 
 The Makefile builds one level at a time, chosen by `LEVEL` (default
