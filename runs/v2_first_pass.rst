@@ -288,7 +288,8 @@ The failures are these:
 - **record**: runs/signoff.csv has no row for the derivative, because the
   run was made without ``--record``.
 - **gatesim**: the locked malformed run fails on both netlists on the ID
-  register's engine count alone, as in the bench row of the pending list.
+  register's engine count alone, as in the bench row of the pending list;
+  on the variant every gate-level run passes (section 7).
   Two pending rows now name these items.
 
 The coverage and mutants items are open by the pending list, since the
@@ -375,8 +376,10 @@ registers. The script's run took 56 min at 8 threads.
 - The floorplan check fails its engines item on this layout (section 6),
   since the placement is run v2-7's; the flow now fences the engines
   (Run v2-8: Engine Fences of the Derivative at Placement).
-- Gate-level runs of the variant's malformed case, with its added traffic,
-  were not made.
+- The variant's gate-level runs, whose malformed case carries the added
+  traffic, pass 24 of 24 on both netlists (``signoff run
+  signoff/bilene_bsr_v2.toml --only gatesim -D cases=three_engine_cases -D
+  design=bilene_bsr_v2_three_engine_cases``, 937 s at 4 jobs).
 - The ECO database was kept by make's old-file flag across a change of
   its script that moved procedures and changed no command; it was not
   rebuilt to show that.
