@@ -195,14 +195,14 @@ Sustained Workload, section 8). Its first full pass (run v2-7, First Full
 Pass of the Derivative) is routed and signed off in both modes: setup and
 hold are met at every corner, and sign-off fails on clock slew at TT,
 corner spacing beside the ECO's rerouted nets, the RTL comparison and the
-locked malformed run's engine count. None of these calls for an RTL
-change, so the derivative's RTL is frozen at 1c0241a, and its outline is a
+locked malformed run's engine count. None of these was found to call
+for an RTL change, so the derivative's RTL is frozen at 1c0241a, and its outline is a
 die of 274.482 x 184.410 um, 50,617.2 um2 (Bilene-BSR Design
 Specification, sections 7.6 and 10). Its figures are listed below.
 
 | target | required | measured | status |
 |---|---|---|---|
-| payload bytes per cycle | at least 15.0 | 15.203 (window 16,630 cycles; held ingress and drain 601 cycles against a budget of 740) | met on RTL |
+| payload bytes per cycle | at least 15.0 | 15.203 (window 16,630 cycles; held ingress and drain 601 cycles against a budget of 740); the sign-off of run v2-7 passes the goal | met |
 | locked bench runs | every run passes | 11 of 12; malformed fails on the ID register's engine count alone, which the locked case fixes at 2 | open (pending) |
 | coverage | 90% of lines and branches | 98.2% and 97.2%, on the variant whose malformed run reads the project's case for three engines | met on the variant |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 on the same variant; of the survivors, one is proven equivalent and two are left with their reasons (Bilene-BSR Design Specification, section 10) | met on the variant |
@@ -213,7 +213,7 @@ Specification, sections 7.6 and 10). Its figures are listed below.
 | detailed route | no violation | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7) | met |
 | clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7) | open |
 | routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7) | open |
-| final netlist against RTL | every register proved | 375 RTL registers without a partner, mostly arrays whose words synthesis merged (run v2-7) | open |
+| final netlist against RTL | every register proved | 375 RTL registers without a partner; for `retired`, array words that synthesis merged, the rest not traced (run v2-7) | open |
 | power and drop | drop at most 3% | 120.1 mW on the workload at TT; static drop 2.23% on VDD and 2.10% on VSS (run v2-7) | met |
 | engines in their slots of the band | engines spread between the channel mouths | registers centred at 52.9, 92.0 and 136.2 um, each in its slot (run v2-8) | met at placement |
 | no fakeram_256x128 | none anywhere | none in the synthesized and final netlists, the placed and final databases and the GDS (run v2-7) | met |
