@@ -855,9 +855,9 @@ The derivative ``bilene_bsr_v2`` (``BSR_V2`` defined, three engines) keeps
 the macro rows, channels, FIFO corner, template store, map, queue and pin
 edges of sections 7.2 and 7.3, the grid of section 7.4 and the scan of
 section 7.5. Its outline follows from its RTL, which is frozen at 1c0241a
-(section 10). The three-engine netlist of 1c0241a fills 27,152 um2 at the floorplan with its cells
-and the 13,650.1 um2 of macros, so the core area is 27,152 / 0.56 = 48,486
-um2. A 3:2 core of that area is sqrt(48,486 / 1.5) = 179.79 um high, raised
+(section 10). A provisional outline came first. The three-engine netlist
+of 1c0241a fills 27,152 um2 at the floorplan with its cells and the
+13,650.1 um2 of macros, so the core area is 27,152 / 0.56 = 48,486 um2. A 3:2 core of that area is sqrt(48,486 / 1.5) = 179.79 um high, raised
 to 666 rows (179.820 um), and 1.5 x 179.820 = 269.730 um wide (4,995 sites).
 The netlist fills 56.0% of it, and the margin of 2.160 um gives a die of
 274.050 x 184.140 um. The four-engine netlist that stood in for the RTL
