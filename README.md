@@ -119,9 +119,9 @@ Open:
   1.1 needed no reroute.
 - DRC is judged by the sign-off's deck on its sampled windows (89 of 442 in
   run 11).
-- CI took 46.3 minutes on a clean clone at b8f582b with both levels
-  (beside an 8-thread layout run), and 27.7 at 5c36b40 with the release
-  alone, against an aim of 20. The derivative's placement sets the time:
+- CI took 54.8 minutes on a clean clone at 2df2331 with both levels (46.3
+  at b8f582b), and 27.7 at 5c36b40 with the release alone, against an aim
+  of 20. The derivative's placement sets the time:
   global placement 12.1 minutes and the design repair, which splits nets
   of more than 64 loads, 12.6 minutes.
 
@@ -166,10 +166,10 @@ installed sign-off command `signoff`, which is the project's sign-off.
   its workload probe and bad case, and its flow through placement with
   `--early`, the floorplan, scan and withdrawn-macro checks. The unit
   benches of the pooled banks, the descriptor pool and the command queue,
-  and their bad cases, run with the release's. On a clean clone at b8f582b
-  with an empty HOME, `.ci/run` passed in 46.3 minutes on this machine,
-  beside an 8-thread layout run, against an aim of 20 (27.7 at 5c36b40
-  with the release alone). The
+  and their bad cases, run with the release's. On a clean clone at 2df2331
+  with an empty HOME, `.ci/run` passed in 54.8 minutes on this machine
+  (46.3 at b8f582b), against an aim of 20 (27.7 at 5c36b40 with the
+  release alone). The
   derivative's synthesis, placement and scan shift simulation of its
   120,000-cell placement set that time, beside the release's flow.
 - `make signoff` builds to GDS and runs the whole sign-off and every project
