@@ -41,13 +41,6 @@ QUICK_ARGS  := --out $(SIGNOFF_OUT).quick
 endif
 SYNTH_DIR   := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 
-# The derivative's coverage and mutants are measured on its variant whose
-# malformed run reads the project's copy of the case for three engines
-ifeq ($(LEVEL),bilene_bsr_v2)
-MEASURE_ARGS := -D cases=three_engine_cases -D design=bilene_bsr_v2_three_engine_cases
-else
-MEASURE_ARGS :=
-endif
 SIGNOFF_TOML := signoff/$(LEVEL).toml
 BUMPS_TOML  := signoff/$(LEVEL).bumps.toml
 
@@ -473,10 +466,10 @@ signoff-quick: platform
 	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --only lock,design,bench $(QUICK_ARGS)
 
 signoff-mutants: platform
-	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --only mutants $(MEASURE_ARGS) --out $(SIGNOFF_OUT).mutants
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --only mutants --out $(SIGNOFF_OUT).mutants
 
 signoff-coverage: platform
-	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --only coverage $(MEASURE_ARGS) --out $(SIGNOFF_OUT).coverage
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --only coverage --out $(SIGNOFF_OUT).coverage
 
 bumps: $(PDN)
 	$(STAGE_ENV) BUMPS_FILE=$(BUMPS_TOML) $(OPENROAD) scripts/bump_sources.tcl

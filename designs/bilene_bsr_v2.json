@@ -82,7 +82,7 @@
       "+test=core_reset +case=resets +reset3=5,0,0 +reset4=7,0,0,1 +seed=8",
       "+test=egress_reset +case=resets +reset3=0,6,0,2 +reset4=0,9,1 +ready_percent=80 +seed=9",
       "+test=both_resets +case=resets +reset3=0,4,0,3 +reset4=0,4,1,3 +seed=10",
-      "+test=malformed +ready_percent=60 +seed=11",
+      "+test=malformed +case=malformed_three_engines +ready_percent=60 +seed=11",
       "+test=awaited +window_barrier=2 +window_limit=450"
     ]
   },

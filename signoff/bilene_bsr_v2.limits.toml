@@ -102,3 +102,7 @@ macro_mw = { fakeram_256x64 = 2.5, fakeram7_64x256 = 2.5, fakeram7_64x28 = 2.5, 
 [[goal]]
 figure = "bench_payload_bytes_per_cycle"    # FIGURE payload_bytes_per_cycle of the sustained workload
 min    = 15.0
+
+[[goal]]
+figure = "die_area_um2"                     # outline fixed at RTL freeze: 3:2 core at 56%, 274.482 x 184.410 um die
+max    = 50618

@@ -4,18 +4,9 @@
 # ==============================================================================
 
 include = ["signoff/bilene_bsr_v2.limits.toml", "signoff/bilene_bsr_v2.bumps.toml"]
-name    = "bilene_bsr_v2-$cases"
-design  = "designs/$design.json"
+name    = "bilene_bsr_v2"
+design  = "designs/bilene_bsr_v2.json"
 patience = 6                                # 120,000 placed cells, flat
-
-# The locked malformed case expects release 1.1's engine count in the ID
-# register and fails on that word alone. The variant "three_engine_cases"
-# runs the project's case for three engines instead, which is the same
-# traffic with traffic of the derivative's own added, so that coverage and
-# mutants can be measured.
-[vars]
-cases  = "locked"
-design = "bilene_bsr_v2"
 
 [files]
 synth = "build/bilene_bsr_v2/orfs/results/asap7/bilene_bsr/base/1_2_yosys.v"
