@@ -154,8 +154,15 @@ markers: $(MARKERS)
 final: $(FINAL)
 gds: $(GDS)
 
-$(CTS): $(PLACED) flow/cts.tcl $(FLOW_TCL) constraints/func.sdc
+# The trees' skew and clock pin slew at TT, the corner of sign-off's 60 ps
+# slew limit. Run v2-7's worst pin rose from 108.5 ps on the trees' estimates
+# to 117.6 ps at sign-off, so the derivative's trees are held to 50 ps.
+# Release 1.1 keeps its report without a target.
+CLOCK_SLEW_TARGET ?= $(if $(filter bilene_bsr_v2,$(LEVEL)),50)
+$(CTS): $(PLACED) flow/cts.tcl scripts/clock_report.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,5_1_cts,cts)
+	$(STAGE_ENV) CORNERS=tt CHECK_DATABASE=$(CTS) CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) \
+	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(STAGES)/logs/5_1_cts_clock_tt.log
 
 $(REPAIRED): $(CTS) flow/repair.tcl flow/repair_limits.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,5_2_repair,repair)
@@ -166,6 +173,15 @@ $(SCAN_HOLD): $(REPAIRED) flow/scan_hold.tcl $(FLOW_TCL) constraints/scan_shift.
 $(GLOBAL): $(SCAN_HOLD) flow/global_route.tcl flow/repair_limits.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,6_1_grt,global_route)
 
+# glibc's allocator held run v2-7's router at 40 GB between its passes and
+# took it to a peak of 47.5 GB, so the route uses jemalloc where the machine
+# has it, and four glibc arenas where not
+JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
+ifneq ($(JEMALLOC),)
+$(ROUTED): export LD_PRELOAD := $(JEMALLOC)
+else
+$(ROUTED): export MALLOC_ARENA_MAX := 4
+endif
 $(ROUTED): $(GLOBAL) flow/detail_route.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,6_2_route,detail_route)
 

@@ -102,6 +102,23 @@ proc read_constraints {{sdc ""}} {
 }
 
 # ----------------------------------------------------------------------------
+# Cells kept from the repairs
+# ----------------------------------------------------------------------------
+
+# With scan_flop_sizing, scan flops stay out of new logic but may be resized
+# among SDFHx1 to SDFHx4. With every SDF cell barred, a scan flop that drives
+# a wide net stays at x1: in the derivative's first placement on its frozen
+# outline, an engine's parser pointer flop took 139 ps at SS into its fanout
+# tree.
+proc set_flow_dont_use {} {
+    if {$::scan_flop_sizing} {
+        set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
+    } else {
+        set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Repair target of the egress ready path
 # ----------------------------------------------------------------------------
 

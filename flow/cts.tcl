@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_flow_dont_use
 
 # ============================================================================
 # SRAM clock pins off the root nets
@@ -172,7 +172,15 @@ foreach entry $detached {
     $macro_net setSigType CLOCK
     [$buffer findITerm Y] connect $macro_net
     $iterm connect $macro_net
-    $buffer setLocation {*}[$leaf_buffer getLocation]
+    # Beside the leaf buffer, the derivative's first FIFO slice drove 40 um of
+    # wire to its rclk pin at 70.7 ps of slew at TT, so where the level asks
+    # for it the buffer goes halfway to the pin
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    if {$macro_clock_midway} {
+        $buffer setLocation [expr {($leaf_x + round($pin_x)) / 2}] [expr {($leaf_y + round($pin_y)) / 2}]
+    } else {
+        $buffer setLocation $leaf_x $leaf_y
+    }
     $buffer setPlacementStatus PLACED
     lappend hung [format "%-48s %-6s %-10s beside %-32s %6.1f um" [[$iterm getInst] getName] \
                       [[$iterm getMTerm] getName] $root [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]

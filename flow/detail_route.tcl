@@ -19,7 +19,7 @@ if {![grt::have_routes]} {
 # ============================================================================
 
 set route_args [list -or_seed 7 \
-                    -output_drc $stage_dir/reports/6_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+                    -output_drc $stage_dir/reports/6_2_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 
 log_step "detailed route"
 detailed_route {*}$route_args

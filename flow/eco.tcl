@@ -12,7 +12,7 @@ read_constraints
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_flow_dont_use
 
 # The router's state is made afresh before any cell changes: a swap or a
 # resize reports to it, and the stored guides predate the last legalization

@@ -11,8 +11,16 @@ set ::clock_tree_built 1
 read_constraints
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# With 0.25 on every layer, run v2-7 filled M2 to 52% and M3 to 43% and left
+# M5 at 14% and M7 at 1%. Its detailed route met 47,220 markers after the
+# first pass, 20,190 of them end-of-line and keep-out markers on M2, and took
+# 5 h 8 min. The derivative's lower layers therefore keep more room for pin
+# access and its upper layers give up less.
+foreach {layers adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+set_flow_dont_use
 
 # ============================================================================
 # Route
@@ -44,13 +52,14 @@ detailed_placement
 global_route -end_incremental
 
 # Run 8 lost 15 ps of core slack from this stage's repair to the extracted
-# route (+5.3 ps here, -9.5 ps routed), so the setup margin is 15 ps, and the
-# egress ready path gets its own longer target (set_ready_repair_target,
-# flow/common.tcl)
+# route (+5.3 ps here, -9.5 ps routed), and run v2-7 22 ps (+15.1 ps here,
+# -7.1 ps extracted), which left setup to its ECO. Each level's setup margin
+# covers its own loss. The egress ready path gets its own longer target
+# (set_ready_repair_target, flow/common.tcl).
 log_step "timing repair"
 estimate_parasitics -global_routing
 set_ready_repair_target 40
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
 
 global_route -start_incremental
@@ -61,7 +70,7 @@ global_route -end_incremental
 # repair and -30.0 ps after it), so the repair runs once more on the new
 # routes, with the same margins
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
 reset_ready_repair_target
 

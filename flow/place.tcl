@@ -92,7 +92,7 @@ if {[llength $failures]} {
 # ============================================================================
 
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_flow_dont_use
 
 # ----------------------------------------------------------------------------
 # Ties and ports
@@ -346,6 +346,10 @@ set file [open $stage_dir/reports/4_place_scan.txt w]
 puts $file [join $chain_report \n]
 close $file
 
+# The SDC bounds the lockup latches' paths into clk_egress only once the
+# latches exist, so it is read again after the stitch
+read_constraints
+
 # repair_design leaves nets under case analysis alone, so scan_en, which
 # drives every clock gate's SE pin, is released while the design is repaired
 log_step "design repair"
@@ -357,6 +361,19 @@ set_case_analysis 0 [get_ports scan_en]
 
 log_step "detailed placement"
 detailed_placement
+
+# Design repair sizes nothing for timing. Its fanout trees of BUFx2, each
+# driving up to 64 loads, cost 135 to 185 ps a stage on the worst paths of
+# the frozen outline's first placement, against 40 to 50 ps for the larger
+# buffers of the provisional outline's, so the placement's slack followed the
+# sizes that repair happened to pick. Setup is therefore repaired here on
+# placement estimates where the level asks for it.
+if {$place_setup_repair} {
+    log_step "setup repair"
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 if {[llength $guides]} {

@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_constraints
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_flow_dont_use
 estimate_parasitics -placement
 
 # ============================================================================
@@ -35,9 +35,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 log_step "setup repair"
 # Run 8 lost 20 ps of core slack from this stage to the extracted route
-# (+10.9 ps here, -9.5 ps routed), so the margin is 20 ps
+# (+10.9 ps here, -9.5 ps routed), and run v2-7 26 ps (+18.8 ps here, -7.1
+# ps extracted), so each level has its own margin
 set_ready_repair_target 40
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -verbose
 reset_ready_repair_target
 
 log_step "hold repair"

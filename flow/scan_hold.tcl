@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SCAN_SDC)
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_flow_dont_use
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

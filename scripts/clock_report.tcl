@@ -102,14 +102,53 @@ foreach clock {clk_core clk_egress} {
     }
 }
 
+# ============================================================================
+# Clock pin slew
+# ============================================================================
+
+# Sign-off holds every clock pin to 60 ps at TT, so the tree stage prints
+# the worst pins at its own corner too
+set slews {}
+set clock_pins [concat [all_registers -clock_pins] [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "name == CLK"]]
+foreach pin $clock_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne ""} {
+        lappend slews [list $slew [get_full_name $pin]]
+    }
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set slew_limit 60.0
+set over 0
+foreach entry $slews {
+    if {[lindex $entry 0] > $slew_limit} {
+        incr over
+    }
+}
+lappend lines ""
+lappend lines [format "clock pin slew at %s: %d pins, worst %.1f ps, %d over %.0f ps" $corner \
+                   [llength $slews] [lindex $slews 0 0] $over $slew_limit]
+foreach entry [lrange $slews 0 4] {
+    lappend lines [format "  %7.1f ps  %s" {*}$entry]
+}
+
 set text [join $lines \n]
 puts $text
 file mkdir $stage_dir/reports
-set file [open $stage_dir/reports/clock_report_$corner.txt w]
+set report_name clock_report_$corner.txt
+if {[file tail $database] ne "6_final.odb"} {
+    set report_name [file rootname [file tail $database]]_clock_$corner.txt
+}
+set file [open $stage_dir/reports/$report_name w]
 puts $file $text
 close $file
 if {$failures} {
     puts "CLOCK REPORT FAIL: $failures groups without sinks"
+    exit 1
+}
+if {[info exists ::env(CLOCK_SLEW_TARGET)] && $::env(CLOCK_SLEW_TARGET) ne "" &&
+    [lindex $slews 0 0] > $::env(CLOCK_SLEW_TARGET)} {
+    puts [format "CLOCK REPORT FAIL: worst clock pin slew %.1f ps over the target of %s ps" \
+              [lindex $slews 0 0] $::env(CLOCK_SLEW_TARGET)]
     exit 1
 }
 puts "CLOCK REPORT DONE"

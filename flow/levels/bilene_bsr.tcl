@@ -34,3 +34,14 @@ set engine_guides   0
 # ----------------------------------------------------------------------------
 
 set bump_offsets    {VDD {43.8 34.6} VSS {18.8 9.6}}
+
+# ----------------------------------------------------------------------------
+# Repair and routing
+# ----------------------------------------------------------------------------
+
+set scan_flop_sizing    0
+set place_setup_repair  0
+set macro_clock_midway  0
+set repair_setup_margin 20
+set grt_setup_margin    15
+set grt_adjustments     {M2-M7 0.25}

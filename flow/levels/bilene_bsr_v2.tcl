@@ -43,3 +43,16 @@ set engine_inset    8.1
 # The release's plan on the 270.000 x 181.440 um die: a VDD pad column 8 um
 # inside the east edge, and the four VSS rows centred in the die's height
 set bump_offsets    {VDD {12.0 40.7} VSS {37.0 15.7}}
+
+# ----------------------------------------------------------------------------
+# Repair and routing
+# ----------------------------------------------------------------------------
+
+# Settings taken up after run v2-7 (Closure of the Derivative). Release 1.1
+# keeps its own, so that its recorded layout still rebuilds.
+set scan_flop_sizing    1
+set place_setup_repair  1
+set macro_clock_midway  1
+set repair_setup_margin 30
+set grt_setup_margin    30
+set grt_adjustments     {M2 0.50 M3 0.40 M4 0.25 M5-M7 0.10}
