@@ -164,6 +164,14 @@ $(CTS): $(PLACED) flow/cts.tcl scripts/clock_report.tcl $(FLOW_TCL) constraints/
 	$(STAGE_ENV) CORNERS=tt CHECK_DATABASE=$(CTS) CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) \
 	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(STAGES)/logs/5_1_cts_clock_tt.log
 
+# The slew target must stop a tree that misses it
+.PHONY: clock-slew-bad
+clock-slew-bad: $(CTS)
+	mkdir -p $(STAGES)/bad
+	scripts/expect_failure.sh "CLOCK REPORT FAIL: worst clock pin slew" \
+	    env $(STAGE_ENV) STAGE_DIR=$(STAGES)/bad CORNERS=tt CHECK_DATABASE=$(CTS) CLOCK_SLEW_TARGET=1 \
+	    $(OPENROAD) scripts/clock_report.tcl
+
 $(REPAIRED): $(CTS) flow/repair.tcl flow/repair_limits.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,5_2_repair,repair)
 
@@ -470,6 +478,7 @@ signoff: $(GDS)
 	$(MAKE) --no-print-directory check-lef check-lef-bad || status=1; \
 	$(MAKE) --no-print-directory pad-currents pad-currents-bad || status=1; \
 	$(MAKE) --no-print-directory formal-fifo formal-ingress formal-ingress-reset || status=1; \
+	$(MAKE) --no-print-directory clock-slew-bad || status=1; \
 	for corner in ss tt ff; do \
 	    $(STAGE_ENV) CORNERS=$$corner CHECK_DATABASE=$(FINAL) SPEF=$(ROUTED_SPEF) \
 	        $(OPENROAD) scripts/clock_report.tcl || status=1; \
