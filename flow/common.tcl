@@ -105,16 +105,20 @@ proc read_constraints {{sdc ""}} {
 # Cells kept from the repairs
 # ----------------------------------------------------------------------------
 
-# With scan_flop_sizing, scan flops stay out of new logic but may be resized
-# among SDFHx1 to SDFHx4. With every SDF cell barred, a scan flop that drives
-# a wide net stays at x1: in the derivative's first placement on its frozen
-# outline, an engine's parser pointer flop took 139 ps at SS into its fanout
-# tree.
 proc set_flow_dont_use {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+# With scan_flop_sizing, timing repair may resize scan flops among SDFHx1 to
+# SDFHx4. With every SDF cell barred, a scan flop that drives a wide net
+# stays at x1: in the derivative's first placement on its frozen outline, an
+# engine's parser pointer flop took 139 ps at SS into its fanout tree. Design
+# repair keeps them barred, because each flop it resized made it retime the
+# flop's checks, and its pass within global placement had not ended after 42
+# minutes, against about 10 without.
+proc allow_scan_flop_sizing {} {
     if {$::scan_flop_sizing} {
-        set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
-    } else {
-        set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+        unset_dont_use {SDFHx2_* SDFHx3_* SDFHx4_*}
     }
 }
 

@@ -58,6 +58,7 @@ global_route -end_incremental
 # (set_ready_repair_target, flow/common.tcl).
 log_step "timing repair"
 estimate_parasitics -global_routing
+allow_scan_flop_sizing
 set_ready_repair_target 40
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose

@@ -371,6 +371,7 @@ detailed_placement
 if {$place_setup_repair} {
     log_step "setup repair"
     estimate_parasitics -placement
+    allow_scan_flop_sizing
     repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
     detailed_placement
 }

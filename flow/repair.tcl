@@ -34,6 +34,7 @@ set_case_analysis 0 [get_ports scan_en]
 # ============================================================================
 
 log_step "setup repair"
+allow_scan_flop_sizing
 # Run 8 lost 20 ps of core slack from this stage to the extracted route
 # (+10.9 ps here, -9.5 ps routed), and run v2-7 26 ps (+18.8 ps here, -7.1
 # ps extracted), so each level has its own margin
