@@ -1331,13 +1331,14 @@ from a report, a review or a failing test, and is listed in section 9.2 as
 for the release. Its outline
 is a die of 274.482 x 184.410 um, 50,617.2 um2 (section 7.6).
 
-The derivative's coverage and mutants are measured on its sign-off variant
-``three_engine_cases``, whose malformed run reads the project's case for
-three engines (Bilene-BSR Test Cases, section 3). That case is the malformed
-case's traffic with the derivative's expected output, and adds traffic for
-the third engine and the shared descriptor entries ahead of its final
-readback. Coverage reaches 98.2% of lines and 97.2% of branches, which the
-added traffic leaves unchanged. The counts of caught mutants in the default
+The derivative's malformed run reads the project's case for three engines
+(Bilene-BSR Test Cases, section 3), which its configuration names, so that
+its bench, coverage, mutants and gate-level runs all take it. That case is
+the malformed case's traffic with the derivative's expected output, and adds
+traffic for the third engine and the shared descriptor entries ahead of its
+final readback. Every bench run passes, and coverage reaches 98.2% of lines
+and 97.2% of branches, which the added traffic leaves unchanged (sign-off's
+bench and coverage checks at 845eac9). The counts of caught mutants in the default
 draw, before and after the added traffic, are given below.
 
 =======  ==========  ==========  =============  =============
