@@ -368,6 +368,24 @@ formal-ingress-reset-bad:
 	scripts/expect_failure.sh "FORMAL FAIL session count written in reset, no synchronizer: an output differs in frame 11" \
 	    formal/ingress_reset_write.sh bad $(BUILD)/formal
 
+# The derivative's map arbiter with map_turn[2] read as 1 in engine 0's turn
+# compare must match the RTL at every output while one engine at most asks
+# for the map, and its engines and dispatcher must never ask twice in one
+# cycle. With engines assigned at will, two ask together, and with any set
+# of requests the arbiter's winner differs.
+.PHONY: formal-map-arbiter formal-map-arbiter-bad
+formal-map-arbiter:
+	mkdir -p $(BUILD)/formal
+	formal/map_requests.sh good $(BUILD)/formal
+	formal/map_arbiter.sh good $(BUILD)/formal
+
+formal-map-arbiter-bad:
+	mkdir -p $(BUILD)/formal
+	scripts/expect_failure.sh "FORMAL FAIL one map request a cycle, engines assigned at will: two engines ask in frame" \
+	    formal/map_requests.sh bad $(BUILD)/formal
+	scripts/expect_failure.sh "FORMAL FAIL map_turn[2] stuck at 1, any requests: 2 unproven (u_config.map_winner 2)" \
+	    formal/map_arbiter.sh bad $(BUILD)/formal
+
 # Release 1.1's synthesized netlist, rebuilt from the release commit with its
 # own RTL and synthesis settings, and the proof that the netlist of today's
 # RTL without the derivative's define equals it. The bad case inverts the
@@ -454,6 +472,7 @@ signoff: $(GDS)
 	$(MAKE) --no-print-directory check-lef check-lef-bad || status=1; \
 	$(MAKE) --no-print-directory pad-currents pad-currents-bad || status=1; \
 	$(MAKE) --no-print-directory formal-fifo formal-ingress formal-ingress-reset || status=1; \
+	$(MAKE) --no-print-directory formal-map-arbiter || status=1; \
 	for corner in ss tt ff; do \
 	    $(STAGE_ENV) CORNERS=$$corner CHECK_DATABASE=$(FINAL) SPEF=$(ROUTED_SPEF) \
 	        $(OPENROAD) scripts/clock_report.tcl || status=1; \
@@ -657,6 +676,7 @@ ci-v2-flow: place check-withdrawn early check-floorplan check-scan
 ci-v2-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-v2-sim: SHELL := nice -n 5 /bin/bash
 ci-v2-sim: signoff-quick signoff-mutants signoff-coverage workload-probe-v2 workload-probe-v2-bad
+ci-v2-sim: formal-map-arbiter formal-map-arbiter-bad
 
 # The scan script takes its cell models from the platform copy when that
 # exists, so the bad cases wait for the copy to be complete.
