@@ -386,6 +386,18 @@ formal-map-arbiter-bad:
 	scripts/expect_failure.sh "FORMAL FAIL map_turn[2] stuck at 1, any requests: 2 unproven (u_config.map_winner 2)" \
 	    formal/map_arbiter.sh bad $(BUILD)/formal
 
+# The derivative's engine with structure_q loaded in every cycle must match
+# the RTL at every register and output. Never loaded, the check must fail.
+.PHONY: formal-engine-structure formal-engine-structure-bad
+formal-engine-structure:
+	mkdir -p $(BUILD)/formal
+	formal/engine_structure.sh good $(BUILD)/formal
+
+formal-engine-structure-bad:
+	mkdir -p $(BUILD)/formal
+	scripts/expect_failure.sh "FORMAL FAIL structure_q never loaded: 2 unproven (parse_invariant 1, u_engine.violation 1)" \
+	    formal/engine_structure.sh bad $(BUILD)/formal
+
 # Release 1.1's synthesized netlist, rebuilt from the release commit with its
 # own RTL and synthesis settings, and the proof that the netlist of today's
 # RTL without the derivative's define equals it. The bad case inverts the
@@ -472,7 +484,7 @@ signoff: $(GDS)
 	$(MAKE) --no-print-directory check-lef check-lef-bad || status=1; \
 	$(MAKE) --no-print-directory pad-currents pad-currents-bad || status=1; \
 	$(MAKE) --no-print-directory formal-fifo formal-ingress formal-ingress-reset || status=1; \
-	$(MAKE) --no-print-directory formal-map-arbiter || status=1; \
+	$(MAKE) --no-print-directory formal-map-arbiter formal-engine-structure || status=1; \
 	for corner in ss tt ff; do \
 	    $(STAGE_ENV) CORNERS=$$corner CHECK_DATABASE=$(FINAL) SPEF=$(ROUTED_SPEF) \
 	        $(OPENROAD) scripts/clock_report.tcl || status=1; \
@@ -676,7 +688,7 @@ ci-v2-flow: place check-withdrawn early check-floorplan check-scan
 ci-v2-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-v2-sim: SHELL := nice -n 5 /bin/bash
 ci-v2-sim: signoff-quick signoff-mutants signoff-coverage workload-probe-v2 workload-probe-v2-bad
-ci-v2-sim: formal-map-arbiter formal-map-arbiter-bad
+ci-v2-sim: formal-map-arbiter formal-map-arbiter-bad formal-engine-structure formal-engine-structure-bad
 
 # The scan script takes its cell models from the platform copy when that
 # exists, so the bad cases wait for the copy to be complete.
