@@ -1331,14 +1331,18 @@ from a report, a review or a failing test, and is listed in section 9.2 as
 for the release. Its outline
 is a die of 274.482 x 184.410 um, 50,617.2 um2 (section 7.6).
 
-The derivative's coverage and mutants are measured on its sign-off variant
-``three_engine_cases``, whose malformed run reads the project's case for
-three engines (Bilene-BSR Test Cases, section 3). That case is the malformed
-case's traffic with the derivative's expected output, and adds traffic for
-the third engine and the shared descriptor entries ahead of its final
-readback. Coverage reaches 98.2% of lines and 97.2% of branches, which the
-added traffic leaves unchanged. The counts of caught mutants in the default
-draw, before and after the added traffic, are given below.
+The derivative's own sign-off configuration measures its coverage and
+mutants. Its malformed run reads the project's case for three engines
+(Bilene-BSR Test Cases, section 3). That case is the malformed case's
+traffic with the derivative's expected output, and adds traffic for the
+third engine and the shared descriptor entries ahead of its final readback.
+Coverage reaches 98.2% of lines and 97.2% of branches
+(``make LEVEL=bilene_bsr_v2 signoff-coverage`` at 845eac9), as it did on the
+sign-off variant that ran the case before. The counts of caught mutants in
+the default draw, before and after the added traffic, are given below. The
+derivative's own configuration at 845eac9 gives the counts after, with the
+draw numbered as on the variant (``make LEVEL=bilene_bsr_v2
+signoff-mutants``, 634 s at four threads).
 
 =======  ==========  ==========  =============  =============
 draw     all,        all,        control,       control,
@@ -1358,9 +1362,9 @@ only
 102: ``source[2]`` stuck at 0 in                   malformed run, an open SPS on engine 2
 ``nal_open[source]`` of engine 2
 21: read enable of FIFO slice 1 stuck at 1         equivalent: ``make formal-fifo`` (section 8.5)
-7: ``map_turn[2]`` stuck at 1 in the turn compare  left
+7: ``map_turn[2]`` stuck at 1 in the turn compare  equivalent: ``make formal-map-arbiter``
 of the map arbiter in ``bsr_config``
-106: ``start`` stuck at 1 in the load of           left
+106: ``start`` stuck at 1 in the load of           equivalent: ``make formal-engine-structure``
 ``structure_q`` in the syntax sequencer of engine
 2
 =================================================  ==============================================
@@ -1389,29 +1393,58 @@ engine 2's open check             engines 0 and 1, then an SPS of   barrier of i
                                   first
 ================================  ================================  ==========================================
 
-The survivors below are left. Neither changes the output of any run, and the
-cycle count that each run prints is unchanged.
+Mutants 7 and 106 are proven equivalent by the checks below, which run in
+Yosys and its ABC. The sign-off check still counts them as survivors,
+because its own prover leaves every gated clock free and stops after about a
+minute. Both checks run in CI with the derivative's group and at
+``make signoff``.
 
-================================  ==================================================================
-mutant (number)                   reason
-================================  ==================================================================
-7: ``map_turn[2]`` stuck at 1 in  An engine asks for the map in the cycle after its setup cycle, and
-the turn compare                  goes on asking only while it loses. The dispatcher assigns one
-                                  engine at a time and at most every second cycle, and the
-                                  configuration unit takes the map only in a cycle without an
-                                  engine's request. Two engines therefore never ask in the same
-                                  cycle, and with one request the winner and the next turn are those
-                                  of the RTL.
-106: ``start`` stuck at 1 in the  ``structure_q`` then takes the engine's ``structure`` in every
-load of ``structure_q``           cycle instead of at the start of a parse. It is read only while a
-                                  parse is active (the limit class, the signature flag and the TMVP
-                                  row of a PH). The engine writes ``structure`` only in its setup
-                                  cycle, which is the parse start itself or, for a slice, comes
-                                  before the map states that lead to the start, so both registers
-                                  hold the same value through every parse.
-================================  ==================================================================
+==================================  ============================================  ==============================
+target                              what is proven                                result
+==================================  ============================================  ==============================
+``make formal-map-arbiter``         no two engines ask for the map in one cycle   proved by PDR in 38 s
+\                                   the configuration unit with mutant 7 matches  4,539 of 4,539 points proven
+                                    the RTL while at most one engine asks         in 9 s
+``make formal-engine-structure``    the engine with mutant 106 matches the RTL    4,420 of 4,420 points proven
+                                                                                  in 90 s
+==================================  ============================================  ==============================
 
-A copy of the testbench with monitors, which is not kept, found no cycle with
-two map requests and no cycle of an active parse of engine 2 in which
-``structure_q`` and ``structure`` differ, in any of the twelve runs. Neither
-mutant is proven equivalent.
+Mutant 7 makes engine 0's turn compare false, so that the arbiter gives the
+map to the requesting engine of lowest index instead of by turn. With a
+single request, the winner and the next turn are those of the RTL. An engine
+asks in the cycle after its setup cycle and is granted in that cycle,
+because the configuration unit takes the map only in a cycle without an
+engine's request. The dispatcher assigns one engine a cycle, so two engines
+never reach their setup cycle together. The request proof holds the
+dispatcher, the three engines and the configuration unit, wired as at the
+top, with every other input free. Each engine's parser, sequencer and packer
+and the queue and map macros are cut out, and their outputs are free as
+well, so the proof holds for any behaviour of them. PDR proves from zeros
+that no two bits of ``map_rd_req`` are set in one cycle. The arbiter proof
+then compares the configuration unit with its copy that holds the mutant,
+fed with at most one request a cycle. Every point is proven from its own
+cone, so the result holds from any common state. With the engines assigned
+at will instead of by the dispatcher, two engines ask in frame 13 of the
+formal clock, and with any set of requests the arbiter's ``map_winner``
+stays unproven (``make formal-map-arbiter-bad``).
+
+Mutant 106 loads ``structure_q`` from the sequencer's ``structure`` input
+in every engine cycle. The proof compares the derivative's engine
+(``ENTRY_BITS`` of 5), with every input free, with its copy that holds the
+mutant. Three invariants are required in both copies and proven in the same
+induction: the sequencer is active only in the engine's parse state, its
+``d_valid`` is set only while it is active, and in the parse state
+``structure_q`` equals the engine's ``structure``. Only ``structure_q`` and
+the two signals that read it outside a parse (``limit_class_violation`` and
+``tmvp_row_reached``) are left unmatched, so every other register and every
+output is compared. Both copies start in one state that meets the invariants, as zeros
+and every state after a reset do. With ``structure_q`` never loaded instead,
+the gate copy's invariant and the engine's ``violation`` stay unproven
+(``make formal-engine-structure-bad``).
+
+Every engine register sits behind a clock gate. Both checks that hold an
+engine therefore model the gate cell with its latch, and each register
+samples its own gated clock from the formal clock (``clk2fflogic``). The
+latch is a register of the formal clock that takes the enable in every step
+with the clock low, which is the value that the cell holds at the next
+rising edge.

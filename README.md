@@ -163,7 +163,8 @@ installed sign-off command `signoff`, which is the project's sign-off.
   simulation of the placed netlist, each of the project's checks also on a
   bad input that must fail. It runs the same for the derivative in a make
   of its own level (`ci-v2`): its quick sign-off, mutants and coverage,
-  its workload probe and bad case, and its flow through placement with
+  its workload probe and bad case, the proofs of its mutant survivors 7 and
+  106 with their bad cases, and its flow through placement with
   `--early`, the floorplan, scan and withdrawn-macro checks. The unit
   benches of the pooled banks, the descriptor pool and the command queue,
   and their bad cases, run with the release's. On a clean clone at 2df2331
@@ -203,9 +204,9 @@ Specification, sections 7.6 and 10). Its figures are listed below.
 | target | required | measured | status |
 |---|---|---|---|
 | payload bytes per cycle | at least 15.0 | 15.203 (window 16,630 cycles; held ingress and drain 601 cycles against a budget of 740); the sign-off of run v2-7 passes the goal | met |
-| locked bench runs | every run passes | 11 of 12; malformed fails on the ID register's engine count alone, which the locked case fixes at 2 | open (pending) |
-| coverage | 90% of lines and branches | 98.2% and 97.2%, on the variant whose malformed run reads the project's case for three engines | met on the variant |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 on the same variant; of the survivors, one is proven equivalent and two are left with their reasons (Bilene-BSR Design Specification, section 10) | met on the variant |
+| locked bench runs | every run passes | 12 of 12 in the derivative's own configuration, whose malformed run reads the project's case for three engines (`make LEVEL=bilene_bsr_v2 signoff-quick` at 845eac9) | met |
+| coverage | 90% of lines and branches | 98.2% and 97.2%; the malformed run reads the project's case for three engines | met |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20; the three survivors are proven equivalent (`make formal-fifo`, `formal-map-arbiter`, `formal-engine-structure`; Bilene-BSR Design Specification, section 10) | met |
 | clk_core setup at SS | 900 MHz | +4.8 ps at sign-off, clk_egress +65.7 ps, reset bound +6.4 ps; hold +5.8 ps at FF in both modes (run v2-7) | met |
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
 | placed cells | planned about 115,000 at four engines | 111,222 placed, 119,682 final (three engines, run v2-7) | below the limit of 230,000 |
@@ -226,9 +227,8 @@ example `make LEVEL=bilene_bsr_v2 place`, `early`, `check-floorplan`,
 `check-withdrawn`, `signoff-quick`, `signoff-mutants`, `signoff-coverage`
 or `signoff`. The derivative synthesizes from
 `flow/levels/bilene_bsr_v2.mk` (the release's settings and the define), and
-its sign-off reads `designs/bilene_bsr_v2.json`. Its coverage and mutants
-run on the sign-off variant `three_engine_cases`
-(`designs/bilene_bsr_v2_three_engine_cases.json`). The outline, band,
+its sign-off reads `designs/bilene_bsr_v2.json`, whose malformed run reads
+the project's case for three engines. The outline, band,
 engine placement and bump offsets of each level are in
 `flow/levels/LEVEL.tcl`. `make place-congestion` maps the placement's
 congestion from a global route that is not kept, `make path-report` lists
