@@ -3,8 +3,8 @@
 # Model of the engines' map requests, for PDR
 # ============================================================================
 
-# The driver reads map_requests_top.v with its defines first, and gives
-# this script the name of the AIGER file to write.
+# The driver reads map_requests_top.v with its defines first, and writes
+# the AIGER file after this script.
 
 # ----------------------------------------------------------------------------
 # Sources
