@@ -100,11 +100,17 @@ $(KIT_STAMP): flow/make_platform.sh
 
 synth: $(NETLIST)
 
+# The kit names the netlist and its SDC as two targets of one recipe, so a
+# call of synth ran Yosys twice for the same netlist, one run after the
+# other or both at once. The netlist is made in a call of its own, which
+# leaves the SDC newer than its source, and synth then only adds the
+# database.
+ORFS_SYNTH = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SYNTH_CONFIG)) \
+             WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(abspath $(BUILD)) DONT_USE_CELLS='$(DONT_USE)'
+
 $(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk $(SYNTH_CONFIG) flow/synth.sdc flow/synth.tcl flow/synth_keep.tcl
 	mkdir -p $(STAGES)/logs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SYNTH_CONFIG)) \
-	    WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(abspath $(BUILD)) \
-	    DONT_USE_CELLS='$(DONT_USE)' synth 2>&1 | tee $(STAGES)/logs/1_synth.log
+	{ $(ORFS_SYNTH) $(NETLIST) && $(ORFS_SYNTH) synth; } 2>&1 | tee $(STAGES)/logs/1_synth.log
 	touch $@
 
 # ----------------------------------------------------------------------------
