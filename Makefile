@@ -255,7 +255,7 @@ check-withdrawn-odb-bad:
 	    scripts/check_withdrawn.sh $(WITHDRAWN_CASES)/withdrawn_macro.odb
 
 check-scan: $(PLACED)
-	scripts/scan_shift.sh $(SCAN_NETLIST)
+	SCAN_WORK=$(STAGES)/scansim scripts/scan_shift.sh $(SCAN_NETLIST)
 
 check-scan-bad:
 	scripts/scan_shift.sh tests/cases/scan/scan_stitched.v

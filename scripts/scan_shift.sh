@@ -32,9 +32,11 @@ cells=build/platform/asap7/verilog/stdcell
 models=("$cells"/asap7sc7p5t_*.v)
 [ -s "${models[0]}" ] || fail "no cell models in $cells"
 
+# Both levels name their netlists alike, so each level's checks give a
+# folder of their own in SCAN_WORK
 name=$(basename "$netlist" .v)
 [ ${#full[@]} -eq 0 ] || name="$name.full"
-work=build/scansim/$name
+work=${SCAN_WORK:-build/scansim}/$name
 rm -rf "$work"
 mkdir -p "$work"
 
