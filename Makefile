@@ -62,15 +62,31 @@ MARKERS     := $(STAGES)/6_4_eco_markers.odb
 ROUTED_SPEF := $(STAGES)/6_4_eco_markers.spef
 FINAL       := $(STAGES)/6_final.odb
 GDS         := $(STAGES)/6_final.gds
-SCAN_NETLIST ?= $(STAGES)/4_place.v
+
+# `place` builds, and the placement checks read, the full placement stage.
+# With PLACE_STOP=global they use the legal placement that CI stops at
+# instead (flow/place.tcl), which is kept in build/LEVEL/ci/ so that no
+# later stage reads it.
+PLACE_STOP  ?= full
+ifeq ($(PLACE_STOP),full)
+PLACE_DIR   := $(STAGES)
+else ifeq ($(PLACE_STOP),global)
+PLACE_DIR   := $(STAGES)/ci
+else
+$(error PLACE_STOP is $(PLACE_STOP), not full or global)
+endif
+PLACE_DB    := $(PLACE_DIR)/4_place.odb
+SCAN_NETLIST ?= $(PLACE_DIR)/4_place.v
 
 # The platform sets DONT_USE_CELLS itself, so the whole list is given here.
 # DFFHQx4 has no scan twin.
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OPENROAD     = openroad -no_init -exit -threads $(NUM_CORES)
-STAGE_ENV    = LEVEL=$(LEVEL) PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
+stage_env    = LEVEL=$(LEVEL) PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(1) NETLIST=$(NETLIST) \
                FUNC_SDC=$(abspath constraints/func.sdc) SCAN_SDC=$(abspath constraints/scan_shift.sdc)
+STAGE_ENV    = $(call stage_env,$(STAGES))
+PLACE_ENV    = $(call stage_env,$(PLACE_DIR))
 
 .PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco markers final gds views \
         check ci ci-flow ci-sim clean \
@@ -119,7 +135,7 @@ $(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk $(SYNTH_CONFIG) flow/synth.sdc fl
 
 floorplan: $(FLOORPLAN)
 pdn: $(PDN)
-place: $(PLACED)
+place: $(PLACE_DB)
 
 # Each stage reads the previous database, writes its own with a report under
 # reports/, and leaves a picture under images/
@@ -138,6 +154,12 @@ $(PDN): $(FLOORPLAN) flow/pdn.tcl $(FLOW_TCL)
 
 $(PLACED): $(PDN) flow/place.tcl flow/repair_limits.tcl flow/scan.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,4_place,place)
+
+# CI's placement starts from the floorplan and draws no picture
+$(STAGES)/ci/4_place.odb: $(FLOORPLAN) flow/place.tcl flow/repair_limits.tcl flow/scan.tcl $(FLOW_TCL) constraints/func.sdc
+	mkdir -p $(STAGES)/ci/logs
+	ln -sf ../2_floorplan.odb $(STAGES)/ci/
+	$(call stage_env,$(STAGES)/ci) PLACE_STOP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/ci/logs/4_place.log
 
 # Congestion map of the placement, from a global route that is not kept
 .PHONY: place-congestion
@@ -227,8 +249,8 @@ views: $(GDS) flow/views.tcl
 
 check: check-withdrawn check-floorplan
 
-check-withdrawn: $(NETLIST) $(PLACED)
-	scripts/check_withdrawn.sh $(NETLIST) $(PLACED)
+check-withdrawn: $(NETLIST) $(PLACE_DB)
+	scripts/check_withdrawn.sh $(NETLIST) $(PLACE_DB)
 
 check-withdrawn-bad:
 	scripts/expect_failure.sh "fakeram_256x128" \
@@ -254,8 +276,8 @@ check-withdrawn-odb-bad:
 	scripts/expect_failure.sh "2 references to fakeram_256x128" \
 	    scripts/check_withdrawn.sh $(WITHDRAWN_CASES)/withdrawn_macro.odb
 
-check-scan: $(PLACED)
-	SCAN_WORK=$(STAGES)/scansim scripts/scan_shift.sh $(SCAN_NETLIST)
+check-scan: $(PLACE_DB)
+	SCAN_WORK=$(PLACE_DIR)/scansim scripts/scan_shift.sh $(SCAN_NETLIST)
 
 check-scan-bad:
 	scripts/scan_shift.sh tests/cases/scan/scan_stitched.v
@@ -279,30 +301,30 @@ check-wires-bad: $(ECO)
 	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/6_3_eco_unwired.odb \
 	    $(OPENROAD) scripts/check_wires.tcl
 
-check-floorplan: $(PLACED)
-	$(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(STAGES)/logs/check_floorplan.log
+check-floorplan: $(PLACE_DB)
+	$(PLACE_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/logs/check_floorplan.log
 
-check-floorplan-bad: $(PLACED)
-	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_misplaced.tcl
+check-floorplan-bad: $(PLACE_DB)
+	$(PLACE_ENV) $(OPENROAD) tests/cases/floorplan_misplaced.tcl
 	scripts/expect_failure.sh "FAIL pins" \
-	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place.odb \
+	    env $(PLACE_ENV) CHECK_DATABASE=$(PLACE_DIR)/bad/4_place.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
-	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_wire_m8.tcl
+	$(PLACE_ENV) $(OPENROAD) tests/cases/floorplan_wire_m8.tcl
 	scripts/expect_failure.sh "FAIL routing_layers: signal shapes above M7: s_axis_tvalid" \
-	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_wire_m8.odb \
+	    env $(PLACE_ENV) CHECK_DATABASE=$(PLACE_DIR)/bad/4_place_wire_m8.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
-	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_sync_apart.tcl
+	$(PLACE_ENV) $(OPENROAD) tests/cases/floorplan_sync_apart.tcl
 	scripts/expect_failure.sh "FAIL synchronizers: u_egress_fifo.u_core_reset_sync.sync_meta" \
-	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_sync_apart.odb \
+	    env $(PLACE_ENV) CHECK_DATABASE=$(PLACE_DIR)/bad/4_place_sync_apart.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
 # A level that spreads its engines along the band also fails with engine
 # 0's registers moved into engine 3's slot
 .PHONY: check-floorplan-engines-bad
-check-floorplan-engines-bad: $(PLACED)
-	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_engine_moved.tcl
+check-floorplan-engines-bad: $(PLACE_DB)
+	$(PLACE_ENV) $(OPENROAD) tests/cases/floorplan_engine_moved.tcl
 	scripts/expect_failure.sh "FAIL engines: engine 0 registers centred at" \
-	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_engine_moved.odb \
+	    env $(PLACE_ENV) CHECK_DATABASE=$(PLACE_DIR)/bad/4_place_engine_moved.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
 ifneq ($(LEVEL),bilene_bsr)
@@ -438,8 +460,8 @@ pad-currents-bad:
 # Sign-off entry points
 # ----------------------------------------------------------------------------
 
-early: $(PLACED)
-	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --early $(PLACED) \
+early: $(PLACE_DB)
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --early $(PLACE_DB) \
 	    --out $(SIGNOFF_OUT).placed
 
 # The full run and every project script on the final layout, one corner a

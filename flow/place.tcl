@@ -6,7 +6,12 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/repair_limits.tcl
 
-read_stage 3_pdn
+# CI (PLACE_STOP=global) stops at a legal placement of the floorplan, with
+# no grid, no timing-driven mode and no design repair, because its checks
+# read the chains, synchronizer pairs, engines, pins and taps but neither
+# timing nor the grid. The derivative then places in 4.6 minutes, not 29.
+set place_stop [expr {[info exists ::env(PLACE_STOP)] ? $::env(PLACE_STOP) : "full"}]
+read_stage [expr {$place_stop eq "global" ? "2_floorplan" : "3_pdn"}]
 read_constraints
 
 set block [ord::get_db_block]
@@ -220,6 +225,8 @@ proc release_guides {block guides} {
     }
 }
 
+set timing_driven [expr {$place_stop eq "global" ? "" : "-timing_driven"}]
+
 log_step "global placement"
 set guides {}
 if {$engine_guides} {
@@ -278,10 +285,10 @@ if {[llength $guides]} {
     }
     puts "Channel mouths: $moved cells moved to the band"
 
-    global_placement -skip_initial_place -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+    global_placement -skip_initial_place {*}$timing_driven -density 0.60 -pad_left 1 -pad_right 1
     release_guides $block $guides
 } else {
-    global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+    global_placement {*}$timing_driven -density 0.60 -pad_left 1 -pad_right 1
 }
 
 # ----------------------------------------------------------------------------
@@ -348,12 +355,14 @@ close $file
 
 # repair_design leaves nets under case analysis alone, so scan_en, which
 # drives every clock gate's SE pin, is released while the design is repaired
-log_step "design repair"
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-set_repair_fanout_limit
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+if {$place_stop eq "full"} {
+    log_step "design repair"
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports scan_en]
+    set_repair_fanout_limit
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 log_step "detailed placement"
 detailed_placement
@@ -371,12 +380,14 @@ foreach entry $sync_report pair $sync_pairs {
     puts $file [format "%-58s %-52s %12.1f %12.1f" $first $second $before [pair_distance $pair $dbu]]
 }
 close $file
-estimate_parasitics -placement
-write_stage_report 4_place
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
-    > $stage_dir/reports/4_place_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $stage_dir/reports/4_place_electrical.txt
+if {$place_stop eq "full"} {
+    estimate_parasitics -placement
+    write_stage_report 4_place
+    report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded \
+        > $stage_dir/reports/4_place_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $stage_dir/reports/4_place_electrical.txt
+}
 
 write_db $stage_dir/4_place.odb
 write_verilog $stage_dir/4_place.v
