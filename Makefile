@@ -652,16 +652,29 @@ workload-probe-v2-bad: $(PROBE_V2_BENCH)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Both groups are safe under make -j. The flow group holds the longest
-# chain, so it is listed first and its stages start ahead of the benches.
-# CI_SIM_CORES caps the threads of each bench session.
+# Each group runs in a make of its own level, and the flow groups place with
+# PLACE_STOP=global. A group's make keeps its own job slot, so a flow goes
+# from synthesis to placement without waiting for a free slot at every
+# stage while the benches hold the others. The derivative's flow takes the
+# longest and is listed first. CI_SIM_CORES caps the threads of each bench
+# session.
 CI_SIM_CORES ?= $(NUM_CORES)
+CI_GROUPS    := ci-v2-flow ci-flow ci-v2-sim ci-sim
 
-ci: ci-flow ci-sim ci-v2
+.PHONY: ci-v2 ci-v2-flow ci-v2-sim
+ci: $(CI_GROUPS)
+ci-v2: ci-v2-flow ci-v2-sim
 
-ci-flow: place check-withdrawn check-withdrawn-bad early check-floorplan check-floorplan-bad \
-         check-scan check-scan-bad
-ci-flow: check-withdrawn-gds-bad check-withdrawn-odb-bad
+ifeq ($(CI_GROUP),)
+$(CI_GROUPS): | $(KIT_STAMP)
+	$(MAKE) --no-print-directory CI_GROUP=$@ PLACE_STOP=global \
+	    LEVEL=$(if $(filter ci-v2-%,$@),bilene_bsr_v2,bilene_bsr) $@
+else
+
+# The power grid is built beside the placement, which does not read it.
+# The checks that take longest come first.
+ci-flow: place pdn check-scan early check-withdrawn check-floorplan check-floorplan-bad \
+         check-withdrawn-bad check-scan-bad check-withdrawn-gds-bad check-withdrawn-odb-bad
 
 # The benches run at a lower priority than the flow, because the flow sets
 # the wall time and synthesis holds a single thread for most of its run.
@@ -671,20 +684,16 @@ ci-sim: signoff-mutants formal-fifo formal-fifo-bad signoff-quick signoff-covera
         tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad
 ci-sim: tb-mover-banks-bad tb-banks-bad tb-command-queue-bad tb-descriptors-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
 
-# The derivative runs in a make of its own level, beside the release's
-# groups: its flow through placement with the early sign-off and the
+# The derivative's flow through placement with the early sign-off and the
 # floorplan, scan and withdrawn-macro checks, and its bench, mutants,
 # coverage and workload probe. The bad cases of the checks and the unit
 # benches are shared with the release's groups.
-.PHONY: ci-v2 ci-v2-flow ci-v2-sim
-ci-v2:
-	$(MAKE) --no-print-directory LEVEL=bilene_bsr_v2 ci-v2-flow ci-v2-sim
-
-ci-v2-flow: place check-withdrawn early check-floorplan check-scan
+ci-v2-flow: place pdn check-scan early check-withdrawn check-floorplan
 
 ci-v2-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-v2-sim: SHELL := nice -n 5 /bin/bash
 ci-v2-sim: signoff-quick signoff-mutants signoff-coverage workload-probe-v2 workload-probe-v2-bad
+endif
 
 # The scan script takes its cell models from the platform copy when that
 # exists, so the bad cases wait for the copy to be complete.
