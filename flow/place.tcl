@@ -11,6 +11,9 @@ source [file dirname [info script]]/repair_limits.tcl
 # read the chains, synchronizer pairs, engines, pins and taps but neither
 # timing nor the grid. The derivative then places in 4.6 minutes, not 29.
 set place_stop [expr {[info exists ::env(PLACE_STOP)] ? $::env(PLACE_STOP) : "full"}]
+if {$place_stop ni {full global}} {
+    utl::error FLW 23 "PLACE_STOP is $place_stop, not full or global"
+}
 read_stage [expr {$place_stop eq "global" ? "2_floorplan" : "3_pdn"}]
 read_constraints
 
