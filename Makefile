@@ -671,10 +671,13 @@ $(CI_GROUPS): | $(KIT_STAMP)
 	    LEVEL=$(if $(filter ci-v2-%,$@),bilene_bsr_v2,bilene_bsr) $@
 else
 
-# The power grid is built beside the placement, which does not read it.
-# The checks that take longest come first.
-ci-flow: place pdn check-scan early check-withdrawn check-floorplan check-floorplan-bad \
-         check-withdrawn-bad check-scan-bad check-withdrawn-gds-bad check-withdrawn-odb-bad
+# The checks that take longest come first. The CI placement does not read
+# the power grid, which waits for the placement and comes last, so that it
+# never takes a job slot that the scan shift or the early sign-off needs.
+$(PDN): | $(PLACE_DB)
+
+ci-flow: place check-scan early check-withdrawn check-floorplan check-floorplan-bad \
+         check-withdrawn-bad check-scan-bad check-withdrawn-gds-bad check-withdrawn-odb-bad pdn
 
 # The benches run at a lower priority than the flow, because the flow sets
 # the wall time and synthesis holds a single thread for most of its run.
@@ -688,7 +691,7 @@ ci-sim: tb-mover-banks-bad tb-banks-bad tb-command-queue-bad tb-descriptors-bad 
 # floorplan, scan and withdrawn-macro checks, and its bench, mutants,
 # coverage and workload probe. The bad cases of the checks and the unit
 # benches are shared with the release's groups.
-ci-v2-flow: place pdn check-scan early check-withdrawn check-floorplan
+ci-v2-flow: place check-scan early check-withdrawn check-floorplan pdn
 
 ci-v2-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-v2-sim: SHELL := nice -n 5 /bin/bash
