@@ -276,8 +276,10 @@ check-withdrawn-odb-bad:
 	scripts/expect_failure.sh "2 references to fakeram_256x128" \
 	    scripts/check_withdrawn.sh $(WITHDRAWN_CASES)/withdrawn_macro.odb
 
+# SCAN_PARTS splits the shift simulation into that many sessions
+SCAN_PARTS ?= 1
 check-scan: $(PLACE_DB)
-	SCAN_WORK=$(PLACE_DIR)/scansim scripts/scan_shift.sh $(SCAN_NETLIST)
+	SCAN_WORK=$(PLACE_DIR)/scansim SCAN_PARTS=$(SCAN_PARTS) scripts/scan_shift.sh $(SCAN_NETLIST)
 
 check-scan-bad:
 	scripts/scan_shift.sh tests/cases/scan/scan_stitched.v
@@ -652,12 +654,13 @@ workload-probe-v2-bad: $(PROBE_V2_BENCH)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Each group runs in a make of its own level, and the flow groups place with
-# PLACE_STOP=global. A group's make keeps its own job slot, so a flow goes
-# from synthesis to placement without waiting for a free slot at every
-# stage while the benches hold the others. The derivative's flow takes the
-# longest and is listed first. CI_SIM_CORES caps the threads of each bench
-# session.
+# Each group runs in a make of its own level. The flow groups place with
+# PLACE_STOP=global and shift the scan chains in four sessions, since the
+# derivative's placement and scan shift set CI's time. A group's make keeps
+# its own job slot, so a flow goes from synthesis to placement without
+# waiting for a free slot at every stage while the benches hold the others.
+# The derivative's flow takes the longest and is listed first. CI_SIM_CORES
+# caps the threads of each bench session.
 CI_SIM_CORES ?= $(NUM_CORES)
 CI_GROUPS    := ci-v2-flow ci-flow ci-v2-sim ci-sim
 
@@ -667,7 +670,7 @@ ci-v2: ci-v2-flow ci-v2-sim
 
 ifeq ($(CI_GROUP),)
 $(CI_GROUPS): | $(KIT_STAMP)
-	$(MAKE) --no-print-directory CI_GROUP=$@ PLACE_STOP=global \
+	$(MAKE) --no-print-directory CI_GROUP=$@ PLACE_STOP=global SCAN_PARTS=4 \
 	    LEVEL=$(if $(filter ci-v2-%,$@),bilene_bsr_v2,bilene_bsr) $@
 else
 

@@ -691,6 +691,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--full", action="store_true")
+    parser.add_argument("--parts", type=int, default=1)
     parser.add_argument("--delay-ns", default="0.02")
     args = parser.parse_args()
 
@@ -717,33 +718,46 @@ def main():
     flops = sum(len(chain.flops()) for chain in chains if not chain.problem)
     print("%d flops on %d complete chains" % (flops, sum(1 for chain in chains if not chain.problem)))
 
-    # Chain table for the testbench: chain, flops, inversion, traced
-    os.makedirs(args.out, exist_ok=True)
-    with open(os.path.join(args.out, "chains.txt"), "w") as handle:
-        for chain in chains:
-            shifted = not chain.problem and chain.flops()
-            handle.write("%d %d %d %d\n" % (chain.index, len(chain.flops()), chain.parity(),
-                                            1 if shifted else 0))
-
-    # Flops and latches get a small output delay: the kit models have none, so
-    # with zero-delay clock buffers and gates a value could race through.
+    # The chains may be shifted in parts, each in a simulation of its own,
+    # with chain i in part i modulo the count. A cone input from a flop of
+    # another part is cut to unknown like any other, so a part may fail where
+    # the whole would pass, but never pass where it would fail. The chain
+    # table of each part marks the chains of the other parts with 2.
+    parts = 1 if args.full else max(1, args.parts)
     traced = [chain for chain in chains if not chain.problem]
-    cells, cut = shift_cells(netlist, nets, traced, args.full)
-    if args.full:
-        delayed = set(id(inst) for inst in cells if inst.kind in SEQUENTIAL)
-        unknown_pins = set()
-    else:
-        delayed = set(id(inst) for chain in traced for inst in chain.cells if inst.kind in SEQUENTIAL)
-        unknown_pins = set((id(inst), "D") for chain in traced for inst in chain.cells
-                           if inst.kind == "scan_flop")
-    count = write_shift_netlist(os.path.join(args.out, "shift.v"), args.netlist, netlist, nets,
-                                cells, cut, delayed, unknown_pins, args.delay_ns)
-    if args.full:
-        print("shift netlist: all %d cells with a model" % count)
-    else:
-        print("shift netlist: %d of %d cells, the chains and the cones of their clock and scan "
-              "enable pins, with %d nets cut to unknown and every scan flop's D pin unknown"
-              % (count, len(netlist.instances), len(cut)))
+    for part in range(parts):
+        out = args.out if parts == 1 else os.path.join(args.out, "part%d" % part)
+        os.makedirs(out, exist_ok=True)
+
+        # Chain table for the testbench: chain, flops, inversion, traced
+        with open(os.path.join(out, "chains.txt"), "w") as handle:
+            for chain in chains:
+                shifted = 1 if not chain.problem and chain.flops() else 0
+                if chain.index % parts != part:
+                    shifted = 2
+                handle.write("%d %d %d %d\n" % (chain.index, len(chain.flops()), chain.parity(), shifted))
+
+        # Flops and latches get a small output delay: the kit models have
+        # none, so with zero-delay clock buffers and gates a value could race
+        # through.
+        members = [chain for chain in traced if chain.index % parts == part]
+        cells, cut = shift_cells(netlist, nets, members, args.full)
+        if args.full:
+            delayed = set(id(inst) for inst in cells if inst.kind in SEQUENTIAL)
+            unknown_pins = set()
+        else:
+            delayed = set(id(inst) for chain in members for inst in chain.cells if inst.kind in SEQUENTIAL)
+            unknown_pins = set((id(inst), "D") for chain in members for inst in chain.cells
+                               if inst.kind == "scan_flop")
+        count = write_shift_netlist(os.path.join(out, "shift.v"), args.netlist, netlist, nets,
+                                    cells, cut, delayed, unknown_pins, args.delay_ns)
+        label = "shift netlist" if parts == 1 else "shift netlist of part %d" % part
+        if args.full:
+            print("%s: all %d cells with a model" % (label, count))
+        else:
+            print("%s: %d of %d cells, the chains and the cones of their clock and scan "
+                  "enable pins, with %d nets cut to unknown and every scan flop's D pin unknown"
+                  % (label, count, len(netlist.instances), len(cut)))
 
     for problem in problems:
         print("TRACE FAIL " + problem)

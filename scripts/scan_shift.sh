@@ -7,6 +7,7 @@
 # Usage: scripts/scan_shift.sh [--full] NETLIST [plusargs ...]
 # By default only the chains and the cones of their clock and scan enable pins
 # are simulated; --full simulates every cell with the macro models.
+# SCAN_PARTS=N shifts the chains in N simulations side by side.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -44,38 +45,61 @@ mkdir -p "$work"
 # Chain trace
 # ----------------------------------------------------------------------------
 
+parts=${SCAN_PARTS:-1}
 python3 scripts/scan_chains.py --netlist "$netlist" --cells "$cells" --models sim/*.v \
-    --out "$work" "${full[@]}" | tee "$work/trace.log"
+    --out "$work" --parts "$parts" "${full[@]}" | tee "$work/trace.log"
 trace_status=${PIPESTATUS[0]}
-[ -s "$work/shift.v" ] || fail "no shift netlist was written"
+if [ "$parts" -gt 1 ] && [ ${#full[@]} -eq 0 ]; then
+    folders=()
+    for ((part = 0; part < parts; part++)); do
+        folders+=("$work/part$part")
+    done
+else
+    folders=("$work")
+fi
+for folder in "${folders[@]}"; do
+    [ -s "$folder/shift.v" ] || fail "no shift netlist was written in $folder"
+done
 
 # ----------------------------------------------------------------------------
 # Shift simulation
 # ----------------------------------------------------------------------------
 
-sources=(tb/scan_shift_tb.v "$work/shift.v" "${models[@]}")
-[ ${#full[@]} -eq 0 ] || sources+=(sim/*.v)
+start=$SECONDS
+for folder in "${folders[@]}"; do
+    (
+        sources=(tb/scan_shift_tb.v "$folder/shift.v" "${models[@]}")
+        [ ${#full[@]} -eq 0 ] || sources+=(sim/*.v)
+        if iverilog -g2012 -s scan_shift_tb -o "$folder/shift.vvp" "${sources[@]}" > "$folder/build.log" 2>&1; then
+            vvp -n "$folder/shift.vvp" +chains="$folder/chains.txt" "$@" > "$folder/shift.log" 2>&1
+        else
+            touch "$folder/build.failed"
+        fi
+    ) &
+done
+wait
 
 # The kit models' specify blocks draw "sorry" notes, which stay in the log
-if ! iverilog -g2012 -s scan_shift_tb -o "$work/shift.vvp" "${sources[@]}" > "$work/build.log" 2>&1; then
-    grep -v sorry "$work/build.log" | head -n 20
-    fail "the shift netlist did not build"
-fi
-
-start=$SECONDS
-vvp -n "$work/shift.vvp" +chains="$work/chains.txt" "$@" > "$work/shift.log" 2>&1
-grep '^SHIFT' "$work/shift.log"
+for folder in "${folders[@]}"; do
+    if [ -e "$folder/build.failed" ]; then
+        grep -v sorry "$folder/build.log" | head -n 20
+        fail "the shift netlist did not build"
+    fi
+    grep '^SHIFT' "$folder/shift.log"
+done
 echo "shift simulation: $((SECONDS - start)) s"
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-shift_pass=$(grep -c '^SHIFT PASS$' "$work/shift.log")
 if [ "$trace_status" -ne 0 ] || ! grep -q '^TRACE PASS$' "$work/trace.log"; then
     fail "chain trace, see above"
 fi
-if [ "$shift_pass" -ne 1 ] || grep -q '^SHIFT FAIL' "$work/shift.log"; then
-    fail "shift simulation, see above"
-fi
+for folder in "${folders[@]}"; do
+    shift_pass=$(grep -c '^SHIFT PASS$' "$folder/shift.log")
+    if [ "$shift_pass" -ne 1 ] || grep -q '^SHIFT FAIL' "$folder/shift.log"; then
+        fail "shift simulation, see above"
+    fi
+done
 echo "SCAN PASS"

@@ -60,6 +60,7 @@ module scan_shift_tb;
     integer    length  [0:CHAINS-1];
     reg        parity  [0:CHAINS-1];
     reg        traced  [0:CHAINS-1];
+    reg        other   [0:CHAINS-1];
     integer    checked [0:CHAINS-1];
     integer    errors  [0:CHAINS-1];
     integer    unknown [0:CHAINS-1];
@@ -85,8 +86,10 @@ module scan_shift_tb;
                 $display("SHIFT FAIL chain table %s could not be read", table_file);
                 $finish;
             end
-            for (chain = 0; chain < CHAINS; chain = chain + 1)
+            for (chain = 0; chain < CHAINS; chain = chain + 1) begin
                 traced[chain] = 1'b0;
+                other[chain]  = 1'b0;
+            end
             loaded  = 0;
             longest = 0;
             while (!$feof(handle)) begin
@@ -94,9 +97,10 @@ module scan_shift_tb;
                 if (fields == 4 && chain >= 0 && chain < CHAINS) begin
                     length[chain] = flops;
                     parity[chain] = inverts[0];
-                    traced[chain] = complete != 0;
+                    traced[chain] = complete == 1;
+                    other[chain]  = complete == 2;
                     loaded        = loaded + 1;
-                    if (complete != 0 && flops > longest)
+                    if (complete == 1 && flops > longest)
                         longest = flops;
                 end
             end
@@ -213,7 +217,9 @@ module scan_shift_tb;
         total_errors = 0;
         $display("SHIFT chain  flops  parity  checked  errors  unknown  first error");
         for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-            if (!traced[chain]) begin
+            if (other[chain]) begin
+                $display("SHIFT %5d  shifted in another part", chain);
+            end else if (!traced[chain]) begin
                 $display("SHIFT %5d  not traced, not shifted", chain);
                 total_errors = total_errors + 1;
             end else begin
