@@ -120,10 +120,11 @@ Open:
 - DRC is judged by the sign-off's deck on its sampled windows (89 of 442 in
   run 11).
 - CI took 54.8 minutes on a clean clone at 2df2331 with both levels (46.3
-  at b8f582b), and 27.7 at 5c36b40 with the release alone, against an aim
-  of 20. The derivative's placement sets the time:
-  global placement 12.1 minutes and the design repair, which splits nets
-  of more than 64 loads, 12.6 minutes.
+  at b8f582b, and 27.7 at 5c36b40 with the release alone), against an aim
+  of 20. CI now stops at a legal placement, and its time is
+  estimated at about 20 minutes from its targets measured one by one
+  (Continuous integration, below). The clean-clone time is still to be
+  measured.
 
 ## Building and testing
 
@@ -153,25 +154,8 @@ installed sign-off command `signoff`, which is the project's sign-off.
   supply pins on the M8 and M9 straps, and copies of the GDS, final netlist,
   parasitics and SDC (Bilene-BSR Integration Notes, section 10).
   `make check-views` and `make check-lef` hold them against the layout.
-- `make ci` is the test command, and `.ci/run` calls it with `make -j 6`.
-  It runs `signoff run signoff/bilene_bsr.toml --only lock,design,bench`,
-  the mutants and coverage checks, the unit benches, the four-state Icarus
-  check, the workload probe, the three equivalence proofs (`make
-  formal-fifo`, `formal-ingress`, `formal-ingress-reset`), the flow through
-  placement, the withdrawn-macro check, `signoff run --early` on the placed
-  database, the floorplan and scan target check and the scan shift
-  simulation of the placed netlist, each of the project's checks also on a
-  bad input that must fail. It runs the same for the derivative in a make
-  of its own level (`ci-v2`): its quick sign-off, mutants and coverage,
-  its workload probe and bad case, and its flow through placement with
-  `--early`, the floorplan, scan and withdrawn-macro checks. The unit
-  benches of the pooled banks, the descriptor pool and the command queue,
-  and their bad cases, run with the release's. On a clean clone at 2df2331
-  with an empty HOME, `.ci/run` passed in 54.8 minutes on this machine
-  (46.3 at b8f582b), against an aim of 20 (27.7 at 5c36b40 with the
-  release alone). The
-  derivative's synthesis, placement and scan shift simulation of its
-  120,000-cell placement set that time, beside the release's flow.
+- `make ci` is the test command, and `.ci/run` calls it with `make -j 6`
+  (Continuous integration, below).
 - `make signoff` builds to GDS and runs the whole sign-off and every project
   script on the final layout: scan shift, four-state run, withdrawn-macro
   check on both netlists, both databases and the GDS, floorplan and scan
@@ -184,6 +168,98 @@ installed sign-off command `signoff`, which is the project's sign-off.
   workload-probe` the cycle attribution of the workload window.
 - `make -f model/model.mk model` runs the reference model's own tests, and
   `python3 model/make_cases.py` regenerates the cases in `tests/cases/`.
+
+### Continuous integration
+
+`make ci` runs four groups, each in a make of its own level: the flows of
+the release and the derivative (`ci-flow`, `ci-v2-flow`) and their benches
+(`ci-sim`, `ci-v2-sim`). Each make keeps its own job slot, so a flow goes
+from stage to stage without waiting for a bench to end. The bench groups
+run at a lower priority: `signoff run --only lock,design,bench`, the
+mutants and coverage checks of each level, the unit benches, the
+four-state Icarus check, the workload probes, and the three equivalence
+proofs (`make formal-fifo`, `formal-ingress`, `formal-ingress-reset`). The
+unit benches and the bad cases of the project's checks run once, in the
+release's groups.
+
+Each flow group synthesizes its level, builds the floorplan, and places it
+with `PLACE_STOP=global`. This placement starts from the floorplan and
+stops at a legal placement, with no power grid, no timing-driven mode and
+no design repair. It is written to `build/LEVEL/ci/`, where no later stage
+looks. The power grid, which it does not read, is built after it beside the
+checks, and still runs its own checks. The withdrawn-macro check, `signoff
+run --early`, the floorplan and scan target check and the scan shift
+simulation of the placed netlist all read the CI placement. Each of the
+project's own checks also runs on a bad input that must fail.
+
+The scan shift runs in four simulations side by side (`SCAN_PARTS=4`),
+chain i in part i modulo 4. A part drives the inputs that come from another
+part's flops unknown, so it can fail where a single simulation would pass,
+but never pass where it would fail.
+
+Without `PLACE_STOP`, `make place` and every later stage build the full
+placement as before. Rebuilt this way, the release's synthesized netlist
+differs from the clean clone's at 2df2331 only in the checkout path within
+its source attributes, and its floorplan, power grid and placement
+(database and netlist) are byte for byte the clean clone's. The
+derivative's netlist, floorplan, power grid and placement compare the same
+way.
+
+`--early` judges the SDC, the constrained endpoints, the exceptions and the
+taps, with ideal clocks and no parasitics, so neither the design repair nor
+the timing-driven mode can change its verdict. The table below compares
+its reports on the two placements. The verdict is the same. The chains
+follow the placement, so the CI placement has more lockup latches (6
+against 5 on the release, 3 against 1 on the derivative), and the endpoint
+counts differ by exactly 2 timed and 4 excepted endpoints for each added
+latch. The floorplan check also passes every item on the CI placement of
+both levels.
+
+| level | placement | verdict | timed endpoints | excepted endpoints | cells judged for taps |
+|---|---|---|---|---|---|
+| `bilene_bsr` | full, from 2df2331 | PARTIAL, 4 passed | 45,032 | 7,790 | 75,181 |
+| `bilene_bsr` | CI | PARTIAL, 4 passed | 45,034 | 7,794 | 69,411 |
+| `bilene_bsr_v2` | full, from 2df2331 | PARTIAL, 4 passed | 61,866 | 8,406 | 110,226 |
+| `bilene_bsr_v2` | CI | PARTIAL, 4 passed | 61,870 | 8,414 | 102,593 |
+
+The next table gives the time of each target on the flows' paths. The
+clean clone's times come from its logs and file times, with the full
+placement and a single scan shift simulation. The new times were measured
+target by target on the same machine, at CI's thread counts except for the
+floorplans (4 threads), while other work loaded it (a load average of 9 to
+20 on 15 threads). The load slowed the single-threaded synthesis most.
+Synthesis ran Yosys twice before (one run after the other on the release,
+side by side on the derivative), and runs it once now. The clean clone
+kept no time for the release's scan shift, because the derivative's check
+wrote over its folder.
+
+| target | clean clone at 2df2331 (min) | now (min) |
+|---|---|---|
+| release synthesis | 13.3 | 9.2 |
+| release floorplan | 1.1 | 1.2 |
+| release placement | 16.0 | 3.2 |
+| release `early` | 2.4 | 2.7 |
+| release `check-scan` | not kept | 1.0 |
+| derivative synthesis | 10.8 | 12.3 |
+| derivative floorplan | 1.4 | 1.8 |
+| derivative power grid | 3.5 | beside the checks |
+| derivative placement | 29.3 | 4.6 |
+| derivative `early` | 3.8 | 3.5 |
+| derivative `check-scan` | 7.4 | 2.3 |
+
+A single scan shift simulation took 3.3 minutes (release) and 5.8
+(derivative) on the CI placements, and 4.5 and 8.1 on the full placements,
+whose clock and scan enable cones hold more cells (15,682 shift cells
+against 14,825 on the derivative). In four parts, the shift passes on all
+four netlists.
+
+The derivative's flow sets the time: synthesis (one Yosys run took about
+10 minutes on the clean clone, 6.5 of them in ABC), floorplan, placement,
+and `--early`, which now outlasts the scan shift. This adds up to about 20
+minutes, or 22 with the synthesis and floorplan times measured here. The
+release's flow adds up to about 14. The benches took 14 minutes on the
+clean clone and were not measured again. The clean-clone time of this
+arrangement is still to be measured.
 
 ## Derivative bilene_bsr_v2
 
