@@ -62,15 +62,31 @@ MARKERS     := $(STAGES)/6_4_eco_markers.odb
 ROUTED_SPEF := $(STAGES)/6_4_eco_markers.spef
 FINAL       := $(STAGES)/6_final.odb
 GDS         := $(STAGES)/6_final.gds
-SCAN_NETLIST ?= $(STAGES)/4_place.v
+
+# `place` builds, and the placement checks read, the full placement stage.
+# With PLACE_STOP=global they use the legal placement that CI stops at
+# instead (flow/place.tcl), which is kept in build/LEVEL/ci/ so that no
+# later stage reads it.
+PLACE_STOP  ?= full
+ifeq ($(PLACE_STOP),full)
+PLACE_DIR   := $(STAGES)
+else ifeq ($(PLACE_STOP),global)
+PLACE_DIR   := $(STAGES)/ci
+else
+$(error PLACE_STOP is $(PLACE_STOP), not full or global)
+endif
+PLACE_DB    := $(PLACE_DIR)/4_place.odb
+SCAN_NETLIST ?= $(PLACE_DIR)/4_place.v
 
 # The platform sets DONT_USE_CELLS itself, so the whole list is given here.
 # DFFHQx4 has no scan twin.
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OPENROAD     = openroad -no_init -exit -threads $(NUM_CORES)
-STAGE_ENV    = LEVEL=$(LEVEL) PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(STAGES) NETLIST=$(NETLIST) \
+stage_env    = LEVEL=$(LEVEL) PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(1) NETLIST=$(NETLIST) \
                FUNC_SDC=$(abspath constraints/func.sdc) SCAN_SDC=$(abspath constraints/scan_shift.sdc)
+STAGE_ENV    = $(call stage_env,$(STAGES))
+PLACE_ENV    = $(call stage_env,$(PLACE_DIR))
 
 .PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco markers final gds views \
         check ci ci-flow ci-sim clean \
@@ -100,11 +116,17 @@ $(KIT_STAMP): flow/make_platform.sh
 
 synth: $(NETLIST)
 
+# The kit names the netlist and its SDC as two targets of one recipe, so a
+# call of synth ran Yosys twice for the same netlist, one run after the
+# other or both at once. The netlist is made in a call of its own, which
+# leaves the SDC newer than its source, and synth then only adds the
+# database.
+ORFS_SYNTH = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SYNTH_CONFIG)) \
+             WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(abspath $(BUILD)) DONT_USE_CELLS='$(DONT_USE)'
+
 $(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk $(SYNTH_CONFIG) flow/synth.sdc flow/synth.tcl flow/synth_keep.tcl
 	mkdir -p $(STAGES)/logs
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SYNTH_CONFIG)) \
-	    WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(abspath $(BUILD)) \
-	    DONT_USE_CELLS='$(DONT_USE)' synth 2>&1 | tee $(STAGES)/logs/1_synth.log
+	{ $(ORFS_SYNTH) $(NETLIST) && $(ORFS_SYNTH) synth; } 2>&1 | tee $(STAGES)/logs/1_synth.log
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -113,7 +135,7 @@ $(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk $(SYNTH_CONFIG) flow/synth.sdc fl
 
 floorplan: $(FLOORPLAN)
 pdn: $(PDN)
-place: $(PLACED)
+place: $(PLACE_DB)
 
 # Each stage reads the previous database, writes its own with a report under
 # reports/, and leaves a picture under images/
@@ -132,6 +154,12 @@ $(PDN): $(FLOORPLAN) flow/pdn.tcl $(FLOW_TCL)
 
 $(PLACED): $(PDN) flow/place.tcl flow/repair_limits.tcl flow/scan.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,4_place,place)
+
+# CI's placement starts from the floorplan and draws no picture
+$(STAGES)/ci/4_place.odb: $(FLOORPLAN) flow/place.tcl flow/repair_limits.tcl flow/scan.tcl $(FLOW_TCL) constraints/func.sdc
+	mkdir -p $(STAGES)/ci/logs
+	ln -sf ../2_floorplan.odb $(STAGES)/ci/
+	$(call stage_env,$(STAGES)/ci) PLACE_STOP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/ci/logs/4_place.log
 
 # Congestion map of the placement, from a global route that is not kept
 .PHONY: place-congestion
@@ -245,8 +273,8 @@ views: $(GDS) flow/views.tcl
 
 check: check-withdrawn check-floorplan
 
-check-withdrawn: $(NETLIST) $(PLACED)
-	scripts/check_withdrawn.sh $(NETLIST) $(PLACED)
+check-withdrawn: $(NETLIST) $(PLACE_DB)
+	scripts/check_withdrawn.sh $(NETLIST) $(PLACE_DB)
 
 check-withdrawn-bad:
 	scripts/expect_failure.sh "fakeram_256x128" \
@@ -272,8 +300,10 @@ check-withdrawn-odb-bad:
 	scripts/expect_failure.sh "2 references to fakeram_256x128" \
 	    scripts/check_withdrawn.sh $(WITHDRAWN_CASES)/withdrawn_macro.odb
 
-check-scan: $(PLACED)
-	scripts/scan_shift.sh $(SCAN_NETLIST)
+# SCAN_PARTS splits the shift simulation into that many sessions
+SCAN_PARTS ?= 1
+check-scan: $(PLACE_DB)
+	SCAN_WORK=$(PLACE_DIR)/scansim SCAN_PARTS=$(SCAN_PARTS) scripts/scan_shift.sh $(SCAN_NETLIST)
 
 check-scan-bad:
 	scripts/scan_shift.sh tests/cases/scan/scan_stitched.v
@@ -297,30 +327,30 @@ check-wires-bad: $(ECO)
 	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/6_3_eco_unwired.odb \
 	    $(OPENROAD) scripts/check_wires.tcl
 
-check-floorplan: $(PLACED)
-	$(STAGE_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(STAGES)/logs/check_floorplan.log
+check-floorplan: $(PLACE_DB)
+	$(PLACE_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(PLACE_DIR)/logs/check_floorplan.log
 
-check-floorplan-bad: $(PLACED)
-	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_misplaced.tcl
+check-floorplan-bad: $(PLACE_DB)
+	$(PLACE_ENV) $(OPENROAD) tests/cases/floorplan_misplaced.tcl
 	scripts/expect_failure.sh "FAIL pins" \
-	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place.odb \
+	    env $(PLACE_ENV) CHECK_DATABASE=$(PLACE_DIR)/bad/4_place.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
-	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_wire_m8.tcl
+	$(PLACE_ENV) $(OPENROAD) tests/cases/floorplan_wire_m8.tcl
 	scripts/expect_failure.sh "FAIL routing_layers: signal shapes above M7: s_axis_tvalid" \
-	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_wire_m8.odb \
+	    env $(PLACE_ENV) CHECK_DATABASE=$(PLACE_DIR)/bad/4_place_wire_m8.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
-	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_sync_apart.tcl
+	$(PLACE_ENV) $(OPENROAD) tests/cases/floorplan_sync_apart.tcl
 	scripts/expect_failure.sh "FAIL synchronizers: u_egress_fifo.u_core_reset_sync.sync_meta" \
-	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_sync_apart.odb \
+	    env $(PLACE_ENV) CHECK_DATABASE=$(PLACE_DIR)/bad/4_place_sync_apart.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
 # A level that spreads its engines along the band also fails with engine
 # 0's registers moved into engine 3's slot
 .PHONY: check-floorplan-engines-bad
-check-floorplan-engines-bad: $(PLACED)
-	$(STAGE_ENV) $(OPENROAD) tests/cases/floorplan_engine_moved.tcl
+check-floorplan-engines-bad: $(PLACE_DB)
+	$(PLACE_ENV) $(OPENROAD) tests/cases/floorplan_engine_moved.tcl
 	scripts/expect_failure.sh "FAIL engines: engine 0 registers centred at" \
-	    env $(STAGE_ENV) CHECK_DATABASE=$(STAGES)/bad/4_place_engine_moved.odb \
+	    env $(PLACE_ENV) CHECK_DATABASE=$(PLACE_DIR)/bad/4_place_engine_moved.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
 ifneq ($(LEVEL),bilene_bsr)
@@ -486,8 +516,8 @@ pad-currents-bad:
 # Sign-off entry points
 # ----------------------------------------------------------------------------
 
-early: $(PLACED)
-	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --early $(PLACED) \
+early: $(PLACE_DB)
+	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --early $(PLACE_DB) \
 	    --out $(SIGNOFF_OUT).placed
 
 # The full run and every project script on the final layout, one corner a
@@ -680,16 +710,33 @@ workload-probe-v2-bad: $(PROBE_V2_BENCH)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Both groups are safe under make -j. The flow group holds the longest
-# chain, so it is listed first and its stages start ahead of the benches.
-# CI_SIM_CORES caps the threads of each bench session.
+# Each group runs in a make of its own level. The flow groups place with
+# PLACE_STOP=global and shift the scan chains in four sessions, since the
+# derivative's placement and scan shift set CI's time. A group's make keeps
+# its own job slot, so a flow goes from synthesis to placement without
+# waiting for a free slot at every stage while the benches hold the others.
+# The derivative's flow takes the longest and is listed first. CI_SIM_CORES
+# caps the threads of each bench session.
 CI_SIM_CORES ?= $(NUM_CORES)
+CI_GROUPS    := ci-v2-flow ci-flow ci-v2-sim ci-sim
 
-ci: ci-flow ci-sim ci-v2
+.PHONY: ci-v2 ci-v2-flow ci-v2-sim
+ci: $(CI_GROUPS)
+ci-v2: ci-v2-flow ci-v2-sim
 
-ci-flow: place check-withdrawn check-withdrawn-bad early check-floorplan check-floorplan-bad \
-         check-scan check-scan-bad
-ci-flow: check-withdrawn-gds-bad check-withdrawn-odb-bad
+ifeq ($(CI_GROUP),)
+$(CI_GROUPS): | $(KIT_STAMP)
+	$(MAKE) --no-print-directory CI_GROUP=$@ PLACE_STOP=global SCAN_PARTS=4 \
+	    LEVEL=$(if $(filter ci-v2-%,$@),bilene_bsr_v2,bilene_bsr) $@
+else
+
+# The checks that take longest come first. The CI placement does not read
+# the power grid, which waits for the placement and comes last, so that it
+# never takes a job slot that the scan shift or the early sign-off needs.
+$(PDN): | $(PLACE_DB)
+
+ci-flow: place check-scan early check-withdrawn check-floorplan check-floorplan-bad \
+         check-withdrawn-bad check-scan-bad check-withdrawn-gds-bad check-withdrawn-odb-bad pdn
 
 # The benches run at a lower priority than the flow, because the flow sets
 # the wall time and synthesis holds a single thread for most of its run.
@@ -699,21 +746,17 @@ ci-sim: signoff-mutants formal-fifo formal-fifo-bad signoff-quick signoff-covera
         tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad
 ci-sim: tb-mover-banks-bad tb-banks-bad tb-command-queue-bad tb-descriptors-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
 
-# The derivative runs in a make of its own level, beside the release's
-# groups: its flow through placement with the early sign-off and the
+# The derivative's flow through placement with the early sign-off and the
 # floorplan, scan and withdrawn-macro checks, and its bench, mutants,
 # coverage and workload probe. The bad cases of the checks and the unit
 # benches are shared with the release's groups.
-.PHONY: ci-v2 ci-v2-flow ci-v2-sim
-ci-v2:
-	$(MAKE) --no-print-directory LEVEL=bilene_bsr_v2 ci-v2-flow ci-v2-sim
-
-ci-v2-flow: place check-withdrawn early check-floorplan check-scan
+ci-v2-flow: place check-scan early check-withdrawn check-floorplan pdn
 
 ci-v2-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-v2-sim: SHELL := nice -n 5 /bin/bash
 ci-v2-sim: signoff-quick signoff-mutants signoff-coverage workload-probe-v2 workload-probe-v2-bad
 ci-v2-sim: formal-map-arbiter formal-map-arbiter-bad formal-engine-structure formal-engine-structure-bad
+endif
 
 # The scan script takes its cell models from the platform copy when that
 # exists, so the bad cases wait for the copy to be complete.
