@@ -65,6 +65,10 @@ set near_layers {M1 M2 M3}
 # rerouted instead, so that the cell's pins stay reachable. Held clock nets
 # lose their non-default rule here, so a rerouted net can pass them at the
 # default spacing.
+#
+# Every held wire and patch is written with a shape. The router extends a
+# special wire without one by half a width past both ends of its box, and
+# held wires that long hid 153 corner-spacing markers in run v2-7.
 
 proc near_changed_cell {layer x0 y0 x1 y1} {
     global boxes near_layers
@@ -127,7 +131,15 @@ proc special_wiring {lines} {
                     return near
                 }
                 lassign $box rx0 ry0 rx1 ry1
-                lappend rects "+ RECT $layer ( $rx0 $ry0 ) ( $rx1 $ry1 )"
+                if {$ry1 - $ry0 == $width} {
+                    set middle [expr {($ry0 + $ry1) / 2}]
+                    lappend elements "$layer $width + SHAPE COREWIRE ( $rx0 $middle 0 ) ( $rx1 $middle 0 )"
+                } elseif {$rx1 - $rx0 == $width} {
+                    set middle [expr {($rx0 + $rx1) / 2}]
+                    lappend elements "$layer $width + SHAPE COREWIRE ( $middle $ry0 0 ) ( $middle $ry1 0 )"
+                } else {
+                    lappend rects "+ RECT $layer ( $rx0 $ry0 ) ( $rx1 $ry1 )"
+                }
                 set patched 1
             } elseif {$token in {VIRTUAL MASK STYLE SHAPE}} {
                 error "ECO reroute: wiring with $token is not handled: $line"
@@ -150,7 +162,7 @@ proc special_wiring {lines} {
                     return near
                 }
             }
-            lappend elements "$layer $width $path$via"
+            lappend elements "$layer $width + SHAPE COREWIRE $path$via"
         } elseif {[llength $points] == 1 && $via ne ""} {
             if {[near_changed_cell $layer $x $y $x $y]} {
                 return near

@@ -25,8 +25,9 @@ new, resized or moved cell, grown by the halo below. A second OpenROAD
 session (flow/eco_reroute.tcl) then works as follows:
 
 #. In the DEF text, every routed net outside the ECO becomes a special net,
-   with each segment, via and patch of its wire as special wiring, unless
-   it has a shape on M1 to M3 within the halo of a changed cell.
+   with each segment, via and patch of its wire as special wiring of
+   shape COREWIRE (section 6), unless it has a shape on M1 to M3 within
+   the halo of a changed cell.
 #. The DEF is read, and the guides of the nets left to route are read from
    the stage's global route.
 #. ``detailed_route`` routes those nets, for which the special nets are
@@ -224,3 +225,176 @@ the routed database outside the reroute carry exactly their old wiring. The
   existing wiring were not placed or explained.
 - The make rule of the stage does not yet list flow/eco_reroute.tcl among
   its prerequisites.
+
+6 Corner spacing beside held wires
+==================================
+
+The sign-off of run v2-7 found 153 corner-spacing markers in its routing
+check (46 on M2, 106 on M3, 1 on M4), which neither the ECO's reroute nor
+the marker stage had reported (First Full Pass of the Derivative, sections
+4 and 5). Each marker names two nets. The wires of every net were compared
+across the route, ECO and marker databases, which gives the session that
+last wired each net. In all 153 markers one net was routed in a session
+that held the other as special wiring, and no marker lies between two nets
+of the same session. The pairs are counted below.
+
+====================================================  ====  ====  ====  =====
+nets of the marker                                    M2    M3    M4    total
+====================================================  ====  ====  ====  =====
+net of the ECO's reroute, net never rerouted          22    54    1     77
+net of marker round 1, net never rerouted             13    22    0     35
+net of marker round 2, net never rerouted             8     25    0     33
+net of an earlier session, held in a later round      3     5     0     8
+====================================================  ====  ====  ====  =====
+
+The eight markers in a window of 5 by 6 um beside the ECO's changed cells
+are listed below. In each, the held net was special wiring in the ECO's
+session.
+
+=====  ================  ============  ===========
+layer  place (um)        rerouted net  held net
+=====  ================  ============  ===========
+M2     41.574, 104.859   _007530_      _087072_
+M2     41.310, 103.311   _007542_      _086927_
+M2     43.584, 101.385   _007550_      _087820_
+M2     43.661, 101.385   _007550_      _086930_
+M3     43.659, 101.382   _007550_      _086930_
+M3     43.875, 101.856   _007555_      _087133_
+M3     43.875, 102.570   _007545_      _087931_
+M3     41.391, 101.069   net18952      _007553_
+=====  ================  ============  ===========
+
+6.1 Reproduction
+----------------
+
+The marker database was written as DEF, and the router's own checker
+(``drt::check_drc``) was run on 20 windows that cover the markers
+(2,488 um2) with the same geometry read three ways. In the second and
+third, the held-net conversion of flow/eco_reroute.tcl made special
+wiring of every net except the 396 whose wires changed after the route.
+The third also gave each held wire ``+ SHAPE COREWIRE`` and wrote each
+patch as a path of one wire width, with no other change.
+
+=========================================  ===============  ================
+held nets read as                          corner-spacing   sign-off markers
+                                           markers          found
+=========================================  ===============  ================
+regular wiring, as in the database         166              153 of 153
+special wiring, the stage's conversion     9                8 of 153
+special wiring with a wire shape           154              153 of 153
+=========================================  ===============  ================
+
+The 8 found with the stage's conversion are exactly the 8 pairs whose two
+nets were both regular in that check. The router does check corner
+spacing between a regular wire and special wiring, so neither the held
+shapes' type nor a missing rule is the cause.
+
+6.2 Cause
+---------
+
+The router reads every held wire half a wire width longer at each end
+than it is. The conversion writes each segment with its extension, and the
+database box of the special wire equals the shape of the regular wire (the
+boxes of the window's nets were compared). The router's reader of the
+database (``io::Parser::updateNetRouting``) turns each special box back into
+a path and, for a wire whose shape is NONE, extends both ends by a further
+half width, while a wire with any shape keeps its box. Held M2 and M3 wires
+therefore reach 9 nm further at both ends in the reroute session. At the
+first marker of the table above, the lines were::
+
+   route:       NEW M2 ( 41589 104877 ) ( 41607 * )     + VIA23 at ( 41589 104877 )
+   held:        NEW M2 18 ( 41589 104877 9 ) ( 41607 104877 9 )
+   database:    M2 box 41580 104868 41616 104886, VIA23 pad 41575 104868 41603 104886
+   checker:     Corner Spacing  net:_087072_ net:_007530_
+                bbox = (41.5720, 104.8500) - (41.5750, 104.8680) on Layer M2
+
+The corner of the rerouted wire at (41.572, 104.850) um lies 3 nm by 18 nm
+from the corner of the held via pad at (41.575, 104.868) um, 18.2 nm
+against the 20 nm of M2's LEF58_CORNERSPACING. In the session the held
+wire began at 41.571 um, so the two shapes overlapped by 1 nm along the
+track and were judged by the 18 nm side spacing, which they meet. The
+longer ends also raise false markers. The stage's conversion gave 9
+end-of-line keep-out markers on M2, at three places between a rerouted and
+a held net, that neither the regular nor the shaped reading shows.
+
+The copy of the wires back was ruled out. All 316 wires of the ECO's
+session and all 69 of the marker stage's second round equal, in the
+stage's database, the entries that the session wrote. The only difference
+is the TAPER keyword of one clock net
+(``clknet_0_u_buffers.g_pair[6].bank_clk``), whose shapes are the same.
+
+6.3 Fix
+-------
+
+Each held wire is now written with ``+ SHAPE COREWIRE``, and each patch as
+a path of one wire width with the same shape, so the router reads the held
+boxes as they are (flow/eco_reroute.tcl). Nothing else in the stage
+changed. Run v2-7's ECO session was run again with this conversion on a
+copy, at 3 threads. Its input was the ECO database with the 316 nets'
+wires set back to those of the route (the 8 touched nets with none), and
+its net list, cell outlines and guides were the session's own. It held the
+same nets as before::
+
+   ECO reroute: 120424 nets held as special wiring, 308 near a changed cell rerouted, 316 nets to route
+
+The router's markers after each pass are listed below against run v2-7's
+session, which ran at 8 threads.
+
+=========================  ================  ================
+figure                     run v2-7          trial
+=========================  ================  ================
+pass 0                     726               733
+pass 1                     133               149
+pass 2                     90                78
+pass 3                     12                10
+pass 4                     12                9
+pass 5                     4                 9
+pass 6                     4                 0
+passes 7 to 23             4 each            --
+pin access                 11:47             19:16
+session                    52 min            78 min
+router peak                16.9 GB           15.2 GB
+=========================  ================  ================
+
+The 4 markers that run v2-7's session could not clear (M2 spacing and
+end-of-line keep-out between net20567 and the held net _070503_) do not
+appear in the regular reading of its ECO database, so they were false
+markers of the longer held ends. The trial's wires were spliced over the
+same ECO database, and the checker of section 6.1 was run on the 20
+windows with every net regular. Its corner-spacing markers on the
+rerouted nets are counted below.
+
+===========================================  ==============  =========
+corner-spacing markers                       run v2-7's ECO  trial
+===========================================  ==============  =========
+rerouted net beside a held net, M2           28              0
+rerouted net beside a held net, M3           72              0
+rerouted net beside a held net, M4           1               0
+two rerouted nets, M3                        1               1
+===========================================  ==============  =========
+
+The marker left in both lies between _050513_ and net22575 on M3 at
+(123.69, 128.92) um, two nets that the same session routed, and the router
+did not report it in either session. The marker stage of run v2-7
+rerouted net22575, so sign-off did not see it.
+
+6.4 What stays unverified
+-------------------------
+
+- The router's reader was read in the upstream source, not in the
+  installed build. The installed router's behaviour was shown only by the
+  checks of section 6.1.
+- The first round of the marker stage left no wire file, so its 66
+  changed wires were not compared with its session's output, and a
+  held net of that round that kept its old wire cannot be told from a
+  net never rerouted.
+- Patches were given as paths in the shaped reading. Whether a special
+  RECT alone is also read longer was not checked on its own.
+- The trial's result was checked only in the 20 windows of sign-off's
+  markers (2,488 um2). The rest of the die, the marker stage, the DRC deck
+  and the rest of the sign-off were not run on it, since a check of the
+  whole die in strips exceeded the memory at hand.
+- Why the router leaves a corner-spacing marker between two nets of its
+  own session (_050513_ and net22575) was not examined.
+- Holding the nets as regular nets with FIXED wiring was not tried, since
+  the router then loads them as its own wiring over the whole die.
