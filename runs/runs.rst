@@ -93,25 +93,34 @@ route, whose shift-mode hold repair was stopped, and its "repair" figures
 are those after the tree's repair with estimated parasitics. Placement
 figures have ideal clocks and no timing repair.
 
-====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
-run   commit   engines  stage   WNS core  TNS core    WNS     hold    GR    cells    cell area  util  result
-                                (ps)      (ps)        egress  (ps)    ovf            (um2)      (%)
-                                                      (ps)
-====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
-v2-1  32705e6  4        place   -282.3    -104,636    -131.7  -11.0   --    104,601  13,893.0   58.5  engines drift out of their slots
-v2-2  58551f4  4        --      --        --          --      --      --    --       --         --    global placement diverged
-v2-3  c87ac29  4        --      --        --          --      --      --    --       --         --    legalization stalled
-v2-4  a8011ec  4        --      --        --          --      --      --    --       --         --    legalization stalled
-v2-5  de4a555  4        place   -282.3    -104,636    -131.7  -11.0   --    104,601  13,893.0   58.5  the same as run v2-1
-v2-6  1fd0f55  3        place   -309.3    -102,680    -176.4  -10.8   --    111,002  14,730.3   60.3  first placement of the RTL
-v2-6  1fd0f55  3        repair  +1.6      0           +64.9   +14.4   0     118,987  15,716.2   62.4  global route without overflow
-v2-7  e29326d  3        place   -116.1    -35,301     -138.9  -11.3   --    111,222  14,739.6   58.5  outline of the three-engine RTL
-v2-7  1d86183  3        repair  +18.8     0           +60.1   -0.8    --    118,850  15,698.9   60.5  trees and their repair
-v2-7  1d86183  3        grt     +15.1     0           +60.8   +10.0   0     119,677  15,780.4   60.7  global route without overflow
-v2-7  1d86183  3        route   +14.3     0           +73.3   +9.5    0     119,677  15,780.4   60.7  0 violations after 5 h 8 min
-v2-7  b8f582b  3        final   +4.8      0           +65.7   +5.8    0     119,682  15,781.7   60.7  sign-off fails on clock slew, corner spacing and RTL names
-v2-8  c88213d  3        place   -108.5    -21,575     -161.4  -11.4   0     110,152  14,638.5   58.3  engines held in their slots
-====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
+=====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
+run    commit   engines  stage   WNS core  TNS core    WNS     hold    GR    cells    cell area  util  result
+                                 (ps)      (ps)        egress  (ps)    ovf            (um2)      (%)
+                                                       (ps)
+=====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
+v2-1   32705e6  4        place   -282.3    -104,636    -131.7  -11.0   --    104,601  13,893.0   58.5  engines drift out of their slots
+v2-2   58551f4  4        --      --        --          --      --      --    --       --         --    global placement diverged
+v2-3   c87ac29  4        --      --        --          --      --      --    --       --         --    legalization stalled
+v2-4   a8011ec  4        --      --        --          --      --      --    --       --         --    legalization stalled
+v2-5   de4a555  4        place   -282.3    -104,636    -131.7  -11.0   --    104,601  13,893.0   58.5  the same as run v2-1
+v2-6   1fd0f55  3        place   -309.3    -102,680    -176.4  -10.8   --    111,002  14,730.3   60.3  first placement of the RTL
+v2-6   1fd0f55  3        repair  +1.6      0           +64.9   +14.4   0     118,987  15,716.2   62.4  global route without overflow
+v2-7   e29326d  3        place   -116.1    -35,301     -138.9  -11.3   --    111,222  14,739.6   58.5  outline of the three-engine RTL
+v2-7   1d86183  3        repair  +18.8     0           +60.1   -0.8    --    118,850  15,698.9   60.5  trees and their repair
+v2-7   1d86183  3        grt     +15.1     0           +60.8   +10.0   0     119,677  15,780.4   60.7  global route without overflow
+v2-7   1d86183  3        route   +14.3     0           +73.3   +9.5    0     119,677  15,780.4   60.7  0 violations after 5 h 8 min
+v2-7   b8f582b  3        final   +4.8      0           +65.7   +5.8    0     119,682  15,781.7   60.7  sign-off fails on clock slew, corner spacing and RTL names
+v2-8   c88213d  3        place   -108.5    -21,575     -161.4  -11.4   0     110,152  14,638.5   58.3  engines held in their slots
+v2-8f  2df2331  3        place   -250.6    -44,764     -146.7  -10.9   --    110,226  14,640.3   58.1  frozen outline, slack set by repair's buffer sizes
+v2-8p  a2c8aef  3        place   +7.8      0           +10.4   -10.9   --    110,223  14,640.7   58.1  setup repaired at placement
+v2-9   a2c8aef  3        place   +2.3      0           +20.2   -11.4   --    109,729  14,577.4   58.0  closure run: arrays kept word by word
+v2-9   a2c8aef  3        repair  +30.2     0           +71.4   +14.6   --    115,747  15,361.7   59.6  margin of 30 ps reached
+=====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
+
+Runs v2-8f and v2-8p place run v2-7's netlist on the frozen outline, the
+first with the flow of the clean clone at 2df2331 and the second with the
+setup repair at placement, and run v2-9 is the closure run (Closure of the
+Derivative). From run v2-8p on, placement figures include that repair.
 
 Run v2-6 ran the RTL of 1c0241a with the flow of 1fd0f55, the engine count
 set to 3 and the bank pairs found by name. Its global route used 30.9% of

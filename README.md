@@ -119,12 +119,11 @@ Open:
   1.1 needed no reroute.
 - DRC is judged by the sign-off's deck on its sampled windows (89 of 442 in
   run 11).
-- CI took 54.8 minutes on a clean clone at 2df2331 with both levels (46.3
-  at b8f582b, and 27.7 at 5c36b40 with the release alone), against an aim
-  of 20. CI now stops at a legal placement, and its time is
-  estimated at about 20 minutes from its targets measured one by one
-  (Continuous integration, below). The clean-clone time is still to be
-  measured.
+- CI passed in 29.5 minutes on a clean clone at c748463 with an empty HOME,
+  against an aim of 20 (54.8 at 2df2331). The machine was shared with a
+  layout run at 8 threads and two other sessions, at a load average of 15
+  to 23 on 15 cores, so the figure is above what CI takes on its own
+  (Continuous integration, below).
 
 ## Building and testing
 
@@ -259,9 +258,9 @@ The derivative's flow sets the time: synthesis (one Yosys run took about
 10 minutes on the clean clone, 6.5 of them in ABC), floorplan, placement,
 and `--early`, which now outlasts the scan shift. This adds up to about 20
 minutes, or 22 with the synthesis and floorplan times measured here. The
-release's flow adds up to about 14. The benches took 14 minutes on the
-clean clone and were not measured again. The clean-clone time of this
-arrangement is still to be measured.
+release's flow adds up to about 14. On a clean clone at c748463, `.ci/run`
+passed in 29.5 minutes (1,769 s) on a machine shared with a layout run at
+8 threads, at a load average of 15 to 23.
 
 ## Derivative bilene_bsr_v2
 
