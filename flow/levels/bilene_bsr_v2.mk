@@ -6,3 +6,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 
 export VERILOG_DEFINES = -D BSR_V2
+
+# Arrays become registers before the coarse pass, which would otherwise merge
+# the words of retired, free_line and the descriptor lists (flow/synth_keep.tcl)
+export SYNTH_MAP_ARRAYS = 1
