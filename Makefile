@@ -100,8 +100,11 @@ $(KIT_STAMP): flow/make_platform.sh
 
 synth: $(NETLIST)
 
+# ORFS remakes its synthesis only for a newer RTL or Liberty file, so a change
+# of settings or scripts clears its results first
 $(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk $(SYNTH_CONFIG) flow/synth.sdc flow/synth.tcl flow/synth_keep.tcl
 	mkdir -p $(STAGES)/logs
+	rm -f $(SYNTH_DIR)/1_1_yosys_canonicalize.rtlil $(NETLIST)
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SYNTH_CONFIG)) \
 	    WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(abspath $(BUILD)) \
 	    DONT_USE_CELLS='$(DONT_USE)' synth 2>&1 | tee $(STAGES)/logs/1_synth.log
