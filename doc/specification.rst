@@ -1272,6 +1272,69 @@ the difference (run 8: +10.9 ps). The netlist has 76,175 cells at the
 floorplan, 535 more than run 7's, and the outline of section 7.1 stays as it
 is.
 
+The derivative sets three more in its level file, listed below. Release 1.1
+sets none of them, and its synthesized netlist is the same file, byte for
+byte, with and without the scripts that read them.
+
+======================  =======================================================
+setting                 effect in synthesis
+======================  =======================================================
+``SYNTH_MAP_ARRAYS=1``  every array with a write port is mapped to one register
+                        per word once the processes are read, and is kept like
+                        any other register
+``SYNTH_INIT_ZERO=1``   every register without an asynchronous reset is given a
+                        start value of 0
+``-nofsm``              no state register is extracted or recoded (in
+                        ``SYNTH_ARGS``)
+======================  =======================================================
+
+Without the first, the coarse pass merges the words of an array into wider
+ones and moves the registers at its ports into it. The array ``retired`` was
+left as two words of 12 bits in place of eight of 3, and ``free_line`` and
+the descriptor ``head``, ``next`` and ``retire_seen`` arrays were merged in
+the same way. Without the second, Yosys chooses the start value of a
+register that has no reset, so a register that only ever loads one constant
+becomes that constant (``slot1_line[0]`` and ``pps_code_length[0]`` of each
+engine, bits 192 and 193 of the mover's ``lane_data``). The comparison
+starts such a register at 0 and finds it without a partner. With three
+engines, eight state registers are recoded, and the comparison could pair
+neither 17 of their RTL bits nor 66 registers of the output sequencer that
+it then tried to pair in the same way. Registers that kept their names, such as
+the dispatcher's ``head`` and the ingress ``tail``, were lost with the
+registers that they read. A start value also stops Yosys from extracting a
+state machine, so the second setting keeps the coding by itself, and
+``-nofsm`` states it.
+
+Each step was compared with the RTL by sign-off's rtl check alone, on a copy
+of the derivative's configuration whose layout database is the one that
+synthesis writes (``1_synth.odb``), so no placement was needed. The first
+row is the comparison of the first full pass, made on its final netlist.
+Areas include the macros.
+
+===========================================  ========  ========  ====================  ===========
+synthesis                                    cells     area      registers that        RTL
+                                                       (um2)     differ                registers
+                                                                                       without a
+                                                                                       partner
+===========================================  ========  ========  ====================  ===========
+release 1.1's settings (run v2-7)            112,739   26,871.5  4,450 of 14,339       375
+arrays mapped                                112,164   26,786.7  1,894 of 14,577       91
+arrays mapped, no recoding                   113,210   26,882.1  900 of 14,631         8
+arrays mapped, start at 0, no recoding       113,507   26,923.2  none (passes)         none
+===========================================  ========  ========  ====================  ===========
+
+The last row is the derivative's synthesis from commit cfd0d35 on. The
+proof covers 14,642 of its 14,657 next states, every output and all 1,988
+macro inputs. The other 15 (bits 17 to 20 of each engine's ``pps_code``,
+and bit 2 of the mover's ``copy_engine`` and of the sequencer's
+``command_engine`` and ``turn_engine``) rest on 64 random runs of 20,000
+cycles, which found no difference. The netlist has 768 more cells than the
+first full pass, and its yosys step took 12 min 41 s against 8 min 44 s, on
+a shared machine under load. The final netlist, with scan, has not been
+compared yet, and neither has the timing at placement. In release 1.1 the
+worst placement path lost 26 ps without the recoding, and the repair after
+the trees recovered it.
+
 9.2 Changes after the freeze
 ----------------------------
 
@@ -1326,9 +1389,10 @@ two are physical. The RTL comparison fails on register names that
 synthesis changed: the array ``retired`` left synthesis as two merged
 words of 12 bits in place of eight of 3, and the other registers without a
 partner were not traced. None of these was found to call for an RTL
-change. From the freeze on, an RTL change of the derivative needs a reason
-from a report, a review or a failing test, and is listed in section 9.2 as
-for the release. Its outline
+change. With the derivative's own synthesis settings (section 9.1) every
+register of the synthesized netlist is paired. From the freeze on, an RTL
+change of the derivative needs a reason from a report, a review or a
+failing test, and is listed in section 9.2 as for the release. Its outline
 is a die of 274.482 x 184.410 um, 50,617.2 um2 (section 7.6).
 
 The derivative's coverage and mutants are measured on its sign-off variant

@@ -213,7 +213,7 @@ Specification, sections 7.6 and 10). Its figures are listed below.
 | detailed route | no violation | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7) | met |
 | clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7) | open |
 | routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7) | open |
-| final netlist against RTL | every register proved | 375 RTL registers without a partner; for `retired`, array words that synthesis merged, the rest not traced (run v2-7) | open |
+| final netlist against RTL | every register proved | 375 RTL registers without a partner (run v2-7); the synthesis of cfd0d35 passes on its synthesized database, 14,642 of 14,657 next states proved and 15 on random runs (Bilene-BSR Design Specification, section 9.1); the final netlist not compared yet | open |
 | power and drop | drop at most 3% | 120.1 mW on the workload at TT; static drop 2.23% on VDD and 2.10% on VSS (run v2-7) | met |
 | engines in their slots of the band | engines spread between the channel mouths | registers centred at 52.9, 92.0 and 136.2 um, each in its slot (run v2-8) | met at placement |
 | no fakeram_256x128 | none anywhere | none in the synthesized and final netlists, the placed and final databases and the GDS (run v2-7) | met |
