@@ -120,12 +120,14 @@ synth: $(NETLIST)
 # call of synth ran Yosys twice for the same netlist, one run after the
 # other or both at once. The netlist is made in a call of its own, which
 # leaves the SDC newer than its source, and synth then only adds the
-# database.
+# database. The kit remakes its synthesis only for a newer RTL or Liberty
+# file, so a change of settings or scripts clears its results first.
 ORFS_SYNTH = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(SYNTH_CONFIG)) \
              WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(abspath $(BUILD)) DONT_USE_CELLS='$(DONT_USE)'
 
 $(NETLIST): $(KIT_STAMP) $(RTL) flow/config.mk $(SYNTH_CONFIG) flow/synth.sdc flow/synth.tcl flow/synth_keep.tcl
 	mkdir -p $(STAGES)/logs
+	rm -f $(SYNTH_DIR)/1_1_yosys_canonicalize.rtlil $(NETLIST)
 	{ $(ORFS_SYNTH) $(NETLIST) && $(ORFS_SYNTH) synth; } 2>&1 | tee $(STAGES)/logs/1_synth.log
 	touch $@
 
