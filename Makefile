@@ -208,7 +208,8 @@ $(REPAIRED): $(CTS) flow/repair.tcl flow/repair_limits.tcl $(FLOW_TCL) constrain
 $(SCAN_HOLD): $(REPAIRED) flow/scan_hold.tcl $(FLOW_TCL) constraints/scan_shift.sdc
 	$(call run_stage,5_3_scan_hold,scan_hold)
 
-$(GLOBAL): $(SCAN_HOLD) flow/global_route.tcl flow/repair_limits.tcl $(FLOW_TCL) constraints/func.sdc
+$(GLOBAL): $(SCAN_HOLD) flow/global_route.tcl flow/levels/$(LEVEL)_route.tcl flow/repair_limits.tcl $(FLOW_TCL) \
+           constraints/func.sdc
 	$(call run_stage,6_1_grt,global_route)
 
 # glibc's allocator held run v2-7's router at 40 GB between its passes and

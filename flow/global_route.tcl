@@ -12,11 +12,9 @@ read_constraints
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# With 0.25 on every layer, run v2-7 filled M2 to 52% and M3 to 43% and left
-# M5 at 14% and M7 at 1%. Its detailed route met 47,220 markers after the
-# first pass, 20,190 of them end-of-line and keep-out markers on M2, and took
-# 5 h 8 min. The derivative's lower layers therefore keep more room for pin
-# access and its upper layers give up less.
+# Each level's adjustments stand in a file of their own, so that a change
+# reruns global route alone
+source [file dirname [info script]]/levels/${level}_route.tcl
 foreach {layers adjustment} $grt_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }

@@ -44,4 +44,3 @@ set place_setup_repair  0
 set macro_clock_midway  0
 set repair_setup_margin 20
 set grt_setup_margin    15
-set grt_adjustments     {M2-M7 0.25}

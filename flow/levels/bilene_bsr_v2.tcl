@@ -55,4 +55,3 @@ set place_setup_repair  1
 set macro_clock_midway  1
 set repair_setup_margin 30
 set grt_setup_margin    30
-set grt_adjustments     {M2 0.50 M3 0.40 M4 0.25 M5-M7 0.10}
