@@ -30,10 +30,16 @@ set mouth_depth     5.4
 # Each engine's own logic is held to a region of the band for global
 # placement, sized for that logic at engine_density and centred in the
 # engine's slot between the channel mouths. engine_inset keeps a strip along
-# each macro row for the bank muxes.
+# each macro row for the bank muxes. The placer pads every cell by a site
+# on each side, so at 0.55 it saw each region 71% full against its target
+# density of 0.60, and the packed engines made the band the busiest area of
+# the global route: on run v2-9's placement, global route with 0.25 on every
+# layer needed more than 13 extra iterations, against 9 for run v2-7's
+# unfenced one. At 0.45 the placer sees the regions 58% full, and each
+# region stays narrower than its slot.
 set engine_count    3
 set engine_guides   1
-set engine_density  0.55
+set engine_density  0.45
 set engine_inset    8.1
 
 # ----------------------------------------------------------------------------
