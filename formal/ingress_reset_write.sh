@@ -12,6 +12,7 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source formal/verdict.sh
 
 case "${1:-}" in
     good) define="";
@@ -28,12 +29,7 @@ gate=$out/bsr_ingress_gate_$1.v
 aiger=$out/ingress_reset_write_$1.aig
 limit=1200
 
-for tool in yosys yosys-abc python3; do
-    if ! command -v $tool > /dev/null; then
-        echo "FORMAL FAIL $label: $tool not found"
-        exit 1
-    fi
-done
+require_tools yosys yosys-abc python3
 
 # ----------------------------------------------------------------------------
 # Gate copy
@@ -66,38 +62,14 @@ fi
 # ----------------------------------------------------------------------------
 
 script=formal/ingress_reset_write.ys
-start=$SECONDS
-yosys -q -l "$log" -p "$define; script $script :gate; read_verilog $gate; script $script gate:miter; write_aiger -zinit $aiger" \
-    > /dev/null 2>&1
-status=$?
-if [ $status -ne 0 ]; then
-    echo "FORMAL FAIL $label: yosys exit $status, see $log"
-    grep '^ERROR' "$log"
-    exit 1
-fi
+pdr_model -p "$define; script $script :gate; read_verilog $gate; script $script gate:miter; write_aiger -zinit $aiger"
 
 # Signal correspondence first merges the registers that match in both
 # copies, which leaves PDR a small problem.
-timeout "$limit" yosys-abc -c "read_aiger $aiger; fold; strash; scorr; pdr -T $limit" >> "$log" 2>&1
-status=$?
-elapsed=$((SECONDS - start))
+pdr_run "read_aiger $aiger; fold; strash; scorr; pdr -T $limit"
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-if [ $status -eq 124 ]; then
-    echo "FORMAL FAIL $label: no verdict within $limit s, see $log"
-    exit 1
-fi
-if grep -q '^Property proved' "$log"; then
-    echo "FORMAL PASS $label: every output equal in every cycle, proved in $elapsed s"
-    exit 0
-fi
-frame=$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' "$log" | head -n 1)
-if [ -n "$frame" ]; then
-    echo "FORMAL FAIL $label: an output differs in frame $frame, in $elapsed s"
-else
-    echo "FORMAL FAIL $label: no verdict, see $log"
-fi
-exit 1
+pdr_verdict "every output equal in every cycle" "an output differs"

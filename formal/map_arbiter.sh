@@ -13,6 +13,7 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
+source formal/verdict.sh
 
 case "${1:-}" in
     good) define="";
@@ -28,12 +29,7 @@ log=$out/map_arbiter_$1.log
 gate=$out/bsr_config_gate_$1.v
 limit=600
 
-for tool in yosys python3; do
-    if ! command -v $tool > /dev/null; then
-        echo "FORMAL FAIL $label: $tool not found"
-        exit 1
-    fi
-done
+require_tools yosys python3
 
 # ----------------------------------------------------------------------------
 # Gate copy
@@ -60,39 +56,10 @@ fi
 # Proof
 # ----------------------------------------------------------------------------
 
-start=$SECONDS
-timeout "$limit" yosys -q -l "$log" \
-    -p "read_verilog $gate; read_verilog $define formal/map_arbiter_top.v; script formal/map_arbiter.ys" \
-    > /dev/null 2>&1
-status=$?
-elapsed=$((SECONDS - start))
+equiv_run -p "read_verilog $gate; read_verilog $define formal/map_arbiter_top.v; script formal/map_arbiter.ys"
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-if [ $status -eq 124 ]; then
-    echo "FORMAL FAIL $label: no verdict within $limit s, see $log"
-    exit 1
-fi
-
-from=$(grep -n 'Executing EQUIV_STATUS pass' "$log" | tail -n 1 | cut -d: -f1)
-last_status=$(tail -n +"${from:-1}" "$log")
-
-proven=$(sed -n 's/^ *Of those cells \([0-9]*\) are proven and 0 are unproven\.$/\1/p' <<< "$last_status")
-if [ $status -eq 0 ] && [ -n "$proven" ] && grep -q '^ *Equivalence successfully proven!$' <<< "$last_status"; then
-    echo "FORMAL PASS $label: $proven of $proven equivalence points proven in $elapsed s"
-    exit 0
-fi
-
-unproven=$(sed -n 's/^ERROR: Found \([0-9]*\) unproven \$equiv cells.*/\1/p' "$log")
-if [ -n "$unproven" ]; then
-    names=$(grep '^ *Unproven \$equiv ' <<< "$last_status" \
-        | sed 's/.*: \\\([^ ]*\)_gold.*/\1/' | sort | uniq -c \
-        | awk '{ printf "%s%s %s", (NR > 1 ? ", " : ""), $2, $1 }')
-    echo "FORMAL FAIL $label: $unproven unproven ($names) in $elapsed s"
-else
-    echo "FORMAL FAIL $label: yosys exit $status without a verdict, see $log"
-    grep '^ERROR' "$log"
-fi
-exit 1
+equiv_verdict
