@@ -115,12 +115,17 @@ v2-8f  2df2331  3        place   -250.6    -44,764     -146.7  -10.9   --    110
 v2-8p  a2c8aef  3        place   +7.8      0           +10.4   -10.9   --    110,223  14,640.7   58.1  setup repaired at placement
 v2-9   a2c8aef  3        place   +2.3      0           +20.2   -11.4   --    109,729  14,577.4   58.0  closure run: arrays kept word by word
 v2-9   a2c8aef  3        repair  +30.2     0           +71.4   +14.6   --    115,747  15,361.7   59.6  margin of 30 ps reached
+v2-9   a2c8aef  3        grt     --        --          --      --      --    --       --         --    global route stopped after 27 extra iterations
+v2-10  d4ed0b8  3        place   +1.4      0           +37.2   -11.3   --    111,018  14,704.2   58.3  synthesis for the RTL comparison, engines at 0.45
 =====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
 
 Runs v2-8f and v2-8p place run v2-7's netlist on the frozen outline, the
 first with the flow of the clean clone at 2df2331 and the second with the
 setup repair at placement, and run v2-9 is the closure run (Closure of the
-Derivative). From run v2-8p on, placement figures include that repair.
+Derivative). From run v2-8p on, placement figures include that repair. Run
+v2-10 builds the derivative again from synthesis with the settings that the
+RTL comparison needs, and with engine regions that the placer no longer
+packs.
 
 Run v2-6 ran the RTL of 1c0241a with the flow of 1fd0f55, the engine count
 set to 3 and the bank pairs found by name. Its global route used 30.9% of

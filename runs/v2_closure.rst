@@ -1,0 +1,333 @@
+.. ============================================================================
+.. v2_closure.rst
+.. Closure run of the derivative on its frozen outline
+.. ============================================================================
+
+=====================================================
+Closure of the Derivative (runs v2-9 and v2-10)
+=====================================================
+
+Run v2-9 builds the derivative ``bilene_bsr_v2`` (RTL of 1c0241a, three
+engines) from synthesis on the frozen outline of 274.482 x 184.410 um, with
+the flow settings that the first full pass (run v2-7, First Full Pass of the
+Derivative) called for. Synthesis, floorplan and grid ran with the flow of
+c46acef, placement and every later stage with the scripts of a2c8aef, whose
+stage scripts the later commits up to c748463 leave unchanged for a full
+build. Stages ran at 8 threads beside other runs of up to 12 threads in
+all. Release 1.1 keeps its own settings (flow/levels/bilene_bsr.tcl), so its
+recorded layout still rebuilds.
+
+The closure is not routed yet. Run v2-9 took the flow's new settings
+through placement, the trees, their repair and the shift-mode hold stage,
+where every figure moved the way the first pass called for (sections 2 to
+4). It was then stopped, for two reasons. Its synthesis carried only the
+first of the three settings that the RTL comparison needs (section 6), and
+its global route did not converge (section 5). Run v2-10 builds the
+derivative again from synthesis at 8aae154, with every synthesis setting,
+and from the floorplan on at d4ed0b8, with engine regions that the placer
+no longer packs.
+
+Run v2-10 placed at +1.4 ps core, +37.2 ps egress and +4.2 ps reset bound
+(111,018 cells, 58.3% utilization), its trees read 39.1 ps of clock pin
+slew at worst at TT, and its repair ended at +30.5 ps core, +45.8 ps egress
+and +33.6 ps reset bound, with hold at +14.8 ps (117,326 cells, 4,175 hold
+buffers). Its global route, detailed route, ECO, final stages and sign-off
+are the next steps. The placement is shown in v2_closure_place.png.
+
+1 Configuration
+===============
+
+The derivative's configuration (signoff/bilene_bsr_v2.toml, with
+designs/bilene_bsr_v2.json) runs its malformed run as ``+test=malformed
++case=malformed_three_engines +ready_percent=60 +seed=11``, and the release
+keeps ``malformed``. The variant ``three_engine_cases`` and the pending rows
+on the engine count are gone, since nothing needs them. The figures of the
+derivative's own configuration at 845eac9 are listed below.
+
+=========================================  ================================  ==========================
+check                                      figure                            command
+=========================================  ================================  ==========================
+lock, design, bench                        3 passed, 12 of 12 runs, 15.203   ``signoff-quick``
+                                           bytes per cycle
+coverage                                   98.2% of lines, 97.2% of          ``signoff-coverage``
+                                           branches
+mutants                                    28 of 30 and 19 of 20             ``signoff-mutants``, 634 s
+=========================================  ================================  ==========================
+
+The three survivors of the draw (7, 21 and 106) are now proven equivalent
+on their units (Bilene-BSR Design Specification, section 10). The sign-off
+command does not read the project's proofs, so its counts stay as above.
+
+=========================================  ==============================================================
+proof                                      result
+=========================================  ==============================================================
+``make formal-map-arbiter`` (7)            no two engines ask for the map in one cycle (PDR, 38 s), and
+                                           the mutant's arbiter equals the RTL's with one request a cycle
+                                           (4,539 of 4,539 points, 9 s)
+``make formal-engine-structure`` (106)     4,420 of 4,420 points, with three invariants of the engine
+                                           proved by the same induction, 90 s
+``make formal-fifo`` (21)                  as before (section 8.5 of the specification)
+=========================================  ==============================================================
+
+Each proof has a bad case that fails (``formal-map-arbiter-bad``,
+``formal-engine-structure-bad``), and CI runs all four.
+
+2 Placement on the frozen outline
+=================================
+
+The frozen core is 0.3% larger than the provisional one, yet its first
+placement (the clean clone of 2df2331, on the netlist of run v2-7) read
+-250.6 ps against -108.5 ps (run v2-8). The worst paths of both belong to
+the same family, from an engine's parser pointer to its sequencer's word
+and forward registers, and the cells of each path lie within about 20 um
+of each other in both placements. What moved is the drive of the pointer's
+fanout, listed below from the two stage reports.
+
+=============================  =========================================  =========================================
+stage of the path              provisional core (run v2-8)                frozen outline (clean clone of 2df2331)
+=============================  =========================================  =========================================
+pointer flop, SDFHx1           69.0 ps                                    138.9 ps
+first buffers                  BUFx6f 37.9 ps, BUFx10 43.9 ps             BUFx24 64.4 ps
+fanout buffers                 one BUFx2 of 64 loads, 152.9 ps            BUFx2 of 56 loads 135.5 ps, BUFx2 of
+                                                                          64 loads 184.6 ps
+arrival at the sequencer       1,152.9 ps                                 1,307.5 ps
+=============================  =========================================  =========================================
+
+Design repair at placement sizes nothing for timing, so the slack followed
+the buffer sizes that it happened to pick, and every scan flop was barred
+from resizing (SDF* among the cells kept from the repairs), so a pointer
+flop that drives a wide net stayed at x1. The reset bound (-141.7 ps) ran
+through the core reset synchronizer and a chain of eight BUFx5 that design
+repair built. The egress figure (-146.7 ps) was a lockup latch clocked by
+clk_core into the SI pin of a clk_egress flop of the FIFO, which the SDC
+bounds only once the latches exist: the stage had read the SDC before it
+stitched the chains.
+
+The flow now reads the SDC again after the stitch, repairs setup at
+placement on placement estimates (``place_setup_repair``), and lets timing
+repair, but not design repair, resize scan flops among SDFHx1 to SDFHx4
+(``scan_flop_sizing``). Design repair is kept from them because each flop
+that it resized made it retime the flop's checks: with the flops free, its
+pass inside global placement had not ended after 42 minutes, against about
+10. The figures before and after are listed below.
+
+=====================================  =========  ==========  ==========  ===========  =========
+placement                              flow       core (ps)   egress      reset bound  cells
+                                                              (ps)        (ps)
+=====================================  =========  ==========  ==========  ===========  =========
+provisional core, netlist of v2-7      c88213d    -108.5      -161.4      -6.2         110,152
+frozen outline, netlist of v2-7        2df2331    -250.6      -146.7      -141.7       110,226
+frozen outline, netlist of v2-7        a2c8aef    +7.8        +10.4       +6.4         110,223
+frozen outline, run v2-9's netlist     a2c8aef    +2.3        +20.2       +7.8         109,729
+=====================================  =========  ==========  ==========  ===========  =========
+
+On the netlist of run v2-7 the setup repair took the stage from -252.8 ps
+to -14.4 ps in 2 minutes with 49 resized cells, 3 removed buffers and 7
+scan flops upsized, and legalization then gave +7.8 ps.
+
+3 Clock slew at TT
+==================
+
+Run v2-7's 155 pins over the limit were leaves of the packer word clock
+gates, whose 32 sinks spread over about 50 x 100 um in its unfenced
+placement. With the engines held in their slots, each packer word's sinks
+spread over 8 to 16 um by 19 to 44 um (frozen outline, netlist of v2-7).
+The tree stage now reports the worst clock pin slew at TT on its own
+estimates (scripts/clock_report.tcl, run by the tree target), and the
+derivative's trees are held to 50 ps there, 10 ps under the limit, because
+run v2-7's worst pin rose from 108.5 ps on the trees' estimates to 117.6 ps
+at sign-off. ``make clock-slew-bad`` shows the target stopping a tree.
+
+The trees were built three ways on the same placement (frozen outline,
+netlist of v2-7). The worst pin at TT is listed below.
+
+=========================================  ==============  ================  ===============
+trees                                      worst pin (ps)  worst register    register skew
+                                                           pin (ps)          at TT (ps)
+=========================================  ==============  ================  ===============
+stock clustering                           70.7 (FIFO      under 34.2        44.3
+                                           slice rclk)
+clusters of 16 within 30 um, SRAM clock    40.0            31.4              52.4
+buffers halfway
+stock clustering, SRAM clock buffers       40.0            under 26.7        44.3
+halfway
+=========================================  ==============  ================  ===============
+
+The FIFO slice's read clock got its own buffer beside the nearest clk_egress
+leaf buffer, 40.3 um from the pin, and drove that wire at 70.7 ps. The
+buffer now stands halfway to the pin (``macro_clock_midway``). Smaller
+clusters gave no better leaves and 8 ps more skew, so the stock clustering
+stays. Run v2-9's trees read 38.3 ps at worst (the same FIFO pin), and no
+pin over 60 ps.
+
+4 Setup margin into the route
+=============================
+
+Run v2-7 read +15.1 ps at global route, +14.3 ps on the routed layout with
+placement estimates and -7.1 ps on its own extraction. That loss of 22 ps
+left setup to its ECO, whose slew buffers forced the reroute. The
+derivative's repair after the trees and its repair at global route now aim
+30 ps above the target (``repair_setup_margin`` and ``grt_setup_margin``),
+against 20 and 15 before, so that the ECO should need only same-footprint
+threshold-voltage swaps. Run v2-9's stages up to the shift-mode hold stage
+are listed below against run v2-7's (SS setup and FF hold in func, placement
+estimates).
+
+==============  =======  =======  ==========  ==========  ==========  ==========  ==========
+stage           cells    cells    core WNS    core WNS    egress WNS  core hold   core hold
+                v2-9     v2-7     v2-9 (ps)   v2-7 (ps)   v2-9 (ps)   v2-9 (ps)   v2-7 (ps)
+==============  =======  =======  ==========  ==========  ==========  ==========  ==========
+floorplan       112,142  --       -71.0       --          --          --          --
+placement       109,729  111,222  +2.3        -116.1      +20.2       -11.4       -11.3
+clock trees     111,682  113,305  -188.1      -254.5      -0.2        -273.6      -293.7
+repair          115,747  118,850  +30.2       +18.8       +71.4       +14.6       -0.8
+scan hold       115,765  --       --          --          --          +15.0       --
+==============  =======  =======  ==========  ==========  ==========  ==========  ==========
+
+The repair after the trees resized 71 cells and inserted 145 buffers for
+slew, resized 262 cells (108 up, 154 to a faster threshold voltage) and
+inserted 17 buffers for setup, and inserted 3,900 hold buffers for 2,097
+endpoints, against 5,299 in run v2-7. The shift-mode stage added 18. The
+reset bound reads +32.6 ps after the repair. The gap between global route
+and extraction is measured again once the route is extracted.
+
+5 Global route and the route's time
+===================================
+
+Run v2-7's detailed route took 5 h 8 min at 12 threads, with a peak of
+47.5 GB. It met 47,220 markers after its first pass against run 11's
+31,504, for 984,469 um of wire against 718,806 (1.37 times, on a die 3%
+larger), and its pin access took 22 min against 3. The markers per um of
+wire were about the same (0.048 against 0.044), so the route was slow
+because the block wires more in nearly the same area. Of the first pass's
+markers, 20,190 were end-of-line and keep-out markers on M2, and global
+route had filled M2 to 52% and M3 to 43% while M5 stood at 14% and M7 at
+1%.
+
+Two changes followed from that. The derivative's route runs under jemalloc
+where the machine has it, since glibc held run v2-7's router at 40 GB
+between its passes, and the router keeps its marker report after every
+pass, so that the first pass can be read by layer, kind and place. Global
+route was to keep more of M2 and M3 for pin access (0.50 on M2, 0.40 on
+M3, 0.25 on M4 and 0.10 above, in place of 0.25 on every layer).
+
+On run v2-9's placement, global route did not converge with that setting,
+nor with two others, as listed below. Each ran on the shift-mode hold
+stage's database, and none ended within the session. Run v2-7's placement,
+with its engines unfenced, had needed 9 extra iterations and 4.6 minutes.
+
+========================================  ===========  ===========  ==========================
+layer adjustments                         pin access   extra        state
+                                          (min)        iterations
+========================================  ===========  ===========  ==========================
+M2 0.50, M3 0.40, M4 0.25, M5-M7 0.10     12.4         27           stopped after 77 min
+M2 0.40, M3 0.30, M4 0.20, M5-M7 0.10     18.6         32           stopped after 88 min
+0.25 on every layer (run v2-7's)          20.3         23           stopped after 64 min
+========================================  ===========  ===========  ==========================
+
+Since run v2-7's own setting did not converge on it either, the cause lies
+in run v2-9's placement and not in the adjustments. Its engine regions were
+sized at an engine density of 0.55, but the placer pads every cell by a site
+on each side and saw each region 70.8% full against its target density of
+0.60 (GPL-0019), so it packed the engines, and the band became the busiest
+part of the block. Run v2-10 sizes the regions at 0.45, where the placer
+sees them 57.9% full, and the three regions fill their slots (25.5 to 161.0
+um, 1 um apart). The layer adjustments are back at 0.25 on every layer, in
+a file of the level's own (flow/levels/bilene_bsr_v2_route.tcl), so that a
+later change reruns global route alone. A global route of each placement alone (placement database, 0.25 on every
+layer, no pin access, no repair) was started to compare them. Run v2-10's
+reached its sixth extra iteration 10.4 minutes into global route, where
+run v2-9's took about 18, and neither had ended when the session stopped,
+so the cure is not yet shown.
+
+The gap from global route to extraction, the route's time and its peak
+memory are still to be measured on the closure run.
+
+6 RTL comparison
+================
+
+The ``rtl`` check of the first full pass found 375 RTL registers without a
+partner, 4,450 of 14,339 next states that differed and 23 undecided. Three
+synthesis settings of the derivative alone (flow/levels/bilene_bsr_v2.mk,
+read by flow/synth_keep.tcl) remove every cause, as the specification's
+section 9.1 describes: arrays with a write port become one register per
+word before the coarse pass, registers without a reset start at 0, and no
+state machine is recoded. Each step was compared by the check alone on the
+database that synthesis writes, and the last passes.
+
+::
+
+   PASS  rtl          7 of 7 items passed, 2290 s
+     registers: 14642 of 14657 registers' next states proved equal to the RTL
+     macros: 1988 of 1988 macro inputs proved equal to the RTL
+     random: 0 differences from the RTL in 64 random runs of 20000 cycles
+
+Run v2-9 had been synthesized with the first setting alone, which leaves 91
+registers without a partner, so it cannot pass the check. Its stages up to
+the shift-mode hold stage stand as the evidence of sections 2 to 4, and run
+v2-10 builds the derivative again from synthesis at 8aae154, with all three
+settings. Release 1.1's synthesized netlist is byte for byte the same with
+the new scripts.
+
+7 Corner spacing beside rerouted nets
+=====================================
+
+The router reads a held special wire written without a shape as half a
+wire width longer at each end, so a held wire's corner ran alongside a
+rerouted wire's corner instead of diagonal to it, and the pair was checked
+as side spacing, which passes (ECO Reroute of the Changed Nets Only,
+section 6). On run v2-7's ECO case, its own checker found 8 of sign-off's
+153 markers with the held nets read that way, and all 153 with each held
+wire given ``+ SHAPE COREWIRE``. The reroute now writes that shape, and its
+trial on the same case cleared the 101 corner-spacing markers beside held
+nets in the checked windows, and its router markers fell to 0 in six
+passes (the old session ended on 4). The derivative's repair margins (section
+4) aim at an ECO with no reroute at all.
+
+8 CI
+====
+
+CI now places each level with ``PLACE_STOP=global`` (a legal placement of
+the floorplan, with no grid, no timing-driven mode and no design repair),
+runs each level's flow and benches in makes of their own, runs Yosys once
+a level in place of twice, and shifts the scan chains in four sessions. Every
+check that CI ran before still runs, on the CI placement where it reads a
+placement, and ``--early`` gives the same verdict on it (PARTIAL, 4
+passed) as on the full placement. The full flow rebuilds the clean clone's
+placements of 2df2331 byte for byte. On a clean clone at c748463 with an
+empty HOME, ``.ci/run`` passed in 29.5 minutes (1,769 s), against 54.8 at
+2df2331, on a machine shared with this run's repair and global route and
+two other sessions (load average 15 to 23 on 15 cores), and at 484b5ef,
+with the derivative's new synthesis, in 31.7 minutes (1,904 s) at a load
+average of about 19. The aim of 20 minutes is not shown met.
+
+9 What failed or went unchecked
+===============================
+
+The closure run's stages from global route on (route, ECO, markers if
+needed, final, GDS) and its sign-off with ``--record`` have not been run,
+so none of sign-off's checks is judged on the derivative at this commit.
+The items below stay open.
+
+- Global route has not converged on a fenced placement of the frozen
+  outline, and whether run v2-10's regions cure it is not yet shown (a global route of its placement alone had not ended).
+- The detailed route's time (aim under 3 hours at 12 threads) and peak
+  memory (aim under 40 GB, without swap) are not measured, nor is the
+  effect of jemalloc on the router's memory.
+- The gap between global route and extraction is not measured on the new
+  margins, so whether the ECO needs only threshold-voltage swaps is not
+  known.
+- The ECO reroute's fix was tried only in 20 windows of run v2-7's ECO
+  case. One corner-spacing marker between two rerouted nets (``_050513_``
+  and net22575 on M3) was not reported by the router in either session, and
+  was not traced.
+- The RTL comparison passes on the synthesized database, and has not been
+  run on a final netlist with scan. Timing without the state recoding is
+  seen only at run v2-10's placement.
+- The floorplan check's engine item and outline item are not run on run
+  v2-10's placement yet.
+- CI's clean-clone time (29.5 min) was measured beside this run, above the
+  aim of 20 minutes.
+- The floorplan log of run v2-9 was overwritten by a floorplan stage that
+  make started and that was stopped at once (its database and report are
+  intact).

@@ -107,20 +107,23 @@ Open:
 
 - **Payload goal**: 12.21 bytes per cycle against 15.0 (cause above). The
   derivative `bilene_bsr_v2` meets it on RTL (15.203) and is not yet
-  routed (below).
+  routed on its frozen outline (below).
 - A single clean checkout of release 1.1 builds run 11's databases exactly
   as far as global route; a later clean rebuild read +16.4 ps at global
   route against +16.0 ps, and its cause was not found (Run 11: Closure Run
   with the Misses Mended, section 2).
 - The ECO stage's reroute, which holds every other net as special wiring,
-  breaks the corner spacing of M2 to M4 beside the nets that it reroutes:
-  on the derivative's run v2-7 every one of 153 such markers names a
-  rerouted net, while the router reported none. Runs 10 and 11 of release
-  1.1 needed no reroute.
+  broke the corner spacing of M2 to M4 beside the nets that it rerouted on
+  the derivative's run v2-7 (153 markers), because the router read each
+  held wire half a width too long at each end. Held wires now carry a wire
+  shape, which cleared the markers beside held nets in a trial on run
+  v2-7's ECO case (ECO Reroute of the Changed Nets Only, section 6); the fix
+  is not yet seen at sign-off. Runs 10 and 11 of release 1.1 needed no
+  reroute.
 - DRC is judged by the sign-off's deck on its sampled windows (89 of 442 in
   run 11).
 - CI passed in 29.5 minutes on a clean clone at c748463 with an empty HOME,
-  against an aim of 20 (54.8 at 2df2331). The machine was shared with a
+  and in 31.7 minutes at 484b5ef, against an aim of 20 (54.8 at 2df2331). The machine was shared with a
   layout run at 8 threads and two other sessions, at a load average of 15
   to 23 on 15 cores, so the figure is above what CI takes on its own
   (Continuous integration, below).
@@ -260,7 +263,9 @@ and `--early`, which now outlasts the scan shift. This adds up to about 20
 minutes, or 22 with the synthesis and floorplan times measured here. The
 release's flow adds up to about 14. On a clean clone at c748463, `.ci/run`
 passed in 29.5 minutes (1,769 s) on a machine shared with a layout run at
-8 threads, at a load average of 15 to 23.
+8 threads, at a load average of 15 to 23, and at 484b5ef, with the
+derivative's new synthesis, in 31.7 minutes (1,904 s) at a load average of
+about 19.
 
 ## Derivative bilene_bsr_v2
 
@@ -275,7 +280,21 @@ corner spacing beside the ECO's rerouted nets, the RTL comparison and the
 locked malformed run's engine count. None of these was found to call
 for an RTL change, so the derivative's RTL is frozen at 1c0241a, and its outline is a
 die of 274.482 x 184.410 um, 50,617.2 um2 (Bilene-BSR Design
-Specification, sections 7.6 and 10). Its figures are listed below.
+Specification, sections 7.6 and 10).
+
+The derivative's closure on that outline (Closure of the Derivative) has
+fixed the causes of the first pass's failures in the flow and in
+synthesis, and is not yet routed. Synthesis keeps the arrays' words, starts
+unreset registers at 0 and recodes no state machine, so sign-off's RTL
+comparison passes on the synthesized database. Placement repairs setup and
+may resize scan flops (run v2-9: +2.3 ps core and +7.8 ps reset bound, from
+-250.6 and -141.7 on the flow of 2df2331), the trees are held to 50 ps of
+clock pin slew at TT (run v2-9: 38.3 ps), the repairs aim 30 ps above the
+target, and the ECO reroute gives held wires a shape, so that the router
+sees their corners. Global route on run v2-9's fenced placement did not
+converge within the session, with any of three layer adjustments, and run
+v2-10 builds the derivative again from synthesis with the engine regions
+sized below the placer's target density. Its figures are listed below.
 
 | target | required | measured | status |
 |---|---|---|---|
@@ -286,10 +305,10 @@ Specification, sections 7.6 and 10). Its figures are listed below.
 | clk_core setup at SS | 900 MHz | +4.8 ps at sign-off, clk_egress +65.7 ps, reset bound +6.4 ps; hold +5.8 ps at FF in both modes (run v2-7) | met |
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
 | placed cells | planned about 115,000 at four engines | 111,222 placed, 119,682 final (three engines, run v2-7) | below the limit of 230,000 |
-| global route | no overflow | 0 overflow, 30.3% of resources (run v2-7) | met |
-| detailed route | no violation | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7) | met |
-| clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7) | open |
-| routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7) | open |
+| global route | no overflow | 0 overflow, 30.3% of resources (run v2-7); on run v2-9's fenced placement it did not converge within the session with any of three layer settings, run v2-7's included (Closure of the Derivative, section 5) | open on the frozen outline |
+| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); not yet run on the frozen outline | open |
+| clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7); 38.3 ps at worst on the trees' own estimates, with the engines fenced and the SRAM clock buffers halfway to their pins (run v2-9) | open until signed off |
+| routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7); the router read the held wires half a width too long, and with a wire shape its checker finds all 153 and a trial reroute cleared the 101 beside held nets (ECO Reroute of the Changed Nets Only, section 6) | open until signed off |
 | final netlist against RTL | every register proved | 375 RTL registers without a partner (run v2-7); the synthesis of cfd0d35 passes on its synthesized database, 14,642 of 14,657 next states proved and 15 on random runs (Bilene-BSR Design Specification, section 9.1); the final netlist not compared yet | open |
 | power and drop | drop at most 3% | 120.1 mW on the workload at TT; static drop 2.23% on VDD and 2.10% on VSS (run v2-7) | met |
 | engines in their slots of the band | engines spread between the channel mouths | registers centred at 52.9, 92.0 and 136.2 um, each in its slot (run v2-8) | met at placement |
