@@ -31,8 +31,8 @@ Run v2-10 placed at +1.4 ps core, +37.2 ps egress and +4.2 ps reset bound
 (111,018 cells, 58.3% utilization), its trees read 39.1 ps of clock pin
 slew at worst at TT, and its repair ended at +30.5 ps core, +45.8 ps egress
 and +33.6 ps reset bound, with hold at +14.8 ps (117,326 cells, 4,175 hold
-buffers). Its global route, detailed route, ECO, final stages and sign-off
-are the next steps. The placement is shown in v2_closure_place.png.
+buffers). Its shift-mode hold stage is built, and its global route,
+detailed route, ECO, final stages and sign-off are the next steps. The placement is shown in v2_closure_place.png.
 
 1 Configuration
 ===============
