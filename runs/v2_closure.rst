@@ -237,8 +237,10 @@ a file of the level's own (flow/levels/bilene_bsr_v2_route.tcl), so that a
 later change reruns global route alone. A global route of each placement alone (placement database, 0.25 on every
 layer, no pin access, no repair) was started to compare them. Run v2-10's
 reached its sixth extra iteration 10.4 minutes into global route, where
-run v2-9's took about 18, and neither had ended when the session stopped,
-so the cure is not yet shown.
+run v2-9's took about 18, but at the stop run v2-10's had made 12 extra
+iterations in 34 minutes and run v2-9's 15 in 46, at about the same rate,
+and neither had ended. The cure is not shown, and the regions may not be
+the whole cause.
 
 The gap from global route to extraction, the route's time and its peak
 memory are still to be measured on the closure run.
