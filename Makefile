@@ -600,6 +600,17 @@ tb-resets-bad:
 	        "$(RESETS_BAD)/$$name/obj/bench $(RESETS_RUN) | tee /dev/stderr | grep -q '^BENCH PASS$$'" || exit 1; \
 	done < tests/cases/resets/bad_cases.txt
 
+# Cases beyond the twelve sign-off runs, on the bench of LEVEL
+MORE_BENCH   := $(BUILD)/$(LEVEL)/more_bench
+MORE_DEFINES := $(if $(filter bilene_bsr_v2,$(LEVEL)),-DBSR_V2)
+
+.PHONY: tb-more
+tb-more:
+	mkdir -p $(MORE_BENCH)
+	$(BENCH_BUILD) $(MORE_DEFINES) --Mdir $(MORE_BENCH) $(RTL) > $(MORE_BENCH)/build.log 2>&1 || \
+	    { tail -n 20 $(MORE_BENCH)/build.log; exit 1; }
+	scripts/run_more.sh $(MORE_BENCH)/bench tests/cases/more_runs.txt
+
 tb-xcheck:
 	scripts/run_xcheck.sh
 
