@@ -346,6 +346,9 @@ check-floorplan-bad: $(PLACE_DB)
 	scripts/expect_failure.sh "FAIL synchronizers: u_egress_fifo.u_core_reset_sync.sync_meta" \
 	    env $(PLACE_ENV) CHECK_DATABASE=$(PLACE_DIR)/bad/4_place_sync_apart.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl
+	scripts/expect_failure.sh "lies under no pad of the plan" \
+	    env $(PLACE_ENV) BUMPS_FILE=tests/cases/bumps_old_outline.toml \
+	    $(OPENROAD) scripts/check_floorplan.tcl
 
 # A level that spreads its engines along the band also fails with engine
 # 0's registers moved into engine 3's slot
@@ -523,12 +526,13 @@ early: $(PLACE_DB)
 	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --early $(PLACE_DB) \
 	    --out $(SIGNOFF_OUT).placed
 
-# The full run and every project script on the final layout, one corner a
-# session for the clock figures. Every step runs, and the target fails at the
+# The feed points from the die, then the full run and every project script
+# on the final layout, one corner a session for the clock figures. Every step runs, and the target fails at the
 # end if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: $(GDS)
 	status=0; \
+	$(MAKE) --no-print-directory bumps || status=1; \
 	signoff run $(SIGNOFF_TOML) -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(STAGES)/logs/signoff.log || status=1; \
 	scripts/scan_shift.sh $(STAGES)/6_final.v || status=1; \
 	scripts/run_xcheck.sh || status=1; \

@@ -769,10 +769,13 @@ points on every M9 strap under each pad.
 The two rails' pads form a checkerboard, each rail's pads 25 um off the
 other's in x and in y. The block sits on that grid so that the south-east
 corner, where the three egress FIFO macros draw 9 mW on about 35 x 28 um,
-has a pad of each rail beside it: VDD pads on a 50 um grid from (43.8, 34.6)
-um, whose east column lies 8 um inside the east edge, and VSS pads from
-(18.8, 9.6) um, whose four rows are centred in the die's height. A pad
-counts only where it lies wholly on the die.
+has a pad of each rail beside it: a VDD pad column 8 um inside the east
+edge, and VSS pad rows centred in the die's height. The flow takes the pad
+offsets from the die, so on the 251.802 x 169.290 um die the VDD pads lie on
+a 50 um grid from (43.802, 34.645) um and the four VSS rows from (18.802,
+9.645) um. A pad counts only where it lies wholly on the die, and the
+floorplan check fails when a feed point of the sign-off's bump file lies
+under no pad of this plan or a row of pads feeds nothing.
 
 The grid's straps, from run 7 on:
 
@@ -890,8 +893,9 @@ centred in their own slot of the band. In run v2-8 they are centred at
 Placement).
 
 The bump plan is the release's, moved with the die: a VDD pad column 8 um
-inside the east edge (pads from (12.0, 40.7) um) and four VSS rows centred
-in the die's height (pads from (37.0, 15.7) um).
+inside the east edge (pads from (16.482, 42.205) um on the 274.482 x 184.410
+um die) and four VSS rows centred in the die's height (pads from (41.482,
+17.205) um).
 
 8 Verification
 ==============

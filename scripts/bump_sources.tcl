@@ -7,19 +7,11 @@
 # rails in a checkerboard (each rail's pads 25 um off the other's in x and
 # in y). The block sits on that grid so that its hottest corner, the south
 # east, where the egress FIFO macros draw 9 mW on 35 x 28 um, has a pad of
-# each rail beside it: a VDD pad column 8 um inside the east edge
-# (x = 243.8 um on the release's die) and a VSS pad row 9.6 um above the
-# south edge, which also centres the four VSS rows in the die's height.
-# Hence VDD pads from (43.8, 34.6) um and VSS pads from (18.8, 9.6) um,
-# each on a 50 um grid. Each level's settings give its own offsets.
-# Run 6's plan had VDD from (25, 25) and VSS from (50, 50), which left the
-# south-east corner 60 um from the nearest VSS pad.
+# each rail beside it: a VDD pad column 8 um inside the east edge, and VSS
+# pad rows centred in the die's height. The offsets follow from the die.
 #
 # Each pad feeds every M9 strap of its net that passes under it, at the
 # pad's centre height. A pad counts only if it lies wholly on the die.
-
-set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "bilene_bsr"}]
-source [file dirname [info script]]/../flow/levels/$level.tcl
 
 read_db $::env(STAGE_DIR)/3_pdn.odb
 set block [ord::get_db_block]
@@ -28,7 +20,7 @@ set die   [$block getDieArea]
 
 set pitch    50.0
 set pad_size 16.0
-set offsets  $bump_offsets
+set inset    8.0
 
 proc straps {net_name} {
     global block
@@ -47,6 +39,16 @@ proc straps {net_name} {
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set half   [expr {$pad_size / 2.0}]
+
+# Pad offsets from the die
+set vss_rows [expr {int(floor(($die_y1 - $pad_size) / $pitch)) + 1}]
+set vss_y    [expr {($die_y1 - ($vss_rows - 1) * $pitch) / 2.0}]
+set vdd_x    [expr {fmod($die_x1 - $inset, $pitch)}]
+set vss_x    [expr {fmod($vdd_x + $pitch / 2.0, $pitch)}]
+set vdd_y    [expr {fmod($vss_y + $pitch / 2.0, $pitch)}]
+set offsets  [dict create VDD [list [format %.3f $vdd_x] [format %.3f $vdd_y]] \
+                          VSS [list [format %.3f $vss_x] [format %.3f $vss_y]]]
+puts "Pads of VDD from ([join [dict get $offsets VDD] ", "]) um, of VSS from ([join [dict get $offsets VSS] ", "]) um"
 
 set rule "# [string repeat = 76]"
 set lines [list $rule "# [file tail $::env(BUMPS_FILE)]" \

@@ -576,6 +576,100 @@ if {$pairs == 0} {
 verdict synchronizers [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : \
     [format "%d pairs, each first stage at most %.1f um from its second" $pairs $widest]}]
 
+# ============================================================================
+# Bump plan
+# ============================================================================
+
+# Sign-off's feed points lie on the bump plan of this die (Bilene-BSR Design
+# Specification, section 7): 16 um pads of each rail on a 50 um pitch, a VDD
+# column 8 um inside the east edge, the VSS rows centred in the die's height,
+# and each rail's pads 25 um off the other's. Every row of pads that lies
+# wholly on the die feeds at least one strap.
+set bumps_file [expr {[info exists ::env(BUMPS_FILE)] ? $::env(BUMPS_FILE) : \
+                      "[file dirname [info script]]/../signoff/$level.bumps.toml"}]
+set width  [um [expr {[$die xMax] - [$die xMin]}]]
+set height [um [expr {[$die yMax] - [$die yMin]}]]
+set pitch  50.0
+set half   8.0
+
+set vss_rows {}
+set count [expr {int(floor(($height - 2 * $half) / $pitch)) + 1}]
+for {set row 0} {$row < $count} {incr row} {
+    lappend vss_rows [expr {($height - ($count - 1) * $pitch) / 2.0 + $row * $pitch}]
+}
+set vdd_columns {}
+for {set x [expr {$width - $half}]} {$x >= $half} {set x [expr {$x - $pitch}]} {
+    lappend vdd_columns $x
+}
+proc shifted {values lower upper} {
+    # Grid lines 25 um off the given ones that keep a whole pad on the die
+    set out {}
+    foreach value $values {
+        foreach other [list [expr {$value - 25.0}] [expr {$value + 25.0}]] {
+            if {$other >= $lower && $other <= $upper && [lsearch -real $out $other] < 0} {
+                lappend out $other
+            }
+        }
+    }
+    return [lsort -real $out]
+}
+set plan [dict create \
+    VDD [list $vdd_columns [shifted $vss_rows $half [expr {$height - $half}]]] \
+    VSS [list [shifted $vdd_columns $half [expr {$width - $half}]] $vss_rows]]
+
+set bad {}
+set points [dict create VDD {} VSS {}]
+if {![file exists $bumps_file]} {
+    lappend bad "no feed point file $bumps_file"
+} else {
+    set channel [open $bumps_file]
+    set net ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^sources\.(\w+)\s*=} $line -> net]} {
+            continue
+        }
+        if {[regexp {\["M9",\s*([-0-9.]+),\s*([-0-9.]+)\]} $line -> x y]} {
+            if {![dict exists $points $net]} {
+                lappend bad "feed point of unknown net '$net'"
+                continue
+            }
+            dict lappend points $net [list $x $y]
+        }
+    }
+    close $channel
+}
+dict for {net grid} $plan {
+    lassign $grid columns rows
+    set fed {}
+    foreach point [dict get $points $net] {
+        lassign $point x y
+        set row -1
+        for {set index 0} {$index < [llength $rows]} {incr index} {
+            if {abs($y - [lindex $rows $index]) <= 0.005} {
+                set row $index
+            }
+        }
+        set column 0
+        foreach centre $columns {
+            if {abs($x - $centre) <= $half + 0.005} {
+                set column 1
+            }
+        }
+        if {$row < 0 || !$column} {
+            lappend bad [format "%s feed point (%.3f, %.3f) um lies under no pad of the plan" $net $x $y]
+        } elseif {$row ni $fed} {
+            lappend fed $row
+        }
+    }
+    if {[llength $fed] != [llength $rows]} {
+        lappend bad [format "%s feeds %d of its %d pad rows (rows at %s um)" $net [llength $fed] \
+            [llength $rows] [join [lmap row $rows {format %.3f $row}] ", "]]
+    }
+}
+verdict bumps [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 5] "; "] : \
+    [format "%d VDD and %d VSS feed points on the pads of the %.3f x %.3f um die" \
+        [llength [dict get $points VDD]] [llength [dict get $points VSS]] $width $height]}]
+
 if {$failures} {
     puts "FLOORPLAN CHECK FAIL ($failures)"
     exit 1

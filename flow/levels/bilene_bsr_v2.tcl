@@ -43,14 +43,6 @@ set engine_density  0.45
 set engine_inset    8.1
 
 # ----------------------------------------------------------------------------
-# Bump plan
-# ----------------------------------------------------------------------------
-
-# The release's plan on the 270.000 x 181.440 um die: a VDD pad column 8 um
-# inside the east edge, and the four VSS rows centred in the die's height
-set bump_offsets    {VDD {12.0 40.7} VSS {37.0 15.7}}
-
-# ----------------------------------------------------------------------------
 # Repair and routing
 # ----------------------------------------------------------------------------
 

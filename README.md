@@ -323,9 +323,10 @@ example `make LEVEL=bilene_bsr_v2 place`, `early`, `check-floorplan`,
 or `signoff`. The derivative synthesizes from
 `flow/levels/bilene_bsr_v2.mk` (the release's settings and the define), and
 its sign-off reads `designs/bilene_bsr_v2.json`, whose malformed run reads
-the project's case for three engines. The outline, band,
-engine placement and bump offsets of each level are in
-`flow/levels/LEVEL.tcl`. `make place-congestion` maps the placement's
+the project's case for three engines. The outline, band and
+engine placement of each level are in `flow/levels/LEVEL.tcl`, and `make
+bumps` writes the feed points of `signoff/LEVEL.bumps.toml` from the die
+(`make signoff` writes them first). `make place-congestion` maps the placement's
 congestion from a global route that is not kept, `make path-report` lists
 the setup misses by unit and the payload bank paths, `make
 workload-probe-v2` gives the derivative's cycle attribution, and `make
