@@ -302,10 +302,6 @@ class Model:
     # Sequencer
     # ------------------------------------------------------------------------
 
-    def slot_source(self, index, slot):
-        entry = self.map[8 * index + slot]
-        return (entry >> 24) & 7 if (entry >> 27) & 1 else None
-
     def slot_count(self, index):
         return ((self.ses_cfg[index] >> 1) & 7) + 1
 
@@ -337,6 +333,10 @@ class Model:
         """Returns True when the item has been taken from the held list."""
         session = self.sessions[index]
         lost = item.kind in LOST_KINDS
+        if not self.ses_cfg[index] & 1:
+            if not lost:
+                self.count(C_WAIT_IRAP)
+            return True
         if session.state == WAIT_IRAP:
             if item.kind in (KIND_PH0, KIND_PH0_LOST) and newer(item.picture, session.picture):
                 if item.kind == KIND_PH0 and item.irap:
@@ -360,8 +360,7 @@ class Model:
             if not lost:
                 self.count(C_OLDER)
             return True
-        awaited = self.slot_source(index, session.slot)
-        if item.source == awaited and item.slot == session.slot:
+        if item.slot == session.slot:
             if item.picture == session.picture:
                 if item.kind == KIND_SLICE_LOST:
                     self.next_slot(index)
@@ -413,9 +412,6 @@ class Model:
                 self.next_slot(index)
                 self.advance(index)
 
-    def busy(self):
-        return any(session.held for session in self.sessions)
-
     # ------------------------------------------------------------------------
     # Configuration
     # ------------------------------------------------------------------------
@@ -443,8 +439,8 @@ class Model:
             if address >= 64:
                 self.count(C_CONFIG)
                 return
-            self.hold()
             self.map_write(address, data & 0xFFFFFFF)
+            self.held_write_made()
         elif opcode == 4:
             value = self.map[address] if address < 64 else None
             self.respond(opcode, tag, address, value)
@@ -452,8 +448,8 @@ class Model:
             if address >= 256:
                 self.count(C_CONFIG)
                 return
-            self.hold()
             self.template_write(address, data)
+            self.held_write_made()
         elif opcode == 6:
             value = None
             if address < 256:
@@ -462,10 +458,10 @@ class Model:
                 value = int.from_bytes(bytes(store[start % 256:start % 256 + 8]), "little")
             self.respond(opcode, tag, address, value)
 
-    def hold(self):
-        self.settle()
-        if self.busy():
-            raise ModelError("configuration write held behind items that never leave")
+    def held_write_made(self):
+        """Items waiting for their slot stay, and are decided again under the write."""
+        for index in range(SESSIONS):
+            self.advance(index)
 
     def respond(self, opcode, tag, address, value):
         status = 0 if value is not None else 1
@@ -497,16 +493,16 @@ class Model:
             elif index == 2:
                 self.watchdog = data & 0xFFFFF
         elif kind == "src_cfg":
-            self.hold()
             self.src_cfg[index] = data & 0x7F
+            self.held_write_made()
         elif kind == "ses_cfg":
-            self.hold()
             self.ses_cfg[index] = data & 0x3FFF
             if not data & 1:
                 self.sessions[index].state = WAIT_IRAP
+            self.held_write_made()
         elif kind == "ses_template":
-            self.hold()
             self.ses_template[index] = data & 0x7FFFFFF
+            self.held_write_made()
         elif kind == "counter":
             self.counters[index] = 0
 

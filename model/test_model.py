@@ -152,6 +152,39 @@ class ConfigurationTest(unittest.TestCase):
         self.assertEqual([(word >> 8) & 0xFF for word in words], [3, 4, 5, 6, 7])
 
 
+class HeldWriteTest(unittest.TestCase):
+    """Writes made while an item waits for its slot behind them."""
+
+    def build(self, write):
+        case = make_cases.CaseBuilder("held", 3)
+        plan = make_cases.SessionPlan(case, 0, [0, 1])
+        make_cases.standard_setup(case, [plan])
+        make_cases.send(case, plan.access_unit(irap=True))
+        ph0, slice0, ph1, slice1 = plan.access_unit()
+        make_cases.send(case, [ph0, ph1])
+        write(case, plan)
+        case.flush()
+        make_cases.send(case, [slice0, slice1])
+        model = bsr_model.Model()
+        model.run(case.beats)
+        return model, plan
+
+    def test_other_session(self):
+        model, plan = self.build(lambda case, plan: case.write(make_cases.ses_address(5, 1), 16))
+        self.assertEqual(len(packets(model, 0)), len(plan.template_units) + 6)
+        self.assertEqual(model.counters[bsr_model.C_ABANDON], 0)
+        self.assertEqual(model.ses_template[5], 16)
+
+    def test_disabled_session(self):
+        def disable(case, plan):
+            case.write(make_cases.ses_address(0, 0), (1 << 1) | (plan.pps_id << 4) | ((plan.id_len - 1) << 10))
+
+        model, plan = self.build(disable)
+        self.assertEqual(len(packets(model, 0)), len(plan.template_units) + 4)
+        self.assertEqual(model.counters[bsr_model.C_WAIT_IRAP], 1)
+        self.assertEqual(model.counters[bsr_model.C_SOURCE], 2)
+
+
 class ResetTest(unittest.TestCase):
     def build(self, mask, now=False):
         session = Session(12)
