@@ -765,6 +765,87 @@ def case_awaited(case):
     case.settle_then_read(sessions=[0], sources=range(8))
 
 
+def case_held_write(case):
+    plan = SessionPlan(case, 0, [0, 1])
+    standard_setup(case, [plan], watchdog=20000)
+    send(case, plan.access_unit(irap=True))
+    case.barrier()
+
+    # Source 1's PH waits for slot 1 when a write to session 5 arrives, and
+    # slot 0's slice comes behind the write
+    ph0, slice0, ph1, slice1 = plan.access_unit(sizes=(100, 100))
+    send(case, [ph0, ph1])
+    case.write(ses_address(5, 1), 16 | (32 << 9) | (24 << 18))
+    case.flush(idle=case_io.MAX_IDLE)
+    send(case, [slice0, slice1])
+    case.barrier()
+    case.noop(idle=case_io.MAX_IDLE)
+    case.read(ses_address(5, 1))
+    case.flush()
+    case.settle_then_read(sessions=[0, 5], sources=range(2))
+
+
+def case_held_write_session(case):
+    plan = SessionPlan(case, 0, [0, 1])
+    standard_setup(case, [plan], watchdog=20000)
+    send(case, plan.access_unit(irap=True))
+    case.barrier()
+
+    # Templates without the VPS while the next IRAP picture's PH waits, so
+    # that picture leaves with the new templates
+    ph0, slice0, ph1, slice1 = plan.access_unit()
+    irap = plan.access_unit(irap=True, nal_type=vw.NUT_CRA)
+    ahead = [index for index, (source, unit) in enumerate(irap) if unit[1] >> 3 == vw.NUT_PH][0] + 1
+    send(case, [ph0, ph1, slice0] + irap[:ahead])
+    plan.vps = False
+    plan.make_templates()
+    case.templates(0, plan.template_units)
+    case.flush(idle=case_io.MAX_IDLE)
+    send(case, [slice1] + irap[ahead:])
+    case.barrier()
+
+    # A new subpicture ID for slot 1 while its source's PH waits, so that
+    # the slice behind the write carries it
+    ph0, slice0, ph1, slice1 = plan.access_unit()
+    send(case, [ph0, ph1])
+    plan.subpic_ids[1] = (plan.subpic_ids[1] + 1) % (1 << min(plan.id_len, 12))
+    case.map_entry(0, 1, 1, plan.subpic_ids[1])
+    case.flush(idle=case_io.MAX_IDLE)
+    send(case, [slice0, slice1])
+    case.barrier()
+
+    # One slot instead of two while slot 1 is emitted and the next PH
+    # waits, so that slot 1's slice ends the picture
+    ph0, slice0, ph1, slice1 = plan.access_unit()
+    following = plan.access_unit()
+    send(case, [ph0, ph1, slice0, following[0]])
+    case.write(ses_address(0, 0), 1 | (plan.pps_id << 4) | ((plan.id_len - 1) << 10))
+    case.flush(idle=case_io.MAX_IDLE)
+    send(case, [slice1] + following[1:])
+    case.barrier()
+
+    # Two slots again, then session 0 disabled while slot 1 is emitted and
+    # the next IRAP picture's PH waits. The PH is discarded, and so is all
+    # that follows until the session is enabled again.
+    session_config = 1 | (1 << 1) | (plan.pps_id << 4) | ((plan.id_len - 1) << 10)
+    case.write(ses_address(0, 0), session_config)
+    case.flush()
+    ph0, slice0, ph1, slice1 = plan.access_unit()
+    irap = plan.access_unit(irap=True, nal_type=vw.NUT_CRA)
+    ahead = [index for index, (source, unit) in enumerate(irap) if unit[1] >> 3 == vw.NUT_PH][0] + 1
+    send(case, [ph0, ph1, slice0] + irap[:ahead])
+    case.write(ses_address(0, 0), session_config & ~1)
+    case.flush(idle=case_io.MAX_IDLE)
+    send(case, [slice1] + irap[ahead:])
+    case.barrier()
+    plan.make_templates()
+    plan.configure()
+    case.flush()
+    send(case, plan.access_unit(irap=True))
+    send(case, plan.access_unit())
+    case.settle_then_read(sessions=[0], sources=range(2))
+
+
 CASES = {
     "workload": (case_workload, 11),
     "interleave": (case_interleave, 12),
@@ -777,6 +858,8 @@ CASES = {
     "malformed": (case_malformed, 19),
     "awaited": (case_awaited, 20),
     "malformed_three_engines": (case_malformed_three_engines, 19),
+    "held_write": (case_held_write, 21),
+    "held_write_session": (case_held_write_session, 22),
 }
 
 # Cases written for the derivative, with its engine count in the ID register
