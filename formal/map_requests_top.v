@@ -42,6 +42,7 @@ module map_requests_top (
     input  wire          cfg_cmd_malformed,
     input  wire [15:0]   nal_accepted,
     input  wire [15:0]   nal_retired,
+    input  wire [2:0]    item_waiting,
     input  wire [7:0]    src_error,
     input  wire [31:0]   src_picture,
     input  wire          tpl_wr_grant,
@@ -66,6 +67,8 @@ module map_requests_top (
     wire [2:0]     assign_source;
     wire [N-1:0]   assign_entry;
     wire [45:0]    assign_descriptor;
+    wire [5:0]     nal_assigned;
+    wire           dispatch_idle;
 
     wire [E-1:0]   map_rd_req;
     wire [6*E-1:0] map_rd_addr;
@@ -114,7 +117,9 @@ module map_requests_top (
         .src_active        (src_active),
         .awaited_state     (awaited_state),
         .awaited_slot      (awaited_slot),
-        .awaited_picture   (awaited_picture)
+        .awaited_picture   (awaited_picture),
+        .nal_assigned      (nal_assigned),
+        .dispatch_idle     (dispatch_idle)
     );
 
     // MAP_REQUESTS_FREE_ASSIGN assigns the engines at will, so that two can
@@ -142,6 +147,9 @@ module map_requests_top (
         .hold              (),
         .nal_accepted      (nal_accepted),
         .nal_retired       (nal_retired),
+        .nal_assigned      (nal_assigned),
+        .item_waiting      (item_waiting),
+        .dispatch_idle     (dispatch_idle),
         .pass_types        (pass_types),
         .watchdog_limit    (),
         .src_alf_base      (src_alf_base),

@@ -142,6 +142,8 @@ module bilene_bsr #(
     wire [32*N-1:0] queue_link;
     wire [15:0]    nal_accepted;
     wire [15:0]    nal_retired;
+    wire [5:0]     nal_assigned;
+    wire           dispatch_idle;
 
     // Payload reads
     wire         move_rd_req;
@@ -188,6 +190,7 @@ module bilene_bsr #(
     wire [7*E-1:0]   item_payload_offset;
     wire [4*E-1:0]   item_drop_reason;
     wire [E-1:0]     item_release;
+    wire [E-1:0]     item_waiting;
     wire [E-1:0]     header_done;
     wire [2*E-1:0]   header_line_select;
     wire [128*E-1:0] header_line_data;
@@ -376,7 +379,9 @@ module bilene_bsr #(
         .src_active        (src_active),
         .awaited_state     (awaited_state),
         .awaited_slot      (awaited_slot),
-        .awaited_picture   (awaited_picture)
+        .awaited_picture   (awaited_picture),
+        .nal_assigned      (nal_assigned),
+        .dispatch_idle     (dispatch_idle)
     );
 
     // Shared descriptor entries
@@ -419,6 +424,9 @@ module bilene_bsr #(
         .hold              (hold),
         .nal_accepted      (nal_accepted),
         .nal_retired       (nal_retired),
+        .nal_assigned      (nal_assigned),
+        .item_waiting      (item_waiting),
+        .dispatch_idle     (dispatch_idle),
         .pass_types        (pass_types),
         .watchdog_limit    (watchdog_limit),
         .src_alf_base      (src_alf_base),
@@ -568,12 +576,14 @@ module bilene_bsr #(
         .item_payload_offset    (item_payload_offset),
         .item_drop_reason       (item_drop_reason),
         .item_release           (item_release),
+        .item_waiting           (item_waiting),
         .ses_enable             (ses_enable),
         .ses_slot_count_m1      (ses_slot_count_m1),
         .ses_vps_bytes          (ses_vps_bytes),
         .ses_sps_bytes          (ses_sps_bytes),
         .ses_pps_bytes          (ses_pps_bytes),
         .watchdog_limit         (watchdog_limit),
+        .hold                   (hold),
         .rb_valid               (rb_valid),
         .rb_data                (rb_data),
         .rb_ready               (rb_ready),

@@ -18,6 +18,9 @@ module bsr_config #(
     output wire                       hold,
     input  wire [15:0]                nal_accepted,
     input  wire [15:0]                nal_retired,
+    input  wire [5:0]                 nal_assigned,
+    input  wire [NUM_ENGINES-1:0]     item_waiting,
+    input  wire                       dispatch_idle,
 
     output reg  [31:0]                pass_types,
     output reg  [19:0]                watchdog_limit,
@@ -182,12 +185,42 @@ module bsr_config #(
 
     assign hold = command_valid & command_held;
 
+    // A held write also goes ahead once every NAL unit left in the block
+    // waits for one behind the write. Each NAL unit that an engine holds is
+    // then an item held for a later slot, and the dispatcher can place none
+    // of the others. The state must last PARKED_CYCLES cycles, longer than a
+    // freed engine takes to clear the dispatcher's registered idle flag.
+    localparam [3:0] PARKED_CYCLES = 4'd8;
+
+    reg  [2:0]   waiting_count;
+    reg  [3:0]   parked_run;
+
+    always @(*) begin : waiting_sum
+        integer i;
+
+        waiting_count = 3'd0;
+        for (i = 0; i < E; i = i + 1)
+            waiting_count = waiting_count + {2'd0, item_waiting[i]};
+    end
+
+    wire [5:0]   taken_outstanding = nal_assigned - nal_retired[5:0];
+    wire         parked_now        = hold & dispatch_idle & (taken_outstanding == {3'd0, waiting_count});
+    wire         traffic_parked    = (parked_run == PARKED_CYCLES);
+
+    always @(posedge clk) begin
+        if (rst | ~parked_now | command_done)
+            parked_run <= 4'd0;
+        else if (~traffic_parked)
+            parked_run <= parked_run + 4'd1;
+    end
+
     // ------------------------------------------------------------------------
     // Execution
     // ------------------------------------------------------------------------
 
     wire         response_free = ~rb_valid;
-    wire         command_ready = command_valid & ~command_reading & (~command_held | traffic_drained) &
+    wire         command_ready = command_valid & ~command_reading &
+                                 (~command_held | traffic_drained | traffic_parked) &
                                  (~command_responds | response_free);
 
     wire         map_command  = ~command_ignored & (op_map_write | op_map_read);

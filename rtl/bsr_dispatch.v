@@ -39,7 +39,10 @@ module bsr_dispatch #(
     input  wire [7:0]               src_active,
     input  wire [15:0]              awaited_state,
     input  wire [23:0]              awaited_slot,
-    input  wire [31:0]              awaited_picture
+    input  wire [31:0]              awaited_picture,
+
+    output reg  [5:0]               nal_assigned,
+    output reg                      dispatch_idle
 );
 
     localparam E = NUM_ENGINES;
@@ -417,6 +420,23 @@ module bsr_dispatch #(
     assign assign_source     = read_source;
     assign assign_entry      = head_entries[ENTRY_BITS*read_source +: ENTRY_BITS];
     assign assign_descriptor = queue_rd_data;
+
+    // ------------------------------------------------------------------------
+    // Configuration hold
+    // ------------------------------------------------------------------------
+
+    // At most 32 descriptors are in use, so the count of assigned NAL units
+    // not yet retired fits six bits.
+    always @(posedge clk) begin
+        if (rst) begin
+            nal_assigned  <= 6'd0;
+            dispatch_idle <= 1'b0;
+        end else begin
+            if (assign_now)
+                nal_assigned <= nal_assigned + 6'd1;
+            dispatch_idle <= ~pick_valid & ~read_pending & ~fill_candidate & ~publish_found & ~queue_wr_req;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // State

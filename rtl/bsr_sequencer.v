@@ -26,6 +26,7 @@ module bsr_sequencer #(
     input      [7*NUM_ENGINES-1:0]          item_payload_offset,
     input      [4*NUM_ENGINES-1:0]          item_drop_reason,
     output reg [NUM_ENGINES-1:0]            item_release,
+    output reg [NUM_ENGINES-1:0]            item_waiting,
 
     // Configuration
     input      [7:0]                        ses_enable,
@@ -34,6 +35,7 @@ module bsr_sequencer #(
     input      [71:0]                       ses_sps_bytes,
     input      [71:0]                       ses_pps_bytes,
     input      [19:0]                       watchdog_limit,
+    input                                   hold,
     input                                   rb_valid,
     input      [127:0]                      rb_data,
     output                                  rb_ready,
@@ -175,6 +177,9 @@ module bsr_sequencer #(
             if (item_t == KIND_DROPPED) begin
                 class_action[3*engine +: 3] = ACTION_DROP;
                 class_reason[4*engine +: 4] = item_reason;
+            end else if (!ses_enable[item_s]) begin
+                class_action[3*engine +: 3] = ACTION_DROP;
+                class_reason[4*engine +: 4] = item_lost ? item_reason : COUNT_NO_IRAP;
             end else if (state[item_s] == WAIT_IRAP) begin
                 if (item_t == KIND_SLOT0_PH && item_irap[engine] && item_newer) begin
                     class_action[3*engine +: 3] = ACTION_EMIT_PH;
@@ -247,6 +252,16 @@ module bsr_sequencer #(
         compare_q <= class_compare;
         skip_q    <= class_skip;
         session_q <= item_session;
+    end
+
+    // Items held for a later slot or picture, for the configuration hold
+    integer       wait_engine;
+
+    always @(posedge clk) begin
+        for (wait_engine = 0; wait_engine < E; wait_engine = wait_engine + 1) begin
+            item_waiting[wait_engine] <= !rst && item_valid[wait_engine] && !committed[wait_engine]
+                                         && (class_action[3*wait_engine +: 3] == ACTION_HOLD);
+        end
     end
 
     reg [3*E-1:0] action;
@@ -353,18 +368,23 @@ module bsr_sequencer #(
     reg [7:0] watchdog_fire;
     reg [7:0] watchdog_over;
     reg [7:0] watchdog_count;
+    reg       write_held;
     integer   over_session;
 
     always @(posedge clk) begin
+        write_held <= !rst && hold;
         for (over_session = 0; over_session < 8; over_session = over_session + 1) begin
             watchdog_over[over_session] <= (watchdog[over_session] >= watchdog_limit);
         end
     end
 
+    // The watchdogs stop while a configuration write is held, so that no
+    // waiting item starts to leave between the check that lets the write
+    // through and the write itself.
     always @(*) begin
         for (fire_session = 0; fire_session < 8; fire_session = fire_session + 1) begin
             watchdog_fire[fire_session] = (state[fire_session] == EMITTING) && watchdog_over[fire_session]
-                                          && !touched[fire_session];
+                                          && !touched[fire_session] && !write_held;
         end
     end
 
@@ -507,7 +527,8 @@ module bsr_sequencer #(
             // Watchdogs, counting one cycle behind their condition
             for (session = 0; session < 8; session = session + 1) begin
                 watchdog_count[session] <= (state[session] == EMITTING) && !slot_present[session]
-                                           && held_present[session] && !fifo_full && !egress_reset;
+                                           && held_present[session] && !fifo_full && !egress_reset
+                                           && !write_held;
                 if (watchdog_count[session] && !watchdog_fire[session]) begin
                     watchdog[session] <= watchdog[session] + 20'd1;
                 end
@@ -533,7 +554,7 @@ module bsr_sequencer #(
                 touched[watchdog_session]        <= 1'b1;
                 mismatch[watchdog_session]       <= 1'b0;
                 watchdog[watchdog_session]       <= 20'd0;
-                if (slot[watchdog_session] == ses_slot_count_m1[3*watchdog_session +: 3]) begin
+                if (slot[watchdog_session] >= ses_slot_count_m1[3*watchdog_session +: 3]) begin
                     state[watchdog_session] <= WAIT_PH;
                 end else begin
                     slot[watchdog_session] <= slot[watchdog_session] + 3'd1;
@@ -546,7 +567,7 @@ module bsr_sequencer #(
                     event_sequencer[COUNT_ABANDONED] <= 1'b1;
                     mismatch[pick_session]           <= 1'b0;
                     watchdog[pick_session]           <= 20'd0;
-                    if (slot[pick_session] == ses_slot_count_m1[3*pick_session +: 3]) begin
+                    if (slot[pick_session] >= ses_slot_count_m1[3*pick_session +: 3]) begin
                         state[pick_session] <= WAIT_PH;
                     end else begin
                         slot[pick_session] <= slot[pick_session] + 3'd1;
@@ -568,7 +589,7 @@ module bsr_sequencer #(
                     if (advance_q[pick_engine]) begin
                         mismatch[pick_session] <= 1'b0;
                         watchdog[pick_session] <= 20'd0;
-                        if (slot[pick_session] == ses_slot_count_m1[3*pick_session +: 3]) begin
+                        if (slot[pick_session] >= ses_slot_count_m1[3*pick_session +: 3]) begin
                             state[pick_session] <= WAIT_PH;
                         end else begin
                             slot[pick_session] <= slot[pick_session] + 3'd1;
@@ -610,7 +631,7 @@ module bsr_sequencer #(
                         if (emit_advance_q[session]) begin
                             mismatch[session] <= 1'b0;
                             watchdog[session] <= 20'd0;
-                            if (slot[session] == ses_slot_count_m1[3*session +: 3]) begin
+                            if (slot[session] >= ses_slot_count_m1[3*session +: 3]) begin
                                 state[session] <= WAIT_PH;
                             end else begin
                                 slot[session] <= slot[session] + 3'd1;

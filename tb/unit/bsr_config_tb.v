@@ -45,6 +45,9 @@ module bsr_config_tb;
     wire           hold;
     reg  [15:0]    nal_accepted;
     reg  [15:0]    nal_retired;
+    reg  [5:0]     nal_assigned;
+    reg  [E-1:0]   item_waiting;
+    reg            dispatch_idle;
 
     wire [31:0]    pass_types;
     wire [19:0]    watchdog_limit;
@@ -101,6 +104,9 @@ module bsr_config_tb;
         .hold              (hold),
         .nal_accepted      (nal_accepted),
         .nal_retired       (nal_retired),
+        .nal_assigned      (nal_assigned),
+        .item_waiting      (item_waiting),
+        .dispatch_idle     (dispatch_idle),
         .pass_types        (pass_types),
         .watchdog_limit    (watchdog_limit),
         .src_alf_base      (src_alf_base),
@@ -475,6 +481,9 @@ module bsr_config_tb;
         cfg_cmd_malformed = 1'b0;
         nal_accepted      = 16'd0;
         nal_retired       = 16'd0;
+        nal_assigned      = 6'd0;
+        item_waiting      = {E{1'b0}};
+        dispatch_idle     = 1'b0;
         src_error         = 8'hA5;
         src_picture       = 32'h76543210;
         awaited_state     = 16'h1B6C;
@@ -628,6 +637,45 @@ module bsr_config_tb;
         join
         drain;
         check_vectors;
+
+        // Hold released once every NAL unit left waits for a later one: two
+        // taken by engines and held for their slots, two that the dispatcher
+        // cannot assign. One cycle with a single waiting item restarts the
+        // eight-cycle run.
+        nal_accepted = 16'd13;
+        nal_assigned = 6'd11;
+        item_waiting = 4'b0101;
+        fork
+            send(OP_REG_WRITE, 8'hD4, 16'h0200, 64'h0000_0000_0000_0001, FAULT_NONE);
+            begin
+                repeat (30) begin
+                    @(posedge clk);
+                    if (ses_enable[0])
+                        fail("held write applied while the dispatcher works");
+                end
+                @(negedge clk);
+                dispatch_idle = 1'b1;
+                repeat (5) @(negedge clk);
+                item_waiting = 4'b0001;
+                @(negedge clk);
+                item_waiting = 4'b0101;
+                held_cycles = 0;
+                while (!ses_enable[0] && held_cycles < 20) begin
+                    @(negedge clk);
+                    held_cycles = held_cycles + 1;
+                end
+                if (!ses_enable[0])
+                    fail("held write not applied with every NAL unit waiting");
+                else if (held_cycles != 9)
+                    fail("held write not applied in the ninth waiting cycle");
+            end
+        join
+        drain;
+        check_vectors;
+        dispatch_idle = 1'b0;
+        item_waiting  = {E{1'b0}};
+        nal_assigned  = 6'd0;
+        nal_retired   = 16'd13;
 
         // Counters: events from three units at once, saturation and clear
         for (step = 0; step < 300; step = step + 1) begin

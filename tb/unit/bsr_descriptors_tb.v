@@ -69,6 +69,8 @@ module bsr_descriptors_tb;
     wire [71:0]   free_pointer;
     wire [71:0]   head_start;
     wire [15:0]   nal_retired;
+    wire [5:0]    nal_assigned;
+    wire          dispatch_idle;
 
     bsr_descriptors u_pool (
         .clk              (clk),
@@ -116,7 +118,9 @@ module bsr_descriptors_tb;
         .src_active        (8'd0),
         .awaited_state     (16'd0),
         .awaited_slot      (24'd0),
-        .awaited_picture   (32'd0)
+        .awaited_picture   (32'd0),
+        .nal_assigned      (nal_assigned),
+        .dispatch_idle     (dispatch_idle)
     );
 
     bsr_mover_release #(
@@ -543,6 +547,11 @@ module bsr_descriptors_tb;
         begin
             if (nal_retired != retire_total[15:0]) begin
                 $display("ERROR %0s: nal_retired %0d, %0d retires seen", phase, nal_retired, retire_total);
+                errors = errors + 1;
+            end
+            if (nal_assigned != nal_retired[5:0] || !dispatch_idle) begin
+                $display("ERROR %0s: %0d assigned against %0d retired, dispatcher idle %b", phase,
+                         nal_assigned, nal_retired[5:0], dispatch_idle);
                 errors = errors + 1;
             end
         end

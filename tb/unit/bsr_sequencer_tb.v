@@ -37,6 +37,7 @@ module bsr_sequencer_tb;
     reg  [7*NE-1:0]  item_payload_offset;
     reg  [4*NE-1:0]  item_drop_reason;
     wire [NE-1:0]    item_release;
+    wire [NE-1:0]    item_waiting;
 
     reg  [7:0]       ses_enable = 8'h03;
     reg  [23:0]      ses_slot_count_m1 = {18'd0, 3'd0, 3'd1};
@@ -44,6 +45,7 @@ module bsr_sequencer_tb;
     reg  [71:0]      ses_sps_bytes = {63'd0, 9'd0};
     reg  [71:0]      ses_pps_bytes = {63'd0, 9'd33};
     reg  [19:0]      watchdog_limit = 20'd1000;
+    reg              hold = 1'b0;
     reg              rb_valid = 1'b0;
     reg  [127:0]     rb_data = 128'h1234;
     wire             rb_ready;
@@ -89,12 +91,14 @@ module bsr_sequencer_tb;
         .item_payload_offset    (item_payload_offset),
         .item_drop_reason       (item_drop_reason),
         .item_release           (item_release),
+        .item_waiting           (item_waiting),
         .ses_enable             (ses_enable),
         .ses_slot_count_m1      (ses_slot_count_m1),
         .ses_vps_bytes          (ses_vps_bytes),
         .ses_sps_bytes          (ses_sps_bytes),
         .ses_pps_bytes          (ses_pps_bytes),
         .watchdog_limit         (watchdog_limit),
+        .hold                   (hold),
         .rb_valid               (rb_valid),
         .rb_data                (rb_data),
         .rb_ready               (rb_ready),
@@ -247,6 +251,16 @@ module bsr_sequencer_tb;
         begin
             if (counted[index] != value) begin
                 $display("ERROR counter %0d is %0d, expected %0d", index, counted[index], value);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task check_waiting;
+        input [NE-1:0] engines;
+        begin
+            if (item_waiting != engines) begin
+                $display("ERROR waiting items %b, expected %b", item_waiting, engines);
                 errors = errors + 1;
             end
         end
@@ -428,6 +442,59 @@ module bsr_sequencer_tb;
         check_count(8, 1);
         check_count(6, 2);
         check_session(0, 1, 1, 9);
+
+        // Picture 10: slot 1 never arrives while picture 11's PH waits, and
+        // the watchdog stops while a configuration write is held. The slot
+        // count drops to one, so the abandoned slot 1 ends the picture.
+        finish(0, 0, 0, 0, 10, SLOT0_PH, 0, 32'hAA, 0);
+        finish(1, 0, 0, 0, 10, SLICE, 0, 0, 0);
+        settle;
+        watchdog_limit <= 20'd40;
+        hold           <= 1'b1;
+        finish(3, 0, 0, 0, 11, SLOT0_PH, 0, 32'hBB, 0);
+        repeat (100) @(posedge clk);
+        check_waiting(4'b1000);
+        check_count(6, 2);
+        ses_slot_count_m1[2:0] <= 3'd0;
+        hold                   <= 1'b0;
+        repeat (60) @(posedge clk);
+        expect_command(NAL, 0, 0, 0, 0);
+        expect_command(NAL, 0, 0, 0, 0);
+        expect_command(NAL, 0, 0, 0, 0);
+        check_count(6, 3);
+        check_session(0, 2, 0, 11);
+        check_waiting(4'b0000);
+        watchdog_limit <= 20'd1000;
+
+        // Slot 1's slice, emitted after the count drops to one, ends the picture
+        ses_slot_count_m1[2:0] <= 3'd1;
+        finish(1, 0, 0, 0, 11, SLICE, 0, 0, 0);
+        settle;
+        check_session(0, 2, 1, 11);
+        ses_slot_count_m1[2:0] <= 3'd0;
+        finish(2, 1, 0, 1, 11, SLICE, 0, 0, 0);
+        settle;
+        expect_command(NAL, 0, 0, 0, 0);
+        expect_command(NAL, 0, 1, 0, 0);
+        check_session(0, 1, 1, 11);
+
+        // Session 0 disabled while picture 13's IRAP PH waits: it is discarded
+        ses_slot_count_m1[2:0] <= 3'd1;
+        finish(0, 0, 0, 0, 12, SLOT0_PH, 0, 32'hCC, 0);
+        finish(1, 0, 0, 0, 12, SLICE, 0, 0, 0);
+        settle;
+        expect_command(NAL, 0, 0, 0, 0);
+        expect_command(NAL, 0, 0, 0, 0);
+        finish(3, 0, 0, 0, 13, SLOT0_PH, 1, 32'hDD, 0);
+        settle;
+        check_waiting(4'b1000);
+        ses_enable[0] <= 1'b0;
+        settle;
+        expect_command(DISCARD, 0, 0, 0, 0);
+        check_count(9, 2);
+        check_session(0, 0, 1, 12);
+        check_waiting(4'b0000);
+        ses_enable[0] <= 1'b1;
 
         // --------------------------------------------------------------------
         // Results
