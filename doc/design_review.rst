@@ -29,7 +29,10 @@ that covers it.
       an engine
 2     A table write applied at dispatch   serious   A write to a table or session register is      ``+test=layout_change``             covered: passes in run 6
       gives an old slice the new                    held at ingress until every earlier NAL unit
-      subpicture ID                                 has been emitted or discarded (interface 4)
+      subpicture ID                                 has been emitted or discarded, or waits for a
+                                                    NAL unit behind the write, and then one still
+                                                    waiting for an engine takes the new values
+                                                    (interface 4.5)
 3     A clock gate closed during reset    serious   Every clock gate's enable includes its         scripts/run_xcheck.sh; gate-level   covered: passes (run 6, four-state and gate-level runs)
       leaves gated flops unreset                    domain's reset                                 runs from random and all-ones
 4     The watchdog fires under a long     serious   The watchdog counts only while the awaited     ``+test=egress_stall``,             covered: passes in run 6

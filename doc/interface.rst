@@ -87,7 +87,9 @@ only beat with ``m_axis_tuser`` set.
 
 Packets of different TIDs may follow one another in any order, and never
 interleave beat by beat. Within one TID the order is fixed by the
-specification's sequencing rules, and the reference model gives it exactly.
+specification's sequencing rules, and the reference model gives it exactly,
+except for a NAL unit that waits for an engine when a held write changes its
+source's or session's settings (section 4.5).
 
 A NAL unit on egress consists of its two header bytes, then its rewritten
 header (if any) and its payload, with emulation prevention applied over all
@@ -122,13 +124,13 @@ is counted (counter 1). Configuration has one response slot, so a read waits
 until the response of the previous read has been taken by the sequencer.
 
 Commands take effect in packet order. A write to the map, the template store or
-a session or source register is held until every NAL unit accepted on ingress
-before it has been emitted or discarded, so that the change applies exactly
-from the next NAL unit in ingress order. No NAL unit starts on ingress while a
-command is held, and beats that have entered the ingress pipeline wait there,
-so s_axis_tready falls within a few cycles. Reads, writes of global registers
-and writes of counters are not held. A write to a read-only register is
-ignored and counted (counter 1).
+a session or source register is held until each NAL unit accepted on ingress
+before it has been emitted or discarded, or waits for a NAL unit behind the
+write (section 4.5). No NAL unit starts on ingress while a command is held,
+and beats that have entered the ingress pipeline wait there, so s_axis_tready
+falls within a few cycles. Reads, writes of global registers and writes of
+counters are not held. A write to a read-only register is ignored and counted
+(counter 1).
 
 4.1 Responses
 -------------
@@ -254,6 +256,55 @@ address  counts
 0x030C   NAL units emitted on egress, templates included
 =======  =================================================================
 
+4.5 Held writes
+---------------
+
+A held write is made as soon as the block reaches one of two states. In the
+first, every NAL unit accepted before the write has been emitted or discarded,
+and the change applies exactly from the next NAL unit in ingress order. In the
+second, every NAL unit accepted before the write that is still in the block
+waits for a NAL unit behind the write. Its item has been parsed and is held by
+the sequencer for a later slot or picture, or the NAL unit waits for an engine
+behind such an item, since a source has one NAL unit in an engine at a time
+and the last free engine goes only to an item that will not be held. The
+second state must last 8 core cycles. The watchdogs neither count nor fire
+while a write is held, so no waiting item starts to leave while the write is
+made.
+
+The second state arises when a write falls inside an access unit of some
+session in ingress order, for example after one source's picture header and
+before the slice of slot 0. Without it the write would wait until the watchdog
+abandoned the slot, and ingress would stall every session meanwhile.
+
+A host that writes a session's map entries, registers or templates between
+two access units of that session gets the change exactly from the next NAL
+unit, because the session's earlier NAL units need nothing behind the write.
+This holds unless one of its subpictures is missing and left for the
+watchdog. A NAL unit accepted before a write and emitted after it is treated
+as follows.
+
+=============================  ===================================================
+write                          effect
+=============================  ===================================================
+map entry, SRC_CFG, and        An engine reads them when it takes the NAL unit,
+SES_CFG merged PPS ID and      and reads the map entry when it parses a slice
+subpicture ID length           header. A parsed item keeps its rewritten header
+                               and the session, slot and picture count that it
+                               was given, and is emitted when that slot of that
+                               picture is emitted. A NAL unit still waiting for
+                               an engine is rewritten under the new values.
+SES_CFG enable cleared         Every item of the session is discarded and counted
+                               (counter 9), the waiting ones included.
+SES_CFG slot count             The count applies at the session's next slot
+                               change. A slot that ends at or past the new last
+                               slot ends the picture, and later slots' items of
+                               that picture are dropped as older (counter 5).
+SES_TEMPLATE, template store   Templates are read when they are emitted, so an
+                               IRAP or GDR picture whose templates leave after
+                               the write carries the new ones, even when its
+                               slot 0 picture header was accepted before it.
+=============================  ===================================================
+
 5 Resets
 ========
 
@@ -316,8 +367,9 @@ several engines request the header port     round robin among the engines
 engines and configuration on the map        engines round robin first, configuration last
 mover and configuration on the template     mover first, configuration last
 store
-configuration write against NAL units in    held until every NAL unit accepted before it has
-flight                                      been emitted or discarded (section 4)
+configuration write against NAL units in    held until each NAL unit accepted before it has
+flight                                      been emitted or discarded, or waits for a NAL
+                                            unit behind the write (section 4.5)
 readback against NAL units of sessions      the readback slot takes its turn in the round
                                             robin among sessions, at NAL unit boundaries
 egress FIFO full                            the mover stalls; nothing is lost; the watchdog

@@ -349,7 +349,9 @@ Each session emits access units. An access unit is the session's templates
 when its picture is IRAP or GDR (``ph_gdr_or_irap_pic_flag`` 1), the slot 0
 picture header, then the items of each slot in increasing slot order, each
 slot's items in the order of its source's NAL units. A source has exactly one
-slice per picture, so a slot ends with its slice.
+slice per picture, so a slot ends with its slice. A slot that ends at or past
+the last slot of the session's slot count ends the picture, since a held write
+can lower the count while the picture is emitted.
 
 A session is in one of three states: waiting for an IRAP picture (after reset,
 enable or an egress reset), waiting for the slot 0 picture header of the next
@@ -370,6 +372,7 @@ An item of the session is handled as follows.
 ==============================================  ==================================
 case                                            action
 ==============================================  ==================================
+session disabled, any item                      dropped, counter 9
 waiting for IRAP, slot 0 PH of an IRAP or GDR   templates, then PH; picture is its
 picture                                         count; slot 0 next
 waiting for IRAP, other or lost slot 0 PH of a  picture is its count; dropped,
@@ -397,7 +400,8 @@ slot k's source that has finished parsing carries a newer count than p, or when
 the session's watchdog reaches its limit. The watchdog counts the core cycles
 in which the session emits slot k, no item of slot k's source has finished,
 and another item of the session is held. It is frozen while the egress FIFO is
-full or the egress side is in reset, and cleared when the slot advances.
+full, the egress side is in reset or a configuration write is held, and
+cleared when the slot advances.
 
 4.3 Items that are never held
 -----------------------------
@@ -554,6 +558,10 @@ queue_rd_addr           in     5
 queue_rd_data           out    46      the next cycle
 queue_retire            in     3/src   from the mover
 awaited_*               in             sequencer state per session (6.5), for 4.3
+nal_assigned            out    6       NAL units given to engines, modulo 64
+dispatch_idle           out    1       registered: no pick, queue read or cache fill is
+                                       pending, every published descriptor is seen, and
+                                       ingress has no descriptor write waiting
 ======================  =====  ======  ==================================================
 
 6.4 Engine, context and sequencer
@@ -615,8 +623,7 @@ header_done             in     1/eng   the mover has read the engine's header, o
 
 The mover drives ``free_pointer`` and ``queue_retire`` (per source),
 ``header_line_select`` (per engine), the FIFO write port, ``nal_retired``
-(16 bits, modulo 65536) and its counter events. Configuration compares
-``nal_accepted`` with ``nal_retired`` to release a held command.
+(16 bits, modulo 65536) and its counter events.
 
 The sequencer issues a command in the cycle after one in which
 ``command_ready`` is 1, and the mover takes every command so issued. A
@@ -637,6 +644,31 @@ vector, ``src_session``, ``src_slot`` and ``src_active``, and takes
 ``event_*`` pulses from every unit into its counters. The map's read port
 serves engines (round robin) first and configuration last, and returns data
 the cycle after the grant.
+
+A held command asserts ``hold`` to ingress and to the sequencer, and is
+released by either of two conditions (Bilene-BSR Interface, section 4.5),
+each registered. The first is ``nal_accepted`` equal to ``nal_retired``. The
+second is ``dispatch_idle`` at 1 and ``nal_assigned`` minus the low six bits
+of ``nal_retired`` equal to the number of engines whose ``item_waiting`` is
+1, in 8 cycles in a row. At most 32 descriptors are in use, so six bits
+hold that difference. The second condition reads flags registered in three
+units, and a freed engine reaches ``dispatch_idle`` about three cycles
+later, so a shorter run could let a write pass a NAL unit that is about to
+be assigned. The signals are listed below.
+
+======================  =====  ======  ==================================================
+signal                  dir    width   meaning
+======================  =====  ======  ==================================================
+hold                    out    1       a held command waits
+nal_accepted            in     16      from ingress (6.1)
+nal_retired             in     16      from the mover (6.5)
+nal_assigned            in     6       from the dispatcher (6.3)
+dispatch_idle           in     1       from the dispatcher (6.3)
+item_waiting            in     1/eng   from the sequencer, registered: the engine's item
+                                       is held for a later slot or picture
+======================  =====  ======  ==================================================
+
+The sequencer registers ``hold`` and stops its watchdogs while the copy is 1.
 
 6.7 Descriptor entries of the derivative
 ----------------------------------------
@@ -903,6 +935,12 @@ The self-checking top-level testbench replays generated cases (tests/cases)
 and compares every egress beat of every TID, in order, with the reference
 model's. Its runs are named by their plusargs in design.json and in the review
 table.
+
+The model parses each NAL unit when it arrives. A NAL unit that waits for an
+engine when a held write is made is rewritten by the block under the new
+values (Bilene-BSR Interface, section 4.5) and by the model under the old
+ones, so no case changes the settings of such a NAL unit's source or session
+with a held write.
 
 Every reset lasts the minimum length, and ``m_axis_tready`` is 1 from the
 release. At a checked reset and at the reset inside a packet an ingress beat
@@ -1347,13 +1385,26 @@ change                                          reason
 it follow only the two-flop copy of the core    ``packet_open`` and ``open_tid`` in the
 reset (``bsr_egress`` loses ``core_rst``)       egress domain, and a reset edge near a
                                                 ``clk_egress`` edge could leave them metastable
+a held write also goes ahead once every NAL     ``+test=held_write``: a write to session 5
+unit left waits for a later one, with the       after source 1's picture header waited for
+watchdogs stopped (``bsr_config``,              slot 0's slice, which came behind it, so
+``bsr_dispatch``, ``bsr_sequencer``)            ingress stalled until the watchdog abandoned
+                                                slot 0 and its slice was dropped
+a disabled session discards its items, and a    ``+test=held_write_session``: once writes
+slot at or past the last one ends the picture   pass waiting items, a disabled session emitted
+(``bsr_sequencer``)                             a waiting IRAP picture header with its
+                                                templates, and with a slot count lowered below
+                                                the current slot the session went on to slots
+                                                past the last one
 ==============================================  ==============================================
 
 The derivative's changes (section 10) sit behind parameters that the
 ``BSR_V2`` define sets. Without the define every unit keeps its release
-function. ``make formal-release`` proves the synthesized netlist equal to
-release 1.1's at every register and output, 18,797 points in all (Netlist
-Proof of Release 1.1).
+function, except for the held-write changes in the table above, which alter
+the configuration unit, dispatcher and sequencer of both levels. ``make
+formal-release`` compares the synthesized netlist with release 1.1's at every
+register and output (Netlist Proof of Release 1.1), so it cannot pass on this
+RTL, and it has not been run on it.
 
 10 Payload-rate derivative
 ==========================
