@@ -765,6 +765,55 @@ def case_awaited(case):
     case.settle_then_read(sessions=[0], sources=range(8))
 
 
+def case_egress_reset(case):
+    plan = SessionPlan(case, 0, [0, 1, 2], alf_counts=[1, 1, 2])
+    standard_setup(case, [plan])
+    send(case, plan.access_unit(irap=True, aps_probability=1.0))
+    send(case, plan.access_unit(aps_probability=1.0))
+
+    def slow(source, unit):
+        case.nal(source, unit, gap=150)
+
+    def restart():
+        case.noop()
+        plan.configure()
+        for index in range(COUNTERS):
+            case.write(COUNTER_BASE + index, 0)
+        case.flush()
+        case.barrier()
+        send(case, plan.access_unit(irap=True, nal_type=vw.NUT_IDR_N_LP, aps_probability=1.0))
+        send(case, plan.access_unit(aps_probability=1.0))
+
+    # Window 1: slot 2's PH, ALF APS and slice arrive ahead of slot 1's
+    # slice, which is moved while its beats still arrive. Slot 2's first
+    # unit then waits in the mover behind it when the reset falls.
+    case.barrier()
+    case.reset(case_io.RESET_EGRESS | case_io.RESET_WINDOW)
+    units = plan.access_unit(sizes=(150, 200), aps_probability=1.0)
+    late = [index for index, (source, unit) in enumerate(units) if source == 1][-1]
+    send(case, units[:late] + units[late + 1:])
+    slow(*units[late])
+    case.barrier()
+    restart()
+
+    # Window 2: the IRAP picture after it has its slot 0 PH ahead of the
+    # slice of slot 2, which is moved while its beats still arrive. The
+    # PH's template turn then waits for the mover when the reset falls.
+    case.barrier()
+    case.reset(case_io.RESET_EGRESS | case_io.RESET_WINDOW)
+    units = plan.access_unit(sizes=(150, 200), aps_probability=1.0)
+    irap = plan.access_unit(irap=True, nal_type=vw.NUT_CRA, aps_probability=1.0)
+    ahead = [index for index, (source, unit) in enumerate(irap)
+             if source == 0 and unit[1] >> 3 in (vw.NUT_SPS, vw.NUT_PPS, vw.NUT_PH)]
+    send(case, units[:-1])
+    send(case, [irap[index] for index in ahead])
+    slow(*units[-1])
+    send(case, [unit for index, unit in enumerate(irap) if index not in ahead])
+    case.barrier()
+    restart()
+    case.settle_then_read(sessions=[0], sources=range(3))
+
+
 CASES = {
     "workload": (case_workload, 11),
     "interleave": (case_interleave, 12),
@@ -776,6 +825,7 @@ CASES = {
     "resets": (case_resets, 18),
     "malformed": (case_malformed, 19),
     "awaited": (case_awaited, 20),
+    "egress-reset": (case_egress_reset, 21),
     "malformed_three_engines": (case_malformed_three_engines, 19),
 }
 
