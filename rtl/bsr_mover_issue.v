@@ -170,13 +170,13 @@ module bsr_mover_issue #(
 
     wire command_take = command_valid && !((COMMAND_QUEUE != 0) ? queue_full : intake_valid) && (command_kind != KIND_DISCARD);
 
-    // Commands queued or taken during an egress reset are cut like the one
+    // Commands held or taken during an egress reset are cut like the one
     // being moved: NAL units are drained, templates and readbacks dropped.
-    wire intake_cut;
-    /* verilator lint_off UNUSEDSIGNAL */
+    // A command keeps its mark after the reset, because the drain ahead of
+    // it waits for its NAL unit to end on ingress and can outlast the reset.
+    reg  intake_cut;
     wire queued_cut;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire head_cut = (COMMAND_QUEUE != 0) && (intake_cut || egress_reset);
+    wire head_cut = intake_cut || egress_reset;
 
     // ------------------------------------------------------------------------
     // Working state
@@ -512,7 +512,7 @@ module bsr_mover_issue #(
 
     wire       start_direct = (COMMAND_QUEUE != 0) && (intake_kind == KIND_NAL) && !head_cut && next_head;
 
-    wire       drain_direct = (COMMAND_QUEUE != 0) && (intake_kind == KIND_NAL) && head_cut;
+    wire       drain_direct = (intake_kind == KIND_NAL) && head_cut;
 
     // With the queue, a length that arrives after the last line was sent
     // ends the payload in the same cycle instead of the next.
@@ -830,6 +830,14 @@ module bsr_mover_issue #(
         end
     end
 
+    always @(posedge clk) begin
+        if (rst) begin
+            intake_cut <= 1'b0;
+        end else begin
+            intake_cut <= egress_reset || (intake_shift ? queued_cut : (intake_cut && !intake_fill));
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Queue entry and hand-over registers
     // ------------------------------------------------------------------------
@@ -839,14 +847,12 @@ module bsr_mover_issue #(
     generate
         if (COMMAND_QUEUE != 0) begin : g_queue
             reg queued_valid_q;
-            reg intake_cut_q;
             reg queued_cut_q;
             reg retire_pending_q;
             reg start_release_q;
             reg done_deferred_q;
 
             assign queued_valid   = queued_valid_q;
-            assign intake_cut     = intake_cut_q;
             assign queued_cut     = queued_cut_q;
             assign retire_pending = retire_pending_q;
             assign start_release  = start_release_q;
@@ -855,14 +861,12 @@ module bsr_mover_issue #(
             always @(posedge clk) begin
                 if (rst) begin
                     queued_valid_q   <= 1'b0;
-                    intake_cut_q     <= 1'b0;
                     queued_cut_q     <= 1'b0;
                     retire_pending_q <= 1'b0;
                     start_release_q  <= 1'b0;
                     done_deferred_q  <= 1'b0;
                 end else begin
                     queued_valid_q   <= queued_fill || (queued_valid && !intake_shift);
-                    intake_cut_q     <= egress_reset || (intake_shift ? queued_cut : (intake_cut && !intake_fill));
                     queued_cut_q     <= egress_reset || (queued_cut && !queued_fill);
                     retire_pending_q <= load_fast && work_nal;
                     start_release_q  <= load_work && start_direct;
@@ -957,7 +961,6 @@ module bsr_mover_issue #(
             assign copy_done      = {NUM_ENGINES{1'b0}};
             assign copy_line      = 128'd0;
             assign queued_valid   = 1'b0;
-            assign intake_cut     = 1'b0;
             assign queued_cut     = 1'b0;
             assign retire_pending = 1'b0;
             assign start_release  = 1'b0;
