@@ -415,9 +415,10 @@ module bsr_sequencer #(
     wire [8:0] grant_onehot   = search & (~search + 9'd1);
     wire       grant_valid    = (turn_request != 9'd0);
 
+    wire do_cancel   = turn_active && egress_reset;
     wire do_watchdog = watchdog_valid;
-    wire do_pick     = !do_watchdog && pick_valid;
-    wire do_turn     = !do_watchdog && !do_pick && turn_active && !turn_load && intake_free;
+    wire do_pick     = !do_watchdog && !do_cancel && pick_valid;
+    wire do_turn     = !do_watchdog && !do_pick && turn_active && !turn_load && intake_free && !egress_reset;
     wire do_grant    = !do_watchdog && !do_pick && !turn_active && intake_free && grant_valid;
 
     // ------------------------------------------------------------------------
@@ -635,6 +636,17 @@ module bsr_sequencer #(
                     command_kind     <= COMMAND_TEMPLATE;
                     command_template <= {step_offset, step_bytes};
                 end
+            end
+
+            // A link reset ends the turn. Its picture header has no command yet
+            // and is discarded, so that no part of the access unit follows the
+            // release.
+            if (do_cancel) begin
+                turn_active               <= 1'b0;
+                command_valid             <= 1'b1;
+                command_kind              <= COMMAND_DISCARD;
+                command_engine            <= turn_engine;
+                item_release[turn_engine] <= 1'b1;
             end
 
             // Sessions that are disabled, or behind a link reset, wait for IRAP
