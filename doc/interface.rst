@@ -147,8 +147,9 @@ bits       field    meaning
 127:64     data     read data (0 with status 1)
 =========  =======  =================================================
 
-Responses leave in command order. A response that is in the egress FIFO when
-the egress reset is asserted is lost, and the host recovers it by its tag.
+Responses leave in command order. A response that is in the egress FIFO or
+in the mover when the egress reset is asserted, or that reaches the mover
+while it is asserted, is lost, and the host recovers it by its tag.
 
 4.2 Map
 -------
@@ -294,11 +295,18 @@ transferred at edge 1 or 2 closes its packet and no abort beat follows.
 
 An egress reset alone empties the egress FIFO and resets the egress side. It
 is the link reset and also resets the receiver, so no packet stays open across
-it and no abort beat is sent. On the core side, the NAL unit being moved is
-cut, and every session discards its items, counting them (counter 9), until
-its next slot 0 picture header of an IRAP or GDR picture, which it emits
-after its templates. Configuration and ingress keep running; ingress stalls
-only when the payload buffers fill.
+it and no abort beat is sent. On the core side, the NAL unit being moved and
+every command waiting for the mover are cut. A session whose templates have
+started stops there and discards the picture header that would follow them,
+without counting it. Every session then discards its items, counting them
+(counter 9), until its next slot 0 picture header of an IRAP or GDR picture,
+which it emits after its templates. On each TID the first packet after the
+release is therefore the first template of an IRAP or GDR access unit, or
+its picture header where the session has no templates. The cut NAL unit is
+drained until it ends on ingress, which can be after the release and then
+delays the first access unit. The minimum length of 32 cycles holds, because
+no command held at the reset starts after it. Configuration and ingress keep
+running; ingress stalls only when the payload buffers fill.
 
 6 Conflicts and order
 =====================

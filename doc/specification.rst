@@ -311,15 +311,19 @@ queued_slot, intake_slot, work_slot,            4 x 2    copy register of each q
 issue_slot                                               the issue register
 ==============================================  =======  ==============================================
 
-A command that is in the queue, or that arrives, while the egress reset is
-asserted is cut like the NAL unit being moved. A NAL unit is drained, which
-releases its lines and retires its descriptor without a read. Its engine's
-``header_done`` was given with the copy and is not given again. A template
-or readback is dropped.
-Without the queue the one command in the intake register is cut only if the
-reset is still asserted when it starts. With two commands held behind a NAL
-unit that is still arriving, the queued ones would otherwise go out after the
-reset, while every session waits for an IRAP picture.
+A command that the mover holds, or that arrives, while the egress reset is
+asserted is cut like the NAL unit being moved, with or without the queue. A
+NAL unit is drained, which releases its lines and retires its descriptor
+without a read. With the queue its engine's ``header_done`` was given with
+the copy and is not given again, and without the queue the drain gives it. A
+template or readback is dropped. The drain of the NAL unit being moved ends
+only when that unit has ended on ingress, which can be long after the reset,
+so each held command keeps its cut mark until the mover takes it. The
+sequencer ends a template turn that the reset catches and discards the
+turn's picture header without counting it. No command of the work before
+the reset therefore starts after the release, and each session's next access
+unit is the IRAP or GDR one that it waits for (Bilene-BSR Interface,
+section 5).
 
 A NAL unit that starts straight from the queue releases the lines ahead of
 its first payload line one cycle after its load. When the unit that retires
@@ -418,7 +422,8 @@ known weakness of the rule, and is listed in the review table.
 ---------------
 
 Sessions take turns at NAL unit boundaries, and the readback slot takes a turn
-of its own. Templates of one session are emitted as one turn.
+of its own. Templates of one session are emitted as one turn, which an
+egress reset ends (section 3.6).
 
 5 Clocks, resets and modes
 ==========================
@@ -457,7 +462,12 @@ reset, while reset is asserted.
 The minimum reset length is 32 cycles of clk_core. It covers the two-stage
 release of each synchronizer, the two-stage copy of each reset into the other
 domain, two cycles of the slower clock to clear the FIFO pointers on both
-sides, and the six-stage payload pipeline, with margin.
+sides, and the six-stage payload pipeline, with margin. It does not cover
+the mover's drain of a NAL unit that an egress reset cuts, which lasts until
+that unit ends on ingress, and it need not. The commands held behind the
+drain stay cut and the sequencer issues none of the earlier work after the
+reset (section 3.6), so a drain that outlasts the reset only delays the first
+access unit after it.
 
 The modes are ``func`` and ``scan_shift``. In ``scan_shift`` scan_en is 1 and
 both clocks shift at 100 MHz in phase, so the paths between them are timed
@@ -1347,13 +1357,19 @@ change                                          reason
 it follow only the two-flop copy of the core    ``packet_open`` and ``open_tid`` in the
 reset (``bsr_egress`` loses ``core_rst``)       egress domain, and a reset edge near a
                                                 ``clk_egress`` edge could leave them metastable
+commands held in the mover at an egress reset   case ``egress-reset`` (``make tb-more``): a
+stay cut until taken, with or without the       command held behind a drain that outlasted the
+command queue (``intake_cut`` in                reset (release), or the rest of a template
+``bsr_mover_issue``), and the reset ends a      turn (both levels), went out after the release
+template turn and discards its picture          ahead of the IRAP access unit
+header (``bsr_sequencer``)
 ==============================================  ==============================================
 
 The derivative's changes (section 10) sit behind parameters that the
 ``BSR_V2`` define sets. Without the define every unit keeps its release
-function. ``make formal-release`` proves the synthesized netlist equal to
-release 1.1's at every register and output, 18,797 points in all (Netlist
-Proof of Release 1.1).
+function, apart from the egress reset change in the table above, which both
+levels share. The synthesized netlist therefore no longer equals release
+1.1's, and ``make formal-release`` (Netlist Proof of Release 1.1) cannot pass.
 
 10 Payload-rate derivative
 ==========================

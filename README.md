@@ -313,7 +313,7 @@ sized below the placer's target density. Its figures are listed below.
 | power and drop | drop at most 3% | 120.1 mW on the workload at TT; static drop 2.23% on VDD and 2.10% on VSS (run v2-7) | met |
 | engines in their slots of the band | engines spread between the channel mouths | registers centred at 52.9, 92.0 and 136.2 um, each in its slot (run v2-8) | met at placement |
 | no fakeram_256x128 | none anywhere | none in the synthesized and final netlists, the placed and final databases and the GDS (run v2-7) | met |
-| release 1.1 unchanged | define-off netlist equals release 1.1's | release 1.1's flows and checks run unchanged in CI; `make formal-release` at 564f066 proves all 18,797 points, with each of the 10,282 registers paired (Netlist Proof of Release 1.1) | met |
+| release 1.1 unchanged | define-off netlist equals release 1.1's | release 1.1's flows and checks run unchanged in CI; `make formal-release` at 564f066 proves all 18,797 points, with each of the 10,282 registers paired (Netlist Proof of Release 1.1); the egress reset change of both levels' mover and sequencer (Bilene-BSR Design Specification, section 9.2) changes the release's function, so the proof cannot pass on today's RTL | not met |
 
 The Makefile builds one level at a time, chosen by `LEVEL` (default
 `bilene_bsr`, with the release's paths); every other level builds, reports
@@ -329,8 +329,8 @@ engine placement and bump offsets of each level are in
 congestion from a global route that is not kept, `make path-report` lists
 the setup misses by unit and the payload bank paths, `make
 workload-probe-v2` gives the derivative's cycle attribution, and `make
-formal-release` proves the netlist of today's RTL without the define equal
-to release 1.1's netlist, rebuilt from its commit.
+formal-release` compares the netlist of today's RTL without the define with
+release 1.1's netlist, rebuilt from its commit.
 
 ## Documents
 
