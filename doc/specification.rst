@@ -220,10 +220,11 @@ The mover executes the sequencer's commands in order, and takes the next
 command in the cycle after the last slot of the previous one is issued.
 For a NAL unit it emits
 the two header bytes, the engine's rewritten header and the payload from the
-RBSP byte where the source header ended, and applies emulation prevention. It
-reads each buffer line once, and releases buffer lines and the descriptor as
-it goes. Discarded NAL units are released without reading their data, in
-parallel with moves.
+RBSP byte where the source header ended, and applies emulation prevention. A
+PH has no payload, so its source bytes after the trailing bits are never read
+and its lines are released when it retires. The mover reads each buffer line
+once, and releases buffer lines and the descriptor as it goes. Discarded NAL
+units are released without reading their data, in parallel with moves.
 
 The payload pipeline has six stages.
 
@@ -1347,13 +1348,20 @@ change                                          reason
 it follow only the two-flop copy of the core    ``packet_open`` and ``open_tid`` in the
 reset (``bsr_egress`` loses ``core_rst``)       egress domain, and a reset edge near a
                                                 ``clk_egress`` edge could leave them metastable
+the mover neither reads nor emits source bytes  a PH left with every source byte after its
+after a PH's rewritten header                   trailing bits, against the PH row of the
+(``bsr_mover_issue``, ``work_bare``)            syntax chapter (Bilene-BSR Syntax Subset,
+                                                section 6.1), as the case ``ph_trailing``
+                                                shows
 ==============================================  ==============================================
 
 The derivative's changes (section 10) sit behind parameters that the
-``BSR_V2`` define sets. Without the define every unit keeps its release
-function. ``make formal-release`` proves the synthesized netlist equal to
-release 1.1's at every register and output, 18,797 points in all (Netlist
-Proof of Release 1.1).
+``BSR_V2`` define sets. The rows after the egress row mend both levels.
+Apart from them, every unit keeps its release function without the define.
+``make formal-release`` compares the synthesized netlist with release 1.1's
+at every register and output, 18,797 points in all (Netlist Proof of Release
+1.1), and cannot pass across these mends, because they change release 1.1's
+function.
 
 10 Payload-rate derivative
 ==========================

@@ -50,6 +50,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import case_io
 import sources
 import vvc_writer as vw
+from bits import ep_insert
 from bsr_model import Model
 
 REG_PASS_TYPES = 0x0001
@@ -765,6 +766,23 @@ def case_awaited(case):
     case.settle_then_read(sessions=[0], sources=range(8))
 
 
+def case_ph_trailing(case):
+    # Slot 0's PHs carry bytes after their rbsp_trailing_bits: 34 in the IRAP
+    # picture and the next, then 1, then 100 (beyond the parse window), then
+    # 34 in packets with 40 idle cycles before every beat after the first, so
+    # that the PH is moved while its NAL unit is still open. The tail follows
+    # the stop bit's nonzero byte, so its emulation prevention is its own.
+    plan = SessionPlan(case, 0, [0])
+    standard_setup(case, [plan])
+    for picture, (length, gap) in enumerate(((34, 0), (34, 0), (1, 0), (100, 0), (34, 40), (0, 0))):
+        tail = ep_insert(sources.slice_data(case.rng, length)) if length else b""
+        for source, unit in plan.access_unit(irap=picture == 0, sizes=(40, 200)):
+            if unit[1] >> 3 == vw.NUT_PH:
+                unit += tail
+            case.nal(source, unit, gap=gap)
+    case.settle_then_read(sessions=[0], sources=[0])
+
+
 CASES = {
     "workload": (case_workload, 11),
     "interleave": (case_interleave, 12),
@@ -777,6 +795,7 @@ CASES = {
     "malformed": (case_malformed, 19),
     "awaited": (case_awaited, 20),
     "malformed_three_engines": (case_malformed_three_engines, 19),
+    "ph_trailing": (case_ph_trailing, 21),
 }
 
 # Cases written for the derivative, with its engine count in the ID register

@@ -114,6 +114,8 @@ module bsr_mover_issue #(
     localparam STATE_DRAIN    = 3'd5;
     localparam STATE_TEMPLATE = 3'd6;
 
+    localparam [4:0] NUT_PH = 5'd19;
+
     localparam SOURCE_PAYLOAD  = 2'd0;
     localparam SOURCE_HEADER   = 2'd1;
     localparam SOURCE_TEMPLATE = 2'd2;
@@ -251,17 +253,21 @@ module bsr_mover_issue #(
         end
     endgenerate
 
+    // A PH has no payload, so source bytes after its trailing bits are
+    // neither read nor emitted. Its lines are freed when it retires.
+    wire        work_bare      = (work_nal_header[7:3] == NUT_PH);
+
     wire [12:0] first_line     = {10'd0, work_offset[6:4]};
     wire [3:0]  first_start    = work_offset[3:0];
     wire [12:0] intake_lines   = {1'b0, intake_length[15:4]} + {12'd0, intake_length[3:0] != 4'd0};
     wire [12:0] queue_lines    = {1'b0, queue_rd_data[37:26]} + {12'd0, queue_rd_data[25:22] != 4'd0};
-    wire        payload_known  = work_payload;
+    wire        payload_known  = work_payload && !work_bare;
     wire [8:0]  lines_written  = source_written - work_start;
     wire [8:0]  first_line_9   = {6'd0, work_offset[6:4]};
 
     // While the NAL unit is open, a line is known to be full once a later
     // line exists, so the payload exists once byte work_offset is covered.
-    wire        payload_seen   = source_open
+    wire        payload_seen   = source_open && !work_bare
                                  && ((lines_written >= first_line_9 + 9'd2)
                                      || (first_start == 4'd0 && lines_written >= first_line_9 + 9'd1));
 
@@ -295,7 +301,7 @@ module bsr_mover_issue #(
 
     // Line counts are kept in registers so that no wide compare sits in
     // front of the issue decision.
-    wire        line_more         = work_known ? (payload_known && lines_left != 13'd0) : 1'b1;
+    wire        line_more         = work_known ? (payload_known && lines_left != 13'd0) : !work_bare;
     wire        line_is_last      = (lines_left == 13'd1);
     wire [3:0]  line_start        = at_first ? first_start : 4'd0;
     wire [4:0]  line_count        = ((work_known && line_is_last) ? last_bytes : 5'd16) - {1'b0, line_start};
