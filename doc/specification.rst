@@ -1353,6 +1353,11 @@ after a PH's rewritten header                   trailing bits, against the PH ro
 (``bsr_mover_issue``, ``work_bare``)            syntax chapter (Bilene-BSR Syntax Subset,
                                                 section 6.1), as the case ``ph_trailing``
                                                 shows
+ctx_ph_tmvp is written from stage D once its    a PH that failed in its inter part, or that
+flag has passed the limit check, or as 0 at     ended just before the flag, wrote 0 and broke
+the first element taken after the place of an   the parse of the source's next slice (Bilene-BSR
+absent flag (``bsr_syntax_sequencer``,          Syntax Subset, section 4.2), as the case
+``CD_PH_TMVP``)                                 ``ph_tmvp`` shows
 ==============================================  ==============================================
 
 The derivative's changes (section 10) sit behind parameters that the
@@ -1478,8 +1483,8 @@ target                              what is proven                              
 ``make formal-map-arbiter``         no two engines ask for the map in one cycle   proved by PDR in 38 s
 \                                   the configuration unit with mutant 7 matches  4,539 of 4,539 points proven
                                     the RTL while at most one engine asks         in 9 s
-``make formal-engine-structure``    the engine with mutant 106 matches the RTL    4,420 of 4,420 points proven
-                                                                                  in 90 s
+``make formal-engine-structure``    the engine with mutant 106 matches the RTL    4,417 of 4,417 points proven
+                                                                                  in 39 s
 ==================================  ============================================  ==============================
 
 Mutant 7 makes engine 0's turn compare false, so that the arbiter gives the

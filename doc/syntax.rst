@@ -684,7 +684,9 @@ virtual boundary element, the ref_pic_lists() and collocated picture elements
 deblocking elements and the PH extension. ph_mvd_l1_zero_flag,
 ph_bdof_disabled_flag and ph_dmvr_disabled_flag are present by H.266's
 presence rule, which holds whenever pps_rpl_info_in_ph_flag is 0. The PH of a
-source in any slot updates ctx_ph_inter and ctx_ph_tmvp of that source.
+source in any slot updates ctx_ph_inter and ctx_ph_tmvp of that source. A PH
+that fails (section 8) before its parse has passed ph_temporal_mvp_enabled_flag,
+or the place of that flag when it is absent, keeps the previous ctx_ph_tmvp.
 
 5.8 Slice header
 ----------------

@@ -413,7 +413,6 @@ def parse_ph(rbsp, ctx, merged_pps_id):
                 p.ue()
             if ctx.chroma_qp_list:
                 p.ue()
-        ctx.ph_tmvp = 0
         if inter:
             if override:
                 p.ue()
@@ -424,8 +423,10 @@ def parse_ph(rbsp, ctx, merged_pps_id):
                 p.ue()
             if ctx.chroma_qp_list:
                 p.ue()
-            if ctx.temporal_mvp:
-                ctx.ph_tmvp = p.u(1)
+        # ctx_ph_tmvp is written at its row, as 0 when the row is absent, so a
+        # PH that fails before the row or in it keeps the previous value.
+        ctx.ph_tmvp = p.u(1) if inter and ctx.temporal_mvp else 0
+        if inter:
             if ctx.mmvd_fullpel:
                 p.u(1)
             p.u(1)

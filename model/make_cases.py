@@ -48,9 +48,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import case_io
+import engine
 import sources
 import vvc_writer as vw
-from bits import ep_insert
+from bits import ep_insert, ep_remove
 from bsr_model import Model
 
 REG_PASS_TYPES = 0x0001
@@ -783,6 +784,91 @@ def case_ph_trailing(case):
     case.settle_then_read(sessions=[0], sources=[0])
 
 
+def case_ph_tmvp(case):
+    # After the IRAP picture every PH overrides the partition constraints
+    # and, but for one intra-only picture, allows inter slices and no intra
+    # slices. The slices of these pictures are P slices whose
+    # sh_collocated_ref_idx is present exactly when ctx_ph_tmvp is 1. In a
+    # failing picture one slot's PH fails, and that slot's slice is coded for
+    # the ctx_ph_tmvp that its source must keep.
+    features = bounded_features(case.rng)
+    features.update(tmvp=1, partition_override=1, output_flag_present=1)
+    plan = SessionPlan(case, 0, [0, 1], features=features)
+    standard_setup(case, [plan])
+    send(case, plan.access_unit(irap=True))
+
+    # ph_log2_diff_min_qt_min_cb_inter_slice of 65,535 has 16 leading zero
+    # bits, and a PH cut before its ph_temporal_mvp_enabled_flag ends there.
+    for failure, slot, tmvp in ((None, None, 1), ("limit", 0, 1), ("limit", 1, 1), ("cut", 0, 1),
+                                ("cut", 1, 1), (None, None, 1), ("intra", None, 0), ("limit", 0, 0),
+                                ("limit", 1, 0), (None, None, 0), (None, None, 1)):
+        send(case, tmvp_picture(plan, failure, slot, tmvp))
+    case.settle_then_read(sessions=[0], sources=range(2))
+
+
+def tmvp_picture(plan, failure, failing_slot, tmvp):
+    """A picture whose slices are coded for ctx_ph_tmvp equal to tmvp."""
+    rng = plan.case.rng
+    inter = 0 if failure == "intra" else 1
+    for _ in range(1000):
+        ph = sources.random_ph(rng, plan.features, False, plan.poc, vw.NUT_TRAIL)
+        ph.update(inter=inter, intra=1 - inter, tmvp=tmvp)
+        if ph["override"] is None:
+            continue
+        if failure != "cut" or tmvp_position(plan.sources[failing_slot], ph) % 8 == 0:
+            break
+    else:
+        raise ValueError("no PH with its temporal MVP flag on a byte boundary")
+    plan.poc += 1
+    units = []
+    for slot, source in enumerate(plan.sources):
+        unit = source.picture_header(ph)
+        if slot == failing_slot and failure == "limit":
+            unit = source.picture_header(dict(ph, override=dict(ph["override"], inter=(65535, 0, 0, 0))))
+        elif slot == failing_slot and failure == "cut":
+            unit = unit[:2] + ep_insert(vw.write_ph(dict(ph, pps_id=source.pps["pps_id"]), source.sps,
+                                                    source.pps)[:tmvp_position(source, ph) // 8])
+        units.append((plan.source_ids[slot], unit))
+
+        # The failing slot's slice is drawn until the other ctx_ph_tmvp value
+        # makes it a header error, because a misparse that ends at the same
+        # place copies the same bits.
+        for _ in range(1000):
+            header = sources.random_slice(rng, plan.features, ph, source.alf_count)
+            if inter:
+                header.update(slice_type=1, rpl=[("explicit", [(1, 0), (2, 0), (3, 0)]), ("explicit", [(1, 0)])],
+                              override=[rng.randint(1, 2), 0], col_ref_idx=rng.randint(0, 1))
+            rbsp = source.slice_rbsp(header, ph, vw.NUT_TRAIL, short_data(rng))
+            if slot != failing_slot or misparsed(plan, slot, rbsp, 1 - tmvp):
+                break
+        else:
+            raise ValueError("no slice that the other ctx_ph_tmvp misparses")
+        units.append((plan.source_ids[slot], source.nal(vw.NUT_TRAIL, rbsp)))
+    return units
+
+
+def misparsed(plan, slot, rbsp, tmvp):
+    """True when the slot's slice is a header error with ctx_ph_tmvp tmvp."""
+    source = plan.sources[slot]
+    ctx = engine.Context()
+    for unit in source.parameter_sets():
+        engine.parse_parameter_set(ep_remove(unit[2:]), ctx, unit[1] >> 3 == vw.NUT_SPS)
+    ctx.ph_inter = 1
+    ctx.ph_tmvp = tmvp
+    config = engine.SliceConfig(plan.subpic_ids[slot], plan.id_len, base=plan.bases[slot],
+                                count=plan.alf_counts[slot])
+    return engine.parse_slice(rbsp, ctx, vw.NUT_TRAIL, config).status == engine.HEADER_ERROR
+
+
+def tmvp_position(source, ph):
+    """Bit position of ph_temporal_mvp_enabled_flag in the source's PH RBSP."""
+    codes = []
+    for flag in (0, 1):
+        rbsp = vw.write_ph(dict(ph, pps_id=source.pps["pps_id"], tmvp=flag), source.sps, source.pps)
+        codes.append("".join(format(byte, "08b") for byte in rbsp))
+    return next(index for index, (zero, one) in enumerate(zip(*codes)) if zero != one)
+
+
 CASES = {
     "workload": (case_workload, 11),
     "interleave": (case_interleave, 12),
@@ -796,6 +882,7 @@ CASES = {
     "awaited": (case_awaited, 20),
     "malformed_three_engines": (case_malformed_three_engines, 19),
     "ph_trailing": (case_ph_trailing, 21),
+    "ph_tmvp": (case_ph_tmvp, 22),
 }
 
 # Cases written for the derivative, with its engine count in the ID register

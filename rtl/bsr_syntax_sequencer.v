@@ -99,7 +99,6 @@ module bsr_syntax_sequencer (
     localparam [6:0] CL_ACTIVE1         = 7'd33;
     localparam [6:0] CL_COL_L0          = 7'd34;
     localparam [6:0] CL_PH_INTER        = 7'd35;
-    localparam [6:0] CL_PH_TMVP         = 7'd36;
     localparam [6:0] CL_SUBPIC_PRESENT  = 7'd73;
     localparam [6:0] CL_POC_MSB_FLAG    = 7'd82;
     localparam [6:0] CL_PART_OVERRIDE   = 7'd88;
@@ -141,6 +140,7 @@ module bsr_syntax_sequencer (
     localparam [3:0] CD_ENTRIES1     = 4'd9;
     localparam [3:0] CD_PPS_ID       = 4'd10;
     localparam [3:0] CD_MERGE        = 4'd11;
+    localparam [3:0] CD_PH_TMVP      = 4'd12;
 
     localparam [3:0] CHK_NONE        = 4'd0;
     localparam [3:0] CHK_EQ0         = 4'd1;
@@ -695,7 +695,7 @@ module bsr_syntax_sequencer (
                 H_TT_INTER        : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CU_QP_INTER,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
                 H_CU_QP_INTER     : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_CHROMA_QP_INTER, CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
                 H_CHROMA_QP_INTER : rom_entry = {K_UE,    6'd0,     C_RUN,       UNUSED,     H_TMVP,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
-                H_TMVP            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_FULLPEL,         CL_PH_TMVP,         CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
+                H_TMVP            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_FULLPEL,         CL_NONE,            CD_PH_TMVP,     CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
                 H_FULLPEL         : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_MVD_L1_ZERO,     CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
                 H_MVD_L1_ZERO     : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_BDOF,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
                 H_BDOF            : rom_entry = {K_U,     6'd1,     C_RUN,       UNUSED,     H_DMVR,            CL_NONE,            CD_NONE,        CHK_NONE,     SUB_NONE,   LL_NONE,      LD_NONE};
@@ -830,7 +830,6 @@ module bsr_syntax_sequencer (
                 H_MTT_INTRA       : rom_forward = 128'd1 << CL_T_MTT;
                 H_MTT_CHROMA      : rom_forward = 128'd1 << CL_T_MTT;
                 H_MTT_INTER       : rom_forward = 128'd1 << CL_T_MTT;
-                H_TMVP            : rom_forward = 128'd1 << CL_PH_TMVP;
                 L_TYPE            : rom_forward = 128'd1 << CL_SLICE_TYPE;
                 L_ALF             : rom_forward = 128'd1 << CL_T_ALF;
                 L_LUMA_COUNT      : rom_forward = 128'd1 << CL_T_CNT;
@@ -1050,8 +1049,6 @@ module bsr_syntax_sequencer (
                     assign cf[bit_index] = forward[bit_index] ? imm_assumed : cx[bit_index];
                 end else if (bit_index == 128) begin : g_inter
                     assign cf[bit_index] = forward[CL_PH_INTER] ? imm_assumed : cx[bit_index];
-                end else if (bit_index == 129) begin : g_tmvp
-                    assign cf[bit_index] = forward[CL_PH_TMVP] ? imm_assumed : cx[bit_index];
                 end else begin : g_field
                     assign cf[bit_index] = cx[bit_index];
                 end
@@ -1522,10 +1519,11 @@ module bsr_syntax_sequencer (
 
     wire capture_l  = advance & ~fail_now;
 
-    // ctx_ph_tmvp is written, as 0 when absent, once the parse has passed the
-    // intra part of a PH. A PH that fails earlier leaves the previous value.
+    // ctx_ph_tmvp is written from stage D once its flag has passed the limit
+    // check, and as 0 at the first element taken after the place of an absent
+    // flag. A PH that fails before the flag, or in it, keeps the old value.
     reg  tmvp_row_done;
-    wire tmvp_row_reached = (structure_q == STRUCT_PH) & (address >= H_QT_INTER) & (address <= H_TRAILING);
+    wire tmvp_row_reached = (structure_q == STRUCT_PH) & (address >= H_TMVP) & (address <= H_TRAILING);
 
     always @(posedge clk) begin
         if (start) begin
@@ -1745,8 +1743,8 @@ module bsr_syntax_sequencer (
         end else begin
             if (capture_l) begin
                 cx <= imm ? g_outcome[1].cf : g_outcome[0].cf;
-                if (tmvp_row_reached && !tmvp_row_done) begin
-                    cx[129] <= (rom_capture == CL_PH_TMVP) & imm;
+                if (tmvp_row_reached && !tmvp_row_done && rom_capture_d != CD_PH_TMVP) begin
+                    cx[129] <= 1'b0;
                 end
             end
             if (d_live) begin
@@ -1781,6 +1779,7 @@ module bsr_syntax_sequencer (
                         end
                     end
                     CD_PPS_ID      : cx[CX_PPS_ID+5:CX_PPS_ID]           <= d_value[5:0];
+                    CD_PH_TMVP     : if (!fail_now) cx[129]              <= d_value[0];
                     default        : ;
                 endcase
             end
