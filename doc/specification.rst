@@ -1358,6 +1358,11 @@ flag has passed the limit check, or as 0 at     ended just before the flag, wrot
 the first element taken after the place of an   the parse of the source's next slice (Bilene-BSR
 absent flag (``bsr_syntax_sequencer``,          Syntax Subset, section 4.2), as the case
 ``CD_PH_TMVP``)                                 ``ph_tmvp`` shows
+a discard sets only its own bit of              a discard wrote the whole vector and lost a
+``event_sequencer`` (``bsr_sequencer``)         picture header mismatch counted in the same
+                                                cycle, so counter 4 read low (Bilene-BSR
+                                                Interface, section 4.4), as the case
+                                                ``ph_mismatches`` shows
 ==============================================  ==============================================
 
 The derivative's changes (section 10) sit behind parameters that the

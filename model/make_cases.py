@@ -260,8 +260,11 @@ class SessionPlan:
         case.write(ses_address(self.session, 0), value)
 
     def access_unit(self, irap=False, sizes=(40, 400), nal_type=None, aps_probability=0.3, zero_words=0,
-                    skip=()):
-        """NAL units of one access unit as (source, bytes), in merged order."""
+                    skip=(), slot_ph=None):
+        """NAL units of one access unit as (source, bytes), in merged order.
+
+        slot_ph(slot, ph), when given, returns the PH that the slot sends.
+        """
         rng = self.case.rng
         if nal_type is None:
             nal_type = rng.choice((vw.NUT_IDR_W_RADL, vw.NUT_IDR_N_LP, vw.NUT_CRA)) if irap else vw.NUT_TRAIL
@@ -275,7 +278,7 @@ class SessionPlan:
                 for unit in source.parameter_sets():
                     units.append((slot, "ps", unit))
         for slot, source in enumerate(self.sources):
-            units.append((slot, "ph", source.picture_header(ph)))
+            units.append((slot, "ph", source.picture_header(slot_ph(slot, ph) if slot_ph else ph)))
             if source.alf_count and rng.random() < aps_probability:
                 units.append((slot, "aps", source.alf_aps(rng.randrange(source.alf_count))))
             sh = sources.random_slice(rng, self.features, ph, source.alf_count, self.long_lists)
@@ -869,6 +872,41 @@ def tmvp_position(source, ph):
     return next(index for index, (zero, one) in enumerate(zip(*codes)) if zero != one)
 
 
+def case_ph_mismatches(case):
+    # Sessions of two, three and one slots, whose other slots mostly send PHs
+    # that differ from slot 0's in ph_pic_order_cnt_lsb alone, so that each
+    # counts a mismatch and the slot's slice is dropped as older. Some
+    # sources skip whole pictures, which the watchdog or the source's next
+    # picture abandons. Every NAL unit is followed by an AUD of each of
+    # sources 6 and 7, placed in disabled session 7, whose discards (counter
+    # 3) often fall in the cycle after another session's PH comparison.
+    plans = [SessionPlan(case, 0, [0, 1]), SessionPlan(case, 1, [2, 3, 4]), SessionPlan(case, 2, [5])]
+    standard_setup(case, plans, watchdog=3000)
+    case.map_entry(7, 0, 6, 0)
+    case.map_entry(7, 1, 7, 1)
+    case.flush()
+    aud = vw.nal_unit(vw.NUT_AUD, bytes([0x50]))
+    for picture in range(16):
+        streams = []
+        for plan in plans:
+            skip = set()
+            if picture and case.rng.random() < 0.2:
+                slot = case.rng.randrange(len(plan.source_ids))
+                skip = {(slot, "ph"), (slot, "slice")}
+            streams.append(plan.access_unit(irap=picture == 0, sizes=(8, 40), skip=skip,
+                                            slot_ph=lambda slot, ph: other_poc(plan, slot, ph)))
+        for unit in interleave(case.rng, streams):
+            send(case, [unit, (6, aud), (7, aud)])
+    case.settle_then_read(sessions=[0, 1, 2, 7], sources=range(8))
+
+
+def other_poc(plan, slot, ph):
+    """The PH of a slot other than 0, mostly with another POC LSB."""
+    if slot == 0 or plan.case.rng.random() < 0.2:
+        return ph
+    return dict(ph, poc_lsb=(ph["poc_lsb"] + 7) % (1 << (plan.features["poc_lsb_minus4"] + 4)))
+
+
 CASES = {
     "workload": (case_workload, 11),
     "interleave": (case_interleave, 12),
@@ -883,6 +921,7 @@ CASES = {
     "malformed_three_engines": (case_malformed_three_engines, 19),
     "ph_trailing": (case_ph_trailing, 21),
     "ph_tmvp": (case_ph_tmvp, 22),
+    "ph_mismatches": (case_ph_mismatches, 23),
 }
 
 # Cases written for the derivative, with its engine count in the ID register

@@ -138,6 +138,7 @@ module bsr_sequencer #(
     integer pick_index;
     integer watch_session;
     integer session;
+    integer event_bit;
 
     reg [2:0] view_session;
     reg [2:0] item_s;
@@ -557,11 +558,19 @@ module bsr_sequencer #(
                     command_engine            <= pick_engine;
                     item_release[pick_engine] <= 1'b1;
                     committed[pick_engine]    <= 1'b1;
-                    event_sequencer           <= drop_event;
                     compare_valid             <= compare_q[pick_engine];
                     compare_session           <= pick_session;
                     compare_slot              <= pick_slot;
                     compare_signature         <= item_signature[32*pick_engine +: 32];
+
+                    // The discard sets its own bit alone, because the comparison
+                    // of the last cycle can count a mismatch in this one.
+                    for (event_bit = 0; event_bit < 13; event_bit = event_bit + 1) begin
+                        if (drop_event[event_bit]) begin
+                            event_sequencer[event_bit] <= 1'b1;
+                        end
+                    end
+
                     if (skip_q[pick_engine]) begin
                         picture[pick_session] <= item_picture[4*pick_engine +: 4];
                     end
