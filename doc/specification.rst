@@ -220,10 +220,11 @@ The mover executes the sequencer's commands in order, and takes the next
 command in the cycle after the last slot of the previous one is issued.
 For a NAL unit it emits
 the two header bytes, the engine's rewritten header and the payload from the
-RBSP byte where the source header ended, and applies emulation prevention. It
-reads each buffer line once, and releases buffer lines and the descriptor as
-it goes. Discarded NAL units are released without reading their data, in
-parallel with moves.
+RBSP byte where the source header ended, and applies emulation prevention. A
+PH has no payload, so its source bytes after the trailing bits are never read
+and its lines are released when it retires. The mover reads each buffer line
+once, and releases buffer lines and the descriptor as it goes. Discarded NAL
+units are released without reading their data, in parallel with moves.
 
 The payload pipeline has six stages.
 
@@ -1042,7 +1043,7 @@ every line of a complete unit       latency at most 8 cycles without packer stal
 
 ``make tb-command-queue-bad`` runs the bench on four bad copies of the issue
 unit, which must fail (Bilene-BSR Test Cases, section 6).
-=======
+
 The descriptor bench runs the pool, the dispatcher and the mover's release
 unit with the derivative's parameters, against a model of each source's NAL
 units in order of arrival and models of ingress, four engines, the
@@ -1416,14 +1417,27 @@ command queue (``intake_cut`` in                reset (release), or the rest of 
 ``bsr_mover_issue``), and the reset ends a      turn (both levels), went out after the release
 template turn and discards its picture          ahead of the IRAP access unit
 header (``bsr_sequencer``)
+the mover neither reads nor emits source bytes  a PH left with every source byte after its
+after a PH's rewritten header                   trailing bits, against the PH row of the
+(``bsr_mover_issue``, ``work_bare``)            syntax chapter (Bilene-BSR Syntax Subset,
+                                                section 6.1), as the case ``ph_trailing``
+                                                shows
+ctx_ph_tmvp is written from stage D once its    a PH that failed in its inter part, or that
+flag has passed the limit check, or as 0 at     ended just before the flag, wrote 0 and broke
+the first element taken after the place of an   the parse of the source's next slice (Bilene-BSR
+absent flag (``bsr_syntax_sequencer``,          Syntax Subset, section 4.2), as the case
+``CD_PH_TMVP``)                                 ``ph_tmvp`` shows
+a discard sets only its own bit of              a discard wrote the whole vector and lost a
+``event_sequencer`` (``bsr_sequencer``)         picture header mismatch counted in the same
+                                                cycle, so counter 4 read low (Bilene-BSR
+                                                Interface, section 4.4), as the case
+                                                ``ph_mismatches`` shows
 ==============================================  ==============================================
 
 The derivative's changes (section 10) sit behind parameters that the
 ``BSR_V2`` define sets. Without the define every unit keeps its release
-function, except for the held-write and egress reset changes in the table
-above, which both levels share. The synthesized netlist therefore no longer
-equals release 1.1's, and ``make formal-release`` (Netlist Proof of Release
-1.1) cannot pass.
+function, except for the mends in the table above from the held write on,
+which both levels share.
 
 10 Payload-rate derivative
 ==========================
@@ -1540,8 +1554,8 @@ target                              what is proven                              
 ``make formal-map-arbiter``         no two engines ask for the map in one cycle   proved by PDR in 38 s
 \                                   the configuration unit with mutant 7 matches  4,539 of 4,539 points proven
                                     the RTL while at most one engine asks         in 9 s
-``make formal-engine-structure``    the engine with mutant 106 matches the RTL    4,420 of 4,420 points proven
-                                                                                  in 90 s
+``make formal-engine-structure``    the engine with mutant 106 matches the RTL    4,417 of 4,417 points proven
+                                                                                  in 39 s
 ==================================  ============================================  ==============================
 
 Mutant 7 makes engine 0's turn compare false, so that the arbiter gives the

@@ -48,8 +48,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import case_io
+import engine
 import sources
 import vvc_writer as vw
+from bits import ep_insert, ep_remove
 from bsr_model import Model
 
 REG_PASS_TYPES = 0x0001
@@ -258,8 +260,11 @@ class SessionPlan:
         case.write(ses_address(self.session, 0), value)
 
     def access_unit(self, irap=False, sizes=(40, 400), nal_type=None, aps_probability=0.3, zero_words=0,
-                    skip=()):
-        """NAL units of one access unit as (source, bytes), in merged order."""
+                    skip=(), slot_ph=None):
+        """NAL units of one access unit as (source, bytes), in merged order.
+
+        slot_ph(slot, ph), when given, returns the PH that the slot sends.
+        """
         rng = self.case.rng
         if nal_type is None:
             nal_type = rng.choice((vw.NUT_IDR_W_RADL, vw.NUT_IDR_N_LP, vw.NUT_CRA)) if irap else vw.NUT_TRAIL
@@ -273,7 +278,7 @@ class SessionPlan:
                 for unit in source.parameter_sets():
                     units.append((slot, "ps", unit))
         for slot, source in enumerate(self.sources):
-            units.append((slot, "ph", source.picture_header(ph)))
+            units.append((slot, "ph", source.picture_header(slot_ph(slot, ph) if slot_ph else ph)))
             if source.alf_count and rng.random() < aps_probability:
                 units.append((slot, "aps", source.alf_aps(rng.randrange(source.alf_count))))
             sh = sources.random_slice(rng, self.features, ph, source.alf_count, self.long_lists)
@@ -895,6 +900,143 @@ def case_egress_reset(case):
     case.settle_then_read(sessions=[0], sources=range(3))
 
 
+def case_ph_trailing(case):
+    # Slot 0's PHs carry bytes after their rbsp_trailing_bits: 34 in the IRAP
+    # picture and the next, then 1, then 100 (beyond the parse window), then
+    # 34 in packets with 40 idle cycles before every beat after the first, so
+    # that the PH is moved while its NAL unit is still open. The tail follows
+    # the stop bit's nonzero byte, so its emulation prevention is its own.
+    plan = SessionPlan(case, 0, [0])
+    standard_setup(case, [plan])
+    for picture, (length, gap) in enumerate(((34, 0), (34, 0), (1, 0), (100, 0), (34, 40), (0, 0))):
+        tail = ep_insert(sources.slice_data(case.rng, length)) if length else b""
+        for source, unit in plan.access_unit(irap=picture == 0, sizes=(40, 200)):
+            if unit[1] >> 3 == vw.NUT_PH:
+                unit += tail
+            case.nal(source, unit, gap=gap)
+    case.settle_then_read(sessions=[0], sources=[0])
+
+
+def case_ph_tmvp(case):
+    # After the IRAP picture every PH overrides the partition constraints
+    # and, but for one intra-only picture, allows inter slices and no intra
+    # slices. The slices of these pictures are P slices whose
+    # sh_collocated_ref_idx is present exactly when ctx_ph_tmvp is 1. In a
+    # failing picture one slot's PH fails, and that slot's slice is coded for
+    # the ctx_ph_tmvp that its source must keep.
+    features = bounded_features(case.rng)
+    features.update(tmvp=1, partition_override=1, output_flag_present=1)
+    plan = SessionPlan(case, 0, [0, 1], features=features)
+    standard_setup(case, [plan])
+    send(case, plan.access_unit(irap=True))
+
+    # ph_log2_diff_min_qt_min_cb_inter_slice of 65,535 has 16 leading zero
+    # bits, and a PH cut before its ph_temporal_mvp_enabled_flag ends there.
+    for failure, slot, tmvp in ((None, None, 1), ("limit", 0, 1), ("limit", 1, 1), ("cut", 0, 1),
+                                ("cut", 1, 1), (None, None, 1), ("intra", None, 0), ("limit", 0, 0),
+                                ("limit", 1, 0), (None, None, 0), (None, None, 1)):
+        send(case, tmvp_picture(plan, failure, slot, tmvp))
+    case.settle_then_read(sessions=[0], sources=range(2))
+
+
+def tmvp_picture(plan, failure, failing_slot, tmvp):
+    """A picture whose slices are coded for ctx_ph_tmvp equal to tmvp."""
+    rng = plan.case.rng
+    inter = 0 if failure == "intra" else 1
+    for _ in range(1000):
+        ph = sources.random_ph(rng, plan.features, False, plan.poc, vw.NUT_TRAIL)
+        ph.update(inter=inter, intra=1 - inter, tmvp=tmvp)
+        if ph["override"] is None:
+            continue
+        if failure != "cut" or tmvp_position(plan.sources[failing_slot], ph) % 8 == 0:
+            break
+    else:
+        raise ValueError("no PH with its temporal MVP flag on a byte boundary")
+    plan.poc += 1
+    units = []
+    for slot, source in enumerate(plan.sources):
+        unit = source.picture_header(ph)
+        if slot == failing_slot and failure == "limit":
+            unit = source.picture_header(dict(ph, override=dict(ph["override"], inter=(65535, 0, 0, 0))))
+        elif slot == failing_slot and failure == "cut":
+            unit = unit[:2] + ep_insert(vw.write_ph(dict(ph, pps_id=source.pps["pps_id"]), source.sps,
+                                                    source.pps)[:tmvp_position(source, ph) // 8])
+        units.append((plan.source_ids[slot], unit))
+
+        # The failing slot's slice is drawn until the other ctx_ph_tmvp value
+        # makes it a header error, because a misparse that ends at the same
+        # place copies the same bits.
+        for _ in range(1000):
+            header = sources.random_slice(rng, plan.features, ph, source.alf_count)
+            if inter:
+                header.update(slice_type=1, rpl=[("explicit", [(1, 0), (2, 0), (3, 0)]), ("explicit", [(1, 0)])],
+                              override=[rng.randint(1, 2), 0], col_ref_idx=rng.randint(0, 1))
+            rbsp = source.slice_rbsp(header, ph, vw.NUT_TRAIL, short_data(rng))
+            if slot != failing_slot or misparsed(plan, slot, rbsp, 1 - tmvp):
+                break
+        else:
+            raise ValueError("no slice that the other ctx_ph_tmvp misparses")
+        units.append((plan.source_ids[slot], source.nal(vw.NUT_TRAIL, rbsp)))
+    return units
+
+
+def misparsed(plan, slot, rbsp, tmvp):
+    """True when the slot's slice is a header error with ctx_ph_tmvp tmvp."""
+    source = plan.sources[slot]
+    ctx = engine.Context()
+    for unit in source.parameter_sets():
+        engine.parse_parameter_set(ep_remove(unit[2:]), ctx, unit[1] >> 3 == vw.NUT_SPS)
+    ctx.ph_inter = 1
+    ctx.ph_tmvp = tmvp
+    config = engine.SliceConfig(plan.subpic_ids[slot], plan.id_len, base=plan.bases[slot],
+                                count=plan.alf_counts[slot])
+    return engine.parse_slice(rbsp, ctx, vw.NUT_TRAIL, config).status == engine.HEADER_ERROR
+
+
+def tmvp_position(source, ph):
+    """Bit position of ph_temporal_mvp_enabled_flag in the source's PH RBSP."""
+    codes = []
+    for flag in (0, 1):
+        rbsp = vw.write_ph(dict(ph, pps_id=source.pps["pps_id"], tmvp=flag), source.sps, source.pps)
+        codes.append("".join(format(byte, "08b") for byte in rbsp))
+    return next(index for index, (zero, one) in enumerate(zip(*codes)) if zero != one)
+
+
+def case_ph_mismatches(case):
+    # Sessions of two, three and one slots, whose other slots mostly send PHs
+    # that differ from slot 0's in ph_pic_order_cnt_lsb alone, so that each
+    # counts a mismatch and the slot's slice is dropped as older. Some
+    # sources skip whole pictures, which the watchdog or the source's next
+    # picture abandons. Every NAL unit is followed by an AUD of each of
+    # sources 6 and 7, placed in disabled session 7, whose discards (counter
+    # 3) often fall in the cycle after another session's PH comparison.
+    plans = [SessionPlan(case, 0, [0, 1]), SessionPlan(case, 1, [2, 3, 4]), SessionPlan(case, 2, [5])]
+    standard_setup(case, plans, watchdog=3000)
+    case.map_entry(7, 0, 6, 0)
+    case.map_entry(7, 1, 7, 1)
+    case.flush()
+    aud = vw.nal_unit(vw.NUT_AUD, bytes([0x50]))
+    for picture in range(16):
+        streams = []
+        for plan in plans:
+            skip = set()
+            if picture and case.rng.random() < 0.2:
+                slot = case.rng.randrange(len(plan.source_ids))
+                skip = {(slot, "ph"), (slot, "slice")}
+            streams.append(plan.access_unit(irap=picture == 0, sizes=(8, 40), skip=skip,
+                                            slot_ph=lambda slot, ph: other_poc(plan, slot, ph)))
+        for unit in interleave(case.rng, streams):
+            send(case, [unit, (6, aud), (7, aud)])
+    case.settle_then_read(sessions=[0, 1, 2, 7], sources=range(8))
+
+
+def other_poc(plan, slot, ph):
+    """The PH of a slot other than 0, mostly with another POC LSB."""
+    if slot == 0 or plan.case.rng.random() < 0.2:
+        return ph
+    return dict(ph, poc_lsb=(ph["poc_lsb"] + 7) % (1 << (plan.features["poc_lsb_minus4"] + 4)))
+
+
 CASES = {
     "workload": (case_workload, 11),
     "interleave": (case_interleave, 12),
@@ -910,6 +1052,9 @@ CASES = {
     "malformed_three_engines": (case_malformed_three_engines, 19),
     "held_write": (case_held_write, 21),
     "held_write_session": (case_held_write_session, 22),
+    "ph_trailing": (case_ph_trailing, 21),
+    "ph_tmvp": (case_ph_tmvp, 22),
+    "ph_mismatches": (case_ph_mismatches, 23),
 }
 
 # Cases written for the derivative, with its engine count in the ID register
