@@ -18,7 +18,10 @@ if [ ! -f "$target" ]; then
 fi
 
 # The copy keeps the file's own name, under a folder named after the case
-out="$2/$(basename "$case_patch" .patch)/$(basename "$target")"
+# GNU patch refuses to write through a symbolic link, so the folder is
+# resolved first
+mkdir -p "$2"
+out="$(realpath "$2")/$(basename "$case_patch" .patch)/$(basename "$target")"
 mkdir -p "$(dirname "$out")"
 if ! patch --quiet --force -o "$out" "$target" "$case_patch" >&2; then
     echo "PATCH FAIL $case_patch does not apply to $target" >&2
