@@ -16,6 +16,7 @@ SESSIONS = 8
 SLOTS = 8
 ENGINES = 2
 ID_VALUE = 0x42535201
+MAX_RBSP = 65535
 
 # Counter indices (register 0x0300 + index)
 C_TID = 0
@@ -76,6 +77,7 @@ class Item:
         self.payload = payload
         self.irap = 0
         self.signature = 0
+        self.cut = False
 
 
 class Session:
@@ -132,9 +134,10 @@ class Model:
     def count(self, index):
         self.counters[index] = min(self.counters[index] + 1, 0xFFFFFFFF)
 
-    def emit_nal(self, session, nal_header, body):
-        self.output.append(("packet", session, bytes(nal_header) + ep_insert(bytes(body)), 0))
-        self.count(C_EMITTED)
+    def emit_nal(self, session, nal_header, body, cut=False):
+        self.output.append(("packet", session, bytes(nal_header) + ep_insert(bytes(body)), 1 if cut else 0))
+        if not cut:
+            self.count(C_EMITTED)
 
     def emit_templates(self, index):
         sizes = self.ses_template[index]
@@ -226,11 +229,17 @@ class Model:
             self.src_count[source] = self.ses_count[session]
         picture = self.src_count[source]
         rbsp = ep_remove(data[2:])
-        if len(rbsp) > 65535:
+
+        # A unit over the limit has left in part before its end arrives. Its
+        # first MAX_RBSP bytes go through as a unit of their own, and its
+        # packet, if any, ends in the abort beat.
+        cut = len(rbsp) > MAX_RBSP
+        if cut:
             self.count(C_SIZE)
-            return
+            rbsp = rbsp[:MAX_RBSP]
         item = self.parse(source, nal_type, nal_header, rbsp, active, picture)
         if item is not None:
+            item.cut = cut
             self.deliver(item)
 
     # ------------------------------------------------------------------------
@@ -317,7 +326,7 @@ class Model:
         session = self.sessions[index]
         if item.irap:
             self.emit_templates(index)
-        self.emit_nal(index, item.nal_header, item.header + item.payload)
+        self.emit_nal(index, item.nal_header, item.header + item.payload, item.cut)
         session.state = EMIT
         session.picture = item.picture
         session.slot = 0
@@ -374,7 +383,7 @@ class Model:
                     if item.kind == KIND_SLICE:
                         self.next_slot(index)
                 else:
-                    self.emit_nal(index, item.nal_header, item.header + item.payload)
+                    self.emit_nal(index, item.nal_header, item.header + item.payload, item.cut)
                     if item.kind == KIND_SLICE:
                         self.next_slot(index)
                 return True
@@ -556,14 +565,16 @@ class Model:
     # ------------------------------------------------------------------------
 
     def egress_records(self):
+        """The last beat of a cut packet is replaced by the abort beat."""
         records = []
-        for kind, tid, data, user in self.output:
+        for kind, tid, data, cut in self.output:
             if kind != "packet":
                 records.append((kind, None))
                 continue
-            for beat in case_io.packet_beats(tid, data):
-                beat.user = user
-                records.append(("beat", beat))
+            beats = case_io.packet_beats(tid, data)
+            if cut:
+                beats[-1] = case_io.Beat(tid, bytes(16), 0, 1, user=1)
+            records.extend(("beat", beat) for beat in beats)
         return records
 
 

@@ -765,6 +765,53 @@ def case_awaited(case):
     case.settle_then_read(sessions=[0], sources=range(8))
 
 
+def case_long_nal(case):
+    plan = SessionPlan(case, 3, [7])
+    standard_setup(case, [plan], pass_types=0xFFFFFFFF)
+    send(case, plan.access_unit(irap=True))
+
+    # A prefix SEI one byte over the limit, a slice of 66,000 RBSP bytes
+    # whose packet ends in the abort beat while its slot still ends, and an
+    # SEI over the limit from idle source 2, which is dropped whole
+    send(case, sized_picture(plan, 300, sei_bytes=65536))
+    send(case, sized_picture(plan, 66000))
+    case.nal(2, vw.nal_unit(vw.NUT_PREFIX_SEI, plain_bytes(case.rng, 66000)))
+    send(case, plan.access_unit())
+    case.settle_then_read(sessions=[3], sources=[2, 7])
+
+
+def case_largest_nal(case):
+    plan = SessionPlan(case, 3, [7])
+    standard_setup(case, [plan], pass_types=0xFFFFFFFF)
+    send(case, plan.access_unit(irap=True))
+
+    # A prefix SEI and a slice of exactly 65,535 RBSP bytes
+    send(case, sized_picture(plan, 65535, sei_bytes=65535))
+    send(case, plan.access_unit())
+    case.settle_then_read(sessions=[3], sources=[7])
+
+
+def sized_picture(plan, slice_bytes, sei_bytes=0):
+    """A picture of a one-slot session whose slice, and prefix SEI if any,
+    hold exactly the given RBSP sizes."""
+    rng = plan.case.rng
+    source = plan.sources[0]
+    ph = sources.random_ph(rng, plan.features, False, plan.poc, vw.NUT_TRAIL)
+    plan.poc += 1
+    units = [source.picture_header(ph)]
+    if sei_bytes:
+        units.append(vw.nal_unit(vw.NUT_PREFIX_SEI, plain_bytes(rng, sei_bytes)))
+    header = sources.random_slice(rng, plan.features, ph, source.alf_count)
+    size = len(source.slice_rbsp(header, ph, vw.NUT_TRAIL, b""))
+    units.append(source.slice(header, ph, vw.NUT_TRAIL, sources.slice_data(rng, slice_bytes - size)))
+    return [(plan.source_ids[0], unit) for unit in units]
+
+
+def plain_bytes(rng, length):
+    """Bytes without a zero, which need no emulation prevention."""
+    return bytes(rng.randint(0x10, 0xFF) for _ in range(length))
+
+
 CASES = {
     "workload": (case_workload, 11),
     "interleave": (case_interleave, 12),
@@ -777,6 +824,8 @@ CASES = {
     "malformed": (case_malformed, 19),
     "awaited": (case_awaited, 20),
     "malformed_three_engines": (case_malformed_three_engines, 19),
+    "long_nal": (case_long_nal, 21),
+    "largest_nal": (case_largest_nal, 22),
 }
 
 # Cases written for the derivative, with its engine count in the ID register

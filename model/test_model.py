@@ -188,6 +188,38 @@ class ResetTest(unittest.TestCase):
             self.build(3, now=True)
 
 
+class SizeLimitTest(unittest.TestCase):
+    def run_sei(self, rbsp_bytes):
+        case = make_cases.CaseBuilder("size", 4)
+        plan = make_cases.SessionPlan(case, 3, [7])
+        make_cases.standard_setup(case, [plan], pass_types=1 << vw.NUT_PREFIX_SEI)
+        units = plan.access_unit(irap=True)
+        sei = vw.nal_unit(vw.NUT_PREFIX_SEI, make_cases.plain_bytes(case.rng, rbsp_bytes))
+        make_cases.send(case, units[:-1] + [(7, sei)] + units[-1:])
+        model = bsr_model.Model()
+        model.run(case.beats)
+        beats = [beat for kind, beat in model.egress_records() if kind == "beat" and beat.tid == 3]
+        return sei, model, beats
+
+    def test_largest_unit_whole(self):
+        sei, model, beats = self.run_sei(65535)
+        self.assertTrue(sei in packets(model, 3), "SEI of 65,535 RBSP bytes not emitted whole")
+        self.assertEqual(model.counters[bsr_model.C_SIZE], 0)
+        self.assertFalse(any(beat.user for beat in beats))
+
+    def test_longer_unit_aborted(self):
+        sei, model, beats = self.run_sei(65536)
+        self.assertTrue(sei[:65537] in packets(model, 3), "SEI not cut to 65,535 RBSP bytes")
+        self.assertEqual(model.counters[bsr_model.C_SIZE], 1)
+        aborts = [index for index, beat in enumerate(beats) if beat.user]
+        self.assertEqual(len(aborts), 1)
+        abort = beats[aborts[0]]
+        self.assertEqual((abort.keep, abort.last), (0, 1))
+        cut = b"".join(beat.data for beat in beats[aborts[0] - 4096:aborts[0]])
+        self.assertTrue(cut == sei[:65536], "beats before the abort beat differ")
+        self.assertEqual(model.counters[bsr_model.C_EMITTED], len(packets(model, 3)) - 1)
+
+
 class CaseFileTest(unittest.TestCase):
     def test_committed_cases_are_current(self):
         with tempfile.TemporaryDirectory() as directory:
