@@ -471,6 +471,7 @@ module bsr_ingress #(
     reg  [7:0]   nal_start_line;
     reg  [15:0]  nal_length;
     reg          nal_length_high;
+    reg          nal_over;
     reg  [3:0]   nal_picture;
 
     reg  [8:0]   wr_line_full;
@@ -511,13 +512,16 @@ module bsr_ingress #(
     // Payload length, clamped so that a NAL unit never writes past 65,535
     // bytes. The clamp is decided from a registered flag for the last 16
     // bytes below the limit, which keeps the length adder off the stall path.
+    // A clamped length reads 65,535 like a unit of exactly that size, so the
+    // clamp is also kept in nal_over until the end of the packet.
     wire [15:0]  length_base  = s2_first ? 16'd0 : nal_length;
     wire [15:0]  length_sum   = length_base + {11'd0, s2_count};
     wire [4:0]   length_room  = {1'b0, ~nal_length[3:0]};
     wire         length_clamp = ~s2_first & nal_length_high & (s2_count > length_room);
+    wire         length_over  = length_clamp | (~s2_first & nal_over);
     wire [4:0]   payload_count = length_clamp ? length_room : s2_count;
     wire [15:0]  length_now   = length_clamp ? 16'hFFFF : length_sum;
-    wire         length_error = end_event & (~(started | start_event) | (length_now >= 16'hFFFE));
+    wire         length_error = end_event & (~(started | start_event) | length_over);
 
     // Packer
     wire [4:0]   pack_total   = {1'b0, residue_count} + payload_count;
@@ -629,6 +633,7 @@ module bsr_ingress #(
             nal_header      <= header_now;
             nal_length      <= length_now;
             nal_length_high <= (length_now[15:4] == 12'hFFF);
+            nal_over        <= length_over;
             nal_picture     <= picture_now;
             nal_start_line  <= start_line_now;
             if (need_entry)

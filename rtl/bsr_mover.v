@@ -113,6 +113,7 @@ module bsr_mover #(
     wire         read_first;
     wire         read_prefix;
     wire         read_last;
+    wire         read_abort;
     wire         read_raw;
     wire [3:0]   read_tid;
     wire [15:0]  read_nal_header;
@@ -122,6 +123,7 @@ module bsr_mover #(
     wire [4:0]   chunk_count;
     wire         chunk_first;
     wire         chunk_last;
+    wire         chunk_abort;
     wire         chunk_raw;
     wire [3:0]   chunk_tid;
 
@@ -131,12 +133,14 @@ module bsr_mover #(
     wire [4:0]   mark_count;
     wire         mark_final;
     wire         mark_last;
+    wire         mark_abort;
     wire [3:0]   mark_tid;
 
     wire         lane_valid;
     wire [199:0] lane_data;
     wire [4:0]   lane_count;
     wire         lane_last;
+    wire         lane_abort;
     wire [3:0]   lane_tid;
 
     wire         emitted;
@@ -288,6 +292,7 @@ module bsr_mover #(
         .read_first             (read_first),
         .read_prefix            (read_prefix),
         .read_last              (read_last),
+        .read_abort             (read_abort),
         .read_raw               (read_raw),
         .read_tid               (read_tid),
         .read_nal_header        (read_nal_header)
@@ -308,6 +313,7 @@ module bsr_mover #(
         .in_first      (read_first),
         .in_prefix     (read_prefix),
         .in_last       (read_last),
+        .in_abort      (read_abort),
         .in_raw        (read_raw),
         .in_tid        (read_tid),
         .in_nal_header (read_nal_header),
@@ -316,6 +322,7 @@ module bsr_mover #(
         .chunk_count   (chunk_count),
         .chunk_first   (chunk_first),
         .chunk_last    (chunk_last),
+        .chunk_abort   (chunk_abort),
         .chunk_raw     (chunk_raw),
         .chunk_tid     (chunk_tid)
     );
@@ -329,6 +336,7 @@ module bsr_mover #(
         .chunk_count (chunk_count),
         .chunk_first (chunk_first),
         .chunk_last  (chunk_last),
+        .chunk_abort (chunk_abort),
         .chunk_raw   (chunk_raw),
         .chunk_tid   (chunk_tid),
         .mark_valid  (mark_valid),
@@ -337,6 +345,7 @@ module bsr_mover #(
         .mark_count  (mark_count),
         .mark_final  (mark_final),
         .mark_last   (mark_last),
+        .mark_abort  (mark_abort),
         .mark_tid    (mark_tid)
     );
 
@@ -350,11 +359,13 @@ module bsr_mover #(
         .mark_count  (mark_count),
         .mark_final  (mark_final),
         .mark_last   (mark_last),
+        .mark_abort  (mark_abort),
         .mark_tid    (mark_tid),
         .lane_valid  (lane_valid),
         .lane_data   (lane_data),
         .lane_count  (lane_count),
         .lane_last   (lane_last),
+        .lane_abort  (lane_abort),
         .lane_tid    (lane_tid)
     );
 
@@ -365,6 +376,7 @@ module bsr_mover #(
         .lane_data     (lane_data),
         .lane_count    (lane_count),
         .lane_last     (lane_last),
+        .lane_abort    (lane_abort),
         .lane_tid      (lane_tid),
         .hold          (hold),
         .fifo_wr_valid (fifo_wr_valid),

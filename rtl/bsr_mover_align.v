@@ -15,6 +15,7 @@ module bsr_mover_align (
     input              in_first,
     input              in_prefix,
     input              in_last,
+    input              in_abort,
     input              in_raw,
     input      [3:0]   in_tid,
     input      [15:0]  in_nal_header,
@@ -24,6 +25,7 @@ module bsr_mover_align (
     output reg [4:0]   chunk_count,
     output reg         chunk_first,
     output reg         chunk_last,
+    output reg         chunk_abort,
     output reg         chunk_raw,
     output reg [3:0]   chunk_tid
 );
@@ -94,6 +96,7 @@ module bsr_mover_align (
             chunk_count <= total_full ? 5'd16 : total;
             chunk_first <= in_first | first_pending;
             chunk_last  <= in_last & (total <= 5'd16);
+            chunk_abort <= in_abort;
             chunk_raw   <= in_raw;
             chunk_tid   <= in_tid;
         end

@@ -13,6 +13,7 @@ module bsr_mover_detect (
     input      [4:0]   chunk_count,
     input              chunk_first,
     input              chunk_last,
+    input              chunk_abort,
     input              chunk_raw,
     input      [3:0]   chunk_tid,
 
@@ -22,6 +23,7 @@ module bsr_mover_detect (
     output reg [4:0]   mark_count,
     output reg         mark_final,
     output reg         mark_last,
+    output reg         mark_abort,
     output reg [3:0]   mark_tid
 );
 
@@ -122,6 +124,7 @@ module bsr_mover_detect (
             mark_count  <= chunk_count;
             mark_final  <= final_insert;
             mark_last   <= chunk_last;
+            mark_abort  <= chunk_abort;
             mark_tid    <= chunk_tid;
         end
     end

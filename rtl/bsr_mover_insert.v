@@ -14,12 +14,14 @@ module bsr_mover_insert (
     input      [4:0]   mark_count,
     input              mark_final,
     input              mark_last,
+    input              mark_abort,
     input      [3:0]   mark_tid,
 
     output reg         lane_valid,
     output reg [199:0] lane_data,
     output reg [4:0]   lane_count,
     output reg         lane_last,
+    output reg         lane_abort,
     output reg [3:0]   lane_tid
 );
 
@@ -124,6 +126,7 @@ module bsr_mover_insert (
             lane_data  <= lane;
             lane_count <= mark_count + {1'b0, inserted} + {4'd0, mark_final};
             lane_last  <= mark_last;
+            lane_abort <= mark_abort;
             lane_tid   <= mark_tid;
         end
     end

@@ -92,6 +92,7 @@ module bsr_mover_issue #(
     output reg                     read_first,
     output reg                     read_prefix,
     output reg                     read_last,
+    output reg                     read_abort,
     output reg                     read_raw,
     output reg [3:0]               read_tid,
     output reg [15:0]              read_nal_header
@@ -192,6 +193,7 @@ module bsr_mover_issue #(
     reg [6:0]   work_offset;
     reg         work_known;
     reg         known_pending;
+    reg         work_abort;
     reg [15:0]  work_length;
     reg [12:0]  work_lines;
     reg         work_payload;
@@ -276,6 +278,7 @@ module bsr_mover_issue #(
     reg [3:0]   slot_start;
     reg [4:0]   slot_count;
     reg         slot_last;
+    reg         slot_abort;
     reg         slot_raw;
     reg         slot_tentative;
     reg         slot_half;
@@ -321,6 +324,7 @@ module bsr_mover_issue #(
         slot_start     = 4'd0;
         slot_count     = 5'd0;
         slot_last      = 1'b0;
+        slot_abort     = 1'b0;
         slot_raw       = 1'b0;
         slot_tentative = 1'b0;
         slot_half      = template_half[0];
@@ -349,6 +353,7 @@ module bsr_mover_issue #(
                 slot_source = SOURCE_HEADER;
                 slot_count  = header_count;
                 slot_last   = header_is_last && work_known && !payload_known && (header_total <= 5'd16);
+                slot_abort  = work_abort;
                 if (can_issue && header_gate) begin
                     slot_issue   = 1'b1;
                     header_issue = 1'b1;
@@ -360,6 +365,7 @@ module bsr_mover_issue #(
                 slot_start     = line_start;
                 slot_count     = line_count;
                 slot_last      = work_known && line_is_last && (line_total_bytes <= 5'd16);
+                slot_abort     = work_abort;
                 slot_tentative = !work_known;
                 if (can_issue && line_ready && move_rd_grant) begin
                     slot_issue = 1'b1;
@@ -370,6 +376,7 @@ module bsr_mover_issue #(
             STATE_FINISH: begin
                 slot_source = SOURCE_PAYLOAD;
                 slot_last   = 1'b1;
+                slot_abort  = work_abort;
                 if (can_issue && !last_sent && !last_tentative) begin
                     slot_issue = 1'b1;
                 end
@@ -612,6 +619,7 @@ module bsr_mover_issue #(
             if (descriptor_done) begin
                 work_length <= queue_rd_data[37:22];
                 work_lines  <= queue_lines;
+                work_abort  <= queue_rd_data[0];
             end
             if (known_pending) begin
                 work_known   <= 1'b1;
@@ -749,6 +757,7 @@ module bsr_mover_issue #(
                 work_header_bytes  <= intake_header_bytes;
                 work_offset        <= intake_offset;
                 work_known         <= intake_complete;
+                work_abort         <= 1'b0;
                 work_length        <= intake_length;
                 work_lines         <= intake_lines;
                 work_head          <= 1'b0;
@@ -977,6 +986,7 @@ module bsr_mover_issue #(
     reg         issue_first;
     reg         issue_prefix;
     reg         issue_last;
+    reg         issue_abort;
     reg         issue_raw;
     reg         issue_tentative;
     reg [3:0]   issue_tid;
@@ -1001,6 +1011,7 @@ module bsr_mover_issue #(
         issue_first      <= slot_first;
         issue_prefix     <= slot_prefix;
         issue_last       <= slot_last;
+        issue_abort      <= slot_abort;
         issue_raw        <= slot_raw;
         issue_tentative  <= slot_tentative;
         issue_tid        <= slot_tid;
@@ -1029,6 +1040,7 @@ module bsr_mover_issue #(
     reg         skid_first;
     reg         skid_prefix;
     reg         skid_last;
+    reg         skid_abort;
     reg         skid_raw;
     reg         skid_tentative;
     reg [3:0]   skid_tid;
@@ -1082,6 +1094,7 @@ module bsr_mover_issue #(
             skid_first      <= issue_first;
             skid_prefix     <= issue_prefix;
             skid_last       <= issue_last;
+            skid_abort      <= issue_abort;
             skid_raw        <= issue_raw;
             skid_tid        <= issue_tid;
             skid_nal_header <= issue_nal_header;
@@ -1094,6 +1107,7 @@ module bsr_mover_issue #(
             read_first      <= skid_first;
             read_prefix     <= skid_prefix;
             read_last       <= skid_last;
+            read_abort      <= skid_abort;
             read_raw        <= skid_raw;
             read_tid        <= skid_tid;
             read_nal_header <= skid_nal_header;
@@ -1104,12 +1118,14 @@ module bsr_mover_issue #(
             read_first      <= issue_first;
             read_prefix     <= issue_prefix;
             read_last       <= issue_last;
+            read_abort      <= issue_abort;
             read_raw        <= issue_raw;
             read_tid        <= issue_tid;
             read_nal_header <= issue_nal_header;
         end else if (finalize) begin
             read_count <= final_count;
             read_last  <= !final_spill;
+            read_abort <= work_abort;
         end
     end
 

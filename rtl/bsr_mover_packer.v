@@ -11,6 +11,7 @@ module bsr_mover_packer (
     input      [199:0] lane_data,
     input      [4:0]   lane_count,
     input              lane_last,
+    input              lane_abort,
     input      [3:0]   lane_tid,
 
     output             hold,
@@ -29,14 +30,16 @@ module bsr_mover_packer (
     reg [191:0] residue;
     reg [4:0]   residue_count;
     reg [3:0]   residue_tid;
+    reg         residue_abort;
     reg         closing;
 
     reg [127:0] word_data;
     reg [15:0]  word_keep;
     reg         word_last;
+    reg         word_abort;
     reg [3:0]   word_tid;
 
-    assign fifo_wr_data = {1'b0, word_tid, word_last, word_keep, word_data};
+    assign fifo_wr_data = {word_abort, word_tid, word_last, word_keep, word_data};
 
     // The residue empties before new bytes are taken once it holds a full
     // beat or the end of a NAL unit, which bounds it at 24 bytes.
@@ -53,6 +56,7 @@ module bsr_mover_packer (
     wire       accept  = lane_valid & !drain;
     wire [4:0] count   = accept ? lane_count : 5'd0;
     wire       ending  = accept ? lane_last : closing;
+    wire       abort   = accept ? lane_abort : residue_abort;
 
     reg [319:0] shifted;
     reg [319:0] merged;
@@ -75,6 +79,10 @@ module bsr_mover_packer (
     wire       produce    = over || (ending && total != 6'd0);
     wire       word_end   = !over && ending;
 
+    // The last word of an aborted NAL unit becomes the abort beat, and its
+    // bytes are dropped
+    wire       word_cut   = word_end && abort;
+
     // ------------------------------------------------------------------------
     // Registers
     // ------------------------------------------------------------------------
@@ -86,7 +94,7 @@ module bsr_mover_packer (
             closing       <= 1'b0;
             emitted       <= 1'b0;
         end else begin
-            emitted <= fifo_wr_valid & !fifo_full & word_last & (word_tid != 4'd15);
+            emitted <= fifo_wr_valid & !fifo_full & word_last & !word_abort & (word_tid != 4'd15);
             if (!write_stall) begin
                 fifo_wr_valid <= produce;
                 closing       <= over & ending;
@@ -105,13 +113,15 @@ module bsr_mover_packer (
         if (!write_stall) begin
             residue <= produce ? merged[319:128] : merged[191:0];
             if (accept) begin
-                residue_tid <= lane_tid;
+                residue_tid   <= lane_tid;
+                residue_abort <= lane_abort;
             end
             if (produce) begin
-                word_data <= merged[127:0];
-                word_keep <= over ? 16'hFFFF : ~(16'hFFFF << total[4:0]);
-                word_last <= word_end;
-                word_tid  <= accept ? lane_tid : residue_tid;
+                word_data  <= merged[127:0];
+                word_keep  <= word_cut ? 16'h0000 : (over ? 16'hFFFF : ~(16'hFFFF << total[4:0]));
+                word_last  <= word_end;
+                word_abort <= word_cut;
+                word_tid   <= accept ? lane_tid : residue_tid;
             end
         end
     end

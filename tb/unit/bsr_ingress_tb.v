@@ -19,6 +19,7 @@ module bsr_ingress_tb;
     localparam integer MAX_COMMANDS = 1024;
     localparam integer JUNK_BEATS   = 3;
     localparam integer OVERSIZE     = 66000;
+    localparam integer LARGEST      = 65537;
     localparam integer STREAM_BYTES = 32000;
     localparam integer ERROR_LIMIT  = 10;
 
@@ -257,7 +258,7 @@ module bsr_ingress_tb;
             nal_source[nal_count]  = source;
             nal_header[nal_count]  = {(count > 0) ? packet_bytes[0] : 8'h00, (count > 1) ? packet_bytes[1] : 8'h00};
             nal_length[nal_count]  = (rbsp > 65535) ? 16'hFFFF : rbsp;
-            nal_error[nal_count]   = (count < 2) || (rbsp >= 65534);
+            nal_error[nal_count]   = (count < 2) || (rbsp > 65535);
             nal_start[nal_count]   = source_lines[source];
             nal_started[nal_count] = 1'b0;
             if (nal_error[nal_count])
@@ -387,8 +388,10 @@ module bsr_ingress_tb;
                     size = 700 + ($random(seed) & 32'h7fffffff) % 5000;
                 add_nal($random(seed) & 7, size, ($random(seed) & 1), 0);
             end
-            if (packet == PACKETS / 2)
+            if (packet == PACKETS / 2) begin
                 add_nal(3'd5, OVERSIZE, 0, 0);
+                add_nal(3'd4, LARGEST, 0, 1);
+            end
         end
 
         // Full-rate stream for the throughput figure

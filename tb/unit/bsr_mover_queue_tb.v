@@ -329,6 +329,7 @@ module bsr_mover_queue_tb;
     integer     open_length = 0;
     integer     open_written = 0;
     integer     open_close = 0;
+    integer     open_error = 0;
     integer     open_rate = 100;
 
     always @(posedge clk) begin
@@ -347,6 +348,7 @@ module bsr_mover_queue_tb;
         if (open_close == 1) begin
             descriptor[{open_source[2:0], open_entry[1:0]}][37:22] <= open_length;
             descriptor[{open_source[2:0], open_entry[1:0]}][1]     <= 1'b1;
+            descriptor[{open_source[2:0], open_entry[1:0]}][0]     <= (open_error != 0);
             open_close = 2;
         end
         if (open_active && open_close == 0 && open_written == open_lines && !(wr_req && !write_made)) begin
@@ -524,6 +526,11 @@ module bsr_mover_queue_tb;
 
             first_word = expected_count;
             reference_unit(2 + header_bytes + ((length > offset) ? length - offset : 0), source);
+
+            // An error in the end descriptor turns the last word into the abort beat
+            if (open && open_error) begin
+                expected_word[expected_count - 1] = {1'b1, source[3:0], 1'b1, 16'h0000, 128'd0};
+            end
 
             unit_first_read[unit] = -1;
             unit_last_read[unit]  = -1;
@@ -846,6 +853,21 @@ module bsr_mover_queue_tb;
         first_unit = plan_count;
         queue_nal(2, 8, 8, 8 + 120, 0, 1);
         queue_nal(3, 0, 0, 90, 0, 1);
+        wait_idle(20000);
+
+        // --------------------------------------------------------------------
+        // Units whose end descriptor carries the error bit
+        // --------------------------------------------------------------------
+
+        open_error = 1;
+        for (k = 0; k < 12; k = k + 1) begin
+            queue_nal(k % 8, (5 * k) % 19, k, 300 + 37 * k, 1, k % 2);
+            queue_nal((k + 3) % 8, k, k, k + 90, 0, 1);
+        end
+        while (open_active) begin
+            @(posedge clk);
+        end
+        open_error = 0;
         wait_idle(20000);
 
         // --------------------------------------------------------------------

@@ -324,6 +324,7 @@ module bsr_mover_tb;
     integer   open_rate = 100;
     integer   open_active = 0;
     integer   open_close = 0;
+    integer   open_error = 0;
     integer   open_byte_index;
 
     function [8:0] pointer_of;
@@ -348,6 +349,7 @@ module bsr_mover_tb;
         if (open_close == 1) begin
             descriptor[{open_source[2:0], open_entry[1:0]}][37:22] <= open_length;
             descriptor[{open_source[2:0], open_entry[1:0]}][1]     <= 1'b1;
+            descriptor[{open_source[2:0], open_entry[1:0]}][0]     <= (open_error != 0);
             open_close = 2;
         end
         if (open_active && open_close == 0 && open_written == open_lines && !(wr_req && !write_made)) begin
@@ -707,6 +709,11 @@ module bsr_mover_tb;
             last_byte  = 2 + header_bytes + ((length > offset) ? length - offset : 0);
             reference_nal(last_byte, source, 0, first_word);
 
+            // An error in the end descriptor turns the last word into the abort beat
+            if (open_mode && open_error) begin
+                expected_word[expected_count - 1] = {1'b1, source[3:0], 1'b1, 16'h0000, 128'd0};
+            end
+
             // Expected reads and the beat that carries each line's last byte
             for (k = offset / 16; k < lines && length > offset; k = k + 1) begin
                 record_line[record_count]     = {1'b0, source[2:0], start[7:0] + k[7:0]};
@@ -924,9 +931,35 @@ module bsr_mover_tb;
         move_nal(3, 3, 12288, 0, 1);
         stream_last = record_count - 1;
         move_nal(7, 40, 333, 1, 1);
+
+        // Units whose end descriptor carries the error bit, the later ones
+        // behind a FIFO that is full half of the time, so that they end
+        // before their last line is read
         while (open_active) begin
             @(posedge clk);
         end
+        open_error = 1;
+        for (k = 0; k < 12; k = k + 1) begin
+            move_nal((5 * k) % 19, k, 300 + 37 * k, k % 3, 1);
+        end
+        fork
+            begin
+                for (k = 0; k < 12; k = k + 1) begin
+                    move_nal((3 * k) % 23, k, 200 + 29 * k, k % 3, 1);
+                end
+            end
+            begin
+                repeat (3000) begin
+                    @(posedge clk);
+                    fifo_full <= ($unsigned($random(seed)) % 2);
+                end
+                fifo_full <= 1'b0;
+            end
+        join
+        while (open_active) begin
+            @(posedge clk);
+        end
+        open_error = 0;
 `ifdef BSR_MOVER_BANKS
 
         // Every line of every buffer filled, then all moved out
