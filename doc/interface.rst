@@ -71,9 +71,17 @@ TID       meaning
 
 Bytes whose ``s_axis_tkeep`` bit is 0 are null bytes and are removed, so a
 beat may carry from 0 to 16 bytes in any lanes. A NAL unit packet of fewer than
-2 bytes, or of more than 65,535 bytes after emulation-prevention removal, is
-dropped and counted (counter 11). The NAL unit types and their handling are in
-the specification's syntax chapter.
+2 bytes is dropped and counted (counter 11). The NAL unit types and their
+handling are in the specification's syntax chapter.
+
+The payload of a NAL unit, which is every byte after its two header bytes,
+holds at most 65,535 bytes after emulation-prevention removal. A longer NAL
+unit cannot wait in a payload buffer, and it leaves in part before its end
+arrives (Bilene-BSR Design Specification, section 3.2). It is therefore
+handled as the NAL unit cut to its first 65,535 payload bytes, and is counted
+(counter 11) at the end of its packet. If that NAL unit is emitted, its egress
+packet ends with the abort beat (section 3). If it is dropped, nothing of it
+leaves, and the counter of the drop's reason counts it as well.
 
 3 Egress packets
 ================
@@ -83,7 +91,20 @@ or one readback response (TID 15). Every beat but the last of a packet carries
 16 bytes. The last beat carries 1 to 16 bytes in the low lanes (``m_axis_tkeep``
 of the form 0...01...1). An aborted packet is ended by one beat with
 ``m_axis_tkeep`` 0, ``m_axis_tlast`` 1 and ``m_axis_tuser`` 1, and this is the
-only beat with ``m_axis_tuser`` set.
+only beat with ``m_axis_tuser`` set. The receiver must discard an aborted
+packet.
+
+A packet is aborted in the two cases below.
+
+============================  ====================================================
+case                          packet
+============================  ====================================================
+core reset with the packet    the beats transferred before ``m_axis_tvalid``
+open on egress                falls, then the abort beat first after the release
+                              (section 5)
+NAL unit over 65,535 payload  the beats of the NAL unit cut to 65,535 payload
+bytes (section 2)             bytes, with its last beat replaced by the abort beat
+============================  ====================================================
 
 Packets of different TIDs may follow one another in any order, and never
 interleave beat by beat. Within one TID the order is fixed by the
@@ -250,8 +271,10 @@ address  counts
          a source-stream constraint
 0x0309   NAL units discarded while a session waits for an IRAP picture
 0x030A   headers over the engine's limits
-0x030B   NAL units under 2 or over 65,535 bytes
-0x030C   NAL units emitted on egress, templates included
+0x030B   NAL unit packets under 2 bytes, and NAL units over 65,535 payload
+         bytes (section 2)
+0x030C   NAL units emitted on egress, templates included, aborted packets
+         excluded
 =======  =================================================================
 
 5 Resets

@@ -92,7 +92,8 @@ bits     field        meaning
 21:6     nal_header   the two NAL unit header bytes, first byte in 15:8
 5:2      picture      picture count of the source at the NAL unit's start
 1        complete     the NAL unit has ended on ingress
-0        error        the packet was malformed; the NAL unit is discarded
+0        error        the packet ended under 2 bytes, and the NAL unit is
+                      discarded, or over 65,535 RBSP bytes (section 3.1)
 =======  ===========  =====================================================
 
 2.1 Shared descriptor entries
@@ -150,6 +151,13 @@ of the same payload is removed) and their null bytes, and are packed into
 16-byte lines, written to the source's buffer at its write pointer. The last
 line of a NAL unit is written at the end of the packet with its unused bytes
 zero.
+
+The RBSP length of a NAL unit is clamped at 65,535 bytes. Bytes past the clamp
+are taken from the stream and not written. A flag holds the clamp to the end
+of the packet, where it sets the error bit of the end descriptor, whose length
+reads 65,535, and counts the NAL unit (counter 11). A unit that long does not
+fit its buffer, so by then its engine has reported it and the mover is moving
+or discarding it (section 3.5).
 
 A descriptor is written at the start of each NAL unit and again at its end.
 Ingress waits while the source's buffer is full, while its 4 descriptors are
@@ -224,6 +232,12 @@ RBSP byte where the source header ended, and applies emulation prevention. It
 reads each buffer line once, and releases buffer lines and the descriptor as
 it goes. Discarded NAL units are released without reading their data, in
 parallel with moves.
+
+A NAL unit whose end descriptor carries the error bit (section 3.1) is moved
+up to its clamped length as usual. The error bit goes with its last slot
+through P2 to P5, and the packer writes the word that would carry tlast as the
+abort beat (tkeep 0, tlast 1, tuser 1) and drops that word's bytes. The
+aborted packet is not counted as emitted (counter 12).
 
 The payload pipeline has six stages.
 
@@ -955,9 +969,11 @@ and closes at the transfer of the last such egress beat. The goal is at least
 The mover's bench measures each line's latency from the bank address capture
 to the FIFO write that carries its last byte, over every rotation and packer
 residue, and reports contention apart (``FIGURE mover_max_latency_cycles``, at
-most 8). The engine's bench counts parsed elements against the cycles in
-which the engine parses with its lines present (``FIGURE
-engine_elements_per_cycle``, 1.0).
+most 8). Its units whose end descriptor carries the error bit, half of them
+behind a FIFO that is full in about half of the cycles, must end with the
+abort beat in place of their last word. The engine's bench counts parsed
+elements against the cycles in which the engine parses with its lines present
+(``FIGURE engine_elements_per_cycle``, 1.0).
 
 The command queue bench (tb/unit/bsr_mover_queue_tb.v) runs the mover with
 four engines and ``COMMAND_QUEUE`` 1 against a sequencer model that issues in
@@ -986,6 +1002,9 @@ arriving                            given before the reset and once, and the nex
 every line of a complete unit       latency at most 8 cycles without packer stall or full
                                     FIFO, and for the first line of a unit right behind the
                                     previous one (``FIGURE mover_handover_latency_cycles``)
+12 units still arriving whose end   the last word of each is the abort beat, and the complete
+descriptor carries the error bit,   unit behind it goes out whole
+each with a complete unit behind
 ==================================  ==========================================================
 
 ``make tb-command-queue-bad`` runs the bench on four bad copies of the issue
@@ -1347,13 +1366,22 @@ change                                          reason
 it follow only the two-flop copy of the core    ``packet_open`` and ``open_tid`` in the
 reset (``bsr_egress`` loses ``core_rst``)       egress domain, and a reset edge near a
                                                 ``clk_egress`` edge could leave them metastable
+a NAL unit over 65,535 RBSP bytes ends its      the cases long_nal and largest_nal failed
+packet with the abort beat. Ingress holds its   (Bilene-BSR Test Cases, section 3), because
+length clamp in ``nal_over`` and flags the      such a unit left cut with a normal last beat
+descriptor error only then, and the error bit   and units of 65,534 and 65,535 RBSP bytes
+goes with the last slot from the mover's        were counted although they left whole
+descriptor read to the packer (sections 3.1
+and 3.5)
 ==============================================  ==============================================
 
 The derivative's changes (section 10) sit behind parameters that the
 ``BSR_V2`` define sets. Without the define every unit keeps its release
-function. ``make formal-release`` proves the synthesized netlist equal to
-release 1.1's at every register and output, 18,797 points in all (Netlist
-Proof of Release 1.1).
+function, except for the length limit in the table above, which both levels
+share. ``make formal-release`` compares the synthesized netlist with release
+1.1's at every register and output, 18,797 points in all (Netlist Proof of
+Release 1.1). The length limit adds registers and drives bit 149 of the FIFO
+word, so that comparison cannot pass.
 
 10 Payload-rate derivative
 ==========================
