@@ -613,7 +613,7 @@ tb-more:
 	mkdir -p $(MORE_BENCH)
 	$(BENCH_BUILD) $(MORE_DEFINES) --Mdir $(MORE_BENCH) $(RTL) > $(MORE_BENCH)/build.log 2>&1 || \
 	    { tail -n 20 $(MORE_BENCH)/build.log; exit 1; }
-	scripts/run_more.sh $(MORE_BENCH)/bench tests/cases/more_runs.txt
+	scripts/run_more.sh $(MORE_BENCH)/bench tests/cases/more_runs.txt tests/cases/more_misses.txt
 
 tb-xcheck:
 	scripts/run_xcheck.sh
