@@ -571,6 +571,8 @@ bumps: $(PDN)
 # Benches, written with the testbench
 # ----------------------------------------------------------------------------
 
+include model/model.mk
+
 tb-unit:
 	scripts/run_unit_benches.sh
 
@@ -761,7 +763,7 @@ ci-flow: place check-scan early check-withdrawn check-floorplan check-floorplan-
 ci-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-sim: SHELL := nice -n 5 /bin/bash
 ci-sim: signoff-mutants formal-fifo formal-fifo-bad signoff-quick signoff-coverage \
-        tb-unit tb-xcheck tb-bad-egress workload-probe workload-probe-bad
+        tb-unit tb-more model tb-xcheck tb-bad-egress workload-probe workload-probe-bad
 ci-sim: tb-mover-banks-bad tb-banks-bad tb-command-queue-bad tb-descriptors-bad tb-resets-bad formal-ingress formal-ingress-bad formal-ingress-reset formal-ingress-reset-bad
 
 # The derivative's flow through placement with the early sign-off and the
@@ -772,7 +774,7 @@ ci-v2-flow: place check-scan early check-withdrawn check-floorplan pdn
 
 ci-v2-sim: override NUM_CORES := $(CI_SIM_CORES)
 ci-v2-sim: SHELL := nice -n 5 /bin/bash
-ci-v2-sim: signoff-quick signoff-mutants signoff-coverage workload-probe-v2 workload-probe-v2-bad
+ci-v2-sim: signoff-quick signoff-mutants signoff-coverage tb-more workload-probe-v2 workload-probe-v2-bad
 ci-v2-sim: formal-map-arbiter formal-map-arbiter-bad formal-engine-structure formal-engine-structure-bad
 endif
 
