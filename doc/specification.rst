@@ -1419,45 +1419,35 @@ change                                          reason
 it follow only the two-flop copy of the core    ``packet_open`` and ``open_tid`` in the
 reset (``bsr_egress`` loses ``core_rst``)       egress domain, and a reset edge near a
                                                 ``clk_egress`` edge could leave them metastable
-a held write also goes ahead once every NAL     ``+test=held_write``: a write to session 5
-unit left waits for a later one, with the       after source 1's picture header waited for
-watchdogs stopped (``bsr_config``,              slot 0's slice, which came behind it, so
-``bsr_dispatch``, ``bsr_sequencer``)            ingress stalled until the watchdog abandoned
-                                                slot 0 and its slice was dropped
-a disabled session discards its items, and a    ``+test=held_write_session``: once writes
-slot at or past the last one ends the picture   pass waiting items, a disabled session emitted
-(``bsr_sequencer``)                             a waiting IRAP picture header with its
-                                                templates, and with a slot count lowered below
-                                                the current slot the session went on to slots
-                                                past the last one
-commands held in the mover at an egress reset   case ``egress_reset_cut`` (``make tb-more``): a
-stay cut until taken, with or without the       command held behind a drain that outlasted the
-command queue (``intake_cut`` in                reset (release), or the rest of a template
-``bsr_mover_issue``), and the reset ends a      turn (both levels), went out after the release
-template turn and discards its picture          ahead of the IRAP access unit
-header (``bsr_sequencer``)
-the mover neither reads nor emits source bytes  a PH left with every source byte after its
-after a PH's rewritten header                   trailing bits, against the PH row of the
-(``bsr_mover_issue``, ``work_bare``)            syntax chapter (Bilene-BSR Syntax Subset,
-                                                section 6.1), as the case ``ph_trailing``
-                                                shows
-ctx_ph_tmvp is written from stage D once its    a PH that failed in its inter part, or that
-flag has passed the limit check, or as 0 at     ended just before the flag, wrote 0 and broke
-the first element taken after the place of an   the parse of the source's next slice (Bilene-BSR
-absent flag (``bsr_syntax_sequencer``,          Syntax Subset, section 4.2), as the case
-``CD_PH_TMVP``)                                 ``ph_tmvp`` shows
-a discard sets only its own bit of              a discard wrote the whole vector and lost a
-``event_sequencer`` (``bsr_sequencer``)         picture header mismatch counted in the same
-                                                cycle, so counter 4 read low (Bilene-BSR
-                                                Interface, section 4.4), as the case
-                                                ``ph_mismatches`` shows
-a NAL unit over 65,535 RBSP bytes ends its      the cases long_nal and largest_nal failed
-packet with the abort beat. Ingress holds its   (Bilene-BSR Test Cases, section 3), because
-length clamp in ``nal_over`` and flags the      such a unit left cut with a normal last beat
-descriptor error only then, and the error bit   and units of 65,534 and 65,535 RBSP bytes
-goes with the last slot from the mover's        were counted although they left whole
-descriptor read to the packer (sections 3.1
-and 3.5)
+a held write also goes ahead once every NAL     no held write waits on a NAL unit behind it
+unit left waits for a later one, with the       (Bilene-BSR Interface, section 4.5); case
+watchdogs stopped (``bsr_config``,              held_write
+``bsr_dispatch``, ``bsr_sequencer``)
+a disabled session discards its items, and a    a held write may pass items that wait for
+slot at or past the last one ends the picture   their slot (Bilene-BSR Interface, section
+(``bsr_sequencer``)                             4.5); case held_write_session
+commands held in the mover at an egress reset   the first packet on each TID after an egress
+stay cut until taken, with or without the       reset starts an IRAP or GDR access unit
+command queue (``intake_cut`` in                (Bilene-BSR Interface, section 5); case
+``bsr_mover_issue``), and the reset ends a      egress_reset_cut
+template turn and discards its picture header
+(``bsr_sequencer``)
+the mover neither reads nor emits source bytes  a PH has no copied payload (Bilene-BSR Syntax
+after a PH's rewritten header                   Subset, section 6.1); case ph_trailing
+(``bsr_mover_issue``, ``work_bare``)
+ctx_ph_tmvp is written from stage D once its    a field is written when its row is parsed
+flag has passed the limit check, or as 0 at     (Bilene-BSR Syntax Subset, sections 4.2 and
+the first element taken after the place of an   5.7); case ph_tmvp
+absent flag (``bsr_syntax_sequencer``,
+``CD_PH_TMVP``)
+a discard sets only its own bit of              counters 4 and 6 count every event (Bilene-BSR
+``event_sequencer`` (``bsr_sequencer``)         Interface, section 4.4); case ph_mismatches
+a NAL unit over 65,535 RBSP bytes ends its      no receiver takes such a unit as whole
+packet with the abort beat: ingress holds its   (Bilene-BSR Interface, sections 2 and 3);
+length clamp in ``nal_over``, and the           cases long_nal and largest_nal
+descriptor's error bit goes with the last slot
+from the mover's descriptor read to the packer
+(sections 3.1 and 3.5)
 ==============================================  ==============================================
 
 The derivative's changes (section 10) sit behind parameters that the
