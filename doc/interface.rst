@@ -140,6 +140,7 @@ bits       field    meaning
 
 A command with another opcode, with a nonzero reserved field, with an address
 that names nothing, or in a malformed beat is ignored and counted (counter 1).
+A no-op's address and data fields are not checked.
 A read of an address that names nothing returns a response with status 1 and
 is counted (counter 1). Configuration has one response slot, so a read waits
 until the response of the previous read has been taken by the sequencer.
@@ -150,8 +151,10 @@ before it has been emitted or discarded, or waits for a NAL unit behind the
 write (section 4.5). No NAL unit starts on ingress while a command is held,
 and beats that have entered the ingress pipeline wait there, so s_axis_tready
 falls within a few cycles. Reads, writes of global registers and writes of
-counters are not held. A write to a read-only register is ignored and counted
-(counter 1).
+counters are not held.
+A PASS_TYPES write takes effect when it is decoded, so a NAL unit accepted
+before it that has not reached an engine may be handled with either value.
+A write to a read-only register is ignored and counted (counter 1).
 
 4.1 Responses
 -------------
@@ -224,7 +227,9 @@ global registers are listed below.
 address  name            type  reset       meaning
 =======  ==============  ====  ==========  ============================================
 0x0000   ID              RO    see text    bits 31:0 0x42535201, bits 35:32 engine count
-0x0001   PASS_TYPES      RW    0           bit t set: NAL type t of the pass class is passed
+0x0001   PASS_TYPES      RW    0           bits 31:0, read back as written; bit t set
+                                           passes NAL type t of the pass class, and the
+                                           bits of other types have no effect
 0x0002   WATCHDOG        RW    0x10000     bits 19:0: watchdog limit in core cycles
 =======  ==============  ====  ==========  ============================================
 
