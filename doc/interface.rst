@@ -183,7 +183,8 @@ while it is asserted, is lost, and the host recovers it by its tag.
 The subpicture map has 64 entries, one for each session (address bits 5:3)
 and slot (address bits 2:0). The slot is the position of a subpicture in the
 merged picture's decoding order, and slot 0's source supplies the picture
-header. An entry is 28 bits wide, in data bits 27:0.
+header. An entry is 28 bits wide, in data bits 27:0. A map write ignores data
+bits 63:28, and a map read returns 0 in them.
 
 =======  ==================  ===============================================
 bits     field               meaning
@@ -200,11 +201,12 @@ so a read of an entry or line that has not been written since power-up
 returns an undefined value. No traffic depends on such an entry, because
 every source is idle until a valid entry is written for it.
 
-Writing a valid entry also makes its session and slot those of its source, and
-a source belongs to the session of the last valid entry written for it.
-Writing an entry with valid 0 removes its source from the session if the entry
-was the source's own. A source with no valid entry is idle, and its NAL units
-are dropped and counted (counter 3).
+A valid map entry becomes the own entry of the source that it names, and that
+source takes the entry's session and slot. A map write first makes the source
+whose own entry it overwrites idle, whatever source its data names, so a write
+with valid 0 removes that source, and a valid entry written over another
+source's own entry takes that source's slot. A source without an own entry is
+idle, and its NAL units are dropped and counted (counter 3).
 
 4.3 Template store
 ------------------
