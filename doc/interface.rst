@@ -256,10 +256,13 @@ address         name          type  reset  meaning
 0x0201 + 16e    SES_TEMPLATE  RW    0      bits 8:0 VPS bytes, bits 17:9 SPS bytes,
                                            bits 26:18 PPS bytes (0 when absent; the sum at
                                            most 256)
-0x0202 + 16e    SES_STATUS    RO    0      bits 3:0 picture count emitted, bits 6:4 slot
-                                           awaited (the last slot while the session waits
-                                           for a PH), bit 8 waiting for an IRAP picture
-                                           (also while the session is disabled)
+0x0202 + 16e    SES_STATUS    RO    0      bits 3:0 the session's picture count p
+                                           (Bilene-BSR Design Specification, section 4.2),
+                                           bits 6:4 slot awaited (the last slot while the
+                                           session waits for a PH, undefined while it
+                                           waits for an IRAP picture), bit 8 waiting for
+                                           an IRAP picture (also while the session is
+                                           disabled)
 ==============  ============  ====  =====  ==================================================
 
 The counters are 32 bits, saturate at 0xFFFFFFFF, and are cleared by a write of

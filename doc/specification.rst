@@ -165,11 +165,13 @@ in use (in the derivative, while the pool offers no entry), or while a
 configuration command is held.
 
 The picture count of a source is a 4-bit count. When a PH NAL unit of the
-source in slot 0 of a session starts on ingress, the session's count is
-incremented and the source takes the new value. When a PH NAL unit of any
-other source starts, the source loads the session's current count. Every NAL
-unit is tagged with its source's count at its start. Counts are compared
-modulo 16 (a difference of 1 to 7 is newer, 8 to 15 is older).
+source in slot 0 of an enabled session starts on ingress, the session's count
+is incremented and the source takes the new value. When a PH NAL unit of any
+other source of an enabled session starts, the source loads the session's
+current count. No count moves for a source without a valid map entry or while
+its session is disabled. Every NAL unit is tagged with its source's count at
+its start. Counts are compared modulo 16 (a difference of 1 to 7 is newer, 8
+to 15 is older).
 
 3.2 Payload buffers
 -------------------
@@ -373,18 +375,22 @@ the last slot of the session's slot count ends the picture, since a held write
 can lower the count while the picture is emitted.
 
 A session is in one of three states: waiting for an IRAP picture (after reset,
-enable or an egress reset), waiting for the slot 0 picture header of the next
-picture, or emitting slot k of picture p. The session keeps its picture count
+while the session is disabled, after a SES_CFG write that sets bit 0 from 0,
+and after an egress reset), waiting for the slot 0 picture header of the next
+picture, or emitting slot k of picture p. A SES_CFG write that leaves the
+session enabled does not change its state. The session keeps its picture count
 p in the two waiting states too, as the count of the last slot 0 picture
 header that it has seen.
 
-A slot 0 picture header that its engine drops, because its source is idle, in
-error or breaks a limit, still reaches the sequencer, as a lost picture header
-(item kind 6). It makes its count the session's picture, so that the
-picture's other items are dropped as older and no slice goes out without a
-picture header. A slice that its engine drops in the same way reaches the
-sequencer as a lost slice (item kind 7), which closes its slot at once.
-Both are counted under the engine's drop reason.
+A slot 0 picture header that its engine drops because its source is not
+ready (Bilene-BSR Syntax Subset, section 4.1), or because the header breaks a
+check or a limit, still reaches the sequencer as a lost picture header (item
+kind 6). It makes its count the session's picture, so that the picture's
+other items are dropped as older and no slice goes out without a picture
+header. A slice that its engine drops in the same way reaches the sequencer
+as a lost slice (item kind 7), which closes its slot at once. A picture
+header or slice of an idle source (no valid map entry, or its session
+disabled) is an item of the dropped kind.
 
 An item of the session is handled as follows.
 
@@ -394,21 +400,29 @@ case                                            action
 session disabled, any item                      dropped, counter 9
 waiting for IRAP, slot 0 PH of an IRAP or GDR   templates, then PH; picture is its
 picture                                         count; slot 0 next
-waiting for IRAP, other or lost slot 0 PH of a  picture is its count; dropped,
+waiting for IRAP, any other slot 0 PH of a      picture is its count; dropped,
 newer count                                     counter 9
+waiting for IRAP, lost slot 0 PH of a newer     picture is its count
+count
 waiting for IRAP, item of count at most p       dropped, counter 9
 waiting for PH, slot 0 PH of a newer count      templates if IRAP or GDR, then PH;
                                                 picture is its count; slot 0 next
-waiting for PH, lost slot 0 PH of a newer       picture is its count; dropped
+waiting for PH, lost slot 0 PH of a newer       picture is its count
 count
 waiting for PH, item of count at most p         dropped as older, counter 5
 slot k, item of slot k's source, count p        handled by its kind
 slot k, item of count older than p, or of       dropped as older, counter 5
 count p and a slot before k
 slot k, other PH of count p whose signature     counter 4; the slot's later items
-differs from slot 0's                           of count p are dropped (counter 5)
+differs from slot 0's                           of count p are dropped (counter
+                                                5), and its slice still closes the
+                                                slot
 any other item                                  held
 ==============================================  ==================================
+
+An item of the dropped kind, and a lost item, is counted only under its
+engine's drop reason (counter 3, 7, 8 or 10, or none), never also under
+counter 5 or 9.
 
 Items of a newer count are held while a session waits, because the slot 0
 picture header of their picture has started on ingress before them and will
