@@ -83,6 +83,34 @@ handled as the NAL unit cut to its first 65,535 payload bytes, and is counted
 packet ends with the abort beat (section 3). If it is dropped, nothing of it
 leaves, and the counter of the drop's reason counts it as well.
 
+2.1 Order of NAL units
+----------------------
+
+Each source's NAL units are handled in their order on ingress, and each belongs
+to the picture of the last PH of its source before it. Within a session, slot
+0's PH of a picture must start on ingress before every other NAL unit of that
+picture, and the PH of every other source must start before slot 0's PH of the
+next picture.
+
+The sources of later slots may run ahead of the slot that the session emits.
+Their NAL units wait in payload buffer lines and descriptor entries until their
+slot comes, and every NAL unit that has been accepted and not yet emitted or
+discarded counts against the bounds below. A NAL unit takes one line for every
+16 RBSP bytes or part of them.
+
+=================================  =================  ======================
+bound                              ``bilene_bsr``     ``bilene_bsr_v2``
+=================================  =================  ======================
+NAL units waiting                  4 per source       31 over all sources
+buffer lines                       256 per source     256 per source
+=================================  =================  ======================
+
+The derivative shares its 32 descriptor entries among all sources of the
+block, and the awaited NAL unit needs one of them. Beyond a bound, ingress
+waits for every source until the session's watchdog abandons the awaited slot
+(counter 6), and the NAL units of that slot that arrive afterwards are dropped
+as older (counter 5).
+
 3 Egress packets
 ================
 
