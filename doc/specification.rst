@@ -449,7 +449,11 @@ A NAL unit of slot k's source with a newer count than p is not in this set,
 although its parsing is what abandons slot k. The dispatcher can therefore
 refuse it the last free engine, and slot k is then abandoned only by the
 watchdog, which counts while another item of the session is held. This is a
-known weakness of the rule, and is listed in the review table.
+known weakness of the rule, and is listed in the review table. While slot k
+waits, the NAL units of the session's sources can fill their descriptor
+entries and stop ingress, and because ingress is shared, every other session
+of the block then waits too, for up to the watchdog limit. WATCHDOG therefore
+bounds a stall of the whole block, not of the session alone.
 
 4.4 Round robin
 ---------------
