@@ -48,6 +48,9 @@ clk_core    900 MHz    chip core clock, shared with the DMA port
 clk_egress  1.0 GHz    transport clock, asynchronous to clk_core
 ==========  =========  ==================================================
 
+Outside reset either clock may stop and start again, and the block goes on
+where it stopped.
+
 Each clock has its own tree inside the block, from its pin on the south
 edge. The table below gives the insertion delay from the clock pin to the
 port registers (the flops that launch or capture a port's data) and their

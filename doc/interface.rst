@@ -372,15 +372,18 @@ SES_TEMPLATE, template store   Templates are read when they are emitted, so an
 
 Each reset is asserted asynchronously and released synchronously inside the
 block. Both clocks must run while either reset is asserted, and each reset
-must stay asserted for at least 32 cycles of ``clk_core``.
+must stay asserted for at least 32 cycles of ``clk_core``. Outside reset
+either clock may stop and start again, and the block goes on where it stopped.
 
 A core reset alone clears every core register, the configuration registers
 included, and empties the egress FIFO. The contents of the map and the
 template store are kept, but every source is idle and every session disabled
-until the host writes them again. After it, ingress discards beats up to and including
-the first beat with ``s_axis_tlast`` and counts them (counter 2), so that a
-packet cut by the reset is never taken as a new NAL unit; the host starts with
-a one-beat no-op configuration packet. If a packet was open on egress, the
+until the host writes them again. A map or template write that is held, or not
+yet made, when the core reset is asserted may be lost. After the reset,
+ingress discards beats up to and including the first beat with
+``s_axis_tlast`` and counts them (counter 2), so that a packet cut by the
+reset is never taken as a new NAL unit; the host starts with a one-beat no-op
+configuration packet. If a packet was open on egress, the
 egress side ends it with one abort beat (section 3).
 
 The egress port follows a core reset cycle by cycle as shown below. Edge 1 is
