@@ -126,10 +126,10 @@ tested, which stay open.
                                                     not the last free one, and that NAL unit is
                                                     handled by its count afterwards
 
-22    Ingress loses buffer writes while   moderate  The mover takes its next command at the end    ``+test=workload``,                 open: 12.21 against 15.0
-      the mover catches up on the same              of the last one and awaited sources are        ``make workload-probe``
-      buffer, and the payload rate                  dispatched first (12.21 bytes per cycle).
-      misses its goal                               s_axis_tready is still low in 4,594 of the
+22    Ingress loses buffer writes while   moderate  The mover takes its next command at the end    ``+test=workload``,                 open: 12.21 on the workload
+      the mover catches up on the same              of the last one and awaited sources are        ``make workload-probe``             case against 15.0; 20 draws of
+      buffer, and the payload rate                  dispatched first (12.21 bytes per cycle).                                          the workload give 11.16 to
+      misses its goal                               s_axis_tready is still low in 4,594 of the                                         12.21 (specification 8.2)
                                                     workload window's 20,707 cycles, 3,689 of
                                                     them while the mover reads back the lines of
                                                     a slice that ingress wrote during the slice's

@@ -442,7 +442,9 @@ The items below stay open at hand-off.
 =================================  ==========================================================
 item                               figure and cause
 =================================  ==========================================================
-payload goal                       12.21 bytes per cycle against 15.0: ingress waits while
+payload goal                       12.21 bytes per cycle against 15.0 on the workload case
+                                   (11.16 to 12.21 over 20 draws, Bilene-BSR Design
+                                   Specification, section 8.2): ingress waits while
                                    the mover catches up on a single-port payload buffer
 view accuracy                      within 25 ps, but m_axis_tvalid's setup in scan up to
                                    16.6 ps off (section 10.2)

@@ -1034,6 +1034,30 @@ clk_core edge that takes the first ingress beat after the case's first barrier
 and closes at the transfer of the last such egress beat. The goal is at least
 15.0. At one ingress beat per cycle the case's own mix allows 15.74.
 
+Emulation-prevention bytes make 12.5% of the bytes of the workload's NAL units
+on ingress. The mover inserts them again on egress, where the figure counts
+them.
+
+The workload case (Bilene-BSR Test Cases, section 3) is one draw of this
+workload, 12 pictures from seed 11. Other draws give the figures below. Each
+was built with the traffic of ``case_workload`` in ``model/make_cases.py``,
+from another seed of ``CaseBuilder`` and with its loop set to 12 or 60
+pictures, and run with ``+test=workload +case=NAME`` on the top-level
+testbench of each level.
+
+=============  ========  =============  =========================  =========================
+seeds          pictures  emulation      ``bilene_bsr``, mean       ``bilene_bsr_v2``, mean
+                         bytes          (range)                    (range)
+=============  ========  =============  =========================  =========================
+11 (the case)  12        12.5%          12.210                     15.203
+1 to 20        12        12.3 to 12.5%  11.824 (11.160 to 12.210)  14.941 (14.779 to 15.203)
+1 to 10        60        12.4 to 12.5%  11.887 (11.623 to 12.108)  15.214 (15.111 to 15.289)
+=============  ========  =============  =========================  =========================
+
+The workload case gives the highest figure of the release's draws. On
+``bilene_bsr_v2``, 14 of the 20 draws of 12 pictures stay below 15.0, and
+every draw of 60 pictures meets it.
+
 8.3 Unit benches
 ----------------
 
@@ -1477,9 +1501,10 @@ which both levels share.
 ==========================
 
 The level ``bilene_bsr_v2`` is the same top module with ``BSR_V2``
-defined. It moves the sustained workload at 15.203 bytes per cycle, against
-release 1.1's 12.21 and a goal of 15.0. The define sets the parameters
-below, and every other unit, memory, port, clock and mode is release 1.1's.
+defined. It moves the workload case at 15.203 bytes per cycle, against
+release 1.1's 12.21 and a goal of 15.0 (other draws in section 8.2). The
+define sets the parameters below, and every other unit, memory, port, clock
+and mode is release 1.1's.
 
 ======================  =======  ==========  ==================================================
 parameter               release  derivative  what it selects
@@ -1494,9 +1519,10 @@ parameter               release  derivative  what it selects
                                              the header buffers (section 3.6)
 ======================  =======  ==========  ==================================================
 
-Three engines are the smallest count that meets the goal: two give 14.811
-bytes per cycle and four 15.241. The ID register reports the count in bits
-35:32, so the derivative reads 3 there (Bilene-BSR Interface Specification, section 4.4).
+Three engines are the smallest count that meets the goal on the workload
+case: two give 14.811 bytes per cycle and four 15.241. The ID register
+reports the count in bits 35:32, so the derivative reads 3 there
+(Bilene-BSR Interface Specification, section 4.4).
 
 The derivative's RTL is frozen at commit 1c0241a. Its first full pass
 (First Full Pass of the Derivative) met setup and hold at every corner in

@@ -33,14 +33,16 @@ Mended, section 2). The hand-off views are written from that layout.
 The block is **not signed off**. `make signoff` at 7d6c616 ended SIGNOFF
 OPEN: 26 checks passed, and only the goals are open, on the payload goal.
 Setup, hold, removal, slew, capacitance, clock slew, drop, DRC and LVS all
-pass. The payload goal is missed: the sustained workload moves 12.21 bytes
-per cycle against 15.0, because ingress waits while the mover catches up on
-a single-port payload buffer after each slice header (`make
-workload-probe`). Modified copies of the RTL reached only 14.13 with every
-buffer access granted at two engines, and 14.93 at six, so the goal needs a
-new memory plan and more engines together. The release bars allow nothing
-open, so `signoff run --release` on run 11's layout ended SIGNOFF FAIL, on
-the payload goal alone (27 passed; failed: goals).
+pass. The payload goal is missed: the workload case moves 12.21 bytes per
+cycle against 15.0, the highest figure of 20 draws of the sustained
+workload, which give 11.16 to 12.21 (Bilene-BSR Design Specification,
+section 8.2). Ingress waits while the mover catches up on a single-port
+payload buffer after each slice header (`make workload-probe`). Modified
+copies of the RTL reached only 14.13 with every buffer access granted at two
+engines, and 14.93 at six, so the goal needs a new memory plan and more
+engines together. The release bars allow nothing open, so `signoff run
+--release` on run 11's layout ended SIGNOFF FAIL, on the payload goal alone
+(27 passed; failed: goals).
 
 ## Targets
 
@@ -62,7 +64,7 @@ Each target is listed with its measured figure from run 11, at 7d6c616
 | utilization at the floorplan | 56%, 3:2 outline | 56.2% (floorplan check), 60.4% placed | met |
 | SLVT share | at most 32% of cells | 12.7% | met |
 | no fakeram_256x128 | none anywhere | none in both netlists, both databases and the GDS | met |
-| payload bytes per cycle | at least 15.0 | 12.21 | missed: needs a new memory plan |
+| payload bytes per cycle | at least 15.0 | 12.21 on the workload case; 11.16 to 12.21 over 20 draws of 12 pictures, 11.62 to 12.11 over 10 of 60 | missed: needs a new memory plan |
 | payload beat latency | at most 8 core cycles | 8 (mover bench), buffer read 1 cycle on the rebanked banks | met |
 | scan | 16 chains balanced within one flop | 16 chains of 642 or 643 flops, shift passes on the final netlist | met |
 | crossings | every crossing listed | pass (7 of 7 items), no core-reset item left unverified in func | met |
@@ -105,9 +107,11 @@ Closed in release 1.0:
 
 Open:
 
-- **Payload goal**: 12.21 bytes per cycle against 15.0 (cause above). The
-  derivative `bilene_bsr_v2` meets it on RTL (15.203) and is not yet
-  routed on its frozen outline (below).
+- **Payload goal**: 12.21 bytes per cycle on the workload case against 15.0
+  (cause above). The derivative `bilene_bsr_v2` meets it on RTL on that
+  case (15.203) and on every draw of 60 pictures, but not on 14 of 20
+  draws of 12 pictures, and is not yet routed on its frozen outline
+  (below).
 - A single clean checkout of release 1.1 builds run 11's databases exactly
   as far as global route; a later clean rebuild read +16.4 ps at global
   route against +16.0 ps, and its cause was not found (Run 11: Closure Run
@@ -269,9 +273,11 @@ about 19.
 
 ## Derivative bilene_bsr_v2
 
-The derivative meets the payload goal on RTL: the locked workload run
-prints 15.203 bytes per cycle at three engines, against 15.0
-(`make LEVEL=bilene_bsr_v2 signoff-quick`). Two engines give 14.811, so
+The derivative meets the payload goal on RTL on the workload case: the
+locked workload run prints 15.203 bytes per cycle at three engines, against
+15.0 (`make LEVEL=bilene_bsr_v2 signoff-quick`). Other draws of the
+workload give 14.78 to 15.20 for 12 pictures and 15.11 to 15.29 for 60
+(Bilene-BSR Design Specification, section 8.2). Two engines give 14.811, so
 three is the smallest count that meets it (Cycle Attribution of the
 Sustained Workload, section 8). Its first full pass (run v2-7, First Full
 Pass of the Derivative) is routed and signed off in both modes: setup and
@@ -298,7 +304,7 @@ sized below the placer's target density. Its figures are listed below.
 
 | target | required | measured | status |
 |---|---|---|---|
-| payload bytes per cycle | at least 15.0 | 15.203 (window 16,630 cycles; held ingress and drain 601 cycles against a budget of 740); the sign-off of run v2-7 passes the goal | met |
+| payload bytes per cycle | at least 15.0 | 15.203 on the workload case (window 16,630 cycles; held ingress and drain 601 cycles against a budget of 740); the sign-off of run v2-7 passes the goal; 14.78 to 15.20 over 20 draws of 12 pictures, 15.11 to 15.29 over 10 of 60 | met on the workload case |
 | locked bench runs | every run passes | 12 of 12 in the derivative's own configuration, whose malformed run reads the project's case for three engines (`make LEVEL=bilene_bsr_v2 signoff-quick` at 845eac9) | met |
 | coverage | 90% of lines and branches | 98.2% and 97.2%; the malformed run reads the project's case for three engines | met |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20; the three survivors are proven equivalent (`make formal-fifo`, `formal-map-arbiter`, `formal-engine-structure`; Bilene-BSR Design Specification, section 10) | met |
