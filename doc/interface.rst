@@ -105,11 +105,11 @@ NAL units waiting                  4 per source       31 over all sources
 buffer lines                       256 per source     256 per source
 =================================  =================  ======================
 
-The derivative shares its 32 descriptor entries among all sources of the
-block, and the awaited NAL unit needs one of them. Beyond a bound, ingress
-waits for every source until the session's watchdog abandons the awaited slot
-(counter 6), and the NAL units of that slot that arrive afterwards are dropped
-as older (counter 5).
+``bilene_bsr_v2`` shares its 32 descriptor entries among all sources of the
+block, and the next NAL unit of the awaited slot needs one of them. Beyond a
+bound, ingress waits for every source until the session's watchdog abandons
+the awaited slot (counter 6), and the NAL units of that slot that arrive
+afterwards are dropped as older (counter 5).
 
 3 Egress packets
 ================
