@@ -286,11 +286,11 @@ address         name          type  reset  meaning
                                            most 256)
 0x0202 + 16e    SES_STATUS    RO    0      bits 3:0 the session's picture count p
                                            (Bilene-BSR Design Specification, section 4.2),
-                                           bits 6:4 slot awaited (the last slot while the
-                                           session waits for a PH, undefined while it
-                                           waits for an IRAP picture), bit 8 waiting for
-                                           an IRAP picture (also while the session is
-                                           disabled)
+                                           bits 6:4 slot awaited (the slot that ended the
+                                           picture while the session waits for a PH,
+                                           undefined while it waits for an IRAP picture),
+                                           bit 8 waiting for an IRAP picture (also while
+                                           the session is disabled)
 ==============  ============  ====  =====  ==================================================
 
 The counters are 32 bits, saturate at 0xFFFFFFFF, and are cleared by a write of
