@@ -96,7 +96,7 @@ The sources of later slots may run ahead of the slot that the session emits.
 Their NAL units wait in payload buffer lines and descriptor entries until their
 slot comes, and every NAL unit that has been accepted and not yet emitted or
 discarded counts against the bounds below. A NAL unit takes one line for every
-16 RBSP bytes or part of them.
+16 bytes of its payload after emulation-prevention removal, or part of them.
 
 =================================  =================  ======================
 bound                              ``bilene_bsr``     ``bilene_bsr_v2``
@@ -383,8 +383,8 @@ yet made, when the core reset is asserted may be lost. After the reset,
 ingress discards beats up to and including the first beat with
 ``s_axis_tlast`` and counts them (counter 2), so that a packet cut by the
 reset is never taken as a new NAL unit; the host starts with a one-beat no-op
-configuration packet. If a packet was open on egress, the
-egress side ends it with one abort beat (section 3).
+configuration packet. If a packet was open on egress, the egress side ends it
+with one abort beat (section 3).
 
 The egress port follows a core reset cycle by cycle as shown below. Edge 1 is
 the first rising edge of ``clk_egress`` after ``rst_core_n`` falls, and edge R
