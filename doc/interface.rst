@@ -355,8 +355,10 @@ subpicture ID length           header. A parsed item keeps its rewritten header
                                was given, and is emitted when that slot of that
                                picture is emitted. A NAL unit still waiting for
                                an engine is rewritten under the new values.
-SES_CFG enable cleared         Every item of the session is discarded and counted
-                               (counter 9), the waiting ones included.
+SES_CFG enable cleared         Every item of the session is discarded, the waiting
+                               ones included, and counted under counter 9, except
+                               a lost item, which is counted only under its
+                               engine's drop reason.
 SES_CFG slot count             The count applies at the session's next slot
                                change. A slot that ends at or past the new last
                                slot ends the picture, and later slots' items of
