@@ -458,11 +458,12 @@ formal-engine-structure-bad:
 	scripts/expect_failure.sh "FORMAL FAIL structure_q never loaded: 2 unproven (parse_invariant 1, u_engine.violation 1)" \
 	    formal/engine_structure.sh bad $(BUILD)/formal
 
-# Release 1.1's synthesized netlist, rebuilt from the release commit with its
-# own RTL and synthesis settings, and the proof that the netlist of today's
-# RTL without the derivative's define equals it. The bad case inverts the
+# Release 1.1's synthesized netlist with the repairs of both levels, rebuilt
+# from the commit that carries them with its own RTL and synthesis settings,
+# and the proof that the netlist of today's RTL without the derivative's
+# define equals it. The bad case inverts the
 # driver of m_axis_tvalid and runs the shard that holds the ports.
-RELEASE_COMMIT  := 1e6d394
+RELEASE_COMMIT  := 42f084d
 RELEASE_BUILD   := $(abspath $(BUILD))/release_1_1
 RELEASE_NETLIST := $(RELEASE_BUILD)/orfs/results/asap7/$(DESIGN)/base/1_2_yosys.v
 

@@ -3,10 +3,11 @@
 # Global-route layer adjustments of the derivative
 # ============================================================================
 
-# With 0.25 on every layer, run v2-7 filled M2 to 52% and M3 to 43% and left
-# M5 at 14% and M7 at 1%. Its detailed route met 47,220 markers after the
-# first pass, 20,190 of them end-of-line and keep-out markers on M2, and took
-# 5 h 8 min. Settings that kept more of M2 and M3 for pin access did not
-# converge on run v2-9's packed engines, and neither did this one, so the
-# derivative keeps it until a setting is judged on run v2-10's placement.
-set grt_adjustments {M2-M7 0.25}
+# With the engines fenced in their slots, 0.25 on every layer left the band's
+# horizontal tracks one short in each gcell of a column at x = 105 um, from
+# y = 64 to 138 um, on M2, M4 and M6 (55 gcells after 20 extra iterations,
+# none converged), since every net between the western engines and the mover
+# crosses there. At 0.10 on M4 to M7, which run v2-7 had left at 34%, 14%,
+# 24% and 1%, the same placement routes globally without overflow in 2.2 min,
+# with M2 at 45% against 51% for run v2-7's unfenced engines.
+set grt_adjustments {M2-M3 0.25 M4-M7 0.10}
