@@ -536,14 +536,17 @@ class Model:
         return self.counters[index]
 
     def map_write(self, address, entry):
+        """The source whose own entry is overwritten goes idle, whatever source the entry names."""
         session, slot = address >> 3, address & 7
-        source = (entry >> 24) & 7
+        for source in range(SOURCES):
+            if self.src_has_slot[source] and (self.src_session[source], self.src_slot[source]) == (session, slot):
+                self.src_has_slot[source] = 0
+
         if (entry >> 27) & 1:
+            source = (entry >> 24) & 7
             self.src_session[source] = session
             self.src_slot[source] = slot
             self.src_has_slot[source] = 1
-        elif self.src_has_slot[source] and (self.src_session[source], self.src_slot[source]) == (session, slot):
-            self.src_has_slot[source] = 0
         self.map[address] = entry
 
     def template_write(self, address, data):

@@ -152,6 +152,87 @@ class ConfigurationTest(unittest.TestCase):
         self.assertEqual([(word >> 8) & 0xFF for word in words], [3, 4, 5, 6, 7])
 
 
+class MapOwnershipTest(unittest.TestCase):
+    """Map writes over a source's own entry, read back through SRC_STATUS."""
+
+    def statuses(self, model):
+        fields = []
+        for data in packets(model, 15):
+            word = int.from_bytes(data, "little")
+            if (word & 0xF, (word >> 16) & 0xFFF8) != (2, 0x0180):
+                continue
+            value = word >> 64
+            fields.append({"source": (word >> 16) & 7, "placed": (value >> 12) & 1,
+                           "session": (value >> 4) & 7, "slot": (value >> 8) & 7,
+                           "error": value & 1, "picture": (value >> 16) & 0xF})
+        return fields
+
+    def test_invalid_write_idles_owner(self):
+        case = make_cases.CaseBuilder("map", 6)
+        case.noop()
+        case.map_entry(2, 1, 5, 0x11)
+        case.map_entry(3, 0, 6, 0x22)
+        case.map_entry(2, 1, 6, 0, valid=0)
+        case.read(make_cases.src_status_address(5))
+        case.read(make_cases.src_status_address(6))
+        case.flush()
+        model = bsr_model.Model()
+        model.run(case.beats)
+        owner, named = self.statuses(model)
+        self.assertEqual((owner["placed"], owner["session"], owner["slot"]), (0, 2, 1))
+        self.assertEqual((named["placed"], named["session"], named["slot"]), (1, 3, 0))
+
+    def test_valid_write_takes_slot(self):
+        case = make_cases.CaseBuilder("map", 7)
+        plan = make_cases.SessionPlan(case, 0, [0, 1])
+        make_cases.standard_setup(case, [plan])
+        make_cases.send(case, plan.access_unit(irap=True))
+        case.map_entry(0, 1, 4, plan.subpic_ids[1])
+        case.read(make_cases.src_status_address(1))
+        case.read(make_cases.src_status_address(4))
+        case.flush()
+        make_cases.send(case, plan.access_unit())
+        model = bsr_model.Model()
+        model.run(case.beats)
+        owner, named = self.statuses(model)
+        self.assertEqual((owner["placed"], owner["session"], owner["slot"]), (0, 0, 1))
+        self.assertEqual((named["placed"], named["session"], named["slot"]), (1, 0, 1))
+
+        # Source 1's PH and slice are dropped, and slot 1 waits for source 4
+        self.assertEqual(model.counters[bsr_model.C_SOURCE], 2)
+        self.assertEqual(len(packets(model, 0)), len(plan.template_units) + 5)
+        self.assertEqual((model.sessions[0].state, model.sessions[0].slot), (bsr_model.EMIT, 1))
+
+    def test_source_moves(self):
+        case = make_cases.CaseBuilder("map", 8)
+        plan = make_cases.SessionPlan(case, 0, [0, 1])
+        make_cases.standard_setup(case, [plan])
+        make_cases.send(case, plan.access_unit(irap=True) + plan.access_unit())
+        case.read(make_cases.src_status_address(1))
+        case.map_entry(2, 0, 1, 0x33)
+        case.read(make_cases.src_status_address(1))
+        case.map_entry(0, 1, 1, 0, valid=0)
+        case.read(make_cases.src_status_address(1))
+        case.map_entry(2, 0, 0, 0, valid=0)
+        case.read(make_cases.src_status_address(1))
+        case.read(make_cases.src_status_address(0))
+        case.flush()
+        model = bsr_model.Model()
+        model.run(case.beats)
+        before, moved, old_entry, removed, other = self.statuses(model)
+        self.assertEqual((before["placed"], before["session"], before["slot"], before["picture"]), (1, 0, 1, 2))
+        self.assertEqual((moved["placed"], moved["session"], moved["slot"]), (1, 2, 0))
+
+        # The entry that the source left is no longer its own
+        self.assertEqual((old_entry["placed"], old_entry["session"], old_entry["slot"]), (1, 2, 0))
+        self.assertEqual((removed["placed"], removed["session"], removed["slot"]), (0, 2, 0))
+        self.assertEqual((other["placed"], other["session"], other["slot"]), (1, 0, 0))
+
+        # Picture count and error state stay with the source
+        for status in (moved, old_entry, removed):
+            self.assertEqual((status["error"], status["picture"]), (before["error"], before["picture"]))
+
+
 class HeldWriteTest(unittest.TestCase):
     """Writes made while an item waits for its slot behind them."""
 
