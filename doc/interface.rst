@@ -217,7 +217,7 @@ bits 63:28, and a map read returns 0 in them.
 =======  ==================  ===============================================
 bits     field               meaning
 =======  ==================  ===============================================
-27       valid               the slot is in use
+27       valid               the entry places its source in the slot
 26:24    source              source stream that fills the slot
 23:8     subpic_id           value written as sh_subpic_id
 7:4      slice_address       value written as sh_slice_address
@@ -233,8 +233,10 @@ A valid map entry becomes the own entry of the source that it names, and that
 source takes the entry's session and slot. A map write first makes the source
 whose own entry it overwrites idle, whatever source its data names, so a write
 with valid 0 removes that source, and a valid entry written over another
-source's own entry takes that source's slot. A source without an own entry is
-idle, and its NAL units are dropped and counted (counter 3).
+source's own entry takes that source's slot. An entry left behind when its
+source moves to another keeps its valid bit but places no source. A source
+without an own entry is idle: its SPS and PPS are still parsed, and its other
+NAL units are dropped and counted (counter 3).
 
 4.3 Template store
 ------------------
@@ -270,7 +272,9 @@ address         name        type  reset  meaning
 ==============  ==========  ====  =====  ==================================================
 0x0100 + s      SRC_CFG     RW    0      bits 2:0 ALF APS ID base, bits 6:3 ALF APS ID count
 0x0180 + s      SRC_STATUS  RO    0      bit 0 in error, bits 6:4 session, bits 10:8 slot,
-                                         bit 12 has a slot, bits 19:16 picture count
+                                         bit 12 has a slot, bits 19:16 picture count;
+                                         with bit 12 at 0, bits 10:4 keep the last own
+                                         entry's session and slot
 ==============  ==========  ====  =====  ==================================================
 
 Each session e (0 to 7) has the registers below.

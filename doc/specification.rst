@@ -168,8 +168,8 @@ The picture count of a source is a 4-bit count. When a PH NAL unit of the
 source in slot 0 of an enabled session starts on ingress, the session's count
 is incremented and the source takes the new value. When a PH NAL unit of any
 other source of an enabled session starts, the source loads the session's
-current count. No count moves for a source without a valid map entry or while
-its session is disabled. Every NAL unit is tagged with its source's count at
+current count. No count moves for a source without an own map entry
+(Bilene-BSR Interface, section 4.2) or while its session is disabled. Every NAL unit is tagged with its source's count at
 its start. Counts are compared modulo 16 (a difference of 1 to 7 is newer, 8
 to 15 is older).
 
@@ -389,7 +389,7 @@ kind 6). It makes its count the session's picture, so that the picture's
 other items are dropped as older and no slice goes out without a picture
 header. A slice that its engine drops in the same way reaches the sequencer
 as a lost slice (item kind 7), which closes its slot at once. A picture
-header or slice of an idle source (no valid map entry, or its session
+header or slice of an idle source (no own map entry, or its session
 disabled) is an item of the dropped kind.
 
 An item of the session is handled as follows.
@@ -537,7 +537,7 @@ cfg_cmd_malformed       out    1       the beat had a tkeep bit at 0
 cfg_cmd_ready           in     1       configuration took the beat
 src_session             in     3/src   session of each source (from configuration)
 src_slot                in     3/src   slot of each source
-src_active              in     1/src   the source has a valid map entry and its session
+src_active              in     1/src   the source has an own map entry and its session
                                        is enabled
 wr_req                  out    1       buffer line write request
 wr_source               out    3

@@ -106,8 +106,8 @@ first that applies ends them.
 order  condition                                             outcome
 =====  ====================================================  =====================
 1      SPS or PPS                                            parsed (section 5)
-2      the source is idle (no valid map entry, or its        dropped, counter 3
-       session is disabled)
+2      the source is idle (no own map entry, or its session  dropped, counter 3
+       is disabled)
 3      VPS or suffix APS                                     dropped, counter 7
 4      the source is not ready (section 4.1)                 dropped, counter 3
 5      pass class                                            passed, or dropped
