@@ -245,6 +245,38 @@ the whole cause.
 The gap from global route to extraction, the route's time and its peak
 memory are still to be measured on the closure run.
 
+The cause was then found on a placement of the RTL at a46c6c5 with the
+flow of e019dbe (engine regions at 0.45, as in run v2-10). Global route of
+the placement alone (``global_route -allow_congestion`` with 20 extra
+iterations at most, no pin access) left 55 gcells one track over after its
+20 iterations, every one in the column from x = 104.88 to 105.45 um and
+from y = 64 to 138 um, on the horizontal layers M2 (16), M4 (32) and M6 (7).
+The power grid is the same in every 5.4 um column, so the column is the
+place where the most nets cross the band, between the two western engines
+and the mover. The placer's regions leave the engines at 45% of their area,
+so the engines themselves are not packed. Three placements of the same
+netlist, and a second setting of the adjustments, were routed alike:
+
+==========================================  ===========  ==========  ===========  ===========  ==================
+placement and adjustments                   extra        global      wire (um)    M2 usage     engine registers
+                                            iterations   route                                 (x, um)
+==========================================  ===========  ==========  ===========  ===========  ==================
+engines fenced, 0.25 on M2 to M7            20, 55 over  9 min 57 s  1,303,068    47.6%        in their slots
+engines unfenced, 0.25 on M2 to M7          3            2 min 16 s  1,151,163    51.5%        154.6, 142.0 (east)
+fenced pass, engines free in the second     0            39 s        1,178,310    --           95.6 for engine 0
+engines fenced, 0.25 on M2 and M3, 0.10     converged    2 min 13 s  1,231,537    45.0%        in their slots
+on M4 to M7
+==========================================  ===========  ==========  ===========  ===========  ==================
+
+With 0.10 on M4 to M7 the fenced placement routes globally without
+overflow (M4 33.9%, M5 14.9%, M6 27.3%, M7 2.8%), keeps the engines where
+the floorplan puts them, and leaves M2 less full than run v2-7's unfenced
+route, so the derivative routes with these adjustments
+(flow/levels/bilene_bsr_v2_route.tcl). Freeing the engines for the second
+pass moved engine 0's registers out of its slot, and without the fences
+engines 0 and 1 left theirs for the east end, so both fail the floorplan
+check.
+
 6 RTL comparison
 ================
 
@@ -311,8 +343,9 @@ needed, final, GDS) and its sign-off with ``--record`` have not been run,
 so none of sign-off's checks is judged on the derivative at this commit.
 The items below stay open.
 
-- Global route has not converged on a fenced placement of the frozen
-  outline, and whether run v2-10's regions cure it is not yet shown (a global route of its placement alone had not ended).
+- Global route of a fenced placement converges with 0.10 on M4 to M7 when
+  the placement is routed alone (section 5); the closure run's own global
+  route, after the trees and repairs, is not yet run with it.
 - The detailed route's time (aim under 3 hours at 12 threads) and peak
   memory (aim under 40 GB, without swap) are not measured, nor is the
   effect of jemalloc on the router's memory.
