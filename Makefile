@@ -143,7 +143,7 @@ place: $(PLACE_DB)
 # reports/, and leaves a picture under images/
 define run_stage
 	mkdir -p $(STAGES)/logs
-	$(STAGE_ENV) $(OPENROAD) flow/$(2).tcl 2>&1 | tee $(STAGES)/logs/$(1).log
+	$(3) $(STAGE_ENV) $(OPENROAD) flow/$(2).tcl 2>&1 | tee $(STAGES)/logs/$(1).log
 	$(STAGE_ENV) IMAGE_STAGE=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl \
 	    > $(STAGES)/logs/$(1)_image.log 2>&1
 endef
@@ -214,15 +214,11 @@ $(GLOBAL): $(SCAN_HOLD) flow/global_route.tcl flow/levels/$(LEVEL)_route.tcl flo
 
 # glibc's allocator held run v2-7's router at 40 GB between its passes and
 # took it to a peak of 47.5 GB, so the route uses jemalloc where the machine
-# has it, and four glibc arenas where not
+# has it. The library is set on the route's command line alone, because a
+# target's exported variables reach every stage that make builds for it.
 JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
-ifneq ($(JEMALLOC),)
-$(ROUTED): export LD_PRELOAD := $(JEMALLOC)
-else
-$(ROUTED): export MALLOC_ARENA_MAX := 4
-endif
 $(ROUTED): $(GLOBAL) flow/detail_route.tcl $(FLOW_TCL) constraints/func.sdc
-	$(call run_stage,6_2_route,detail_route)
+	$(call run_stage,6_2_route,detail_route,$(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)))
 
 # Extraction runs in sessions of its own, before and after the ECO
 $(ECO): $(ROUTED) flow/eco.tcl flow/eco_wires.tcl flow/eco_reroute.tcl flow/extract.tcl $(FLOW_TCL) constraints/func.sdc
