@@ -6,6 +6,32 @@
 source [file dirname [info script]]/common.tcl
 
 read_stage 6_1_grt
+
+# The access points that global route's pin access stored are dropped before
+# anything reads them, and the router finds its own. The repairs after that
+# pin access resized and added cells, and on run 12's database the router
+# crashed (signal 11 in dbAccessPoint::getVias) while it read the stored
+# points.
+set block [ord::get_db_block]
+set access_indices [dict create]
+set access_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set access_indices [$inst getPinAccessIdx] 1
+    dict set access_masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $access_masters {
+    foreach index [dict keys $access_indices] {
+        if {$index >= 0} {
+            $master clearPinAccess $index
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+    }
+}
+
 set ::clock_tree_built 1
 read_constraints
 
