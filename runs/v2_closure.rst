@@ -333,7 +333,37 @@ empty HOME, ``.ci/run`` passed in 29.5 minutes (1,769 s), against 54.8 at
 2df2331, on a machine shared with this run's repair and global route and
 two other sessions (load average 15 to 23 on 15 cores), and at 484b5ef,
 with the derivative's new synthesis, in 31.7 minutes (1,904 s) at a load
-average of about 19. The aim of 20 minutes is not shown met.
+average of about 19. At 2a1c52d, with the cases beyond sign-off and the
+model's tests added, it passed in 10.6 minutes (636 s) under ``nice -n 19``
+beside two layout runs, at a load average of 4 to 5.
+
+8.1 Run v2-11
+-------------
+
+Run v2-11 builds the derivative from synthesis with the RTL of 42f084d,
+which carries the repairs that both levels share (Bilene-BSR Design
+Specification, section 9.2), and the flow of 44b8664, whose global route
+takes 0.10 on M4 to M7 (section 5). Each stage ran under make at 3 or 4
+threads beside release run 12. Its global route converged on the
+shift-mode hold stage's database, after the trees and their repairs:
+
+=================  ========  ===========  ==========  ==========  ==========  =========
+stage              cells     cell area    core WNS    egress WNS  reset       FF hold
+                             (um2)        (ps)        (ps)        bound (ps)  (ps)
+=================  ========  ===========  ==========  ==========  ==========  =========
+placement          111,007   14,673.8     +2.1        +16.0       +5.0        -10.7
+repair             117,103   15,474.7     +29.9       +48.0       +31.5       +14.8
+global route       117,246   15,509.4     +30.0       +70.4       +31.0       +10.2
+=================  ========  ===========  ==========  ==========  ==========  =========
+
+The engine registers are centred at 47.4, 93.1 and 138.6 um, each in its
+slot, and the trees' worst clock pin slew at TT is 35.1 ps (the FIFO's
+rclk). Global route took 5 extra iterations and 1 min 39 s, and ended with
+no overflow at 29.4% of the resources (M2 44.7%, M3 41.7%, M4 36.0%, M5
+17.9%, M6 27.4%, M7 3.2%) and 1,297,574 um of wire. The pin access before
+it took 11 min and the whole stage 30 min at 3 threads. Detailed route,
+ECO, final, GDS and sign-off were not run, since release run 12's route
+held the memory that the derivative's route needs.
 
 9 What failed or went unchecked
 ===============================
@@ -343,9 +373,8 @@ needed, final, GDS) and its sign-off with ``--record`` have not been run,
 so none of sign-off's checks is judged on the derivative at this commit.
 The items below stay open.
 
-- Global route of a fenced placement converges with 0.10 on M4 to M7 when
-  the placement is routed alone (section 5); the closure run's own global
-  route, after the trees and repairs, is not yet run with it.
+- Run v2-11's global route converges with 0.10 on M4 to M7 (section 8.1);
+  its detailed route and every later stage are not run.
 - The detailed route's time (aim under 3 hours at 12 threads) and peak
   memory (aim under 40 GB, without swap) are not measured, nor is the
   effect of jemalloc on the router's memory.

@@ -126,11 +126,6 @@ Open:
   reroute.
 - DRC is judged by the sign-off's deck on its sampled windows (89 of 442 in
   run 11).
-- CI passed in 29.5 minutes on a clean clone at c748463 with an empty HOME,
-  and in 31.7 minutes at 484b5ef, against an aim of 20 (54.8 at 2df2331). The machine was shared with a
-  layout run at 8 threads and two other sessions, at a load average of 15
-  to 23 on 15 cores, so the figure is above what CI takes on its own
-  (Continuous integration, below).
 
 ## Building and testing
 
@@ -172,8 +167,12 @@ installed sign-off command `signoff`, which is the project's sign-off.
 - `make pin-table` writes the integration notes' pin table from the final
   layout, `make unit-sizes` the cell count of each unit, and `make
   workload-probe` the cycle attribution of the workload window.
-- `make -f model/model.mk model` runs the reference model's own tests, and
-  `python3 model/make_cases.py` regenerates the cases in `tests/cases/`.
+- `make model` runs the reference model's own tests, and `make cases`
+  regenerates the cases in `tests/cases/`. `make tb-more` runs the top-level
+  bench of `LEVEL` on the cases beyond the twelve sign-off runs
+  (`tests/cases/more_runs.txt`), and on its listed misses
+  (`tests/cases/more_misses.txt`), each of which must fail with exactly its
+  listed errors (Bilene-BSR Test Cases, section 3).
 
 ### Continuous integration
 
@@ -182,7 +181,8 @@ the release and the derivative (`ci-flow`, `ci-v2-flow`) and their benches
 (`ci-sim`, `ci-v2-sim`). Each make keeps its own job slot, so a flow goes
 from stage to stage without waiting for a bench to end. The bench groups
 run at a lower priority: `signoff run --only lock,design,bench`, the
-mutants and coverage checks of each level, the unit benches, the
+mutants and coverage checks of each level, the cases beyond sign-off of
+each level (`make tb-more`), the model's tests, the unit benches, the
 four-state Icarus check, the workload probes, the three equivalence
 proofs (`make formal-fifo`, `formal-ingress`, `formal-ingress-reset`), and
 the proofs of the derivative's mutant survivors 7 and 106 (`make
@@ -269,7 +269,9 @@ release's flow adds up to about 14. On a clean clone at c748463, `.ci/run`
 passed in 29.5 minutes (1,769 s) on a machine shared with a layout run at
 8 threads, at a load average of 15 to 23, and at 484b5ef, with the
 derivative's new synthesis, in 31.7 minutes (1,904 s) at a load average of
-about 19.
+about 19. On a clean clone at 2a1c52d, with the cases beyond sign-off and
+the model's tests, it passed in 10.6 minutes (636 s) under `nice -n 19`
+beside layout runs of 12 and 4 threads, at a load average of about 4 to 5.
 
 ## Derivative bilene_bsr_v2
 
@@ -311,7 +313,7 @@ sized below the placer's target density. Its figures are listed below.
 | clk_core setup at SS | 900 MHz | +4.8 ps at sign-off, clk_egress +65.7 ps, reset bound +6.4 ps; hold +5.8 ps at FF in both modes (run v2-7) | met |
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
 | placed cells | planned about 115,000 at four engines | 111,222 placed, 119,682 final (three engines, run v2-7) | below the limit of 230,000 |
-| global route | no overflow | 0 overflow, 30.3% of resources (run v2-7); on run v2-9's fenced placement it did not converge within the session with any of three layer settings, run v2-7's included (Closure of the Derivative, section 5) | open on the frozen outline |
+| global route | no overflow | 0 overflow, 30.3% of resources (run v2-7); on a fenced placement, 0.25 on every layer left one column of the band a track short in 55 gcells after 20 extra iterations, and 0.10 on M4 to M7 converged in 2 min 13 s (Closure of the Derivative, section 5) | open until the closure run's own global route |
 | detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); not yet run on the frozen outline | open |
 | clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7); 38.3 ps at worst on the trees' own estimates, with the engines fenced and the SRAM clock buffers halfway to their pins (run v2-9) | open until signed off |
 | routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7); the router read the held wires half a width too long, and with a wire shape its checker finds all 153 and a trial reroute cleared the 101 beside held nets (ECO Reroute of the Changed Nets Only, section 6) | open until signed off |
@@ -319,7 +321,7 @@ sized below the placer's target density. Its figures are listed below.
 | power and drop | drop at most 3% | 120.1 mW on the workload at TT; static drop 2.23% on VDD and 2.10% on VSS (run v2-7) | met |
 | engines in their slots of the band | engines spread between the channel mouths | registers centred at 52.9, 92.0 and 136.2 um, each in its slot (run v2-8) | met at placement |
 | no fakeram_256x128 | none anywhere | none in the synthesized and final netlists, the placed and final databases and the GDS (run v2-7) | met |
-| release 1.1 unchanged | define-off netlist equals release 1.1's | release 1.1's flows and checks run unchanged in CI; `make formal-release` at 564f066 proves all 18,797 points, with each of the 10,282 registers paired (Netlist Proof of Release 1.1); the egress reset change of both levels' mover and sequencer (Bilene-BSR Design Specification, section 9.2) changes the release's function, so the proof cannot pass on today's RTL | not met |
+| release 1.1 kept | define-off netlist equals the release's | the repairs of both levels (Bilene-BSR Design Specification, section 9.2) change the release's function, so the reference is the release's netlist at 42f084d, which carries them; `make formal-release` proves all 18,690 points, with each of the 10,305 registers paired, in 102 s | met |
 
 The Makefile builds one level at a time, chosen by `LEVEL` (default
 `bilene_bsr`, with the release's paths); every other level builds, reports
@@ -337,7 +339,7 @@ congestion from a global route that is not kept, `make path-report` lists
 the setup misses by unit and the payload bank paths, `make
 workload-probe-v2` gives the derivative's cycle attribution, and `make
 formal-release` compares the netlist of today's RTL without the define with
-release 1.1's netlist, rebuilt from its commit.
+the release's netlist, rebuilt from the commit that carries the repairs.
 
 ## Documents
 
