@@ -356,9 +356,10 @@ repair             117,103   15,474.7     +29.9       +48.0       +31.5       +1
 global route       117,246   15,509.4     +30.0       +70.4       +31.0       +10.2
 =================  ========  ===========  ==========  ==========  ==========  =========
 
-The engine registers are centred at 47.4, 93.1 and 138.6 um, each in its
-slot, and the trees' worst clock pin slew at TT is 35.1 ps (the FIFO's
-rclk). Global route took 5 extra iterations and 1 min 39 s, and ended with
+The floorplan check passes all 15 items on its placement, with the engine
+registers centred at x = 54.2, 95.6 and 134.3 um, each in its slot, and the
+bump plan of the frozen die. The trees' worst clock pin slew at TT is
+35.1 ps (the FIFO's rclk). Global route took 5 extra iterations and 1 min 39 s, and ended with
 no overflow at 29.4% of the resources (M2 44.7%, M3 41.7%, M4 36.0%, M5
 17.9%, M6 27.4%, M7 3.2%) and 1,297,574 um of wire. The pin access before
 it took 11 min and the whole stage 30 min at 3 threads. Detailed route,
