@@ -11,8 +11,8 @@ Bilene-BSR is delivered as a hard block for eight instances on the viewport
 server chip. Each instance takes tile bitstreams from the host DMA on its west
 edge and gives merged streams to the transport block on its east edge. These
 notes list what the chip must provide and what it can expect. Figures are
-those of the closure run (run 11, Run 11: Closure Run with the Misses
-Mended) unless a section names another run.
+those of run 12 (Run 12: Release 1.1 with the Repairs) unless a section
+names another run.
 
 1 Pins
 ======
@@ -61,12 +61,12 @@ tree to these figures, and the port budgets of section 4 count from the mean.
 ==========  ======  =====  ==========  ==========  ==========  =========
 clock       corner  sinks  min (ps)    mean (ps)   max (ps)    skew (ps)
 ==========  ======  =====  ==========  ==========  ==========  =========
-clk_core    SS      151    409.4       421.8       427.5       18.1
-clk_core    TT      151    312.9       323.4       329.3       16.4
-clk_core    FF      151    260.2       271.3       277.6       17.4
-clk_egress  SS      179    164.3       172.2       186.6       22.3
-clk_egress  TT      179    120.5       128.1       140.5       19.9
-clk_egress  FF      179    99.0        106.5       117.9       18.9
+clk_core    SS      151    397.9       408.1       415.9       18.1
+clk_core    TT      151    300.2       311.1       319.3       19.1
+clk_core    FF      151    248.2       259.9       268.6       20.4
+clk_egress  SS      179    168.1       173.0       180.3       12.2
+clk_egress  TT      179    124.3       129.1       135.6       11.3
+clk_egress  FF      179    101.5       107.5       113.9       12.4
 ==========  ======  =====  ==========  ==========  ==========  =========
 
 3 Resets
@@ -127,26 +127,25 @@ paths through the synchronizers' clear are bounded to 1.0 ns.
 
 The table below gives the block's worst hold slack at FF, with the
 extracted parasitics and 5% OCV. The ECO stage aims every endpoint at 5 ps
-or more, so in func flat timing at the top keeps at least 6.6 ps on the
+or more, so in func flat timing at the top keeps at least 8.1 ps on the
 block's own paths before it reaches a miss, and must find its own margin
 for the difference between its extraction and clock arrival and the
 block's.
 
 ==================  =========  ================================================
-paths               FF hold    worst path (run 11)
+paths               FF hold    worst path (run 12)
 ==================  =========  ================================================
-func                +6.6 ps    engine 0 ``insert_code[11]`` to configuration
-                               ``counter[0][25]``
-scan_shift          +3.5 ps    egress copy of the core reset (second stage) to
-                               ``scan_out[11]``
-scan_shift,         +39.9 ps   removal of rst_core_n at the core reset
+func                +8.1 ps    ingress ``wr_data[16]`` to the macro of
+                               payload buffer 1, bank 0
+scan_shift          +8.1 ps    the same path
+scan_shift,         +40.1 ps   removal of rst_core_n at the core reset
 removal                        synchronizer
 ==================  =========  ================================================
 
 The shift budget lets rst_core_n change from 0 ps after the shift clock's
 edge at the mean arrival of the port registers (the scan_shift
 constraints), and the removal check at the core reset synchronizer keeps
-39.9 ps at FF beyond that.
+40.1 ps at FF beyond that.
 
 6 Power
 =======
@@ -155,58 +154,59 @@ The block's grid ends on M8 and M9 straps and expects the chip's bump grid
 above it: VDD and VSS pads of 16 um, each rail on a 50 um pitch, with the
 block's M9 straps passing under every pad. The rails' pads form a
 checkerboard, and the block is placed on it so that VDD pads lie on a 50 um
-grid from (43.8, 34.6) um and VSS pads from (18.8, 9.6) um in the block's
-coordinates. A pad of each rail then lies beside the egress FIFO macros in
+grid from (43.802, 34.645) um and VSS pads from (18.802, 9.645) um in the
+block's coordinates. A pad of each rail then lies beside the egress FIFO macros in
 the south-east corner, the block's densest load. The chip must place the
 block so, and another offset needs the drop judged again.
 
 The table below gives each pad's current in the workload's static drop
-analysis (``make pad-currents`` on the sign-off's analysis), with the
-position of the straps that it feeds.
+analysis of run 12 (``make pad-currents`` on the sign-off's analysis), with
+the number of straps that it feeds.
 
-=====  ================  ======  ============
-rail   pad centre (um)   straps  current (mA)
-=====  ================  ======  ============
-VDD    ( 43.8,  34.6)    3       15.35
-VDD    ( 93.8,  34.6)    2       8.14
-VDD    (143.8,  34.6)    3       10.43
-VDD    (193.8,  34.6)    3       15.11
-VDD    (243.8,  34.6)    2       20.17
-VDD    ( 43.8,  84.6)    3       12.93
-VDD    ( 93.8,  84.6)    2       5.14
-VDD    (143.8,  84.6)    3       5.07
-VDD    (193.8,  84.6)    3       7.40
-VDD    (243.8,  84.6)    2       8.06
-VDD    ( 43.8, 134.6)    3       19.17
-VDD    ( 93.8, 134.6)    2       9.37
-VDD    (143.8, 134.6)    3       9.97
-VDD    (193.8, 134.6)    3       5.78
-VDD    (243.8, 134.6)    2       3.94
-VSS    ( 18.8,   9.6)    2       7.86
-VSS    ( 68.8,   9.6)    3       7.77
-VSS    (118.8,   9.6)    3       7.36
-VSS    (168.8,   9.6)    2       6.95
-VSS    (218.8,   9.6)    3       30.57
-VSS    ( 18.8,  59.6)    2       9.53
-VSS    ( 68.8,  59.6)    3       6.08
-VSS    (118.8,  59.6)    3       4.70
-VSS    (168.8,  59.6)    2       4.43
-VSS    (218.8,  59.6)    3       12.18
-VSS    ( 18.8, 109.6)    2       6.20
-VSS    ( 68.8, 109.6)    3       4.68
-VSS    (118.8, 109.6)    3       3.38
-VSS    (168.8, 109.6)    2       2.77
-VSS    (218.8, 109.6)    3       6.02
-VSS    ( 18.8, 159.6)    2       9.21
-VSS    ( 68.8, 159.6)    3       8.74
-VSS    (118.8, 159.6)    3       7.82
-VSS    (168.8, 159.6)    2       5.95
-VSS    (218.8, 159.6)    3       3.87
-=====  ================  ======  ============
+=====  ==================  ======  ============
+rail   pad centre (um)     straps  current (mA)
+=====  ==================  ======  ============
+VDD    ( 43.802,  34.645)  3       15.51
+VDD    ( 93.802,  34.645)  2       8.21
+VDD    (143.802,  34.645)  3       10.51
+VDD    (193.802,  34.645)  3       15.27
+VDD    (243.802,  34.645)  2       20.21
+VDD    ( 43.802,  84.645)  3       13.70
+VDD    ( 93.802,  84.645)  2       5.79
+VDD    (143.802,  84.645)  3       5.13
+VDD    (193.802,  84.645)  3       7.10
+VDD    (243.802,  84.645)  2       8.09
+VDD    ( 43.802, 134.645)  3       18.45
+VDD    ( 93.802, 134.645)  2       9.21
+VDD    (143.802, 134.645)  3       9.47
+VDD    (193.802, 134.645)  3       5.65
+VDD    (243.802, 134.645)  2       3.64
+VSS    ( 18.802,   9.645)  2       7.82
+VSS    ( 68.802,   9.645)  3       7.81
+VSS    (118.802,   9.645)  3       7.31
+VSS    (168.802,   9.645)  2       6.98
+VSS    (218.802,   9.645)  3       30.50
+VSS    ( 18.802,  59.645)  2       9.38
+VSS    ( 68.802,  59.645)  3       5.90
+VSS    (118.802,  59.645)  3       4.45
+VSS    (168.802,  59.645)  2       4.32
+VSS    (218.802,  59.645)  3       11.54
+VSS    ( 18.802, 109.645)  2       7.23
+VSS    ( 68.802, 109.645)  3       5.47
+VSS    (118.802, 109.645)  3       3.98
+VSS    (168.802, 109.645)  2       2.84
+VSS    (218.802, 109.645)  3       6.58
+VSS    ( 18.802, 159.645)  2       8.76
+VSS    ( 68.802, 159.645)  3       8.46
+VSS    (118.802, 159.645)  3       7.42
+VSS    (168.802, 159.645)  2       5.62
+VSS    (218.802, 159.645)  3       3.56
+=====  ==================  ======  ============
 
 The workload's power is 109.2 mW at TT (156 mA on each rail), and the
 static drop on the block's grid is 2.16% on VDD (15.1 mV) and 1.81% on VSS
-(12.6 mV), both worst at egress FIFO slice 2 in the south-east corner. The specification's limit of 3% per rail applies
+(12.7 mV), both worst at egress FIFO slice 2 in the south-east corner
+(run 12). The specification's limit of 3% per rail applies
 to the block's grid, from feed points on the M9 straps under each pad, and
 the drop from the bumps to the pads comes on top of it. That limit is
 shared with the chip's own grid: the chip must budget its bumps, pads and
@@ -405,9 +405,9 @@ to 15 ps worse, because the asynchronous clear arc of the reset
 synchronizers comes back from the derated delays short (15.2 ps on these
 paths at SS).
 
-On run 11's layout, ``make signoff`` ran the same check, and it passed in
-both modes at SS, TT and FF: the models were within 4.9 ps of the layout in
-func and within 16.6 ps in scan (m_axis_tvalid's setup at SS), and the bad
+On run 12's layout, ``make signoff`` ran the same check, and it passed in
+both modes at SS, TT and FF: the models were within 4.6 ps of the layout in
+func and within 15.5 ps in scan, and the bad
 case failed as before.
 
 10.3 Abstract
@@ -446,9 +446,11 @@ payload goal                       12.21 bytes per cycle against 15.0 on the wor
                                    (11.16 to 12.21 over 20 draws, Bilene-BSR Design
                                    Specification, section 8.2): ingress waits while
                                    the mover catches up on a single-port payload buffer
-view accuracy                      within 25 ps, but m_axis_tvalid's setup in scan up to
-                                   16.6 ps off (section 10.2)
+view accuracy                      within 25 ps, but up to 15.5 ps off in scan (section
+                                   10.2)
+clock slew at a macro pin          the read clock pin of egress FIFO slice 0 at 65.0 ps at
+                                   TT, over the 60 ps target (Run 12, section 5)
 =================================  ==========================================================
 
-The block is not signed off. Bilene-BSR Runs, closure run, gives each item
+The block is not signed off. Run 12: Release 1.1 with the Repairs gives each item
 with its cause, and the README lists them with the sign-off's verdict.

@@ -53,6 +53,7 @@ run  commit   engines  stage  WNS core    TNS core     WNS     hold      GR   DR
 9    7f6a3fa  2        ECO    +3.4        0            +36.6   +6.9      0    pass (deck)    84,154   11,109.6   60.6  Runs 8 and 9, Fourth Pass
 10   36aa3c8  2        ECO    +4.0        0            +100.3  +9.0      0    pass (deck)    82,449   11,026.1   60.4  Run 10: Closure Run
 11   7d6c616  2        ECO    +7.7        0            +101.2  +6.6      0    pass (deck)    82,834   11,016.2   60.4  Run 11: Closure Run with the Misses Mended
+12   17db77c  2        ECO    +9.6        0            +72.5   +8.1      0    pass (deck)    81,390   10,906.6   60.1  Run 12: Release 1.1 with the Repairs
 ===  =======  =======  =====  ==========  ===========  ======  ========  ===  =============  =======  =========  ====  ===============================
 
 Run 10 is the closure run: the whole flow from a clean checkout, with the
@@ -77,6 +78,13 @@ threads (peak 39.3 GB).
 The area of run 3 is 9,184.5 um2 of cells and 13,650.1 um2 of macros in a
 251.802 x 169.290 um die, at 55.9% utilization, with an SLVT share of 12.1%.
 Run 3 is the clean-clone CI run (.ci/run), which passed in 13 minutes.
+
+Run 12 rebuilds release 1.1 from synthesis with the RTL repairs that both
+levels share (Bilene-BSR Design Specification, section 9.2). Its ECO stage
+closed setup by 14 SLVT swaps, and its sign-off confirmed setup +5.99 ps
+and hold +8.09 ps, with SIGNOFF OPEN on the payload goal alone. Its
+detailed route took 50 min 50 s at 12 threads under jemalloc (peak 32.8
+GB).
 
 The derivative ``bilene_bsr_v2`` has runs of its own, listed below. Runs
 v2-1 to v2-5 placed the four-engine netlist that stood in for the

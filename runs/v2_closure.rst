@@ -362,9 +362,15 @@ bump plan of the frozen die. The trees' worst clock pin slew at TT is
 35.1 ps (the FIFO's rclk). Global route took 5 extra iterations and 1 min 39 s, and ended with
 no overflow at 29.4% of the resources (M2 44.7%, M3 41.7%, M4 36.0%, M5
 17.9%, M6 27.4%, M7 3.2%) and 1,297,574 um of wire. The pin access before
-it took 11 min and the whole stage 30 min at 3 threads. Detailed route,
-ECO, final, GDS and sign-off were not run, since release run 12's route
-held the memory that the derivative's route needs.
+it took 11 min and the whole stage 30 min at 3 threads.
+
+Detailed route started at 8 threads under jemalloc once release run 12's
+route had ended. The router's own pin access took 3 min 10 s (run v2-7: 22
+min), and its first pass 35 min 1 s, ending at 72,739 markers (run v2-7:
+47,220) with a peak of 39.5 GB. In its second pass the machine's memory
+ran out beside run 12's sign-off, and the route was stopped so that the
+sign-off could end. The route's total time, ECO, final, GDS and sign-off of
+the derivative are not run.
 
 9 What failed or went unchecked
 ===============================
@@ -375,7 +381,9 @@ so none of sign-off's checks is judged on the derivative at this commit.
 The items below stay open.
 
 - Run v2-11's global route converges with 0.10 on M4 to M7 (section 8.1);
-  its detailed route and every later stage are not run.
+  its detailed route was stopped in its second pass, and every later stage
+  is not run. Its first pass left 72,739 markers, 1.54 times run v2-7's,
+  whose cause is not yet read from the marker report.
 - The detailed route's time (aim under 3 hours at 12 threads) and peak
   memory (aim under 40 GB, without swap) are not measured, nor is the
   effect of jemalloc on the router's memory.

@@ -109,10 +109,10 @@ reason = "in shift mode the tester drives both resets in step with the shift clo
 
 [[crossing]]
 scheme = "other"
-from   = ["u_egress.*", "u_egress_fifo.*"]
+from   = ["u_egress*"]
 to     = ["scan_out*"]
 modes  = ["func"]
-reason = "chains that end on clk_egress flops (the last flop of each chain follows the placement); scan_en is held low in func, so scan_out carries no data, and the paths are bounded by set_max_delay"
+reason = "chains that end on clk_egress flops of the egress stage or its FIFO (which of them ends a chain follows the placement); scan_en is held low in func, so scan_out carries no data, and the paths are bounded by set_max_delay"
 
 [[crossing]]
 scheme = "synchroniser"

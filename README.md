@@ -20,67 +20,83 @@ each of them.
 
 ## Release 1.1
 
-Release 1.1 is the layout and views of run 11, the closure run with run
-10's three misses mended, whose `make signoff SIGNOFF_ARGS=--record` ran at
-commit 7d6c616 and gave every figure below. Its synthesis, floorplan and
-power grid are run 10's, whose inputs had not changed; its later stages
-were built in one clean clone advanced between stages, each pull changing
-no input of a stage already built (Run 11: Closure Run with the Misses
-Mended, section 2). The hand-off views are written from that layout.
+Release 1.1 is the layout and views of run 12, which rebuilt the block from
+synthesis with the RTL repairs that both levels share (Bilene-BSR Design
+Specification, section 9.2), and whose `make signoff` ran at 17db77c and
+gave every figure below (Run 12: Release 1.1 with the Repairs). Its
+sign-off run was repeated with `--record` on the same layout once a
+crossing entry was mended (Run 12, section 4), and runs/signoff.csv is that
+run's. The hand-off views are written from that layout.
 
-![Final layout, run 11](runs/run11_small.png)
+![Final layout, run 12](runs/run12_small.png)
 
-The block is **not signed off**. `make signoff` at 7d6c616 ended SIGNOFF
-OPEN: 26 checks passed, and only the goals are open, on the payload goal.
-Setup, hold, removal, slew, capacitance, clock slew, drop, DRC and LVS all
-pass. The payload goal is missed: the workload case moves 12.21 bytes per
-cycle against 15.0, the highest figure of 20 draws of the sustained
-workload, which give 11.16 to 12.21 (Bilene-BSR Design Specification,
-section 8.2). Ingress waits while the mover catches up on a single-port
-payload buffer after each slice header (`make workload-probe`). Modified
-copies of the RTL reached only 14.13 with every buffer access granted at two
-engines, and 14.93 at six, so the goal needs a new memory plan and more
-engines together. The release bars allow nothing open, so `signoff run
---release` on run 11's layout ended SIGNOFF FAIL, on the payload goal alone
-(27 passed; failed: goals).
+The block is **not signed off**. The sign-off of run 12 ended SIGNOFF
+OPEN: 27 checks passed, and only the goals are open, on the payload goal.
+Setup, hold, removal, slew, capacitance, clock slew, crossings, drop, DRC
+and LVS all pass. The payload goal is missed: the sustained workload case
+moves 12.21 bytes per cycle against 15.0, the highest figure of the
+workload's draws (Bilene-BSR Design Specification, section 8.2), because
+ingress waits while the mover catches up on a single-port payload buffer
+after each slice header (`make workload-probe`). Modified copies of the RTL
+reached only 14.13 with every buffer access granted at two engines, and
+14.93 at six, so the goal needs a new memory plan and more engines
+together.
 
 ## Targets
 
-Each target is listed with its measured figure from run 11, at 7d6c616
-(Run 11: Closure Run with the Misses Mended, in runs/). Sign-off figures are those of runs/signoff.csv.
+Each target is listed with its measured figure from run 12 (Run 12: Release
+1.1 with the Repairs, in runs/). Sign-off figures are those of
+runs/signoff.csv.
 
 | target | required | measured | status |
 |---|---|---|---|
-| clk_core setup at SS | 900 MHz (1.111 ns) | +7.73 ps, routed, extracted, after the ECO stage | met |
-| clock insertion at SS | -- | clk_core port registers 421.8 ps, skew 18.1 ps (run 9: 579.2 ps) | improved |
-| clk_egress setup at SS | 1.0 GHz | +101.2 ps (flow's extraction) | met |
-| hold at FF, func | no violation | +6.6 ps (scan shift +3.5 ps) | met |
-| removal in scan shift | no violation | +39.9 ps at FF (run 10: -11.8 ps) | met |
-| slew and capacitance | within the Liberty limits | no pin over at SS, TT or FF (run 10: 13 pins at FF) | met |
-| clock slew | at most 60 ps | 41.7 ps worst (run 10: 63.7 ps) | met |
-| placed cells | planned 50,000; corrected plan: the measured size at two engines | 82,834 (run 10: 82,449; run 9: 84,154) | set |
+| clk_core setup at SS | 900 MHz (1.111 ns) | +5.99 ps at sign-off (the reset bound of rst_core_n; clk_core's own paths +9.6 ps in the flow's extraction), after 14 SLVT swaps in the ECO stage | met |
+| clock insertion at SS | -- | clk_core port registers 408.1 ps, skew 18.1 ps (run 11: 421.8 ps) | kept |
+| clk_egress setup at SS | 1.0 GHz | +72.5 ps (flow's extraction) | met |
+| hold at FF | no violation | +8.1 ps in both modes | met |
+| removal in scan shift | no violation | +40.1 ps at FF | met |
+| slew and capacitance | within the Liberty limits | no pin over at SS, TT or FF | met |
+| clock slew | at most 60 ps | 33.3 ps at the register clock pins (sign-off); the read clock pin of egress FIFO slice 0 reads 65.0 ps at TT in the project's clock report, which sign-off does not judge | open at one macro pin |
+| placed cells | planned 50,000; corrected plan: the measured size at two engines | 81,390 (run 11: 82,834) | set |
 | engine count | 2 to 6 | 2, the smallest allowed | set |
 | die area | at most 42,628 um2 | 42,627.6 um2 (251.802 x 169.290 um) | met |
-| utilization at the floorplan | 56%, 3:2 outline | 56.2% (floorplan check), 60.4% placed | met |
-| SLVT share | at most 32% of cells | 12.7% | met |
+| utilization at the floorplan | 56%, 3:2 outline | 56.1% at the floorplan, 60.1% placed | met |
+| SLVT share | at most 32% of cells | 12.8% | met |
 | no fakeram_256x128 | none anywhere | none in both netlists, both databases and the GDS | met |
-| payload bytes per cycle | at least 15.0 | 12.21 on the workload case; 11.16 to 12.21 over 20 draws of 12 pictures, 11.62 to 12.11 over 10 of 60 | missed: needs a new memory plan |
+| payload bytes per cycle | at least 15.0 | 12.21 on the workload case, 11.16 to 12.21 over 20 draws of 12 pictures | missed: needs a new memory plan |
 | payload beat latency | at most 8 core cycles | 8 (mover bench), buffer read 1 cycle on the rebanked banks | met |
-| scan | 16 chains balanced within one flop | 16 chains of 642 or 643 flops, shift passes on the final netlist | met |
-| crossings | every crossing listed | pass (7 of 7 items), no core-reset item left unverified in func | met |
+| scan | 16 chains balanced within one flop | 16 chains of 643 or 644 flops, shift passes on the final netlist | met |
+| crossings | every crossing listed | pass (7 of 7 items) | met |
 | routing | signals on M1 to M7 | M2 to M7, no overflow, 0 router markers | met |
-| coverage | 90% of lines and branches | 98.5% and 97.2% | met |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (default draw); seeds 2 and 3 in the specification, section 8.5 | met |
+| coverage | 90% of lines and branches | 98.2% and 96.8% | met |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (default draw) | met |
 | gate-level runs | every run on both netlists | 24 of 24 | met |
 | equivalence, RTL comparison | pass | pass | met |
 | static IR drop | 3% per rail | 2.16% VDD, 1.81% VSS at 109.2 mW | met |
 | DRC, LVS | pass | pass | met |
-| timing views | port slacks as the layout's | within 4.9 ps in func and 16.6 ps in scan at SS, TT and FF | met |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; only the goals open (payload) | open |
+| timing views | port slacks as the layout's | within 4.6 ps in func and 15.5 ps in scan at SS, TT and FF | met |
+| cases beyond sign-off | every run passes | 8 of 8 pass on both levels; `long_nal` fails as its listed miss (below) | met, one listed miss |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; only the goals open (payload) | open |
 
 ## Closed and open
 
-Closed in release 1.1:
+Closed in run 12, on both levels' RTL and in release 1.1's layout, each with
+a case of the top-level bench that fails before its repair and passes after
+it on both levels (Bilene-BSR Design Specification, section 9.2):
+
+- A held write no longer waits on an item that needs a NAL unit behind the
+  write (Bilene-BSR Interface, section 4.5).
+- A NAL unit over 65,535 RBSP bytes ends its packet with the abort beat,
+  and counter 11 counts exactly such units.
+- After an egress reset the first packet on each TID starts an IRAP or GDR
+  access unit, without the command queue too.
+- A PH leaves without the source bytes after its trailing bits.
+- A PH that fails in its inter part keeps ctx_ph_tmvp.
+- Counters 4 and 6 no longer lose an event to a discard in the same cycle.
+- The derivative's bump offsets follow its frozen die, and the floorplan
+  check fails a feed point under no pad of the die's plan.
+
+Closed in release 1.1 (run 11):
 
 - The three misses of run 10, each at its cause: each synchronizer's first
   stage is placed beside its second (worst clock slew 41.7 ps, against
@@ -112,10 +128,21 @@ Open:
   case (15.203) and on every draw of 60 pictures, but not on 14 of 20
   draws of 12 pictures, and is not yet routed on its frozen outline
   (below).
-- A single clean checkout of release 1.1 builds run 11's databases exactly
-  as far as global route; a later clean rebuild read +16.4 ps at global
-  route against +16.0 ps, and its cause was not found (Run 11: Closure Run
-  with the Misses Mended, section 2).
+- The run `long_nal` of the cases beyond sign-off is a listed miss: the
+  locked top-level bench takes an abort beat only from a core reset, so it
+  reports the abort beat that ends an over-long NAL unit, although every
+  beat and register read matches the expected output (Bilene-BSR Test
+  Cases, section 3).
+- The read clock pin of egress FIFO slice 0 reads 65.0 ps at TT (68.7 at
+  SS) in the project's clock report on run 12's layout, over the 60 ps
+  clock slew target; sign-off's clock check judges the register clock pins
+  (33.3 ps). The derivative places each SRAM's clock buffer halfway to its
+  pin (`macro_clock_midway`), which release 1.1 does not yet do.
+- OpenROAD stopped with signal 11 in the placement (3 of 3) and global
+  route (1 of 1) of run 12 when `make gds` ran them, and never when the
+  same commands ran outside make; run 12 used the databases built outside
+  make, and the cause is not found (Run 12, section 2). The placement is
+  not reproducible to the byte at 12 threads.
 - The ECO stage's reroute, which holds every other net as special wiring,
   broke the corner spacing of M2 to M4 beside the nets that it rerouted on
   the derivative's run v2-7 (153 markers), because the router read each
@@ -125,7 +152,7 @@ Open:
   is not yet seen at sign-off. Runs 10 and 11 of release 1.1 needed no
   reroute.
 - DRC is judged by the sign-off's deck on its sampled windows (89 of 442 in
-  run 11).
+  run 12).
 
 ## Building and testing
 
@@ -299,10 +326,14 @@ may resize scan flops (run v2-9: +2.3 ps core and +7.8 ps reset bound, from
 -250.6 and -141.7 on the flow of 2df2331), the trees are held to 50 ps of
 clock pin slew at TT (run v2-9: 38.3 ps), the repairs aim 30 ps above the
 target, and the ECO reroute gives held wires a shape, so that the router
-sees their corners. Global route on run v2-9's fenced placement did not
-converge within the session, with any of three layer adjustments, and run
-v2-10 builds the derivative again from synthesis with the engine regions
-sized below the placer's target density. Its figures are listed below.
+sees their corners. On the fenced engines, global route with 0.25 on every
+layer left one column of the band a track short, where the nets between
+the western engines and the mover cross, and did not converge; with 0.10
+on M4 to M7 it converges. Run v2-11 builds the derivative from the RTL
+with the repairs of both levels: its global route ended without overflow
+after 5 extra iterations, at +30.0 ps of setup and +10.2 ps of hold, and
+its detailed route was stopped in its second pass for memory (Closure of
+the Derivative, section 8.1). Its figures are listed below.
 
 | target | required | measured | status |
 |---|---|---|---|
@@ -314,7 +345,7 @@ sized below the placer's target density. Its figures are listed below.
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
 | placed cells | planned about 115,000 at four engines | 111,222 placed, 119,682 final (three engines, run v2-7) | below the limit of 230,000 |
 | global route | no overflow | 0 overflow, 30.3% of resources (run v2-7); on a fenced placement, 0.25 on every layer left one column of the band a track short in 55 gcells after 20 extra iterations, and 0.10 on M4 to M7 converged in 2 min 13 s (Closure of the Derivative, section 5) | open until the closure run's own global route |
-| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); not yet run on the frozen outline | open |
+| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline (run v2-11, 8 threads, jemalloc) the first pass took 35 min with a peak of 39.5 GB and left 72,739 markers, and the route was stopped in its second pass for memory | open |
 | clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7); 38.3 ps at worst on the trees' own estimates, with the engines fenced and the SRAM clock buffers halfway to their pins (run v2-9) | open until signed off |
 | routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7); the router read the held wires half a width too long, and with a wire shape its checker finds all 153 and a trial reroute cleared the 101 beside held nets (ECO Reroute of the Changed Nets Only, section 6) | open until signed off |
 | final netlist against RTL | every register proved | 375 RTL registers without a partner (run v2-7); the synthesis of cfd0d35 passes on its synthesized database, 14,642 of 14,657 next states proved and 15 on random runs (Bilene-BSR Design Specification, section 9.1); the final netlist not compared yet | open |
