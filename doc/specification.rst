@@ -1495,7 +1495,9 @@ from the mover's descriptor read to the packer
 The derivative's changes (section 10) sit behind parameters that the
 ``BSR_V2`` define sets. Without the define every unit keeps its release
 function, except for the mends in the table above from the held write on,
-which both levels share.
+which both levels share. ``make formal-release`` therefore compares the
+netlist of today's RTL without the define with the release's netlist at
+42f084d, which carries them, and proves all 18,690 points.
 
 10 Payload-rate derivative
 ==========================

@@ -14,6 +14,10 @@ synthesis settings. Each netlist holds 10,282 registers, 23 of them without
 an RTL name. The proof pairs the registers of the two netlists, joins them
 in Yosys (``equiv_make``) and proves every equivalence point by induction
 in eleven shards, one per unit and one for the ports and the top level.
+The figures below are those against 1e6d394. Since the repairs that both
+levels share, the reference is the release's netlist at 42f084d, which
+carries them, and the proof passes with all 18,690 points and 10,305
+registers paired (Bilene-BSR Design Specification, section 9.2).
 
 1 Cause of the unproven points
 ==============================

@@ -149,7 +149,7 @@ Open:
   held wire half a width too long at each end. Held wires now carry a wire
   shape, which cleared the markers beside held nets in a trial on run
   v2-7's ECO case (ECO Reroute of the Changed Nets Only, section 6); the fix
-  is not yet seen at sign-off. Runs 10 and 11 of release 1.1 needed no
+  is not yet seen at sign-off. Runs 10 to 12 of release 1.1 needed no
   reroute.
 - DRC is judged by the sign-off's deck on its sampled windows (89 of 442 in
   run 12).
