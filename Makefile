@@ -174,6 +174,13 @@ place-congestion: $(PLACED)
 path-report: $(PLACED)
 	$(STAGE_ENV) $(OPENROAD) scripts/path_report.tcl > $(STAGES)/logs/4_place_path_report.log 2>&1
 
+# Standard-cell fill of the band between the SRAM rows, by 30 um column, on
+# the global-route database
+.PHONY: band-density
+band-density: $(GLOBAL)
+	$(STAGE_ENV) CHECK_DATABASE=$(GLOBAL) $(OPENROAD) scripts/band_density.tcl 2>&1 \
+	    | tee $(STAGES)/reports/6_1_grt_band.txt
+
 cts: $(CTS)
 repair: $(REPAIRED)
 scan-hold: $(SCAN_HOLD)

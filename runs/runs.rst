@@ -128,6 +128,7 @@ v2-10  d4ed0b8  3        place   +1.4      0           +37.2   -11.3   --    111
 v2-11  42f084d  3        place   +2.1      0           +16.0   -10.7   --    111,007  14,673.8   58.2  RTL with the repairs of both levels
 v2-11  44b8664  3        repair  +29.9     0           +48.0   +14.8   --    117,103  15,474.7   59.9  trees and their repair
 v2-11  44b8664  3        grt     +30.0     0           +70.4   +10.2   0     117,246  15,509.4   59.9  global route without overflow, 0.10 on M4 to M7
+v2-11  7b87d5e  3        route   --        --          --      --      --    117,246  15,509.4   59.9  ROUTE_RUNS
 =====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
 
 Runs v2-8f and v2-8p place run v2-7's netlist on the frozen outline, the
@@ -138,7 +139,9 @@ v2-10 builds the derivative again from synthesis with the settings that the
 RTL comparison needs, and with engine regions that the placer no longer
 packs. Run v2-11 builds it from the RTL with the repairs of both levels,
 and routes globally with 0.10 on M4 to M7 (Closure of the Derivative,
-section 8.1).
+section 8.1); built again from synthesis on a new machine at 12 threads,
+it gave the same figures, and its detailed route at 14 threads was
+stopped unfinished.
 
 Run v2-6 ran the RTL of 1c0241a with the flow of 1fd0f55, the engine count
 set to 3 and the bank pairs found by name. Its global route used 30.9% of

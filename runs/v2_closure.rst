@@ -364,13 +364,83 @@ no overflow at 29.4% of the resources (M2 44.7%, M3 41.7%, M4 36.0%, M5
 17.9%, M6 27.4%, M7 3.2%) and 1,297,574 um of wire. The pin access before
 it took 11 min and the whole stage 30 min at 3 threads.
 
-Detailed route started at 8 threads under jemalloc once release run 12's
-route had ended. The router's own pin access took 3 min 10 s (run v2-7: 22
-min), and its first pass 35 min 1 s, ending at 72,739 markers (run v2-7:
-47,220) with a peak of 39.5 GB. In its second pass the machine's memory
-ran out beside run 12's sign-off, and the route was stopped so that the
-sign-off could end. The route's total time, ECO, final, GDS and sign-off of
-the derivative are not run.
+The build folder was lost with its machine before the route could run to
+its end, and run v2-11 was built again from synthesis on a new machine by
+``make LEVEL=bilene_bsr_v2 grt NUM_CORES=12`` (RTL 42f084d, flow 7b87d5e,
+whose stages up to global route equal 44b8664's). Every figure of the table
+above came out the same to the last digit at 12 threads, the cell counts
+included, and no stage stopped with signal 11 under make. Synthesis to
+global route took 1 h 38 min.
+
+Detailed route then ran alone at 14 threads under jemalloc (the library was
+mapped into the router), by ``make LEVEL=bilene_bsr_v2 route
+NUM_CORES=14``:
+
+=====================  ============  ============  ===========  ============
+step                   elapsed       CPU time      markers      peak memory
+                                                   after it     (GB)
+=====================  ============  ============  ===========  ============
+pin access             4 min 42 s    1 h 4 min     --           3.1
+first pass             51 min 18 s   11 h 30 min   72,739       43.6
+second pass            1 h 18 min    17 h 24 min   23,227       44.1
+=====================  ============  ============  ===========  ============
+
+Run v2-7's route, under glibc with four arenas, had 47,220 and 7,477
+markers after the same passes, with 11 h 45 min and 13 h 47 min of CPU
+time. The first pass's count is the same as the earlier attempt's. That
+attempt's record gave the pass as 35 min 1 s at 8 threads; a pass of
+11 h 30 min of CPU time cannot end in 35 min at 8 threads, so that time was
+misread and is withdrawn. The router writes its marker report from the second pass on
+(``reports/6_2_route_drc.rpt-1.rpt``), none after the first. Of the
+22,278 markers that the second pass's report lists, 17,786 (80%) lie in
+the band's western part (x = 32.2 to 152.2 um, y = 44.2 to 140.2 um),
+about a quarter of the core, and 3,281 (15%) in its eastern part. The
+most common kinds are end-of-line keep-out on M2 (5,455), M4 (2,589) and
+M3 (1,597), spacing on M3 (2,226) and shorts on M2 (1,768).
+
+ROUTE_END
+
+8.2 The band's fill
+-------------------
+
+The congestion map of run v2-11's global route is red over the band's
+western half, where the three engines sit, and much cooler east of
+x = 150 um. ``make LEVEL=bilene_bsr_v2 band-density`` reads the standard
+cells of the global-route database by 30 um column of the band (y = 44.2
+to 140.2 um, between the SRAM rows, less the macros that stand in it):
+
+=================  ==========  ======
+column (um)        cells       fill
+                   (um2)
+=================  ==========  ======
+2.2 to 32.2        909.3       33.4%
+32.2 to 62.2       1,958.6     68.0%
+62.2 to 92.2       1,929.5     67.0%
+92.2 to 122.2      1,928.3     66.9%
+122.2 to 152.2     1,968.8     68.3%
+152.2 to 182.2     1,454.0     50.5%
+182.2 to 212.2     1,353.9     47.0%
+212.2 to 242.2     1,369.4     50.0%
+242.2 to 272.3     484.4       32.6%
+=================  ==========  ======
+
+The engines' columns stand at 67 to 68%, against 47 to 51% for the mover
+and egress columns. The engine regions hold each engine's own cells at
+45% of their area (58% as the placer counts them, with its padding;
+section 5); the rest of each column is logic that the second
+placement pass, the repairs and the trees put around the held engines.
+The fenced placement also wires 13% more than the unfenced one (section 5,
+1,303,068 against 1,151,163 um at global route). These are the likely
+causes of the route's slow convergence, whose markers after the second
+pass lie 80% in these columns (section 8.1): run v2-7, whose engines were not
+fenced, routed the derivative's logic before the repairs, on an earlier
+outline, with 35% fewer markers after its first pass and 68% fewer after
+its second. Freeing the engines for the second pass took them out of
+their slots (section 5). The ways left within the frozen die are to keep
+logic that is not an engine's (descriptors, dispatcher, the mover's
+repair buffers) east of x = 150 um, where the band is half full, and to
+give each engine region a larger share of its slot. Neither has been
+tried.
 
 9 What failed or went unchecked
 ===============================
@@ -380,13 +450,19 @@ needed, final, GDS) and its sign-off with ``--record`` have not been run,
 so none of sign-off's checks is judged on the derivative at this commit.
 The items below stay open.
 
-- Run v2-11's global route converges with 0.10 on M4 to M7 (section 8.1);
-  its detailed route was stopped in its second pass, and every later stage
-  is not run. Its first pass left 72,739 markers, 1.54 times run v2-7's,
-  whose cause is not yet read from the marker report.
-- The detailed route's time (aim under 3 hours at 12 threads) and peak
-  memory (aim under 40 GB, without swap) are not measured, nor is the
-  effect of jemalloc on the router's memory.
+- Run v2-11's global route converges with 0.10 on M4 to M7 (section 8.1),
+  but its detailed route converges slowly: ROUTE_STATE. Every later
+  stage is not run. A whole pass of the derivative from synthesis
+  (synthesis to global route 1 h 38 min at 12 threads, the route at this
+  rate some 4 h at 14 threads, then ECO, final, GDS and sign-off) does not
+  fit in one working session unless the build folder is kept from one
+  session to the next.
+- The band's fill (section 8.2), where 80% of the second pass's markers
+  lie, is the likely cause of the slow convergence, and no change to it
+  has been tried.
+- The detailed route's time (aim under 3 hours at 12 threads) is not met
+  by the passes seen, and its peak memory (44.1 GB in the second pass)
+  is over the aim of 40 GB, though the machine's swap was not touched.
 - The gap between global route and extraction is not measured on the new
   margins, so whether the ECO needs only threshold-voltage swaps is not
   known.
@@ -397,10 +473,6 @@ The items below stay open.
 - The RTL comparison passes on the synthesized database, and has not been
   run on a final netlist with scan. Timing without the state recoding is
   seen only at run v2-10's placement.
-- The floorplan check's engine item and outline item are not run on run
-  v2-10's placement yet.
-- CI's clean-clone time (29.5 min) was measured beside this run, above the
-  aim of 20 minutes.
 - The floorplan log of run v2-9 was overwritten by a floorplan stage that
   make started and that was stopped at once (its database and report are
   intact).

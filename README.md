@@ -142,7 +142,10 @@ Open:
   route (1 of 1) of run 12 when `make gds` ran them, and never when the
   same commands ran outside make; run 12 used the databases built outside
   make, and the cause is not found (Run 12, section 2). The placement is
-  not reproducible to the byte at 12 threads.
+  not reproducible to the byte at 12 threads. The derivative's placement
+  and global route ran under `make LEVEL=bilene_bsr_v2 grt` at 12 threads
+  without a stop, and gave the same figures as at 3 or 4 threads (run
+  v2-11, built again on a new machine).
 - The ECO stage's reroute, which holds every other net as special wiring,
   broke the corner spacing of M2 to M4 beside the nets that it rerouted on
   the derivative's run v2-7 (153 markers), because the router read each
@@ -333,8 +336,11 @@ the western engines and the mover cross, and did not converge; with 0.10
 on M4 to M7 it converges. Run v2-11 builds the derivative from the RTL
 with the repairs of both levels: its global route ended without overflow
 after 5 extra iterations, at +30.0 ps of setup and +10.2 ps of hold, and
-its detailed route was stopped in its second pass for memory (Closure of
-the Derivative, section 8.1). Its figures are listed below.
+its detailed route converges slowly (ROUTE_README; Closure of the
+Derivative, section 8.1). The band's western half, where the engines
+sit, is 67 to 68% full against 47 to 51% east of x = 150 um (`make
+LEVEL=bilene_bsr_v2 band-density`, section 8.2), which is the likely
+cause. Its figures are listed below.
 
 | target | required | measured | status |
 |---|---|---|---|
@@ -346,7 +352,7 @@ the Derivative, section 8.1). Its figures are listed below.
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
 | placed cells | planned about 115,000 at four engines | 111,222 placed, 119,682 final (three engines, run v2-7) | below the limit of 230,000 |
 | global route | no overflow | 0 overflow, 30.3% of resources (run v2-7); on a fenced placement, 0.25 on every layer left one column of the band a track short in 55 gcells after 20 extra iterations, and 0.10 on M4 to M7 converged in 2 min 13 s (Closure of the Derivative, section 5) | open until the closure run's own global route |
-| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline (run v2-11, 8 threads, jemalloc) the first pass took 35 min with a peak of 39.5 GB and left 72,739 markers, and the route was stopped in its second pass for memory | open |
+| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline with fenced engines (run v2-11, 14 threads, jemalloc) ROUTE_ROW | open |
 | clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7); 38.3 ps at worst on the trees' own estimates, with the engines fenced and the SRAM clock buffers halfway to their pins (run v2-9) | open until signed off |
 | routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7); the router read the held wires half a width too long, and with a wire shape its checker finds all 153 and a trial reroute cleared the 101 beside held nets (ECO Reroute of the Changed Nets Only, section 6) | open until signed off |
 | final netlist against RTL | every register proved | 375 RTL registers without a partner (run v2-7); the synthesis of cfd0d35 passes on its synthesized database, 14,642 of 14,657 next states proved and 15 on random runs (Bilene-BSR Design Specification, section 9.1); the final netlist not compared yet | open |
