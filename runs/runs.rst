@@ -128,7 +128,7 @@ v2-10  d4ed0b8  3        place   +1.4      0           +37.2   -11.3   --    111
 v2-11  42f084d  3        place   +2.1      0           +16.0   -10.7   --    111,007  14,673.8   58.2  RTL with the repairs of both levels
 v2-11  44b8664  3        repair  +29.9     0           +48.0   +14.8   --    117,103  15,474.7   59.9  trees and their repair
 v2-11  44b8664  3        grt     +30.0     0           +70.4   +10.2   0     117,246  15,509.4   59.9  global route without overflow, 0.10 on M4 to M7
-v2-11  7b87d5e  3        route   --        --          --      --      --    117,246  15,509.4   59.9  ROUTE_RUNS
+v2-11  7b87d5e  3        route   --        --          --      --      --    117,246  15,509.4   59.9  route stopped after 3 passes at 22,579 markers
 =====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
 
 Runs v2-8f and v2-8p place run v2-7's netlist on the frozen outline, the

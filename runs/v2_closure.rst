@@ -383,11 +383,12 @@ step                   elapsed       CPU time      markers      peak memory
 pin access             4 min 42 s    1 h 4 min     --           3.1
 first pass             51 min 18 s   11 h 30 min   72,739       43.6
 second pass            1 h 18 min    17 h 24 min   23,227       44.1
+third pass             1 h 5 min     14 h 25 min   22,579       44.1
 =====================  ============  ============  ===========  ============
 
-Run v2-7's route, under glibc with four arenas, had 47,220 and 7,477
-markers after the same passes, with 11 h 45 min and 13 h 47 min of CPU
-time. The first pass's count is the same as the earlier attempt's. That
+Run v2-7's route, under glibc with four arenas, had 47,220, 7,477 and
+5,515 markers after the same passes, with 11 h 45 min, 13 h 47 min and
+9 h 30 min of CPU time. The first pass's count is the same as the earlier attempt's. That
 attempt's record gave the pass as 35 min 1 s at 8 threads; a pass of
 11 h 30 min of CPU time cannot end in 35 min at 8 threads, so that time was
 misread and is withdrawn. The router writes its marker report from the second pass on
@@ -398,7 +399,10 @@ about a quarter of the core, and 3,281 (15%) in its eastern part. The
 most common kinds are end-of-line keep-out on M2 (5,455), M4 (2,589) and
 M3 (1,597), spacing on M3 (2,226) and shorts on M2 (1,768).
 
-ROUTE_END
+The third pass removed 3% of the markers, so the route was stopped after
+it, 3 h 20 min into the stage, as not converging. Its third report lists
+21,873 markers, 18,007 (82%) of them in the band's western part. The
+machine's swap was not touched.
 
 8.2 The band's fill
 -------------------
@@ -451,7 +455,8 @@ so none of sign-off's checks is judged on the derivative at this commit.
 The items below stay open.
 
 - Run v2-11's global route converges with 0.10 on M4 to M7 (section 8.1),
-  but its detailed route converges slowly: ROUTE_STATE. Every later
+  but its detailed route does not converge: 22,579 markers after three
+  passes (3 h 20 min at 14 threads), and it was stopped. Every later
   stage is not run. A whole pass of the derivative from synthesis
   (synthesis to global route 1 h 38 min at 12 threads, the route at this
   rate some 4 h at 14 threads, then ECO, final, GDS and sign-off) does not
@@ -460,9 +465,9 @@ The items below stay open.
 - The band's fill (section 8.2), where 80% of the second pass's markers
   lie, is the likely cause of the slow convergence, and no change to it
   has been tried.
-- The detailed route's time (aim under 3 hours at 12 threads) is not met
-  by the passes seen, and its peak memory (44.1 GB in the second pass)
-  is over the aim of 40 GB, though the machine's swap was not touched.
+- The detailed route's time (aim under 3 hours at 12 threads) is not met,
+  and its peak memory (44.1 GB in the second pass) is over the aim of
+  40 GB, though the machine's swap was not touched.
 - The gap between global route and extraction is not measured on the new
   margins, so whether the ECO needs only threshold-voltage swaps is not
   known.

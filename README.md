@@ -336,11 +336,12 @@ the western engines and the mover cross, and did not converge; with 0.10
 on M4 to M7 it converges. Run v2-11 builds the derivative from the RTL
 with the repairs of both levels: its global route ended without overflow
 after 5 extra iterations, at +30.0 ps of setup and +10.2 ps of hold, and
-its detailed route converges slowly (ROUTE_README; Closure of the
-Derivative, section 8.1). The band's western half, where the engines
-sit, is 67 to 68% full against 47 to 51% east of x = 150 um (`make
-LEVEL=bilene_bsr_v2 band-density`, section 8.2), which is the likely
-cause. Its figures are listed below.
+its detailed route did not converge (22,579 markers after three passes,
+3 h 20 min at 14 threads, stopped; Closure of the Derivative, section
+8.1). The band's western half, where the engines sit, is 67 to 68% full
+against 47 to 51% east of x = 150 um (`make LEVEL=bilene_bsr_v2
+band-density`, section 8.2), which is the likely cause. Its figures are
+listed below.
 
 | target | required | measured | status |
 |---|---|---|---|
@@ -352,7 +353,7 @@ cause. Its figures are listed below.
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
 | placed cells | planned about 115,000 at four engines | 111,222 placed, 119,682 final (three engines, run v2-7) | below the limit of 230,000 |
 | global route | no overflow | 0 overflow, 30.3% of resources (run v2-7); on a fenced placement, 0.25 on every layer left one column of the band a track short in 55 gcells after 20 extra iterations, and 0.10 on M4 to M7 converged in 2 min 13 s (Closure of the Derivative, section 5) | open until the closure run's own global route |
-| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline with fenced engines (run v2-11, 14 threads, jemalloc) ROUTE_ROW | open |
+| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline with fenced engines (run v2-11, 14 threads, jemalloc) 72,739, 23,227 and 22,579 markers after its first three passes (51 min, 1 h 18 min and 1 h 5 min, peak 44.1 GB), 80% of them in the engines' columns of the band, and stopped as not converging | open |
 | clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7); 38.3 ps at worst on the trees' own estimates, with the engines fenced and the SRAM clock buffers halfway to their pins (run v2-9) | open until signed off |
 | routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7); the router read the held wires half a width too long, and with a wire shape its checker finds all 153 and a trial reroute cleared the 101 beside held nets (ECO Reroute of the Changed Nets Only, section 6) | open until signed off |
 | final netlist against RTL | every register proved | 375 RTL registers without a partner (run v2-7); the synthesis of cfd0d35 passes on its synthesized database, 14,642 of 14,657 next states proved and 15 on random runs (Bilene-BSR Design Specification, section 9.1); the final netlist not compared yet | open |
