@@ -407,8 +407,8 @@ machine's swap was not touched.
 8.2 The band's fill
 -------------------
 
-The congestion map of run v2-11's global route is red over the band's
-western half, where the three engines sit, and much cooler east of
+The congestion map of run v2-11's global route (v2_closure_congestion.png,
+drawn by the stage) is red over the band's western half, where the three engines sit, and much cooler east of
 x = 150 um. ``make LEVEL=bilene_bsr_v2 band-density`` reads the standard
 cells of the global-route database by 30 um column of the band (y = 44.2
 to 140.2 um, between the SRAM rows, less the macros that stand in it):
