@@ -302,7 +302,9 @@ derivative's new synthesis, in 31.7 minutes (1,904 s) at a load average of
 about 19. On a clean clone at 2a1c52d, with the cases beyond sign-off and
 the model's tests, it passed in 10.6 minutes (636 s) under `nice -n 19`
 beside layout runs of 12 and 4 threads, at a load average of about 4 to 5,
-and at c0fb2a7 in 10.7 minutes (643 s) with nothing else running.
+at c0fb2a7 in 10.7 minutes (643 s) with nothing else running, and at
+61665d4, on a new machine with nothing else running, in 17.9 minutes
+(1,071 s).
 
 ## Derivative bilene_bsr_v2
 
