@@ -458,10 +458,9 @@ The items below stay open.
   but its detailed route does not converge: 22,579 markers after three
   passes (3 h 20 min at 14 threads), and it was stopped. Every later
   stage is not run. A whole pass of the derivative from synthesis
-  (synthesis to global route 1 h 38 min at 12 threads, the route at this
-  rate some 4 h at 14 threads, then ECO, final, GDS and sign-off) does not
-  fit in one working session unless the build folder is kept from one
-  session to the next.
+  (synthesis to global route 1 h 38 min at 12 threads, a route that took
+  5 h for run v2-7, then ECO, final, GDS and sign-off) takes about 8 h,
+  so its later stages start from a kept build folder.
 - The band's fill (section 8.2), where 80% of the second pass's markers
   lie, is the likely cause of the slow convergence, and no change to it
   has been tried.
