@@ -450,7 +450,7 @@ tried.
 ===============================
 
 The closure run's stages from global route on (route, ECO, markers if
-needed, final, GDS) and its sign-off with ``--record`` have not been run,
+needed, final, GDS) and its sign-off with ``--record`` have not run to their end,
 so none of sign-off's checks is judged on the derivative at this commit.
 The items below stay open.
 
