@@ -191,6 +191,121 @@ close $file
 puts [join $hung \n]
 
 # ============================================================================
+# Wide leaf nets
+# ============================================================================
+
+# The tree builder clusters the sinks of a small gated tree by its buffers'
+# load limit alone, not by distance. Where the placement spreads such a tree's
+# registers, one leaf net then spans the band: on run v2-12's placement the
+# context registers of each source hung in groups of 4 to 9 on BUFx16f leaf
+# nets up to 100 um wide, whose wire alone took 107 clock pins over
+# sign-off's 60 ps of slew at TT (115.5 ps at worst). Where the level sets
+# clock_leaf_span (um), every net of the tree whose driver and register or
+# clock-gate pins spread wider than that is split: its register and gate
+# pins go by position into groups no wider than the span in x and y, and each
+# group gets a buffer of its own at its centre, so that every such pin of
+# the net keeps the same number of stages. Other loads (the builder's dummy
+# loads, buffers of the tree below) stay on the net, and a net with no
+# register or gate pin, a trunk, is left alone.
+proc span_groups {pins span axis} {
+    set sorted [lsort -real -index $axis $pins]
+    set groups {}
+    set group {}
+    set start 0
+    foreach pin $sorted {
+        set value [lindex $pin $axis]
+        if {[llength $group] && $value - $start > $span} {
+            lappend groups $group
+            set group {}
+        }
+        if {![llength $group]} {
+            set start $value
+        }
+        lappend group $pin
+    }
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    return $groups
+}
+
+set split_report {}
+if {[info exists clock_leaf_span]} {
+    log_step "wide leaf nets"
+    set span [expr {round($clock_leaf_span * $dbu)}]
+    set wide {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
+            continue
+        }
+        set driver ""
+        set pins {}
+        set other 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set driver $iterm
+                }
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} {
+                incr other
+            } elseif {[$master isSequential]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend pins [list $iterm $x $y]
+            }
+        }
+        if {$driver eq "" || $other || ![llength $pins]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set xs [concat [lmap pin $pins {lindex $pin 1}] $driver_x]
+        set ys [concat [lmap pin $pins {lindex $pin 2}] $driver_y]
+        set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$dx > $span || $dy > $span} {
+            lappend wide [list $net $driver $pins $dx $dy]
+        }
+    }
+    set count 0
+    foreach entry $wide {
+        lassign $entry net driver pins dx dy
+        set master [[[$driver getInst] getMaster] getName]
+        set groups {}
+        foreach column [span_groups $pins $span 1] {
+            lappend groups {*}[span_groups $column $span 2]
+        }
+        foreach group $groups {
+            set xs [lmap pin $group {lindex $pin 1}]
+            set ys [lmap pin $group {lindex $pin 2}]
+            set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0 / $dbu}]
+            set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0 / $dbu}]
+            set load_pins {}
+            foreach pin $group {
+                set iterm [lindex $pin 0]
+                lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+            set name clock_leaf_$count
+            set inserted [insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $load_pins \
+                              -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+            if {$inserted eq ""} {
+                utl::error FLW 51 "no buffer $name inserted on [$net getName]"
+            }
+            set inserted [sta::sta_to_db_inst $inserted]
+            [[$inserted findITerm Y] getNet] setSigType CLOCK
+            incr count
+        }
+        lappend split_report [format "%-64s %-22s %3d pins %6.1f x %6.1f um, %d groups" [$net getName] $master \
+                                  [llength $pins] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [llength $groups]]
+    }
+    puts "Wide leaf nets split: [llength $wide], buffers $count"
+}
+set file [open $stage_dir/reports/5_1_cts_wide_leaves.txt w]
+puts $file [join $split_report \n]
+close $file
+
+# ============================================================================
 # Legalization and reports
 # ============================================================================
 

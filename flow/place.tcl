@@ -288,7 +288,29 @@ if {[llength $guides]} {
     }
     puts "Channel mouths: $moved cells moved to the band"
 
+    # The second pass fills each bin to the target density around the held
+    # engines, which the placer charges at the target density too. On run
+    # v2-11 that put as much other logic into the engines' columns of the band
+    # as into the mover's (about 1,250 um2 per 30 um column), so the engines'
+    # columns ended 64% full after placement and 68% after the repairs,
+    # against 46 to 49% east of them, and 80% of the detailed route's markers
+    # lay there. A partial blockage over each engine region, at the level's
+    # engine_band_density (percent of its sites left to the placer), leaves
+    # the other logic less room there during this pass; it goes before
+    # legalization, which does not read it.
+    set band_blockages {}
+    if {[info exists engine_band_density]} {
+        foreach guide $guides {
+            lassign [lindex $guide 1] x0 y0 x1 y1
+            set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+            $blockage setMaxDensity $engine_band_density
+            lappend band_blockages $blockage
+        }
+    }
     global_placement -skip_initial_place {*}$timing_driven -density 0.60 -pad_left 1 -pad_right 1
+    foreach blockage $band_blockages {
+        odb::dbBlockage_destroy $blockage
+    }
     release_guides $block $guides
 } else {
     global_placement {*}$timing_driven -density 0.60 -pad_left 1 -pad_right 1

@@ -42,6 +42,21 @@ set engine_guides   1
 set engine_density  0.45
 set engine_inset    8.1
 
+# Share of each engine region's sites that the second placement pass leaves
+# to other logic, in percent (flow/place.tcl). With none, run v2-11's
+# engines' columns of the band were 64% full after placement against 46 to
+# 49% east of them. At 60 they were 52 to 54% and at 45 50 to 51%, with the
+# eastern columns at 46 to 49% in both (Closure of the Derivative, section
+# 8.3).
+set engine_band_density 45
+
+# Widest spread of a clock net's driver and register pins that the tree stage
+# leaves alone, in um (flow/cts.tcl). With the engines' columns emptied, the
+# context registers of each source spread over the band, and their leaf nets
+# left 107 clock pins over 60 ps of slew at TT; split at 40 um, the worst pin
+# read 24.1 ps (Closure of the Derivative, section 8.3).
+set clock_leaf_span 40.0
+
 # ----------------------------------------------------------------------------
 # Repair and routing
 # ----------------------------------------------------------------------------
