@@ -129,6 +129,10 @@ v2-11  42f084d  3        place   +2.1      0           +16.0   -10.7   --    111
 v2-11  44b8664  3        repair  +29.9     0           +48.0   +14.8   --    117,103  15,474.7   59.9  trees and their repair
 v2-11  44b8664  3        grt     +30.0     0           +70.4   +10.2   0     117,246  15,509.4   59.9  global route without overflow, 0.10 on M4 to M7
 v2-11  7b87d5e  3        route   --        --          --      --      --    117,246  15,509.4   59.9  route stopped after 3 passes at 22,579 markers
+v2-12  a70acb9  3        place   +2.3      0           +34.2   -10.9   --    112,028  14,850.4   58.6  band evened by blockages over the engines
+v2-12  a70acb9  3        repair  +29.4     0           +72.4   +9.1    --    118,378  15,709.2   60.3  wide clock leaf nets split
+v2-12  a70acb9  3        grt     +30.3     0           +91.7   +10.1   0     118,784  15,780.1   60.5  global route without overflow, 0.50 on M2
+v2-12  a70acb9  3        route   --        --          --      --      --    118,784  15,780.1   60.5  7,958 markers after 2 passes, stopped unfinished
 =====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
 
 Runs v2-8f and v2-8p place run v2-7's netlist on the frozen outline, the
@@ -141,7 +145,11 @@ packs. Run v2-11 builds it from the RTL with the repairs of both levels,
 and routes globally with 0.10 on M4 to M7 (Closure of the Derivative,
 section 8.1); built again from synthesis on a new machine at 12 threads,
 it gave the same figures, and its detailed route at 14 threads was
-stopped unfinished.
+stopped unfinished. Run v2-12 places run v2-11's netlist again with partial
+blockages over the engine regions in the second placement pass, splits
+the clock leaf nets that the spread placement left wide, and routes
+globally with 0.50 on M2 and 0.35 on M3 (Closure of the Derivative,
+section 8.3).
 
 Run v2-6 ran the RTL of 1c0241a with the flow of 1fd0f55, the engine count
 set to 3 and the bank pairs found by name. Its global route used 30.9% of

@@ -4,7 +4,7 @@
 .. ============================================================================
 
 =====================================================
-Closure of the Derivative (runs v2-9 and v2-10)
+Closure of the Derivative (runs v2-9 to v2-12)
 =====================================================
 
 Run v2-9 builds the derivative ``bilene_bsr_v2`` (RTL of 1c0241a, three
@@ -33,6 +33,13 @@ slew at worst at TT, and its repair ended at +30.5 ps core, +45.8 ps egress
 and +33.6 ps reset bound, with hold at +14.8 ps (117,326 cells, 4,175 hold
 buffers). Its shift-mode hold stage is built, and its global route,
 detailed route, ECO, final stages and sign-off are the next steps. The placement is shown in v2_closure_place.png.
+
+Runs v2-11 and v2-12 (sections 8.1 to 8.3) followed. Run v2-11 builds the
+derivative from the RTL with the repairs of both levels; its detailed route
+did not converge on a band whose engines' columns were 68% full. Run v2-12
+places that netlist again with the band evened out, splits the wide clock
+leaf nets that the spread placement left, and routes globally with more of
+M2 and M3 held back.
 
 1 Configuration
 ===============
@@ -446,6 +453,129 @@ repair buffers) east of x = 150 um, where the band is half full, and to
 give each engine region a larger share of its slot. Neither has been
 tried.
 
+8.3 Run v2-12
+-------------
+
+Run v2-12 keeps run v2-11's synthesis, floorplan and grid (RTL 42f084d) and
+lays the derivative out again from placement with the flow of a70acb9,
+which makes three changes, each taken from a figure of run v2-11 or of this
+run's own earlier stages. Placement and the tree stage of the chosen
+settings ran at 7 and 2 threads outside make, each with a copy of the
+committed scripts in a folder of its own, and their databases were taken
+into the build folder; the later stages ran under make at 14 threads.
+
+*Placement.* With no change, the second placement pass put other logic
+into the engines' columns at the same fill as elsewhere (about 1,250 um2
+per 30 um column, run v2-11), on top of the held engines (900 um2 each),
+since the placer charges a held cell at the target density too. A partial
+blockage over each engine region for that pass (``engine_band_density``,
+the percent of its sites left to the placer) leaves the other logic less
+room there; it is removed before legalization. Two values were placed
+side by side:
+
+=================  ==========  ==========  ==========
+column (um)        run v2-11   60%         45%
+=================  ==========  ==========  ==========
+2.2 to 32.2        30.5%       45.2%       46.7%
+32.2 to 62.2       63.8%       53.6%       51.0%
+62.2 to 92.2       62.7%       52.1%       49.6%
+92.2 to 122.2      63.7%       53.2%       50.3%
+122.2 to 152.2     65.3%       54.1%       50.8%
+152.2 to 182.2     48.6%       46.2%       47.2%
+182.2 to 212.2     45.8%       46.3%       49.0%
+212.2 to 242.2     46.4%       46.8%       47.2%
+242.2 to 272.3     31.5%       47.5%       46.7%
+core WNS (ps)      +2.1        +2.5        +2.3
+=================  ==========  ==========  ==========
+
+These are the band's columns after placement (``scripts/band_density.tcl``
+on each ``4_place.odb``). At 45% the fill is even across the band, within
+46.7 to 51.0%; the placer's wire length rose from 822.7 to 885.7 mm
+(8%). Both went through the trees, their repair, the shift-mode hold stage
+and global route; at 45% global route found less wire (1,374,238 against
+1,391,378 um after its first pass), and 45% was kept.
+
+*A judging route.* Run v2-11's global-route adjustments were kept for a
+first route of the 45% placement at 14 threads under make. Its first pass
+took 44 min 25 s (9 h 51 min CPU, peak 44.0 GB) and left 57,132 markers,
+against 72,739 for run v2-11. Of these, 35,802 lay on M2 (18,535
+end-of-line keep-out, 6,807 to recheck, 5,224 shorts, 3,771 end of line,
+1,465 spacing) and 11,917 on M3, where global route had used 49% and 44%
+of the tracks, against 19 to 39% on M4 to M6 and 3% on M7. The route was
+stopped after that pass, because its trees broke the clock slew limit
+(below).
+
+*Trees.* The tree builder clusters the sinks of a small gated tree by its
+buffers' load limit, not by distance. With the engines' columns emptied,
+the context registers of each source spread across the band, and their
+leaf nets, 4 to 9 pins on a BUFx16f, reached 100 um: 107 clock pins were
+over 60 ps of slew at TT, 115.5 ps at worst (``scripts/clock_report.tcl``
+on the tree stage). Neither ``-distance_between_buffers 30`` (112.8 ps)
+nor ``-sink_clustering_max_diameter 40`` (115.5 ps) changed those nets.
+The tree stage now splits every net of the tree whose driver and register
+or clock-gate pins spread over ``clock_leaf_span`` (40 um): the pins go
+by position into groups no wider than that, each with a BUFx8 at its
+centre. It split 36 nets with 70 buffers, and the worst clock pin read
+24.1 ps at TT, with none over 60. The registers' skew at TT rose from
+52.9 to 60.5 ps, and the port registers' stayed at 21.0 ps.
+
+*Global route.* To move wire off M2 and M3, their adjustments were raised
+to 0.50 and 0.35, with M4 to M7 left at 0.10. On the shift-mode hold
+stage of the 45% placement, without pin access, global route then
+converged without overflow after 9 extra iterations (against 5), with
+25% less demand on M2 (350,580 against 464,811), 8% less on M3 and 2.5%
+more wire (1,401,830 against 1,367,762 um). At 0.45 on M2, 0.30 on M3 and
+0.15 above it had not converged after 12 extra iterations and was stopped.
+
+The chosen settings then ran from the tree stage to global route (the
+tree stage at 2 threads outside make, the rest under make at 14 threads,
+beside a CI run for part of the time):
+
+=================  ========  ===========  ==========  ==========  ==========  =========
+stage              cells     cell area    core WNS    egress WNS  reset       FF hold
+                             (um2)        (ps)        (ps)        bound (ps)  (ps)
+=================  ========  ===========  ==========  ==========  ==========  =========
+placement          112,028   14,850.4     +2.3        +34.2       +9.3        -10.9
+repair             118,378   15,709.2     +29.4       +72.4       +32.3       +9.1
+global route       118,784   15,780.1     +30.3       +91.7       +30.5       +10.1
+=================  ========  ===========  ==========  ==========  ==========  =========
+
+Global route took 9 extra iterations and 8 min 2 s, and ended with no
+overflow (M2 56.7% of its derated tracks, M3 49.1%, M4 46.4%, M5 24.3%, M6
+32.8%, M7 5.7%) and 1,408,110 um of wire; pin access before it took 4 min
+34 s, and the whole stage 37 min 40 s. Its band fill by column is 48.2 to
+53.8% (``make LEVEL=bilene_bsr_v2 band-density``), against 32.6 to 68.3%
+for run v2-11. The placement is shown in v2_12_place.png and the global
+route's congestion map in v2_12_congestion.png; the map scales each layer
+by its derated tracks, so with half of M2 reserved it reads hotter than
+run v2-11's, and it cannot be compared with that map by colour.
+
+Detailed route then ran alone at 14 threads under jemalloc, by ``make
+LEVEL=bilene_bsr_v2 route NUM_CORES=14``:
+
+=====================  ============  ============  ===========  ============
+step                   elapsed       CPU time      markers      peak memory
+                                                   after it     (GB)
+=====================  ============  ============  ===========  ============
+pin access             4 min 39 s    1 h 3 min     --           3.1
+first pass             37 min 54 s   8 h 29 min    45,631       43.8
+second pass            50 min 45 s   11 h 25 min   7,958        44.4
+=====================  ============  ============  ===========  ============
+
+After its first pass the route had 37% fewer markers than run v2-11's
+(72,739) and 20% fewer than the judging route's (57,132), in 26% and
+15% less time than theirs, with 1,172,828 um of wire; run v2-7's first
+pass, on an earlier outline with unfenced engines, left 47,220. M2 held 26,255 of them (13,599
+end-of-line keep-out, 6,805 to recheck, 2,777 shorts), against 35,802 in
+the judging route. After its second pass it had 7,958 markers, against 23,227 for run v2-11
+and 7,477 for run v2-7; 4,869 of them (61%) lie in the band's western
+part (x = 32.2 to 152.2 um) and 1,976 (25%) in its eastern part, and the
+most common kinds are end-of-line keep-out on M2 (2,484), M4 (691) and M3
+(436), spacing on M3 (957) and end of line on M2 (553). It was stopped
+in its third pass, 2 h into the stage, at 60% of that pass with 6,581
+markers, while converging like run v2-7's, so the route is not finished and its later passes are not
+known.
+
 9 What failed or went unchecked
 ===============================
 
@@ -456,17 +586,23 @@ The items below stay open.
 
 - Run v2-11's global route converges with 0.10 on M4 to M7 (section 8.1),
   but its detailed route does not converge: 22,579 markers after three
-  passes (3 h 20 min at 14 threads), and it was stopped. Every later
-  stage is not run. A whole pass of the derivative from synthesis
-  (synthesis to global route 1 h 38 min at 12 threads, a route that took
-  5 h for run v2-7, then ECO, final, GDS and sign-off) takes about 8 h,
-  so its later stages start from a kept build folder.
-- The band's fill (section 8.2), where 80% of the second pass's markers
-  lie, is the likely cause of the slow convergence, and no change to it
-  has been tried.
-- The detailed route's time (aim under 3 hours at 12 threads) is not met,
-  and its peak memory (44.1 GB in the second pass) is over the aim of
-  40 GB, though the machine's swap was not touched.
+  passes (3 h 20 min at 14 threads), and it was stopped. A whole pass of
+  the derivative from synthesis (synthesis to global route 1 h 38 min at
+  12 threads, a route that took 5 h for run v2-7, then ECO, final, GDS and
+  sign-off) takes about 8 h, so its later stages start from a kept build
+  folder.
+- Run v2-12 (section 8.3) evens the band's fill and moves wire off M2 and
+  M3. Its detailed route has not run to its end (it was stopped in its third pass at 7,958 markers, converging), so its
+  ECO, final stages, GDS and sign-off have not run, and whether the
+  changes make the route converge within its aim is not known.
+- The wide leaf nets are split by the tree stage's own geometry rule; the
+  split's effect on skew is read only at the tree stage (registers 60.5 ps
+  at TT, against 52.9 ps before the split on the same placement), and on
+  routed parasitics not at all.
+- The detailed route's time (aim under 3 hours at 12 threads) is not met
+  by any routed run on the frozen outline, and its peak memory (44.1 GB in
+  run v2-11's second pass, 44.0 GB in run v2-12's judging route's first)
+  is over the aim of 40 GB, though the machine's swap was not touched.
 - The gap between global route and extraction is not measured on the new
   margins, so whether the ECO needs only threshold-voltage swaps is not
   known.

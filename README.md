@@ -304,7 +304,8 @@ the model's tests, it passed in 10.6 minutes (636 s) under `nice -n 19`
 beside layout runs of 12 and 4 threads, at a load average of about 4 to 5,
 at c0fb2a7 in 10.7 minutes (643 s) with nothing else running, and at
 61665d4, on a new machine with nothing else running, in 17.9 minutes
-(1,071 s).
+(1,071 s), and at a70acb9 in 17.8 minutes (1,069 s) beside a layout run
+of 14 threads.
 
 ## Derivative bilene_bsr_v2
 
@@ -342,7 +343,14 @@ its detailed route did not converge (22,579 markers after three passes,
 3 h 20 min at 14 threads, stopped; Closure of the Derivative, section
 8.1). The band's western half, where the engines sit, is 67 to 68% full
 against 47 to 51% east of x = 150 um (`make LEVEL=bilene_bsr_v2
-band-density`, section 8.2), which is the likely cause. Its figures are
+band-density`, section 8.2), which is the likely cause. Run v2-12 places
+the same netlist again with a partial blockage over each engine region in
+the second placement pass, which evens the band to 48 to 54% at global
+route; splits the clock leaf nets that the spread placement left wide (worst
+clock pin 24.1 ps at TT, from 115.5); and routes globally with 0.50 on M2
+and 0.35 on M3, since M2 held 63% of the first route pass's markers. Its
+global route ended without overflow at +30.3 ps of setup and +10.1 ps of
+hold (section 8.3); its detailed route fell from 45,631 markers after its first pass to 7,958 after its second (run v2-11: 72,739 and 23,227; run v2-7: 47,220 and 7,477) and was stopped unfinished in its third pass. Its figures are
 listed below.
 
 | target | required | measured | status |
@@ -354,9 +362,9 @@ listed below.
 | clk_core setup at SS | 900 MHz | +4.8 ps at sign-off, clk_egress +65.7 ps, reset bound +6.4 ps; hold +5.8 ps at FF in both modes (run v2-7) | met |
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
 | placed cells | planned about 115,000 at four engines | 111,222 placed, 119,682 final (three engines, run v2-7) | below the limit of 230,000 |
-| global route | no overflow | 0 overflow, 30.3% of resources (run v2-7); on a fenced placement, 0.25 on every layer left one column of the band a track short in 55 gcells after 20 extra iterations, and 0.10 on M4 to M7 converged in 2 min 13 s (Closure of the Derivative, section 5) | open until the closure run's own global route |
-| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline with fenced engines (run v2-11, 14 threads, jemalloc) 72,739, 23,227 and 22,579 markers after its first three passes (51 min, 1 h 18 min and 1 h 5 min, peak 44.1 GB), 80% of them in the engines' columns of the band, and stopped as not converging | open |
-| clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7); 38.3 ps at worst on the trees' own estimates, with the engines fenced and the SRAM clock buffers halfway to their pins (run v2-9) | open until signed off |
+| global route | no overflow | 0 overflow, 30.3% of resources (run v2-7); on a fenced placement, 0.25 on every layer left one column of the band a track short in 55 gcells after 20 extra iterations, and 0.10 on M4 to M7 converged in 2 min 13 s (Closure of the Derivative, section 5); run v2-12, with 0.50 on M2 and 0.35 on M3, 0 overflow after 9 extra iterations, 1,408,110 um (section 8.3) | met on run v2-12 |
+| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline with fenced engines (run v2-11, 14 threads, jemalloc) 72,739, 23,227 and 22,579 markers after its first three passes (51 min, 1 h 18 min and 1 h 5 min, peak 44.1 GB), 80% of them in the engines' columns of the band, and stopped as not converging; run v2-12's judging route, on the evened band before the tree fix and the new adjustments, 57,132 after its first pass (44 min 25 s), and run v2-12 45,631 and 7,958 after its first two passes (38 min and 51 min, peak 44.4 GB), stopped unfinished in its third | open |
+| clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7); 38.3 ps at worst on the trees' own estimates, with the engines fenced and the SRAM clock buffers halfway to their pins (run v2-9); 24.1 ps on run v2-12's trees after the wide leaf nets are split (115.5 ps before) | open until signed off |
 | routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7); the router read the held wires half a width too long, and with a wire shape its checker finds all 153 and a trial reroute cleared the 101 beside held nets (ECO Reroute of the Changed Nets Only, section 6) | open until signed off |
 | final netlist against RTL | every register proved | 375 RTL registers without a partner (run v2-7); the synthesis of cfd0d35 passes on its synthesized database, 14,642 of 14,657 next states proved and 15 on random runs (Bilene-BSR Design Specification, section 9.1); the final netlist not compared yet | open |
 | power and drop | drop at most 3% | 120.1 mW on the workload at TT; static drop 2.23% on VDD and 2.10% on VSS (run v2-7) | met |
