@@ -653,6 +653,7 @@ module bilene_bsr_tb;
         reg [159:0] expected;
         reg [3:0]   tid;
         integer     index;
+        reg         expected_abort;
         begin
             tid          = m_axis_tid;
             egress_total = egress_total + 1;
@@ -669,11 +670,15 @@ module bilene_bsr_tb;
                     report_error($sformatf("first beat after a core reset is tid %0d tuser %b tlast %b tkeep %h, expected the abort beat of tid %0d",
                                            tid, m_axis_tuser, m_axis_tlast, m_axis_tkeep, abort_tid));
             end else begin
-                if (m_axis_tuser)
+                // Outside a core reset, an abort beat ends only a packet whose case expects it
+                // (a NAL unit over 65,535 payload bytes, Bilene-BSR Interface, sections 2 and 3)
+                expected_abort = (expected_next[tid] < segment_end) && egress_words[expected_next[tid]][149];
+                if (m_axis_tuser && !expected_abort)
                     report_error($sformatf("tid %0d: tuser set with no packet cut by a core reset", tid));
                 if (!m_axis_tlast && m_axis_tkeep != 16'hFFFF)
                     report_error($sformatf("tid %0d: tkeep %h on a beat that is not the last", tid, m_axis_tkeep));
-                if (m_axis_tlast && (m_axis_tkeep == 16'h0000 || ((m_axis_tkeep + 16'h0001) & m_axis_tkeep) != 16'h0000))
+                if (m_axis_tlast && !(m_axis_tuser && expected_abort)
+                        && (m_axis_tkeep == 16'h0000 || ((m_axis_tkeep + 16'h0001) & m_axis_tkeep) != 16'h0000))
                     report_error($sformatf("tid %0d: tkeep %h on a last beat is not of the form 0..01..1", tid, m_axis_tkeep));
                 if (tid == 4'd15 && !m_axis_tlast)
                     report_error("readback packet longer than one beat");

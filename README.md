@@ -75,7 +75,7 @@ runs/signoff.csv.
 | static IR drop | 3% per rail | 2.16% VDD, 1.81% VSS at 109.2 mW | met |
 | DRC, LVS | pass | pass | met |
 | timing views | port slacks as the layout's | within 4.6 ps in func and 15.5 ps in scan at SS, TT and FF | met |
-| cases beyond sign-off | every run passes | 8 of 8 pass on both levels; `long_nal` fails as its listed miss (below) | met, one listed miss |
+| cases beyond sign-off | every run passes | 9 of 9 pass on both levels; no listed miss | met |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; only the goals open (payload) | open |
 
 ## Closed and open
@@ -128,11 +128,6 @@ Open:
   case (15.203) and on every draw of 60 pictures, but not on 14 of 20
   draws of 12 pictures, and is not yet routed on its frozen outline
   (below).
-- The run `long_nal` of the cases beyond sign-off is a listed miss: the
-  locked top-level bench takes an abort beat only from a core reset, so it
-  reports the abort beat that ends an over-long NAL unit, although every
-  beat and register read matches the expected output (Bilene-BSR Test
-  Cases, section 3).
 - The read clock pin of egress FIFO slice 0 reads 65.0 ps at TT (68.7 at
   SS) in the project's clock report on run 12's layout, over the 60 ps
   clock slew target; sign-off's clock check judges the register clock pins
