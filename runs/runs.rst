@@ -153,5 +153,15 @@ section 8.3).
 
 Run v2-6 ran the RTL of 1c0241a with the flow of 1fd0f55, the engine count
 set to 3 and the bank pairs found by name. Its global route used 30.9% of
-the routing resources with no overflow. No derivative run has been routed
-in detail.
+the routing resources with no overflow.
+
+Cases beyond sign-off
+=====================
+
+The top-level bench's runs beyond the twelve of sign-off (``make tb-more``,
+Bilene-BSR Test Cases, section 3) were run at b0d8505, whose locked bench
+accepts an abort beat outside a core reset where the case's expected egress
+carries one and still compares that beat bit for bit. All 9 runs pass on
+release 1.1 (``LEVEL=bilene_bsr``) and on the derivative
+(``LEVEL=bilene_bsr_v2``), ``long_nal`` among them (its two abort beats
+match ``egress.hex``), and no miss is listed.

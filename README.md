@@ -75,7 +75,7 @@ runs/signoff.csv.
 | static IR drop | 3% per rail | 2.16% VDD, 1.81% VSS at 109.2 mW | met |
 | DRC, LVS | pass | pass | met |
 | timing views | port slacks as the layout's | within 4.6 ps in func and 15.5 ps in scan at SS, TT and FF | met |
-| cases beyond sign-off | every run passes | 9 of 9 pass on both levels; no listed miss | met |
+| cases beyond sign-off | every run passes | 9 of 9 pass on both levels at b0d8505; no listed miss | met |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; only the goals open (payload) | open |
 
 ## Closed and open
