@@ -455,8 +455,13 @@ set pins_before [net_pins $block]
 # Every cell change from here on is reported to the router, whose
 # incremental end destroys the wire of each net on a changed cell: the
 # threshold-voltage swaps above, which need no new wire, come before it, and
-# every change below is rerouted
-global_route -start_incremental
+# every change below is rerouted. The guides only steer the detailed
+# reroute of the touched nets, in a block whose other nets keep their
+# detailed wires, so global route's overflow on its own grid is no verdict
+# here and does not stop the stage (the derivative's grid reads overflow in
+# the repair's incremental update although its detailed route ended with no
+# marker); the reroute, the marker stage and the deck judge the wires.
+global_route -start_incremental -allow_congestion
 
 if {$setup_swapped < 0} {
     log_step "drive-strength steps"
@@ -632,7 +637,7 @@ if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
     }
     puts "ECO: $changed cells new or resized, [dict size $touched] nets touched,\
           $destroyed wires destroyed, $unwired without a wire"
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
 
     if {[dict size $touched]} {
         reroute_changed_nets $block [dict keys $touched] $before
@@ -642,7 +647,7 @@ if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
     }
 
 } else {
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     puts "ECO: no stronger cell, delay cell or electrical miss; no wire changed"
 }
 
