@@ -639,6 +639,17 @@ if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
           $destroyed wires destroyed, $unwired without a wire"
     global_route -end_incremental -allow_congestion
 
+    # Global route's incremental work may reroute nets that no changed cell
+    # touches, to ease its overflow, and such a net loses its detailed wire:
+    # on run v2-12, whose routed database has no net without a wire, 72
+    # nets beside the 11 touched (clk_core among them) had none in the
+    # reroute session. Every net left without a wire is rerouted as well.
+    lassign [unwired_nets $block] checked unwired
+    foreach name $unwired {
+        dict set touched $name [$block findNet $name]
+    }
+    puts "ECO: [llength $unwired] nets without a wire after global route's incremental end"
+
     if {[dict size $touched]} {
         reroute_changed_nets $block [dict keys $touched] $before
         check_antennas -report_file $stage_dir/reports/6_3_eco_antennas.txt
