@@ -550,62 +550,112 @@ route's congestion map in v2_12_congestion.png; the map scales each layer
 by its derated tracks, so with half of M2 reserved it reads hotter than
 run v2-11's, and it cannot be compared with that map by colour.
 
-Detailed route then ran alone at 14 threads under jemalloc, by ``make
-LEVEL=bilene_bsr_v2 route NUM_CORES=14``:
+A first detailed route, by ``make LEVEL=bilene_bsr_v2 route NUM_CORES=14``,
+left 45,631 markers after its first pass and 7,958 after its second, and
+was stopped in its third, 2 h into the stage, because its session had to
+end. The route was then run again from the start on the same global route
+database, alone at 14 threads under jemalloc, with make's own command line
+for the stage (the new checkout's file dates had made make call for a new
+synthesis; the stage databases were then dated in their order, so that the
+later stages run under make). Its first two passes ran beside the benches
+of the cases beyond sign-off and two one-thread quick sign-off runs, and
+took 15% longer than the first attempt's; they left the same marker counts,
+so the route repeats at 14 threads.
 
 =====================  ============  ============  ===========  ============
 step                   elapsed       CPU time      markers      peak memory
                                                    after it     (GB)
 =====================  ============  ============  ===========  ============
-pin access             4 min 39 s    1 h 3 min     --           3.1
-first pass             37 min 54 s   8 h 29 min    45,631       43.8
-second pass            50 min 45 s   11 h 25 min   7,958        44.4
+pin access             3 min 26 s    47 min        --           3.1
+pass 0                 43 min 24 s   9 h 40 min    45,631       43.8
+pass 1                 58 min 0 s    13 h 4 min    7,958        44.2
+pass 2                 43 min 42 s   9 h 45 min    6,626        44.2
+pass 3                 30 min 57 s   6 h 35 min    246          44.2
+pass 4                 8 min 19 s    58 min        15           44.2
+pass 5 (guide tiles)   5 min 48 s    13 min        7            44.2
+pass 6 (guide tiles)   3 min 55 s    8 min         7            44.2
+pass 7 (stubborn       18 min 43 s   4 h 14 min    0            44.2
+tiles)
+whole route            3 h 32 min    44 h 37 min   0            44.2
 =====================  ============  ============  ===========  ============
 
-After its first pass the route had 37% fewer markers than run v2-11's
-(72,739) and 20% fewer than the judging route's (57,132), in 26% and
-15% less time than theirs, with 1,172,828 um of wire; run v2-7's first
-pass, on an earlier outline with unfenced engines, left 47,220. M2 held 26,255 of them (13,599
-end-of-line keep-out, 6,805 to recheck, 2,777 shorts), against 35,802 in
-the judging route. After its second pass it had 7,958 markers, against 23,227 for run v2-11
-and 7,477 for run v2-7; 4,869 of them (61%) lie in the band's western
-part (x = 32.2 to 152.2 um) and 1,976 (25%) in its eastern part, and the
-most common kinds are end-of-line keep-out on M2 (2,484), M4 (691) and M3
-(436), spacing on M3 (957) and end of line on M2 (553). It was stopped
-in its third pass, 2 h into the stage, at 60% of that pass with 6,581
-markers, while converging like run v2-7's, so the route is not finished and its later passes are not
-known.
+The route ended with no marker and no antenna violation, 1,170,231 um of
+wire and 1,455,484 vias; the stage took 3 h 39 min 46 s. The passes are
+numbered as the router numbers them, pass 0 being the first. Pass 2 removed
+only 17% of the markers (run v2-11's pass 2 removed 3%, leaving 22,579),
+but pass 3 then removed 96% of them. After the router
+had written the database and the stage report, OpenROAD stopped with
+signal 11 in the router's destructor on exit (a free under jemalloc), and
+the stage returned 139, so under make the stage would fail although its
+database is whole. The stage report, with placement parasitics on the
+routed database, gives setup +29.7 ps core, +88.8 ps egress and +38.4 ps
+reset bound at SS and hold +6.0 ps core and +15.1 ps egress at FF. The
+routed layout is shown in v2_12_route.png.
+
+*ECO stage* (``make LEVEL=bilene_bsr_v2 gds NUM_CORES=14``). On the
+extracted route the block enters at setup -44.5 ps core at SS (global
+route's estimate was +30.3 ps, so 75 ps went to the routed parasitics),
++92.3 ps egress and +23.1 ps reset bound, hold +0.2 ps core and +14.6 ps
+egress at FF, and 41 pins over their slew or capacitance limit. The swaps
+took 614 cells to SLVT in two rounds (-8.5 ps), 9 cells back to RVT for
+hold (+5.0 ps at FF), and 9 drivers to SLVT against the electrical misses
+(23 left), and the drive steps kept 2 stronger cells (+3.4 ps at SS). The
+repair of the 23 electrical misses then stopped the stage: global route's
+incremental update reported congestion too high (GRT-0232) on the grid of
+the routed block, which it routes at full capacity without the level's
+adjustments. The update's guides only steer the reroute of the touched
+nets beside held wires, which the reroute session, the marker stage and
+the deck judge, so the stage now lets the incremental update keep its
+overflow (``-allow_congestion``, f1bd0e8). The stage run again reached the same
+figures, changed 4 cells for the repair and touched 11 nets, and its
+reroute session routes 370 nets, 359 of them only because they have a
+shape within the 1.0 um halo of a changed cell in the dense band, against
+the other 119,364 nets held: 1,940 markers after its first pass (6 min
+16 s, 14 threads, peak 20.2 GB). The session's passes fell to 517, 425,
+116 and 50 markers in 25 minutes and to 3 at its 24th and last pass, after
+53 min 13 s. It then stopped on its own check: 72 nets that were not on
+its list had no wire (clk_core among them), although the routed database
+has none without a wire (a count on 6_2_route.odb), so the nets lost their
+wires inside the ECO stage, after the touched nets were listed; global
+route's incremental work, which reported that it had dropped the non-default
+rule of two clock nets to ease congestion, is the one step there that
+reroutes nets no changed cell touches. The stage then fell back to routing
+the whole block, which was stopped. The ECO stage now adds every net
+without a wire after global route's incremental end to the nets it
+reroutes (6e5f7d5). Run again with it, the stage reached the same figures
+and listed 83 nets without a wire after the incremental end (the 11
+touched and those 72); its reroute session had not ended when this record
+was written.
 
 9 What failed or went unchecked
 ===============================
 
-The closure run's stages from global route on (route, ECO, markers if
-needed, final, GDS) and its sign-off with ``--record`` have not run to their end,
-so none of sign-off's checks is judged on the derivative at this commit.
-The items below stay open.
+Run v2-12 is routed with no marker (section 8.3), but its ECO stage has
+not run to its end, so its markers, final and GDS stages and its sign-off
+with ``--record`` have not run, and none of sign-off's checks is judged on
+the derivative's frozen outline. The items below stay open.
 
-- Run v2-11's global route converges with 0.10 on M4 to M7 (section 8.1),
-  but its detailed route does not converge: 22,579 markers after three
-  passes (3 h 20 min at 14 threads), and it was stopped. A whole pass of
-  the derivative from synthesis (synthesis to global route 1 h 38 min at
-  12 threads, a route that took 5 h for run v2-7, then ECO, final, GDS and
-  sign-off) takes about 8 h, so its later stages start from a kept build
-  folder.
-- Run v2-12 (section 8.3) evens the band's fill and moves wire off M2 and
-  M3. Its detailed route has not run to its end (it was stopped in its third pass at 7,958 markers, converging), so its
-  ECO, final stages, GDS and sign-off have not run, and whether the
-  changes make the route converge within its aim is not known.
+- Run v2-12's ECO stage has not run to its end. Its first reroute session
+  left 72 nets without a wire that global route's incremental work had
+  taken from them (section 8.3); the stage now reroutes every net left
+  without a wire, which has not yet run to a result. The session routes
+  370 nets against held wiring for 4 changed cells, 359 of them only
+  because of the 1.0 um halo, which in the dense band takes in about 90
+  nets per cell, and took 53 min at 14 threads.
+- The route's time (aim under 3 hours at 12 threads) is not met: run
+  v2-12's route took 3 h 33 min at 14 threads, and its peak memory of
+  44.2 GB is over the aim of 40 GB, though the machine's swap was not
+  touched.
+- OpenROAD stops with signal 11 on exit from the route stage, after the
+  database and report are written (section 8.3), so ``make LEVEL=bilene_bsr_v2
+  route`` fails on a whole route; the cause is not traced.
+- Global route's estimate of setup lost 75 ps to the routed parasitics
+  (+30.3 ps to -44.5 ps core at SS), and the ECO needed 614 SLVT swaps and
+  2 stronger cells to close it; the cause of the gap is not traced.
 - The wide leaf nets are split by the tree stage's own geometry rule; the
   split's effect on skew is read only at the tree stage (registers 60.5 ps
   at TT, against 52.9 ps before the split on the same placement), and on
   routed parasitics not at all.
-- The detailed route's time (aim under 3 hours at 12 threads) is not met
-  by any routed run on the frozen outline, and its peak memory (44.1 GB in
-  run v2-11's second pass, 44.0 GB in run v2-12's judging route's first)
-  is over the aim of 40 GB, though the machine's swap was not touched.
-- The gap between global route and extraction is not measured on the new
-  margins, so whether the ECO needs only threshold-voltage swaps is not
-  known.
 - The ECO reroute's fix was tried only in 20 windows of run v2-7's ECO
   case. One corner-spacing marker between two rerouted nets (``_050513_``
   and net22575 on M3) was not reported by the router in either session, and

@@ -126,8 +126,8 @@ Open:
 - **Payload goal**: 12.21 bytes per cycle on the workload case against 15.0
   (cause above). The derivative `bilene_bsr_v2` meets it on RTL on that
   case (15.203) and on every draw of 60 pictures, but not on 14 of 20
-  draws of 12 pictures, and is not yet routed on its frozen outline
-  (below).
+  draws of 12 pictures, and is routed on its frozen outline but not yet
+  through its ECO stage and sign-off (below).
 - The read clock pin of egress FIFO slice 0 reads 65.0 ps at TT (68.7 at
   SS) in the project's clock report on run 12's layout, over the 60 ps
   clock slew target; sign-off's clock check judges the register clock pins
@@ -169,7 +169,8 @@ installed sign-off command `signoff`, which is the project's sign-off.
   database, fill and GDS. The ECO stage works on extracted parasitics: SLVT
   swaps on the paths under 3 ps of setup slack at SS and RVT swaps on the
   paths under 5 ps of hold at FF, then, only where a miss is left, stronger
-  cells and hold delay cells, whose nets and their neighbours alone are
+  cells and hold delay cells, whose nets, their neighbours and any net
+  that global route's incremental work left without a wire alone are
   rerouted in a second session with every other net held. A marker stage
   then reroutes the nets of any marker left beside the held wiring, with
   their neighbours, in up to three more sessions. Each stage saves its
@@ -321,7 +322,7 @@ Specification, sections 7.6 and 10).
 
 The derivative's closure on that outline (Closure of the Derivative) has
 fixed the causes of the first pass's failures in the flow and in
-synthesis, and is not yet routed. Synthesis keeps the arrays' words, starts
+synthesis, and is routed but not yet through its ECO stage. Synthesis keeps the arrays' words, starts
 unreset registers at 0 and recodes no state machine, so sign-off's RTL
 comparison passes on the synthesized database. Placement repairs setup and
 may resize scan flops (run v2-9: +2.3 ps core and +7.8 ps reset bound, from
@@ -345,8 +346,14 @@ route; splits the clock leaf nets that the spread placement left wide (worst
 clock pin 24.1 ps at TT, from 115.5); and routes globally with 0.50 on M2
 and 0.35 on M3, since M2 held 63% of the first route pass's markers. Its
 global route ended without overflow at +30.3 ps of setup and +10.1 ps of
-hold (section 8.3); its detailed route fell from 45,631 markers after its first pass to 7,958 after its second (run v2-11: 72,739 and 23,227; run v2-7: 47,220 and 7,477) and was stopped unfinished in its third pass. Its figures are
-listed below.
+hold (section 8.3); its detailed route ended with no marker after eight
+passes in 3 h 33 min at 14 threads (45,631 markers after the first, 7,958
+after the second, against 72,739 and 23,227 for run v2-11), at +29.7 ps
+of setup with placement parasitics. On the extracted route it enters the
+ECO stage at -44.5 ps of setup, which threshold-voltage swaps and two
+stronger cells close (+3.4 ps); its reroute of the repair's nets has not
+yet run to a result, so its final stages and sign-off have not run
+(section 8.3). Its figures are listed below.
 
 | target | required | measured | status |
 |---|---|---|---|
@@ -358,7 +365,7 @@ listed below.
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
 | placed cells | planned about 115,000 at four engines | 111,222 placed, 119,682 final (three engines, run v2-7) | below the limit of 230,000 |
 | global route | no overflow | 0 overflow, 30.3% of resources (run v2-7); on a fenced placement, 0.25 on every layer left one column of the band a track short in 55 gcells after 20 extra iterations, and 0.10 on M4 to M7 converged in 2 min 13 s (Closure of the Derivative, section 5); run v2-12, with 0.50 on M2 and 0.35 on M3, 0 overflow after 9 extra iterations, 1,408,110 um (section 8.3) | met on run v2-12 |
-| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline with fenced engines (run v2-11, 14 threads, jemalloc) 72,739, 23,227 and 22,579 markers after its first three passes (51 min, 1 h 18 min and 1 h 5 min, peak 44.1 GB), 80% of them in the engines' columns of the band, and stopped as not converging; run v2-12's judging route, on the evened band before the tree fix and the new adjustments, 57,132 after its first pass (44 min 25 s), and run v2-12 45,631 and 7,958 after its first two passes (38 min and 51 min, peak 44.4 GB), stopped unfinished in its third | open |
+| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline with fenced engines (run v2-11, 14 threads, jemalloc) 22,579 markers after three passes, stopped as not converging; run v2-12 0 markers after eight passes, 3 h 33 min at 14 threads with a peak of 44.2 GB (Closure of the Derivative, section 8.3); OpenROAD stops with signal 11 on exit after writing the database | met on run v2-12 for markers; time and memory over their aims |
 | clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7); 38.3 ps at worst on the trees' own estimates, with the engines fenced and the SRAM clock buffers halfway to their pins (run v2-9); 24.1 ps on run v2-12's trees after the wide leaf nets are split (115.5 ps before) | open until signed off |
 | routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7); the router read the held wires half a width too long, and with a wire shape its checker finds all 153 and a trial reroute cleared the 101 beside held nets (ECO Reroute of the Changed Nets Only, section 6) | open until signed off |
 | final netlist against RTL | every register proved | 375 RTL registers without a partner (run v2-7); the synthesis of cfd0d35 passes on its synthesized database, 14,642 of 14,657 next states proved and 15 on random runs (Bilene-BSR Design Specification, section 9.1); the final netlist not compared yet | open |
