@@ -452,16 +452,6 @@ foreach inst [$block getInsts] {
 # Every net's pins as they stand, to find the nets that the repair changes
 set pins_before [net_pins $block]
 
-# Every cell change from here on is reported to the router, whose
-# incremental end destroys the wire of each net on a changed cell: the
-# threshold-voltage swaps above, which need no new wire, come before it, and
-# every change below is rerouted. The guides only steer the detailed
-# reroute of the touched nets, in a block whose other nets keep their
-# detailed wires, so global route's overflow on its own grid is no verdict
-# here and does not stop the stage (the derivative's grid reads overflow in
-# the repair's incremental update although its detailed route ended with no
-# marker); the reroute, the marker stage and the deck judge the wires.
-global_route -start_incremental -allow_congestion
 
 if {$setup_swapped < 0} {
     log_step "drive-strength steps"
@@ -505,6 +495,42 @@ close $file
 set setup_upsized [worst max ss]
 puts [format "ECO after drive steps: setup %.1f ps at SS, %d of %d stronger cells kept" \
           $setup_upsized [llength $upsizes] $upsize_tried]
+
+# Every cell change from here on is reported to the router, whose
+# incremental end destroys the wire of each net on a changed cell: the
+# threshold-voltage swaps above, which need no new wire, come before it, and
+# every change below is rerouted. The drive-strength trials come before it
+# too: inside the window the router marks the nets of a trial that is undone
+# as changed, and their wires are lost although the cell is as it was (on
+# run v2-12, 72 nets beside the 11 that the kept changes touch, clk_core and
+# the engines' clock nets among them, since the trials walk the clock path
+# as well; the reroute lengthened those clock nets and the extracted result
+# lost 20 ps of setup and of hold). The kept steps are undone here and made
+# again inside the window, so that the router sees only them. The guides
+# only steer the detailed reroute of the touched nets, in a block whose
+# other nets keep their detailed wires, so global route's overflow on its
+# own grid is no verdict here and does not stop the stage (the derivative's
+# grid reads overflow in the repair's incremental update although its
+# detailed route ended with no marker); the reroute, the marker stage and
+# the deck judge the wires.
+set kept_steps {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne $master} {
+        lappend kept_steps [list $inst [lindex [dict get $before $name] 0] $master]
+    }
+}
+foreach step $kept_steps {
+    lassign $step inst from to
+    $inst swapMaster [$db findMaster $from]
+}
+global_route -start_incremental -allow_congestion
+foreach step $kept_steps {
+    lassign $step inst from to
+    $inst swapMaster [$db findMaster $to]
+}
+puts "ECO: [llength $kept_steps] kept drive-strength steps made again inside the router's incremental window"
 
 
 set hold_upsized [worst min ff]
@@ -639,11 +665,9 @@ if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
           $destroyed wires destroyed, $unwired without a wire"
     global_route -end_incremental -allow_congestion
 
-    # Global route's incremental work may reroute nets that no changed cell
-    # touches, to ease its overflow, and such a net loses its detailed wire:
-    # on run v2-12, whose routed database has no net without a wire, 72
-    # nets beside the 11 touched (clk_core among them) had none in the
-    # reroute session. Every net left without a wire is rerouted as well.
+    # A net that the incremental end leaves without a wire outside the
+    # touched ones (none is expected, since the undone trials come before
+    # the window) is rerouted as well, so that no net is left open.
     lassign [unwired_nets $block] checked unwired
     foreach name $unwired {
         dict set touched $name [$block findNet $name]
