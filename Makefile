@@ -59,7 +59,8 @@ GLOBAL      := $(STAGES)/6_1_grt.odb
 ROUTED      := $(STAGES)/6_2_route.odb
 ECO         := $(STAGES)/6_3_eco.odb
 MARKERS     := $(STAGES)/6_4_eco_markers.odb
-ROUTED_SPEF := $(STAGES)/6_4_eco_markers.spef
+SWAPS       := $(STAGES)/6_5_eco_swaps.odb
+ROUTED_SPEF := $(STAGES)/6_5_eco_swaps.spef
 FINAL       := $(STAGES)/6_final.odb
 GDS         := $(STAGES)/6_final.gds
 
@@ -88,7 +89,7 @@ stage_env    = LEVEL=$(LEVEL) PLATFORM_DIR=$(KIT_COPY) STAGE_DIR=$(1) NETLIST=$(
 STAGE_ENV    = $(call stage_env,$(STAGES))
 PLACE_ENV    = $(call stage_env,$(PLACE_DIR))
 
-.PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco markers final gds views \
+.PHONY: all platform synth floorplan pdn place cts repair scan-hold grt route eco markers swaps final gds views \
         check ci ci-flow ci-sim clean \
         check-withdrawn check-withdrawn-bad check-floorplan check-floorplan-bad check-scan check-scan-bad \
         check-wires check-wires-bad check-views check-views-bad formal-fifo formal-fifo-bad \
@@ -188,6 +189,7 @@ grt: $(GLOBAL)
 route: $(ROUTED)
 eco: $(ECO)
 markers: $(MARKERS)
+swaps: $(SWAPS)
 final: $(FINAL)
 gds: $(GDS)
 
@@ -228,7 +230,7 @@ $(ROUTED): $(GLOBAL) flow/detail_route.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,6_2_route,detail_route,$(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)))
 
 # Extraction runs in sessions of its own, before and after the ECO
-$(ECO): $(ROUTED) flow/eco.tcl flow/eco_wires.tcl flow/eco_reroute.tcl flow/extract.tcl $(FLOW_TCL) constraints/func.sdc
+$(ECO): $(ROUTED) flow/eco.tcl flow/eco_timing.tcl flow/eco_wires.tcl flow/eco_reroute.tcl flow/extract.tcl $(FLOW_TCL) constraints/func.sdc
 	$(STAGE_ENV) EXTRACT_STAGE=6_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_2_extract.log
 	$(call run_stage,6_3_eco,eco)
 	$(STAGE_ENV) EXTRACT_STAGE=6_3_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_3_extract.log
@@ -237,7 +239,13 @@ $(MARKERS): $(ECO) flow/eco_markers.tcl flow/eco_wires.tcl flow/eco_reroute.tcl 
 	$(call run_stage,6_4_eco_markers,eco_markers)
 	$(STAGE_ENV) EXTRACT_STAGE=6_4_eco_markers $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_4_extract.log
 
-$(FINAL): $(MARKERS) flow/final.tcl $(FLOW_TCL)
+# Threshold-voltage swaps on the extraction of the rerouted database, which
+# keep every wire; the stage's own extraction judges the result
+$(SWAPS): $(MARKERS) flow/eco_swaps.tcl flow/eco_timing.tcl flow/extract.tcl $(FLOW_TCL) constraints/func.sdc
+	$(call run_stage,6_5_eco_swaps,eco_swaps)
+	$(STAGE_ENV) EXTRACT_STAGE=6_5_eco_swaps $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_5_extract.log
+
+$(FINAL): $(SWAPS) flow/final.tcl $(FLOW_TCL)
 	$(call run_stage,6_final,final)
 
 $(GDS): $(FINAL) flow/stream_gds.sh

@@ -11,6 +11,7 @@ read_constraints
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+source [file dirname [info script]]/eco_timing.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_flow_dont_use
 
@@ -26,28 +27,6 @@ global_route -congestion_iterations 100
 
 foreach corner {ss ff} {
     read_spef -corner $corner $stage_dir/6_2_route.spef
-}
-
-proc worst {delay corner} {
-    set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1]
-    if {![llength $paths]} {
-        return 1e9
-    }
-    return [sta::time_sta_ui [[lindex $paths 0] slack]]
-}
-
-# Pins over their slew or capacitance limit at SS, from the checker's own list
-proc electrical_misses {file} {
-    report_check_types -max_slew -max_capacitance -violators > $file
-    set count 0
-    set channel [open $file]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {\(VIOLATED\)} $line]} {
-            incr count
-        }
-    }
-    close $channel
-    return $count
 }
 
 # Each signal net's pins, sorted, by net name
@@ -86,55 +65,10 @@ puts [format "ECO entry: setup %.1f ps at SS, hold %.1f ps at FF, %d slew or cap
 # stopped on one of them (RSZ-0074, run 6).
 set swap_margin 3
 
-proc swap_candidates {db margin} {
-    set candidates [dict create]
-    set ends [find_timing_paths -path_delay max -corner ss -sort_by_slack \
-                  -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
-    foreach end $ends {
-        set first 1
-        foreach pin [[$end path] pins] {
-            # The path runs from the endpoint back to the launching clock
-            set cells [get_cells -quiet -of_objects $pin]
-            if {![llength $cells]} {
-                break
-            }
-            set inst [sta::sta_to_db_inst $cells]
-            set master [$inst getMaster]
-            if {$first} {
-                set first 0
-                continue
-            }
-            if {[$master isSequential] || [$master isBlock]} {
-                break
-            }
-            if {[$inst isDoNotTouch]} {
-                continue
-            }
-            set name [$master getName]
-            if {[regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
-                dict set candidates [$inst getName] [list $inst $twin]
-            }
-        }
-    }
-    return [list [llength $ends] $candidates]
-}
-
 set swaps {}
 if {$setup_before < $swap_margin} {
     log_step "threshold-voltage swap"
-    for {set round 1} {$round <= 10} {incr round} {
-        lassign [swap_candidates $db $swap_margin] failing candidates
-        if {$failing == 0 || [dict size $candidates] == 0} {
-            break
-        }
-        dict for {name entry} $candidates {
-            lassign $entry inst twin
-            lappend swaps [format "%-64s %-28s -> %s" $name [[$inst getMaster] getName] $twin]
-            $inst swapMaster [$db findMaster $twin]
-        }
-        puts [format "ECO swap round %d: %d endpoints under the margin, %d cells to SLVT, setup now %.1f ps" \
-                  $round $failing [dict size $candidates] [worst max ss]]
-    }
+    set swaps [vt_setup_swaps $db $swap_margin]
 }
 set file [open $stage_dir/reports/6_3_eco_swaps.txt w]
 puts $file [join $swaps \n]
@@ -271,64 +205,6 @@ proc pin_slack {pin delay corner} {
     return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
-# Hold misses are first mended by threshold voltage: a swap to the RVT twin
-# slows a cell and needs no new wire. Each cell on the data path of an
-# endpoint under hold_margin at FF, the launching register included, takes
-# its RVT twin, and keeps it only if the sum of hold shortfalls under the
-# margin at FF shrinks, the worst hold does not fall, and setup at SS stays
-# at least min(0, its value before). Delay cells follow only where a miss
-# is left, since each costs a reroute (on run 9's database the detailed
-# router's first pass over the die took 38 minutes for 8 new cells).
-proc hold_state {margin} {
-    set ends [find_timing_paths -path_delay min -corner ff -sort_by_slack \
-                  -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
-    set worst 1e9
-    set shortfall 0.0
-    set cells {}
-    foreach end $ends {
-        set slack [sta::time_sta_ui [$end slack]]
-        set shortfall [expr {$shortfall + $margin - $slack}]
-        if {$slack < $worst} {
-            set worst $slack
-        }
-        # The path runs from the endpoint back to the launching clock; the
-        # endpoint's own cell (a register or a macro) is not a candidate
-        foreach pin [lrange [[$end path] pins] 1 end] {
-            set found [get_cells -quiet -of_objects $pin]
-            if {![llength $found]} {
-                break
-            }
-            set inst [sta::sta_to_db_inst $found]
-            set master [$inst getMaster]
-            if {[$master isBlock]} {
-                break
-            }
-            lappend cells [$inst getName]
-            if {[$master isSequential]} {
-                break
-            }
-        }
-    }
-    return [list $worst $shortfall [lsort -unique $cells]]
-}
-
-# A cell takes another master and keeps it only if the judging script,
-# evaluated in the caller after the swap, returns true
-proc trial_swap {inst to judge} {
-    # The buffers between the reset ports and their synchronizers are held
-    # since the shift-mode hold stage, and keep their masters
-    if {[$inst isDoNotTouch]} {
-        return 0
-    }
-    set from [$inst getMaster]
-    $inst swapMaster [[ord::get_db] findMaster $to]
-    if {[uplevel 1 $judge]} {
-        return 1
-    }
-    $inst swapMaster $from
-    return 0
-}
-
 # Trials that must insert delay cells turn these swaps off (ECO_HOLD_SWAPS=0)
 set hold_swaps_on [expr {![info exists ::env(ECO_HOLD_SWAPS)] || $::env(ECO_HOLD_SWAPS)}]
 
@@ -336,34 +212,7 @@ set hold_swaps {}
 set hold_upsized [worst min ff]
 if {$hold_swaps_on && $hold_upsized < $hold_margin} {
     log_step "hold threshold-voltage swaps"
-    set setup_floor [expr {min(0.0, [worst max ss])}]
-    for {set round 1} {$round <= 3} {incr round} {
-        lassign [hold_state $hold_margin] hold_worst shortfall names
-        set kept 0
-        foreach name $names {
-            set inst [$block findInst $name]
-            set from [[$inst getMaster] getName]
-            if {![regsub {_ASAP7_75t_(L|SL)$} $from {_ASAP7_75t_R} to] || [$db findMaster $to] eq "NULL"} {
-                continue
-            }
-            set judge {
-                lassign [hold_state $hold_margin] new_worst new_shortfall
-                expr {$new_shortfall < $shortfall - 0.1 && $new_worst >= $hold_worst &&
-                      [worst max ss] >= $setup_floor}
-            }
-            if {[trial_swap $inst $to $judge]} {
-                lappend hold_swaps [format "%-64s %-28s -> %s" $name $from $to]
-                set hold_worst $new_worst
-                set shortfall $new_shortfall
-                incr kept
-            }
-        }
-        puts [format "ECO hold swap round %d: %d cells to RVT, hold %.1f ps at FF, setup %.1f ps at SS" \
-                  $round $kept [worst min ff] [worst max ss]]
-        if {$kept == 0} {
-            break
-        }
-    }
+    set hold_swaps [vt_hold_swaps $db $block $hold_margin]
 }
 set file [open $stage_dir/reports/6_3_eco_hold_swaps.txt w]
 puts $file [join $hold_swaps \n]

@@ -5,7 +5,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_stage 6_4_eco_markers 0
+read_stage 6_5_eco_swaps 0
 
 log_step "fill"
 # Each threshold voltage has its own fill, so that every gap takes the

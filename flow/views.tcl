@@ -86,7 +86,7 @@ dict for {key factor} $derates {
 read_stage 6_final
 set ::clock_tree_built 1
 read_constraints $ideal_sdc
-read_spef $stage_dir/6_4_eco_markers.spef
+read_spef $stage_dir/6_5_eco_swaps.spef
 
 # ----------------------------------------------------------------------------
 # Early and late arrival at each output

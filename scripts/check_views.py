@@ -107,7 +107,7 @@ def main():
     os.makedirs(work, exist_ok=True)
     wrapper = os.path.join(work, "view_top.v")
     for path in (model, hold_model, os.path.join(views, "bilene_bsr.lef"), os.path.join(stages, "6_final.v"),
-                 os.path.join(stages, "6_final.odb"), os.path.join(stages, "6_4_eco_markers.spef")):
+                 os.path.join(stages, "6_final.odb"), os.path.join(stages, "6_5_eco_swaps.spef")):
         if not os.path.exists(path):
             sys.exit("VIEWS FAIL %s is missing" % path)
     write_wrapper(os.path.join(stages, "6_final.v"), wrapper)

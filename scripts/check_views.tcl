@@ -18,7 +18,7 @@ set output $::env(PORT_SLACKS)
 if {$::env(VIEW_ROLE) eq "layout"} {
     source $::env(FLOW_DIR)/common.tcl
     read_stage 6_final
-    read_spef $stage_dir/6_4_eco_markers.spef
+    read_spef $stage_dir/6_5_eco_swaps.spef
 } else {
     read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
     read_lef $::env(VIEWS_DIR)/bilene_bsr.lef
