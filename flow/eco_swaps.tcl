@@ -46,6 +46,103 @@ if {$setup_before < $swap_margin} {
     log_step "threshold-voltage swap"
     set swaps [vt_setup_swaps $db $swap_margin]
 }
+# Capture-clock steps. Where every cell of a missing path is already SLVT,
+# the capture side is what is left that keeps the wires: the endpoint
+# register takes its SLVT twin (less setup time), or the clock buffer or
+# gate that drives its clock pin takes its next slower twin (SL to L, L to
+# R), which delays the clock of every register on that leaf. A step is kept
+# only if the worst setup at SS does not fall, the shortfall under the
+# margin at SS shrinks, and hold at FF stays at least min(0, its value
+# before); the hold swaps below then restore the hold margin. On run v2-12
+# the misses left after the swaps lie on paths of one engine's sequencer and
+# of ingress whose data cells are all SLVT.
+proc setup_shortfall {margin} {
+    set ends [find_timing_paths -path_delay max -corner ss -sort_by_slack \
+                  -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
+    set worst 1e9
+    set shortfall 0.0
+    set pins {}
+    foreach end $ends {
+        set slack [sta::time_sta_ui [$end slack]]
+        set shortfall [expr {$shortfall + $margin - $slack}]
+        set worst [expr {min($worst, $slack)}]
+        lappend pins [get_full_name [lindex [[$end path] pins] 0]]
+    }
+    return [list $worst $shortfall $pins]
+}
+
+# The capture-side candidates of an endpoint pin: {instance master} pairs
+proc capture_steps {db pin_name} {
+    set steps {}
+    set cells [get_cells -quiet -of_objects [get_pins $pin_name]]
+    if {![llength $cells]} {
+        return $steps
+    }
+    set inst [sta::sta_to_db_inst $cells]
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isSequential]} {
+        return $steps
+    }
+    if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
+        lappend steps [list $inst $twin]
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return $steps
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set name [[$driver getMaster] getName]
+        if {[$driver getMaster] ne "NULL" && ![[$driver getMaster] isBlock] &&
+            ([regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] ||
+             [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]) &&
+            [$db findMaster $slower] ne "NULL"} {
+            lappend steps [list $driver $slower]
+        }
+    }
+    return $steps
+}
+
+set capture_changes {}
+if {[worst max ss] < $swap_margin} {
+    log_step "capture-clock steps"
+    set hold_floor [expr {min(0.0, [worst min ff])}]
+    for {set round 1} {$round <= 4} {incr round} {
+        lassign [setup_shortfall $swap_margin] setup_worst shortfall pins
+        set kept 0
+        set tried [dict create]
+        foreach pin_name $pins {
+            foreach step [capture_steps $db $pin_name] {
+                lassign $step inst to
+                if {[dict exists $tried [$inst getName]]} {
+                    continue
+                }
+                dict set tried [$inst getName] 1
+                set from [[$inst getMaster] getName]
+                set judge {
+                    lassign [setup_shortfall $swap_margin] new_worst new_shortfall
+                    expr {$new_worst >= $setup_worst && $new_shortfall < $shortfall - 0.1 &&
+                          [worst min ff] >= $hold_floor}
+                }
+                if {[trial_swap $inst $to $judge]} {
+                    lappend capture_changes [format "%-64s %-28s -> %s" [$inst getName] $from $to]
+                    set setup_worst $new_worst
+                    set shortfall $new_shortfall
+                    incr kept
+                }
+            }
+        }
+        puts [format "ECO capture round %d: %d steps kept, setup %.1f ps at SS, hold %.1f ps at FF" \
+                  $round $kept [worst max ss] [worst min ff]]
+        if {$kept == 0} {
+            break
+        }
+    }
+}
+
 set hold_swaps {}
 if {[worst min ff] < $hold_margin} {
     log_step "hold threshold-voltage swaps"
@@ -71,11 +168,11 @@ foreach inst [$block getInsts] {
 }
 
 set file [open $stage_dir/reports/6_5_eco_swaps.txt w]
-puts $file [join [concat $swaps $hold_swaps] \n]
+puts $file [join [concat $swaps $capture_changes $hold_swaps] \n]
 close $file
 set electrical_after [electrical_misses $stage_dir/reports/6_5_eco_swaps_electrical.txt]
-puts [format "ECO swaps: %d cells to SLVT, %d to RVT, %d cells changed; setup %.1f ps at SS, hold %.1f ps at FF, %d slew or capacitance misses" \
-          [llength $swaps] [llength $hold_swaps] $changed [worst max ss] [worst min ff] $electrical_after]
+puts [format "ECO swaps: %d cells to SLVT, %d capture-clock steps, %d to RVT, %d cells changed; setup %.1f ps at SS, hold %.1f ps at FF, %d slew or capacitance misses" \
+          [llength $swaps] [llength $capture_changes] [llength $hold_swaps] $changed [worst max ss] [worst min ff] $electrical_after]
 
 log_step "write"
 write_db $stage_dir/6_5_eco_swaps.odb
