@@ -620,28 +620,101 @@ wires inside the ECO stage, after the touched nets were listed; global
 route's incremental work, which reported that it had dropped the non-default
 rule of two clock nets to ease congestion, is the one step there that
 reroutes nets no changed cell touches. The stage then fell back to routing
-the whole block, which was stopped. The ECO stage now adds every net
-without a wire after global route's incremental end to the nets it
-reroutes (6e5f7d5). Run again with it, the stage reached the same figures
-and listed 83 nets without a wire after the incremental end (the 11
-touched and those 72); its reroute session had not ended when this record
-was written.
+the whole block, which was stopped. The ECO stage then added every net
+without a wire after the incremental end to the nets it reroutes
+(6e5f7d5). Run so, the stage listed 83 nets without a wire (the 11
+touched and those 72), routed 442 nets in 1 h 15 min and left 8 markers
+after its 24th pass, and the extraction of its result read -17.2 ps of
+setup at SS and -19.8 ps of hold at FF: the launch of the worst path left
+the clock port 111.0 ps late against 78.5 ps on the routed database, because clk_core and
+the engine clock nets had been rerouted. That run was stopped at its
+marker stage.
+
+The 72 nets were those of the drive-strength trials. Those trials ran
+inside global route's incremental window, and the router marks the nets
+of every cell whose master changes, even a trial that is undone at once;
+the 28 undone trials lay on the worst paths, launch clock included, since
+the trials walk every cell on a path. The trials now run before the
+window, and the 2 kept steps are undone and made again inside it
+(0d9157f). Run again, the stage reached the same figures up to the repair,
+and the incremental end left only the 11 touched nets without a wire.
+
+=====================  ============  ===========  ============  ============
+stage                  setup core    TNS core     hold core     slew or
+                       at SS (ps)    at SS (ps)   at FF (ps)    capacitance
+                                                                misses
+=====================  ============  ===========  ============  ============
+ECO entry (extracted   -44.5         --           +0.2          41
+route)
+ECO before reroute     +3.4          0            +5.0          23
+(its own reading)
+ECO extracted, after   -16.9         -127.7       -1.9          28
+its reroute
+marker stage           -16.9         -127.7       -1.9          28
+swap stage             -5.8          -24.5        +1.8          28
+=====================  ============  ===========  ============  ============
+
+Egress setup stayed at +92.3 ps and egress hold at +14.6 ps, and the reset
+bound at +16.7 ps. The reroute session routed 379 nets, 368 of them from
+the 1.0 um halo, against 119,427 held, in 34 min 12 s at 14 threads (peak
+21.3 GB): 2,399 markers after its first pass, then 782, 687, 182, 88, 42,
+29, 26, 26, 2, 2, 1, 1 and 0 after its 14th; the ECO stage took 52 min 53 s,
+and the marker stage found no marker. The refactored stage of 03d8576
+(its swap loops moved to a shared file) ran again in a second build folder
+from the same routed database at 14 threads, printed the same ECO lines
+and the same marker counts pass for pass down to 0, and was stopped before
+writing its database.
+
+The ECO judges its changes on the parasitics of the route before them,
+and its reroute of the 368 halo nets changed those wires: setup fell from
++3.4 ps by its own reading to -16.9 ps extracted, on paths of the third
+engine's sequencer (``word`` to ``forward``) and of ingress. A swap stage
+(``6_5_eco_swaps``, 03d8576 and 99afc0e) now reads the extraction of the
+rerouted database and mends it with threshold-voltage twins alone, which
+keep every wire: 24 cells to SLVT (-16.3 ps, since the paths' data cells
+were already SLVT), 18 capture-clock steps (endpoint registers to SLVT, and
+six leaf buffers of the third engine's tree from SLVT to LVT, which delay
+the capture clock; -5.8 ps), and 12 cells to RVT for hold (+1.8 ps at FF).
+Six endpoints still miss setup, all ``forward`` bits of the third engine's
+sequencer launched from ``word[27]``, whose path is SLVT throughout and
+whose capture leaf was already delayed. The final and GDS stages then ran;
+the final layout is shown in v2_12_final.png.
+
+A sign-off run without ``--record`` on the swap stage of 03d8576 (swaps
+alone, -16.3 ps) passed lock, size, structure, placement, design, grid,
+crossings, bench, coverage, equivalence, parasitics, corners and LVS, and
+failed two groups, after which it was stopped during its deck windows:
+
+- slack: setup at SS in func (-16.3 ps, 5 paths listed), and hold at FF in
+  scan_shift at five ``scan_out`` ports, -20.3 ps at worst (``scan_out[10]``
+  from ``u_egress_fifo.read_binary[6]``, clocked on clk_egress, against the
+  core clock's mean arrival of 225 ps at FF, to which the shift mode ties
+  those ports). The shift-mode hold buffers of those paths are RVT already,
+  so no swap mends them; a delay cell is needed, and the ECO stage judges
+  hold in func mode only.
+- electrical: 29 pins over the 320 ps slew limit at SS (10 at TT, 9 at FF,
+  in both modes), the ECO's 23 misses after its twins and those its reroute
+  added; its repair changed 4 cells and cleared none of them for good.
 
 9 What failed or went unchecked
 ===============================
 
-Run v2-12 is routed with no marker (section 8.3), but its ECO stage has
-not run to its end, so its markers, final and GDS stages and its sign-off
-with ``--record`` have not run, and none of sign-off's checks is judged on
-the derivative's frozen outline. The items below stay open.
+Run v2-12 is routed with no marker and has run through its ECO, marker,
+swap, final and GDS stages (section 8.3); it does not meet sign-off. The
+items below stay open.
 
-- Run v2-12's ECO stage has not run to its end. Its first reroute session
-  left 72 nets without a wire that global route's incremental work had
-  taken from them (section 8.3); the stage now reroutes every net left
-  without a wire, which has not yet run to a result. The session routes
-  370 nets against held wiring for 4 changed cells, 359 of them only
-  because of the 1.0 um halo, which in the dense band takes in about 90
-  nets per cell, and took 53 min at 14 threads.
+- Setup at SS: -5.8 ps on six endpoints of the third engine's sequencer
+  after the swap stage, because the ECO's reroute of the nets in its 1.0 um
+  halo (368 nets for 4 changed cells) lengthened wires that its own
+  judgement had read as met (+3.4 ps before the reroute, -16.9 ps after).
+  The halo takes in about 90 nets per changed cell in the dense band.
+- Hold at FF in scan_shift: five ``scan_out`` ports, -20.3 ps at worst,
+  launched on clk_egress against the core clock's mean arrival; the ECO
+  stage does not judge the shift mode and inserts no delay cell for it.
+- Slew at SS: 29 pins over 320 ps, which the ECO's twins and repair do not
+  clear.
+- Each of these needs cells that move wires, so a further ECO pass with a
+  reroute, judged after that reroute, is needed; it has not run.
 - The route's time (aim under 3 hours at 12 threads) is not met: run
   v2-12's route took 3 h 33 min at 14 threads, and its peak memory of
   44.2 GB is over the aim of 40 GB, though the machine's swap was not
