@@ -681,21 +681,29 @@ whose capture leaf was already delayed. The final and GDS stages then ran;
 the final layout is shown in v2_12_final.png.
 
 A sign-off run without ``--record`` on the swap stage of 03d8576 (swaps
-alone, -16.3 ps) passed lock, size, structure, placement, design, grid,
-crossings, bench, coverage, equivalence, parasitics, corners and LVS, and
-failed two groups, after which it was stopped during its deck windows:
+alone, -16.3 ps) failed on slack and electrical and was stopped during its
+deck windows. The sign-off run with ``--record`` on the layout of 99afc0e
+(``make LEVEL=bilene_bsr_v2 signoff SIGNOFF_ARGS=--record NUM_CORES=8``)
+passed lock, design, grid, bench, crossings, coverage, equivalence, gate
+simulation, LVS, parasitics, corners, power, IR drop, macros, exceptions,
+constraints, clocks (clock slew at TT among them) and RTL, and failed two
+groups:
 
-- slack: setup at SS in func (-16.3 ps, 5 paths listed), and hold at FF in
-  scan_shift at five ``scan_out`` ports, -20.3 ps at worst (``scan_out[10]``
+- slack: setup at SS in func, -5.8 ps on five listed paths; hold at FF in
+  scan_shift at five ``scan_out`` ports, -20.4 ps at worst (``scan_out[10]``
   from ``u_egress_fifo.read_binary[6]``, clocked on clk_egress, against the
   core clock's mean arrival of 225 ps at FF, to which the shift mode ties
-  those ports). The shift-mode hold buffers of those paths are RVT already,
-  so no swap mends them; a delay cell is needed, and the ECO stage judges
-  hold in func mode only.
-- electrical: 29 pins over the 320 ps slew limit at SS (10 at TT, 9 at FF,
-  in both modes), the ECO's 23 misses after its twins and those its reroute
-  added; its repair changed 4 cells and cleared none of them for good.
+  those ports), and one hold miss at TT in scan_shift (-2.7 ps). The
+  shift-mode hold buffers of those paths are RVT already, so no swap mends
+  them; a delay cell is needed, and the ECO stages judge hold in func mode
+  only.
+- electrical: 29 pins over the 320 ps slew limit at SS (393.8 ps at worst,
+  ``_155888_/A2``), 10 at TT and 9 at FF, in both modes: the ECO's 23
+  misses after its twins and those its reroute added; its repair changed 4
+  cells and cleared none of them for good.
 
+The deck's windows, the routing check and the mutants had not ended when
+this record was written, so the run's verdict is not recorded here.
 9 What failed or went unchecked
 ===============================
 
@@ -708,7 +716,8 @@ items below stay open.
   halo (368 nets for 4 changed cells) lengthened wires that its own
   judgement had read as met (+3.4 ps before the reroute, -16.9 ps after).
   The halo takes in about 90 nets per changed cell in the dense band.
-- Hold at FF in scan_shift: five ``scan_out`` ports, -20.3 ps at worst,
+- Hold at FF in scan_shift: five ``scan_out`` ports, -20.4 ps at worst
+  (and one miss at TT, -2.7 ps),
   launched on clk_egress against the core clock's mean arrival; the ECO
   stage does not judge the shift mode and inserts no delay cell for it.
 - Slew at SS: 29 pins over 320 ps, which the ECO's twins and repair do not
