@@ -702,8 +702,13 @@ groups:
   misses after its twins and those its reroute added; its repair changed 4
   cells and cleared none of them for good.
 
-The deck's windows, the routing check and the mutants had not ended when
-this record was written, so the run's verdict is not recorded here.
+The deck's sampled windows (drc) and the mutants pass too. The routing
+check fails on one marker, M4 end-of-line keep-out and spacing between VDD
+and ``_053728_`` at (153.904, 48.849) um, which neither the ECO's reroute
+nor the marker stage reported; it is not traced. The verdict is SIGNOFF
+FAIL (25 groups passed; routing, slack and electrical failed), with 122.1
+mW at TT and 1,170,784 um of wire; the run wrote the level's figures to
+``runs/signoff.csv``.
 9 What failed or went unchecked
 ===============================
 
@@ -722,6 +727,8 @@ items below stay open.
   stage does not judge the shift mode and inserts no delay cell for it.
 - Slew at SS: 29 pins over 320 ps, which the ECO's twins and repair do not
   clear.
+- Routing: one M4 marker between VDD and ``_053728_`` at (153.904,
+  48.849) um in sign-off's routing check, not reported by the router.
 - Each of these needs cells that move wires, so a further ECO pass with a
   reroute, judged after that reroute, is needed; it has not run.
 - The route's time (aim under 3 hours at 12 threads) is not met: run

@@ -366,8 +366,9 @@ marker stage brings it to -5.8 ps of setup at SS on six endpoints of one
 engine's sequencer and +1.8 ps of hold at FF (section 8.3). Its sign-off
 run with `--record` on the layout of 99afc0e passes the function,
 equivalence, gate simulation, LVS, corner, clock, power and IR checks and
-fails on setup (-5.8 ps), on shift-mode hold at five scan outputs (-20.4
-ps at FF) and on 29 pins over the slew limit at SS; each needs cells that
+fails (SIGNOFF FAIL) on setup (-5.8 ps), on shift-mode hold at five scan
+outputs (-20.4 ps at FF), on 29 pins over the slew limit at SS and on one
+M4 routing marker beside the supply; the first three need cells that
 move wires, so a further ECO pass with its reroute judged after it is
 needed (section 9). Its figures are listed below.
 
@@ -383,9 +384,9 @@ needed (section 9). Its figures are listed below.
 | global route | no overflow | 0 overflow, 30.3% of resources (run v2-7); on a fenced placement, 0.25 on every layer left one column of the band a track short in 55 gcells after 20 extra iterations, and 0.10 on M4 to M7 converged in 2 min 13 s (Closure of the Derivative, section 5); run v2-12, with 0.50 on M2 and 0.35 on M3, 0 overflow after 9 extra iterations, 1,408,110 um (section 8.3) | met on run v2-12 |
 | detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline with fenced engines (run v2-11, 14 threads, jemalloc) 22,579 markers after three passes, stopped as not converging; run v2-12 0 markers after eight passes, 3 h 33 min at 14 threads with a peak of 44.2 GB (Closure of the Derivative, section 8.3); OpenROAD stops with signal 11 on exit after writing the database | met on run v2-12 for markers; time and memory over their aims |
 | clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7); 38.3 ps at worst on the trees' own estimates, with the engines fenced and the SRAM clock buffers halfway to their pins (run v2-9); 24.1 ps on run v2-12's trees after the wide leaf nets are split (115.5 ps before); sign-off's clock checks pass on run v2-12's layout (99afc0e) | met on run v2-12 |
-| routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7); the router read the held wires half a width too long, and with a wire shape its checker finds all 153 and a trial reroute cleared the 101 beside held nets (ECO Reroute of the Changed Nets Only, section 6); run v2-12's ECO reroute ended with no router marker and its marker stage found none, and the deck has not yet judged it | open until signed off |
+| routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7); the router read the held wires half a width too long, and with a wire shape its checker finds all 153 and a trial reroute cleared the 101 beside held nets (ECO Reroute of the Changed Nets Only, section 6); run v2-12's ECO reroute ended with no router marker and its marker stage found none, and at sign-off (99afc0e) the deck's windows pass and the routing check finds one M4 marker between VDD and a signal net | open on run v2-12 |
 | final netlist against RTL | every register proved | 375 RTL registers without a partner (run v2-7); the synthesis of cfd0d35 passes on its synthesized database, 14,642 of 14,657 next states proved and 15 on random runs (Bilene-BSR Design Specification, section 9.1); the final netlist not compared yet; sign-off's equivalence group passes on run v2-12's layout (99afc0e) | open |
-| power and drop | drop at most 3% | 120.1 mW on the workload at TT; static drop 2.23% on VDD and 2.10% on VSS (run v2-7) | met |
+| power and drop | drop at most 3% | 120.1 mW on the workload at TT; static drop 2.23% on VDD and 2.10% on VSS (run v2-7); 122.1 mW at TT and the IR group passed at sign-off on run v2-12 (99afc0e) | met |
 | engines in their slots of the band | engines spread between the channel mouths | registers centred at 52.9, 92.0 and 136.2 um, each in its slot (run v2-8) | met at placement |
 | no fakeram_256x128 | none anywhere | none in the synthesized and final netlists, the placed and final databases and the GDS (run v2-7) | met |
 | release 1.1 kept | define-off netlist equals the release's | the repairs of both levels (Bilene-BSR Design Specification, section 9.2) change the release's function, so the reference is the release's netlist at 42f084d, which carries them; `make formal-release` proves all 18,690 points, with each of the 10,305 registers paired, in 102 s | met |
