@@ -229,9 +229,21 @@ JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
 $(ROUTED): $(GLOBAL) flow/detail_route.tcl $(FLOW_TCL) constraints/func.sdc
 	$(call run_stage,6_2_route,detail_route,$(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)))
 
+# Shift-mode hold of a routed stage on its extraction, one corner per
+# session: $(1) is the stage, and the reports feed the stage after it
+define shift_hold
+	for corner in ff tt; do \
+	    $(STAGE_ENV) SHIFT_STAGE=$(1) CORNERS=$$corner $(OPENROAD) flow/eco_shift.tcl \
+	        > $(STAGES)/logs/$(1)_shift_hold_$$corner.log 2>&1 || exit 1; \
+	    grep '^ECO shift' $(STAGES)/logs/$(1)_shift_hold_$$corner.log; \
+	done
+endef
+
 # Extraction runs in sessions of its own, before and after the ECO
-$(ECO): $(ROUTED) flow/eco.tcl flow/eco_timing.tcl flow/eco_wires.tcl flow/eco_reroute.tcl flow/extract.tcl $(FLOW_TCL) constraints/func.sdc
+$(ECO): $(ROUTED) flow/eco.tcl flow/eco_timing.tcl flow/eco_shift.tcl flow/eco_wires.tcl flow/eco_reroute.tcl flow/extract.tcl \
+        $(FLOW_TCL) constraints/func.sdc constraints/scan_shift.sdc
 	$(STAGE_ENV) EXTRACT_STAGE=6_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_2_extract.log
+	$(call shift_hold,6_2_route)
 	$(call run_stage,6_3_eco,eco)
 	$(STAGE_ENV) EXTRACT_STAGE=6_3_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_3_extract.log
 
@@ -241,9 +253,12 @@ $(MARKERS): $(ECO) flow/eco_markers.tcl flow/eco_wires.tcl flow/eco_reroute.tcl 
 
 # Threshold-voltage swaps on the extraction of the rerouted database, which
 # keep every wire; the stage's own extraction judges the result
-$(SWAPS): $(MARKERS) flow/eco_swaps.tcl flow/eco_timing.tcl flow/extract.tcl $(FLOW_TCL) constraints/func.sdc
+$(SWAPS): $(MARKERS) flow/eco_swaps.tcl flow/eco_timing.tcl flow/eco_shift.tcl flow/extract.tcl $(FLOW_TCL) \
+         constraints/func.sdc constraints/scan_shift.sdc
+	$(call shift_hold,6_4_eco_markers)
 	$(call run_stage,6_5_eco_swaps,eco_swaps)
 	$(STAGE_ENV) EXTRACT_STAGE=6_5_eco_swaps $(OPENROAD) flow/extract.tcl 2>&1 | tee $(STAGES)/logs/6_5_extract.log
+	$(call shift_hold,6_5_eco_swaps)
 
 $(FINAL): $(SWAPS) flow/final.tcl $(FLOW_TCL)
 	$(call run_stage,6_final,final)

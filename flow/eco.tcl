@@ -45,6 +45,11 @@ proc net_pins {block} {
     return $nets
 }
 
+# Shift-mode hold on the same extraction, at FF and at TT, and the cells
+# that the setup steps must leave alone (eco_shift.tcl, run before this
+# session)
+set shift [read_shift_reports 6_2_route {ff tt} 8]
+
 set setup_before [worst max ss]
 set hold_before  [worst min ff]
 set electrical_before [electrical_misses $stage_dir/reports/6_3_eco_electrical_entry.txt]
@@ -166,7 +171,7 @@ proc upsize_candidates {} {
             }
             set inst [sta::sta_to_db_inst $cells]
             set master [$inst getMaster]
-            if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
+            if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch] || [guarded $inst]} {
                 continue
             }
             if {![dict exists $seen [$inst getName]]} {
@@ -222,71 +227,15 @@ close $file
 # Slew and capacitance: driver twins on the extracted parasitics
 # ============================================================================
 
-# The misses are read on the extracted parasitics, which the repairer does
-# not use on a routed database (it found none of run 10's 22 misses on its
-# own estimates). Each miss's driver takes its SLVT twin, kept only if the
-# misses fall and neither setup at SS nor hold at FF gets worse than its
-# floor. A twin keeps every wire, so this comes before the router is told
-# of any change. Larger cells and slew buffers are not used: in run 10 each
-# of them moved cells, and the reroute against the held wiring left 9 to 14
-# M2 markers after 24 passes.
-
-# The driving cell of every pin over its slew or capacitance limit at SS
-proc electrical_drivers {file} {
-    report_check_types -max_slew -max_capacitance -violators > $file
-    set drivers [dict create]
-    set channel [open $file]
-    foreach line [split [read $channel] \n] {
-        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-            continue
-        }
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            continue
-        }
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            set cells [get_cells -quiet -of_objects $driver]
-            if {[llength $cells]} {
-                set inst [sta::sta_to_db_inst $cells]
-                if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-                    dict set drivers [$inst getName] $inst
-                }
-            }
-        }
-    }
-    close $channel
-    return [dict values $drivers]
-}
+# Each miss's driver first takes its SLVT twin (electrical_rounds, flow/
+# eco_timing.tcl), which keeps every wire; stronger drivers, which move
+# cells, follow with the drive-strength steps below.
 
 set electrical_resizes {}
 if {$electrical_before > 0} {
     log_step "electrical twins"
-    set setup_floor [expr {min(0.0, [worst max ss])}]
-    set hold_floor  [expr {min(0.0, [worst min ff])}]
-    set misses $electrical_before
-    for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
-        set kept 0
-        foreach inst [electrical_drivers $stage_dir/reports/6_3_eco_electrical_round.txt] {
-            set from [[$inst getMaster] getName]
-            if {![regsub {_ASAP7_75t_(R|L)$} $from {_ASAP7_75t_SL} to] || [$db findMaster $to] eq "NULL"} {
-                continue
-            }
-            set judge {
-                set now [electrical_misses $stage_dir/reports/6_3_eco_electrical_round.txt]
-                expr {$now < $misses && [worst max ss] >= $setup_floor && [worst min ff] >= $hold_floor}
-            }
-            if {[trial_swap $inst $to $judge]} {
-                lappend electrical_resizes [format "%-64s %-28s -> %s" [$inst getName] $from $to]
-                set misses $now
-                incr kept
-            }
-        }
-        puts [format "ECO electrical round %d: %d drivers to SLVT, %d slew or capacitance misses left" \
-                  $round $kept $misses]
-        if {$kept == 0} {
-            break
-        }
-    }
+    set electrical_resizes [electrical_rounds $db $stage_dir/reports/6_3_eco_electrical_round.txt \
+                                $electrical_before slvt_twin "drivers to SLVT"]
 }
 set file [open $stage_dir/reports/6_3_eco_electrical_resizes.txt w]
 puts $file [join $electrical_resizes \n]
@@ -340,6 +289,56 @@ if {$setup_swapped < 0} {
 }
 set file [open $stage_dir/reports/6_3_eco_upsizes.txt w]
 puts $file [join $upsizes \n]
+close $file
+
+# Slew and capacitance misses that the twins left: each driver, register or
+# gate, takes the next stronger cell of its function and flavour, judged by
+# electrical_rounds on the extracted parasitics. Run v2-12's sign-off read
+# 29 pins over the slew limit at SS after its ECO and swap stages, with the
+# twins alone. A stronger cell is wider, so it is legalized and its nets
+# rerouted below, with the setup steps.
+proc cell_size {name} {
+    if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> function size fast flavour] ||
+        [regexp {^(SDF|ICG|TAPCELL|FILLER|DECAP)} $name] || [string match DFFHQx4_* $name]} {
+        return ""
+    }
+    return [list ${function}_$flavour [expr {$size + ($fast eq "f" ? 0.5 : 0)}]]
+}
+
+proc stronger_any {db inst} {
+    if {![info exists ::size_ladders]} {
+        set ::size_ladders [dict create]
+        foreach lib [$db getLibs] {
+            foreach master [$lib getMasters] {
+                set entry [cell_size [$master getName]]
+                if {$entry ne ""} {
+                    dict lappend ::size_ladders [lindex $entry 0] [list [lindex $entry 1] [$master getName]]
+                }
+            }
+        }
+    }
+    set entry [cell_size [[$inst getMaster] getName]]
+    if {$entry eq ""} {
+        return ""
+    }
+    lassign $entry key here
+    foreach step [lsort -real -index 0 [dict get $::size_ladders $key]] {
+        if {[lindex $step 0] > $here} {
+            return [lindex $step 1]
+        }
+    }
+    return ""
+}
+
+set electrical_steps {}
+set electrical_left [electrical_misses $stage_dir/reports/6_3_eco_electrical_round.txt]
+if {$electrical_left > 0} {
+    log_step "electrical drive steps"
+    set electrical_steps [electrical_rounds $db $stage_dir/reports/6_3_eco_electrical_round.txt \
+                              $electrical_left stronger_any "stronger drivers"]
+}
+set file [open $stage_dir/reports/6_3_eco_electrical_steps.txt w]
+puts $file [join $electrical_steps \n]
 close $file
 set setup_upsized [worst max ss]
 puts [format "ECO after drive steps: setup %.1f ps at SS, %d of %d stronger cells kept" \
@@ -428,6 +427,64 @@ puts $file [join $hold_inserts \n]
 close $file
 
 # ============================================================================
+# Shift-mode hold: delay chains
+# ============================================================================
+
+# Func mode keeps no hold check on the egress chains' scan outputs, and the
+# shift paths have their own, so this session cannot read those misses: the
+# shift-mode report of the routed stage gives each endpoint under
+# shift_margin at FF or TT, and each gets a chain of delay cells in front of
+# it, long enough to cover its shortfall by the delay cell's least delay at
+# FF. The chain's cells stand at the endpoint's pin, or for a port inside
+# the core nearest it. The shift-mode report of the swap stage judges the
+# result. Run v2-12's sign-off read -20.4 ps at five scan outputs at FF,
+# from egress registers whose path against the core clock's mean arrival
+# had 15 ps of margin at placement, and -2.7 ps at TT at the egress reset
+# synchronizer; the routed clock trees set those figures. An endpoint whose
+# func setup at SS is under hold_setup_floor plus the chain's delay at SS
+# (taken as 2.5 times its delay at FF) is left and reported.
+set shift_margin 5
+set shift_inserts {}
+set shift_left {}
+set cell_delay [dict get $shift cell_delay]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+dict for {name slack} [dict get $shift endpoints] {
+    if {$slack >= $shift_margin} {
+        continue
+    }
+    set count [expr {int(ceil(($shift_margin - $slack) / $cell_delay))}]
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+        set load [get_ports $name]
+        set box [$bterm getBBox]
+    } else {
+        set load [get_pins $name]
+        set box [[sta::sta_to_db_pin $load] getBBox]
+    }
+    set setup [pin_slack $load max ss]
+    if {$setup < $hold_setup_floor + 2.5 * $count * $cell_delay} {
+        lappend shift_left [format "%-64s shift hold %+.1f ps, func setup %+.1f ps: left" $name $slack $setup]
+        continue
+    }
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    for {set step 0} {$step < $count} {incr step} {
+        set index [llength $shift_inserts]
+        insert_buffer -buffer_cell $hold_cell -load_pins [list $load] -location [list $x $y] \
+            -buffer_name eco_shift_$index -net_name eco_shift_net_$index
+        lappend shift_inserts [format "%-64s shift hold %+.1f ps, func setup %+.1f ps, cell %d of %d" \
+                                   $name $slack $setup [expr {$step + 1}] $count]
+    }
+}
+puts [format "ECO shift hold: %d delay cells before %d endpoints, %d endpoints left" \
+          [llength $shift_inserts] [llength [lsort -unique [lmap line $shift_inserts {lindex $line 0}]]] \
+          [llength $shift_left]]
+set file [open $stage_dir/reports/6_3_eco_shift_hold.txt w]
+puts $file [join [concat $shift_inserts $shift_left] \n]
+close $file
+
+# ============================================================================
 # Reroute of the changed nets
 # ============================================================================
 
@@ -437,7 +494,8 @@ source [file dirname [info script]]/eco_wires.tcl
 # Electrical repair
 # ============================================================================
 
-if {[llength $upsizes] || [llength $hold_inserts] || $electrical_before > 0} {
+if {[llength $upsizes] || [llength $hold_inserts] || [llength $shift_inserts] ||
+    [llength $electrical_steps] || $electrical_before > 0} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED

@@ -30,6 +30,10 @@ foreach corner {ss ff} {
 set swap_margin 3
 set hold_margin 5
 
+# Shift-mode hold of the marker stage's extraction at FF and TT, and the
+# cells that no setup or electrical step here may touch (eco_shift.tcl)
+read_shift_reports 6_4_eco_markers {ff tt} 8
+
 set setup_before [worst max ss]
 set hold_before  [worst min ff]
 set electrical_before [electrical_misses $stage_dir/reports/6_5_eco_swaps_electrical_entry.txt]
@@ -46,11 +50,15 @@ if {$setup_before < $swap_margin} {
     log_step "threshold-voltage swap"
     set swaps [vt_setup_swaps $db $swap_margin]
 }
-# Capture-clock steps. Where every cell of a missing path is already SLVT,
-# the capture side is what is left that keeps the wires: the endpoint
-# register takes its SLVT twin (less setup time), or the clock buffer or
-# gate that drives its clock pin takes its next slower twin (SL to L, L to
-# R), which delays the clock of every register on that leaf. A step is kept
+# Capture-clock and launch steps. Where every cell of a missing path is
+# already SLVT, the registers and their clocks are what is left that keeps
+# the wires: the endpoint register takes its SLVT twin (less setup time),
+# or the clock buffer or gate that drives its clock pin takes its next
+# slower twin (SL to L, L to R), which delays the clock of every register on
+# that leaf; then the launching register takes its SLVT twin (a shorter
+# clock-to-output delay), or the cell that drives its clock pin takes its
+# next faster twin (R to L, L to SL), which launches every register on that
+# leaf earlier. A step is kept
 # only if the worst setup at SS does not fall, the shortfall under the
 # margin at SS shrinks, and hold at FF stays at least min(0, its value
 # before); the hold swaps below then restore the hold margin. On run v2-12
@@ -80,7 +88,7 @@ proc capture_steps {db pin_name} {
     }
     set inst [sta::sta_to_db_inst $cells]
     set master [[$inst getMaster] getName]
-    if {![[$inst getMaster] isSequential]} {
+    if {![[$inst getMaster] isSequential] || [guarded $inst]} {
         return $steps
     }
     if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
@@ -96,11 +104,60 @@ proc capture_steps {db pin_name} {
         }
         set driver [$iterm getInst]
         set name [[$driver getMaster] getName]
-        if {[$driver getMaster] ne "NULL" && ![[$driver getMaster] isBlock] &&
+        if {[$driver getMaster] ne "NULL" && ![[$driver getMaster] isBlock] && ![guarded $driver] &&
             ([regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] ||
              [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]) &&
             [$db findMaster $slower] ne "NULL"} {
             lappend steps [list $driver $slower]
+        }
+    }
+    return $steps
+}
+
+# The launch-side candidates of the worst path to an endpoint pin
+proc launch_steps {db pin_name} {
+    set steps {}
+    set paths [find_timing_paths -path_delay max -corner ss -to [get_pins $pin_name] -group_path_count 1]
+    if {![llength $paths]} {
+        return $steps
+    }
+    set launch ""
+    foreach pin [lrange [[[lindex $paths 0] path] pins] 1 end] {
+        set cells [get_cells -quiet -of_objects $pin]
+        if {![llength $cells]} {
+            break
+        }
+        set inst [sta::sta_to_db_inst $cells]
+        if {[[$inst getMaster] isBlock]} {
+            break
+        }
+        if {[[$inst getMaster] isSequential]} {
+            set launch $inst
+            break
+        }
+    }
+    if {$launch eq "" || [guarded $launch] || [$launch isDoNotTouch]} {
+        return $steps
+    }
+    set master [[$launch getMaster] getName]
+    if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
+        lappend steps [list $launch $twin]
+    }
+    set clock [$launch findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return $steps
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set name [[$driver getMaster] getName]
+        if {![[$driver getMaster] isBlock] && ![guarded $driver] &&
+            ([regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] ||
+             [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]) &&
+            [$db findMaster $faster] ne "NULL"} {
+            lappend steps [list $driver $faster]
         }
     }
     return $steps
@@ -115,7 +172,7 @@ if {[worst max ss] < $swap_margin} {
         set kept 0
         set tried [dict create]
         foreach pin_name $pins {
-            foreach step [capture_steps $db $pin_name] {
+            foreach step [concat [capture_steps $db $pin_name] [launch_steps $db $pin_name]] {
                 lassign $step inst to
                 if {[dict exists $tried [$inst getName]]} {
                     continue
@@ -149,6 +206,16 @@ if {[worst min ff] < $hold_margin} {
     set hold_swaps [vt_hold_swaps $db $block $hold_margin]
 }
 
+# Slew and capacitance misses that the rerouted wires give: the drivers'
+# SLVT twins (electrical_rounds, flow/eco_timing.tcl)
+set electrical_changes {}
+set electrical_left [electrical_misses $stage_dir/reports/6_5_eco_swaps_electrical_round.txt]
+if {$electrical_left > 0} {
+    log_step "electrical twins"
+    set electrical_changes [electrical_rounds $db $stage_dir/reports/6_5_eco_swaps_electrical_round.txt \
+                                $electrical_left slvt_twin "drivers to SLVT"]
+}
+
 # Every changed cell must keep its footprint and its pins, so that every
 # wire still meets its pins
 set changed 0
@@ -168,11 +235,12 @@ foreach inst [$block getInsts] {
 }
 
 set file [open $stage_dir/reports/6_5_eco_swaps.txt w]
-puts $file [join [concat $swaps $capture_changes $hold_swaps] \n]
+puts $file [join [concat $swaps $capture_changes $hold_swaps $electrical_changes] \n]
 close $file
 set electrical_after [electrical_misses $stage_dir/reports/6_5_eco_swaps_electrical.txt]
-puts [format "ECO swaps: %d cells to SLVT, %d capture-clock steps, %d to RVT, %d cells changed; setup %.1f ps at SS, hold %.1f ps at FF, %d slew or capacitance misses" \
-          [llength $swaps] [llength $capture_changes] [llength $hold_swaps] $changed [worst max ss] [worst min ff] $electrical_after]
+puts [format "ECO swaps: %d cells to SLVT, %d capture-clock and launch steps, %d to RVT, %d electrical twins, %d cells changed; setup %.1f ps at SS, hold %.1f ps at FF, %d slew or capacitance misses" \
+          [llength $swaps] [llength $capture_changes] [llength $hold_swaps] [llength $electrical_changes] $changed \
+          [worst max ss] [worst min ff] $electrical_after]
 
 log_step "write"
 write_db $stage_dir/6_5_eco_swaps.odb

@@ -27,6 +27,64 @@ proc electrical_misses {file} {
     return $count
 }
 
+# ----------------------------------------------------------------------------
+# Shift-mode guard
+# ----------------------------------------------------------------------------
+
+# The ECO stages judge in func mode. A session of its own (eco_shift.tcl)
+# reads each routed stage in scan_shift mode, one corner at a time, and
+# lists the shift-mode hold endpoints under its report margin and the cells
+# of their paths. The cells of paths under guard_margin are guarded here
+# (8 ps, above what one twin step moves a path at FF, a few ps; the ECO's
+# delay chains bring every shift endpoint to 5 ps): no setup step, capture or
+# launch step, or electrical step touches them, since a faster data cell or
+# launching register, or a later capture clock, takes shift-mode hold that
+# func mode does not see. The hold swaps to RVT, which slow a cell, may.
+# Returns a dict: endpoints (name -> least slack over the corners, ps),
+# cell_delay (the delay cell's least delay over the corners, ps) and count
+# (guarded cells); the guard itself goes to ::shift_guard.
+proc read_shift_reports {stage corners guard_margin} {
+    global stage_dir
+    set ::shift_guard [dict create]
+    set endpoints [dict create]
+    set cell_delay 1e9
+    foreach corner $corners {
+        set file $stage_dir/reports/${stage}_shift_hold_$corner.txt
+        if {![file exists $file]} {
+            utl::error FLW 94 "ECO: no shift-mode hold report $file"
+        }
+        set channel [open $file]
+        set read_delay 0
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^endpoint (\S+) ([-0-9.]+)$} $line -> name slack]} {
+                if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
+                    dict set endpoints $name $slack
+                }
+            } elseif {[regexp {^guard (\S+) (\S+) ([-0-9.]+)$} $line -> name role slack]} {
+                if {$slack < $guard_margin} {
+                    dict set ::shift_guard $name $role
+                }
+            } elseif {[regexp {^cell_delay ([0-9.]+)$} $line -> value]} {
+                set cell_delay [expr {min($cell_delay, $value)}]
+                set read_delay 1
+            } elseif {$line ne ""} {
+                utl::error FLW 95 "ECO: unparsed line in $file: $line"
+            }
+        }
+        close $channel
+        if {!$read_delay} {
+            utl::error FLW 96 "ECO: no delay cell figure in $file"
+        }
+    }
+    puts [format "ECO shift guard of %s: %d endpoints under the report margin, %d guarded cells, delay cell %.1f ps" \
+              $stage [dict size $endpoints] [dict size $::shift_guard] $cell_delay]
+    return [dict create endpoints $endpoints cell_delay $cell_delay count [dict size $::shift_guard]]
+}
+
+proc guarded {inst} {
+    return [expr {[info exists ::shift_guard] && [dict exists $::shift_guard [$inst getName]]}]
+}
+
 proc swap_candidates {db margin} {
     set candidates [dict create]
     set ends [find_timing_paths -path_delay max -corner ss -sort_by_slack \
@@ -48,7 +106,7 @@ proc swap_candidates {db margin} {
             if {[$master isSequential] || [$master isBlock]} {
                 break
             }
-            if {[$inst isDoNotTouch]} {
+            if {[$inst isDoNotTouch] || [guarded $inst]} {
                 continue
             }
             set name [$master getName]
@@ -173,4 +231,84 @@ proc vt_hold_swaps {db block margin} {
         }
     }
     return $hold_swaps
+}
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance misses
+# ----------------------------------------------------------------------------
+
+# The misses are read on the extracted parasitics, which the repairer does
+# not use on a routed database (it found none of run 10's 22 misses on its
+# own estimates). Each miss's driver takes the master that the step
+# procedure names, kept only if the misses fall and neither setup at SS nor
+# hold at FF gets worse than its floor (min(0, its value before)).
+
+# The driving cell of every pin over its slew or capacitance limit, on the
+# corners loaded; macros, held and guarded cells are left out
+proc electrical_drivers {file} {
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set drivers [dict create]
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cells [get_cells -quiet -of_objects $driver]
+            if {[llength $cells]} {
+                set inst [sta::sta_to_db_inst $cells]
+                if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch] && ![guarded $inst]} {
+                    dict set drivers [$inst getName] $inst
+                }
+            }
+        }
+    }
+    close $channel
+    return [dict values $drivers]
+}
+
+# The SLVT twin of an RVT or LVT cell, which keeps its footprint
+proc slvt_twin {db inst} {
+    set from [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $from {_ASAP7_75t_SL} to] || [$db findMaster $to] eq "NULL"} {
+        return ""
+    }
+    return $to
+}
+
+# Up to three rounds of steps on the misses' drivers. Returns the kept
+# steps as report lines.
+proc electrical_rounds {db file misses step what} {
+    set changes {}
+    set setup_floor [expr {min(0.0, [worst max ss])}]
+    set hold_floor  [expr {min(0.0, [worst min ff])}]
+    for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
+        set kept 0
+        foreach inst [electrical_drivers $file] {
+            set from [[$inst getMaster] getName]
+            set to [$step $db $inst]
+            if {$to eq ""} {
+                continue
+            }
+            set judge {
+                set now [electrical_misses $file]
+                expr {$now < $misses && [worst max ss] >= $setup_floor && [worst min ff] >= $hold_floor}
+            }
+            if {[trial_swap $inst $to $judge]} {
+                lappend changes [format "%-64s %-28s -> %s" [$inst getName] $from $to]
+                set misses $now
+                incr kept
+            }
+        }
+        puts [format "ECO electrical round %d: %d %s, %d slew or capacitance misses left" \
+                  $round $kept $what $misses]
+        if {$kept == 0} {
+            break
+        }
+    }
+    return $changes
 }

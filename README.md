@@ -168,17 +168,24 @@ installed sign-off command `signoff`, which is the project's sign-off.
   shift-mode hold repair with the reset ports' buffers held, global route, detailed route, the ECO stage on the routed
   database, fill and GDS. The ECO stage works on extracted parasitics: SLVT
   swaps on the paths under 3 ps of setup slack at SS and RVT swaps on the
-  paths under 5 ps of hold at FF, then, only where a miss is left, stronger
-  cells and hold delay cells, whose nets and their neighbours alone are
-  rerouted in a second session with every other net held (the trials of
-  stronger cells run before the router is told of any change, so that an
-  undone trial costs no wire). A marker stage
-  then reroutes the nets of any marker left beside the held wiring, with
-  their neighbours, in up to three more sessions. A swap stage then reads
-  the extraction of the rerouted database and mends setup and hold with
-  threshold-voltage twins alone, which keep every wire: SLVT on the paths,
-  then capture-clock steps (the endpoint register to SLVT, or the buffer on
-  its clock pin to its slower twin), then RVT for hold. Each stage saves its
+  paths under 5 ps of hold at FF, SLVT twins and then stronger cells for
+  the drivers of slew and capacitance misses, then, only where a miss is
+  left, stronger cells and hold delay cells, and chains of delay cells
+  before the scan_shift hold endpoints under 5 ps at FF or TT, whose nets
+  and their neighbours alone are rerouted in a second session with every
+  other net held (the trials of stronger cells run before the router is
+  told of any change, so that an undone trial costs no wire). Shift-mode
+  hold is read in sessions of its own, one corner each, before the ECO
+  stage and before and after the swap stage; the cells of shift paths
+  under 8 ps are left alone by every setup and electrical step. A marker
+  stage then reroutes the nets of any marker left beside the held wiring,
+  with their neighbours, in up to three more sessions. A swap stage then
+  reads the extraction of the rerouted database and mends setup, hold and
+  slew with threshold-voltage twins alone, which keep every wire: SLVT on
+  the paths, then capture-clock and launch steps (the endpoint register to
+  SLVT, or the buffer on its clock pin to its slower twin; the launching
+  register to SLVT, or the buffer on its clock pin to its faster twin),
+  then RVT for hold and SLVT drivers for slew. Each stage saves its
   database under `build/bilene_bsr/`.
 - `make views` (also part of `make`) writes the hand-off views: a setup and
   a hold Liberty model for each corner (SS, TT, FF) and mode (func,
