@@ -491,23 +491,23 @@ close $file
 source [file dirname [info script]]/eco_wires.tcl
 
 # ============================================================================
-# Electrical repair
+# Legalization and reroute
 # ============================================================================
 
+# The repairer is not run here: on run v2-12 it read the misses on global
+# route's estimates, changed 4 cells and cleared none of the extracted
+# misses for good, and with the delay cells' nets, which have no global
+# route, it cannot estimate at all (EST-0005). The misses left after the
+# steps above go to the swap stage's twins and are reported there.
+set electrical_left [electrical_misses $stage_dir/reports/6_3_eco_electrical_left.txt]
+puts "ECO: $electrical_left slew or capacitance misses left before the reroute"
+
 if {[llength $upsizes] || [llength $hold_inserts] || [llength $shift_inserts] ||
-    [llength $electrical_steps] || $electrical_before > 0} {
+    [llength $electrical_steps]} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
-    }
-
-    if {$electrical_before > 0 && [electrical_misses $stage_dir/reports/6_3_eco_electrical_left.txt] > 0} {
-        estimate_parasitics -global_routing
-        log_step "repair"
-        unset_case_analysis [get_ports scan_en]
-        repair_design -slew_margin 20 -cap_margin 10
-        set_case_analysis 0 [get_ports scan_en]
     }
 
     # Only new and resized cells move in legalization
@@ -590,7 +590,7 @@ if {[llength $upsizes] || [llength $hold_inserts] || [llength $shift_inserts] ||
 
 } else {
     global_route -end_incremental -allow_congestion
-    puts "ECO: no stronger cell, delay cell or electrical miss; no wire changed"
+    puts "ECO: no stronger cell or delay cell; no wire changed"
 }
 
 # ============================================================================

@@ -11,16 +11,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 source [file dirname [info script]]/eco_wires.tcl
 
-# The router's markers, each as its regular nets and its outline in
-# database units
+# The router's markers, each as its regular nets, its outline in database
+# units and whether a supply net is among its sources
 proc read_markers {block file} {
     set dbu [$block getDbUnitsPerMicron]
     set channel [open $file]
     set markers {}
     set nets {}
+    set supply 0
     foreach line [split [read $channel] \n] {
         if {[regexp {^violation type:} $line]} {
             set nets {}
+            set supply 0
         } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
             foreach source [regexp -all -inline {\S+} $sources] {
                 if {![regexp {^net:(.+)$} $source -> name]} {
@@ -30,7 +32,9 @@ proc read_markers {block file} {
                 if {$net eq "NULL"} {
                     error "ECO markers: net $name of a marker is not in the block"
                 }
-                if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                if {[$net getSigType] in {POWER GROUND}} {
+                    set supply 1
+                } elseif {![$net isSpecial]} {
                     lappend nets [$net getName]
                 }
             }
@@ -39,7 +43,7 @@ proc read_markers {block file} {
             foreach value [list $x0 $y0 $x1 $y1] {
                 lappend box [expr {round($value * $dbu)}]
             }
-            lappend markers [list $nets $box]
+            lappend markers [list $nets $box $supply]
         } elseif {[string trim $line] ne "" && ![regexp {^\s*(srcs|bbox|violation)} $line]} {
             error "ECO markers: unparsed line in $file: $line"
         }
@@ -79,6 +83,7 @@ if {$unchanged} {
 if {[llength $markers]} {
     log_step "global route"
     global_route -congestion_iterations 100
+    set guides_made 1
 }
 
 set max_rounds 3
@@ -110,6 +115,74 @@ for {set round 1} {[llength $markers] && $round <= $max_rounds} {incr round} {
 }
 if {[llength $markers]} {
     puts "ECO markers: [llength $markers] markers left after $max_rounds rounds ($report)"
+}
+
+# ============================================================================
+# Markers against the supply
+# ============================================================================
+
+# The router's checker, run afresh over the whole block with the supply's
+# fixed wires, finds a kind of marker that neither the route stage nor the
+# reroute sessions report: run v2-12's sign-off found one M4 end-of-line
+# keep-out and spacing marker between VDD and a signal net at (153.904,
+# 48.849) um, and the check on the route stage's database finds it there
+# already. The bare check also reports markers at its tiles' edges, which
+# sign-off leaves out (eleven on single signal nets or pairs of them in the
+# 20 um window round that marker), so only the markers between a supply net
+# and a signal net are taken: their signal nets are rerouted, with the halo,
+# and the check runs again on the markers' windows.
+proc supply_markers {block file} {
+    set markers {}
+    foreach marker [read_markers $block $file] {
+        lassign $marker nets box supply
+        if {$supply && [llength $nets]} {
+            lappend markers $marker
+        }
+    }
+    return $markers
+}
+
+log_step "block check"
+set check $stage_dir/reports/6_4_eco_markers_block.rpt
+drt::check_drc -output_file $check
+set supply [supply_markers $block $check]
+puts "ECO markers: [llength $supply] markers between the supply and a signal net in the block check"
+set window [expr {5 * [$block getDbUnitsPerMicron]}]
+for {set round 1} {[llength $supply] && $round <= 2} {incr round} {
+    set names [dict create]
+    set boxes {}
+    foreach marker $supply {
+        lassign $marker nets box
+        foreach name $nets {
+            dict set names $name 1
+        }
+        lappend boxes $box
+    }
+    if {![info exists guides_made]} {
+        log_step "global route"
+        global_route -congestion_iterations 100
+        set guides_made 1
+    }
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO supply round $round: [llength $supply] markers, [dict size $names] nets: [dict keys $names]"
+    reroute_nets $block [dict keys $names] $boxes 6_4_eco_markers
+    set left {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        drt::check_drc -output_file $check.window \
+            -box [list [expr {$x0 - $window}] [expr {$y0 - $window}] [expr {$x1 + $window}] [expr {$y1 + $window}]]
+        set left [concat $left [supply_markers $block $check.window]]
+    }
+    set supply $left
+    puts "ECO supply round $round: [llength $supply] markers between the supply and a signal net left in their windows"
+}
+if {[llength $supply]} {
+    puts "ECO markers: [llength $supply] markers between the supply and a signal net left: $supply"
 }
 
 # ============================================================================
