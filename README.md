@@ -378,7 +378,16 @@ fails (SIGNOFF FAIL) on setup (-5.8 ps), on shift-mode hold at five scan
 outputs (-20.4 ps at FF), on 29 pins over the slew limit at SS and on one
 M4 routing marker beside the supply; the first three need cells that
 move wires, so a further ECO pass with its reroute judged after it is
-needed (section 9). Its figures are listed below.
+needed (section 9). Run v2-13 builds run v2-12 again from synthesis on a
+new machine, with the same figures at every stage to the route (the route
+in 1 h 30 min at 14 threads), and runs that ECO pass (42b40f3, 7c835ba):
+delay chains before the 16 shift-mode hold endpoints under 5 ps, read in
+sessions of their own at FF and TT, stronger drivers for the slew misses
+(7 after its reroute, against 28), and a whole-block check of markers
+against the supply in the marker stage. Its reroute left 3 markers, and the
+marker stage's reroute of their nets with their halo left 77 after one
+round, so it was stopped; the swap stage, final, GDS and sign-off have not
+run on it (section 8.4). Its figures are listed below.
 
 | target | required | measured | status |
 |---|---|---|---|
@@ -386,13 +395,13 @@ needed (section 9). Its figures are listed below.
 | locked bench runs | every run passes | 12 of 12 in the derivative's own configuration, whose malformed run reads the project's case for three engines (`make LEVEL=bilene_bsr_v2 signoff-quick` at 845eac9) | met |
 | coverage | 90% of lines and branches | 98.2% and 97.2%; the malformed run reads the project's case for three engines | met |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20; the three survivors are proven equivalent (`make formal-fifo`, `formal-map-arbiter`, `formal-engine-structure`; Bilene-BSR Design Specification, section 10) | met |
-| clk_core setup at SS | 900 MHz | +4.8 ps at sign-off, clk_egress +65.7 ps, reset bound +6.4 ps; hold +5.8 ps at FF in both modes (run v2-7); run v2-12 after its swap stage -5.8 ps on six endpoints, clk_egress +92.3 ps, reset bound +16.7 ps, func hold +1.8 ps at FF, and at sign-off (99afc0e) -20.4 ps of shift-mode hold at five scan outputs at FF and -2.7 ps at TT (Closure of the Derivative, sections 8.3 and 9) | open on run v2-12 |
+| clk_core setup at SS | 900 MHz | +4.8 ps at sign-off, clk_egress +65.7 ps, reset bound +6.4 ps; hold +5.8 ps at FF in both modes (run v2-7); run v2-12 after its swap stage -5.8 ps on six endpoints, clk_egress +92.3 ps, reset bound +16.7 ps, func hold +1.8 ps at FF, and at sign-off (99afc0e) -20.4 ps of shift-mode hold at five scan outputs at FF and -2.7 ps at TT (Closure of the Derivative, sections 8.3 and 9); run v2-13 after its ECO (7c835ba) -17.5 ps, hold -1.6 ps at FF, shift-mode delay chains before 16 endpoints, swap stage not run (section 8.4) | open |
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
 | placed cells | planned about 115,000 at four engines | 111,222 placed, 119,682 final (three engines, run v2-7) | below the limit of 230,000 |
 | global route | no overflow | 0 overflow, 30.3% of resources (run v2-7); on a fenced placement, 0.25 on every layer left one column of the band a track short in 55 gcells after 20 extra iterations, and 0.10 on M4 to M7 converged in 2 min 13 s (Closure of the Derivative, section 5); run v2-12, with 0.50 on M2 and 0.35 on M3, 0 overflow after 9 extra iterations, 1,408,110 um (section 8.3) | met on run v2-12 |
-| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline with fenced engines (run v2-11, 14 threads, jemalloc) 22,579 markers after three passes, stopped as not converging; run v2-12 0 markers after eight passes, 3 h 33 min at 14 threads with a peak of 44.2 GB (Closure of the Derivative, section 8.3); OpenROAD stops with signal 11 on exit after writing the database | met on run v2-12 for markers; time and memory over their aims |
+| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline with fenced engines (run v2-11, 14 threads, jemalloc) 22,579 markers after three passes, stopped as not converging; run v2-12 0 markers after eight passes, 3 h 33 min at 14 threads with a peak of 44.2 GB (Closure of the Derivative, section 8.3), and run v2-13 the same route in 1 h 30 min at 14 threads with nothing else running, peak 44.3 GB (section 8.4); OpenROAD stops with signal 11 on exit after writing the database | met on runs v2-12 and v2-13 for markers; time not measured at 12 threads; memory over its aim |
 | clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7); 38.3 ps at worst on the trees' own estimates, with the engines fenced and the SRAM clock buffers halfway to their pins (run v2-9); 24.1 ps on run v2-12's trees after the wide leaf nets are split (115.5 ps before); sign-off's clock checks pass on run v2-12's layout (99afc0e) | met on run v2-12 |
-| routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7); the router read the held wires half a width too long, and with a wire shape its checker finds all 153 and a trial reroute cleared the 101 beside held nets (ECO Reroute of the Changed Nets Only, section 6); run v2-12's ECO reroute ended with no router marker and its marker stage found none, and at sign-off (99afc0e) the deck's windows pass and the routing check finds one M4 marker between VDD and a signal net | open on run v2-12 |
+| routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7); the router read the held wires half a width too long, and with a wire shape its checker finds all 153 and a trial reroute cleared the 101 beside held nets (ECO Reroute of the Changed Nets Only, section 6); run v2-12's ECO reroute ended with no router marker and its marker stage found none, and at sign-off (99afc0e) the deck's windows pass and the routing check finds one M4 marker between VDD and a signal net, which lies in the route stage's database; run v2-13's ECO reroute left 3 markers and its marker stage 77 after one round, stopped (section 8.4) | open |
 | final netlist against RTL | every register proved | 375 RTL registers without a partner (run v2-7); the synthesis of cfd0d35 passes on its synthesized database, 14,642 of 14,657 next states proved and 15 on random runs (Bilene-BSR Design Specification, section 9.1); the final netlist not compared yet; sign-off's equivalence group passes on run v2-12's layout (99afc0e) | open |
 | power and drop | drop at most 3% | 120.1 mW on the workload at TT; static drop 2.23% on VDD and 2.10% on VSS (run v2-7); 122.1 mW at TT and the IR group passed at sign-off on run v2-12 (99afc0e) | met |
 | engines in their slots of the band | engines spread between the channel mouths | registers centred at 52.9, 92.0 and 136.2 um, each in its slot (run v2-8) | met at placement |
