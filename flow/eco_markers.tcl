@@ -52,6 +52,31 @@ proc read_markers {block file} {
     return $markers
 }
 
+# Reroutes the regular nets of the markers, with the nets in the halo of
+# their outlines, in a session of its own; returns the outlines. The
+# session routes the named nets from their guides, so their old wires go
+# first.
+proc reroute_markers {block markers label} {
+    set names [dict create]
+    set boxes {}
+    foreach marker $markers {
+        lassign $marker nets box
+        foreach name $nets {
+            dict set names $name 1
+        }
+        lappend boxes $box
+    }
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "$label: [llength $markers] markers, [dict size $names] nets: [dict keys $names]"
+    reroute_nets $block [dict keys $names] $boxes 6_4_eco_markers
+    return $boxes
+}
+
 # ============================================================================
 # Markers of the ECO's reroute
 # ============================================================================
@@ -88,27 +113,7 @@ if {[llength $markers]} {
 
 set max_rounds 3
 for {set round 1} {[llength $markers] && $round <= $max_rounds} {incr round} {
-    set names [dict create]
-    set boxes {}
-    foreach marker $markers {
-        lassign $marker nets box
-        foreach name $nets {
-            dict set names $name 1
-        }
-        lappend boxes $box
-    }
-
-    # The session routes the named nets from their guides, so their old
-    # wires go first
-    foreach name [dict keys $names] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-
-    puts "ECO markers round $round: [llength $markers] markers, [dict size $names] nets: [dict keys $names]"
-    reroute_nets $block [dict keys $names] $boxes 6_4_eco_markers
+    reroute_markers $block $markers "ECO markers round $round"
     set report $stage_dir/reports/6_4_eco_markers_drc.rpt
     set markers [read_markers $block $report]
     puts "ECO markers round $round: [llength $markers] markers left"
@@ -149,28 +154,12 @@ set supply [supply_markers $block $check]
 puts "ECO markers: [llength $supply] markers between the supply and a signal net in the block check"
 set window [expr {5 * [$block getDbUnitsPerMicron]}]
 for {set round 1} {[llength $supply] && $round <= 2} {incr round} {
-    set names [dict create]
-    set boxes {}
-    foreach marker $supply {
-        lassign $marker nets box
-        foreach name $nets {
-            dict set names $name 1
-        }
-        lappend boxes $box
-    }
     if {![info exists guides_made]} {
         log_step "global route"
         global_route -congestion_iterations 100
         set guides_made 1
     }
-    foreach name [dict keys $names] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "ECO supply round $round: [llength $supply] markers, [dict size $names] nets: [dict keys $names]"
-    reroute_nets $block [dict keys $names] $boxes 6_4_eco_markers
+    set boxes [reroute_markers $block $supply "ECO supply round $round"]
     set left {}
     foreach box $boxes {
         lassign $box x0 y0 x1 y1

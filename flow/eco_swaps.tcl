@@ -79,18 +79,14 @@ proc setup_shortfall {margin} {
     return [list $worst $shortfall $pins]
 }
 
-# The capture-side candidates of an endpoint pin: {instance master} pairs
-proc capture_steps {db pin_name} {
+# A register's SLVT twin, and the next slower or faster twin of each cell
+# that drives its clock pin: {instance master} pairs
+proc register_steps {db inst direction} {
     set steps {}
-    set cells [get_cells -quiet -of_objects [get_pins $pin_name]]
-    if {![llength $cells]} {
+    if {[guarded $inst] || [$inst isDoNotTouch]} {
         return $steps
     }
-    set inst [sta::sta_to_db_inst $cells]
     set master [[$inst getMaster] getName]
-    if {![[$inst getMaster] isSequential] || [guarded $inst]} {
-        return $steps
-    }
     if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
         lappend steps [list $inst $twin]
     }
@@ -98,28 +94,46 @@ proc capture_steps {db pin_name} {
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
         return $steps
     }
+    set ladder [expr {$direction eq "slower" ? {SL L R} : {R L SL}}]
     foreach iterm [[$clock getNet] getITerms] {
         if {![$iterm isOutputSignal]} {
             continue
         }
         set driver [$iterm getInst]
         set name [[$driver getMaster] getName]
-        if {[$driver getMaster] ne "NULL" && ![[$driver getMaster] isBlock] && ![guarded $driver] &&
-            ([regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] ||
-             [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]) &&
-            [$db findMaster $slower] ne "NULL"} {
-            lappend steps [list $driver $slower]
+        if {[[$driver getMaster] isBlock] || [guarded $driver] ||
+            ![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $name -> base flavour]} {
+            continue
+        }
+        set index [lsearch -exact $ladder $flavour]
+        if {$index + 1 < [llength $ladder]} {
+            set to ${base}_ASAP7_75t_[lindex $ladder [expr {$index + 1}]]
+            if {[$db findMaster $to] ne "NULL"} {
+                lappend steps [list $driver $to]
+            }
         }
     }
     return $steps
 }
 
+# The capture-side candidates of an endpoint pin
+proc capture_steps {db pin_name} {
+    set cells [get_cells -quiet -of_objects [get_pins $pin_name]]
+    if {![llength $cells]} {
+        return {}
+    }
+    set inst [sta::sta_to_db_inst $cells]
+    if {![[$inst getMaster] isSequential]} {
+        return {}
+    }
+    return [register_steps $db $inst slower]
+}
+
 # The launch-side candidates of the worst path to an endpoint pin
 proc launch_steps {db pin_name} {
-    set steps {}
     set paths [find_timing_paths -path_delay max -corner ss -to [get_pins $pin_name] -group_path_count 1]
     if {![llength $paths]} {
-        return $steps
+        return {}
     }
     set launch ""
     foreach pin [lrange [[[lindex $paths 0] path] pins] 1 end] {
@@ -136,31 +150,10 @@ proc launch_steps {db pin_name} {
             break
         }
     }
-    if {$launch eq "" || [guarded $launch] || [$launch isDoNotTouch]} {
-        return $steps
+    if {$launch eq ""} {
+        return {}
     }
-    set master [[$launch getMaster] getName]
-    if {[regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin] && [$db findMaster $twin] ne "NULL"} {
-        lappend steps [list $launch $twin]
-    }
-    set clock [$launch findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-        return $steps
-    }
-    foreach iterm [[$clock getNet] getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set driver [$iterm getInst]
-        set name [[$driver getMaster] getName]
-        if {![[$driver getMaster] isBlock] && ![guarded $driver] &&
-            ([regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] ||
-             [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]) &&
-            [$db findMaster $faster] ne "NULL"} {
-            lappend steps [list $driver $faster]
-        }
-    }
-    return $steps
+    return [register_steps $db $launch faster]
 }
 
 set capture_changes {}
