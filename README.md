@@ -314,8 +314,10 @@ at c0fb2a7 in 10.7 minutes (643 s) with nothing else running, and at
 61665d4, on a new machine with nothing else running, in 17.9 minutes
 (1,071 s), at a70acb9 in 17.8 minutes (1,069 s) beside a layout run
 of 14 threads, at 890be26 in 17.3 minutes (1,035 s) beside the
-derivative's ECO stage at 14 threads, and at 99afc0e in about 21 minutes
-beside the derivative's sign-off run.
+derivative's ECO stage at 14 threads, at 99afc0e in about 21 minutes
+beside the derivative's sign-off run, and on a new machine at 7c835ba in
+15.7 minutes (944 s) and at 71203e1 in 16.1 minutes (965 s), each beside
+a derivative layout stage at 14 threads.
 
 ## Derivative bilene_bsr_v2
 
