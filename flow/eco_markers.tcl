@@ -52,11 +52,8 @@ proc read_markers {block file} {
     return $markers
 }
 
-# Reroutes the regular nets of the markers, with the nets in the halo of
-# their outlines, in a session of its own; returns the outlines. The
-# session routes the named nets from their guides, so their old wires go
-# first.
-proc reroute_markers {block markers label} {
+# The signal nets of a list of markers, and their outlines
+proc marker_nets {markers} {
     set names [dict create]
     set boxes {}
     foreach marker $markers {
@@ -66,65 +63,20 @@ proc reroute_markers {block markers label} {
         }
         lappend boxes $box
     }
-    foreach name [dict keys $names] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    return [list [dict keys $names] $boxes]
+}
+
+# The markers of a list that lie between a supply net and a signal net
+proc supply_markers {markers} {
+    set found {}
+    foreach marker $markers {
+        lassign $marker nets box supply
+        if {$supply && [llength $nets]} {
+            lappend found $marker
         }
     }
-    puts "$label: [llength $markers] markers, [dict size $names] nets: [dict keys $names]"
-    reroute_nets $block [dict keys $names] $boxes 6_4_eco_markers
-    return $boxes
+    return $found
 }
-
-# ============================================================================
-# Markers of the ECO's reroute
-# ============================================================================
-
-# The ECO's reroute holds every other net as fixed wiring, so a marker
-# between a rerouted net and a held one cannot be cleared there (run v2-7:
-# four M2 markers beside a held net, 2 um outside the halo, through 24
-# passes). Each round here reroutes the nets of every marker, and every net
-# with a shape on M1 to M3 near a marker, in another reroute session.
-set channel [open $stage_dir/logs/6_3_eco.log]
-set eco_log [read $channel]
-close $channel
-set rerouted [regexp {ECO reroute: ([0-9]+ nets rerouted|the reroute session failed)} $eco_log]
-set unchanged [regexp {no wire changed} $eco_log]
-if {$rerouted == $unchanged} {
-    error "ECO markers: the ECO log gives neither a reroute nor an unchanged routing"
-}
-
-set report $stage_dir/reports/6_3_eco_drc.rpt
-if {$unchanged} {
-    set markers {}
-    puts "ECO markers: the ECO changed no wire"
-} else {
-    set markers [read_markers $block $report]
-    puts "ECO markers: [llength $markers] left by the ECO's reroute"
-}
-
-# Guides for the session come from a global route of the routed block
-if {[llength $markers]} {
-    log_step "global route"
-    global_route -congestion_iterations 100
-    set guides_made 1
-}
-
-set max_rounds 3
-for {set round 1} {[llength $markers] && $round <= $max_rounds} {incr round} {
-    reroute_markers $block $markers "ECO markers round $round"
-    set report $stage_dir/reports/6_4_eco_markers_drc.rpt
-    set markers [read_markers $block $report]
-    puts "ECO markers round $round: [llength $markers] markers left"
-}
-if {[llength $markers]} {
-    puts "ECO markers: [llength $markers] markers left after $max_rounds rounds ($report)"
-}
-
-# ============================================================================
-# Markers against the supply
-# ============================================================================
 
 # The router's checker, run afresh over the whole block with the supply's
 # fixed wires, finds a kind of marker that neither the route stage nor the
@@ -134,44 +86,114 @@ if {[llength $markers]} {
 # already. The bare check also reports markers at its tiles' edges, which
 # sign-off leaves out (eleven on single signal nets or pairs of them in the
 # 20 um window round that marker), so only the markers between a supply net
-# and a signal net are taken: their signal nets are rerouted, with the halo,
-# and the check runs again on the markers' windows.
-proc supply_markers {block file} {
-    set markers {}
-    foreach marker [read_markers $block $file] {
-        lassign $marker nets box supply
-        if {$supply && [llength $nets]} {
-            lappend markers $marker
+# and a signal net are taken from it.
+proc block_supply_markers {block file} {
+    drt::check_drc -output_file $file
+    return [supply_markers [read_markers $block $file]]
+}
+
+# The markers left after a reroute: those of the session's report, and
+# those between a supply net and a signal net that the checker finds within
+# window of each old marker's outline
+proc markers_after {block report boxes window check} {
+    set found [dict create]
+    foreach marker [read_markers $block $report] {
+        dict set found [list [lindex $marker 1] [lsort [lindex $marker 0]]] $marker
+    }
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        drt::check_drc -output_file $check \
+            -box [list [expr {$x0 - $window}] [expr {$y0 - $window}] [expr {$x1 + $window}] [expr {$y1 + $window}]]
+        foreach marker [supply_markers [read_markers $block $check]] {
+            dict set found [list [lindex $marker 1] [lsort [lindex $marker 0]]] $marker
         }
     }
-    return $markers
+    return [dict values $found]
+}
+
+# ============================================================================
+# Markers of the ECO's reroute and markers against the supply
+# ============================================================================
+
+# The ECO's reroute holds every other net as fixed wiring, so a marker
+# between a rerouted net and a held one cannot be cleared there (run v2-7:
+# four M2 markers beside a held net, 2 um outside the halo, through 24
+# passes). The markers it left, and those against the supply in the block
+# check, are rerouted here together in sessions of their own: each round
+# routes the signal nets of every marker afresh from their guides, with the
+# nets that have a shape on M1 to M3 within the round's halo of a marker.
+# The halo starts at none. On run v2-13 the ECO's 1.0 um halo took in 206
+# nets round its 3 markers in the dense band and left 77 markers after 24
+# passes, so a round that leaves no fewer markers than it found is undone,
+# wire for wire, and the next round takes the next halo.
+set channel [open $stage_dir/logs/6_3_eco.log]
+set eco_log [read $channel]
+close $channel
+set rerouted [regexp {ECO reroute: ([0-9]+ nets rerouted|the reroute session failed)} $eco_log]
+set unchanged [regexp {no wire changed} $eco_log]
+if {$rerouted == $unchanged} {
+    error "ECO markers: the ECO log gives neither a reroute nor an unchanged routing"
+}
+
+set markers {}
+if {$unchanged} {
+    puts "ECO markers: the ECO changed no wire"
+} else {
+    set markers [read_markers $block $stage_dir/reports/6_3_eco_drc.rpt]
+    puts "ECO markers: [llength $markers] left by the ECO's reroute"
 }
 
 log_step "block check"
 set check $stage_dir/reports/6_4_eco_markers_block.rpt
-drt::check_drc -output_file $check
-set supply [supply_markers $block $check]
+set supply [block_supply_markers $block $check]
 puts "ECO markers: [llength $supply] markers between the supply and a signal net in the block check"
+set markers [concat $markers $supply]
+
+set halos  {0.0 0.5}
+set level  0
 set window [expr {5 * [$block getDbUnitsPerMicron]}]
-for {set round 1} {[llength $supply] && $round <= 2} {incr round} {
+set report $stage_dir/reports/6_4_eco_markers_drc.rpt
+set old    $stage_dir/6_4_eco_markers_reroute.old.def
+set kept   0
+for {set round 1} {[llength $markers] && $round <= 3 && $level < [llength $halos]} {incr round} {
     if {![info exists guides_made]} {
         log_step "global route"
         global_route -congestion_iterations 100
         set guides_made 1
     }
-    set boxes [reroute_markers $block $supply "ECO supply round $round"]
-    set left {}
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        drt::check_drc -output_file $check.window \
-            -box [list [expr {$x0 - $window}] [expr {$y0 - $window}] [expr {$x1 + $window}] [expr {$y1 + $window}]]
-        set left [concat $left [supply_markers $block $check.window]]
+    set halo [lindex $halos $level]
+    lassign [marker_nets $markers] names boxes
+    puts "ECO markers round $round: [llength $markers] markers, halo $halo um, [llength $names] nets: $names"
+    set count [reroute_nets $block $names $boxes 6_4_eco_markers -halo $halo -fresh 1 -keep_old $old]
+    set left [markers_after $block $report $boxes $window $check.window]
+    if {$count < 0 || [llength $left] < [llength $markers]} {
+        puts "ECO markers round $round: [llength $left] markers left, kept"
+        set markers $left
+        incr kept
+    } else {
+        copy_wires $block $old
+        puts "ECO markers round $round: [llength $left] markers left, not fewer than [llength $markers];\
+              the old wires of the $count rerouted nets are put back"
+        incr level
     }
-    set supply $left
-    puts "ECO supply round $round: [llength $supply] markers between the supply and a signal net left in their windows"
 }
-if {[llength $supply]} {
-    puts "ECO markers: [llength $supply] markers between the supply and a signal net left: $supply"
+
+# A kept round can move a rerouted net against the supply outside the
+# windows, so the whole block is checked again
+if {$kept} {
+    log_step "block check"
+    set signal {}
+    foreach marker $markers {
+        if {![lindex $marker 2]} {
+            lappend signal $marker
+        }
+    }
+    set markers [concat $signal [block_supply_markers $block $check]]
+}
+if {[llength $markers]} {
+    puts "ECO markers: [llength $markers] markers left: $markers"
+} else {
+    puts "ECO markers: no marker left"
 }
 
 # ============================================================================

@@ -40,6 +40,10 @@ foreach name [read_lines $prefix.nets] {
     dict set reroute [plain $name] 1
 }
 set boxes [read_lines $prefix.boxes]
+# With REROUTE_FRESH set, the named nets lose their wires in the session's
+# input and are routed from their guides alone; otherwise the router starts
+# from their old wires
+set fresh [expr {[info exists ::env(REROUTE_FRESH)] && $::env(REROUTE_FRESH)}]
 
 set widths [dict create]
 foreach layer [$tech getLayers] {
@@ -228,6 +232,12 @@ while {[gets $input line] >= 0} {
             }
             set name [entry_name [lindex $entry 0]]
             set start [lsearch -regexp $entry {^\s*\+ ROUTED}]
+            if {$start >= 0 && $fresh && [dict exists $reroute $name]} {
+                lappend regulars {*}[lrange $entry 0 [expr {$start - 1}]] "      ;"
+                incr regular_count
+                set entry {}
+                continue
+            }
             if {$start < 0 || [dict exists $reroute $name]} {
                 lappend regulars {*}$entry
                 incr regular_count
@@ -309,9 +319,11 @@ read_guides $prefix.selected.guide
 
 log_step "detailed route"
 set_routing_layers -signal M2-M7 -clock M4-M7
-# Markers that the held wires pin in place would otherwise keep the router
-# going through all 64 passes; what is left after 24 stays in the report
-detailed_route -or_seed 7 -droute_end_iter 24 \
+# The router's full 64 passes: run v2-13's ECO reroute still fell from 26
+# markers after its 13th pass to 3 after its 24th, where an earlier limit
+# stopped it, and a pass over the clips of a few markers is short. What is
+# left after the last pass stays in the report.
+detailed_route -or_seed 7 -droute_end_iter 64 \
     -output_drc $stage_dir/reports/${stage}_drc.rpt -verbose 1
 
 # ============================================================================

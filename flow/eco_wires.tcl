@@ -35,13 +35,19 @@ proc reroute_changed_nets {block names before} {
 }
 
 # Routes the named nets, and the nets near the boxes, in a session of their
-# own, and copies their wires back. The session's files, log and marker
-# report take the stage name.
-proc reroute_nets {block names boxes stage} {
+# own, and copies their wires back; returns the count of rerouted nets, or
+# -1 where the session failed and the whole block was routed. The session's
+# files, log and marker report take the stage name. Options: -halo (um,
+# reroute_halo if not given), -fresh 1 (the named nets are routed from
+# their guides alone, not from their old wires) and -keep_old FILE (the old
+# wires of every rerouted net, in the form that copy_wires reads, so that
+# they can be put back).
+proc reroute_nets {block names boxes stage args} {
     global stage_dir reroute_halo reroute_script
+    set options [dict merge [dict create -halo $reroute_halo -fresh 0 -keep_old ""] $args]
     set prefix $stage_dir/${stage}_reroute
     set dbu  [$block getDbUnitsPerMicron]
-    set halo [expr {round($reroute_halo * $dbu)}]
+    set halo [expr {round([dict get $options -halo] * $dbu)}]
 
     set file [open $prefix.nets w]
     puts $file [join $names \n]
@@ -60,6 +66,7 @@ proc reroute_nets {block names boxes stage} {
     log_step "detailed route"
     set log $stage_dir/logs/${stage}_reroute.log
     set ::env(REROUTE_STAGE) $stage
+    set ::env(REROUTE_FRESH) [dict get $options -fresh]
     set failed [catch {exec openroad -no_init -exit -threads [thread_count] $reroute_script >& $log}]
     set channel [open $log]
     foreach line [split [read $channel] \n] {
@@ -75,15 +82,62 @@ proc reroute_nets {block names boxes stage} {
         puts "ECO reroute: the reroute session failed (logs/${stage}_reroute.log); routing the whole block"
         detailed_route -or_seed 7 \
             -output_drc $stage_dir/reports/${stage}_drc.rpt -verbose 1
-        return
+        return -1
     }
 
+    if {[dict get $options -keep_old] ne ""} {
+        old_wires $prefix.in.def $prefix.wires.def [dict get $options -keep_old]
+    }
     log_step "wires back"
     set count [copy_wires $block $prefix.wires.def]
     puts "ECO reroute: $count nets rerouted"
     foreach suffix {in.def held.def out.def guide} {
         file delete $prefix.$suffix
     }
+    return $count
+}
+
+# Writes the entries of the input DEF for the nets of the wires file, each
+# after a NET line as the session writes its own
+proc old_wires {input wires output} {
+    set channel [open $wires]
+    set names [dict create]
+    foreach {- name} [regexp -all -inline {NET\n\s*-\s+(\S+)} [read $channel]] {
+        dict set names [string map {\\ {}} $name] 1
+    }
+    close $channel
+    set in  [open $input]
+    set out [open $output w]
+    set section head
+    set entry {}
+    set written 0
+    while {[gets $in line] >= 0} {
+        if {$section eq "head"} {
+            if {[regexp {^NETS\s} $line]} {
+                set section nets
+            }
+            continue
+        }
+        if {[regexp {^END NETS} $line]} {
+            break
+        }
+        lappend entry $line
+        if {[regexp {;\s*$} $line]} {
+            regexp {^\s*-\s+(\S+)} [lindex $entry 0] -> name
+            if {[dict exists $names [string map {\\ {}} $name]]} {
+                puts $out "NET"
+                puts $out [join $entry \n]
+                incr written
+            }
+            set entry {}
+        }
+    }
+    close $in
+    close $out
+    if {$written != [dict size $names]} {
+        error "ECO reroute: $written of [dict size $names] rerouted nets found in $input"
+    }
+    return $written
 }
 
 proc find_net {block name} {
