@@ -12,7 +12,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source [file dirname [info script]]/eco_wires.tcl
 
 # The router's markers, each as its regular nets, its outline in database
-# units and whether a supply net is among its sources
+# units, whether a supply net is among its sources, and its layer
 proc read_markers {block file} {
     set dbu [$block getDbUnitsPerMicron]
     set channel [open $file]
@@ -38,13 +38,13 @@ proc read_markers {block file} {
                     lappend nets [$net getName]
                 }
             }
-        } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
             set box {}
             foreach value [list $x0 $y0 $x1 $y1] {
                 lappend box [expr {round($value * $dbu)}]
             }
-            lappend markers [list $nets $box $supply]
-        } elseif {[string trim $line] ne "" && ![regexp {^\s*(srcs|bbox|violation)} $line]} {
+            lappend markers [list $nets $box $supply $layer]
+        } elseif {[string trim $line] ne ""} {
             error "ECO markers: unparsed line in $file: $line"
         }
     }
@@ -52,18 +52,23 @@ proc read_markers {block file} {
     return $markers
 }
 
-# The signal nets of a list of markers, and their outlines
+# The signal nets of a list of markers, their outlines, and a blockage on
+# the outline of each marker against the supply
 proc marker_nets {markers} {
     set names [dict create]
     set boxes {}
+    set blockages {}
     foreach marker $markers {
-        lassign $marker nets box
+        lassign $marker nets box supply layer
         foreach name $nets {
             dict set names $name 1
         }
         lappend boxes $box
+        if {$supply} {
+            lappend blockages [list $layer {*}$box]
+        }
     }
-    return [list [dict keys $names] $boxes]
+    return [list [dict keys $names] $boxes $blockages]
 }
 
 # The markers of a list that lie between a supply net and a signal net
@@ -125,7 +130,9 @@ proc markers_after {block report boxes window check} {
 # The halo starts at none. On run v2-13 the ECO's 1.0 um halo took in 206
 # nets round its 3 markers in the dense band and left 77 markers after 24
 # passes, so a round that leaves no fewer markers than it found is undone,
-# wire for wire, and the next round takes the next halo.
+# wire for wire, and the next round takes the next halo. Since the router
+# does not see a marker against the supply, the outline of each such marker
+# is a routing blockage on its layer in the session.
 set channel [open $stage_dir/logs/6_3_eco.log]
 set eco_log [read $channel]
 close $channel
@@ -162,11 +169,17 @@ for {set round 1} {[llength $markers] && $round <= 3 && $level < [llength $halos
         set guides_made 1
     }
     set halo [lindex $halos $level]
-    lassign [marker_nets $markers] names boxes
+    lassign [marker_nets $markers] names boxes blockages
     puts "ECO markers round $round: [llength $markers] markers, halo $halo um, [llength $names] nets: $names"
-    set count [reroute_nets $block $names $boxes 6_4_eco_markers -halo $halo -fresh 1 -keep_old $old]
+    set count [reroute_nets $block $names $boxes 6_4_eco_markers -halo $halo -fresh 1 -keep_old $old \
+                   -blockages $blockages -fallback 0]
+    if {$count < 0} {
+        puts "ECO markers round $round: the session failed and no wire changed"
+        incr level
+        continue
+    }
     set left [markers_after $block $report $boxes $window $check.window]
-    if {$count < 0 || [llength $left] < [llength $markers]} {
+    if {[llength $left] < [llength $markers]} {
         puts "ECO markers round $round: [llength $left] markers left, kept"
         set markers $left
         incr kept

@@ -294,6 +294,23 @@ puts "ECO reroute: $held nets held as special wiring, [llength $near] near a cha
 
 read_def $prefix.held.def
 
+# Routing blockages of the session alone, one per line as a layer and an
+# outline in database units: the marker stage keeps the rerouted nets out
+# of the outline of each marker against the supply, which the router does
+# not report (flow/eco_markers.tcl)
+if {[file exists $prefix.blockages]} {
+    set block [ord::get_db_block]
+    foreach line [read_lines $prefix.blockages] {
+        lassign $line name x0 y0 x1 y1
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            error "ECO reroute: blockage on unknown layer $name"
+        }
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+        puts "ECO reroute: blockage on $name at $x0 $y0 $x1 $y1"
+    }
+}
+
 # Guides of the nets to route, from the ECO stage's global route
 set input  [open $prefix.guide]
 set output [open $prefix.selected.guide w]

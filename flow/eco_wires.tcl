@@ -36,15 +36,18 @@ proc reroute_changed_nets {block names before} {
 
 # Routes the named nets, and the nets near the boxes, in a session of their
 # own, and copies their wires back; returns the count of rerouted nets, or
-# -1 where the session failed and the whole block was routed. The session's
+# -1 where the session failed (the whole block is then routed in this
+# session, unless -fallback 0 keeps every wire as it was). The session's
 # files, log and marker report take the stage name. Options: -halo (um,
 # reroute_halo if not given), -fresh 1 (the named nets are routed from
-# their guides alone, not from their old wires) and -keep_old FILE (the old
+# their guides alone, not from their old wires), -keep_old FILE (the old
 # wires of every rerouted net, in the form that copy_wires reads, so that
-# they can be put back).
+# they can be put back), -blockages (routing blockages of the session, each
+# a layer name and an outline in database units) and -fallback 0 (a failed
+# session changes nothing, where it otherwise routes the whole block).
 proc reroute_nets {block names boxes stage args} {
     global stage_dir reroute_halo reroute_script
-    set options [dict merge [dict create -halo $reroute_halo -fresh 0 -keep_old ""] $args]
+    set options [dict merge [dict create -halo $reroute_halo -fresh 0 -keep_old "" -blockages {} -fallback 1] $args]
     set prefix $stage_dir/${stage}_reroute
     set dbu  [$block getDbUnitsPerMicron]
     set halo [expr {round([dict get $options -halo] * $dbu)}]
@@ -59,6 +62,13 @@ proc reroute_nets {block names boxes stage args} {
         puts $file [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
     }
     close $file
+
+    file delete $prefix.blockages
+    if {[llength [dict get $options -blockages]]} {
+        set file [open $prefix.blockages w]
+        puts $file [join [dict get $options -blockages] \n]
+        close $file
+    }
 
     write_def $prefix.in.def
     write_guides $prefix.guide
@@ -77,7 +87,12 @@ proc reroute_nets {block names boxes stage args} {
     close $channel
 
     # Should the session fail, the whole block is routed as before, which
-    # takes about 85 minutes and 40 GB on 8 threads
+    # takes about 85 minutes and 40 GB on 8 threads, unless the caller asks
+    # for no change
+    if {$failed && ![dict get $options -fallback]} {
+        puts "ECO reroute: the reroute session failed (logs/${stage}_reroute.log); no wire changed"
+        return -1
+    }
     if {$failed} {
         puts "ECO reroute: the reroute session failed (logs/${stage}_reroute.log); routing the whole block"
         detailed_route -or_seed 7 \

@@ -178,8 +178,12 @@ installed sign-off command `signoff`, which is the project's sign-off.
   hold is read in sessions of its own, one corner each, before the ECO
   stage and before and after the swap stage; the cells of shift paths
   under 8 ps are left alone by every setup and electrical step. A marker
-  stage then reroutes the nets of any marker left beside the held wiring,
-  with their neighbours, in up to three more sessions. A swap stage then
+  stage then reroutes, in up to three more sessions, the nets of the
+  markers that the ECO's reroute left and of the markers between a supply
+  net and a signal net in the router's check of the whole block: afresh
+  from their guides and first without their neighbours; a session that
+  leaves no fewer markers is undone, and the next takes in the neighbours
+  within 0.5 um. A swap stage then
   reads the extraction of the rerouted database and mends setup, hold and
   slew with threshold-voltage twins alone, which keep every wire: SLVT on
   the paths, then capture-clock and launch steps (the endpoint register to
