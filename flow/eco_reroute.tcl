@@ -336,11 +336,13 @@ read_guides $prefix.selected.guide
 
 log_step "detailed route"
 set_routing_layers -signal M2-M7 -clock M4-M7
-# The router's full 64 passes: run v2-13's ECO reroute still fell from 26
-# markers after its 13th pass to 3 after its 24th, where an earlier limit
-# stopped it, and a pass over the clips of a few markers is short. What is
-# left after the last pass stays in the report.
-detailed_route -or_seed 7 -droute_end_iter 64 \
+# The ECO's reroute takes the router's full 64 passes: run v2-13's still
+# fell from 26 markers after its 13th pass to 3 after its 24th, where an
+# earlier limit stopped it. A pass over a few markers takes 12 s to 1.6 min
+# here, so a caller may set fewer (REROUTE_PASSES). What is left after the
+# last pass stays in the report.
+set passes [expr {[info exists ::env(REROUTE_PASSES)] ? $::env(REROUTE_PASSES) : 64}]
+detailed_route -or_seed 7 -droute_end_iter $passes \
     -output_drc $stage_dir/reports/${stage}_drc.rpt -verbose 1
 
 # ============================================================================

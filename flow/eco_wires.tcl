@@ -43,11 +43,12 @@ proc reroute_changed_nets {block names before} {
 # their guides alone, not from their old wires), -keep_old FILE (the old
 # wires of every rerouted net, in the form that copy_wires reads, so that
 # they can be put back), -blockages (routing blockages of the session, each
-# a layer name and an outline in database units) and -fallback 0 (a failed
-# session changes nothing, where it otherwise routes the whole block).
+# a layer name and an outline in database units), -passes (the router's
+# passes, 64 if not given) and -fallback 0 (a failed session changes
+# nothing, where it otherwise routes the whole block).
 proc reroute_nets {block names boxes stage args} {
     global stage_dir reroute_halo reroute_script
-    set options [dict merge [dict create -halo $reroute_halo -fresh 0 -keep_old "" -blockages {} -fallback 1] $args]
+    set options [dict merge [dict create -halo $reroute_halo -fresh 0 -keep_old "" -blockages {} -passes 64 -fallback 1] $args]
     set prefix $stage_dir/${stage}_reroute
     set dbu  [$block getDbUnitsPerMicron]
     set halo [expr {round([dict get $options -halo] * $dbu)}]
@@ -77,6 +78,7 @@ proc reroute_nets {block names boxes stage args} {
     set log $stage_dir/logs/${stage}_reroute.log
     set ::env(REROUTE_STAGE) $stage
     set ::env(REROUTE_FRESH) [dict get $options -fresh]
+    set ::env(REROUTE_PASSES) [dict get $options -passes]
     set failed [catch {exec openroad -no_init -exit -threads [thread_count] $reroute_script >& $log}]
     set channel [open $log]
     foreach line [split [read $channel] \n] {
