@@ -132,9 +132,8 @@ proc markers_after {block report boxes window check} {
 # passes, so a round that leaves no fewer markers than it found is undone,
 # wire for wire, and the next round takes the next halo. Since the router
 # does not see a marker against the supply, the outline of each such marker
-# is a routing blockage on its layer in the session. A session takes 32
-# passes: run v2-14's ECO reroute reached its last 3 markers at its 19th,
-# and its later passes took up to 1.6 min each.
+# is a routing blockage on its layer in the session, which takes the
+# reroute's 32 passes (flow/eco_reroute.tcl).
 set channel [open $stage_dir/logs/6_3_eco.log]
 set eco_log [read $channel]
 close $channel
@@ -174,7 +173,7 @@ for {set round 1} {[llength $markers] && $round <= 3 && $level < [llength $halos
     lassign [marker_nets $markers] names boxes blockages
     puts "ECO markers round $round: [llength $markers] markers, halo $halo um, [llength $names] nets: $names"
     set count [reroute_nets $block $names $boxes 6_4_eco_markers -halo $halo -fresh 1 -keep_old $old \
-                   -blockages $blockages -passes 32 -fallback 0]
+                   -blockages $blockages -fallback 0]
     if {$count < 0} {
         puts "ECO markers round $round: the session failed and no wire changed"
         incr level

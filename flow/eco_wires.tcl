@@ -44,11 +44,11 @@ proc reroute_changed_nets {block names before} {
 # wires of every rerouted net, in the form that copy_wires reads, so that
 # they can be put back), -blockages (routing blockages of the session, each
 # a layer name and an outline in database units), -passes (the router's
-# passes, 64 if not given) and -fallback 0 (a failed session changes
-# nothing, where it otherwise routes the whole block).
+# passes, 32 if not given; flow/eco_reroute.tcl) and -fallback 0 (a failed
+# session changes nothing, where it otherwise routes the whole block).
 proc reroute_nets {block names boxes stage args} {
     global stage_dir reroute_halo reroute_script
-    set options [dict merge [dict create -halo $reroute_halo -fresh 0 -keep_old "" -blockages {} -passes 64 -fallback 1] $args]
+    set options [dict merge [dict create -halo $reroute_halo -fresh 0 -keep_old "" -blockages {} -passes 32 -fallback 1] $args]
     set prefix $stage_dir/${stage}_reroute
     set dbu  [$block getDbUnitsPerMicron]
     set halo [expr {round([dict get $options -halo] * $dbu)}]
