@@ -137,6 +137,7 @@ v2-12  0d9157f  3        eco     -16.9     -127.7      +92.3   -1.9    --    118
 v2-12  99afc0e  3        swaps   -5.8      -24.5       +92.3   +1.8    --    118,786  15,780.3   60.5  threshold-voltage and capture-clock steps
 v2-13  a70acb9  3        route   +29.7     0           +88.8   +6.0    0     118,784  15,780.1   60.5  v2-12 rebuilt, same figures; 1 h 30 min
 v2-13  7c835ba  3        eco     -17.5     -137.0      +92.4   -1.6    --    118,801  15,781.4   60.5  shift chains, stronger drivers; 3 markers
+v2-14  32d0b90  3        route   +29.7     0           +88.8   +6.0    0     118,784  15,780.1   60.5  v2-12 rebuilt, same figures; 1 h 44 min
 =====  =======  =======  ======  ========  ==========  ======  ======  ====  =======  =========  ====  ===============================
 
 Runs v2-8f and v2-8p place run v2-7's netlist on the frozen outline, the
@@ -161,7 +162,9 @@ hold at the scan outputs, slew; Closure of the Derivative, section 9). Run
 v2-13 builds run v2-12 again on a new machine, with the same figures at
 every stage to the route, and runs the ECO that mends sign-off's findings on
 run v2-12; its marker stage did not converge in the time it had (section
-8.4).
+8.4). Run v2-14 builds it once more on another new machine, with the same
+figures to the route; its ECO reroute, given 64 router passes, was still
+running at the session's end with 1 marker left (section 8.5).
 
 Run v2-6 ran the RTL of 1c0241a with the flow of 1fd0f55, the engine count
 set to 3 and the bank pairs found by name. Its global route used 30.9% of

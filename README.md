@@ -126,8 +126,7 @@ Open:
 - **Payload goal**: 12.21 bytes per cycle on the workload case against 15.0
   (cause above). The derivative `bilene_bsr_v2` meets it on RTL on that
   case (15.203) and on every draw of 60 pictures, but not on 14 of 20
-  draws of 12 pictures, and is routed on its frozen outline but not yet
-  through its ECO stage and sign-off (below).
+  draws of 12 pictures, and its layout is not signed off (below).
 - The read clock pin of egress FIFO slice 0 reads 65.0 ps at TT (68.7 at
   SS) in the project's clock report on run 12's layout, over the 60 ps
   clock slew target; sign-off's clock check judges the register clock pins
@@ -141,14 +140,12 @@ Open:
   and global route ran under `make LEVEL=bilene_bsr_v2 grt` at 12 threads
   without a stop, and gave the same figures as at 3 or 4 threads (run
   v2-11, built again on a new machine).
-- The ECO stage's reroute, which holds every other net as special wiring,
-  broke the corner spacing of M2 to M4 beside the nets that it rerouted on
-  the derivative's run v2-7 (153 markers), because the router read each
-  held wire half a width too long at each end. Held wires now carry a wire
-  shape, which cleared the markers beside held nets in a trial on run
-  v2-7's ECO case (ECO Reroute of the Changed Nets Only, section 6); the fix
-  is not yet seen at sign-off. Runs 10 to 12 of release 1.1 needed no
-  reroute.
+- The ECO stage's reroute holds every other net as special wiring, each
+  held wire with a wire shape, so that the router sees its corners (ECO
+  Reroute of the Changed Nets Only, section 6). Runs 10 to 12 of release
+  1.1 needed no reroute, so release 1.1's sign-off has not judged it; the
+  derivative's run v2-12 passed the deck's windows after it, and its
+  routing check found one marker against the supply (below).
 - DRC is judged by the sign-off's deck on its sampled windows (89 of 442 in
   run 12).
 
@@ -172,8 +169,8 @@ installed sign-off command `signoff`, which is the project's sign-off.
   the drivers of slew and capacitance misses, then, only where a miss is
   left, stronger cells and hold delay cells, and chains of delay cells
   before the scan_shift hold endpoints under 5 ps at FF or TT, whose nets
-  and their neighbours alone are rerouted in a second session with every
-  other net held (the trials of stronger cells run before the router is
+  and their neighbours alone are rerouted in a second session, of 32
+  router passes, with every other net held (the trials of stronger cells run before the router is
   told of any change, so that an undone trial costs no wire). Shift-mode
   hold is read in sessions of its own, one corner each, before the ECO
   stage and before and after the swap stage; the cells of shift paths
@@ -307,21 +304,9 @@ The derivative's flow sets the time: synthesis (one Yosys run took about
 10 minutes on the clean clone, 6.5 of them in ABC), floorplan, placement,
 and `--early`, which now outlasts the scan shift. This adds up to about 20
 minutes, or 22 with the synthesis and floorplan times measured here. The
-release's flow adds up to about 14. On a clean clone at c748463, `.ci/run`
-passed in 29.5 minutes (1,769 s) on a machine shared with a layout run at
-8 threads, at a load average of 15 to 23, and at 484b5ef, with the
-derivative's new synthesis, in 31.7 minutes (1,904 s) at a load average of
-about 19. On a clean clone at 2a1c52d, with the cases beyond sign-off and
-the model's tests, it passed in 10.6 minutes (636 s) under `nice -n 19`
-beside layout runs of 12 and 4 threads, at a load average of about 4 to 5,
-at c0fb2a7 in 10.7 minutes (643 s) with nothing else running, and at
-61665d4, on a new machine with nothing else running, in 17.9 minutes
-(1,071 s), at a70acb9 in 17.8 minutes (1,069 s) beside a layout run
-of 14 threads, at 890be26 in 17.3 minutes (1,035 s) beside the
-derivative's ECO stage at 14 threads, at 99afc0e in about 21 minutes
-beside the derivative's sign-off run, and on a new machine at 7c835ba in
-15.7 minutes (944 s) and at 71203e1 in 16.1 minutes (965 s), each beside
-a derivative layout stage at 14 threads.
+release's flow adds up to about 14. On a clean clone at fed0770 with an
+empty HOME, `.ci/run` passed in 10.5 minutes (632 s), beside the
+derivative's ECO stage at 14 threads.
 
 ## Derivative bilene_bsr_v2
 
@@ -331,85 +316,60 @@ locked workload run prints 15.203 bytes per cycle at three engines, against
 workload give 14.78 to 15.20 for 12 pictures and 15.11 to 15.29 for 60
 (Bilene-BSR Design Specification, section 8.2). Two engines give 14.811, so
 three is the smallest count that meets it (Cycle Attribution of the
-Sustained Workload, section 8). Its first full pass (run v2-7, First Full
-Pass of the Derivative) is routed and signed off in both modes: setup and
-hold are met at every corner, and sign-off fails on clock slew at TT,
-corner spacing beside the ECO's rerouted nets, the RTL comparison and the
-locked malformed run's engine count. None of these was found to call
-for an RTL change, so the derivative's RTL is frozen at 1c0241a, and its outline is a
-die of 274.482 x 184.410 um, 50,617.2 um2 (Bilene-BSR Design
-Specification, sections 7.6 and 10).
+Sustained Workload, section 8). Its RTL is the release's with `BSR_V2`
+defined, so it carries the six repairs of both levels (42f084d; no RTL has
+changed since), and its outline is a die of 274.482 x 184.410 um,
+50,617.2 um2, sized for the RTL of 1c0241a and kept since (Bilene-BSR
+Design Specification, sections 7.6 and 10).
 
-The derivative's closure on that outline (Closure of the Derivative) has
-fixed the causes of the first pass's failures in the flow and in
-synthesis; run v2-12 is routed and laid out to GDS on it, and does not yet
-meet sign-off. Synthesis keeps the arrays' words, starts
-unreset registers at 0 and recodes no state machine, so sign-off's RTL
-comparison passes on the synthesized database. Placement repairs setup and
-may resize scan flops (run v2-9: +2.3 ps core and +7.8 ps reset bound, from
--250.6 and -141.7 on the flow of 2df2331), the trees are held to 50 ps of
-clock pin slew at TT (run v2-9: 38.3 ps), the repairs aim 30 ps above the
-target, and the ECO reroute gives held wires a shape, so that the router
-sees their corners. On the fenced engines, global route with 0.25 on every
-layer left one column of the band a track short, where the nets between
-the western engines and the mover cross, and did not converge; with 0.10
-on M4 to M7 it converges. Run v2-11 builds the derivative from the RTL
-with the repairs of both levels: its global route ended without overflow
-after 5 extra iterations, at +30.0 ps of setup and +10.2 ps of hold, and
-its detailed route did not converge (22,579 markers after three passes,
-3 h 20 min at 14 threads, stopped; Closure of the Derivative, section
-8.1). The band's western half, where the engines sit, is 67 to 68% full
-against 47 to 51% east of x = 150 um (`make LEVEL=bilene_bsr_v2
-band-density`, section 8.2), which is the likely cause. Run v2-12 places
-the same netlist again with a partial blockage over each engine region in
-the second placement pass, which evens the band to 48 to 54% at global
-route; splits the clock leaf nets that the spread placement left wide (worst
-clock pin 24.1 ps at TT, from 115.5); and routes globally with 0.50 on M2
-and 0.35 on M3, since M2 held 63% of the first route pass's markers. Its
-global route ended without overflow at +30.3 ps of setup and +10.1 ps of
-hold (section 8.3); its detailed route ended with no marker after eight
-passes in 3 h 33 min at 14 threads (45,631 markers after the first, 7,958
-after the second, against 72,739 and 23,227 for run v2-11), at +29.7 ps
-of setup with placement parasitics. On the extracted route it enters the
-ECO stage at -44.5 ps of setup, which threshold-voltage swaps and two
-stronger cells close (+3.4 ps) by the stage's own reading; the reroute of
-the 379 nets of its repair and their neighbours ended with no marker, and
-its extraction read -16.9 ps of setup and -1.9 ps of hold, since the
-reroute lengthened wires of the neighbour nets. The swap stage after the
-marker stage brings it to -5.8 ps of setup at SS on six endpoints of one
-engine's sequencer and +1.8 ps of hold at FF (section 8.3). Its sign-off
-run with `--record` on the layout of 99afc0e passes the function,
-equivalence, gate simulation, LVS, corner, clock, power and IR checks and
-fails (SIGNOFF FAIL) on setup (-5.8 ps), on shift-mode hold at five scan
-outputs (-20.4 ps at FF), on 29 pins over the slew limit at SS and on one
-M4 routing marker beside the supply; the first three need cells that
-move wires, so a further ECO pass with its reroute judged after it is
-needed (section 9). Run v2-13 builds run v2-12 again from synthesis on a
-new machine, with the same figures at every stage to the route (the route
-in 1 h 30 min at 14 threads), and runs that ECO pass (42b40f3, 7c835ba):
-delay chains before the 16 shift-mode hold endpoints under 5 ps, read in
-sessions of their own at FF and TT, stronger drivers for the slew misses
-(7 after its reroute, against 28), and a whole-block check of markers
-against the supply in the marker stage. Its reroute left 3 markers, and the
-marker stage's reroute of their nets with their halo left 77 after one
-round, so it was stopped; the swap stage, final, GDS and sign-off have not
-run on it (section 8.4). Its figures are listed below.
+**The derivative is not signed off.** Its last layout that ran through GDS
+and sign-off is run v2-12's, at 99afc0e, whose `make LEVEL=bilene_bsr_v2
+signoff SIGNOFF_ARGS=--record` ended SIGNOFF FAIL: 25 groups passed, among
+them the bench, equivalence, gate simulation, LVS, clocks, power and IR
+drop, and slack, electrical and routing failed, with the figures in the
+table below. runs/signoff.csv holds that run's figures, and each miss
+stands in `signoff/pending`. Runs v2-13 and v2-14 build the same netlist
+again, with the same figures to the route, and neither went past its ECO
+stage: run v2-13's ECO (7c835ba) reads -17.5 ps of setup at SS, -1.6 ps of
+hold at FF and 7 slew or capacitance misses after its reroute, which left
+3 markers, and run v2-14's reroute (fed0770, given 64 router passes) had 1
+marker left after its 31st pass and was stopped in its 53rd (Closure of the
+Derivative, sections 8.3 to 8.5). The flow at a1982ba gives each reroute
+session 32 passes and leaves what remains to the marker stage; no stage
+after the ECO has run with it.
+
+Beyond the release's flow, the derivative's synthesis keeps the arrays'
+words, starts unreset registers at 0 and recodes no state machine, so that
+sign-off's RTL comparison passes on the synthesized database. Placement
+holds each engine's logic to a region of its slot in the band for global
+placement, leaves 45% of each region's sites to other logic in the second
+pass, repairs setup and may resize scan flops; each SRAM's clock buffer
+stands halfway to its clock pin, the trees are held to 50 ps of clock pin
+slew at TT, clock leaf nets wider than 40 um are split, and the repair and
+global-route stages aim 30 ps above the setup target. Global route holds
+back 0.50 of M2, 0.35 of M3 and 0.10 of M4 to M7
+(`flow/levels/bilene_bsr_v2.tcl`, `flow/levels/bilene_bsr_v2_route.tcl`).
+The ECO, marker and swap stages are those of release 1.1 (Building and
+testing). The runs are recorded in Closure of the Derivative and in the
+run table (runs/).
 
 | target | required | measured | status |
 |---|---|---|---|
-| payload bytes per cycle | at least 15.0 | 15.203 on the workload case (window 16,630 cycles; held ingress and drain 601 cycles against a budget of 740); the sign-off of run v2-7 passes the goal; 14.78 to 15.20 over 20 draws of 12 pictures, 15.11 to 15.29 over 10 of 60 | met on the workload case |
+| payload bytes per cycle | at least 15.0 | 15.203 on the workload case (window 16,630 cycles; held ingress and drain 601 cycles against a budget of 740); 14.78 to 15.20 over 20 draws of 12 pictures, 15.11 to 15.29 over 10 of 60 | met on the workload case |
 | locked bench runs | every run passes | 12 of 12 in the derivative's own configuration, whose malformed run reads the project's case for three engines (`make LEVEL=bilene_bsr_v2 signoff-quick` at 845eac9) | met |
 | coverage | 90% of lines and branches | 98.2% and 97.2%; the malformed run reads the project's case for three engines | met |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20; the three survivors are proven equivalent (`make formal-fifo`, `formal-map-arbiter`, `formal-engine-structure`; Bilene-BSR Design Specification, section 10) | met |
-| clk_core setup at SS | 900 MHz | +4.8 ps at sign-off, clk_egress +65.7 ps, reset bound +6.4 ps; hold +5.8 ps at FF in both modes (run v2-7); run v2-12 after its swap stage -5.8 ps on six endpoints, clk_egress +92.3 ps, reset bound +16.7 ps, func hold +1.8 ps at FF, and at sign-off (99afc0e) -20.4 ps of shift-mode hold at five scan outputs at FF and -2.7 ps at TT (Closure of the Derivative, sections 8.3 and 9); run v2-13 after its ECO (7c835ba) -17.5 ps, hold -1.6 ps at FF, shift-mode delay chains before 16 endpoints, swap stage not run (section 8.4) | open |
+| clk_core setup at SS | 900 MHz | -5.8 ps at sign-off on six endpoints of the third engine's sequencer, clk_egress +92.3 ps, reset bound +16.7 ps (run v2-12, 99afc0e); run v2-13's ECO reads -17.5 ps after its reroute, and no swap stage has run since | missed |
+| hold at FF | no violation in either mode | func +1.8 ps; scan_shift -20.4 ps at five scan outputs at FF and -2.7 ps at TT (run v2-12's sign-off); the route stage reads -7.5 ps in scan_shift at FF (runs v2-13 and v2-14), and the ECO's delay chains before 16 endpoints have not been read after the swap stage | missed |
+| slew and capacitance | within the Liberty limits | 29 pins over the 320 ps slew limit at SS (393.8 ps at worst), 10 at TT and 9 at FF (run v2-12's sign-off); run v2-13's ECO reads 7 misses after its reroute | missed |
 | bank address pins (P0) | within the period | +75.7 ps placed, worst of 128 paths | trial |
-| placed cells | planned about 115,000 at four engines | 111,222 placed, 119,682 final (three engines, run v2-7) | below the limit of 230,000 |
-| global route | no overflow | 0 overflow, 30.3% of resources (run v2-7); on a fenced placement, 0.25 on every layer left one column of the band a track short in 55 gcells after 20 extra iterations, and 0.10 on M4 to M7 converged in 2 min 13 s (Closure of the Derivative, section 5); run v2-12, with 0.50 on M2 and 0.35 on M3, 0 overflow after 9 extra iterations, 1,408,110 um (section 8.3) | met on run v2-12 |
-| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 violations after seven iterations, 5 h 8 min at 12 threads with a peak of 47.5 GB (run v2-7); on the frozen outline with fenced engines (run v2-11, 14 threads, jemalloc) 22,579 markers after three passes, stopped as not converging; run v2-12 0 markers after eight passes, 3 h 33 min at 14 threads with a peak of 44.2 GB (Closure of the Derivative, section 8.3), and run v2-13 the same route in 1 h 30 min at 14 threads with nothing else running, peak 44.3 GB (section 8.4); OpenROAD stops with signal 11 on exit after writing the database | met on runs v2-12 and v2-13 for markers; time not measured at 12 threads; memory over its aim |
-| clock slew at TT | at most 60 ps | 117.6 ps, 155 leaf pins of the packer clock gates over (run v2-7); 38.3 ps at worst on the trees' own estimates, with the engines fenced and the SRAM clock buffers halfway to their pins (run v2-9); 24.1 ps on run v2-12's trees after the wide leaf nets are split (115.5 ps before); sign-off's clock checks pass on run v2-12's layout (99afc0e) | met on run v2-12 |
-| routing and DRC | no marker | 153 corner-spacing markers in the routing check and 15 in the deck's sampled windows, every one on a net that the ECO stage or the marker stage rerouted (run v2-7); the router read the held wires half a width too long, and with a wire shape its checker finds all 153 and a trial reroute cleared the 101 beside held nets (ECO Reroute of the Changed Nets Only, section 6); run v2-12's ECO reroute ended with no router marker and its marker stage found none, and at sign-off (99afc0e) the deck's windows pass and the routing check finds one M4 marker between VDD and a signal net, which lies in the route stage's database; run v2-13's ECO reroute left 3 markers and its marker stage 77 after one round, stopped (section 8.4) | open |
-| final netlist against RTL | every register proved | 375 RTL registers without a partner (run v2-7); the synthesis of cfd0d35 passes on its synthesized database, 14,642 of 14,657 next states proved and 15 on random runs (Bilene-BSR Design Specification, section 9.1); the final netlist not compared yet; sign-off's equivalence group passes on run v2-12's layout (99afc0e) | open |
-| power and drop | drop at most 3% | 120.1 mW on the workload at TT; static drop 2.23% on VDD and 2.10% on VSS (run v2-7); 122.1 mW at TT and the IR group passed at sign-off on run v2-12 (99afc0e) | met |
+| placed cells | planned about 115,000 at four engines | 112,028 placed, 118,784 routed (three engines, runs v2-12 to v2-14) | below the limit of 230,000 |
+| global route | no overflow | 0 overflow after 9 extra iterations, with 0.50 of M2, 0.35 of M3 and 0.10 of M4 to M7 held back; 1,408,110 um (runs v2-12 to v2-14) | met |
+| detailed route | no violation, under about 3 h at 12 threads and 40 GB | 0 markers after eight passes; 1 h 44 min at 14 threads with a peak of 44.3 GB (run v2-14); OpenROAD stops with signal 11 on exit after writing the database | met for markers; memory over its aim; not timed at 12 threads |
+| clock slew at TT | at most 60 ps | sign-off's clock checks pass on run v2-12's layout (99afc0e); 24.1 ps at worst on the trees' own estimates | met on run v2-12 |
+| routing and DRC | no marker | the deck's sampled windows pass, and the routing check finds one M4 marker between VDD and a signal net, at (153.904, 48.849) um, which lies in the route stage's database (run v2-12's sign-off); run v2-14's ECO reroute left 1 marker after 31 passes, and the marker stage has not run on it | missed |
+| final netlist against RTL | every register proved | sign-off's equivalence group passes on run v2-12's layout (99afc0e) | met on run v2-12 |
+| power and drop | drop at most 3% | 122.1 mW at TT and the IR group passed at sign-off on run v2-12 (99afc0e) | met |
 | engines in their slots of the band | engines spread between the channel mouths | registers centred at 52.9, 92.0 and 136.2 um, each in its slot (run v2-8) | met at placement |
 | no fakeram_256x128 | none anywhere | none in the synthesized and final netlists, the placed and final databases and the GDS (run v2-7) | met |
 | release 1.1 kept | define-off netlist equals the release's | the repairs of both levels (Bilene-BSR Design Specification, section 9.2) change the release's function, so the reference is the release's netlist at 42f084d, which carries them; `make formal-release` proves all 18,690 points, with each of the 10,305 registers paired, in 102 s | met |
