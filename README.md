@@ -304,9 +304,9 @@ The derivative's flow sets the time: synthesis (one Yosys run took about
 10 minutes on the clean clone, 6.5 of them in ABC), floorplan, placement,
 and `--early`, which now outlasts the scan shift. This adds up to about 20
 minutes, or 22 with the synthesis and floorplan times measured here. The
-release's flow adds up to about 14. On a clean clone at fed0770 with an
-empty HOME, `.ci/run` passed in 10.5 minutes (632 s), beside the
-derivative's ECO stage at 14 threads.
+release's flow adds up to about 14. On clean clones with an empty HOME,
+`.ci/run` passed at fed0770 in 10.5 minutes (632 s) and at 7e172ba in 17.1
+minutes (1,026 s), each beside the derivative's ECO stage at 14 threads.
 
 ## Derivative bilene_bsr_v2
 
