@@ -339,9 +339,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The caller sets the router's passes (REROUTE_PASSES, 32 if not set). Run
 # v2-14's ECO reroute, given all 64, went from 4,224 markers after its
 # first pass to 3 after its 19th and 1 after its 31st, and still held that
-# one after its 52nd; once a few markers are left, most passes run on one
-# thread, and its stubborn-tile passes took 2 to over 20 minutes each. What is left after the last pass stays
-# in the report, for the marker stage.
+# one after its 59th; once a few markers are left, most passes run on one
+# thread, and its stubborn-tile passes took 2 to 38 minutes each (passes
+# 32 to 59: 1 h 18 min). What is left after the last pass stays in the
+# report, for the marker stage.
 set passes [expr {[info exists ::env(REROUTE_PASSES)] ? $::env(REROUTE_PASSES) : 32}]
 detailed_route -or_seed 7 -droute_end_iter $passes \
     -output_drc $stage_dir/reports/${stage}_drc.rpt -verbose 1

@@ -163,8 +163,8 @@ v2-13 builds run v2-12 again on a new machine, with the same figures at
 every stage to the route, and runs the ECO that mends sign-off's findings on
 run v2-12; its marker stage did not converge in the time it had (section
 8.4). Run v2-14 builds it once more on another new machine, with the same
-figures to the route; its ECO reroute, given 64 router passes, was still
-running at the session's end with 1 marker left (section 8.5).
+figures to the route; its ECO reroute, given 64 router passes, was stopped
+in its 60th pass with 1 marker left (section 8.5).
 
 Run v2-6 ran the RTL of 1c0241a with the flow of 1fd0f55, the engine count
 set to 3 and the bank pairs found by name. Its global route used 30.9% of

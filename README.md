@@ -333,7 +333,8 @@ again, with the same figures to the route, and neither went past its ECO
 stage: run v2-13's ECO (7c835ba) reads -17.5 ps of setup at SS, -1.6 ps of
 hold at FF and 7 slew or capacitance misses after its reroute, which left
 3 markers, and run v2-14's reroute (fed0770, given 64 router passes) had 1
-marker left after its 31st pass and was stopped in its 53rd (Closure of the
+marker left after its 31st pass and after its 59th, and was stopped in its
+60th, 2 h 50 min into the ECO stage (Closure of the
 Derivative, sections 8.3 to 8.5). The flow at a1982ba gives each reroute
 session 32 passes and leaves what remains to the marker stage; no stage
 after the ECO has run with it.
